@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan added the cases R2-1 to R2-6, and the
+specification added its own (S-1 to S-4) while it was written. Each row gives the
+failing case, its severity, the fix now in the specification or the reason for none,
+and the testbench run or flow run that covers it. Run names are those of the
+testbench's runs (``test=...``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - An extract frame at the minimum line gap with one spot per five cycles and no
+       bursts. Spots of row y are captured only while row y+2 streams in, so an
+       extractor at five cycles a spot ends every row about 4.4 spots behind.
+     - high
+     - The extractor takes two window rows a cycle, three cycles a spot.
+     - ``test=workload`` (cycles_per_spot), ``test=extract`` with bursts at row ends
+   * - DR-2
+     - ``res_tready`` high for two cycles in a row with a registered ready. The block
+       learns of the handshake a cycle late and sends a beat twice or drops it.
+     - high
+     - ``res_tready`` drives the result register's load enable and skid select
+       directly. ``spot_tready`` is a flop raised from a registered almost-full.
+     - ``test=backpressure`` with every two-cycle pattern, stream assertions in every
+       run
+   * - DR-3
+     - A burst beyond the patch buffer, ``res_tready`` low for 25 cycles, a spot out
+       of order or already passed, an empty list, or a full FIFO in find mode. One lost
+       spot shifted every later intensity onto the wrong cluster.
+     - high
+     - One result for every listed spot, in list order, with a status. Trailer beats
+       end every frame. The longest ``res_tready``-low time is stated.
+     - ``test=list_faults``
+   * - DR-4
+     - Two frames at the minimum gap with a commit during the first, and a
+       find-to-extract switch with records still queued.
+     - high
+     - A commit takes effect at the first beat of its named frame and, at the back
+       end, with that frame's first spot or record. The FIFO changes direction only
+       when empty. Rows outside the frame are masked.
+     - ``test=mode_change``
+   * - DR-5
+     - (a) A ring reset a few cycles after a commit request, which copied cleared
+       registers. (b) A frame start right after ``rst_n`` release, before the set is
+       loaded.
+     - medium
+     - The commit's source is a committed set without reset that never changes while
+       offered. The time to the first accepted frame is stated, and an earlier frame is
+       skipped whole and counted. Ring reads never wait on the compute domain.
+     - ``test=reset_ring``, ``test=reset_compute``
+   * - DR-6
+     - A commit completing after stripe 0 has started frame f but before stripe 3 has.
+     - medium
+     - Each frame's first beat carries its number, and a commit names the frame from
+       which it applies.
+     - the pair bench, commit between the two stripes' starts of one frame
+   * - DR-7
+     - ``sfe_pair`` at the fast corner with input delays counted from the pair's own
+       tree, about one block insertion delay early, so hold fails at every input.
+     - high
+     - The pair registers every port in edge rows and balances its tree against the
+       block views' insertion delay. The halo hop stays direct.
+     - pair timing on the block's first clock-tree views, then the pair's sign-off run
+   * - DR-8
+     - A netlist of 96,000 logic cells passes the cell limit of 64,000.
+     - medium
+     - Not changed. The limit is a ceiling. ``PATCH_ENTRIES`` carries the 32,000 target,
+       and the project reports its count against 32,000.
+     - first synthesis, recorded in the runs table
+   * - DR-9
+     - A random list of one spot per five cycles on average draws 6,650 spots for a
+       33,536-cycle frame and fails whatever the design does.
+     - medium
+     - The workload places exactly ceil(C/5) spots for a frame period of C cycles, in
+       bounded bursts.
+     - ``test=workload``
+   * - DR-10
+     - With the pair's TopMetal2 straps as ideal supply pins the drop is near zero and
+       the 1.0% limit cannot fail.
+     - low
+     - The pair's configuration feeds each supply at the TopMetal2 strap ends.
+     - the pair's sign-off drop check
+   * - R2-1
+     - A single find frame followed by minutes of idle. Without a frame height the
+       block cannot know the frame has ended, so the last rows and the trailer hang.
+     - high
+     - A frame-height register. After the last row the block runs three rows of its
+       own and sends the trailer. The frame gap is stated as 3W/2 + 100 cycles.
+     - ``test=frame_end``
+   * - R2-2
+     - After a compute reset frame 20 is skipped, and its list is applied to frame 21,
+       and so on, one cycle out for the rest of the run.
+     - high
+     - Each list starts with a header carrying its frame number. Earlier lists are
+       discarded, and the trailer returns the frame number.
+     - ``test=list_faults``, ``test=reset_compute``
+   * - R2-3
+     - A compute reset during frame 100 reloads a set committed for frame 10, which
+       never matches again, and a refused commit had already overwritten the
+       committed set.
+     - high
+     - A refused commit changes nothing. The ring keeps a copy of the set last reported
+       active, the compute domain loads it after a reset, and a waiting commit is
+       offered again.
+     - ``test=reset_compute``
+   * - R2-4
+     - A commit reaches stripe 0 just after its frame 20 started and is refused, while
+       stripes 1 to 3 accept it.
+     - medium
+     - A commit must name a frame at least two ahead of the last accepted one, and a
+       cancel command withdraws a waiting commit.
+     - ``test=ring``
+   * - R2-5
+     - Patch entries hold four spots, the fifth gets "full" and the sixth should be
+       measured, but the fifth's status has nowhere to wait in list order.
+     - high
+     - A 16-entry result queue holds each taken spot's status in list order. When it
+       is full, the capture takes no spot from the list.
+     - ``test=list_faults``
+   * - R2-6
+     - A find frame ends with 200 records queued, the next frame is an extract frame.
+       If the peak finder waits for the FIFO, no spot of the new frame is measured.
+     - medium
+     - Producers switch at the frame's first beat. Only the FIFO direction waits to
+       drain. Missed spots are reported as passed, records that find the FIFO in the
+       input direction are dropped and counted.
+     - ``test=mode_change``
+   * - S-1
+     - The ring's acknowledged and refused bits in the first byte of a packet, which
+       leaves an instance before the hop count, address and frame number are known.
+     - medium
+     - The flags travel in an eighth, last byte.
+     - ``test=ring``
+   * - S-2
+     - The east halo of row r arrives inside the line gap, after the last stream word,
+       so the filter cannot finish row r from the stream alone.
+     - medium
+     - The row engine gives the east halo word its own slot, at the halo's arrival or
+       at the 24-cycle deadline, before the next row's first beat.
+     - ``test=find``, ``test=halo_misses``
+   * - S-3
+     - A third spot of one four-column group in one row. The window holds each group
+       for one two-cycle slot.
+     - low
+     - Two spots of a group are captured, a third is reported as passed. Peaks are at
+       least two columns apart, so a list from find mode never has a third.
+     - ``test=list_faults``
+   * - S-4
+     - A compute reset that follows a ring reset alone, before any commit is applied.
+       The ring's copy of the active set was cleared by the ring reset.
+     - low
+     - Not changed. The compute domain then loads the defaults, as stated. Keeping the
+       copy through a ring reset would leave it unknown after power-up.
+     - ``test=reset_ring``

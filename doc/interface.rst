@@ -1,0 +1,533 @@
+murun-SFE interface
+===================
+
+murun-SFE processes one 1,000-column stripe of the camera image. In find mode it
+reports one record for each cluster that it finds. In extract mode it takes a list
+of clusters back and reports one intensity for each. This document gives what you
+see at the ports and registers of one instance (``sfe``), fully enough to verify the
+block from. The two-instance level (``sfe_pair``) is described at the end.
+
+Conventions
+-----------
+
+All streams are AXI4-Stream, sampled on the rising edge of ``clk``. A transfer takes
+place in a cycle in which ``tvalid`` and ``tready`` are both high; a stream without
+``tready`` transfers whenever ``tvalid`` is high. ``W`` is the stripe width in
+columns and ``H`` the frame height in rows, both taken from the active register set.
+Columns of the stripe are numbered 0 to W-1 from west to east, rows 0 to H-1 from
+the first row of the frame. Column -1 is the west neighbour's last column and
+column W the east neighbour's first. A frame number is 8 bits, and comparisons of
+frame numbers are modulo 256: frame G is *later* than F when (G - F) mod 256 lies
+in 1 to 127, and *earlier* when (F - G) mod 256 lies in 1 to 127.
+
+Ports
+-----
+
+South edge, in the stripe distributor's order from west to east:
+
+===================  =====  =======  =====================================================
+Port                 Dir    Width    Function
+===================  =====  =======  =====================================================
+pix_tdata            in     32       two pixels, 12 bits each, and the frame number
+pix_tvalid           in     1        beat valid; there is no ``pix_tready``
+pix_tuser            in     1        first beat of a frame
+pix_tlast            in     1        last beat of a row
+spot_tdata           in     32       spot list beat (extract mode)
+spot_tvalid          in     1        spot list beat valid
+spot_tlast           in     1        last beat of a list
+spot_tready          out    1        block takes a spot list beat
+res_tdata            out    32       record, result or trailer
+res_tvalid           out    1        result beat valid
+res_tlast            out    1        trailer beat of a frame
+res_tready           in     1        collector takes a result beat
+clk                  in     1        compute clock, 137.5 MHz
+ring_clk             in     1        register ring clock, 25 MHz, asynchronous to ``clk``
+rst_n                in     1        compute reset, active low
+ring_rst_n           in     1        ring reset, active low
+scan_en              in     1        scan shift enable
+test_mode            in     1        test mode
+scan_in              in     8        scan chain inputs
+scan_out             out    8        scan chain outputs
+===================  =====  =======  =====================================================
+
+West edge, south to north, and east edge at the same offsets:
+
+===================  =====  =====  ============================  ======================
+West port            Dir    Width  East port at the same offset  Function
+===================  =====  =====  ============================  ======================
+halo_w_in_data       in     36     halo_e_out_data               three pixels
+halo_w_in_valid      in     1      halo_e_out_valid              halo beat valid
+halo_w_in_start      in     1      halo_e_out_start              beat belongs to row 0
+halo_w_out_data      out    36     halo_e_in_data                three pixels
+halo_w_out_valid     out    1      halo_e_in_valid               halo beat valid
+halo_w_out_start     out    1      halo_e_in_start               beat belongs to row 0
+ring_in_data         in     8      ring_out_data                 ring byte
+ring_in_valid        in     1      ring_out_valid                ring byte valid
+ring_in_sop          in     1      ring_out_sop                  first byte of a packet
+===================  =====  =====  ============================  ======================
+
+Every input is registered at the pin before any logic, and every output comes
+straight from a register, with one exception. ``res_tready`` drives the load enable
+of the result register and the select of its skid register directly, because an
+AXI4-Stream source cannot be served from a registered ready.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins carry
+the tester's 25 MHz clock. ``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven
+chains on ``clk``, and ``scan_in[7]`` and ``scan_out[7]`` the chain on ``ring_clk``.
+In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.
+
+Pixel stream
+------------
+
+Each beat carries two adjacent pixels of one row:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+11:0       pixel of the even column 2b of beat b
+15:12      frame number bits 3:0, on the first beat of a frame only
+27:16      pixel of the odd column 2b+1
+31:28      frame number bits 7:4, on the first beat of a frame only
+=========  ==========================================================
+
+A row is exactly W/2 beats. The block counts beats, so a row ends at its W/2-th
+beat. ``pix_tlast`` is expected on that beat, and its absence there, or its presence
+on another beat, adds one to ``row_errors`` and has no other effect. A frame is H
+rows. Its first beat carries ``pix_tuser``. Bits 15:12 and 31:28 of other beats are
+ignored.
+
+The stream keeps two gaps, in idle cycles between the last beat of one row and the
+first beat of the next:
+
+* the line gap, at least 24 cycles between rows of one frame;
+* the frame gap, at least 3W/2 + 100 cycles (1,600 at full width) between the last
+  beat of a frame and the first beat of the next.
+
+After the last row the block runs three rows of its own, outside the frame, to
+finish the filter, peak finder and capture of the last rows, and then sends the
+frame's trailer. The frame gap pays for those rows. The outputs are specified only
+for streams that keep both gaps. A line gap that is too short adds one to
+``row_errors``.
+
+A frame is *accepted* when its first beat arrives while the block is configured (see
+Resets), while no earlier frame is still being finished, and while the previous
+frame's mode change, if any, has been started. Otherwise the whole frame, up to the
+next ``pix_tuser``, is *skipped*. It adds one to ``frames_skipped``, sends no halo
+and produces no output beat. Beats outside a frame are ignored. A ``pix_tuser``
+beat that arrives before the current frame's H rows are complete closes that frame
+with the rows that were complete. Its height for filtering, peaks and capture is then
+that count, the partial row is dropped, ``row_errors`` counts one, and the new frame
+is skipped.
+
+Row timing between stripes
+--------------------------
+
+The stripe distributor runs stripe k+1 one row behind stripe k. Stripe k+1 starts
+row r between 8 and 16 cycles after stripe k has taken the last beat of row r. The
+distributor therefore holds about one row of pixels for each stripe, which is a
+cost at the chip level.
+
+Halo links
+----------
+
+Each stripe sends its first three columns west and its last three columns east,
+one beat a row, for every row of an accepted frame. The three pixels are packed
+with the westmost in bits 11:0, the next in 23:12 and the eastmost in 35:24.
+
+================  =================================  ===============================
+Link              Carries                            Sent
+================  =================================  ===============================
+halo_w_out        columns 0, 1, 2 of row r           within 4 cycles after beat 1 of
+                                                     row r is taken
+halo_e_out        columns W-3, W-2, W-1 of row r     within 4 cycles after the last
+                                                     beat of row r is taken
+================  =================================  ===============================
+
+``valid`` is high for exactly one cycle a row. ``start`` is high on the beat of row
+0 only.
+
+On the receiving side, the west halo gives columns -3 to -1 and the east halo
+columns W to W+2. The west halo of row r is the last beat received on
+``halo_w_in`` after the last beat of row r-1 was taken (for row 0, after the
+previous frame's last beat) and before the first beat of row r is taken. The east
+halo of row r is the first beat received on ``halo_e_in`` within 24 cycles after the
+last beat of row r was taken. A beat is used only if its ``start`` flag is 1 exactly
+for row 0. A halo that is missing or whose ``start`` flag does not match is replaced
+by three zero pixels, and, if the register ``CONTROL`` marks that neighbour as
+present, adds one to ``halo_west_misses`` or ``halo_east_misses``. A neighbour that
+is held in reset therefore never stalls the block. The end instances of the array
+have their outer halo inputs tied to 0 by the chip.
+
+With the stagger above, the east halo of row r reaches stripe k about 19 cycles
+after its last beat, inside its line gap.
+
+Image and filter
+----------------
+
+For the filter, the peak finder and the extractor, the pixel at column c and row y,
+p(c, y), is
+
+* the pixel of the stream for rows 0 to H-1 and columns 0 to W-1;
+* the halo pixel for rows 0 to H-1 and columns -3 to -1 and W to W+2, or 0 where the
+  halo was replaced;
+* 0 for every row outside 0 to H-1. The line buffer's contents from an earlier frame
+  or from power-up therefore never reach an output.
+
+The filter is a 5x5 Laplacian-of-Gaussian with six signed 8-bit coefficients, one
+for each class of tap offset (dx, dy):
+
+=====  ========================  ======
+Class  Offsets, by abs(dx) and   Taps
+       abs(dy) in either order
+=====  ========================  ======
+c0     (0, 0)                    1
+c1     (0, 1)                    4
+c2     (1, 1)                    4
+c3     (0, 2)                    4
+c4     (1, 2)                    8
+c5     (2, 2)                    4
+=====  ========================  ======
+
+The response at column x and row y is
+
+   A(x, y) = sum over dx, dy in -2..2 of c[class(dx, dy)] * p(x + dx, y + dy)
+
+   R(x, y) = saturate16(floor((A(x, y) + h) / 2^s))
+
+with s the register ``SHIFT`` (0 to 15), h = 2^(s-1) for s > 0 and h = 0 for s = 0,
+so that the result is rounded half up, and saturate16 limiting to -32,768 to
+32,767. Responses are computed for columns -1 to W. For the peak finder, a response
+N(x, y) is R(x, y) for rows 0 to H-1 and -32,768 for rows -1 and H.
+
+Peaks and records
+-----------------
+
+A peak lies at column x (0 to W-1) and row y (0 to H-1) when R(x, y) is greater than
+the signed register ``THRESHOLD``, greater than each of the four neighbours that come
+before it in raster order, N(x-1, y-1), N(x, y-1), N(x+1, y-1) and N(x-1, y), and
+greater than or equal to each of the four that come after it, N(x+1, y),
+N(x-1, y+1), N(x, y+1) and N(x+1, y+1). Of two equal neighbouring maxima, the
+earlier in raster order is therefore the peak. Each peak belongs to exactly one
+stripe.
+
+The quarter-pixel offset of a peak follows from a parabola through three responses,
+without division. Horizontally, with L = N(x-1, y), C = N(x, y) and
+Rt = N(x+1, y), and vertically with the responses above and below in place of L and
+Rt:
+
+   d = Rt - L,  e = 2 * (2C - L - Rt)
+
+   q = 0 if 8|d| <= e;  q = sign(d) if e < 8|d| <= 3e;  q = 2 sign(d) otherwise
+
+e is positive for every peak. q is the offset in quarter pixels, -2 to 2.
+
+A spot record is 32 bits:
+
+=======  =========================================================
+Bits     Field
+=======  =========================================================
+9:0      column x
+21:10    row y
+24:22    horizontal offset qx, two's complement
+27:25    vertical offset qy, two's complement
+29:28    0 (ignored in a spot list)
+31:30    type, 00 for a spot
+=======  =========================================================
+
+Records leave in raster order of (y, x).
+
+Extraction
+----------
+
+For a spot at (x, y) with offsets (qx, qy), the intensity uses the 5x5 raw window
+around it and a separable weight:
+
+   S = sum over i, k in 0..4 of w[qy][i] * w[qx][k] * p(x - 2 + k, y - 2 + i)
+
+   I = min(floor((S + 128) / 256), 2^24 - 1)
+
+The weights w[q][k] are unsigned 8-bit, one set of five for each offset q from -2 to
+2. They are held in the registers ``WEIGHT0`` to ``WEIGHT6`` (below).
+
+Result stream
+-------------
+
+Find mode
+~~~~~~~~~
+
+The result stream carries the frame's records in raster order and then one trailer
+beat with ``res_tlast``. A record that finds the record FIFO full is dropped and
+counted in ``records_dropped``, and the trailer's overflow flag is set. The FIFO
+holds 256 records.
+
+Extract mode
+~~~~~~~~~~~~
+
+The result stream carries one result for each spot of the list, in list order, and
+then one trailer beat with ``res_tlast``.
+
+=======  ================================================================
+Bits     Field
+=======  ================================================================
+23:0     intensity I, or 0 when the spot was not measured
+31:24    status, below
+=======  ================================================================
+
+======  =====================  ========================================================
+Status  Name                   Meaning
+======  =====================  ========================================================
+0x80    measured               the intensity is valid
+0x81    patch buffer full      the spot's window went by while every patch entry was
+                               in use
+0x82    passed                 the spot's window had gone by when the spot reached the
+                               head of the list (a list out of raster order, a third
+                               spot in one column group, a late list)
+0x83    outside the frame      x is W or more, or y is H or more
+======  =====================  ========================================================
+
+When more than one applies, the first in this table from the bottom wins.
+
+Trailer
+~~~~~~~
+
+=======  ================================================================
+Bits     Field
+=======  ================================================================
+20:0     records sent (find) or results sent (extract) for the frame
+28:21    frame number
+29       overflow (find mode), 0 in extract mode
+31:30    11
+=======  ================================================================
+
+An empty frame still sends its trailer. The trailer of frame F is sent after the last
+record or result of F and before any beat of a later frame.
+
+Spot list
+---------
+
+In extract mode the host sends one list for each frame. A list is a header beat and
+then spot beats in the record format, with ``spot_tlast`` on the last beat (the
+header itself for an empty list). The header is
+
+=======  ==================================
+Bits     Field
+=======  ==================================
+7:0      frame number
+29:8     0
+31:30    01
+=======  ==================================
+
+The block matches lists to frames by the header. While it processes extract frame
+F it takes beats from the list FIFO in order:
+
+* beats before a header are discarded and counted in ``lists_discarded`` (once for
+  each run of such beats);
+* a list whose header names a frame earlier than F is discarded to its last beat and
+  counted;
+* a list for F gives the spots of F;
+* a header that names a frame later than F is left at the head of the FIFO, and F's
+  list is taken as empty.
+
+Spot beats are taken from the list in order. A spot whose window has not come yet
+stays at the head until it comes. A spot of frame F that reaches the head after F's
+capture has finished gets status *passed* at once. F's trailer is sent when F's
+capture has finished and its list has been taken to its last beat, or a later header
+has reached the head.
+
+The spot list enters the same 256-entry FIFO that holds records in find mode.
+``spot_tready`` is high while the FIFO is in the input direction and has room for
+at least eight more beats; it is raised from the FIFO's registered almost-full
+flag.
+
+Spots are captured in raster order of (y, x) as the image streams in. A spot of row y
+can only be captured while row y+2 streams in. The capture can take at most two
+spots whose columns fall in one group of four (x div 4 equal) in one row. The patch
+buffer holds ``PATCH_ENTRIES`` windows (4 in this design) and the extractor needs
+three cycles a spot, so that a list of one spot per five cycles of frame time, in
+bursts of at most ``PATCH_ENTRIES`` spots, is measured in full.
+
+A spot that is not measured is dropped from the list at once, its status waits in a
+16-entry result queue, and it never blocks the spots behind it. When that queue is
+full, the capture takes no spot from the list until an entry is free.
+
+``res_tready`` may stay low for at most 5 x PATCH_ENTRIES cycles (20 cycles) at a time
+without a spot of a list of one spot per five cycles being reported as *patch
+buffer full*.
+
+Mode change
+-----------
+
+The mode is part of the register set and changes at a frame boundary. The producers
+switch at the new frame's first beat: in a find frame the peak finder writes records,
+in an extract frame the capture takes spots. The record FIFO changes its direction
+only when it is empty and the previous frame's trailer has been sent. Until then:
+
+* after a change to extract mode, ``spot_tready`` stays low, and spots of the new
+  frame whose window goes by meanwhile are reported as *passed*;
+* after a change to find mode, records of the new frame that find the FIFO still in
+  the input direction are dropped and counted in ``records_dropped``, and the
+  trailer's overflow flag is set. List beats left in the FIFO at the change are
+  discarded and counted in ``lists_discarded``.
+
+Register ring
+-------------
+
+The ring is a daisy chain of all instances on ``ring_clk``. Packets enter at
+``ring_in`` of the west end and leave at ``ring_out`` of the east end, where the
+chip returns them to the host. Each instance passes every byte on exactly two
+``ring_clk`` cycles later. A packet is eight consecutive valid bytes, the first with
+``sop``:
+
+=====  ========================================================================
+Byte   Field
+=====  ========================================================================
+0      bits 3:0 opcode, bit 4 broadcast, bits 7:5 0
+1      hop count
+2      register address
+3..6   data, least significant byte first
+7      bit 0 acknowledged, bit 1 refused, bits 7:2 0
+=====  ========================================================================
+
+An instance acts on a packet whose hop count is 0 or whose broadcast bit is set.
+Every instance passes the hop count on less one, modulo 256, so that the host
+addresses the n-th instance from the west with a hop count of n. An instance that
+acts sets the acknowledged bit, and one that refuses also sets the refused bit. Both
+bits are passed on ORed with what arrives. They travel in the last byte so that an
+instance can decide from the whole packet.
+
+======  =======  ==============================================================
+Opcode  Name     Action
+======  =======  ==============================================================
+0       none     passed on unchanged but for the hop count
+1       read     the data bytes are replaced by the register's value; an
+                 unknown address reads 0; a broadcast read is not answered
+2       write    the data is written to a programmed register; a write to any
+                 other address is refused
+3       commit   data bits 7:0 name a frame F; see Register sets
+4       cancel   withdraws a commit that has not been applied; refused when
+                 none is waiting
+======  =======  ==============================================================
+
+A packet whose bytes are not eight consecutive valid bytes starting with ``sop`` is
+passed on but not acted upon. A ring reset cuts a packet that is passing through.
+
+Registers
+---------
+
+Programmed registers (read and write, reset by ``ring_rst_n`` to the default):
+
+=======  ============  ======================================================  ==========
+Address  Name          Fields                                                  Default
+=======  ============  ======================================================  ==========
+0x01     CONTROL       bit 0 mode (0 find, 1 extract), bit 1 west neighbour    0x0
+                       present, bit 2 east neighbour present
+0x02     STRIPE_WIDTH  bits 9:0, W, a multiple of 4 from 8 to 1,000            1000
+0x03     FRAME_HEIGHT  bits 11:0, H, 3 to 4,095                                1024
+0x04     THRESHOLD     bits 15:0, signed                                       256
+0x05     SHIFT         bits 3:0                                                4
+0x06     COEF0         c0 in bits 7:0, c1 15:8, c2 23:16, c3 31:24, signed     see below
+0x07     COEF1         c4 in bits 7:0, c5 15:8, signed                         see below
+0x08-0E  WEIGHT0-6     byte n of the weight table in bits 8(n mod 4)+7 to      see below
+                       8(n mod 4) of WEIGHT(n div 4); w[q][k] is byte
+                       5(q+2)+k; bytes 25 to 27 are unused
+=======  ============  ======================================================  ==========
+
+The default coefficients are c0 = 16, c1 = 8, c2 = 0, c3 = -4, c4 = -3, c5 = -2, which
+sum to zero over the 25 taps. The default weights are 16, 64, 96, 64, 16 for every
+offset. Writes to fields outside those listed are ignored; values outside the ranges
+given are not specified.
+
+Read-only registers:
+
+=======  ===============  =========================================================
+Address  Name             Fields
+=======  ===============  =========================================================
+0x00     ID               0x5FE00001
+0x10     COMMIT_STATUS    bits 1:0 state of the last accepted commit (0 none,
+                          1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
+                          number, bit 16 the last commit or cancel was refused
+0x11     ACTIVE_FRAME     bits 7:0 frame number of the commit last applied
+0x12     STATUS           bits 7:0 number of the last accepted frame, bit 8 a frame
+                          has been accepted since the compute reset, bit 9 the
+                          compute domain is configured
+0x20     FRAMES_ACCEPTED  bits 15:0
+0x21     FRAMES_SKIPPED   bits 15:0
+0x22     ROW_ERRORS       bits 15:0
+0x23     HALO_WEST_MISSES bits 15:0
+0x24     HALO_EAST_MISSES bits 15:0
+0x25     RECORDS_DROPPED  bits 15:0
+0x26     SPOTS_MEASURED   bits 15:0
+0x27     SPOTS_DROPPED    bits 15:0, spots with any status but measured
+0x28     LISTS_DISCARDED  bits 15:0
+=======  ===============  =========================================================
+
+Counters count in the compute domain, wrap at 2^16, and are cleared by ``rst_n``.
+The registers 0x12 to 0x28 are snapshots that the ring domain refreshes at least
+every 32 ``ring_clk`` cycles while the compute domain is out of reset. A read never
+waits for the compute domain. While it is in reset, the last snapshot is returned.
+
+Register sets
+-------------
+
+Writes change only the programmed registers. A commit makes them take effect from a
+named frame, so that every stripe changes at the same frame although the stripes
+start it a row apart.
+
+A commit naming frame F is *accepted* when no earlier commit is waiting and, if a
+frame has been accepted since the compute reset, F is at least two frames later than
+the last accepted frame ((F - last) mod 256 in 2 to 127). An accepted commit copies
+the programmed registers into a committed set, which does not change until the commit
+has been applied or cancelled. Otherwise the commit is refused and changes nothing.
+For 32 ``ring_clk`` cycles after ``ring_rst_n`` is released, every commit is refused.
+
+The committed set takes effect at the first accepted frame numbered F: the pixel
+input, filter, peak finder and capture use it from that frame's first beat, and the
+extractor and result output from the first spot or record of that frame. Nothing of
+an earlier frame uses it.
+
+A cancel withdraws a waiting commit. If the named frame starts while the cancel
+crosses to the compute domain, the commit is applied anyway. ``COMMIT_STATUS`` shows
+which happened within 16 ``ring_clk`` cycles. When a broadcast commit is refused by
+some instances, the host can send a broadcast cancel, and has until the named frame
+starts to do so, since F is at least two frames ahead.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each must be held for at least four ``ring_clk``
+periods (160 ns). In ``test_mode`` the synchronizers are bypassed.
+
+``rst_n`` alone clears the datapath, the FIFOs, the counters, the result queue and
+the compute domain's copy of the register set, which goes to the defaults. While
+``rst_n`` is low, ``spot_tready``, ``res_tvalid``, the halo outputs' ``valid`` and
+``scan_out`` are 0, and pixel, halo and spot beats are ignored. After release the
+compute domain loads the register set that was last reported active by the ring
+domain, and only then is it *configured*. A commit that was waiting is offered again
+and applies as before. The first beat of a frame is accepted when it comes at least
+ten ``ring_clk`` periods (400 ns) after the release of ``rst_n``, provided that the
+ring domain is out of reset. A frame that starts earlier may be skipped, and is then
+skipped whole and counted.
+
+``ring_rst_n`` alone restores the programmed registers and the ring domain's copy of
+the active set to their defaults, ends a waiting commit's offer, cuts a packet that
+is passing through and sends nothing on ``ring_out`` while it is low. The compute
+domain, its active set and the datapath keep running. If the compute domain is
+then reset before another commit is applied, it loads the defaults.
+
+After power-up both resets must be applied. The block then runs on the default set
+until the first commit is applied.
+
+Two-instance level
+------------------
+
+``sfe_pair`` holds two abutted instances, ``u_stripe0`` (west) and ``u_stripe1``
+(east), joined directly by their halo links and the ring. Each instance's stream,
+scan, outer halo and outer ring ports appear at the pair's boundary with the prefix
+``s0_`` or ``s1_``. ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``
+and ``test_mode`` are shared. Every pair port is registered in rows along the pair's
+edges, as the chip's distributor and collector would be, so each stream has one more
+cycle of latency. The streams with ready (``s0_spot``, ``s0_res`` and the same for
+``s1``) pass through a register slice with registered ``tready`` on both sides, and
+keep the AXI4-Stream rules at the pair's ports. The ring ports are registered on
+``ring_clk``.

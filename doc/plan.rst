@@ -1,0 +1,307 @@
+murun-SFE design plan
+=====================
+
+murun-SFE finds sequencing clusters in camera images and measures their intensity.
+Four instances sit side by side on the chip, each owning a 1,000-column stripe of
+the camera's 4,000 active columns. In find mode the block convolves its stripe with
+a 5x5 Laplacian-of-Gaussian, keeps the local maxima above a threshold and emits one
+32-bit record per cluster. In extract mode it takes the record list back, captures
+each listed cluster's 5x5 raw window and emits a 24-bit Gaussian-weighted
+intensity. The block is built in IHP SG13G2 with seven SRAM macros and about 32,000
+standard cells, and closes at 137.5 MHz (7.27 ns) at the slow corner.
+
+What you see at the ports and registers is specified in the interface document
+(murun-SFE interface). This document gives the implementation: the pipeline, the
+memories and their schedule, clocking, the floorplan, and the sizes and margins
+that follow from them.
+
+Levels and clocks
+-----------------
+
+==========  =====================================================================
+Level       Contents
+==========  =====================================================================
+sfe         one stripe, the hardened block
+sfe_pair    two abutted instances with registered boundary rows, timed with the
+            block's Liberty views
+==========  =====================================================================
+
+==========  =========  ==============================================================
+Clock       Period     Domain
+==========  =========  ==============================================================
+clk         7.27 ns    compute: streams, halo links, datapath, active register set
+ring_clk    40 ns      register ring and programmed registers, asynchronous to clk
+==========  =========  ==============================================================
+
+The ``func`` mode times both clocks at their own periods. In ``shift`` both pins carry
+the tester's 40 ns clock, with ``scan_en`` and ``test_mode`` at 1. Chains never mix
+the two clocks.
+
+Row engine
+----------
+
+The datapath advances one line-buffer word at a time. A word holds four pixels of
+one row, and the row is widened by the halo to columns -4 to W+3, or W/4 + 2 words.
+Word j holds columns 4j-4 to 4j-1:
+
+=============  ====================================  =================================
+Word           Columns                               Source for the live row
+=============  ====================================  =================================
+0              -4 (unused, 0), -3, -2, -1            west halo, at the row's first beat
+1 to W/4       4j-4 to 4j-1                          beats 2j-2 and 2j-1 of the stream
+W/4 + 1        W, W+1, W+2, W+3 (unused, 0)          east halo, on arrival or at the
+                                                     24-cycle deadline
+=============  ====================================  =================================
+
+At full width that is 252 words. Each word takes a slot of two cycles. In the even
+cycle all four raw SRAMs are read at address j, which gives word j of the four rows
+before the live row. In the odd cycle the live word j is written into the SRAM that
+held the oldest of those rows, after that row's word j has been read. Raw row r is
+therefore kept in SRAM r mod 4, and the window sees rows r-4 to r in rotated order.
+
+Slots 1 to W/4 follow the stream as its beats complete each word. Slot 0 takes place
+at the row's first beat and slot W/4 + 1 when the east halo arrives, at the latest
+24 cycles after the row's last beat. A row thus needs 2(W/4 + 2) = 504 cycles of
+slots at full width, against a row period of at least 500 + 24 = 524 cycles.
+
+After a frame's last row the engine runs three rows of its own, with zero live words
+and no halo, at one slot every two cycles. They let the filter finish response rows
+H-2 and H-1, the peak finder judge row H-1 and the capture take spots of row H-1.
+The frame gap of 3W/2 + 100 cycles covers those three rows of W/2 + 4 cycles, the
+24-cycle east halo deadline and the pipeline's latency.
+
+Rows outside the frame are masked by the row count at the window's input, so the
+previous frame's rows in the SRAMs, or their unknown contents after power-up, are
+never used.
+
+Pipeline
+--------
+
+=====================  =============================================================
+Unit                   Function
+=====================  =============================================================
+sfe_pix_in             pixel beat register, row and column counters, frame
+                       acceptance, frame number, row and frame checks
+sfe_halo               halo send and receive, 4 x 38 edge flops next to their pins,
+                       deadline and miss counting
+sfe_line_buffer        four 256x48 raw-row SRAMs, slot schedule, rotating row order,
+                       read registers at the macro pins
+sfe_window             5 rows by 8 columns of raw pixels (480 flops), row masking
+sfe_log_filter         two responses a cycle: class pre-add, six products, sum, round
+                       half up after the shift, saturation, in five stages
+sfe_response_buffer    two 256x64 response-row SRAMs, same alternation, four
+                       responses a word
+sfe_peak_finder        3 rows by 6 responses, non-maximum suppression with the tie
+                       rule, threshold, parabola offsets, record format
+sfe_record_fifo        256x32 two-port SRAM as a FIFO: records out in find mode, spot
+                       list in with header matching in extract mode
+sfe_spot_capture       compares the head spot with the window position, copies its
+                       5x5 window, decides each spot's status
+sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag
+sfe_extractor          separable weighted sum, two window rows a cycle, three cycles a
+                       spot, 24-bit result rounded half up
+sfe_result_queue       16 entries of status or trailer, in list order
+sfe_result_out         result register and skid register, mode multiplexer, trailers
+sfe_ring_node          ring packets, programmed registers, committed set, copy of the
+                       active set, snapshots (ring domain)
+sfe_config             active register set and counters in the compute domain,
+                       commit and load handshakes, snapshot answer
+wrappers               sfe_sram_1p_256x48, sfe_sram_1p_256x64, sfe_sram_2p_256x32,
+                       sfe_clock_gate, sfe_sync, sfe_reset_sync
+=====================  =============================================================
+
+The filter works on the window that holds words j-1 and j of five rows, columns 4j-8
+to 4j-1. In slot j it computes the responses centred on columns 4j-6 to 4j-3, two in
+each cycle. Over slots 1 to W/4 + 1 that covers columns -2 to W+1, of which -1 to W
+are kept. The class pre-add sums the taps of each of the six classes (up to eight
+12-bit pixels), the products are 15 x 8 bits, and the sum of six products fits in 26
+bits before the shift.
+
+Response word m holds the four responses of slot m + 1, columns 4m-2 to 4m+1. The
+response buffer writes the filter's current row into the SRAM of the row two back
+and reads the two earlier rows in the other cycle of the slot. The peak finder keeps
+three rows of six responses, enough for four centres and their neighbours, and
+judges up to two centres a cycle, so it keeps pace with the filter. A record leaves
+it about ten cycles after the response row below it is complete.
+
+The capture follows the same window one slot behind the filter. A spot at column x
+of row y is taken while row y+2 is live and the window holds columns x-2 to x+2,
+which happens in slot (x + 6) div 4 + 1 for exactly two cycles. The capture can
+therefore take two spots of one column group, one in each cycle. Taking a spot
+copies 25 pixels, selected by a four-way column multiplexer, into a free patch
+entry.
+
+The extractor reads a patch as five rows of five pixels. In each of its first two
+cycles it forms the horizontal sums of two rows with the weights for qx, and in the
+third the last row, while the vertical weights for qy scale each row sum. The sum of
+all 25 products fits in 34 bits. Rounding adds 128 and drops eight bits, and the
+result saturates at 24 bits.
+
+Unit interfaces
+---------------
+
+The units exchange the signals below, all in the compute domain and registered at
+the sender unless noted.
+
+=========================  ==================  =====================================
+Signal                     From, to            Meaning
+=========================  ==================  =====================================
+front (config_t)           config, all         register set of the frame at the front
+                                               of the pipeline; changes one cycle
+                                               after frame_start
+configured                 config, pix_in      a register set has been loaded since
+                                               the compute reset
+frame_start, frame_number  pix_in, config,     first beat of an accepted frame and
+                           capture, fifo       its number
+record_valid, record       peak finder, fifo   one spot record of a find frame
+find_done, find_frame      peak finder, fifo   last record of a find frame has been
+                                               sent; the FIFO then writes the trailer
+capture_done               capture, fifo       capture of the current extract frame
+                                               has finished
+spot_valid, spot, spot_    fifo, capture       head spot of the list being taken, its
+last, spot_stale                               last flag, and whether its frame's
+                                               capture has finished
+spot_pop                   capture, fifo       head spot taken (one a cycle)
+result_push, result_status capture, queue      status of the spot just taken
+patch_write, patch         capture, patch      25 pixels, offsets and frame tag
+                           buffer
+patch_free                 patch buffer,       an entry is free
+                           capture
+result_room                queue, capture      the result queue can take an entry
+count pulses               all, config         one-cycle increments of the counters
+=========================  ==================  =====================================
+
+The extractor copies the weights from ``front`` when it takes the first patch of a
+new frame. A patch of frame F is therefore measured with F's weights, provided that
+``res_tready`` is not held low for longer than a frame gap.
+
+Memories
+--------
+
+===========  ===============================  =====  ====================  =============
+Role         Macro                            Count  Size (um)             Schedule
+===========  ===============================  =====  ====================  =============
+raw rows     RM_IHPSG13_1P_256x48_c2_bm_bist  4      596.48 x 118.78       read even,
+                                                                           write odd
+responses    RM_IHPSG13_1P_256x64_c2_bm_bist  2      784.48 x 118.78       read even,
+                                                                           write odd
+record FIFO  RM_IHPSG13_2P_256x32_c2_bm_bist  1      702.83 x 136.97       write port A,
+                                                                           read port B
+===========  ===============================  =====  ====================  =============
+
+The macros take 0.566 mm2. Each wrapper ties ``A_DLY`` (and ``B_DLY``) to 1 and the
+BIST pins inactive, drives the byte mask to all ones, and holds the memory enable low
+in ``test_mode``. Because the schedule never reads and writes one single-port macro in
+the same cycle, and the FIFO never reads the word that it writes in the same cycle,
+no collision outcome of the macros is relied on.
+
+The read path sets the placement. At the slow corner the clock-to-output is 5.32 ns,
+5.59 ns with the 5% derate. With 0.22 ns of uncertainty and about 0.1 ns of setup,
+that leaves about 1.36 ns from the macro's pin to the register, so every read port
+feeds a register placed against the macro's pin edge, with no logic between them.
+Addresses and write data come from registers and have about 5 ns to spare, part of
+which goes to hold buffers, since the macro inputs need up to 0.85 ns of hold at the
+slow corner.
+
+Clocks, resets and crossings
+----------------------------
+
+The ring domain holds the programmed registers, a committed set and a copy of the
+active set. The compute domain holds the active set. Three crossings join them, each
+a four-phase handshake whose request and acknowledge pass through two-flop
+synchronizers (``sfe_sync``), with the data held stable while the request is high:
+
+* commit offer, ring to compute: the committed set and its frame number. The compute
+  domain copies the set into its active set at the first beat of the named frame and
+  answers with an applied flag.
+* load, ring to compute: after a compute reset, the copy of the active set.
+* snapshot, compute to ring: the counters and status, copied into ring registers at
+  least every 32 ``ring_clk`` cycles.
+
+The set copied in the compute domain comes straight from ring-domain registers that
+cannot change during the transfer, qualified by the synchronized request. Each
+crossing's path is bounded to one compute period (7.27 ns) by a maximum delay, so that
+the data has settled before the synchronized request can use it.
+
+Both resets are asserted asynchronously and released through ``sfe_reset_sync`` in
+their own domain, which ``test_mode`` bypasses. Their minimum length of four
+``ring_clk`` periods (160 ns) covers both synchronizers of every handshake.
+
+Clock gates are ``sg13g2_slgcp_1`` cells inside ``sfe_clock_gate``, with the test
+enable on ``scan_en``. The gated groups are the window and filter (idle between rows
+and frames), the patch entries, the extractor and the active register set.
+
+Scan is full scan, with eight chains: seven on ``clk`` and one on ``ring_clk``. Flops
+are swapped for scan flops after the floorplan and stitched by location after the
+first global placement. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The data flow runs from the raw SRAMs through the window and filter to the response
+SRAMs and peak finder, then to the record FIFO and the south edge, where every stream
+leaves. Every macro has its pins on one long edge, so each faces its logic:
+
+* Two raw SRAMs sit against the north edge with pins facing south and two below them,
+  mirrored, with pins facing north. The channel of about 200 um between the pin edges
+  holds the read registers, the window and the start of the filter.
+* The filter and patch logic lie east of the raw channel, where the window leaves it.
+* The two response SRAMs sit in one row below the raw macros with pins facing south,
+  with the response registers and the peak finder beneath them.
+* The record FIFO sits at the south edge with its pins facing north, between the peak
+  finder and the result pins, with the extractor and result multiplexer beside it.
+* The south edge carries the three streams in the distributor's order, then clocks,
+  resets and scan. The east and west edges carry the halo and ring pins at matching
+  offsets in the southern half, where no macro blocks the edge.
+
+Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails, Metal5 straps,
+which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the
+block's supply pins. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
+per rail, 2.0% is the block's and 1.0% the TopMetal2 grid's.
+
+Sizes and margins
+-----------------
+
+Area. The macros take 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78 + 702.83 x 136.97 um2,
+or 0.566 mm2. The first estimate of the cells is 0.68 mm2. At 54% starting
+utilization the core is (0.566 + 0.68) / 0.54 = 2.31 mm2, which a 3:2 rectangle gives
+as about 1,860 x 1,240 um. The outline is set from the measured area when the RTL is
+frozen.
+
+Line buffer. A row needs 504 cycles of slots against a period of at least 524 cycles.
+The 20 spare cycles absorb the wait for the east halo.
+
+Halo hop. The hop between abutted instances is one cycle from the sender's output flop
+to the receiver's input flop. With the 4.0 ns port budget on both sides, the sender
+has 7.27 - 4.0 = 3.27 ns from its mean clock arrival to the pin, and the receiver
+3.27 ns from the pin to its flop's setup. The margin comes from equal insertion delay
+in both instances, not from added stages.
+
+Ring hop. Each ring pin has an 18 ns budget, so the hop between instances has 36 ns of
+the 39.2 ns that remain of the 40 ns period after 0.8 ns of uncertainty.
+
+Extractor rate. Spots of image row y can only be captured while row y+2 streams in,
+about 500 of every 524 cycles. At one spot per five cycles of frame time, a row period
+brings 105 spots. At three cycles a spot the extractor needs 315 cycles for them, so
+it keeps up, and the patch buffer absorbs the bursts. At five cycles a spot it would
+fall about 4.4 spots behind at every row end.
+
+Sizing parameter. ``PATCH_ENTRIES`` (2 to 6) is set at the first synthesis to bring
+the logic cell count nearest 32,000. The locked cell limit is a ceiling at twice that,
+because synthesis settings alone move the count by half.
+
+Verification
+------------
+
+The reference model (``model/sfe_model.sv``) is untimed SystemVerilog, written from
+the interface document, and is bit-exact on records, results and trailers. The
+self-checking testbench drives the block and both halo neighbours with the row
+stagger, programs it through the ring and compares every output beat with the model.
+Its runs are listed in the testbench's own table in the interface of the project's
+test plan (``tb/README.rst``).
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``sfe`` and ``sfe_pair``. The project's own scripts cover the scan shift simulation,
+the four-state reset simulation, the floorplan and scan targets, flat timing of the
+pair, the Liberty views against the routed block, insertion delay, skew and the
+TopMetal2 spacing.
