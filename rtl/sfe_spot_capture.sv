@@ -1,0 +1,193 @@
+// Spot capture
+
+module sfe_spot_capture (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  sfe_pkg::config_t      front,
+  input  logic [11:0]           frame_height,
+  input  logic                  frame_start,
+
+  // slot position, a cycle before its window
+  input  logic                  slot_valid,
+  input  logic [7:0]            slot_word,
+  input  logic [12:0]           slot_row,
+
+  // raw window, columns 4j-10 to 4j-1
+  input  logic [4:0][9:0][11:0] window,
+
+  // head of the spot list
+  input  logic                  spot_valid,
+  input  logic [31:0]           spot,
+  input  logic                  spot_stale,
+  output logic                  spot_pop,
+
+  // statuses for the result queue
+  input  logic                  result_room,
+  output logic                  result_push,
+  output logic [7:0]            result_status,
+
+  // patches for the extractor
+  input  logic                  patch_free,
+  output logic                  patch_write,
+  output logic [24:0][11:0]     patch_pixels,
+  output logic [2:0]            patch_qx,
+  output logic [2:0]            patch_qy,
+  output logic                  patch_tag,
+
+  output logic                  capture_done,
+
+  // counter increments
+  output logic                  count_spots_measured,
+  output logic                  count_spots_dropped
+);
+
+  import sfe_pkg::*;
+
+  // Take the mode of the frame from its register set; keep the size of the frame whose capture finished
+  logic        start_delayed;
+  logic        active;
+  logic        finishing;
+  logic        window_second;
+  logic        finish;
+  logic [9:0]  finished_width;
+  logic [11:0] finished_height;
+
+  assign finish = window_second && finishing && active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delayed <= 1'b0;
+      active <= 1'b0;
+      patch_tag <= 1'b0;
+      capture_done <= 1'b0;
+      finished_width <= 10'd0;
+      finished_height <= 12'd0;
+    end else begin
+      start_delayed <= frame_start;
+      if (start_delayed && front.mode) begin
+        active <= 1'b1;
+        patch_tag <= !patch_tag;
+      end else if (finish) begin
+        active <= 1'b0;
+      end
+      capture_done <= finish;
+      if (finish) begin
+        finished_width <= front.width;
+        finished_height <= frame_height;
+      end
+    end
+  end
+
+  // Follow the window: live row r takes row r - 2, slot j takes the column group j - 2
+  logic [11:0] cursor_row;
+  logic [7:0]  cursor_group;
+  logic        window_open;
+  logic        window_first;
+  logic [12:0] final_row;
+  logic [7:0]  last_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_row <= 13'd0;
+      last_word <= 8'd0;
+      cursor_row <= 12'd0;
+      cursor_group <= 8'd0;
+      window_open <= 1'b0;
+      window_first <= 1'b0;
+      window_second <= 1'b0;
+      finishing <= 1'b0;
+    end else begin
+      final_row <= 13'(frame_height) + 13'd1;
+      last_word <= front.width[9:2] + 8'd1;
+      window_first <= slot_valid;
+      window_second <= window_first;
+      if (frame_start) begin
+        cursor_row <= 12'd0;
+        cursor_group <= 8'd0;
+        window_open <= 1'b0;
+      end else if (slot_valid && slot_word >= 8'd2 && slot_row >= 13'd2) begin
+        cursor_row <= 12'(slot_row - 13'd2);
+        cursor_group <= slot_word - 8'd2;
+        window_open <= 1'b1;
+      end else if (window_second && window_open) begin
+        cursor_group <= cursor_group + 8'd1;
+        window_open <= 1'b0;
+      end
+      if (slot_valid) begin
+        finishing <= slot_row == final_row && slot_word == last_word;
+      end
+    end
+  end
+
+  // Decide the status of the head spot
+  // Each decision takes the cycle, so a spot that is passed or outside can make the next spot miss its window.
+  logic [9:0]  spot_column;
+  logic [11:0] spot_row;
+  logic [7:0]  spot_group;
+  logic [9:0]  width_used;
+  logic [11:0] height_used;
+  logic        outside;
+  logic        behind;
+  logic        here;
+  logic        decided;
+  logic [7:0]  status;
+
+  assign spot_column = spot[9:0];
+  assign spot_row = spot[21:10];
+  assign spot_group = spot[9:2];
+  assign width_used = spot_stale ? finished_width : front.width;
+  assign height_used = spot_stale ? finished_height : frame_height;
+  assign outside = spot_column >= width_used || spot_row >= height_used;
+  assign behind = spot_row < cursor_row || (spot_row == cursor_row && spot_group < cursor_group);
+  assign here = window_open && spot_row == cursor_row && spot_group == cursor_group;
+
+  always_comb begin
+    decided = 1'b1;
+    status = STATUS_PASSED;
+    if (outside) begin
+      status = STATUS_OUTSIDE;
+    end else if (spot_stale) begin
+      status = STATUS_PASSED;
+    end else if (active && behind) begin
+      status = STATUS_PASSED;
+    end else if (active && here) begin
+      status = patch_free ? STATUS_MEASURED : STATUS_FULL;
+    end else begin
+      decided = 1'b0;
+    end
+  end
+
+  // Take the spot, and copy its window when it is measured
+  // The pop and the patch write go out in the cycle of the decision, so that the next spot can be taken in the
+  // second cycle of the same window.
+  assign spot_pop = spot_valid && decided && result_room;
+  assign patch_write = spot_pop && status == STATUS_MEASURED;
+  assign patch_qx = spot[24:22];
+  assign patch_qy = spot[27:25];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      for (int k = 0; k < 5; k++) begin
+        patch_pixels[i*5+k] = window[i][32'(spot[1:0]) + k];
+      end
+    end
+  end
+
+  // Push the status a cycle later
+  always_ff @(posedge clk) begin
+    result_status <= status;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_push <= 1'b0;
+      count_spots_measured <= 1'b0;
+      count_spots_dropped <= 1'b0;
+    end else begin
+      result_push <= spot_pop;
+      count_spots_measured <= patch_write;
+      count_spots_dropped <= spot_pop && status != STATUS_MEASURED;
+    end
+  end
+
+endmodule
