@@ -1,0 +1,12 @@
+# Tool commands for the make flow
+
+THREADS ?= 4
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE_RUN = tools/eqcheck.sh
