@@ -116,8 +116,11 @@ next ``pix_tuser``, is *skipped*. It adds one to ``frames_skipped``, sends no ha
 and produces no output beat. Beats outside a frame are ignored. A ``pix_tuser``
 beat that arrives before the current frame's H rows are complete closes that frame
 with the rows that were complete. Its height for filtering, peaks and capture is then
-that count, the partial row is dropped, ``row_errors`` counts one, and the new frame
-is skipped.
+that count, ``row_errors`` counts one, and the new frame is skipped. When the close
+comes at a row boundary the closed frame's outputs are exact. When it comes inside a
+row, the pixels of that partial row already taken still reach the responses of the
+two rows above it, so records and results of the frame's last two rows are not
+specified.
 
 Row timing between stripes
 --------------------------
@@ -342,15 +345,21 @@ flag.
 Spots are captured in raster order of (y, x) as the image streams in. A spot of row y
 can only be captured while row y+2 streams in. The capture can take at most two
 spots whose columns fall in one group of four (x div 4 equal) in one row. The patch
-buffer holds ``PATCH_ENTRIES`` windows (4 in this design) and the extractor needs
+buffer holds ``PATCH_ENTRIES`` windows (2 in this design) and the extractor needs
 three cycles a spot, so that a list of one spot per five cycles of frame time, in
 bursts of at most ``PATCH_ENTRIES`` spots, is measured in full.
+
+The capture decides one list entry a cycle, and a window stays for two cycles. A
+spot that is passed or outside the frame also takes its cycle, so the spot right
+behind it can miss its window when both fall in one column group. Such a spot is
+then reported as *passed*. A list in raster order with at most two spots a group,
+such as a find-mode output, never meets this.
 
 A spot that is not measured is dropped from the list at once, its status waits in a
 16-entry result queue, and it never blocks the spots behind it. When that queue is
 full, the capture takes no spot from the list until an entry is free.
 
-``res_tready`` may stay low for at most 5 x PATCH_ENTRIES cycles (20 cycles) at a time
+``res_tready`` may stay low for at most 5 x PATCH_ENTRIES cycles (10 cycles) at a time
 without a spot of a list of one spot per five cycles being reported as *patch
 buffer full*.
 
@@ -525,7 +534,7 @@ Two-instance level
 (east), joined directly by their halo links and the ring. Each instance's stream,
 scan, outer halo and outer ring ports appear at the pair's boundary with the prefix
 ``s0_`` or ``s1_``. ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``
-and ``test_mode`` are shared. Every pair port is registered in rows along the pair's
+and ``test_mode`` are common to both instances. Every pair port is registered in rows along the pair's
 edges, as the chip's distributor and collector would be, so each stream has one more
 cycle of latency. The streams with ready (``s0_spot``, ``s0_res`` and the same for
 ``s1``) pass through a register slice with registered ``tready`` on both sides, and

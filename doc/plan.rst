@@ -288,7 +288,12 @@ fall about 4.4 spots behind at every row end.
 
 Sizing parameter. ``PATCH_ENTRIES`` (2 to 6) is set at the first synthesis to bring
 the logic cell count nearest 32,000. The locked cell limit is a ceiling at twice that,
-because synthesis settings alone move the count by half.
+because synthesis settings alone move the count by half. The first synthesis of the
+whole block gave 38,183 logic cells (buffers and ties aside) with two entries and
+40,347 with six, about 280 cells an entry (runs table, first synthesis). Two entries
+come nearest, and the planned size is corrected to about 38,000 logic cells rather
+than cutting function to reach 32,000. The filter (about 10,900 cells) and the
+extractor (about 9,000) are the largest units.
 
 Verification
 ------------

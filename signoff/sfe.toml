@@ -1,0 +1,70 @@
+# murun-SFE block sign-off configuration
+
+include = "signoff/sfe.limits.toml"
+design = "designs/sfe.json"
+
+[files]
+synth = "build/sfe/synth.v"
+def = "build/sfe/place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe.sdc"]
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted at once, released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
+
+# Handshakes between the ring and compute domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.offer", "u_ring_node.withdraw", "u_ring_node.load_grant", "u_ring_node.snapshot_request"]
+to = ["u_config.u_sync.stage1"]
+reason = "ring-domain requests of the commit, load and snapshot handshakes, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.compute_alive", "u_config.applied", "u_config.withdrawn", "u_config.load_request", "u_config.snapshot_ack"]
+to = ["u_ring_node.u_sync.stage1"]
+reason = "compute-domain answers of the handshakes, into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.committed", "u_ring_node.commit_frame", "u_ring_node.active_copy"]
+reason = "register sets held stable by the ring domain while the synchronized offer or load grant that qualifies them is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot_counters", "u_config.snapshot_last_frame", "u_config.snapshot_frame_accepted", "u_config.snapshot_configured"]
+reason = "snapshot words held stable by the compute domain while the synchronized snapshot acknowledge that qualifies them is high"
