@@ -11,7 +11,7 @@ OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan place check-floorplan early eqcheck clean-flow
+.PHONY: synth floorplan place check-floorplan early equivalence clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
@@ -49,7 +49,7 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
 
 # Equivalence of the placed netlist, after scan, with the RTL
-eqcheck: $(BUILD)/place.def
+equivalence: $(BUILD)/place.def
 	$(EQUIVALENCE_RUN) $(DESIGN) $(BUILD) $(THREADS) $(RTL_FILES)
 
 clean-flow:
