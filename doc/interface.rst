@@ -448,27 +448,27 @@ given are not specified.
 
 Read-only registers:
 
-=======  ===============  =========================================================
-Address  Name             Fields
-=======  ===============  =========================================================
-0x00     ID               0x5FE00001
-0x10     COMMIT_STATUS    bits 1:0 state of the last accepted commit (0 none,
-                          1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
-                          number, bit 16 the last commit or cancel was refused
-0x11     ACTIVE_FRAME     bits 7:0 frame number of the commit last applied
-0x12     STATUS           bits 7:0 number of the last accepted frame, bit 8 a frame
-                          has been accepted since the compute reset, bit 9 the
-                          compute domain is configured
-0x20     FRAMES_ACCEPTED  bits 15:0
-0x21     FRAMES_SKIPPED   bits 15:0
-0x22     ROW_ERRORS       bits 15:0
-0x23     HALO_WEST_MISSES bits 15:0
-0x24     HALO_EAST_MISSES bits 15:0
-0x25     RECORDS_DROPPED  bits 15:0
-0x26     SPOTS_MEASURED   bits 15:0
-0x27     SPOTS_DROPPED    bits 15:0, spots with any status but measured
-0x28     LISTS_DISCARDED  bits 15:0
-=======  ===============  =========================================================
+=======  =================  =========================================================
+Address  Name               Fields
+=======  =================  =========================================================
+0x00     ID                 0x5FE00001
+0x10     COMMIT_STATUS      bits 1:0 state of the last accepted commit (0 none,
+                            1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
+                            number, bit 16 the last commit or cancel was refused
+0x11     ACTIVE_FRAME       bits 7:0 frame number of the commit last applied
+0x12     STATUS             bits 7:0 number of the last accepted frame, bit 8 a frame
+                            has been accepted since the compute reset, bit 9 the
+                            compute domain is configured
+0x20     FRAMES_ACCEPTED    bits 15:0
+0x21     FRAMES_SKIPPED     bits 15:0
+0x22     ROW_ERRORS         bits 15:0
+0x23     HALO_WEST_MISSES   bits 15:0
+0x24     HALO_EAST_MISSES   bits 15:0
+0x25     RECORDS_DROPPED    bits 15:0
+0x26     SPOTS_MEASURED     bits 15:0
+0x27     SPOTS_DROPPED      bits 15:0, spots with any status but measured
+0x28     LISTS_DISCARDED    bits 15:0
+=======  =================  =========================================================
 
 Counters count in the compute domain, wrap at 2^16, and are cleared by ``rst_n``.
 The registers 0x12 to 0x28 are snapshots that the ring domain refreshes at least

@@ -143,33 +143,33 @@ Unit interfaces
 The units exchange the signals below, all in the compute domain and registered at
 the sender unless noted.
 
-=========================  ==================  =====================================
-Signal                     From, to            Meaning
-=========================  ==================  =====================================
-front (config_t)           config, all         register set of the frame at the front
-                                               of the pipeline; changes one cycle
-                                               after frame_start
-configured                 config, pix_in      a register set has been loaded since
-                                               the compute reset
-frame_start, frame_number  pix_in, config,     first beat of an accepted frame and
-                           capture, fifo       its number
-record_valid, record       peak finder, fifo   one spot record of a find frame
-find_done, find_frame      peak finder, fifo   last record of a find frame has been
-                                               sent; the FIFO then writes the trailer
-capture_done               capture, fifo       capture of the current extract frame
-                                               has finished
-spot_valid, spot, spot_    fifo, capture       head spot of the list being taken, its
-last, spot_stale                               last flag, and whether its frame's
-                                               capture has finished
-spot_pop                   capture, fifo       head spot taken (one a cycle)
-result_push, result_status capture, queue      status of the spot just taken
-patch_write, patch         capture, patch      25 pixels, offsets and frame tag
-                           buffer
-patch_free                 patch buffer,       an entry is free
-                           capture
-result_room                queue, capture      the result queue can take an entry
-count pulses               all, config         one-cycle increments of the counters
-=========================  ==================  =====================================
+===========================  ==================  =====================================
+Signal                       From, to            Meaning
+===========================  ==================  =====================================
+front (config_t)             config, all         register set of the frame at the front
+                                                 of the pipeline; changes one cycle
+                                                 after frame_start
+configured                   config, pix_in      a register set has been loaded since
+                                                 the compute reset
+frame_start, frame_number    pix_in, config,     first beat of an accepted frame and
+                             capture, fifo       its number
+record_valid, record         peak finder, fifo   one spot record of a find frame
+find_done, find_frame        peak finder, fifo   last record of a find frame has been
+                                                 sent; the FIFO then writes the trailer
+capture_done                 capture, fifo       capture of the current extract frame
+                                                 has finished
+spot_valid, spot             fifo, capture       head spot of the list being taken
+spot_last, spot_stale        fifo, capture       its last flag, and whether its
+                                                 frame's capture has finished
+spot_pop                     capture, fifo       head spot taken (one a cycle)
+result_push, result_status   capture, queue      status of the spot just taken
+patch_write, patch           capture, patch      25 pixels, offsets and frame tag
+                             buffer
+patch_free                   patch buffer,       an entry is free
+                             capture
+result_room                  queue, capture      the result queue can take an entry
+count pulses                 all, config         one-cycle increments of the counters
+===========================  ==================  =====================================
 
 The extractor copies the weights from ``front`` when it takes the first patch of a
 new frame. A patch of frame F is therefore measured with F's weights, provided that

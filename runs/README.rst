@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slacks are
+at the slow corner in ns, with scan flops, clock gates, the 5% derate and the setup
+uncertainty. Hold, overflow and DRC columns stay empty until the run reaches the
+stage that measures them. Area is the cell area without macros, in um2. The record
+of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `First synthesis <r01_first_synthesis.rst>`_, PATCH_ENTRIES 4
+     - 36a864b (RTL before the parameter change)
+     - synthesis
+     - -0.88 (no wires)
+     - -33.6
+     -
+     -
+     -
+     - 750,946
+   * - `Trial placement <r02_trial_placement.rst>`_, PATCH_ENTRIES 4
+     - 36a864b (RTL before the parameter change)
+     - global placement and repair
+     - +0.702
+     - 0
+     -
+     -
+     -
+     - 931,517
+   * - `Trial placement <r02_trial_placement.rst>`_, PATCH_ENTRIES 2
+     - 09b4929
+     - global placement and repair
+     - +0.879
+     - 0
+     -
+     -
+     -
+     - 884,589
