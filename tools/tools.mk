@@ -10,3 +10,6 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE_RUN = tools/eqcheck.sh
+
+# Synthesis of the pair, each stripe a black box
+SYNTHESIZE_PAIR = gatesyn tools/synth_pair.tcl
