@@ -54,3 +54,32 @@ equivalence: $(BUILD)/place.def
 
 clean-flow:
 	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/reports
+
+# Pair level
+PAIR_BUILD := build/sfe_pair
+PAIR_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfe_pair.json'))['files']))")
+PAIR_SDC := constraints/sfe_pair.sdc
+STRIPE_VIEWS ?= build/sfe
+
+.PHONY: synth-pair floorplan-pair early-pair
+
+synth-pair: $(PAIR_BUILD)/synth.v
+floorplan-pair: $(PAIR_BUILD)/floorplan.def
+
+# Pair synthesis
+$(PAIR_BUILD)/synth.v: $(PAIR_RTL_FILES) $(PAIR_SDC) tools/synth.tcl tools/synth_pair.tcl
+	@mkdir -p $(PAIR_BUILD)/reports
+	@echo "synth: sfe_pair into $(PAIR_BUILD)"
+	$(SYNTHESIZE_PAIR) sfe_pair $(PAIR_BUILD) $(PAIR_SDC) $(THREADS) $(PAIR_RTL_FILES) > $(PAIR_BUILD)/synth.log 2>&1 || (tail -20 $(PAIR_BUILD)/synth.log; false)
+	@grep -h '^synthesis:' $(PAIR_BUILD)/synth.log
+	@python3 scripts/count_cells.py $(PAIR_BUILD)/synth.v | tee $(PAIR_BUILD)/reports/synth_count.txt
+
+# Pair outline, abutted stripes, boundary rows, pins and power grid, from the stripe's abstract in STRIPE_VIEWS
+$(PAIR_BUILD)/floorplan.def: $(PAIR_BUILD)/synth.v $(PAIR_SDC) flow/lib/flow.tcl $(wildcard flow/sfe_pair/*.tcl) $(STRIPE_VIEWS)/sfe.lef
+	@echo "floorplan: sfe_pair into $(PAIR_BUILD)"
+	FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT) flow/sfe_pair/floorplan.tcl > $(PAIR_BUILD)/floorplan.log 2>&1 || (tail -20 $(PAIR_BUILD)/floorplan.log; false)
+	@grep -h '^floorplan:\|^pins:\|^pdn:' $(PAIR_BUILD)/floorplan.log
+
+# Constraints and exceptions on the synthesized pair
+early-pair: $(PAIR_BUILD)/synth.v
+	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
