@@ -8,14 +8,21 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC := constraints/$(DESIGN).sdc
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+PYTHON_EXE ?= python3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan place check-floorplan early equivalence clean-flow
+.PHONY: synth floorplan place cts route final gds views check-floorplan early equivalence clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def
+cts: $(BUILD)/cts.def
+route: $(BUILD)/route.def
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
 # Synthesis
 $(BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
@@ -39,6 +46,42 @@ $(BUILD)/place.def: $(BUILD)/floorplan.def flow/$(DESIGN)/place.tcl
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# Clock trees, timing repair against the built trees
+$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl
+	@echo "cts: $(DESIGN) into $(BUILD)"
+	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
+	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
+
+# Global routing, repair, antennas, detailed routing and fill
+$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl
+	@echo "route: $(DESIGN) into $(BUILD)"
+	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
+	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
+
+# Final database, netlists, constraints, parasitics and timing
+$(BUILD)/final.def: $(BUILD)/route.def flow/$(DESIGN)/finish.tcl
+	@echo "final: $(DESIGN) into $(BUILD)"
+	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
+	@grep -h '^flow: .*WNS' $(BUILD)/final.log
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture_final.log 2>&1
+
+# Layout stream of the final DEF with the cells' and SRAMs' layouts
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	GDS_TOP=$(DESIGN) GDS_DEF=$(BUILD)/final.def GDS_OUT=$@ $(PYTHON_EXE) scripts/merge_gds.py > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
+
+# Abstract and timing views, one corner a session, from the SDC without clock port drivers
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
+$(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
+$(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
+$(BUILD)/views/$(DESIGN)_fast_1p32V_m40C.lib: VIEW_CORNER = fast
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final.def flow/$(DESIGN)/views.tcl
+	@mkdir -p $(BUILD)/views
+	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) $(LAYOUT) flow/$(DESIGN)/views.tcl > $(BUILD)/views/$(VIEW_CORNER).log 2>&1 \
+		|| (tail -20 $(BUILD)/views/$(VIEW_CORNER).log; false)
+	@grep -h '^views:' $(BUILD)/views/$(VIEW_CORNER).log
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/place.def
 	CHECK_DEF=$(BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt | grep '^check:'
@@ -53,7 +96,7 @@ equivalence: $(BUILD)/place.def
 	$(EQUIVALENCE_RUN) $(DESIGN) $(BUILD) $(THREADS) $(RTL_FILES)
 
 clean-flow:
-	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/reports
+	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views
 
 # Pair level
 PAIR_BUILD := build/sfe_pair
@@ -83,3 +126,40 @@ $(PAIR_BUILD)/floorplan.def: $(PAIR_BUILD)/synth.v $(PAIR_SDC) flow/lib/flow.tcl
 # Constraints and exceptions on the synthesized pair
 early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
+
+# Checks of every landing, the README's test command
+CI_STEPS := ci-bench ci-bench-pair reset-x place check-floorplan scan-shift equivalence early early-pair
+CI_OUT := build/ci
+
+.PHONY: ci ci-bench ci-bench-pair
+
+ci-bench:
+	signoff run signoff/sfe.toml --only lock,design,bench --out $(CI_OUT)/sfe
+
+ci-bench-pair:
+	signoff run signoff/sfe_pair.toml --only lock,design,bench --out $(CI_OUT)/sfe_pair
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Scan shift and reset simulations
+NETLIST ?= $(BUILD)/place.v
+CHAIN_REPORT ?= $(BUILD)/place.log
+SCAN_BUILD := build/scan
+RESET_BUILD := build/resetx
+
+.PHONY: scan-shift reset-x
+
+# Shift a pattern through every chain of NETLIST and hold the lengths to the traced ones
+scan-shift:
+	tools/scan_shift.sh $(NETLIST) $(SCAN_BUILD) $(THREADS) $(CHAIN_REPORT)
+
+# Reset the RTL from an unknown state and watch its control outputs
+reset-x:
+	tools/reset_x.sh $(RESET_BUILD) $(THREADS) $(RTL_FILES)
