@@ -229,14 +229,17 @@ module sfe_config (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_ack <= 1'b0;
-      snapshot_counters <= '0;
-      snapshot_last_frame <= 8'd0;
-      snapshot_frame_accepted <= 1'b0;
-      snapshot_configured <= 1'b0;
     end else if (!snapshot_request_sync) begin
       snapshot_ack <= 1'b0;
     end else if (!snapshot_ack) begin
       snapshot_ack <= 1'b1;
+    end
+  end
+
+  // Hold the snapshot data through a compute reset, because the ring may still be
+  // copying it on an acknowledge that it has not yet seen fall.
+  always_ff @(posedge clk) begin
+    if (snapshot_request_sync && !snapshot_ack) begin
       snapshot_counters <= counters;
       snapshot_last_frame <= last_frame;
       snapshot_frame_accepted <= frame_accepted;
