@@ -60,9 +60,23 @@
     "inc": [
       "tb"
     ],
-    "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=find +seed=1",
+      "+test=extract +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=list_faults +seed=1",
+      "+test=ring +seed=1",
+      "+test=mode_change +seed=1",
+      "+test=reset_compute +seed=1",
+      "+test=reset_ring +seed=1",
+      "+test=frame_end +seed=1",
+      "+test=halo_misses +seed=1",
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sfe_model.sv",

@@ -56,12 +56,19 @@
     "top": "sfe_pair_tb",
     "files": [
       "model/sfe_model.sv",
+      "tb/sfe_pair_tb_pkg.sv",
       "tb/sfe_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "seconds": 10,
+    "plusargs": [
+      "+test=find",
+      "+test=extract",
+      "+test=commit",
+      "+test=ring",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sfe_model.sv",

@@ -409,7 +409,8 @@ Opcode  Name     Action
 ======  =======  ==============================================================
 0       none     passed on unchanged but for the hop count
 1       read     the data bytes are replaced by the register's value; an
-                 unknown address reads 0; a broadcast read is not answered
+                 unknown address reads 0; a broadcast read is passed on
+                 unchanged, without the acknowledged bit
 2       write    the data is written to a programmed register; a write to any
                  other address is refused
 3       commit   data bits 7:0 name a frame F; see Register sets
@@ -488,6 +489,9 @@ the last accepted frame ((F - last) mod 256 in 2 to 127). An accepted commit cop
 the programmed registers into a committed set, which does not change until the commit
 has been applied or cancelled. Otherwise the commit is refused and changes nothing.
 For 32 ``ring_clk`` cycles after ``ring_rst_n`` is released, every commit is refused.
+The ring domain learns of an accepted frame from the ``STATUS`` snapshot, up to 32
+``ring_clk`` cycles (1.28 us) after the frame's first beat. A commit within that time
+is judged against the frame before.
 
 The committed set takes effect at the first accepted frame numbered F: the pixel
 input, filter, peak finder and capture use it from that frame's first beat, and the

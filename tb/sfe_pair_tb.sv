@@ -1,0 +1,1258 @@
+// murun-SFE pair testbench
+
+module sfe_pair_tb;
+
+  import sfe_model_pkg::*;
+  import sfe_pair_tb_pkg::*;
+
+  localparam realtime WATCHDOG_NS = 3_000_000.0;
+  localparam real RESET_NS = 200.0;
+  localparam int ERROR_LIMIT = 40;
+  localparam int DRAIN_CYCLES = 60000;
+  localparam int QUIET_CYCLES = 400;
+  localparam int COMMIT_SETTLE = 64;
+  localparam int SNAPSHOT_SETTLE = 80;
+  localparam int RING_TIMEOUT = 40;
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  pair_random rng;
+  pair_random ready_rng;
+  int errors = 0;
+
+  // Common pins
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic test_mode;
+
+  // Pins of each stripe
+  logic [31:0] pix_tdata [STRIPES];
+  logic pix_tvalid [STRIPES];
+  logic pix_tuser [STRIPES];
+  logic pix_tlast [STRIPES];
+  logic [31:0] spot_tdata [STRIPES];
+  logic spot_tvalid [STRIPES];
+  logic spot_tlast [STRIPES];
+  logic spot_tready [STRIPES];
+  logic [31:0] res_tdata [STRIPES];
+  logic res_tvalid [STRIPES];
+  logic res_tlast [STRIPES];
+  logic res_tready [STRIPES];
+  logic [7:0] scan_in [STRIPES];
+  logic [7:0] scan_out [STRIPES];
+
+  // Outer edges
+  logic [35:0] west_halo_in_data;
+  logic west_halo_in_valid;
+  logic west_halo_in_start;
+  logic [35:0] west_halo_out_data;
+  logic west_halo_out_valid;
+  logic west_halo_out_start;
+  logic [35:0] east_halo_in_data;
+  logic east_halo_in_valid;
+  logic east_halo_in_start;
+  logic [35:0] east_halo_out_data;
+  logic east_halo_out_valid;
+  logic east_halo_out_start;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic ring_in_sop;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic ring_out_sop;
+
+  sfe_pair dut (
+    .s0_pix_tdata        (pix_tdata[0]),
+    .s0_pix_tvalid       (pix_tvalid[0]),
+    .s0_pix_tuser        (pix_tuser[0]),
+    .s0_pix_tlast        (pix_tlast[0]),
+    .s0_spot_tdata       (spot_tdata[0]),
+    .s0_spot_tvalid      (spot_tvalid[0]),
+    .s0_spot_tlast       (spot_tlast[0]),
+    .s0_spot_tready      (spot_tready[0]),
+    .s0_res_tdata        (res_tdata[0]),
+    .s0_res_tvalid       (res_tvalid[0]),
+    .s0_res_tlast        (res_tlast[0]),
+    .s0_res_tready       (res_tready[0]),
+    .s1_pix_tdata        (pix_tdata[1]),
+    .s1_pix_tvalid       (pix_tvalid[1]),
+    .s1_pix_tuser        (pix_tuser[1]),
+    .s1_pix_tlast        (pix_tlast[1]),
+    .s1_spot_tdata       (spot_tdata[1]),
+    .s1_spot_tvalid      (spot_tvalid[1]),
+    .s1_spot_tlast       (spot_tlast[1]),
+    .s1_spot_tready      (spot_tready[1]),
+    .s1_res_tdata        (res_tdata[1]),
+    .s1_res_tvalid       (res_tvalid[1]),
+    .s1_res_tlast        (res_tlast[1]),
+    .s1_res_tready       (res_tready[1]),
+    .clk                 (clk),
+    .ring_clk            (ring_clk),
+    .rst_n               (rst_n),
+    .ring_rst_n          (ring_rst_n),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .s0_scan_in          (scan_in[0]),
+    .s0_scan_out         (scan_out[0]),
+    .s1_scan_in          (scan_in[1]),
+    .s1_scan_out         (scan_out[1]),
+    .s0_halo_w_in_data   (west_halo_in_data),
+    .s0_halo_w_in_valid  (west_halo_in_valid),
+    .s0_halo_w_in_start  (west_halo_in_start),
+    .s0_halo_w_out_data  (west_halo_out_data),
+    .s0_halo_w_out_valid (west_halo_out_valid),
+    .s0_halo_w_out_start (west_halo_out_start),
+    .s0_ring_in_data     (ring_in_data),
+    .s0_ring_in_valid    (ring_in_valid),
+    .s0_ring_in_sop      (ring_in_sop),
+    .s1_halo_e_out_data  (east_halo_out_data),
+    .s1_halo_e_out_valid (east_halo_out_valid),
+    .s1_halo_e_out_start (east_halo_out_start),
+    .s1_halo_e_in_data   (east_halo_in_data),
+    .s1_halo_e_in_valid  (east_halo_in_valid),
+    .s1_halo_e_in_start  (east_halo_in_start),
+    .s1_ring_out_data    (ring_out_data),
+    .s1_ring_out_valid   (ring_out_valid),
+    .s1_ring_out_sop     (ring_out_sop)
+  );
+
+  // Edge counters
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Bench state
+  bit checks_on = 0;
+  pair_frame frames[$];
+  expected_beat_t expected[STRIPES][$];
+  expected_halo_t expected_west_halo[$];
+  expected_halo_t expected_east_halo[$];
+  bit [32:0] list_beats[STRIPES][$];
+  bit list_gaps = 0;
+  bit spot_presented[STRIPES];
+  bit spot_taken[STRIPES];
+  int ready_low_max = 0;
+  int ready_high_min = 1;
+  int ready_high_max = 1;
+  int ready_left[STRIPES];
+  bit ready_level[STRIPES];
+  bit result_waiting[STRIPES];
+  bit [31:0] result_held_data[STRIPES];
+  bit result_held_last[STRIPES];
+  int result_beats[STRIPES];
+  longint last_beat[STRIPES];
+  int started_frames[STRIPES];
+  longint pixel_cycles = 0;
+  longint pixels_matched = 0;
+  longint halo_lag_low = 1000;
+  longint halo_lag_high = 0;
+  bit [31:0] programmed[STRIPES][REGISTER_COUNT];
+  longint ring_seen_cycle[$];
+  bit [8:0] ring_seen_byte[$];
+
+  // Report a failure
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("[%0t] ERROR %s", $realtime, message);
+    if (errors == ERROR_LIMIT) $display("[%0t] further errors are counted, not printed", $realtime);
+  endfunction
+
+  // Name the fields of a result stream word
+  function automatic string describe(bit [31:0] word, bit last);
+    if (last || word[31:30] == 2'b11) begin
+      return $sformatf("%h (trailer: count %0d frame %0d overflow %0d)", word, word[20:0], word[28:21], word[29]);
+    end
+    if (word[31:30] == 2'b10) return $sformatf("%h (status %h intensity %0d)", word, word[31:24], word[23:0]);
+    return $sformatf("%h (record: x %0d y %0d qx %0d qy %0d)", word, spot_x(word), spot_y(word), spot_qx(word),
+                     spot_qy(word));
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) wait_cycles(1);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+    #0.1;
+  endtask
+
+  // Check the result streams
+  function automatic bit next_ready(int stripe);
+    if (ready_low_max == 0) return 1'b1;
+    if (ready_left[stripe] == 0) begin
+      ready_level[stripe] = !ready_level[stripe];
+      if (ready_level[stripe]) ready_left[stripe] = ready_rng.range(ready_high_min, ready_high_max);
+      else ready_left[stripe] = ready_rng.range(1, ready_low_max);
+    end
+    ready_left[stripe]--;
+    return ready_level[stripe];
+  endfunction
+
+  function automatic void take_result(int stripe, bit [31:0] data, bit last);
+    expected_beat_t beat;
+    pair_frame frame;
+    result_beats[stripe]++;
+    if (expected[stripe].size() == 0) begin
+      fail($sformatf("stripe %0d: result beat %s with none expected", stripe, describe(data, last)));
+      return;
+    end
+    beat = expected[stripe].pop_front();
+    frame = frames[beat.frame_index];
+    if (data !== beat.data || last !== beat.last) begin
+      frame.mismatches++;
+      fail($sformatf("stripe %0d frame %0d beat %0d (%s): expected %s last %0d, got %s last %0d", stripe,
+                     frame.number, frame.beats_checked[stripe], beat.what, describe(beat.data, beat.last), beat.last,
+                     describe(data, last), last));
+    end
+    frame.beats_checked[stripe]++;
+    if (beat.last) begin
+      $display("[%0t] frame %0d (%s) stripe %0d: %0d beats checked, %0d mismatches in the frame so far", $realtime,
+               frame.number, frame.name, stripe, frame.beats_checked[stripe], frame.mismatches);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    for (int s = 0; s < STRIPES; s++) begin
+      bit ready;
+      if (checks_on && rst_n && result_waiting[s]) begin
+        if (res_tvalid[s] !== 1'b1 || res_tdata[s] !== result_held_data[s] || res_tlast[s] !== result_held_last[s]) begin
+          fail($sformatf("stripe %0d: res beat %s changed or withdrawn before it was taken (now valid %b data %h)", s,
+                         describe(result_held_data[s], result_held_last[s]), res_tvalid[s], res_tdata[s]));
+        end
+      end
+      ready = next_ready(s);
+      res_tready[s] = ready;
+      result_waiting[s] = 1'b0;
+      if (!checks_on || !rst_n) continue;
+      if (res_tvalid[s] === 1'b1) begin
+        if (ready) begin
+          take_result(s, res_tdata[s], res_tlast[s]);
+        end else begin
+          result_waiting[s] = 1'b1;
+          result_held_data[s] = res_tdata[s];
+          result_held_last[s] = res_tlast[s];
+        end
+      end else if (res_tvalid[s] !== 1'b0) begin
+        fail($sformatf("stripe %0d: res_tvalid is %b", s, res_tvalid[s]));
+      end
+    end
+  end
+
+  // Drive the spot lists
+  always @(negedge clk) begin
+    for (int s = 0; s < STRIPES; s++) begin
+      if (spot_taken[s]) void'(list_beats[s].pop_front());
+      spot_taken[s] = 1'b0;
+      if (list_beats[s].size() > 0 && (spot_presented[s] || !list_gaps || rng.range(0, 3) != 0)) begin
+        spot_tdata[s] = list_beats[s][0][31:0];
+        spot_tlast[s] = list_beats[s][0][32];
+        spot_tvalid[s] = 1'b1;
+        spot_presented[s] = spot_tready[s] !== 1'b1;
+        spot_taken[s] = spot_tready[s] === 1'b1;
+      end else begin
+        spot_tdata[s] = rng.word();
+        spot_tlast[s] = rng.word() % 2;
+        spot_tvalid[s] = 1'b0;
+        spot_presented[s] = 1'b0;
+      end
+    end
+  end
+
+  // Check the outer halo outputs
+  function automatic void check_halo(string port, logic valid, logic [35:0] data, logic start,
+                                     ref expected_halo_t queue[$]);
+    expected_halo_t beat;
+    longint lag;
+    if (valid === 1'b1) begin
+      if (queue.size() == 0) begin
+        fail($sformatf("%s: valid with no row to send (data %h start %b)", port, data, start));
+        return;
+      end
+      beat = queue.pop_front();
+      lag = cycle - beat.reference_cycle;
+      if (lag < halo_lag_low) halo_lag_low = lag;
+      if (lag > halo_lag_high) halo_lag_high = lag;
+      if (lag < HALO_OUT_EARLIEST || lag > HALO_OUT_LATEST) begin
+        fail($sformatf("%s: frame %0d row %0d sent %0d cycles after its stream beat, expected %0d to %0d", port,
+                       frames[beat.frame_index].number, beat.row, lag, HALO_OUT_EARLIEST, HALO_OUT_LATEST));
+      end
+      if (data !== beat.data || start !== beat.start) begin
+        fail($sformatf("%s: frame %0d row %0d expected data %h start %b, got %h start %b", port,
+                       frames[beat.frame_index].number, beat.row, beat.data, beat.start, data, start));
+      end
+    end else if (valid !== 1'b0) begin
+      fail($sformatf("%s: valid is %b", port, valid));
+    end else if (queue.size() > 0 && cycle - queue[0].reference_cycle > HALO_OUT_LATEST) begin
+      beat = queue.pop_front();
+      fail($sformatf("%s: frame %0d row %0d not sent within %0d cycles", port, frames[beat.frame_index].number,
+                     beat.row, HALO_OUT_LATEST));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (checks_on && rst_n) begin
+      check_halo("s0_halo_w_out", west_halo_out_valid, west_halo_out_data, west_halo_out_start, expected_west_halo);
+      check_halo("s1_halo_e_out", east_halo_out_valid, east_halo_out_data, east_halo_out_start, expected_east_halo);
+      for (int s = 0; s < STRIPES; s++) begin
+        if (scan_out[s] !== 8'd0) fail($sformatf("s%0d_scan_out is %h in functional use", s, scan_out[s]));
+      end
+    end
+  end
+
+  // Check outputs in reset
+  always @(negedge clk) begin
+    if (!rst_n && cycle > 4) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        if (res_tvalid[s] !== 1'b0 || spot_tready[s] !== 1'b0) begin
+          fail($sformatf("stripe %0d: res_tvalid %b spot_tready %b while rst_n is low", s, res_tvalid[s], spot_tready[s]));
+        end
+      end
+      if (west_halo_out_valid !== 1'b0 || east_halo_out_valid !== 1'b0) fail("outer halo valid while rst_n is low");
+    end
+  end
+
+  // Collect the ring output
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n && ring_cycle > 4) begin
+      if (ring_out_valid !== 1'b0) fail("s1_ring_out_valid high while ring_rst_n is low");
+    end else if (checks_on) begin
+      if (ring_out_valid === 1'b1) begin
+        ring_seen_cycle.push_back(ring_cycle);
+        ring_seen_byte.push_back({ring_out_sop, ring_out_data});
+      end else if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("s1_ring_out_valid is %b", ring_out_valid));
+      end
+    end
+  end
+
+  // Send one ring packet
+  task automatic ring_packet(bit [7:0] transmit[8], output bit [7:0] receive[8], input string what);
+    longint start;
+    @(negedge ring_clk);
+    start = ring_cycle;
+    for (int k = 0; k < 8; k++) begin
+      if (k > 0) @(negedge ring_clk);
+      ring_in_data = transmit[k];
+      ring_in_valid = 1'b1;
+      ring_in_sop = k == 0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    ring_in_data = 8'(rng.word());
+
+    // Wait for eight bytes and any stray
+    while (ring_seen_byte.size() < 8 && ring_cycle < start + RING_TIMEOUT) wait_ring(1);
+    wait_ring(2);
+    foreach (receive[k]) receive[k] = 8'h00;
+    if (ring_seen_byte.size() != 8) begin
+      fail($sformatf("ring %s: %0d bytes came back, expected 8", what, ring_seen_byte.size()));
+    end
+    for (int k = 0; k < 8 && k < ring_seen_byte.size(); k++) begin
+      receive[k] = ring_seen_byte[k][7:0];
+      if (ring_seen_byte[k][8] !== (k == 0)) fail($sformatf("ring %s: byte %0d has sop %b", what, k, ring_seen_byte[k][8]));
+      if (ring_seen_cycle[k] != start + RING_LATENCY + k) begin
+        fail($sformatf("ring %s: byte %0d left %0d ring cycles after it entered, expected %0d", what, k,
+                       ring_seen_cycle[k] - start - k, RING_LATENCY));
+      end
+    end
+    ring_seen_byte.delete();
+    ring_seen_cycle.delete();
+  endtask
+
+  // Send one ring command
+  // The hop count comes back two less, one for each stripe.
+  task automatic ring_command(int opcode, bit broadcast, int hop, int address, bit [31:0] data, bit [1:0] flags_in,
+                              output bit [31:0] data_out, output bit [1:0] flags_out, input string what);
+    bit [7:0] transmit[8];
+    bit [7:0] receive[8];
+    packet_bytes(opcode, broadcast, hop, address, data, flags_in, transmit);
+    ring_packet(transmit, receive, what);
+    if (receive[0] !== transmit[0]) fail($sformatf("ring %s: byte 0 %h came back as %h", what, transmit[0], receive[0]));
+    if (receive[1] !== 8'(hop - 2)) fail($sformatf("ring %s: hop count %0d came back as %0d", what, hop, receive[1]));
+    if (receive[2] !== transmit[2]) fail($sformatf("ring %s: address %h came back as %h", what, transmit[2], receive[2]));
+    if (receive[7][7:2] !== 6'd0) fail($sformatf("ring %s: byte 7 came back as %h", what, receive[7]));
+    data_out = {receive[6], receive[5], receive[4], receive[3]};
+    flags_out = receive[7][1:0];
+  endtask
+
+  // Register access
+  // EVERY_STRIPE sends a broadcast.
+  function automatic string target(int stripe);
+    return stripe == EVERY_STRIPE ? "both stripes" : $sformatf("stripe %0d", stripe);
+  endfunction
+
+  task automatic read_register(int stripe, int address, output bit [31:0] value);
+    bit [1:0] flags;
+    string what;
+    what = $sformatf("read of %h at %s", address, target(stripe));
+    ring_command(OPCODE_READ, 1'b0, stripe, address, rng.word(), FLAGS_NONE, value, flags, what);
+    if (flags !== FLAGS_ACKNOWLEDGED) fail($sformatf("ring %s: flags %b, expected 01", what, flags));
+  endtask
+
+  task automatic expect_register(int stripe, int address, bit [31:0] value, string name);
+    bit [31:0] got;
+    read_register(stripe, address, got);
+    if (got !== value) fail($sformatf("stripe %0d %s (%h): expected %h, got %h", stripe, name, address, value, got));
+  endtask
+
+  task automatic write_register(int stripe, int address, bit [31:0] value);
+    bit [31:0] data_out;
+    bit [1:0] flags;
+    bit [1:0] flags_expected;
+    bit [31:0] kept;
+    string what;
+    what = $sformatf("write of %h to %h at %s", value, address, target(stripe));
+    ring_command(OPCODE_WRITE, stripe == EVERY_STRIPE, stripe == EVERY_STRIPE ? 0 : stripe, address, value, FLAGS_NONE,
+                 data_out, flags, what);
+    kept = sfe_config::writable_bits(address);
+    flags_expected = kept != 0 ? FLAGS_ACKNOWLEDGED : FLAGS_REFUSED;
+    if (flags !== flags_expected) fail($sformatf("ring %s: flags %b, expected %b", what, flags, flags_expected));
+    if (data_out !== value) fail($sformatf("ring %s: data came back as %h", what, data_out));
+    for (int s = 0; s < STRIPES; s++) begin
+      if ((stripe == EVERY_STRIPE || stripe == s) && kept != 0) programmed[s][address] = value & kept;
+    end
+  endtask
+
+  task automatic commit(int stripe, int frame, bit [1:0] flags_expected, string why);
+    bit [31:0] data_out;
+    bit [1:0] flags;
+    string what;
+    what = $sformatf("commit of frame %0d at %s", frame, target(stripe));
+    ring_command(OPCODE_COMMIT, stripe == EVERY_STRIPE, stripe == EVERY_STRIPE ? 0 : stripe, 0, {24'd0, 8'(frame)},
+                 FLAGS_NONE, data_out, flags, what);
+    $display("[%0t] %s: flags %b (%s)", $realtime, what, flags, why);
+    if (flags !== flags_expected) fail($sformatf("ring %s: flags %b, expected %b: %s", what, flags, flags_expected, why));
+    if (data_out !== {24'd0, 8'(frame)}) fail($sformatf("ring %s: data came back as %h", what, data_out));
+  endtask
+
+  task automatic cancel(int stripe, bit [1:0] flags_expected, string why);
+    bit [31:0] data;
+    bit [31:0] data_out;
+    bit [1:0] flags;
+    string what;
+    what = $sformatf("cancel at %s", target(stripe));
+    data = rng.word();
+    ring_command(OPCODE_CANCEL, stripe == EVERY_STRIPE, stripe == EVERY_STRIPE ? 0 : stripe, 0, data, FLAGS_NONE,
+                 data_out, flags, what);
+    $display("[%0t] %s: flags %b (%s)", $realtime, what, flags, why);
+    if (flags !== flags_expected) fail($sformatf("ring %s: flags %b, expected %b: %s", what, flags, flags_expected, why));
+    if (data_out !== data) fail($sformatf("ring %s: data %h came back as %h", what, data, data_out));
+  endtask
+
+  // Register sets
+  function automatic sfe_config config_from(bit [31:0] registers[REGISTER_COUNT], bit [2:0] control);
+    bit [31:0] values[REGISTER_COUNT];
+    sfe_config result;
+    values = registers;
+    values[ADDRESS_CONTROL] = {29'd0, control};
+    result = new();
+    result.load(values);
+    return result;
+  endfunction
+
+  function automatic sfe_config programmed_config(int stripe);
+    bit [31:0] values[REGISTER_COUNT];
+    sfe_config result;
+    foreach (values[a]) values[a] = programmed[stripe][a];
+    result = new();
+    result.load(values);
+    return result;
+  endfunction
+
+  // Write a register set
+  task automatic program_set(bit [31:0] registers[REGISTER_COUNT], bit [2:0] control0, bit [2:0] control1, string name);
+    $display("[%0t] programming %s", $realtime, name);
+    for (int a = ADDRESS_WIDTH; a <= ADDRESS_WEIGHT6; a++) write_register(EVERY_STRIPE, a, registers[a]);
+    write_register(0, ADDRESS_CONTROL, {29'd0, control0});
+    write_register(1, ADDRESS_CONTROL, {29'd0, control1});
+  endtask
+
+  // Frames
+  function automatic pair_frame new_frame(string name, int number, sfe_config config0, sfe_config config1);
+    pair_frame frame;
+    frame = new(name, number, frames.size(), config0, config1);
+    frames.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic void queue_list(int stripe, int number, bit [31:0] spots[$]);
+    list_beats[stripe].push_back({spots.size() == 0, header_word(number)});
+    foreach (spots[i]) list_beats[stripe].push_back({i == spots.size() - 1, spots[i]});
+  endfunction
+
+  function automatic bit [31:0] pixel_beat(pair_frame frame, int stripe, int row, int beat);
+    int x;
+    bit first;
+    bit [31:0] data;
+    x = stripe * STRIPE_COLUMNS + 2 * beat;
+    first = row == 0 && beat == 0;
+    data = rng.word();
+    data[11:0] = 12'(frame.image.get(x, row));
+    data[27:16] = 12'(frame.image.get(x + 1, row));
+    if (first) begin
+      data[15:12] = 4'(frame.number);
+      data[31:28] = 4'(frame.number >> 4);
+    end
+    return data;
+  endfunction
+
+  function automatic bit [35:0] halo_columns(pair_frame frame, int west_column, int row);
+    return {12'(frame.image.get(west_column + 2, row)), 12'(frame.image.get(west_column + 1, row)),
+            12'(frame.image.get(west_column, row))};
+  endfunction
+
+  // Check the planned stream
+  function automatic void check_plan(pair_frame frame, longint start0[], longint start1[], longint west_at[],
+                                     longint east_at[]);
+    for (int r = 0; r < frame.rows; r++) begin
+      longint stagger;
+      stagger = start1[r] - (start0[r] + ROW_BEATS - 1);
+      if (stagger < STAGGER_MIN || stagger > STAGGER_MAX) fail($sformatf("bench: row %0d stagger %0d", r, stagger));
+      if (r > 0) begin
+        if (start0[r] - start0[r - 1] - ROW_BEATS < LINE_GAP) fail($sformatf("bench: stripe 0 line gap at row %0d", r));
+        if (start1[r] - start1[r - 1] - ROW_BEATS < LINE_GAP) fail($sformatf("bench: stripe 1 line gap at row %0d", r));
+        if (frame.west_emulated && west_at[r] <= start0[r - 1] + ROW_BEATS - 1) fail("bench: west halo before the row end");
+      end
+      if (frame.west_emulated && west_at[r] >= start0[r]) fail("bench: west halo after the row start");
+      if (frame.east_emulated && east_at[r] - (start1[r] + ROW_BEATS - 1) > EAST_HALO_WINDOW) fail("bench: east halo late");
+    end
+    if (start0[0] - last_beat[0] - 1 < FRAME_GAP) fail("bench: stripe 0 frame gap");
+    if (start1[0] - last_beat[1] - 1 < FRAME_GAP) fail("bench: stripe 1 frame gap");
+  endfunction
+
+  // Stream one frame
+  // Stripe 1 runs one row behind stripe 0, and the frame says which outer neighbours are emulated.
+  task automatic send_frame(pair_frame frame);
+    longint start0[];
+    longint start1[];
+    longint west_at[];
+    longint east_at[];
+    longint first;
+    longint finish;
+    int stagger;
+    int rows;
+    int row0;
+    int row1;
+    int west_row;
+    int east_row;
+
+    // Plan stripe 0's rows and stripe 1's stagger
+    rows = frame.rows;
+    start0 = new[rows];
+    start1 = new[rows];
+    west_at = new[rows];
+    east_at = new[rows];
+    stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
+    first = cycle + 4;
+    if (first < last_beat[0] + FRAME_GAP + 1) first = last_beat[0] + FRAME_GAP + 1;
+    if (first + ROW_BEATS - 1 + stagger < last_beat[1] + FRAME_GAP + 1) begin
+      first = last_beat[1] + FRAME_GAP + 1 - (ROW_BEATS - 1 + stagger);
+    end
+    if (!frame.minimum_gaps) first += rng.range(0, 40);
+    start0[0] = first;
+    start1[0] = first + ROW_BEATS - 1 + stagger;
+    for (int r = 1; r < rows; r++) begin
+      int gap;
+      int lowest;
+      gap = frame.minimum_gaps ? LINE_GAP : rng.range(LINE_GAP, LINE_GAP + 12);
+      start0[r] = start0[r - 1] + ROW_BEATS + gap;
+      lowest = stagger + LINE_GAP - gap;
+      if (lowest < STAGGER_MIN) lowest = STAGGER_MIN;
+      if (!frame.fixed_stagger) stagger = rng.range(lowest, STAGGER_MAX);
+      start1[r] = start0[r] + ROW_BEATS - 1 + stagger;
+    end
+    for (int r = 0; r < rows; r++) begin
+      west_at[r] = start0[r] - rng.range(4, 12);
+      east_at[r] = start1[r] + ROW_BEATS - 1 + rng.range(9, 21);
+    end
+    check_plan(frame, start0, start1, west_at, east_at);
+    finish = east_at[rows - 1] > start1[rows - 1] + ROW_BEATS ? east_at[rows - 1] : start1[rows - 1] + ROW_BEATS;
+
+    // Expect the frame's outputs
+    foreach (frame.expected0[i]) expected[0].push_back(frame.expected0[i]);
+    foreach (frame.expected1[i]) expected[1].push_back(frame.expected1[i]);
+
+    // Drive every cycle up to the last halo
+    row0 = 0;
+    row1 = 0;
+    west_row = 0;
+    east_row = 0;
+    while (cycle < finish) begin
+      longint now;
+      bit any_valid;
+      @(negedge clk);
+      now = cycle;
+      any_valid = 1'b0;
+
+      // Stripe 0
+      while (row0 < rows && now > start0[row0] + ROW_BEATS - 1) row0++;
+      if (row0 < rows && now >= start0[row0]) begin
+        int beat;
+        beat = int'(now - start0[row0]);
+        pix_tdata[0] = pixel_beat(frame, 0, row0, beat);
+        pix_tvalid[0] = 1'b1;
+        pix_tuser[0] = row0 == 0 && beat == 0;
+        pix_tlast[0] = beat == ROW_BEATS - 1;
+        any_valid = 1'b1;
+        if (row0 == 0 && beat == 0) begin
+          frame.first_cycle[0] = now;
+          started_frames[0]++;
+          $display("[%0t] frame %0d (%s): stripe 0 starts, %0d rows", $realtime, frame.number, frame.name, rows);
+        end
+        if (beat == 1) begin
+          expected_halo_t halo;
+          halo.reference_cycle = now;
+          halo.data = halo_columns(frame, 0, row0);
+          halo.start = row0 == 0;
+          halo.frame_index = frame.index;
+          halo.row = row0;
+          expected_west_halo.push_back(halo);
+        end
+      end else begin
+        pix_tdata[0] = rng.word();
+        pix_tvalid[0] = 1'b0;
+        pix_tuser[0] = rng.word() % 2;
+        pix_tlast[0] = rng.word() % 2;
+      end
+
+      // Stripe 1
+      while (row1 < rows && now > start1[row1] + ROW_BEATS - 1) row1++;
+      if (row1 < rows && now >= start1[row1]) begin
+        int beat;
+        beat = int'(now - start1[row1]);
+        pix_tdata[1] = pixel_beat(frame, 1, row1, beat);
+        pix_tvalid[1] = 1'b1;
+        pix_tuser[1] = row1 == 0 && beat == 0;
+        pix_tlast[1] = beat == ROW_BEATS - 1;
+        any_valid = 1'b1;
+        if (row1 == 0 && beat == 0) begin
+          frame.first_cycle[1] = now;
+          started_frames[1]++;
+          $display("[%0t] frame %0d (%s): stripe 1 starts", $realtime, frame.number, frame.name);
+        end
+        if (beat == ROW_BEATS - 1) begin
+          expected_halo_t halo;
+          halo.reference_cycle = now;
+          halo.data = halo_columns(frame, IMAGE_COLUMNS - 3, row1);
+          halo.start = row1 == 0;
+          halo.frame_index = frame.index;
+          halo.row = row1;
+          expected_east_halo.push_back(halo);
+        end
+      end else begin
+        pix_tdata[1] = rng.word();
+        pix_tvalid[1] = 1'b0;
+        pix_tuser[1] = rng.word() % 2;
+        pix_tlast[1] = rng.word() % 2;
+      end
+      if (any_valid) pixel_cycles++;
+
+      // West neighbour of stripe 0, one row ahead
+      if (frame.west_emulated && west_row < rows && now == west_at[west_row]) begin
+        west_halo_in_data = halo_columns(frame, -3, west_row);
+        west_halo_in_valid = 1'b1;
+        west_halo_in_start = west_row == 0;
+        west_row++;
+      end else begin
+        west_halo_in_data = frame.west_emulated ? 36'(rng.word()) : 36'd0;
+        west_halo_in_valid = 1'b0;
+        west_halo_in_start = 1'b0;
+      end
+
+      // East neighbour of stripe 1, one row behind
+      if (frame.east_emulated && east_row < rows && now == east_at[east_row]) begin
+        east_halo_in_data = halo_columns(frame, IMAGE_COLUMNS, east_row);
+        east_halo_in_valid = 1'b1;
+        east_halo_in_start = east_row == 0;
+        east_row++;
+      end else begin
+        east_halo_in_data = frame.east_emulated ? 36'(rng.word()) : 36'd0;
+        east_halo_in_valid = 1'b0;
+        east_halo_in_start = 1'b0;
+      end
+    end
+    last_beat[0] = start0[rows - 1] + ROW_BEATS - 1;
+    last_beat[1] = start1[rows - 1] + ROW_BEATS - 1;
+    frame.last_cycle[0] = last_beat[0];
+    frame.last_cycle[1] = last_beat[1];
+  endtask
+
+  // Drain the outputs
+  task automatic drain();
+    longint deadline;
+    deadline = cycle + DRAIN_CYCLES;
+    while ((expected[0].size() > 0 || expected[1].size() > 0 || expected_west_halo.size() > 0 ||
+            expected_east_halo.size() > 0) && cycle < deadline) begin
+      wait_cycles(16);
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      if (expected[s].size() > 0) begin
+        fail($sformatf("stripe %0d: %0d result beats never came, the first %s of frame %0d: %s", s, expected[s].size(),
+                       expected[s][0].what, frames[expected[s][0].frame_index].number,
+                       describe(expected[s][0].data, expected[s][0].last)));
+        expected[s].delete();
+      end
+    end
+    if (expected_west_halo.size() > 0 || expected_east_halo.size() > 0) begin
+      fail($sformatf("outer halo beats never sent: %0d west, %0d east", expected_west_halo.size(),
+                     expected_east_halo.size()));
+    end
+    wait_cycles(QUIET_CYCLES);
+    foreach (frames[i]) begin
+      if (!frames[i].matched && frames[i].mismatches == 0 && frames[i].beats_checked[0] == frames[i].expected0.size() &&
+          frames[i].beats_checked[1] == frames[i].expected1.size()) begin
+        frames[i].matched = 1'b1;
+        pixels_matched += longint'(frames[i].rows) * IMAGE_COLUMNS;
+      end
+    end
+  endtask
+
+  // Check counters and status
+  task automatic check_registers(string where, int active_frame);
+    int totals[STRIPES][COUNTERS];
+    int last_number;
+    string line;
+    wait_ring(SNAPSHOT_SETTLE);
+    foreach (totals[s, k]) totals[s][k] = 0;
+    last_number = 0;
+    foreach (frames[i]) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        totals[s][COUNT_ACCEPTED]++;
+        totals[s][COUNT_WEST_MISSES] += frames[i].west_misses[s];
+        totals[s][COUNT_EAST_MISSES] += frames[i].east_misses[s];
+        totals[s][COUNT_SPOTS_MEASURED] += frames[i].measured[s];
+        totals[s][COUNT_SPOTS_DROPPED] += frames[i].dropped[s];
+      end
+      last_number = frames[i].number;
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      line = "";
+      for (int k = 0; k < COUNTERS; k++) begin
+        bit [31:0] value;
+        read_register(s, ADDRESS_COUNTER0 + k, value);
+        line = {line, $sformatf(" %0d", value)};
+        if (value !== 32'(totals[s][k] & 16'hFFFF)) begin
+          fail($sformatf("%s: stripe %0d counter %h is %0d, expected %0d", where, s, ADDRESS_COUNTER0 + k, value,
+                         totals[s][k]));
+        end
+      end
+      $display("[%0t] %s: stripe %0d counters%s", $realtime, where, s, line);
+      expect_register(s, ADDRESS_STATUS, status_word(last_number, frames.size() > 0, 1'b1), "STATUS");
+      expect_register(s, ADDRESS_ACTIVE_FRAME, 32'(active_frame & 255), "ACTIVE_FRAME");
+    end
+  endtask
+
+  // Power-up resets
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(7.0);
+    ring_rst_n = 1'b1;
+    wait_cycles(8);
+    checks_on = 1'b1;
+    wait_ring(40);
+  endtask
+
+  // Scene with boundary clusters
+  function automatic pair_scene boundary_scene(int rows, int clusters, bit outer);
+    pair_scene scene;
+    scene = new(rows, rng.range(80, 120), 12);
+    scene.add_tie(STRIPE_COLUMNS - 1, rows / 2, rng.uniform(1200.0, 2000.0));
+    scene.add_blob(STRIPE_COLUMNS - 1.4, 0.8, rng.uniform(800.0, 1500.0), 1.0);
+    scene.add_blob(STRIPE_COLUMNS + 0.4, real'(rows) - 1.3, rng.uniform(800.0, 1500.0), 1.2);
+    scene.add_blob(STRIPE_COLUMNS + 2.3, 1.6, rng.uniform(800.0, 1500.0), 0.9);
+    scene.add_blob(STRIPE_COLUMNS - 3.6, real'(rows) - 2.8, rng.uniform(800.0, 1500.0), 1.1);
+    scene.add_blob(0.6, 2.2, rng.uniform(800.0, 1500.0), 1.0);
+    scene.add_blob(IMAGE_COLUMNS - 1.3, real'(rows) - 2.5, rng.uniform(800.0, 1500.0), 1.0);
+    if (outer) begin
+      scene.add_blob(-1.6, real'(rows) - 3.5, 1500.0, 1.0);
+      scene.add_blob(IMAGE_COLUMNS + 0.8, 1.5, 1400.0, 1.1);
+    end
+    scene.add_random(rng, clusters, 0, IMAGE_COLUMNS - 1, 400.0, 3000.0);
+    return scene;
+  endfunction
+
+  // Check the boundary tie
+  function automatic void check_tie(pair_frame frame);
+    int row;
+    row = frame.rows / 2;
+    if (!frame.has_record(0, STRIPE_COLUMNS - 1, row) || frame.has_record(1, 0, row)) begin
+      fail($sformatf("bench: the tie of frame %0d does not give a record at column 999 of stripe 0 alone", frame.number));
+    end
+  endfunction
+
+  function automatic void render(pair_frame frame, pair_scene scene, bit outer);
+    frame.west_emulated = outer;
+    frame.east_emulated = outer;
+    scene.render(frame.image, rng, outer, outer);
+  endfunction
+
+  // Run find
+  task automatic test_find();
+    bit [31:0] registers[REGISTER_COUNT];
+    sfe_config set0;
+    sfe_config set1;
+    pair_frame frame;
+    $display("find: two frames of 2000 x 10, outer halos emulated and then tied, minimum frame gap, random res_tready");
+    base_registers(registers);
+    registers[ADDRESS_HEIGHT] = 32'd10;
+    registers[ADDRESS_THRESHOLD] = 32'd300;
+    program_set(registers, 3'b110, 3'b110, "find set");
+    commit(EVERY_STRIPE, 5, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    set0 = programmed_config(0);
+    set1 = programmed_config(1);
+    ready_low_max = 20;
+    ready_high_min = 1;
+    ready_high_max = 8;
+
+    frame = new_frame("find, outer halos emulated", 5, set0, set1);
+    render(frame, boundary_scene(10, 40, 1'b1), 1'b1);
+    frame.predict();
+    $display("find: frame 5 expects %0d and %0d records, on the stripe edges%s", frame.records[0], frame.records[1],
+             frame.boundary_records());
+    check_tie(frame);
+    send_frame(frame);
+
+    frame = new_frame("find, outer halos tied", 6, set0, set1);
+    frame.minimum_gaps = 1;
+    render(frame, boundary_scene(10, 40, 1'b0), 1'b0);
+    frame.predict();
+    $display("find: frame 6 expects %0d and %0d records, on the stripe edges%s", frame.records[0], frame.records[1],
+             frame.boundary_records());
+    check_tie(frame);
+    send_frame(frame);
+    drain();
+    check_registers("find", 5);
+    for (int s = 0; s < STRIPES; s++) begin
+      expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 5, 1'b0), "COMMIT_STATUS");
+    end
+  endtask
+
+  // Run extract
+  task automatic test_extract();
+    bit [31:0] registers[REGISTER_COUNT];
+    sfe_config set0;
+    sfe_config set1;
+    pair_frame frame;
+    $display("extract: two frames of 2000 x 8, spots on both stripe edges, res_tready low for up to 10 cycles");
+    base_registers(registers);
+    registers[ADDRESS_HEIGHT] = 32'd8;
+    weight_registers(rng, registers);
+    program_set(registers, 3'b111, 3'b011, "extract set, west neighbour of stripe 0 marked present but silent");
+    commit(EVERY_STRIPE, 7, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    set0 = programmed_config(0);
+    set1 = programmed_config(1);
+    ready_low_max = 10;
+    ready_high_min = 2;
+    ready_high_max = 30;
+    list_gaps = 1;
+
+    for (int k = 0; k < 2; k++) begin
+      bit [31:0] spots[$];
+      frame = new_frame($sformatf("extract %0d", k), 7 + k, set0, set1);
+      frame.minimum_gaps = k == 1;
+      render(frame, boundary_scene(8, 60, 1'b0), 1'b0);
+      for (int s = 0; s < STRIPES; s++) begin
+        edge_list(rng, 8, spots);
+        spots.push_back(random_spot(rng, 500, 0));
+        spots.push_back(random_spot(rng, STRIPE_COLUMNS, 1));
+        spots.push_back(random_spot(rng, 10, 8));
+        frame.set_spots(s, spots);
+        queue_list(s, frame.number, spots);
+      end
+      frame.predict();
+      $display("extract: frame %0d lists %0d and %0d spots, %0d and %0d to be measured", frame.number,
+               frame.spots0.size(), frame.spots1.size(), frame.measured[0], frame.measured[1]);
+    end
+    send_frame(frames[0]);
+    send_frame(frames[1]);
+    drain();
+    check_registers("extract", 7);
+  endtask
+
+  // Check that a ring access ended before stripe 1 started the frame
+  task automatic window_check(pair_frame frame, string what);
+    if (frame.first_cycle[1] >= 0) begin
+      fail($sformatf("bench: %s ended after stripe 1 started frame %0d", what, frame.number));
+    end
+  endtask
+
+  // Run commit
+  task automatic test_commit();
+    bit [31:0] set_a[REGISTER_COUNT];
+    bit [31:0] set_b[REGISTER_COUNT];
+    bit [31:0] set_c[REGISTER_COUNT];
+    int numbers[6];
+    $display("commit: frames 254 to 3, commits sent while stripe 0 runs a frame that stripe 1 has not started");
+    base_registers(set_a);
+    set_a[ADDRESS_HEIGHT] = 32'd6;
+    set_a[ADDRESS_THRESHOLD] = 32'd300;
+    set_b = set_a;
+    set_b[ADDRESS_HEIGHT] = 32'd8;
+    set_b[ADDRESS_THRESHOLD] = 32'd200;
+    set_b[ADDRESS_SHIFT] = 32'd5;
+    set_b[ADDRESS_COEF0] = coef0_word(20, 10, 1, -5);
+    set_b[ADDRESS_COEF1] = coef1_word(-4, -2);
+    set_c = set_a;
+    set_c[ADDRESS_THRESHOLD] = 32'd100;
+    set_c[ADDRESS_SHIFT] = 32'd3;
+    program_set(set_a, 3'b100, 3'b010, "set A");
+    commit(EVERY_STRIPE, 254, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+
+    // Frames 254, 255 and 0 on set A, 1 to 3 on set B
+    numbers = '{254, 255, 0, 1, 2, 3};
+    foreach (numbers[i]) begin
+      pair_frame frame;
+      bit [31:0] registers[REGISTER_COUNT];
+      registers = i < 3 ? set_a : set_b;
+      frame = new_frame(i < 3 ? "set A" : "set B", numbers[i], config_from(registers, 3'b100),
+                        config_from(registers, 3'b010));
+      frame.minimum_gaps = i == 1 || i == 3;
+      render(frame, boundary_scene(frame.rows, 20, 1'b0), 1'b0);
+      frame.predict();
+    end
+
+    fork
+      begin
+        foreach (frames[i]) send_frame(frames[i]);
+      end
+      begin
+        longint start;
+
+        // Program set B while frame 254 runs
+        wait (started_frames[0] >= 1);
+        program_set(set_b, 3'b100, 3'b010, "set B");
+
+        // Commit in frame 255
+        wait (started_frames[0] >= 2);
+        start = frames[1].first_cycle[0];
+        if (frames[1].first_cycle[1] >= 0) fail("bench: set B was still being written when stripe 1 started frame 255");
+        wait_until_cycle(start + 200);
+        commit(EVERY_STRIPE, 255, FLAGS_REFUSED, "stripe 0 runs frame 255 and stripe 1 is one frame before it");
+        commit(EVERY_STRIPE, 1, FLAGS_ACKNOWLEDGED, "two frames ahead of stripe 0, three of stripe 1");
+        window_check(frames[1], "the commit of frame 1");
+        for (int s = 0; s < STRIPES; s++) begin
+          expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_WAITING, 1, 1'b0), "COMMIT_STATUS");
+        end
+
+        // Read both stripes in frame 1
+        // Stripe 0 has applied the commit and stripe 1 still waits.
+        wait (started_frames[0] >= 4);
+        start = frames[3].first_cycle[0];
+        wait_until_cycle(start + 200);
+        expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_WAITING, 1, 1'b0), "COMMIT_STATUS");
+        window_check(frames[3], "the read of stripe 1's waiting commit");
+        expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 1, 1'b0), "COMMIT_STATUS");
+        program_set(set_c, 3'b100, 3'b010, "set C, which no frame may use");
+
+        // Commit and cancel in frame 2
+        // Stripe 0 refuses frame 3, stripe 1 takes it, and the cancel withdraws it.
+        wait (started_frames[0] >= 5);
+        start = frames[4].first_cycle[0];
+        wait_until_cycle(start + 340);
+        commit(EVERY_STRIPE, 3, FLAGS_REFUSED, "one frame ahead of stripe 0, two of stripe 1");
+        window_check(frames[4], "the commit of frame 3");
+        cancel(EVERY_STRIPE, FLAGS_REFUSED, "nothing waits in stripe 0, stripe 1 withdraws frame 3");
+        wait_ring(20);
+        expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 1, 1'b1), "COMMIT_STATUS");
+        expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 3, 1'b0), "COMMIT_STATUS");
+      end
+    join
+    drain();
+    check_registers("commit", 1);
+  endtask
+
+  // Run ring
+  task automatic test_ring();
+    bit [31:0] defaults[REGISTER_COUNT];
+    bit [31:0] value;
+    bit [31:0] data_out;
+    bit [1:0] flags;
+    bit [31:0] data;
+    $display("ring: reads and writes of each stripe, broadcasts, passing packets, commits and cancels");
+    base_registers(defaults);
+
+    // ID and defaults of both stripes
+    for (int s = 0; s < STRIPES; s++) begin
+      expect_register(s, ADDRESS_ID, ID_WORD, "ID");
+      for (int a = ADDRESS_CONTROL; a <= ADDRESS_WEIGHT6; a++) expect_register(s, a, defaults[a], "default");
+      expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_NONE, 0, 1'b0), "COMMIT_STATUS");
+      expect_register(s, ADDRESS_STATUS, status_word(0, 1'b0, 1'b1), "STATUS");
+    end
+
+    // Packets that no stripe acts on
+    for (int k = 0; k < 4; k++) begin
+      int hop;
+      hop = k == 0 ? 2 : (k == 1 ? 255 : rng.range(3, 254));
+      data = rng.word();
+      ring_command(OPCODE_READ, 1'b0, hop, ADDRESS_ID, data, FLAGS_NONE, data_out, flags,
+                   $sformatf("read with hop count %0d", hop));
+      if (data_out !== data || flags !== FLAGS_NONE) begin
+        fail($sformatf("read with hop count %0d: data %h flags %b, expected %h and 00", hop, data_out, flags, data));
+      end
+    end
+    for (int hop = 0; hop < 3; hop++) begin
+      data = rng.word();
+      ring_command(OPCODE_NONE, 1'b0, hop, ADDRESS_THRESHOLD, data, FLAGS_NONE, data_out, flags, "opcode none");
+      if (data_out !== data || flags !== FLAGS_NONE) begin
+        fail($sformatf("opcode none at hop %0d: data %h flags %b", hop, data_out, flags));
+      end
+    end
+
+    // Flags that arrive set are passed on
+    ring_command(OPCODE_READ, 1'b0, 1, ADDRESS_ID, rng.word(), 2'b10, data_out, flags, "read with refused set");
+    if (data_out !== ID_WORD || flags !== 2'b11) fail($sformatf("read with refused set: data %h flags %b", data_out, flags));
+    data = rng.word();
+    ring_command(OPCODE_READ, 1'b0, 2, ADDRESS_ID, data, 2'b01, data_out, flags, "passing read with acknowledged set");
+    if (data_out !== data || flags !== 2'b01) fail($sformatf("passing read: data %h flags %b", data_out, flags));
+
+    // Writes to one stripe, then to both
+    write_register(1, ADDRESS_THRESHOLD, 32'h0000_8123);
+    expect_register(0, ADDRESS_THRESHOLD, 32'd256, "THRESHOLD of the stripe not written");
+    expect_register(1, ADDRESS_THRESHOLD, 32'h0000_8123, "THRESHOLD");
+    write_register(0, ADDRESS_CONTROL, 32'hFFFF_FFFC);
+    expect_register(0, ADDRESS_CONTROL, 32'd4, "CONTROL");
+    expect_register(1, ADDRESS_CONTROL, 32'd0, "CONTROL of the stripe not written");
+    write_register(EVERY_STRIPE, ADDRESS_SHIFT, 32'h0000_0037);
+    write_register(EVERY_STRIPE, ADDRESS_WEIGHT6, 32'h1234_5678);
+    for (int s = 0; s < STRIPES; s++) begin
+      expect_register(s, ADDRESS_SHIFT, 32'd7, "SHIFT after a broadcast");
+      expect_register(s, ADDRESS_WEIGHT6, 32'h0000_0078, "WEIGHT6 after a broadcast");
+    end
+
+    // Refused writes
+    write_register(0, ADDRESS_STATUS, rng.word());
+    write_register(1, 8'h0F, rng.word());
+    write_register(EVERY_STRIPE, ADDRESS_ID, rng.word());
+    for (int s = 0; s < STRIPES; s++) begin
+      expect_register(s, ADDRESS_ID, ID_WORD, "ID after a refused write");
+      expect_register(s, 8'h0F, 32'd0, "unknown address");
+      expect_register(s, 8'h3C, 32'd0, "unknown address");
+    end
+
+    // Commits and cancels, to one stripe and to both
+    commit(1, 20, FLAGS_ACKNOWLEDGED, "stripe 1 alone");
+    expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_NONE, 0, 1'b0), "COMMIT_STATUS");
+    expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_WAITING, 20, 1'b0), "COMMIT_STATUS");
+    commit(EVERY_STRIPE, 21, FLAGS_REFUSED, "stripe 1 has a commit waiting");
+    expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_WAITING, 21, 1'b0), "COMMIT_STATUS");
+    expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_WAITING, 20, 1'b1), "COMMIT_STATUS");
+    cancel(EVERY_STRIPE, FLAGS_ACKNOWLEDGED, "both have a commit waiting");
+    wait_ring(20);
+    expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 21, 1'b0), "COMMIT_STATUS");
+    expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 20, 1'b0), "COMMIT_STATUS");
+    cancel(0, FLAGS_REFUSED, "nothing waits");
+    expect_register(0, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 21, 1'b1), "COMMIT_STATUS");
+    expect_register(1, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 20, 1'b0), "COMMIT_STATUS");
+    for (int s = 0; s < STRIPES; s++) expect_register(s, ADDRESS_ACTIVE_FRAME, 32'd0, "ACTIVE_FRAME");
+  endtask
+
+  // Run workload
+  task automatic test_workload();
+    bit [31:0] find_set[REGISTER_COUNT];
+    bit [31:0] extract_set[REGISTER_COUNT];
+    pair_frame finder;
+    pair_frame extractor;
+    pair_frame closer;
+    longint period;
+    int total;
+    real cycles_per_spot;
+    real worst;
+    $display("workload: find frame then extract frame, 2000 x 64 at full rate and minimum gaps");
+    base_registers(find_set);
+    find_set[ADDRESS_HEIGHT] = 32'd64;
+    find_set[ADDRESS_THRESHOLD] = 32'd300;
+    extract_set = find_set;
+    program_set(find_set, 3'b100, 3'b010, "find set");
+    commit(EVERY_STRIPE, 40, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    ready_low_max = 10;
+    ready_high_min = 16;
+    ready_high_max = 60;
+
+    finder = new_frame("workload find", 40, config_from(find_set, 3'b100), config_from(find_set, 3'b010));
+    finder.minimum_gaps = 1;
+    finder.fixed_stagger = 1;
+    render(finder, boundary_scene(64, 300, 1'b0), 1'b0);
+    finder.predict();
+    $display("workload: frame 40 expects %0d and %0d records", finder.records[0], finder.records[1]);
+
+    extractor = new_frame("workload extract", 42, config_from(extract_set, 3'b101), config_from(extract_set, 3'b011));
+    extractor.minimum_gaps = 1;
+    extractor.fixed_stagger = 1;
+    render(extractor, boundary_scene(64, 300, 1'b0), 1'b0);
+    period = 63 * (ROW_BEATS + LINE_GAP) + ROW_BEATS + FRAME_GAP;
+    total = int'((period + 4) / 5);
+    for (int s = 0; s < STRIPES; s++) begin
+      bit [31:0] spots[$];
+      workload_list(rng, 64, total, spots);
+      if (spots.size() != total) fail($sformatf("bench: workload list has %0d spots, %0d wanted", spots.size(), total));
+      extractor.set_spots(s, spots);
+      queue_list(s, extractor.number, spots);
+    end
+    extractor.predict();
+
+    closer = new_frame("workload closing frame", 43, extractor.config_of[0], extractor.config_of[1]);
+    closer.minimum_gaps = 1;
+    closer.fixed_stagger = 1;
+    render(closer, boundary_scene(64, 20, 1'b0), 1'b0);
+    for (int s = 0; s < STRIPES; s++) begin
+      bit [31:0] spots[$];
+      closer.set_spots(s, spots);
+      queue_list(s, closer.number, spots);
+    end
+    closer.predict();
+
+    fork
+      begin
+        send_frame(finder);
+        send_frame(extractor);
+        send_frame(closer);
+      end
+      begin
+        wait (started_frames[1] >= 1);
+        wait_ring(COMMIT_SETTLE);
+        program_set(extract_set, 3'b101, 3'b011, "extract set");
+        commit(EVERY_STRIPE, 42, FLAGS_ACKNOWLEDGED, "two frames ahead of frame 40");
+      end
+    join
+    drain();
+
+    worst = 0.0;
+    for (int s = 0; s < STRIPES; s++) begin
+      longint measured_period;
+      int exact;
+      measured_period = closer.first_cycle[s] - extractor.first_cycle[s];
+      if (measured_period != period) begin
+        fail($sformatf("bench: stripe %0d extract frame period %0d, planned %0d", s, measured_period, period));
+      end
+      exact = extractor.matched ? extractor.measured[s] : 0;
+      cycles_per_spot = exact > 0 ? real'(measured_period) / real'(exact) : 1.0e9;
+      if (cycles_per_spot > worst) worst = cycles_per_spot;
+      $display("workload: stripe %0d: %0d spots listed, %0d measured bit-exact, frame period %0d cycles", s, total,
+               exact, measured_period);
+    end
+    $display("FIGURE pixels_per_cycle %0.4f", pixel_cycles > 0 ? real'(pixels_matched) / real'(pixel_cycles) : 0.0);
+    $display("FIGURE cycles_per_spot %0.4f", worst);
+    check_registers("workload", 42);
+  endtask
+
+  // Run
+  initial begin
+    test_name = "find";
+    seed = 1;
+    period_ns = 7.27;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $timeformat(-9, 1, " ns", 12);
+    $display("sfe_pair_tb: test=%s seed=%0d clk period %0.3f ns", test_name, seed, period_ns);
+    rng = new(seed);
+    ready_rng = new(seed + 7919);
+
+    // Pins at rest
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    for (int s = 0; s < STRIPES; s++) begin
+      pix_tdata[s] = '0;
+      pix_tvalid[s] = 1'b0;
+      pix_tuser[s] = 1'b0;
+      pix_tlast[s] = 1'b0;
+      spot_tdata[s] = '0;
+      spot_tvalid[s] = 1'b0;
+      spot_tlast[s] = 1'b0;
+      res_tready[s] = 1'b0;
+      scan_in[s] = 8'd0;
+      spot_presented[s] = 1'b0;
+      spot_taken[s] = 1'b0;
+      ready_left[s] = 0;
+      ready_level[s] = 1'b0;
+      result_waiting[s] = 1'b0;
+      result_beats[s] = 0;
+      last_beat[s] = -100000;
+      started_frames[s] = 0;
+      for (int a = 0; a < REGISTER_COUNT; a++) programmed[s][a] = 32'd0;
+    end
+    west_halo_in_data = '0;
+    west_halo_in_valid = 1'b0;
+    west_halo_in_start = 1'b0;
+    east_halo_in_data = '0;
+    east_halo_in_valid = 1'b0;
+    east_halo_in_start = 1'b0;
+    ring_in_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    begin
+      bit [31:0] defaults[REGISTER_COUNT];
+      base_registers(defaults);
+      for (int s = 0; s < STRIPES; s++) begin
+        for (int a = 0; a < REGISTER_COUNT; a++) programmed[s][a] = defaults[a];
+      end
+    end
+
+    // Clocks, the ring clock at an unrelated phase, and the watchdog
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #13.1;
+        forever #20.0 ring_clk = ~ring_clk;
+      end
+      begin
+        #(WATCHDOG_NS);
+        $display("[%0t] ERROR watchdog: the run did not end in time", $realtime);
+        $display("BENCH FAIL: watchdog");
+        $fatal(1, "BENCH FAIL");
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "find": test_find();
+      "extract": test_extract();
+      "commit": test_commit();
+      "ring": test_ring();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_ring(8);
+    if (ring_seen_byte.size() > 0) begin
+      fail($sformatf("%0d ring bytes left s1_ring_out outside any packet", ring_seen_byte.size()));
+    end
+    if (halo_lag_high > 0) begin
+      $display("sfe_pair_tb: outer halo beats left %0d to %0d cycles after their stream beats", halo_lag_low, halo_lag_high);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("sfe_pair_tb: %0d and %0d result beats, %0d errors", result_beats[0], result_beats[1], errors);
+    if (errors > 0) begin
+      $display("BENCH FAIL: %0d errors in test=%s seed=%0d", errors, test_name, seed);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

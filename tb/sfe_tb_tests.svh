@@ -1,0 +1,1249 @@
+// murun-SFE testbench runs
+
+  // Helpers for the runs
+
+  task automatic ready_low_pulses(longint from_cycle, int count, int low_cycles);
+    wait_until_cycle(from_cycle);
+    repeat (count) begin
+      wait_clk(bench.rng.range(30, 80));
+      bench.ready_forced_low = 1;
+      wait_clk(low_cycles);
+      bench.ready_forced_low = 0;
+    end
+  endtask
+
+  // Sort spots into raster order
+  function automatic void raster_sort(ref bit [31:0] spots[$]);
+    for (int i = 1; i < spots.size(); i++) begin
+      bit [31:0] word;
+      int j;
+      word = spots[i];
+      j = i - 1;
+      while (j >= 0 && {spots[j][21:10], spots[j][9:0]} > {word[21:10], word[9:0]}) begin
+        spots[j + 1] = spots[j];
+        j--;
+      end
+      spots[j + 1] = word;
+    end
+  endfunction
+
+  // Bursts of up to PATCH_ENTRIES spots where rows meet
+  function automatic void plan_row_end_list(frame_item f);
+    bit [31:0] candidates[$];
+    bit [31:0] spots[$];
+    int w;
+    w = f.cfg.width;
+    for (int y = 0; y < f.cfg.height; y++) begin
+      int count;
+      count = bench.rng.range(0, PATCH_ENTRIES);
+      for (int i = 0; i < count; i++) candidates.push_back(sfe_lists::spot(bench.rng, 4 * (i / 2) + bench.rng.range(0, 3), y));
+      if (bench.rng.chance(30)) candidates.push_back(sfe_lists::spot(bench.rng, bench.rng.range(8, w - 1), y));
+      count = bench.rng.range(0, PATCH_ENTRIES);
+      for (int i = 0; i < count; i++) candidates.push_back(sfe_lists::spot(bench.rng, w - 4 + bench.rng.range(0, 3), y));
+    end
+    raster_sort(candidates);
+    sfe_lists::conform(candidates, w, f.cfg.height, w / 2 + 24, 5, PATCH_ENTRIES, spots);
+    bench.lists.push_list(f.number, spots);
+  endfunction
+
+  // Send a frame that the next first beat closes at a row boundary; that next frame is skipped
+  task automatic send_closed_frame(frame_item f, int rows);
+    longint closer;
+    f.rows = rows;
+    f.partial_beats = 0;
+    bench.send_frame(f);
+    closer = f.last_cycle + 1 + 24;
+    bench.send_raw_beats(closer, 1, 1);
+    bench.counter_expect[COUNTER_SKIPPED]++;
+    bench.next_frame_earliest = closer + 1 + 3 * f.cfg.width / 2 + 100;
+    $display("[%0t] %s closed after %0d rows by a first beat at cycle %0d", $realtime, f.name(), rows, closer);
+  endtask
+
+  function automatic int random_halo_action();
+    int draw;
+    draw = bench.rng.range(0, 99);
+    if (draw < 50) return HALO_NORMAL;
+    if (draw < 62) return HALO_NONE;
+    if (draw < 74) return HALO_LATE;
+    if (draw < 86) return HALO_WRONG_START;
+    return HALO_DOUBLE;
+  endfunction
+
+  // Keep the width and height fields in their ranges, other bits as given
+  function automatic bit [31:0] in_range(int address, bit [31:0] value);
+    if (address == 8'h02) value[9:0] = 10'(4 * bench.rng.range(2, 250));
+    if (address == 8'h03 && value[11:0] < 3) value[11:0] = 12'd3;
+    return value;
+  endfunction
+
+  function automatic void packet_sequence(bit [7:0] tx[8], int length, ref ring_byte_t byte_stream[$]);
+    for (int k = 0; k < length; k++) byte_stream.push_back({1'b1, k == 0, tx[k]});
+  endfunction
+
+  // find
+  task automatic test_find();
+    bit [31:0] filter_sets[28];
+    sfe_config cfg;
+    frame_item f;
+    $readmemh("tests/cases/filter_sets.hex", filter_sets);
+    $display("find: frames with the filter sets of the test cases, then random sets, widths and images");
+    for (int i = 0; i < 24; i++) begin
+      int width;
+      int height;
+      width = i == 3 ? 1000 : bench.random_width();
+      height = width == 1000 ? 3 : bench.rng.range(3, 16);
+      cfg = bench.make_config(0, width, height);
+      sfe_settings::random_filter(cfg, bench.rng);
+      if (i < 7) begin
+        for (int k = 0; k < 4; k++) cfg.coef[k] = signed_byte(filter_sets[4 * i][8 * k +: 8]);
+        for (int k = 0; k < 2; k++) cfg.coef[4 + k] = signed_byte(filter_sets[4 * i + 1][8 * k +: 8]);
+        cfg.shift = int'(filter_sets[4 * i + 2][3:0]);
+        cfg.threshold = int'($signed(filter_sets[4 * i + 3][15:0]));
+      end
+      cfg.has_west = bench.rng.chance(70);
+      cfg.has_east = bench.rng.chance(70);
+      configure(cfg);
+      f = bench.new_frame("find");
+      bench.random_gaps(f);
+
+      // Put bright rectangles under the strong filter, so that responses saturate at their edges
+      if (i == 6) begin
+        sfe_scene::noise(f.scene, bench.rng, 0, 50);
+        for (int k = 0; k < width * height / 40 + 1; k++) begin
+          sfe_scene::plateau(f.scene, bench.rng.range(-3, width), bench.rng.range(0, height - 1), bench.rng.range(3, 6),
+                             bench.rng.range(3, 6), 4095);
+        end
+      end
+      bench.send_frame(f);
+    end
+
+    $display("find: a frame of 3,100 rows and one after it");
+    cfg = bench.make_config(0, 8, 3100);
+    cfg.coef = '{16, 8, 0, -4, -3, -2};
+    cfg.shift = 4;
+    cfg.threshold = 0;
+    configure(cfg);
+    f = bench.new_frame("3,100 rows");
+    sfe_scene::clusters(f.scene, bench.rng, 600, 100);
+    bench.send_frame(f);
+    cfg = bench.make_config(0, 32, 5);
+    configure(cfg);
+    f = bench.new_frame("after 3,100 rows");
+    sfe_scene::clusters(f.scene, bench.rng, 8, 100);
+    bench.send_frame(f);
+    check_registers("find");
+  endtask
+
+  // extract
+  task automatic test_extract();
+    $display("extract: in-order lists, bursts of up to two at row ends");
+    for (int i = 0; i < 16; i++) begin
+      sfe_config cfg;
+      frame_item f;
+      int width;
+      int height;
+      width = i == 0 ? 64 : bench.random_width();
+      height = bench.rng.range(3, 14);
+      cfg = bench.make_config(1, width, height);
+      sfe_settings::random_weights(cfg, bench.rng);
+      cfg.has_west = bench.rng.chance(80);
+      cfg.has_east = bench.rng.chance(80);
+      configure(cfg);
+      f = bench.new_frame(string'(i % 3 == 2 ? "row-end bursts" : "extract"));
+      if (bench.rng.chance(50)) bench.random_gaps(f);
+      if (i % 3 == 2) plan_row_end_list(f);
+      else bench.plan_conforming_list(f, 5, bench.rng.range(10, 70), bench.rng.range(0, 3));
+      bench.send_frame(f);
+    end
+
+    $display("extract: spots and clusters at the corners of the frame");
+    for (int i = 0; i < 4; i++) begin
+      sfe_config cfg;
+      frame_item f;
+      bit [31:0] spots[$];
+      int widths[4];
+      int w;
+      int h;
+      widths = '{8, 32, 64, 200};
+      w = widths[i];
+      h = bench.rng.range(3, 8);
+      cfg = bench.make_config(1, w, h);
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame("corners");
+      sfe_scene::noise(f.scene, bench.rng, 0, 200);
+      sfe_scene::blob(f.scene, 0, 0, 3000, 1.0);
+      sfe_scene::blob(f.scene, w - 1, 0, 3000, 1.0);
+      sfe_scene::blob(f.scene, 0, h - 1, 3000, 1.0);
+      sfe_scene::blob(f.scene, w - 1, h - 1, 3000, 1.0);
+      sfe_scene::blob(f.scene, w - 2, h - 2, 2000, 1.0);
+      spots.push_back(sfe_lists::spot(bench.rng, 0, 0));
+      spots.push_back(sfe_lists::spot(bench.rng, w - 1, 0));
+      spots.push_back(sfe_lists::spot(bench.rng, 1, h - 2));
+      spots.push_back(sfe_lists::spot(bench.rng, w - 2, h - 2));
+      spots.push_back(sfe_lists::spot(bench.rng, 0, h - 1));
+      spots.push_back(sfe_lists::spot(bench.rng, w - 1, h - 1));
+      bench.lists.push_list(f.number, spots);
+      bench.send_frame(f);
+    end
+    check_registers("extract");
+  endtask
+
+  // backpressure
+  task automatic test_backpressure();
+    bit [15:0] patterns[4];
+    int periods[4];
+    patterns = '{16'b10, 16'b1100, 16'b110, 16'b1000};
+    periods = '{2, 4, 3, 4};
+    bench.spot_gap_percent = 30;
+
+    $display("backpressure: find frames under mixed ready patterns, pixel bubbles");
+    bench.ready_kind = READY_MIXED;
+    for (int i = 0; i < 6; i++) begin
+      sfe_config cfg;
+      frame_item f;
+      cfg = bench.make_config(0, bench.random_width(), bench.rng.range(4, 12));
+      sfe_settings::random_filter(cfg, bench.rng);
+      cfg.threshold = bench.rng.range(-50, 100);
+      configure(cfg);
+      f = bench.new_frame("find under backpressure");
+      sfe_scene::clusters(f.scene, bench.rng, cfg.width * cfg.height / 12, 200);
+      if (bench.rng.chance(60)) begin
+        f.bubble_row = bench.rng.range(0, cfg.height - 1);
+        f.bubble_beat = bench.rng.range(1, cfg.width / 2 - 1);
+        f.bubble_length = bench.rng.range(1, 6);
+      end
+      bench.send_frame(f);
+    end
+    drain();
+
+    $display("backpressure: extract frames with ready low for at most %0d cycles", 5 * PATCH_ENTRIES);
+    bench.ready_kind = READY_RUNS;
+    bench.ready_low_max = 5 * PATCH_ENTRIES;
+    for (int i = 0; i < 6; i++) begin
+      sfe_config cfg;
+      frame_item f;
+      cfg = bench.make_config(1, bench.random_width(), bench.rng.range(4, 12));
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame("extract under backpressure");
+      if (bench.rng.chance(50)) begin
+        f.bubble_row = bench.rng.range(0, cfg.height - 1);
+        f.bubble_beat = bench.rng.range(1, cfg.width / 2 - 1);
+        f.bubble_length = bench.rng.range(1, 6);
+      end
+      bench.plan_conforming_list(f, 10, 40, 1);
+      bench.send_frame(f);
+    end
+    drain();
+
+    $display("backpressure: fixed two-cycle patterns");
+    bench.ready_kind = READY_PATTERN;
+    for (int p = 0; p < 4; p++) begin
+      sfe_config cfg;
+      frame_item f;
+      bench.ready_pattern = patterns[p];
+      bench.ready_period = periods[p];
+      cfg = bench.make_config(0, 32, 8);
+      cfg.threshold = 0;
+      configure(cfg);
+      f = bench.new_frame($sformatf("find, ready pattern %b", patterns[p]));
+      sfe_scene::clusters(f.scene, bench.rng, 24, 200);
+      bench.send_frame(f);
+      cfg = bench.make_config(1, 32, 8);
+      configure(cfg);
+      f = bench.new_frame($sformatf("extract, ready pattern %b", patterns[p]));
+      bench.plan_conforming_list(f, 10, 40, 1);
+      bench.send_frame(f);
+      drain();
+    end
+    bench.ready_kind = READY_ALWAYS;
+    bench.spot_gap_percent = 0;
+    check_registers("backpressure");
+  endtask
+
+  // list_faults
+  task automatic test_list_faults();
+    sfe_config cfg;
+    sfe_config dense;
+    frame_item f;
+    frame_item g;
+    frame_item h;
+    bit [31:0] base[$];
+    bit [31:0] spots[$];
+    int w;
+    int hgt;
+    w = 48;
+    hgt = 10;
+    cfg = bench.make_config(1, w, hgt);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+
+    $display("list_faults: bursts of eight and six spots");
+    f = bench.new_frame("bursts beyond two");
+    f.allow_full = 1;
+    sfe_lists::conforming(bench.rng, w, hgt, w / 2 + 24, 10, PATCH_ENTRIES, 20, base);
+    for (int i = 0; i < 8; i++) base.push_back(sfe_lists::spot(bench.rng, 8 + 4 * (i / 2) + bench.rng.range(0, 3), 3));
+    for (int i = 0; i < 6; i++) base.push_back(sfe_lists::spot(bench.rng, w - 12 + 4 * (i / 2) + bench.rng.range(0, 3), 6));
+    raster_sort(base);
+    for (int i = 0; i < base.size(); i++) begin
+      spots.push_back(base[i]);
+    end
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+
+    $display("list_faults: result ready low for 25 cycles");
+    f = bench.new_frame("ready low 25 cycles");
+    f.allow_full = 1;
+    bench.plan_conforming_list(f, 5, 60, 0);
+    bench.send_frame(f);
+    fork
+      ready_low_pulses(f.first_cycle + 2 * (w / 2 + 24), 5, 25);
+    join_none
+    drain();
+
+    $display("list_faults: spots out of order, third spots of a group, spots outside");
+    f = bench.new_frame("out of order and third spots");
+    spots.delete();
+    spots.push_back(spot_word(5, 2, 1, -1));
+    spots.push_back(spot_word(6, 2, 0, 0));
+    spots.push_back(spot_word(7, 2, -2, 2));
+    spots.push_back(spot_word(10, 1, 0, 1));
+    spots.push_back(spot_word(0, 3, 2, 0));
+    spots.push_back(spot_word(0, 3, 2, 0));
+    spots.push_back(spot_word(1, 3, 0, 0));
+    spots.push_back(spot_word(21, 3, -1, -1));
+    spots.push_back(spot_word(20, 3, 1, 1));
+    spots.push_back(spot_word(4, 3, 0, 0));
+    spots.push_back(spot_word(3, hgt + 2, 0, 0));
+    spots.push_back(spot_word(w + 3, 4, 0, 0));
+    spots.push_back(spot_word(1023, 4, 0, 0));
+    spots.push_back(spot_word(20, 5, 0, 2));
+    spots.push_back(spot_word(20, 4, 0, 0));
+    spots.push_back(spot_word(w - 1, hgt - 1, 2, 2));
+    spots.push_back(spot_word(w - 2, hgt - 1, -2, -2));
+    spots.push_back(spot_word(w - 4, hgt - 1, 0, 0));
+    spots.push_back(spot_word(0, hgt - 1, 0, 0));
+    spots.push_back(spot_word(5, 4095, 0, 0));
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+
+    $display("list_faults: spots out of order within one capture window");
+    f = bench.new_frame("order within a window");
+    spots.delete();
+    spots.push_back(spot_word(4, 2, 0, 0));
+    spots.push_back(spot_word(3, 2, 0, 0));
+    spots.push_back(spot_word(12, 4, 1, 0));
+    spots.push_back(spot_word(11, 4, 0, 1));
+    spots.push_back(spot_word(28, 6, 0, 0));
+    spots.push_back(spot_word(27, 6, -1, -1));
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+
+    $display("list_faults: empty list");
+    f = bench.new_frame("empty list");
+    spots.delete();
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+
+    $display("list_faults: stray beats and an earlier list before the frame's own");
+    f = bench.new_frame("stray beats and an earlier list");
+    bench.lists.push(spot_word(1, 1, 0, 0), 0);
+    bench.lists.push(spot_word(2, 2, 0, 0), 1);
+    bench.lists.push(spot_word(3, 3, 0, 0), 0);
+    spots.delete();
+    for (int i = 0; i < 5; i++) spots.push_back(spot_word(4 * i, i, 0, 0));
+    bench.lists.push_list((f.number - 3) & 255, spots);
+    bench.plan_conforming_list(f, 5, 30, 1);
+    bench.send_frame(f);
+
+    $display("list_faults: a later header leaves two frames with empty lists");
+    f = bench.new_frame("later header, empty list");
+    g = bench.new_frame("later header, empty list");
+    h = bench.new_frame("list after two empty frames");
+    bench.plan_conforming_list(h, 5, 30, 0);
+    bench.send_frame(f);
+    bench.send_frame(g);
+    bench.send_frame(h);
+    drain();
+
+    $display("list_faults: a list that comes after its frame's capture");
+    f = bench.new_frame("late list");
+    f.list_late = 1;
+    bench.send_frame(f);
+    wait_until_cycle(f.last_cycle + 3 * w / 2 + 400);
+    bench.plan_conforming_list(f, 5, 40, 2);
+    drain();
+
+    $display("list_faults: compute reset in the middle of a list");
+    f = bench.new_frame("reset in mid-list");
+    bench.plan_conforming_list(f, 5, 80, 0);
+    bench.spot_gap_percent = 85;
+    bench.send_frame(f);
+    wait_until_cycle(f.first_cycle + 4 * (w / 2 + 24));
+    compute_reset(RESET_MIN_NS + 40.0);
+    wait_clk(120);
+    bench.spot_gap_percent = 0;
+    g = bench.new_frame("list after the reset");
+    bench.plan_conforming_list(g, 5, 40, 0);
+    bench.send_frame(g);
+    drain();
+
+    $display("list_faults: find frame that overflows the record FIFO");
+    dense = bench.make_config(0, 200, 20);
+    dense.threshold = -32768;
+    dense.coef = '{16, 8, 0, -4, -3, -2};
+    dense.shift = 4;
+    configure(dense);
+    f = bench.new_frame("FIFO overflow");
+    sfe_scene::noise(f.scene, bench.rng, 0, 4095);
+    f.allow_drop = 1;
+    f.prefix_min = 256;
+    bench.ready_forced_low = 1;
+    bench.send_frame(f);
+    wait_until_cycle(f.last_cycle + 3 * 200 / 2 + 600);
+    bench.ready_forced_low = 0;
+    drain();
+
+    $display("list_faults: extract again after the overflow");
+    configure(cfg);
+    f = bench.new_frame("extract after the overflow");
+    bench.plan_conforming_list(f, 5, 40, 1);
+    bench.send_frame(f);
+    check_registers("list_faults");
+  endtask
+
+  // ring
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] data_out;
+    bit [31:0] earlier_value;
+    bit [1:0] flags;
+    bit accepted;
+    sfe_config cfg;
+    sfe_config other;
+    frame_item f;
+    int last;
+    int target;
+    int addresses[];
+    int hops[];
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    ring_byte_t byte_stream[$];
+    ring_byte_t received[$];
+
+    $display("ring: identity, defaults, status and unknown addresses");
+    check_register(8'h00, value);
+    for (int a = 1; a <= 8'h0E; a++) check_register(a, value);
+    check_register(8'h10, value);
+    check_register(8'h12, value);
+    for (int i = 0; i < COUNTERS; i++) check_register(8'h20 + i, value);
+    addresses = '{8'h0F, 8'h13, 8'h1F, 8'h29, 8'h3F, 8'h80, 8'hFF};
+    foreach (addresses[i]) check_register(addresses[i], value);
+
+    $display("ring: write and read back every programmed register");
+    for (int a = 1; a <= 8'h0E; a++) begin
+      reg_write(a, in_range(a, bench.rng.word()));
+      check_register(a, value);
+    end
+    for (int a = 1; a <= 8'h0E; a++) begin
+      reg_write(a, in_range(a, 32'hFFFF_FFFF));
+      check_register(a, value);
+      reg_write(a, in_range(a, 32'h0));
+      check_register(a, value);
+    end
+
+    $display("ring: writes to read-only and unknown addresses are refused");
+    addresses = '{8'h00, 8'h0F, 8'h10, 8'h11, 8'h12, 8'h20, 8'h28, 8'h40, 8'hFF};
+    foreach (addresses[i]) begin
+      reg_write(addresses[i], bench.rng.word());
+      check_register(addresses[i], value);
+    end
+
+    $display("ring: packets for other instances, incoming flags, opcode none");
+    hops = '{1, 2, 127, 255};
+    foreach (hops[i]) begin
+      ring_command(OP_WRITE, 0, hops[i], 8'h04, bench.rng.word(), 2'b00, data_out, flags);
+      if (flags !== 2'b00) bench.fail($sformatf("write for hop %0d acted upon: flags %b", hops[i], flags));
+      check_register(8'h04, value);
+    end
+    ring_command(OP_READ, 0, 3, 8'h00, 32'h1234_5678, 2'b00, data_out, flags);
+    if (data_out !== 32'h1234_5678 || flags !== 2'b00) bench.fail($sformatf("read for hop 3 answered: %h %b", data_out, flags));
+    ring_command(OP_READ, 0, 0, 8'h00, bench.rng.word(), 2'b10, data_out, flags);
+    if (data_out !== ID_VALUE || flags !== 2'b11) bench.fail($sformatf("read with refused flag in: %h %b", data_out, flags));
+    ring_command(OP_NONE, 0, 0, 8'h04, 32'hCAFE_F00D, 2'b01, data_out, flags);
+    if (data_out !== 32'hCAFE_F00D || flags !== 2'b01) bench.fail($sformatf("opcode none: %h %b", data_out, flags));
+    ring_command(OP_NONE, 0, 0, 8'h04, 32'h0BAD_CAFE, 2'b00, data_out, flags);
+    if (data_out !== 32'h0BAD_CAFE || flags !== 2'b00) bench.fail($sformatf("opcode none: %h %b", data_out, flags));
+    ring_command(OP_WRITE, 0, 2, 8'h04, bench.rng.word(), 2'b11, data_out, flags);
+    if (flags !== 2'b11) bench.fail($sformatf("flags 11 passed on as %b", flags));
+    check_register(8'h04, value);
+
+    $display("ring: broadcast packets");
+    value = bench.rng.word();
+    ring_command(OP_WRITE, 1, 7, 8'h05, value, 2'b00, data_out, flags);
+    if (flags !== 2'b01) bench.fail($sformatf("broadcast write: flags %b", flags));
+    bench.programmed[8'h05] = value & sfe_config::writable_bits(8'h05);
+    check_register(8'h05, value);
+    ring_command(OP_READ, 1, 0, 8'h00, 32'hA5A5_5A5A, 2'b00, data_out, flags);
+    if (data_out !== 32'hA5A5_5A5A || flags !== 2'b00) bench.fail($sformatf("broadcast read answered: %h %b", data_out, flags));
+    ring_command(OP_READ, 1, 5, 8'h04, 32'h1234_5678, 2'b10, data_out, flags);
+    if (data_out !== 32'h1234_5678 || flags !== 2'b10) bench.fail($sformatf("broadcast read answered: %h %b", data_out, flags));
+    target = (bench.frame_counter + 3) & 255;
+    ring_command(OP_COMMIT, 1, 9, 0, {24'd0, 8'(target)}, 2'b00, data_out, flags);
+    if (flags !== 2'b01) bench.fail($sformatf("broadcast commit: flags %b", flags));
+    bench.commit_state = 1;
+    bench.commit_frame = target;
+    bench.commit_refused = 0;
+    bench.pending_valid = 1;
+    bench.pending_frame = target;
+    bench.pending_cfg = new();
+    bench.pending_cfg.load(bench.programmed);
+    check_register(8'h10, value);
+    ring_command(OP_CANCEL, 1, 4, 0, 0, 2'b00, data_out, flags);
+    if (flags !== 2'b01) bench.fail($sformatf("broadcast cancel: flags %b", flags));
+    wait_ring(16);
+    bench.pending_valid = 0;
+    bench.commit_state = 3;
+    check_register(8'h10, value);
+
+    $display("ring: commits against the last accepted frame");
+    cfg = bench.make_config(0, 32, 6);
+    cfg.threshold = 100;
+    configure(cfg);
+    f = bench.new_frame("ring");
+    bench.send_frame(f);
+    drain();
+    wait_ring(SNAPSHOT_WAIT);
+    last = bench.last_accepted;
+    reg_commit(last, accepted);
+    reg_commit(last + 1, accepted);
+    reg_commit(last + 128, accepted);
+    reg_commit(last + 127, accepted);
+    reg_commit(last + 2, accepted);
+    check_register(8'h10, value);
+    reg_cancel(accepted);
+    check_register(8'h10, value);
+    reg_cancel(accepted);
+    check_register(8'h10, value);
+
+    $display("ring: a refused commit changes nothing");
+    other = cfg.copy();
+    other.threshold = 300;
+    other.coef = '{24, 10, 2, -4, -3, -2};
+    configure(other);
+    reg_write(8'h04, 32'd5);
+    reg_commit((bench.frame_counter + 4) & 255, accepted);
+    f = bench.new_frame("set of the first commit");
+    bench.send_frame(f);
+    drain();
+    wait_ring(SNAPSHOT_WAIT);
+    check_register(8'h10, value);
+    check_register(8'h11, value);
+
+    $display("ring: malformed packets are passed on and not acted upon");
+    earlier_value = bench.programmed[8'h04];
+    bench.ring_bytes(OP_WRITE, 0, 0, 8'h04, 32'h0000_1111, 2'b00, tx);
+    ring_packet(tx, 8'b1110_1111, rx, rx_valid);
+    if (rx_valid !== 8'hFF || rx[7] !== 8'h00) bench.fail($sformatf("write with a gap: valid %b flags %h", rx_valid, rx[7]));
+    ring_packet(tx, 8'b1111_0111, rx, rx_valid);
+    if (rx_valid !== 8'hFF || rx[7] !== 8'h00) bench.fail($sformatf("write with a gap: valid %b flags %h", rx_valid, rx[7]));
+    bench.ring_bytes(OP_READ, 0, 0, 8'h00, 32'h0, 2'b00, tx);
+    ring_packet(tx, 8'b1111_0111, rx, rx_valid);
+    if (rx[7] !== 8'h00) bench.fail($sformatf("read with a gap acknowledged: %h", rx[7]));
+    byte_stream.delete();
+    bench.ring_bytes(OP_WRITE, 0, 0, 8'h04, 32'h0000_2222, 2'b00, tx);
+    packet_sequence(tx, 7, byte_stream);
+    bench.ring_bytes(OP_READ, 0, 0, 8'h04, 32'h0, 2'b00, tx);
+    packet_sequence(tx, 8, byte_stream);
+    ring_raw(byte_stream, received);
+    value = {received[13].data, received[12].data, received[11].data, received[10].data};
+    if (value !== earlier_value || received[14].data !== 8'h01) begin
+      bench.fail($sformatf("read after a seven-byte write: %h flags %h, register holds %h", value, received[14].data, earlier_value));
+    end
+    byte_stream.delete();
+    byte_stream.push_back({1'b1, 1'b0, 8'h5A});
+    byte_stream.push_back({1'b1, 1'b0, 8'hA5});
+    bench.ring_bytes(OP_WRITE, 0, 0, 8'h04, 32'h0000_3333, 2'b00, tx);
+    packet_sequence(tx, 3, byte_stream);
+    packet_sequence(tx, 8, byte_stream);
+    ring_raw(byte_stream, received);
+    if (received[12].data !== 8'h01) bench.fail($sformatf("write after a restarted packet: flags %h", received[12].data));
+    bench.programmed[8'h04] = 32'h0000_3333;
+    check_register(8'h04, value);
+    reg_write(8'h04, earlier_value);
+
+    $display("ring: cancel at the start of the named frame, at offsets of -8 to 8 ring cycles");
+    for (int attempt = 0; attempt < 17; attempt++) begin
+      other = cfg.copy();
+      other.threshold = 700 + attempt;
+      sfe_settings::random_filter(other, bench.rng);
+      other.width = cfg.width;
+      other.height = cfg.height;
+      other.mode = 0;
+      begin
+        int addresses[$];
+        bit [31:0] values[$];
+        longint cancel_at;
+        bench.config_writes(other, addresses, values);
+        foreach (addresses[i]) reg_write(addresses[i], values[i]);
+        target = (bench.frame_counter + 1) & 255;
+        reg_commit(target, accepted);
+        bench.frame_counter = target;
+        bench.pending_race = 1;
+        f = bench.new_frame("cancel race");
+        bench.send_frame(f, cycle + 400);
+        cancel_at = ring_cycle + longint'(real'(f.first_cycle - cycle) * period_ns / 40.0) - 8 + attempt - 8;
+        bench.ring_bytes(OP_CANCEL, 0, 0, 0, 0, 2'b00, tx);
+        ring_packet(tx, 8'hFF, rx, rx_valid, cancel_at);
+        bench.commit_refused = rx[7][1];
+        wait_ring(20);
+        reg_read(8'h10, value);
+        if (value[1:0] == 2) begin
+          $display("[%0t] cancel came too late: the commit was applied", $realtime);
+          bench.pending_race = 0;
+          bench.apply_commit();
+        end else if (value[1:0] == 3 && !rx[7][1]) begin
+          $display("[%0t] cancel withdrew the commit", $realtime);
+          bench.pending_race = 0;
+          bench.pending_valid = 0;
+          bench.commit_state = 3;
+          f.cfg = bench.compute_cfg.copy();
+        end else begin
+          bench.fail($sformatf("COMMIT_STATUS %h after a cancel with flags %b", value, rx[7][1:0]));
+          bench.pending_race = 0;
+          bench.pending_valid = 0;
+          bench.commit_state = value[1:0];
+        end
+        bench.planned_cfg = bench.compute_cfg.copy();
+        f.hold = 0;
+      end
+      drain();
+    end
+
+    $display("ring: frames continue under ring traffic");
+    for (int i = 0; i < 3; i++) begin
+      f = bench.new_frame("under ring traffic");
+      bench.send_frame(f);
+    end
+    for (int i = 0; i < 12; i++) check_register(bench.rng.range(0, 14), value);
+    check_registers("ring");
+  endtask
+
+  // mode_change
+  task automatic test_mode_change();
+    sfe_config a;
+    sfe_config b;
+    frame_item f;
+    frame_item g;
+    frame_item h;
+    bit [31:0] spots[$];
+
+    $display("mode_change: first frame after power-up on the default set, closed after four rows");
+    f = bench.new_frame("default set after power-up");
+    send_closed_frame(f, 4);
+    check_registers("after a frame closed early");
+
+    $display("mode_change: two find frames at the minimum gap, commit during the first");
+    a = bench.make_config(0, 64, 10);
+    configure(a);
+    f = bench.new_frame("find before a commit");
+    bench.send_frame(f);
+    b = bench.make_config(0, 48, 6);
+    sfe_settings::random_filter(b, bench.rng);
+    b.threshold = bench.rng.range(0, 500);
+    configure(b);
+    g = bench.new_frame("find after the commit");
+    bench.send_frame(g);
+    if (g.first_cycle != f.last_cycle + 1 + 3 * 64 / 2 + 100) bench.fail("bench: second frame not at the minimum gap");
+
+    $display("mode_change: extract frames at the minimum gap with a weight change");
+    a = bench.make_config(1, 48, 8);
+    sfe_settings::random_weights(a, bench.rng);
+    configure(a);
+    f = bench.new_frame("extract before a weight change");
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    b = a.copy();
+    sfe_settings::random_weights(b, bench.rng);
+    configure(b);
+    g = bench.new_frame("extract after a weight change");
+    bench.plan_conforming_list(g, 5, 50, 1);
+    bench.send_frame(g);
+    drain();
+
+    $display("mode_change: find to extract with records queued and ready low");
+    a = bench.make_config(0, 64, 10);
+    a.threshold = 50;
+    configure(a);
+    f = bench.new_frame("find with records queued");
+    sfe_scene::clusters(f.scene, bench.rng, 40, 150);
+    f.allow_drop = 1;
+    bench.send_frame(f);
+    b = bench.make_config(1, 64, 10);
+    configure(b);
+    g = bench.new_frame("extract while records drain");
+    g.allow_passed = 1;
+    bench.plan_conforming_list(g, 5, 50, 1);
+    bench.send_frame(g);
+    wait_until_cycle(f.row_last_cycle[6]);
+    bench.ready_forced_low = 1;
+    wait_until_cycle(g.row_last_cycle[4]);
+    bench.ready_forced_low = 0;
+    drain();
+
+    $display("mode_change: a find frame's lone trailer held by ready low across the change to extract");
+    a = bench.make_config(0, 32, 6);
+    a.threshold = 32767;
+    configure(a);
+    f = bench.new_frame("find without records");
+    bench.send_frame(f);
+    b = bench.make_config(1, 32, 6);
+    configure(b);
+    g = bench.new_frame("extract after a held trailer");
+    g.allow_passed = 1;
+    bench.plan_conforming_list(g, 5, 50, 0);
+    bench.send_frame(g);
+    wait_until_cycle(f.row_last_cycle[5]);
+    bench.ready_forced_low = 1;
+    wait_until_cycle(g.row_last_cycle[3]);
+    bench.ready_forced_low = 0;
+    drain();
+
+    $display("mode_change: a frame skipped while the change before it waits for a held trailer");
+    a = bench.make_config(1, 32, 4);
+    configure(a);
+    f = bench.new_frame("extract whose trailer is held");
+    spots.delete();
+    for (int i = 0; i < 6; i++) spots.push_back(spot_word(4 * i + 1, i % 4, 0, 0));
+    raster_sort(spots);
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+    b = bench.make_config(0, 32, 4);
+    configure(b);
+    g = bench.new_frame("find while the change waits");
+    g.allow_drop = 1;
+    bench.send_frame(g);
+    h = bench.new_frame("skipped, the change not started");
+    h.expect_skip = 1;
+    bench.send_frame(h);
+    wait_until_cycle(f.row_last_cycle[0]);
+    bench.ready_forced_low = 1;
+    wait_until_cycle(h.first_cycle + 100);
+    bench.ready_forced_low = 0;
+    drain();
+
+    $display("mode_change: extract to find with a list left in the FIFO");
+    a = bench.make_config(1, 48, 8);
+    configure(a);
+    f = bench.new_frame("extract before find");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    spots.delete();
+    for (int i = 0; i < 4; i++) spots.push_back(spot_word(4 * i, i, 0, 0));
+    bench.lists.push_list((f.number + 9) & 255, spots);
+    bench.send_frame(f);
+    b = bench.make_config(0, 48, 8);
+    configure(b);
+    g = bench.new_frame("find after extract");
+    bench.send_frame(g);
+    drain();
+
+    $display("mode_change: a frame of different size and content after another");
+    a = bench.make_config(0, 64, 14);
+    configure(a);
+    f = bench.new_frame("taller frame");
+    sfe_scene::noise(f.scene, bench.rng, 3000, 4095);
+    bench.send_frame(f);
+    b = bench.make_config(0, 64, 5);
+    configure(b);
+    g = bench.new_frame("shorter frame after a bright one");
+    bench.send_frame(g);
+    check_registers("mode_change");
+  endtask
+
+  // reset_compute
+  task automatic test_reset_compute();
+    sfe_config cfg;
+    sfe_config other;
+    frame_item f;
+    frame_item g;
+    bit [31:0] value;
+    bit [31:0] saved[12];
+    int snapshots[12];
+    longint target;
+    bit accepted;
+
+    snapshots = '{8'h10, 8'h11, 8'h12, 8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27, 8'h28};
+    cfg = bench.make_config(1, 64, 10);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+
+    $display("reset_compute: reset in mid-traffic, accesses in the first cycle after it");
+    bench.ready_kind = READY_RANDOM;
+    bench.ready_percent = 70;
+    f = bench.new_frame("cut by a compute reset");
+    bench.plan_conforming_list(f, 5, 60, 0);
+    bench.send_frame(f);
+    g = bench.new_frame("first beat right after the reset");
+    g.maybe = 1;
+    bench.plan_conforming_list(g, 5, 40, 0);
+    wait_until_cycle(f.row_last_cycle[5] + bench.rng.range(0, 20));
+    fork
+      begin
+        bit [31:0] id;
+        wait_ring(1);
+        reg_read(8'h00, id);
+        if (id !== ID_VALUE) bench.fail($sformatf("ID read across a compute reset: %h", id));
+      end
+    join_none
+    #(bench.rng.range(0, 30));
+    compute_reset(RESET_MIN_NS + 40.0);
+    bench.clear_plans();
+    bench.send_frame(g, cycle + 2);
+    wait_clk(2);
+    begin
+      bit [31:0] id;
+      reg_read(8'h00, id);
+      if (id !== ID_VALUE) bench.fail($sformatf("ID read after a compute reset: %h", id));
+    end
+    drain();
+    bench.ready_kind = READY_ALWAYS;
+    f = bench.new_frame("after the cut");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.send_frame(f);
+    drain();
+
+    $display("reset_compute: frames before and at 400 ns after the release");
+    compute_reset(RESET_MIN_NS + 40.0);
+    f = bench.new_frame("100 ns after the release");
+    f.maybe = 1;
+    bench.plan_conforming_list(f, 5, 30, 0);
+    bench.next_frame_earliest = 0;
+    bench.send_frame(f, cycle + longint'(100.0 / period_ns));
+    drain();
+    wait_clk(3 * 64 / 2 + 100);
+    compute_reset(RESET_MIN_NS);
+    target = longint'($floor((bench.compute_release_time + LOAD_TIME_NS) / period_ns));
+    while ((real'(target) - 0.5) * period_ns < bench.compute_release_time + LOAD_TIME_NS) target++;
+    f = bench.new_frame("400 ns after the release");
+    bench.plan_conforming_list(f, 5, 30, 0);
+    bench.next_frame_earliest = 0;
+    bench.send_frame(f, target);
+    drain();
+
+    $display("reset_compute: compute resets while spots are being captured");
+    for (int k = 0; k < 4; k++) begin
+      f = bench.new_frame("cut while capturing");
+      bench.plan_conforming_list(f, 5, 80, 0);
+      bench.send_frame(f);
+      wait_until_cycle(f.row_last_cycle[2] + bench.rng.range(0, 6 * (64 / 2 + 24)));
+      rst_n = 1'b0;
+      bench.drop_unsent_list();
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      bench.compute_release_time = $realtime;
+      bench.clear_plans();
+      wait_clk(80);
+      g = bench.new_frame("after a reset in the capture");
+      bench.plan_conforming_list(g, 5, 50, 0);
+      bench.send_frame(g);
+      drain();
+    end
+
+    $display("reset_compute: ring reads while the compute domain is held in reset");
+    check_registers("before a long compute reset");
+    for (int i = 0; i < 12; i++) reg_read(snapshots[i], saved[i]);
+    rst_n = 1'b0;
+    wait_ring(SNAPSHOT_WAIT + 10);
+    for (int i = 0; i < 12; i++) begin
+      reg_read(snapshots[i], value);
+      if (value !== saved[i]) bench.fail($sformatf("register %h changed in compute reset: %h to %h", snapshots[i], saved[i], value));
+    end
+    rst_n = 1'b1;
+    bench.compute_release_time = $realtime;
+    check_registers("after a long compute reset");
+
+    $display("reset_compute: a waiting commit, a refused one, then a compute reset");
+    other = cfg.copy();
+    sfe_settings::random_weights(other, bench.rng);
+    other.width = 32;
+    other.height = 7;
+    configure(other);
+    reg_write(8'h02, 32'd16);
+    reg_write(8'h08, bench.rng.word());
+    reg_commit((bench.frame_counter + 2) & 255, accepted);
+    compute_reset(RESET_MIN_NS + 80.0);
+    wait_clk(80);
+    f = bench.new_frame("named by a commit that waited across a reset");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.send_frame(f);
+    drain();
+
+    $display("reset_compute: a frame and its list sent while the compute domain is in reset");
+    rst_n = 1'b0;
+    wait_clk(4);
+    f = bench.new_frame("sent in reset");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.next_frame_earliest = 0;
+    bench.send_frame(f);
+    wait_until_cycle(f.last_cycle + 4);
+    rst_n = 1'b1;
+    bench.compute_release_time = $realtime;
+    wait_clk(80);
+    g = bench.new_frame("after a frame in reset");
+    bench.plan_conforming_list(g, 5, 40, 0);
+    bench.send_frame(g);
+    check_registers("reset_compute");
+  endtask
+
+  // reset_ring
+  task automatic test_reset_ring();
+    sfe_config cfg;
+    sfe_config other;
+    frame_item f;
+    frame_item g;
+    bit [31:0] value;
+    bit accepted;
+    bit [7:0] tx[8];
+    longint start;
+
+    cfg = bench.make_config(0, 64, 10);
+    configure(cfg);
+
+    $display("reset_ring: ring reset in mid-traffic");
+    f = bench.new_frame("running through a ring reset");
+    bench.send_frame(f);
+    g = bench.new_frame("running through a ring reset");
+    bench.send_frame(g);
+    wait_until_cycle(f.row_last_cycle[4]);
+    bench.ring_bytes(OP_READ, 0, 0, 8'h00, 32'h0, 2'b00, tx);
+    start = ring_cycle + 3;
+    for (int k = 0; k < 8; k++) bench.ring_plan[start + k] = {1'b1, k == 0, tx[k]};
+    wait_ring(5);
+    ring_reset(RESET_MIN_NS);
+    bench.ring_plan.delete();
+    bench.ring_free = ring_cycle + 8;
+    wait_ring(10);
+    reg_commit((bench.frame_counter + 1) & 255, accepted);
+    wait_ring(SNAPSHOT_WAIT);
+    for (int a = 1; a <= 8'h0E; a++) check_register(a, value);
+    check_register(8'h10, value);
+    drain();
+
+    $display("reset_ring: ring reset in each cycle of a commit transfer");
+    for (int k = 0; k < 12; k++) begin
+      int named;
+      other = cfg.copy();
+      other.threshold = bench.rng.range(0, 2000);
+      begin
+        bit [31:0] values[REGISTER_COUNT];
+        sfe_settings::registers(other, values);
+        for (int a = 1; a <= 8'h0E; a++) if (((bench.programmed[a] ^ values[a]) & sfe_config::writable_bits(a)) != 0) reg_write(a, values[a]);
+      end
+      named = (bench.frame_counter + 1) & 255;
+      bench.ring_bytes(OP_COMMIT, 0, 0, 0, {24'd0, 8'(named)}, 2'b00, tx);
+      wait_ring(1);
+      start = ring_cycle + 2;
+      for (int b = 0; b < 8; b++) bench.ring_plan[start + b] = {1'b1, b == 0, tx[b]};
+      while (ring_cycle < start + k - 1) wait_ring(1);
+      #(bench.rng.range(0, 30));
+      ring_reset(RESET_MIN_NS);
+      if (k < 8) bench.ring_plan.delete();
+      bench.ring_free = ring_cycle + 4;
+      wait_ring(SNAPSHOT_WAIT);
+      check_register(8'h10, value);
+      bench.frame_counter = named;
+      f = bench.new_frame($sformatf("named by a commit cut in cycle %0d", k));
+      bench.send_frame(f);
+      drain();
+    end
+
+    $display("reset_ring: compute reset after a ring reset alone loads the defaults");
+    compute_reset(RESET_MIN_NS + 40.0);
+    wait_clk(80);
+    f = bench.new_frame("defaults after a ring reset and a compute reset");
+    send_closed_frame(f, 3);
+    drain();
+
+    $display("reset_ring: both resets at the minimum length in mid-traffic");
+    cfg = bench.make_config(1, 48, 8);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    bench.ready_kind = READY_RANDOM;
+    bench.ready_percent = 60;
+    f = bench.new_frame("cut by both resets");
+    bench.plan_conforming_list(f, 5, 60, 0);
+    bench.send_frame(f);
+    g = bench.new_frame("cut by both resets");
+    bench.plan_conforming_list(g, 5, 60, 0);
+    bench.send_frame(g);
+    bench.ring_bytes(OP_WRITE, 0, 0, 8'h04, 32'h0, 2'b00, tx);
+    start = ring_cycle + 3;
+    for (int p = 0; p < 6; p++) begin
+      for (int k = 0; k < 8; k++) bench.ring_plan[start + 9 * p + k] = {1'b1, k == 0, tx[k]};
+    end
+    bench.ring_free = start + 60;
+    wait_until_cycle(f.first_cycle + bench.rng.range(0, 900));
+    #(bench.rng.range(0, 40));
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    bench.drop_unsent_list();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    bench.compute_release_time = $realtime;
+    bench.clear_plans();
+    bench.ring_plan.delete();
+    bench.ring_free = ring_cycle + 4;
+    bench.ready_kind = READY_ALWAYS;
+    wait_ring(SNAPSHOT_WAIT);
+    for (int a = 1; a <= 8'h0E; a++) check_register(a, value);
+    check_registers("after both resets");
+    cfg = bench.make_config(1, 32, 6);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    f = bench.new_frame("after both resets");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.send_frame(f);
+    check_registers("reset_ring");
+  endtask
+
+  // frame_end
+  task automatic test_frame_end();
+    sfe_config cfg;
+    frame_item f;
+    int widths[3];
+    int heights[3];
+    bit modes[3];
+    widths = '{64, 32, 1000};
+    heights = '{8, 6, 3};
+    modes = '{0, 1, 0};
+    for (int i = 0; i < 3; i++) begin
+      cfg = bench.make_config(modes[i], widths[i], heights[i]);
+      configure(cfg);
+      f = bench.new_frame("single frame before a long idle");
+      if (modes[i]) bench.plan_conforming_list(f, 5, 40, 1);
+      bench.send_frame(f);
+      $display("frame_end: %s frame %0d x %0d, then 30000 idle cycles", string'(modes[i] ? "extract" : "find"), widths[i],
+               heights[i]);
+      wait_until_cycle(f.last_cycle + 30000);
+      if (!f.finished) bench.fail($sformatf("%s: no trailer after a long idle", f.name()));
+      else $display("frame_end: trailer %0d cycles after the last beat (frame gap %0d)", f.trailer_cycle - f.last_cycle,
+                    3 * widths[i] / 2 + 100);
+    end
+    check_registers("frame_end");
+  endtask
+
+  // halo_misses
+  task automatic test_halo_misses();
+    sfe_config cfg;
+    frame_item f;
+    longint stray;
+
+    $display("halo_misses: silent, late, doubled and mismatched halos with the neighbours marked present or not");
+    for (int i = 0; i < 10; i++) begin
+      cfg = bench.make_config(0, i == 0 ? 8 : bench.random_width(), bench.rng.range(4, 12));
+      sfe_settings::random_filter(cfg, bench.rng);
+      cfg.threshold = bench.rng.range(0, 300);
+      cfg.has_west = i % 4 != 3;
+      cfg.has_east = i % 4 != 2;
+      configure(cfg);
+      f = bench.new_frame(string'(i % 5 == 4 ? "silent neighbours" : "halo faults"));
+      bench.random_gaps(f);
+      foreach (f.west_action[r]) begin
+        f.west_action[r] = i % 5 == 4 ? HALO_NONE : random_halo_action();
+        f.east_action[r] = i % 5 == 4 ? HALO_NONE : random_halo_action();
+        if (i >= 5 && bench.rng.chance(15)) f.tlast_missing[r] = 1;
+        if (i >= 5 && bench.rng.chance(15)) f.tlast_extra[r] = bench.rng.range(0, cfg.width / 2 - 2);
+      end
+      bench.send_frame(f);
+    end
+
+    $display("halo_misses: a frame closed early, and beats outside any frame");
+    cfg = bench.make_config(0, 32, 12);
+    configure(cfg);
+    f = bench.new_frame("closed early");
+    send_closed_frame(f, 7);
+    stray = bench.next_frame_earliest + 50;
+    bench.send_raw_beats(stray, 6, 0);
+    f = bench.new_frame("after stray beats");
+    bench.send_frame(f, stray + 6 + 3 * 32 / 2 + 100);
+    check_registers("halo_misses");
+
+    $display("halo_misses: a line gap below the minimum counts a row error");
+    f = bench.new_frame("short line gap");
+    f.line_gap[2] = 12;
+    f.unchecked = 1;
+    bench.halo_ignore = 1;
+    bench.send_frame(f);
+    wait_until_cycle(f.last_cycle + 3 * 32 / 2 + 400);
+    wait_ring(SNAPSHOT_WAIT);
+    begin
+      bit [31:0] value;
+      reg_read(8'h22, value);
+      if (value !== 32'(bench.counter_expect[COUNTER_ROW_ERRORS])) begin
+        bench.fail($sformatf("ROW_ERRORS %0d after a short line gap, expected %0d", value, bench.counter_expect[COUNTER_ROW_ERRORS]));
+      end
+    end
+    compute_reset(RESET_MIN_NS + 40.0);
+    bench.halo_ignore = 0;
+    wait_clk(80);
+    f = bench.new_frame("after the reset");
+    bench.send_frame(f);
+    check_registers("after the short gap");
+  endtask
+
+  // workload
+  task automatic test_workload();
+    sfe_config cfg;
+    frame_item finder;
+    frame_item extractor;
+    frame_item closer;
+    bit [31:0] spots[$];
+    longint period;
+    int total;
+    int placed;
+    real cycles_per_spot;
+
+    $display("workload: find frame then extract frame, 1000 x 64 at full rate and minimum gaps");
+    cfg = bench.make_config(0, 1000, 64);
+    configure(cfg);
+    finder = bench.new_frame("workload find");
+    sfe_scene::clusters(finder.scene, bench.rng, 1200, 200);
+    bench.send_frame(finder);
+
+    cfg = bench.make_config(1, 1000, 64);
+    configure(cfg);
+    extractor = bench.new_frame("workload extract");
+    period = 64 * 500 + 63 * 24 + 3 * 1000 / 2 + 100;
+    total = int'((period + 4) / 5);
+
+    // Place ceil(C/5) spots in bursts of PATCH_ENTRIES, at most two per column group
+    placed = 0;
+    for (int y = 0; y < 64; y++) begin
+      int count;
+      int bursts;
+      count = total / 64 + (y < total % 64 ? 1 : 0);
+      bursts = (count + PATCH_ENTRIES - 1) / PATCH_ENTRIES;
+      for (int k = 0; k < bursts; k++) begin
+        int group;
+        group = k * 250 / bursts;
+        for (int i = 0; i < PATCH_ENTRIES && i < count - PATCH_ENTRIES * k; i++) begin
+          int x;
+          x = 4 * (group + i / 2) + (i % 2 == 0 ? bench.rng.range(0, 1) : bench.rng.range(2, 3));
+          spots.push_back(sfe_lists::spot(bench.rng, x, y));
+          placed++;
+        end
+      end
+    end
+    if (placed != total) bench.fail($sformatf("bench: workload list has %0d spots, %0d wanted", placed, total));
+    bench.lists.push_list(extractor.number, spots);
+    bench.send_frame(extractor);
+    closer = bench.new_frame("workload closing frame");
+    spots.delete();
+    bench.lists.push_list(closer.number, spots);
+    bench.send_frame(closer);
+    if (closer.first_cycle - extractor.first_cycle != period) begin
+      bench.fail($sformatf("bench: extract frame period %0d, planned %0d", closer.first_cycle - extractor.first_cycle, period));
+    end
+    drain();
+
+    cycles_per_spot = extractor.exact_measured > 0 ? real'(period) / real'(extractor.exact_measured) : 1.0e9;
+    $display("workload: %0d spots listed, %0d measured bit-exact, frame period %0d cycles", total,
+             extractor.exact_measured, period);
+    $display("FIGURE pixels_per_cycle %0.4f", bench.pixel_cycles > 0 ? real'(bench.pixels_matched) / real'(bench.pixel_cycles) : 0.0);
+    $display("FIGURE cycles_per_spot %0.4f", cycles_per_spot);
+    $display("FIGURE cycles %0d", cycle);
+    check_registers("workload");
+  endtask
+
+  // Each run in its own process, started once the block is out of reset
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "find") begin
+      test_find();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "extract") begin
+      test_extract();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "list_faults") begin
+      test_list_faults();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "ring") begin
+      test_ring();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "mode_change") begin
+      test_mode_change();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "reset_compute") begin
+      test_reset_compute();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "frame_end") begin
+      test_frame_end();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "halo_misses") begin
+      test_halo_misses();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "workload") begin
+      test_workload();
+      tests_done = 1;
+    end
+  end
