@@ -318,6 +318,34 @@ module sfe_tb;
     wait_ring(SNAPSHOT_WAIT);
   endtask
 
+  // Start from random inputs with both resets high, then assert both together
+  // The bench checks nothing until the resets are low, since the block's state is unknown before.
+  task automatic random_start();
+    realtime scramble_end;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    bench.scramble = 1;
+    scramble_end = $realtime + real'(bench.rng.range(1000, 3000));
+    while ($realtime < scramble_end) begin
+      #(real'(bench.rng.range(5, 60)) + 0.013);
+      scan_en = bench.rng.chance(30);
+      test_mode = bench.rng.chance(30);
+      scan_in = 8'(bench.rng.word());
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    wait_clk(1);
+    #1.013;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    bench.reset_start_time = $realtime;
+    wait_clk(1);
+    wait_ring(1);
+    bench.scramble = 0;
+    $display("[%0t] random start ends: both resets low", $realtime);
+  endtask
+
   `include "sfe_tb_tests.svh"
 
   // Run
@@ -375,11 +403,12 @@ module sfe_tb;
 
     #1;
     bench.started = 1;
-    power_up();
+    if (test_name == "reset_both") random_start();
+    else power_up();
     tests_go = 1;
     wait_clk(1);
     if (!(test_name inside {"find", "extract", "backpressure", "list_faults", "ring", "mode_change", "reset_compute",
-                            "reset_ring", "frame_end", "halo_misses", "workload"})) begin
+                            "reset_ring", "frame_end", "halo_misses", "workload", "reset_both"})) begin
       bench.fail($sformatf("unknown test %s", test_name));
       tests_done = 1;
     end

@@ -550,6 +550,7 @@ package sfe_tb_pkg;
     sfe_config planned_cfg;
     bit compute_in_reset;
     realtime compute_release_time;
+    realtime reset_start_time;
     int last_accepted;
     bit accepted_since_reset;
     int stale_last;
@@ -604,6 +605,7 @@ package sfe_tb_pkg;
     bit ring_last_valid;
 
     bit halo_ignore;
+    bit scramble;
 
     // Ring transfers in flight
     ring_transfer_t ring_waiting[$];
@@ -662,6 +664,7 @@ package sfe_tb_pkg;
       ring_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
       compute_in_reset = 1;
       compute_release_time = 0;
+      reset_start_time = 0;
       last_accepted = 0;
       accepted_since_reset = 0;
       stale_last = 0;
@@ -692,6 +695,7 @@ package sfe_tb_pkg;
       ready_level = 1;
       ready_forced_low = 0;
       halo_ignore = 0;
+      scramble = 0;
       ring_free = 0;
       ring_last_position = -1;
       ring_last_valid = 0;
@@ -1496,6 +1500,27 @@ package sfe_tb_pkg;
       next_frame_earliest = cycle + 4;
     endfunction
 
+    // Drive every input at random and check nothing, as before the first reset
+    function void scramble_pins();
+      pix_tvalid = rng.chance(50);
+      pix_tuser = rng.chance(20);
+      pix_tlast = rng.chance(20);
+      pix_tdata = rng.word();
+      spot_tvalid = rng.chance(50);
+      spot_tlast = rng.chance(30);
+      spot_tdata = rng.word();
+      res_tready = rng.chance(50);
+      halo_w_in_valid = rng.chance(30);
+      halo_w_in_start = rng.chance(30);
+      halo_w_in_data = {rng.word(), 4'(rng.word())};
+      halo_e_in_valid = rng.chance(30);
+      halo_e_in_start = rng.chance(30);
+      halo_e_in_data = {rng.word(), 4'(rng.word())};
+      spot_holding = 0;
+      spot_prev_pending = 0;
+      res_prev_pending = 0;
+    endfunction
+
     // Compute clock edge: observe the block, then plan the coming edge
     function void clock_negedge();
       account_spot();
@@ -1504,6 +1529,10 @@ package sfe_tb_pkg;
         on_compute_reset();
       end else if (rst_n && compute_in_reset) begin
         compute_in_reset = 0;
+      end
+      if (scramble) begin
+        scramble_pins();
+        return;
       end
       check_quiet();
       check_direction();
@@ -1523,6 +1552,12 @@ package sfe_tb_pkg;
         ring_in_reset = 0;
         ring_release_cycle = ring_cycle;
         ring_quiet_until = ring_cycle + 4;
+      end
+      if (scramble) begin
+        ring_in_valid = rng.chance(50);
+        ring_in_sop = rng.chance(30);
+        ring_in_data = 8'(rng.word());
+        return;
       end
       observe_ring();
       ring_service();
@@ -1557,6 +1592,24 @@ package sfe_tb_pkg;
       foreach (byte_stream[k]) request.bytes[k] = byte_stream[k];
       request.at = 0;
       request.start = -1;
+      ring_ids++;
+      ring_waiting.push_back(request);
+      return request.id;
+    endfunction
+
+    // A well-formed packet whose first byte is taken on edge start, planned at once
+    function int ring_request_from(bit [7:0] tx[8], longint start);
+      ring_transfer_t request;
+      request.id = ring_ids;
+      request.length = 8;
+      request.bytes = '{default: '0};
+      for (int k = 0; k < 8; k++) begin
+        request.bytes[k] = {1'b1, k == 0, tx[k]};
+        ring_plan[start + k] = request.bytes[k];
+      end
+      request.at = start;
+      request.start = start;
+      ring_free = start + 10;
       ring_ids++;
       ring_waiting.push_back(request);
       return request.id;

@@ -711,6 +711,25 @@
     bench.ready_forced_low = 0;
     drain();
 
+    $display("mode_change: an extract frame's lone trailer held by ready low across the change to find");
+    a = bench.make_config(1, 32, 6);
+    configure(a);
+    f = bench.new_frame("extract with an empty list");
+    spots.delete();
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+    bench.ready_forced_low = 1;
+    b = bench.make_config(0, 32, 6);
+    b.threshold = 50;
+    configure(b);
+    g = bench.new_frame("find after a held extract trailer");
+    sfe_scene::clusters(g.scene, bench.rng, 20, 150);
+    g.allow_drop = 1;
+    bench.send_frame(g, f.last_cycle + 1 + 3 * 32 / 2 + 300);
+    wait_until_cycle(g.first_cycle + 30);
+    bench.ready_forced_low = 0;
+    drain();
+
     $display("mode_change: a frame skipped while the change before it waits for a held trailer");
     a = bench.make_config(1, 32, 4);
     configure(a);
@@ -1158,6 +1177,292 @@
     check_registers("workload");
   endtask
 
+  // reset_both
+
+  localparam int RESET_COMPUTE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  function automatic string reset_name(int kind);
+    if (kind == RESET_COMPUTE) return "compute reset";
+    if (kind == RESET_RING) return "ring reset";
+    return "both resets";
+  endfunction
+
+  // First edge of each clock whose inputs the bench can still plan
+  function automatic longint open_cycle();
+    return clk ? cycle + 1 : cycle + 2;
+  endfunction
+
+  function automatic longint open_ring_cycle();
+    return ring_clk ? ring_cycle + 1 : ring_cycle + 2;
+  endfunction
+
+  // Time of a rising edge of each clock
+  function automatic realtime cycle_time(longint edge_number);
+    return (real'(edge_number) - 0.5) * period_ns;
+  endfunction
+
+  function automatic realtime ring_cycle_time(longint edge_number);
+    return 13.1 + real'(edge_number - 1) * 40.0;
+  endfunction
+
+  // Targets end in 0.013 ns, so that a reset pin never changes in the slot of a clock edge, which the bench
+  // samples on the falls and the block on the rises.
+  task automatic wait_until_time(realtime target);
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Offer two list beats with an earlier header, so that a spot beat waits at the pins across a reset
+  function automatic void offer_stray_list();
+    bit [31:0] spots[$];
+    spots.push_back(spot_word(1, 1, 0, 0));
+    spots.push_back(spot_word(5, 2, 0, 0));
+    bench.lists.push_list((bench.frame_counter - 2) & 255, spots);
+  endfunction
+
+  function automatic void assert_reset(int kind);
+    if (kind != RESET_RING) rst_n = 1'b0;
+    if (kind != RESET_COMPUTE) ring_rst_n = 1'b0;
+    bench.reset_start_time = $realtime;
+  endfunction
+
+  // Release the resets of a kind and access the block in the first cycle after: pixel beats outside a frame,
+  // the waiting spot beat, and a read of ID whose first byte comes on the first ring edge
+  task automatic release_reset(int kind, bit ring_access, output int read_id, output bit [7:0] read_tx[8]);
+    wait_until_time(bench.reset_start_time + RESET_MIN_NS);
+    if (kind != RESET_RING) rst_n = 1'b1;
+    if (kind != RESET_COMPUTE) ring_rst_n = 1'b1;
+    if (kind != RESET_RING) begin
+      bench.compute_release_time = $realtime;
+      bench.clear_plans();
+      bench.send_raw_beats(open_cycle(), 3, 0);
+    end
+    if (kind != RESET_COMPUTE) bench.ring_plan.delete();
+    read_id = -1;
+    if (ring_access) begin
+      bench.ring_bytes(OP_READ, 0, 0, 8'h00, bench.rng.word(), 2'b00, read_tx);
+      read_id = bench.ring_request_from(read_tx, open_ring_cycle());
+    end
+  endtask
+
+  // The read of the first ring cycle: answered in full, or, while the synchronizer still holds the ring domain
+  // in reset, cut at the front and passed on without being acted upon
+  task automatic check_first_read(int id, bit [7:0] tx[8], bit ring_was_reset);
+    ring_byte_t received[$];
+    if (id < 0) return;
+    while (!bench.ring_done(id)) wait_ring(1);
+    bench.ring_result_raw(id, received);
+    if (received[0].valid && received[0].sop) begin
+      for (int k = 0; k < 8; k++) if (!received[k].valid) bench.fail($sformatf("read after a reset: byte %0d missing", k));
+      if ({received[6].data, received[5].data, received[4].data, received[3].data} !== ID_VALUE || received[7].data !== 8'h01) begin
+        bench.fail($sformatf("read of ID after a reset: %h%h%h%h flags %h", received[6].data, received[5].data,
+                             received[4].data, received[3].data, received[7].data));
+      end
+    end else if (!ring_was_reset) begin
+      bench.fail("read of ID in the first ring cycle after a compute reset not passed on");
+    end else begin
+      $display("[%0t] read in the first ring cycle cut at the front while the ring domain left reset", $realtime);
+      for (int k = 0; k < 8; k++) begin
+        if (received[k].valid && received[k].sop) bench.fail($sformatf("read cut by a ring reset: byte %0d with sop", k));
+        if (received[k].valid && k >= 2 && k <= 6 && received[k].data !== tx[k]) begin
+          bench.fail($sformatf("read cut by a ring reset: byte %0d changed from %h to %h", k, tx[k], received[k].data));
+        end
+        if (received[k].valid && k == 7 && received[k].data !== tx[7]) begin
+          bench.fail($sformatf("read cut by a ring reset acted upon: flags %h", received[k].data));
+        end
+      end
+    end
+  endtask
+
+  // Settle after a reset and check what the ring domain reports
+  task automatic after_reset(string where);
+    bit [31:0] value;
+    drain();
+    wait_ring(SNAPSHOT_WAIT);
+    check_register(8'h10, value);
+    check_register(8'h12, value);
+    check_register(8'h20, value);
+    check_register(8'h21, value);
+  endtask
+
+  // A compute reset alone makes the compute domain load the set that the ring domain holds
+  task automatic reload_compute();
+    compute_reset(RESET_MIN_NS);
+    bench.clear_plans();
+    wait_clk(80);
+  endtask
+
+  // An extract frame checked against the model
+  task automatic checked_frame(sfe_config cfg, string label);
+    frame_item f;
+    configure(cfg);
+    f = bench.new_frame(label);
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    drain();
+  endtask
+
+  // A reset in ring cycle offset of a commit's application, which starts at the first beat of the named frame
+  // The new set differs only in fields that an extract frame does not use, so the named frame's results do not
+  // depend on whether a ring reset came before or after the application.
+  task automatic reset_in_commit(sfe_config cfg, int kind, int offset);
+    sfe_config next;
+    frame_item f;
+    bit [31:0] value;
+    bit [7:0] tx[8];
+    bit accepted;
+    int id;
+    next = cfg.copy();
+    next.threshold = bench.rng.range(-1000, 1000);
+    foreach (next.coef[k]) next.coef[k] = bench.rng.range(-128, 127);
+    configure(next);
+    f = bench.new_frame($sformatf("named by a commit, %s at %0d", reset_name(kind), offset));
+    bench.plan_conforming_list(f, 5, 40, 0);
+    f.hold = 1;
+    bench.pending_race = 1;
+    bench.send_frame(f);
+    offer_stray_list();
+    wait_until_time(cycle_time(f.first_cycle) + 40.0 * real'(offset) + real'(bench.rng.range(0, 39)) + 0.013);
+    assert_reset(kind);
+    release_reset(kind, 1, id, tx);
+    check_first_read(id, tx, kind != RESET_COMPUTE);
+    bench.pending_race = 0;
+    f.hold = 0;
+    drain();
+    wait_ring(SNAPSHOT_WAIT);
+    if (kind == RESET_COMPUTE) begin
+      reg_read(8'h10, value);
+      if (value[1:0] == 2'd2) begin
+        bench.apply_commit();
+        bench.planned_cfg = bench.compute_cfg.copy();
+      end else if (value[1:0] == 2'd1) begin
+        $display("[%0t] the commit still waits for its frame, which the reset cut", $realtime);
+        reg_cancel(accepted);
+      end else begin
+        bench.fail($sformatf("COMMIT_STATUS %h after a compute reset in the application", value));
+      end
+    end
+    after_reset("commit");
+    if (kind == RESET_RING) reload_compute();
+    checked_frame(cfg, $sformatf("after a %s in a commit", reset_name(kind)));
+  endtask
+
+  // A reset in ring cycle offset after a compute reset, while the compute domain loads its set
+  task automatic reset_in_load(sfe_config cfg, int kind, int offset);
+    bit [7:0] tx[8];
+    int id;
+    offer_stray_list();
+    assert_reset(RESET_COMPUTE);
+    release_reset(RESET_COMPUTE, 0, id, tx);
+    wait_until_time(bench.compute_release_time + 40.0 * real'(offset) + real'(bench.rng.range(0, 39)) + 0.013);
+    assert_reset(kind);
+    release_reset(kind, 1, id, tx);
+    check_first_read(id, tx, kind != RESET_COMPUTE);
+    after_reset("load");
+    if (kind == RESET_RING) reload_compute();
+    checked_frame(cfg, $sformatf("after a %s in a load", reset_name(kind)));
+  endtask
+
+  // A reset at ring cycle offset of a snapshot transfer, which repeats all the time
+  // A compute reset comes while a counter read passes, which must return the last snapshot.
+  task automatic reset_in_snapshot(sfe_config cfg, int kind, int offset);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    bit [31:0] expected;
+    int address;
+    int read_id;
+    int id;
+    longint start;
+    wait_ring(SNAPSHOT_WAIT);
+    start = ring_cycle + 3 + offset;
+    read_id = -1;
+    if (kind == RESET_COMPUTE) begin
+      address = 8'h20 + bench.rng.range(0, COUNTERS - 1);
+      void'(bench.expected_register(address, expected));
+      bench.ring_bytes(OP_READ, 0, 0, address, bench.rng.word(), 2'b00, tx);
+      read_id = bench.ring_request(tx, 8'hFF, start);
+    end
+    offer_stray_list();
+    wait_until_time(ring_cycle_time(start + 3) + real'(bench.rng.range(0, 39)) + 0.013);
+    assert_reset(kind);
+    release_reset(kind, 1, id, tx);
+    if (read_id >= 0) begin
+      while (!bench.ring_done(read_id)) wait_ring(1);
+      bench.ring_result(read_id, rx, rx_valid);
+      if (rx_valid !== 8'hFF || rx[7] !== 8'h01 || {rx[6], rx[5], rx[4], rx[3]} !== expected) begin
+        bench.fail($sformatf("read of %h across a compute reset: %h flags %h, last snapshot %h", address,
+                             {rx[6], rx[5], rx[4], rx[3]}, rx[7], expected));
+      end
+    end
+    check_first_read(id, tx, kind != RESET_COMPUTE);
+    after_reset("snapshot");
+    checked_frame(cfg, $sformatf("after a %s in a snapshot", reset_name(kind)));
+  endtask
+
+  task automatic test_reset_both();
+    sfe_config cfg;
+    bit [7:0] tx[8];
+    int id;
+
+    $display("reset_both: both resets for %0.0f ns after a random start, accesses in the first cycle after", RESET_MIN_NS);
+    offer_stray_list();
+    release_reset(RESET_BOTH, 1, id, tx);
+    check_first_read(id, tx, 1);
+    after_reset("power-up");
+    cfg = bench.make_config(1, 16, 4);
+    sfe_settings::random_weights(cfg, bench.rng);
+    checked_frame(cfg, "after the power-up resets");
+    check_registers("after the power-up resets");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("reset_both: %s in each cycle of a commit's application", reset_name(kind));
+      for (int offset = -1; offset <= 8; offset++) reset_in_commit(cfg, kind, offset);
+      check_registers($sformatf("after the %s in commits", reset_name(kind)));
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("reset_both: %s in each cycle of the load after a compute reset", reset_name(kind));
+      for (int offset = 0; offset < 10; offset++) reset_in_load(cfg, kind, offset);
+      check_registers($sformatf("after the %s in loads", reset_name(kind)));
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("reset_both: %s at 12 successive ring cycles of the snapshot transfers", reset_name(kind));
+      for (int offset = 0; offset < 12; offset++) reset_in_snapshot(cfg, kind, offset);
+      check_registers($sformatf("after the %s in snapshots", reset_name(kind)));
+    end
+
+    $display("reset_both: a cancel while the compute domain is held in reset");
+    begin
+      bit [31:0] value;
+      bit accepted;
+      reg_write(8'h04, 32'(bench.rng.range(0, 2000)));
+      reg_commit((bench.frame_counter + 2) & 255, accepted);
+      rst_n = 1'b0;
+      wait_ring(4);
+      reg_cancel(accepted);
+      check_register(8'h10, value);
+      rst_n = 1'b1;
+      bench.compute_release_time = $realtime;
+      bench.clear_plans();
+      wait_clk(80);
+    end
+
+    $display("reset_both: a find frame and an extract frame after the last reset");
+    begin
+      sfe_config finder;
+      frame_item f;
+      finder = bench.make_config(0, 32, 8);
+      finder.threshold = 100;
+      configure(finder);
+      f = bench.new_frame("find after the resets");
+      sfe_scene::clusters(f.scene, bench.rng, 12, 150);
+      bench.send_frame(f);
+      checked_frame(cfg, "extract after the resets");
+    end
+    check_registers("reset_both");
+  endtask
+
   // Each run in its own process, started once the block is out of reset
 
   initial begin
@@ -1244,6 +1549,14 @@
     wait (tests_go);
     if (test_name == "workload") begin
       test_workload();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "reset_both") begin
+      test_reset_both();
       tests_done = 1;
     end
   end
