@@ -58,7 +58,7 @@ testbench's runs (``test=...``) and of the flow.
      - The commit's source is a committed set without reset that never changes while
        offered. The time to the first accepted frame is stated, and an earlier frame is
        skipped whole and counted. Ring reads never wait on the compute domain.
-     - ``test=reset_ring``, ``test=reset_compute``
+     - ``test=reset_ring``, ``test=reset_compute``, ``test=reset_both``
    * - DR-6
      - A commit completing after stripe 0 has started frame f but before stripe 3 has.
      - medium

@@ -3,9 +3,14 @@
 include = "signoff/sfe.limits.toml"
 design = "designs/sfe.json"
 
+# Build folder, which -D build=FOLDER replaces
+[vars]
+build = "build/sfe"
+
 [files]
-synth = "build/sfe/synth.v"
-def = "build/sfe/place.def"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -68,3 +73,9 @@ reason = "register sets held stable by the ring domain while the synchronized of
 scheme = "qualified"
 from = ["u_config.snapshot_counters", "u_config.snapshot_last_frame", "u_config.snapshot_frame_accepted", "u_config.snapshot_configured"]
 reason = "snapshot words held stable by the compute domain while the synchronized snapshot acknowledge that qualifies them is high"
+
+# Ignored bit of the spot list
+[[allow]]
+what = "unread_input"
+names = ["spot_tdata[29]"]
+reason = "bits 29:28 of a spot beat are ignored by the interface specification; the record FIFO keeps the beat's tlast in bit 29 of its word, so the pin bit is never read"
