@@ -13,3 +13,6 @@ EQUIVALENCE_RUN = tools/eqcheck.sh
 
 # Synthesis of the pair, each stripe a black box
 SYNTHESIZE_PAIR = gatesyn tools/synth_pair.tcl
+
+# Repair after detailed routing, which the route script sources
+export ROUTE_REPAIR = tools/route_repair.tcl
