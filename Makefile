@@ -47,19 +47,19 @@ $(BUILD)/place.def: $(BUILD)/floorplan.def flow/$(DESIGN)/place.tcl
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Clock trees, timing repair against the built trees
-$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl
+$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl flow/lib/ties.tcl flow/lib/scan_out.tcl
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
 
 # Global routing, repair, antennas, detailed routing and fill
-$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl
+$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl tools/route_repair.tcl flow/lib/scan_out.tcl
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
 
 # Final database, netlists, constraints, parasitics and timing
-$(BUILD)/final.def: $(BUILD)/route.def flow/$(DESIGN)/finish.tcl
+$(BUILD)/final.def: $(BUILD)/route.def flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS' $(BUILD)/final.log
@@ -102,7 +102,7 @@ clean-flow:
 PAIR_BUILD := build/sfe_pair
 PAIR_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfe_pair.json'))['files']))")
 PAIR_SDC := constraints/sfe_pair.sdc
-STRIPE_VIEWS ?= build/sfe
+STRIPE_VIEWS ?= build/sfe/views
 
 .PHONY: synth-pair floorplan-pair early-pair
 
@@ -118,7 +118,7 @@ $(PAIR_BUILD)/synth.v: $(PAIR_RTL_FILES) $(PAIR_SDC) tools/synth.tcl tools/synth
 	@python3 scripts/count_cells.py $(PAIR_BUILD)/synth.v | tee $(PAIR_BUILD)/reports/synth_count.txt
 
 # Pair outline, abutted stripes, boundary rows, pins and power grid, from the stripe's abstract in STRIPE_VIEWS
-$(PAIR_BUILD)/floorplan.def: $(PAIR_BUILD)/synth.v $(PAIR_SDC) flow/lib/flow.tcl $(wildcard flow/sfe_pair/*.tcl) $(STRIPE_VIEWS)/sfe.lef
+$(PAIR_BUILD)/floorplan.def: $(PAIR_BUILD)/synth.v $(PAIR_SDC) flow/lib/flow.tcl $(addprefix flow/sfe_pair/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(STRIPE_VIEWS)/sfe.lef
 	@echo "floorplan: sfe_pair into $(PAIR_BUILD)"
 	FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT) flow/sfe_pair/floorplan.tcl > $(PAIR_BUILD)/floorplan.log 2>&1 || (tail -20 $(PAIR_BUILD)/floorplan.log; false)
 	@grep -h '^floorplan:\|^pins:\|^pdn:' $(PAIR_BUILD)/floorplan.log
@@ -163,3 +163,132 @@ scan-shift:
 # Reset the RTL from an unknown state and watch its control outputs
 reset-x:
 	tools/reset_x.sh $(RESET_BUILD) $(THREADS) $(RTL_FILES)
+
+# Pair layout, from the floorplan on the stripe's views in STRIPE_VIEWS to the merged layout stream
+STRIPE_GDS ?= build/sfe/final.gds
+PAIR_LAYOUT = FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT)
+
+.PHONY: place-pair cts-pair route-pair final-pair gds-pair check-tm2
+
+place-pair: $(PAIR_BUILD)/place.def
+cts-pair: $(PAIR_BUILD)/cts.def
+route-pair: $(PAIR_BUILD)/route.def
+final-pair: $(PAIR_BUILD)/final.def
+gds-pair: $(PAIR_BUILD)/final.gds
+
+# Placement of the boundary registers and port buffers
+$(PAIR_BUILD)/place.def: $(PAIR_BUILD)/floorplan.def flow/sfe_pair/place.tcl
+	@echo "place: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/place.tcl > $(PAIR_BUILD)/place.log 2>&1 || (tail -20 $(PAIR_BUILD)/place.log; false)
+	@grep -h '^flow: .*WNS' $(PAIR_BUILD)/place.log
+
+# Clock trees balanced against the stripes' insertion delay, and timing repair
+$(PAIR_BUILD)/cts.def: $(PAIR_BUILD)/place.def flow/sfe_pair/clock.tcl
+	@echo "cts: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/clock.tcl > $(PAIR_BUILD)/cts.log 2>&1 || (tail -20 $(PAIR_BUILD)/cts.log; false)
+	@grep -h '^flow: .*WNS\|^flow: .*stripes\|CTS-0901' $(PAIR_BUILD)/cts.log
+
+# Antenna diodes at the stripes' edges, global and detailed routing, fill
+$(PAIR_BUILD)/route.def: $(PAIR_BUILD)/cts.def flow/sfe_pair/route.tcl tools/route_repair.tcl
+	@echo "route: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
+	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log
+
+# Final database, netlists, constraints, parasitics and timing
+$(PAIR_BUILD)/final.def: $(PAIR_BUILD)/route.def flow/sfe_pair/finish.tcl
+	@echo "final: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/finish.tcl > $(PAIR_BUILD)/final.log 2>&1 || (tail -20 $(PAIR_BUILD)/final.log; false)
+	@grep -h '^flow: .*WNS\|^flow: .*stripes' $(PAIR_BUILD)/final.log
+
+# Layout stream of the pair with the stripe's layout in STRIPE_GDS
+$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.def $(STRIPE_GDS) scripts/merge_pair_gds.py
+	GDS_DEF=$(PAIR_BUILD)/final.def GDS_STRIPE_LEF=$(STRIPE_VIEWS)/sfe.lef GDS_STRIPE=$(STRIPE_GDS) GDS_OUT=$@ \
+		$(PYTHON_EXE) scripts/merge_pair_gds.py > $(PAIR_BUILD)/gds.log 2>&1 || (tail -20 $(PAIR_BUILD)/gds.log; false)
+	@grep -h '^gds: [0-9]' $(PAIR_BUILD)/gds.log
+
+# TopMetal2 spacing of the pair's layout stream
+check-tm2: $(PAIR_BUILD)/final.gds
+	@mkdir -p $(PAIR_BUILD)/reports
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(PAIR_BUILD)/final.gds sfe_pair > $(PAIR_BUILD)/reports/check_tm2.txt; \
+		status=$$?; cat $(PAIR_BUILD)/reports/check_tm2.txt; exit $$status
+
+# Own layout checks of the routed block and the pair
+# CHECK_BUILD names the folder of the block's final outputs, as the final and views targets write them there.
+CHECK_THREADS ?= 2
+CHECK_BUILD ?= $(BUILD)
+CHECK_DEF ?= $(CHECK_BUILD)/final.def
+CHECK_NETLIST ?= $(CHECK_BUILD)/final.v
+CHECK_SPEF ?= $(CHECK_BUILD)/final.spef
+CHECK_VIEWS ?= $(CHECK_BUILD)/views
+CHECK_PAIR_NETLIST ?= $(PAIR_BUILD)/final.v
+CHECK_PAIR_SPEF ?= $(PAIR_BUILD)/final.spef
+CHECK_OUT ?= build/checks
+CHECK_CORNERS := $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner))))
+CHECK_MODES ?= func shift
+FLAT_PAIR_CORNERS ?= slow fast
+CLOCK_LATENCY_LIMIT ?= 2.7
+CLOCK_SKEW_LIMIT ?= 0.6
+VIEW_TOLERANCE_NS ?= 0.05
+VIEW_TOLERANCE_PCT ?= 5
+CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_SDC=$(SDC) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_PAIR_SPEF=$(CHECK_PAIR_SPEF) CHECK_PAIR_SDC=$(PAIR_SDC)
+CHECK_OPENROAD = $(CHECK_INPUTS) openroad -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_STA = $(CHECK_INPUTS) sta -threads $(CHECK_THREADS) -no_splash -exit
+
+.PHONY: check-clocks check-views check-flat-pair
+
+# Insertion delay, skew and clock tree slew of the routed block, one session for each corner and mode
+check-clocks:
+	@mkdir -p $(CHECK_OUT)/clocks
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_OUT)/clocks/$${corner}_$$mode.log; \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$(CHECK_OUT)/clocks/$${corner}_$$mode.txt \
+	      CHECK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	      CHECK_LIMIT_SOURCES="$(SDC) $(sort $(FLOW_SCRIPTS) $(wildcard flow/$(DESIGN)/*.tcl))" \
+	      $(CHECK_OPENROAD) scripts/check_clocks.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h '^clocks:' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^clocks: .*: PASS' $$log; then \
+	      failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL in $$failed sessions"; exit 1; fi; \
+	echo "check-clocks: PASS"
+
+# Boundary arcs of the timing views against the routed block with its parasitics, one session for each corner
+check-views:
+	@mkdir -p $(CHECK_OUT)/views
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECK_OUT)/views/$$corner.log; \
+	  rm -f $(CHECK_OUT)/views/$$corner.tsv; \
+	  CHECK_CORNER=$$corner CHECK_TABLE=$(CHECK_OUT)/views/$$corner.tsv $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^views:' $$log; \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); grep -h '^Error' $$log; fi; \
+	done; \
+	python3 scripts/check_views.py --tolerance-ns $(VIEW_TOLERANCE_NS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
+	  --report $(CHECK_OUT)/views/compare.tsv \
+	  $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))=$(CHECK_VIEWS)/$(DESIGN)_$(corner).lib=$(CHECK_OUT)/views/$(firstword $(subst _, ,$(corner))).tsv) \
+	  || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi
+
+# Flat setup and hold of the pair in functional mode, from both levels' netlists and parasitics
+check-flat-pair:
+	@mkdir -p $(CHECK_OUT)/flat_pair
+	@failed=0; \
+	for corner in $(FLAT_PAIR_CORNERS); do \
+	  log=$(CHECK_OUT)/flat_pair/$${corner}_func.log; \
+	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_func.txt \
+	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^flat-pair:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^flat-pair: .*: PASS' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-flat-pair: FAIL in $$failed sessions"; exit 1; fi; \
+	echo "check-flat-pair: PASS"

@@ -27,6 +27,26 @@ proc read_libraries {} {
     }
 }
 
+# Liberty names of each corner, cells then SRAMs
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Read the slow and fast corners together, so that repairs see setup and hold where each binds
+proc read_corner_libraries {corners} {
+    read_lefs
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $::corner_views $corner] cells macros
+        read_liberty -corner $corner $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        foreach master $::macro_masters {
+            read_liberty -corner $corner $::kit/sg13g2_sram/lib/${master}_$macros.lib
+        }
+    }
+}
+
 # Read the constraints and the wire values of the slow corner
 proc set_layout_timing {} {
     read_sdc $::sdc_file
@@ -34,9 +54,13 @@ proc set_layout_timing {} {
     set_dont_use $::layout_dont_use
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
     puts "flow: loading $stage"
-    read_libraries
+    if {$corners eq "slow"} {
+        read_libraries
+    } else {
+        read_corner_libraries $corners
+    }
     read_db $::build/$stage.odb
     set_layout_timing
 }
@@ -54,6 +78,9 @@ proc report_stage_timing {stage} {
     set worst [sta::worst_slack -max]
     set total [sta::total_negative_slack -max]
     puts "flow: $stage setup WNS [format %.3f $worst] ns, TNS [format %.1f $total] ns"
+    if {[llength [sta::scenes]] > 1} {
+        puts "flow: $stage hold WNS [format %.3f [sta::worst_slack -min]] ns"
+    }
     set out [open $report w]
     puts $out "stage $stage"
     puts $out "setup_wns_ns [format %.4f $worst]"

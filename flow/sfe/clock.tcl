@@ -1,0 +1,52 @@
+# Clock trees
+
+source flow/sfe/setup.tcl
+
+load_stage place {slow fast}
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# Scan outputs low in functional use
+# Each chain ends on a working flop, and the interface holds scan_out at 0 while scan_en is 0.
+source flow/lib/scan_out.tcl
+gate_scan_outputs scan_en [lmap chain {0 1 2 3 4 5 6 7} {format {scan_out[%d]} $chain}]
+free_scan_outputs scan_en
+
+# Tie cells beside their loads
+# Placement left constant networks of buffers and inverters behind tie cells, some over 1 mm long. The
+# timer gives a constant net no slew, so no repair sees them, while sign-off found 3 ns on one.
+source flow/lib/ties.tcl
+retie_constants 20.0
+detailed_placement
+global_connect
+
+# Clock pin slew limit for the tree and every later repair
+# Sign-off holds register clock pins to 150 ps at the typical corner, and the Liberty alone allows far more.
+set_max_transition 0.12 -clock_path [all_clocks]
+
+# Build both trees
+# Leaves take at most 8 sinks, as the Liberty fanout limit binds clock nets too. A leaf spans at most 60 um,
+# so that none reaches across an SRAM row: such a leaf left 266 ps at a register once routed round the SRAM.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+# Time ports against the built tree
+# The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+set_layout_timing
+free_scan_outputs scan_en
+
+# Repair slew and load, then setup, then hold with margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_stage_timing cts
+save_stage cts

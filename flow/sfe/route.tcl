@@ -1,0 +1,79 @@
+# Global and detailed routing
+
+source flow/sfe/setup.tcl
+
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+source flow/lib/scan_out.tcl
+free_scan_outputs scan_en
+
+# Slew limits for the routing repairs
+# At the far end of long wires sign-off's slow corner read up to 2.5 times the slew of the router's own
+# extraction (2.59 ns for 1.05 ns), so the repairs here keep data slews under 0.9 ns against the Liberty's 2.5 ns.
+set_max_transition 0.9 [current_design]
+set_max_transition 0.12 -clock_path [all_clocks]
+
+# Routing layers
+# Signals route from Metal2 up: Metal1 holds the rails and the cells' pins, which the router still reaches.
+set signal_layers Metal2-TopMetal1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Global routing capacity by layer
+# One cut on every layer: cuts of 0.65 on Metal2 and 0.5 on Metal3 left twice the overflow and longer detours.
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
+
+# Route globally
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# Repair on the routed estimates, and route the changed nets again
+# Nets between the filter and the response SRAMs' pins cross the SRAM row, where only TopMetal1 runs upright,
+# and the router's detours move from round to round, so the repair runs three rounds.
+# Margins cover the step from routed estimates to extraction, which added up to 0.1 pF. Hold keeps 0.1 ns
+# here and is repaired again on extracted wires: a margin of 0.2 ns cost 4,800 buffers.
+foreach round {1 2 3} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.2
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_stage_timing groute_$round
+}
+check_placement
+global_connect
+
+# Stop before detailed routing if setup is far from met
+if {[sta::worst_slack -max] < -0.3} {
+    error "route: setup misses by more than 0.3 ns at global route"
+}
+
+# Diodes at nets over the antenna ratio, with 10% kept in hand
+repair_antennas sg13g2_antennanp -ratio_margin 10
+global_connect
+save_stage groute
+
+# Route in detail
+set_thread_count 8
+detailed_route -output_drc $build/reports/route_drc.rpt
+
+# Repair on extracted wires, by the router's own step
+source $::env(ROUTE_REPAIR)
+set_thread_count 4
+
+# Fill the rows without decap, whose Metal1 breaks a spacing rule next to wires
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# Check rules, antennas and wiring
+detailed_route -check_only -output_drc $build/reports/route_check.rpt
+set report [open $build/reports/route_check.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "route: $markers router markers"
+check_antennas -report_file $build/reports/antenna.rpt
+check_wiring
+save_stage route
