@@ -46,3 +46,21 @@ of each run is in the file named in the first column.
      -
      -
      - 884,589
+   * - `Routing runs 1 to 8 <r03_clock_tree_and_routing.rst>`_
+     - flow of a8b8010 (earlier versions), RTL 36a864b
+     - detailed routing, fill
+     - +0.359 (run 8)
+     - 0
+     - +0.127
+     - 218 edges (run 1, adjusted capacity)
+     - 0
+     - 962,505
+   * - `Whole sign-off <r04_block_signoff.rst>`_
+     - flow a8b8010, RTL c094ecc
+     - sign-off
+     - +0.408
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 956,728
