@@ -105,9 +105,12 @@ first beat of the next:
 
 After the last row the block runs three rows of its own, outside the frame, to
 finish the filter, peak finder and capture of the last rows, and then sends the
-frame's trailer. The frame gap pays for those rows. The outputs are specified only
-for streams that keep both gaps. A line gap that is too short adds one to
-``row_errors``.
+frame's trailer. The frame gap pays for those rows. The block itself is ready for the
+next frame's first beat 3W/2 + 71 rising edges of ``clk`` after the edge that took the
+previous frame's last beat (3W/2 + 70 idle cycles) and processes a frame that starts
+from then on in full, but skips and counts a frame whose first beat comes earlier. The
+outputs are specified only for streams that keep both gaps. A line gap that is too
+short adds one to ``row_errors``.
 
 A frame is *accepted* when its first beat arrives while the block is configured (see
 Resets), while no earlier frame is still being finished, and while the previous
@@ -509,7 +512,11 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Each must be held for at least four ``ring_clk``
-periods (160 ns). In ``test_mode`` the synchronizers are bypassed.
+periods (160 ns). When a reset rises between two rising edges of its clock, the block
+ignores its inputs in that domain on the first two rising edges after the release and
+takes them from the third, which means pixel and halo beats on ``clk`` after ``rst_n``
+and ring bytes on ``ring_clk`` after ``ring_rst_n``. In ``test_mode`` the
+synchronizers are bypassed.
 
 ``rst_n`` alone clears the datapath, the FIFOs, the counters, the result queue and
 the compute domain's copy of the register set, which goes to the defaults. While

@@ -32,6 +32,8 @@ package sfe_tb_pkg;
   localparam int DRAIN_LIMIT = 300000;
   localparam real LOAD_TIME_NS = 400.0;
   localparam real RESET_MIN_NS = 160.0;
+  localparam int FIRST_TAKEN_EDGE = 3;
+  localparam int FRAME_READY_CYCLES = 71;
   localparam real SNAPSHOT_DELAY_NS = 1280.0 + 80.0;
   localparam bit [31:0] ID_VALUE = 32'h5FE0_0001;
   localparam int OP_NONE = 0;

@@ -2,6 +2,87 @@
 
   // Helpers for the runs
 
+  // Time of a rising edge of each clock
+  function automatic realtime cycle_time(longint edge_number);
+    return (real'(edge_number) - 0.5) * period_ns;
+  endfunction
+
+  function automatic realtime ring_cycle_time(longint edge_number);
+    return 13.1 + real'(edge_number - 1) * 40.0;
+  endfunction
+
+  // Targets end in 0.013 ns, so that a reset pin never changes in the slot of a clock edge, which the bench
+  // samples on the falls and the block on the rises.
+  task automatic wait_until_time(realtime target);
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Hold rst_n low for about 30 cycles and release it at a fraction of the clk period after a rising edge
+  // Edge base + 1 is then the first rising edge after the release.
+  task automatic release_compute_at(real phase, output longint base);
+    wait_clk(1);
+    rst_n = 1'b0;
+    wait_until_time(cycle_time(cycle + 30) + phase * period_ns + 0.013);
+    rst_n = 1'b1;
+    base = cycle;
+    bench.compute_release_time = $realtime;
+    bench.clear_plans();
+  endtask
+
+  // Hold ring_rst_n low for about six ring cycles and release it likewise
+  task automatic release_ring_at(real phase, output longint base);
+    wait_ring(1);
+    ring_rst_n = 1'b0;
+    wait_until_time(ring_cycle_time(ring_cycle + 6) + phase * 40.0 + 0.013);
+    ring_rst_n = 1'b1;
+    base = ring_cycle;
+    bench.ring_plan.delete();
+  endtask
+
+  // Check a read of ID whose first byte came on ring edge read_edge after a ring release, 0 for none
+  // The ring domain takes its first byte on edge FIRST_TAKEN_EDGE. Bytes before it are ignored, so the packet
+  // leaves cut at the front and is passed on without being acted upon.
+  task automatic check_first_read(int id, bit [7:0] tx[8], int read_edge);
+    ring_byte_t received[$];
+    if (id < 0) return;
+    while (!bench.ring_done(id)) wait_ring(1);
+    bench.ring_result_raw(id, received);
+    if (read_edge == 0 || read_edge >= FIRST_TAKEN_EDGE) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!received[k].valid) bench.fail($sformatf("read from ring edge %0d after a release: byte %0d missing", read_edge, k));
+      end
+      if (!received[0].sop || {received[6].data, received[5].data, received[4].data, received[3].data} !== ID_VALUE ||
+          received[7].data !== 8'h01) begin
+        bench.fail($sformatf("read of ID from ring edge %0d after a release: sop %b data %h%h%h%h flags %h", read_edge,
+                             received[0].sop, received[6].data, received[5].data, received[4].data, received[3].data,
+                             received[7].data));
+      end
+      if (read_edge > 0) $display("[%0t] read from ring edge %0d after the ring release answered", $realtime, read_edge);
+      return;
+    end
+    $display("[%0t] read from ring edge %0d after the ring release cut at the front", $realtime, read_edge);
+    for (int k = 0; k < 8; k++) begin
+      bit taken;
+      taken = read_edge + k >= FIRST_TAKEN_EDGE;
+      if (received[k].valid !== taken) begin
+        bench.fail($sformatf("read from ring edge %0d after the ring release: byte %0d on edge %0d %s", read_edge, k,
+                             read_edge + k, string'(taken ? "not passed on" : "passed on")));
+      end
+      if (received[k].valid && received[k].sop) bench.fail($sformatf("read cut by a ring reset: byte %0d with sop", k));
+      if (received[k].valid && k >= 2 && k <= 6 && received[k].data !== tx[k]) begin
+        bench.fail($sformatf("read cut by a ring reset: byte %0d changed from %h to %h", k, tx[k], received[k].data));
+      end
+      if (received[k].valid && k == 7 && received[k].data !== tx[7]) begin
+        bench.fail($sformatf("read cut by a ring reset acted upon: flags %h", received[k].data));
+      end
+    end
+  endtask
+
+  // Phase of a release, in the high or the low half of the period
+  function automatic real release_phase(bit low_half);
+    return real'(low_half ? bench.rng.range(60, 90) : bench.rng.range(10, 40)) / 100.0;
+  endfunction
+
   task automatic ready_low_pulses(longint from_cycle, int count, int low_cycles);
     wait_until_cycle(from_cycle);
     repeat (count) begin
@@ -851,6 +932,33 @@
     bench.send_frame(f, target);
     drain();
 
+    $display("reset_compute: a first beat and a west halo beat on the second or the third clk edge after the release");
+    for (int i = 0; i < 4; i++) begin
+      longint base;
+      int edge_number;
+      bit [35:0] halo;
+      edge_number = i % 2 == 0 ? FIRST_TAKEN_EDGE - 1 : FIRST_TAKEN_EDGE;
+      release_compute_at(release_phase(i >= 2), base);
+      f = bench.new_frame($sformatf("after a west halo beat on edge %0d", edge_number));
+      f.west_action[0] = HALO_NONE;
+      bench.plan_conforming_list(f, 5, 40, 0);
+      bench.next_frame_earliest = 0;
+      bench.send_frame(f, base + 80);
+
+      // Present a first beat and the west halo of row 0 on one edge
+      halo = halo_word(f.scene.get(-3, 0), f.scene.get(-2, 0), f.scene.get(-1, 0));
+      bench.west_plan[base + edge_number] = {1'b1, halo};
+      bench.send_raw_beats(base + edge_number, 1, 1);
+      if (edge_number >= FIRST_TAKEN_EDGE) begin
+        bench.counter_expect[COUNTER_SKIPPED]++;
+        if (f.cfg.has_west) f.west_misses--;
+        for (int x = -3; x < 0; x++) f.image.set(x, 0, f.scene.get(x, 0));
+      end
+      $display("[%0t] release after edge %0d, beats on edge %0d, which must be %s", $realtime, base, base + edge_number,
+               string'(edge_number >= FIRST_TAKEN_EDGE ? "taken" : "ignored"));
+      check_registers($sformatf("beats on edge %0d after a compute release", edge_number));
+    end
+
     $display("reset_compute: compute resets while spots are being captured");
     for (int k = 0; k < 4; k++) begin
       f = bench.new_frame("cut while capturing");
@@ -1025,6 +1133,20 @@
     f = bench.new_frame("after both resets");
     bench.plan_conforming_list(f, 5, 40, 0);
     bench.send_frame(f);
+    drain();
+
+    $display("reset_ring: a read whose first byte comes on the second or the third ring edge after the release");
+    for (int i = 0; i < 4; i++) begin
+      longint base;
+      int edge_number;
+      int id;
+      edge_number = i % 2 == 0 ? FIRST_TAKEN_EDGE - 1 : FIRST_TAKEN_EDGE;
+      release_ring_at(release_phase(i >= 2), base);
+      bench.ring_bytes(OP_READ, 0, 0, 8'h00, bench.rng.word(), 2'b00, tx);
+      id = bench.ring_request_from(tx, base + edge_number);
+      check_first_read(id, tx, edge_number);
+      wait_ring(SNAPSHOT_WAIT);
+    end
     check_registers("reset_ring");
   endtask
 
@@ -1050,6 +1172,30 @@
       if (!f.finished) bench.fail($sformatf("%s: no trailer after a long idle", f.name()));
       else $display("frame_end: trailer %0d cycles after the last beat (frame gap %0d)", f.trailer_cycle - f.last_cycle,
                     3 * widths[i] / 2 + 100);
+    end
+
+    // Start frames at the earliest edge, 3W/2 + 71 edges after the edge that took the last beat, and one edge before
+    for (int i = 0; i < 2; i++) begin
+      frame_item earlier;
+      frame_item early;
+      int ready;
+      cfg = bench.make_config(modes[i + 1], widths[i + 1], heights[i + 1]);
+      configure(cfg);
+      ready = 3 * widths[i + 1] / 2 + FRAME_READY_CYCLES;
+      $display("frame_end: %s frames of width %0d starting %0d and %0d edges after a frame's last beat",
+               string'(modes[i + 1] ? "extract" : "find"), widths[i + 1], ready, ready - 1);
+      earlier = bench.new_frame("before the earliest start");
+      if (modes[i + 1]) bench.plan_conforming_list(earlier, 5, 40, 0);
+      bench.send_frame(earlier);
+      f = bench.new_frame($sformatf("at %0d edges, accepted", ready));
+      if (modes[i + 1]) bench.plan_conforming_list(f, 5, 40, 0);
+      bench.next_frame_earliest = 0;
+      bench.send_frame(f, earlier.last_cycle + ready);
+      early = bench.new_frame($sformatf("at %0d edges, skipped", ready - 1));
+      early.expect_skip = 1;
+      bench.next_frame_earliest = 0;
+      bench.send_frame(early, f.last_cycle + ready - 1);
+      drain();
     end
     check_registers("frame_end");
   endtask
@@ -1198,21 +1344,6 @@
     return ring_clk ? ring_cycle + 1 : ring_cycle + 2;
   endfunction
 
-  // Time of a rising edge of each clock
-  function automatic realtime cycle_time(longint edge_number);
-    return (real'(edge_number) - 0.5) * period_ns;
-  endfunction
-
-  function automatic realtime ring_cycle_time(longint edge_number);
-    return 13.1 + real'(edge_number - 1) * 40.0;
-  endfunction
-
-  // Targets end in 0.013 ns, so that a reset pin never changes in the slot of a clock edge, which the bench
-  // samples on the falls and the block on the rises.
-  task automatic wait_until_time(realtime target);
-    if (target > $realtime) #(target - $realtime);
-  endtask
-
   // Offer two list beats with an earlier header, so that a spot beat waits at the pins across a reset
   function automatic void offer_stray_list();
     bit [31:0] spots[$];
@@ -1228,11 +1359,16 @@
   endfunction
 
   // Release the resets of a kind and access the block in the first cycle after: pixel beats outside a frame,
-  // the waiting spot beat, and a read of ID whose first byte comes on the first ring edge
-  task automatic release_reset(int kind, bit ring_access, output int read_id, output bit [7:0] read_tx[8]);
+  // the waiting spot beat, and a read of ID whose first byte comes on the first ring edge the bench can plan
+  // read_edge counts that edge from the ring reset's release, and is 0 when the ring domain was not reset.
+  task automatic release_reset(int kind, bit ring_access, output int read_id, output bit [7:0] read_tx[8],
+                               output int read_edge);
+    longint ring_base;
+    longint start;
     wait_until_time(bench.reset_start_time + RESET_MIN_NS);
     if (kind != RESET_RING) rst_n = 1'b1;
     if (kind != RESET_COMPUTE) ring_rst_n = 1'b1;
+    ring_base = ring_cycle;
     if (kind != RESET_RING) begin
       bench.compute_release_time = $realtime;
       bench.clear_plans();
@@ -1240,38 +1376,12 @@
     end
     if (kind != RESET_COMPUTE) bench.ring_plan.delete();
     read_id = -1;
+    read_edge = 0;
     if (ring_access) begin
+      start = open_ring_cycle();
       bench.ring_bytes(OP_READ, 0, 0, 8'h00, bench.rng.word(), 2'b00, read_tx);
-      read_id = bench.ring_request_from(read_tx, open_ring_cycle());
-    end
-  endtask
-
-  // The read of the first ring cycle: answered in full, or, while the synchronizer still holds the ring domain
-  // in reset, cut at the front and passed on without being acted upon
-  task automatic check_first_read(int id, bit [7:0] tx[8], bit ring_was_reset);
-    ring_byte_t received[$];
-    if (id < 0) return;
-    while (!bench.ring_done(id)) wait_ring(1);
-    bench.ring_result_raw(id, received);
-    if (received[0].valid && received[0].sop) begin
-      for (int k = 0; k < 8; k++) if (!received[k].valid) bench.fail($sformatf("read after a reset: byte %0d missing", k));
-      if ({received[6].data, received[5].data, received[4].data, received[3].data} !== ID_VALUE || received[7].data !== 8'h01) begin
-        bench.fail($sformatf("read of ID after a reset: %h%h%h%h flags %h", received[6].data, received[5].data,
-                             received[4].data, received[3].data, received[7].data));
-      end
-    end else if (!ring_was_reset) begin
-      bench.fail("read of ID in the first ring cycle after a compute reset not passed on");
-    end else begin
-      $display("[%0t] read in the first ring cycle cut at the front while the ring domain left reset", $realtime);
-      for (int k = 0; k < 8; k++) begin
-        if (received[k].valid && received[k].sop) bench.fail($sformatf("read cut by a ring reset: byte %0d with sop", k));
-        if (received[k].valid && k >= 2 && k <= 6 && received[k].data !== tx[k]) begin
-          bench.fail($sformatf("read cut by a ring reset: byte %0d changed from %h to %h", k, tx[k], received[k].data));
-        end
-        if (received[k].valid && k == 7 && received[k].data !== tx[7]) begin
-          bench.fail($sformatf("read cut by a ring reset acted upon: flags %h", received[k].data));
-        end
-      end
+      read_id = bench.ring_request_from(read_tx, start);
+      if (kind != RESET_COMPUTE) read_edge = int'(start - ring_base);
     end
   endtask
 
@@ -1313,6 +1423,7 @@
     bit [7:0] tx[8];
     bit accepted;
     int id;
+    int read_edge;
     next = cfg.copy();
     next.threshold = bench.rng.range(-1000, 1000);
     foreach (next.coef[k]) next.coef[k] = bench.rng.range(-128, 127);
@@ -1325,8 +1436,8 @@
     offer_stray_list();
     wait_until_time(cycle_time(f.first_cycle) + 40.0 * real'(offset) + real'(bench.rng.range(0, 39)) + 0.013);
     assert_reset(kind);
-    release_reset(kind, 1, id, tx);
-    check_first_read(id, tx, kind != RESET_COMPUTE);
+    release_reset(kind, 1, id, tx, read_edge);
+    check_first_read(id, tx, read_edge);
     bench.pending_race = 0;
     f.hold = 0;
     drain();
@@ -1352,13 +1463,14 @@
   task automatic reset_in_load(sfe_config cfg, int kind, int offset);
     bit [7:0] tx[8];
     int id;
+    int read_edge;
     offer_stray_list();
     assert_reset(RESET_COMPUTE);
-    release_reset(RESET_COMPUTE, 0, id, tx);
+    release_reset(RESET_COMPUTE, 0, id, tx, read_edge);
     wait_until_time(bench.compute_release_time + 40.0 * real'(offset) + real'(bench.rng.range(0, 39)) + 0.013);
     assert_reset(kind);
-    release_reset(kind, 1, id, tx);
-    check_first_read(id, tx, kind != RESET_COMPUTE);
+    release_reset(kind, 1, id, tx, read_edge);
+    check_first_read(id, tx, read_edge);
     after_reset("load");
     if (kind == RESET_RING) reload_compute();
     checked_frame(cfg, $sformatf("after a %s in a load", reset_name(kind)));
@@ -1374,6 +1486,7 @@
     int address;
     int read_id;
     int id;
+    int read_edge;
     longint start;
     wait_ring(SNAPSHOT_WAIT);
     start = ring_cycle + 3 + offset;
@@ -1387,7 +1500,7 @@
     offer_stray_list();
     wait_until_time(ring_cycle_time(start + 3) + real'(bench.rng.range(0, 39)) + 0.013);
     assert_reset(kind);
-    release_reset(kind, 1, id, tx);
+    release_reset(kind, 1, id, tx, read_edge);
     if (read_id >= 0) begin
       while (!bench.ring_done(read_id)) wait_ring(1);
       bench.ring_result(read_id, rx, rx_valid);
@@ -1396,7 +1509,7 @@
                              {rx[6], rx[5], rx[4], rx[3]}, rx[7], expected));
       end
     end
-    check_first_read(id, tx, kind != RESET_COMPUTE);
+    check_first_read(id, tx, read_edge);
     after_reset("snapshot");
     checked_frame(cfg, $sformatf("after a %s in a snapshot", reset_name(kind)));
   endtask
@@ -1405,11 +1518,12 @@
     sfe_config cfg;
     bit [7:0] tx[8];
     int id;
+    int read_edge;
 
     $display("reset_both: both resets for %0.0f ns after a random start, accesses in the first cycle after", RESET_MIN_NS);
     offer_stray_list();
-    release_reset(RESET_BOTH, 1, id, tx);
-    check_first_read(id, tx, 1);
+    release_reset(RESET_BOTH, 1, id, tx, read_edge);
+    check_first_read(id, tx, read_edge);
     after_reset("power-up");
     cfg = bench.make_config(1, 16, 4);
     sfe_settings::random_weights(cfg, bench.rng);
