@@ -254,9 +254,12 @@ leaves. Every macro has its pins on one long edge, so each faces its logic:
   resets and scan. The east and west edges carry the halo and ring pins at matching
   offsets in the southern half, where no macro blocks the edge.
 
-Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails, Metal5 straps,
-which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the
-block's supply pins. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
+Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails joined by via
+stacks to TopMetal1 straps (4 um wide at a 60 um pitch), which are the block's supply
+pins. Over each SRAM, Metal5 straps at a 20 um pitch cross the macro's Metal4 supply
+pins and join the TopMetal1 straps above. Metal5 straps across the whole core were
+tried and left Metal1 rails without a via to TopMetal1, so Metal5 is used over the
+SRAMs only. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
 per rail, 2.0% is the block's and 1.0% the TopMetal2 grid's.
 
 Sizes and margins
@@ -294,6 +297,21 @@ whole block gave 38,183 logic cells (buffers and ties aside) with two entries an
 come nearest, and the planned size is corrected to about 38,000 logic cells rather
 than cutting function to reach 32,000. The filter (about 10,900 cells) and the
 extractor (about 9,000) are the largest units.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c094ecc. Later RTL changes need a reason from a report, a
+review or a failing test. The outline follows from the frozen netlist's synthesized
+area at 54% starting utilization, macros counted:
+
+* synthesized area of cells and macros: 1,281,657 um2 (566,027 um2 of macros);
+* core area: 1,281,657 / 0.54 = 2,373,439 um2;
+* core height: sqrt(2,373,439 / 1.5) = 1,257.9 um, width 1.5 x 1,257.9 = 1,886.8 um;
+* on the row and site grid (3.78 um rows, 0.48 um sites): core 1,886.88 x 1,258.74 um,
+  333 rows;
+* die, with a margin of 9.60 um (20 sites) at the sides and 11.34 um (3 rows) at the
+  top and bottom for the pins: 1,906.08 x 1,281.42 um.
 
 Verification
 ------------
