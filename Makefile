@@ -134,10 +134,10 @@ CI_OUT := build/ci
 .PHONY: ci ci-bench ci-bench-pair
 
 ci-bench:
-	signoff run signoff/sfe.toml --only lock,design,bench --out $(CI_OUT)/sfe
+	signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe
 
 ci-bench-pair:
-	signoff run signoff/sfe_pair.toml --only lock,design,bench --out $(CI_OUT)/sfe_pair
+	signoff run signoff/sfe_pair.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe_pair
 
 ci:
 	@passed=0; failed=0; \
@@ -230,6 +230,9 @@ CLOCK_LATENCY_LIMIT ?= 2.7
 CLOCK_SKEW_LIMIT ?= 0.6
 VIEW_TOLERANCE_NS ?= 0.05
 VIEW_TOLERANCE_PCT ?= 5
+# The views keep a hold arc from scan_en into the ring_clk scan flops. The block's constraints and the pair's
+# declare that hold check false, since scan_en is timed against clk, and both sign-off modes hold scan_en.
+VIEW_ONLY_ARCS ?= hold/scan_en/ring_clk
 CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
 	CHECK_SDC=$(SDC) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_PAIR_SPEF=$(CHECK_PAIR_SPEF) CHECK_PAIR_SDC=$(PAIR_SDC)
 CHECK_OPENROAD = $(CHECK_INPUTS) openroad -threads $(CHECK_THREADS) -no_splash -exit
@@ -271,10 +274,11 @@ check-views:
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); grep -h '^Error' $$log; fi; \
 	done; \
 	python3 scripts/check_views.py --tolerance-ns $(VIEW_TOLERANCE_NS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
-	  --report $(CHECK_OUT)/views/compare.tsv \
+	  --report $(CHECK_OUT)/views/compare.tsv $(foreach arc,$(VIEW_ONLY_ARCS),--allow-view-only $(arc)) \
 	  $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))=$(CHECK_VIEWS)/$(DESIGN)_$(corner).lib=$(CHECK_OUT)/views/$(firstword $(subst _, ,$(corner))).tsv) \
 	  || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
+	echo "check-views: PASS"
 
 # Flat setup and hold of the pair in functional mode, from both levels' netlists and parasitics
 check-flat-pair:
