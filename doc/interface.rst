@@ -524,7 +524,12 @@ the compute domain's copy of the register set, which goes to the defaults. While
 ``scan_out`` are 0, and pixel, halo and spot beats are ignored. After release the
 compute domain loads the register set that was last reported active by the ring
 domain, and only then is it *configured*. A commit that was waiting is offered again
-and applies as before. The first beat of a frame is accepted when it comes at least
+and applies as before. A compute reset that comes within about three ``ring_clk``
+periods after a commit was applied, before the ring domain has seen the application,
+is the exception: the compute domain then loads the set from before the commit, the
+commit stays waiting and applies at the next frame of its number, and
+``COMMIT_STATUS`` shows it waiting. The host sees this and can cancel and commit
+again. The first beat of a frame is accepted when it comes at least
 ten ``ring_clk`` periods (400 ns) after the release of ``rst_n``, provided that the
 ring domain is out of reset. A frame that starts earlier may be skipped, and is then
 skipped whole and counted.
