@@ -3,12 +3,18 @@
 include = "signoff/sfe_pair.limits.toml"
 design = "designs/sfe_pair.json"
 
-# Views of the hardened stripe, written by its layout
+# Build folder, and the hardened stripe's views, stream and whole sign-off run
+# -D stripe_views=FOLDER, stripe_gds=FILE and stripe_report=FILE point at another copy of the stripe.
 [vars]
-stripe_views = "build/sfe"
+build = "build/sfe_pair"
+stripe_views = "build/sfe/views"
+stripe_gds = "build/sfe/final.gds"
+stripe_report = "build/signoff/sfe/report.json"
 
 [files]
-synth = "build/sfe_pair/synth.v"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -23,8 +29,9 @@ sdc = ["constraints/sfe_pair.sdc"]
 [[macro]]
 name = "sfe"
 lef = "$stripe_views/sfe.lef"
-gds = "$stripe_views/sfe.gds"
-lib = { slow = "$stripe_views/sfe_slow.lib", typical = "$stripe_views/sfe_typ.lib", fast = "$stripe_views/sfe_fast.lib" }
+gds = "$stripe_gds"
+lib = { slow = "$stripe_views/sfe_slow_1p08V_125C.lib", typical = "$stripe_views/sfe_typ_1p20V_25C.lib", fast = "$stripe_views/sfe_fast_1p32V_m40C.lib" }
+report = "$stripe_report"
 
 # Kit memories inside the stripe
 [[macro]]
@@ -35,6 +42,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Resets at the stripes' pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_stripe0.rst_n", "u_stripe0.ring_rst_n", "u_stripe1.rst_n", "u_stripe1.ring_rst_n"]
+modes = ["func"]
+reason = "each stripe takes the raw resets at its pins and releases them through its own two-stage synchronizers, which the stripe's own sign-off verifies"
 
 # Resets of the boundary registers
 [[crossing]]
@@ -48,3 +63,54 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
+
+# Supplies fed at both ends of each TopMetal2 strap, where the chip's grid takes them over
+[power]
+sources.VDD = [
+    ["TopMetal2", 5.0, 30.85], ["TopMetal2", 3887.8, 30.85],
+    ["TopMetal2", 5.0, 90.85], ["TopMetal2", 3887.8, 90.85],
+    ["TopMetal2", 5.0, 150.85], ["TopMetal2", 3887.8, 150.85],
+    ["TopMetal2", 5.0, 210.85], ["TopMetal2", 3887.8, 210.85],
+    ["TopMetal2", 5.0, 270.85], ["TopMetal2", 3887.8, 270.85],
+    ["TopMetal2", 5.0, 330.85], ["TopMetal2", 3887.8, 330.85],
+    ["TopMetal2", 5.0, 390.85], ["TopMetal2", 3887.8, 390.85],
+    ["TopMetal2", 5.0, 450.85], ["TopMetal2", 3887.8, 450.85],
+    ["TopMetal2", 5.0, 510.85], ["TopMetal2", 3887.8, 510.85],
+    ["TopMetal2", 5.0, 570.85], ["TopMetal2", 3887.8, 570.85],
+    ["TopMetal2", 5.0, 630.85], ["TopMetal2", 3887.8, 630.85],
+    ["TopMetal2", 5.0, 690.85], ["TopMetal2", 3887.8, 690.85],
+    ["TopMetal2", 5.0, 750.85], ["TopMetal2", 3887.8, 750.85],
+    ["TopMetal2", 5.0, 810.85], ["TopMetal2", 3887.8, 810.85],
+    ["TopMetal2", 5.0, 870.85], ["TopMetal2", 3887.8, 870.85],
+    ["TopMetal2", 5.0, 930.85], ["TopMetal2", 3887.8, 930.85],
+    ["TopMetal2", 5.0, 990.85], ["TopMetal2", 3887.8, 990.85],
+    ["TopMetal2", 5.0, 1050.85], ["TopMetal2", 3887.8, 1050.85],
+    ["TopMetal2", 5.0, 1110.85], ["TopMetal2", 3887.8, 1110.85],
+    ["TopMetal2", 5.0, 1170.85], ["TopMetal2", 3887.8, 1170.85],
+    ["TopMetal2", 5.0, 1230.85], ["TopMetal2", 3887.8, 1230.85],
+    ["TopMetal2", 5.0, 1290.85], ["TopMetal2", 3887.8, 1290.85]
+]
+sources.VSS = [
+    ["TopMetal2", 5.0, 15.85], ["TopMetal2", 3887.8, 15.85],
+    ["TopMetal2", 5.0, 75.85], ["TopMetal2", 3887.8, 75.85],
+    ["TopMetal2", 5.0, 135.85], ["TopMetal2", 3887.8, 135.85],
+    ["TopMetal2", 5.0, 195.85], ["TopMetal2", 3887.8, 195.85],
+    ["TopMetal2", 5.0, 255.85], ["TopMetal2", 3887.8, 255.85],
+    ["TopMetal2", 5.0, 315.85], ["TopMetal2", 3887.8, 315.85],
+    ["TopMetal2", 5.0, 375.85], ["TopMetal2", 3887.8, 375.85],
+    ["TopMetal2", 5.0, 435.85], ["TopMetal2", 3887.8, 435.85],
+    ["TopMetal2", 5.0, 495.85], ["TopMetal2", 3887.8, 495.85],
+    ["TopMetal2", 5.0, 555.85], ["TopMetal2", 3887.8, 555.85],
+    ["TopMetal2", 5.0, 615.85], ["TopMetal2", 3887.8, 615.85],
+    ["TopMetal2", 5.0, 675.85], ["TopMetal2", 3887.8, 675.85],
+    ["TopMetal2", 5.0, 735.85], ["TopMetal2", 3887.8, 735.85],
+    ["TopMetal2", 5.0, 795.85], ["TopMetal2", 3887.8, 795.85],
+    ["TopMetal2", 5.0, 855.85], ["TopMetal2", 3887.8, 855.85],
+    ["TopMetal2", 5.0, 915.85], ["TopMetal2", 3887.8, 915.85],
+    ["TopMetal2", 5.0, 975.85], ["TopMetal2", 3887.8, 975.85],
+    ["TopMetal2", 5.0, 1035.85], ["TopMetal2", 3887.8, 1035.85],
+    ["TopMetal2", 5.0, 1095.85], ["TopMetal2", 3887.8, 1095.85],
+    ["TopMetal2", 5.0, 1155.85], ["TopMetal2", 3887.8, 1155.85],
+    ["TopMetal2", 5.0, 1215.85], ["TopMetal2", 3887.8, 1215.85],
+    ["TopMetal2", 5.0, 1275.85], ["TopMetal2", 3887.8, 1275.85]
+]

@@ -1,0 +1,24 @@
+# Pair final database, netlist, constraints and parasitics
+
+source flow/sfe_pair/setup.tcl
+
+set ::clock_tree_built 1
+load_pair_stage route {slow fast}
+
+# Save the layout before extraction
+# Extraction drops the router's patches from the database, so the final DEF and ODB are written first.
+save_stage final
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final_power.v
+write_sdc $build/final.sdc
+
+# Extract and time the routed layout
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $build/final.spef
+report_stage_timing final
+report_boundary_timing final
+report_clock_latency -digits 3 >> $build/reports/final.timing.txt
+report_clock_skew -digits 3 >> $build/reports/final.timing.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end -digits 3 >> $build/reports/final.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/final.timing.txt
