@@ -27,6 +27,8 @@ def cell_kind(master):
         return "buffer"
     if master.startswith("sg13g2_inv_"):
         return "inverter"
+    if master.startswith("sg13g2_and2_"):
+        return "and"
     if master.startswith("sg13g2_") and "gcp_" in master:
         return "gate"
     return "other"
@@ -114,7 +116,22 @@ class Netlist:
                     pending.append((self.pins[cell]["X"], parity))
                 elif kind == "inverter" and pin == "A":
                     pending.append((self.pins[cell]["Y"], parity ^ 1))
+                elif kind == "and" and pin in ("A", "B"):
+                    other = self.pins[cell]["B" if pin == "A" else "A"]
+                    if self.source_port(other) == "scan_en":
+                        pending.append((self.pins[cell]["X"], parity))
         return ends
+
+    # Follow a net back through buffers to the port that drives it
+    def source_port(self, net):
+        for _ in range(64):
+            if net not in self.driver:
+                return net
+            source, _pin = self.driver[net]
+            if self.kind(source) != "buffer":
+                return ""
+            net = self.pins[source]["A"]
+        return ""
 
     # Follow a clock pin back through buffers, inverters and clock gates to a port
     def clock_root(self, cell):
