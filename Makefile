@@ -296,3 +296,28 @@ check-flat-pair:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-flat-pair: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "check-flat-pair: PASS"
+
+# Sign-off of every level from a clean checkout, with the project's own checks
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views signoff-pair check-tm2 check-flat-pair reset-x
+
+.PHONY: signoff signoff-block signoff-pair scan-shift-final
+
+signoff-block:
+	$(MAKE) --no-print-directory final gds views
+	signoff run signoff/sfe.toml
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
+
+signoff-pair:
+	$(MAKE) --no-print-directory final-pair gds-pair
+	signoff run signoff/sfe_pair.toml
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
