@@ -64,3 +64,12 @@ of each run is in the file named in the first column.
      - 0
      - 0
      - 956,728
+   * - `Block sign-off passed <r05_block_signoff_pass.rst>`_
+     - flow a8b8010, RTL c094ecc, bench 47e6816
+     - sign-off, SIGNOFF PASS
+     - +0.408
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 956,728

@@ -12,30 +12,33 @@ are abutted on the chip.
 
 ## Targets and results
 
-Figures are from the first whole sign-off of the block (runs/r04_block_signoff.rst:
-RTL c094ecc, flow a8b8010) unless another run is named.
+Figures are from the block's whole sign-off (runs/r05_block_signoff_pass.rst: RTL
+c094ecc, flow a8b8010, bench 47e6816), which gave SIGNOFF PASS, unless another run is
+named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Compute clock, slow corner | 7.27 ns, setup slack >= 0 | +0.408 ns | whole sign-off, a8b8010 |
-| Hold, fast corner | slack >= 0 | +0.067 ns | whole sign-off, a8b8010 |
-| Shift mode, slow corner | 40 ns, setup slack >= 0 | +4.919 ns | whole sign-off, a8b8010 |
-| Clock insertion delay | <= 2.7 ns | 1.572 ns | whole sign-off, a8b8010 |
-| Clock skew | <= 0.6 ns | 0.213 ns | whole sign-off, a8b8010 |
-| Static IR drop, block share | <= 2.0% | 0.106% | whole sign-off, a8b8010 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | whole sign-off, a8b8010 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | bench workload, 47e6816 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | bench workload, 47e6816 |
+| Compute clock, slow corner | 7.27 ns, setup slack >= 0 | +0.408 ns | block sign-off, r05 |
+| Hold, fast corner | slack >= 0 | +0.067 ns | block sign-off, r05 |
+| Shift mode, slow corner | 40 ns, setup slack >= 0 | +4.919 ns | block sign-off, r05 |
+| Clock insertion delay | <= 2.7 ns | 1.572 ns | block sign-off, r05 |
+| Clock skew | <= 0.6 ns | 0.213 ns | block sign-off, r05 |
+| Static IR drop, block share | <= 2.0% | 0.106% | block sign-off, r05 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | block sign-off, r05 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | block sign-off, r05 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | block sign-off, r05 |
 | Size | about 32,000 logic cells | 38,241, PATCH_ENTRIES 2 | first synthesis and sign-off |
 | Outline | 3:2 from 54% utilization | core 1,886.88 x 1,258.74 um | RTL freeze, c07a84e |
-| Coverage | 90% lines and branches | 99.4%, 98.8% | bench, 47e6816 |
-| Mutants | 85% all, 70% control | 90%, 85% | bench, 47e6816 |
+| Coverage | 90% lines and branches | 99.4%, 98.8% | block sign-off, r05 |
+| Mutants | 85% all, 70% control | 90%, 85% | block sign-off, r05 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks | block sign-off, r05 |
 
-The block passed 27 checks of its first whole sign-off and failed three that lie
-outside the layout (an unread input now listed, the mutant bar since met, and the
-missing record row). The pair level is routed and in sign-off. The design is not
-signed off yet: open items stand in `signoff/pending`. The RTL is frozen at commit
-c094ecc (doc/plan.rst, section RTL freeze).
+The block's whole sign-off run gave SIGNOFF PASS. The project's own clock check
+still misses the flow's clock-path slew target by 9 ps on
+16 tree pins at the slow corner, and the pair level `sfe_pair` is routed and passes
+its layout, timing and decks checks but not yet its mutant bar. These items stand in
+`signoff/pending`, so the design as a whole is not signed off. The RTL is frozen at
+commit c094ecc (doc/plan.rst, section RTL freeze).
 
 ## Using the repository
 
@@ -48,8 +51,10 @@ versions and which step each runs.
 |---|---|
 | `make ci` | the test command: the bench at both levels, the reset simulation, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
-| `make check-floorplan`, `make scan-shift`, `make reset-x` | the project's own checks |
-| `signoff run signoff/sfe.toml` | the block's sign-off |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | the block's clock tree, routing, final database and hand-off views |
+| `make final-pair`, `make gds-pair` | the pair's layout on the block's views |
+| `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
 files.
