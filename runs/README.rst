@@ -73,3 +73,12 @@ of each run is in the file named in the first column.
      - 0
      - 0
      - 956,728
+   * - `Pair sign-off <r06_pair_signoff.rst>`_
+     - flow a8b8010 and d5afc6e, RTL c094ecc
+     - sign-off, size and mutants open
+     - +0.510
+     - 0
+     - +0.130
+     - 1 edge (global route)
+     - 0
+     - 56,687

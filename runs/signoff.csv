@@ -15,3 +15,17 @@ sfe,setup_slack_ns,0.407819
 sfe,synth_cells,40015
 sfe,timed_endpoints,38276
 sfe,wire_length_um,4.26555e+06
+sfe_pair,bench_cycles,110139
+sfe_pair,bench_cycles_per_spot,4.9996
+sfe_pair,bench_pixels_per_cycle,3.8417
+sfe_pair,cell_area_um2,56687.3
+sfe_pair,core_area_um2,5.09549e+06
+sfe_pair,die_area_um2,5.20903e+06
+sfe_pair,excepted_endpoints,0
+sfe_pair,exceptions,4
+sfe_pair,hold_slack_ns,0.129905
+sfe_pair,period_ns,7.27
+sfe_pair,power_mw,193.559
+sfe_pair,setup_slack_ns,0.510444
+sfe_pair,timed_endpoints,2288
+sfe_pair,wire_length_um,104341
