@@ -56,7 +56,7 @@ Setup slack, func slow          >= 0                +0.510 ns
 Hold slack, func fast           >= 0                +0.130 ns
 Pair register clock arrival     (report)            2.104 ns
 Clock skew, port skew           (sign-off bars)     0.104 ns, 0.054 ns
-Static IR drop, TopMetal2 share <= 1.0%             0.298%
+IR drop, TopMetal2 share        <= 1.0%             0.298%
 Power, both stripes             (report)            193.6 mW
 Lines, branches covered         >= 90%, 90%         96.2%, 94.7%
 Mutants, all modules            >= 85%              67% (open)
