@@ -32,13 +32,19 @@ named.
 | Coverage | 90% lines and branches | 99.4%, 98.8% | block sign-off, r05 |
 | Mutants | 85% all, 70% control | 90%, 85% | block sign-off, r05 |
 | Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks | block sign-off, r05 |
+| Pair timing on the block views, slow and fast | slack >= 0 | +0.510 ns setup, +0.130 ns hold | pair sign-off, r06 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.298% | pair sign-off, r06 |
+| TopMetal2 spacing of wide lines | 5 um | no space under 5 um | own check, r06 |
+| Liberty views against the routed block | within 5% or 50 ps | 4 of 3,630 arcs at 52 to 55 ps | own check, 420399a |
+| Sign-off, pair | SIGNOFF PASS | 28 checks pass; size and mutants open | pair sign-off, r06 |
 
-The block's whole sign-off run gave SIGNOFF PASS. The project's own clock check
-still misses the flow's clock-path slew target by 9 ps on
-16 tree pins at the slow corner, and the pair level `sfe_pair` is routed and passes
-its layout, timing and decks checks but not yet its mutant bar. These items stand in
-`signoff/pending`, so the design as a whole is not signed off. The RTL is frozen at
-commit c094ecc (doc/plan.rst, section RTL freeze).
+The block's whole sign-off run gave SIGNOFF PASS. The pair's passed every check but
+two: its locked limits plan no cell count for the size check, and its five bench runs
+catch 20 of 30 mutants. Of the project's own checks, the clock check misses the
+flow's clock-path slew target by 9 ps on 16 tree pins at the slow corner, and the
+view check finds one halo input whose setup arcs differ from the routed block by up to
+55 ps. These items stand in `signoff/pending`, so the design is not signed off. The
+RTL is frozen at commit c094ecc (doc/plan.rst, section RTL freeze).
 
 ## Using the repository
 
