@@ -145,8 +145,8 @@ def view_arcs(path, cell_name):
         raise ValueError(f"{path} has no cell {cell_name}")
     pins = [(names[0], body, groups(body, "timing")) for _, names, body in groups(cells[0][2], "pin")]
     for _, _, bus_body in groups(cells[0][2], "bus"):
-        shared = groups(bus_body, "timing")
-        pins += [(names[0], body, shared + groups(body, "timing")) for _, names, body in groups(bus_body, "pin")]
+        common_timing = groups(bus_body, "timing")
+        pins += [(names[0], body, common_timing + groups(body, "timing")) for _, names, body in groups(bus_body, "pin")]
     capacitances = {}
     for port, body, _ in pins:
         for transition in ("rise", "fall"):

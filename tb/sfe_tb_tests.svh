@@ -1,6 +1,6 @@
 // murun-SFE testbench runs
 
-  // Helpers for the runs
+  // Common tasks of the runs
 
   // Time of a rising edge of each clock
   function automatic realtime cycle_time(longint edge_number);
