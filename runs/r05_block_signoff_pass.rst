@@ -77,3 +77,12 @@ target of 0.12 ns against the slow corner's extraction and found 16 tree pins at
 to 0.129 ns, with every insertion delay and skew within the limits. That miss is
 listed in ``signoff/pending``. The flow sets the target in its layout sessions only;
 the committed SDC sets no clock-path slew limit.
+
+The view check (``make check-views``) compared 3,630 boundary arcs of the three
+Liberty views with the routed block's own timing. Four setup arcs of
+``halo_e_in_data[10]`` differ by 55 ps at slow and 52 ps at typical, over the 50 ps
+tolerance. A probe of the routed database found the cause: the east halo input
+buffers sit 900 to 1,200 um west of their pins (``halo_e_in_data[10]`` at x = 713 um
+against its pin at 1,905 um), so the halo edge flops are not next to their pins as the
+plan requires. Timing still closes, because the 4.0 ns budget leaves room for the wire,
+but the flow must place those flops at their edge. This is listed as open.
