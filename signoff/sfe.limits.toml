@@ -79,3 +79,9 @@ min = 2.0
 [[goal]]
 figure = "bench_cycles_per_spot"
 max = 5.0
+
+# outline fixed at RTL freeze: 3:2 core from 54% starting utilization, die 1,906.08 x 1,281.42 um
+[[goal]]
+figure = "die_area_um2"
+min = 2442400
+max = 2442600

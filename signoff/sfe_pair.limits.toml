@@ -2,6 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
+cells = 2800                       # the pair's own boundary registers and slices, about 1,400; a ceiling at twice that
 
 [limits]
 ir_drop_pct = 1.0                  # the TopMetal2 grid's share of 3% per rail
