@@ -321,3 +321,69 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off folder for the chip, built from the final database
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS := $(HANDOFF)/$(DESIGN)_slow_max.spef $(HANDOFF)/$(DESIGN)_typ_nominal.spef $(HANDOFF)/$(DESIGN)_fast_min.spef
+HANDOFF_SDCS := $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) \
+	$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF)
+
+handoff-check:
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR)
+
+# Layout stream and views of the flow
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN)_%.lib
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Netlists and nominal parasitics, written from the final database
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef &: $(BUILD)/final.def scripts/handoff_database.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/handoff_database.tcl > $(HANDOFF_LOGS)/database.log 2>&1 \
+		|| (tail -20 $(HANDOFF_LOGS)/database.log; false)
+	@grep -h '^handoff:' $(HANDOFF_LOGS)/database.log
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef: private THREADS = $(HANDOFF_THREADS)
+
+# Parasitics at maximum and minimum RC
+$(HANDOFF)/$(DESIGN)_slow_max.spef: $(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py
+	$(PYTHON_EXE) scripts/handoff_spef.py $< $@ --capacitance 1.12
+
+$(HANDOFF)/$(DESIGN)_fast_min.spef: $(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py
+	$(PYTHON_EXE) scripts/handoff_spef.py $< $@ --capacitance 0.88
+
+# Stand-alone constraints of each mode, read again in a session of their own, which must give the same slacks
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(SDC) scripts/handoff_sdc.tcl $(BUILD)/final.def
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $@
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$@.new HANDOFF_SPEF="$(HANDOFF_SPEFS)" \
+		$(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; false)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$@.new HANDOFF_SPEF="$(HANDOFF_SPEFS)" HANDOFF_SDC_CHECK=1 \
+		$(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*_check.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/sdc_$*_check.log; false)
+	@grep -h '^handoff-sdc:' $(HANDOFF_LOGS)/sdc_$*.log $(HANDOFF_LOGS)/sdc_$*_check.log
+	@source=$$(grep -h '^handoff-sdc: .* slacks from' $(HANDOFF_LOGS)/sdc_$*.log | sed 's/.*: //'); \
+	written=$$(grep -h '^handoff-sdc: .* slacks from' $(HANDOFF_LOGS)/sdc_$*_check.log | sed 's/.*: //'); \
+	if [ -z "$$source" ] || [ "$$source" != "$$written" ]; then echo "handoff-sdc: $* slacks differ: '$$source' against '$$written'"; exit 1; fi
+	mv $@.new $@
+$(HANDOFF_SDCS): private THREADS = $(HANDOFF_THREADS)
+
+# Manifest of the views, their corners and modes, the commit and the run
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --build $(BUILD)
