@@ -1,0 +1,425 @@
+murun-SFE integration guide
+===========================
+
+murun-SFE (``sfe``) is a hardened block in IHP SG13G2 that processes one 1,000-column
+stripe of the camera image. The chip places four instances side by side, and their
+east and west edges abut, so that each instance exchanges halo pixels with its
+neighbours and passes the register ring on. The streams, clocks, resets and scan enter
+at the south edge. Ports, formats and registers are specified in the interface
+document (murun-SFE interface), and the implementation in the design plan (murun-SFE
+design plan).
+
+Figures marked TBD will come from the final sign-off runs of the block and the pair,
+and are filled in from their records. Every other measured figure names the run that
+made it, either the block's passing sign-off (the runs record "Block sign-off passed",
+r05) or the pair's sign-off (the runs record "Pair sign-off", r06).
+
+Outline
+-------
+
+===========================  ==========================================================
+Item                         Value
+===========================  ==========================================================
+Die                          1,906.08 x 1,281.42 um, origin at the south-west corner
+Core                         1,886.88 x 1,258.74 um, 333 rows of 3.78 um
+Routing layers               Metal1 to TopMetal1, all blocked over the die in the LEF
+Free for the chip            TopMetal2 over the whole die
+Supply pins                  TopMetal1 straps, see Power grid
+Signal pins                  Metal2 on the south edge, Metal3 on the east and west edges
+===========================  ==========================================================
+
+Pin coordinates below are pin centres, read from the routed block's DEF. South pins
+are 0.2 um wide and 1.0 um deep on Metal2, with their centre at y = 0.50 um. East and
+west pins are 1.0 um deep and 0.2 um high on Metal3, with their centre at x = 0.50 um
+(west) and x = 1,905.58 um (east). Bit 0 of each bus comes first.
+
+South edge
+~~~~~~~~~~
+
+The south edge carries 127 pins at a pitch of 12.48 um, in the stripe distributor's
+order from west to east.
+
+===================  =====  ====================  ========================================
+Pins                 Count  x (um)                Use
+===================  =====  ====================  ========================================
+pix_tdata[31:0]      32     166.56 to 553.44      pixel stream
+pix_tvalid           1      565.92
+pix_tuser            1      578.40
+pix_tlast            1      590.88
+spot_tdata[31:0]     32     603.36 to 990.24      spot list stream (extract mode)
+spot_tvalid          1      1,002.72
+spot_tlast           1      1,015.20
+spot_tready          1      1,027.68
+res_tdata[31:0]      32     1,040.16 to 1,427.04  result stream
+res_tvalid           1      1,439.52
+res_tlast            1      1,452.00
+res_tready           1      1,464.48
+clk                  1      1,476.96              compute clock, 137.5 MHz
+ring_clk             1      1,489.44              register ring clock, 25 MHz
+rst_n                1      1,501.92              compute reset
+ring_rst_n           1      1,514.40              ring reset
+scan_en              1      1,526.88              scan shift enable
+test_mode            1      1,539.36              test mode
+scan_in[7:0]         8      1,551.84 to 1,639.20  scan chain inputs
+scan_out[7:0]        8      1,651.68 to 1,739.04  scan chain outputs
+===================  =====  ====================  ========================================
+
+East and west edges
+~~~~~~~~~~~~~~~~~~~
+
+Each side edge carries 86 pins at a pitch of 5.04 um in the southern half, where no
+SRAM blocks the edge. Every west pin has its partner on the east edge at exactly the
+same height, so that abutted instances join pin to pin.
+
+===================  =======================  =================  =====================
+West pins            East partner             y (um)             Link
+===================  =======================  =================  =====================
+halo_w_in_data       halo_e_out_data          60.06 to 236.46    halo, eastward
+halo_w_in_valid      halo_e_out_valid         241.50             halo, eastward
+halo_w_in_start      halo_e_out_start         246.54             halo, eastward
+halo_w_out_data      halo_e_in_data           251.58 to 427.98   halo, westward
+halo_w_out_valid     halo_e_in_valid          433.02             halo, westward
+halo_w_out_start     halo_e_in_start          438.06             halo, westward
+ring_in_data         ring_out_data            443.10 to 478.38   register ring
+ring_in_valid        ring_out_valid           483.42             register ring
+ring_in_sop          ring_out_sop             488.46             register ring
+===================  =======================  =================  =====================
+
+Abutting four instances
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Place the four instances in one row, unrotated and unmirrored, with instance k (k = 0
+at the west end) at x = k x 1,906.08 um and all at the same y. The array is then
+7,624.32 x 1,281.42 um. The east pin of instance k and the partner west pin of
+instance k+1 touch at the common edge, so the links need no routing channel. Draw a
+short wire inside the two touching pin shapes of each of the 86 links between two
+instances, so that each link is a routed net for extraction and LVS. The pair's layout
+does exactly this, and sign-off's parasitics check failed on those nets until it did
+(r06).
+
+Stripe k holds columns 1,000k to 1,000k + 999 of the camera image. The stripe
+distributor runs stripe k+1 one row behind stripe k, and starts its row r between 8
+and 16 ``clk`` cycles after stripe k has taken the last beat of row r, so that the
+east halo reaches each stripe inside its line gap.
+
+Clocks
+------
+
+==========  ========  ==========  ========================================================
+Pin         Clock     Period      Domain
+==========  ========  ==========  ========================================================
+clk         clk       7.27 ns     streams, halo links, datapath, active register set
+ring_clk    ring_clk  40 ns       register ring and programmed registers
+==========  ========  ==========  ========================================================
+
+The two clocks are asynchronous to each other and meet only in two-flop
+synchronizers inside the block. Each instance has its own clock tree behind each
+clock pin.
+
+===========================================  ===================  ==========  ===========
+Figure                                       Limit                r05         Final
+===========================================  ===================  ==========  ===========
+Insertion delay, clk pin to registers        at most 2.7 ns       1.572 ns    TBD-F1
+Skew between the block's registers           at most 0.6 ns       0.213 ns    TBD-F2
+Register clock pin slew, typical             at most 150 ps       65.8 ps     TBD-F3
+===========================================  ===================  ==========  ===========
+
+The Liberty views were written from the routed block with its clock trees propagated
+and its clock pins undriven. Every arc therefore counts from the clock edge at the
+block's ``clk`` or ``ring_clk`` pin and already holds the block's own insertion delay.
+Give your timer the arrival of your clock at each instance's pin, and never add the
+block's insertion delay as a latency of your own.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block is signed off with the port budgets below. Each budget is the time left
+outside the block, and counts from the mean clock arrival at the block's registers,
+not from the clock pin. That arrival is about one insertion delay after the edge at
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Minimum (hold)
+   * - south streams, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``,
+       ``scan_out[6:0]``
+     - clk
+     - 2.9 ns
+     - 0.0 ns
+   * - ``ring_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - ring_clk
+     - 2.9 ns
+     - 0.0 ns
+   * - halo links
+     - clk
+     - 4.0 ns
+     - 0.0 ns
+   * - register ring
+     - ring_clk
+     - 18.0 ns
+     - 0.0 ns
+
+Clock the chip's registers that drive or take the south streams at about the block's
+mean register arrival, so that they see the budget as it was signed off. The pair
+level does this by balancing its own tree against the insertion delay in the block's
+views, and its boundary registers see the clock at 2.104 ns (r06).
+Registers clocked at the block's pin instead would be one insertion delay early and
+would fail hold at the fast corner.
+
+Halo hop
+~~~~~~~~
+
+The halo hop between two abutted instances is one ``clk`` cycle, from the sender's
+output flop to the receiver's input flop, with no logic and no flop of the chip
+between them. Sign-off holds each
+side to its 4.0 ns budget with the block's 0.22 ns setup uncertainty, so the sender's
+path from its mean clock arrival to the pin takes at most 3.05 ns, and the receiver's
+path from the pin to its flop, setup included, at most 3.05 ns. Of the 7.27 ns period
+that leaves 1.17 ns for a sender whose mean clock arrival is later than the
+receiver's, and for your own setup uncertainty. For hold the two 0.0 ns minimums and
+the 0.05 ns hold uncertainty on each side leave only 0.10 ns for a receiver whose mean
+clock arrival is later than the sender's, your hold uncertainty included.
+
+Because the four instances are the same layout, their insertion delays are equal, and
+the difference of their mean arrivals is the difference of your clock's arrival at
+their ``clk`` pins. Since the halo runs both ways, balance your clock tree so that the
+``clk`` pins of neighbouring instances see the same arrival, and time the hops on the
+Liberty views, which hold the real margins. The pair's layout closed the hop with the
+margins below.
+
+==============================================  ==================  ==========  ========
+Figure                                          Corner              r06         Final
+==============================================  ==================  ==========  ========
+Setup slack of the pair, on the block's views   slow, maximum RC    +0.510 ns   TBD-F4
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.130 ns   TBD-F5
+Clock skew and port skew of the pair            all                 0.104 ns,   TBD-F6
+                                                                    0.054 ns
+==============================================  ==================  ==========  ========
+
+Register ring
+-------------
+
+The ring is a daisy chain of all four instances on ``ring_clk`` at 25 MHz. Drive the
+host's packets into ``ring_in`` of the west end (instance 0) and take them back from
+``ring_out`` of the east end (instance 3). Between the instances the ring joins by
+abutment, ``ring_out`` of instance k to ``ring_in`` of instance k+1. Each instance
+passes every byte on two ``ring_clk`` cycles later, and the host addresses instance n
+with a hop count of n. Each ring pin has an 18 ns budget, so a hop between two
+instances has 36 ns of the 39.2 ns that remain of the period after the 0.8 ns of setup
+uncertainty. For 32 ``ring_clk`` cycles (1.28 us) after ``ring_rst_n`` is released,
+every commit is refused.
+
+Outer halo inputs
+-----------------
+
+The end instances have no neighbour on their outer edge. Tie the outer halo inputs to
+0 with tie-low cells beside the pins:
+
+* in instance 0, ``halo_w_in_data``, ``halo_w_in_valid`` and ``halo_w_in_start``;
+* in instance 3, ``halo_e_in_data``, ``halo_e_in_valid`` and ``halo_e_in_start``.
+
+The block then uses zero pixels for columns -3 to -1 of stripe 0 and columns 1,000 to
+1,002 of stripe 3. Leave the outer halo outputs (``halo_w_out_*`` of instance 0 and
+``halo_e_out_*`` of instance 3) unconnected. Program ``CONTROL`` with the west
+neighbour bit (bit 1) clear in instance 0 and the east neighbour bit (bit 2) clear in
+instance 3, and both bits set in instances 1 and 2, so that only a missing halo from a
+real neighbour counts in ``halo_west_misses`` or ``halo_east_misses``.
+
+Resets
+------
+
+================  ==========  =========  ================================================
+Reset             Domain      Minimum    After release
+================  ==========  =========  ================================================
+``ring_rst_n``    ring_clk    160 ns     ring bytes are taken from the third rising edge
+                                         of ``ring_clk``; commits are refused for 32
+                                         cycles
+``rst_n``         clk         160 ns     pixel, halo and spot beats are taken from the
+                                         third rising edge of ``clk``; the compute domain
+                                         loads the active register set from the ring
+================  ==========  =========  ================================================
+
+Both resets are active low. You can assert them at any time, since each is asserted
+asynchronously, and each must be held low for at least four ``ring_clk`` periods
+(160 ns). Each is released through a synchronizer in its own domain. After power-up
+apply both. Release ``ring_rst_n`` no later than ``rst_n``, so that the ring domain is
+out of reset when the compute domain asks for its register set. The first frame whose
+first beat comes at least ten ``ring_clk`` periods (400 ns) after the later of the two
+releases is accepted. A frame that starts earlier may be skipped, and is then skipped
+whole and counted in ``frames_skipped``. The block then runs on the default register
+set until the host's first commit is applied.
+
+You can reset one instance's compute domain alone. Its neighbours keep running, and
+replace the halo of a neighbour held in reset by zero pixels.
+
+Scan
+----
+
+The block has full scan with eight chains. Chains never mix the two clocks.
+
+=========  ===================================  ==========  ===============================
+Chain      Scan in, scan out                    Clock pin   Length (flops)
+=========  ===================================  ==========  ===============================
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         TBD-F7, from the final netlist
+7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    TBD-F8, from the final netlist
+=========  ===================================  ==========  ===============================
+
+To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
+both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
+synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
+the slow corner with +4.919 ns of setup slack (r05, final TBD-F9). In functional use
+tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
+
+SRAM test pins
+--------------
+
+The block holds seven SRAM macros (four RM_IHPSG13_1P_256x48_c2_bm_bist, two
+RM_IHPSG13_1P_256x64_c2_bm_bist and one RM_IHPSG13_2P_256x32_c2_bm_bist). None of their
+BIST pins reaches a block port. Each SRAM wrapper ties the ``BIST_CLK``, ``BIST_EN``,
+``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` inputs and the BIST address, data and byte
+mask to 0, ties ``A_DLY`` (and ``B_DLY``) to 1 and drives the functional byte mask to
+all ones. The chip therefore has no memory test access to these SRAMs, and scan does
+not reach them, since ``test_mode`` holds them off.
+
+Power grid
+----------
+
+The supply pins are 64 vertical TopMetal1 straps, 4.0 um wide, 32 of each net at a
+pitch of 60 um, which run between y = 10.71 um and 1,270.71 um.
+
+======  ======  ==========================  ==========================================
+Net     Straps  First strap, x (um)         Last strap, x (um)
+======  ======  ==========================  ==========================================
+VSS     32      17.60 to 21.60              1,877.60 to 1,881.60
+VDD     32      25.60 to 29.60              1,885.60 to 1,889.60
+======  ======  ==========================  ==========================================
+
+The block uses no TopMetal2, so the chip's grid runs over it on TopMetal2. Run your
+TopMetal2 straps east to west across every instance, and connect each to the
+TopMetal1 straps of its own net by TopVia2 where they cross. Where two
+TopMetal2 lines are wider than 5 um and run side by side for more than 50 um, the kit
+asks for at least 5 um between them. The pair's grid uses 10 um straps at a 60 um
+pitch with 5 um between VDD and VSS, and the project's spacing check found no space
+under 5 um on it (r06).
+
+Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
+down, and 1.0% is the chip grid's, from its supply to the block's pins.
+
+=============================================  ======  ===============  ===========
+Figure                                         Limit   Measured         Final
+=============================================  ======  ===============  ===========
+Static IR drop inside the block                2.0%    0.106%, r05      TBD-F10
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.298%, r06      TBD-F11
+Power of one block, workload                   none    93.8 mW, r05     TBD-F12
+=============================================  ======  ===============  ===========
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the block's final database into
+``build/handoff`` and checks the folder. Each file is made by a make rule from the
+final database or from the view targets of the flow, never copied from an older run.
+
+=============================  ==========================================  =========================  =====
+File                           View                                        Corner                     Mode
+=============================  ==========================================  =========================  =====
+``sfe.gds``                    layout stream                               none                       none
+``sfe.lef``                    abstract                                    none                       none
+``sfe_slow_1p08V_125C.lib``    timing view                                 slow, 1.08 V, 125 C        func
+``sfe_typ_1p20V_25C.lib``      timing view                                 typical, 1.20 V, 25 C      func
+``sfe_fast_1p32V_m40C.lib``    timing view                                 fast, 1.32 V, -40 C        func
+``sfe.v``                      netlist without supply pins, for timing     none                       none
+``sfe_power.v``                netlist with supply pins, for LVS           none                       none
+``sfe_slow_max.spef``          parasitics                                  slow, maximum RC           none
+``sfe_typ_nominal.spef``       parasitics                                  typical, nominal RC        none
+``sfe_fast_min.spef``          parasitics                                  fast, minimum RC           none
+``sfe_func.sdc``               constraints                                 slow, typical and fast     func
+``sfe_shift.sdc``              constraints                                 slow, typical and fast     shift
+``MANIFEST.txt``               list of the files above                     none                       none
+=============================  ==========================================  =========================  =====
+
+Use the LEF and the Liberty views to place and time the four instances in the chip.
+The netlists, the parasitics and the constraints time the block on its own, for
+example in a flat run of the chip. Both netlists hold the same instances (fill cells
+left out) and differ only in their supply connections.
+
+The router's extraction holds one model of the kit's rules, the nominal one, and
+``sfe_typ_nominal.spef`` is that extraction, couplings kept. The maximum and minimum RC
+files are the same extraction with the capacitance unit set to 1.12 and 0.88 pF, the
+spread of the kit's rule sets, at which sign-off times its slow and fast corners. The
+kit's separate maximum and minimum rule sets are not used, since they do not share the
+nominal set that sign-off extracts with.
+
+The SDC files are generated from the block's constraints and source no other file.
+Their port budgets are plain delays that count from the mean clock arrival at the
+block's registers, by a ``-reference_pin`` on the register clock pin whose arrival
+lies nearest that mean at all three corners. A comment in each file gives that pin and
+the mean arrival at each corner. Each file is read again in a session of its own,
+without the procedures that the source constraints use, and must give the same setup
+and hold slacks as the source.
+
+``MANIFEST.txt`` names the commit (marked dirty when the worktree differed from it),
+the time of the run and the database with its sha256, and lists each file with its
+view, corner, mode, size, sha256 and the log of the step that made it. To check a
+folder that you received, run ``make handoff-check HANDOFF_CHECK_DIR=FOLDER``. It fails
+when a listed file is missing, empty or differs from its sha256, when a timing view has
+arcs at ``scan_en`` or ``test_mode``, and when an SDC line is not an SDC command or
+reads a variable or a file.
+
+Sign-off figures
+----------------
+
+================================  ================  ==============  ===================
+Figure                            Limit             Current         Final sign-off
+================================  ================  ==============  ===================
+Setup slack, func, slow           at least 0        +0.408 ns r05   TBD-F13
+Hold slack, func, fast            at least 0        +0.067 ns r05   TBD-F14
+Setup slack, shift, slow          at least 0        +4.919 ns r05   TBD-F9
+DRC, LVS, router markers          clean             0, pass, 0 r05  TBD-F15
+Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS    TBD-F16
+                                                    r05
+================================  ================  ==============  ===================
+
+What is not signed off
+----------------------
+
+The block's whole sign-off passed (r05), but the design as a whole is not signed off
+while these items stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Mutants caught by the pair's bench
+     - 20 of 30, 26 needed
+     - r06
+   * - Size check of the pair
+     - errors, since the limits planned no cell count at the time of the run; they now
+       plan a ceiling of 2,800 cells
+     - r06
+   * - Clock-path slew against the flow's own 0.12 ns target, slow corner, maximum RC
+     - 16 tree pins at up to 0.129 ns
+     - r05
+   * - Liberty views against the routed block (setup arcs of ``halo_e_in_data[10]``)
+     - 4 of 3,630 arcs over the tolerance, by up to 55 ps against 50 ps
+     - r05
+
+The view check was run on views written in the layout's own mode, with ``scan_en``
+free. The functional views of the hand-off have not been held to the routed block
+yet. The east halo input buffers sit 900 to 1,200 um west of their pins, against the
+plan, and the views carry that wire in their setup arcs (r05).
+
+These are not covered at all:
+
+* The hand-off parasitics are the router's extraction. Sign-off extracts its own from
+  the layout and the two have not been compared.
+* Only the functional and shift modes are timed. Scan capture is not constrained.
+* The SRAMs have no test access from the chip (see SRAM test pins).
+* The time to the first accepted frame was tested with ``rst_n`` released with or after
+  ``ring_rst_n``, the order given under Resets.
