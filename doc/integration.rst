@@ -166,19 +166,19 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.104 ns (r06).
-Registers clocked at the block's pin instead would be one insertion delay early and
-would fail hold at the fast corner.
+views, and its boundary registers see the clock at 2.104 ns (r06). Registers clocked
+at the block's pin instead would be one insertion delay early and would fail hold at
+the fast corner.
 
 Halo hop
 ~~~~~~~~
 
 The halo hop between two abutted instances is one ``clk`` cycle, from the sender's
 output flop to the receiver's input flop, with no logic and no flop of the chip
-between them. Sign-off holds each
-side to its 4.0 ns budget with the block's 0.22 ns setup uncertainty, so the sender's
-path from its mean clock arrival to the pin takes at most 3.05 ns, and the receiver's
-path from the pin to its flop, setup included, at most 3.05 ns. Of the 7.27 ns period
+between them. Sign-off holds each side to its 4.0 ns budget with the block's 0.22 ns
+setup uncertainty, so the sender's path from its mean clock arrival to the pin takes
+at most 3.05 ns, and the receiver's path from the pin to its flop, setup included, at
+most 3.05 ns. Of the 7.27 ns period
 that leaves 1.17 ns for a sender whose mean clock arrival is later than the
 receiver's, and for your own setup uncertainty. For hold the two 0.0 ns minimums and
 the 0.05 ns hold uncertainty on each side leave only 0.10 ns for a receiver whose mean
@@ -300,9 +300,9 @@ VDD     32      25.60 to 29.60              1,885.60 to 1,889.60
 
 The block uses no TopMetal2, so the chip's grid runs over it on TopMetal2. Run your
 TopMetal2 straps east to west across every instance, and connect each to the
-TopMetal1 straps of its own net by TopVia2 where they cross. Where two
-TopMetal2 lines are wider than 5 um and run side by side for more than 50 um, the kit
-asks for at least 5 um between them. The pair's grid uses 10 um straps at a 60 um
+TopMetal1 straps of its own net by TopVia2 where they cross. Where two TopMetal2 lines
+are wider than 5 um and run side by side for more than 50 um, the kit asks for at
+least 5 um between them. The pair's grid uses 10 um straps at a 60 um
 pitch with 5 um between VDD and VSS, and the project's spacing check found no space
 under 5 um on it (r06).
 
@@ -351,8 +351,8 @@ The router's extraction holds one model of the kit's rules, the nominal one, and
 ``sfe_typ_nominal.spef`` is that extraction, couplings kept. The maximum and minimum RC
 files are the same extraction with the capacitance unit set to 1.12 and 0.88 pF, the
 spread of the kit's rule sets, at which sign-off times its slow and fast corners. The
-kit's separate maximum and minimum rule sets are not used, since they do not share the
-nominal set that sign-off extracts with.
+kit's own maximum and minimum rule sets are not used, because sign-off scales the
+nominal set instead.
 
 The SDC files are generated from the block's constraints and source no other file.
 Their port budgets are plain delays that count from the mean clock arrival at the
