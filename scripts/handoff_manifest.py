@@ -82,7 +82,7 @@ lines = [
     "",
     f"commit:   {describe}, {commit}",
     f"run:      make handoff, {utc(datetime.datetime.now().timestamp())}",
-    f"database: {database}, written {utc(os.path.getmtime(database))}, sha256 {sha256(database)}",
+    f"database: {database}, written {utc(os.path.getmtime(database))} by make final ({build}/final.log), sha256 {sha256(database)}",
     f"writer:   scripts/handoff_manifest.py; scripts/handoff_check.py checks this folder against it",
     "",
 ]
