@@ -92,6 +92,8 @@ module sfe #(
   logic [7:0]  frame_number;
   logic        frame_close;
   logic [11:0] frame_height;
+  logic        skip_live;
+  logic [7:0]  skip_number;
   logic        frame_busy;
   logic        beat_valid;
   logic [23:0] beat_pixels;
@@ -221,6 +223,8 @@ module sfe #(
     .frame_number          (frame_number),
     .frame_close           (frame_close),
     .frame_height          (frame_height),
+    .skip_live             (skip_live),
+    .skip_number           (skip_number),
     .beat_valid            (beat_valid),
     .beat_pixels           (beat_pixels),
     .beat_row_start        (beat_row_start),
@@ -386,6 +390,8 @@ module sfe #(
     .front                 (front),
     .frame_start           (frame_start),
     .frame_number          (frame_number),
+    .skip_live             (skip_live),
+    .skip_number           (skip_number),
     .spot_tdata            (spot_tdata),
     .spot_tvalid           (spot_tvalid),
     .spot_tlast            (spot_tlast),

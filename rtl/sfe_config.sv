@@ -126,7 +126,12 @@ module sfe_config (
   // Apply or withdraw the offer
   logic apply;
 
-  assign apply = frame_start & offer_sync & offer_armed & ~withdraw_sync & ~applied & ~withdrawn & (frame_number == offer_frame);
+  logic offer_reached;
+
+  // Apply at the named frame or at the first later one, so that a skipped frame does not hold the commit for
+  // another 256 frames. Later means up to 127 frames ahead in the 8-bit numbering.
+  assign offer_reached = (frame_number - offer_frame) < 8'd128;
+  assign apply = frame_start & offer_sync & offer_armed & ~withdraw_sync & ~applied & ~withdrawn & offer_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,8 +211,8 @@ module sfe_config (
   end
 
   // Mode of the last accepted frame
-  // It starts as find, the direction of the record FIFO after reset, so that a loaded extract set alone does not
-  // hold frames back.
+  // Until the first frame it follows the loaded set, as the record FIFO's direction does, so that the FIFO can
+  // take list beats for an extract set before any frame starts.
   logic start_delayed;
   logic frame_mode;
 
@@ -217,7 +222,7 @@ module sfe_config (
       frame_mode <= 1'b0;
     end else begin
       start_delayed <= frame_start;
-      if (start_delayed) begin
+      if (start_delayed || !frame_accepted) begin
         frame_mode <= front.mode;
       end
     end

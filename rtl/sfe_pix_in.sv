@@ -19,6 +19,8 @@ module sfe_pix_in (
   output logic [7:0]       frame_number,
   output logic             frame_close,
   output logic [11:0]      frame_height,
+  output logic             skip_live,
+  output logic [7:0]       skip_number,
 
   // beats of the accepted frame
   output logic             beat_valid,
@@ -165,11 +167,32 @@ module sfe_pix_in (
     end
   end
 
+  // Report a skipped frame from its second beat until the next first beat
+  // A lone first beat does not count, because a host may send that frame again once the block is ready.
+  logic skipping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipping <= 1'b0;
+      skip_live <= 1'b0;
+    end else begin
+      if (new_frame) begin
+        skipping <= !accept;
+        skip_live <= 1'b0;
+      end else if (pin_valid && !in_frame && skipping) begin
+        skip_live <= 1'b1;
+      end
+    end
+  end
+
   // Pass the beats of the accepted frame on
   always_ff @(posedge clk) begin
     beat_pixels <= {pin_data[27:16], pin_data[11:0]};
     if (accept) begin
       frame_number <= {pin_data[31:28], pin_data[15:12]};
+    end
+    if (new_frame && !accept) begin
+      skip_number <= {pin_data[31:28], pin_data[15:12]};
     end
   end
 

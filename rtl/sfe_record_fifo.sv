@@ -9,6 +9,8 @@ module sfe_record_fifo (
   // frame start
   input  logic             frame_start,
   input  logic [7:0]       frame_number,
+  input  logic             skip_live,
+  input  logic [7:0]       skip_number,
 
   // spot list stream
   input  logic [31:0]      spot_tdata,
@@ -74,6 +76,7 @@ module sfe_record_fifo (
 
   // frame starts and direction
   logic                          start_delayed;
+  logic                          started;
   logic [7:0]                    start_frame;
   logic                          extract_wanted;
   logic                          find_open;
@@ -127,6 +130,10 @@ module sfe_record_fifo (
   logic                          header_match;
   logic                          header_later;
   logic                          list_active;
+  logic                          list_idle;
+  logic                          header_stale;
+  logic                          header_take;
+  logic                          header_wait;
   list_state_t                   list_state;
   list_state_t                   state_next;
   logic                          list_pop;
@@ -166,6 +173,7 @@ module sfe_record_fifo (
   assign pin_beat = pin_valid && pin_ready;
 
   // Take the frame mode the cycle after the start, when front holds the frame's set
+  // Before the first frame the loaded set gives the mode, so that an extract set opens the FIFO to the list.
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -176,11 +184,15 @@ module sfe_record_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delayed <= 1'b0;
+      started <= 1'b0;
       extract_wanted <= 1'b0;
       find_open <= 1'b0;
     end else begin
       start_delayed <= frame_start;
       if (start_delayed) begin
+        started <= 1'b1;
+      end
+      if (start_delayed || !started) begin
         extract_wanted <= front.mode;
       end
       if (start_delayed && !front.mode) begin
@@ -201,9 +213,17 @@ module sfe_record_fifo (
   assign head_valid = head_present;
   assign head_data = buffer[0];
 
+  assign header_stale = skip_live && (skip_number - buffer[0][7:0]) < 8'd128;
+
   // Take list beats for the oldest frame until its list ends
+  // With no extract frame open, the FIFO still discards beats before a header and the lists of skipped frames, so
+  // that they do not hold up the next frame's list.
 
   assign list_active = input_direction && list_valid[0] && !list_ended && head_present;
+  assign list_idle = input_direction && extract_wanted && list_valid == 2'b00 && head_present &&
+                     list_state != LIST_TAKE;
+  assign header_take = list_active && header_match;
+  assign header_wait = list_active ? header_later : !header_stale;
 
   always_comb begin
     list_pop = 1'b0;
@@ -212,20 +232,20 @@ module sfe_record_fifo (
     run_next = discard_run;
     state_next = list_state;
     spot_valid = 1'b0;
-    if (list_active) begin
+    if (list_active || list_idle) begin
       case (list_state)
         LIST_SEEK: begin
           if (head_header) begin
             run_next = 1'b0;
-            if (header_match) begin
+            if (header_take) begin
               list_pop = 1'b1;
               if (head_last) begin
                 end_list = 1'b1;
               end else begin
                 state_next = LIST_TAKE;
               end
-            end else if (header_later) begin
-              end_list = 1'b1;
+            end else if (header_wait) begin
+              end_list = list_active;
             end else begin
               list_pop = 1'b1;
               discard_list = 1'b1;

@@ -347,24 +347,45 @@ module sfe_ring_node (
   end
 
   // Copy of the active set
+  // The copy has no asynchronous reset, because the compute domain may still be loading it under a grant that it
+  // has not yet seen fall. A ring reset marks it instead, and it is restored on the second edge after the release,
+  // once the grant has been low for the whole reset.
+  logic copy_restore;
+  logic ring_released;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      active_copy <= CONFIG_DEFAULT;
+      copy_restore <= 1'b1;
+      ring_released <= 1'b0;
       active_frame <= 8'd0;
+    end else begin
+      ring_released <= 1'b1;
+      if (ring_released) begin
+        copy_restore <= 1'b0;
+      end
+      if (commit_complete && result_applied) begin
+        active_frame <= commit_frame;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (copy_restore && ring_released) begin
+      active_copy <= CONFIG_DEFAULT;
     end else if (commit_complete && result_applied) begin
       active_copy <= committed;
-      active_frame <= commit_frame;
     end
   end
 
   // Load handshake
-  // The grant waits while an applied commit is returning, because the copy of the active set is about to change.
+  // The grant waits while an applied commit is returning, because the copy of the active set is about to change,
+  // and while the copy is still to be restored after a ring reset.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       load_grant <= 1'b0;
     end else if (!load_request_sync) begin
       load_grant <= 1'b0;
-    end else if (!returning) begin
+    end else if (!returning && !copy_restore) begin
       load_grant <= 1'b1;
     end
   end
