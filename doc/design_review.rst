@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the plan added the cases R2-1 to R2-6, and the
-specification added its own (S-1 to S-4) while it was written. Each row gives the
+specification added its own (S-1 to S-4) while it was written. A review of the
+specification's newer parts (frame end, list headers, the reloaded set, commit and
+cancel, the result queue, the mode change) added R3-1 to R3-6. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -163,3 +165,68 @@ testbench's runs (``test=...``) and of the flow.
      - Not changed. The compute domain then loads the defaults, as stated. Keeping the
        copy through a ring reset would leave it unknown after power-up.
      - ``test=reset_ring``
+   * - R3-1
+     - Frame 40 is extract and frame 41 find, and the last 2,000 beats of list 40 come
+       after frame 41 has started. If nothing took list beats in a find frame, the
+       FIFO would never turn and every record would be dropped until a compute reset.
+     - high
+     - Already handled. The FIFO stays in the input direction until the last extract
+       frame's trailer has left, and the capture keeps taking that list, reporting
+       each spot as *passed*, so the trailer follows and the FIFO turns. The
+       specification now states this under Mode change.
+     - ``test=mode_change``
+   * - R3-2
+     - Frame 50 is skipped and its list of about 107,000 beats is discarded only while
+       frame 51 runs, one beat a cycle, so some 21,000 spots of frame 51 are reported
+       *passed*. A compute reset in mid-list leaves a header-less tail with the same
+       effect.
+     - medium
+     - While no extract frame is open the FIFO discards beats before a header, and
+       from a skipped frame's second beat it discards that frame's list. After a
+       compute reset the FIFO faces the loaded set's mode, so it takes and discards
+       beats before the first frame. The worst loss is stated under Spot list.
+     - ``test=list_faults``, ``test=reset_compute``
+   * - R3-3
+     - A commit for frame 50 is accepted and frame 50 is skipped in one stripe or in
+       all. The set waits 256 frames for the next frame 50, and further commits are
+       refused meanwhile.
+     - medium
+     - A waiting commit applies at the first accepted frame G with (G - F) mod 256 in
+       0 to 127, in the design and in the model.
+     - ``test=ring``, ``test=reset_compute``
+   * - R3-4
+     - (a) ``rst_n`` released at 0 and ``ring_rst_n`` at 400 ns: the load ends near
+       495 ns and a frame at 410 ns is skipped although the specification accepts
+       it. (b) A ring reset while the compute domain loads the ring's copy of the
+       active set clears that copy asynchronously under a still-high grant, so the
+       compute domain can take a mix of old and default bits.
+     - medium
+     - (a) The 400 ns count from the later of the two releases. (b) The copy has no
+       asynchronous reset. It is restored on the second ring edge after the release,
+       the grant waits for that, and a load that the reset cut is requested again.
+     - ``test=reset_ring``, ``test=reset_both``
+   * - R3-5
+     - Stripe 1 starts row r 16 cycles and row r+1 8 cycles after stripe 0's last
+       beats, both within the stated stagger, so its line gap shrinks to 16 cycles and
+       its east halo of row r comes after row r+1 has begun.
+     - medium
+     - The stagger is constant within a frame, and each stripe's stream keeps both
+       gaps. Specification only.
+     - the pair bench, worst legal distributor timing
+   * - R3-6
+     - The interface groups columns as x div 4, while the plan's slot (x + 6) div 4 + 1
+       puts x = 2, 3 and 4 in one slot, so three spots at x = 2, 3, 4 of one row
+       would be all measured by one and one passed by the other.
+     - low
+     - The capture takes group x div 4 in slot x div 4 + 2, as the interface and the
+       model state. Only the plan's formula was wrong, and it is corrected.
+     - ``test=column_groups``
+
+Resolution of R3-1 to R3-6:
+
+1. R3-1 already handled.
+2. R3-2 fixed.
+3. R3-3 fixed.
+4. R3-4 fixed, (a) in the specification and (b) in the design.
+5. R3-5 fixed in the specification.
+6. R3-6 wrong for the design, the plan's text fixed.

@@ -133,6 +133,12 @@ row r between 8 and 16 cycles after stripe k has taken the last beat of row r. T
 distributor therefore holds about one row of pixels for each stripe, which is a
 cost at the chip level.
 
+The stagger of each pair of neighbouring stripes is constant within a frame and may
+change only between frames. Each stripe's own stream keeps the line gap and the frame
+gap given under Pixel stream, whatever the stagger. A stagger that varies from row to
+row would shorten the line gap of the eastern stripe, whose east halo of row r could
+then arrive after row r+1 had begun.
+
 Halo links
 ----------
 
@@ -334,6 +340,25 @@ F it takes beats from the list FIFO in order:
 * a header that names a frame later than F is left at the head of the FIFO, and F's
   list is taken as empty.
 
+While no extract frame is being processed and the FIFO faces the input, it still
+discards:
+
+* beats before a header, counted once for each run as above;
+* the list of a skipped frame, and any earlier list, from the skipped frame's second
+  beat until the next first beat, each counted once.
+
+A header that names a later frame waits at the head. A skipped frame's list that the
+host sends during that frame is therefore gone before the next frame starts, and so
+is the header-less tail of a list cut by a compute reset if it arrives before the
+next frame. Beats of such lists that arrive after the next extract frame's first beat
+are discarded then, one a cycle, ahead of that frame's own list. The next frame loses
+one cycle for each, and its spots whose window goes by meanwhile are reported as
+*passed*. The worst case is a whole list sent after that point: at one spot per five
+cycles of a 1,000 by 1,024 frame, about 107,000 beats, or 107,000 cycles, some 204
+rows at the row period of 524 cycles. A lone first beat, with no other beat of its
+frame before the next first beat, does not start this discarding, because a host may
+send that frame again once the block is ready.
+
 Spot beats are taken from the list in order. A spot whose window has not come yet
 stays at the head until it comes. A spot of frame F that reaches the head after F's
 capture has finished gets status *passed* at once. F's trailer is sent when F's
@@ -376,10 +401,20 @@ only when it is empty and the previous frame's trailer has been sent. Until then
 
 * after a change to extract mode, ``spot_tready`` stays low, and spots of the new
   frame whose window goes by meanwhile are reported as *passed*;
-* after a change to find mode, records of the new frame that find the FIFO still in
-  the input direction are dropped and counted in ``records_dropped``, and the
-  trailer's overflow flag is set. List beats left in the FIFO at the change are
-  discarded and counted in ``lists_discarded``.
+* after a change to find mode, the capture still takes the previous extract frame's
+  list to its last beat, or until a later header reaches the head, and reports each
+  of its remaining spots as *passed*. That frame's trailer follows, and only then
+  does the FIFO turn. Records of the new frame that find the FIFO still in the input
+  direction are dropped and counted in ``records_dropped``, and the trailer's
+  overflow flag is set. List beats left in the FIFO when it turns are discarded and
+  counted in ``lists_discarded``.
+
+A list that is late by more than the find frame lasts therefore also makes the frame
+after the find frame wait, and that frame is skipped if it starts before the FIFO has
+turned (see Pixel stream).
+
+After a compute reset the FIFO faces the mode of the loaded set, so with an extract
+set it takes list beats before the first frame starts.
 
 Register ring
 -------------
@@ -496,10 +531,13 @@ The ring domain learns of an accepted frame from the ``STATUS`` snapshot, up to 
 ``ring_clk`` cycles (1.28 us) after the frame's first beat. A commit within that time
 is judged against the frame before.
 
-The committed set takes effect at the first accepted frame numbered F: the pixel
-input, filter, peak finder and capture use it from that frame's first beat, and the
+The committed set takes effect at the first accepted frame numbered F or later, that
+is the first accepted frame G with (G - F) mod 256 in 0 to 127. When frame F is
+skipped, the set therefore applies at the next accepted frame. The pixel input,
+filter, peak finder and capture use it from that frame's first beat, and the
 extractor and result output from the first spot or record of that frame. Nothing of
-an earlier frame uses it.
+an earlier frame uses it. When F is skipped in some stripes only, those stripes
+change one or more frames later than the others.
 
 A cancel withdraws a waiting commit. If the named frame starts while the cancel
 crosses to the compute domain, the commit is applied anyway. ``COMMIT_STATUS`` shows
@@ -530,15 +568,20 @@ is the exception: the compute domain then loads the set from before the commit, 
 commit stays waiting and applies at the next frame of its number, and
 ``COMMIT_STATUS`` shows it waiting. The host sees this and can cancel and commit
 again. The first beat of a frame is accepted when it comes at least
-ten ``ring_clk`` periods (400 ns) after the release of ``rst_n``, provided that the
-ring domain is out of reset. A frame that starts earlier may be skipped, and is then
-skipped whole and counted.
+ten ``ring_clk`` periods (400 ns) after the later of the releases of ``rst_n`` and
+``ring_rst_n``, since the load needs both domains. A frame that starts earlier may be
+skipped, and is then skipped whole and counted.
 
 ``ring_rst_n`` alone restores the programmed registers and the ring domain's copy of
 the active set to their defaults, ends a waiting commit's offer, cuts a packet that
 is passing through and sends nothing on ``ring_out`` while it is low. The compute
 domain, its active set and the datapath keep running. If the compute domain is
 then reset before another commit is applied, it loads the defaults.
+
+A ring reset that comes while the compute domain loads the set after a compute reset
+never gives it a mix of two sets. The compute domain either completes the load with
+the set from before the ring reset, or its load is cut and repeated after the ring
+domain's release, with the defaults.
 
 After power-up both resets must be applied. The block then runs on the default set
 until the first commit is applied.

@@ -86,7 +86,7 @@ sfe_halo               halo send and receive, 4 x 38 edge flops next to their pi
                        deadline and miss counting
 sfe_line_buffer        four 256x48 raw-row SRAMs, slot schedule, rotating row order,
                        read registers at the macro pins
-sfe_window             5 rows by 8 columns of raw pixels (480 flops), row masking
+sfe_window             5 rows by 10 columns of raw pixels (600 flops), row masking
 sfe_log_filter         two responses a cycle: class pre-add, six products, sum, round
                        half up after the shift, saturation, in five stages
 sfe_response_buffer    two 256x64 response-row SRAMs, same alternation, four
@@ -124,12 +124,14 @@ three rows of six responses, enough for four centres and their neighbours, and
 judges up to two centres a cycle, so it keeps pace with the filter. A record leaves
 it about ten cycles after the response row below it is complete.
 
-The capture follows the same window one slot behind the filter. A spot at column x
-of row y is taken while row y+2 is live and the window holds columns x-2 to x+2,
-which happens in slot (x + 6) div 4 + 1 for exactly two cycles. The capture can
-therefore take two spots of one column group, one in each cycle. Taking a spot
-copies 25 pixels, selected by a four-way column multiplexer, into a free patch
-entry.
+The capture reads the same window as the filter, which also holds the last two
+columns of word j-2, so columns 4j-10 to 4j-1 in slot j. A spot at column x of row y
+is taken while row y+2 is live, in slot x div 4 + 2, whose window holds columns
+4(x div 4) - 2 to 4(x div 4) + 7 and so x-2 to x+2 for each of the four columns of
+the group. That slot lasts exactly two cycles, so the capture can take two spots of
+one column group (x div 4 equal) in a row, one in each cycle, as the interface
+states. Taking a spot copies 25 pixels, selected by a four-way column multiplexer on
+x mod 4, into a free patch entry.
 
 The extractor reads a patch as five rows of five pixels. In each of its first two
 cycles it forms the horizontal sums of two rows with the weights for qx, and in the

@@ -46,6 +46,11 @@ package sfe_model_pkg;
     return difference >= 1 && difference <= 127;
   endfunction
 
+  // Whether a waiting commit for frame named applies at accepted frame G: G is named or up to 127 frames later
+  function automatic bit commit_applies(int frame, int named);
+    return ((frame - named) & 255) <= 127;
+  endfunction
+
   // Format a spot record
   function automatic bit [31:0] spot_word(int x, int y, int qx, int qy);
     bit [31:0] word;
@@ -353,7 +358,7 @@ package sfe_model_pkg;
       return int'(rounded);
     endfunction
 
-    // Group of four columns that the capture takes at most two spots from in one row
+    // Column group x div 4, held by the capture window for one two-cycle slot, so two spots of a group in a row
     static function int column_group(int x);
       return x / 4;
     endfunction
@@ -475,6 +480,30 @@ package sfe_model_pkg;
         discarded += lost;
         return 1;
       end
+    endfunction
+
+    // Discard what the FIFO drops while skipped frame F runs: beats before a header and lists up to F's own
+    // Returns the number of discards counted.
+    function int discard_skipped(int frame);
+      int index;
+      int lost;
+      index = cursor;
+      lost = 0;
+      forever begin
+        if (index >= beats.size()) break;
+        if (!is_header(index)) begin
+          while (index < beats.size() && !is_header(index)) index++;
+          lost++;
+          continue;
+        end
+        if (frame_later(int'(beats[index].data[7:0]), frame)) break;
+        while (index < beats.size() && !beats[index].last) index++;
+        if (index < beats.size()) index++;
+        lost++;
+      end
+      cursor = index;
+      discarded += lost;
+      return lost;
     endfunction
 
     // Drop every beat before position upto, as a change to find mode does

@@ -67,7 +67,7 @@ reason = "compute-domain answers of the handshakes, into a two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.committed", "u_ring_node.commit_frame", "u_ring_node.active_copy"]
-reason = "register sets held stable by the ring domain while the synchronized offer or load grant that qualifies them is high"
+reason = "register sets held stable by the ring domain while the synchronized offer or load grant that qualifies them is high; none of them has an asynchronous reset, and the copy of the active set is restored after a ring reset only once the grant has been low for the whole reset"
 
 [[crossing]]
 scheme = "qualified"
