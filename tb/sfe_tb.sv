@@ -275,13 +275,14 @@ module sfe_tb;
   endtask
 
   // Make cfg the set of the next frame
-  task automatic configure(sfe_config cfg);
+  // A forced commit sends the set even when the next frame would use it already
+  task automatic configure(sfe_config cfg, bit always_commit = 0);
     int addresses[$];
     bit [31:0] values[$];
     bit accepted;
     longint deadline;
     int target;
-    if (bench.same_config(cfg, bench.upcoming_config())) return;
+    if (!always_commit && bench.same_config(cfg, bench.upcoming_config())) return;
     if (bench.pending_valid && bench.pending_frame == bench.frame_counter) bench.fail("bench: a waiting commit names the next frame");
     bench.config_writes(cfg, addresses, values);
     foreach (addresses[i]) reg_write(addresses[i], values[i]);

@@ -82,6 +82,11 @@ package sfe_tb_pkg;
     longint start;
   } ring_transfer_t;
 
+  // Frame G is F or later than F
+  function automatic bit at_or_after(int g, int f);
+    return ((g - f) & 255) <= 127;
+  endfunction
+
   // Pack three pixels, westmost in the low bits
   function automatic bit [35:0] halo_word(int west, int middle, int east);
     return {12'(east), 12'(middle), 12'(west)};
@@ -374,6 +379,8 @@ package sfe_tb_pkg;
     bit [31:0] spots[$];
     result_t results[$];
     bit list_late;
+    int late_from;
+    bit group_check;
     bit allow_drop;
     bit allow_full;
     bit allow_passed;
@@ -388,6 +395,7 @@ package sfe_tb_pkg;
     int prefix_min;
 
     // Observed
+    bit [32:0] captured[$];
     int received;
     int exact_measured;
     bit [7:0] last_status;
@@ -430,6 +438,8 @@ package sfe_tb_pkg;
       expect_skip = 0;
       prepared = 0;
       list_late = 0;
+      late_from = 32'h7FFF_FFFF;
+      group_check = 0;
       allow_drop = 0;
       allow_full = 0;
       allow_passed = 0;
@@ -962,7 +972,7 @@ package sfe_tb_pkg;
       counter_expect[COUNTER_ROW_ERRORS] += f.row_errors;
       counter_expect[COUNTER_WEST_MISSES] += f.west_misses;
       counter_expect[COUNTER_EAST_MISSES] += f.east_misses;
-      if (pending_valid && pending_frame == f.number) begin
+      if (pending_valid && at_or_after(f.number, pending_frame)) begin
         if (pending_race) begin
             f.hold = 1;
         end else begin
@@ -1025,6 +1035,10 @@ package sfe_tb_pkg;
 
     // Expected outputs of an accepted frame
     function bit prepare(frame_item f);
+      if (f.unchecked) begin
+        f.prepared = 1;
+        return 1;
+      end
       if (!f.extract()) begin
         peak_t peaks[$];
         if (lists.flush(f.spots_at_start)) begin
@@ -1079,6 +1093,7 @@ package sfe_tb_pkg;
       last = beat[32];
       data = beat[31:0];
       if (f.unchecked) begin
+        f.captured.push_back(beat);
         if (last) finish_frame(f);
         else f.received++;
         return;
@@ -1143,7 +1158,8 @@ package sfe_tb_pkg;
         if (r.status == STATUS_MEASURED) begin
           bit behind;
           behind = f.received > 0 && (f.results[f.received - 1].status != STATUS_MEASURED || f.last_status != STATUS_MEASURED);
-          if (f.list_late) fine = data == result_word(STATUS_PASSED, 0);
+          if (f.list_late || f.received >= f.late_from) fine = data == result_word(STATUS_PASSED, 0);
+          else if (f.group_check) fine = fine || data == result_word(STATUS_FULL, 0);
           else if (f.allow_full && data == result_word(STATUS_FULL, 0)) fine = 1;
           else if ((f.allow_passed || f.allow_full || behind) && data == result_word(STATUS_PASSED, 0)) fine = 1;
         end
@@ -1283,7 +1299,7 @@ package sfe_tb_pkg;
     function frame_item new_frame(string label = "");
       frame_item f;
       sfe_config cfg;
-      cfg = (pending_valid && pending_frame == frame_counter) ? pending_cfg : planned_cfg;
+      cfg = (pending_valid && at_or_after(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
       f = new(frame_ids, frame_counter, cfg);
       frame_ids++;
       frame_counter = (frame_counter + 1) & 255;
@@ -1423,7 +1439,7 @@ package sfe_tb_pkg;
       longint start;
       start = earliest > cycle + 1 ? earliest : cycle + 24;
       if (next_frame_earliest > start) start = next_frame_earliest;
-      if (pending_valid && pending_frame == f.number && commit_ready_cycle > start) start = commit_ready_cycle;
+      if (pending_valid && at_or_after(f.number, pending_frame) && commit_ready_cycle > start) start = commit_ready_cycle;
       schedule_frame(f, start);
       scheduled.push_back(f);
       planned_cfg = f.cfg.copy();
@@ -1748,7 +1764,7 @@ package sfe_tb_pkg;
 
     // The set that the next frame will use without a new commit
     function sfe_config upcoming_config();
-      return (pending_valid && pending_frame == frame_counter) ? pending_cfg : planned_cfg;
+      return (pending_valid && at_or_after(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
     endfunction
 
     // Register writes that make the programmed registers hold cfg

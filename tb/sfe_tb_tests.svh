@@ -128,11 +128,11 @@
   endfunction
 
   // Send a frame that the next first beat closes at a row boundary; that next frame is skipped
-  task automatic send_closed_frame(frame_item f, int rows);
+  task automatic send_closed_frame(frame_item f, int rows, longint earliest = 0);
     longint closer;
     f.rows = rows;
     f.partial_beats = 0;
-    bench.send_frame(f);
+    bench.send_frame(f, earliest);
     closer = f.last_cycle + 1 + 24;
     bench.send_raw_beats(closer, 1, 1);
     bench.counter_expect[COUNTER_SKIPPED]++;
@@ -264,6 +264,32 @@
       spots.push_back(sfe_lists::spot(bench.rng, w - 2, h - 2));
       spots.push_back(sfe_lists::spot(bench.rng, 0, h - 1));
       spots.push_back(sfe_lists::spot(bench.rng, w - 1, h - 1));
+      bench.lists.push_list(f.number, spots);
+      bench.send_frame(f);
+    end
+
+    // Spots at x = 4g+k, 4g+k+1 and 4g+k+2 test the column group of the capture for every k. A measured spot may
+    // come back as patch buffer full, since a group of three is a burst beyond PATCH_ENTRIES, but never as passed.
+    $display("extract: three spots in one row at every residue of x mod 4");
+    for (int i = 0; i < 2; i++) begin
+      sfe_config cfg;
+      frame_item f;
+      bit [31:0] spots[$];
+      int groups[2];
+      cfg = bench.make_config(1, 64, 12);
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame("three spots of a row");
+      f.group_check = 1;
+      for (int y = 0; y < 12; y++) begin
+        int k;
+        k = (y + i) % 4;
+        groups[0] = i == 0 && y == 2 ? 0 : bench.rng.range(0, 5);
+        groups[1] = bench.rng.range(8, 13);
+        foreach (groups[j]) begin
+          for (int n = 0; n < 3; n++) spots.push_back(sfe_lists::spot(bench.rng, 4 * groups[j] + k + n, y));
+        end
+      end
       bench.lists.push_list(f.number, spots);
       bench.send_frame(f);
     end
@@ -467,6 +493,53 @@
     bench.spot_gap_percent = 0;
     g = bench.new_frame("list after the reset");
     bench.plan_conforming_list(g, 5, 40, 0);
+    bench.send_frame(g);
+    drain();
+
+    // The skipped frame's list holds about one spot per five cycles of its frame time. It must be gone before the
+    // next frame starts, so that the next frame's list is measured in full.
+    $display("list_faults: a skipped frame with a long list, then a frame whose list must be measured in full");
+    for (int variant = 0; variant < 2; variant++) begin
+      sfe_config wide;
+      wide = bench.make_config(1, 200, 16);
+      sfe_settings::random_weights(wide, bench.rng);
+      configure(wide);
+      f = bench.new_frame(string'(variant == 0 ? "one row short" : "before a frame that starts early"));
+      spots.delete();
+      sfe_lists::conforming(bench.rng, 200, 14, 200 / 2 + 24, 5, PATCH_ENTRIES, 30, spots);
+      bench.lists.push_list(f.number, spots);
+      if (variant == 0) f.rows = 15;
+      bench.send_frame(f);
+      g = bench.new_frame("skipped with a long list");
+      g.expect_skip = 1;
+      spots.delete();
+      sfe_lists::conforming(bench.rng, 200, 16, 200 / 2 + 24, 5, PATCH_ENTRIES, 100, spots);
+      bench.lists.push_list(g.number, spots);
+      bench.next_frame_earliest = 0;
+      if (variant == 0) bench.send_frame(g, f.last_cycle + 25);
+      else bench.send_frame(g, f.last_cycle + 3 * 200 / 2 + FRAME_READY_CYCLES - 1);
+      $display("[%0t] %s has a list of %0d spots", $realtime, g.name(), spots.size());
+      h = bench.new_frame("after a skipped frame's list");
+      bench.plan_conforming_list(h, 5, 60, 0);
+      bench.send_frame(h);
+      drain();
+    end
+
+    // A compute reset early in a long list leaves its tail without a header. The tail is sent in full well
+    // before the next frame, whose list must then be measured in full.
+    $display("list_faults: compute reset early in a long list, its tail sent after the reset");
+    f = bench.new_frame("reset early in a long list");
+    spots.delete();
+    sfe_lists::conforming(bench.rng, 200, 16, 200 / 2 + 24, 5, PATCH_ENTRIES, 100, spots);
+    bench.lists.push_list(f.number, spots);
+    bench.spot_gap_percent = 85;
+    bench.send_frame(f);
+    wait_until_cycle(f.first_cycle + 2 * (200 / 2 + 24));
+    compute_reset(RESET_MIN_NS + 40.0);
+    bench.spot_gap_percent = 0;
+    $display("[%0t] %0d beats of the list follow the compute reset", $realtime, bench.lists.beats.size() - bench.spot_sent);
+    g = bench.new_frame("list after a long tail");
+    bench.plan_conforming_list(g, 5, 60, 0);
     bench.send_frame(g);
     drain();
 
@@ -709,6 +782,51 @@
       bench.send_frame(f);
     end
     for (int i = 0; i < 12; i++) check_register(bench.rng.range(0, 14), value);
+    check_registers("frames under ring traffic");
+
+    // The named frame is skipped because the frame before it is one row short, so that its first beat closes that
+    // frame, or because it starts one edge before the block is ready. The next accepted frame, numbered one or
+    // four later, must apply the commit.
+    $display("ring: a commit whose named frame is skipped applies at the next accepted frame");
+    for (int variant = 0; variant < 2; variant++) begin
+      frame_item earlier;
+      frame_item skipped;
+      int addresses[$];
+      bit [31:0] values[$];
+      cfg = bench.make_config(0, 64, 10);
+      cfg.threshold = 100;
+      configure(cfg);
+      other = cfg.copy();
+      other.threshold = -300 + 50 * variant;
+      other.coef = '{24, 10, 2, -4, -3, -2};
+      bench.config_writes(other, addresses, values);
+      foreach (addresses[i]) reg_write(addresses[i], values[i]);
+      earlier = bench.new_frame(string'(variant == 0 ? "one row short" : "before a frame that starts early"));
+      sfe_scene::clusters(earlier.scene, bench.rng, 20, 150);
+      if (variant == 0) earlier.rows = cfg.height - 1;
+      bench.send_frame(earlier);
+      wait_until_cycle(earlier.first_cycle + 2);
+      wait_ring(16);
+      target = (bench.frame_counter + 1) & 255;
+      reg_commit(target, accepted);
+      if (!accepted) bench.fail($sformatf("commit for frame %0d refused", target));
+      bench.frame_counter = target;
+      skipped = bench.new_frame("named by the commit, skipped");
+      skipped.expect_skip = 1;
+      bench.next_frame_earliest = 0;
+      if (variant == 0) bench.send_frame(skipped, earlier.last_cycle + 25);
+      else bench.send_frame(skipped, earlier.last_cycle + 3 * cfg.width / 2 + FRAME_READY_CYCLES - 1);
+      if (variant == 1) bench.frame_counter = (bench.frame_counter + 3) & 255;
+      f = bench.new_frame("first accepted frame after the named one");
+      sfe_scene::clusters(f.scene, bench.rng, 20, 150);
+      bench.send_frame(f);
+      drain();
+      wait_ring(SNAPSHOT_WAIT);
+      check_register(8'h10, value);
+      $display("[%0t] COMMIT_STATUS %h after the named frame %0d was skipped and frame %0d accepted", $realtime, value,
+               target, f.number);
+      check_register(8'h11, value);
+    end
     check_registers("ring");
   endtask
 
@@ -848,6 +966,68 @@
     g = bench.new_frame("find after extract");
     bench.send_frame(g);
     drain();
+
+    // The end of the extract frame's list comes after the find frame has started: sent from 40 cycles into the
+    // find frame, queued from 20 cycles after the extract frame's last beat, or sent slowly throughout. Spots that
+    // come after the capture are passed, and the extract frame's trailer follows them. The FIFO then turns, so that
+    // the find frame may lose records and the next find frame must lose none.
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [31:0] tail[$];
+      $display("mode_change: extract to find with the end of the extract frame's list %s",
+               variant == 0 ? "sent after the find frame starts" :
+               variant == 1 ? "queued across the find frame's start" : "sent slowly through both frames");
+      a = bench.make_config(1, 64, 10);
+      sfe_settings::random_weights(a, bench.rng);
+      configure(a);
+      f = bench.new_frame("extract whose list ends late");
+      spots.delete();
+      sfe_lists::conforming(bench.rng, 64, 10, 64 / 2 + 24, 5, PATCH_ENTRIES, 40, spots);
+      for (int i = 0; i < 500; i++) tail.push_back(sfe_lists::spot(bench.rng, bench.rng.range(0, 63), bench.rng.range(0, 9)));
+      raster_sort(tail);
+      sfe_lists::add_outside(bench.rng, 64, 10, 4, tail);
+      if (variant < 2) begin
+        bench.lists.push(header_word(f.number), 0);
+        foreach (spots[i]) bench.lists.push(spots[i], 0);
+        f.late_from = spots.size();
+      end else begin
+        foreach (tail[i]) spots.push_back(tail[i]);
+        bench.lists.push_list(f.number, spots);
+        f.allow_passed = 1;
+        bench.spot_gap_percent = 85;
+      end
+      bench.send_frame(f);
+      b = bench.make_config(0, 64, 10);
+      b.threshold = 50;
+      configure(b);
+      g = bench.new_frame("find while the extract list ends");
+      sfe_scene::clusters(g.scene, bench.rng, 30, 150);
+      g.allow_drop = 1;
+      bench.send_frame(g);
+      // A frame that starts before the find frame's mode change has started is skipped, so with the slow list the
+      // next find frame waits for the extract frame's trailer.
+      h = bench.new_frame("find after the late list");
+      sfe_scene::clusters(h.scene, bench.rng, 30, 150);
+      if (variant < 2) begin
+        bench.send_frame(h);
+        wait_until_cycle(variant == 0 ? g.first_cycle + 40 : f.last_cycle + 20);
+        foreach (tail[i]) bench.lists.push(tail[i], i == tail.size() - 1);
+        $display("[%0t] the last %0d beats of the list of %s follow", $realtime, tail.size(), f.name());
+      end else begin
+        while (!f.finished && cycle < f.first_cycle + DRAIN_LIMIT) wait_clk(16);
+        bench.send_frame(h);
+      end
+      drain();
+      bench.spot_gap_percent = 0;
+      if (!h.finished || h.received != h.records.size()) begin
+        bench.fail($sformatf("%s sent %0d of %0d records after a late extract list", h.name(), h.received, h.records.size()));
+      end
+      a = bench.make_config(1, 64, 10);
+      configure(a);
+      f = bench.new_frame("extract after the late list");
+      bench.plan_conforming_list(f, 5, 40, 1);
+      bench.send_frame(f);
+      drain();
+    end
 
     $display("mode_change: a frame of different size and content after another");
     a = bench.make_config(0, 64, 14);
@@ -1147,6 +1327,45 @@
       check_first_read(id, tx, edge_number);
       wait_ring(SNAPSHOT_WAIT);
     end
+    check_registers("read after a ring release");
+
+    // The first accepted frame may start 400 ns after the later of the two releases. The compute domain then holds
+    // the defaults, so each frame is closed after three rows.
+    $display("reset_ring: rst_n and ring_rst_n released apart, a frame 400 ns after the later release");
+    begin
+      real delays[4];
+      delays = '{400.0, 200.0, 40.0, -400.0};
+      foreach (delays[i]) begin
+        realtime later;
+        longint target;
+        wait_clk(1);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        bench.drop_unsent_list();
+        #(RESET_MIN_NS + real'(bench.rng.range(0, 39)) + 0.013);
+        if (delays[i] >= 0.0) begin
+          rst_n = 1'b1;
+          #(delays[i]);
+          ring_rst_n = 1'b1;
+        end else begin
+          ring_rst_n = 1'b1;
+          #(-delays[i]);
+          rst_n = 1'b1;
+        end
+        later = $realtime;
+        bench.compute_release_time = later;
+        bench.clear_plans();
+        bench.ring_plan.delete();
+        bench.ring_free = ring_cycle + 4;
+        target = longint'($floor((later + LOAD_TIME_NS) / period_ns));
+        while (cycle_time(target) < later + LOAD_TIME_NS) target++;
+        f = bench.new_frame($sformatf("400 ns after ring_rst_n, %0.0f ns after rst_n", delays[i]));
+        send_closed_frame(f, 3, target);
+        $display("[%0t] ring_rst_n released %0.0f ns after rst_n, first beat at edge %0d", $realtime, delays[i], target);
+        drain();
+        check_registers($sformatf("frame 400 ns after releases %0.0f ns apart", delays[i]));
+      end
+    end
     check_registers("reset_ring");
   endtask
 
@@ -1200,11 +1419,56 @@
     check_registers("frame_end");
   endtask
 
+  // Halo beats of every row at fixed times: east a number of cycles after the row's last beat, west before its first
+  function automatic void fixed_halo_times(frame_item f, int east_after, int west_before);
+    foreach (f.east_offset[r]) begin
+      f.east_offset[r] = east_after;
+      f.west_offset[r] = west_before;
+    end
+  endfunction
+
   // halo_misses
   task automatic test_halo_misses();
     sfe_config cfg;
     frame_item f;
     longint stray;
+
+    // A neighbour with stagger s takes its beat 1 of a row s + 1 cycles after this stripe's last beat and sends its
+    // halo up to 4 cycles later. Every line gap is the minimum of 24 cycles.
+    $display("halo_misses: worst legal halo times at the minimum line gap, stagger 16 then 8");
+    cfg = bench.make_config(0, 200, 8);
+    cfg.threshold = 100;
+    configure(cfg);
+    f = bench.new_frame("stagger 16");
+    sfe_scene::clusters(f.scene, bench.rng, 60, 150);
+    fixed_halo_times(f, 16 + 1 + 4, 16 - 4);
+    bench.send_frame(f);
+    f = bench.new_frame("stagger 8");
+    sfe_scene::clusters(f.scene, bench.rng, 60, 150);
+    fixed_halo_times(f, 8 + 1 + 4, 8 - 4);
+    bench.send_frame(f);
+
+    $display("halo_misses: east halo on the last cycle of its 24-cycle window at the minimum line gap");
+    cfg = bench.make_config(0, 64, 10);
+    cfg.threshold = 50;
+    configure(cfg);
+    f = bench.new_frame("east halo at 24 cycles");
+    sfe_scene::clusters(f.scene, bench.rng, 20, 150);
+    for (int k = 0; k < 6; k++) sfe_scene::blob(f.scene, bench.rng.range(62, 66), bench.rng.range(0, 9), 3000, 1.0);
+    fixed_halo_times(f, 24, 16 - 4);
+    bench.send_frame(f);
+    for (int i = 0; i < 2; i++) begin
+      cfg = bench.make_config(1, 64, 10);
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame(string'(i == 0 ? "row-end spots, east halo at 24 cycles" : "row-end spots, stagger 8"));
+      for (int k = 0; k < 6; k++) sfe_scene::blob(f.scene, bench.rng.range(60, 66), bench.rng.range(0, 9), 3000, 1.0);
+      if (i == 0) fixed_halo_times(f, 24, 16 - 4);
+      else fixed_halo_times(f, 8 + 1 + 4, 8 - 4);
+      plan_row_end_list(f);
+      bench.send_frame(f);
+    end
+    check_registers("after the worst halo times");
 
     $display("halo_misses: silent, late, doubled and mismatched halos with the neighbours marked present or not");
     for (int i = 0; i < 10; i++) begin
@@ -1514,6 +1778,102 @@
     checked_frame(cfg, $sformatf("after a %s in a snapshot", reset_name(kind)));
   endtask
 
+  // Find which set the compute domain loaded, the bench's own or the defaults, from one frame that either reads
+  // exactly. The frame is planned as four rows of the set, at 500 columns, and is followed 25 cycles later by a first
+  // beat. With the defaults the block reads two rows of 1,000 columns (rows 2r and 2r+1 joined), closed at a row
+  // boundary by that beat, in find mode. The halo of row 2 west and row 1 east is left out, so that the
+  // defaults' halo columns are known as well. Fields that the loaded set's mode does not use never reach an output
+  // before the next commit replaces them, so they are not probed.
+  task automatic probe_loaded_set(sfe_config own, string label);
+    frame_item f;
+    sfe_config defaults;
+    sfe_image joined;
+    bit [31:0] candidates[$];
+    bit [31:0] spots[$];
+    bit [31:0] records[$];
+    result_t results[$];
+    peak_t peaks[$];
+    bit [32:0] as_own[$];
+    bit [32:0] as_defaults[$];
+    longint target;
+    int measured;
+    int earlier_value;
+    defaults = new();
+    bench.planned_cfg = own.copy();
+    f = bench.new_frame(label);
+    f.unchecked = 1;
+    f.west_action[2] = HALO_NONE;
+    f.east_action[1] = HALO_NONE;
+    sfe_scene::noise(f.scene, bench.rng, 0, 150);
+    for (int k = 0; k < 24; k++) begin
+      int x;
+      int y;
+      x = bench.rng.range(2, 497);
+      y = bench.rng.range(0, 3);
+      sfe_scene::blob(f.scene, x, y, bench.rng.range(1500, 4000), 1.2);
+      candidates.push_back(sfe_lists::spot(bench.rng, x, y));
+    end
+    for (int k = 0; k < 40; k++) candidates.push_back(sfe_lists::spot(bench.rng, bench.rng.range(0, 499), bench.rng.range(0, 3)));
+    raster_sort(candidates);
+    sfe_lists::conform(candidates, 500, 4, 500 / 2 + 24, 5, PATCH_ENTRIES, spots);
+    bench.lists.push_list(f.number, spots);
+    bench.halo_ignore = 1;
+    target = longint'($floor((bench.compute_release_time + LOAD_TIME_NS) / period_ns)) + 8;
+    bench.next_frame_earliest = 0;
+    send_closed_frame(f, 4, target);
+    bench.next_frame_earliest = f.last_cycle + 26 + 3 * 1000 / 2 + 100;
+
+    // Outputs with the bench's set
+    sfe_model::extract(f.image, own, spots, 0, results);
+    measured = 0;
+    foreach (results[i]) begin
+      as_own.push_back({1'b0, result_word(results[i].status, int'(results[i].intensity))});
+      if (results[i].status == STATUS_MEASURED) measured++;
+    end
+    as_own.push_back({1'b1, trailer_word(results.size(), f.number, 0)});
+
+    // Outputs with the defaults
+    joined = new(1000, 2);
+    for (int r = 0; r < 2; r++) begin
+      for (int x = 0; x < 500; x++) begin
+        joined.set(x, r, f.image.get(x, 2 * r));
+        joined.set(x + 500, r, f.image.get(x, 2 * r + 1));
+      end
+    end
+    for (int x = -3; x < 0; x++) joined.set(x, 0, f.image.get(x, 0));
+    for (int x = 0; x < 3; x++) joined.set(1000 + x, 1, f.image.get(500 + x, 3));
+    sfe_model::find(joined, defaults, peaks);
+    sfe_model::records(peaks, 0, 1000, records);
+    foreach (records[i]) as_defaults.push_back({1'b0, records[i]});
+    as_defaults.push_back({1'b1, trailer_word(records.size(), f.number, 0)});
+
+    drain();
+    bench.halo_ignore = 0;
+    if (f.captured == as_own) begin
+      $display("[%0t] %s: the compute domain loaded the set before the ring reset (%0d results)", $realtime, f.name(),
+               results.size());
+      bench.counter_expect[COUNTER_SPOTS_MEASURED] += measured;
+      bench.counter_expect[COUNTER_SPOTS_DROPPED] += results.size() - measured;
+      earlier_value = bench.lists.discarded;
+      if (!bench.lists.take(f.number, spots)) bench.fail("bench: probe list incomplete");
+      bench.counter_expect[COUNTER_LISTS_DISCARDED] += bench.lists.discarded - earlier_value;
+    end else if (f.captured == as_defaults) begin
+      $display("[%0t] %s: the compute domain loaded the defaults (%0d records)", $realtime, f.name(), records.size());
+      bench.counter_expect[COUNTER_WEST_MISSES] -= f.west_misses;
+      bench.counter_expect[COUNTER_EAST_MISSES] -= f.east_misses;
+      bench.counter_expect[COUNTER_ROW_ERRORS] += 3;
+      bench.compute_cfg = new();
+      bench.planned_cfg = new();
+    end else begin
+      bench.fail($sformatf("%s: %0d beats match neither the set before the ring reset (%0d) nor the defaults (%0d)",
+                           f.name(), f.captured.size(), as_own.size(), as_defaults.size()));
+      for (int i = 0; i < f.captured.size() && i < 6; i++) begin
+        $display("  beat %0d: %h, set before %h, defaults %h", i, f.captured[i],
+                 i < as_own.size() ? as_own[i] : 33'h0, i < as_defaults.size() ? as_defaults[i] : 33'h0);
+      end
+    end
+  endtask
+
   task automatic test_reset_both();
     sfe_config cfg;
     bit [7:0] tx[8];
@@ -1544,6 +1904,38 @@
       $display("reset_both: %s at 12 successive ring cycles of the snapshot transfers", reset_name(kind));
       for (int offset = 0; offset < 12; offset++) reset_in_snapshot(cfg, kind, offset);
       check_registers($sformatf("after the %s in snapshots", reset_name(kind)));
+    end
+
+    // The set before the ring reset differs from the defaults in every field
+    $display("reset_both: ring reset in each ring cycle of the load after a compute reset, the loaded set probed");
+    begin
+      sfe_config own;
+      bit [7:0] tx[8];
+      int id;
+      int read_edge;
+      own = bench.make_config(1, 500, 4);
+      own.threshold = 1234;
+      own.shift = 7;
+      own.coef = '{20, 9, 1, -5, -2, -1};
+      foreach (own.weight[n]) own.weight[n] = (37 * n + 11) % 251;
+      for (int offset = 0; offset < 10; offset++) begin
+        frame_item f;
+        configure(own, 1);
+        f = bench.new_frame("applies the set before the ring reset");
+        bench.plan_conforming_list(f, 5, 30, 0);
+        bench.send_frame(f);
+        drain();
+        wait_ring(SNAPSHOT_WAIT);
+        assert_reset(RESET_COMPUTE);
+        release_reset(RESET_COMPUTE, 0, id, tx, read_edge);
+        wait_until_time(bench.compute_release_time + 40.0 * real'(offset) + real'(bench.rng.range(0, 39)) + 0.013);
+        assert_reset(RESET_RING);
+        release_reset(RESET_RING, 0, id, tx, read_edge);
+        bench.compute_release_time = $realtime;
+        probe_loaded_set(own, $sformatf("probe after a ring reset %0d ring cycles into the load", offset));
+        after_reset("load probe");
+      end
+      check_registers("after the probed loads");
     end
 
     $display("reset_both: a cancel while the compute domain is held in reset");
