@@ -967,8 +967,9 @@
     bench.send_frame(g);
     drain();
 
-    // The end of the extract frame's list comes after the find frame has started: sent from 40 cycles into the
-    // find frame, queued from 20 cycles after the extract frame's last beat, or sent slowly throughout. Spots that
+    // The list covers rows 0 to 4 in time, and its end, every column of rows 5 to 9, comes after the find frame
+    // has started: sent from 40 cycles into the find frame, queued from 20 cycles after the extract frame's last
+    // beat, or sent slowly throughout. Spots that
     // come after the capture are passed, and the extract frame's trailer follows them. The FIFO then turns, so that
     // the find frame may lose records and the next find frame must lose none.
     for (int variant = 0; variant < 3; variant++) begin
@@ -981,9 +982,10 @@
       configure(a);
       f = bench.new_frame("extract whose list ends late");
       spots.delete();
-      sfe_lists::conforming(bench.rng, 64, 10, 64 / 2 + 24, 5, PATCH_ENTRIES, 40, spots);
-      for (int i = 0; i < 500; i++) tail.push_back(sfe_lists::spot(bench.rng, bench.rng.range(0, 63), bench.rng.range(0, 9)));
-      raster_sort(tail);
+      sfe_lists::conforming(bench.rng, 64, 5, 64 / 2 + 24, 5, PATCH_ENTRIES, 40, spots);
+      for (int y = 5; y < 10; y++) begin
+        for (int x = 0; x < 64; x++) tail.push_back(sfe_lists::spot(bench.rng, x, y));
+      end
       sfe_lists::add_outside(bench.rng, 64, 10, 4, tail);
       if (variant < 2) begin
         bench.lists.push(header_word(f.number), 0);
