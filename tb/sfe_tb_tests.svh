@@ -284,6 +284,8 @@
       for (int y = 0; y < 12; y++) begin
         int k;
         k = (y + i) % 4;
+        // Assign each element alone: Verilator 5.046 gave 0 for the second element of an array literal of
+        // function results.
         groups[0] = i == 0 && y == 2 ? 0 : bench.rng.range(0, 5);
         groups[1] = bench.rng.range(8, 13);
         foreach (groups[j]) begin
