@@ -185,7 +185,7 @@ testbench's runs (``test=...``) and of the flow.
        from a skipped frame's second beat it discards that frame's list. After a
        compute reset the FIFO faces the loaded set's mode, so it takes and discards
        beats before the first frame. The worst loss is stated under Spot list.
-     - ``test=list_faults``, ``test=reset_compute``
+     - ``test=list_faults``
    * - R3-3
      - A commit for frame 50 is accepted and frame 50 is skipped in one stripe or in
        all. The set waits 256 frames for the next frame 50, and further commits are
@@ -193,7 +193,7 @@ testbench's runs (``test=...``) and of the flow.
      - medium
      - A waiting commit applies at the first accepted frame G with (G - F) mod 256 in
        0 to 127, in the design and in the model.
-     - ``test=ring``, ``test=reset_compute``
+     - ``test=ring``
    * - R3-4
      - (a) ``rst_n`` released at 0 and ``ring_rst_n`` at 400 ns: the load ends near
        495 ns and a frame at 410 ns is skipped although the specification accepts
@@ -204,7 +204,8 @@ testbench's runs (``test=...``) and of the flow.
      - (a) The 400 ns count from the later of the two releases. (b) The copy has no
        asynchronous reset. It is restored on the second ring edge after the release,
        the grant waits for that, and a load that the reset cut is requested again.
-     - ``test=reset_ring``, ``test=reset_both``
+     - ``test=reset_ring`` (releases apart), ``test=reset_both`` (ring reset in each
+       cycle of the load)
    * - R3-5
      - Stripe 1 starts row r 16 cycles and row r+1 8 cycles after stripe 0's last
        beats, both within the stated stagger, so its line gap shrinks to 16 cycles and
@@ -212,7 +213,7 @@ testbench's runs (``test=...``) and of the flow.
      - medium
      - The stagger is constant within a frame, and each stripe's stream keeps both
        gaps. Specification only.
-     - the pair bench, worst legal distributor timing
+     - ``test=halo_misses`` (stagger of 16, then 8), the pair bench
    * - R3-6
      - The interface groups columns as x div 4, while the plan's slot (x + 6) div 4 + 1
        puts x = 2, 3 and 4 in one slot, so three spots at x = 2, 3, 4 of one row
@@ -220,7 +221,7 @@ testbench's runs (``test=...``) and of the flow.
      - low
      - The capture takes group x div 4 in slot x div 4 + 2, as the interface and the
        model state. Only the plan's formula was wrong, and it is corrected.
-     - ``test=column_groups``
+     - ``test=extract`` (three spots at every residue of x mod 4)
 
 Resolution of R3-1 to R3-6:
 
@@ -230,3 +231,10 @@ Resolution of R3-1 to R3-6:
 4. R3-4 fixed, (a) in the specification and (b) in the design.
 5. R3-5 fixed in the specification.
 6. R3-6 wrong for the design, the plan's text fixed.
+
+The runs ``list_faults`` and ``ring`` fail on the design before these changes and
+pass after them. ``mode_change``, ``reset_ring``, ``reset_both``, ``extract`` and
+``halo_misses`` pass on both. A mix of bits as in R3-4 (b) cannot appear in a
+simulation without delays, where the earlier design loaded the whole default set
+instead. The change therefore rests on the design of the crossing, whose source
+now never changes while a grant may be seen high.
