@@ -203,7 +203,8 @@ testbench's runs (``test=...``) and of the flow.
      - medium
      - (a) The 400 ns count from the later of the two releases. (b) The copy has no
        asynchronous reset. It is restored on the second ring edge after the release,
-       the grant waits for that, and a load that the reset cut is requested again.
+       before the next grant can come, and a load that the reset cut is requested
+       again.
      - ``test=reset_ring`` (releases apart), ``test=reset_both`` (ring reset in each
        cycle of the load)
    * - R3-5

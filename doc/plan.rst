@@ -315,10 +315,11 @@ area at 54% starting utilization, macros counted:
 * die, with a margin of 9.60 um (20 sites) at the sides and 11.34 um (3 rows) at the
   top and bottom for the pins: 1,906.08 x 1,281.42 um.
 
-The cases R3-2 to R3-4 of the design review changed the RTL after the freeze. A
-synthesis of the changed RTL (``make synth``) gave 38,412 logic cells and
-1,284,880 um2, which is 229 cells and 3,223 um2 more than the frozen netlist. The
-outline is kept, and its starting utilization rises from 54.0% to 54.1%.
+The cases R3-2 to R3-4 of the design review changed the RTL after the freeze. The
+changed RTL and the frozen RTL were synthesized side by side with ``make synth``:
+38,482 logic cells and 1,284,740 um2 against 38,241 and 1,281,428 um2, so 241 cells
+and 3,312 um2 more. The outline is kept, and its starting utilization rises from
+54.0% to 54.1%.
 
 Verification
 ------------

@@ -349,7 +349,8 @@ module sfe_ring_node (
   // Copy of the active set
   // The copy has no asynchronous reset, because the compute domain may still be loading it under a grant that it
   // has not yet seen fall. A ring reset marks it instead, and it is restored on the second edge after the release,
-  // once the grant has been low for the whole reset.
+  // once the grant has been low for the whole reset. The load request reaches the grant through a synchronizer
+  // that the same reset clears, so the next grant comes on the third edge at the earliest.
   logic copy_restore;
   logic ring_released;
 
@@ -378,14 +379,13 @@ module sfe_ring_node (
   end
 
   // Load handshake
-  // The grant waits while an applied commit is returning, because the copy of the active set is about to change,
-  // and while the copy is still to be restored after a ring reset.
+  // The grant waits while an applied commit is returning, because the copy of the active set is about to change.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       load_grant <= 1'b0;
     end else if (!load_request_sync) begin
       load_grant <= 1'b0;
-    end else if (!returning && !copy_restore) begin
+    end else if (!returning) begin
       load_grant <= 1'b1;
     end
   end
