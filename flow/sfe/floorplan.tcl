@@ -23,15 +23,16 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: synthesized area [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 
-# Size the core at the starting utilization, three wide by two high
-# Core edges sit on the site width and the row height, so that rows and tracks line up with it.
+# Keep the outline fixed at RTL freeze
+# The core was sized from the frozen netlist at 54% starting utilization, three wide by two high, on the
+# site width and the row height. Later netlists report their own utilization against it.
 set site_width 0.48
 set row_height 3.78
 set core_margin_x 9.60
 set core_margin_y 11.34
-set core_width [expr {sqrt($cell_area / $utilization * $aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_width 1886.88
+set core_height 1258.74
+puts "floorplan: starting utilization [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]%"
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_left $core_margin_x
