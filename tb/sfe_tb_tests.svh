@@ -368,6 +368,33 @@
     end
     bench.ready_kind = READY_ALWAYS;
     bench.spot_gap_percent = 0;
+    drain();
+
+    // Hold ready low from the capture of each row for one more cycle than in the row before, so that the
+    // extractor's queue of intensities is full and ready rises in every cycle around the last intensity's end
+    $display("backpressure: ready low for 6 to 45 cycles in successive rows with a spot every three cycles");
+    begin
+      sfe_config cfg;
+      frame_item f;
+      bit [31:0] spots[$];
+      cfg = bench.make_config(1, 64, 42);
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame("ready low in every row");
+      f.allow_full = 1;
+      for (int y = 0; y < 42; y++) begin
+        for (int x = 0; x < 62; x += 6) spots.push_back(sfe_lists::spot(bench.rng, x + bench.rng.range(0, 1), y));
+      end
+      bench.lists.push_list(f.number, spots);
+      bench.send_frame(f);
+      for (int r = 0; r + 2 < 42; r++) begin
+        wait_until_cycle(f.beat1_cycle[r + 2]);
+        bench.ready_forced_low = 1;
+        wait_clk(6 + r);
+        bench.ready_forced_low = 0;
+      end
+      drain();
+    end
     check_registers("backpressure");
   endtask
 
