@@ -82,11 +82,6 @@ package sfe_tb_pkg;
     longint start;
   } ring_transfer_t;
 
-  // Frame G is F or later than F
-  function automatic bit at_or_after(int g, int f);
-    return ((g - f) & 255) <= 127;
-  endfunction
-
   // Pack three pixels, westmost in the low bits
   function automatic bit [35:0] halo_word(int west, int middle, int east);
     return {12'(east), 12'(middle), 12'(west)};
@@ -972,7 +967,7 @@ package sfe_tb_pkg;
       counter_expect[COUNTER_ROW_ERRORS] += f.row_errors;
       counter_expect[COUNTER_WEST_MISSES] += f.west_misses;
       counter_expect[COUNTER_EAST_MISSES] += f.east_misses;
-      if (pending_valid && at_or_after(f.number, pending_frame)) begin
+      if (pending_valid && commit_applies(f.number, pending_frame)) begin
         if (pending_race) begin
             f.hold = 1;
         end else begin
@@ -1299,7 +1294,7 @@ package sfe_tb_pkg;
     function frame_item new_frame(string label = "");
       frame_item f;
       sfe_config cfg;
-      cfg = (pending_valid && at_or_after(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
+      cfg = (pending_valid && commit_applies(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
       f = new(frame_ids, frame_counter, cfg);
       frame_ids++;
       frame_counter = (frame_counter + 1) & 255;
@@ -1439,7 +1434,7 @@ package sfe_tb_pkg;
       longint start;
       start = earliest > cycle + 1 ? earliest : cycle + 24;
       if (next_frame_earliest > start) start = next_frame_earliest;
-      if (pending_valid && at_or_after(f.number, pending_frame) && commit_ready_cycle > start) start = commit_ready_cycle;
+      if (pending_valid && commit_applies(f.number, pending_frame) && commit_ready_cycle > start) start = commit_ready_cycle;
       schedule_frame(f, start);
       scheduled.push_back(f);
       planned_cfg = f.cfg.copy();
@@ -1764,7 +1759,7 @@ package sfe_tb_pkg;
 
     // The set that the next frame will use without a new commit
     function sfe_config upcoming_config();
-      return (pending_valid && at_or_after(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
+      return (pending_valid && commit_applies(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
     endfunction
 
     // Register writes that make the programmed registers hold cfg
