@@ -525,8 +525,9 @@
     bench.send_frame(g);
     drain();
 
-    // The skipped frame's list holds about one spot per five cycles of its frame time. It must be gone before the
-    // next frame starts, so that the next frame's list is measured in full.
+    // The skipped frame's list holds about one spot per five cycles of its frame time, and in the second variant an
+    // empty list of an earlier frame comes before it. Both must be gone before the next frame starts, so that the
+    // next frame's list is measured in full.
     $display("list_faults: a skipped frame with a long list, then a frame whose list must be measured in full");
     for (int variant = 0; variant < 2; variant++) begin
       sfe_config wide;
@@ -542,6 +543,7 @@
       g = bench.new_frame("skipped with a long list");
       g.expect_skip = 1;
       spots.delete();
+      if (variant == 1) bench.lists.push_list((g.number - 5) & 255, spots);
       sfe_lists::conforming(bench.rng, 200, 16, 200 / 2 + 24, 5, PATCH_ENTRIES, 100, spots);
       bench.lists.push_list(g.number, spots);
       bench.next_frame_earliest = 0;
