@@ -1000,9 +1000,9 @@
 
     // The list covers rows 0 to 4 in time, and its end, every column of rows 5 to 9, comes after the find frame
     // has started: sent from 40 cycles into the find frame, queued from 20 cycles after the extract frame's last
-    // beat, or sent slowly throughout. Spots that
-    // come after the capture are passed, and the extract frame's trailer follows them. The FIFO then turns, so that
-    // the find frame may lose records and the next find frame must lose none.
+    // beat, or sent slowly throughout. Spots that come after the capture are passed, and the extract frame's
+    // trailer follows them. The FIFO then turns, so that the find frame may lose records and the next find frame
+    // must lose none.
     for (int variant = 0; variant < 3; variant++) begin
       bit [31:0] tail[$];
       $display("mode_change: extract to find with the end of the extract frame's list %s",
