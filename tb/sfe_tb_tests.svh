@@ -368,6 +368,33 @@
     end
     bench.ready_kind = READY_ALWAYS;
     bench.spot_gap_percent = 0;
+    drain();
+
+    // Hold ready low from the capture of each row for one more cycle than in the row before, so that the
+    // extractor's queue of intensities is full and ready rises in every cycle around the last intensity's end
+    $display("backpressure: ready low for 6 to 45 cycles in successive rows with a spot every three cycles");
+    begin
+      sfe_config cfg;
+      frame_item f;
+      bit [31:0] spots[$];
+      cfg = bench.make_config(1, 64, 42);
+      sfe_settings::random_weights(cfg, bench.rng);
+      configure(cfg);
+      f = bench.new_frame("ready low in every row");
+      f.allow_full = 1;
+      for (int y = 0; y < 42; y++) begin
+        for (int x = 0; x < 62; x += 6) spots.push_back(sfe_lists::spot(bench.rng, x + bench.rng.range(0, 1), y));
+      end
+      bench.lists.push_list(f.number, spots);
+      bench.send_frame(f);
+      for (int r = 0; r + 2 < 42; r++) begin
+        wait_until_cycle(f.beat1_cycle[r + 2]);
+        bench.ready_forced_low = 1;
+        wait_clk(6 + r);
+        bench.ready_forced_low = 0;
+      end
+      drain();
+    end
     check_registers("backpressure");
   endtask
 
@@ -498,8 +525,9 @@
     bench.send_frame(g);
     drain();
 
-    // The skipped frame's list holds about one spot per five cycles of its frame time. It must be gone before the
-    // next frame starts, so that the next frame's list is measured in full.
+    // The skipped frame's list holds about one spot per five cycles of its frame time, and in the second variant an
+    // empty list of an earlier frame comes before it. Both must be gone before the next frame starts, so that the
+    // next frame's list is measured in full.
     $display("list_faults: a skipped frame with a long list, then a frame whose list must be measured in full");
     for (int variant = 0; variant < 2; variant++) begin
       sfe_config wide;
@@ -515,6 +543,7 @@
       g = bench.new_frame("skipped with a long list");
       g.expect_skip = 1;
       spots.delete();
+      if (variant == 1) bench.lists.push_list((g.number - 5) & 255, spots);
       sfe_lists::conforming(bench.rng, 200, 16, 200 / 2 + 24, 5, PATCH_ENTRIES, 100, spots);
       bench.lists.push_list(g.number, spots);
       bench.next_frame_earliest = 0;
@@ -971,9 +1000,9 @@
 
     // The list covers rows 0 to 4 in time, and its end, every column of rows 5 to 9, comes after the find frame
     // has started: sent from 40 cycles into the find frame, queued from 20 cycles after the extract frame's last
-    // beat, or sent slowly throughout. Spots that
-    // come after the capture are passed, and the extract frame's trailer follows them. The FIFO then turns, so that
-    // the find frame may lose records and the next find frame must lose none.
+    // beat, or sent slowly throughout. Spots that come after the capture are passed, and the extract frame's
+    // trailer follows them. The FIFO then turns, so that the find frame may lose records and the next find frame
+    // must lose none.
     for (int variant = 0; variant < 3; variant++) begin
       bit [31:0] tail[$];
       $display("mode_change: extract to find with the end of the extract frame's list %s",
