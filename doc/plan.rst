@@ -254,6 +254,26 @@ leaves. Every macro has its pins on one long edge, so each faces its logic:
   resets and scan. The east and west edges carry the halo and ring pins at matching
   offsets in the southern half, where no macro blocks the edge.
 
+The port registers stand at their pins. A port register is one that an input reaches,
+or that drives an output, through buffers alone: every halo and ring register, the
+first register of the pixel and spot streams and the last of the result stream and
+``spot_tready``. Each is fixed on the rows next to its pin before global placement,
+with its port buffer between it and the pin. Side registers fill the rows within one
+row height of their pin, from the core edge inwards, and south registers the four
+lowest rows. The long wire of a boundary path then runs inside the block, where it has
+a whole period, and the halo hop between abutted instances is a few tens of microns.
+
+=====================================  ============================================
+Rule                                   Value
+=====================================  ============================================
+Port register to its pin               30 um at most, centre to centre in x plus y
+Ports without a port register          ``res_tready`` (steers the result register's
+                                       enable), ``spot_tdata[29]`` (never read)
+=====================================  ============================================
+
+The floorplan check (``make check-floorplan``) holds every halo, ring and stream port
+of the placed block to this rule.
+
 Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails joined by via
 stacks to TopMetal1 straps (4 um wide at a 60 um pitch), which are the block's supply
 pins. Over each SRAM, Metal5 straps at a 20 um pitch cross the macro's Metal4 supply

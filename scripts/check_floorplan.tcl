@@ -222,6 +222,39 @@ result [expr {$blocked == 0}] "$blocked east and west pins beside a macro"
 set signal_ports [llength [lmap port [$block getBTerms] { expr {[$port getSigType] eq "SIGNAL" ? $port : [continue]} }]]
 result [expr {$signal_ports == 127 + 2 * 86}] "$signal_ports signal ports"
 
+# Port registers: each halo, ring and stream port reaches its own register next to its pin
+# res_tready is left out, since it steers the result register's enable and reaches no register alone, and
+# spot_tdata[29], which is never read.
+source flow/lib/ports.tcl
+set found [dict create]
+foreach {port register} [port_registers] {
+    dict set found [$port getName] $register
+}
+set missing 0
+set far 0
+set farthest 0.0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![regexp {^(halo_|ring_in_|ring_out_|pix_|spot_|res_)} $name] || $name in {res_tready spot_tdata[29]}} {
+        continue
+    }
+    if {![dict exists $found $name]} {
+        incr missing
+        puts "check: $name reaches no register through buffers alone"
+        continue
+    }
+    set box [[dict get $found $name] getBBox]
+    lassign [pin_center $port] pin_x pin_y
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $port_register_reach} {
+        incr far
+        puts "check: [[dict get $found $name] getName] [format %.1f $distance] um from $name"
+    }
+}
+result [expr {$missing == 0}] "$missing halo, ring and stream ports without a port register"
+result [expr {$far == 0}] "$far port registers over $port_register_reach um from their pins, farthest [format %.1f $farthest] um"
+
 # Layers: pins and grid within Metal1 to TopMetal1
 lassign [split $routing_layers -] lowest highest
 set tech [[ord::get_db] getTech]

@@ -2,8 +2,16 @@
 
 source flow/sfe/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/ports.tcl
 
 load_stage floorplan
+
+# Fix the port registers next to their pins
+# The halo, ring and stream registers that a port reaches through buffers alone sit on the rows at their
+# pins, so that the long wire of a boundary path runs inside the block, where it has a whole period.
+# Each slot keeps 2.88 um (six sites) for the port buffer, which buffer_ports adds after the first placement.
+set port_slots [place_port_registers 2.88]
+puts "ports: [llength $port_slots] port registers fixed at their pins"
 
 # First placement, for the flops' places
 set_routing_layers -signal $routing_layers -clock $routing_layers
@@ -25,8 +33,18 @@ foreach {clock count} $scan_chains {
 buffer_ports
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# Place again with the chains and port buffers
+# Put each port buffer between its register and its pin
+puts "ports: [place_port_buffers $port_slots] port buffers beside their registers"
+
+# Place again with the chains and port buffers, then free the port cells for repair and legalization
 global_placement -incremental -timing_driven -density $placement_density
+foreach slot $port_slots {
+    [lindex $slot 0] setPlacementStatus PLACED
+    set buffer [port_buffer [lindex $slot 1]]
+    if {$buffer ne ""} {
+        $buffer setPlacementStatus PLACED
+    }
+}
 
 # Repair slew, load and fan-out, which also builds the scan enable tree, then setup, and legalize
 estimate_parasitics -placement
@@ -36,6 +54,10 @@ detailed_placement
 
 # Join the supplies of the cells added since the floorplan
 global_connect
+
+# Report the farthest port register
+lassign [port_register_reach] reach reach_port
+puts "ports: farthest port register [format %.1f $reach] um from its pin ($reach_port)"
 
 estimate_parasitics -placement
 report_stage_timing place

@@ -22,6 +22,9 @@ set halo_x 20.0
 set halo_y 10.0
 set routing_layers Metal1-TopMetal1
 
+# Farthest a port register may sit from its pin, centre to centre along x and y
+set port_register_reach 30.0
+
 # Scan chains: seven on the compute clock, one on the ring clock
 set scan_chains {clk 7 ring_clk 1}
 
