@@ -31,6 +31,34 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -m
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 
+# Widen and space the trunk nets on Metal3 to Metal5
+# Trunk nets, which drive tree cells only, span hundreds of microns, and those of the filter's gate cross the
+# response and raw SRAM rows through the gaps between them (880 um of wire for a 430 um span). Double width
+# halves their resistance and double spacing their coupling.
+create_ndr -name clock_trunk -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
+set tree_cells [get_cells clkbuf_*]
+set trunk 0
+foreach cell $tree_cells {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] && ![llength [lmap load $loads { expr {[get_property $load is_register_clock] ? $load : [continue]} }]]} {
+        assign_ndr -ndr clock_trunk -net [get_full_name $net]
+        incr trunk
+    }
+}
+puts "flow: $trunk clock trunk nets on the wide rule"
+
+# Size the tree's drivers for the slow corner
+# The tree is built on nominal wire values, and routed trunks at the slow corner read up to 0.129 ns at
+# buffer inputs. Drivers whose loads read over 0.09 ns here are raised one size.
+source flow/lib/clock_tree.tcl
+estimate_parasitics -placement
+foreach round {1 2 3} {
+    puts "flow: round $round raised [raise_clock_drivers $tree_cells 0.09] clock tree drivers"
+    estimate_parasitics -placement
+}
+detailed_placement
+
 # Time ports against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1

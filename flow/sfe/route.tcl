@@ -27,6 +27,18 @@ global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
+# Size the tree's drivers again on the routed estimates
+# Trunks that cross the SRAM rows detour through the gaps between the macros, which the placement estimate
+# misses: one such net of 430 um span took 880 um of wire. Drivers whose loads read over 0.10 ns are raised.
+source flow/lib/clock_tree.tcl
+foreach round {1 2} {
+    global_route -start_incremental
+    puts "flow: round $round raised [raise_clock_drivers [get_cells clkbuf_*] 0.10] clock tree drivers on routed estimates"
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # Repair on the routed estimates, and route the changed nets again
 # Nets between the filter and the response SRAMs' pins cross the SRAM row, where only TopMetal1 runs upright,
 # and the router's detours move from round to round, so the repair runs three rounds.
