@@ -22,7 +22,9 @@ route: $(BUILD)/route.def
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+SHIFT_VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_shift_$(corner).lib)
 
 # Synthesis
 $(BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
@@ -71,16 +73,21 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	GDS_TOP=$(DESIGN) GDS_DEF=$(BUILD)/final.def GDS_OUT=$@ $(PYTHON_EXE) scripts/merge_gds.py > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
 
-# Abstract and timing views, one corner a session, from the SDC without clock port drivers
+# Abstract and timing views, one corner and mode a session, from the SDC without clock port drivers
+# The functional views are the delivered ones; the shift views serve the pair's shift mode alone.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
 $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
 $(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
 $(BUILD)/views/$(DESIGN)_fast_1p32V_m40C.lib: VIEW_CORNER = fast
+$(BUILD)/views/$(DESIGN)_shift_slow_1p08V_125C.lib: VIEW_CORNER = slow
+$(BUILD)/views/$(DESIGN)_shift_fast_1p32V_m40C.lib: VIEW_CORNER = fast
+$(BUILD)/views/$(DESIGN)_shift_%.lib: VIEW_MODE = shift
+VIEW_MODE = func
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final.def flow/$(DESIGN)/views.tcl
 	@mkdir -p $(BUILD)/views
-	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) $(LAYOUT) flow/$(DESIGN)/views.tcl > $(BUILD)/views/$(VIEW_CORNER).log 2>&1 \
-		|| (tail -20 $(BUILD)/views/$(VIEW_CORNER).log; false)
-	@grep -h '^views:' $(BUILD)/views/$(VIEW_CORNER).log
+	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) VIEW_MODE=$(VIEW_MODE) $(LAYOUT) flow/$(DESIGN)/views.tcl \
+		> $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log 2>&1 || (tail -20 $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log; false)
+	@grep -h '^views:' $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/place.def
@@ -230,9 +237,6 @@ CLOCK_LATENCY_LIMIT ?= 2.7
 CLOCK_SKEW_LIMIT ?= 0.6
 VIEW_TOLERANCE_NS ?= 0.05
 VIEW_TOLERANCE_PCT ?= 5
-# The views keep a hold arc from scan_en into the ring_clk scan flops. The block's constraints and the pair's
-# declare that hold check false, since scan_en is timed against clk, and both sign-off modes hold scan_en.
-VIEW_ONLY_ARCS ?= hold/scan_en/ring_clk
 CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
 	CHECK_SDC=$(SDC) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_PAIR_SPEF=$(CHECK_PAIR_SPEF) CHECK_PAIR_SDC=$(PAIR_SDC)
 CHECK_OPENROAD = $(CHECK_INPUTS) openroad -threads $(CHECK_THREADS) -no_splash -exit
@@ -261,7 +265,7 @@ check-clocks:
 	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "check-clocks: PASS"
 
-# Boundary arcs of the timing views against the routed block with its parasitics, one session for each corner
+# Boundary arcs of the functional views against the routed block in functional mode, one session for each corner
 check-views:
 	@mkdir -p $(CHECK_OUT)/views
 	@failed=0; \
@@ -274,7 +278,7 @@ check-views:
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); grep -h '^Error' $$log; fi; \
 	done; \
 	python3 scripts/check_views.py --tolerance-ns $(VIEW_TOLERANCE_NS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
-	  --report $(CHECK_OUT)/views/compare.tsv $(foreach arc,$(VIEW_ONLY_ARCS),--allow-view-only $(arc)) \
+	  --report $(CHECK_OUT)/views/compare.tsv \
 	  $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))=$(CHECK_VIEWS)/$(DESIGN)_$(corner).lib=$(CHECK_OUT)/views/$(firstword $(subst _, ,$(corner))).tsv) \
 	  || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \

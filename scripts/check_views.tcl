@@ -19,13 +19,13 @@ foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
 }
 
 # Read the routed block and its parasitics with the views' constraints
-# The views come from the layout's own mode with the clock ports undriven, so that no arc counts a driver that
+# The views come from the functional mode with the clock ports undriven, so that no arc counts a driver that
 # the level above replaces with its own.
 note "reading $::env(CHECK_DEF) and $::env(CHECK_SPEF)"
 read_corner_libraries [list $corner]
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
-unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(SIGNOFF_MODE) func
 set ::env(SDC_CLOCK_DRIVERS) 0
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
