@@ -17,20 +17,49 @@ def = "$build/final.def"
 gds = "$build/final.gds"
 
 # Modes
+# Each mode reads the stripe's views of its own: the functional views hold scan_en and test_mode at 0 and
+# carry no scan arcs, and the shift views, which hold both at 1, carry the chains through the stripe.
+# The shift corners are the kit's slow and fast corners under names of their own, so that the stripe's
+# Liberty can be chosen by corner.
 [[mode]]
 name = "func"
 sdc = ["constraints/sfe_pair.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sfe_pair.sdc"]
+corners = ["shift_slow", "shift_fast"]
+
+# Corners
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Hardened stripe
 [[macro]]
 name = "sfe"
 lef = "$stripe_views/sfe.lef"
 gds = "$stripe_gds"
-lib = { slow = "$stripe_views/sfe_slow_1p08V_125C.lib", typical = "$stripe_views/sfe_typ_1p20V_25C.lib", fast = "$stripe_views/sfe_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "$stripe_views/sfe_slow_1p08V_125C.lib", typ_1p20V_25C = "$stripe_views/sfe_typ_1p20V_25C.lib", fast_1p32V_m40C = "$stripe_views/sfe_fast_1p32V_m40C.lib", shift_slow = "$stripe_views/sfe_shift_slow_1p08V_125C.lib", shift_fast = "$stripe_views/sfe_shift_fast_1p32V_m40C.lib" }
 report = "$stripe_report"
 
 # Kit memories inside the stripe
