@@ -282,6 +282,50 @@ tried and left Metal1 rails without a via to TopMetal1, so Metal5 is used over t
 SRAMs only. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
 per rail, 2.0% is the block's and 1.0% the TopMetal2 grid's.
 
+Clocks
+------
+
+Both clocks enter at the south edge, ``clk`` at x = 1,477 um and ``ring_clk`` at
+x = 1,489 um, each into a buffer of its own tree. The compute tree runs its trunk north
+from the pin to the macro rows, where it branches along the record FIFO, below the
+response row and, through the gaps between the macros, into the raw channel. The
+seven clock gates (window, filter, two patch entries, the extractor's pipeline and
+weights, and the active register set) each start a subtree of their own, which the
+tree builder balances against the ungated branches. The ring tree serves the ring
+node and the programmed registers.
+
+The SRAM clock pins are sinks of the compute tree like any register, so each macro is
+clocked at about the time of the read registers that take its data. Leaves drive at
+most eight sinks within 60 um, so that no leaf reaches across a macro row. Trunk nets,
+which drive tree cells only, run at double width and spacing on Metal3 to Metal5.
+Because the tree is built on nominal wire values, every tree driver whose loads read
+over 0.09 ns at the slow corner after the tree is built, and over 0.10 ns on the global
+routes, is raised one size. The second pass sees the detours that trunks crossing the
+SRAM rows take through the gaps between the macros, which the placement estimate
+misses.
+
+The port budgets count from the mean clock arrival at the registers. At the slow
+corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after the
+compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of theirs.
+
+=====================================  ==========  =============================
+Figure, slow corner                    Limit       Routed block
+=====================================  ==========  =============================
+Insertion delay, ``clk``               2.7 ns      1.350 to 1.654 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.045 to 1.096 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.303 ns
+Skew, ``ring_clk``                     0.6 ns      0.051 ns
+SRAM clock pin to its read registers   0.6 ns      0.254 ns at most
+Port skew                              0.5 ns      0.110 ns
+Tree slew, any tree pin                0.12 ns     0.1185 ns (nominal wires)
+=====================================  ==========  =============================
+
+The figures come from the project's clock check (``make check-clocks``) on the flow's
+own extraction, and the port skew from sign-off's timing group, as recorded in the run
+record "Port registers at their pins and clock tree slew". With sign-off's slow
+extraction, whose wire capacitance is 12% over nominal, five trunk pins still read over
+0.12 ns, up to 0.144 ns, where long trunks cross the SRAM rows.
+
 Sizes and margins
 -----------------
 
