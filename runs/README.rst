@@ -82,3 +82,12 @@ of each run is in the file named in the first column.
      - 1 edge (global route)
      - 0
      - 56,687
+   * - `Port registers at their pins and clock tree slew <r07_port_registers_and_clock_slew.rst>`_
+     - flow 120b689, RTL c094ecc
+     - timing and layout checks of sign-off
+     - +0.455
+     - 0
+     - +0.129
+     - 369 edges (first global route, adjusted capacity)
+     - 0 router markers (no deck run)
+     - 958,039
