@@ -149,8 +149,10 @@ Not run or still open
 ---------------------
 
 * The clock tree slew with sign-off's slow parasitics, above.
-* No whole sign-off of the block or the pair, and no DRC, LVS, equivalence, gate
-  simulation or scan shift of the new layout.
+* No whole sign-off of the block or the pair, and no DRC, LVS or gate simulation of
+  the new layout. The placed netlist was proved equal to the RTL (``make
+  equivalence``, exit 0), and all eight chains of the routed netlist shifted
+  (``make scan-shift``, 8,445 scan flops, longest chain 1,177).
 * The clock check's insertion delay and skew limits and the view check were run on
   the flow's own extraction only; the block's sign-off timing used its own.
 * The README's results table and the pending list still give the figures of r05 and
