@@ -6,7 +6,9 @@ registers b7877ae, clock trunks d8a46dc, views 0c0d27a, repair margin 120b689) o
 netlist of the current RTL, which synthesis did not have to redo, and the pair was laid
 out again on the new views. The earlier figures come from the last routed block and
 pair of flow 315a3c5, timed again in the same way. Each layout stage ran with 5
-threads, and the checks with 2 or 3.
+threads, and the checks with 2 or 3. A rebuild from synthesis to views in an empty
+folder (``make final gds views BUILD=build/repro``, 3 minutes 9 seconds) gave the same
+netlist and a final DEF identical to the byte.
 
 Port registers
 --------------
