@@ -256,6 +256,26 @@ leaves. Every macro has its pins on one long edge, so each faces its logic:
   resets and scan. The east and west edges carry the halo and ring pins at matching
   offsets in the southern half, where no macro blocks the edge.
 
+The port registers stand at their pins. A port register is one that an input reaches,
+or that drives an output, through buffers alone: every halo and ring register, the
+first register of the pixel and spot streams and the last of the result stream and
+``spot_tready``. Each is fixed on the rows next to its pin before global placement,
+with its port buffer between it and the pin. Side registers fill the rows within one
+row height of their pin, from the core edge inwards, and south registers the four
+lowest rows. The long wire of a boundary path then runs inside the block, where it has
+a whole period, and the halo hop between abutted instances is a few tens of microns.
+
+=====================================  ============================================
+Rule                                   Value
+=====================================  ============================================
+Port register to its pin               30 um at most, centre to centre in x plus y
+Ports without a port register          ``res_tready`` (steers the result register's
+                                       enable), ``spot_tdata[29]`` (never read)
+=====================================  ============================================
+
+The floorplan check (``make check-floorplan``) holds every halo, ring and stream port
+of the placed block to this rule.
+
 Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails joined by via
 stacks to TopMetal1 straps (4 um wide at a 60 um pitch), which are the block's supply
 pins. Over each SRAM, Metal5 straps at a 20 um pitch cross the macro's Metal4 supply
@@ -263,6 +283,50 @@ pins and join the TopMetal1 straps above. Metal5 straps across the whole core we
 tried and left Metal1 rails without a via to TopMetal1, so Metal5 is used over the
 SRAMs only. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
 per rail, 2.0% is the block's and 1.0% the TopMetal2 grid's.
+
+Clocks
+------
+
+Both clocks enter at the south edge, ``clk`` at x = 1,477 um and ``ring_clk`` at
+x = 1,489 um, each into a buffer of its own tree. The compute tree runs its trunk north
+from the pin to the macro rows, where it branches along the record FIFO, below the
+response row and, through the gaps between the macros, into the raw channel. The
+seven clock gates (window, filter, two patch entries, the extractor's pipeline and
+weights, and the active register set) each start a subtree of their own, which the
+tree builder balances against the ungated branches. The ring tree serves the ring
+node and the programmed registers.
+
+The SRAM clock pins are sinks of the compute tree like any register, so each macro is
+clocked at about the time of the read registers that take its data. Leaves drive at
+most eight sinks within 60 um, so that no leaf reaches across a macro row. Trunk nets,
+which drive tree cells only, run at double width and spacing on Metal3 to Metal5.
+Because the tree is built on nominal wire values, every tree driver whose loads read
+over 0.09 ns at the slow corner after the tree is built, and over 0.10 ns on the global
+routes, is raised one size. The second pass sees the detours that trunks crossing the
+SRAM rows take through the gaps between the macros, which the placement estimate
+misses.
+
+The port budgets count from the mean clock arrival at the registers. At the slow
+corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after the
+compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of theirs.
+
+=====================================  ==========  =============================
+Figure, slow corner                    Limit       Routed block
+=====================================  ==========  =============================
+Insertion delay, ``clk``               2.7 ns      1.350 to 1.654 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.045 to 1.096 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.303 ns
+Skew, ``ring_clk``                     0.6 ns      0.051 ns
+SRAM clock pin to its read registers   0.6 ns      0.254 ns at most
+Port skew                              0.5 ns      0.110 ns
+Tree slew, any tree pin                0.12 ns     0.1185 ns (nominal wires)
+=====================================  ==========  =============================
+
+The figures come from the project's clock check (``make check-clocks``) on the flow's
+own extraction, and the port skew from sign-off's timing group, as recorded in the run
+record "Port registers at their pins and clock tree slew". With sign-off's slow
+extraction, whose wire capacitance is 12% over nominal, five trunk pins still read over
+0.12 ns, up to 0.144 ns, where long trunks cross the SRAM rows.
 
 Sizes and margins
 -----------------
