@@ -311,22 +311,28 @@ corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after th
 compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of theirs.
 
 =====================================  ==========  =============================
-Figure, slow corner                    Limit       Routed block
+Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.350 to 1.654 ns
-Insertion delay, ``ring_clk``          2.7 ns      1.045 to 1.096 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.303 ns
-Skew, ``ring_clk``                     0.6 ns      0.051 ns
-SRAM clock pin to its read registers   0.6 ns      0.254 ns at most
-Port skew                              0.5 ns      0.110 ns
-Tree slew, any tree pin                0.12 ns     0.1185 ns (nominal wires)
+Insertion delay, ``clk``               2.7 ns      1.484 to 1.783 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.099 to 1.160 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.299 ns
+Skew, ``ring_clk``                     0.6 ns      0.061 ns
+SRAM clock pin to its read registers   0.6 ns      0.217 ns at most
+Port skew                              0.5 ns      0.138 ns
+Tree slew, any tree pin                0.12 ns     0.1242 ns, 3 pins over (open)
 =====================================  ==========  =============================
 
-The figures come from the project's clock check (``make check-clocks``) on the flow's
-own extraction, and the port skew from sign-off's timing group, as recorded in the run
-record "Port registers at their pins and clock tree slew". With sign-off's slow
-extraction, whose wire capacitance is 12% over nominal, five trunk pins still read over
-0.12 ns, up to 0.144 ns, where long trunks cross the SRAM rows.
+The clock check (``make check-clocks``) reads the flow's extraction with its wire
+capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the slow
+corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come from
+that check on the layout of the run record "Clock tree slew at maximum RC and the reset
+tree", and the port skew from sign-off's timing group in the same run. The port register
+arrivals come from the run record "Port registers at their pins and clock tree slew".
+
+The tree slew target is not met at the slow corner. The three pins over it hang on two
+nets of the filter's gated subtree whose drivers, already at the largest size, reach
+loads across the raw and response SRAM rows. With nominal wires the same layout reads
+0.1149 ns.
 
 Sizes and margins
 -----------------

@@ -91,3 +91,12 @@ of each run is in the file named in the first column.
      - 369 edges (first global route, adjusted capacity)
      - 0 router markers (no deck run)
      - 958,039
+   * - `Clock tree slew at maximum RC and the reset tree <r08_clock_slew_max_rc.rst>`_
+     - flow db796a3, RTL c094ecc
+     - timing checks of sign-off, clock check failing at slow
+     - +0.534
+     - 0
+     - +0.116
+     -
+     - 0 router markers (no deck run)
+     - 974,901
