@@ -284,7 +284,8 @@ check-views:
 	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"
 
-# Flat setup and hold of the pair in functional mode, from both levels' netlists and parasitics
+# Setup and hold of the pair in functional mode, flat from both levels' netlists and parasitics, and on the
+# block's timing views, with the halo hop's own figures
 check-flat-pair:
 	@mkdir -p $(CHECK_OUT)/flat_pair
 	@failed=0; \
@@ -294,6 +295,16 @@ check-flat-pair:
 	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^flat-pair:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^flat-pair: .*: PASS' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	  view=$$(echo $(VIEW_CORNERS) | tr ' ' '\n' | grep "^$${corner}_"); \
+	  log=$(CHECK_OUT)/flat_pair/$${corner}_views.log; \
+	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_views.txt \
+	    CHECK_STRIPE_LIB=$(CHECK_VIEWS)/$(DESIGN)_$$view.lib \
+	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^flat-pair:' $$log | sed 's/^flat-pair: /flat-pair: views /'; \
 	  if [ $$status -ne 0 ] || ! grep -q '^flat-pair: .*: PASS' $$log; then \
 	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
 	  fi; \

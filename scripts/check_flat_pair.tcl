@@ -14,10 +14,17 @@ proc note {text} {
 }
 
 # Check the inputs
-# The pair's netlist and parasitics exist only once the pair is routed.
+# The pair's netlist and parasitics exist only once the pair is routed. With CHECK_STRIPE_LIB the stripes are
+# timed on their Liberty view, as the pair's sign-off times them, in place of their netlist and parasitics.
+set stripe_lib [expr {[info exists ::env(CHECK_STRIPE_LIB)] ? $::env(CHECK_STRIPE_LIB) : ""}]
+set inputs {CHECK_PAIR_NETLIST "the routed pair" CHECK_PAIR_SPEF "the routed pair" CHECK_PAIR_SDC "the pair's constraints"}
+if {$stripe_lib eq ""} {
+    lappend inputs CHECK_NETLIST "the routed block" CHECK_SPEF "the routed block"
+} else {
+    lappend inputs CHECK_STRIPE_LIB "the block's timing view"
+}
 set missing 0
-foreach {name what} {CHECK_NETLIST "the routed block" CHECK_SPEF "the routed block" CHECK_PAIR_NETLIST "the routed pair"
-    CHECK_PAIR_SPEF "the routed pair" CHECK_PAIR_SDC "the pair's constraints"} {
+foreach {name what} $inputs {
     if {![file readable $::env($name)]} {
         note "FAIL  no file $::env($name) ($name), so $what cannot be timed"
         incr missing
@@ -27,14 +34,19 @@ if {$missing} {
     exit 1
 }
 
-# Read the cells and SRAMs of the corner, both netlists and the three sets of parasitics
+# Read the cells and SRAMs of the corner, the netlists and their parasitics
 lassign [dict get $corner_views $corner] cell_view macro_view
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+if {$stripe_lib eq ""} {
+    foreach master $macro_masters {
+        read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+    }
+    note "reading $::env(CHECK_NETLIST) and $::env(CHECK_PAIR_NETLIST)"
+    read_verilog $::env(CHECK_NETLIST)
+} else {
+    note "reading $stripe_lib and $::env(CHECK_PAIR_NETLIST)"
+    read_liberty $stripe_lib
 }
-note "reading $::env(CHECK_NETLIST) and $::env(CHECK_PAIR_NETLIST)"
-read_verilog $::env(CHECK_NETLIST)
 read_verilog $::env(CHECK_PAIR_NETLIST)
 link_design sfe_pair
 set stripes [get_cells -filter "ref_name == $design"]
@@ -43,9 +55,11 @@ if {[llength $stripes] != 2} {
     exit 1
 }
 read_spef $::env(CHECK_PAIR_SPEF)
-foreach stripe $stripes {
-    note "reading $::env(CHECK_SPEF) into [get_full_name $stripe]"
-    read_spef -path [get_full_name $stripe] $::env(CHECK_SPEF)
+if {$stripe_lib eq ""} {
+    foreach stripe $stripes {
+        note "reading $::env(CHECK_SPEF) into [get_full_name $stripe]"
+        read_spef -path [get_full_name $stripe] $::env(CHECK_SPEF)
+    }
 }
 
 # Read the pair's constraints of the mode
@@ -61,11 +75,13 @@ foreach clock [all_clocks] {
 # Bound the stripes' crossings as the stripe's constraints do
 # The pair's constraints name no crossing, since its own registers never cross between the clocks. Inside the
 # stripes the synchronizers' first stages keep their bound of one compute period, with no hold check.
-set compute_period [get_property [get_clocks clk] period]
-set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay $compute_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+if {$stripe_lib eq ""} {
+    set compute_period [get_property [get_clocks clk] period]
+    set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay $compute_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 
 # Time setup and hold over both stripes and the pair
 set report [open $report_file w]
@@ -94,6 +110,58 @@ foreach {side check} {max setup min hold} {
     puts $report "$check: [format %.3f $worst] ns, $failing failing endpoints"
     puts $report $paths
     close $report
+}
+
+# Report the halo hop in both directions
+# Each link runs from a halo output register of one stripe to a halo input register of the other, flop to flop
+# in one compute cycle. Flat, the paths pass the leaf pins on the stripes' port nets. On the views, they pass
+# the stripes' own pins.
+proc link_pins {pattern} {
+    if {$::stripe_lib ne ""} {
+        return [get_pins $pattern]
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $pattern]] {
+        if {![get_property $pin is_hierarchical]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+lassign [lsort [lmap stripe $stripes {get_full_name $stripe}]] stripe_west stripe_east
+foreach {direction from_pattern to_pattern} [list \
+    "$stripe_west to $stripe_east" "$stripe_west/halo_e_out_*" "$stripe_east/halo_w_in_*" \
+    "$stripe_east to $stripe_west" "$stripe_east/halo_w_out_*" "$stripe_west/halo_e_in_*"] {
+    set from_pins [link_pins $from_pattern]
+    set to_pins [link_pins $to_pattern]
+    foreach {side check} {max setup min hold} {
+        # Require a timed path into every one of the 38 links
+        set paths {}
+        if {[llength $from_pins] == 38 && [llength $to_pins] == 38} {
+            set paths [find_timing_paths -through $from_pins -through $to_pins -path_delay $side -sort_by_slack \
+                -group_path_count 1000 -endpoint_path_count 1]
+        }
+        if {[llength $paths] != 38} {
+            note "FAIL  halo hop $direction: [llength $paths] timed $check paths over [llength $from_pins] and\
+                [llength $to_pins] link pins, 38 expected"
+            incr failures
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set text "halo hop $direction: $check slack [format %.3f $slack] ns,\
+            [get_full_name [get_property $path startpoint]] to [get_full_name [$path pin]]"
+        if {$slack < 0} {
+            note "FAIL  $text"
+            incr failures
+        } else {
+            note "pass  $text"
+        }
+        set report [open $report_file a]
+        puts $report $text
+        close $report
+    }
 }
 
 # Verdict of the session
