@@ -313,20 +313,22 @@ check-flat-pair:
 	echo "check-flat-pair: PASS"
 
 # Sign-off of every level from a clean checkout, with the project's own checks
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views signoff-pair check-tm2 check-flat-pair reset-x
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff signoff-pair check-tm2 check-flat-pair reset-x
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
 signoff-block:
 	$(MAKE) --no-print-directory final gds views
-	signoff run signoff/sfe.toml
+	signoff run signoff/sfe.toml $(SIGNOFF_ARGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
 
 signoff-pair:
 	$(MAKE) --no-print-directory final-pair gds-pair
-	signoff run signoff/sfe_pair.toml
+	signoff run signoff/sfe_pair.toml $(SIGNOFF_ARGS)
 
 signoff:
 	@passed=0; failed=0; \
