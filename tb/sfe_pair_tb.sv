@@ -121,9 +121,14 @@ module sfe_pair_tb;
     .s1_ring_out_sop     (ring_out_sop)
   );
 
-  // Edge counters
+  // Edge counters, and events raised once the bench has handled a falling edge
   longint cycle = 0;
   longint ring_cycle = 0;
+  longint handled_cycle = 0;
+  longint handled_ring_cycle = 0;
+  bit clocks_watched = 0;
+  event clock_fell;
+  event ring_fell;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -176,9 +181,10 @@ module sfe_pair_tb;
   endfunction
 
   // Waits
+  // Tasks wait on the events of the falling-edge processes and never on a clock itself: a wait on clk that
+  // begins in the slot of a clk fall made Verilator 5.046 lose that fall for the process that watches it.
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-    #0.1;
+    repeat (count) @(clock_fell);
   endtask
 
   task automatic wait_until_cycle(longint target);
@@ -186,8 +192,7 @@ module sfe_pair_tb;
   endtask
 
   task automatic wait_ring(int count);
-    repeat (count) @(posedge ring_clk);
-    #0.1;
+    repeat (count) @(ring_fell);
   endtask
 
   // Check the result streams
@@ -225,7 +230,7 @@ module sfe_pair_tb;
     end
   endfunction
 
-  always @(negedge clk) begin
+  function automatic void watch_results();
     for (int s = 0; s < STRIPES; s++) begin
       bit ready;
       if (checks_on && rst_n && result_waiting[s]) begin
@@ -250,10 +255,10 @@ module sfe_pair_tb;
         fail($sformatf("stripe %0d: res_tvalid is %b", s, res_tvalid[s]));
       end
     end
-  end
+  endfunction
 
   // Drive the spot lists
-  always @(negedge clk) begin
+  function automatic void drive_spots();
     for (int s = 0; s < STRIPES; s++) begin
       if (spot_taken[s]) void'(list_beats[s].pop_front());
       spot_taken[s] = 1'b0;
@@ -270,7 +275,7 @@ module sfe_pair_tb;
         spot_presented[s] = 1'b0;
       end
     end
-  end
+  endfunction
 
   // Check the outer halo outputs
   function automatic void check_halo(string port, logic valid, logic [35:0] data, logic start,
@@ -303,7 +308,7 @@ module sfe_pair_tb;
     end
   endfunction
 
-  always @(negedge clk) begin
+  function automatic void watch_outer_halo();
     if (checks_on && rst_n) begin
       check_halo("s0_halo_w_out", west_halo_out_valid, west_halo_out_data, west_halo_out_start, expected_west_halo);
       check_halo("s1_halo_e_out", east_halo_out_valid, east_halo_out_data, east_halo_out_start, expected_east_halo);
@@ -311,10 +316,10 @@ module sfe_pair_tb;
         if (scan_out[s] !== 8'd0) fail($sformatf("s%0d_scan_out is %h in functional use", s, scan_out[s]));
       end
     end
-  end
+  endfunction
 
   // Check outputs in reset
-  always @(negedge clk) begin
+  function automatic void watch_reset();
     if (!rst_n && cycle > 4) begin
       for (int s = 0; s < STRIPES; s++) begin
         if (res_tvalid[s] !== 1'b0 || spot_tready[s] !== 1'b0) begin
@@ -323,10 +328,25 @@ module sfe_pair_tb;
       end
       if (west_halo_out_valid !== 1'b0 || east_halo_out_valid !== 1'b0) fail("outer halo valid while rst_n is low");
     end
+  endfunction
+
+  // Compute clock falls
+  always @(negedge clk) begin
+    if (clocks_watched && cycle != handled_cycle + 1) fail($sformatf("clk fall after edge %0d not handled", handled_cycle));
+    handled_cycle = cycle;
+    watch_results();
+    drive_spots();
+    watch_outer_halo();
+    watch_reset();
+    -> clock_fell;
   end
 
   // Collect the ring output
   always @(negedge ring_clk) begin
+    if (clocks_watched && ring_cycle != handled_ring_cycle + 1) begin
+      fail($sformatf("ring_clk fall after edge %0d not handled", handled_ring_cycle));
+    end
+    handled_ring_cycle = ring_cycle;
     if (!ring_rst_n && ring_cycle > 4) begin
       if (ring_out_valid !== 1'b0) fail("s1_ring_out_valid high while ring_rst_n is low");
     end else if (checks_on) begin
@@ -337,20 +357,21 @@ module sfe_pair_tb;
         fail($sformatf("s1_ring_out_valid is %b", ring_out_valid));
       end
     end
+    -> ring_fell;
   end
 
   // Send one ring packet
   task automatic ring_packet(bit [7:0] transmit[8], output bit [7:0] receive[8], input string what);
     longint start;
-    @(negedge ring_clk);
+    wait_ring(1);
     start = ring_cycle;
     for (int k = 0; k < 8; k++) begin
-      if (k > 0) @(negedge ring_clk);
+      if (k > 0) wait_ring(1);
       ring_in_data = transmit[k];
       ring_in_valid = 1'b1;
       ring_in_sop = k == 0;
     end
-    @(negedge ring_clk);
+    wait_ring(1);
     ring_in_valid = 1'b0;
     ring_in_sop = 1'b0;
     ring_in_data = 8'(rng.word());
@@ -595,7 +616,7 @@ module sfe_pair_tb;
     while (cycle < finish) begin
       longint now;
       bit any_valid;
-      @(negedge clk);
+      wait_cycles(1);
       now = cycle;
       any_valid = 1'b0;
 
@@ -1229,6 +1250,8 @@ module sfe_pair_tb;
       end
     join_none
 
+    #1;
+    clocks_watched = 1;
     power_up();
     case (test_name)
       "find": test_find();
