@@ -67,7 +67,12 @@
       "+test=extract",
       "+test=commit",
       "+test=ring",
-      "+test=workload"
+      "+test=workload",
+      "+test=stagger",
+      "+test=halo_silent",
+      "+test=backpressure",
+      "+test=list_faults",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,6 +162,11 @@ module sfe_pair_tb;
   bit [31:0] programmed[STRIPES][REGISTER_COUNT];
   longint ring_seen_cycle[$];
   bit [8:0] ring_seen_byte[$];
+  int counted_from = 0;
+  int extra_discarded[STRIPES];
+  int extra_skipped[STRIPES];
+  bit [STRIPES-1:0] ready_random = '1;
+  longint ready_held_until[STRIPES];
 
   // Report a failure
   function automatic void fail(string message);
@@ -197,7 +202,8 @@ module sfe_pair_tb;
 
   // Check the result streams
   function automatic bit next_ready(int stripe);
-    if (ready_low_max == 0) return 1'b1;
+    if (cycle < ready_held_until[stripe]) return 1'b0;
+    if (ready_low_max == 0 || !ready_random[stripe]) return 1'b1;
     if (ready_left[stripe] == 0) begin
       ready_level[stripe] = !ready_level[stripe];
       if (ready_level[stripe]) ready_left[stripe] = ready_rng.range(ready_high_min, ready_high_max);
@@ -544,6 +550,7 @@ module sfe_pair_tb;
       longint stagger;
       stagger = start1[r] - (start0[r] + ROW_BEATS - 1);
       if (stagger < STAGGER_MIN || stagger > STAGGER_MAX) fail($sformatf("bench: row %0d stagger %0d", r, stagger));
+      if (stagger != start1[0] - (start0[0] + ROW_BEATS - 1)) fail($sformatf("bench: row %0d stagger %0d differs from row 0", r, stagger));
       if (r > 0) begin
         if (start0[r] - start0[r - 1] - ROW_BEATS < LINE_GAP) fail($sformatf("bench: stripe 0 line gap at row %0d", r));
         if (start1[r] - start1[r - 1] - ROW_BEATS < LINE_GAP) fail($sformatf("bench: stripe 1 line gap at row %0d", r));
@@ -557,7 +564,8 @@ module sfe_pair_tb;
   endfunction
 
   // Stream one frame
-  // Stripe 1 runs one row behind stripe 0, and the frame says which outer neighbours are emulated.
+  // Stripe 1 runs one row behind stripe 0 at a stagger that holds for the whole frame, and the frame says
+  // which outer neighbours are emulated. A frame marked cut stops at the next cycle.
   task automatic send_frame(pair_frame frame);
     longint start0[];
     longint start1[];
@@ -578,7 +586,9 @@ module sfe_pair_tb;
     start1 = new[rows];
     west_at = new[rows];
     east_at = new[rows];
-    stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
+    if (frame.stagger >= 0) stagger = frame.stagger;
+    else stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
+    frame.stagger = stagger;
     first = cycle + 4;
     if (first < last_beat[0] + FRAME_GAP + 1) first = last_beat[0] + FRAME_GAP + 1;
     if (first + ROW_BEATS - 1 + stagger < last_beat[1] + FRAME_GAP + 1) begin
@@ -589,12 +599,8 @@ module sfe_pair_tb;
     start1[0] = first + ROW_BEATS - 1 + stagger;
     for (int r = 1; r < rows; r++) begin
       int gap;
-      int lowest;
       gap = frame.minimum_gaps ? LINE_GAP : rng.range(LINE_GAP, LINE_GAP + 12);
       start0[r] = start0[r - 1] + ROW_BEATS + gap;
-      lowest = stagger + LINE_GAP - gap;
-      if (lowest < STAGGER_MIN) lowest = STAGGER_MIN;
-      if (!frame.fixed_stagger) stagger = rng.range(lowest, STAGGER_MAX);
       start1[r] = start0[r] + ROW_BEATS - 1 + stagger;
     end
     for (int r = 0; r < rows; r++) begin
@@ -613,7 +619,7 @@ module sfe_pair_tb;
     row1 = 0;
     west_row = 0;
     east_row = 0;
-    while (cycle < finish) begin
+    while (cycle < finish && !frame.cut) begin
       longint now;
       bit any_valid;
       wait_cycles(1);
@@ -690,9 +696,9 @@ module sfe_pair_tb;
         west_halo_in_start = west_row == 0;
         west_row++;
       end else begin
-        west_halo_in_data = frame.west_emulated ? 36'(rng.word()) : 36'd0;
+        west_halo_in_data = frame.west_emulated || frame.halo_noise ? 36'(rng.word()) : 36'd0;
         west_halo_in_valid = 1'b0;
-        west_halo_in_start = 1'b0;
+        west_halo_in_start = frame.halo_noise ? rng.word() % 2 : 1'b0;
       end
 
       // East neighbour of stripe 1, one row behind
@@ -702,16 +708,39 @@ module sfe_pair_tb;
         east_halo_in_start = east_row == 0;
         east_row++;
       end else begin
-        east_halo_in_data = frame.east_emulated ? 36'(rng.word()) : 36'd0;
+        east_halo_in_data = frame.east_emulated || frame.halo_noise ? 36'(rng.word()) : 36'd0;
         east_halo_in_valid = 1'b0;
-        east_halo_in_start = 1'b0;
+        east_halo_in_start = frame.halo_noise ? rng.word() % 2 : 1'b0;
       end
+    end
+    if (frame.cut) begin
+      idle_inputs();
+      return;
     end
     last_beat[0] = start0[rows - 1] + ROW_BEATS - 1;
     last_beat[1] = start1[rows - 1] + ROW_BEATS - 1;
     frame.last_cycle[0] = last_beat[0];
     frame.last_cycle[1] = last_beat[1];
+
+    // Idle the inputs after the last halo beat
+    wait_cycles(1);
+    idle_inputs();
   endtask
+
+  // Idle the pixel and outer halo inputs
+  function automatic void idle_inputs();
+    for (int s = 0; s < STRIPES; s++) begin
+      pix_tvalid[s] = 1'b0;
+      pix_tuser[s] = 1'b0;
+      pix_tlast[s] = 1'b0;
+    end
+    west_halo_in_valid = 1'b0;
+    west_halo_in_start = 1'b0;
+    west_halo_in_data = '0;
+    east_halo_in_valid = 1'b0;
+    east_halo_in_start = 1'b0;
+    east_halo_in_data = '0;
+  endfunction
 
   // Drain the outputs
   task automatic drain();
@@ -751,9 +780,15 @@ module sfe_pair_tb;
     wait_ring(SNAPSHOT_SETTLE);
     foreach (totals[s, k]) totals[s][k] = 0;
     last_number = 0;
+    for (int s = 0; s < STRIPES; s++) begin
+      totals[s][COUNT_LISTS_DISCARDED] = extra_discarded[s];
+      totals[s][COUNT_SKIPPED] = extra_skipped[s];
+    end
     foreach (frames[i]) begin
+      if (i < counted_from) continue;
       for (int s = 0; s < STRIPES; s++) begin
         totals[s][COUNT_ACCEPTED]++;
+        totals[s][COUNT_LISTS_DISCARDED] += frames[i].discarded[s];
         totals[s][COUNT_WEST_MISSES] += frames[i].west_misses[s];
         totals[s][COUNT_EAST_MISSES] += frames[i].east_misses[s];
         totals[s][COUNT_SPOTS_MEASURED] += frames[i].measured[s];
@@ -773,7 +808,7 @@ module sfe_pair_tb;
         end
       end
       $display("[%0t] %s: stripe %0d counters%s", $realtime, where, s, line);
-      expect_register(s, ADDRESS_STATUS, status_word(last_number, frames.size() > 0, 1'b1), "STATUS");
+      expect_register(s, ADDRESS_STATUS, status_word(last_number, frames.size() > counted_from, 1'b1), "STATUS");
       expect_register(s, ADDRESS_ACTIVE_FRAME, 32'(active_frame & 255), "ACTIVE_FRAME");
     end
   endtask
@@ -1178,6 +1213,526 @@ module sfe_pair_tb;
     check_registers("workload", 42);
   endtask
 
+  // Frame of the runs below
+  // An extract frame gets a short list on each stripe, queued now unless queue is 0.
+  function automatic pair_frame planned_frame(string name, int number, bit [31:0] registers[REGISTER_COUNT],
+                                              bit [2:0] control0, bit [2:0] control1, bit west, bit east,
+                                              bit queue = 1'b1);
+    pair_frame frame;
+    pair_scene scene;
+    frame = new_frame(name, number, config_from(registers, control0), config_from(registers, control1));
+    scene = boundary_scene(frame.rows, 30, west || east);
+    frame.west_emulated = west;
+    frame.east_emulated = east;
+    scene.render(frame.image, rng, west, east);
+    if (control0[0]) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        bit [31:0] spots[$];
+        short_list(rng, frame.rows, spots);
+        frame.set_spots(s, spots);
+        if (queue) queue_list(s, number, spots);
+      end
+    end
+    frame.predict();
+    return frame;
+  endfunction
+
+  // Program a set and commit it once stripe 0 has started a number of frames
+  task automatic commit_when_started(int started, bit [31:0] registers[REGISTER_COUNT], bit [2:0] control0,
+                                     bit [2:0] control1, int number, string name);
+    wait (started_frames[0] >= started);
+    wait_ring(COMMIT_SETTLE);
+    program_set(registers, control0, control1, name);
+    commit(EVERY_STRIPE, number, FLAGS_ACKNOWLEDGED, name);
+  endtask
+
+  // Run stagger
+  // Minimum line and frame gaps, with the stagger at 16 and then 8 cycles, so that the east halo of each row
+  // reaches stripe 0 as late as the stream allows and the west halo reaches stripe 1 as early as it allows.
+  // The find frames use a strong filter, and the two extract frames different weight tables. Frame 63 is left
+  // out, so that the second table can be committed once frame 62 has started.
+  task automatic test_stagger();
+    bit [31:0] find_set[REGISTER_COUNT];
+    bit [31:0] extract_set[2][REGISTER_COUNT];
+    int staggers[4];
+    int numbers[4];
+    $display("stagger: four frames of 2000 x 8 at minimum gaps, stagger 16, 8, 16, 8, find then extract");
+    base_registers(find_set);
+    find_set[ADDRESS_HEIGHT] = 32'd8;
+    find_set[ADDRESS_THRESHOLD] = 32'd300;
+    find_set[ADDRESS_SHIFT] = 32'd7;
+    find_set[ADDRESS_COEF0] = coef0_word(120, 64, 0, -32);
+    find_set[ADDRESS_COEF1] = coef1_word(-16, -30);
+    for (int k = 0; k < 2; k++) begin
+      bit [31:0] registers[REGISTER_COUNT];
+      registers = find_set;
+      weight_registers(rng, registers);
+      extract_set[k] = registers;
+    end
+    program_set(find_set, 3'b100, 3'b010, "find set");
+    commit(EVERY_STRIPE, 60, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+
+    staggers = '{STAGGER_MAX, STAGGER_MIN, STAGGER_MAX, STAGGER_MIN};
+    numbers = '{60, 61, 62, 64};
+    for (int k = 0; k < 4; k++) begin
+      pair_frame frame;
+      if (k < 2) frame = planned_frame($sformatf("find, stagger %0d", staggers[k]), numbers[k], find_set, 3'b100,
+                                       3'b010, 1'b0, 1'b0);
+      else frame = planned_frame($sformatf("extract, stagger %0d", staggers[k]), numbers[k], extract_set[k - 2],
+                                 3'b101, 3'b011, 1'b0, 1'b0);
+      frame.minimum_gaps = 1;
+      frame.stagger = staggers[k];
+      $display("stagger: frame %0d expects %0d and %0d beats", frame.number, frame.expected0.size(),
+               frame.expected1.size());
+    end
+
+    fork
+      foreach (frames[i]) send_frame(frames[i]);
+      begin
+        commit_when_started(1, extract_set[0], 3'b101, 3'b011, 62, "first weight table from frame 62");
+        commit_when_started(3, extract_set[1], 3'b101, 3'b011, 64, "second weight table from frame 64");
+      end
+    join
+    drain();
+    foreach (frames[i]) begin
+      $display("stagger: frame %0d stripe 1 started %0d cycles after stripe 0, stagger %0d", frames[i].number,
+               frames[i].first_cycle[1] - frames[i].first_cycle[0], frames[i].stagger);
+    end
+    check_registers("stagger", 64);
+  endtask
+
+  // Run halo_silent
+  // Both stripes mark both neighbours present. The outer halo inputs carry random data and start flags with
+  // valid low, so that each silent row must count a miss and use zero pixels.
+  task automatic test_halo_silent();
+    bit [31:0] find_set[REGISTER_COUNT];
+    bit [31:0] extract_set[REGISTER_COUNT];
+    bit west[4];
+    bit east[4];
+    $display("halo_silent: outer halos silent on both ends, on the west end alone and on the east end alone");
+    base_registers(find_set);
+    find_set[ADDRESS_HEIGHT] = 32'd8;
+    find_set[ADDRESS_THRESHOLD] = 32'd300;
+    extract_set = find_set;
+    weight_registers(rng, extract_set);
+    program_set(find_set, 3'b110, 3'b110, "find set, both neighbours present");
+    commit(EVERY_STRIPE, 70, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+
+    west = '{1'b0, 1'b0, 1'b1, 1'b0};
+    east = '{1'b0, 1'b1, 1'b0, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      pair_frame frame;
+      string name;
+      name = $sformatf("%s, west %s, east %s", string'(k < 2 ? "find" : "extract"),
+                       string'(west[k] ? "emulated" : "silent"), string'(east[k] ? "emulated" : "silent"));
+      if (k < 2) frame = planned_frame(name, 70 + k, find_set, 3'b110, 3'b110, west[k], east[k]);
+      else frame = planned_frame(name, 70 + k, extract_set, 3'b111, 3'b111, west[k], east[k]);
+      frame.halo_noise = 1;
+      $display("halo_silent: frame %0d expects %0d west and %0d east misses", frame.number, frame.west_misses[0],
+               frame.east_misses[1]);
+    end
+
+    fork
+      foreach (frames[i]) send_frame(frames[i]);
+      commit_when_started(1, extract_set, 3'b111, 3'b111, 72, "extract set from frame 72");
+    join
+    drain();
+    check_registers("halo_silent", 72);
+  endtask
+
+  // Run backpressure
+  // res_tready of one stripe stays low for a whole find frame while the other stripe streams its records, then
+  // the other way round, and at last both follow random patterns.
+  task automatic test_backpressure();
+    bit [31:0] registers[REGISTER_COUNT];
+    $display("backpressure: res_tready held low on one stripe for a frame while the other streams");
+    base_registers(registers);
+    registers[ADDRESS_HEIGHT] = 32'd10;
+    registers[ADDRESS_THRESHOLD] = 32'd300;
+    program_set(registers, 3'b100, 3'b010, "find set");
+    commit(EVERY_STRIPE, 80, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    ready_low_max = 12;
+    ready_high_min = 1;
+    ready_high_max = 6;
+    ready_random = '0;
+
+    for (int k = 0; k < 3; k++) begin
+      pair_frame frame;
+      frame = new_frame($sformatf("find %0d", k), 80 + k, config_from(registers, 3'b100), config_from(registers, 3'b010));
+      frame.minimum_gaps = 1;
+      render(frame, boundary_scene(10, 90, 1'b0), 1'b0);
+      frame.predict();
+      $display("backpressure: frame %0d expects %0d and %0d records", frame.number, frame.records[0], frame.records[1]);
+    end
+
+    fork
+      foreach (frames[i]) send_frame(frames[i]);
+      begin
+        // Hold stripe 0 until stripe 1 has sent frame 80
+        ready_held_until[0] = 64'h7FFF_FFFF_FFFF;
+        while (frames[0].beats_checked[1] != frames[0].expected1.size()) wait_cycles(1);
+        wait_cycles(300);
+        if (frames[0].beats_checked[0] != 0) fail("stripe 0 sent a result beat while res_tready was low");
+        ready_held_until[0] = 0;
+        $display("[%0t] stripe 0 released after stripe 1 sent frame 80", $realtime);
+
+        // Hold stripe 1 through frame 81
+        wait (started_frames[1] >= 2);
+        ready_held_until[1] = 64'h7FFF_FFFF_FFFF;
+        while (frames[1].beats_checked[0] != frames[1].expected0.size()) wait_cycles(1);
+        wait_cycles(300);
+        ready_held_until[1] = 0;
+        $display("[%0t] stripe 1 released after stripe 0 sent frame 81", $realtime);
+        ready_random = '1;
+      end
+    join
+    drain();
+    check_registers("backpressure", 80);
+  endtask
+
+  // Run list_faults
+  // Stray beats before a header, a list of an earlier frame and a header of a later frame, on one stripe while
+  // the other takes its own list, then an empty list followed by a full one.
+  task automatic test_list_faults();
+    bit [31:0] registers[REGISTER_COUNT];
+    pair_frame list_frames[6];
+    $display("list_faults: stray beats, an earlier frame's list and a later header, on each stripe");
+    base_registers(registers);
+    registers[ADDRESS_HEIGHT] = 32'd6;
+    weight_registers(rng, registers);
+    program_set(registers, 3'b101, 3'b011, "extract set");
+    commit(EVERY_STRIPE, 50, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    list_gaps = 1;
+    for (int k = 0; k < 6; k++) begin
+      list_frames[k] = planned_frame($sformatf("extract %0d", k), 50 + k, registers, 3'b101, 3'b011, 1'b0, 1'b0, 1'b0);
+      list_frames[k].minimum_gaps = k > 0;
+    end
+
+    // Stripe 0: stray beats, list 50, an empty list of frame 49, stray beats, list 51, no list for 52, list 53,
+    // an empty list 54, list 55
+    stray_beats(0, 3);
+    queue_list(0, 50, list_frames[0].spots0);
+    earlier_list(0, 49, 0);
+    stray_beats(0, 2);
+    queue_list(0, 51, list_frames[1].spots0);
+    list_frames[2].spots0.delete();
+    queue_list(0, 53, list_frames[3].spots0);
+    list_frames[4].spots0.delete();
+    queue_list(0, 54, list_frames[4].spots0);
+    queue_list(0, 55, list_frames[5].spots0);
+
+    // Stripe 1: a list of frame 45, list 50, no list for 51, list 52, stray beats, lists 53 to 55
+    earlier_list(1, 45, 4);
+    queue_list(1, 50, list_frames[0].spots1);
+    list_frames[1].spots1.delete();
+    queue_list(1, 52, list_frames[2].spots1);
+    stray_beats(1, 5);
+    queue_list(1, 53, list_frames[3].spots1);
+    queue_list(1, 54, list_frames[4].spots1);
+    queue_list(1, 55, list_frames[5].spots1);
+    list_frames[0].discarded = '{1, 1};
+    list_frames[1].discarded = '{2, 0};
+    list_frames[3].discarded = '{0, 1};
+
+    // Predict again without the missing lists
+    foreach (list_frames[k]) begin
+      list_frames[k].expected0.delete();
+      list_frames[k].expected1.delete();
+      list_frames[k].measured = '{0, 0};
+      list_frames[k].dropped = '{0, 0};
+      list_frames[k].predict();
+      $display("list_faults: frame %0d lists %0d and %0d spots", list_frames[k].number, list_frames[k].spots0.size(),
+               list_frames[k].spots1.size());
+    end
+    foreach (list_frames[k]) send_frame(list_frames[k]);
+    drain();
+    check_registers("list_faults", 50);
+  endtask
+
+  // Spot beats that no header leads, the last with tlast
+  function automatic void stray_beats(int stripe, int count);
+    for (int i = 0; i < count; i++) list_beats[stripe].push_back({i == count - 1, random_spot(rng, rng.range(0, 999), 0)});
+  endfunction
+
+  function automatic void earlier_list(int stripe, int number, int count);
+    bit [31:0] spots[$];
+    for (int i = 0; i < count; i++) spots.push_back(random_spot(rng, 100 * i, i));
+    queue_list(stripe, number, spots);
+  endfunction
+
+  // Run resets
+  // Each reset comes in the middle of an extract frame. In the first cycle after the release, pixel beats
+  // outside any frame, a waiting spot beat and a ring read reach the pins.
+  task automatic test_resets();
+    bit [31:0] registers[REGISTER_COUNT];
+    bit [31:0] defaults[REGISTER_COUNT];
+    pair_frame frame;
+    $display("resets: rst_n alone, ring_rst_n alone and both together in mid-traffic");
+    base_registers(defaults);
+    base_registers(registers);
+    registers[ADDRESS_HEIGHT] = 32'd8;
+    weight_registers(rng, registers);
+    program_set(registers, 3'b101, 3'b011, "extract set");
+    commit(EVERY_STRIPE, 10, FLAGS_ACKNOWLEDGED, "first commit after reset");
+    wait_ring(COMMIT_SETTLE);
+    frame = planned_frame("before the resets", 10, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    send_frame(frame);
+    drain();
+
+    // First beats on the second and third clk edge after a release of rst_n
+    first_beat_after_release(2, 1'b0, 12);
+    first_beat_after_release(3, 1'b1, 13);
+
+    // rst_n alone in frame 11, while a commit of frame 20 waits
+    // The compute domain then loads the set of frame 10.
+    commit(EVERY_STRIPE, 20, FLAGS_ACKNOWLEDGED, "a commit to be cancelled in the next compute reset");
+    frame = planned_frame("cut by rst_n", 11, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    frame.minimum_gaps = 1;
+    fork
+      send_frame(frame);
+      reset_in_frame(frame, 1'b1, 1'b0);
+    join
+    frame = planned_frame("after rst_n", 30, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    send_frame(frame);
+    drain();
+    check_registers("after rst_n", 10);
+
+    // ring_rst_n alone in frame 31, which must run on
+    frame = planned_frame("across ring_rst_n", 31, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    frame.minimum_gaps = 1;
+    fork
+      send_frame(frame);
+      reset_in_frame(frame, 1'b0, 1'b1);
+    join
+    frame = planned_frame("after ring_rst_n", 32, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    frame.minimum_gaps = 1;
+    send_frame(frame);
+    drain();
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int a = 0; a < REGISTER_COUNT; a++) programmed[s][a] = defaults[a];
+      expect_register(s, ADDRESS_CONTROL, defaults[ADDRESS_CONTROL], "CONTROL after ring_rst_n");
+      expect_register(s, ADDRESS_HEIGHT, defaults[ADDRESS_HEIGHT], "FRAME_HEIGHT after ring_rst_n");
+      expect_register(s, ADDRESS_WEIGHT0, defaults[ADDRESS_WEIGHT0], "WEIGHT0 after ring_rst_n");
+      expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_NONE, 0, 1'b1), "COMMIT_STATUS");
+    end
+    check_registers("after ring_rst_n", 0);
+
+    // Both resets in frame 33; the compute domain then loads the defaults
+    frame = planned_frame("cut by both resets", 33, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    frame.minimum_gaps = 1;
+    fork
+      send_frame(frame);
+      reset_in_frame(frame, 1'b1, 1'b1);
+    join
+    wait_ring(SNAPSHOT_SETTLE);
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int a = 0; a < REGISTER_COUNT; a++) programmed[s][a] = defaults[a];
+      expect_register(s, ADDRESS_STATUS, status_word(0, 1'b0, 1'b1), "STATUS after both resets");
+      expect_register(s, ADDRESS_THRESHOLD, defaults[ADDRESS_THRESHOLD], "THRESHOLD after both resets");
+    end
+    program_set(registers, 3'b101, 3'b011, "extract set again");
+    commit(EVERY_STRIPE, 40, FLAGS_ACKNOWLEDGED, "first commit after both resets");
+    wait_ring(COMMIT_SETTLE);
+    frame = planned_frame("after both resets", 40, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    send_frame(frame);
+    drain();
+    check_registers("resets", 40);
+    for (int s = 0; s < STRIPES; s++) begin
+      expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 40, 1'b0), "COMMIT_STATUS");
+    end
+  endtask
+
+  // Reset in row 3 of a frame and access the pair in the first cycle after the release
+  task automatic reset_in_frame(pair_frame frame, bit compute, bit ring);
+    realtime phase;
+    bit [7:0] read_bytes[8];
+    bit [8:0] received[$];
+    while (frame.first_cycle[0] < 0) wait_cycles(1);
+    wait_until_cycle(frame.first_cycle[0] + 3 * (ROW_BEATS + LINE_GAP) + rng.range(0, ROW_BEATS));
+
+    // Alone, the ring reset comes while a read's answer leaves s1_ring_out
+    if (ring && !compute) begin
+      packet_bytes(OPCODE_READ, 1'b0, 1, ADDRESS_ID, rng.word(), FLAGS_NONE, read_bytes);
+      wait_ring(1);
+      ring_stream(read_bytes, 8);
+      while (ring_seen_byte.size() < 3) wait_ring(1);
+      if (ring_seen_byte[0] !== {1'b1, read_bytes[0]} || ring_seen_byte[1] !== 9'(8'(read_bytes[1] - 2)) ||
+          ring_seen_byte[2] !== {1'b0, read_bytes[2]}) begin
+        fail($sformatf("read before ring_rst_n: bytes %h %h %h", ring_seen_byte[0], ring_seen_byte[1], ring_seen_byte[2]));
+      end
+    end
+
+    // Assert in the middle of a clk period, clear what the frame left to check
+    #1.013;
+    if (compute) begin
+      rst_n = 1'b0;
+      frame.cut = 1'b1;
+      for (int s = 0; s < STRIPES; s++) begin
+        expected[s].delete();
+        list_beats[s].delete();
+        spot_taken[s] = 1'b0;
+        spot_presented[s] = 1'b0;
+      end
+      expected_west_halo.delete();
+      expected_east_halo.delete();
+      compute_counters_cleared();
+    end
+    if (ring) ring_rst_n = 1'b0;
+    $display("[%0t] frame %0d: %s low", $realtime, frame.number,
+             string'(compute && ring ? "rst_n and ring_rst_n" : (compute ? "rst_n" : "ring_rst_n")));
+    ring_seen_byte.delete();
+    ring_seen_cycle.delete();
+
+    // Offer an empty list of an earlier frame, which waits at the pins across the reset
+    if (compute) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        bit [31:0] none[$];
+        queue_list(s, frame.number - 8, none);
+        extra_discarded[s] = 1;
+      end
+    end
+
+    // Alone, the compute reset lets the ring read and cancel the waiting commit, which must end cancelled
+    if (compute && !ring) begin
+      expect_register(1, ADDRESS_ID, ID_WORD, "ID while rst_n is low");
+      cancel(EVERY_STRIPE, FLAGS_ACKNOWLEDGED, "a commit waits while rst_n is low");
+      wait_ring(20);
+      for (int s = 0; s < STRIPES; s++) begin
+        expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_CANCELLED, 20, 1'b0),
+                        "COMMIT_STATUS after a cancel while rst_n is low");
+      end
+    end
+
+    // Release between edges of both clocks
+    wait_ring(6);
+    #1.013;
+    phase = $realtime - (real'(cycle) - 0.5) * period_ns;
+    if (phase < 0.3 || phase > period_ns - 0.3) #0.5;
+    if (compute) rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    $display("[%0t] resets released", $realtime);
+
+    // Pixel beats outside any frame on the first four clk edges
+    if (compute) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        pix_tdata[s] = rng.word();
+        pix_tvalid[s] = 1'b1;
+        pix_tuser[s] = 1'b0;
+        pix_tlast[s] = 1'b0;
+      end
+    end
+
+    // Read ID from the first ring edge
+    // After a ring reset the pair's input register and stripe 0 both take their first byte on the third
+    // ring_clk edge, so the read leaves cut at the front, and a commit that follows it at once is refused.
+    packet_bytes(OPCODE_READ, 1'b0, 1, ADDRESS_ID, rng.word(), FLAGS_NONE, read_bytes);
+    if (ring) begin
+      bit [7:0] commit_bytes[8];
+      bit [7:0] both[16];
+      packet_bytes(OPCODE_COMMIT, 1'b1, 0, 0, 32'd90, FLAGS_NONE, commit_bytes);
+      foreach (both[k]) both[k] = k < 8 ? read_bytes[k] : commit_bytes[k - 8];
+      ring_stream(both, 16);
+      wait_ring(RING_LATENCY + 4);
+      received = ring_seen_byte;
+      ring_seen_byte.delete();
+      ring_seen_cycle.delete();
+      check_cut_read(read_bytes, commit_bytes, received);
+    end else begin
+      fork
+        begin
+          wait_cycles(4);
+          idle_inputs();
+        end
+        expect_register(1, ADDRESS_ID, ID_WORD, "ID from the first ring edge after rst_n");
+      join
+    end
+    if (compute) begin
+      wait_cycles(4);
+      idle_inputs();
+      for (int s = 0; s < STRIPES; s++) last_beat[s] = cycle;
+    end
+  endtask
+
+  // Forget the counts of frames before a compute reset
+  function automatic void compute_counters_cleared();
+    counted_from = frames.size();
+    for (int s = 0; s < STRIPES; s++) begin
+      extra_discarded[s] = 0;
+      extra_skipped[s] = 0;
+    end
+  endfunction
+
+  // Release rst_n between two clk edges and send a first beat on the given edge after the release
+  // The pair's input register and the stripe's own synchronizer each hold their inputs for two edges, so a
+  // first beat on edge 2 never reaches the stripe, and one on edge 3 reaches it before it is configured.
+  task automatic first_beat_after_release(int edge_number, bit high_half, int number);
+    wait_cycles(1);
+    #1.013;
+    rst_n = 1'b0;
+    compute_counters_cleared();
+    #(RESET_NS);
+    wait_cycles(1);
+    #((high_half ? period_ns / 2.0 : 0.0) + 1.013);
+    rst_n = 1'b1;
+    wait_cycles(edge_number - 1 + int'(high_half));
+    for (int s = 0; s < STRIPES; s++) begin
+      pix_tdata[s] = {4'(number >> 4), 12'd100, 4'(number), 12'd100};
+      pix_tvalid[s] = 1'b1;
+      pix_tuser[s] = 1'b1;
+      pix_tlast[s] = 1'b0;
+    end
+    wait_cycles(1);
+    idle_inputs();
+    wait_ring(SNAPSHOT_SETTLE);
+    for (int s = 0; s < STRIPES; s++) begin
+      extra_skipped[s] = edge_number >= 3;
+      expect_register(s, ADDRESS_COUNTER0 + COUNT_SKIPPED, 32'(extra_skipped[s]),
+                      $sformatf("FRAMES_SKIPPED after a first beat on clk edge %0d after the release", edge_number));
+      expect_register(s, ADDRESS_COUNTER0 + COUNT_ACCEPTED, 32'd0,
+                      $sformatf("FRAMES_ACCEPTED after a first beat on clk edge %0d after the release", edge_number));
+    end
+    $display("[%0t] first beat on clk edge %0d after the release of rst_n in the %s half: %s", $realtime, edge_number,
+             string'(high_half ? "high" : "low"), string'(edge_number >= 3 ? "skipped" : "ignored"));
+    for (int s = 0; s < STRIPES; s++) last_beat[s] = cycle;
+  endtask
+
+  // Drive ring bytes from the next ring_clk edge on, a packet start every eight
+  task automatic ring_stream(bit [7:0] transmit[], int count);
+    for (int k = 0; k < count; k++) begin
+      if (k > 0) wait_ring(1);
+      ring_in_data = transmit[k];
+      ring_in_valid = 1'b1;
+      ring_in_sop = k % 8 == 0;
+    end
+    wait_ring(1);
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    ring_in_data = 8'(rng.word());
+  endtask
+
+  // Check a read cut at the front and the refused commit behind it
+  function automatic void check_cut_read(bit [7:0] read_bytes[8], bit [7:0] commit_bytes[8], bit [8:0] received[$]);
+    bit [8:0] wanted[$];
+    for (int k = 2; k < 8; k++) wanted.push_back({1'b0, read_bytes[k]});
+    for (int k = 0; k < 8; k++) wanted.push_back({k == 0, commit_bytes[k]});
+    wanted[7][7:0] = 8'(commit_bytes[1] - 2);
+    wanted[13][7:0] = {6'd0, FLAGS_REFUSED};
+    $display("[%0t] read from the first ring edge after ring_rst_n: %0d bytes came back", $realtime, received.size());
+    if (received.size() != wanted.size()) begin
+      fail($sformatf("ring bytes after ring_rst_n: %0d came back, expected %0d", received.size(), wanted.size()));
+    end
+    foreach (wanted[k]) begin
+      if (k < received.size() && received[k] !== wanted[k]) begin
+        fail($sformatf("ring byte %0d after ring_rst_n: expected sop %b data %h, got sop %b data %h", k, wanted[k][8],
+                       wanted[k][7:0], received[k][8], received[k][7:0]));
+      end
+    end
+  endfunction
+
   // Run
   initial begin
     test_name = "find";
@@ -1212,6 +1767,9 @@ module sfe_pair_tb;
       spot_taken[s] = 1'b0;
       ready_left[s] = 0;
       ready_level[s] = 1'b0;
+      ready_held_until[s] = 0;
+      extra_discarded[s] = 0;
+      extra_skipped[s] = 0;
       result_waiting[s] = 1'b0;
       result_beats[s] = 0;
       last_beat[s] = -100000;
@@ -1259,6 +1817,11 @@ module sfe_pair_tb;
       "commit": test_commit();
       "ring": test_ring();
       "workload": test_workload();
+      "stagger": test_stagger();
+      "halo_silent": test_halo_silent();
+      "backpressure": test_backpressure();
+      "list_faults": test_list_faults();
+      "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ring(8);

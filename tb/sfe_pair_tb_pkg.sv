@@ -235,6 +235,9 @@ package sfe_pair_tb_pkg;
     bit east_emulated;
     bit minimum_gaps;
     bit fixed_stagger;
+    int stagger;
+    bit halo_noise;
+    bit cut;
     bit has_list;
     bit [31:0] spots0[$];
     bit [31:0] spots1[$];
@@ -245,6 +248,7 @@ package sfe_pair_tb_pkg;
     int dropped[STRIPES];
     int west_misses[STRIPES];
     int east_misses[STRIPES];
+    int discarded[STRIPES];
     int mismatches;
     bit matched;
     int beats_checked[STRIPES];
@@ -263,6 +267,9 @@ package sfe_pair_tb_pkg;
       east_emulated = 0;
       minimum_gaps = 0;
       fixed_stagger = 0;
+      stagger = -1;
+      halo_noise = 0;
+      cut = 0;
       has_list = 0;
       mismatches = 0;
       matched = 0;
@@ -272,6 +279,7 @@ package sfe_pair_tb_pkg;
         dropped[s] = 0;
         west_misses[s] = 0;
         east_misses[s] = 0;
+        discarded[s] = 0;
         beats_checked[s] = 0;
         first_cycle[s] = -1;
         last_cycle[s] = -1;
@@ -420,6 +428,22 @@ package sfe_pair_tb_pkg;
       end else begin
         spots.push_back(random_spot(rng, STRIPE_COLUMNS - 1, y));
       end
+    end
+  endfunction
+
+  // Short list of one stripe
+  // A pair of spots on each edge of every row and a few between, whose windows reach into both halos.
+  function automatic void short_list(pair_random rng, int rows, ref bit [31:0] spots[$]);
+    spots.delete();
+    for (int y = 0; y < rows; y++) begin
+      int x;
+      spots.push_back(random_spot(rng, rng.range(0, 1), y));
+      x = 20 + rng.range(0, 40);
+      while (x < STRIPE_COLUMNS - 20) begin
+        spots.push_back(random_spot(rng, x, y));
+        x += rng.range(120, 300);
+      end
+      spots.push_back(random_spot(rng, STRIPE_COLUMNS - 2 + rng.range(0, 1), y));
     end
   endfunction
 
