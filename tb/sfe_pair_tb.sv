@@ -1398,7 +1398,7 @@ module sfe_pair_tb;
   // the other takes its own list, then an empty list followed by a full one.
   task automatic test_list_faults();
     bit [31:0] registers[REGISTER_COUNT];
-    pair_frame list_frames[6];
+    pair_frame list_frames[8];
     $display("list_faults: stray beats, an earlier frame's list and a later header, on each stripe");
     base_registers(registers);
     registers[ADDRESS_HEIGHT] = 32'd6;
@@ -1407,13 +1407,13 @@ module sfe_pair_tb;
     commit(EVERY_STRIPE, 50, FLAGS_ACKNOWLEDGED, "first commit after reset");
     wait_ring(COMMIT_SETTLE);
     list_gaps = 1;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       list_frames[k] = planned_frame($sformatf("extract %0d", k), 50 + k, registers, 3'b101, 3'b011, 1'b0, 1'b0, 1'b0);
       list_frames[k].minimum_gaps = k > 0;
     end
 
     // Stripe 0: stray beats, list 50, an empty list of frame 49, stray beats, list 51, no list for 52, list 53,
-    // an empty list 54, list 55
+    // an empty list 54, list 55, and lists 56 and 57 once frame 57 has started
     stray_beats(0, 3);
     queue_list(0, 50, list_frames[0].spots0);
     earlier_list(0, 49, 0);
@@ -1425,7 +1425,7 @@ module sfe_pair_tb;
     queue_list(0, 54, list_frames[4].spots0);
     queue_list(0, 55, list_frames[5].spots0);
 
-    // Stripe 1: a list of frame 45, list 50, no list for 51, list 52, stray beats, lists 53 to 55
+    // Stripe 1: a list of frame 45, list 50, no list for 51, list 52, stray beats, lists 53 to 57
     earlier_list(1, 45, 4);
     queue_list(1, 50, list_frames[0].spots1);
     list_frames[1].spots1.delete();
@@ -1434,6 +1434,8 @@ module sfe_pair_tb;
     queue_list(1, 53, list_frames[3].spots1);
     queue_list(1, 54, list_frames[4].spots1);
     queue_list(1, 55, list_frames[5].spots1);
+    queue_list(1, 56, list_frames[6].spots1);
+    queue_list(1, 57, list_frames[7].spots1);
     list_frames[0].discarded = '{1, 1};
     list_frames[1].discarded = '{2, 0};
     list_frames[3].discarded = '{0, 1};
@@ -1448,10 +1450,37 @@ module sfe_pair_tb;
       $display("list_faults: frame %0d lists %0d and %0d spots", list_frames[k].number, list_frames[k].spots0.size(),
                list_frames[k].spots1.size());
     end
-    foreach (list_frames[k]) send_frame(list_frames[k]);
+    late_list(list_frames[6], 0);
+    fork
+      foreach (list_frames[k]) send_frame(list_frames[k]);
+      begin
+        wait (started_frames[0] >= 8);
+        wait_cycles(50);
+        $display("[%0t] stripe 0: lists of frames 56 and 57 sent after frame 57 started", $realtime);
+        queue_list(0, 56, list_frames[6].spots0);
+        queue_list(0, 57, list_frames[7].spots0);
+      end
+    join
     drain();
     check_registers("list_faults", 50);
   endtask
+
+  // Expect a list that comes after the capture of its frame: every spot passed, or outside the frame
+  function automatic void late_list(pair_frame frame, int stripe);
+    bit [31:0] spots[$];
+    frame.get_spots(stripe, spots);
+    if (stripe == 0) frame.expected0.delete();
+    else frame.expected1.delete();
+    frame.measured[stripe] = 0;
+    frame.dropped[stripe] = spots.size();
+    foreach (spots[i]) begin
+      bit outside;
+      outside = spot_x(spots[i]) >= frame.config_of[stripe].width || spot_y(spots[i]) >= frame.rows;
+      frame.push_expected(stripe, result_word(outside ? STATUS_OUTSIDE : STATUS_PASSED, 0), 1'b0,
+                          $sformatf("late result %0d", i));
+    end
+    frame.push_expected(stripe, trailer_word(spots.size(), frame.number, 1'b0), 1'b1, "trailer");
+  endfunction
 
   // Spot beats that no header leads, the last with tlast
   function automatic void stray_beats(int stripe, int count);
@@ -1564,10 +1593,15 @@ module sfe_pair_tb;
           ring_seen_byte[2] !== {1'b0, read_bytes[2]}) begin
         fail($sformatf("read before ring_rst_n: bytes %h %h %h", ring_seen_byte[0], ring_seen_byte[1], ring_seen_byte[2]));
       end
+
+      // Assert just after the rise that puts byte 3 on s1_ring_out, so that the next fall sees the valid cleared
+      #20.0;
     end
 
     // Assert in the middle of a clk period, clear what the frame left to check
     #1.013;
+    phase = $realtime - (real'(cycle) - 0.5) * period_ns;
+    if (phase < 0.3 || phase > period_ns - 0.3) #0.5;
     if (compute) begin
       rst_n = 1'b0;
       frame.cut = 1'b1;
