@@ -347,13 +347,34 @@ module sfe_ring_node (
   end
 
   // Copy of the active set
+  // The copy has no asynchronous reset, because the compute domain may still be loading it under a grant that it
+  // has not yet seen fall. A ring reset marks it instead, and it is restored on the second edge after the release,
+  // once the grant has been low for the whole reset. The load request reaches the grant through a synchronizer
+  // that the same reset clears, so the next grant comes on the third edge at the earliest.
+  logic copy_restore;
+  logic ring_released;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      active_copy <= CONFIG_DEFAULT;
+      copy_restore <= 1'b1;
+      ring_released <= 1'b0;
       active_frame <= 8'd0;
+    end else begin
+      ring_released <= 1'b1;
+      if (ring_released) begin
+        copy_restore <= 1'b0;
+      end
+      if (commit_complete && result_applied) begin
+        active_frame <= commit_frame;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (copy_restore && ring_released) begin
+      active_copy <= CONFIG_DEFAULT;
     end else if (commit_complete && result_applied) begin
       active_copy <= committed;
-      active_frame <= commit_frame;
     end
   end
 
