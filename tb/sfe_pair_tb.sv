@@ -1563,16 +1563,39 @@ module sfe_pair_tb;
       expect_register(s, ADDRESS_STATUS, status_word(0, 1'b0, 1'b1), "STATUS after both resets");
       expect_register(s, ADDRESS_THRESHOLD, defaults[ADDRESS_THRESHOLD], "THRESHOLD after both resets");
     end
-    program_set(registers, 3'b101, 3'b011, "extract set again");
+    // Commit the complement of the weight table, then load it after a compute reset alone
+    // Frame 30 loaded the table and frame 41 loads its complement, so that every weight bit of the copy that
+    // the compute domain loads is seen as 0 and as 1.
+    for (int n = 0; n < 25; n++) begin
+      registers[ADDRESS_WEIGHT0 + n / 4][8 * (n % 4) +: 8] = ~registers[ADDRESS_WEIGHT0 + n / 4][8 * (n % 4) +: 8];
+    end
+    program_set(registers, 3'b101, 3'b011, "extract set with the complement weight table");
     commit(EVERY_STRIPE, 40, FLAGS_ACKNOWLEDGED, "first commit after both resets");
     wait_ring(COMMIT_SETTLE);
     frame = planned_frame("after both resets", 40, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    send_frame(frame);
+    drain();
+    check_registers("after both resets", 40);
+    compute_reset();
+    frame = planned_frame("complement table loaded after rst_n", 41, registers, 3'b101, 3'b011, 1'b0, 1'b0);
     send_frame(frame);
     drain();
     check_registers("resets", 40);
     for (int s = 0; s < STRIPES; s++) begin
       expect_register(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 40, 1'b0), "COMMIT_STATUS");
     end
+  endtask
+
+  // Compute reset alone, between frames
+  task automatic compute_reset();
+    wait_cycles(1);
+    #1.013;
+    rst_n = 1'b0;
+    compute_counters_cleared();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    $display("[%0t] rst_n released between frames", $realtime);
+    for (int s = 0; s < STRIPES; s++) last_beat[s] = cycle;
   endtask
 
   // Reset in row 3 of a frame and access the pair in the first cycle after the release
