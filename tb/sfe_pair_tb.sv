@@ -559,8 +559,8 @@ module sfe_pair_tb;
       if (frame.west_emulated && west_at[r] >= start0[r]) fail("bench: west halo after the row start");
       if (frame.east_emulated && east_at[r] - (start1[r] + ROW_BEATS - 1) > EAST_HALO_WINDOW) fail("bench: east halo late");
     end
-    if (start0[0] - last_beat[0] - 1 < FRAME_GAP) fail("bench: stripe 0 frame gap");
-    if (start1[0] - last_beat[1] - 1 < FRAME_GAP) fail("bench: stripe 1 frame gap");
+    if (!frame.skipped && start0[0] - last_beat[0] - 1 < FRAME_GAP) fail("bench: stripe 0 frame gap");
+    if (!frame.skipped && start1[0] - last_beat[1] - 1 < FRAME_GAP) fail("bench: stripe 1 frame gap");
   endfunction
 
   // Stream one frame
@@ -595,6 +595,9 @@ module sfe_pair_tb;
       first = last_beat[1] + FRAME_GAP + 1 - (ROW_BEATS - 1 + stagger);
     end
     if (!frame.minimum_gaps) first += rng.range(0, 40);
+
+    // Start a frame to be skipped 30 edges before the block is ready for it
+    if (frame.skipped) first = last_beat[0] + 3 * STRIPE_COLUMNS / 2 + 71 - 30;
     start0[0] = first;
     start1[0] = first + ROW_BEATS - 1 + stagger;
     for (int r = 1; r < rows; r++) begin
@@ -648,7 +651,7 @@ module sfe_pair_tb;
           halo.start = row0 == 0;
           halo.frame_index = frame.index;
           halo.row = row0;
-          expected_west_halo.push_back(halo);
+          if (!frame.skipped) expected_west_halo.push_back(halo);
         end
       end else begin
         pix_tdata[0] = rng.word();
@@ -679,7 +682,7 @@ module sfe_pair_tb;
           halo.start = row1 == 0;
           halo.frame_index = frame.index;
           halo.row = row1;
-          expected_east_halo.push_back(halo);
+          if (!frame.skipped) expected_east_halo.push_back(halo);
         end
       end else begin
         pix_tdata[1] = rng.word();
@@ -787,14 +790,14 @@ module sfe_pair_tb;
     foreach (frames[i]) begin
       if (i < counted_from) continue;
       for (int s = 0; s < STRIPES; s++) begin
-        totals[s][COUNT_ACCEPTED]++;
+        totals[s][frames[i].skipped ? COUNT_SKIPPED : COUNT_ACCEPTED]++;
         totals[s][COUNT_LISTS_DISCARDED] += frames[i].discarded[s];
         totals[s][COUNT_WEST_MISSES] += frames[i].west_misses[s];
         totals[s][COUNT_EAST_MISSES] += frames[i].east_misses[s];
         totals[s][COUNT_SPOTS_MEASURED] += frames[i].measured[s];
         totals[s][COUNT_SPOTS_DROPPED] += frames[i].dropped[s];
       end
-      last_number = frames[i].number;
+      if (!frames[i].skipped) last_number = frames[i].number;
     end
     for (int s = 0; s < STRIPES; s++) begin
       line = "";
@@ -808,7 +811,8 @@ module sfe_pair_tb;
         end
       end
       $display("[%0t] %s: stripe %0d counters%s", $realtime, where, s, line);
-      expect_register(s, ADDRESS_STATUS, status_word(last_number, frames.size() > counted_from, 1'b1), "STATUS");
+      expect_register(s, ADDRESS_STATUS, status_word(last_number, last_number >= 0 && frames.size() > counted_from, 1'b1),
+                      "STATUS");
       expect_register(s, ADDRESS_ACTIVE_FRAME, 32'(active_frame & 255), "ACTIVE_FRAME");
     end
   endtask
@@ -1463,6 +1467,72 @@ module sfe_pair_tb;
     join
     drain();
     check_registers("list_faults", 50);
+    skipped_list_at_find(registers);
+  endtask
+
+  // Send the list of skipped frame 59 in that frame without its last two beats, and the rest in frame 60
+  task automatic send_cut_list(int stripe, bit [31:0] spots[$], pair_frame closer);
+    bit [31:0] list[$];
+    wait (started_frames[stripe] >= 10);
+    wait_cycles(20);
+    list_beats[stripe].push_back({1'b0, header_word(59)});
+    for (int k = 0; k < 3; k++) list_beats[stripe].push_back({1'b0, spots[k]});
+    $display("[%0t] stripe %0d: list of skipped frame 59 sent without its last two beats", $realtime, stripe);
+    wait (started_frames[stripe] >= 11);
+    wait_cycles(20);
+    list_beats[stripe].push_back({1'b0, spots[3]});
+    list_beats[stripe].push_back({1'b1, spots[4]});
+    closer.get_spots(stripe, list);
+    queue_list(stripe, 62, list);
+  endtask
+
+  // A skipped frame's list cut when the pair turns to find mode
+  // Frame 59 starts too early and is skipped, and its list stops short of its last beat, which the FIFO is still
+  // waiting to discard when find frame 60 turns it. The rest of that list comes during frame 60 and must be
+  // discarded as beats before a header at extract frame 62.
+  task automatic skipped_list_at_find(bit [31:0] registers[REGISTER_COUNT]);
+    pair_frame extractor;
+    pair_frame skipped;
+    pair_frame finder;
+    pair_frame closer;
+    bit [31:0] spots[$];
+    extractor = planned_frame("extract before a skipped frame", 58, registers, 3'b101, 3'b011, 1'b0, 1'b0);
+    skipped = new_frame("skipped", 59, extractor.config_of[0], extractor.config_of[1]);
+    skipped.skipped = 1;
+    skipped.fixed_stagger = 1;
+    extractor.fixed_stagger = 1;
+    finder = planned_frame("find after a skipped frame", 60, registers, 3'b100, 3'b010, 1'b0, 1'b0);
+    finder.minimum_gaps = 1;
+    closer = planned_frame("extract after a cut list", 62, registers, 3'b101, 3'b011, 1'b0, 1'b0, 1'b0);
+    skipped.discarded = '{1, 1};
+    closer.discarded = '{1, 1};
+    for (int k = 0; k < 5; k++) spots.push_back(random_spot(rng, 100 * k + 50, k));
+
+    fork
+      begin
+        send_frame(extractor);
+        send_frame(skipped);
+        send_frame(finder);
+        send_frame(closer);
+      end
+      begin
+        // Commit find for frame 60 while frame 58 runs
+        wait (started_frames[0] >= 9);
+        wait_ring(COMMIT_SETTLE);
+        program_set(registers, 3'b100, 3'b010, "find set from frame 60");
+        commit(EVERY_STRIPE, 60, FLAGS_ACKNOWLEDGED, "find after the skipped frame");
+
+        // Commit extract for frame 62 while frame 60 runs
+        wait (started_frames[0] >= 11);
+        wait_ring(COMMIT_SETTLE);
+        program_set(registers, 3'b101, 3'b011, "extract set from frame 62");
+        commit(EVERY_STRIPE, 62, FLAGS_ACKNOWLEDGED, "extract after the find frame");
+      end
+      send_cut_list(0, spots, closer);
+      send_cut_list(1, spots, closer);
+    join
+    drain();
+    check_registers("list_faults", 62);
   endtask
 
   // Expect a list that comes after the capture of its frame: every spot passed, or outside the frame
