@@ -100,7 +100,9 @@ does exactly this, and sign-off's parasitics check failed on those nets until it
 Stripe k holds columns 1,000k to 1,000k + 999 of the camera image. The stripe
 distributor runs stripe k+1 one row behind stripe k, and starts its row r between 8
 and 16 ``clk`` cycles after stripe k has taken the last beat of row r, so that the
-east halo reaches each stripe inside its line gap.
+east halo reaches each stripe inside its line gap. Keep that stagger constant within
+a frame (it may change between frames), and keep the line and frame gaps in each
+stripe's own stream.
 
 Clocks
 ------
