@@ -284,7 +284,8 @@ check-views:
 	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"
 
-# Flat setup and hold of the pair in functional mode, from both levels' netlists and parasitics
+# Setup and hold of the pair in functional mode, flat from both levels' netlists and parasitics, and on the
+# block's timing views, with the halo hop's own figures
 check-flat-pair:
 	@mkdir -p $(CHECK_OUT)/flat_pair
 	@failed=0; \
@@ -297,25 +298,37 @@ check-flat-pair:
 	  if [ $$status -ne 0 ] || ! grep -q '^flat-pair: .*: PASS' $$log; then \
 	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
 	  fi; \
+	  view=$$(echo $(VIEW_CORNERS) | tr ' ' '\n' | grep "^$${corner}_"); \
+	  log=$(CHECK_OUT)/flat_pair/$${corner}_views.log; \
+	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_views.txt \
+	    CHECK_STRIPE_LIB=$(CHECK_VIEWS)/$(DESIGN)_$$view.lib \
+	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^flat-pair:' $$log | sed 's/^flat-pair: /flat-pair: views /'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^flat-pair: .*: PASS' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-flat-pair: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "check-flat-pair: PASS"
 
 # Sign-off of every level from a clean checkout, with the project's own checks
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views signoff-pair check-tm2 check-flat-pair reset-x
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff signoff-pair check-tm2 check-flat-pair reset-x
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
 signoff-block:
 	$(MAKE) --no-print-directory final gds views
-	signoff run signoff/sfe.toml
+	signoff run signoff/sfe.toml $(SIGNOFF_ARGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
 
 signoff-pair:
 	$(MAKE) --no-print-directory final-pair gds-pair
-	signoff run signoff/sfe_pair.toml
+	signoff run signoff/sfe_pair.toml $(SIGNOFF_ARGS)
 
 signoff:
 	@passed=0; failed=0; \
