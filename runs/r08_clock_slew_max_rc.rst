@@ -127,6 +127,23 @@ Clock skew (sign-off)                    0.320 ns           0.321 ns           0
 Trial 2 passed the clock check at every corner but lost 30 ps of setup and 25 ps of hold,
 and the same rule failed on the next layout, so it was not kept.
 
+Two more trials
+---------------
+
+Both were built on the reference layout's flow and read by the clock check at every
+corner.
+
+5. Trial 2's rule without the reset step and without the sizing on maximum wire values:
+   the routing stage split 10 nets, each far group on a new ``sg13g2_buf_8`` among its
+   loads. The long wire then ended at the new buffer's input, which read 0.1505 ns at the
+   slow corner (6 pins over), and the skew of ``clk`` rose to 0.570 ns.
+6. ``clock_tree_synthesis -obstruction_aware``, to keep tree buffers off the SRAMs while
+   the tree is built: the layout came out identical to the reference (same slacks, same
+   three pins at 0.1242 ns), so no tree buffer had been placed over a macro.
+
+Neither was kept, and the item stays open in the pending list with the reference
+layout's figure.
+
 Not run or still open
 ---------------------
 
