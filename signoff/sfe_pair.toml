@@ -93,6 +93,21 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
 
+# Stripe scan outputs into the pair's scan output registers
+[[crossing]]
+scheme = "static"
+from = ["u_stripe0.scan_out", "u_stripe1.scan_out"]
+to = ["s0_scan_out_clk", "s0_scan_out_ring", "s1_scan_out_clk", "s1_scan_out_ring"]
+modes = ["func"]
+reason = "in functional mode each stripe holds its scan outputs at 0 behind scan_en, which the mode holds at 0, so its functional view gives them no clock arc and the pair's registers take a constant"
+
+[[crossing]]
+scheme = "other"
+from = ["u_stripe0.scan_out", "u_stripe1.scan_out"]
+to = ["s0_scan_out_clk", "s0_scan_out_ring", "s1_scan_out_clk", "s1_scan_out_ring"]
+modes = ["shift"]
+reason = "shift paths of one clock each: chains 0 to 6 leave the stripe on clk into s*_scan_out_clk and chain 7 on ring_clk into s*_scan_out_ring; the crossing search reads the functional views, which have no scan arc, and the shift corners time these paths on the stripe's shift views"
+
 # Supplies fed at both ends of each TopMetal2 strap, where the chip's grid takes them over
 [power]
 sources.VDD = [
