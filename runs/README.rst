@@ -92,11 +92,20 @@ of each run is in the file named in the first column.
      - 0 router markers (no deck run)
      - 958,039
    * - `Clock tree slew at maximum RC and the reset tree <r08_clock_slew_max_rc.rst>`_
-     - flow db796a3, RTL c094ecc
+     - flow db796a3, RTL 0f6ab0c
      - timing checks of sign-off, clock check failing at slow
      - +0.534
      - 0
      - +0.116
      -
      - 0 router markers (no deck run)
+     - 974,901
+   * - `Trial sign-off of both levels <r09_trial_signoff_both_levels.rst>`_
+     - 3a6cc69 to 707eeff
+     - sign-off, record and the pair's crossings failing
+     - +0.534
+     - 0
+     - +0.116
+     -
+     - 0
      - 974,901
