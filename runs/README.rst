@@ -109,3 +109,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 974,901
+   * - `Sign-off from a clean checkout <r10_clean_signoff.rst>`_
+     - 707eeff
+     - both sign-off runs SIGNOFF PASS; clock check failing at slow
+     - +0.534
+     - 0
+     - +0.116
+     -
+     - 0
+     - 974,901
