@@ -9,10 +9,8 @@ at the south edge. Ports, formats and registers are specified in the interface
 document (murun-SFE interface), and the implementation in the design plan (murun-SFE
 design plan).
 
-Figures marked TBD will come from the final sign-off runs of the block and the pair,
-and are filled in from their records. Every other measured figure names the run that
-made it, either the block's passing sign-off (the runs record "Block sign-off passed",
-r05) or the pair's sign-off (the runs record "Pair sign-off", r06).
+Measured figures come from the sign-off of a clean checkout of commit 707eeff (the
+runs record "Sign-off from a clean checkout", r10), unless another run is named.
 
 Outline
 -------
@@ -118,13 +116,15 @@ The two clocks are asynchronous to each other and meet only in two-flop
 synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
-===========================================  ===================  ==========  ===========
-Figure                                       Limit                r05         Final
-===========================================  ===================  ==========  ===========
-Insertion delay, clk pin to registers        at most 2.7 ns       1.572 ns    TBD-F1
-Skew between the block's registers           at most 0.6 ns       0.213 ns    TBD-F2
-Register clock pin slew, typical             at most 150 ps       65.8 ps     TBD-F3
-===========================================  ===================  ==========  ===========
+===========================================  ===================  ========================
+Figure                                       Limit                Measured, r10
+===========================================  ===================  ========================
+Insertion delay, clk pin to registers        at most 2.7 ns       1.484 to 1.783 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.320 ns
+Port registers against the mean arrival      300 ps               0.138 ns
+Register clock pin slew, typical             at most 150 ps       61.6 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1242 ns, 3 pins over
+===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated
 and its clock pins undriven. Every arc therefore counts from the clock edge at the
@@ -168,7 +168,7 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.104 ns (r06). Registers clocked
+views, and its boundary registers see the clock at 2.069 ns at slow (r10). Registers clocked
 at the block's pin instead would be one insertion delay early and would fail hold at
 the fast corner.
 
@@ -193,14 +193,15 @@ their ``clk`` pins. Since the halo runs both ways, balance your clock tree so th
 Liberty views, which hold the real margins. The pair's layout closed the hop with the
 margins below.
 
-==============================================  ==================  ==========  ========
-Figure                                          Corner              r06         Final
-==============================================  ==================  ==========  ========
-Setup slack of the pair, on the block's views   slow, maximum RC    +0.510 ns   TBD-F4
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.130 ns   TBD-F5
-Clock skew and port skew of the pair            all                 0.104 ns,   TBD-F6
-                                                                    0.054 ns
-==============================================  ==================  ==========  ========
+==============================================  ==================  ==================
+Figure                                          Corner              Measured, r10
+==============================================  ==================  ==================
+Setup slack of the pair, on the block's views   slow, maximum RC    +1.167 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.112 ns
+Clock skew and port skew of the pair            all                 0.080 ns, 0.041 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +4.610, +4.613 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.391, +0.391 ns
+==============================================  ==================  ==================
 
 Register ring
 -------------
@@ -266,14 +267,14 @@ The block has full scan with eight chains. Chains never mix the two clocks.
 =========  ===================================  ==========  ===============================
 Chain      Scan in, scan out                    Clock pin   Length (flops)
 =========  ===================================  ==========  ===============================
-0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         TBD-F7, from the final netlist
-7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    TBD-F8, from the final netlist
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0 to 4), 1,041, 1,038
+7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    1,179
 =========  ===================================  ==========  ===============================
 
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +4.919 ns of setup slack (r05, final TBD-F9). In functional use
+the slow corner with +5.057 ns of setup slack (r10). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
 SRAM test pins
@@ -311,13 +312,13 @@ under 5 um on it (r06).
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
-=============================================  ======  ===============  ===========
-Figure                                         Limit   Measured         Final
-=============================================  ======  ===============  ===========
-Static IR drop inside the block                2.0%    0.106%, r05      TBD-F10
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.298%, r06      TBD-F11
-Power of one block, workload                   none    93.8 mW, r05     TBD-F12
-=============================================  ======  ===============  ===========
+=============================================  ======  ===============
+Figure                                         Limit   Measured, r10
+=============================================  ======  ===============
+Static IR drop inside the block                2.0%    0.090%
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.311%
+Power of one block, workload                   none    98.0 mW
+=============================================  ======  ===============
 
 Hand-off views
 --------------
@@ -375,22 +376,22 @@ reads a variable or a file.
 Sign-off figures
 ----------------
 
-================================  ================  ==============  ===================
-Figure                            Limit             Current         Final sign-off
-================================  ================  ==============  ===================
-Setup slack, func, slow           at least 0        +0.408 ns r05   TBD-F13
-Hold slack, func, fast            at least 0        +0.067 ns r05   TBD-F14
-Setup slack, shift, slow          at least 0        +4.919 ns r05   TBD-F9
-DRC, LVS, router markers          clean             0, pass, 0 r05  TBD-F15
-Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS    TBD-F16
-                                                    r05
-================================  ================  ==============  ===================
+================================  ================  ===========================
+Figure                            Limit             Measured, r10
+================================  ================  ===========================
+Setup slack, func, slow           at least 0        +0.534 ns
+Hold slack, func, fast            at least 0        +0.116 ns
+Setup slack, shift, slow          at least 0        +5.057 ns
+DRC, LVS, router markers          clean             0, pass, 0
+Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
+Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
+================================  ================  ===========================
 
 What is not signed off
 ----------------------
 
-The block's whole sign-off passed (r05), but the design as a whole is not signed off
-while these items stay open.
+Both sign-off runs pass, but the design as a whole is not signed off while this item
+stays open:
 
 .. list-table::
    :header-rows: 1
@@ -398,30 +399,21 @@ while these items stay open.
    * - Item
      - Figure
      - Run
-   * - Mutants caught by the pair's bench
-     - 20 of 30, 26 needed
-     - r06
-   * - Size check of the pair
-     - errors, since the limits planned no cell count at the time of the run; they now
-       plan a ceiling of 2,800 cells
-     - r06
-   * - Clock-path slew against the flow's own 0.12 ns target, slow corner, maximum RC
-     - 16 tree pins at up to 0.129 ns
-     - r05
-   * - Liberty views against the routed block (setup arcs of ``halo_e_in_data[10]``)
-     - 4 of 3,630 arcs over the tolerance, by up to 55 ps against 50 ps
-     - r05
+   * - Clock tree slew against the flow's 0.12 ns clock-path limit, slow corner,
+       maximum RC
+     - 3 of 13,032 tree pins at up to 0.1242 ns, on two nets of the filter's gated
+       tree that cross the response and raw SRAM rows (0.0849 ns at typical, 0.0609 ns
+       at fast)
+     - r08, r10
 
-The view check was run on views written in the layout's own mode, with ``scan_en``
-free. The functional views of the hand-off have not been held to the routed block
-yet. The east halo input buffers sit 900 to 1,200 um west of their pins, against the
-plan, and the views carry that wire in their setup arcs (r05).
+These are not covered:
 
-These are not covered at all:
-
-* The hand-off parasitics are the router's extraction. Sign-off extracts its own from
-  the layout and the two have not been compared.
+* The hand-off parasitics are the router's extraction, scaled for the slow and fast
+  corners. Sign-off extracts its own from the layout, and the two have not been
+  compared.
 * Only the functional and shift modes are timed. Scan capture is not constrained.
 * The SRAMs have no test access from the chip (see SRAM test pins).
-* The time to the first accepted frame was tested with ``rst_n`` released with or after
-  ``ring_rst_n``, the order given under Resets.
+* The shift-mode views (``sfe_shift_slow_1p08V_125C.lib`` and
+  ``sfe_shift_fast_1p32V_m40C.lib``), which ``make views`` writes for the pair's shift
+  mode, are not in the hand-off folder and are not held to the routed block by the
+  view check.
