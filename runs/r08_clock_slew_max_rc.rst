@@ -127,10 +127,10 @@ Clock skew (sign-off)                    0.320 ns           0.321 ns           0
 Trial 2 passed the clock check at every corner but lost 30 ps of setup and 25 ps of hold,
 and the same rule failed on the next layout, so it was not kept.
 
-Two more trials
----------------
+Three more trials
+-----------------
 
-Both were built on the reference layout's flow and read by the clock check at every
+Each was built on the reference layout's flow and read by the clock check at every
 corner.
 
 5. Trial 2's rule without the reset step and without the sizing on maximum wire values:
@@ -141,7 +141,11 @@ corner.
    the tree is built: the layout came out identical to the reference (same slacks, same
    three pins at 0.1242 ns), so no tree buffer had been placed over a macro.
 
-Neither was kept, and the item stays open in the pending list with the reference
+7. The trunk rule at three times the width on Metal3 to Metal5, spacing still doubled:
+   global routing overflowed round the trunks and setup missed by 0.542 ns after the
+   third repair round, so the routing stage stopped before detailed routing.
+
+None was kept, and the item stays open in the pending list with the reference
 layout's figure.
 
 Not run or still open
