@@ -61,8 +61,9 @@ empty build folder (runs/r10_clean_signoff.rst), unless another run is named.
 
 Release 1.0 is the commit tagged `release-1.0`, which carries this README. Its figures
 come from the clean `make signoff` of commit 707eeff and are recorded in
-`runs/signoff.csv`. The commits after 707eeff change documents, run records and the
-hand-off scripts' file hashing, none of which the layout or the sign-off runs read. The
+`runs/signoff.csv`. The commits after 707eeff change documents, run records, the wording of
+the pending list and the hand-off scripts' file hashing, none of which the layout or
+the sign-off runs read. The
 release holds the RTL, both benches, the constraints, the flow and the sign-off
 configurations, from which `make signoff` and `make handoff` rebuild the GDS, LEF,
 functional Liberty views, netlists, parasitics and SDC that the chip takes
@@ -72,7 +73,8 @@ Signed off by the sign-off command: the block and the pair (SIGNOFF PASS at both
 levels). Not signed off: the design as a whole, since `signoff/pending` keeps one own
 item, `check-clocks`, 3 clock tree pins at up to 0.1242 ns against the 0.12 ns
 clock-path slew limit at the slow corner with maximum RC, where two tree nets cross
-the SRAM rows from drivers already at the largest size (runs/r08, r10). The sign-off
+the SRAM rows from drivers already at the largest size. Seven changes to the tree were
+tried and none closed it (runs/r08, r10). The sign-off
 command's release run (`signoff run --release`) was not made, since an item is open.
 
 ## Using the repository
