@@ -624,97 +624,20 @@ module sfe_pair_tb;
     east_row = 0;
     while (cycle < finish && !frame.cut) begin
       longint now;
-      bit any_valid;
+      bit [STRIPES-1:0] valid;
       wait_cycles(1);
       now = cycle;
-      any_valid = 1'b0;
 
-      // Stripe 0
-      while (row0 < rows && now > start0[row0] + ROW_BEATS - 1) row0++;
-      if (row0 < rows && now >= start0[row0]) begin
-        int beat;
-        beat = int'(now - start0[row0]);
-        pix_tdata[0] = pixel_beat(frame, 0, row0, beat);
-        pix_tvalid[0] = 1'b1;
-        pix_tuser[0] = row0 == 0 && beat == 0;
-        pix_tlast[0] = beat == ROW_BEATS - 1;
-        any_valid = 1'b1;
-        if (row0 == 0 && beat == 0) begin
-          frame.first_cycle[0] = now;
-          started_frames[0]++;
-          $display("[%0t] frame %0d (%s): stripe 0 starts, %0d rows", $realtime, frame.number, frame.name, rows);
-        end
-        if (beat == 1) begin
-          expected_halo_t halo;
-          halo.reference_cycle = now;
-          halo.data = halo_columns(frame, 0, row0);
-          halo.start = row0 == 0;
-          halo.frame_index = frame.index;
-          halo.row = row0;
-          if (!frame.skipped) expected_west_halo.push_back(halo);
-        end
-      end else begin
-        pix_tdata[0] = rng.word();
-        pix_tvalid[0] = 1'b0;
-        pix_tuser[0] = rng.word() % 2;
-        pix_tlast[0] = rng.word() % 2;
-      end
+      // Drive both stripes
+      valid[0] = drive_stripe(frame, 0, start0, row0, now);
+      valid[1] = drive_stripe(frame, 1, start1, row1, now);
+      if (valid != 0) pixel_cycles++;
 
-      // Stripe 1
-      while (row1 < rows && now > start1[row1] + ROW_BEATS - 1) row1++;
-      if (row1 < rows && now >= start1[row1]) begin
-        int beat;
-        beat = int'(now - start1[row1]);
-        pix_tdata[1] = pixel_beat(frame, 1, row1, beat);
-        pix_tvalid[1] = 1'b1;
-        pix_tuser[1] = row1 == 0 && beat == 0;
-        pix_tlast[1] = beat == ROW_BEATS - 1;
-        any_valid = 1'b1;
-        if (row1 == 0 && beat == 0) begin
-          frame.first_cycle[1] = now;
-          started_frames[1]++;
-          $display("[%0t] frame %0d (%s): stripe 1 starts", $realtime, frame.number, frame.name);
-        end
-        if (beat == ROW_BEATS - 1) begin
-          expected_halo_t halo;
-          halo.reference_cycle = now;
-          halo.data = halo_columns(frame, IMAGE_COLUMNS - 3, row1);
-          halo.start = row1 == 0;
-          halo.frame_index = frame.index;
-          halo.row = row1;
-          if (!frame.skipped) expected_east_halo.push_back(halo);
-        end
-      end else begin
-        pix_tdata[1] = rng.word();
-        pix_tvalid[1] = 1'b0;
-        pix_tuser[1] = rng.word() % 2;
-        pix_tlast[1] = rng.word() % 2;
-      end
-      if (any_valid) pixel_cycles++;
-
-      // West neighbour of stripe 0, one row ahead
-      if (frame.west_emulated && west_row < rows && now == west_at[west_row]) begin
-        west_halo_in_data = halo_columns(frame, -3, west_row);
-        west_halo_in_valid = 1'b1;
-        west_halo_in_start = west_row == 0;
-        west_row++;
-      end else begin
-        west_halo_in_data = frame.west_emulated || frame.halo_noise ? 36'(rng.word()) : 36'd0;
-        west_halo_in_valid = 1'b0;
-        west_halo_in_start = frame.halo_noise ? rng.word() % 2 : 1'b0;
-      end
-
-      // East neighbour of stripe 1, one row behind
-      if (frame.east_emulated && east_row < rows && now == east_at[east_row]) begin
-        east_halo_in_data = halo_columns(frame, IMAGE_COLUMNS, east_row);
-        east_halo_in_valid = 1'b1;
-        east_halo_in_start = east_row == 0;
-        east_row++;
-      end else begin
-        east_halo_in_data = frame.east_emulated || frame.halo_noise ? 36'(rng.word()) : 36'd0;
-        east_halo_in_valid = 1'b0;
-        east_halo_in_start = frame.halo_noise ? rng.word() % 2 : 1'b0;
-      end
+      // Drive the west neighbour one row ahead and the east neighbour one row behind
+      drive_neighbour(frame, frame.west_emulated, west_at, -3, west_row, now, west_halo_in_data, west_halo_in_valid,
+                      west_halo_in_start);
+      drive_neighbour(frame, frame.east_emulated, east_at, IMAGE_COLUMNS, east_row, now, east_halo_in_data,
+                      east_halo_in_valid, east_halo_in_start);
     end
     if (frame.cut) begin
       idle_inputs();
@@ -729,6 +652,67 @@ module sfe_pair_tb;
     wait_cycles(1);
     idle_inputs();
   endtask
+
+  // Drive one stripe's pixel input in the cycle now
+  // Returns whether a beat is valid. Stripe 0 sends columns 0 to 2 to its west neighbour once beat 1 has
+  // brought them, and stripe 1 sends its last three columns to its east neighbour at the row's last beat.
+  function automatic bit drive_stripe(pair_frame frame, int stripe, longint start[], inout int row, input longint now);
+    int beat;
+    while (row < frame.rows && now > start[row] + ROW_BEATS - 1) row++;
+    if (row >= frame.rows || now < start[row]) begin
+      pix_tdata[stripe] = rng.word();
+      pix_tvalid[stripe] = 1'b0;
+      pix_tuser[stripe] = rng.word() % 2;
+      pix_tlast[stripe] = rng.word() % 2;
+      return 1'b0;
+    end
+
+    beat = int'(now - start[row]);
+    pix_tdata[stripe] = pixel_beat(frame, stripe, row, beat);
+    pix_tvalid[stripe] = 1'b1;
+    pix_tuser[stripe] = row == 0 && beat == 0;
+    pix_tlast[stripe] = beat == ROW_BEATS - 1;
+    if (row == 0 && beat == 0) begin
+      frame.first_cycle[stripe] = now;
+      started_frames[stripe]++;
+      $display("[%0t] frame %0d (%s): stripe %0d starts%s", $realtime, frame.number, frame.name, stripe,
+               string'(stripe == 0 ? $sformatf(", %0d rows", frame.rows) : ""));
+    end
+
+    // Expect the outer halo beat
+    if (!frame.skipped && stripe == 0 && beat == 1) expected_west_halo.push_back(outer_halo(frame, 0, row, now));
+    if (!frame.skipped && stripe == 1 && beat == ROW_BEATS - 1) begin
+      expected_east_halo.push_back(outer_halo(frame, IMAGE_COLUMNS - 3, row, now));
+    end
+    return 1'b1;
+  endfunction
+
+  // Outer halo beat of one row
+  function automatic expected_halo_t outer_halo(pair_frame frame, int west_column, int row, longint now);
+    expected_halo_t halo;
+    halo.reference_cycle = now;
+    halo.data = halo_columns(frame, west_column, row);
+    halo.start = row == 0;
+    halo.frame_index = frame.index;
+    halo.row = row;
+    return halo;
+  endfunction
+
+  // Drive one outer neighbour's halo input in the cycle now
+  function automatic void drive_neighbour(pair_frame frame, bit emulated, longint due[], int west_column, inout int row,
+                                          input longint now, output logic [35:0] data, output logic valid,
+                                          output logic start);
+    if (emulated && row < frame.rows && now == due[row]) begin
+      data = halo_columns(frame, west_column, row);
+      valid = 1'b1;
+      start = row == 0;
+      row++;
+    end else begin
+      data = emulated || frame.halo_noise ? 36'(rng.word()) : 36'd0;
+      valid = 1'b0;
+      start = frame.halo_noise ? rng.word() % 2 : 1'b0;
+    end
+  endfunction
 
   // Idle the pixel and outer halo inputs
   function automatic void idle_inputs();
