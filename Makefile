@@ -265,21 +265,27 @@ check-clocks:
 	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "check-clocks: PASS"
 
-# Boundary arcs of the functional views against the routed block in functional mode, one session for each corner
+# Boundary arcs of the functional and shift views against the routed block in their own mode, one session for
+# each corner and mode
+VIEW_CHECKS := $(addsuffix :func,$(CHECK_CORNERS)) $(foreach corner,$(SHIFT_VIEW_CORNERS),$(firstword $(subst _, ,$(corner))):shift)
+view_file = $(CHECK_VIEWS)/$(DESIGN)_$(if $(filter %:shift,$(1)),shift_)$(filter $(firstword $(subst :, ,$(1)))_%,$(VIEW_CORNERS)).lib
+
 check-views:
 	@mkdir -p $(CHECK_OUT)/views
 	@failed=0; \
-	for corner in $(CHECK_CORNERS); do \
-	  log=$(CHECK_OUT)/views/$$corner.log; \
-	  rm -f $(CHECK_OUT)/views/$$corner.tsv; \
-	  CHECK_CORNER=$$corner CHECK_TABLE=$(CHECK_OUT)/views/$$corner.tsv $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
+	for check in $(VIEW_CHECKS); do \
+	  corner=$${check%:*}; mode=$${check#*:}; \
+	  log=$(CHECK_OUT)/views/$${corner}_$$mode.log; \
+	  rm -f $(CHECK_OUT)/views/$${corner}_$$mode.tsv; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TABLE=$(CHECK_OUT)/views/$${corner}_$$mode.tsv \
+	    $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^views:' $$log; \
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); grep -h '^Error' $$log; fi; \
 	done; \
 	python3 scripts/check_views.py --tolerance-ns $(VIEW_TOLERANCE_NS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
 	  --report $(CHECK_OUT)/views/compare.tsv \
-	  $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))=$(CHECK_VIEWS)/$(DESIGN)_$(corner).lib=$(CHECK_OUT)/views/$(firstword $(subst _, ,$(corner))).tsv) \
+	  $(foreach check,$(VIEW_CHECKS),$(check)=$(call view_file,$(check))=$(CHECK_OUT)/views/$(subst :,_,$(check)).tsv) \
 	  || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"

@@ -179,14 +179,14 @@ def view_arcs(path, cell_name):
     return arcs
 
 
-def block_arcs(path, corner):
+def block_arcs(path, corner, mode):
     arcs = {}
     with open(path) as table:
         for row in csv.DictReader(table, delimiter="\t"):
             if None in row.values() or None in row:
                 raise ValueError(f"{path} has a broken line after {len(arcs)} arcs")
-            if row["corner"] != corner:
-                raise ValueError(f"{path} holds corner {row['corner']}, not {corner}")
+            if (row["corner"], row["mode"]) != (corner, mode):
+                raise ValueError(f"{path} holds corner {row['corner']} in mode {row['mode']}, not {corner} in {mode}")
             key = (row["kind"], row["port"], row["related"], row["transition"])
             arcs[key] = row
     return arcs
@@ -200,24 +200,30 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--allow-view-only", action="append", default=[], metavar="KIND/PORT/CLOCK",
                         help="an arc that the view may hold without a path in the routed block")
-    parser.add_argument("pairs", nargs="+", help="CORNER=VIEW.lib=MEASURED.tsv")
+    parser.add_argument("pairs", nargs="+", help="CORNER:MODE=VIEW.lib=MEASURED.tsv")
     options = parser.parse_args()
 
     failures = 0
     worst = None
     rows = []
     for pair in options.pairs:
-        corner, view_path, table_path = pair.split("=")
-        print(f"views: {corner}: reading {view_path} and {table_path}", flush=True)
+        label, view_path, table_path = pair.split("=")
+        corner, _, mode = label.partition(":")
+        label = f"{corner} {mode}"
+        if mode not in ("func", "shift"):
+            print(f"views: {label}: FAIL  unknown mode '{mode}', CORNER:MODE expected")
+            failures += 1
+            continue
+        print(f"views: {label}: reading {view_path} and {table_path}", flush=True)
         try:
             view = view_arcs(view_path, options.cell)
-            block = block_arcs(table_path, corner)
-        except (OSError, ValueError, StopIteration, IndexError) as error:
-            print(f"views: {corner}: FAIL  cannot read the inputs: {error}")
+            block = block_arcs(table_path, corner, mode)
+        except (OSError, ValueError, StopIteration, IndexError, KeyError) as error:
+            print(f"views: {label}: FAIL  cannot read the inputs: {error}")
             failures += 1
             continue
         if not view or not block:
-            print(f"views: {corner}: FAIL  {len(view)} arcs in the view, {len(block)} measured")
+            print(f"views: {label}: FAIL  {len(view)} arcs in the view, {len(block)} measured")
             failures += 1
             continue
         over = 0
@@ -226,15 +232,15 @@ def main():
         for key in sorted(set(view) | set(block)):
             kind, port, clock, transition = key
             if key in view and key not in block and "/".join((kind, port, clock)) in options.allow_view_only:
-                print(f"views: {corner}: allowed  {kind} {port} {transition} against {clock} is only in the view")
-                rows.append([corner, kind, port, clock, transition, "", "", "", "", "allowed only in the view"])
+                print(f"views: {label}: allowed  {kind} {port} {transition} against {clock} is only in the view")
+                rows.append([corner, mode, kind, port, clock, transition, "", "", "", "", "allowed only in the view"])
                 continue
             if key not in view or key not in block:
                 missing += 1
                 where = "the view" if key not in view else "the routed block"
                 if over + missing <= SHOWN:
-                    print(f"views: {corner}: FAIL  {kind} {port} {transition} against {clock} is missing in {where}")
-                rows.append([corner, kind, port, clock, transition, "", "", "", "", "missing in " + where])
+                    print(f"views: {label}: FAIL  {kind} {port} {transition} against {clock} is missing in {where}")
+                rows.append([corner, mode, kind, port, clock, transition, "", "", "", "", "missing in " + where])
                 continue
             # An output's load counts the view's own pin capacitance, which stands for the wire inside the block
             index = float(block[key]["index"])
@@ -248,15 +254,15 @@ def main():
             if status == "FAIL":
                 over += 1
                 if over + missing <= SHOWN:
-                    print(f"views: {corner}: FAIL  {kind} {port} {transition} against {clock}: view {expected:.3f} ns,"
+                    print(f"views: {label}: FAIL  {kind} {port} {transition} against {clock}: view {expected:.3f} ns,"
                           f" block {measured:.3f} ns")
-            rows.append([corner, kind, port, clock, transition, f"{expected:.4f}", f"{measured:.4f}",
+            rows.append([corner, mode, kind, port, clock, transition, f"{expected:.4f}", f"{measured:.4f}",
                          f"{difference:+.4f}", f"{tolerance:.4f}", status])
             entry = (abs(difference) / tolerance, difference, tolerance, expected, measured, key, block[key]["endpoint"])
             if corner_worst is None or entry[0] > corner_worst[0]:
                 corner_worst = entry
         if over + missing > SHOWN:
-            print(f"views: {corner}: {over + missing - SHOWN} more failing arcs in the report")
+            print(f"views: {label}: {over + missing - SHOWN} more failing arcs in the report")
         compared = len(set(view) & set(block))
         text = f"{compared} arcs compared, {over} over the tolerance, {missing} missing"
         if corner_worst:
@@ -265,20 +271,20 @@ def main():
             text += (f"; worst {kind} {port} {transition} against {clock}: view {expected:.3f} ns,"
                      f" block {measured:.3f} ns, {difference * 1000:+.0f} ps against {tolerance * 1000:.0f} ps")
             if worst is None or ratio > worst[0]:
-                worst = (ratio, corner) + corner_worst[1:]
+                worst = (ratio, label) + corner_worst[1:]
         result = "pass" if over == 0 and missing == 0 else "FAIL"
-        print(f"views: {corner}: {result}  {text}", flush=True)
+        print(f"views: {label}: {result}  {text}", flush=True)
         failures += over + missing
 
     with open(options.report, "w") as report:
-        report.write("\t".join(["corner", "kind", "port", "clock", "transition", "view_ns", "block_ns",
+        report.write("\t".join(["corner", "mode", "kind", "port", "clock", "transition", "view_ns", "block_ns",
                                 "difference_ns", "tolerance_ns", "status"]) + "\n")
         for row in rows:
             report.write("\t".join(row) + "\n")
     if worst:
-        _, corner, difference, tolerance, expected, measured, key, endpoint = worst
+        _, label, difference, tolerance, expected, measured, key, endpoint = worst
         kind, port, clock, transition = key
-        print(f"views: worst of all: {corner} {kind} {port} {transition} against {clock}, view {expected:.3f} ns,"
+        print(f"views: worst of all: {label} {kind} {port} {transition} against {clock}, view {expected:.3f} ns,"
               f" block {measured:.3f} ns ({difference * 1000:+.0f} ps, tolerance {tolerance * 1000:.0f} ps, {endpoint})")
     if failures:
         print(f"views: {failures} arcs failed, report {options.report}")

@@ -1,13 +1,19 @@
-# Boundary timing of a routed block at one corner
+# Boundary timing of a routed block at one corner and mode
 
 source flow/sfe/setup.tcl
 set_thread_count $::env(CHECK_THREADS)
 
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set table_file $::env(CHECK_TABLE)
 
 proc note {text} {
-    puts "views: $::corner: $text"
+    puts "views: $::corner $::mode: $text"
+}
+
+if {$mode ni {func shift}} {
+    note "FAIL  unknown mode $mode (CHECK_MODE)"
+    exit 1
 }
 
 # Check the inputs
@@ -19,13 +25,13 @@ foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
 }
 
 # Read the routed block and its parasitics with the views' constraints
-# The views come from the functional mode with the clock ports undriven, so that no arc counts a driver that
-# the level above replaces with its own.
+# The views come from the mode's constraints with the clock ports undriven, so that no arc counts a driver
+# that the level above replaces with its own.
 note "reading $::env(CHECK_DEF) and $::env(CHECK_SPEF)"
 read_corner_libraries [list $corner]
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SDC_CLOCK_DRIVERS) 0
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
@@ -42,7 +48,7 @@ set sta_crpr_enabled 0
 report_worst_slack -max -digits 3
 
 set table [open $table_file w]
-puts $table [join {corner kind port related transition value_ns related_slew_ns index endpoint} \t]
+puts $table [join {corner mode kind port related transition value_ns related_slew_ns index endpoint} \t]
 
 proc ns {seconds} {
     return [format %.5f [sta::time_sta_ui $seconds]]
@@ -136,7 +142,7 @@ foreach name $inputs {
             dict for {key entry} $worst {
                 lassign $key kind clock
                 lassign $entry value endpoint
-                puts $table [join [list $corner $kind $name $clock $transition [ns $value] [clock_slew $clock $side] [format %.5f $slew] $endpoint] \t]
+                puts $table [join [list $corner $mode $kind $name $clock $transition [ns $value] [clock_slew $clock $side] [format %.5f $slew] $endpoint] \t]
                 incr count
             }
         }
@@ -173,7 +179,7 @@ foreach name $outputs {
             }
             dict for {key launch} $worst {
                 lassign $key kind clock
-                puts $table [join [list $corner $kind $name $clock $transition [ns $launch] [clock_slew $clock $side] $load -] \t]
+                puts $table [join [list $corner $mode $kind $name $clock $transition [ns $launch] [clock_slew $clock $side] $load -] \t]
                 incr count
             }
         }
@@ -212,7 +218,7 @@ foreach name $inputs {
             dict for {key delay} $worst {
                 lassign $key output output_transition
                 set load [format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $output] max]]]
-                puts $table [join [list $corner $kind $output $name $output_transition [ns $delay] $slew $load -] \t]
+                puts $table [join [list $corner $mode $kind $output $name $output_transition [ns $delay] $slew $load -] \t]
                 incr count
             }
         }
