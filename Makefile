@@ -74,7 +74,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
 
 # Abstract and timing views, one corner and mode a session, from the SDC without clock port drivers
-# The functional views are the delivered ones; the shift views serve the pair's shift mode alone.
+# The functional views time the chip in functional mode and the shift views its shift mode.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
 $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
 $(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
@@ -349,7 +349,8 @@ signoff:
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SPEFS := $(HANDOFF)/$(DESIGN)_slow_max.spef $(HANDOFF)/$(DESIGN)_typ_nominal.spef $(HANDOFF)/$(DESIGN)_fast_min.spef
 HANDOFF_SDCS := $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) \
@@ -359,10 +360,10 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF)
 .PHONY: handoff handoff-check
 
 handoff: $(HANDOFF)/MANIFEST.txt
-	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF)
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF) --design $(DESIGN)
 
 handoff-check:
-	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR)
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR) --design $(DESIGN)
 
 # Layout stream and views of the flow
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds

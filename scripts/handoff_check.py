@@ -7,10 +7,13 @@ import os
 import re
 import sys
 
+from liberty_mode import view_mode
+
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
+parser.add_argument("--design", required=True)
 args = parser.parse_args()
-folder = args.folder
+folder, design = args.folder, args.design
 
 # Commands that a stand-alone constraints file may hold
 SDC_COMMANDS = {
@@ -21,8 +24,11 @@ SDC_COMMANDS = {
     "set_max_capacitance", "set_max_fanout", "set_disable_timing", "set_units",
 }
 # Each kind of view that a hand-off holds, and how many
-KINDS = {"layout stream": 1, "abstract": 1, "timing view": 3, "netlist, no supplies (timing)": 1,
+KINDS = {"layout stream": 1, "abstract": 1, "timing view": 5, "netlist, no supplies (timing)": 1,
          "netlist with supplies (LVS)": 1, "parasitics": 3, "constraints": 2}
+# Timing views of each mode and corner
+TIMING_VIEWS = {f"{design}_{liberty}.lib": "func" for liberty in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")}
+TIMING_VIEWS.update({f"{design}_shift_{liberty}.lib": "shift" for liberty in ("slow_1p08V_125C", "fast_1p32V_m40C")})
 
 failures = []
 
@@ -87,6 +93,14 @@ for kind, count in KINDS.items():
     if found != count:
         fail(f"{found} views of kind '{kind}' listed, {count} expected")
 
+# Check the timing views of each mode
+listed = {row.get("File"): row for row in rows}
+for name, mode in TIMING_VIEWS.items():
+    if name not in listed:
+        fail(f"{name}: not listed, the {mode} mode's timing view")
+    elif listed[name].get("View") != "timing view" or listed[name].get("Mode") != mode:
+        fail(f"{name}: listed as {listed[name].get('View')} in mode {listed[name].get('Mode')}, timing view in {mode} expected")
+
 # Check each listed file
 for row in rows:
     if len(row) != len(columns):
@@ -103,9 +117,18 @@ for row in rows:
     if sha256(path) != row["sha256"]:
         fail(f"{name}: differs from the manifest's sha256")
         continue
-    if row["View"] == "timing view" and row["Mode"] != "func":
-        fail(f"{name}: mode {row['Mode']}, functional expected")
-        continue
+    if row["View"] == "timing view":
+        try:
+            library, mode = view_mode(path, design)
+        except (OSError, ValueError, IndexError, StopIteration) as error:
+            fail(f"{name}: cannot read the timing view: {error}")
+            continue
+        if mode != TIMING_VIEWS.get(name):
+            fail(f"{name}: its arcs give mode {mode}, {TIMING_VIEWS.get(name, 'no timing view')} expected")
+            continue
+        if library != name.removesuffix(".lib"):
+            fail(f"{name}: holds library {library}")
+            continue
     if row["View"] == "constraints":
         problems = sdc_problems(path)
         for problem in problems[:5]:

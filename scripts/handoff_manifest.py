@@ -5,9 +5,10 @@ import argparse
 import datetime
 import hashlib
 import os
-import re
 import subprocess
 import sys
+
+from liberty_mode import view_mode
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
@@ -19,29 +20,26 @@ logs = os.path.join(folder, "logs")
 
 CORNERS = [("slow", "slow_1p08V_125C", "max", 1.12), ("typ", "typ_1p20V_25C", "nominal", 1.0),
            ("fast", "fast_1p32V_m40C", "min", 0.88)]
+SHIFT_CORNERS = ("slow", "fast")
 
 
-def liberty_mode(path):
-    """func when no arc starts or ends at a test pin, which the functional mode holds at 0."""
-    with open(path) as stream:
-        text = stream.read()
-    test_arcs = re.findall(r'related_pin\s*:\s*"(scan_en|test_mode)"', text)
-    for pin in ("scan_en", "test_mode"):
-        body = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{(.*?)\n    \}' % pin, text, re.S)
-        if body and "timing" in body.group(1):
-            test_arcs.append(pin)
-    return "func" if not test_arcs else f"not func ({len(test_arcs)} arcs at scan_en or test_mode)"
+def liberty_mode(name):
+    path = os.path.join(folder, name)
+    return view_mode(path, design)[1] if os.path.isfile(path) else "-"
 
 
 # List the views with their corners, modes and the runs that made them
 views = [
     (f"{design}.gds", "layout stream", "-", "-", f"make gds, {build}/gds.log"),
-    (f"{design}.lef", "abstract", "-", "-", f"make views, {build}/views/slow.log"),
+    (f"{design}.lef", "abstract", "-", "-", f"make views, {build}/views/func_slow.log"),
 ]
 for corner, liberty, rc, scale in CORNERS:
     name = f"{design}_{liberty}.lib"
-    views.append((name, "timing view", liberty, liberty_mode(os.path.join(folder, name)),
-                  f"make views, {build}/views/{corner}.log"))
+    views.append((name, "timing view", liberty, liberty_mode(name), f"make views, {build}/views/func_{corner}.log"))
+for corner, liberty, rc, scale in CORNERS:
+    if corner in SHIFT_CORNERS:
+        name = f"{design}_shift_{liberty}.lib"
+        views.append((name, "timing view", liberty, liberty_mode(name), f"make views, {build}/views/shift_{corner}.log"))
 views += [
     (f"{design}.v", "netlist, no supplies (timing)", "-", "-", f"make handoff, {logs}/database.log"),
     (f"{design}_power.v", "netlist with supplies (LVS)", "-", "-", f"make handoff, {logs}/database.log"),
