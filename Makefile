@@ -321,7 +321,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff signoff-pair check-tm2 check-flat-pair reset-x
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
@@ -357,13 +357,28 @@ HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIB
 	$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check check-spef
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF) --design $(DESIGN)
 
 handoff-check:
 	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR) --design $(DESIGN)
+
+# Hand-off parasitics against sign-off's own extraction of the same layout, net by net
+# The bounds come from the runs record "Hand-off views and sign-off's parasitics".
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SPEF_BOUND_PCT ?= 30
+SPEF_FLOOR_FF ?= 2.5
+SPEF_TOTAL_PCT ?= 5
+
+check-spef:
+	@mkdir -p $(CHECK_OUT)/spef
+	$(PYTHON_EXE) scripts/compare_spef.py --threads $(CHECK_THREADS) --bound-pct $(SPEF_BOUND_PCT) \
+	  --floor-ff $(SPEF_FLOOR_FF) --total-pct $(SPEF_TOTAL_PCT) --report $(CHECK_OUT)/spef/compare.tsv \
+	  slow=$(HANDOFF)/$(DESIGN)_slow_max.spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	  typ=$(HANDOFF)/$(DESIGN)_typ_nominal.spef=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
+	  fast=$(HANDOFF)/$(DESIGN)_fast_min.spef=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 # Layout stream and views of the flow
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
