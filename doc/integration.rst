@@ -327,35 +327,53 @@ Hand-off views
 ``build/handoff`` and checks the folder. Each file is made by a make rule from the
 final database or from the view targets of the flow, never copied from an older run.
 
-=============================  ==========================================  =========================  =====
-File                           View                                        Corner                     Mode
-=============================  ==========================================  =========================  =====
-``sfe.gds``                    layout stream                               none                       none
-``sfe.lef``                    abstract                                    none                       none
-``sfe_slow_1p08V_125C.lib``    timing view                                 slow, 1.08 V, 125 C        func
-``sfe_typ_1p20V_25C.lib``      timing view                                 typical, 1.20 V, 25 C      func
-``sfe_fast_1p32V_m40C.lib``    timing view                                 fast, 1.32 V, -40 C        func
-``sfe.v``                      netlist without supply pins, for timing     none                       none
-``sfe_power.v``                netlist with supply pins, for LVS           none                       none
-``sfe_slow_max.spef``          parasitics                                  slow, maximum RC           none
-``sfe_typ_nominal.spef``       parasitics                                  typical, nominal RC        none
-``sfe_fast_min.spef``          parasitics                                  fast, minimum RC           none
-``sfe_func.sdc``               constraints                                 slow, typical and fast     func
-``sfe_shift.sdc``              constraints                                 slow, typical and fast     shift
-``MANIFEST.txt``               list of the files above                     none                       none
-=============================  ==========================================  =========================  =====
+=================================  =======================================  ======================  =====
+File                               View                                     Corner                  Mode
+=================================  =======================================  ======================  =====
+``sfe.gds``                        layout stream                            none                    none
+``sfe.lef``                        abstract                                 none                    none
+``sfe_slow_1p08V_125C.lib``        timing view                              slow, 1.08 V, 125 C     func
+``sfe_typ_1p20V_25C.lib``          timing view                              typical, 1.20 V, 25 C   func
+``sfe_fast_1p32V_m40C.lib``        timing view                              fast, 1.32 V, -40 C     func
+``sfe_shift_slow_1p08V_125C.lib``  timing view                              slow, 1.08 V, 125 C     shift
+``sfe_shift_fast_1p32V_m40C.lib``  timing view                              fast, 1.32 V, -40 C     shift
+``sfe.v``                          netlist without supply pins, for timing  none                    none
+``sfe_power.v``                    netlist with supply pins, for LVS        none                    none
+``sfe_slow_max.spef``              parasitics                               slow, maximum RC        none
+``sfe_typ_nominal.spef``           parasitics                               typical, nominal RC     none
+``sfe_fast_min.spef``              parasitics                               fast, minimum RC        none
+``sfe_func.sdc``                   constraints                              slow, typical and fast  func
+``sfe_shift.sdc``                  constraints                              slow, typical and fast  shift
+``MANIFEST.txt``                   list of the files above                  none                    none
+=================================  =======================================  ======================  =====
 
-Use the LEF and the Liberty views to place and time the four instances in the chip.
-The netlists, the parasitics and the constraints time the block on its own, for
-example in a flat run of the chip. Both netlists hold the same instances (fill cells
-left out) and differ only in their supply connections.
+Use the LEF and the functional Liberty views to place and time the four instances in
+the chip. Time the shift mode (``scan_en`` and ``test_mode`` high, both clocks at
+25 MHz) on the shift views, which add the clock-to-output arcs of the eight
+``scan_out`` pins. A shift view is written for the slow and the fast corner only. Every
+boundary arc of the five views lies within 5% or 50 ps, whichever is larger, of the
+routed block's own timing in the view's mode (r13). The netlists, the parasitics and
+the constraints time the block on its own, for example in a flat run of the chip. Both
+netlists hold the same instances (fill cells left out) and differ only in their supply
+connections.
 
-The router's extraction holds one model of the kit's rules, the nominal one, and
+The parasitics that you receive are the router's extraction of the final database with
+the kit's extraction rules, which hold one model, the nominal one.
 ``sfe_typ_nominal.spef`` is that extraction, couplings kept. The maximum and minimum RC
 files are the same extraction with the capacitance unit set to 1.12 and 0.88 pF, the
 spread of the kit's rule sets, at which sign-off times its slow and fast corners. The
 kit's own maximum and minimum rule sets are not used, because sign-off scales the
 nominal set instead.
+
+Sign-off extracts the same layout again with its own tool and the same rules. Against
+that extraction, the total capacitance of every net in the hand-off files (ground and
+coupling) lies within 30% or 2.5 fF, whichever is larger, at each corner, and the sum
+over all nets within 5% (the runs record "Hand-off views and sign-off's parasitics",
+r13). The router's extraction reads higher on almost every net, by 7.5% on the median
+net and by 3.5% in sum. To repeat the comparison after ``make signoff``, run
+``make check-spef``. Note that ``spot_tdata[29]``, which the block ignores, reaches no
+cell. It is a net of its own in the hand-off files and only a port in sign-off's, and
+the comparison lists it as excused.
 
 The SDC files are generated from the block's constraints and source no other file.
 Their port budgets are plain delays that count from the mean clock arrival at the
@@ -369,9 +387,12 @@ and hold slacks as the source.
 the time of the run and the database with its sha256, and lists each file with its
 view, corner, mode, size, sha256 and the log of the step that made it. To check a
 folder that you received, run ``make handoff-check HANDOFF_CHECK_DIR=FOLDER``. It fails
-when a listed file is missing, empty or differs from its sha256, when a timing view has
-arcs at ``scan_en`` or ``test_mode``, and when an SDC line is not an SDC command or
-reads a variable or a file.
+when a listed file is missing, empty or differs from its sha256, when one of the five
+timing views is not listed, when a timing view's arcs do not match its mode or its
+library is named after another file, and when an SDC line is not an SDC command or
+reads a variable or a file. A functional view has no arcs at ``scan_en``, ``test_mode``
+or ``scan_out``. A shift view has arcs at all eight ``scan_out`` pins and none at
+``scan_en`` or ``test_mode``.
 
 Sign-off figures
 ----------------
@@ -408,12 +429,6 @@ stays open:
 
 These are not covered:
 
-* The hand-off parasitics are the router's extraction, scaled for the slow and fast
-  corners. Sign-off extracts its own from the layout, and the two have not been
-  compared.
 * Only the functional and shift modes are timed. Scan capture is not constrained.
+* There is no shift view at the typical corner.
 * The SRAMs have no test access from the chip (see SRAM test pins).
-* The shift-mode views (``sfe_shift_slow_1p08V_125C.lib`` and
-  ``sfe_shift_fast_1p32V_m40C.lib``), which ``make views`` writes for the pair's shift
-  mode, are not in the hand-off folder and are not held to the routed block by the
-  view check.

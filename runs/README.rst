@@ -118,3 +118,13 @@ of each run is in the file named in the first column.
      -
      - 0
      - 974,901
+   * - `Hand-off views and sign-off's parasitics <r13_handoff_views.rst>`_
+     - 6acfb27 on the r10 layout
+     - hand-off folder with shift views, view check in both modes, parasitics against
+       sign-off's extraction
+     -
+     -
+     -
+     -
+     -
+     -

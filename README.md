@@ -45,7 +45,8 @@ empty build folder (runs/r10_clean_signoff.rst), unless another run is named.
 | Coverage | 90% lines and branches | 99.4%, 99.0% | r10, 707eeff |
 | Mutants, block | 85% all, 70% control | 90%, 95% | r10, 707eeff |
 | Port registers next to their pins (own check) | within 30 um | 25.5 um farthest | floorplan check on the r10 layout, 707eeff |
-| Liberty views against the routed block (own check) | within 5% or 50 ps | +2 ps worst, all arcs pass | r10, 707eeff |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2 ps worst functional, -15 ps of 159 ps worst shift, all arcs pass | r13, 6acfb27 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 30% or 2.5 fF, sum within 5% | worst net at 0.93 of its bound, sum +3.47% | r13, 6acfb27 |
 | Scan shift through every chain (own check) | 8 chains shift | pass, 8,458 flops, longest 1,179 | r10, 707eeff |
 | Four-state reset (own check) | no unknown control output | pass | r10, 707eeff |
 | Pair timing on the block views | slack >= 0 | +1.167 ns setup, +0.112 ns hold | r10, 707eeff |
@@ -89,9 +90,9 @@ versions and which step each runs.
 | `make ci` | the test command: the bench at both levels, the reset simulation, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the block's clock tree, routing, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
-| `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
+| `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
 | `make final-pair`, `make gds-pair` | the pair's layout on the block's views |
-| `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
