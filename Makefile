@@ -74,7 +74,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
 
 # Abstract and timing views, one corner and mode a session, from the SDC without clock port drivers
-# The functional views are the delivered ones; the shift views serve the pair's shift mode alone.
+# The functional views time the chip in functional mode and the shift views its shift mode.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
 $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
 $(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
@@ -265,21 +265,27 @@ check-clocks:
 	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "check-clocks: PASS"
 
-# Boundary arcs of the functional views against the routed block in functional mode, one session for each corner
+# Boundary arcs of the functional and shift views against the routed block in their own mode, one session for
+# each corner and mode
+VIEW_CHECKS := $(addsuffix :func,$(CHECK_CORNERS)) $(foreach corner,$(SHIFT_VIEW_CORNERS),$(firstword $(subst _, ,$(corner))):shift)
+view_file = $(CHECK_VIEWS)/$(DESIGN)_$(if $(filter %:shift,$(1)),shift_)$(filter $(firstword $(subst :, ,$(1)))_%,$(VIEW_CORNERS)).lib
+
 check-views:
 	@mkdir -p $(CHECK_OUT)/views
 	@failed=0; \
-	for corner in $(CHECK_CORNERS); do \
-	  log=$(CHECK_OUT)/views/$$corner.log; \
-	  rm -f $(CHECK_OUT)/views/$$corner.tsv; \
-	  CHECK_CORNER=$$corner CHECK_TABLE=$(CHECK_OUT)/views/$$corner.tsv $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
+	for check in $(VIEW_CHECKS); do \
+	  corner=$${check%:*}; mode=$${check#*:}; \
+	  log=$(CHECK_OUT)/views/$${corner}_$$mode.log; \
+	  rm -f $(CHECK_OUT)/views/$${corner}_$$mode.tsv; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TABLE=$(CHECK_OUT)/views/$${corner}_$$mode.tsv \
+	    $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^views:' $$log; \
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); grep -h '^Error' $$log; fi; \
 	done; \
 	python3 scripts/check_views.py --tolerance-ns $(VIEW_TOLERANCE_NS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
 	  --report $(CHECK_OUT)/views/compare.tsv \
-	  $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))=$(CHECK_VIEWS)/$(DESIGN)_$(corner).lib=$(CHECK_OUT)/views/$(firstword $(subst _, ,$(corner))).tsv) \
+	  $(foreach check,$(VIEW_CHECKS),$(check)=$(call view_file,$(check))=$(CHECK_OUT)/views/$(subst :,_,$(check)).tsv) \
 	  || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"
@@ -315,7 +321,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff signoff-pair check-tm2 check-flat-pair reset-x
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
@@ -343,20 +349,36 @@ signoff:
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SPEFS := $(HANDOFF)/$(DESIGN)_slow_max.spef $(HANDOFF)/$(DESIGN)_typ_nominal.spef $(HANDOFF)/$(DESIGN)_fast_min.spef
 HANDOFF_SDCS := $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) \
 	$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check check-spef
 
 handoff: $(HANDOFF)/MANIFEST.txt
-	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF)
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF) --design $(DESIGN)
 
 handoff-check:
-	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR)
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR) --design $(DESIGN)
+
+# Hand-off parasitics against sign-off's own extraction of the same layout, net by net
+# The bounds come from the runs record "Hand-off views and sign-off's parasitics".
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SPEF_BOUND_PCT ?= 30
+SPEF_FLOOR_FF ?= 2.5
+SPEF_TOTAL_PCT ?= 5
+
+check-spef:
+	@mkdir -p $(CHECK_OUT)/spef
+	$(PYTHON_EXE) scripts/compare_spef.py --threads $(CHECK_THREADS) --bound-pct $(SPEF_BOUND_PCT) \
+	  --floor-ff $(SPEF_FLOOR_FF) --total-pct $(SPEF_TOTAL_PCT) --report $(CHECK_OUT)/spef/compare.tsv \
+	  slow=$(HANDOFF)/$(DESIGN)_slow_max.spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	  typ=$(HANDOFF)/$(DESIGN)_typ_nominal.spef=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
+	  fast=$(HANDOFF)/$(DESIGN)_fast_min.spef=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 # Layout stream and views of the flow
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
