@@ -7,10 +7,40 @@ BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(DESIGN).json'))['files']))")
 SDC := constraints/$(DESIGN).sdc
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+BLOCK_SETUP := flow/$(DESIGN)/setup.tcl flow/lib/flow.tcl
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 PYTHON_EXE ?= python3
 
 export FLOW_BUILD := $(BUILD)
+
+# Content stamps
+# A stage runs when the hash of its inputs and settings differs from the one stamped after its last
+# successful run, or when one of its outputs is missing or differs from its stamp. File dates are never
+# compared, so a build folder restored into a fresh clone of the same commit redoes nothing, and a stage
+# reruns as soon as a script, the RTL, the constraints or the database before it changes in content.
+# $(call stage,STAMP,OUTPUTS,INPUTS,SETTINGS) gives the stage's wanted-hash file, which its check rewrites
+# on every run and dates after the target only when the stage must run. The first output is the rule's
+# target, and its recipe ends with $(stamp_done). A stage is defined before the stages that read it.
+# A setting is a variable name, hashed as written so that THREADS never starts a rerun, or a literal
+# NAME=VALUE. The kit, the installed tools and the sign-off installation are not hashed, so remove the
+# stamps folders to redo every stage after updating them.
+STAMP = $(PYTHON_EXE) scripts/stamp.py
+STAMPS := $(BUILD)/stamps
+LAYOUT_SETTINGS := LAYOUT PDK_ROOT FLOW_HOME
+
+.PHONY: FORCE
+
+stage = $(eval $(call stage_check,$1,$2,$3,$4))$1.want
+stamp_done = @$(STAMP) done $(stamp_of_$@)
+setting_text = $(if $(findstring =,$1),$1,$1=$(subst ','\'',$(value $1)))
+
+define stage_check
+$(foreach output,$2,$(eval stamp_of_$(output) := $1)$(eval target_of_$(output) := $(firstword $2)))
+$1.want: $(foreach input,$3,$(or $(target_of_$(input)),$(input))) FORCE
+	+@$$(STAMP) check $1 --outputs $2 --inputs $3 \
+		--settings $$(foreach setting,$4,'$$(call setting_text,$$(setting))') \
+		--after $$(sort $$(foreach input,$3,$$(stamp_of_$$(input))))
+endef
 
 .PHONY: synth floorplan place cts route final gds views check-floorplan early equivalence clean-flow
 
@@ -27,54 +57,75 @@ views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/vi
 	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_shift_$(corner).lib)
 
 # Synthesis
-$(BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
+$(BUILD)/synth.v: $(call stage,$(STAMPS)/synth,$(BUILD)/synth.v $(BUILD)/synth_registers.tsv,$(RTL_FILES) $(SDC) tools/synth.tcl scripts/count_cells.py,SYNTHESIZE PDK_ROOT)
 	@mkdir -p $(BUILD)/reports
 	@echo "synth: $(DESIGN) into $(BUILD)"
 	$(SYNTHESIZE) $(DESIGN) $(BUILD) $(SDC) $(THREADS) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
 	@grep -h '^synthesis:' $(BUILD)/synth.log
 	@python3 scripts/count_cells.py $(BUILD)/synth.v | tee $(BUILD)/reports/synth_count.txt
+	$(stamp_done)
 
 # Floorplan, pins, scan flops and power grid
-$(BUILD)/floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_SCRIPTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
+$(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def $(BUILD)/floorplan.odb,\
+	$(BUILD)/synth.v $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl $(addprefix flow/$(DESIGN)/,floorplan.tcl pins.tcl pdn.tcl),$(LAYOUT_SETTINGS))
 	@echo "floorplan: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	@grep -h '^floorplan:\|^pins:\|^scan:' $(BUILD)/floorplan.log
+	$(stamp_done)
 
 # Global placement, scan chains, timing and a picture
-$(BUILD)/place.def: $(BUILD)/floorplan.def flow/$(DESIGN)/place.tcl
+$(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
 	@grep -h '^flow: .*WNS\|^scan: chain' $(BUILD)/place.log
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(stamp_done)
 
 # Clock trees, timing repair against the built trees
-$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl flow/lib/ties.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
+$(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
+	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl scan_out.tcl clock_tree.tcl),$(LAYOUT_SETTINGS))
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
+	$(stamp_done)
 
 # Global routing, repair, antennas, detailed routing and fill
-$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl tools/route_repair.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
+$(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl $(ROUTE_REPAIR) flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,\
+	$(LAYOUT_SETTINGS) ROUTE_REPAIR)
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
+	$(stamp_done)
 
 # Final database, netlists, constraints, parasitics and timing
-$(BUILD)/final.def: $(BUILD)/route.def flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl
+$(BUILD)/final.def: $(call stage,$(STAMPS)/final,$(addprefix $(BUILD)/final,.def .odb .v _power.v .sdc .spef),\
+	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS))
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS' $(BUILD)/final.log
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture_final.log 2>&1
+	$(stamp_done)
 
 # Layout stream of the final DEF with the cells' and SRAMs' layouts
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+$(BUILD)/final.gds: $(call stage,$(STAMPS)/gds,$(BUILD)/final.gds,$(BUILD)/final.def scripts/merge_gds.py,PYTHON_EXE PDK_ROOT)
 	GDS_TOP=$(DESIGN) GDS_DEF=$(BUILD)/final.def GDS_OUT=$@ $(PYTHON_EXE) scripts/merge_gds.py > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
+	$(stamp_done)
 
 # Abstract and timing views, one corner and mode a session, from the SDC without clock port drivers
 # The functional views are the delivered ones; the shift views serve the pair's shift mode alone.
+# The functional slow session writes the abstract as well.
+VIEW_NAMES := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_VIEW_CORNERS))
+define view_stage
+$(BUILD)/views/$(DESIGN)_$1.lib: $(call stage,$(STAMPS)/views_$1,$(BUILD)/views/$(DESIGN)_$1.lib $(if $(filter slow_1p08V_125C,$1),$(BUILD)/views/$(DESIGN).lef),\
+	$(BUILD)/final.odb $(BUILD)/final.spef $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/views.tcl,$(LAYOUT_SETTINGS) VIEW_CORNER VIEW_MODE SDC_CLOCK_DRIVERS=0)
+endef
+$(foreach view,$(VIEW_NAMES),$(eval $(call view_stage,$(view))))
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
 $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
 $(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
@@ -83,11 +134,12 @@ $(BUILD)/views/$(DESIGN)_shift_slow_1p08V_125C.lib: VIEW_CORNER = slow
 $(BUILD)/views/$(DESIGN)_shift_fast_1p32V_m40C.lib: VIEW_CORNER = fast
 $(BUILD)/views/$(DESIGN)_shift_%.lib: VIEW_MODE = shift
 VIEW_MODE = func
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final.def flow/$(DESIGN)/views.tcl
+$(BUILD)/views/$(DESIGN)_%.lib:
 	@mkdir -p $(BUILD)/views
 	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) VIEW_MODE=$(VIEW_MODE) $(LAYOUT) flow/$(DESIGN)/views.tcl \
 		> $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log 2>&1 || (tail -20 $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log; false)
 	@grep -h '^views:' $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log
+	$(stamp_done)
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/place.def
@@ -103,13 +155,17 @@ equivalence: $(BUILD)/place.def
 	$(EQUIVALENCE_RUN) $(DESIGN) $(BUILD) $(THREADS) $(RTL_FILES)
 
 clean-flow:
-	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views
+	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views $(STAMPS)
 
 # Pair level
 PAIR_BUILD := build/sfe_pair
 PAIR_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sfe_pair.json'))['files']))")
 PAIR_SDC := constraints/sfe_pair.sdc
 STRIPE_VIEWS ?= build/sfe/views
+PAIR_STAMPS := $(PAIR_BUILD)/stamps
+PAIR_SETUP := flow/sfe_pair/setup.tcl flow/lib/flow.tcl
+STRIPE_SLOW := $(STRIPE_VIEWS)/sfe.lef $(STRIPE_VIEWS)/sfe_slow_1p08V_125C.lib
+STRIPE_CORNERS := $(STRIPE_SLOW) $(STRIPE_VIEWS)/sfe_fast_1p32V_m40C.lib
 
 .PHONY: synth-pair floorplan-pair early-pair
 
@@ -117,18 +173,22 @@ synth-pair: $(PAIR_BUILD)/synth.v
 floorplan-pair: $(PAIR_BUILD)/floorplan.def
 
 # Pair synthesis
-$(PAIR_BUILD)/synth.v: $(PAIR_RTL_FILES) $(PAIR_SDC) tools/synth.tcl tools/synth_pair.tcl
+$(PAIR_BUILD)/synth.v: $(call stage,$(PAIR_STAMPS)/synth,$(PAIR_BUILD)/synth.v,\
+	$(PAIR_RTL_FILES) $(PAIR_SDC) tools/synth.tcl tools/synth_pair.tcl scripts/count_cells.py,SYNTHESIZE_PAIR PDK_ROOT)
 	@mkdir -p $(PAIR_BUILD)/reports
 	@echo "synth: sfe_pair into $(PAIR_BUILD)"
 	$(SYNTHESIZE_PAIR) sfe_pair $(PAIR_BUILD) $(PAIR_SDC) $(THREADS) $(PAIR_RTL_FILES) > $(PAIR_BUILD)/synth.log 2>&1 || (tail -20 $(PAIR_BUILD)/synth.log; false)
 	@grep -h '^synthesis:' $(PAIR_BUILD)/synth.log
 	@python3 scripts/count_cells.py $(PAIR_BUILD)/synth.v | tee $(PAIR_BUILD)/reports/synth_count.txt
+	$(stamp_done)
 
 # Pair outline, abutted stripes, boundary rows, pins and power grid, from the stripe's abstract in STRIPE_VIEWS
-$(PAIR_BUILD)/floorplan.def: $(PAIR_BUILD)/synth.v $(PAIR_SDC) flow/lib/flow.tcl $(addprefix flow/sfe_pair/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(STRIPE_VIEWS)/sfe.lef
+$(PAIR_BUILD)/floorplan.def: $(call stage,$(PAIR_STAMPS)/floorplan,$(PAIR_BUILD)/floorplan.def $(PAIR_BUILD)/floorplan.odb,\
+	$(PAIR_BUILD)/synth.v $(PAIR_SDC) $(PAIR_SETUP) $(addprefix flow/sfe_pair/,floorplan.tcl pins.tcl pdn.tcl) $(STRIPE_SLOW),$(LAYOUT_SETTINGS))
 	@echo "floorplan: sfe_pair into $(PAIR_BUILD)"
 	FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT) flow/sfe_pair/floorplan.tcl > $(PAIR_BUILD)/floorplan.log 2>&1 || (tail -20 $(PAIR_BUILD)/floorplan.log; false)
 	@grep -h '^floorplan:\|^pins:\|^pdn:' $(PAIR_BUILD)/floorplan.log
+	$(stamp_done)
 
 # Constraints and exceptions on the synthesized pair
 early-pair: $(PAIR_BUILD)/synth.v
@@ -184,34 +244,44 @@ final-pair: $(PAIR_BUILD)/final.def
 gds-pair: $(PAIR_BUILD)/final.gds
 
 # Placement of the boundary registers and port buffers
-$(PAIR_BUILD)/place.def: $(PAIR_BUILD)/floorplan.def flow/sfe_pair/place.tcl
+$(PAIR_BUILD)/place.def: $(call stage,$(PAIR_STAMPS)/place,$(PAIR_BUILD)/place.def $(PAIR_BUILD)/place.odb,\
+	$(PAIR_BUILD)/floorplan.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/place.tcl $(STRIPE_SLOW),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "place: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/place.tcl > $(PAIR_BUILD)/place.log 2>&1 || (tail -20 $(PAIR_BUILD)/place.log; false)
 	@grep -h '^flow: .*WNS' $(PAIR_BUILD)/place.log
+	$(stamp_done)
 
 # Clock trees balanced against the stripes' insertion delay, and timing repair
-$(PAIR_BUILD)/cts.def: $(PAIR_BUILD)/place.def flow/sfe_pair/clock.tcl
+$(PAIR_BUILD)/cts.def: $(call stage,$(PAIR_STAMPS)/cts,$(PAIR_BUILD)/cts.def $(PAIR_BUILD)/cts.odb,\
+	$(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/clock.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "cts: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/clock.tcl > $(PAIR_BUILD)/cts.log 2>&1 || (tail -20 $(PAIR_BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|CTS-0901' $(PAIR_BUILD)/cts.log
+	$(stamp_done)
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
-$(PAIR_BUILD)/route.def: $(PAIR_BUILD)/cts.def flow/sfe_pair/route.tcl tools/route_repair.tcl
+$(PAIR_BUILD)/route.def: $(call stage,$(PAIR_STAMPS)/route,$(PAIR_BUILD)/route.def $(PAIR_BUILD)/route.odb,\
+	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ROUTE_REPAIR) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ROUTE_REPAIR)
 	@echo "route: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log
+	$(stamp_done)
 
 # Final database, netlists, constraints, parasitics and timing
-$(PAIR_BUILD)/final.def: $(PAIR_BUILD)/route.def flow/sfe_pair/finish.tcl
+$(PAIR_BUILD)/final.def: $(call stage,$(PAIR_STAMPS)/final,$(addprefix $(PAIR_BUILD)/final,.def .odb .v _power.v .sdc .spef),\
+	$(PAIR_BUILD)/route.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/finish.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "final: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/finish.tcl > $(PAIR_BUILD)/final.log 2>&1 || (tail -20 $(PAIR_BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes' $(PAIR_BUILD)/final.log
+	$(stamp_done)
 
 # Layout stream of the pair with the stripe's layout in STRIPE_GDS
-$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.def $(STRIPE_GDS) scripts/merge_pair_gds.py
+$(PAIR_BUILD)/final.gds: $(call stage,$(PAIR_STAMPS)/gds,$(PAIR_BUILD)/final.gds,\
+	$(PAIR_BUILD)/final.def $(STRIPE_GDS) $(STRIPE_VIEWS)/sfe.lef scripts/merge_pair_gds.py,PYTHON_EXE PDK_ROOT)
 	GDS_DEF=$(PAIR_BUILD)/final.def GDS_STRIPE_LEF=$(STRIPE_VIEWS)/sfe.lef GDS_STRIPE=$(STRIPE_GDS) GDS_OUT=$@ \
 		$(PYTHON_EXE) scripts/merge_pair_gds.py > $(PAIR_BUILD)/gds.log 2>&1 || (tail -20 $(PAIR_BUILD)/gds.log; false)
 	@grep -h '^gds: [0-9]' $(PAIR_BUILD)/gds.log
+	$(stamp_done)
 
 # TopMetal2 spacing of the pair's layout stream
 check-tm2: $(PAIR_BUILD)/final.gds
@@ -359,35 +429,48 @@ handoff-check:
 	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR)
 
 # Layout stream and views of the flow
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(call stage,$(STAMPS)/handoff_gds,$(HANDOFF)/$(DESIGN).gds,$(BUILD)/final.gds)
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(BUILD)/final.gds $@
+	$(stamp_done)
 
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).lef
+$(HANDOFF)/$(DESIGN).lef: $(call stage,$(STAMPS)/handoff_lef,$(HANDOFF)/$(DESIGN).lef,$(BUILD)/views/$(DESIGN).lef)
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(BUILD)/views/$(DESIGN).lef $@
+	$(stamp_done)
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN)_%.lib
+$(foreach lib,$(HANDOFF_LIBS),$(eval $(lib): $(call stage,$(STAMPS)/handoff_$(basename $(notdir $(lib))),$(lib),$(BUILD)/views/$(notdir $(lib)))))
+$(HANDOFF)/$(DESIGN)_%.lib:
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(BUILD)/views/$(DESIGN)_$*.lib $@
+	$(stamp_done)
 
 # Netlists and nominal parasitics, written from the final database
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef &: $(BUILD)/final.def scripts/handoff_database.tcl
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef &: \
+	$(call stage,$(STAMPS)/handoff_database,$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
+	$(BUILD)/final.odb $(BLOCK_SETUP) scripts/handoff_database.tcl,$(LAYOUT_SETTINGS))
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/handoff_database.tcl > $(HANDOFF_LOGS)/database.log 2>&1 \
 		|| (tail -20 $(HANDOFF_LOGS)/database.log; false)
 	@grep -h '^handoff:' $(HANDOFF_LOGS)/database.log
+	$(stamp_done)
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef: private THREADS = $(HANDOFF_THREADS)
 
 # Parasitics at maximum and minimum RC
-$(HANDOFF)/$(DESIGN)_slow_max.spef: $(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py
-	$(PYTHON_EXE) scripts/handoff_spef.py $< $@ --capacitance 1.12
+$(HANDOFF)/$(DESIGN)_slow_max.spef: $(call stage,$(STAMPS)/handoff_slow_max,$(HANDOFF)/$(DESIGN)_slow_max.spef,\
+	$(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py,PYTHON_EXE capacitance=1.12)
+	$(PYTHON_EXE) scripts/handoff_spef.py $(HANDOFF)/$(DESIGN)_typ_nominal.spef $@ --capacitance 1.12
+	$(stamp_done)
 
-$(HANDOFF)/$(DESIGN)_fast_min.spef: $(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py
-	$(PYTHON_EXE) scripts/handoff_spef.py $< $@ --capacitance 0.88
+$(HANDOFF)/$(DESIGN)_fast_min.spef: $(call stage,$(STAMPS)/handoff_fast_min,$(HANDOFF)/$(DESIGN)_fast_min.spef,\
+	$(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py,PYTHON_EXE capacitance=0.88)
+	$(PYTHON_EXE) scripts/handoff_spef.py $(HANDOFF)/$(DESIGN)_typ_nominal.spef $@ --capacitance 0.88
+	$(stamp_done)
 
 # Stand-alone constraints of each mode, read again in a session of their own, which must give the same slacks
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(SDC) scripts/handoff_sdc.tcl $(BUILD)/final.def
+$(foreach sdc,$(HANDOFF_SDCS),$(eval $(sdc): $(call stage,$(STAMPS)/handoff_$(basename $(notdir $(sdc))),$(sdc),\
+	$(HANDOFF_SPEFS) $(SDC) $(BLOCK_SETUP) scripts/handoff_sdc.tcl $(BUILD)/final.odb,$(LAYOUT_SETTINGS))))
+$(HANDOFF)/$(DESIGN)_%.sdc:
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $@
 	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$@.new HANDOFF_SPEF="$(HANDOFF_SPEFS)" \
@@ -399,8 +482,12 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(SDC) scripts/handoff_sdc.tcl $(BU
 	written=$$(grep -h '^handoff-sdc: .* slacks from' $(HANDOFF_LOGS)/sdc_$*_check.log | sed 's/.*: //'); \
 	if [ -z "$$source" ] || [ "$$source" != "$$written" ]; then echo "handoff-sdc: $* slacks differ: '$$source' against '$$written'"; exit 1; fi
 	mv $@.new $@
+	$(stamp_done)
 $(HANDOFF_SDCS): private THREADS = $(HANDOFF_THREADS)
 
 # Manifest of the views, their corners and modes, the commit and the run
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+# The manifest names the commit, so a new commit writes it again.
+$(HANDOFF)/MANIFEST.txt: $(call stage,$(STAMPS)/handoff_manifest,$(HANDOFF)/MANIFEST.txt,$(HANDOFF_FILES) $(BUILD)/final.odb scripts/handoff_manifest.py,\
+	PYTHON_EXE commit=$(shell git describe --always --dirty --abbrev=12 2>/dev/null))
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --build $(BUILD)
+	$(stamp_done)
