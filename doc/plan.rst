@@ -391,6 +391,29 @@ changed RTL and the frozen RTL were synthesized side by side with ``make synth``
 and 3,312 um2 more. The outline is kept, and its starting utilization rises from
 54.0% to 54.1%.
 
+Flow stages
+-----------
+
+The block is built in stages, each a make target that writes into ``build/sfe/``:
+synthesis, floorplan, placement, clock tree, routing, final database, layout stream
+and views. The pair's stages write into ``build/sfe_pair/``, and the hand-off files
+into ``build/handoff/``.
+
+A stage runs again when the content of its inputs changes, never because of file
+dates. Before each stage, make hashes every file that the stage reads (its scripts
+and the files they source, the RTL, the constraints and the database or netlist of
+the stage before it) together with its settings, such as the tool command as written.
+The stage runs when that hash differs from the one stamped in ``stamps/`` after its
+last successful run, or when one of its outputs is missing or no longer matches the
+stamp. A stage that fails writes no stamp, so it runs again next time. You can
+therefore copy a build folder from an earlier run into a fresh clone of the same
+commit and go on from it, and after an edit only the stage whose input changed and
+the stages after it are run. ``make -n`` shows the same decisions without running a
+stage. The thread count is not hashed, and neither are the PDK, the installed tools
+and the sign-off installation, so remove the ``stamps`` folders to redo every stage
+after you update them. The run record "Content stamps of the flow stages" shows both
+cases.
+
 Verification
 ------------
 

@@ -95,7 +95,9 @@ versions and which step each runs.
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
-files.
+files. A stage runs again only when the content of its inputs changes, so a build
+folder copied from an earlier run of the same commit is used as it stands (design
+plan, Flow stages).
 
 ## Documents
 
