@@ -79,13 +79,19 @@ def check(args):
             elif recorded.get(path) != file_hash(path):
                 reasons.append(f"differs from its stamp {path}")
 
-    # Under make -n an earlier stage is not run, so its stamp still differs from the wanted one
+    # Wait for an earlier stage that is due to run
+    # Under make -n the earlier stage is only shown, so its stamp never takes the run mark of its wanted file.
     for upstream in args.after:
-        if upstream != args.stamp and wanted(read_lines(upstream + ".want")) != wanted(read_lines(upstream + ".sha")):
+        upstream_want, upstream_done = read_lines(upstream + ".want"), read_lines(upstream + ".sha")
+        due = upstream_done is None or wanted(upstream_want) != wanted(upstream_done)
+        due = due or any(line not in upstream_done for line in split(upstream_want, "run"))
+        if upstream != args.stamp and due:
             folder = os.path.dirname(os.path.dirname(upstream))
             reasons.append(f"waits for {folder}/{os.path.basename(upstream)}")
 
-    # Date the wanted file after the target when the stage must run, and never after it otherwise
+    # Mark a run, and date the wanted file after the target when the stage must run and never after it otherwise
+    if reasons:
+        lines.append(f"run {time.time_ns()}.{os.getpid()}")
     if read_lines(want_path) != lines:
         write_lines(want_path, lines)
     target = args.outputs[0]
@@ -116,7 +122,7 @@ def done(args):
     if missing:
         print(label(args.stamp) % ("not stamped, missing " + " ".join(missing)), file=sys.stderr)
         return 1
-    write_lines(done_path, wanted(lines) + [f"output {file_hash(path)} {path}" for path in outputs])
+    write_lines(done_path, wanted(lines) + split(lines, "run") + [f"output {file_hash(path)} {path}" for path in outputs])
     print(label(args.stamp) % "stamped")
     return 0
 
