@@ -14,16 +14,14 @@ PYTHON_EXE ?= python3
 export FLOW_BUILD := $(BUILD)
 
 # Content stamps
-# A stage runs when the hash of its inputs and settings differs from the one stamped after its last
-# successful run, or when one of its outputs is missing or differs from its stamp. File dates are never
-# compared, so a build folder restored into a fresh clone of the same commit redoes nothing, and a stage
-# reruns as soon as a script, the RTL, the constraints or the database before it changes in content.
-# $(call stage,STAMP,OUTPUTS,INPUTS,SETTINGS) gives the stage's wanted-hash file, which its check rewrites
-# on every run and dates after the target only when the stage must run. The first output is the rule's
-# target, and its recipe ends with $(stamp_done). A stage is defined before the stages that read it.
-# A setting is a variable name, hashed as written so that THREADS never starts a rerun, or a literal
-# NAME=VALUE. The kit, the installed tools and the sign-off installation are not hashed, so remove the
-# stamps folders to redo every stage after updating them.
+# A stage runs when the hashes of its inputs' content and of its settings differ from those stamped after
+# its last successful run, or when an output is missing or differs from its stamp. File dates are never
+# compared, so a build folder restored into a fresh clone of the same commit is used as it stands.
+# $(call stage,STAMP,OUTPUTS,INPUTS,SETTINGS) checks a stage and gives its wanted-hash file, which is dated
+# after the target only when the stage must run. The first output is the target, whose recipe ends with
+# $(stamp_done), and a stage is defined before the stages that read it. A setting is a variable, hashed as
+# written so that THREADS never starts a rerun, or a literal NAME=VALUE. The kit and the installed tools
+# are not hashed, so remove the stamps folders after updating them.
 STAMP = $(PYTHON_EXE) scripts/stamp.py
 STAMPS := $(BUILD)/stamps
 LAYOUT_SETTINGS := LAYOUT PDK_ROOT FLOW_HOME
@@ -122,7 +120,8 @@ $(BUILD)/final.gds: $(call stage,$(STAMPS)/gds,$(BUILD)/final.gds,$(BUILD)/final
 # The functional slow session writes the abstract as well.
 VIEW_NAMES := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_VIEW_CORNERS))
 define view_stage
-$(BUILD)/views/$(DESIGN)_$1.lib: $(call stage,$(STAMPS)/views_$1,$(BUILD)/views/$(DESIGN)_$1.lib $(if $(filter slow_1p08V_125C,$1),$(BUILD)/views/$(DESIGN).lef),\
+$(BUILD)/views/$(DESIGN)_$1.lib: $(call stage,$(STAMPS)/views_$1,\
+	$(BUILD)/views/$(DESIGN)_$1.lib $(if $(filter slow_1p08V_125C,$1),$(BUILD)/views/$(DESIGN).lef),\
 	$(BUILD)/final.odb $(BUILD)/final.spef $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/views.tcl,$(LAYOUT_SETTINGS) VIEW_CORNER VIEW_MODE SDC_CLOCK_DRIVERS=0)
 endef
 $(foreach view,$(VIEW_NAMES),$(eval $(call view_stage,$(view))))
