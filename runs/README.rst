@@ -118,3 +118,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 974,901
+   * - `Content stamps of the flow stages <r14_content_stamps.rst>`_
+     - a232518, 20012e4
+     - views, pair GDS and hand-off folder from empty folders; restored folder up to date
+     - +0.522 (flow)
+     - 0
+     - +0.108 (flow)
+     -
+     - 0 router markers (no deck run)
+     - 974,901
