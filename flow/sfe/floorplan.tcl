@@ -85,18 +85,27 @@ set raw3 [find_macro *u_line_buffer*u_raw3*]
 lassign [macro_size $raw0] raw_width raw_height
 set raw_upper_y [expr {$core_top - $raw_height}]
 set raw_lower_y [expr {$raw_upper_y - $raw_channel - $raw_height}]
-place_macro_at $raw0 $core_left $raw_upper_y R0
-place_macro_at $raw1 [expr {$core_left + $raw_width + $macro_gap}] $raw_upper_y R0
-place_macro_at $raw2 $core_left $raw_lower_y MX
-place_macro_at $raw3 [expr {$core_left + $raw_width + $macro_gap}] $raw_lower_y MX
-
-# Response SRAMs in one row below the raw channel, facing the peak finder
 set response0 [find_macro *u_response_buffer*u_resp0*]
 set response1 [find_macro *u_response_buffer*u_resp1*]
 lassign [macro_size $response0] response_width response_height
+
+# One channel with rows straight through both rows of SRAMs
+# Clock and data nets between the peak finder and the raw channel crossed the SRAM rows through two gaps
+# that did not line up, and the router took some of them round the east end of the rows, 3 mm of wire.
+# The raw SRAMs now end where the response SRAMs do, so the gaps line up, and the channel is wide enough
+# for rows of repeaters between the halos.
+set cross_channel 80.0
+set channel_left [expr {$core_left + $response_width}]
+set channel_right [expr {$channel_left + $cross_channel}]
+place_macro_at $raw0 [expr {$channel_left - $raw_width}] $raw_upper_y R0
+place_macro_at $raw1 $channel_right $raw_upper_y R0
+place_macro_at $raw2 [expr {$channel_left - $raw_width}] $raw_lower_y MX
+place_macro_at $raw3 $channel_right $raw_lower_y MX
+
+# Response SRAMs in one row below the raw channel, facing the peak finder
 set response_y [expr {$raw_lower_y - $macro_gap - $response_height}]
 place_macro_at $response0 $core_left $response_y R0
-place_macro_at $response1 [expr {$core_left + $response_width + $macro_gap}] $response_y R0
+place_macro_at $response1 $channel_right $response_y R0
 
 # Record FIFO above the result pins, facing north to the peak finder, with a channel below it for the
 # result wires
