@@ -49,13 +49,13 @@ $(BUILD)/place.def: $(BUILD)/floorplan.def flow/$(DESIGN)/place.tcl
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Clock trees, timing repair against the built trees
-$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl flow/lib/ties.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
+$(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl flow/lib/ties.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
 
 # Global routing, repair, antennas, detailed routing and fill
-$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl tools/route_repair.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
+$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl tools/route_repair.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log

@@ -19,6 +19,22 @@ retie_constants 20.0
 detailed_placement
 global_connect
 
+# Split the clock trees at the response SRAM row
+# The row spans 84% of the core's width, and the raw SRAMs and the registers that they feed lie above it.
+# The tree builder sees no macros, and its nets across the row took up to 1.4 mm of wire round them, which
+# broke the clock slew limit at the slow corner. Each gate with registers on both sides gets a copy on the
+# far side, and each clock reaches everything above the row through one buffer in the row's gap.
+source flow/lib/clock_gates.tcl
+set response_row [widest_macro_row]
+puts "flow: response row from [lindex $response_row 0] to [lindex $response_row 1] um, gap at [lindex $response_row 2] um"
+set split [split_clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1} $response_row 8]
+puts "flow: $split clock gates split at the row"
+foreach clock_port {clk ring_clk} {
+    cross_clock_at_gap $clock_port $response_row sg13g2_buf_16
+}
+detailed_placement
+global_connect
+
 # Clock pin slew limit for the tree and every later repair
 # Sign-off holds register clock pins to 150 ps at the typical corner, and the Liberty alone allows far more.
 set_max_transition 0.12 -clock_path [all_clocks]
@@ -32,9 +48,8 @@ report_clock_latency -digits 3
 report_clock_skew -digits 3
 
 # Widen and space the trunk nets on Metal3 to Metal5
-# Trunk nets, which drive tree cells only, span hundreds of microns, and those of the filter's gate cross the
-# response and raw SRAM rows through the gaps between them (880 um of wire for a 430 um span). Double width
-# halves their resistance and double spacing their coupling.
+# Trunk nets, which drive tree cells only, span hundreds of microns. Double width halves their resistance
+# and double spacing their coupling.
 create_ndr -name clock_trunk -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
 set tree_cells [get_cells clkbuf_*]
 set trunk 0
@@ -49,8 +64,8 @@ foreach cell $tree_cells {
 puts "flow: $trunk clock trunk nets on the wide rule"
 
 # Size the tree's drivers for the slow corner
-# The tree is built on nominal wire values, and routed trunks at the slow corner read up to 0.129 ns at
-# buffer inputs. Drivers whose loads read over 0.09 ns here are raised one size.
+# The tree is built on nominal wire values, and routed trunks read up to 0.129 ns at buffer inputs at the
+# slow corner. Drivers whose loads read over 0.09 ns here are raised one size.
 source flow/lib/clock_tree.tcl
 estimate_parasitics -placement
 foreach round {1 2 3} {

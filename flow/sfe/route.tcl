@@ -28,8 +28,8 @@ estimate_parasitics -global_routing
 report_stage_timing global_route
 
 # Size the tree's drivers again on the routed estimates
-# Trunks that cross the SRAM rows detour through the gaps between the macros, which the placement estimate
-# misses: one such net of 430 um span took 880 um of wire. Drivers whose loads read over 0.10 ns are raised.
+# Routes round macros and congestion are longer than the placement estimate that the tree was sized on.
+# Drivers whose loads read over 0.10 ns are raised.
 source flow/lib/clock_tree.tcl
 foreach round {1 2} {
     global_route -start_incremental
