@@ -250,11 +250,21 @@ leaves. Every macro has its pins on one long edge, so each faces its logic:
 * The filter and patch logic lie east of the raw channel, where the window leaves it.
 * The two response SRAMs sit in one row below the raw macros with pins facing south,
   with the response registers and the peak finder beneath them.
+* One channel, 80 um wide, runs straight through the raw and response rows, between
+  the west and east macros of each row. The raw SRAMs end where the response SRAMs do,
+  so the gaps line up, and the 40 um between the halos holds rows of cells.
 * The record FIFO sits at the south edge with its pins facing north, between the peak
   finder and the result pins, with the extractor and result multiplexer beside it.
 * The south edge carries the three streams in the distributor's order, then clocks,
   resets and scan. The east and west edges carry the halo and ring pins at matching
   offsets in the southern half, where no macro blocks the edge.
+
+The channel is where clock and data nets cross the SRAM rows. With two 20 um gaps
+that did not line up, a net between the peak finder and the raw channel took both gaps
+and the halo between the rows, up to 1 mm of wire for a span of 300 um, and some nets
+went round the east end of the rows, 3 mm with a repeater beside the east edge. A
+20 um gap holds no cells, so no repeater could stand on such a crossing. The west end
+of the raw rows, 188 um, is rows of cells that the raw channel reaches.
 
 The port registers stand at their pins. A port register is one that an input reaches,
 or that drives an output, through buffers alone: every halo and ring register, the
@@ -288,23 +298,44 @@ Clocks
 ------
 
 Both clocks enter at the south edge, ``clk`` at x = 1,477 um and ``ring_clk`` at
-x = 1,489 um, each into a buffer of its own tree. The compute tree runs its trunk north
-from the pin to the macro rows, where it branches along the record FIFO, below the
-response row and, through the gaps between the macros, into the raw channel. The
-seven clock gates (window, filter, two patch entries, the extractor's pipeline and
-weights, and the active register set) each start a subtree of their own, which the
-tree builder balances against the ungated branches. The ring tree serves the ring
-node and the programmed registers.
+x = 1,489 um, each into a buffer of its own tree. The seven clock gates (window,
+filter, two patch entries, the extractor's pipeline and weights, and the active
+register set) each start a subtree of their own, which the tree builder balances
+against the ungated branches. The ring tree serves the ring node and the programmed
+registers.
+
+The trees are split at the response row before they are built, because the tree
+builder sees no macros. A net that it drew across the row was routed round the
+macros, and the longest such nets broke the slew limit at the slow corner from drivers
+already at the largest size. Three ways were weighed:
+
+* Gates split by region in the RTL. Which registers lie above the row follows from
+  placement, not from the design's structure, so the split is made on the placed
+  netlist instead, where it follows the registers wherever they land.
+* A trunk over the macros on TopMetal1 under its own rule. It needs via stacks down
+  to the cells beside the macros at each end, and a wider trunk rule on Metal3 to
+  Metal5 had already overflowed global routing, so it was not tried.
+* A planned crossing with repeaters on rows. This needs rows on the crossing, which
+  the aligned channel gives.
+
+The flow uses the last, with the gates split on the placed netlist. Each gate whose
+registers lie on both sides of the row keeps those on its own side, and a copy of it,
+on the same inputs and placed among the others, takes the rest. Each clock then
+reaches every load above the row, registers, SRAM clock pins and gate copies alike,
+through one ``sg13g2_buf_16`` placed in the channel at the middle of the response row.
+Its input is the clock's only load above the row, so exactly one net of each clock
+crosses, straight up the channel, and every gated subtree lies on one side. The copies
+are instances of the same clock gate cell on the same enable and test inputs, so every
+register keeps its clock function, which sign-off's equivalence check proves on the
+final netlist.
 
 The SRAM clock pins are sinks of the compute tree like any register, so each macro is
 clocked at about the time of the read registers that take its data. Leaves drive at
-most eight sinks within 60 um, so that no leaf reaches across a macro row. Trunk nets,
-which drive tree cells only, run at double width and spacing on Metal3 to Metal5.
-Because the tree is built on nominal wire values, every tree driver whose loads read
-over 0.09 ns at the slow corner after the tree is built, and over 0.10 ns on the global
-routes, is raised one size. The second pass sees the detours that trunks crossing the
-SRAM rows take through the gaps between the macros, which the placement estimate
-misses.
+most eight sinks within 60 um. Trunk nets, which drive tree cells only, run at double
+width and spacing on Metal3 to Metal5. Because the tree is built on nominal wire
+values, every tree driver whose loads read over 0.09 ns at the slow corner after the
+tree is built, and over 0.10 ns on the global routes, is raised one size. A tree pin
+that still reads over the limit on the routed layout is mended by the ECO stage.
 
 The port budgets count from the mean clock arrival at the registers. At the slow
 corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after the
