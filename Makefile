@@ -12,13 +12,14 @@ PYTHON_EXE ?= python3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan place cts route final gds views check-floorplan early equivalence clean-flow
+.PHONY: synth floorplan place cts route eco final gds views check-floorplan early equivalence clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -55,13 +56,19 @@ $(BUILD)/cts.def: $(BUILD)/place.def flow/$(DESIGN)/clock.tcl flow/lib/ties.tcl 
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
 
 # Global routing, repair, antennas, detailed routing and fill
-$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl tools/route_repair.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
+$(BUILD)/route.def: $(BUILD)/cts.def flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
 
+# Repair on extracted wires and fixes at sign-off's wire values, with the changed nets routed again
+$(BUILD)/eco.def: $(BUILD)/route.def flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl tools/eco_repair.tcl flow/lib/scan_out.tcl
+	@echo "eco: $(DESIGN) into $(BUILD)"
+	$(LAYOUT) flow/$(DESIGN)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
+	@grep -h '^eco: $(DESIGN) ' $(BUILD)/eco.log
+
 # Final database, netlists, constraints, parasitics and timing
-$(BUILD)/final.def: $(BUILD)/route.def flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl
+$(BUILD)/final.def: $(BUILD)/eco.def flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS' $(BUILD)/final.log
@@ -175,11 +182,12 @@ reset-x:
 STRIPE_GDS ?= build/sfe/final.gds
 PAIR_LAYOUT = FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT)
 
-.PHONY: place-pair cts-pair route-pair final-pair gds-pair check-tm2
+.PHONY: place-pair cts-pair route-pair eco-pair final-pair gds-pair check-tm2
 
 place-pair: $(PAIR_BUILD)/place.def
 cts-pair: $(PAIR_BUILD)/cts.def
 route-pair: $(PAIR_BUILD)/route.def
+eco-pair: $(PAIR_BUILD)/eco.def
 final-pair: $(PAIR_BUILD)/final.def
 gds-pair: $(PAIR_BUILD)/final.gds
 
@@ -196,13 +204,19 @@ $(PAIR_BUILD)/cts.def: $(PAIR_BUILD)/place.def flow/sfe_pair/clock.tcl
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|CTS-0901' $(PAIR_BUILD)/cts.log
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
-$(PAIR_BUILD)/route.def: $(PAIR_BUILD)/cts.def flow/sfe_pair/route.tcl tools/route_repair.tcl
+$(PAIR_BUILD)/route.def: $(PAIR_BUILD)/cts.def flow/sfe_pair/route.tcl tools/eco_repair.tcl
 	@echo "route: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log
 
+# Fixes at sign-off's wire values, with the changed nets routed again
+$(PAIR_BUILD)/eco.def: $(PAIR_BUILD)/route.def flow/sfe_pair/eco.tcl flow/lib/eco.tcl
+	@echo "eco: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/eco.tcl > $(PAIR_BUILD)/eco.log 2>&1 || (tail -20 $(PAIR_BUILD)/eco.log; false)
+	@grep -h '^eco: sfe_pair ' $(PAIR_BUILD)/eco.log
+
 # Final database, netlists, constraints, parasitics and timing
-$(PAIR_BUILD)/final.def: $(PAIR_BUILD)/route.def flow/sfe_pair/finish.tcl
+$(PAIR_BUILD)/final.def: $(PAIR_BUILD)/eco.def flow/sfe_pair/finish.tcl
 	@echo "final: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/finish.tcl > $(PAIR_BUILD)/final.log 2>&1 || (tail -20 $(PAIR_BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes' $(PAIR_BUILD)/final.log

@@ -3,7 +3,7 @@
 source flow/sfe/setup.tcl
 
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage eco {slow fast}
 
 # Save the layout before extraction
 # Extraction drops the router's patches from the database, so the final DEF and ODB are written first.

@@ -68,12 +68,7 @@ global_connect
 save_stage groute
 
 # Route in detail
-set_thread_count 8
 detailed_route -output_drc $build/reports/route_drc.rpt
-
-# Repair on extracted wires, by the router's own step
-source $::env(ROUTE_REPAIR)
-set_thread_count 4
 
 # Fill the rows without decap, whose Metal1 breaks a spacing rule next to wires
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -131,12 +131,12 @@ global_connect
 save_stage groute
 
 # Route in detail
-set_thread_count 8
 detailed_route -output_drc $build/reports/route_drc.rpt
 
 # Repair on extracted wires, by the router's own step
-source $::env(ROUTE_REPAIR)
-set_thread_count 4
+# It stays in this stage, unlike the block's, so that the check below that the router left every link
+# unwired also covers the repair's routing.
+source $::env(ECO_REPAIR)
 
 # Join each link between the stripes with a wire along its two touching pins
 # The router takes touching pins as connected and leaves these nets unwired, and extraction then gives them

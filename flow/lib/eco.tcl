@@ -1,0 +1,426 @@
+# Engineering change steps on a routed database
+
+# Wire capacitance of each corner against the nominal extraction
+# Sign-off extracts its slow corner with maximum RC and its fast corner with minimum RC, 12% over and under
+# nominal, as the clock check scales it too.
+set eco_wire_capacitance {slow 1.12 fast 0.88}
+set eco_folder $build/eco
+set eco_changes {inserted {} resized {} moved {} removed {} nets {}}
+set eco_rounds 0
+set eco_design_violators -1
+
+# Clock tree pins are fixed from 3 ps under the limit
+# A first version fixed pins over the limit alone, and its buffer among far loads ended at 0.1200 ns, with
+# nothing in hand against the wires that later rounds and fill lay beside it.
+set eco_clock_slew_margin 0.003
+
+# Extract the routed nets and time each corner with its sign-off wire values
+proc eco_extract {} {
+    file mkdir $::eco_folder
+    extract_parasitics -for_timing
+    write_spef $::eco_folder/nominal.spef
+    set channel [open $::eco_folder/nominal.spef]
+    set text [read $channel]
+    close $channel
+    dict for {corner factor} $::eco_wire_capacitance {
+        set scaled $text
+        if {[regsub -all -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $factor PF" scaled] != 1} {
+            error "eco: $::eco_folder/nominal.spef has no single '*C_UNIT 1 PF' line"
+        }
+        set channel [open $::eco_folder/$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $::eco_folder/$corner.spef
+    }
+}
+
+# Pins of the clock trees, from each clock's source through buffers, inverters and gates to the sinks
+proc clock_tree_pins {} {
+    set seen [dict create]
+    set drivers {}
+    foreach clock [all_clocks] {
+        lappend drivers {*}[get_property $clock sources]
+    }
+    while {[llength $drivers]} {
+        set drivers [lassign $drivers driver]
+        if {[dict exists $seen [get_full_name $driver]]} continue
+        dict set seen [get_full_name $driver] $driver
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+            if {[dict exists $seen [get_full_name $load]]} continue
+            dict set seen [get_full_name $load] $load
+            if {[get_property $load is_register_clock]} continue
+            foreach output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"] {
+                if {[llength [get_property $output clocks]]} {
+                    lappend drivers $output
+                }
+            }
+        }
+    }
+    return [dict values $seen]
+}
+
+# Tree pins over the clock path limit, worst first, as {slew name} pairs
+proc clock_slew_violators {limit} {
+    set over {}
+    foreach pin [clock_tree_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            lappend over [list $slew [get_full_name $pin]]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $over]
+}
+
+# Figures that the change list gives before and after
+proc eco_figures {limit} {
+    set worst 0.0
+    set worst_pin none
+    set over 0
+    foreach pin [clock_tree_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $limit} {
+            incr over
+        }
+    }
+    return [dict create \
+        setup [sta::worst_slack -max] \
+        setup_endpoints [sta::endpoint_violation_count max] \
+        hold [sta::worst_slack -min] \
+        hold_endpoints [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count] \
+        clock_slew $worst \
+        clock_slew_pin $worst_pin \
+        clock_over $over]
+}
+
+proc figure_text {figures} {
+    dict with figures {
+        return "setup [format %+.3f $setup] ns ($setup_endpoints failing), hold [format %+.3f $hold] ns\
+            ($hold_endpoints failing), slew $slew, capacitance $capacitance, fanout $fanout violators,\
+            clock tree slew [format %.4f $clock_slew] ns ($clock_over over)"
+    }
+}
+
+# Placement and connections of every cell, to tell what an edit changed
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+    }
+    return $cells
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# Compare the cells with a snapshot and add the differences to the change list
+proc eco_record {before} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set nets {}
+    set seen [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isFiller]} continue
+        lassign [$inst getLocation] x y
+        set place "[expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+        if {![dict exists $before $name]} {
+            dict lappend ::eco_changes inserted "$name $master $place"
+            lappend nets {*}[signal_nets $inst]
+            continue
+        }
+        dict set seen $name 1
+        lassign [dict get $before $name] old_master old_x old_y
+        if {$old_master ne $master} {
+            dict lappend ::eco_changes resized "$name $old_master $master"
+            lappend nets {*}[signal_nets $inst]
+        }
+        if {$old_x != $x || $old_y != $y} {
+            dict lappend ::eco_changes moved "$name $master\
+                [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $place"
+            lappend nets {*}[signal_nets $inst]
+        }
+    }
+    dict for {name cell} $before {
+        if {![dict exists $seen $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
+            dict lappend ::eco_changes removed "$name [lindex $cell 0]"
+            lappend nets {*}[lindex $cell 3]
+        }
+    }
+    set nets [lsort -unique $nets]
+    dict set ::eco_changes nets [lsort -unique [concat [dict get $::eco_changes nets] $nets]]
+    return $nets
+}
+
+# Legalize the new and resized cells around the others, and route the nets that changed
+# Cells that the edit left alone are locked while the legalizer runs, so that only new, resized and moved
+# cells take new places.
+proc eco_route {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set nets [eco_record $before]
+    set rerouted 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "flow: eco round $::eco_rounds reroutes $rerouted nets"
+    global_route -end_incremental
+    detailed_route -output_drc $::build/reports/eco_drc.rpt
+}
+
+# Size a tree driver up, or give the far loads of a driver at the largest size a buffer of their own
+# A buffer among the far loads takes their pins off the long wire. Where that is not enough, because the
+# wire itself loads the driver, the buffer is moved next to the driver and sized up, so that it drives the
+# long wire alone. Nets are chosen from the slews before any edit, since an edit leaves stale slews behind.
+proc fix_clock_tree_slew {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set limit [expr {$limit - $::eco_clock_slew_margin}]
+    set targets [dict create]
+    foreach entry [clock_slew_violators $limit] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $entry 1]]]
+        if {[llength $net] != 1 || [dict exists $targets [get_full_name $net]]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set far {}
+        foreach load $loads {
+            if {[get_property $load slew_max] > $limit} {
+                lappend far $load
+            }
+        }
+        dict set targets [get_full_name $net] [list $driver $loads $far]
+    }
+
+    set edits 0
+    dict for {name target} $targets {
+        lassign $target driver loads far
+        set cell [$driver instance]
+        set master [get_property $cell ref_name]
+        set driver_inst [$block findInst [get_full_name $cell]]
+
+        # Size the driver up to the smallest size whose loads read under the limit on the same wires
+        if {[regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size] && $size < 16} {
+            set pins [lmap pin [concat $driver $loads] {get_full_name $pin}]
+            foreach larger {2 4 8 16} {
+                if {$larger <= $size} continue
+                replace_cell $cell $family$larger
+                set worst 0.0
+                foreach pin $pins {
+                    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+                }
+                if {$worst <= $limit} break
+            }
+            puts "flow: eco sized [get_full_name $cell] from $master to $family$larger, [format %.4f $worst] ns at its loads"
+            incr edits
+            continue
+        }
+
+        # Move a buffer of an earlier round next to its driver
+        set moved 0
+        foreach load $far {
+            set inst [$block findInst [get_full_name [$load instance]]]
+            if {[string match eco_clkbuf* [$inst getName]]} {
+                $inst setLocation {*}[$driver_inst getLocation]
+                if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+                    replace_cell [$load instance] sg13g2_buf_16
+                }
+                puts "flow: eco moved [$inst getName] next to [$driver_inst getName]"
+                incr moved
+            }
+        }
+        if {$moved || ![llength $far]} {
+            incr edits $moved
+            continue
+        }
+
+        # Buffer the far loads, with those within a leaf's reach of them
+        set reach [expr {60 * $dbu}]
+        set group {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [[$block findInst [get_full_name [$load instance]]] getLocation] x y
+            foreach over $far {
+                lassign [[$block findInst [get_full_name [$over instance]]] getLocation] far_x far_y
+                if {abs($x - $far_x) + abs($y - $far_y) <= $reach} {
+                    lappend group $load
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    break
+                }
+            }
+        }
+        set x [expr {$sum_x / [llength $group] / $dbu}]
+        set y [expr {$sum_y / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [list $x $y] \
+            -buffer_name eco_clkbuf -net_name eco_clknet
+        puts "flow: eco buffered [llength $group] far loads of $name at ([format %.1f $x], [format %.1f $y]) um"
+        incr edits
+    }
+    return $edits
+}
+
+# One round of fixes at sign-off's wire values, routed; returns the number of kinds of fix made
+proc eco_round {limit} {
+    set figures [eco_figures $limit]
+    set design_violators [expr {[dict get $figures slew] - [dict get $figures clock_over]
+        + [dict get $figures capacitance] + [dict get $figures fanout]}]
+    set wanted {}
+    if {$design_violators > 0 && ($::eco_design_violators < 0 || $design_violators < $::eco_design_violators)} {
+        lappend wanted design
+        set ::eco_design_violators $design_violators
+    }
+    if {[dict get $figures setup] < 0} {
+        lappend wanted setup
+    }
+    if {[dict get $figures hold] < 0} {
+        lappend wanted hold
+    }
+    if {[llength [clock_slew_violators [expr {$limit - $::eco_clock_slew_margin}]]]} {
+        lappend wanted clock
+    }
+    if {![llength $wanted]} {
+        return 0
+    }
+    incr ::eco_rounds
+    puts "flow: eco round $::eco_rounds repairs [join $wanted {, }]"
+
+    # Edit with the routes open
+    remove_fillers
+    set before [eco_snapshot]
+    global_route -start_incremental
+    if {"design" in $wanted} {
+        repair_design
+    }
+    if {"setup" in $wanted} {
+        repair_timing -setup
+    }
+    if {"hold" in $wanted} {
+        repair_timing -hold
+    }
+    if {"clock" in $wanted} {
+        fix_clock_tree_slew $limit
+    }
+    eco_route $before
+    fill_rows
+    eco_extract
+    return [llength $wanted]
+}
+
+# Fill the rows without decap, whose Metal1 breaks a spacing rule next to wires
+proc fill_rows {} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
+# Check rules and antennas of the routed result
+proc eco_checks {} {
+    check_placement
+    detailed_route -check_only -output_drc $::build/reports/eco_check.rpt
+    set report [open $::build/reports/eco_check.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $::build/reports/eco_antenna.rpt]
+    return [list $markers $antennas]
+}
+
+# Write the change list with the figures before and after
+proc write_eco_changes {before after markers antennas} {
+    set out [open $::build/reports/eco_changes.txt w]
+    puts $out "design $::design"
+    puts $out "rounds $::eco_rounds"
+    puts $out "router_markers $markers"
+    puts $out "antenna_violations $antennas"
+    puts $out ""
+    puts $out [format "%-22s %14s %14s" figure before after]
+    foreach {key label} {setup setup_wns_ns setup_endpoints setup_failing hold hold_wns_ns hold_endpoints hold_failing
+                         slew slew_violators capacitance capacitance_violators fanout fanout_violators
+                         clock_slew clock_tree_slew_ns clock_over clock_tree_pins_over} {
+        set old [dict get $before $key]
+        set new [dict get $after $key]
+        if {$key in {setup hold}} {
+            set old [format %+.4f $old]
+            set new [format %+.4f $new]
+        } elseif {$key eq "clock_slew"} {
+            set old [format %.4f $old]
+            set new [format %.4f $new]
+        }
+        puts $out [format "%-22s %14s %14s" $label $old $new]
+    }
+    puts $out "worst_clock_tree_pin   [dict get $before clock_slew_pin] [dict get $after clock_slew_pin]"
+    puts $out ""
+    foreach kind {inserted resized moved removed} {
+        foreach line [dict get $::eco_changes $kind] {
+            puts $out "$kind $line"
+        }
+    }
+    foreach net [dict get $::eco_changes nets] {
+        puts $out "rerouted $net"
+    }
+    close $out
+}
+
+proc eco_summary {before after markers antennas} {
+    set counts {}
+    foreach kind {inserted resized moved removed} {
+        lappend counts "[llength [dict get $::eco_changes $kind]] $kind"
+    }
+    set checks "$markers router markers, $antennas antenna violations"
+    if {$::eco_rounds == 0 && ![llength [dict get $::eco_changes nets]]} {
+        puts "eco: $::design needs no fix, [figure_text $before], $checks"
+        return
+    }
+    set figures {}
+    foreach {key label} {setup setup hold hold} {
+        lappend figures "$label [format %+.3f [dict get $before $key]] to [format %+.3f [dict get $after $key]] ns"
+    }
+    foreach {key label} {slew slew capacitance capacitance fanout fanout} {
+        lappend figures "$label violators [dict get $before $key] to [dict get $after $key]"
+    }
+    lappend figures "clock tree slew [format %.4f [dict get $before clock_slew]] to\
+        [format %.4f [dict get $after clock_slew]] ns ([dict get $before clock_over] to [dict get $after clock_over] over)"
+    puts "eco: $::design [join $figures {, }], [join $counts {, }] cells, [llength [dict get $::eco_changes nets]]\
+        nets rerouted, $checks"
+}

@@ -1,0 +1,46 @@
+# Engineering change on extracted wires
+
+source flow/sfe/setup.tcl
+
+set ::clock_tree_built 1
+load_stage route {slow fast}
+source flow/lib/scan_out.tcl
+free_scan_outputs scan_en
+source flow/lib/eco.tcl
+
+# Limits and layers as in routing
+set_max_transition 0.9 [current_design]
+set_max_transition 0.12 -clock_path [all_clocks]
+set clock_slew_limit 0.12
+set signal_layers Metal2-TopMetal1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Read the routed block as sign-off will
+eco_extract
+set before [eco_figures $clock_slew_limit]
+puts "flow: eco read [figure_text $before]"
+
+# Repair on extracted wires, by the router's own step
+remove_fillers
+set cells [eco_snapshot]
+source $::env(ECO_REPAIR)
+eco_record $cells
+fill_rows
+eco_extract
+puts "flow: eco after the router's repair [figure_text [eco_figures $clock_slew_limit]]"
+
+# Fix what the sign-off wire values still show, up to three rounds
+foreach round {1 2 3} {
+    if {![eco_round $clock_slew_limit]} break
+}
+set after [eco_figures $clock_slew_limit]
+
+# Check, save and list the changes
+lassign [eco_checks] markers antennas
+save_stage eco
+report_stage_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/eco.timing.txt
+write_eco_changes $before $after $markers $antennas
+eco_summary $before $after $markers $antennas
