@@ -14,8 +14,5 @@ EQUIVALENCE_RUN = tools/eqcheck.sh
 # Synthesis of the pair, each stripe a black box
 SYNTHESIZE_PAIR = gatesyn tools/synth_pair.tcl
 
-# Repair after detailed routing, which the route script sources
-export ROUTE_REPAIR = tools/route_repair.tcl
-
 # Repair on extracted wires, which the block's change stage and the pair's route script source
 export ECO_REPAIR = tools/eco_repair.tcl
