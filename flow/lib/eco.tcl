@@ -303,14 +303,13 @@ proc fix_clock_tree_slew {limit} {
 }
 
 # One round of fixes at sign-off's wire values, routed; returns the number of kinds of fix made
-proc eco_round {limit} {
+proc eco_round {limit {kinds {design setup hold clock}}} {
     set figures [eco_figures $limit]
     set design_violators [expr {[dict get $figures slew] - [dict get $figures clock_over]
         + [dict get $figures capacitance] + [dict get $figures fanout]}]
     set wanted {}
     if {$design_violators > 0 && ($::eco_design_violators < 0 || $design_violators < $::eco_design_violators)} {
         lappend wanted design
-        set ::eco_design_violators $design_violators
     }
     if {[dict get $figures setup] < 0} {
         lappend wanted setup
@@ -321,8 +320,18 @@ proc eco_round {limit} {
     if {[llength [clock_slew_violators [expr {$limit - $::eco_clock_slew_margin}]]]} {
         lappend wanted clock
     }
+    set chosen {}
+    foreach kind $wanted {
+        if {$kind in $kinds} {
+            lappend chosen $kind
+        }
+    }
+    set wanted $chosen
     if {![llength $wanted]} {
         return 0
+    }
+    if {"design" in $wanted} {
+        set ::eco_design_violators $design_violators
     }
     incr ::eco_rounds
     puts "flow: eco round $::eco_rounds repairs [join $wanted {, }]"
@@ -346,6 +355,7 @@ proc eco_round {limit} {
     eco_route $before
     fill_rows
     eco_extract
+    puts "flow: eco round $::eco_rounds reads [figure_text [eco_figures $limit]]"
     return [llength $wanted]
 }
 

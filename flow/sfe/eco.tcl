@@ -22,6 +22,13 @@ eco_extract
 set before [eco_figures $clock_slew_limit]
 puts "flow: eco read [figure_text $before]"
 
+# Fix the clock trees first where a pin is over the limit
+# Hold repair against a tree that is still too slow pads paths that the fixed tree no longer needs: a
+# driver planted at the smallest size cost 610 hold buffers when the router's repair ran first.
+if {[dict get $before clock_over] > 0} {
+    eco_round $clock_slew_limit clock
+}
+
 # Repair on extracted wires, by the router's own step
 remove_fillers
 set cells [eco_snapshot]
