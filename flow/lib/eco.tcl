@@ -226,10 +226,12 @@ proc fix_clock_tree_slew {limit} {
         set loads [get_pins -of_objects $net -filter "direction == input"]
         set far {}
         foreach load $loads {
-            if {[get_property $load slew_max] > $limit} {
-                lappend far $load
+            set slew [get_property $load slew_max]
+            if {$slew > $limit} {
+                lappend far [list $slew $load]
             }
         }
+        set far [lmap entry [lsort -real -decreasing -index 0 $far] {lindex $entry 1}]
         dict set targets [get_full_name $net] [list $driver $loads $far]
     }
 
@@ -275,21 +277,20 @@ proc fix_clock_tree_slew {limit} {
             continue
         }
 
-        # Buffer the far loads, with those within a leaf's reach of them
+        # Buffer the worst load, with the loads within a leaf's reach of it
+        # One group a net and round keeps the other loads on the driver, so that a net whose loads all read
+        # over the limit gets no repeater in front of its whole subtree.
         set reach [expr {60 * $dbu}]
+        lassign [[$block findInst [get_full_name [[lindex $far 0] instance]]] getLocation] far_x far_y
         set group {}
         set sum_x 0.0
         set sum_y 0.0
         foreach load $loads {
             lassign [[$block findInst [get_full_name [$load instance]]] getLocation] x y
-            foreach over $far {
-                lassign [[$block findInst [get_full_name [$over instance]]] getLocation] far_x far_y
-                if {abs($x - $far_x) + abs($y - $far_y) <= $reach} {
-                    lappend group $load
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    break
-                }
+            if {abs($x - $far_x) + abs($y - $far_y) <= $reach} {
+                lappend group $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
             }
         }
         set x [expr {$sum_x / [llength $group] / $dbu}]
