@@ -329,10 +329,76 @@ that check on the layout of the run record "Clock tree slew at maximum RC and th
 tree", and the port skew from sign-off's timing group in the same run. The port register
 arrivals come from the run record "Port registers at their pins and clock tree slew".
 
-The tree slew target is not met at the slow corner. The three pins over it hang on two
-nets of the filter's gated subtree whose drivers, already at the largest size, reach
-loads across the raw and response SRAM rows. With nominal wires the same layout reads
-0.1149 ns.
+On that layout the tree slew target is not met at the slow corner. The three pins over
+it hang on two nets of the filter's gated subtree whose drivers, already at the largest
+size, reach loads across the raw and response SRAM rows. With nominal wires the same
+layout reads 0.1149 ns.
+
+The change stage now fixes such pins after routing (see Repairs). On the layout of the
+run record "Change stage after routing" the clock check reads 0.1083 ns at worst, with 0
+pins over the limit. The buffers that the stage adds are not balanced against the rest
+of the tree, so the insertion delay of ``clk`` there is 1.484 to 1.906 ns and its skew
+0.422 ns at the slow corner.
+
+Repairs
+-------
+
+Each stage of the layout repairs what its own estimate of the wires shows, and the change
+stage (ECO) after routing makes the last fixes on extracted wires.
+
+==============  =========================================  ==========================================
+Stage           Wires it times with                        Repairs
+==============  =========================================  ==========================================
+Placement       placement estimate                         slew, load and fanout, then setup
+Clock tree      placement estimate, trees built            tree drivers one size up while their
+                                                           loads read over 0.09 ns; slew, load and
+                                                           fanout; setup with 0.2 ns and hold with
+                                                           0.1 ns in hand
+Global route    global routes                              tree drivers one size up over 0.10 ns;
+                                                           three rounds of slew and load (20% in
+                                                           hand), setup (0.2 ns) and hold (0.1 ns);
+                                                           antenna diodes with 10% in hand
+ECO             the router's extraction with the kit's     the router's repair on extracted wires:
+                rules, at nominal values                   setup with 0.5 ns, hold with 0.1 ns,
+                                                           slew and load with 20% in hand
+ECO             the same extraction scaled to sign-off's   up to three rounds of whatever still
+                wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup and
+                at slow, 0.88 at fast                      hold with no margin, clock tree slew
+                                                           from 3 ps under its limit
+==============  =========================================  ==========================================
+
+The route stage (``make route``) ends with detailed routing, fill and its checks. The
+change stage (``make eco``) starts from it and writes the ``eco`` stage that the final
+database is taken from. It extracts the routed block, scales the capacitance as sign-off
+does for each corner, and times both corners at once. It then runs the router's repair
+on extracted wires, extracts again and looks at the figures that sign-off and the clock
+check judge: worst setup and hold, the slew, load and fanout violators against the
+limits of the Liberty and the flow (data slew 0.9 ns, clock path slew 0.12 ns), and the
+worst slew at any clock tree pin. Only a figure that fails starts a round.
+
+A round removes the fill, opens the global routes for incremental edits and makes the
+fixes. Tree pins are fixed from 3 ps under the 0.12 ns limit, at their driver. A buffer
+or inverter below the largest size is raised to the smallest size whose loads then read
+under the limit, with the net's extracted wires. A driver already at the largest size
+gets a new buffer on the rows beside its worst load, which takes that load and the loads
+within 60 um of it off the long wire. If the next round still reads the buffer's input
+over the limit, the long wire itself is the load, and the buffer is moved next to the
+driver and sized up, so that it drives the long wire alone. Where the tree is already
+over the limit when the stage starts, a round of tree fixes runs before the router's
+repair, so that hold is not padded against a tree that is about to get faster. New,
+resized and moved cells are then legalized with all other cells locked, the wires of
+every net whose pins changed or moved are removed, and the router routes those nets again
+before the rows are filled.
+
+At the end the stage checks the routing rules and antennas again and writes
+``reports/eco_changes.txt`` in the build folder: each figure before and after, every
+inserted, resized, moved or removed cell and every rerouted net. Its line ``eco:`` in the
+make output gives the same figures in short.
+
+The pair runs the same stage (``make eco-pair``) on its own routed database, without the
+router's repair. The pair keeps that repair in its route stage, ahead of the wires drawn
+along the touching pins of the links between the stripes, so that the route stage's
+check that the router left every link unwired also covers the repair's routing.
 
 Sizes and margins
 -----------------

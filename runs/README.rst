@@ -118,3 +118,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 974,901
+   * - `Change stage after routing <r11_eco_stage.rst>`_
+     - f089366
+     - change stage to views, sign-off's timing, routing and antenna groups, clock check passing
+     - +0.539
+     - 0
+     - +0.106
+     -
+     - 0
+     - 974,763
