@@ -107,22 +107,6 @@ proc figure_text {figures} {
     }
 }
 
-# Placement and connections of every cell, to tell what an edit changed
-proc eco_snapshot {} {
-    set cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set nets {}
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                lappend nets [$net getName]
-            }
-        }
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
-    }
-    return $cells
-}
-
 proc signal_nets {inst} {
     set nets {}
     foreach term [$inst getITerms] {
@@ -132,6 +116,15 @@ proc signal_nets {inst} {
         }
     }
     return $nets
+}
+
+# Placement and connections of every cell, to tell what an edit changed
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [signal_nets $inst]]
+    }
+    return $cells
 }
 
 # Compare the cells with a snapshot and add the differences to the change list
