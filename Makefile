@@ -40,13 +40,14 @@ $1.want: $(foreach input,$3,$(or $(target_of_$(input)),$(input))) FORCE
 		--after $$(sort $$(foreach input,$3,$$(stamp_of_$$(input))))
 endef
 
-.PHONY: synth floorplan place cts route final gds views check-floorplan early equivalence clean-flow
+.PHONY: synth floorplan place cts route eco final gds views check-floorplan early equivalence clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -92,16 +93,23 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl $(ROUTE_REPAIR) flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,\
-	$(LAYOUT_SETTINGS) ROUTE_REPAIR)
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS))
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
 	$(stamp_done)
 
+# Repair on extracted wires and fixes at sign-off's wire values, with the changed nets routed again
+$(BUILD)/eco.def: $(call stage,$(STAMPS)/eco,$(BUILD)/eco.def $(BUILD)/eco.odb,\
+	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(ECO_REPAIR) flow/lib/scan_out.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR)
+	@echo "eco: $(DESIGN) into $(BUILD)"
+	$(LAYOUT) flow/$(DESIGN)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
+	@grep -h '^eco: $(DESIGN) ' $(BUILD)/eco.log
+	$(stamp_done)
+
 # Final database, netlists, constraints, parasitics and timing
 $(BUILD)/final.def: $(call stage,$(STAMPS)/final,$(addprefix $(BUILD)/final,.def .odb .v _power.v .sdc .spef),\
-	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/eco.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS))
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS' $(BUILD)/final.log
@@ -234,11 +242,12 @@ reset-x:
 STRIPE_GDS ?= build/sfe/final.gds
 PAIR_LAYOUT = FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT)
 
-.PHONY: place-pair cts-pair route-pair final-pair gds-pair check-tm2
+.PHONY: place-pair cts-pair route-pair eco-pair final-pair gds-pair check-tm2
 
 place-pair: $(PAIR_BUILD)/place.def
 cts-pair: $(PAIR_BUILD)/cts.def
 route-pair: $(PAIR_BUILD)/route.def
+eco-pair: $(PAIR_BUILD)/eco.def
 final-pair: $(PAIR_BUILD)/final.def
 gds-pair: $(PAIR_BUILD)/final.gds
 
@@ -260,15 +269,23 @@ $(PAIR_BUILD)/cts.def: $(call stage,$(PAIR_STAMPS)/cts,$(PAIR_BUILD)/cts.def $(P
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
 $(PAIR_BUILD)/route.def: $(call stage,$(PAIR_STAMPS)/route,$(PAIR_BUILD)/route.def $(PAIR_BUILD)/route.odb,\
-	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ROUTE_REPAIR) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ROUTE_REPAIR)
+	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ECO_REPAIR) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ECO_REPAIR)
 	@echo "route: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log
 	$(stamp_done)
 
+# Fixes at sign-off's wire values, with the changed nets routed again
+$(PAIR_BUILD)/eco.def: $(call stage,$(PAIR_STAMPS)/eco,$(PAIR_BUILD)/eco.def $(PAIR_BUILD)/eco.odb,\
+	$(PAIR_BUILD)/route.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/eco.tcl flow/lib/eco.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
+	@echo "eco: sfe_pair into $(PAIR_BUILD)"
+	$(PAIR_LAYOUT) flow/sfe_pair/eco.tcl > $(PAIR_BUILD)/eco.log 2>&1 || (tail -20 $(PAIR_BUILD)/eco.log; false)
+	@grep -h '^eco: sfe_pair ' $(PAIR_BUILD)/eco.log
+	$(stamp_done)
+
 # Final database, netlists, constraints, parasitics and timing
 $(PAIR_BUILD)/final.def: $(call stage,$(PAIR_STAMPS)/final,$(addprefix $(PAIR_BUILD)/final,.def .odb .v _power.v .sdc .spef),\
-	$(PAIR_BUILD)/route.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/finish.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
+	$(PAIR_BUILD)/eco.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/finish.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "final: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/finish.tcl > $(PAIR_BUILD)/final.log 2>&1 || (tail -20 $(PAIR_BUILD)/final.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes' $(PAIR_BUILD)/final.log

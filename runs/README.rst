@@ -118,6 +118,25 @@ of each run is in the file named in the first column.
      -
      - 0
      - 974,901
+   * - `Change stage after routing <r11_eco_stage.rst>`_
+     - f089366
+     - change stage to views, sign-off's timing, routing and antenna groups, clock check passing
+     - +0.539
+     - 0
+     - +0.106
+     -
+     - 0
+     - 974,763
+   * - `Clock trees and data nets across the SRAM rows <r12_clock_crossing.rst>`_
+     - f2b2e34, ef8ccd9
+     - channel through the SRAM rows, clock trees split at the response row; clock check
+       passing, sign-off's timing, equivalence, structure and crossings groups
+     - +0.982
+     - 0
+     - +0.118
+     -
+     -
+     -
    * - `Hand-off views and sign-off's parasitics <r13_handoff_views.rst>`_
      - 6acfb27 on the r10 layout
      - hand-off folder with shift views, view check in both modes, parasitics against
