@@ -14,6 +14,9 @@ set eco_design_violators -1
 # nothing in hand against the wires that later rounds and fill lay beside it.
 set eco_clock_slew_margin 0.003
 
+# Hold margin at sign-off's wire values, which a level may raise
+set eco_hold_margin 0.0
+
 # Extract the routed nets and time each corner with its sign-off wire values
 proc eco_extract {} {
     file mkdir $::eco_folder
@@ -308,7 +311,7 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     if {[dict get $figures setup] < 0} {
         lappend wanted setup
     }
-    if {[dict get $figures hold] < 0} {
+    if {[dict get $figures hold] < $::eco_hold_margin} {
         lappend wanted hold
     }
     if {[llength [clock_slew_violators [expr {$limit - $::eco_clock_slew_margin}]]]} {
@@ -341,7 +344,7 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
         repair_timing -setup
     }
     if {"hold" in $wanted} {
-        repair_timing -hold
+        repair_timing -hold -hold_margin $::eco_hold_margin
     }
     if {"clock" in $wanted} {
         fix_clock_tree_slew $limit

@@ -12,6 +12,11 @@ source flow/lib/eco.tcl
 set_max_transition 0.9 [current_design]
 set_max_transition 0.12 -clock_path [all_clocks]
 set clock_slew_limit 0.12
+
+# Hold keeps 0.12 ns at sign-off's wire values
+# The router's repair holds 0.1 ns on its own extraction, and sign-off then read 0.108 ns at a scan hop.
+# Flat timing of the pair reads a block's hold a few ps worse than the block alone.
+set eco_hold_margin 0.12
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
