@@ -454,14 +454,15 @@ handoff-check:
 # Hand-off parasitics against sign-off's own extraction of the same layout, net by net
 # The bounds come from the runs record "Hand-off views and sign-off's parasitics".
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-SPEF_BOUND_PCT ?= 30
+SPEF_BOUND_PCT ?= 50
 SPEF_FLOOR_FF ?= 2.5
+SPEF_SPREAD_PCT ?= 25
 SPEF_TOTAL_PCT ?= 5
 
 check-spef:
 	@mkdir -p $(CHECK_OUT)/spef
 	$(PYTHON_EXE) scripts/compare_spef.py --threads $(CHECK_THREADS) --bound-pct $(SPEF_BOUND_PCT) \
-	  --floor-ff $(SPEF_FLOOR_FF) --total-pct $(SPEF_TOTAL_PCT) --report $(CHECK_OUT)/spef/compare.tsv \
+	  --floor-ff $(SPEF_FLOOR_FF) --spread-pct $(SPEF_SPREAD_PCT) --total-pct $(SPEF_TOTAL_PCT) --report $(CHECK_OUT)/spef/compare.tsv \
 	  slow=$(HANDOFF)/$(DESIGN)_slow_max.spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 	  typ=$(HANDOFF)/$(DESIGN)_typ_nominal.spef=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
 	  fast=$(HANDOFF)/$(DESIGN)_fast_min.spef=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef

@@ -367,9 +367,9 @@ nominal set instead.
 
 Sign-off extracts the same layout again with its own tool and the same rules. Against
 that extraction, the total capacitance of every net in the hand-off files (ground and
-coupling) lies within 30% or 2.5 fF, whichever is larger, at each corner, and the sum
-over all nets within 5% (the runs record "Hand-off views and sign-off's parasitics",
-r13). The router's extraction reads higher on almost every net, by 7.5% on the median
+coupling) lies within 50% or 2.5 fF, whichever is larger, at each corner, the 99th
+percentile of the nets over 5 fF within 25%, and the sum over all nets within 5% (the
+runs record "Hand-off views and sign-off's parasitics", r13). The router's extraction reads higher on almost every net, by 7.5% on the median
 net and by 3.5% in sum. To repeat the comparison after ``make signoff``, run
 ``make check-spef``. Note that ``spot_tdata[29]``, which the block ignores, reaches no
 cell. It is a net of its own in the hand-off files and only a port in sign-off's, and

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--bound-pct", type=float, required=True, help="bound of a net, share of the reference")
     parser.add_argument("--floor-ff", type=float, required=True, help="least bound of a net in fF")
     parser.add_argument("--total-pct", type=float, required=True, help="bound of the sum over all nets")
+    parser.add_argument("--spread-pct", type=float, required=True,
+                        help="bound of the 99th percentile of the nets whose bound is a share")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--report", required=True)
     parser.add_argument("pairs", nargs="+", help="CORNER=CHECKED.spef=REFERENCE.spef")
@@ -203,14 +205,18 @@ def main():
                   f" largest {max(large) * 100:.2f}%")
         print(f"spef: {corner}: sum over all nets {checked_sum / 1000:.3f} pF against {reference_sum / 1000:.3f} pF"
               f" ({total_difference:+.2f}%)")
-        result = "pass" if common and not over and not missing and not total_over else "FAIL"
+        spread_over = bool(large) and percentile(large, 0.99) * 100 > options.spread_pct
+        if spread_over:
+            print(f"spef: {corner}: FAIL  99th percentile of the nets over {share_above:.1f} fF"
+                  f" {percentile(large, 0.99) * 100:.2f}%, bound {options.spread_pct:g}%")
+        result = "pass" if common and not over and not missing and not total_over and not spread_over else "FAIL"
         text = f"{len(common)} nets compared, {over} over the bound, {missing} missing, {excused} excused"
         if worst:
             ratio, net, checked_ff, reference_ff = worst
             text += (f"; worst {net}: {checked_ff:.3f} fF against {reference_ff:.3f} fF"
                      f" ({checked_ff - reference_ff:+.3f} fF, {ratio:.2f} of its bound)")
         print(f"spef: {corner}: {result}  {text}", flush=True)
-        failures += over + missing + int(total_over) + (0 if common else 1)
+        failures += over + missing + int(total_over) + int(spread_over) + (0 if common else 1)
 
     with open(options.report, "w") as report:
         report.write("\t".join(["corner", "net", "checked_ff", "reference_ff", "difference_ff", "difference_pct",
@@ -220,8 +226,8 @@ def main():
     if failures:
         print(f"spef: FAIL, {failures} problems, report {options.report}")
         return 1
-    print(f"spef: PASS, every net within {options.bound_pct:g}% or {options.floor_ff:g} fF and the sum within"
-          f" {options.total_pct:g}%, report {options.report}")
+    print(f"spef: PASS, every net within {options.bound_pct:g}% or {options.floor_ff:g} fF, their 99th percentile"
+          f" within {options.spread_pct:g}% and the sum within {options.total_pct:g}%, report {options.report}")
     return 0
 
 
