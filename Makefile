@@ -93,7 +93,7 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl $(WIRING_CHECK) flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS) WIRING_CHECK)
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
@@ -269,7 +269,7 @@ $(PAIR_BUILD)/cts.def: $(call stage,$(PAIR_STAMPS)/cts,$(PAIR_BUILD)/cts.def $(P
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
 $(PAIR_BUILD)/route.def: $(call stage,$(PAIR_STAMPS)/route,$(PAIR_BUILD)/route.def $(PAIR_BUILD)/route.odb,\
-	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ECO_REPAIR) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ECO_REPAIR)
+	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ECO_REPAIR) $(WIRING_CHECK) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ECO_REPAIR WIRING_CHECK)
 	@echo "route: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log

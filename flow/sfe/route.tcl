@@ -82,5 +82,5 @@ set markers [regexp -all {violation type} [read $report]]
 close $report
 puts "route: $markers router markers"
 check_antennas -report_file $build/reports/antenna.rpt
-check_wiring
+source $::env(WIRING_CHECK)
 save_stage route
