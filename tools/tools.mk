@@ -17,5 +17,5 @@ SYNTHESIZE_PAIR = gatesyn tools/synth_pair.tcl
 # Repair on extracted wires, which the block's change stage and the pair's route script source
 export ECO_REPAIR = tools/eco_repair.tcl
 
-# Check of each net's metal after routing, which the route scripts source
-export WIRING_CHECK = tools/wiring_check.tcl
+# Extraction and routing checks by the router's own commands, which every layout script sources
+export LAYOUT_STEPS = tools/layout_steps.tcl

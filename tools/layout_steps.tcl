@@ -1,0 +1,26 @@
+# Layout steps with the router's own commands
+
+# Extract the routed nets with the kit's rules and hand them to the timer
+proc extract_for_timing {} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+    extract_parasitics -for_timing
+}
+
+# Check the routed layout against the technology rules and count the router's markers
+proc count_rule_markers {report_file} {
+    detailed_route -check_only -output_drc $report_file
+    set report [open $report_file]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    return $markers
+}
+
+# Stop on any open, dead end, ring or joint in the metal
+# The rule check sees spacing and width, not how the metal of a net joins up.
+proc check_net_metal {} {
+    set faults [check_wiring]
+    puts "route: $faults wiring faults"
+    if {$faults > 0} {
+        error "route: $faults wiring faults"
+    }
+}
