@@ -7,7 +7,7 @@ BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(DESIGN).json'))['files']))")
 SDC := constraints/$(DESIGN).sdc
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
-BLOCK_SETUP := flow/$(DESIGN)/setup.tcl flow/lib/flow.tcl
+BLOCK_SETUP := flow/$(DESIGN)/setup.tcl flow/lib/flow.tcl $(LAYOUT_STEPS)
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 PYTHON_EXE ?= python3
 
@@ -93,7 +93,7 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl $(WIRING_CHECK) flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS) WIRING_CHECK)
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS))
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
@@ -170,7 +170,7 @@ PAIR_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open
 PAIR_SDC := constraints/sfe_pair.sdc
 STRIPE_VIEWS ?= build/sfe/views
 PAIR_STAMPS := $(PAIR_BUILD)/stamps
-PAIR_SETUP := flow/sfe_pair/setup.tcl flow/lib/flow.tcl
+PAIR_SETUP := flow/sfe_pair/setup.tcl flow/lib/flow.tcl $(LAYOUT_STEPS)
 STRIPE_SLOW := $(STRIPE_VIEWS)/sfe.lef $(STRIPE_VIEWS)/sfe_slow_1p08V_125C.lib
 STRIPE_CORNERS := $(STRIPE_SLOW) $(STRIPE_VIEWS)/sfe_fast_1p32V_m40C.lib
 
@@ -269,7 +269,7 @@ $(PAIR_BUILD)/cts.def: $(call stage,$(PAIR_STAMPS)/cts,$(PAIR_BUILD)/cts.def $(P
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
 $(PAIR_BUILD)/route.def: $(call stage,$(PAIR_STAMPS)/route,$(PAIR_BUILD)/route.def $(PAIR_BUILD)/route.odb,\
-	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ECO_REPAIR) $(WIRING_CHECK) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ECO_REPAIR WIRING_CHECK)
+	$(PAIR_BUILD)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/route.tcl $(ECO_REPAIR) $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT ECO_REPAIR)
 	@echo "route: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/route.tcl > $(PAIR_BUILD)/route.log 2>&1 || (tail -20 $(PAIR_BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log

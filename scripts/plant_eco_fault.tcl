@@ -17,8 +17,7 @@ read_db $source_build/$source_stage.odb
 set_layout_timing
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 set block [ord::get_db_block]
 
 # Pick the largest clock tree buffer, the one with the most loads among them
@@ -92,7 +91,7 @@ global_connect
 check_placement
 
 # Time the faults on the new wires
-extract_parasitics -for_timing
+extract_for_timing
 puts "plant: now [format %.4f [get_property [get_pins $driver_name/X] slew_max]] ns slew at $driver_name/X,\
     hold slack [format %.3f [get_property [get_pins $hold_end] slack_min]] ns at $hold_end"
 

@@ -20,7 +20,7 @@ set eco_hold_margin 0.0
 # Extract the routed nets and time each corner with its sign-off wire values
 proc eco_extract {} {
     file mkdir $::eco_folder
-    extract_parasitics -for_timing
+    extract_for_timing
     write_spef $::eco_folder/nominal.spef
     set channel [open $::eco_folder/nominal.spef]
     set text [read $channel]
@@ -365,10 +365,7 @@ proc fill_rows {} {
 # Check rules and antennas of the routed result
 proc eco_checks {} {
     check_placement
-    detailed_route -check_only -output_drc $::build/reports/eco_check.rpt
-    set report [open $::build/reports/eco_check.rpt]
-    set markers [regexp -all {violation type} [read $report]]
-    close $report
+    set markers [count_rule_markers $::build/reports/eco_check.rpt]
     set antennas [check_antennas -report_file $::build/reports/eco_antenna.rpt]
     return [list $markers $antennas]
 }

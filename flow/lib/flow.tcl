@@ -2,6 +2,7 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $::env(LAYOUT_STEPS)
 
 # Views of the kit
 # LEF comes from the flow platform's copy where it has one, as sign-off reads it: its technology LEF names

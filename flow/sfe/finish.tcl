@@ -17,8 +17,7 @@ source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
 
 # Extract and time the routed layout
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 write_spef $build/final.spef
 report_stage_timing final
 report_clock_latency -digits 3 >> $build/reports/final.timing.txt

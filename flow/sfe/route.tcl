@@ -76,11 +76,8 @@ global_connect
 check_placement
 
 # Check rules, antennas and wiring
-detailed_route -check_only -output_drc $build/reports/route_check.rpt
-set report [open $build/reports/route_check.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
+set markers [count_rule_markers $build/reports/route_check.rpt]
 puts "route: $markers router markers"
 check_antennas -report_file $build/reports/antenna.rpt
-source $::env(WIRING_CHECK)
+check_net_metal
 save_stage route

@@ -13,7 +13,6 @@ set clock_slew_limit 0.12
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Read the routed pair as sign-off will
 eco_extract

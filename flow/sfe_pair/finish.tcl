@@ -13,8 +13,7 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2
 write_sdc $build/final.sdc
 
 # Extract and time the routed layout
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 write_spef $build/final.spef
 report_stage_timing final
 report_boundary_timing final
