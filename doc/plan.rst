@@ -393,9 +393,10 @@ ECO             the router's extraction with the kit's     the router's repair o
                 rules, at nominal values                   setup with 0.5 ns, hold with 0.1 ns,
                                                            slew and load with 20% in hand
 ECO             the same extraction scaled to sign-off's   up to three rounds of whatever still
-                wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup and
-                at slow, 0.88 at fast                      hold with no margin, clock tree slew
-                                                           from 3 ps under its limit
+                wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup with
+                at slow, 0.88 at fast                      no margin, hold under 0.12 ns in the
+                                                           block (none in the pair), clock tree
+                                                           slew from 3 ps under its limit
 ==============  =========================================  ==========================================
 
 The route stage (``make route``) ends with detailed routing, fill and its checks. The
@@ -405,7 +406,10 @@ does for each corner, and times both corners at once. It then runs the router's 
 on extracted wires, extracts again and looks at the figures that sign-off and the clock
 check judge: worst setup and hold, the slew, load and fanout violators against the
 limits of the Liberty and the flow (data slew 0.9 ns, clock path slew 0.12 ns), and the
-worst slew at any clock tree pin. Only a figure that fails starts a round.
+worst slew at any clock tree pin. Only a figure that fails starts a round. In the block,
+hold under 0.12 ns counts as failing: the router's repair holds 0.1 ns on its own
+extraction, which left +0.108 ns at a scan hop at sign-off's fast corner, and the pair's
+flat timing reads a block's hold a few ps worse than the block alone.
 
 A round removes the fill, opens the global routes for incremental edits and makes the
 fixes. Tree pins are fixed from 3 ps under the 0.12 ns limit, at their driver. A buffer
