@@ -156,3 +156,12 @@ of each run is in the file named in the first column.
      -
      - 0 router markers (no deck run)
      - 974,901
+   * - `Release 1.1 <r15_release_1_1.rst>`_
+     - e05c851
+     - both sign-off runs SIGNOFF PASS with the release bars; every own check passing
+     - +0.981
+     - 0
+     - +0.151
+     -
+     - 0
+     - 957,524
