@@ -9,8 +9,8 @@ at the south edge. Ports, formats and registers are specified in the interface
 document (murun-SFE interface), and the implementation in the design plan (murun-SFE
 design plan).
 
-Measured figures come from the sign-off of a clean checkout of commit 707eeff (the
-runs record "Sign-off from a clean checkout", r10), unless another run is named.
+Measured figures come from the sign-off of a clean checkout of commit e05c851 (the
+runs record "Release 1.1", r15), unless another run is named.
 
 Outline
 -------
@@ -117,13 +117,13 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r10
+Figure                                       Limit                Measured, r15
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.484 to 1.783 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.320 ns
-Port registers against the mean arrival      300 ps               0.138 ns
-Register clock pin slew, typical             at most 150 ps       61.6 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1242 ns, 3 pins over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.501 to 1.852 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.199 ns
+Port registers against the mean arrival      300 ps               0.107 ns
+Register clock pin slew, typical             at most 150 ps       58.9 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1096 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated
@@ -168,7 +168,7 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.069 ns at slow (r10). Registers clocked
+views, and its boundary registers see the clock at 2.086 ns at slow (r15). Registers clocked
 at the block's pin instead would be one insertion delay early and would fail hold at
 the fast corner.
 
@@ -194,13 +194,13 @@ Liberty views, which hold the real margins. The pair's layout closed the hop wit
 margins below.
 
 ==============================================  ==================  ==================
-Figure                                          Corner              Measured, r10
+Figure                                          Corner              Measured, r15
 ==============================================  ==================  ==================
-Setup slack of the pair, on the block's views   slow, maximum RC    +1.167 ns
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.112 ns
-Clock skew and port skew of the pair            all                 0.080 ns, 0.041 ns
-Halo hop setup, worst link, views and flat      slow, maximum RC    +4.610, +4.613 ns
-Halo hop hold, worst link, views and flat       fast, minimum RC    +0.391, +0.391 ns
+Setup slack of the pair, on the block's views   slow, maximum RC    +0.696 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.114 ns
+Clock skew and port skew of the pair            all                 0.127 ns, 0.065 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +4.886, +4.886 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.476, +0.476 ns
 ==============================================  ==================  ==================
 
 Register ring
@@ -267,14 +267,14 @@ The block has full scan with eight chains. Chains never mix the two clocks.
 =========  ===================================  ==========  ===============================
 Chain      Scan in, scan out                    Clock pin   Length (flops)
 =========  ===================================  ==========  ===============================
-0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0 to 4), 1,041, 1,038
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0 to 4), 1,044, 1,035
 7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    1,179
 =========  ===================================  ==========  ===============================
 
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +5.057 ns of setup slack (r10). In functional use
+the slow corner with +5.226 ns of setup slack (r15). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
 SRAM test pins
@@ -307,17 +307,17 @@ TopMetal1 straps of its own net by TopVia2 where they cross. Where two TopMetal2
 are wider than 5 um and run side by side for more than 50 um, the kit asks for at
 least 5 um between them. The pair's grid uses 10 um straps at a 60 um
 pitch with 5 um between VDD and VSS, and the project's spacing check found no space
-under 5 um on it (r06).
+under 5 um on it (r15).
 
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
 =============================================  ======  ===============
-Figure                                         Limit   Measured, r10
+Figure                                         Limit   Measured, r15
 =============================================  ======  ===============
-Static IR drop inside the block                2.0%    0.090%
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.311%
-Power of one block, workload                   none    98.0 mW
+Static IR drop inside the block                2.0%    0.044%
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.263%
+Power of one block, workload                   none    90.0 mW
 =============================================  ======  ===============
 
 Hand-off views
@@ -352,7 +352,8 @@ the chip. Time the shift mode (``scan_en`` and ``test_mode`` high, both clocks a
 25 MHz) on the shift views, which add the clock-to-output arcs of the eight
 ``scan_out`` pins. A shift view is written for the slow and the fast corner only. Every
 boundary arc of the five views lies within 5% or 50 ps, whichever is larger, of the
-routed block's own timing in the view's mode (r13). The netlists, the parasitics and
+routed block's own timing in the view's mode (r13, and again in r15, where the worst
+functional arc differs by 3 ps and the worst shift arc by 18 ps of its 207 ps). The netlists, the parasitics and
 the constraints time the block on its own, for example in a flat run of the chip. Both
 netlists hold the same instances (fill cells left out) and differ only in their supply
 connections.
@@ -369,8 +370,11 @@ Sign-off extracts the same layout again with its own tool and the same rules. Ag
 that extraction, the total capacitance of every net in the hand-off files (ground and
 coupling) lies within 50% or 2.5 fF, whichever is larger, at each corner, the 99th
 percentile of the nets over 5 fF within 25%, and the sum over all nets within 5% (the
-runs record "Hand-off views and sign-off's parasitics", r13). The router's extraction reads higher on almost every net, by 7.5% on the median
-net and by 3.5% in sum. To repeat the comparison after ``make signoff``, run
+runs record "Hand-off views and sign-off's parasitics", r13). On the release 1.1
+layout (r15) the router's extraction reads higher by 7.7% on the median net and by 3.7%
+in sum, the 99th percentile of the nets over 5 fF is 17.9%, and the worst net
+(``u_result_queue.trailer_store[13]``, 33.658 against 23.544 fF at slow) uses 0.86 of
+its bound. To repeat the comparison after ``make signoff``, run
 ``make check-spef``. Note that ``spot_tdata[29]``, which the block ignores, reaches no
 cell. It is a net of its own in the hand-off files and only a port in sign-off's, and
 the comparison lists it as excused.
@@ -398,11 +402,11 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r10
+Figure                            Limit             Measured, r15
 ================================  ================  ===========================
-Setup slack, func, slow           at least 0        +0.534 ns
-Hold slack, func, fast            at least 0        +0.116 ns
-Setup slack, shift, slow          at least 0        +5.057 ns
+Setup slack, func, slow           at least 0        +0.981 ns
+Hold slack, func, fast            at least 0        +0.151 ns
+Setup slack, shift, slow          at least 0        +5.226 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
 Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
@@ -411,21 +415,8 @@ Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
 What is not signed off
 ----------------------
 
-Both sign-off runs pass, but the design as a whole is not signed off while this item
-stays open:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - Clock tree slew against the flow's 0.12 ns clock-path limit, slow corner,
-       maximum RC
-     - 3 of 13,032 tree pins at up to 0.1242 ns, on two nets of the filter's gated
-       tree that cross the response and raw SRAM rows (0.0849 ns at typical, 0.0609 ns
-       at fast)
-     - r08, r10
+Both sign-off runs pass with their release bars, every own check passes, and no item is
+open.
 
 These are not covered:
 

@@ -344,32 +344,29 @@ compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of t
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.484 to 1.783 ns
-Insertion delay, ``ring_clk``          2.7 ns      1.099 to 1.160 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.299 ns
-Skew, ``ring_clk``                     0.6 ns      0.061 ns
-SRAM clock pin to its read registers   0.6 ns      0.217 ns at most
-Port skew                              0.5 ns      0.138 ns
-Tree slew, any tree pin                0.12 ns     0.1242 ns, 3 pins over (open)
+Insertion delay, ``clk``               2.7 ns      1.501 to 1.852 ns
+Insertion delay, ``ring_clk``          2.7 ns      0.977 to 1.016 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.350 ns
+Skew, ``ring_clk``                     0.6 ns      0.039 ns
+SRAM clock pin to its read registers   0.6 ns      0.266 ns at most
+Port skew                              0.5 ns      0.107 ns
+Tree slew, any tree pin                0.12 ns     0.1096 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads the flow's extraction with its wire
 capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the slow
 corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come from
-that check on the layout of the run record "Clock tree slew at maximum RC and the reset
-tree", and the port skew from sign-off's timing group in the same run. The port register
-arrivals come from the run record "Port registers at their pins and clock tree slew".
+that check in the release 1.1 sign-off (run record "Release 1.1", r15), and the port
+skew from sign-off's timing group in the same run. The worst tree pin is the input of a
+trunk buffer of ``clk`` below the response row, 0.0698 ns at the typical corner and
+0.0458 ns at the fast one. The port register arrivals come from the run record "Port
+registers at their pins and clock tree slew".
 
-On that layout the tree slew target is not met at the slow corner. The three pins over
-it hang on two nets of the filter's gated subtree whose drivers, already at the largest
-size, reach loads across the raw and response SRAM rows. With nominal wires the same
-layout reads 0.1149 ns.
-
-The change stage now fixes such pins after routing (see Repairs). On the layout of the
-run record "Change stage after routing" the clock check reads 0.1083 ns at worst, with 0
-pins over the limit. The buffers that the stage adds are not balanced against the rest
-of the tree, so the insertion delay of ``clk`` there is 1.484 to 1.906 ns and its skew
-0.422 ns at the slow corner.
+On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on two
+nets of the filter's gated tree that crossed the raw and response rows through the two
+gaps. The channel and the split trees removed every such net (run record "Clock trees
+and data nets across the SRAM rows"). The change stage found no tree pin to fix on the
+release 1.1 layout.
 
 Repairs
 -------

@@ -12,71 +12,74 @@ are abutted on the chip.
 
 ## Status
 
-Both sign-off runs of the clean checkout give SIGNOFF PASS: the block (`sfe`, 29
-checks) and the two-instance abutment on the block's views (`sfe_pair`, 30 checks).
-Every own check passes but one. The project's clock check reads 3 of 13,032 clock tree
-pins at up to 0.1242 ns against the flow's 0.12 ns clock-path slew limit at the slow
-corner with maximum RC, on two tree nets that cross the SRAM rows. That item stands in
-`signoff/pending` with its cause, so `make signoff` ends with one failed step and the
-design is not signed off as a whole. Release 1.0 goes out from this layout with that
-item open.
+Release 1.1 is signed off as a whole. One `make signoff` on a clean checkout passes
+every step: the block (`sfe`, SIGNOFF PASS with 29 checks), the two-instance abutment on
+the block's views (`sfe_pair`, SIGNOFF PASS with 30 checks) and every own check, the
+clock tree slew at the slow corner with maximum RC included. Both sign-off runs pass
+their release bars (`signoff run --release`), and `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from one `make signoff` on a clean checkout of commit 707eeff with an
-empty build folder (runs/r10_clean_signoff.rst), unless another run is named.
+Figures are from one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+e05c851 with an empty build folder (runs/r15_release_1_1.rst), unless another run is
+named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Compute clock, slow corner, maximum RC | 7.27 ns (137.5 MHz), setup slack >= 0 | +0.534 ns | r10, 707eeff |
-| Hold, fast corner, minimum RC | slack >= 0 | +0.116 ns | r10, 707eeff |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +5.057 ns | r10, 707eeff |
-| Clock insertion delay | <= 2.7 ns | 1.484 to 1.783 ns at slow, maximum RC | r10, 707eeff |
-| Clock skew | <= 0.6 ns | 0.320 ns | r10, 707eeff |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.138 ns | r10, 707eeff |
-| Register clock pin slew, typical | <= 150 ps | 61.6 ps | r10, 707eeff |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1242 ns at slow, 3 pins over: open | r10, 707eeff; r08 |
-| Static IR drop, block share | <= 2.0% | 0.090% | r10, 707eeff |
-| DRC, LVS, router markers | clean | 0, pass, 0 | r10, 707eeff |
-| Throughput | 2.0 pixels a cycle | 2.0000 | r10, 707eeff |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | r10, 707eeff |
-| Size | about 32,000 logic cells, ceiling 64,000 | 38,482 | r10, 707eeff |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | r10, 707eeff |
-| Coverage | 90% lines and branches | 99.4%, 99.0% | r10, 707eeff |
-| Mutants, block | 85% all, 70% control | 90%, 95% | r10, 707eeff |
-| Port registers next to their pins (own check) | within 30 um | 25.5 um farthest | floorplan check on the r10 layout, 707eeff |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2 ps worst functional, -15 ps of 159 ps worst shift, all arcs pass | r13, 6acfb27 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 30% or 2.5 fF, sum within 5% | worst net at 0.93 of its bound, sum +3.47% | r13, 6acfb27 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 8,458 flops, longest 1,179 | r10, 707eeff |
-| Four-state reset (own check) | no unknown control output | pass | r10, 707eeff |
-| Pair timing on the block views | slack >= 0 | +1.167 ns setup, +0.112 ns hold | r10, 707eeff |
-| Halo hop, flat and on the views | slack >= 0 | +4.610 ns setup at slow, +0.391 ns hold at fast | r10, 707eeff |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.311% | r10, 707eeff |
-| Pair size | ceiling 2,800 cells | 1,392 | r10, 707eeff |
-| Mutants, pair | 85% all, 70% control | 93%, 95% | r10, 707eeff |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | r10, 707eeff |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r10, 707eeff |
-| Sign-off, pair | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r10, 707eeff |
+| Compute clock, slow corner, maximum RC | 7.27 ns (137.5 MHz), setup slack >= 0 | +0.981 ns | r15, e05c851 |
+| Hold, fast corner, minimum RC | slack >= 0 | +0.151 ns | r15, e05c851 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +5.226 ns | r15, e05c851 |
+| Clock insertion delay | <= 2.7 ns | 1.501 to 1.852 ns at slow, maximum RC | r15, e05c851 |
+| Clock skew | <= 0.6 ns | 0.199 ns (sign-off), 0.350 ns with the SRAM pins (own check) | r15, e05c851 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.107 ns | r15, e05c851 |
+| Register clock pin slew, typical | <= 150 ps | 58.9 ps | r15, e05c851 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1096 ns at slow, 0.0698 ns at typical, 0.0458 ns at fast | r15, e05c851 |
+| Static IR drop, block share | <= 2.0% | 0.044% | r15, e05c851 |
+| Power on the workload | | 90.0 mW | r15, e05c851 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | r15, e05c851 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | r15, e05c851 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | r15, e05c851 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 38,482 | r15, e05c851 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | r15, e05c851 |
+| Coverage | 90% lines and branches | 99.4%, 99.0% | r15, e05c851 |
+| Mutants, block | 85% all, 70% control | 90%, 95% | r15, e05c851 |
+| Port registers next to their pins (own check) | within 30 um | 25.8 um farthest | floorplan check on the r15 layout, e05c851 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +3 ps worst functional, -18 ps of 207 ps worst shift, all arcs pass | r15, e05c851 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 50% or 2.5 fF, 99th percentile of nets over 5 fF within 25%, sum within 5% | worst net at 0.86 of its bound, 99th percentile 17.9%, sum +3.67% | r15, e05c851 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 8,458 flops, longest 1,179 | r15, e05c851 |
+| Four-state reset (own check) | no unknown control output | pass | r15, e05c851 |
+| Pair timing on the block views | slack >= 0 | +0.696 ns setup, +0.114 ns hold | r15, e05c851 |
+| Halo hop, flat and on the views | slack >= 0 | +4.886 ns setup at slow, +0.476 ns hold at fast | r15, e05c851 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.263% | r15, e05c851 |
+| Pair size | ceiling 2,800 cells | 1,268 | r15, e05c851 |
+| Mutants, pair | 85% all, 70% control | 93%, 95% | r15, e05c851 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | r15, e05c851 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | r15, e05c851 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | r15, e05c851 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `release-1.0`, which carries this README. Its figures
-come from the clean `make signoff` of commit 707eeff and are recorded in
-`runs/signoff.csv`. The commits after 707eeff change documents, run records, the wording of
-the pending list and the hand-off scripts' file hashing, none of which the layout or
-the sign-off runs read. The
-release holds the RTL, both benches, the constraints, the flow and the sign-off
-configurations, from which `make signoff` and `make handoff` rebuild the GDS, LEF,
-functional Liberty views, netlists, parasitics and SDC that the chip takes
-(`doc/integration.rst`, Hand-off views).
+Release 1.1 is the commit tagged `release-1.1`, which carries this README. Its figures
+come from the clean `make signoff` of commit e05c851 and are recorded in
+`runs/signoff.csv`. The commits after e05c851 change documents and run records only,
+which neither the layout nor the sign-off runs read. Changes since release 1.0:
 
-Signed off by the sign-off command: the block and the pair (SIGNOFF PASS at both
-levels). Not signed off: the design as a whole, since `signoff/pending` keeps one own
-item, `check-clocks`, 3 clock tree pins at up to 0.1242 ns against the 0.12 ns
-clock-path slew limit at the slow corner with maximum RC, where two tree nets cross
-the SRAM rows from drivers already at the largest size. Seven changes to the tree were
-tried and none closed it (runs/r08, r10). The sign-off
-command's release run (`signoff run --release`) was not made, since an item is open.
+- Floorplan: the raw SRAMs now end where the response SRAMs do, so one 80 um channel with
+  rows runs straight through both SRAM rows (design plan, Floorplan). Setup at the slow
+  corner rose from +0.534 to +0.981 ns, because no data net goes round the rows any more.
+- Clock trees: each clock gate with registers on both sides of the response row gets a
+  copy on the far side, and each clock reaches everything above the row through one
+  buffer in the channel (design plan, Clocks). The clock check passes at every corner,
+  and the item that kept release 1.0 from being signed off as a whole is closed.
+- An ECO stage for each level (`make eco`, `make eco-pair`) between routing and the final
+  database, which times the routed layout at sign-off's wire values, fixes what fails,
+  routes only the changed nets and writes a change list (design plan, Repairs).
+- Hand-off: the shift views are in the hand-off folder and held by the view check in
+  shift mode, and the hand-off parasitics are compared net by net with sign-off's own
+  extraction (`make check-spef`).
+- The flow's stages rebuild on the content of their inputs, not on file dates (design
+  plan, Flow stages).
+- The pair bench drives its stripes through one function each, with every run kept.
 
 ## Using the repository
 
@@ -89,9 +92,9 @@ versions and which step each runs.
 |---|---|
 | `make ci` | the test command: the bench at both levels, the reset simulation, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
-| `make cts`, `make route`, `make final`, `make gds`, `make views` | the block's clock tree, routing, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
-| `make final-pair`, `make gds-pair` | the pair's layout on the block's views |
+| `make eco-pair`, `make final-pair`, `make gds-pair` | the pair's layout on the block's views, with its ECO stage |
 | `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
 
