@@ -161,6 +161,13 @@ early: $(BUILD)/place.def
 equivalence: $(BUILD)/place.def
 	$(EQUIVALENCE_RUN) $(DESIGN) $(BUILD) $(THREADS) $(RTL_FILES)
 
+# Cells that the layout inserted and removed, by the step that made them
+.PHONY: count-inserted
+count-inserted: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters > $(BUILD)/reports/inserted.txt; \
+		status=$$?; grep -v '^  ' $(BUILD)/reports/inserted.txt; exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views $(STAMPS)
 
