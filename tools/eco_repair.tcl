@@ -1,9 +1,22 @@
 # Repair on extracted wires
 
 # Repair timing, slew and load on extracted parasitics, then route and extract again
-# The margins cover sign-off's slow corner, which extracts with the maximum wire values: it read 0.23 ns
-# more on the longest reset paths, and up to 12% more load. A reset recovery path that the repair left at
-# 0.366 ns read 0.296 ns there, so setup keeps 0.5 ns here.
-repair_routed_timing -setup_margin 0.5 -hold_margin 0.1 \
+# A level may set the margins first. Without them the repair keeps 0.5 ns of setup, for sign-off's slow corner,
+# which extracts with the maximum wire values and read 0.23 ns more on the longest reset paths, and 0.1 ns of
+# hold.
+if {![info exists ::eco_repair_setup_margin]} {
+    set ::eco_repair_setup_margin 0.5
+}
+if {![info exists ::eco_repair_hold_margin]} {
+    set ::eco_repair_hold_margin 0.1
+}
+if {![info exists ::eco_repair_args]} {
+    set ::eco_repair_args {}
+}
+if {![info exists ::eco_hold_args]} {
+    set ::eco_hold_args {}
+}
+repair_routed_timing -setup_margin $::eco_repair_setup_margin -hold_margin $::eco_repair_hold_margin \
+    -repair_args $::eco_repair_args -hold_args $::eco_hold_args \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -extract_args "-ext_model_file $::platform/rcx_patterns.rules"
