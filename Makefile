@@ -85,7 +85,7 @@ $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/pla
 
 # Clock trees, timing repair against the built trees
 $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
-	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl),$(LAYOUT_SETTINGS))
+	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl hold.tcl),$(LAYOUT_SETTINGS))
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log
@@ -93,7 +93,7 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/hold.tcl,$(LAYOUT_SETTINGS))
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
 	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log

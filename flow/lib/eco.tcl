@@ -14,8 +14,10 @@ set eco_design_violators -1
 # nothing in hand against the wires that later rounds and fill lay beside it.
 set eco_clock_slew_margin 0.003
 
-# Hold margin at sign-off's wire values, which a level may raise
+# Setup and hold margins at sign-off's wire values, and options of the hold repair, which a level may set
+set eco_setup_margin 0.0
 set eco_hold_margin 0.0
+set eco_hold_args {}
 
 # Extract the routed nets and time each corner with its sign-off wire values
 proc eco_extract {} {
@@ -308,7 +310,7 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     if {$design_violators > 0 && ($::eco_design_violators < 0 || $design_violators < $::eco_design_violators)} {
         lappend wanted design
     }
-    if {[dict get $figures setup] < 0} {
+    if {[dict get $figures setup] < $::eco_setup_margin} {
         lappend wanted setup
     }
     if {[dict get $figures hold] < $::eco_hold_margin} {
@@ -341,10 +343,10 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
         repair_design
     }
     if {"setup" in $wanted} {
-        repair_timing -setup
+        repair_timing -setup -setup_margin $::eco_setup_margin -few_cells
     }
     if {"hold" in $wanted} {
-        repair_timing -hold -hold_margin $::eco_hold_margin
+        repair_timing -hold -hold_margin $::eco_hold_margin {*}$::eco_hold_args
     }
     if {"clock" in $wanted} {
         fix_clock_tree_slew $limit

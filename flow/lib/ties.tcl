@@ -37,13 +37,36 @@ proc constant_loads {inst} {
     return $loads
 }
 
+# Split sinks into groups of up to eight, along the longer side of their box, until each spans at most the limit
+# A split keeps whole eights on one side, so that a dense area fills its tie cells.
+proc tie_groups {sinks span} {
+    set count [llength $sinks]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 8 && $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    if {$count > 8} {
+        set half [expr {8 * ((($count + 7) / 8 + 1) / 2)}]
+    } else {
+        set half [expr {$count / 2}]
+    }
+    return [concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [tie_groups [lrange $sorted $half end] $span]]
+}
+
 # Tie every pin behind a constant network to a tie cell beside it, and remove the network
-# Sinks of one value within a bin share a tie cell, at most eight to a cell as the fanout limit allows.
-proc retie_constants {bin_um} {
+# Cell inputs of one value share tie cells in groups of up to eight, as the fanout limit allows, each group
+# spanning at most span_um in x plus y. Each SRAM pin gets a tie cell of its own, because the router's repair
+# splits a shared one anyway.
+proc retie_constants {span_um} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set drivers [constant_drivers]
-    set groups {}
+    set sinks_by_value {0 {} 1 {}}
+    set macro_sinks {}
     dict for {inst value} $drivers {
         foreach term [$inst getITerms] {
             if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getBTerms]]} {
@@ -56,37 +79,44 @@ proc retie_constants {bin_um} {
             if {!$found} {
                 lassign [[$load getInst] getLocation] x y
             }
-            set key [list $value [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]]
-            dict lappend groups $key [list $load $x $y]
+            if {[[[$load getInst] getMaster] isBlock]} {
+                lappend macro_sinks [list $value [list [list $load $x $y]]]
+            } else {
+                dict lappend sinks_by_value $value [list $load $x $y]
+            }
+        }
+    }
+    set groups $macro_sinks
+    dict for {value sinks} $sinks_by_value {
+        if {![llength $sinks]} continue
+        foreach group [tie_groups $sinks [expr {$span_um * $dbu}]] {
+            lappend groups [list $value $group]
         }
     }
 
     set ties 0
-    dict for {key sinks} $groups {
-        set value [lindex $key 0]
+    foreach entry $groups {
+        lassign $entry value chunk
         set master [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
         set pin [expr {$value ? "L_HI" : "L_LO"}]
-        for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-            set chunk [lrange $sinks $first [expr {$first + 7}]]
-            set sum_x 0
-            set sum_y 0
-            foreach sink $chunk {
-                lassign $sink load x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set tie [odb::dbInst_create $block $master "tie_local_$ties"]
-            set net [odb::dbNet_create $block "tie_local_net_$ties"]
-            $tie setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
-            $tie setPlacementStatus PLACED
-            [$tie findITerm $pin] connect $net
-            foreach sink $chunk {
-                set load [lindex $sink 0]
-                $load disconnect
-                $load connect $net
-            }
-            incr ties
+        set sum_x 0
+        set sum_y 0
+        foreach sink $chunk {
+            lassign $sink load x y
+            incr sum_x $x
+            incr sum_y $y
         }
+        set tie [odb::dbInst_create $block $master "tie_local_$ties"]
+        set net [odb::dbNet_create $block "tie_local_net_$ties"]
+        $tie setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm $pin] connect $net
+        foreach sink $chunk {
+            set load [lindex $sink 0]
+            $load disconnect
+            $load connect $net
+        }
+        incr ties
     }
 
     # Remove the emptied network, ties included
@@ -107,5 +137,5 @@ proc retie_constants {bin_um} {
             odb::dbNet_destroy $net
         }
     }
-    puts "ties: [dict size $groups] places, $ties tie cells in, $removed buffers, inverters and ties out"
+    puts "ties: $ties tie cells in, [llength $macro_sinks] of them at SRAM pins, $removed buffers, inverters and ties out"
 }

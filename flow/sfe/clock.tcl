@@ -10,12 +10,13 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 source flow/lib/scan_out.tcl
 gate_scan_outputs scan_en [lmap chain {0 1 2 3 4 5 6 7} {format {scan_out[%d]} $chain}]
 free_scan_outputs scan_en
+free_scan_enable scan_en
 
 # Tie cells beside their loads
 # Placement left constant networks of buffers and inverters behind tie cells, some over 1 mm long. The
 # timer gives a constant net no slew, so no repair sees them, while sign-off found 3 ns on one.
 source flow/lib/ties.tcl
-retie_constants 20.0
+retie_constants 160.0
 detailed_placement
 global_connect
 
@@ -79,12 +80,18 @@ detailed_placement
 set ::clock_tree_built 1
 set_layout_timing
 free_scan_outputs scan_en
+free_scan_enable scan_en
 
-# Repair slew and load, then setup, then hold with margin
+# Repair slew and load, then setup, then hold
+# Margins are sign-off's floors (setup +0.50 ns, hold +0.05 ns) plus how far this estimate read above sign-off
+# at the endpoints near them. Setup repair touches failing paths alone, and hold repair pads no endpoint that
+# already meets its margin.
+source flow/lib/hold.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.55 -few_cells
+insert_hold_delays 0.09 0.55
+repair_timing -hold -hold_margin 0.09 -hold_missed_only
 detailed_placement
 check_placement
 global_connect

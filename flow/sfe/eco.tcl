@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_stage route {slow fast}
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
+free_scan_enable scan_en
 source flow/lib/eco.tcl
 
 # Limits and layers as in routing
@@ -13,10 +14,13 @@ set_max_transition 0.9 [current_design]
 set_max_transition 0.12 -clock_path [all_clocks]
 set clock_slew_limit 0.12
 
-# Hold keeps 0.12 ns at sign-off's wire values
-# The router's repair holds 0.1 ns on its own extraction, and sign-off then read 0.108 ns at a scan hop.
-# Flat timing of the pair reads a block's hold a few ps worse than the block alone.
-set eco_hold_margin 0.12
+# Margins at sign-off's wire values
+# Sign-off's floors (setup +0.50 ns, hold +0.05 ns) plus the most that this extraction read above sign-off,
+# and 0.03 ns of setup and 0.02 ns of hold in reserve. Flat timing of the pair reads a block's hold a few ps
+# worse than the block alone. Hold repair pads no endpoint that already meets its margin.
+set eco_setup_margin 0.55
+set eco_hold_margin 0.10
+set eco_hold_args {-hold_missed_only}
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
@@ -34,6 +38,11 @@ if {[dict get $before clock_over] > 0} {
 }
 
 # Repair on extracted wires, by the router's own step
+# It times nominal wires, and its margins are sign-off's floors plus how far that read above sign-off at the
+# endpoints near them. The rounds below take what is left to the margins above.
+set eco_repair_setup_margin 0.52
+set eco_repair_hold_margin 0.07
+set eco_repair_args {-few_cells}
 remove_fillers
 set cells [eco_snapshot]
 source $::env(ECO_REPAIR)

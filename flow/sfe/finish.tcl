@@ -15,6 +15,7 @@ write_sdc $build/final.sdc
 # Leave the enable to scan output paths to shift mode, after the constraints are written
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
+free_scan_enable scan_en
 
 # Extract and time the routed layout
 extract_for_timing

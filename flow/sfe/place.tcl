@@ -6,6 +6,9 @@ source flow/lib/ports.tcl
 
 load_stage floorplan
 
+# Time the scan enable at the tester's period, as the later stages do
+set_max_delay 40.0 -from [get_ports scan_en]
+
 # Fix the port registers next to their pins
 # The halo, ring and stream registers that a port reaches through buffers alone sit on the rows at their
 # pins, so that the long wire of a boundary path runs inside the block, where it has a whole period.
@@ -14,9 +17,11 @@ set port_slots [place_port_registers 2.88]
 puts "ports: [llength $port_slots] port registers fixed at their pins"
 
 # First placement, for the flops' places
+# The placer weights nets by timing but leaves the netlist to the repairs after it. Its own buffering kept
+# 6,900 rebuffer cells in release 1.1, most on paths that ended with ample slack at sign-off.
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set placement_density 0.62
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 report_stage_timing place_first
 
 # Stitch chains by location, numbered by clock in the order of the settings
@@ -37,7 +42,7 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_bu
 puts "ports: [place_port_buffers $port_slots] port buffers beside their registers"
 
 # Place again with the chains and port buffers, then free the port cells for repair and legalization
-global_placement -incremental -timing_driven -density $placement_density
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 foreach slot $port_slots {
     [lindex $slot 0] setPlacementStatus PLACED
     set buffer [port_buffer [lindex $slot 1]]
@@ -46,10 +51,11 @@ foreach slot $port_slots {
     }
 }
 
-# Repair slew, load and fan-out, which also builds the scan enable tree, then setup, and legalize
+# Repair slew, load and fan-out, which also builds the scan enable tree, then setup on failing paths alone,
+# and legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -few_cells
 detailed_placement
 
 # Join the supplies of the cells added since the floorplan

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_stage cts {slow fast}
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
+free_scan_enable scan_en
 
 # Slew limits for the routing repairs
 # At the far end of long wires sign-off's slow corner read up to 2.5 times the slew of the router's own
@@ -39,16 +40,19 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
 }
 
-# Repair on the routed estimates, and route the changed nets again
+# Repair timing on the routed estimates, and route the changed nets again
 # Nets between the filter and the response SRAMs' pins cross the SRAM row, where only TopMetal1 runs upright,
-# and the router's detours move from round to round, so the repair runs three rounds.
-# Margins cover the step from routed estimates to extraction, which added up to 0.1 pF. Hold keeps 0.1 ns
-# here and is repaired again on extracted wires: a margin of 0.2 ns cost 4,800 buffers.
+# and the router's detours move from round to round, so the repair runs three rounds. Margins are sign-off's
+# floors plus how far the routed estimate read above sign-off near them.
+# Slew and load are left to the change stage, which repairs them at sign-off's wire values. Repaired here
+# on routed estimates, they cost a buffer on each of 700 to 1,000 nets of seven to nine loads, none of which
+# broke a limit.
+source flow/lib/hold.tcl
 foreach round {1 2 3} {
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.2
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -setup -setup_margin 0.55 -few_cells
+    insert_hold_delays 0.07 0.55
+    repair_timing -hold -hold_margin 0.07 -hold_missed_only
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
