@@ -168,6 +168,23 @@ count-inserted: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters > $(BUILD)/reports/inserted.txt; \
 		status=$$?; grep -v '^  ' $(BUILD)/reports/inserted.txt; exit $$status
 
+# Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
+STAGE_ESTIMATES := placement global_route nominal extraction
+.PHONY: stage-slack
+stage-slack: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/reports/stage_slack
+	@for estimate in $(STAGE_ESTIMATES); do \
+	  STAGE_DATABASE=$(BUILD)/final.odb STAGE_ESTIMATE=$$estimate STAGE_TABLE=$(BUILD)/reports/stage_slack/$$estimate.tsv \
+	    $(LAYOUT) scripts/stage_slack.tcl > $(BUILD)/reports/stage_slack/$$estimate.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/stage_slack/$$estimate.log; exit 1; }; \
+	  grep -h '^slack: [a-z_]* setup' $(BUILD)/reports/stage_slack/$$estimate.log; \
+	done
+	$(PYTHON_EXE) scripts/compare_stage_slack.py --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --setup-window 1.5 --hold-window 0.2 \
+	  $(foreach estimate,$(STAGE_ESTIMATES),$(estimate)=$(BUILD)/reports/stage_slack/$(estimate).tsv) \
+	  > $(BUILD)/reports/stage_slack/compare.txt; status=$$?; cat $(BUILD)/reports/stage_slack/compare.txt; exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views $(STAMPS)
 

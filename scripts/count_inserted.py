@@ -28,7 +28,7 @@ CLASSES = [
     ("ties", re.compile(r"^tie_(local|shared)_\d+$")),
     ("clock trees", re.compile(r"^(clkbuf_\S+|clkcross_\w+|clone_\d+_clkcross_\w+|eco_clkbuf\d*|\S+\.u_cell_above)$")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^test_mode_buffer\d*$")),
-    ("other", re.compile(r"^(remap\d+|scan_out_\d+_gate)$")),
+    ("other", re.compile(r"^(remap\d+|scan_out_\d+_(gate|buffer))$")),
 ]
 ORDER = [name for name, _ in CLASSES]
 SET_ASIDE = [
