@@ -326,6 +326,7 @@ module sfe #(
     .rst_n               (compute_rst_n),
     .scan_en             (scan_en),
     .front               (front),
+    .frame_start         (frame_start),
     .window_valid        (window_valid),
     .window_phase        (window_phase),
     .window_respond      (window_respond),
@@ -345,6 +346,7 @@ module sfe #(
   sfe_response_buffer u_response_buffer (
     .clk                 (clk),
     .rst_n               (compute_rst_n),
+    .scan_en             (scan_en),
     .test_mode           (test_mode),
     .response_valid      (response_valid),
     .response_phase      (response_phase),
@@ -365,6 +367,7 @@ module sfe #(
   sfe_peak_finder u_peak_finder (
     .clk             (clk),
     .rst_n           (compute_rst_n),
+    .scan_en         (scan_en),
     .front           (front),
     .frame_height    (frame_height),
     .frame_start     (frame_start),

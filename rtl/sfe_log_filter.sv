@@ -5,6 +5,7 @@ module sfe_log_filter (
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  sfe_pkg::config_t      front,
+  input  logic                  frame_start,
 
   // window of the slot: five rows, columns 4j-8 to 4j-1
   input  logic                  window_valid,
@@ -36,13 +37,31 @@ module sfe_log_filter (
     logic frame_last;
   } token_t;
 
+  // Take the mode of the frame once its register set is in place
+  // The set changes one cycle after frame_start, so the mode is latched a cycle later and holds until the next
+  // frame. Only slots of find frames enter the filter.
+  logic start_delayed;
+  logic find_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delayed <= 1'b0;
+      find_mode <= 1'b0;
+    end else begin
+      start_delayed <= frame_start;
+      if (start_delayed) begin
+        find_mode <= !front.mode;
+      end
+    end
+  end
+
   // Carry the slot marks along the stages
   token_t                  entry;
   token_t [STAGES:1]       token;
   logic   [STAGES-1:0]     busy;
 
   assign entry = '{
-    valid: window_valid && window_respond,
+    valid: window_valid && window_respond && find_mode,
     phase: window_phase,
     word_first: window_word_first,
     row_first: window_row_first,

@@ -3,6 +3,7 @@
 module sfe_peak_finder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  sfe_pkg::config_t front,
   input  logic [11:0]      frame_height,
   input  logic             frame_start,
@@ -80,6 +81,22 @@ module sfe_peak_finder (
     end
   end
 
+  // Clock the data stages only while a word or a peak is in them
+  // The valids, the frame marks and the done chain stay on clk, so that find_done and the trailer do not depend
+  // on this gate.
+  logic peak_clk;
+  logic grid_valid;
+  logic judge_valid;
+  logic slope_valid;
+  logic scale_valid;
+
+  sfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rows_valid || grid_valid || judge_valid || slope_valid || scale_valid),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
   // Load three rows of the new word; rows -1 and H read as the lowest response
   logic [2:0][3:0][15:0] incoming;
   logic [2:0][3:0][15:0] held;
@@ -92,14 +109,13 @@ module sfe_peak_finder (
   assign incoming[1] = rows_read[!rows_parity];
   assign incoming[2] = bottom_outside ? {4{RESPONSE_MIN}} : rows_live;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (rows_valid) begin
       held <= incoming;
     end
   end
 
   // Mark the two cycles of a word and the place of its centres
-  logic        grid_valid;
   logic        grid_phase;
   logic        grid_row_inside;
   logic        grid_first_word;
@@ -108,7 +124,7 @@ module sfe_peak_finder (
   logic [7:0]  grid_word;
   logic [11:0] grid_centre_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (rows_valid) begin
       grid_word <= word_now;
       grid_centre_row <= 12'(row_now - 13'd3);
@@ -143,7 +159,7 @@ module sfe_peak_finder (
   logic [2:0][3:0][15:0] near;
   logic [15:0]           threshold;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     threshold <= front.threshold;
     for (int r = 0; r < 3; r++) begin
       if (rows_valid) begin
@@ -173,7 +189,6 @@ module sfe_peak_finder (
     end
   end
 
-  logic        judge_valid;
   logic        judge_last;
   logic [9:0]  judge_column;
   logic [11:0] judge_row;
@@ -186,7 +201,7 @@ module sfe_peak_finder (
 
   assign pick = !peak[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     judge_column <= 10'({grid_word, 2'b00} + {8'd0, grid_phase, pick} - 10'd3);
     judge_row <= grid_centre_row;
     judge_centre <= near[1][32'(pick)+1];
@@ -207,7 +222,6 @@ module sfe_peak_finder (
   end
 
   // Take the slope d and the curvature s = e / 2 in both directions
-  logic        slope_valid;
   logic        slope_last;
   logic [9:0]  slope_column;
   logic [11:0] slope_row;
@@ -216,7 +230,7 @@ module sfe_peak_finder (
   logic [18:0] bend_x;
   logic [18:0] bend_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     slope_column <= judge_column;
     slope_row <= judge_row;
     slope_x <= 17'(signed'(judge_right)) - 17'(signed'(judge_left));
@@ -226,7 +240,6 @@ module sfe_peak_finder (
   end
 
   // Take the slope magnitudes and three times the curvatures
-  logic        scale_valid;
   logic        scale_last;
   logic [9:0]  scale_column;
   logic [11:0] scale_row;
@@ -239,7 +252,7 @@ module sfe_peak_finder (
   logic [20:0] scale_triple_x;
   logic [20:0] scale_triple_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     scale_column <= slope_column;
     scale_row <= slope_row;
     scale_negative_x <= slope_x[16];
@@ -268,7 +281,7 @@ module sfe_peak_finder (
     return negative ? 3'd0 - size : size;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     record <= {TYPE_SPOT, 2'b00, offset(scale_negative_y, scale_slope_y, scale_bend_y, scale_triple_y),
                offset(scale_negative_x, scale_slope_x, scale_bend_x, scale_triple_x), scale_row, scale_column};
   end

@@ -3,6 +3,7 @@
 module sfe_response_buffer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             test_mode,
 
   // two responses a cycle from the filter
@@ -25,10 +26,21 @@ module sfe_response_buffer (
 
   import sfe_pkg::*;
 
+  // Clock the data registers only while a response word is in them
+  logic buffer_clk;
+  logic mark_valid;
+
+  sfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (response_valid || mark_valid),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
   // Collect four responses into a word
   logic [63:0] write_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (response_valid) begin
       write_data <= {responses, write_data[63:32]};
     end
@@ -63,7 +75,7 @@ module sfe_response_buffer (
   logic [7:0]       address;
   logic [1:0][63:0] read_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (word_start) begin
       address <= word_next;
     end
@@ -105,14 +117,14 @@ module sfe_response_buffer (
     .read_data  (read_data[1])
   );
 
-  // Register the read data at the macro pins, every cycle
-  always_ff @(posedge clk) begin
+  // Register the read data at the macro pins
+  // The peak finder takes them only with rows_valid, one cycle after mark_valid.
+  always_ff @(posedge buffer_clk) begin
     rows_read <= read_data;
     rows_live <= write_data;
   end
 
   // Present the word with the two rows read before it
-  logic       mark_valid;
   logic       mark_word_first;
   logic       mark_row_first;
   logic       mark_frame_last;
