@@ -7,7 +7,8 @@ across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the plan added the cases R2-1 to R2-6, and the
 specification added its own (S-1 to S-4) while it was written. A review of the
 specification's newer parts (frame end, list headers, the reloaded set, commit and
-cancel, the result queue, the mode change) added R3-1 to R3-6. Each row gives the
+cancel, the result queue, the mode change) added R3-1 to R3-6, and a review of the
+power change after release 1.1 added P-1 to P-4. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -223,6 +224,42 @@ testbench's runs (``test=...``) and of the flow.
      - The capture takes group x div 4 in slot x div 4 + 2, as the interface and the
        model state. Only the plan's formula was wrong, and it is corrected.
      - ``test=extract`` (three spots at every residue of x mod 4)
+   * - P-1
+     - The extractor and the patch buffer stopped by the frame's mode, as the units
+       that only a find frame uses are. An extract frame's last patches are still
+       measured, and its results still leave, while the next frame runs, so a find frame
+       would lose or delay them.
+     - high
+     - Not stopped by the frame's mode. Both keep their own gates, which open on their
+       own patches.
+     - power testbench, ``test=mode_change_held``, ``test=find_after_extract``
+   * - P-2
+     - A clock gate keyed on the mode register alone. The register set changes one
+       cycle after ``frame_start``, so the gate misses a find frame's first beat, and
+       it would also stop the frame registers that ``find_done`` and the trailer wait
+       on.
+     - high
+     - The filter admits a slot only when the frame's mode, latched one cycle after
+       ``frame_start``, is find. The other gates open on their own valids. Frame
+       start, mode, frame number, valids and the done chain stay on the free-running
+       clock.
+     - power testbench, ``test=mode_change_held``, ``test=find_after_extract``
+   * - P-3
+     - Two new clock gates, in the response buffer and the peak finder, on a clock tree
+       sized to 0.12 ns of slew on nominal wires. Their nets can exceed the clock pin
+       limit once extracted at the slow corner's maximum wires.
+     - medium
+     - The new gates are split at the response SRAM row like the others, and the clock
+       check decides at every corner and mode.
+     - clock tree run record, release 1.2
+   * - P-4
+     - The registers at the response SRAMs' pins now sit behind a clock gate, so the
+       macros' clock runs ahead of theirs. The advance that the tree may give the macros
+       is capped by its skew target.
+     - medium
+     - The read path keeps its register against the macro pins, and the timing of the
+       read and write paths is checked on the new tree.
+     - clock tree run record, release 1.2
 
 Resolution of R3-1 to R3-6:
 

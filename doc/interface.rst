@@ -416,6 +416,66 @@ turned (see Pixel stream).
 After a compute reset the FIFO faces the mode of the loaded set, so with an extract
 set it takes list beats before the first frame starts.
 
+Units that an extract frame does not use are stopped in it. The filter takes the mode
+of each frame one cycle after the frame's first beat, once the frame's register set is
+in place, and admits the frame's slots only in find mode. Without slots the response
+buffer, its SRAMs and the peak finder's data stages stay idle, because their clocks and
+memory enables follow their own work. The units are clocked in the frames shown below
+and keep or discard their state at a mode change as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Unit
+     - Find frame
+     - Extract frame
+     - At a mode change
+   * - pixel input, halo, line buffer, window
+     - clocked
+     - clocked
+     - rows outside the frame read as 0, so nothing is carried into the next frame
+   * - filter
+     - clocked while slots pass
+     - stopped
+     - coefficients reloaded with the first slot of a find frame
+   * - response buffer
+     - clocked while responses pass
+     - stopped
+     - word count and row parity restart at the first row of each frame
+   * - response SRAMs
+     - enabled, written and read
+     - disabled
+     - keep the rows of the last find frame
+   * - peak finder, data stages
+     - clocked while words pass
+     - stopped
+     - row and word counts restart at the first row of each frame
+   * - peak finder, frame and done registers
+     - clocked
+     - clocked
+     - mode and frame number taken at every frame start, done mark only in find frames
+   * - record FIFO, capture, result queue, output
+     - clocked
+     - clocked
+     - as described above
+   * - patch buffer, extractor
+     - clocked while patches wait
+     - clocked while patches wait
+     - an extract frame's patches are still measured during the next frame
+
+An extract frame after a find frame starts with the filter, the response buffer and the
+peak finder empty. After a frame's last slot the row engine drains for 32 cycles
+before it accepts the next frame, and the find frame's done mark comes 21 cycles after
+that slot.
+
+A find frame after an extract frame reads its first response rows from SRAMs that hold
+an earlier find frame's rows, or nothing defined after power-up. These words are read
+only before the frame's first centre row, for rows that are never judged, and rows -1
+and H are replaced by -32,768 whatever the SRAMs hold. The SRAMs' contents from an
+earlier frame therefore never reach an output, and both orders of frames give the same
+results as when every unit ran in every frame.
+
 Register ring
 -------------
 

@@ -154,7 +154,9 @@ front (config_t)             config, all         register set of the frame at th
 configured                   config, pix_in      a register set has been loaded since
                                                  the compute reset
 frame_start, frame_number    pix_in, config,     first beat of an accepted frame and
-                             capture, fifo       its number
+                             filter, peak        its number
+                             finder, capture,
+                             fifo
 record_valid, record         peak finder, fifo   one spot record of a find frame
 find_done, find_frame        peak finder, fifo   last record of a find frame has been
                                                  sent; the FIFO then writes the trailer
@@ -231,11 +233,94 @@ their own domain, which ``test_mode`` bypasses. Their minimum length of four
 
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``sfe_clock_gate``, with the test
 enable on ``scan_en``. The gated groups are the window and filter (idle between rows
-and frames), the patch entries, the extractor and the active register set.
+and frames and through extract frames), the response buffer's data registers, the peak
+finder's data stages, the patch entries, the extractor and the active register set.
 
 Scan is full scan, with eight chains: seven on ``clk`` and one on ``ring_clk``. Flops
 are swapped for scan flops after the floorplan and stitched by location after the
 first global placement. No chain ends on a synchronizer's first stage.
+
+Power
+-----
+
+On the workload run (a find frame, an extract frame and a closing extract frame) the
+power step of the release 1.1 sign-off (run record "Release 1.1") gives the block
+90.0 mW. Of this the filter's registers take 12.2 mW, the peak finder 6.75 mW and each
+response SRAM 5.2 mW. These units ran in every frame, although only a find frame uses
+their results. In an extract frame the filter, the response buffer and the peak
+finder's data stages are therefore stopped, and the response SRAMs stay disabled.
+Release 1.1 clocked the response buffer's data registers in every cycle as well, for
+about 2.5 mW more. This is an RTL change after the freeze, made for power alone, and
+every output stays bit-exact.
+
+Nothing is keyed on the mode register alone. The register set changes one cycle after
+``frame_start``, so a gate that followed it would be a cycle late for the new frame.
+The filter instead latches its frame's mode one cycle after ``frame_start``, as the
+peak finder does for ``find_active``, and the gates open on their own work in flight:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_log_filter.u_gate``
+     - coefficient digits, shift and offset, pre-add, products, sums, rounding,
+       responses
+     - ``entry.valid`` or any valid of ``token[1:7]``, with ``entry.valid`` =
+       ``window_valid && window_respond && find_mode``
+   * - ``u_response_buffer.u_gate``
+     - ``write_data``, ``address``, ``rows_read``, ``rows_live``
+     - ``response_valid || mark_valid``
+   * - ``u_peak_finder.u_gate``
+     - ``held``, ``near``, ``threshold``, ``grid_word``, ``grid_centre_row``,
+       ``judge_*``, ``slope_*``, ``scale_*``, ``record``
+     - ``rows_valid || grid_valid || judge_valid || slope_valid || scale_valid``
+   * - response SRAM enables
+     - ``A_MEN`` of ``u_resp0`` and ``u_resp1``
+     - unchanged, raised only after ``response_valid``
+
+Each gated register is used only in a cycle that follows an open gate. A register
+loaded in every cycle before the change now holds its value between loads, and no
+valid stage reads it then. The peak finder's ``threshold`` is read only while
+``grid_valid`` is high, which follows a cycle with ``rows_valid`` or the grid's first
+phase, and ``rows_read`` and ``rows_live`` are read only with ``rows_valid``, one cycle
+after ``mark_valid``.
+
+These registers stay on the free-running clock:
+
+* the filter's slot tokens, ``start_delayed`` and ``find_mode``;
+* the response buffer's word count, row parity, memory enables and write select, and
+  its ``mark_*`` and ``rows_*`` marks;
+* the peak finder's ``start_delayed``, ``find_active``, ``find_frame``, row and word
+  counts, ``final_row`` and ``last_word``, the grid marks, ``judge_valid``,
+  ``slope_valid``, ``scale_valid``, ``record_valid``, the ``judge_last`` to
+  ``done_mark`` chain and ``find_done``.
+
+The valids open the gates and must see every edge. The frame registers must see each
+frame's start whatever the gates do, because the record FIFO turns and writes its
+trailer on ``find_done`` and ``find_frame``. The mode latched a cycle late is safe
+because the row engine drains for 32 cycles after a frame's last slot before it
+accepts the next frame, so that slot has entered the filter long before the next
+frame's mode is taken. Only the filter's entry relies on this.
+
+The extractor and the patch buffer keep their own gates and are not stopped by the
+frame's mode. An extract frame's last patches can still be measured, and its results
+can still leave, while the next frame runs.
+
+Scan and ``test_mode`` are unchanged. Each new gate takes ``scan_en`` on its test
+enable, so every register shifts with its chain, and the SRAM wrappers still hold the
+memories off in ``test_mode``.
+
+The locked testbench runs pass bit-exact on the changed RTL, at the block and at the
+pair level. The power testbench (``tb/sfe_power_tb.sv``, runs ``mode_change_held`` and
+``find_after_extract``) is to check that these units stop in extract frames and that
+both orders of frames give the same outputs. It is not yet part of the project, so
+the stopping is not yet checked by a committed test. The power after the change has
+not been measured, because it needs a layout and a sign-off run. Two of the workload's
+three frames are extract frames, so the saving is at most about two thirds of the
+31.9 mW above, about 21 mW.
 
 Floorplan
 ---------
@@ -488,6 +573,12 @@ changed RTL and the frozen RTL were synthesized side by side with ``make synth``
 38,482 logic cells and 1,284,740 um2 against 38,241 and 1,281,428 um2, so 241 cells
 and 3,312 um2 more. The outline is kept, and its starting utilization rises from
 54.0% to 54.1%.
+
+The power change (see Power) also changed the RTL after the freeze. Synthesized side
+by side with ``make synth``, the changed RTL gives 38,551 logic cells, 8,460 registers,
+9 clock gates and 1,285,050 um2 against 38,482, 8,458, 7 and 1,284,740 um2 before it,
+so 69 cells and 310 um2 more. The outline is kept, and the starting utilization stays
+at 54.1%.
 
 Flow stages
 -----------
