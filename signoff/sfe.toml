@@ -79,3 +79,10 @@ reason = "snapshot words held stable by the compute domain while the synchronize
 what = "unread_input"
 names = ["spot_tdata[29]"]
 reason = "bits 29:28 of a spot beat are ignored by the interface specification; the record FIFO keeps the beat's tlast in bit 29 of its word, so the pin bit is never read"
+
+# Mode changes, resets and test mode
+[[extra_bench]]
+top = "sfe_power_tb"
+files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=first_rows +seed=1",
+            "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
