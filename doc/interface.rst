@@ -76,6 +76,13 @@ the tester's 25 MHz clock. ``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven
 chains on ``clk``, and ``scan_in[7]`` and ``scan_out[7]`` the chain on ``ring_clk``.
 In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.
 
+``test_mode`` holds every memory off, so nothing is written to or read from a memory
+while it is 1. A row or a list beat that arrives then is not stored, and the block later
+reads in its place what that memory word held before. For a pixel row r this is row
+r - 4 of the same frame, or for the first four rows, the last row of the previous frame
+whose number is equal modulo 4. For a list beat it is the word written at the same place
+in the FIFO, counted from the last compute reset or change of direction.
+
 Pixel stream
 ------------
 
@@ -510,6 +517,7 @@ Address  Name               Fields
 =======  =================  =========================================================
 
 Counters count in the compute domain, wrap at 2^16, and are cleared by ``rst_n``.
+``STATUS`` bits 7:0 read 0 until a frame has been accepted after the compute reset.
 The registers 0x12 to 0x28 are snapshots that the ring domain refreshes at least
 every 32 ``ring_clk`` cycles while the compute domain is out of reset. A read never
 waits for the compute domain. While it is in reset, the last snapshot is returned.
