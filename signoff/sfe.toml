@@ -84,5 +84,5 @@ reason = "bits 29:28 of a spot beat are ignored by the interface specification; 
 [[extra_bench]]
 top = "sfe_power_tb"
 files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=first_rows +seed=1",
+plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
             "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]

@@ -379,7 +379,7 @@ module sfe_power_tb;
   endtask
 
   // Find frames right after extract frames, with peaks in their first rows
-  task automatic test_first_rows();
+  task automatic test_find_after_extract();
     int widths[3];
     widths = '{16, 32, 64};
     foreach (widths[i]) begin
@@ -389,7 +389,7 @@ module sfe_power_tb;
       frame_item f;
       int width;
       width = widths[i];
-      $display("first_rows: extract then find at %0d columns, peaks in rows 0 and 1", width);
+      $display("find_after_extract: extract then find at %0d columns, peaks in rows 0 and 1", width);
       extract_set = bench.make_config(1, width, 6);
       extract_set.threshold = 100;
       sfe_settings::random_weights(extract_set, bench.rng);
@@ -406,7 +406,7 @@ module sfe_power_tb;
       send(f);
       if (f.first_cycle != e.last_cycle + 1 + 3 * width / 2 + 100) bench.fail("bench: find frame not at the minimum gap");
 
-      $display("first_rows: find then extract at %0d columns, spots in rows 0 and 1", width);
+      $display("find_after_extract: find then extract at %0d columns, spots in rows 0 and 1", width);
       configure(extract_set);
       e = bench.new_frame("extract right after find");
       bench.plan_conforming_list(e, 5, 60, 0);
@@ -607,7 +607,7 @@ module sfe_power_tb;
     case (test_name)
       "traffic": test_traffic();
       "after_reset": test_after_reset();
-      "first_rows": test_first_rows();
+      "find_after_extract": test_find_after_extract();
       "mode_change_held": test_mode_change_held();
       "test_mode_memories": test_test_mode_memories();
       default: bench.fail($sformatf("unknown test %s", test_name));
