@@ -227,8 +227,9 @@ NETLIST ?= $(BUILD)/place.v
 CHAIN_REPORT ?= $(BUILD)/place.log
 SCAN_BUILD := build/scan
 RESET_BUILD := build/resetx
+POWER_BUILD ?= build/power_probes
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x power-probes
 
 # Shift a pattern through every chain of NETLIST and hold the lengths to the traced ones
 scan-shift:
@@ -237,6 +238,10 @@ scan-shift:
 # Reset the RTL from an unknown state and watch its control outputs
 reset-x:
 	tools/reset_x.sh $(RESET_BUILD) $(THREADS) $(RTL_FILES)
+
+# Run the mode change testbench with the enables of the find datapath watched in extract frames
+power-probes:
+	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
 # Pair layout, from the floorplan on the stripe's views in STRIPE_VIEWS to the merged layout stream
 STRIPE_GDS ?= build/sfe/final.gds
