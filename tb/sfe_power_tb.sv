@@ -232,6 +232,8 @@ module sfe_power_tb;
 
   // Compare the beats of an unchecked frame with a list of words and a trailer
   function automatic void compare_captured(frame_item f, bit [31:0] words[$], bit [31:0] trailer, string rule);
+    int errors_before;
+    errors_before = bench.errors;
     if (f.captured.size() != words.size() + 1) begin
       bench.fail($sformatf("%s: %0d beats, %0d expected (%s)", f.name(), f.captured.size(), words.size() + 1, rule));
       return;
@@ -244,7 +246,7 @@ module sfe_power_tb;
     if (f.captured[words.size()] !== {1'b1, trailer}) begin
       bench.fail($sformatf("%s trailer: expected %h, got %h", f.name(), trailer, f.captured[words.size()][31:0]));
     end
-    $display("[%0t] %s: %0d beats as expected (%s)", $realtime, f.name(), f.captured.size(), rule);
+    if (bench.errors == errors_before) $display("[%0t] %s: %0d beats as expected (%s)", $realtime, f.name(), f.captured.size(), rule);
   endfunction
 
   // Frames whose mode changes at the minimum gap, with ready and spot gaps at random
