@@ -165,3 +165,13 @@ of each run is in the file named in the first column.
      -
      - 0
      - 957,524
+   * - `Mode change testbench and power probes <r16_power_bench.rst>`_
+     - 44346f7, power change RTL 56e4687
+     - mutants and coverage of sign-off with the extra bench; ``make power-probes``
+       passing, and failing on a planted fault
+     -
+     -
+     -
+     -
+     -
+     -
