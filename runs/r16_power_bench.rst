@@ -14,10 +14,23 @@ With ``POWER_PROBES`` defined it also watches four enables inside the block, whi
 Functional runs
 ---------------
 
-The five runs pass in Verilator on the RTL before the power change (commit e334f20)
-and on the RTL of the power change (commit 56e4687), and in poppy on the latter. Each
-takes under 0.1 s of wall time in Verilator, 0.3 s together, and 78 us of simulated
-time at most.
+The five runs pass in Verilator and in poppy on the RTL before the power change
+(commit e334f20) and on the RTL of the power change (commit 56e4687). Each takes under
+0.1 s of wall time in Verilator, 0.3 s together, and 78 us of simulated time at most.
+Seeds 2 to 7 of every run also pass in poppy on both.
+
+=====================  ======================  ======================
+Run                    RTL e334f20             RTL 56e4687
+=====================  ======================  ======================
+traffic                pass, 0.09 s            pass
+after_reset            pass, 0.08 s            pass
+find_after_extract     pass, 0.04 s            pass
+mode_change_held       pass, 0.04 s            pass
+test_mode_memories     pass, 0.02 s            pass
+=====================  ======================  ======================
+
+The times are Verilator's wall times in the mutant check's build of the bench on
+commit 44346f7.
 
 Two planted faults in copies of the power change's RTL show what the runs catch. An
 extractor whose clock gate also needs the extract mode (P-1) leaves the held frame
