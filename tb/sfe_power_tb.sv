@@ -299,7 +299,7 @@ module sfe_power_tb;
     sfe_settings::random_weights(extract_set, bench.rng);
 
     // Check that a compute reset clears the last frame number
-    // Rule under test: STATUS bits 7:0 read 0 until a frame is accepted after the compute reset.
+    // STATUS bits 7:0 must read 0 until a frame is accepted after the compute reset.
     $display("after_reset: STATUS after a compute reset");
     configure(find_set);
     do begin
@@ -439,6 +439,8 @@ module sfe_power_tb;
       e.allow_full = 1;
       bench.plan_conforming_list(e, 5, 20, 1);
       send(e);
+
+      // Hold ready low from the chosen point until row 4 of the find frame
       fork
         begin
           wait_until_cycle(variant == 0 ? e.row_last_cycle[1] : e.last_cycle + 4);
@@ -447,6 +449,8 @@ module sfe_power_tb;
       join_none
       configure(find_set);
       f = bench.new_frame("find after held results");
+
+      // Place the find frame's peaks in rows 7 to 10
       do begin
         sfe_scene::noise(f.scene, bench.rng, 0, 40);
         for (int k = 0; k < 6; k++) sfe_scene::blob(f.scene, bench.rng.range(1, 30), bench.rng.range(7, 10), 3000, 1.0);
@@ -483,8 +487,8 @@ module sfe_power_tb;
     int split;
 
     // Stream row 0 of a find frame in test mode
-    // Rule under test: a row that streams in while test_mode is high is not stored, and the rows after it see the
-    // row that the line buffer held in its place, here row 4 of the frame before.
+    // A row that streams in while test_mode is high is not stored, so the rows after it must see the row that the
+    // line buffer held in its place, here row 4 of the frame before.
     $display("test_mode_memories: row 0 of a find frame streamed in test mode");
     find_set = bench.make_config(0, 32, 8);
     find_set.threshold = 100;
@@ -500,6 +504,8 @@ module sfe_power_tb;
     sfe_scene::noise(b.scene, bench.rng, 0, 60);
     for (int x = 2; x < 30; x += 6) sfe_scene::blob(b.scene, x, 0, 3500, 1.0);
     send(b);
+
+    // Expect row 4 of the frame before in place of row 0
     hybrid = new(32, 8);
     for (int y = 0; y < 8; y++) begin
       for (int x = -3; x <= 34; x++) hybrid.set(x, y, y == 0 ? a.image.get(x, 4) : b.image.get(x, y));
@@ -507,6 +513,8 @@ module sfe_power_tb;
     model_records(hybrid, find_set, held);
     model_records(b.image, find_set, exact);
     if (same_words(held, exact)) bench.fail("bench: row 0 in test mode would not change the records");
+
+    // Raise test_mode over row 0 and its east halo slot
     wait_until_cycle(b.first_cycle - 4);
     test_mode = 1'b1;
     wait_until_cycle(b.row_last_cycle[0] + 40);
@@ -516,8 +524,8 @@ module sfe_power_tb;
     bench.halo_ignore = 0;
 
     // Write the tail of a spot list in test mode
-    // Rule under test: list beats that arrive while test_mode is high are not stored, and the FIFO reads in their
-    // place the words of the list before, here the same spots with their first offsets.
+    // List beats that arrive while test_mode is high are not stored, so the FIFO must read in their place the words
+    // of the list before, here the same spots with their first offsets.
     $display("test_mode_memories: the tail of a spot list written in test mode");
     extract_set = bench.make_config(1, 32, 10);
     foreach (extract_set.weight[n]) extract_set.weight[n] = bench.rng.range(0, 255);
@@ -532,6 +540,8 @@ module sfe_power_tb;
     send(a);
     drain();
     reset_block(1, 0);
+
+    // Keep the first ten spots and turn the offsets of the others
     split = 10;
     foreach (first_list[i]) begin
       bit [31:0] word;
@@ -542,6 +552,9 @@ module sfe_power_tb;
     b = bench.new_frame("extract with a list tail written in test mode");
     b.unchecked = 1;
     bench.halo_ignore = 1;
+
+    // Fill the FIFO's read buffer before test mode
+    // The buffer reads ahead, and a read while test_mode is high returns the last word read, not the stored one.
     bench.lists.push(header_word(b.number), 0);
     for (int i = 0; i < split; i++) bench.lists.push(second_list[i], 0);
     while (bench.spot_sent < bench.lists.beats.size()) wait_clk(1);
@@ -555,6 +568,8 @@ module sfe_power_tb;
     wait_clk(4);
     send(b);
     drain();
+
+    // Expect the results of the list before
     sfe_model::extract(b.image, extract_set, first_list, 0, results);
     held.delete();
     foreach (results[i]) held.push_back(result_word(results[i].status, int'(results[i].intensity)));
