@@ -202,7 +202,7 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
 
 # Checks of every landing, the README's test command
-CI_STEPS := ci-bench ci-bench-pair reset-x place check-floorplan scan-shift equivalence early early-pair
+CI_STEPS := ci-bench ci-bench-pair reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
 CI_OUT := build/ci
 
 .PHONY: ci ci-bench ci-bench-pair
@@ -412,7 +412,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
