@@ -436,6 +436,14 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Power of the last sign-off run by class and by unit
+POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py --units $(POWER_INSTANCES)
+
 # Hand-off folder for the chip, built from the final database
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
