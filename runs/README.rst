@@ -175,3 +175,12 @@ of each run is in the file named in the first column.
      -
      -
      -
+   * - `Find path stopped in extract frames <r20_extract_frame_stop.rst>`_
+     - 56e4687
+     - final, sign-off's timing, power and IR groups
+     - +1.025
+     - 0
+     - +0.150
+     -
+     -
+     -
