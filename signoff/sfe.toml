@@ -86,3 +86,8 @@ top = "sfe_power_tb"
 files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
             "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
+
+# Release 1.2 power on the workload run, 15% under release 1.1's 90.0 mW
+[[goal]]
+figure = "power_mw"
+max = 76.5
