@@ -226,7 +226,7 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
 
 # Checks of every landing, the README's test command
-CI_STEPS := ci-bench ci-bench-pair reset-x place check-floorplan scan-shift equivalence early early-pair
+CI_STEPS := ci-bench ci-bench-pair reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
 CI_OUT := build/ci
 
 .PHONY: ci ci-bench ci-bench-pair
@@ -251,8 +251,9 @@ NETLIST ?= $(BUILD)/place.v
 CHAIN_REPORT ?= $(BUILD)/place.log
 SCAN_BUILD := build/scan
 RESET_BUILD := build/resetx
+POWER_BUILD ?= build/power_probes
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x power-probes
 
 # Shift a pattern through every chain of NETLIST and hold the lengths to the traced ones
 scan-shift:
@@ -261,6 +262,10 @@ scan-shift:
 # Reset the RTL from an unknown state and watch its control outputs
 reset-x:
 	tools/reset_x.sh $(RESET_BUILD) $(THREADS) $(RTL_FILES)
+
+# Run the mode change testbench with the enables of the find datapath watched in extract frames
+power-probes:
+	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
 # Pair layout, from the floorplan on the stripe's views in STRIPE_VIEWS to the merged layout stream
 STRIPE_GDS ?= build/sfe/final.gds
@@ -431,7 +436,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
@@ -454,6 +459,14 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Power of the last sign-off run by class and by unit
+POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py --units $(POWER_INSTANCES)
 
 # Hand-off folder for the chip, built from the final database
 HANDOFF ?= build/handoff

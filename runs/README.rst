@@ -165,3 +165,22 @@ of each run is in the file named in the first column.
      -
      - 0
      - 957,524
+   * - `Mode change testbench and power probes <r16_power_bench.rst>`_
+     - 44346f7, power change RTL 56e4687
+     - mutants and coverage of sign-off with the extra bench; ``make power-probes``
+       passing, and failing on a planted fault
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Find path stopped in extract frames <r20_extract_frame_stop.rst>`_
+     - 56e4687
+     - final, sign-off's timing, power and IR groups
+     - +1.025
+     - 0
+     - +0.150
+     -
+     -
+     -

@@ -79,3 +79,15 @@ reason = "snapshot words held stable by the compute domain while the synchronize
 what = "unread_input"
 names = ["spot_tdata[29]"]
 reason = "bits 29:28 of a spot beat are ignored by the interface specification; the record FIFO keeps the beat's tlast in bit 29 of its word, so the pin bit is never read"
+
+# Mode changes, resets and test mode
+[[extra_bench]]
+top = "sfe_power_tb"
+files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
+            "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
+
+# Release 1.2 power on the workload run, 15% under release 1.1's 90.0 mW
+[[goal]]
+figure = "power_mw"
+max = 76.5
