@@ -19,11 +19,11 @@ MASTER_CLASSES = [
 NAME_CLASSES = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkcross_|clone_\d+_clkcross|eco_clkbuf)")),
     ("setup repair", re.compile(r"^(rebuffer|remap|split|gate_clone|clone)\d*")),
-    ("hold repair", re.compile(r"^hold\d+")),
+    ("hold repair", re.compile(r"^(hold|hold_delay)\d+")),
     ("fanout repair", re.compile(r"^fanout\d+")),
     ("slew and load repair", re.compile(r"^(load_slew|wire|max_cap|max_length)\d+")),
     ("ties", re.compile(r"^tie_local_\d+")),
-    ("ports and scan", re.compile(r"^(input\d+|output\d+|test_mode_buffer\d*|scan_out_\d+_gate)$")),
+    ("ports and scan", re.compile(r"^(input\d+|output\d+|test_mode_buffer\d*|scan_out_\d+_(gate|buffer))$")),
 ]
 
 SYNTHESIZED = re.compile(r"^(_\d+_|u_[A-Za-z0-9_]+[.].*)$")
