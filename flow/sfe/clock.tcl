@@ -82,14 +82,15 @@ set_layout_timing
 free_scan_outputs scan_en
 free_scan_enable scan_en
 
-# Repair slew and load, then setup, then hold
+# Repair slew and load, then setup, recover power, then repair hold
 # Margins are sign-off's floors (setup +0.50 ns, hold +0.05 ns) plus how far this estimate read above sign-off
-# at the endpoints near them. Setup repair touches failing paths alone, and hold repair pads no endpoint that
-# already meets its margin.
+# at the endpoints near them. Setup repair touches failing paths alone, power recovery sizes cells down without
+# adding or removing buffers, and hold repair pads no endpoint that already meets its margin.
 source flow/lib/hold.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.55 -few_cells
+repair_timing -recover_power 100 -setup_margin 0.55 -skip_buffering -skip_buffer_removal -skip_pin_swap
 insert_hold_delays 0.09 0.55
 repair_timing -hold -hold_margin 0.09 -hold_missed_only
 detailed_placement

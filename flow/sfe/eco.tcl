@@ -51,8 +51,9 @@ fill_rows
 eco_extract
 puts "flow: eco after the router's repair [figure_text [eco_figures $clock_slew_limit]]"
 
-# Fix what the sign-off wire values still show, up to three rounds
-foreach round {1 2 3} {
+# Fix what the sign-off wire values still show, up to five rounds
+# A slew buffer can take hold at a neighbouring endpoint back under its margin, which only a later round sees.
+foreach round {1 2 3 4 5} {
     if {![eco_round $clock_slew_limit]} break
 }
 set after [eco_figures $clock_slew_limit]
