@@ -1,7 +1,8 @@
 # Clock tree driver sizes
 
-# Raise each tree driver whose slowest load reads over the limit by one size, unless its own input then reads
-# over the limit too: a clock gate's output could not drive the larger cell.
+# Raise each tree driver whose slowest load reads over the limit by one size. Where its own input then reads
+# over the limit too, its driver is raised with it, and both go back if that is a clock gate or still too slow:
+# the tree builder puts small buffers ahead of large ones to balance delay, and these could not drive the larger cell.
 proc raise_clock_drivers {cells limit} {
     set raised 0
     foreach cell $cells {
@@ -10,16 +11,34 @@ proc raise_clock_drivers {cells limit} {
         foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
             set worst [expr {max($worst, [get_property $load slew_max])}]
         }
-        set master [get_property $cell ref_name]
-        if {$worst <= $limit || ![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size] || $size >= 16} {
-            continue
-        }
-        replace_cell $cell $family[expr {$size * 2}]
-        if {[get_property [get_pins -of_objects $cell -filter "direction == input"] slew_max] > $limit} {
-            replace_cell $cell $master
-            continue
+        if {$worst <= $limit} continue
+        set master [raise_clock_cell $cell]
+        if {$master eq ""} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[get_property $input slew_max] > $limit} {
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+            set driver_master [expr {[llength $driver] ? [raise_clock_cell $driver] : ""}]
+            if {$driver_master eq "" || [get_property $input slew_max] > $limit
+                || [get_property [get_pins -of_objects $driver -filter "direction == input"] slew_max] > $limit} {
+                if {$driver_master ne ""} {
+                    replace_cell $driver $driver_master
+                }
+                replace_cell $cell $master
+                continue
+            }
+            incr raised
         }
         incr raised
     }
     return $raised
+}
+
+# Raise a tree buffer or inverter one size and give its former master, or nothing if it is at the largest size
+proc raise_clock_cell {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size] || $size >= 16} {
+        return ""
+    }
+    replace_cell $cell $family[expr {$size * 2}]
+    return $master
 }
