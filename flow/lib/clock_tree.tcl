@@ -42,3 +42,121 @@ proc raise_clock_cell {cell} {
     replace_cell $cell $family[expr {$size * 2}]
     return $master
 }
+
+# Sinks of the clock trees by the net that drives them, each as {x y} in microns
+proc clock_sinks_by_net {} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {![llength [get_property $pin clocks]]} continue
+        set term [sta::sta_to_db_pin $pin]
+        set box [[$term getInst] getBBox]
+        dict lappend sinks [[$term getNet] getName] \
+            [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    return $sinks
+}
+
+# Leaf span for a full leaf at the sinks' own density
+# Each sink's density is that of its own net's sinks in the 3 x 3 tiles round it, since a leaf takes the sinks
+# of one net only: gated and free registers lie mixed, and a net's own sinks are about half as dense as all.
+# The span is the half-perimeter of the square that holds fill sinks at the median sink's density, which is
+# how the tree builder measures a cluster's diameter. It stays under limit.
+proc leaf_diameter {fill tile limit} {
+    set densities {}
+    dict for {net points} [clock_sinks_by_net] {
+        set tiles [dict create]
+        foreach point $points {
+            lassign $point x y
+            dict incr tiles "[expr {int(floor($x / $tile))}] [expr {int(floor($y / $tile))}]"
+        }
+        foreach point $points {
+            lassign $point x y
+            set column [expr {int(floor($x / $tile))}]
+            set row [expr {int(floor($y / $tile))}]
+            set count 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                    if {[dict exists $tiles $key]} {
+                        incr count [dict get $tiles $key]
+                    }
+                }
+            }
+            lappend densities [expr {$count / (9.0 * $tile * $tile)}]
+        }
+    }
+    set densities [lsort -real $densities]
+    set median [lindex $densities [expr {[llength $densities] / 2}]]
+    set quartile [lindex $densities [expr {[llength $densities] / 4}]]
+    set diameter [expr {min($limit, 2.0 * sqrt($fill / $median))}]
+    puts [format "flow: %d sinks, own-net density %.0f per mm2 at the median, %.0f at the lower quartile,\
+        leaves of %d sinks span %.0f um" [llength $densities] [expr {$median * 1e6}] [expr {$quartile * 1e6}] \
+        $fill $diameter]
+    return $diameter
+}
+
+# Gate behind each sink's clock, through the tree's buffers: the enable net of the nearest clock gate, or
+# the clock's source net where no gate stands between
+proc clock_gate_of_net {net cache_name} {
+    upvar #0 $cache_name cache
+    set name [get_full_name $net]
+    if {[info exists cache($name)]} {
+        return $cache($name)
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set gate "source $name"
+    if {[llength $driver]} {
+        set cell [get_cells -of_objects $driver]
+        set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GATE"]
+        if {[llength $enable]} {
+            set gate "gate [get_full_name [get_nets -of_objects $enable]]"
+            dict lappend ::clock_gate_cells [lindex $gate 1] [get_full_name $cell]
+        } elseif {[llength [set input [get_pins -of_objects $cell -filter "direction == input"]]] == 1} {
+            set gate [clock_gate_of_net [get_nets -of_objects $input] $cache_name]
+        } else {
+            set gate "cell [get_full_name $cell]"
+        }
+    }
+    set cache($name) $gate
+    return $gate
+}
+
+proc clock_gates_of_sinks {} {
+    array unset ::clock_gate_cache
+    set ::clock_gate_cells [dict create]
+    set gates [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {![llength [get_property $pin clocks]]} continue
+        dict set gates [get_full_name $pin] [clock_gate_of_net [get_nets -of_objects $pin] ::clock_gate_cache]
+    }
+    return $gates
+}
+
+# Stop if the built tree moved any sink to another gate or off its gate
+# A gated unit must hang from its gate as a whole subtree, so that stopping the gate stops its part of the
+# tree. Gate copies share their enable, so a sink may move between a gate and its copy.
+proc check_clock_gates_kept {before} {
+    set after [clock_gates_of_sinks]
+    set moved 0
+    set gated [dict create]
+    dict for {pin gate} $before {
+        set now [expr {[dict exists $after $pin] ? [dict get $after $pin] : "none"}]
+        if {$now ne $gate} {
+            if {$moved < 10} {
+                puts "flow: $pin was behind $gate, now $now"
+            }
+            incr moved
+        }
+        if {[lindex $gate 0] eq "gate"} {
+            dict incr gated [lindex $gate 1]
+        }
+    }
+    dict for {enable count} $gated {
+        puts "flow: $count sinks behind [join [lsort -unique [dict get $::clock_gate_cells $enable]] {, }]"
+    }
+    if {$moved} {
+        error "flow: $moved clock sinks changed their gate in the tree"
+    }
+    puts "flow: [dict size $before] clock sinks keep their gates"
+}

@@ -39,13 +39,22 @@ global_connect
 # Sign-off holds register clock pins to 150 ps at the typical corner, and the Liberty alone allows far more.
 set_max_transition 0.12 -clock_path [all_clocks]
 
+# Plan the leaves from the sinks' density
+# Leaves take at most 8 sinks, as the Liberty fanout limit binds clock nets too. A leaf of one net spans what
+# holds 8 of that net's sinks at their median density, so that it fills where registers are dense. It stays
+# under the response row's height, so that none reaches across an SRAM row: such a leaf left 266 ps at a
+# register once routed round the SRAM.
+source flow/lib/clock_tree.tcl
+set leaf_span [leaf_diameter 8 20.0 [expr {[lindex $response_row 1] - [lindex $response_row 0]}]]
+set sink_gates [clock_gates_of_sinks]
+
 # Build both trees
-# Leaves take at most 8 sinks, as the Liberty fanout limit binds clock nets too. A leaf spans at most 60 um,
-# so that none reaches across an SRAM row: such a leaf left 266 ps at a register once routed round the SRAM.
+# Inverters are left out, so that every way from a clock to its registers has the same cells and edges.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_span -max_skew 0.3 -no_inverters
 report_clock_latency -digits 3
 report_clock_skew -digits 3
+check_clock_gates_kept $sink_gates
 
 # Widen and space the trunk nets on Metal3 to Metal5
 # Trunk nets, which drive tree cells only, span hundreds of microns. Double width halves their resistance
@@ -66,7 +75,6 @@ puts "flow: $trunk clock trunk nets on the wide rule"
 # Size the tree's drivers for the slow corner
 # The tree is built on nominal wire values, and routed trunks read up to 0.129 ns at buffer inputs at the
 # slow corner. Drivers whose loads read over 0.09 ns here are raised one size.
-source flow/lib/clock_tree.tcl
 estimate_parasitics -placement
 foreach round {1 2 3} {
     puts "flow: round $round raised [raise_clock_drivers $tree_cells 0.09] clock tree drivers"
