@@ -59,9 +59,9 @@ proc clock_sinks_by_net {} {
 
 # Leaf span for a full leaf at the sinks' own density
 # Each sink's density is that of its own net's sinks in the 3 x 3 tiles round it, since a leaf takes the sinks
-# of one net only: gated and free registers lie mixed, and a net's own sinks are about half as dense as all.
-# The span is the half-perimeter of the square that holds fill sinks at the median sink's density, which is
-# how the tree builder measures a cluster's diameter. It stays under limit.
+# of one net only, and gated and free registers lie mixed. The span is the half-perimeter of the square that
+# holds fill sinks at the median sink's density, which is how the tree builder measures a cluster's diameter,
+# in whole microns. It stays under limit.
 proc leaf_diameter {fill tile limit} {
     set densities {}
     dict for {net points} [clock_sinks_by_net] {
@@ -89,7 +89,7 @@ proc leaf_diameter {fill tile limit} {
     set densities [lsort -real $densities]
     set median [lindex $densities [expr {[llength $densities] / 2}]]
     set quartile [lindex $densities [expr {[llength $densities] / 4}]]
-    set diameter [expr {min($limit, 2.0 * sqrt($fill / $median))}]
+    set diameter [expr {min(int($limit), round(2.0 * sqrt($fill / $median)))}]
     puts [format "flow: %d sinks, own-net density %.0f per mm2 at the median, %.0f at the lower quartile,\
         leaves of %d sinks span %.0f um" [llength $densities] [expr {$median * 1e6}] [expr {$quartile * 1e6}] \
         $fill $diameter]
