@@ -415,12 +415,31 @@ register keeps its clock function, which sign-off's equivalence check proves on 
 final netlist.
 
 The SRAM clock pins are sinks of the compute tree like any register, so each macro is
-clocked at about the time of the read registers that take its data. Leaves drive at
-most eight sinks within 60 um. Trunk nets, which drive tree cells only, run at double
-width and spacing on Metal3 to Metal5. Because the tree is built on nominal wire
-values, every tree driver whose loads read over 0.09 ns at the slow corner after the
-tree is built, and over 0.10 ns on the global routes, is raised one size. A tree pin
-that still reads over the limit on the routed layout is mended by the ECO stage.
+clocked at about the time of the read registers that take its data.
+
+A leaf drives at most eight sinks, the Liberty fanout limit, and takes the sinks of one
+net only. Its span is planned from the placement. For every sink the flow counts the
+sinks of its own net in the 60 um square round it, and a leaf may span the
+half-perimeter of the square that holds eight sinks at the median of these densities,
+in whole microns (85 um on the current RTL, run record "Clock tree for power"). Where
+registers lie denser than that, leaves fill to eight sinks within a shorter span, and
+where they lie sparser, the span bounds them. The span must stay under the response
+row's height of 119 um, so that no leaf can reach across an SRAM row. A fixed span of
+60 um held about four sinks of one net, because the gated and the free registers lie
+mixed. The tree is built of buffers only.
+
+Each gated unit hangs from its gate, or from the gate's copies, as whole subtrees, so
+that a closed gate stops its part of the tree. The flow records the gate behind every
+sink before the tree is built, by the gate's enable, and stops if a sink is behind
+another gate or none afterwards.
+
+Trunk nets, which drive tree cells only, run at double width and spacing on Metal3 to
+Metal5. Because the tree is built on nominal wire values, every tree driver whose loads
+read over 0.09 ns at the slow corner after the tree is built, and over 0.10 ns on the
+global routes, is raised one size. Where its own input would then read over the limit,
+the small buffer ahead of it is raised as well, since the tree builder puts such
+buffers ahead of large ones to balance delay. A tree pin that still reads over the
+limit on the routed layout is mended by the ECO stage.
 
 The port budgets count from the mean clock arrival at the registers. At the slow
 corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after the
@@ -429,23 +448,27 @@ compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of t
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.501 to 1.852 ns
-Insertion delay, ``ring_clk``          2.7 ns      0.977 to 1.016 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.350 ns
+Insertion delay, ``clk``               2.7 ns      1.572 to 1.901 ns
+Insertion delay, ``ring_clk``          2.7 ns      0.991 to 1.029 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.328 ns
 Skew, ``ring_clk``                     0.6 ns      0.039 ns
-SRAM clock pin to its read registers   0.6 ns      0.266 ns at most
-Port skew                              0.5 ns      0.107 ns
-Tree slew, any tree pin                0.12 ns     0.1096 ns, none over
+SRAM clock pin to its read registers   0.6 ns      0.281 ns at most
+Port skew                              0.5 ns      0.125 ns
+Tree slew, any tree pin                0.12 ns     0.1145 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads the flow's extraction with its wire
 capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the slow
 corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come from
-that check in the release 1.1 sign-off (run record "Release 1.1", r15), and the port
-skew from sign-off's timing group in the same run. The worst tree pin is the input of a
-trunk buffer of ``clk`` below the response row, 0.0698 ns at the typical corner and
-0.0458 ns at the fast one. The port register arrivals come from the run record "Port
-registers at their pins and clock tree slew".
+that check on the layout of the run record "Clock tree for power" (r17), with the gated
+filter, response buffer and peak finder, and the port skew from sign-off's timing group
+on the same layout. The worst tree pin is the input of the second level below the copy
+of a patch entry's gate above the response row, 0.0713 ns at the typical corner and
+0.0450 ns at the fast one. The gate has a single size, so the buffer that it drives
+cannot be raised. The SRAM of ``u_response_buffer.u_resp0`` is clocked earliest,
+0.281 ns ahead of its read registers, which now sit behind the response buffer's gate.
+The port register arrivals come from the run record "Port registers at their pins and
+clock tree slew".
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on two
 nets of the filter's gated tree that crossed the raw and response rows through the two

@@ -165,3 +165,13 @@ of each run is in the file named in the first column.
      -
      - 0
      - 957,524
+   * - `Clock tree for power <r17_clock_tree_power.rst>`_
+     - 35dfec8
+     - leaf span from the sinks' density, on the RTL with the filter, response buffer
+       and peak finder gated; sign-off's timing and power groups, clock check passing
+     - +0.990
+     - 0
+     - +0.119
+     -
+     - 0 router markers (no deck run)
+     - 946,511
