@@ -452,12 +452,13 @@ handoff-check:
 	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR) --design $(DESIGN)
 
 # Hand-off parasitics against sign-off's own extraction of the same layout, net by net
-# The bounds come from the runs record "Hand-off views and sign-off's parasitics".
+# Both come from the same extractor and rules, so the bounds only leave room for rounding in the files (the
+# runs record "Pair setup, hand-off parasitics and frame power").
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-SPEF_BOUND_PCT ?= 50
-SPEF_FLOOR_FF ?= 2.5
-SPEF_SPREAD_PCT ?= 25
-SPEF_TOTAL_PCT ?= 5
+SPEF_BOUND_PCT ?= 1
+SPEF_FLOOR_FF ?= 0.01
+SPEF_SPREAD_PCT ?= 0.5
+SPEF_TOTAL_PCT ?= 0.5
 
 check-spef:
 	@mkdir -p $(CHECK_OUT)/spef
@@ -484,16 +485,27 @@ $(HANDOFF)/$(DESIGN)_%.lib:
 	cp $(BUILD)/views/$(DESIGN)_$*.lib $@
 	$(stamp_done)
 
-# Netlists and nominal parasitics, written from the final database
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef &: \
-	$(call stage,$(STAMPS)/handoff_database,$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
+# Netlists, written from the final database
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v &: \
+	$(call stage,$(STAMPS)/handoff_database,$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v,\
 	$(BUILD)/final.odb $(BLOCK_SETUP) scripts/handoff_database.tcl,$(LAYOUT_SETTINGS))
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/handoff_database.tcl > $(HANDOFF_LOGS)/database.log 2>&1 \
 		|| (tail -20 $(HANDOFF_LOGS)/database.log; false)
 	@grep -h '^handoff:' $(HANDOFF_LOGS)/database.log
 	$(stamp_done)
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: private THREADS = $(HANDOFF_THREADS)
+
+# Nominal parasitics of the final layout, by sign-off's extractor
+# The router's own extraction reads higher than sign-off's (the runs record "Pair setup, hand-off parasitics and frame power").
+HANDOFF_EXTRACT = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
+$(HANDOFF)/$(DESIGN)_typ_nominal.spef: $(call stage,$(STAMPS)/handoff_parasitics,$(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
+	$(BUILD)/final.def $(BLOCK_SETUP) scripts/handoff_parasitics.tcl,HANDOFF_EXTRACT PDK_ROOT FLOW_HOME)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(HANDOFF_EXTRACT) scripts/handoff_parasitics.tcl \
+		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/parasitics.log; false)
+	@grep -h '^handoff:' $(HANDOFF_LOGS)/parasitics.log
+	$(stamp_done)
 
 # Parasitics at maximum and minimum RC
 $(HANDOFF)/$(DESIGN)_slow_max.spef: $(call stage,$(STAMPS)/handoff_slow_max,$(HANDOFF)/$(DESIGN)_slow_max.spef,\

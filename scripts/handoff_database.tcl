@@ -1,4 +1,4 @@
-# Hand-off netlists and parasitics
+# Hand-off netlists
 
 source flow/sfe/setup.tcl
 set_thread_count $::env(HANDOFF_THREADS)
@@ -16,12 +16,3 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_verilog -remove_cells $fill_cells $out/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${design}_power.v
 puts "handoff: wrote $out/$design.v and $out/${design}_power.v"
-
-# Extract with the nominal rules and keep the couplings
-# The kit's rules for this extraction hold one model, the nominal one. The slow and fast files are made from
-# this one by the capacitance unit.
-set rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rules
-write_spef $out/${design}_typ_nominal.spef
-puts "handoff: wrote $out/${design}_typ_nominal.spef from [file normalize $rules]"
