@@ -19,3 +19,6 @@ export ECO_REPAIR = tools/eco_repair.tcl
 
 # Extraction and routing checks by the router's own commands, which every layout script sources
 export LAYOUT_STEPS = tools/layout_steps.tcl
+
+# Workload simulation of a netlist with activity over the whole run or a window
+WORKLOAD_ACTIVITY = tools/workload_activity.sh
