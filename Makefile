@@ -542,3 +542,40 @@ $(HANDOFF)/MANIFEST.txt: $(call stage,$(STAMPS)/handoff_manifest,$(HANDOFF)/MANI
 	PYTHON_EXE commit=$(shell git describe --always --dirty --abbrev=12 2>/dev/null))
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --build $(BUILD)
 	$(stamp_done)
+
+# Power of the block in a find frame and an extract frame of the workload, and over the whole run
+# The whole run prints the frames' times, and each window is then simulated again up to its end.
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_SPEF ?= $(HANDOFF)/$(DESIGN)_typ_nominal.spef
+POWER_OUT ?= build/power
+POWER_THREADS ?= 1
+POWER_START ?= unknown
+POWER_WINDOW_SHARE ?= 0.5
+POWER_MIN_ANNOTATED_PCT ?= 95
+POWER_STA = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
+	POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) sta -threads $(POWER_THREADS) -no_splash -exit
+
+.PHONY: frame-power
+
+frame-power: $(POWER_NETLIST) $(POWER_SPEF)
+	@mkdir -p $(POWER_OUT)
+	@rm -f $(POWER_OUT)/*.saif $(POWER_OUT)/*.rpt $(POWER_OUT)/windows.txt $(POWER_OUT)/summary.txt
+	$(WORKLOAD_ACTIVITY) $(POWER_NETLIST) $(POWER_OUT) whole $(POWER_THREADS) $(POWER_START)
+	$(PYTHON_EXE) scripts/frame_windows.py $(POWER_OUT)/whole.log --share $(POWER_WINDOW_SHARE) > $(POWER_OUT)/windows.txt
+	@while read window from to; do \
+	  $(WORKLOAD_ACTIVITY) $(POWER_NETLIST) $(POWER_OUT) $$window $(POWER_THREADS) $(POWER_START) $$from $$to || exit 1; \
+	done < $(POWER_OUT)/windows.txt
+	@failed=0; \
+	for window in find extract whole; do \
+	  log=$(POWER_OUT)/$${window}_power.log; \
+	  POWER_WINDOW=$$window POWER_SAIF=$(POWER_OUT)/$$window.saif POWER_REPORT=$(POWER_OUT)/$$window.rpt \
+	    $(POWER_STA) scripts/frame_power.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^frame-power:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^frame-power: .*: PASS' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	done; \
+	grep -h '^frame-power: .*: PASS' $(POWER_OUT)/*_power.log > $(POWER_OUT)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "frame-power: FAIL in $$failed windows"; exit 1; fi; \
+	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"
