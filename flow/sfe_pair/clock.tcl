@@ -24,9 +24,11 @@ estimate_parasitics -placement
 report_boundary_timing cts_built
 
 # Repair slew and load, then setup, then hold with margin
+# Hold repair keeps 1.5 ns of setup in hand, so that it pads the paths that have room and not a port buffer that
+# many paths share. Its largest delay cell gives 0.23 ns at the fast corner and costs 0.62 ns at the slow one.
 repair_design
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 -setup_margin 1.5
 detailed_placement
 check_placement
 global_connect
