@@ -36,7 +36,7 @@ $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 LIST
 
 # Start the block from unknown values, or from random ones as sign-off's two-state simulation does
-# A random start runs about eight times slower here. From an unknown start, a register that has not been
+# A random start runs about thirteen times slower here. From an unknown start, a register that has not been
 # written since power-up stays unknown and counts no toggles, and neither do the gates behind it.
 case "$start_state" in
     unknown) start_options=() ;;
