@@ -194,14 +194,22 @@ Liberty views, which hold the real margins. The pair's layout closed the hop wit
 margins below.
 
 ==============================================  ==================  ==================
-Figure                                          Corner              Measured, r15
+Figure                                          Corner              Measured, r19
 ==============================================  ==================  ==================
-Setup slack of the pair, on the block's views   slow, maximum RC    +0.696 ns
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.114 ns
-Clock skew and port skew of the pair            all                 0.127 ns, 0.065 ns
-Halo hop setup, worst link, views and flat      slow, maximum RC    +4.886, +4.886 ns
-Halo hop hold, worst link, views and flat       fast, minimum RC    +0.476, +0.476 ns
+Setup slack of the pair, on the block's views   slow, maximum RC    +1.082 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.113 ns
+Clock skew and port skew of the pair            all                 0.128 ns, 0.067 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +4.877, +4.878 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.479, +0.479 ns
 ==============================================  ==================  ==================
+
+The pair's worst setup path runs from its own spot stream input into its register slice
+and touches no pin of the block. Your hold repair at the stream inputs sees the same
+situation, since their minimum budget is 0 ns. In release 1.1 (r15) the pair's repair put
+its largest delay cell on the buffer of ``spot_tvalid``, which all of the slice's
+registers share, and the pair's setup was +0.696 ns. That cell gives 0.23 ns at the fast
+corner and costs 0.62 ns at the slow one, so pad the register inputs instead, where the
+paths have room.
 
 Register ring
 -------------
@@ -320,6 +328,45 @@ Static IR drop of the pair's TopMetal2 grid    1.0%    0.263%
 Power of one block, workload                   none    90.0 mW
 =============================================  ======  ===============
 
+Power
+-----
+
+The block draws more in an extract frame than in a find frame. In a find frame the line
+buffer, window, filter, response buffer and peak finder run at full rate. In an extract
+frame they run just the same, and the spot capture, patch buffer and extractor work on
+top of them.
+
+=================================  ======================  ==========  ==========
+Window of the workload run         Time (us)               Power       Run
+=================================  ======================  ==========  ==========
+Find frame, middle half            67.6 to 195.1           87.7 mW     r19
+Extract frame, middle half         321.9 to 447.5          99.0 mW     r19
+Whole run                          0 to 773.1              90.1 mW     r19
+Whole run, sign-off                0 to 773.1              90.0 mW     r15
+=================================  ======================  ==========  ==========
+
+The workload run is the testbench's ``+test=workload +seed=1``. After the ring has
+configured the block, it sends a find frame, an extract frame with 7,023 listed spots
+(one every five cycles) and a closing extract frame, each 1,000 x 64 pixels at full rate
+with the minimum line and frame gaps. The figures are at the typical corner (1.20 V,
+25 C) with the typical parasitics, in functional mode at 137.5 MHz, and count no
+glitches. The SRAMs take 23.1 to 24.7 mW of them and the clock trees 14.8 to 17.2 mW.
+
+To measure a build of your own, run ``make frame-power``. It simulates the final
+netlist on the workload run, takes the middle half of the find frame and of the extract
+frame from the frame times that the testbench prints, simulates each window again and
+reports its power, and the whole run's, into ``build/power/summary.txt``. ``POWER_NETLIST``
+and ``POWER_SPEF`` select another netlist and typical SPEF. It takes about six minutes,
+and it fails on a missing file, on an activity file that annotates less than 95% of the
+netlist's pins and on a window without toggles.
+
+Note that the simulation starts from unknown values. A register that has not been
+written since power-up counts no toggles, and neither do the gates behind it, so the find
+window leaves out what the extractor and the patch buffer draw from their power-up
+values. From random start values, as sign-off simulates, the find window reads 88.6 mW,
+1.0% more (r19). Sign-off's whole-run figure differs from ``make frame-power``'s by
+0.1%.
+
 Hand-off views
 --------------
 
@@ -358,26 +405,29 @@ the constraints time the block on its own, for example in a flat run of the chip
 netlists hold the same instances (fill cells left out) and differ only in their supply
 connections.
 
-The parasitics that you receive are the router's extraction of the final database with
-the kit's extraction rules, which hold one model, the nominal one.
+The parasitics that you receive are OpenROAD's extraction of the final layout with the
+kit's extraction rules, which hold one model, the nominal one, and with the cut
+resistances of the technology LEF (20 ohm for each via from Via1 to Via4).
 ``sfe_typ_nominal.spef`` is that extraction, couplings kept. The maximum and minimum RC
 files are the same extraction with the capacitance unit set to 1.12 and 0.88 pF, the
 spread of the kit's rule sets, at which sign-off times its slow and fast corners. The
 kit's own maximum and minimum rule sets are not used, because sign-off scales the
 nominal set instead.
 
-Sign-off extracts the same layout again with its own tool and the same rules. Against
-that extraction, the total capacitance of every net in the hand-off files (ground and
-coupling) lies within 50% or 2.5 fF, whichever is larger, at each corner, the 99th
-percentile of the nets over 5 fF within 25%, and the sum over all nets within 5% (the
-runs record "Hand-off views and sign-off's parasitics", r13). On the release 1.1
-layout (r15) the router's extraction reads higher by 7.7% on the median net and by 3.7%
-in sum, the 99th percentile of the nets over 5 fF is 17.9%, and the worst net
-(``u_result_queue.trailer_store[13]``, 33.658 against 23.544 fF at slow) uses 0.86 of
-its bound. To repeat the comparison after ``make signoff``, run
-``make check-spef``. Note that ``spot_tdata[29]``, which the block ignores, reaches no
-cell. It is a net of its own in the hand-off files and only a port in sign-off's, and
-the comparison lists it as excused.
+Sign-off extracts the same layout with the same tool, rules and scale, so the hand-off
+files give exactly the capacitance and resistance that sign-off times with. ``make
+check-spef`` holds the total capacitance of every net (ground and coupling) to
+sign-off's within 1% or 0.01 fF, whichever is larger, at each corner, the 99th
+percentile of the nets over 1 fF and the sum over all nets within 0.5%. On the release
+1.1 layout the difference is 0.00% on the median net, at the 99th percentile and in sum
+at all three corners (the runs record "Pair setup, hand-off parasitics and frame power",
+r19). To repeat the comparison after ``make signoff``, run ``make check-spef``.
+
+Note that the hand-off files of release 1.1 as first built (r15) came from the router's
+own extraction and read 7.7% more capacitance than sign-off on the median net and 3.7%
+more in sum at every corner, so hold at the fast corner looked better on them than
+sign-off sees it. Their vias read 2 ohm. Use the files of ``make handoff`` at commit
+c297228 or later.
 
 The SDC files are generated from the block's constraints and source no other file.
 Their port budgets are plain delays that count from the mean clock arrival at the

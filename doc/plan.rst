@@ -432,6 +432,12 @@ router's repair. The pair keeps that repair in its route stage, ahead of the wir
 along the touching pins of the links between the stripes, so that the route stage's
 check that the router left every link unwired also covers the repair's routing.
 
+The pair's clock tree stage repairs hold with 1.5 ns of setup in hand. Without it the
+repair put its largest delay cell (0.23 ns at the fast corner, 0.62 ns at the slow one) on
+the port buffer of a stream input that a whole register slice shares, and the pair's
+setup fell to +0.696 ns. With it the repair pads the register inputs, and setup is
++1.082 ns (run record "Pair setup, hand-off parasitics and frame power").
+
 Sizes and margins
 -----------------
 
@@ -525,5 +531,6 @@ test plan (``tb/README.rst``).
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``sfe`` and ``sfe_pair``. The project's own scripts cover the scan shift simulation,
 the four-state reset simulation, the floorplan and scan targets, flat timing of the
-pair, the Liberty views against the routed block, insertion delay, skew and the
-TopMetal2 spacing.
+pair, the Liberty views against the routed block, insertion delay, skew, the
+TopMetal2 spacing, the hand-off parasitics against sign-off's extraction and the power
+in a find and an extract frame of the workload.

@@ -36,6 +36,7 @@ named.
 | Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1096 ns at slow, 0.0698 ns at typical, 0.0458 ns at fast | r15, e05c851 |
 | Static IR drop, block share | <= 2.0% | 0.044% | r15, e05c851 |
 | Power on the workload | | 90.0 mW | r15, e05c851 |
+| Power in a find frame and in an extract frame of the workload (own measurement) | | 87.7 mW, 99.0 mW | r19, 5203037 |
 | DRC, LVS, router markers | clean | 0, pass, 0 | r15, e05c851 |
 | Throughput | 2.0 pixels a cycle | 2.0000 | r15, e05c851 |
 | Extraction rate | at most 5.0 cycles a spot | 4.9996 | r15, e05c851 |
@@ -45,11 +46,11 @@ named.
 | Mutants, block | 85% all, 70% control | 90%, 95% | r15, e05c851 |
 | Port registers next to their pins (own check) | within 30 um | 25.8 um farthest | floorplan check on the r15 layout, e05c851 |
 | Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +3 ps worst functional, -18 ps of 207 ps worst shift, all arcs pass | r15, e05c851 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 50% or 2.5 fF, 99th percentile of nets over 5 fF within 25%, sum within 5% | worst net at 0.86 of its bound, 99th percentile 17.9%, sum +3.67% | r15, e05c851 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF, 99th percentile of nets over 1 fF within 0.5%, sum within 0.5% | 0.00% on the median net, at the 99th percentile and in sum, every corner | r19, c297228 |
 | Scan shift through every chain (own check) | 8 chains shift | pass, 8,458 flops, longest 1,179 | r15, e05c851 |
 | Four-state reset (own check) | no unknown control output | pass | r15, e05c851 |
-| Pair timing on the block views | slack >= 0 | +0.696 ns setup, +0.114 ns hold | r15, e05c851 |
-| Halo hop, flat and on the views | slack >= 0 | +4.886 ns setup at slow, +0.476 ns hold at fast | r15, e05c851 |
+| Pair timing on the block views | slack >= 0 | +1.082 ns setup, +0.113 ns hold | r19, fccae9d |
+| Halo hop, flat and on the views | slack >= 0 | +4.877 ns setup at slow, +0.479 ns hold at fast | r19, fccae9d |
 | Pair IR drop, TopMetal2 share | <= 1.0% | 0.263% | r15, e05c851 |
 | Pair size | ceiling 2,800 cells | 1,268 | r15, e05c851 |
 | Mutants, pair | 85% all, 70% control | 93%, 95% | r15, e05c851 |
@@ -96,6 +97,7 @@ versions and which step each runs.
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
 | `make eco-pair`, `make final-pair`, `make gds-pair` | the pair's layout on the block's views, with its ECO stage |
 | `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
