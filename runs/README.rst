@@ -165,3 +165,13 @@ of each run is in the file named in the first column.
      -
      - 0
      - 957,524
+   * - `Pair setup, hand-off parasitics and frame power <r19_pair_and_parasitics.rst>`_
+     - fccae9d on the r15 block, pair laid out again from its clock tree stage
+     - pair's sign-off in a folder of its own (record failing on the better setup),
+       hand-off folder, check-spef, frame power
+     - +1.082 (pair)
+     - 0
+     - +0.113 (pair)
+     -
+     - 0
+     -
