@@ -165,6 +165,35 @@ of each run is in the file named in the first column.
      -
      - 0
      - 957,524
+   * - `Mode change testbench and power probes <r16_power_bench.rst>`_
+     - 44346f7, power change RTL 56e4687
+     - mutants and coverage of sign-off with the extra bench; ``make power-probes``
+       passing, and failing on a planted fault
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Find path stopped in extract frames <r20_extract_frame_stop.rst>`_
+     - 56e4687
+     - final, sign-off's timing, power and IR groups
+     - +1.025
+     - 0
+     - +0.150
+     -
+     -
+     -
+   * - `Pair setup, hand-off parasitics and frame power <r19_pair_and_parasitics.rst>`_
+     - fccae9d on the r15 block, pair laid out again from its clock tree stage
+     - pair's sign-off in a folder of its own (record failing on the better setup),
+       hand-off folder, check-spef, frame power
+     - +1.082 (pair)
+     - 0
+     - +0.113 (pair)
+     -
+     - 0
+     -
    * - `Clock tree for power <r17_clock_tree_power.rst>`_
      - 35dfec8
      - leaf span from the sinks' density, on the RTL with the filter, response buffer
