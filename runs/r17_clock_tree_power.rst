@@ -105,19 +105,21 @@ Tree power                                      15.21 mW      14.59 mW      11.2
 Block power                                     90.0 mW       89.1 mW       62.5 mW       62.2 mW
 Insertion delay ``clk`` (limit 2.7 ns)          1.501-1.852   1.494-1.831   not read      1.572-1.901
 Skew ``clk``, clock check (limit 0.6 ns)        0.350 ns      0.338 ns      not read      0.328 ns
-Skew ``clk``, sign-off                          0.199 ns      0.231 ns      not run       0.228 ns
+Skew ``clk``, sign-off                          0.199 ns      0.231 ns      0.235 ns      0.228 ns
 SRAM pin to its read registers (limit 0.6 ns)   0.266 ns      not read      not read      0.281 ns
 Tree slew, slow (limit 0.12 ns)                 0.1096 ns     0.1158 ns     0.1151 ns     0.1145 ns
 Tree slew, typical                              0.0698 ns     0.0731 ns     not read      0.0713 ns
 Tree slew, fast                                 0.0458 ns     0.0478 ns     not read      0.0450 ns
-Setup, slow, func (at least +0.50 ns)           +0.981 ns     +0.984 ns     not run       +0.990 ns
-Hold, fast (at least +0.05 ns)                  +0.151 ns     +0.132 ns     not run       +0.119 ns
+Setup, slow, func (at least +0.50 ns)           +0.981 ns     +0.984 ns     +1.025 ns     +0.990 ns
+Hold, fast (at least +0.05 ns)                  +0.151 ns     +0.132 ns     +0.150 ns     +0.119 ns
 Cell area                                       957,524 um2   939,478 um2   not read      946,511 um2
 ==============================================  ============  ============  ============  ============
 
-C's tree slew is the change stage's reading at sign-off's wire values. D's clock check
-passed at every corner in both modes, and sign-off's timing group passed with a port
-skew of 0.125 ns against 0.5 ns.
+C is the layout of the run record "Find path stopped in extract frames" (r20), built
+again here with the same power, and its timing comes from that record. Its tree slew is
+the change stage's reading at sign-off's wire values. D's clock check passed at every
+corner in both modes, and sign-off's timing group passed with a port skew of 0.125 ns
+against 0.5 ns. D's block power is under the sign-off goal of 76.5 mW.
 
 The new tree has a third fewer cells, but saves only 0.62 mW on the release 1.1 netlist
 and 0.27 mW on the gated RTL. Leaf power is set by the sinks and their wires, which
@@ -152,7 +154,9 @@ Not checked
 -----------
 
 The layouts were not taken through the whole sign-off, the equivalence check, the views,
-the scan shift or the pair, and C was not timed. The SRAM clock pins were not delayed
-toward their gated read registers. The stopping of the gated units is checked only by
-the tree's structure and by the power on the workload, since the power testbench is
-not yet part of the project.
+the scan shift or the pair, and C's clock check was not run. The SRAM clock pins were
+not delayed toward their gated read registers. On the layout, the stopping of the gated
+units is shown by the tree's structure and by the power on the workload only. D's hold
+at the fast corner, +0.119 ns, is just under the 0.12 ns that the change stage aims at
+in the block, and the pair's flat timing, which reads a block's hold a few ps worse,
+was not run on it.
