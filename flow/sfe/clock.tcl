@@ -49,9 +49,11 @@ set leaf_span [leaf_diameter 8 20.0 [expr {[lindex $response_row 1] - [lindex $r
 set sink_gates [clock_gates_of_sinks]
 
 # Build both trees
-# Inverters are left out, so that every way from a clock to its registers has the same cells and edges.
+# The tree takes buffers only, so that every way from a clock to its registers has the same cells and edges.
+# With wider leaves the tree builder otherwise made a third of them from inverters.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_span -max_skew 0.3 -no_inverters
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_span -max_skew 0.3 \
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 check_clock_gates_kept $sink_gates
