@@ -195,7 +195,7 @@ of each run is in the file named in the first column.
      - 0
      -
    * - `Clock tree for power <r17_clock_tree_power.rst>`_
-     - 35dfec8
+     - 7cde340
      - leaf span from the sinks' density, on the RTL with the filter, response buffer
        and peak finder gated; sign-off's timing and power groups, clock check passing
      - +0.990

@@ -55,8 +55,8 @@ corner of a raw SRAM. The tree builder takes one span for all leaves, so a spars
 net's leaves share the span of the median density.
 
 With spans of 80 to 120 um the builder made 358 to 492 of its leaves from inverters.
-The tree is now built with ``-no_inverters``, so that every way from a clock to its
-registers has the same cells and edges, as in release 1.1.
+The tree is now built from a list of the ``sg13g2_buf`` sizes alone, so that every way
+from a clock to its registers has the same cells and edges, as in release 1.1.
 
 The driver sizing after the tree did not raise a trunk ``sg13g2_buf_8`` whose seven
 loads read 0.095 ns, because the builder had put an ``sg13g2_buf_1`` ahead of it to
@@ -90,8 +90,9 @@ Figures
 
 Layout A is release 1.1. B is the new tree on the release 1.1 netlist (commit 42ef252),
 so that A and B differ in the tree alone. C is the release 1.1 tree on the RTL with the
-new gates, and D is the new tree on that RTL (commit 35dfec8). The figures of the slow
-corner are at maximum RC, those of the fast corner at minimum RC.
+new gates, and D is the new tree on that RTL (commit 7cde340, whose final layout equals
+that of 35dfec8). The figures of the slow corner are at maximum RC, those of the fast
+corner at minimum RC.
 
 ==============================================  ============  ============  ============  ============
 Figure                                          A (r15)       B             C             D
