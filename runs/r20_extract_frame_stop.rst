@@ -55,6 +55,25 @@ The other units are within 0.15 mW of release 1.1. The clock trees fell by 4.0 m
 since the filter's and the peak finder's subtrees now stop with their gates. Logic
 fell by 2.0 mW, because the filter's adders no longer switch in two of the three frames.
 
+Power by frame
+--------------
+
+``make frame-power`` simulated the final netlist on the workload run and timed the
+middle half of its find frame and of its extract frame with sign-off's typical
+parasitics of this layout (``POWER_SPEF`` set to them, since no hand-off folder was
+built):
+
+=====================  ==========  ==========
+Window                 r15 (mW)    r20 (mW)
+=====================  ==========  ==========
+Find frame             87.65       88.21
+Extract frame          99.00       55.57
+Whole run              90.08       62.37
+Sign-off, whole run    90.01       62.49
+=====================  ==========  ==========
+
+A find frame draws what it did in release 1.1, and an extract frame 43.4 mW less.
+
 Timing at sign-off
 ------------------
 
