@@ -314,13 +314,16 @@ enable, so every register shifts with its chain, and the SRAM wrappers still hol
 memories off in ``test_mode``.
 
 The locked testbench runs pass bit-exact on the changed RTL, at the block and at the
-pair level. The power testbench (``tb/sfe_power_tb.sv``, runs ``mode_change_held`` and
-``find_after_extract``) is to check that these units stop in extract frames and that
-both orders of frames give the same outputs. It is not yet part of the project, so
-the stopping is not yet checked by a committed test. The power after the change has
-not been measured, because it needs a layout and a sign-off run. Two of the workload's
-three frames are extract frames, so the saving is at most about two thirds of the
-31.9 mW above, about 21 mW.
+pair level. The mode change testbench (``tb/sfe_power_tb.sv``) runs both orders of
+frames in mid-traffic and after resets, a find frame at the minimum gap after an
+extract frame (``find_after_extract``) and an extract frame's results held into a find
+frame (``mode_change_held``), bit-exact against the model. ``make power-probes`` runs
+the same bench with the enables of the three gates and of both response SRAMs watched
+through every extract frame (run record "Mode change testbench and power probes").
+
+Laid out with the release 1.1 flow, the change takes the workload run from 90.0 to
+62.5 mW at sign-off (run record "Find path stopped in extract frames"). An extract
+frame then draws 55.6 mW against 99.0 mW before, and a find frame about what it did.
 
 Floorplan
 ---------
