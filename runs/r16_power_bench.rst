@@ -9,15 +9,15 @@ mode, which the register set reaches one cycle after ``frame_start``. The mode c
 testbench ``sfe_power_tb`` (``tb/sfe_power_tb.sv``, described in the testbench
 README) covers both at the ports, and it is run by block sign-off as an extra bench.
 With ``POWER_PROBES`` defined it also watches four enables inside the block, which
-``make power-probes`` runs in poppy.
+``make power-probes`` runs in the simulator.
 
 Functional runs
 ---------------
 
-The five runs pass in Verilator and in poppy on the RTL before the power change
+The five runs pass in Verilator and in the simulator on the RTL before the power change
 (commit e334f20) and on the RTL of the power change (commit 56e4687). Each takes under
 0.1 s of wall time in Verilator, 0.3 s together, and 78 us of simulated time at most.
-Seeds 2 to 7 of every run also pass in poppy on both.
+Seeds 2 to 7 of every run also pass in the simulator on both.
 
 =====================  ======================  ======================
 Run                    RTL e334f20             RTL 56e4687
