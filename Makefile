@@ -489,12 +489,13 @@ handoff-check:
 	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_DIR) --design $(DESIGN)
 
 # Hand-off parasitics against sign-off's own extraction of the same layout, net by net
-# The bounds come from the runs record "Hand-off views and sign-off's parasitics".
+# Both come from the same extractor and rules, so the bounds only leave room for rounding in the files (the
+# runs record "Pair setup, hand-off parasitics and frame power").
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-SPEF_BOUND_PCT ?= 50
-SPEF_FLOOR_FF ?= 2.5
-SPEF_SPREAD_PCT ?= 25
-SPEF_TOTAL_PCT ?= 5
+SPEF_BOUND_PCT ?= 1
+SPEF_FLOOR_FF ?= 0.01
+SPEF_SPREAD_PCT ?= 0.5
+SPEF_TOTAL_PCT ?= 0.5
 
 check-spef:
 	@mkdir -p $(CHECK_OUT)/spef
@@ -521,16 +522,27 @@ $(HANDOFF)/$(DESIGN)_%.lib:
 	cp $(BUILD)/views/$(DESIGN)_$*.lib $@
 	$(stamp_done)
 
-# Netlists and nominal parasitics, written from the final database
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef &: \
-	$(call stage,$(STAMPS)/handoff_database,$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
+# Netlists, written from the final database
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v &: \
+	$(call stage,$(STAMPS)/handoff_database,$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v,\
 	$(BUILD)/final.odb $(BLOCK_SETUP) scripts/handoff_database.tcl,$(LAYOUT_SETTINGS))
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/handoff_database.tcl > $(HANDOFF_LOGS)/database.log 2>&1 \
 		|| (tail -20 $(HANDOFF_LOGS)/database.log; false)
 	@grep -h '^handoff:' $(HANDOFF_LOGS)/database.log
 	$(stamp_done)
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/$(DESIGN)_typ_nominal.spef: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: private THREADS = $(HANDOFF_THREADS)
+
+# Nominal parasitics of the final layout, by sign-off's extractor
+# The router's own extraction reads higher than sign-off's (the runs record "Pair setup, hand-off parasitics and frame power").
+HANDOFF_EXTRACT = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
+$(HANDOFF)/$(DESIGN)_typ_nominal.spef: $(call stage,$(STAMPS)/handoff_parasitics,$(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
+	$(BUILD)/final.def $(BLOCK_SETUP) scripts/handoff_parasitics.tcl,HANDOFF_EXTRACT PDK_ROOT FLOW_HOME)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(HANDOFF_EXTRACT) scripts/handoff_parasitics.tcl \
+		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/parasitics.log; false)
+	@grep -h '^handoff:' $(HANDOFF_LOGS)/parasitics.log
+	$(stamp_done)
 
 # Parasitics at maximum and minimum RC
 $(HANDOFF)/$(DESIGN)_slow_max.spef: $(call stage,$(STAMPS)/handoff_slow_max,$(HANDOFF)/$(DESIGN)_slow_max.spef,\
@@ -567,3 +579,40 @@ $(HANDOFF)/MANIFEST.txt: $(call stage,$(STAMPS)/handoff_manifest,$(HANDOFF)/MANI
 	PYTHON_EXE commit=$(shell git describe --always --dirty --abbrev=12 2>/dev/null))
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --design $(DESIGN) --build $(BUILD)
 	$(stamp_done)
+
+# Power of the block in a find frame and an extract frame of the workload, and over the whole run
+# The whole run prints the frames' times, and each window is then simulated again up to its end.
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_SPEF ?= $(HANDOFF)/$(DESIGN)_typ_nominal.spef
+POWER_OUT ?= build/power
+POWER_THREADS ?= 1
+POWER_START ?= unknown
+POWER_WINDOW_SHARE ?= 0.5
+POWER_MIN_ANNOTATED_PCT ?= 95
+POWER_STA = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
+	POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) sta -threads $(POWER_THREADS) -no_splash -exit
+
+.PHONY: frame-power
+
+frame-power: $(POWER_NETLIST) $(POWER_SPEF)
+	@mkdir -p $(POWER_OUT)
+	@rm -f $(POWER_OUT)/*.saif $(POWER_OUT)/*.rpt $(POWER_OUT)/windows.txt $(POWER_OUT)/summary.txt
+	$(WORKLOAD_ACTIVITY) $(POWER_NETLIST) $(POWER_OUT) whole $(POWER_THREADS) $(POWER_START)
+	$(PYTHON_EXE) scripts/frame_windows.py $(POWER_OUT)/whole.log --share $(POWER_WINDOW_SHARE) > $(POWER_OUT)/windows.txt
+	@while read window from to; do \
+	  $(WORKLOAD_ACTIVITY) $(POWER_NETLIST) $(POWER_OUT) $$window $(POWER_THREADS) $(POWER_START) $$from $$to || exit 1; \
+	done < $(POWER_OUT)/windows.txt
+	@failed=0; \
+	for window in find extract whole; do \
+	  log=$(POWER_OUT)/$${window}_power.log; \
+	  POWER_WINDOW=$$window POWER_SAIF=$(POWER_OUT)/$$window.saif POWER_REPORT=$(POWER_OUT)/$$window.rpt \
+	    $(POWER_STA) scripts/frame_power.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^frame-power:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^frame-power: .*: PASS' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	done; \
+	grep -h '^frame-power: .*: PASS' $(POWER_OUT)/*_power.log > $(POWER_OUT)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "frame-power: FAIL in $$failed windows"; exit 1; fi; \
+	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"

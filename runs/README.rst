@@ -184,3 +184,23 @@ of each run is in the file named in the first column.
      -
      -
      -
+   * - `Pair setup, hand-off parasitics and frame power <r19_pair_and_parasitics.rst>`_
+     - fccae9d on the r15 block, pair laid out again from its clock tree stage
+     - pair's sign-off in a folder of its own (record failing on the better setup),
+       hand-off folder, check-spef, frame power
+     - +1.082 (pair)
+     - 0
+     - +0.113 (pair)
+     -
+     - 0
+     -
+   * - `Clock tree for power <r17_clock_tree_power.rst>`_
+     - 7cde340
+     - leaf span from the sinks' density, on the RTL with the filter, response buffer
+       and peak finder gated; sign-off's timing and power groups, clock check passing
+     - +0.990
+     - 0
+     - +0.119
+     -
+     - 0 router markers (no deck run)
+     - 946,511
