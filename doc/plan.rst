@@ -207,6 +207,16 @@ Addresses and write data come from registers and have about 5 ns to spare, part 
 which goes to hold buffers, since the macro inputs need up to 0.85 ns of hold at the
 slow corner.
 
+The macros get no clock advance. An earlier macro clock would help the read paths, which
+start at the macros, and the hold at the macro inputs, which ends there. But the clock
+check's skew of ``clk`` counts the SRAM clock pins. It read 0.350 ns of its 0.6 ns limit
+in release 1.1 with ``u_resp0`` earliest, and 0.515 ns in run r18 with ``u_resp1``
+earliest, so any advance adds to a skew that is already near its limit. Hold
+at the macro inputs is left to the hold repair, with delay cells where the need is long
+(Repairs). On the layout of run record "Repairs in proportion" (r18), the clock tree
+stage put 84 delay cells ahead of 74 inputs, 37 of the cells at macro data and address
+pins and 47 at cell inputs.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -483,29 +493,112 @@ Repairs
 -------
 
 Each stage of the layout repairs what its own estimate of the wires shows, and the change
-stage (ECO) after routing makes the last fixes on extracted wires.
+stage (ECO) after routing makes the last fixes on extracted wires. The placer weights nets
+by timing but adds no cell, so every buffer comes from a repair step that names it.
 
 ==============  =========================================  ==========================================
 Stage           Wires it times with                        Repairs
 ==============  =========================================  ==========================================
-Placement       placement estimate                         slew, load and fanout, then setup
+Placement       placement estimate, ideal clocks           slew, load and fanout, then setup on
+                                                           failing paths
 Clock tree      placement estimate, trees built            tree drivers one size up while their
                                                            loads read over 0.09 ns; slew, load and
-                                                           fanout; setup with 0.2 ns and hold with
-                                                           0.1 ns in hand
+                                                           fanout; setup with 0.55 ns; cells sized
+                                                           down where setup keeps 0.55 ns; hold with
+                                                           0.09 ns in hand
 Global route    global routes                              tree drivers one size up over 0.10 ns;
-                                                           three rounds of slew and load (20% in
-                                                           hand), setup (0.2 ns) and hold (0.1 ns);
-                                                           antenna diodes with 10% in hand
+                                                           three rounds of setup (0.55 ns) and hold
+                                                           (0.07 ns); antenna diodes with 10% in hand
 ECO             the router's extraction with the kit's     the router's repair on extracted wires:
-                rules, at nominal values                   setup with 0.5 ns, hold with 0.1 ns,
+                rules, at nominal values                   setup with 0.52 ns, hold with 0.07 ns,
                                                            slew and load with 20% in hand
-ECO             the same extraction scaled to sign-off's   up to three rounds of whatever still
-                wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup with
-                at slow, 0.88 at fast                      no margin, hold under 0.12 ns in the
-                                                           block (none in the pair), clock tree
-                                                           slew from 3 ps under its limit
+ECO             the same extraction scaled to sign-off's   up to five rounds of whatever still
+                wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup under
+                at slow, 0.88 at fast                      0.55 ns, hold under 0.10 ns in the block
+                                                           (none in the pair), clock tree slew from
+                                                           3 ps under its limit
 ==============  =========================================  ==========================================
+
+Setup repair works on the failing paths alone. Otherwise the router resizes and
+rebuffers the whole netlist for area whenever one endpoint fails, most of it on paths
+that meet. Hold repair pads no endpoint that already meets its margin, since the margins
+below already allow for the estimates' errors. Slew and load are not repaired on the
+global routes. There the repair buffered 700 to 1,000 nets of seven to nine loads that
+broke no limit, and the change stage repairs slew and load at sign-off's wire values.
+
+At the clock tree stage, after setup repair and before hold repair, cells on paths with
+setup slack above the margin are sized down for power, without adding or removing
+buffers. A slew buffer of the change stage can take hold at a neighbouring endpoint back
+under its margin, which only the next round sees, so that stage runs up to five rounds.
+
+The layout's constraints leave ``scan_en`` free, so that the shift paths get hold repair.
+The flow bounds the enable's own paths at the tester's 40 ns period, since the tester
+switches it with that clock and sign-off holds it constant in each mode. At the 7.27 ns
+clock, its paths to the ring registers' scan enables were the layout's worst setup
+paths, and most setup repair after the tree went to them.
+
+Margins
+~~~~~~~
+
+Sign-off must keep setup at +0.50 ns or more at the slow corner with maximum RC, and hold
+at +0.05 ns or more at the fast corner with minimum RC. Each stage's margin is that floor
+plus how far the stage's estimate reads above sign-off on the same layout. You can
+measure this with ``make stage-slack``, which times the final layout with each estimate,
+endpoint by endpoint, and compares the slacks with a sign-off run's
+(``SIGNOFF_TIMING``). Only endpoints within 1.0 ns of the setup floor and 0.15 ns of the
+hold floor at sign-off are compared. Stages ahead of the ECO rounds take the 99th
+percentile of the differences, because a later stage repairs what the estimate missed.
+The ECO rounds take the largest difference, with 0.03 ns of setup and 0.02 ns of hold
+in reserve for the pair's flat timing.
+
+On the release 1.1 layout (run record "Repairs in proportion", r18):
+
+=====================  =============  ==================  ==================  ==========  ==========
+Estimate, used by      Endpoints,     Setup above         Hold above          Setup       Hold
+                       setup / hold   sign-off, 99% /     sign-off, 99% /     margin      margin
+                                      most                most
+=====================  =============  ==================  ==================  ==========  ==========
+Placement, clock tree  489 / 4,232    0.052 / 0.118 ns    0.044 / 0.301 ns    0.55 ns     0.09 ns
+Global routes          489 / 4,232    0.044 / 0.377 ns    0.021 / 0.106 ns    0.55 ns     0.07 ns
+Nominal extraction,    489 / 4,232    0.019 / 0.106 ns    0.022 / 0.058 ns    0.52 ns     0.07 ns
+router's repair
+Scaled extraction,     489 / 4,232    0.021 / 0.022 ns    0.011 / 0.030 ns    0.55 ns     0.10 ns
+ECO rounds
+=====================  =============  ==================  ==================  ==========  ==========
+
+On average each estimate reads setup 0.06 to 0.09 ns below sign-off on these endpoints,
+and hold within 0.005 ns of it.
+
+Hold delays
+~~~~~~~~~~~
+
+The hold repair builds long delays from chains of ``sg13g2_buf_1``. Ahead of it, the
+clock tree and global route stages put delay cells before each cell input whose hold
+need is one delay cell or more at either corner. Cells are chosen from the need, largest
+first, so that none overshoots it at the corner where it binds, and only where the setup
+margin stays at the slow corner. The hold repair then finishes the rest. Delays with a
+light load and 0.1 ns of input slew, from the kit's Liberty:
+
+========================  ============  ============
+Cell                      Fast corner   Slow corner
+========================  ============  ============
+``sg13g2_buf_1``          0.06 ns       0.12 ns
+``sg13g2_dlygate4sd1_1``  0.11 ns       0.24 ns
+``sg13g2_dlygate4sd2_1``  0.15 ns       0.32 ns
+``sg13g2_dlygate4sd3_1``  0.28 ns       0.60 ns
+========================  ============  ============
+
+Tie cells
+~~~~~~~~~
+
+Constant inputs get tie cells beside them before the trees are built. Cell inputs of one
+value share a tie cell in groups of up to eight, the Liberty fanout limit, split along
+the longer side of their box until each group spans at most 160 um in x plus y. Each SRAM
+pin gets a tie cell of its own, because the router's repair splits a shared one, and
+1,300 SRAM pins are tied.
+
+Change stage
+~~~~~~~~~~~~
 
 The route stage (``make route``) ends with detailed routing, fill and its checks. The
 change stage (``make eco``) starts from it and writes the ``eco`` stage that the final
@@ -515,9 +608,8 @@ on extracted wires, extracts again and looks at the figures that sign-off and th
 check judge: worst setup and hold, the slew, load and fanout violators against the
 limits of the Liberty and the flow (data slew 0.9 ns, clock path slew 0.12 ns), and the
 worst slew at any clock tree pin. Only a figure that fails starts a round. In the block,
-hold under 0.12 ns counts as failing: the router's repair holds 0.1 ns on its own
-extraction, which left +0.108 ns at a scan hop at sign-off's fast corner, and the pair's
-flat timing reads a block's hold a few ps worse than the block alone.
+setup under 0.55 ns and hold under 0.10 ns count as failing, the margins of the ECO rounds
+above.
 
 A round removes the fill, opens the global routes for incremental edits and makes the
 fixes. Tree pins are fixed from 3 ps under the 0.12 ns limit, at their driver. A buffer
