@@ -204,3 +204,13 @@ of each run is in the file named in the first column.
      -
      - 0 router markers (no deck run)
      - 946,511
+   * - `Repairs in proportion <r18_repairs.rst>`_
+     - f9d464d
+     - final, 8,883 cells inserted by the layout; sign-off's timing and power groups,
+       clock check passing
+     - +0.841
+     - 0
+     - +0.101
+     -
+     - 0 router markers (no deck run)
+     - 925,420
