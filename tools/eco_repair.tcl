@@ -10,13 +10,17 @@ if {![info exists ::eco_repair_setup_margin]} {
 if {![info exists ::eco_repair_hold_margin]} {
     set ::eco_repair_hold_margin 0.1
 }
-if {![info exists ::eco_repair_args]} {
-    set ::eco_repair_args {}
+if {![info exists ::eco_repair_failing_only]} {
+    set ::eco_repair_failing_only 0
 }
-if {![info exists ::eco_hold_args]} {
-    set ::eco_hold_args {}
+if {![info exists ::eco_hold_missed_only]} {
+    set ::eco_hold_missed_only 0
 }
+
+# Repair failing paths alone and pad no met endpoint, where the level asks for it
+set repair_args [expr {$::eco_repair_failing_only ? {-few_cells} : {}}]
+set hold_args [expr {$::eco_hold_missed_only ? {-hold_missed_only} : {}}]
 repair_routed_timing -setup_margin $::eco_repair_setup_margin -hold_margin $::eco_repair_hold_margin \
-    -repair_args $::eco_repair_args -hold_args $::eco_hold_args \
+    -repair_args $repair_args -hold_args $hold_args \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -extract_args "-ext_model_file $::platform/rcx_patterns.rules"

@@ -24,3 +24,13 @@ proc check_net_metal {} {
         error "route: $faults wiring faults"
     }
 }
+
+# Repair setup on the failing paths alone, to the margin
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
+# Repair hold at the endpoints under the margin alone, padding none that meets it
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
