@@ -14,10 +14,11 @@ set eco_design_violators -1
 # nothing in hand against the wires that later rounds and fill lay beside it.
 set eco_clock_slew_margin 0.003
 
-# Setup and hold margins at sign-off's wire values, and options of the hold repair, which a level may set
+# Setup and hold margins at sign-off's wire values, and whether hold repair leaves met endpoints alone, which a
+# level may set
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
-set eco_hold_args {}
+set eco_hold_missed_only 0
 
 # Extract the routed nets and time each corner with its sign-off wire values
 proc eco_extract {} {
@@ -343,10 +344,14 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
         repair_design
     }
     if {"setup" in $wanted} {
-        repair_timing -setup -setup_margin $::eco_setup_margin -few_cells
+        repair_failing_setup $::eco_setup_margin
     }
     if {"hold" in $wanted} {
-        repair_timing -hold -hold_margin $::eco_hold_margin {*}$::eco_hold_args
+        if {$::eco_hold_missed_only} {
+            repair_missed_hold $::eco_hold_margin
+        } else {
+            repair_timing -hold -hold_margin $::eco_hold_margin
+        }
     }
     if {"clock" in $wanted} {
         fix_clock_tree_slew $limit

@@ -99,10 +99,10 @@ free_scan_enable scan_en
 source flow/lib/hold.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.55 -few_cells
+repair_failing_setup 0.55
 repair_timing -recover_power 100 -setup_margin 0.55 -skip_buffering -skip_buffer_removal -skip_pin_swap
 insert_hold_delays 0.09 0.55
-repair_timing -hold -hold_margin 0.09 -hold_missed_only
+repair_missed_hold 0.09
 detailed_placement
 check_placement
 global_connect

@@ -20,7 +20,7 @@ set clock_slew_limit 0.12
 # worse than the block alone. Hold repair pads no endpoint that already meets its margin.
 set eco_setup_margin 0.55
 set eco_hold_margin 0.10
-set eco_hold_args {-hold_missed_only}
+set eco_hold_missed_only 1
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
@@ -42,7 +42,7 @@ if {[dict get $before clock_over] > 0} {
 # endpoints near them. The rounds below take what is left to the margins above.
 set eco_repair_setup_margin 0.52
 set eco_repair_hold_margin 0.07
-set eco_repair_args {-few_cells}
+set eco_repair_failing_only 1
 remove_fillers
 set cells [eco_snapshot]
 source $::env(ECO_REPAIR)

@@ -55,7 +55,7 @@ foreach slot $port_slots {
 # and legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -few_cells
+repair_failing_setup 0.0
 detailed_placement
 
 # Join the supplies of the cells added since the floorplan
