@@ -74,12 +74,13 @@ change stage's worst setup in r15 (+0.485 ns at ``u_ring_node.ring_out_sop``) wh
 sign-off read +0.981 ns. The flow now bounds the enable's paths at the tester's 40 ns
 period. Setup repair also resized and rebuffered the whole netlist for area whenever an
 endpoint failed (1,597 buffers out and 1,539 in at the clock tree stage of that run),
-so every setup repair now runs with ``-few_cells``.
+so every setup repair now works on failing paths alone (``repair_failing_setup`` of the
+layout steps, described in the tools guide).
 
 Hold. The change stage of r15 made 2,418 of its 2,829 hold cells: 1,271 in the router's
 repair for 52 endpoints, and 1,147 in one round that lifted two endpoints from +0.112 ns
 to the 0.12 ns margin. The repair pads endpoints that meet hold narrowly unless told not
-to (``-hold_missed_only``), and on the scaled extraction only 82 endpoints read under
+to (``repair_missed_hold`` of the layout steps), and on the scaled extraction only 82 endpoints read under
 0.10 ns before that stage. Scan hops took 1,606 of the hold cells, most of them a single
 ``sg13g2_buf_1``. Hold now keeps the measured margins without padding. The delay cell
 step put 84 delay cells ahead of 74 inputs at the clock tree stage, 37 of them at SRAM
