@@ -214,3 +214,12 @@ of each run is in the file named in the first column.
      -
      - 0 router markers (no deck run)
      - 925,420
+   * - `Change stage on planted faults, release 1.2 layout <r21_eco_planted_faults.rst>`_
+     - 00b2442
+     - change stage on a planted slow clock leaf and a removed hold cell
+     - +0.579 (flow)
+     - 0
+     - +0.101 (flow)
+     -
+     - 0 router markers (no deck run)
+     -
