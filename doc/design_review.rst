@@ -245,21 +245,27 @@ testbench's runs (``test=...``) and of the flow.
        clock.
      - power testbench, ``test=mode_change_held``, ``test=find_after_extract``
    * - P-3
-     - Two new clock gates, in the response buffer and the peak finder, on a clock tree
-       sized to 0.12 ns of slew on nominal wires. Their nets can exceed the clock pin
-       limit once extracted at the slow corner's maximum wires.
+     - A clock tree sized to the 0.12 ns slew limit on nominal wires. A shallower trunk
+       whose drivers are sized to 0.12 ns at the clock tree stage reads over the limit
+       at sign-off's slow corner, whose wires carry 1.12 times the capacitance, and the
+       trunk already holds the worst pin (0.1096 ns in release 1.1).
      - medium
-     - The new gates are split at the response SRAM row like the others, and the clock
-       check decides at every corner and mode.
-     - clock tree run record, release 1.2
+     - The tree keeps its build targets (drivers raised from 0.09 ns at the clock tree
+       stage and from 0.10 ns at global route), the trunk's drive and its wide rule. The
+       saving comes from the gated subtrees and from leaves planned from the sinks'
+       density.
+     - run record "Clock tree for power", and ``make check-clocks`` at every corner and
+       mode in the release sign-off
    * - P-4
-     - The registers at the response SRAMs' pins now sit behind a clock gate, so the
-       macros' clock runs ahead of theirs. The advance that the tree may give the macros
-       is capped by its skew target.
+     - An earlier clock at the SRAMs, by the 0.85 ns of hold that their inputs need at
+       the slow corner. The clock check's skew, which counts the SRAM pins, was already
+       0.350 ns of 0.6 ns with ``u_resp0`` earliest, so such an advance breaks it.
      - medium
-     - The read path keeps its register against the macro pins, and the timing of the
-       read and write paths is checked on the new tree.
-     - clock tree run record, release 1.2
+     - No advance is taken, so its budget is 0 ns (design plan, Memories). Delay cells
+       sized from the measured need go ahead of the long hold needs, and the hold
+       repair finishes the rest.
+     - run record "Repairs in proportion", and ``make check-clocks`` in the release
+       sign-off
 
 Resolution of R3-1 to R3-6:
 
