@@ -339,7 +339,7 @@ foreach inst $macros {
     }
 }
 
-# Scan chains: walk each from its scan input to its scan output, through buffers and inverter pairs
+# Scan chains: walk each from its scan input to its scan output, through buffers, delay cells and inverter pairs
 proc scan_loads {net {inverted 0}} {
     set flops {}
     set ports {}
@@ -351,8 +351,8 @@ proc scan_loads {net {inverted 0}} {
         set master [[$inst getMaster] getName]
         if {[[$pin getMTerm] getName] eq "SCD" && !$inverted} {
             lappend flops $inst
-        } elseif {[$pin isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        } elseif {[$pin isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master -> kind]} {
+            set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
             lassign [scan_loads $output [expr {$inverted ^ ($kind eq "inv")}]] more_flops more_ports
             lappend flops {*}$more_flops
             lappend ports {*}$more_ports
