@@ -331,18 +331,20 @@ Power of one block, workload                   none    90.0 mW
 Power
 -----
 
-The block draws more in an extract frame than in a find frame. In a find frame the line
-buffer, window, filter, response buffer and peak finder run at full rate. In an extract
-frame they run just the same, and the spot capture, patch buffer and extractor work on
-top of them.
+The block draws far less in an extract frame than in a find frame. In a find frame the
+line buffer, window, filter, response buffer and peak finder run at full rate. In an
+extract frame the filter, the response buffer and the peak finder's data stages stand
+behind closed clock gates and the response SRAMs are disabled, while the spot capture,
+patch buffer and extractor work (design plan, Power). Release 1.1 ran the find path in
+every frame, and drew 99.0 mW in an extract frame and 87.7 mW in a find frame (r19).
 
 =================================  ======================  ==========  ==========
 Window of the workload run         Time (us)               Power       Run
 =================================  ======================  ==========  ==========
-Find frame, middle half            67.6 to 195.1           87.7 mW     r19
-Extract frame, middle half         321.9 to 447.5          99.0 mW     r19
-Whole run                          0 to 773.1              90.1 mW     r19
-Whole run, sign-off                0 to 773.1              90.0 mW     r15
+Find frame, middle half            67.6 to 195.1           87.9 mW     r22
+Extract frame, middle half         321.9 to 447.5          55.3 mW     r22
+Whole run                          0 to 773.1              62.2 mW     r22
+Whole run, sign-off                0 to 773.1              62.3 mW     r22
 =================================  ======================  ==========  ==========
 
 The workload run is the testbench's ``+test=workload +seed=1``. After the ring has
@@ -350,7 +352,10 @@ configured the block, it sends a find frame, an extract frame with 7,023 listed 
 (one every five cycles) and a closing extract frame, each 1,000 x 64 pixels at full rate
 with the minimum line and frame gaps. The figures are at the typical corner (1.20 V,
 25 C) with the typical parasitics, in functional mode at 137.5 MHz, and count no
-glitches. The SRAMs take 23.1 to 24.7 mW of them and the clock trees 14.8 to 17.2 mW.
+glitches. For a chip budget, take the find frame's figure for a block that only finds
+spots and the extract frame's for one that only measures them. The frame windows were
+measured by ``make frame-power`` on the release build's final netlist, with sign-off's
+typical parasitics of the same layout, which equal the hand-off SPEF.
 
 To measure a build of your own, run ``make frame-power``. It simulates the final
 netlist on the workload run, takes the middle half of the find frame and of the extract
@@ -363,9 +368,9 @@ netlist's pins and on a window without toggles.
 Note that the simulation starts from unknown values. A register that has not been
 written since power-up counts no toggles, and neither do the gates behind it, so the find
 window leaves out what the extractor and the patch buffer draw from their power-up
-values. From random start values, as sign-off simulates, the find window reads 88.6 mW,
-1.0% more (r19). Sign-off's whole-run figure differs from ``make frame-power``'s by
-0.1%.
+values. From random start values, as sign-off simulates, the find window of release 1.1
+read 1.0% more (r19). Sign-off's whole-run figure differs from ``make frame-power``'s by
+0.2% (r22).
 
 Hand-off views
 --------------
