@@ -163,9 +163,12 @@ equivalence: $(BUILD)/place.def
 
 # Cells that the layout inserted and removed, by the step that made them
 .PHONY: count-inserted
+# Cells that the layout inserts, fill and antenna diodes aside, against release 1.2's target
+INSERTED_MAX ?= 10000
+
 count-inserted: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters > $(BUILD)/reports/inserted.txt; \
+	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters --max-inserted $(INSERTED_MAX) > $(BUILD)/reports/inserted.txt; \
 		status=$$?; grep -v '^  ' $(BUILD)/reports/inserted.txt; exit $$status
 
 # Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
@@ -253,7 +256,7 @@ SCAN_BUILD := build/scan
 RESET_BUILD := build/resetx
 POWER_BUILD ?= build/power_probes
 
-.PHONY: scan-shift reset-x power-probes
+.PHONY: scan-shift reset-x power-probes count-inserted
 
 # Shift a pattern through every chain of NETLIST and hold the lengths to the traced ones
 scan-shift:
@@ -436,7 +439,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes
+SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 

@@ -149,6 +149,7 @@ def main():
     parser.add_argument("synthesized", help="netlist from synthesis")
     parser.add_argument("final", help="netlist of the layout")
     parser.add_argument("--masters", action="store_true", help="list the cells of each class")
+    parser.add_argument("--max-inserted", type=int, help="fail above this many inserted cells")
     arguments = parser.parse_args()
 
     try:
@@ -194,7 +195,11 @@ def main():
                 print(f"  {label}: {master} {count}")
         for master, count in removed.most_common():
             print(f"  removed: {master} {count}")
-    print(f"count: PASS {inserted} inserted, {sum(removed.values())} removed")
+    if arguments.max_inserted is not None and inserted > arguments.max_inserted:
+        print(f"count: FAIL {inserted} inserted, over the limit of {arguments.max_inserted}")
+        return 1
+    limit = "" if arguments.max_inserted is None else f", limit {arguments.max_inserted}"
+    print(f"count: PASS {inserted} inserted{limit}, {sum(removed.values())} removed")
     return 0
 
 
