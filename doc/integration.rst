@@ -9,8 +9,8 @@ at the south edge. Ports, formats and registers are specified in the interface
 document (murun-SFE interface), and the implementation in the design plan (murun-SFE
 design plan).
 
-Measured figures come from the sign-off of a clean checkout of commit e05c851 (the
-runs record "Release 1.1", r15), unless another run is named.
+Measured figures come from the sign-off of a clean checkout of commit 710f0a3 (run
+record "Release 1.2", r22), unless another run is named.
 
 Outline
 -------
@@ -40,26 +40,26 @@ order from west to east.
 ===================  =====  ====================  ========================================
 Pins                 Count  x (um)                Use
 ===================  =====  ====================  ========================================
-pix_tdata[31:0]      32     166.56 to 553.44      pixel stream
-pix_tvalid           1      565.92
-pix_tuser            1      578.40
-pix_tlast            1      590.88
-spot_tdata[31:0]     32     603.36 to 990.24      spot list stream (extract mode)
-spot_tvalid          1      1,002.72
-spot_tlast           1      1,015.20
-spot_tready          1      1,027.68
-res_tdata[31:0]      32     1,040.16 to 1,427.04  result stream
-res_tvalid           1      1,439.52
-res_tlast            1      1,452.00
-res_tready           1      1,464.48
-clk                  1      1,476.96              compute clock, 137.5 MHz
-ring_clk             1      1,489.44              register ring clock, 25 MHz
-rst_n                1      1,501.92              compute reset
-ring_rst_n           1      1,514.40              ring reset
-scan_en              1      1,526.88              scan shift enable
-test_mode            1      1,539.36              test mode
-scan_in[7:0]         8      1,551.84 to 1,639.20  scan chain inputs
-scan_out[7:0]        8      1,651.68 to 1,739.04  scan chain outputs
+pix_tdata[31:0]      32     167.04 to 553.92      pixel stream
+pix_tvalid           1      566.40
+pix_tuser            1      578.88
+pix_tlast            1      591.36
+spot_tdata[31:0]     32     603.84 to 990.72      spot list stream (extract mode)
+spot_tvalid          1      1,003.20
+spot_tlast           1      1,015.68
+spot_tready          1      1,028.16
+res_tdata[31:0]      32     1,040.64 to 1,427.52  result stream
+res_tvalid           1      1,440.00
+res_tlast            1      1,452.48
+res_tready           1      1,464.96
+clk                  1      1,477.44              compute clock, 137.5 MHz
+ring_clk             1      1,489.92              register ring clock, 25 MHz
+rst_n                1      1,502.40              compute reset
+ring_rst_n           1      1,514.88              ring reset
+scan_en              1      1,527.36              scan shift enable
+test_mode            1      1,539.84              test mode
+scan_in[7:0]         8      1,552.32 to 1,639.68  scan chain inputs
+scan_out[7:0]        8      1,652.16 to 1,739.52  scan chain outputs
 ===================  =====  ====================  ========================================
 
 East and west edges
@@ -117,13 +117,14 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r15
+Figure                                       Limit                Measured, r22
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.501 to 1.852 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.199 ns
-Port registers against the mean arrival      300 ps               0.107 ns
-Register clock pin slew, typical             at most 150 ps       58.9 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1096 ns, none over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.521 to 2.036 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.334 ns
+Port registers against the mean arrival      300 ps               0.105 ns (func),
+                                                                  0.156 ns (shift)
+Register clock pin slew, typical             at most 150 ps       57.3 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1089 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated
@@ -168,9 +169,9 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.086 ns at slow (r15). Registers clocked
-at the block's pin instead would be one insertion delay early and would fail hold at
-the fast corner.
+views, and its boundary registers see the clock at 2.383 ns at slow (r22). Registers
+clocked at the block's pin instead would be one insertion delay early and would fail
+hold at the fast corner.
 
 Halo hop
 ~~~~~~~~
@@ -194,22 +195,23 @@ Liberty views, which hold the real margins. The pair's layout closed the hop wit
 margins below.
 
 ==============================================  ==================  ==================
-Figure                                          Corner              Measured, r19
+Figure                                          Corner              Measured, r22
 ==============================================  ==================  ==================
-Setup slack of the pair, on the block's views   slow, maximum RC    +1.082 ns
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.113 ns
-Clock skew and port skew of the pair            all                 0.128 ns, 0.067 ns
-Halo hop setup, worst link, views and flat      slow, maximum RC    +4.877, +4.878 ns
-Halo hop hold, worst link, views and flat       fast, minimum RC    +0.479, +0.479 ns
+Setup slack of the pair, on the block's views   slow, maximum RC    +1.155 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.110 ns (func),
+                                                                    +0.073 ns (shift)
+Clock skew and port skew of the pair            all                 0.124 ns, 0.063 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +5.091, +5.092 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.391, +0.391 ns
 ==============================================  ==================  ==================
 
-The pair's worst setup path runs from its own spot stream input into its register slice
-and touches no pin of the block. Your hold repair at the stream inputs sees the same
-situation, since their minimum budget is 0 ns. In release 1.1 (r15) the pair's repair put
-its largest delay cell on the buffer of ``spot_tvalid``, which all of the slice's
-registers share, and the pair's setup was +0.696 ns. That cell gives 0.23 ns at the fast
-corner and costs 0.62 ns at the slow one, so pad the register inputs instead, where the
-paths have room.
+The pair's worst setup path runs from its own ``res_tready`` input of stripe 0 into its
+result register slice and touches no pin of the block. Your hold repair at the stream
+inputs sees the same situation, since their minimum budget is 0 ns. In release 1.1 (r15)
+the pair's repair put its largest delay cell on the buffer of ``spot_tvalid``, which all
+of the slice's registers share, and the pair's setup was +0.696 ns. That cell gives
+0.23 ns at the fast corner and costs 0.62 ns at the slow one, so pad the register inputs
+instead, where the paths have room.
 
 Register ring
 -------------
@@ -275,14 +277,15 @@ The block has full scan with eight chains. Chains never mix the two clocks.
 =========  ===================================  ==========  ===============================
 Chain      Scan in, scan out                    Clock pin   Length (flops)
 =========  ===================================  ==========  ===============================
-0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0 to 4), 1,044, 1,035
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0, 3, 4), 1,041 (1, 5),
+                                                            1,043 (2), 1,036 (6)
 7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    1,179
 =========  ===================================  ==========  ===============================
 
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +5.226 ns of setup slack (r15). In functional use
+the slow corner with +5.381 ns of setup slack (r22). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
 SRAM test pins
@@ -309,23 +312,33 @@ VSS     32      17.60 to 21.60              1,877.60 to 1,881.60
 VDD     32      25.60 to 29.60              1,885.60 to 1,889.60
 ======  ======  ==========================  ==========================================
 
+Each net also has two short TopMetal1 straps, 4.0 um wide, in the channel between the
+SRAM macros. They belong to the supply pins like the long straps.
+
+======  =====================  ==========================================
+Net     x (um)                 y (um)
+======  =====================  ==========================================
+VDD     829.56 to 833.56       676.40 to 968.31, 1,133.37 to 1,270.71
+VSS     838.68 to 842.68       675.99 to 967.90, 1,133.78 to 1,270.30
+======  =====================  ==========================================
+
 The block uses no TopMetal2, so the chip's grid runs over it on TopMetal2. Run your
 TopMetal2 straps east to west across every instance, and connect each to the
 TopMetal1 straps of its own net by TopVia2 where they cross. Where two TopMetal2 lines
 are wider than 5 um and run side by side for more than 50 um, the kit asks for at
-least 5 um between them. The pair's grid uses 10 um straps at a 60 um
-pitch with 5 um between VDD and VSS, and the project's spacing check found no space
-under 5 um on it (r15).
+least 5 um between them. The pair's grid uses 10 um straps at a 60 um pitch with 5 um
+between VDD and VSS, and the project's spacing check found no space under 5 um on it
+(r22).
 
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
 =============================================  ======  ===============
-Figure                                         Limit   Measured, r15
+Figure                                         Limit   Measured, r22
 =============================================  ======  ===============
-Static IR drop inside the block                2.0%    0.044%
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.263%
-Power of one block, workload                   none    90.0 mW
+Static IR drop inside the block                2.0%    0.056%
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.250%
+Power of one block, workload                   none    62.3 mW
 =============================================  ======  ===============
 
 Power
@@ -404,11 +417,10 @@ the chip. Time the shift mode (``scan_en`` and ``test_mode`` high, both clocks a
 25 MHz) on the shift views, which add the clock-to-output arcs of the eight
 ``scan_out`` pins. A shift view is written for the slow and the fast corner only. Every
 boundary arc of the five views lies within 5% or 50 ps, whichever is larger, of the
-routed block's own timing in the view's mode (r13, and again in r15, where the worst
-functional arc differs by 3 ps and the worst shift arc by 18 ps of its 207 ps). The netlists, the parasitics and
-the constraints time the block on its own, for example in a flat run of the chip. Both
-netlists hold the same instances (fill cells left out) and differ only in their supply
-connections.
+routed block's own timing in the view's mode (r13, and again in r22, where the worst
+arc differs by 8 ps in both modes). The netlists, the parasitics and the constraints
+time the block on its own, for example in a flat run of the chip. Both netlists hold
+the same instances (fill cells left out) and differ only in their supply connections.
 
 The parasitics that you receive are OpenROAD's extraction of the final layout with the
 kit's extraction rules, which hold one model, the nominal one, and with the cut
@@ -426,7 +438,8 @@ sign-off's within 1% or 0.01 fF, whichever is larger, at each corner, the 99th
 percentile of the nets over 1 fF and the sum over all nets within 0.5%. On the release
 1.1 layout the difference is 0.00% on the median net, at the 99th percentile and in sum
 at all three corners (the runs record "Pair setup, hand-off parasitics and frame power",
-r19). To repeat the comparison after ``make signoff``, run ``make check-spef``.
+r19), and the same holds for the 49,777 nets of the release 1.2 layout (r22). To repeat
+the comparison after ``make signoff``, run ``make check-spef``.
 
 Note that the hand-off files of release 1.1 as first built (r15) came from the router's
 own extraction and read 7.7% more capacitance than sign-off on the median net and 3.7%
@@ -457,11 +470,11 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r15
+Figure                            Limit             Measured, r22
 ================================  ================  ===========================
-Setup slack, func, slow           at least 0        +0.981 ns
-Hold slack, func, fast            at least 0        +0.151 ns
-Setup slack, shift, slow          at least 0        +5.226 ns
+Setup slack, func, slow           at least 0        +0.841 ns
+Hold slack, func, fast            at least 0        +0.101 ns
+Setup slack, shift, slow          at least 0        +5.381 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
 Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
@@ -470,8 +483,7 @@ Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
 What is not signed off
 ----------------------
 
-Both sign-off runs pass with their release bars, every own check passes, and no item is
-open.
+Both sign-off runs pass, every own check passes, and no item is open (r22).
 
 These are not covered:
 

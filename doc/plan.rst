@@ -396,11 +396,11 @@ Clocks
 ------
 
 Both clocks enter at the south edge, ``clk`` at x = 1,477 um and ``ring_clk`` at
-x = 1,489 um, each into a buffer of its own tree. The seven clock gates (window,
-filter, two patch entries, the extractor's pipeline and weights, and the active
-register set) each start a subtree of their own, which the tree builder balances
-against the ungated branches. The ring tree serves the ring node and the programmed
-registers.
+x = 1,490 um, each into a buffer of its own tree. The nine clock gates (window, filter,
+response buffer, peak finder, two patch entries, the extractor's pipeline and weights,
+and the active register set) each start a subtree of their own, which the tree builder
+balances against the ungated branches. The ring tree serves the ring node and the
+programmed registers.
 
 The trees are split at the response row before they are built, because the tree
 builder sees no macros. A net that it drew across the row was routed round the
@@ -455,39 +455,38 @@ buffers ahead of large ones to balance delay. A tree pin that still reads over t
 limit on the routed layout is mended by the ECO stage.
 
 The port budgets count from the mean clock arrival at the registers. At the slow
-corner the port registers of ``clk`` arrive from 113 ps before to 24 ps after the
-compute registers' mean of 1.563 ns, and those of ``ring_clk`` within 20 ps of theirs.
+corner the port registers of ``clk`` arrive within 105 ps of the compute registers'
+mean of 1.770 ns, and those of ``ring_clk`` within 18 ps of theirs.
 
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.572 to 1.901 ns
-Insertion delay, ``ring_clk``          2.7 ns      0.991 to 1.029 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.328 ns
-Skew, ``ring_clk``                     0.6 ns      0.039 ns
-SRAM clock pin to its read registers   0.6 ns      0.281 ns at most
-Port skew                              0.5 ns      0.125 ns
-Tree slew, any tree pin                0.12 ns     0.1145 ns, none over
+Insertion delay, ``clk``               2.7 ns      1.521 to 2.036 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.024 to 1.113 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.515 ns
+Skew, ``ring_clk``                     0.6 ns      0.089 ns
+SRAM clock pin to its read registers   0.6 ns      0.483 ns at most
+Port skew                              0.5 ns      0.105 ns
+Tree slew, any tree pin                0.12 ns     0.1089 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads the flow's extraction with its wire
-capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the slow
-corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come from
-that check on the layout of the run record "Clock tree for power" (r17), with the gated
-filter, response buffer and peak finder, and the port skew from sign-off's timing group
-on the same layout. The worst tree pin is the input of the second level below the copy
-of a patch entry's gate above the response row, 0.0713 ns at the typical corner and
-0.0450 ns at the fast one. The gate has a single size, so the buffer that it drives
-cannot be raised. The SRAM of ``u_response_buffer.u_resp0`` is clocked earliest,
-0.281 ns ahead of its read registers, which now sit behind the response buffer's gate.
-The port register arrivals come from the run record "Port registers at their pins and
-clock tree slew".
+capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the
+slow corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come
+from that check on the release 1.2 layout (run record "Release 1.2", r22), and the port
+skew and the port register arrivals from sign-off's timing group on the same layout.
+Sign-off's own skew of ``clk``, without the SRAM pins, is 0.334 ns. The worst tree pin
+is the input of a leaf buffer below the copy of the extractor pipeline's gate above the
+response row, 0.0691 ns at the typical corner and 0.0448 ns at the fast one. The SRAM of
+``u_response_buffer.u_resp1`` is clocked earliest, 0.483 ns ahead of its read registers,
+which sit behind the response buffer's gate.
 
-On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on two
-nets of the filter's gated tree that crossed the raw and response rows through the two
-gaps. The channel and the split trees removed every such net (run record "Clock trees
-and data nets across the SRAM rows"). The change stage found no tree pin to fix on the
-release 1.1 layout.
+On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
+two nets of the filter's gated tree that crossed the raw and response rows through the
+two gaps. The channel and the split trees removed every such net (run record "Clock
+trees and data nets across the SRAM rows"). The change stage found no tree pin to fix on
+the release 1.1 layout. On the release 1.2 layout it found ten tree pins to fix, the
+worst at 0.1387 ns on the input of the crossing buffer of ``clk``, and left none (r22).
 
 Repairs
 -------
