@@ -223,3 +223,12 @@ of each run is in the file named in the first column.
      -
      - 0 router markers (no deck run)
      -
+   * - `Release 1.2 <r22_release_1_2.rst>`_
+     - 710f0a3
+     - both sign-off runs SIGNOFF PASS with the release bars; every own check passing
+     - +0.841
+     - 0
+     - +0.101
+     -
+     - 0
+     - 925,420
