@@ -5,10 +5,18 @@ set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 }
-set compute_period 7.27
+# The compute clock's functional period: the 156.25 MHz grade, or CLOCK_PERIOD where the same layout is
+# timed at another grade (7.27 ns for 137.5 MHz). Shift mode runs both clock pins at the tester's 40 ns.
+set func_period 6.4
+if {[info exists ::env(CLOCK_PERIOD)]} {
+    set func_period $::env(CLOCK_PERIOD)
+}
+set compute_period $func_period
 if {$sdc_mode eq "shift"} {
     set compute_period 40.0
 }
+# Each crossing between the clocks is bounded to one functional compute period, in every mode.
+set crossing_bound $func_period
 set ring_period 40.0
 
 # Compute clock
@@ -26,7 +34,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 # stripes bound their crossings. Only synthesis and layout need it, since the sign-off modes hold scan_en and
 # the pair's own registers never cross between the clocks.
 if {$sdc_mode eq "flow"} {
-    set_max_delay 7.27 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
     # A hold check against an unrelated clock has no meaning.
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.27,
-      "target_ns": 7.27
+      "period_ns": 6.4,
+      "target_ns": 6.4
     },
     {
       "port": "ring_clk",

@@ -87,7 +87,23 @@ files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
             "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
 
+# 156.25 MHz grade of the compute clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.4
+uncertainty_ns = [0.05, 0.22]
+
 # Release 1.2 power on the workload run, 15% under release 1.1's 90.0 mW
 [[goal]]
 figure = "power_mw"
 max = 76.5
+
+# Slack floors of the grade
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

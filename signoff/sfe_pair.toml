@@ -31,6 +31,13 @@ name = "shift"
 sdc = ["constraints/sfe_pair.sdc"]
 corners = ["shift_slow", "shift_fast"]
 
+# 156.25 MHz grade of the compute clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.4
+uncertainty_ns = [0.05, 0.22]
+
 # Corners
 [[corner]]
 name = "slow_1p08V_125C"

@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam realtime ClockHalf = 3.635ns;
+  localparam realtime ClockHalf = 3.2ns;
   localparam realtime RingClockHalf = 20ns;
   localparam realtime ResetStart = 1ns;
   localparam realtime ResetLength = 160ns;
@@ -125,7 +125,7 @@ module reset_x_tb;
   end
 
   initial begin
-    $display("reset-x: clocks at 7.27 ns and 40 ns, resets low from %0.0f ns for %0.0f ns", ResetStart / 1ns,
+    $display("reset-x: clocks at 6.4 ns and 40 ns, resets low from %0.0f ns for %0.0f ns", ResetStart / 1ns,
              ResetLength / 1ns);
 
     // Check that the block starts unknown, so that the run proves something

@@ -55,14 +55,14 @@ proc gate_scan_outputs {enable outputs} {
 
 # Time the gated scan outputs from the enable in shift mode alone
 # The enable reaches a scan output only in shift mode, at 40 ns. The layout's constraints leave scan_en free
-# at the 7.27 ns clock, which would make this path a miss that no mode has.
+# at the compute clock, which would make this path a miss that no mode has.
 proc free_scan_outputs {enable} {
     set_false_path -setup -from [get_ports $enable] -to [get_ports {scan_out[*]}]
 }
 
 # Time the enable's own paths at the tester's period
 # The tester switches scan_en with its 40 ns clock, and sign-off holds it constant in each mode. At the
-# 7.27 ns clock its paths to the scan flops were the layout's worst, and drew setup repair that no mode needs.
+# compute clock its paths to the scan flops were the layout's worst, and drew setup repair that no mode needs.
 proc free_scan_enable {enable} {
     set_max_delay 40.0 -from [get_ports $enable]
 }
