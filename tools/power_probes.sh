@@ -9,6 +9,12 @@ shift 2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$SECONDS
 
+# Run the compute clock at the design's period
+period=$(python3 -c 'import json; print(json.load(open("designs/sfe.json"))["clocks"][0]["period_ns"])') || {
+    echo "power-probes: FAIL, no clock period in designs/sfe.json"
+    exit 1
+}
+
 mkdir -p "$build"
 
 # List the RTL, the model, the bench and the kit's models of the SRAMs and the clock gate cell
@@ -46,7 +52,7 @@ for run in "${runs[@]}"; do
     echo "power-probes: $run"
     # shellcheck disable=SC2086
     poppy sim -f "$build/power_probes.f" -DFUNCTIONAL -DPOWER_PROBES -Itb --timescale 1ns/1ps --top sfe_power_tb \
-        --cache "$build/cache" --threads "$threads" --build-threads "$threads" $run +period_ns=7.27 \
+        --cache "$build/cache" --threads "$threads" --build-threads "$threads" $run +period_ns="$period" \
         > "$build/$name.log" 2>&1
     status=$?
     grep -E '^(ERROR|BENCH)|probed' "$build/$name.log"

@@ -13,6 +13,12 @@ to_ns=${7:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$SECONDS
 
+# Run the compute clock at the design's period
+period=$(python3 -c 'import json; print(json.load(open("designs/sfe.json"))["clocks"][0]["period_ns"])') || {
+    echo "workload-activity: FAIL, no clock period in designs/sfe.json"
+    exit 1
+}
+
 mkdir -p "$out"
 rm -f "$out/$name.saif" "$out/$name.status"
 if [ ! -f "$netlist" ]; then
@@ -57,7 +63,7 @@ else
     echo "workload-activity: $name: simulating $netlist ($start_state start), activity of the whole run"
 fi
 poppy sim -f "$out/workload.f" -Itb -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top sfe_tb \
-    --threads "$threads" --build-threads "$threads" "${start_options[@]}" +test=workload +seed=1 +period_ns=7.27 \
+    --threads "$threads" --build-threads "$threads" "${start_options[@]}" +test=workload +seed=1 +period_ns="$period" \
     --activity "$out/$name.saif" --activity-scope sfe_tb.dut "${window[@]}" \
     --status "$out/$name.status" --status-ended > "$out/$name.log" 2>&1
 status=$?
