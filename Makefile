@@ -174,6 +174,16 @@ count-inserted: $(BUILD)/final.def
 # Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
 SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
 STAGE_ESTIMATES := placement global_route nominal extraction
+# Worst functional setup slack of each register group at a saved stage (PATHS_STAGE=place by default)
+PATHS_STAGE ?= place
+PATHS_LIMIT ?= 1.0
+.PHONY: unit-paths
+unit-paths:
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_LIMIT=$(PATHS_LIMIT) $(LAYOUT) scripts/unit_paths.tcl > $(BUILD)/reports/$(PATHS_STAGE).groups.log 2>&1 \
+		|| { tail -20 $(BUILD)/reports/$(PATHS_STAGE).groups.log; exit 1; }
+	@grep -h '^paths:' $(BUILD)/reports/$(PATHS_STAGE).groups.log
+	@head -25 $(BUILD)/reports/$(PATHS_STAGE).groups.txt
+
 .PHONY: stage-slack
 stage-slack: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/reports/stage_slack
