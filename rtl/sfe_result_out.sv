@@ -42,7 +42,13 @@ module sfe_result_out (
   logic [31:0] next_data;
   logic        next_last;
   logic        take;
-  logic        load;
+  logic        offer_valid;
+  logic [31:0] offer_data;
+  logic        offer_last;
+  logic        wait_valid;
+  logic        wait_last;
+  logic [3:0]  valid_copy;
+  logic [3:0]  load_byte;
 
   // Pick the next beat by direction
   always_comb begin
@@ -67,37 +73,45 @@ module sfe_result_out (
   assign queue_pop = take && direction_input;
   assign intensity_pop = queue_pop && queue_measured;
 
-  // Load the output register straight from res_tready
-  assign load = res_tready || !res_tvalid;
+  // Prepare the next output from registers alone
+  // res_tready then selects between these values and the held ones at the last gate of each bit. A load with no
+  // beat keeps the data and lowers the valid.
+  assign offer_valid = skid_valid || take;
+  assign offer_data = skid_valid ? skid_data : take ? next_data : res_tdata;
+  assign offer_last = skid_valid ? skid_last : take ? next_last : res_tlast;
+  assign wait_valid = res_tvalid || offer_valid;
+  assign wait_last = res_tvalid ? res_tlast : offer_last;
+
+  // Load each byte of the data on its own copy of res_tvalid
+  // The copies split the load enable, so that res_tready drives four enable gates that can stand beside the
+  // pins, and not one net to every data register.
+  assign load_byte = {4{res_tready}} | ~valid_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
+      valid_copy <= 4'd0;
       res_tdata <= 32'd0;
       res_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (load) begin
-        if (skid_valid) begin
-          res_tvalid <= 1'b1;
-          res_tdata <= skid_data;
-          res_tlast <= skid_last;
-        end else if (take) begin
-          res_tvalid <= 1'b1;
-          res_tdata <= next_data;
-          res_tlast <= next_last;
-        end else begin
-          res_tvalid <= 1'b0;
+      res_tvalid <= res_tready ? offer_valid : wait_valid;
+      valid_copy <= {4{res_tready ? offer_valid : wait_valid}};
+      for (int i = 0; i < 4; i++) begin
+        if (load_byte[i]) begin
+          res_tdata[i*8 +: 8] <= offer_data[i*8 +: 8];
         end
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
       end
+      res_tlast <= res_tready ? offer_last : wait_last;
+      skid_valid <= res_tready ? 1'b0 : res_tvalid && offer_valid;
     end
   end
 
+  // Fill the skid register whenever it is empty
+  // It is read only once skid_valid has risen, and that happens in a cycle in which it is empty, so its content
+  // matches a load on the held beat alone.
   always_ff @(posedge clk) begin
-    if (take && !load) begin
+    if (!skid_valid) begin
       skid_data <= next_data;
       skid_last <= next_last;
     end
