@@ -178,7 +178,6 @@ module sfe #(
   logic        intensity_pop;
 
   // Result queue and output
-  logic        results_pending;
   logic        trailer_room;
   logic        queue_empty;
   logic        trailer_push;
@@ -410,7 +409,6 @@ module sfe #(
     .spot_stale            (spot_stale),
     .spot_pop              (spot_pop),
     .result_push           (result_push),
-    .results_pending       (results_pending),
     .trailer_room          (trailer_room),
     .queue_empty           (queue_empty),
     .trailer_push          (trailer_push),
@@ -506,7 +504,6 @@ module sfe #(
     .trailer_frame   (trailer_frame),
     .trailer_count   (trailer_count),
     .trailer_room    (trailer_room),
-    .results_pending (results_pending),
     .queue_empty     (queue_empty),
     .head_valid      (queue_head_valid),
     .head_measured   (queue_head_measured),

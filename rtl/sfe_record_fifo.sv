@@ -34,7 +34,6 @@ module sfe_record_fifo (
   input  logic             result_push,
 
   // result queue
-  input  logic             results_pending,
   input  logic             trailer_room,
   input  logic             queue_empty,
   output logic             trailer_push,
@@ -118,8 +117,17 @@ module sfe_record_fifo (
   logic [2:0]                    buffer_kept;
   logic                          buffer_pop;
   logic [2:0]                    in_flight;
+  logic [2:0]                    buffer_fill;
+  logic                          read_on_pop;
+  logic                          read_on_hold;
   logic [8:0]                    stored;
+  logic [8:0]                    stored_kept;
+  logic [8:0]                    stored_read;
+  logic [8:0]                    stored_on_pop;
+  logic [8:0]                    stored_on_hold;
   logic [8:0]                    occupancy;
+  logic [8:0]                    occupancy_kept;
+  logic [8:0]                    occupancy_left;
   logic                          leave;
 
   // list matching
@@ -135,8 +143,11 @@ module sfe_record_fifo (
   logic                          header_take;
   logic                          header_wait;
   list_state_t                   list_state;
+  list_state_t                   state_step;
   list_state_t                   state_next;
+  logic                          list_step;
   logic                          list_pop;
+  logic                          end_step;
   logic                          end_list;
   logic                          discard_list;
   logic                          discard_run;
@@ -203,7 +214,6 @@ module sfe_record_fifo (
     end
   end
 
-  assign head_present = buffer_count != 3'd0;
   assign head_header = buffer[0][31:30] == TYPE_HEADER;
   assign head_last = buffer[0][29];
   assign header_offset = buffer[0][7:0] - list_frame[0];
@@ -226,73 +236,73 @@ module sfe_record_fifo (
   assign header_wait = list_active ? header_later : !header_stale;
 
   always_comb begin
-    list_pop = 1'b0;
-    end_list = 1'b0;
+    list_step = 1'b0;
+    end_step = 1'b0;
     discard_list = 1'b0;
     run_next = discard_run;
-    state_next = list_state;
-    spot_valid = 1'b0;
+    state_step = list_state;
     if (list_active || list_idle) begin
       case (list_state)
         LIST_SEEK: begin
           if (head_header) begin
             run_next = 1'b0;
             if (header_take) begin
-              list_pop = 1'b1;
+              list_step = 1'b1;
               if (head_last) begin
-                end_list = 1'b1;
+                end_step = 1'b1;
               end else begin
-                state_next = LIST_TAKE;
+                state_step = LIST_TAKE;
               end
             end else if (header_wait) begin
-              end_list = list_active;
+              end_step = list_active;
             end else begin
-              list_pop = 1'b1;
+              list_step = 1'b1;
               discard_list = 1'b1;
               if (!head_last) begin
-                state_next = LIST_SKIP;
+                state_step = LIST_SKIP;
               end
             end
           end else begin
-            list_pop = 1'b1;
+            list_step = 1'b1;
             run_next = 1'b1;
             discard_list = !discard_run;
           end
         end
         LIST_TAKE: begin
           if (head_header) begin
-            end_list = 1'b1;
-            state_next = LIST_SEEK;
-          end else begin
-            spot_valid = 1'b1;
-            if (spot_pop) begin
-              list_pop = 1'b1;
-              if (head_last) begin
-                end_list = 1'b1;
-                state_next = LIST_SEEK;
-              end
-            end
+            end_step = 1'b1;
+            state_step = LIST_SEEK;
           end
         end
         default: begin
-          list_pop = 1'b1;
+          list_step = 1'b1;
           if (head_last) begin
-            state_next = LIST_SEEK;
+            state_step = LIST_SEEK;
           end
         end
       endcase
     end
   end
 
+  // Offer the head spot, and apply a taken spot outside the state decode
+  // The capture takes a spot only while spot_valid is high, so spot_pop alone stands for that pop and its end of
+  // the list, and reaches the counts, the buffer and the state through one gate.
+  assign spot_valid = list_active && list_state == LIST_TAKE && !head_header;
+  assign list_pop = list_step || spot_pop;
+  assign end_list = end_step || (spot_pop && head_last);
+  assign state_next = spot_pop && head_last ? LIST_SEEK : state_step;
+
   assign spot = {buffer[0][31:30], 2'b00, buffer[0][27:0]};
   assign spot_last = head_last;
   assign spot_stale = list_done[0];
 
   // Push the trailer once the capture and the list of the oldest frame are both finished
-  // The list waits until every spot it gave has its status in the queue, so that the trailer follows them.
+  // The list waits until every spot it gave has its status in the queue, so that the trailer follows them. A
+  // status arrives the cycle after its spot is taken, and no spot is offered once the list has ended, so only
+  // result_push is left to wait on. A trailer push clears list_ended, so trailer_room needs no pushes of this
+  // cycle either. Every term is then a register bit.
 
-  assign retire = list_valid[0] && list_ended && list_done[0] && !results_pending && !spot_pop &&
-                  !result_push && trailer_room;
+  assign retire = list_valid[0] && list_ended && list_done[0] && !result_push && trailer_room;
 
   always_ff @(posedge clk) begin
     if (retire) begin
@@ -322,10 +332,11 @@ module sfe_record_fifo (
         list_state <= state_next;
         discard_run <= run_next;
       end
-      if (retire) begin
-        result_count <= 21'd0;
-      end else if (spot_valid && spot_pop) begin
+      // A list never retires in the cycle of a taken spot, since it has ended by then
+      if (spot_pop) begin
         result_count <= result_count + 21'd1;
+      end else if (retire) begin
+        result_count <= 21'd0;
       end
     end
   end
@@ -421,7 +432,7 @@ module sfe_record_fifo (
   assign write_trailer = !input_direction && trailer_waiting && fifo_room;
   assign write_record = !input_direction && record_valid && fifo_room && !write_trailer;
   assign drop_record = record_valid && !write_record;
-  assign record_count_next = record_count + 21'(write_record);
+  assign record_count_next = write_record ? record_count + 21'd1 : record_count;
   assign record_overflow_next = record_overflow || drop_record;
 
   always_ff @(posedge clk) begin
@@ -485,10 +496,14 @@ module sfe_record_fifo (
 
   // Read ahead into the prefetch buffer, one read a cycle while it has room for the reads in flight
 
+  // The decision is made for both outcomes of the pop from registers, and the pop picks one.
   assign buffer_pop = input_direction ? list_pop : head_pop;
   assign buffer_kept = buffer_count - 3'(buffer_pop);
   assign in_flight = 3'(read_enable) + 3'(read_pending) + 3'(read_valid);
-  assign read_decide = stored != 9'd0 && buffer_kept + in_flight < 3'(BUFFER_DEPTH) && !flush;
+  assign buffer_fill = buffer_count + in_flight;
+  assign read_on_pop = stored != 9'd0 && buffer_fill <= 3'(BUFFER_DEPTH) && !flush;
+  assign read_on_hold = stored != 9'd0 && buffer_fill < 3'(BUFFER_DEPTH) && !flush;
+  assign read_decide = buffer_pop ? read_on_pop : read_on_hold;
 
   sfe_sram_2p_256x32 u_mem (
     .clk           (clk),
@@ -530,7 +545,7 @@ module sfe_record_fifo (
   // Shift the buffer on a pop and append the word read
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (read_valid && 3'(i) == buffer_kept) begin
+      if (read_valid && (buffer_pop ? 3'(i + 1) == buffer_count : 3'(i) == buffer_count)) begin
         buffer[i] <= read_register;
       end else if (buffer_pop && i < BUFFER_DEPTH - 1) begin
         buffer[i] <= buffer[i+1];
@@ -539,25 +554,36 @@ module sfe_record_fifo (
   end
 
   // Count the words held, from the write decision until they leave the block or the list logic
+  // head_present keeps buffer_count != 0 in a register of its own, since the list decode starts from it.
+  // Each count is prepared for both outcomes of the write, the pop and the leaving beat, which select last. In
+  // the output direction a beat leaves on res_tready, through beat_sent.
 
   assign leave = input_direction ? list_pop : beat_sent;
+
+  assign stored_kept = flush ? 9'd0 : write_any ? stored + 9'd1 : stored;
+  assign stored_read = flush ? 9'd0 : write_any ? stored : stored - 9'd1;
+  assign stored_on_pop = read_on_pop ? stored_read : stored_kept;
+  assign stored_on_hold = read_on_hold ? stored_read : stored_kept;
+  assign occupancy_kept = flush ? 9'd0 : write_any ? occupancy + 9'd1 : occupancy;
+  assign occupancy_left = flush ? 9'd0 : write_any ? occupancy : occupancy - 9'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count <= 3'd0;
+      head_present <= 1'b0;
       stored <= 9'd0;
       occupancy <= 9'd0;
       count_lists_discarded <= 1'b0;
     end else begin
       if (flush) begin
         buffer_count <= 3'd0;
-        stored <= 9'd0;
-        occupancy <= 9'd0;
+        head_present <= 1'b0;
       end else begin
         buffer_count <= buffer_kept + 3'(read_valid);
-        stored <= stored + 9'(write_any) - 9'(read_decide);
-        occupancy <= occupancy + 9'(write_any) - 9'(leave);
+        head_present <= read_valid || buffer_kept != 3'd0;
       end
+      stored <= buffer_pop ? stored_on_pop : stored_on_hold;
+      occupancy <= leave ? occupancy_left : occupancy_kept;
       count_lists_discarded <= discard_list || (flush && occupancy != 9'd0);
     end
   end
