@@ -87,6 +87,12 @@ files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_power_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
             "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
 
+# Result queue filled and trailers held with ready low
+[[extra_bench]]
+top = "sfe_stream_tb"
+files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_stream_tb.sv"]
+plusargs = ["+test=queue_full +seed=1", "+test=trailers_held +seed=1"]
+
 # 156.25 MHz grade of the compute clock
 [[timing.clock]]
 name = ["clk"]
