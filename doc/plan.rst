@@ -139,6 +139,22 @@ third the last row, while the vertical weights for qy scale each row sum. The su
 all 25 products fits in 34 bits. Rounding adds 128 and drops eight bits, and the
 result saturates at 24 bits.
 
+The result output takes the head beat of the record FIFO or the result queue whenever
+its skid register is empty, into the output register or, while that register waits,
+into the skid register. Its next contents are prepared from registers alone:
+the skid beat, the head beat or the held one. ``res_tready`` then only chooses between
+these and the held values, and it reaches the data through four enable gates, each on
+its own copy of ``res_tvalid`` for one byte. The
+skid register is loaded in every cycle in which it is empty, so it already holds the
+head beat when the output register stalls.
+
+The record FIFO counts its words until they leave the block, and it prepares each count
+for every outcome of the write, the pop and the leaving beat, which select last. In the
+output direction the leaving beat follows ``res_tready``, and in the input direction the
+pop follows the capture's ``spot_pop``. The list logic offers the head spot and retires
+a frame on register bits alone. These units add no cycle, so every port shows the same
+values in the same cycles as before.
+
 Unit interfaces
 ---------------
 
