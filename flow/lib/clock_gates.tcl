@@ -125,9 +125,11 @@ proc split_clock_gates {masters row min_loads} {
     return $split
 }
 
-# Feed each clock's loads above the row from one buffer in the row's gap
-# Once the tree is built, this buffer's input is the only load of the clock above the row, and its net
-# runs straight up the gap.
+# Feed each clock's loads above the row from one buffer in the row's gap, driven from the row's foot
+# Once the tree is built, the foot buffer's input is the only load of the clock above the row, so the tree
+# ends below the row and one net runs straight up the gap. The tree builder drew its last net to a buffer
+# inside the gap up to 211 um long, whose routed slew the change stage mended with one more buffer, which
+# made every register above the row 0.13 ns late.
 proc cross_clock_at_gap {port_name row master} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port_name] getNet]
@@ -138,7 +140,9 @@ proc cross_clock_at_gap {port_name row master} {
     }
     set buffer [move_loads $far $master "clkcross_$port_name" "${port_name}_above" A X $gap_x \
         [expr {($bottom + $top) / 2.0}]]
-    [$buffer findITerm A] connect $net
-    puts "flow: clock $port_name reaches [llength $far] loads above the row through [$buffer getName]"
+    set foot [move_loads [list [$buffer findITerm A]] $master "clkcross_foot_$port_name" "${port_name}_crossing" A X \
+        $gap_x [expr {$bottom - 8.0}]]
+    [$foot findITerm A] connect $net
+    puts "flow: clock $port_name reaches [llength $far] loads above the row through [$foot getName] and [$buffer getName]"
     return [llength $far]
 }
