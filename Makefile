@@ -153,6 +153,13 @@ check-floorplan: $(BUILD)/place.def
 	CHECK_DEF=$(BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt | grep '^check:'
 	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan.txt
 
+# The same targets held against the final layout, in make signoff
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(MAKE) --no-print-directory final
+	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_final.txt | grep '^check:'
+	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan_final.txt
+
 # Constraints and exceptions on the placed design
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
@@ -183,6 +190,18 @@ unit-paths:
 		|| { tail -20 $(BUILD)/reports/$(PATHS_STAGE).groups.log; exit 1; }
 	@grep -h '^paths:' $(BUILD)/reports/$(PATHS_STAGE).groups.log
 	@head -25 $(BUILD)/reports/$(PATHS_STAGE).groups.txt
+
+# Clock insertion delay by subtree at a saved stage: placement estimates at cts, and at final the clock
+# check's slow extraction (make check-clocks first)
+SUBTREE_STAGE ?= cts
+.PHONY: clock-subtrees
+clock-subtrees:
+	SUBTREE_DATABASE=$(BUILD)/$(SUBTREE_STAGE).odb SUBTREE_REPORT=$(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt \
+		SUBTREE_SPEF=$(if $(filter final,$(SUBTREE_STAGE)),$(CHECK_OUT)/clocks/slow_func.spef) \
+		$(LAYOUT) scripts/clock_subtrees.tcl > $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log 2>&1 \
+		|| { tail -20 $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log; exit 1; }
+	@grep -h '^subtrees: clk' $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log
+	@cat $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt
 
 .PHONY: stage-slack
 stage-slack: $(BUILD)/final.def
@@ -449,7 +468,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
+SIGNOFF_STEPS := signoff-block check-floorplan-final scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 

@@ -4,12 +4,19 @@ source flow/sfe/setup.tcl
 set stage $::env(PATHS_STAGE)
 set limit [expr {[info exists ::env(PATHS_LIMIT)] ? $::env(PATHS_LIMIT) : 1.0}]
 set report $::build/reports/$stage.groups.txt
-load_stage $stage
-if {$stage in {place floorplan}} {
-    estimate_parasitics -placement
-} else {
-    estimate_parasitics -global_routing
+if {$stage ni {place cts}} {
+    puts "paths: FAIL, stage $stage has no placement estimate to read (place or cts)"
+    exit 1
 }
+load_stage $stage
+if {$stage eq "cts"} {
+    set ::clock_tree_built 1
+    set_layout_timing
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+}
+estimate_parasitics -placement
 
 # Read the functional paths, with the scan enable held low as sign-off's functional mode holds it
 set_case_analysis 0 [get_ports scan_en]
