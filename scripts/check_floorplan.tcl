@@ -339,7 +339,8 @@ foreach inst $macros {
     }
 }
 
-# Scan chains: walk each from its scan input to its scan output, through buffers, delay cells and inverter pairs
+# Scan chains: walk each from its scan input to its scan output, through buffers, delay cells, inverter pairs
+# and, on a laid-out block, the AND gate with the scan enable ahead of each scan output
 proc scan_loads {net {inverted 0}} {
     set flops {}
     set ports {}
@@ -354,6 +355,11 @@ proc scan_loads {net {inverted 0}} {
         } elseif {[$pin isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master -> kind]} {
             set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
             lassign [scan_loads $output [expr {$inverted ^ ($kind eq "inv")}]] more_flops more_ports
+            lappend flops {*}$more_flops
+            lappend ports {*}$more_ports
+        } elseif {[[$pin getMTerm] getName] eq "A" && [string match sg13g2_and2_* $master]
+                  && [string match {scan_out_*_gate} [$inst getName]]} {
+            lassign [scan_loads [[$inst findITerm X] getNet] $inverted] more_flops more_ports
             lappend flops {*}$more_flops
             lappend ports {*}$more_ports
         }

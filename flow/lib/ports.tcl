@@ -1,7 +1,8 @@
 # Port registers
 
-# Register that a port reaches through buffers and inverters alone: the one D pin behind an input,
-# the Q pin that drives an output. Nothing where logic or a fan-out lies between.
+# Register that a port reaches through buffers, inverters and delay cells alone: the one D pin behind an
+# input, the Q pin that drives an output. Nothing where logic or a fan-out lies between. Hold repair on the
+# routed block turns some input buffers into delay cells.
 proc port_register {port} {
     set net [$port getNet]
     set input [expr {[$port getIoType] eq "INPUT"}]
@@ -20,7 +21,7 @@ proc port_register {port} {
         if {[$inst findITerm CLK] ne "NULL"} {
             return [expr {($input && $name eq "D") || (!$input && $name eq "Q") ? $inst : ""}]
         }
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
             return ""
         }
         set next NULL
