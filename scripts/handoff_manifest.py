@@ -68,8 +68,14 @@ def utc(seconds):
 missing = [name for name, *_ in views if not os.path.isfile(os.path.join(folder, name))]
 if missing:
     sys.exit(f"handoff-manifest: missing {', '.join(missing)}")
-describe = git("describe", "--always", "--dirty", "--abbrev=12")
-commit = git("rev-parse", "HEAD") + (" (dirty: the worktree differs from the commit)" if describe.endswith("-dirty") else "")
+# The run records (runs/) feed no build, and a recording sign-off rewrites runs/signoff.csv before this step,
+# so only changes elsewhere mark the views as built from other files than the commit's.
+describe = git("describe", "--always", "--abbrev=12")
+changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs").splitlines()]
+commit = git("rev-parse", "HEAD")
+if changed:
+    describe += "-dirty"
+    commit += f" (dirty: {len(changed)} tracked files outside runs/ differ from the commit, {', '.join(changed[:5])})"
 database = os.path.join(build, "final.odb")
 
 lines = [
