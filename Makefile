@@ -74,7 +74,7 @@ $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def 
 
 # Global placement, scan chains, timing and a picture
 $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
-	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
 	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)

@@ -16,6 +16,13 @@ set_max_delay 40.0 -from [get_ports scan_en]
 set port_slots [place_port_registers 2.88]
 puts "ports: [llength $port_slots] port registers fixed at their pins"
 
+# Fix the SRAM read registers next to their macro pins
+# The read paths take most of the period inside the macros. Left to the placer, some registers landed across
+# the response row, 300 um from their pins, and a buffer on that wire cost 0.19 ns of the worst read path.
+source flow/lib/read_registers.tcl
+set read_registers [place_read_registers 4]
+puts "read registers: [llength $read_registers] fixed beside their macro pins"
+
 # First placement, for the flops' places
 # The placer weights nets by timing but leaves the netlist to the repairs after it. Its own buffering kept
 # 6,900 rebuffer cells in release 1.1, most on paths that ended with ample slack at sign-off.
@@ -43,6 +50,9 @@ puts "ports: [place_port_buffers $port_slots] port buffers beside their register
 
 # Place again with the chains and port buffers, then free the port cells for repair and legalization
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $placement_density
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
+}
 foreach slot $port_slots {
     [lindex $slot 0] setPlacementStatus PLACED
     set buffer [port_buffer [lindex $slot 1]]
@@ -52,11 +62,19 @@ foreach slot $port_slots {
 }
 
 # Repair slew, load and fan-out, which also builds the scan enable tree, then setup on failing paths alone,
-# and legalize
+# and legalize around the port and read registers, which stay where they were fixed
+# Legalizing them with the rest moved one port register 17 um from its slot, 37.7 um from its pin.
 estimate_parasitics -placement
 repair_design
 repair_failing_setup 0.0
+set held [concat $read_registers [lmap slot $port_slots { lindex $slot 0 }]]
+foreach register $held {
+    $register setPlacementStatus FIRM
+}
 detailed_placement
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 # Join the supplies of the cells added since the floorplan
 global_connect
