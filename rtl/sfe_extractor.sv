@@ -46,7 +46,6 @@ module sfe_extractor (
   logic                 weight_load;
   logic                 start;
   logic [1:0]           phase;
-  logic [1:0]           work_step;
   logic                 working;
   logic [2:0]           outstanding;
   logic [4:0][7:0]      weight_x;
@@ -134,7 +133,6 @@ module sfe_extractor (
   // Sequence three steps a spot while the result buffer has room for it
   assign working = phase != 2'd0;
   assign start = patch_valid && !working && !weight_load && outstanding < 3'(RESULTS);
-  assign work_step = start ? 2'd0 : phase;
   assign patch_pop = phase == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,15 +178,16 @@ module sfe_extractor (
   end
 
   // Select the rows of this step and the weights of the spot's offsets
-  // The third step has one row, so the second row and its weight are zero.
+  // The third step has one row, so the second row and its weight are zero. A start comes only in phase 0,
+  // so the phase alone picks the rows and start stays off the select.
   assign weight_x = weight_set(weights, patch_qx);
   assign weight_y = weight_set(weights, patch_qy);
 
   always_ff @(posedge pipeline_clk) begin
-    s0_first <= work_step == 2'd0;
-    s0_last <= work_step == 2'd2;
+    s0_first <= phase == 2'd0;
+    s0_last <= phase == 2'd2;
     s0_weight_x <= weight_x;
-    case (work_step)
+    case (phase)
       2'd0: begin
         s0_pixels_a <= patch_pixels[4:0];
         s0_pixels_b <= patch_pixels[9:5];

@@ -33,6 +33,10 @@ module sfe_patch_buffer #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   count_next;
+  logic [POINTER_BITS-1:0] read_next;
+
+  // One-hot copies of the read pointer, one for each pixel row and one for the offsets and tag
+  logic [5:0][PATCH_ENTRIES-1:0] read_select;
 
   logic [PATCH_ENTRIES-1:0]                  entry_clk;
   logic [PATCH_ENTRIES-1:0]                  entry_load;
@@ -73,10 +77,22 @@ module sfe_patch_buffer #(
   // Advance the pointers in FIFO order
   assign count_next = count + COUNT_BITS'(patch_write) - COUNT_BITS'(head_pop);
 
+  always_comb begin
+    read_next = read_pointer;
+    if (head_pop) begin
+      if (read_pointer == POINTER_BITS'(PATCH_ENTRIES - 1)) begin
+        read_next = '0;
+      end else begin
+        read_next = read_pointer + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= {6{PATCH_ENTRIES'(1)}};
       count <= '0;
       patch_free <= 1'b1;
     end else begin
@@ -87,11 +103,10 @@ module sfe_patch_buffer #(
           write_pointer <= write_pointer + 1'b1;
         end
       end
-      if (head_pop) begin
-        if (read_pointer == POINTER_BITS'(PATCH_ENTRIES - 1)) begin
-          read_pointer <= '0;
-        end else begin
-          read_pointer <= read_pointer + 1'b1;
+      read_pointer <= read_next;
+      for (int copy = 0; copy < 6; copy++) begin
+        for (int i = 0; i < PATCH_ENTRIES; i++) begin
+          read_select[copy][i] <= read_next == POINTER_BITS'(i);
         end
       end
       count <= count_next;
@@ -100,10 +115,25 @@ module sfe_patch_buffer #(
   end
 
   // Present the oldest entry
+  // The entries are read through registered one-hot selects, a copy for each row of five pixels, so that no
+  // select net reaches all 300 pixel bits.
   assign head_valid = count != '0;
-  assign head_pixels = entry_pixels[read_pointer];
-  assign head_qx = entry_qx[read_pointer];
-  assign head_qy = entry_qy[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
+
+  always_comb begin
+    head_pixels = '0;
+    head_qx = '0;
+    head_qy = '0;
+    head_tag = 1'b0;
+    for (int i = 0; i < PATCH_ENTRIES; i++) begin
+      for (int row = 0; row < 5; row++) begin
+        for (int column = 0; column < 5; column++) begin
+          head_pixels[5*row+column] |= read_select[row][i] ? entry_pixels[i][5*row+column] : 12'd0;
+        end
+      end
+      head_qx |= read_select[5][i] ? entry_qx[i] : 3'd0;
+      head_qy |= read_select[5][i] ? entry_qy[i] : 3'd0;
+      head_tag |= read_select[5][i] && entry_tag[i];
+    end
+  end
 
 endmodule
