@@ -52,13 +52,14 @@ module sfe_extractor (
   logic [4:0][7:0]      weight_y;
   logic                 pipeline_enable;
 
-  // stage 0: two rows of pixels with their weights
+  // stage 0: two rows of pixels with their weights, the column weights once for each row
   logic                 s0_valid;
   logic                 s0_first;
   logic                 s0_last;
   logic [4:0][11:0]     s0_pixels_a;
   logic [4:0][11:0]     s0_pixels_b;
-  logic [4:0][7:0]      s0_weight_x;
+  logic [4:0][7:0]      s0_weight_xa;
+  logic [4:0][7:0]      s0_weight_xb;
   logic [7:0]           s0_weight_a;
   logic [7:0]           s0_weight_b;
 
@@ -87,7 +88,13 @@ module sfe_extractor (
   logic [30:0]          s3_weighted_a;
   logic [30:0]          s3_weighted_b;
 
-  // stage 4: sum of the spot with the rounding constant
+  // stage 4: both weighted rows
+  logic                 s4_valid;
+  logic                 s4_first;
+  logic                 s4_last;
+  logic [31:0]          s4_pair;
+
+  // stage 5: sum of the spot with the rounding constant
   logic                 sum_ready;
   logic [33:0]          sum;
   logic [23:0]          sum_intensity;
@@ -152,7 +159,7 @@ module sfe_extractor (
   end
 
   // Clock the pipeline registers while a spot is in it
-  assign pipeline_enable = start || working || s0_valid || s1_valid || s2_valid || s3_valid;
+  assign pipeline_enable = start || working || s0_valid || s1_valid || s2_valid || s3_valid || s4_valid;
 
   sfe_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -167,13 +174,15 @@ module sfe_extractor (
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
       sum_ready <= 1'b0;
     end else begin
       s0_valid <= start || working;
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      sum_ready <= s3_valid && s3_last;
+      s4_valid <= s3_valid;
+      sum_ready <= s4_valid && s4_last;
     end
   end
 
@@ -186,7 +195,8 @@ module sfe_extractor (
   always_ff @(posedge pipeline_clk) begin
     s0_first <= phase == 2'd0;
     s0_last <= phase == 2'd2;
-    s0_weight_x <= weight_x;
+    s0_weight_xa <= weight_x;
+    s0_weight_xb <= weight_x;
     case (phase)
       2'd0: begin
         s0_pixels_a <= patch_pixels[4:0];
@@ -214,8 +224,8 @@ module sfe_extractor (
     s1_first <= s0_first;
     s1_last <= s0_last;
     for (int k = 0; k < 5; k++) begin
-      s1_product_a[k] <= s0_pixels_a[k] * s0_weight_x[k];
-      s1_product_b[k] <= s0_pixels_b[k] * s0_weight_x[k];
+      s1_product_a[k] <= s0_pixels_a[k] * s0_weight_xa[k];
+      s1_product_b[k] <= s0_pixels_b[k] * s0_weight_xb[k];
     end
     s1_weight_a <= s0_weight_a;
     s1_weight_b <= s0_weight_b;
@@ -241,14 +251,17 @@ module sfe_extractor (
     s3_weighted_b <= s2_row_b * s2_weight_b;
   end
 
-  // Accumulate both rows over the three steps of a spot, starting from 128 to round half up
+  // Add the two weighted rows of a step
   always_ff @(posedge pipeline_clk) begin
-    if (s3_valid) begin
-      if (s3_first) begin
-        sum <= 34'd128 + 34'(s3_weighted_a) + 34'(s3_weighted_b);
-      end else begin
-        sum <= sum + 34'(s3_weighted_a) + 34'(s3_weighted_b);
-      end
+    s4_first <= s3_first;
+    s4_last <= s3_last;
+    s4_pair <= 32'(s3_weighted_a) + 32'(s3_weighted_b);
+  end
+
+  // Accumulate the steps of a spot, starting from 128 to round half up
+  always_ff @(posedge pipeline_clk) begin
+    if (s4_valid) begin
+      sum <= (s4_first ? 34'd128 : sum) + 34'(s4_pair);
     end
   end
 
@@ -258,13 +271,18 @@ module sfe_extractor (
   // Queue the intensities for the result output
   assign result_kept = result_count - 3'(intensity_pop);
 
+  // Form both next values of each entry from the count, so that intensity_pop only picks one of them
   always_ff @(posedge clk) begin
     for (int i = 0; i < RESULTS; i++) begin
-      if (sum_ready && 3'(i) == result_kept) begin
-        result[i] <= sum_intensity;
-      end else if (intensity_pop && i < RESULTS - 1) begin
-        result[i] <= result[i+1];
+      logic [23:0] held;
+      logic [23:0] shifted;
+      held = sum_ready && result_count == 3'(i) ? sum_intensity : result[i];
+      if (sum_ready && result_count == 3'(i + 1)) begin
+        shifted = sum_intensity;
+      end else begin
+        shifted = i < RESULTS - 1 ? result[i+1] : result[i];
       end
+      result[i] <= intensity_pop ? shifted : held;
     end
   end
 
