@@ -27,7 +27,7 @@ module sfe_log_filter (
 
   import sfe_pkg::*;
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   typedef struct packed {
     logic valid;
@@ -98,15 +98,14 @@ module sfe_log_filter (
 
   // Recode the coefficients into radix-4 digits {neg, two, one} next to the arithmetic
   // Negative digits make one's complement rows; the missing ones of all of them add up to a constant of the
-  // register set, which joins the rounding half.
-  logic [5:0][3:0][2:0] digits;
-  logic [5:0][3:0][2:0] digits_next;
-  logic [9:0]           ones_missing;
-  logic [15:0]          offset;
-  logic [3:0]           shift;
+  // register set, which joins the rounding half. Each response keeps its own copy of the digits.
+  logic [5:0][3:0][2:0]      digits_next;
+  logic [1:0][5:0][3:0][2:0] digits;
+  logic [3:0]                shift;
+  logic [9:0]                ones_missing;
+  logic [15:0]               offset;
 
   always_comb begin
-    ones_missing = 10'd0;
     for (int k = 0; k < 6; k++) begin
       for (int i = 0; i < 4; i++) begin
         logic upper;
@@ -118,44 +117,65 @@ module sfe_log_filter (
         digits_next[k][i][0] = middle ^ lower;
         digits_next[k][i][1] = (upper && !middle && !lower) || (!upper && middle && lower);
         digits_next[k][i][2] = upper && !(middle && lower);
-        ones_missing = ones_missing + (10'(digits_next[k][i][2]) << (2 * i));
       end
     end
   end
 
   always_ff @(posedge filter_clk) begin
-    digits <= digits_next;
+    digits <= {2{digits_next}};
     shift <= front.shift;
-    offset <= (front.shift == 4'd0 ? 16'd0 : 16'd1 << (front.shift - 4'd1)) + 16'(ones_missing);
   end
 
-  // Add the rows at equal distance from the centre row, for six columns
+  // Form the offset from the registered digits and shift
+  // The offset follows the digits by one edge. A slot needs it five edges after it enters, and the clock
+  // runs while the slot is in the stages, so the slot always meets the offset of its own register set.
+  always_comb begin
+    ones_missing = 10'd0;
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        ones_missing = ones_missing + (10'(digits[0][k][i][2]) << (2 * i));
+      end
+    end
+  end
+
+  always_ff @(posedge filter_clk) begin
+    offset <= (shift == 4'd0 ? 16'd0 : 16'd1 << (shift - 4'd1)) + 16'(ones_missing);
+  end
+
+  // Add the rows at equal distance from the centre row, for all eight columns
+  // Both phases' sums are formed from the window registers and the phase picks six of them after the adders,
+  // so that its select tree runs beside the carry chains.
+  logic [7:0][11:0] centre_column;
+  logic [7:0][12:0] near_column;
+  logic [7:0][12:0] far_column;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      centre_column[c] = window_pixels[2][c];
+      near_column[c] = 13'(window_pixels[1][c]) + 13'(window_pixels[3][c]);
+      far_column[c] = 13'(window_pixels[0][c]) + 13'(window_pixels[4][c]);
+    end
+  end
+
   logic [5:0][11:0] centre_row;
   logic [5:0][12:0] near_rows;
   logic [5:0][12:0] far_rows;
-  logic [5:0][4:0][11:0] columns;
-
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      for (int k = 0; k < 5; k++) begin
-        columns[i][k] = window_phase ? window_pixels[k][i+2] : window_pixels[k][i];
-      end
-    end
-  end
 
   always_ff @(posedge filter_clk) begin
     for (int i = 0; i < 6; i++) begin
-      centre_row[i] <= columns[i][2];
-      near_rows[i] <= 13'(columns[i][1]) + 13'(columns[i][3]);
-      far_rows[i] <= 13'(columns[i][0]) + 13'(columns[i][4]);
+      centre_row[i] <= window_phase ? centre_column[i+2] : centre_column[i];
+      near_rows[i] <= window_phase ? near_column[i+2] : near_column[i];
+      far_rows[i] <= window_phase ? far_column[i+2] : far_column[i];
     end
   end
 
-  // Sum the taps of each class, c4 in two halves
+  // Sum the taps of each class, c1, c3 and c4 in two parts
   logic [1:0][11:0] class0;
   logic [1:0][13:0] class1;
+  logic [1:0][11:0] class1_centre;
   logic [1:0][13:0] class2;
   logic [1:0][13:0] class3;
+  logic [1:0][11:0] class3_centre;
   logic [1:0][13:0] class4_far;
   logic [1:0][13:0] class4_near;
   logic [1:0][13:0] class5;
@@ -163,24 +183,26 @@ module sfe_log_filter (
   always_ff @(posedge filter_clk) begin
     for (int n = 0; n < 2; n++) begin
       class0[n] <= centre_row[n+2];
-      class1[n] <= 14'(near_rows[n+2]) + 14'(centre_row[n+1]) + 14'(centre_row[n+3]);
+      class1[n] <= 14'(near_rows[n+2]) + 14'(centre_row[n+1]);
+      class1_centre[n] <= centre_row[n+3];
       class2[n] <= 14'(near_rows[n+1]) + 14'(near_rows[n+3]);
-      class3[n] <= 14'(far_rows[n+2]) + 14'(centre_row[n]) + 14'(centre_row[n+4]);
+      class3[n] <= 14'(far_rows[n+2]) + 14'(centre_row[n]);
+      class3_centre[n] <= centre_row[n+4];
       class4_far[n] <= 14'(far_rows[n+1]) + 14'(far_rows[n+3]);
       class4_near[n] <= 14'(near_rows[n]) + 14'(near_rows[n+4]);
       class5[n] <= 14'(far_rows[n]) + 14'(far_rows[n+4]);
     end
   end
 
-  // Complete the c4 sum
+  // Complete the c1, c3 and c4 sums
   logic [1:0][5:0][14:0] sums;
 
   always_ff @(posedge filter_clk) begin
     for (int n = 0; n < 2; n++) begin
       sums[n][0] <= 15'(class0[n]);
-      sums[n][1] <= 15'(class1[n]);
+      sums[n][1] <= 15'(class1[n]) + 15'(class1_centre[n]);
       sums[n][2] <= 15'(class2[n]);
-      sums[n][3] <= 15'(class3[n]);
+      sums[n][3] <= 15'(class3[n]) + 15'(class3_centre[n]);
       sums[n][4] <= 15'(class4_far[n]) + 15'(class4_near[n]);
       sums[n][5] <= 15'(class5[n]);
     end
@@ -203,35 +225,46 @@ module sfe_log_filter (
   always_ff @(posedge filter_clk) begin
     for (int n = 0; n < 2; n++) begin
       for (int k = 0; k < 6; k++) begin
-        low_pairs[n][k] <= row_pair(sums[n][k], digits[k][1:0]);
-        high_pairs[n][k] <= row_pair(sums[n][k], digits[k][3:2]);
+        low_pairs[n][k] <= row_pair(sums[n][k], digits[n][k][1:0]);
+        high_pairs[n][k] <= row_pair(sums[n][k], digits[n][k][3:2]);
       end
     end
   end
 
-  // Add the row pairs in threes
-  logic [1:0][1:0][21:0] low_sums;
-  logic [1:0][1:0][21:0] high_sums;
+  // Add the row pairs two by two
+  logic [1:0][2:0][20:0] low_sums;
+  logic [1:0][2:0][20:0] high_sums;
 
   always_ff @(posedge filter_clk) begin
     for (int n = 0; n < 2; n++) begin
-      for (int h = 0; h < 2; h++) begin
-        low_sums[n][h] <= 22'(signed'(low_pairs[n][3*h])) + 22'(signed'(low_pairs[n][3*h+1])) +
-                          22'(signed'(low_pairs[n][3*h+2]));
-        high_sums[n][h] <= 22'(signed'(high_pairs[n][3*h])) + 22'(signed'(high_pairs[n][3*h+1])) +
-                           22'(signed'(high_pairs[n][3*h+2]));
+      for (int h = 0; h < 3; h++) begin
+        low_sums[n][h] <= 21'(signed'(low_pairs[n][2*h])) + 21'(signed'(low_pairs[n][2*h+1]));
+        high_sums[n][h] <= 21'(signed'(high_pairs[n][2*h])) + 21'(signed'(high_pairs[n][2*h+1]));
       end
     end
   end
 
-  // Add all low row pairs with the offset, and all high row pairs
+  // Add the first two sums of each half, and the offset to the last low sum
+  logic [1:0][1:0][21:0] low_parts;
+  logic [1:0][1:0][21:0] high_parts;
+
+  always_ff @(posedge filter_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      low_parts[n][0] <= 22'(signed'(low_sums[n][0])) + 22'(signed'(low_sums[n][1]));
+      low_parts[n][1] <= 22'(signed'(low_sums[n][2])) + 22'(offset);
+      high_parts[n][0] <= 22'(signed'(high_sums[n][0])) + 22'(signed'(high_sums[n][1]));
+      high_parts[n][1] <= 22'(signed'(high_sums[n][2]));
+    end
+  end
+
+  // Complete the low half with the offset, and the high half
   logic [1:0][22:0] low_total;
   logic [1:0][22:0] high_total;
 
   always_ff @(posedge filter_clk) begin
     for (int n = 0; n < 2; n++) begin
-      low_total[n] <= 23'(signed'(low_sums[n][0])) + 23'(signed'(low_sums[n][1])) + 23'(offset);
-      high_total[n] <= 23'(signed'(high_sums[n][0])) + 23'(signed'(high_sums[n][1]));
+      low_total[n] <= 23'(signed'(low_parts[n][0])) + 23'(signed'(low_parts[n][1]));
+      high_total[n] <= 23'(signed'(high_parts[n][0])) + 23'(signed'(high_parts[n][1]));
     end
   end
 
