@@ -473,7 +473,7 @@ and keep or discard their state at a mode change as given.
 
 An extract frame after a find frame starts with the filter, the response buffer and the
 peak finder empty. After a frame's last slot the row engine drains for 32 cycles
-before it accepts the next frame, and the find frame's done mark comes 21 cycles after
+before it accepts the next frame, and the find frame's done mark comes 22 cycles after
 that slot.
 
 A find frame after an extract frame reads its first response rows from SRAMs that hold

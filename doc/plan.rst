@@ -88,7 +88,7 @@ sfe_line_buffer        four 256x48 raw-row SRAMs, slot schedule, rotating row or
                        read registers at the macro pins
 sfe_window             5 rows by 10 columns of raw pixels (600 flops), row masking
 sfe_log_filter         two responses a cycle: class pre-add, six products, sum, round
-                       half up after the shift, saturation, in five stages
+                       half up after the shift, saturation, in nine stages
 sfe_response_buffer    two 256x64 response-row SRAMs, same alternation, four
                        responses a word
 sfe_peak_finder        3 rows by 6 responses, non-maximum suppression with the tie
@@ -97,7 +97,8 @@ sfe_record_fifo        256x32 two-port SRAM as a FIFO: records out in find mode,
                        list in with header matching in extract mode
 sfe_spot_capture       compares the head spot with the window position, copies its
                        5x5 window, decides each spot's status
-sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag
+sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag,
+                       read through registered one-hot selects
 sfe_extractor          separable weighted sum, two window rows a cycle, three cycles a
                        spot, 24-bit result rounded half up
 sfe_result_queue       16 entries of status or trailer, in list order
@@ -116,6 +117,17 @@ each cycle. Over slots 1 to W/4 + 1 that covers columns -2 to W+1, of which -1 t
 are kept. The class pre-add sums the taps of each of the six classes (up to eight
 12-bit pixels), the products are 15 x 8 bits, and the sum of six products fits in 26
 bits before the shift.
+
+The filter's nine register stages are: the row sums, the class sums in two parts, the
+completed class sums, the products as twelve sums of two radix-4 rows, the row pairs
+added two by two, two more levels of two-input adds (the rounding offset joins in the
+first of them), the rounded sum, and the shift with saturation. No stage adds more than
+two words. Both phases' row sums are formed from the window registers, and the slot's
+phase picks six of them after the adders. The responses of a slot therefore leave the
+filter nine cycles after the window holds it, one cycle later than in release 1.2, and
+the find frame's done mark comes 22 cycles after the frame's last slot, well inside the
+drain of 32 cycles. The offset is formed from the registered digits and shift one edge
+after them, which a slot meets long before it reaches the offset's stage.
 
 Response word m holds the four responses of slot m + 1, columns 4m-2 to 4m+1. The
 response buffer writes the filter's current row into the SRAM of the row two back
@@ -138,6 +150,18 @@ cycles it forms the horizontal sums of two rows with the weights for qx, and in 
 third the last row, while the vertical weights for qy scale each row sum. The sum of
 all 25 products fits in 34 bits. Rounding adds 128 and drops eight bits, and the
 result saturates at 24 bits.
+
+The extractor's pipeline has six register stages after the patch read: the selected
+rows, the horizontal products, the row sums, the vertical products, the sum of the
+step's two weighted rows, and the sum of the spot. The last stage adds the step's word
+to the running sum, or to 128 in the first step, so that no stage adds three words. A
+spot's intensity reaches the extractor's result buffer nine cycles after its first
+step, one cycle later than in release 1.2. The extractor still takes three cycles a
+spot, and it frees the patch entry in its third step whatever the pipeline's length.
+The patch buffer drives the head entry through registered one-hot copies of its read
+pointer, one for each row of five pixels and one for the offsets and tag, and the
+extractor picks the rows of a step by its phase alone. Neither changes when a patch
+is read.
 
 Unit interfaces
 ---------------
