@@ -492,6 +492,13 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The same layout timed at the 137.5 MHz grade: sign-off's slack check with the compute period at 7.27 ns,
+# which the constraints take from CLOCK_PERIOD, with the crossing bound that follows it
+GRADE_PERIOD ?= 7.27
+.PHONY: slack-grade
+slack-grade:
+	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/$(DESIGN).toml --only slack --out build/signoff/$(DESIGN)_$(subst .,p,$(GRADE_PERIOD))
+
 # Power of the last sign-off run by class and by unit
 POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
 
