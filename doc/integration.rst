@@ -52,7 +52,7 @@ res_tdata[31:0]      32     1,040.64 to 1,427.52  result stream
 res_tvalid           1      1,440.00
 res_tlast            1      1,452.48
 res_tready           1      1,464.96
-clk                  1      1,477.44              compute clock, 137.5 MHz
+clk                  1      1,477.44              compute clock, 156.25 MHz
 ring_clk             1      1,489.92              register ring clock, 25 MHz
 rst_n                1      1,502.40              compute reset
 ring_rst_n           1      1,514.88              ring reset
@@ -108,7 +108,7 @@ Clocks
 ==========  ========  ==========  ========================================================
 Pin         Clock     Period      Domain
 ==========  ========  ==========  ========================================================
-clk         clk       7.27 ns     streams, halo links, datapath, active register set
+clk         clk       6.4 ns      streams, halo links, datapath, active register set
 ring_clk    ring_clk  40 ns       register ring and programmed registers
 ==========  ========  ==========  ========================================================
 
@@ -180,10 +180,9 @@ The halo hop between two abutted instances is one ``clk`` cycle, from the sender
 output flop to the receiver's input flop, with no logic and no flop of the chip
 between them. Sign-off holds each side to its 4.0 ns budget with the block's 0.22 ns
 setup uncertainty, so the sender's path from its mean clock arrival to the pin takes
-at most 3.05 ns, and the receiver's path from the pin to its flop, setup included, at
-most 3.05 ns. Of the 7.27 ns period
-that leaves 1.17 ns for a sender whose mean clock arrival is later than the
-receiver's, and for your own setup uncertainty. For hold the two 0.0 ns minimums and
+at most 2.18 ns, and the receiver's path from the pin to its flop, setup included, at
+most 2.18 ns. Of the 6.4 ns period that leaves 2.04 ns for a sender whose mean clock
+arrival is later than the receiver's, and for your own setup uncertainty. For hold the two 0.0 ns minimums and
 the 0.05 ns hold uncertainty on each side leave only 0.10 ns for a receiver whose mean
 clock arrival is later than the sender's, your hold uncertainty included.
 

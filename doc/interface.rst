@@ -40,7 +40,7 @@ res_tdata            out    32       record, result or trailer
 res_tvalid           out    1        result beat valid
 res_tlast            out    1        trailer beat of a frame
 res_tready           in     1        collector takes a result beat
-clk                  in     1        compute clock, 137.5 MHz
+clk                  in     1        compute clock, 156.25 MHz or 137.5 MHz
 ring_clk             in     1        register ring clock, 25 MHz, asynchronous to ``clk``
 rst_n                in     1        compute reset, active low
 ring_rst_n           in     1        ring reset, active low

@@ -8,7 +8,8 @@ a 5x5 Laplacian-of-Gaussian, keeps the local maxima above a threshold and emits 
 32-bit record per cluster. In extract mode it takes the record list back, captures
 each listed cluster's 5x5 raw window and emits a 24-bit Gaussian-weighted
 intensity. The block is built in IHP SG13G2 with seven SRAM macros and about 32,000
-standard cells, and closes at 137.5 MHz (7.27 ns) at the slow corner.
+standard cells, and closes at 156.25 MHz (6.4 ns) at the slow corner. The same layout
+is the 137.5 MHz part, timed at 7.27 ns.
 
 What you see at the ports and registers is specified in the interface document
 (murun-SFE interface). This document gives the implementation: the pipeline, the
@@ -29,13 +30,20 @@ sfe_pair    two abutted instances with registered boundary rows, timed with the
 ==========  =========  ==============================================================
 Clock       Period     Domain
 ==========  =========  ==============================================================
-clk         7.27 ns    compute: streams, halo links, datapath, active register set
+clk         6.4 ns     compute: streams, halo links, datapath, active register set
 ring_clk    40 ns      register ring and programmed registers, asynchronous to clk
 ==========  =========  ==============================================================
 
 The ``func`` mode times both clocks at their own periods. In ``shift`` both pins carry
 the tester's 40 ns clock, with ``scan_en`` and ``test_mode`` at 1. Chains never mix
 the two clocks.
+
+Release 1.3 is the 156.25 MHz grade (312.5 million pixels a second a stripe). Both
+constraint files take the compute period from one variable, 6.4 ns by default, and
+``CLOCK_PERIOD`` overrides it to time the same layout at 7.27 ns (``make slack-grade``).
+The uncertainty (0.22 ns for setup, 0.05 ns for hold), the derates and the port budgets
+are absolute and do not follow the period. The sign-off configurations hold ``clk`` at
+6.4 ns, and the block's setup floor at that period is +0.20 ns.
 
 Row engine
 ----------
@@ -223,19 +231,26 @@ in ``test_mode``. Because the schedule never reads and writes one single-port ma
 the same cycle, and the FIFO never reads the word that it writes in the same cycle,
 no collision outcome of the macros is relied on.
 
-The read path sets the placement. At the slow corner the clock-to-output is 5.32 ns,
-5.59 ns with the 5% derate. With 0.22 ns of uncertainty and about 0.1 ns of setup,
-that leaves about 1.36 ns from the macro's pin to the register, so every read port
-feeds a register placed against the macro's pin edge, with no logic between them.
+The read path sets the placement and the grade. At the slow corner the clock-to-output
+is 5.32 ns, 5.50 to 5.58 ns with the 5% derate and the routed load, and a scan flop takes
+0.32 to 0.35 ns of setup. With 0.22 ns of uncertainty that leaves about 0.3 ns at 6.4 ns,
+so every read port feeds a register with no logic between them. The placement stage
+fixes each of these 352 registers on the rows beside its data pin before global
+placement (``place_read_registers``), the nearest row first, each as near its pin's x as
+the row allows. Left to the placer, one response read register had landed across the
+response row, behind a buffer and 0.19 ns of wire (run record "Paths and clock tree at
+6.4 ns").
 Addresses and write data come from registers and have about 5 ns to spare, part of
 which goes to hold buffers, since the macro inputs need up to 0.85 ns of hold at the
 slow corner.
 
-The macros get no clock advance. An earlier macro clock would help the read paths, which
-start at the macros, and the hold at the macro inputs, which ends there. But the clock
-check's skew of ``clk`` counts the SRAM clock pins. It read 0.350 ns of its 0.6 ns limit
-in release 1.1 with ``u_resp0`` earliest, and 0.515 ns in run r18 with ``u_resp1``
-earliest, so any advance adds to a skew that is already near its limit. Hold
+The flow gives the macros no clock advance of its own, so the budget for one is 0 ns.
+An earlier macro clock would help the read paths, which start at the macros, and the
+hold at the macro inputs, which ends there. But the clock check's skew of ``clk`` counts
+the SRAM clock pins, and the tree builder already clocks them up to 0.33 ns ahead of
+their read registers where that helps the reads. Moving each macro pin one tree level
+up, about 0.15 ns, put the moved pins on longer wires whose slew the change stage
+mended with buffers, and the skew rose to 0.627 ns (r23), so that trial was dropped. Hold
 at the macro inputs is left to the hold repair, with delay cells where the need is long
 (Repairs). On the layout of run record "Repairs in proportion" (r18), the clock tree
 stage put 84 delay cells ahead of 74 inputs, 37 of the cells at macro data and address
@@ -258,8 +273,12 @@ synchronizers (``sfe_sync``), with the data held stable while the request is hig
 
 The set copied in the compute domain comes straight from ring-domain registers that
 cannot change during the transfer, qualified by the synchronized request. Each
-crossing's path is bounded to one compute period (7.27 ns) by a maximum delay, so that
-the data has settled before the synchronized request can use it.
+crossing's path is bounded to one compute period (6.4 ns) by a maximum delay, so that
+the data has settled before the synchronized request can use it. The bound is the
+period variable of the constraints, in both modes, so it follows the grade. The sign-off
+limit on the longest bound stays at 7.27 ns, and the project's configuration cannot
+tighten it (a second ``max_delay_ns`` is refused), so sign-off's record of the bounds
+(``max_delays_ns``) is what shows 6.4 ns.
 
 Both resets are asserted asynchronously and released through ``sfe_reset_sync`` in
 their own domain, which ``test_mode`` bypasses. Their minimum length of four
@@ -444,9 +463,16 @@ The flow uses the last, with the gates split on the placed netlist. Each gate wh
 registers lie on both sides of the row keeps those on its own side, and a copy of it,
 on the same inputs and placed among the others, takes the rest. Each clock then
 reaches every load above the row, registers, SRAM clock pins and gate copies alike,
-through one ``sg13g2_buf_16`` placed in the channel at the middle of the response row.
-Its input is the clock's only load above the row, so exactly one net of each clock
-crosses, straight up the channel, and every gated subtree lies on one side. The copies
+through one ``sg13g2_buf_16`` placed in the channel at the middle of the response row,
+which a second ``sg13g2_buf_16`` drives from the row's foot. The foot buffer's input is
+the clock's only load above the row, so the tree ends below the row, exactly one net of
+each clock crosses, straight up the channel, and every gated subtree lies on one side.
+Without the foot buffer the tree builder drew its last net up the channel to the middle
+buffer, and in release 1.2 the change stage mended that net's routed slew with one more
+buffer, which made every register above the row 0.13 ns late and the skew 0.515 ns
+(run record "Paths and clock tree at 6.4 ns"). ``make clock-subtrees`` gives the
+insertion delay of each gate's subtree, of the free tree on each side of the row and of
+each SRAM pin, at the tree stage or on the final layout. The copies
 are instances of the same clock gate cell on the same enable and test inputs, so every
 register keeps its clock function, which sign-off's equivalence check proves on the
 final netlist.
@@ -557,7 +583,7 @@ under its margin, which only the next round sees, so that stage runs up to five 
 The layout's constraints leave ``scan_en`` free, so that the shift paths get hold repair.
 The flow bounds the enable's own paths at the tester's 40 ns period, since the tester
 switches it with that clock and sign-off holds it constant in each mode. At the 7.27 ns
-clock, its paths to the ring registers' scan enables were the layout's worst setup
+clock of release 1.2, its paths to the ring registers' scan enables were the layout's worst setup
 paths, and most setup repair after the tree went to them.
 
 Margins
@@ -678,8 +704,8 @@ The 20 spare cycles absorb the wait for the east halo.
 
 Halo hop. The hop between abutted instances is one cycle from the sender's output flop
 to the receiver's input flop. With the 4.0 ns port budget on both sides, the sender
-has 7.27 - 4.0 = 3.27 ns from its mean clock arrival to the pin, and the receiver
-3.27 ns from the pin to its flop's setup. The margin comes from equal insertion delay
+has 6.4 - 4.0 = 2.4 ns from its mean clock arrival to the pin, and the receiver
+2.18 ns from the pin to its flop's setup after the uncertainty. The margin comes from equal insertion delay
 in both instances, not from added stages.
 
 Ring hop. Each ring pin has an 18 ns budget, so the hop between instances has 36 ns of
