@@ -8,7 +8,10 @@ hazards. A second review of the plan added the cases R2-1 to R2-6, and the
 specification added its own (S-1 to S-4) while it was written. A review of the
 specification's newer parts (frame end, list headers, the reloaded set, commit and
 cancel, the result queue, the mode change) added R3-1 to R3-6, and a review of the
-power change after release 1.1 added P-1 to P-4. Each row gives the
+power change after release 1.1 added P-1 to P-4. The review of the 156.25 MHz grade
+(release 1.3) added two cases, listed here as 1.3 S-1 and 1.3 S-2 to keep them apart
+from the specification's, and the reading of the release 1.2 layout at 6.4 ns added
+G-1 to G-5. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -266,6 +269,68 @@ testbench's runs (``test=...``) and of the flow.
        repair finishes the rest.
      - run record "Repairs in proportion", and ``make check-clocks`` in the release
        sign-off
+   * - 1.3 S-1
+     - A registered ready on the result stream: with ``res_tvalid`` and ``res_tready``
+       high in cycles n and n+1, the collector takes beat k at n, the block learns of it
+       at n+1 and presents beat k again, or, if it advances early, loses a beat when the
+       ready falls.
+     - high
+     - ``res_tready`` keeps the output register's load and the skid register's select.
+       The logic behind it shrinks instead: the next beat's candidates wait in
+       registers, and the record FIFO's count-down and pop leave the pin's path without
+       changing what the ports show (design plan, Pipeline).
+     - the locked runs ``backpressure``, ``mode_change`` and ``workload`` bit-exact at
+       6.4 ns, and ``res_tready`` paths in run record "Release 1.3"
+   * - 1.3 S-2
+     - The crossings' bound stays at 7.27 ns when the period shrinks, so a ring-to-compute
+       crossing of 7.0 ns passes against the rule that each crossing is bounded to one
+       compute period.
+     - high
+     - Both constraint files derive every one-period bound from the period variable. The
+       project's configuration cannot tighten the locked longest bound (sign-off refuses
+       a second ``max_delay_ns``), so sign-off's record ``max_delays_ns = 6.4`` shows the
+       bound instead (design plan, Clocks, resets and crossings).
+     - sign-off's timing group at 6.4 ns and ``make slack-grade`` at 7.27 ns, run record
+       "Release 1.3"
+   * - G-1
+     - The clock check's skew of ``clk`` was 0.515 ns of 0.6 ns, and at 6.4 ns skew is
+       setup between every launch and capture pair that it separates.
+     - medium
+     - Traced to the change stage's buffer on the net that crosses the response row,
+       which made every register above the row 0.13 ns late. The tree now ends at a
+       buffer at the row's foot (design plan, Clocks).
+     - ``make clock-subtrees`` and ``make check-clocks``, run records "Paths and clock
+       tree at 6.4 ns" and "Release 1.3"
+   * - G-2
+     - The change stage did more than last fixes in release 1.2: 494 cells inserted,
+       1,715 nets rerouted, slew on 1,720 pins and 10 tree pins.
+     - low
+     - The tree's crossing no longer needs the stage. Its before and after figures are
+       recorded against release 1.2's.
+     - ``reports/eco_changes.txt`` of the release build, run record "Release 1.3"
+   * - G-3
+     - The floorplan check (port registers within 30 um, scan chains) ran only on the
+       placed block, not on the final layout.
+     - low
+     - ``make check-floorplan-final`` is a step of ``make signoff``. Its walks pass the
+       scan outputs' enable gates and the delay cells that hold repair makes of port
+       buffers.
+     - ``make signoff`` of release 1.3
+   * - G-4
+     - The hand-off manifest named the commit dirty, because a recording sign-off
+       rewrites ``runs/signoff.csv`` before the hand-off step.
+     - low
+     - The manifest ignores the run records, which feed no build, and lists any other
+       changed file.
+     - ``make handoff`` in the release 1.3 sign-off
+   * - G-5
+     - The SRAM reads set the grade's ceiling: 5.5 ns inside the macro at the slow corner
+       leaves about 0.3 ns at 6.4 ns, and a read register placed away from its pin loses
+       it.
+     - medium
+     - Every read register is fixed beside its data pin before global placement. No
+       macro clock advance is taken (P-4): one tree level early broke the skew limit.
+     - run record "Paths and clock tree at 6.4 ns"
 
 Resolution of R3-1 to R3-6:
 
