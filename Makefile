@@ -178,9 +178,6 @@ count-inserted: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters --max-inserted $(INSERTED_MAX) > $(BUILD)/reports/inserted.txt; \
 		status=$$?; grep -v '^  ' $(BUILD)/reports/inserted.txt; exit $$status
 
-# Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
-SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
-STAGE_ESTIMATES := placement global_route nominal extraction
 # Worst functional setup slack of each register group at a saved stage (PATHS_STAGE=place by default)
 PATHS_STAGE ?= place
 PATHS_LIMIT ?= 1.0
@@ -203,6 +200,9 @@ clock-subtrees:
 	@grep -h '^subtrees: clk' $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log
 	@cat $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt
 
+# Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
+STAGE_ESTIMATES := placement global_route nominal extraction
 .PHONY: stage-slack
 stage-slack: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/reports/stage_slack
@@ -213,7 +213,7 @@ stage-slack: $(BUILD)/final.def
 	  grep -h '^slack: [a-z_]* setup' $(BUILD)/reports/stage_slack/$$estimate.log; \
 	done
 	$(PYTHON_EXE) scripts/compare_stage_slack.py --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
-	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --setup-window 1.5 --hold-window 0.2 \
+	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --setup-window 0.8 --hold-window 0.2 \
 	  $(foreach estimate,$(STAGE_ESTIMATES),$(estimate)=$(BUILD)/reports/stage_slack/$(estimate).tsv) \
 	  > $(BUILD)/reports/stage_slack/compare.txt; status=$$?; cat $(BUILD)/reports/stage_slack/compare.txt; exit $$status
 

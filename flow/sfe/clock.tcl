@@ -93,9 +93,11 @@ free_scan_outputs scan_en
 free_scan_enable scan_en
 
 # Repair slew and load, then setup, recover power, then repair hold
-# Margins are sign-off's floors (setup +0.50 ns, hold +0.05 ns) plus how far this estimate read above sign-off
-# at the endpoints near them. Setup repair touches failing paths alone, power recovery sizes cells down without
-# adding or removing buffers, and hold repair pads no endpoint that already meets its margin.
+# Margins are sign-off's floors at 6.4 ns (setup +0.20 ns, hold +0.05 ns) plus how far the next stage's estimate,
+# on global routes, read above sign-off at the endpoints near them: with this stage's own estimate error alone
+# (0.25 ns), global routing opened at -1.16 ns and its rounds could not close the filter's row pairs. Setup
+# repair touches failing paths alone, power recovery sizes cells down without adding or removing buffers, and
+# hold repair pads no endpoint that already meets its margin.
 source flow/lib/hold.tcl
 estimate_parasitics -placement
 repair_design

@@ -15,10 +15,10 @@ set_max_transition 0.12 -clock_path [all_clocks]
 set clock_slew_limit 0.12
 
 # Margins at sign-off's wire values
-# Sign-off's floors (setup +0.50 ns, hold +0.05 ns) plus the most that this extraction read above sign-off,
+# Sign-off's floors at 6.4 ns (setup +0.20 ns, hold +0.05 ns) plus the most that this extraction read above sign-off,
 # and 0.03 ns of setup and 0.02 ns of hold in reserve. Flat timing of the pair reads a block's hold a few ps
 # worse than the block alone. Hold repair pads no endpoint that already meets its margin.
-set eco_setup_margin 0.55
+set eco_setup_margin 0.25
 set eco_hold_margin 0.10
 set eco_hold_missed_only 1
 set signal_layers Metal2-TopMetal1
@@ -40,8 +40,8 @@ if {[dict get $before clock_over] > 0} {
 # Repair on extracted wires, by the router's own step
 # It times nominal wires, and its margins are sign-off's floors plus how far that read above sign-off at the
 # endpoints near them. The rounds below take what is left to the margins above.
-set eco_repair_setup_margin 0.52
-set eco_repair_hold_margin 0.07
+set eco_repair_setup_margin 0.25
+set eco_repair_hold_margin 0.08
 set eco_repair_failing_only 1
 remove_fillers
 set cells [eco_snapshot]

@@ -50,9 +50,9 @@ foreach round {1 2} {
 source flow/lib/hold.tcl
 foreach round {1 2 3} {
     global_route -start_incremental
-    repair_failing_setup 0.55
-    insert_hold_delays 0.07 0.55
-    repair_missed_hold 0.07
+    repair_failing_setup 0.50
+    insert_hold_delays 0.10 0.50
+    repair_missed_hold 0.10
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
