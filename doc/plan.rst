@@ -556,14 +556,14 @@ Clock tree      placement estimate, trees built            tree drivers one size
                                                            down where setup keeps 0.55 ns; hold with
                                                            0.09 ns in hand
 Global route    global routes                              tree drivers one size up over 0.10 ns;
-                                                           three rounds of setup (0.55 ns) and hold
-                                                           (0.07 ns); antenna diodes with 10% in hand
+                                                           three rounds of setup (0.50 ns) and hold
+                                                           (0.10 ns); antenna diodes with 10% in hand
 ECO             the router's extraction with the kit's     the router's repair on extracted wires:
-                rules, at nominal values                   setup with 0.52 ns, hold with 0.07 ns,
+                rules, at nominal values                   setup with 0.25 ns, hold with 0.08 ns,
                                                            slew and load with 20% in hand
 ECO             the same extraction scaled to sign-off's   up to five rounds of whatever still
                 wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup under
-                at slow, 0.88 at fast                      0.55 ns, hold under 0.10 ns in the block
+                at slow, 0.88 at fast                      0.25 ns, hold under 0.10 ns in the block
                                                            (none in the pair), clock tree slew from
                                                            3 ps under its limit
 ==============  =========================================  ==========================================
@@ -583,40 +583,51 @@ under its margin, which only the next round sees, so that stage runs up to five 
 The layout's constraints leave ``scan_en`` free, so that the shift paths get hold repair.
 The flow bounds the enable's own paths at the tester's 40 ns period, since the tester
 switches it with that clock and sign-off holds it constant in each mode. At the 7.27 ns
-clock of release 1.2, its paths to the ring registers' scan enables were the layout's worst setup
-paths, and most setup repair after the tree went to them.
+clock of release 1.2, its paths to the ring registers' scan enables were the layout's
+worst setup paths, and most setup repair after the tree went to them.
 
 Margins
 ~~~~~~~
 
-Sign-off must keep setup at +0.50 ns or more at the slow corner with maximum RC, and hold
-at +0.05 ns or more at the fast corner with minimum RC. Each stage's margin is that floor
-plus how far the stage's estimate reads above sign-off on the same layout. You can
-measure this with ``make stage-slack``, which times the final layout with each estimate,
-endpoint by endpoint, and compares the slacks with a sign-off run's
-(``SIGNOFF_TIMING``). Only endpoints within 1.0 ns of the setup floor and 0.15 ns of the
-hold floor at sign-off are compared. Stages ahead of the ECO rounds take the 99th
-percentile of the differences, because a later stage repairs what the estimate missed.
-The ECO rounds take the largest difference, with 0.03 ns of setup and 0.02 ns of hold
-in reserve for the pair's flat timing.
+At 6.4 ns sign-off must keep setup at +0.20 ns or more at the slow corner with maximum
+RC, and hold at +0.05 ns or more at the fast corner with minimum RC. Each stage's margin
+is that floor plus how far the estimate that judges the stage's work reads above
+sign-off on the same layout. You can measure this with ``make stage-slack``, which times
+the final layout with each estimate, endpoint by endpoint, and compares the slacks with
+a sign-off run's (``SIGNOFF_TIMING``). Only endpoints within 0.6 ns of the setup floor and
+0.15 ns of the hold floor at sign-off are compared. Stages ahead of the ECO rounds take
+the 99th percentile of the differences, because a later stage repairs what the estimate
+missed. The ECO rounds take the largest difference, with 0.03 ns of setup and 0.02 ns of
+hold in reserve for the pair's flat timing.
 
-On the release 1.1 layout (run record "Repairs in proportion", r18):
+On the first layout of the release 1.3 RTL at 6.4 ns (extractor and filter changes, run
+record "Release 1.3"):
 
 =====================  =============  ==================  ==================  ==========  ==========
 Estimate, used by      Endpoints,     Setup above         Hold above          Setup       Hold
                        setup / hold   sign-off, 99% /     sign-off, 99% /     margin      margin
                                       most                most
 =====================  =============  ==================  ==================  ==========  ==========
-Placement, clock tree  489 / 4,232    0.052 / 0.118 ns    0.044 / 0.301 ns    0.55 ns     0.09 ns
-Global routes          489 / 4,232    0.044 / 0.377 ns    0.021 / 0.106 ns    0.55 ns     0.07 ns
-Nominal extraction,    489 / 4,232    0.019 / 0.106 ns    0.022 / 0.058 ns    0.52 ns     0.07 ns
+Placement, clock tree  369 / 5,364    0.002 / 0.326 ns    0.036 / 0.233 ns    0.55 ns     0.09 ns
+Global routes          369 / 5,364    0.316 / 0.569 ns    0.054 / 0.079 ns    0.50 ns     0.10 ns
+Nominal extraction,    369 / 5,364    0.027 / 0.148 ns    0.026 / 0.055 ns    0.25 ns     0.08 ns
 router's repair
-Scaled extraction,     489 / 4,232    0.021 / 0.022 ns    0.011 / 0.030 ns    0.55 ns     0.10 ns
+Scaled extraction,     369 / 5,364    0.024 / 0.024 ns    0.020 / 0.035 ns    0.25 ns     0.10 ns
 ECO rounds
 =====================  =============  ==================  ==================  ==========  ==========
 
-On average each estimate reads setup 0.06 to 0.09 ns below sign-off on these endpoints,
-and hold within 0.005 ns of it.
+The clock tree stage takes the global routes' margin rather than its own, because
+global routing judges its repairs next: with 0.25 ns there, global routing opened at
+-1.16 ns, and its three rounds could not close the filter's row pairs, whose routes
+move from round to round. Global routes read the filter's phase-selected rows
+(``far_rows``) up to 0.57 ns above sign-off. Endpoints between 0.8 and 1.2 ns at sign-off,
+the patch buffer's copies of the window, read up to 1.1 ns above sign-off at
+placement and are left out, since they keep their slack whatever the estimate.
+
+In release 1.2, at 7.27 ns with a floor of +0.50 ns, the margins were 0.55 ns for setup at
+every stage but the router's repair (0.52 ns), and the change stage, which could not
+bring the SRAM reads to +0.55 ns at 6.4 ns, worked on 2,392 nets of the first 6.4 ns
+layout.
 
 Hold delays
 ~~~~~~~~~~~
