@@ -26,7 +26,7 @@ CLASSES = [
     ("fanout", re.compile(r"^fanout\d+$")),
     ("slew and load", re.compile(r"^(load_slew|max_cap|max_length|wire)\d+$")),
     ("ties", re.compile(r"^tie_(local|shared)_\d+$")),
-    ("clock trees", re.compile(r"^(clkbuf_\S+|clkcross_\w+|clone_\d+_clkcross_\w+|eco_clkbuf\d*|\S+\.u_cell_above)$")),
+    ("clock trees", re.compile(r"^(clkbuf_\S+|clkcross_\w+|clone_\d+_clkcross_\w+|eco_clkbuf\d*|\S+\.u_cell_(?:above|below))$")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^test_mode_buffer\d*$")),
     ("other", re.compile(r"^(remap\d+|scan_out_\d+_(gate|buffer))$")),
 ]
