@@ -74,7 +74,7 @@ $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def 
 
 # Global placement, scan chains, timing and a picture
 $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
-	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
 	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
@@ -153,6 +153,13 @@ check-floorplan: $(BUILD)/place.def
 	CHECK_DEF=$(BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt | grep '^check:'
 	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan.txt
 
+# The same targets held against the final layout, in make signoff
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(MAKE) --no-print-directory final
+	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_final.txt | grep '^check:'
+	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan_final.txt
+
 # Constraints and exceptions on the placed design
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
@@ -171,9 +178,6 @@ count-inserted: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/count_inserted.py $(BUILD)/synth.v $(BUILD)/final.v --masters --max-inserted $(INSERTED_MAX) > $(BUILD)/reports/inserted.txt; \
 		status=$$?; grep -v '^  ' $(BUILD)/reports/inserted.txt; exit $$status
 
-# Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
-SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
-STAGE_ESTIMATES := placement global_route nominal extraction
 # Worst functional setup slack of each register group at a saved stage (PATHS_STAGE=place by default)
 PATHS_STAGE ?= place
 PATHS_LIMIT ?= 1.0
@@ -184,6 +188,21 @@ unit-paths:
 	@grep -h '^paths:' $(BUILD)/reports/$(PATHS_STAGE).groups.log
 	@head -25 $(BUILD)/reports/$(PATHS_STAGE).groups.txt
 
+# Clock insertion delay by subtree at a saved stage: placement estimates at cts, and at final the clock
+# check's slow extraction (make check-clocks first)
+SUBTREE_STAGE ?= cts
+.PHONY: clock-subtrees
+clock-subtrees:
+	SUBTREE_DATABASE=$(BUILD)/$(SUBTREE_STAGE).odb SUBTREE_REPORT=$(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt \
+		SUBTREE_SPEF=$(if $(filter final,$(SUBTREE_STAGE)),$(CHECK_OUT)/clocks/slow_func.spef) \
+		$(LAYOUT) scripts/clock_subtrees.tcl > $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log 2>&1 \
+		|| { tail -20 $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log; exit 1; }
+	@grep -h '^subtrees: clk' $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log
+	@cat $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt
+
+# Endpoint slacks of the final layout as each stage's estimate times them, against sign-off's
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
+STAGE_ESTIMATES := placement global_route nominal extraction
 .PHONY: stage-slack
 stage-slack: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/reports/stage_slack
@@ -194,7 +213,7 @@ stage-slack: $(BUILD)/final.def
 	  grep -h '^slack: [a-z_]* setup' $(BUILD)/reports/stage_slack/$$estimate.log; \
 	done
 	$(PYTHON_EXE) scripts/compare_stage_slack.py --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
-	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --setup-window 1.5 --hold-window 0.2 \
+	  --signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv --setup-window 0.8 --hold-window 0.2 \
 	  $(foreach estimate,$(STAGE_ESTIMATES),$(estimate)=$(BUILD)/reports/stage_slack/$(estimate).tsv) \
 	  > $(BUILD)/reports/stage_slack/compare.txt; status=$$?; cat $(BUILD)/reports/stage_slack/compare.txt; exit $$status
 
@@ -449,7 +468,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
+SIGNOFF_STEPS := signoff-block check-floorplan-final scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
@@ -472,6 +491,13 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same layout timed at the 137.5 MHz grade: sign-off's slack check with the compute period at 7.27 ns,
+# which the constraints take from CLOCK_PERIOD, with the crossing bound that follows it
+GRADE_PERIOD ?= 7.27
+.PHONY: slack-grade
+slack-grade:
+	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/$(DESIGN).toml --only slack --out build/signoff/$(DESIGN)_$(subst .,p,$(GRADE_PERIOD))
 
 # Power of the last sign-off run by class and by unit
 POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv

@@ -40,7 +40,7 @@ res_tdata            out    32       record, result or trailer
 res_tvalid           out    1        result beat valid
 res_tlast            out    1        trailer beat of a frame
 res_tready           in     1        collector takes a result beat
-clk                  in     1        compute clock, 137.5 MHz
+clk                  in     1        compute clock, 156.25 MHz or 137.5 MHz
 ring_clk             in     1        register ring clock, 25 MHz, asynchronous to ``clk``
 rst_n                in     1        compute reset, active low
 ring_rst_n           in     1        ring reset, active low
@@ -473,7 +473,7 @@ and keep or discard their state at a mode change as given.
 
 An extract frame after a find frame starts with the filter, the response buffer and the
 peak finder empty. After a frame's last slot the row engine drains for 32 cycles
-before it accepts the next frame, and the find frame's done mark comes 21 cycles after
+before it accepts the next frame, and the find frame's done mark comes 22 cycles after
 that slot.
 
 A find frame after an extract frame reads its first response rows from SRAMs that hold

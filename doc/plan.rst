@@ -8,7 +8,8 @@ a 5x5 Laplacian-of-Gaussian, keeps the local maxima above a threshold and emits 
 32-bit record per cluster. In extract mode it takes the record list back, captures
 each listed cluster's 5x5 raw window and emits a 24-bit Gaussian-weighted
 intensity. The block is built in IHP SG13G2 with seven SRAM macros and about 32,000
-standard cells, and closes at 137.5 MHz (7.27 ns) at the slow corner.
+standard cells, and closes at 156.25 MHz (6.4 ns) at the slow corner. The same layout
+is the 137.5 MHz part, timed at 7.27 ns.
 
 What you see at the ports and registers is specified in the interface document
 (murun-SFE interface). This document gives the implementation: the pipeline, the
@@ -29,13 +30,20 @@ sfe_pair    two abutted instances with registered boundary rows, timed with the
 ==========  =========  ==============================================================
 Clock       Period     Domain
 ==========  =========  ==============================================================
-clk         7.27 ns    compute: streams, halo links, datapath, active register set
+clk         6.4 ns     compute: streams, halo links, datapath, active register set
 ring_clk    40 ns      register ring and programmed registers, asynchronous to clk
 ==========  =========  ==============================================================
 
 The ``func`` mode times both clocks at their own periods. In ``shift`` both pins carry
 the tester's 40 ns clock, with ``scan_en`` and ``test_mode`` at 1. Chains never mix
 the two clocks.
+
+Release 1.3 is the 156.25 MHz grade (312.5 million pixels a second a stripe). Both
+constraint files take the compute period from one variable, 6.4 ns by default, and
+``CLOCK_PERIOD`` overrides it to time the same layout at 7.27 ns (``make slack-grade``).
+The uncertainty (0.22 ns for setup, 0.05 ns for hold), the derates and the port budgets
+are absolute and do not follow the period. The sign-off configurations hold ``clk`` at
+6.4 ns, and the block's setup floor at that period is +0.20 ns.
 
 Row engine
 ----------
@@ -88,7 +96,7 @@ sfe_line_buffer        four 256x48 raw-row SRAMs, slot schedule, rotating row or
                        read registers at the macro pins
 sfe_window             5 rows by 10 columns of raw pixels (600 flops), row masking
 sfe_log_filter         two responses a cycle: class pre-add, six products, sum, round
-                       half up after the shift, saturation, in five stages
+                       half up after the shift, saturation, in nine stages
 sfe_response_buffer    two 256x64 response-row SRAMs, same alternation, four
                        responses a word
 sfe_peak_finder        3 rows by 6 responses, non-maximum suppression with the tie
@@ -97,7 +105,8 @@ sfe_record_fifo        256x32 two-port SRAM as a FIFO: records out in find mode,
                        list in with header matching in extract mode
 sfe_spot_capture       compares the head spot with the window position, copies its
                        5x5 window, decides each spot's status
-sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag
+sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag,
+                       read through registered one-hot selects
 sfe_extractor          separable weighted sum, two window rows a cycle, three cycles a
                        spot, 24-bit result rounded half up
 sfe_result_queue       16 entries of status or trailer, in list order
@@ -116,6 +125,17 @@ each cycle. Over slots 1 to W/4 + 1 that covers columns -2 to W+1, of which -1 t
 are kept. The class pre-add sums the taps of each of the six classes (up to eight
 12-bit pixels), the products are 15 x 8 bits, and the sum of six products fits in 26
 bits before the shift.
+
+The filter's nine register stages are: the row sums, the class sums in two parts, the
+completed class sums, the products as twelve sums of two radix-4 rows, the row pairs
+added two by two, two more levels of two-input adds (the rounding offset joins in the
+first of them), the rounded sum, and the shift with saturation. No stage adds more than
+two words. Both phases' row sums are formed from the window registers, and the slot's
+phase picks six of them after the adders. The responses of a slot therefore leave the
+filter nine cycles after the window holds it, one cycle later than in release 1.2, and
+the find frame's done mark comes 22 cycles after the frame's last slot, well inside the
+drain of 32 cycles. The offset is formed from the registered digits and shift one edge
+after them, which a slot meets long before it reaches the offset's stage.
 
 Response word m holds the four responses of slot m + 1, columns 4m-2 to 4m+1. The
 response buffer writes the filter's current row into the SRAM of the row two back
@@ -139,14 +159,25 @@ third the last row, while the vertical weights for qy scale each row sum. The su
 all 25 products fits in 34 bits. Rounding adds 128 and drops eight bits, and the
 result saturates at 24 bits.
 
+The extractor's pipeline has six register stages after the patch read: the selected
+rows, the horizontal products, the row sums, the vertical products, the sum of the
+step's two weighted rows, and the sum of the spot. The last stage adds the step's word
+to the running sum, or to 128 in the first step, so that no stage adds three words. A
+spot's intensity reaches the extractor's result buffer nine cycles after its first
+step, one cycle later than in release 1.2. The extractor still takes three cycles a
+spot, and it frees the patch entry in its third step whatever the pipeline's length.
+The patch buffer drives the head entry through registered one-hot copies of its read
+pointer, one for each row of five pixels and one for the offsets and tag, and the
+extractor picks the rows of a step by its phase alone. Neither changes when a patch
+is read.
+
 The result output takes the head beat of the record FIFO or the result queue whenever
 its skid register is empty, into the output register or, while that register waits,
-into the skid register. Its next contents are prepared from registers alone:
-the skid beat, the head beat or the held one. ``res_tready`` then only chooses between
-these and the held values, and it reaches the data through four enable gates, each on
-its own copy of ``res_tvalid`` for one byte. The
-skid register is loaded in every cycle in which it is empty, so it already holds the
-head beat when the output register stalls.
+into the skid register. Its next contents are prepared from registers alone: the skid
+beat, the head beat or the held one. ``res_tready`` then only chooses between these
+and the held values, and it reaches the data through four enable gates, each on its
+own copy of ``res_tvalid`` for one byte. The skid register is loaded in every cycle in
+which it is empty, so it already holds the head beat when the output register stalls.
 
 The record FIFO counts its words until they leave the block, and it prepares each count
 for every outcome of the write, the pop and the leaving beat, which select last. In the
@@ -215,19 +246,26 @@ in ``test_mode``. Because the schedule never reads and writes one single-port ma
 the same cycle, and the FIFO never reads the word that it writes in the same cycle,
 no collision outcome of the macros is relied on.
 
-The read path sets the placement. At the slow corner the clock-to-output is 5.32 ns,
-5.59 ns with the 5% derate. With 0.22 ns of uncertainty and about 0.1 ns of setup,
-that leaves about 1.36 ns from the macro's pin to the register, so every read port
-feeds a register placed against the macro's pin edge, with no logic between them.
+The read path sets the placement and the grade. At the slow corner the clock-to-output
+is 5.32 ns, 5.50 to 5.58 ns with the 5% derate and the routed load, and a scan flop takes
+0.32 to 0.35 ns of setup. With 0.22 ns of uncertainty that leaves about 0.3 ns at 6.4 ns,
+so every read port feeds a register with no logic between them. The placement stage
+fixes each of these 352 registers on the rows beside its data pin before global
+placement (``place_read_registers``), the nearest row first, each as near its pin's x as
+the row allows. Left to the placer, one response read register had landed across the
+response row, behind a buffer and 0.19 ns of wire (run record "Paths and clock tree at
+6.4 ns").
 Addresses and write data come from registers and have about 5 ns to spare, part of
 which goes to hold buffers, since the macro inputs need up to 0.85 ns of hold at the
 slow corner.
 
-The macros get no clock advance. An earlier macro clock would help the read paths, which
-start at the macros, and the hold at the macro inputs, which ends there. But the clock
-check's skew of ``clk`` counts the SRAM clock pins. It read 0.350 ns of its 0.6 ns limit
-in release 1.1 with ``u_resp0`` earliest, and 0.515 ns in run r18 with ``u_resp1``
-earliest, so any advance adds to a skew that is already near its limit. Hold
+The flow gives the macros no clock advance of its own, so the budget for one is 0 ns.
+An earlier macro clock would help the read paths, which start at the macros, and the
+hold at the macro inputs, which ends there. But the clock check's skew of ``clk`` counts
+the SRAM clock pins, and the tree builder already clocks them up to 0.33 ns ahead of
+their read registers where that helps the reads. Moving each macro pin one tree level
+up, about 0.15 ns, put the moved pins on longer wires whose slew the change stage
+mended with buffers, and the skew rose to 0.627 ns (r23), so that trial was dropped. Hold
 at the macro inputs is left to the hold repair, with delay cells where the need is long
 (Repairs). On the layout of run record "Repairs in proportion" (r18), the clock tree
 stage put 84 delay cells ahead of 74 inputs, 37 of the cells at macro data and address
@@ -250,8 +288,12 @@ synchronizers (``sfe_sync``), with the data held stable while the request is hig
 
 The set copied in the compute domain comes straight from ring-domain registers that
 cannot change during the transfer, qualified by the synchronized request. Each
-crossing's path is bounded to one compute period (7.27 ns) by a maximum delay, so that
-the data has settled before the synchronized request can use it.
+crossing's path is bounded to one compute period (6.4 ns) by a maximum delay, so that
+the data has settled before the synchronized request can use it. The bound is the
+period variable of the constraints, in both modes, so it follows the grade. The sign-off
+limit on the longest bound stays at 7.27 ns, and the project's configuration cannot
+tighten it (a second ``max_delay_ns`` is refused), so sign-off's record of the bounds
+(``max_delays_ns``) is what shows 6.4 ns.
 
 Both resets are asserted asynchronously and released through ``sfe_reset_sync`` in
 their own domain, which ``test_mode`` bypasses. Their minimum length of four
@@ -436,9 +478,16 @@ The flow uses the last, with the gates split on the placed netlist. Each gate wh
 registers lie on both sides of the row keeps those on its own side, and a copy of it,
 on the same inputs and placed among the others, takes the rest. Each clock then
 reaches every load above the row, registers, SRAM clock pins and gate copies alike,
-through one ``sg13g2_buf_16`` placed in the channel at the middle of the response row.
-Its input is the clock's only load above the row, so exactly one net of each clock
-crosses, straight up the channel, and every gated subtree lies on one side. The copies
+through one ``sg13g2_buf_16`` placed in the channel at the middle of the response row,
+which a second ``sg13g2_buf_16`` drives from the row's foot. The foot buffer's input is
+the clock's only load above the row, so the tree ends below the row, exactly one net of
+each clock crosses, straight up the channel, and every gated subtree lies on one side.
+Without the foot buffer the tree builder drew its last net up the channel to the middle
+buffer, and in release 1.2 the change stage mended that net's routed slew with one more
+buffer, which made every register above the row 0.13 ns late and the skew 0.515 ns
+(run record "Paths and clock tree at 6.4 ns"). ``make clock-subtrees`` gives the
+insertion delay of each gate's subtree, of the free tree on each side of the row and of
+each SRAM pin, at the tree stage or on the final layout. The copies
 are instances of the same clock gate cell on the same enable and test inputs, so every
 register keeps its clock function, which sign-off's equivalence check proves on the
 final netlist.
@@ -522,14 +571,14 @@ Clock tree      placement estimate, trees built            tree drivers one size
                                                            down where setup keeps 0.55 ns; hold with
                                                            0.09 ns in hand
 Global route    global routes                              tree drivers one size up over 0.10 ns;
-                                                           three rounds of setup (0.55 ns) and hold
-                                                           (0.07 ns); antenna diodes with 10% in hand
+                                                           three rounds of setup (0.50 ns) and hold
+                                                           (0.10 ns); antenna diodes with 10% in hand
 ECO             the router's extraction with the kit's     the router's repair on extracted wires:
-                rules, at nominal values                   setup with 0.52 ns, hold with 0.07 ns,
+                rules, at nominal values                   setup with 0.25 ns, hold with 0.08 ns,
                                                            slew and load with 20% in hand
 ECO             the same extraction scaled to sign-off's   up to five rounds of whatever still
                 wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup under
-                at slow, 0.88 at fast                      0.55 ns, hold under 0.10 ns in the block
+                at slow, 0.88 at fast                      0.25 ns, hold under 0.10 ns in the block
                                                            (none in the pair), clock tree slew from
                                                            3 ps under its limit
 ==============  =========================================  ==========================================
@@ -549,40 +598,51 @@ under its margin, which only the next round sees, so that stage runs up to five 
 The layout's constraints leave ``scan_en`` free, so that the shift paths get hold repair.
 The flow bounds the enable's own paths at the tester's 40 ns period, since the tester
 switches it with that clock and sign-off holds it constant in each mode. At the 7.27 ns
-clock, its paths to the ring registers' scan enables were the layout's worst setup
-paths, and most setup repair after the tree went to them.
+clock of release 1.2, its paths to the ring registers' scan enables were the layout's
+worst setup paths, and most setup repair after the tree went to them.
 
 Margins
 ~~~~~~~
 
-Sign-off must keep setup at +0.50 ns or more at the slow corner with maximum RC, and hold
-at +0.05 ns or more at the fast corner with minimum RC. Each stage's margin is that floor
-plus how far the stage's estimate reads above sign-off on the same layout. You can
-measure this with ``make stage-slack``, which times the final layout with each estimate,
-endpoint by endpoint, and compares the slacks with a sign-off run's
-(``SIGNOFF_TIMING``). Only endpoints within 1.0 ns of the setup floor and 0.15 ns of the
-hold floor at sign-off are compared. Stages ahead of the ECO rounds take the 99th
-percentile of the differences, because a later stage repairs what the estimate missed.
-The ECO rounds take the largest difference, with 0.03 ns of setup and 0.02 ns of hold
-in reserve for the pair's flat timing.
+At 6.4 ns sign-off must keep setup at +0.20 ns or more at the slow corner with maximum
+RC, and hold at +0.05 ns or more at the fast corner with minimum RC. Each stage's margin
+is that floor plus how far the estimate that judges the stage's work reads above
+sign-off on the same layout. You can measure this with ``make stage-slack``, which times
+the final layout with each estimate, endpoint by endpoint, and compares the slacks with
+a sign-off run's (``SIGNOFF_TIMING``). Only endpoints within 0.6 ns of the setup floor and
+0.15 ns of the hold floor at sign-off are compared. Stages ahead of the ECO rounds take
+the 99th percentile of the differences, because a later stage repairs what the estimate
+missed. The ECO rounds take the largest difference, with 0.03 ns of setup and 0.02 ns of
+hold in reserve for the pair's flat timing.
 
-On the release 1.1 layout (run record "Repairs in proportion", r18):
+On the first layout of the release 1.3 RTL at 6.4 ns (extractor and filter changes, run
+record "Release 1.3"):
 
 =====================  =============  ==================  ==================  ==========  ==========
 Estimate, used by      Endpoints,     Setup above         Hold above          Setup       Hold
                        setup / hold   sign-off, 99% /     sign-off, 99% /     margin      margin
                                       most                most
 =====================  =============  ==================  ==================  ==========  ==========
-Placement, clock tree  489 / 4,232    0.052 / 0.118 ns    0.044 / 0.301 ns    0.55 ns     0.09 ns
-Global routes          489 / 4,232    0.044 / 0.377 ns    0.021 / 0.106 ns    0.55 ns     0.07 ns
-Nominal extraction,    489 / 4,232    0.019 / 0.106 ns    0.022 / 0.058 ns    0.52 ns     0.07 ns
+Placement, clock tree  369 / 5,364    0.002 / 0.326 ns    0.036 / 0.233 ns    0.55 ns     0.09 ns
+Global routes          369 / 5,364    0.316 / 0.569 ns    0.054 / 0.079 ns    0.50 ns     0.10 ns
+Nominal extraction,    369 / 5,364    0.027 / 0.148 ns    0.026 / 0.055 ns    0.25 ns     0.08 ns
 router's repair
-Scaled extraction,     489 / 4,232    0.021 / 0.022 ns    0.011 / 0.030 ns    0.55 ns     0.10 ns
+Scaled extraction,     369 / 5,364    0.024 / 0.024 ns    0.020 / 0.035 ns    0.25 ns     0.10 ns
 ECO rounds
 =====================  =============  ==================  ==================  ==========  ==========
 
-On average each estimate reads setup 0.06 to 0.09 ns below sign-off on these endpoints,
-and hold within 0.005 ns of it.
+The clock tree stage takes the global routes' margin rather than its own, because
+global routing judges its repairs next: with 0.25 ns there, global routing opened at
+-1.16 ns, and its three rounds could not close the filter's row pairs, whose routes
+move from round to round. Global routes read the filter's phase-selected rows
+(``far_rows``) up to 0.57 ns above sign-off. Endpoints between 0.8 and 1.2 ns at sign-off,
+the patch buffer's copies of the window, read up to 1.1 ns above sign-off at
+placement and are left out, since they keep their slack whatever the estimate.
+
+In release 1.2, at 7.27 ns with a floor of +0.50 ns, the margins were 0.55 ns for setup at
+every stage but the router's repair (0.52 ns), and the change stage, which could not
+bring the SRAM reads to +0.55 ns at 6.4 ns, worked on 2,392 nets of the first 6.4 ns
+layout.
 
 Hold delays
 ~~~~~~~~~~~
@@ -670,8 +730,8 @@ The 20 spare cycles absorb the wait for the east halo.
 
 Halo hop. The hop between abutted instances is one cycle from the sender's output flop
 to the receiver's input flop. With the 4.0 ns port budget on both sides, the sender
-has 7.27 - 4.0 = 3.27 ns from its mean clock arrival to the pin, and the receiver
-3.27 ns from the pin to its flop's setup. The margin comes from equal insertion delay
+has 6.4 - 4.0 = 2.4 ns from its mean clock arrival to the pin, and the receiver
+2.18 ns from the pin to its flop's setup after the uncertainty. The margin comes from equal insertion delay
 in both instances, not from added stages.
 
 Ring hop. Each ring pin has an 18 ns budget, so the hop between instances has 36 ns of
