@@ -9,8 +9,8 @@ at the south edge. Ports, formats and registers are specified in the interface
 document (murun-SFE interface), and the implementation in the design plan (murun-SFE
 design plan).
 
-Measured figures come from the sign-off of a clean checkout of commit 710f0a3 (run
-record "Release 1.2", r22), unless another run is named.
+Measured figures come from the sign-off of a clean checkout of commit 57f81b6 (run
+record "Release 1.3", r24) at 6.4 ns, unless another run is named.
 
 Outline
 -------
@@ -117,14 +117,13 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r22
+Figure                                       Limit                Measured, r24
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.521 to 2.036 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.334 ns
-Port registers against the mean arrival      300 ps               0.105 ns (func),
-                                                                  0.156 ns (shift)
-Register clock pin slew, typical             at most 150 ps       57.3 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1089 ns, none over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.658 to 2.072 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.310 ns
+Port registers against the mean arrival      300 ps               0.117 ns
+Register clock pin slew, typical             at most 150 ps       64.6 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1084 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated
@@ -169,7 +168,7 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.383 ns at slow (r22). Registers
+views, and its boundary registers see the clock at 2.450 ns at slow (r24). Registers
 clocked at the block's pin instead would be one insertion delay early and would fail
 hold at the fast corner.
 
@@ -182,9 +181,10 @@ between them. Sign-off holds each side to its 4.0 ns budget with the block's 0.2
 setup uncertainty, so the sender's path from its mean clock arrival to the pin takes
 at most 2.18 ns, and the receiver's path from the pin to its flop, setup included, at
 most 2.18 ns. Of the 6.4 ns period that leaves 2.04 ns for a sender whose mean clock
-arrival is later than the receiver's, and for your own setup uncertainty. For hold the two 0.0 ns minimums and
-the 0.05 ns hold uncertainty on each side leave only 0.10 ns for a receiver whose mean
-clock arrival is later than the sender's, your hold uncertainty included.
+arrival is later than the receiver's, and for your own setup uncertainty. For hold the
+two 0.0 ns minimums and the 0.05 ns hold uncertainty on each side leave only 0.10 ns for
+a receiver whose mean clock arrival is later than the sender's, your hold uncertainty
+included.
 
 Because the four instances are the same layout, their insertion delays are equal, and
 the difference of their mean arrivals is the difference of your clock's arrival at
@@ -194,14 +194,14 @@ Liberty views, which hold the real margins. The pair's layout closed the hop wit
 margins below.
 
 ==============================================  ==================  ==================
-Figure                                          Corner              Measured, r22
+Figure                                          Corner              Measured, r24
 ==============================================  ==================  ==================
-Setup slack of the pair, on the block's views   slow, maximum RC    +1.155 ns
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.110 ns (func),
-                                                                    +0.073 ns (shift)
-Clock skew and port skew of the pair            all                 0.124 ns, 0.063 ns
-Halo hop setup, worst link, views and flat      slow, maximum RC    +5.091, +5.092 ns
-Halo hop hold, worst link, views and flat       fast, minimum RC    +0.391, +0.391 ns
+Setup slack of the pair, on the block's views   slow, maximum RC    +0.676 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.115 ns (func),
+                                                                    +0.086 ns (shift)
+Clock skew and port skew of the pair            all                 0.123 ns, 0.080 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +3.785, +3.788 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.359, +0.359 ns
 ==============================================  ==================  ==================
 
 The pair's worst setup path runs from its own ``res_tready`` input of stripe 0 into its
@@ -284,7 +284,7 @@ Chain      Scan in, scan out                    Clock pin   Length (flops)
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +5.381 ns of setup slack (r22). In functional use
+the slow corner with +4.406 ns of setup slack (r24). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
 SRAM test pins
@@ -327,17 +327,17 @@ TopMetal1 straps of its own net by TopVia2 where they cross. Where two TopMetal2
 are wider than 5 um and run side by side for more than 50 um, the kit asks for at
 least 5 um between them. The pair's grid uses 10 um straps at a 60 um pitch with 5 um
 between VDD and VSS, and the project's spacing check found no space under 5 um on it
-(r22).
+(r24).
 
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
 =============================================  ======  ===============
-Figure                                         Limit   Measured, r22
+Figure                                         Limit   Measured, r24
 =============================================  ======  ===============
-Static IR drop inside the block                2.0%    0.056%
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.250%
-Power of one block, workload                   none    62.3 mW
+Static IR drop inside the block                2.0%    0.058%
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.295%
+Power of one block, workload, 156.25 MHz       none    72.5 mW
 =============================================  ======  ===============
 
 Power
@@ -348,23 +348,25 @@ line buffer, window, filter, response buffer and peak finder run at full rate. I
 extract frame the filter, the response buffer and the peak finder's data stages stand
 behind closed clock gates and the response SRAMs are disabled, while the spot capture,
 patch buffer and extractor work (design plan, Power). Release 1.1 ran the find path in
-every frame, and drew 99.0 mW in an extract frame and 87.7 mW in a find frame (r19).
+every frame, and drew 99.0 mW in an extract frame and 87.7 mW in a find frame at
+137.5 MHz (r19). Release 1.2 drew 55.3 and 87.9 mW there (r22).
 
 =================================  ======================  ==========  ==========
 Window of the workload run         Time (us)               Power       Run
 =================================  ======================  ==========  ==========
-Find frame, middle half            67.6 to 195.1           87.9 mW     r22
-Extract frame, middle half         321.9 to 447.5          55.3 mW     r22
-Whole run                          0 to 773.1              62.2 mW     r22
-Whole run, sign-off                0 to 773.1              62.3 mW     r22
+Find frame, middle half            59.9 to 172.2           103.7 mW    r24
+Extract frame, middle half         283.8 to 394.4          64.3 mW     r24
+Whole run                          0 to 682.0              72.4 mW     r24
+Whole run, sign-off                0 to 682.0              72.5 mW     r24
 =================================  ======================  ==========  ==========
 
 The workload run is the testbench's ``+test=workload +seed=1``. After the ring has
 configured the block, it sends a find frame, an extract frame with 7,023 listed spots
 (one every five cycles) and a closing extract frame, each 1,000 x 64 pixels at full rate
 with the minimum line and frame gaps. The figures are at the typical corner (1.20 V,
-25 C) with the typical parasitics, in functional mode at 137.5 MHz, and count no
-glitches. For a chip budget, take the find frame's figure for a block that only finds
+25 C) with the typical parasitics, in functional mode at 156.25 MHz, and count no
+glitches. At 137.5 MHz the power follows the clock to about 88% of these figures, which
+was not measured. For a chip budget, take the find frame's figure for a block that only finds
 spots and the extract frame's for one that only measures them. The frame windows were
 measured by ``make frame-power`` on the release build's final netlist, with sign-off's
 typical parasitics of the same layout, which equal the hand-off SPEF.
@@ -382,7 +384,7 @@ written since power-up counts no toggles, and neither do the gates behind it, so
 window leaves out what the extractor and the patch buffer draw from their power-up
 values. From random start values, as sign-off simulates, the find window of release 1.1
 read 1.0% more (r19). Sign-off's whole-run figure differs from ``make frame-power``'s by
-0.2% (r22).
+0.2% (r24).
 
 Hand-off views
 --------------
@@ -416,8 +418,8 @@ the chip. Time the shift mode (``scan_en`` and ``test_mode`` high, both clocks a
 25 MHz) on the shift views, which add the clock-to-output arcs of the eight
 ``scan_out`` pins. A shift view is written for the slow and the fast corner only. Every
 boundary arc of the five views lies within 5% or 50 ps, whichever is larger, of the
-routed block's own timing in the view's mode (r13, and again in r22, where the worst
-arc differs by 8 ps in both modes). The netlists, the parasitics and the constraints
+routed block's own timing in the view's mode (r13, and again in r24, where the worst
+arc differs by 7 ps in both modes). The netlists, the parasitics and the constraints
 time the block on its own, for example in a flat run of the chip. Both netlists hold
 the same instances (fill cells left out) and differ only in their supply connections.
 
@@ -437,7 +439,7 @@ sign-off's within 1% or 0.01 fF, whichever is larger, at each corner, the 99th
 percentile of the nets over 1 fF and the sum over all nets within 0.5%. On the release
 1.1 layout the difference is 0.00% on the median net, at the 99th percentile and in sum
 at all three corners (the runs record "Pair setup, hand-off parasitics and frame power",
-r19), and the same holds for the 49,777 nets of the release 1.2 layout (r22). To repeat
+r19), and the same holds for the 51,183 nets of the release 1.3 layout (r24). To repeat
 the comparison after ``make signoff``, run ``make check-spef``.
 
 Note that the hand-off files of release 1.1 as first built (r15) came from the router's
@@ -454,7 +456,8 @@ the mean arrival at each corner. Each file is read again in a session of its own
 without the procedures that the source constraints use, and must give the same setup
 and hold slacks as the source.
 
-``MANIFEST.txt`` names the commit (marked dirty when the worktree differed from it),
+``MANIFEST.txt`` names the commit (marked dirty when a tracked file outside the run
+records differed from it),
 the time of the run and the database with its sha256, and lists each file with its
 view, corner, mode, size, sha256 and the log of the step that made it. To check a
 folder that you received, run ``make handoff-check HANDOFF_CHECK_DIR=FOLDER``. It fails
@@ -469,20 +472,26 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r22
+Figure                            Limit             Measured, r24
 ================================  ================  ===========================
-Setup slack, func, slow           at least 0        +0.841 ns
-Hold slack, func, fast            at least 0        +0.101 ns
-Setup slack, shift, slow          at least 0        +5.381 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.351 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.221 ns
+Hold slack, func, fast            at least +0.05    +0.094 ns
+Setup slack, shift, slow          at least 0        +4.406 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
-Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
+Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF OPEN, 26 checks
+                                                    passed, 4 open
 ================================  ================  ===========================
 
 What is not signed off
 ----------------------
 
-Both sign-off runs pass, every own check passes, and no item is open (r22).
+The block's sign-off passes and every own check passes. The pair's sign-off is open
+on one run of its locked testbench, ``+test=find``, which fails at 6.4 ns because the
+testbench never sends an emulated halo that its model expects (run record "Release
+1.3"), and on the coverage, mutant and gate-level items that need every run to pass
+(r24).
 
 These are not covered:
 

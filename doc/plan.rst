@@ -519,32 +519,32 @@ the small buffer ahead of it is raised as well, since the tree builder puts such
 buffers ahead of large ones to balance delay. A tree pin that still reads over the
 limit on the routed layout is mended by the ECO stage.
 
-The port budgets count from the mean clock arrival at the registers. At the slow
-corner the port registers of ``clk`` arrive within 105 ps of the compute registers'
-mean of 1.770 ns, and those of ``ring_clk`` within 18 ps of theirs.
+The port budgets count from the mean clock arrival at the registers. At the slow corner
+the compute registers' mean arrival is 1.799 ns, and every port register of either clock
+arrives within 117 ps of its clock's mean (sign-off's port skew, r24).
 
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.521 to 2.036 ns
-Insertion delay, ``ring_clk``          2.7 ns      1.024 to 1.113 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.515 ns
-Skew, ``ring_clk``                     0.6 ns      0.089 ns
-SRAM clock pin to its read registers   0.6 ns      0.483 ns at most
-Port skew                              0.5 ns      0.105 ns
-Tree slew, any tree pin                0.12 ns     0.1089 ns, none over
+Insertion delay, ``clk``               2.7 ns      1.658 to 2.072 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.020 to 1.059 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.413 ns
+Skew, ``ring_clk``                     0.6 ns      0.039 ns
+SRAM clock pin to its read registers   0.6 ns      0.308 ns at most
+Port skew                              0.5 ns      0.117 ns
+Tree slew, any tree pin                0.12 ns     0.1084 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads the flow's extraction with its wire
 capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the
 slow corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come
-from that check on the release 1.2 layout (run record "Release 1.2", r22), and the port
+from that check on the release 1.3 layout (run record "Release 1.3", r24), and the port
 skew and the port register arrivals from sign-off's timing group on the same layout.
-Sign-off's own skew of ``clk``, without the SRAM pins, is 0.334 ns. The worst tree pin
-is the input of a leaf buffer below the copy of the extractor pipeline's gate above the
-response row, 0.0691 ns at the typical corner and 0.0448 ns at the fast one. The SRAM of
-``u_response_buffer.u_resp1`` is clocked earliest, 0.483 ns ahead of its read registers,
-which sit behind the response buffer's gate.
+Sign-off's own skew of ``clk``, without the SRAM pins, is 0.310 ns. The worst tree pin
+reads 0.1084 ns at the slow corner, 0.0695 ns at the typical corner and 0.0463 ns at the
+fast one. The SRAM of ``u_response_buffer.u_resp1`` is clocked earliest, 0.308 ns ahead
+of its read registers, which sit behind the response buffer's gate. The latest subtree
+is the window gate's copy above the row, about 0.1 ns after the others.
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
 two nets of the filter's gated tree that crossed the raw and response rows through the
@@ -552,6 +552,7 @@ two gaps. The channel and the split trees removed every such net (run record "Cl
 trees and data nets across the SRAM rows"). The change stage found no tree pin to fix on
 the release 1.1 layout. On the release 1.2 layout it found ten tree pins to fix, the
 worst at 0.1387 ns on the input of the crossing buffer of ``clk``, and left none (r22).
+With the foot buffer it found none on the release 1.3 layout (r24).
 
 Repairs
 -------

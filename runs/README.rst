@@ -232,3 +232,21 @@ of each run is in the file named in the first column.
      -
      - 0
      - 925,420
+   * - `Paths and clock tree at 6.4 ns <r23_paths_and_tree_at_6p4.rst>`_
+     - 1e5ac30
+     - release 1.2 RTL at 6.4 ns, four layouts of the tree and read-register changes, slack group only
+     - +0.286
+     - 0
+     - +0.103
+     -
+     - 0 router markers (no deck run)
+     -
+   * - `Release 1.3 <r24_release_1_3.rst>`_
+     - 57f81b6
+     - block SIGNOFF PASS with the release bars at 6.4 ns; pair SIGNOFF OPEN on the locked testbench's run test=find; every own check passing
+     - +0.351
+     - 0
+     - +0.094
+     -
+     - 0
+     - 966,026

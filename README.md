@@ -5,65 +5,104 @@ instrument's image processor. One instance owns a 1,000-column stripe of the cam
 image. In find mode it filters the stripe with a 5x5 Laplacian-of-Gaussian, keeps the
 local maxima above a threshold and sends one record per cluster. In extract mode it
 takes the list back and sends a Gaussian-weighted intensity for each cluster. The
-block is built in IHP SG13G2 at 137.5 MHz with seven SRAM macros, and four instances
-are abutted on the chip.
+block is built in IHP SG13G2 at 156.25 MHz with seven SRAM macros, and four instances
+are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ![Routed block](doc/sfe_layout.png)
 
 ## Status
 
-Release 1.2 is signed off as a whole. One `make signoff` on a clean checkout passes
-every step: the block (`sfe`, SIGNOFF PASS with 29 checks), the two-instance abutment on
-the block's views (`sfe_pair`, SIGNOFF PASS with 30 checks) and every own check. Both
-sign-off runs pass their release bars (`signoff run --release`), and `signoff/pending`
-is empty. The block draws 62.3 mW on the workload run, 30.8% under release 1.1, and the
-layout inserts 8,883 cells, against 15,375 before.
+Release 1.3 is the 156.25 MHz grade (6.4 ns), on the outline, pins, SRAMs and function of
+release 1.2, and the same layout is the 137.5 MHz part. One `make signoff` on a clean
+checkout passes every step. The block (`sfe`) is SIGNOFF PASS with 29 checks, and it
+meets its setup floor of +0.20 ns at 6.4 ns with +0.351 ns, and +1.221 ns at 7.27 ns. The
+two-instance abutment (`sfe_pair`) is SIGNOFF OPEN: one run of its locked testbench,
+`+test=find`, fails at 6.4 ns because of how the testbench plans a frame (run record
+"Release 1.3"), and the pair's coverage, mutants and gate-level runs, which need every
+run to pass, are open with it. Release 1.3 is therefore not signed off as a whole, and
+`signoff/pending` lists the open items.
 
 ## Targets and results
 
-Figures are from one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-710f0a3 with an empty build folder (runs/r22_release_1_2.rst), unless another run is
-named.
+Figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean checkout
+of commit 57f81b6 with an empty build folder (runs/r24_release_1_3.rst), unless another
+run is named. The 7.27 ns figures time the same final layout with the compute period at
+7.27 ns (`make slack-grade`).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 7.27 ns (137.5 MHz), setup slack >= 0, kept at +0.50 ns or more | +0.841 ns | r22, 710f0a3 |
-| Hold, fast corner, minimum RC | slack >= 0, kept at +0.05 ns or more | +0.101 ns | r22, 710f0a3 |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +5.381 ns | r22, 710f0a3 |
-| Power on the workload | <= 76.5 mW, 15% under release 1.1's 90.0 mW | 62.3 mW | r22, 710f0a3 |
-| Cells inserted by the layout, fill and antenna diodes aside (own check) | <= 10,000 | 8,883 (621 hold, 0 setup rebuffering, 1,318 fanout, 2,912 slew and load, 2,193 ties, 1,533 clock trees, 296 port buffers, 10 other), 10 synthesized cells removed | `make count-inserted` on the r22 build, 710f0a3 |
-| Power in a find frame and in an extract frame of the workload (own measurement) | | 87.9 mW, 55.3 mW | `make frame-power` on the r22 layout, 00b2442 |
-| Clock insertion delay | <= 2.7 ns | 1.521 to 2.036 ns at slow, maximum RC | r22, 710f0a3 |
-| Clock skew | <= 0.6 ns | 0.334 ns (sign-off), 0.515 ns with the SRAM pins (own check) | r22, 710f0a3 |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.105 ns functional, 0.156 ns shift | r22, 710f0a3 |
-| Register clock pin slew, typical | <= 150 ps | 57.3 ps | r22, 710f0a3 |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1089 ns at slow, 0.0691 ns at typical, 0.0448 ns at fast | r22, 710f0a3 |
-| Static IR drop, block share | <= 2.0% | 0.056% | r22, 710f0a3 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | r22, 710f0a3 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | r22, 710f0a3 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | r22, 710f0a3 |
-| Size | about 32,000 logic cells, ceiling 64,000 | 38,551 | r22, 710f0a3 |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | r22, 710f0a3 |
-| Coverage | 90% lines and branches | 99.4%, 99.0% | r22, 710f0a3 |
-| Mutants, block, own bench alone | 85% all, 70% control | 90%, 90% (96.7%, 95% with the mode change testbench) | r22, 710f0a3 |
-| Port registers next to their pins (own check) | within 30 um | 24.6 um farthest | floorplan check in CI on the placed block of 710f0a3, equal to r22's |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +8 ps worst in both modes, all arcs pass | r22, 710f0a3 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF, 99th percentile of nets over 1 fF within 0.5%, sum within 0.5% | 0.00% on the median net, at the 99th percentile and in sum, every corner | r22, 710f0a3 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 8,460 flops, longest 1,179 | r22, 710f0a3 |
-| Four-state reset (own check) | no unknown control output | pass | r22, 710f0a3 |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | r22, 710f0a3 |
-| Pair timing on the block views | slack >= 0 | +1.155 ns setup, +0.073 ns hold | r22, 710f0a3 |
-| Halo hop, flat and on the views | slack >= 0 | +5.091 ns setup at slow, +0.391 ns hold at fast | r22, 710f0a3 |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.250% | r22, 710f0a3 |
-| Pair size | ceiling 2,800 cells | 1,392 | r22, 710f0a3 |
-| Mutants, pair | 85% all, 70% control | 90%, 95% | r22, 710f0a3 |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | r22, 710f0a3 |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | r22, 710f0a3 |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | r22, 710f0a3 |
+| Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
+|---|---|---|---|---|
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.351 ns | +1.221 ns | r24, 57f81b6 |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.094 ns | +0.094 ns | r24, 57f81b6 |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r24, 57f81b6 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.406 ns | | r24, 57f81b6 |
+| Power on the workload, typical corner | <= 76.5 mW | 72.5 mW | | r24, 57f81b6 |
+| Cells inserted by the layout, fill and antenna diodes aside (own check) | <= 10,000 | 9,367 (664 hold, 0 setup rebuffering, 1,318 fanout, 2,857 slew and load, 2,254 ties, 1,967 clock trees, 296 port buffers, 11 other), 10 synthesized cells removed | | `make count-inserted` in r24, 57f81b6 |
+| Power in a find frame and in an extract frame of the workload (own measurement) | | 103.7 mW, 64.3 mW (72.4 mW over the whole run) | | `make frame-power` on the r24 layout, 57f81b6 |
+| Clock insertion delay | <= 2.7 ns | 1.658 to 2.072 ns at slow, maximum RC | | r24, 57f81b6 |
+| Clock skew | <= 0.6 ns | 0.310 ns (sign-off), 0.413 ns with the SRAM pins (own check) | | r24, 57f81b6 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.117 ns | | r24, 57f81b6 |
+| Register clock pin slew, typical | <= 150 ps | 64.6 ps | | r24, 57f81b6 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1084 ns at slow, 0.0695 ns at typical, 0.0463 ns at fast | | r24, 57f81b6 |
+| Static IR drop, block share | <= 2.0% | 0.058% | | r24, 57f81b6 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r24, 57f81b6 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r24, 57f81b6 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r24, 57f81b6 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 39,627 | | r24, 57f81b6 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r24, 57f81b6 |
+| Coverage | 90% lines and branches | 99.4%, 99.2% | | r24, 57f81b6 |
+| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r24, 57f81b6 |
+| Port registers next to their pins, final layout (own check) | within 30 um | 26.7 um farthest | | `make check-floorplan-final` in r24, 57f81b6 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +7 ps worst in both modes, all arcs pass | | r24, 57f81b6 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r24, 57f81b6 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 8,940 flops, longest 1,179 | | r24, 57f81b6 |
+| Four-state reset (own check) | no unknown control output | pass | | r24, 57f81b6 |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r24, 57f81b6 |
+| Pair timing on the block views | slack >= 0 | +0.676 ns setup, +0.086 ns hold | | r24, 57f81b6 |
+| Halo hop, flat | slack >= 0 | +3.788 ns setup at slow | | r24, 57f81b6 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.295% | | r24, 57f81b6 |
+| Pair size | ceiling 2,800 cells | 1,390 | | r24, 57f81b6 |
+| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | 13 of 14 items, run `+test=find` fails at 6.4 ns (open); coverage and mutants not measured by sign-off | | r24, 57f81b6 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r24, 57f81b6 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r24, 57f81b6 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF OPEN, 26 checks passed, 4 open; with `--release`, SIGNOFF FAIL: 27 checks passed, bench, coverage, mutants and gatesim failed on the open run | | r24, 57f81b6 |
+
+## Release 1.3
+
+Release 1.3 is the commit tagged `release-1.3`, which carries this README. Its figures
+come from the clean `make signoff` of commit 57f81b6 and are recorded in
+`runs/signoff.csv`. The commits after 57f81b6 change documents and run records only.
+Release 1.2 is commit 6ea87c4 (tag `release-1.2`), release 1.1 commit e334f20 (tag
+`release-1.1`) and release 1.0 commit 0712838 (tag `release-1.0`). Release 1.2 stays
+buildable from its own commit with its README's `make signoff`, since its flow reads
+only the files of that commit. Changes since release 1.2, each with its record:
+
+- Grade: the compute period is one variable of both constraint files, 6.4 ns, and every
+  crossing bound follows it. The sign-off configurations hold `clk` at 6.4 ns, and the
+  block's setup and hold floors are sign-off goals (design plan, Levels and clocks).
+  `make slack-grade` times the same layout at 7.27 ns.
+- RTL: the result stream prepares its next beat in registers, so that `res_tready` only
+  selects and loads, and the record FIFO's counts leave the pin's path; no port shows a
+  change. The extractor's accumulation and the filter's sums are split over more
+  stages, one cycle longer each, and the patch buffer is read through registered
+  selects (design plan, Pipeline; interface specification, done mark). A new testbench,
+  `tb/sfe_stream_tb.sv`, fills the result queue and holds trailers.
+- Clock tree: the crossing of the response row starts at a buffer at the row's foot,
+  which removed the change stage's buffer that had made the registers above the row
+  0.13 ns late; the skew with the SRAM pins fell from 0.515 to 0.413 ns (design plan,
+  Clocks; r23).
+- Placement: every SRAM read register is fixed beside its macro pin before global
+  placement, and the port and read registers hold their places while the placement
+  stage legalizes (design plan, Memories; r23).
+- Repairs: the stage margins were measured again at 6.4 ns and follow the +0.20 ns floor
+  (design plan, Margins).
+- Checks: the floorplan check runs on the final layout in `make signoff`, the hand-off
+  manifest names the built commit without counting run records as changes, and
+  `make clock-subtrees` and `make unit-paths` give the tree's insertion delay by subtree
+  and the worst slack by register group.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `release-1.2`, which carries this README. Its figures
+Release 1.2 is commit 6ea87c4, tagged `release-1.2`, whose README gives its figures. Its figures
 come from the clean `make signoff` of commit 710f0a3 and are recorded in
 `runs/signoff.csv`. The commits after 710f0a3 change documents, run records and two
 checks that the layout does not read: the floorplan check now follows scan chains
@@ -93,7 +132,7 @@ the last step of `make signoff`. Changes since release 1.1, each with its record
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`, which carries this README. Its figures
+Release 1.1 is commit e334f20, tagged `release-1.1`, whose README gives its figures. Its figures
 come from the clean `make signoff` of commit e05c851 and are recorded in
 `runs/signoff.csv`. The commits after e05c851 change documents and run records only,
 which neither the layout nor the sign-off runs read. Changes since release 1.0:
@@ -129,7 +168,9 @@ versions and which step each runs.
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
 | `make eco-pair`, `make final-pair`, `make gds-pair` | the pair's layout on the block's views, with its ECO stage |
-| `make check-floorplan`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make check-floorplan`, `make check-floorplan-final`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
+| `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
 | `make power-probes` | the mode change testbench with the enables of the find datapath watched through every extract frame, on `RTL_FILES`; it needs the RTL of the power change, whose peak finder has a clock gate |
 | `make count-inserted` | the cells that the layout inserted, by the repair that made them, and the synthesized cells that it removed, into `build/sfe/reports/inserted.txt`; fails above `INSERTED_MAX` (10,000) |
 | `make power-breakdown` | power of the last block sign-off run by class and by unit |
