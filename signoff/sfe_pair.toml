@@ -115,6 +115,12 @@ to = ["s0_scan_out_clk", "s0_scan_out_ring", "s1_scan_out_clk", "s1_scan_out_rin
 modes = ["shift"]
 reason = "shift paths of one clock each: chains 0 to 6 leave the stripe on clk into s*_scan_out_clk and chain 7 on ring_clk into s*_scan_out_ring; the crossing search reads the functional views, which have no scan arc, and the shift corners time these paths on the stripe's shift views"
 
+# Test pins and faint peaks
+[[extra_bench]]
+top = "sfe_pair_test_tb"
+files = ["model/sfe_model.sv", "tb/sfe_pair_tb_pkg.sv", "tb/sfe_pair_test_tb.sv"]
+plusargs = ["+test=scan_weights +seed=1", "+test=test_mode_reads +seed=1", "+test=find_dim +seed=1"]
+
 # Supplies fed at both ends of each TopMetal2 strap, where the chip's grid takes them over
 [power]
 sources.VDD = [
