@@ -93,16 +93,33 @@ if {$missing} {
     exit 1
 }
 
+# Arrival at a gate's clock input and output, which tells delay ahead of the gate from delay below it
+proc gate_arrivals {subtree} {
+    if {[lindex $subtree 0] ne "gate"} {
+        return {- -}
+    }
+    set cell [get_cells [lindex $subtree 1]]
+    return [lmap pin {CLK GCLK} {
+        set time [late_arrival [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]]
+        if {$time eq ""} {
+            set time -
+        } else {
+            format %.3f $time
+        }
+    }]
+}
+
 # Write the subtrees from the earliest
 set out [open $report_file w]
-puts $out [format "%-72s %6s %7s %7s %7s %7s %s" subtree sinks first mean last spread buffer_levels]
+puts $out [format "%-72s %6s %7s %7s %7s %7s %7s %7s %s" subtree sinks first mean last spread gate_in gate_out \
+    buffer_levels]
 set all_first 1e9
 set all_last -1e9
 foreach subtree [lsort -command {apply {{a b} {expr {$::earliest($a) < $::earliest($b) ? -1 : 1}}}} [array names count]] {
     set levels [lsort -unique -integer $depth($subtree)]
-    puts $out [format "%-72s %6d %7.3f %7.3f %7.3f %7.3f %s" $subtree $count($subtree) $earliest($subtree) \
+    puts $out [format "%-72s %6d %7.3f %7.3f %7.3f %7.3f %7s %7s %s" $subtree $count($subtree) $earliest($subtree) \
         [expr {$total($subtree) / $count($subtree)}] $latest($subtree) [expr {$latest($subtree) - $earliest($subtree)}] \
-        [join $levels ,]]
+        {*}[gate_arrivals $subtree] [join $levels ,]]
     set all_first [expr {min($all_first, $earliest($subtree))}]
     set all_last [expr {max($all_last, $latest($subtree))}]
 }
