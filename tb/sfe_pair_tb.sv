@@ -200,6 +200,12 @@ module sfe_pair_tb;
     repeat (count) @(ring_fell);
   endtask
 
+  // First cycle that a wait on clock_fell reaches
+  // Between a clk rise and the fall after it, the fall still to come belongs to the current cycle.
+  function automatic longint next_fall_cycle();
+    return handled_cycle == cycle ? cycle + 1 : cycle;
+  endfunction
+
   // Check the result streams
   function automatic bit next_ready(int stripe);
     if (cycle < ready_held_until[stripe]) return 1'b0;
@@ -545,9 +551,21 @@ module sfe_pair_tb;
 
   // Check the planned stream
   function automatic void check_plan(pair_frame frame, longint start0[], longint start1[], longint west_at[],
-                                     longint east_at[]);
+                                     longint east_at[], longint opening);
     for (int r = 0; r < frame.rows; r++) begin
       longint stagger;
+      if (start0[r] < opening || start1[r] < opening) begin
+        fail($sformatf("bench: frame %0d row %0d starts at cycles %0d and %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, start0[r], start1[r], opening));
+      end
+      if (frame.west_emulated && west_at[r] < opening) begin
+        fail($sformatf("bench: frame %0d west halo of row %0d due at cycle %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, west_at[r], opening));
+      end
+      if (frame.east_emulated && east_at[r] < opening) begin
+        fail($sformatf("bench: frame %0d east halo of row %0d due at cycle %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, east_at[r], opening));
+      end
       stagger = start1[r] - (start0[r] + ROW_BEATS - 1);
       if (stagger < STAGGER_MIN || stagger > STAGGER_MAX) fail($sformatf("bench: row %0d stagger %0d", r, stagger));
       if (stagger != start1[0] - (start0[0] + ROW_BEATS - 1)) fail($sformatf("bench: row %0d stagger %0d differs from row 0", r, stagger));
@@ -610,7 +628,7 @@ module sfe_pair_tb;
       west_at[r] = start0[r] - rng.range(4, 12);
       east_at[r] = start1[r] + ROW_BEATS - 1 + rng.range(9, 21);
     end
-    check_plan(frame, start0, start1, west_at, east_at);
+    check_plan(frame, start0, start1, west_at, east_at, next_fall_cycle());
     finish = east_at[rows - 1] > start1[rows - 1] + ROW_BEATS ? east_at[rows - 1] : start1[rows - 1] + ROW_BEATS;
 
     // Expect the frame's outputs
