@@ -589,6 +589,7 @@ module sfe_pair_tb;
     longint start1[];
     longint west_at[];
     longint east_at[];
+    longint opening;
     longint first;
     longint finish;
     int stagger;
@@ -597,6 +598,9 @@ module sfe_pair_tb;
     int row1;
     int west_row;
     int east_row;
+    int opened0;
+    int opened1;
+    bit driving;
 
     // Plan stripe 0's rows and stripe 1's stagger
     rows = frame.rows;
@@ -607,6 +611,7 @@ module sfe_pair_tb;
     if (frame.stagger >= 0) stagger = frame.stagger;
     else stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
     frame.stagger = stagger;
+    opening = next_fall_cycle();
     first = cycle + 4;
     if (first < last_beat[0] + FRAME_GAP + 1) first = last_beat[0] + FRAME_GAP + 1;
     if (first + ROW_BEATS - 1 + stagger < last_beat[1] + FRAME_GAP + 1) begin
@@ -628,7 +633,7 @@ module sfe_pair_tb;
       west_at[r] = start0[r] - rng.range(4, 12);
       east_at[r] = start1[r] + ROW_BEATS - 1 + rng.range(9, 21);
     end
-    check_plan(frame, start0, start1, west_at, east_at, next_fall_cycle());
+    check_plan(frame, start0, start1, west_at, east_at, opening);
     finish = east_at[rows - 1] > start1[rows - 1] + ROW_BEATS ? east_at[rows - 1] : start1[rows - 1] + ROW_BEATS;
 
     // Expect the frame's outputs
@@ -636,15 +641,25 @@ module sfe_pair_tb;
     foreach (frame.expected1[i]) expected[1].push_back(frame.expected1[i]);
 
     // Drive every cycle up to the last halo
+    // A first beat or an emulated halo beat whose cycle passed unsent fails the run at once.
     row0 = 0;
     row1 = 0;
     west_row = 0;
     east_row = 0;
+    opened0 = 0;
+    opened1 = 0;
+    driving = 1'b0;
     while (cycle < finish && !frame.cut) begin
       longint now;
       bit [STRIPES-1:0] valid;
       wait_cycles(1);
       now = cycle;
+      if (!driving && now != opening) begin
+        fail($sformatf("bench: frame %0d driven from cycle %0d, planned from cycle %0d", frame.number, now, opening));
+      end
+      driving = 1'b1;
+      if (due_now(frame, "stripe 0 first beat", start0, opened0, now)) opened0++;
+      if (due_now(frame, "stripe 1 first beat", start1, opened1, now)) opened1++;
 
       // Drive both stripes
       valid[0] = drive_stripe(frame, 0, start0, row0, now);
@@ -716,11 +731,25 @@ module sfe_pair_tb;
     return halo;
   endfunction
 
+  // Whether a planned beat of the next row falls due now
+  // A due cycle that has passed unsent fails the run, and the rows after it are still sent.
+  function automatic bit due_now(pair_frame frame, string what, longint due[], inout int row, input longint now);
+    while (row < frame.rows && now > due[row]) begin
+      fail($sformatf("bench: frame %0d %s of row %0d due at cycle %0d, not sent by cycle %0d", frame.number, what, row,
+                     due[row], now));
+      row++;
+    end
+    return row < frame.rows && now == due[row];
+  endfunction
+
   // Drive one outer neighbour's halo input in the cycle now
   function automatic void drive_neighbour(pair_frame frame, bit emulated, longint due[], int west_column, inout int row,
                                           input longint now, output logic [35:0] data, output logic valid,
                                           output logic start);
-    if (emulated && row < frame.rows && now == due[row]) begin
+    bit send;
+    send = 1'b0;
+    if (emulated) send = due_now(frame, west_column < 0 ? "west halo" : "east halo", due, row, now);
+    if (send) begin
       data = halo_columns(frame, west_column, row);
       valid = 1'b1;
       start = row == 0;
