@@ -583,7 +583,7 @@ module sfe_pair_tb;
 
   // Stream one frame
   // Stripe 1 runs one row behind stripe 0 at a stagger that holds for the whole frame, and the frame says
-  // which outer neighbours are emulated. A frame marked cut stops at the next cycle.
+  // which outer neighbours are emulated. A frame marked cut drives nothing after the cut.
   task automatic send_frame(pair_frame frame);
     longint start0[];
     longint start1[];
@@ -653,6 +653,7 @@ module sfe_pair_tb;
       longint now;
       bit [STRIPES-1:0] valid;
       wait_cycles(1);
+      if (frame.cut) break;
       now = cycle;
       if (!driving && now != opening) begin
         fail($sformatf("bench: frame %0d driven from cycle %0d, planned from cycle %0d", frame.number, now, opening));
