@@ -13,6 +13,7 @@ module sfe_pair_tb;
   localparam int COMMIT_SETTLE = 64;
   localparam int SNAPSHOT_SETTLE = 80;
   localparam int RING_TIMEOUT = 40;
+  localparam int HALO_LEAD_MAX = 12;
 
   // Run options
   string test_name;
@@ -611,8 +612,10 @@ module sfe_pair_tb;
     if (frame.stagger >= 0) stagger = frame.stagger;
     else stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
     frame.stagger = stagger;
+
+    // Place the first beat so that the earliest west halo of row 0 falls on the first cycle driven
     opening = next_fall_cycle();
-    first = cycle + 4;
+    first = opening + HALO_LEAD_MAX;
     if (first < last_beat[0] + FRAME_GAP + 1) first = last_beat[0] + FRAME_GAP + 1;
     if (first + ROW_BEATS - 1 + stagger < last_beat[1] + FRAME_GAP + 1) begin
       first = last_beat[1] + FRAME_GAP + 1 - (ROW_BEATS - 1 + stagger);
@@ -630,7 +633,7 @@ module sfe_pair_tb;
       start1[r] = start0[r] + ROW_BEATS - 1 + stagger;
     end
     for (int r = 0; r < rows; r++) begin
-      west_at[r] = start0[r] - rng.range(4, 12);
+      west_at[r] = start0[r] - rng.range(4, HALO_LEAD_MAX);
       east_at[r] = start1[r] + ROW_BEATS - 1 + rng.range(9, 21);
     end
     check_plan(frame, start0, start1, west_at, east_at, opening);
