@@ -13,6 +13,7 @@ module sfe_pair_tb;
   localparam int COMMIT_SETTLE = 64;
   localparam int SNAPSHOT_SETTLE = 80;
   localparam int RING_TIMEOUT = 40;
+  localparam int HALO_LEAD_MAX = 12;
 
   // Run options
   string test_name;
@@ -199,6 +200,12 @@ module sfe_pair_tb;
   task automatic wait_ring(int count);
     repeat (count) @(ring_fell);
   endtask
+
+  // First cycle that a wait on clock_fell reaches
+  // Between a clk rise and the fall after it, the fall still to come belongs to the current cycle.
+  function automatic longint next_fall_cycle();
+    return handled_cycle == cycle ? cycle + 1 : cycle;
+  endfunction
 
   // Check the result streams
   function automatic bit next_ready(int stripe);
@@ -545,9 +552,21 @@ module sfe_pair_tb;
 
   // Check the planned stream
   function automatic void check_plan(pair_frame frame, longint start0[], longint start1[], longint west_at[],
-                                     longint east_at[]);
+                                     longint east_at[], longint opening);
     for (int r = 0; r < frame.rows; r++) begin
       longint stagger;
+      if (start0[r] < opening || start1[r] < opening) begin
+        fail($sformatf("bench: frame %0d row %0d starts at cycles %0d and %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, start0[r], start1[r], opening));
+      end
+      if (frame.west_emulated && west_at[r] < opening) begin
+        fail($sformatf("bench: frame %0d west halo of row %0d due at cycle %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, west_at[r], opening));
+      end
+      if (frame.east_emulated && east_at[r] < opening) begin
+        fail($sformatf("bench: frame %0d east halo of row %0d due at cycle %0d, before cycle %0d, the first that is driven",
+                       frame.number, r, east_at[r], opening));
+      end
       stagger = start1[r] - (start0[r] + ROW_BEATS - 1);
       if (stagger < STAGGER_MIN || stagger > STAGGER_MAX) fail($sformatf("bench: row %0d stagger %0d", r, stagger));
       if (stagger != start1[0] - (start0[0] + ROW_BEATS - 1)) fail($sformatf("bench: row %0d stagger %0d differs from row 0", r, stagger));
@@ -565,12 +584,13 @@ module sfe_pair_tb;
 
   // Stream one frame
   // Stripe 1 runs one row behind stripe 0 at a stagger that holds for the whole frame, and the frame says
-  // which outer neighbours are emulated. A frame marked cut stops at the next cycle.
+  // which outer neighbours are emulated. A frame marked cut drives nothing after the cut.
   task automatic send_frame(pair_frame frame);
     longint start0[];
     longint start1[];
     longint west_at[];
     longint east_at[];
+    longint opening;
     longint first;
     longint finish;
     int stagger;
@@ -579,6 +599,9 @@ module sfe_pair_tb;
     int row1;
     int west_row;
     int east_row;
+    int opened0;
+    int opened1;
+    bit driving;
 
     // Plan stripe 0's rows and stripe 1's stagger
     rows = frame.rows;
@@ -589,7 +612,10 @@ module sfe_pair_tb;
     if (frame.stagger >= 0) stagger = frame.stagger;
     else stagger = frame.fixed_stagger ? (STAGGER_MIN + STAGGER_MAX) / 2 : rng.range(STAGGER_MIN, STAGGER_MAX);
     frame.stagger = stagger;
-    first = cycle + 4;
+
+    // Place the first beat so that the earliest west halo of row 0 falls on the first cycle driven
+    opening = next_fall_cycle();
+    first = opening + HALO_LEAD_MAX;
     if (first < last_beat[0] + FRAME_GAP + 1) first = last_beat[0] + FRAME_GAP + 1;
     if (first + ROW_BEATS - 1 + stagger < last_beat[1] + FRAME_GAP + 1) begin
       first = last_beat[1] + FRAME_GAP + 1 - (ROW_BEATS - 1 + stagger);
@@ -607,10 +633,10 @@ module sfe_pair_tb;
       start1[r] = start0[r] + ROW_BEATS - 1 + stagger;
     end
     for (int r = 0; r < rows; r++) begin
-      west_at[r] = start0[r] - rng.range(4, 12);
+      west_at[r] = start0[r] - rng.range(4, HALO_LEAD_MAX);
       east_at[r] = start1[r] + ROW_BEATS - 1 + rng.range(9, 21);
     end
-    check_plan(frame, start0, start1, west_at, east_at);
+    check_plan(frame, start0, start1, west_at, east_at, opening);
     finish = east_at[rows - 1] > start1[rows - 1] + ROW_BEATS ? east_at[rows - 1] : start1[rows - 1] + ROW_BEATS;
 
     // Expect the frame's outputs
@@ -618,15 +644,26 @@ module sfe_pair_tb;
     foreach (frame.expected1[i]) expected[1].push_back(frame.expected1[i]);
 
     // Drive every cycle up to the last halo
+    // A first beat or an emulated halo beat whose cycle passed unsent fails the run at once.
     row0 = 0;
     row1 = 0;
     west_row = 0;
     east_row = 0;
+    opened0 = 0;
+    opened1 = 0;
+    driving = 1'b0;
     while (cycle < finish && !frame.cut) begin
       longint now;
       bit [STRIPES-1:0] valid;
       wait_cycles(1);
+      if (frame.cut) break;
       now = cycle;
+      if (!driving && now != opening) begin
+        fail($sformatf("bench: frame %0d driven from cycle %0d, planned from cycle %0d", frame.number, now, opening));
+      end
+      driving = 1'b1;
+      if (due_now(frame, "stripe 0 first beat", start0, opened0, now)) opened0++;
+      if (due_now(frame, "stripe 1 first beat", start1, opened1, now)) opened1++;
 
       // Drive both stripes
       valid[0] = drive_stripe(frame, 0, start0, row0, now);
@@ -698,11 +735,25 @@ module sfe_pair_tb;
     return halo;
   endfunction
 
+  // Whether a planned beat of the next row falls due now
+  // A due cycle that has passed unsent fails the run, and the rows after it are still sent.
+  function automatic bit due_now(pair_frame frame, string what, longint due[], inout int row, input longint now);
+    while (row < frame.rows && now > due[row]) begin
+      fail($sformatf("bench: frame %0d %s of row %0d due at cycle %0d, not sent by cycle %0d", frame.number, what, row,
+                     due[row], now));
+      row++;
+    end
+    return row < frame.rows && now == due[row];
+  endfunction
+
   // Drive one outer neighbour's halo input in the cycle now
   function automatic void drive_neighbour(pair_frame frame, bit emulated, longint due[], int west_column, inout int row,
                                           input longint now, output logic [35:0] data, output logic valid,
                                           output logic start);
-    if (emulated && row < frame.rows && now == due[row]) begin
+    bit send;
+    send = 1'b0;
+    if (emulated) send = due_now(frame, west_column < 0 ? "west halo" : "east halo", due, row, now);
+    if (send) begin
       data = halo_columns(frame, west_column, row);
       valid = 1'b1;
       start = row == 0;
