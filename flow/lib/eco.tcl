@@ -204,7 +204,12 @@ proc eco_route {before} {
         incr rerouted
     }
     puts "flow: eco round $::eco_rounds reroutes $rerouted nets"
-    global_route -end_incremental
+
+    # Route the changed nets alone, and leave their overflow to the detailed router
+    # Clearing that overflow in global routing took up untouched nets around it. On the 6.4 ns block the rounds
+    # lengthened the filter's bus bits across the SRAM row by up to 125 um more than this does, and took nets
+    # just under the slew limit over it, so that each round left as many slew violators as it fixed.
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
     detailed_route -output_drc $::build/reports/eco_drc.rpt
 }
 
