@@ -6,11 +6,18 @@ set stage_database $::env(STAGE_DATABASE)
 set estimate $::env(STAGE_ESTIMATE)
 set table $::env(STAGE_TABLE)
 
+# Read the cells as the stage that uses the estimate does
+# The change stage times with sign-off's standard cell views, the stages before it with the kit's.
 set ::clock_tree_built 1
 puts "slack: reading $stage_database"
-read_corner_libraries {slow fast}
-read_db $stage_database
-set_layout_timing
+if {$estimate in {nominal extraction}} {
+    source flow/lib/eco.tcl
+    eco_read_database $stage_database
+} else {
+    read_corner_libraries {slow fast}
+    read_db $stage_database
+    set_layout_timing
+}
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
 free_scan_enable scan_en
@@ -30,7 +37,6 @@ switch $estimate {
         extract_for_timing
     }
     extraction {
-        source flow/lib/eco.tcl
         eco_extract
     }
     default {
@@ -55,3 +61,17 @@ set setup_count [endpoint_slacks $channel max slow]
 set hold_count [endpoint_slacks $channel min fast]
 close $channel
 puts "slack: $setup_count setup and $hold_count hold endpoints into $table"
+
+# Write the worst setup path of each listed endpoint, pin by pin, for tracing
+if {[info exists ::env(STAGE_ENDPOINTS)]} {
+    set paths $::env(STAGE_PATHS)
+    set channel [open $::env(STAGE_ENDPOINTS)]
+    set endpoints [split [string trim [read $channel]] "\n"]
+    close $channel
+    file delete $paths
+    foreach endpoint $endpoints {
+        report_checks -path_delay max -corner slow -to [get_pins $endpoint] -fields {capacitance slew} \
+            -format json >> $paths
+    }
+    puts "slack: [llength $endpoints] setup paths into $paths"
+}
