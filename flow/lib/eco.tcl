@@ -1,24 +1,5 @@
 # Engineering change steps on a routed database
 
-# Read a routed database with the cell views that sign-off times
-# Sign-off reads the flow platform's copy of the standard cells' Liberty, an earlier revision than the kit's.
-# Their tables part most at heavy loads and slow edges: on the routed 6.4 ns block the kit's read the worst
-# setup 0.24 ns below sign-off, on a register driving 0.5 pF. The SRAMs keep the kit's views, which equal
-# sign-off's copies in their timing.
-proc eco_read_database {database} {
-    read_lefs
-    define_corners slow fast
-    foreach corner {slow fast} {
-        lassign [dict get $::corner_views $corner] cells macros
-        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$cells.lib
-        foreach master $::macro_masters {
-            read_liberty -corner $corner $::kit/sg13g2_sram/lib/${master}_$macros.lib
-        }
-    }
-    read_db $database
-    set_layout_timing
-}
-
 # Wire capacitance of each corner against the nominal extraction
 # Sign-off extracts its slow corner with maximum RC and its fast corner with minimum RC, 12% over and under
 # nominal, as the clock check scales it too.

@@ -3,12 +3,11 @@
 source flow/sfe/setup.tcl
 
 set ::clock_tree_built 1
-source flow/lib/eco.tcl
-puts "flow: loading route"
-eco_read_database $build/route.odb
+load_stage route {slow fast}
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
 free_scan_enable scan_en
+source flow/lib/eco.tcl
 
 # Limits and layers as in routing
 set_max_transition 0.9 [current_design]
