@@ -6,18 +6,11 @@ set stage_database $::env(STAGE_DATABASE)
 set estimate $::env(STAGE_ESTIMATE)
 set table $::env(STAGE_TABLE)
 
-# Read the cells as the stage that uses the estimate does
-# The change stage times with sign-off's standard cell views, the stages before it with the kit's.
 set ::clock_tree_built 1
 puts "slack: reading $stage_database"
-if {$estimate in {nominal extraction}} {
-    source flow/lib/eco.tcl
-    eco_read_database $stage_database
-} else {
-    read_corner_libraries {slow fast}
-    read_db $stage_database
-    set_layout_timing
-}
+read_corner_libraries {slow fast}
+read_db $stage_database
+set_layout_timing
 source flow/lib/scan_out.tcl
 free_scan_outputs scan_en
 free_scan_enable scan_en
@@ -37,6 +30,7 @@ switch $estimate {
         extract_for_timing
     }
     extraction {
+        source flow/lib/eco.tcl
         eco_extract
     }
     default {
