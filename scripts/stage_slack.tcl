@@ -55,3 +55,17 @@ set setup_count [endpoint_slacks $channel max slow]
 set hold_count [endpoint_slacks $channel min fast]
 close $channel
 puts "slack: $setup_count setup and $hold_count hold endpoints into $table"
+
+# Write the worst setup path of each listed endpoint, pin by pin, for tracing
+if {[info exists ::env(STAGE_ENDPOINTS)]} {
+    set paths $::env(STAGE_PATHS)
+    set channel [open $::env(STAGE_ENDPOINTS)]
+    set endpoints [split [string trim [read $channel]] "\n"]
+    close $channel
+    file delete $paths
+    foreach endpoint $endpoints {
+        report_checks -path_delay max -corner slow -to [get_pins $endpoint] -fields {capacitance slew} \
+            -format json >> $paths
+    }
+    puts "slack: [llength $endpoints] setup paths into $paths"
+}
