@@ -299,6 +299,21 @@ reset-x:
 power-probes:
 	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
+# Prove the record FIFO's count bound and reach a count at a write; the control shows the proof failing without the
+# output's beat accounting, and takes about 17 minutes
+FORMAL_BUILD ?= build/formal
+FORMAL_RUN = cd formal && sby -f -j 1 --prefix $(abspath $(FORMAL_BUILD))/record_fifo_count record_fifo_count.sby
+
+.PHONY: formal formal-control
+
+formal:
+	@mkdir -p $(FORMAL_BUILD)
+	$(FORMAL_RUN) prove reach
+
+formal-control:
+	@mkdir -p $(FORMAL_BUILD)
+	$(FORMAL_RUN) control
+
 # Pair layout, from the floorplan on the stripe's views in STRIPE_VIEWS to the merged layout stream
 STRIPE_GDS ?= build/sfe/final.gds
 PAIR_LAYOUT = FLOW_BUILD=$(PAIR_BUILD) STRIPE_VIEWS=$(STRIPE_VIEWS) $(LAYOUT)
