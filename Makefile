@@ -300,7 +300,7 @@ power-probes:
 	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
 # Prove the record FIFO's count bound and reach a count at a write; the control shows the proof failing without the
-# output's beat accounting, and takes about 17 minutes
+# output's beat accounting, and takes a few minutes
 FORMAL_BUILD ?= build/formal
 FORMAL_RUN = cd formal && sby -f -j 1 --prefix $(abspath $(FORMAL_BUILD))/record_fifo_count record_fifo_count.sby
 
