@@ -544,7 +544,14 @@ Sign-off's own skew of ``clk``, without the SRAM pins, is 0.310 ns. The worst tr
 reads 0.1084 ns at the slow corner, 0.0695 ns at the typical corner and 0.0463 ns at the
 fast one. The SRAM of ``u_response_buffer.u_resp1`` is clocked earliest, 0.308 ns ahead
 of its read registers, which sit behind the response buffer's gate. The latest subtree
-is the window gate's copy above the row, about 0.1 ns after the others.
+is the window gate's copy above the row, about 0.15 ns after the filter gate's copy
+beside it. Its root buffer, which the gate cell drives, reads 0.1178 ns at its loads on
+the routed block, just over the change stage's trigger, so the change stage raises it and
+then adds a buffer behind the gate, after the trees were balanced. The gate cells come in
+one size, so the tree stage cannot raise such a root. Moving the gate's balancing buffer
+behind the gate removes the late subtree but cost about 1,500 more cells in the route
+stage's repair, and release 1.3.1 keeps the release 1.3 tree (run record
+"Release 1.3.1").
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
 two nets of the filter's gated tree that crossed the raw and response rows through the
@@ -645,6 +652,18 @@ every stage but the router's repair (0.52 ns), and the change stage, which could
 bring the SRAM reads to +0.55 ns at 6.4 ns, worked on 2,392 nets of the first 6.4 ns
 layout.
 
+On the routed release 1.3 block the change stage opens 0.35 ns below sign-off (-0.289 ns
+against +0.062 ns at the worst endpoint, run record "Release 1.3.1"). Two causes add up.
+The flow times standard cells with the kit's Liberty, revision 0.1.4, while sign-off
+reads the flow platform's copy, revision 0.1.3, which reads the worst path 0.24 ns
+faster at a register output that drives 0.5 pF. The router's extraction reads 4 to 10%
+more capacitance than sign-off's on the long nets of the filter's rows. Both fall on
+nets that are over the slew limit until the change stage repairs them, so the margins
+above, measured on the final layout, do not show them. Timing the change stage with
+sign-off's Liberty opened it at -0.052 ns and kept the block's figures, but moved the
+latest clock arrival in the block's views 0.08 ns earlier, and the pair's setup fell from
++0.676 to +0.451 ns, so the flow keeps the kit's Liberty.
+
 Hold delays
 ~~~~~~~~~~~
 
@@ -699,7 +718,11 @@ over the limit when the stage starts, a round of tree fixes runs before the rout
 repair, so that hold is not padded against a tree that is about to get faster. New,
 resized and moved cells are then legalized with all other cells locked, the wires of
 every net whose pins changed or moved are removed, and the router routes those nets again
-before the rows are filled.
+before the rows are filled. Global routing in a round routes the changed nets alone and
+leaves their overflow to the detailed router. Clearing it there rerouted untouched nets
+around the changes, and on the release 1.3 layout each round lengthened some of the
+filter's bus bits across the SRAM row by up to 125 um and took them over the 0.9 ns slew
+limit, so that ten pins stayed over it (run record "Release 1.3.1").
 
 At the end the stage checks the routing rules and antennas again and writes
 ``reports/eco_changes.txt`` in the build folder: each figure before and after, every
