@@ -11,7 +11,8 @@ cancel, the result queue, the mode change) added R3-1 to R3-6, and a review of t
 power change after release 1.1 added P-1 to P-4. The review of the 156.25 MHz grade
 (release 1.3) added two cases, listed here as 1.3 S-1 and 1.3 S-2 to keep them apart
 from the specification's, and the reading of the release 1.2 layout at 6.4 ns added
-G-1 to G-5. Each row gives the
+G-1 to G-5. The reading of release 1.3 added H-1 to H-8, and the review of the pair
+testbench's new frame planning added T-1 to T-4. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -331,6 +332,115 @@ testbench's runs (``test=...``) and of the flow.
      - Every read register is fixed beside its data pin before global placement. No
        macro clock advance is taken (P-4): one tree level early broke the skew limit.
      - run record "Paths and clock tree at 6.4 ns"
+   * - H-1
+     - Run ``find`` of the pair testbench at 6.4 ns: frame 5 follows an idle stretch and is
+       planned with its first beat four cycles ahead, and the emulated west halo of row 0
+       falls due 4 to 12 cycles before that beat, three cycles before the first cycle
+       that the frame's loop drives. A halo beat is sent only in its due cycle, so no west
+       halo of the frame is sent, and the model expects them.
+     - high
+     - The plan check fails a first beat or emulated halo beat before the first driven
+       cycle, a due beat that passes unsent fails the run at once, and the first beat is
+       planned 12 cycles, the longest halo lead, after the first driven cycle.
+     - pair runs at 6.4 and 7.27 ns on RTL and both netlists, ``find`` from 6.0 to 7.5 ns,
+       run record "Release 1.3.1"
+   * - H-2
+     - The change stage left ten pins over the flow's 0.9 ns data slew limit, since
+       each round rerouted untouched nets of the filter's buses around its changes and
+       took new ones over it.
+     - medium
+     - A round routes its changed nets alone and leaves their overflow to the detailed
+       router: no pin over the limit at the stage's end. At sign-off's via resistance 54
+       pins stay over 0.9 ns (56 in release 1.3); sign-off's Liberty limit passes.
+     - change stage line and sign-off of release 1.3.1
+   * - H-3
+     - The routed block read -0.289 ns at the change stage's start, where sign-off reads
+       +0.062 ns, so the stage inserted 389 cells and rerouted 1,836 nets.
+     - medium
+     - Traced over the worst twenty endpoints to the flow's newer Liberty revision and the
+       router's extraction, both on nets over the slew limit. Three fixes opened the stage
+       at -0.052 to +0.031 ns but lowered the pair's setup by up to 0.22 ns, so none is
+       kept (design plan, Margins).
+     - ``make stage-slack`` path split, run record "Release 1.3.1"
+   * - H-4
+     - The window gate's copy above the row is the latest subtree, about 0.15 ns after the
+       filter gate's copy beside it.
+     - low
+     - Traced to the change stage raising the gate's root buffer and adding a buffer behind
+       the gate after balancing. Five tree builds were tried; the best (+0.375 ns setup,
+       0.265 ns skew) cost about 1,500 cells in the route stage's repair, so the release 1.3
+       tree stays (design plan, Clocks).
+     - ``make clock-subtrees``, run record "Release 1.3.1"
+   * - H-5
+     - Shift setup fell from +5.381 to +4.406 ns with no path traced.
+     - low
+     - 0.87 ns of it is the ring-to-compute crossing bound, which follows the period in shift
+       mode too; the rest is a 490 um wire from the ring node to ``u_config.front[11]``.
+       No fix needed at 40 ns.
+     - sign-off's shift timing of releases 1.2 and 1.3, run record "Release 1.3.1"
+   * - H-6
+     - Block mutant 90, bit 8 of the record FIFO's ``stored + 1`` held at 0, survives the
+       block benches.
+     - low
+     - A k-induction proof shows that the count never reaches 255 at a write, so the
+       mutant changes no output. The control proof without the output's accounting fails.
+     - ``make formal`` and ``make formal-control``
+   * - H-7
+     - Four pair mutants survive the pair testbench at 6.4 ns: a live response bit that only
+       run ``find`` catches, the weights gate's test enable, the FIFO read enable in test
+       mode, and the line buffer's ``write_pending`` without reset.
+     - low
+     - The pair test-pin testbench catches the first three at the ports. The last cannot
+       reach an output (testbench guide, Pair test-pin testbench).
+     - pair mutants of release 1.3.1, 30 of 30 drawn
+   * - H-8
+     - The block testbenches and the mode change testbench, read for the pair testbench's
+       fault: stimulus planned for an edge that has passed is left in its table, and
+       nothing reports it. ``reset_compute``, ``reset_ring`` and ``reset_both`` plan some
+       beats, bytes and cut commits for the first edge that can still be driven.
+     - low
+     - None is lost: a copy of the package that reports passed entries found none in the
+       19 runs at 6.4 and 7.27 ns, and a normal row's west halo is moved to the first
+       drivable edge or counted as a miss. The testbenches are locked, so the missing
+       report stays listed (testbench guide, Planned stimulus).
+     - the 19 runs on that copy at both periods, and a shifted copy whose lost beats it
+       reported while the run passed
+   * - T-1
+     - Run ``resets`` pulls the compute reset in a frame. The frame is marked cut and the
+       expected halo queues are emptied, but the bench drove the next cycle before testing
+       the cut, so an outer halo beat of that cycle could be expected that the block in
+       reset never sends.
+     - medium
+     - The bench tests the cut after each wait and before it drives the cycle. The old
+       bench passed ``resets`` at all 17 periods tried, so the case was never seen.
+     - ``resets`` at 6.4 and 7.27 ns on RTL and both netlists, and from 6.0 to 7.5 ns
+   * - T-2
+     - A check that fails every halo beat passed unsent fails frame 6 of ``find``, the
+       extract frames and the silent-halo frames, whose tied, silent or noisy sides never
+       send the drawn beats. Frame 5 is planned right after a wait on ``ring_clk``, which
+       can return between ``clk`` edges.
+     - medium
+     - Only emulated sides of frames that are not cut are held to their due cycles, and
+       the first driven cycle is the current one when its ``clk`` fall is still to come.
+     - ``find``, ``extract`` and ``halo_silent`` pass with the checks silent
+   * - T-3
+     - A fix for the change stage's ten slew pins that costs hold or cells would leave an
+       unmet item with no layout that may be kept.
+     - medium
+     - Every layout item is kept only under the rule of T-4, and three well-founded
+       attempts that fail it close the item with its best figure. No flow or sign-off limit
+       was changed.
+     - attempts tables of run record "Release 1.3.1"
+   * - T-4
+     - Raising the router's and tree stage's margins back starts the change stage at 0 ns
+       but could leave a block within the targets and worse than release 1.3 on every
+       figure.
+     - medium
+     - A layout change is kept only if the final layout is no worse than release 1.3 by
+       more than 10 ps of setup (6.4 and 7.27 ns), hold or skew, 0.5 mW or 100 inserted
+       cells, and the pair's setup and hold on the new views by no more than 10 ps. No
+       stage margin was raised.
+     - attempts tables of run record "Release 1.3.1"
 
 Resolution of R3-1 to R3-6:
 
