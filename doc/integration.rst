@@ -9,8 +9,8 @@ at the south edge. Ports, formats and registers are specified in the interface
 document (murun-SFE interface), and the implementation in the design plan (murun-SFE
 design plan).
 
-Measured figures come from the sign-off of a clean checkout of commit 57f81b6 (run
-record "Release 1.3", r24) at 6.4 ns, unless another run is named.
+Measured figures come from the sign-off of a clean checkout of commit 8955458 (run
+record "Release 1.3.1", r25) at 6.4 ns, unless another run is named.
 
 Outline
 -------
@@ -117,9 +117,9 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r24
+Figure                                       Limit                Measured, r25
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.658 to 2.072 ns, slow
+Insertion delay, clk pin to registers        at most 2.7 ns       1.658 to 2.071 ns, slow
 Skew between the block's registers           at most 0.6 ns       0.310 ns
 Port registers against the mean arrival      300 ps               0.117 ns
 Register clock pin slew, typical             at most 150 ps       64.6 ps
@@ -168,7 +168,7 @@ the pin.
 Clock the chip's registers that drive or take the south streams at about the block's
 mean register arrival, so that they see the budget as it was signed off. The pair
 level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.450 ns at slow (r24). Registers
+views, and its boundary registers see the clock at 2.472 ns at slow (r25). Registers
 clocked at the block's pin instead would be one insertion delay early and would fail
 hold at the fast corner.
 
@@ -194,14 +194,14 @@ Liberty views, which hold the real margins. The pair's layout closed the hop wit
 margins below.
 
 ==============================================  ==================  ==================
-Figure                                          Corner              Measured, r24
+Figure                                          Corner              Measured, r25
 ==============================================  ==================  ==================
 Setup slack of the pair, on the block's views   slow, maximum RC    +0.676 ns
-Hold slack of the pair, on the block's views    fast, minimum RC    +0.115 ns (func),
-                                                                    +0.086 ns (shift)
-Clock skew and port skew of the pair            all                 0.123 ns, 0.080 ns
-Halo hop setup, worst link, views and flat      slow, maximum RC    +3.785, +3.788 ns
-Halo hop hold, worst link, views and flat       fast, minimum RC    +0.359, +0.359 ns
+Hold slack of the pair, on the block's views    fast, minimum RC    +0.113 ns (func),
+                                                                    +0.087 ns (shift)
+Clock skew and port skew of the pair            all                 0.127 ns, 0.085 ns
+Halo hop setup, worst link, views and flat      slow, maximum RC    +3.787, +3.791 ns
+Halo hop hold, worst link, views and flat       fast, minimum RC    +0.360, +0.360 ns
 ==============================================  ==================  ==================
 
 The pair's worst setup path runs from its own ``res_tready`` input of stripe 0 into its
@@ -284,7 +284,7 @@ Chain      Scan in, scan out                    Clock pin   Length (flops)
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +4.406 ns of setup slack (r24). In functional use
+the slow corner with +4.406 ns of setup slack (r25). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
 SRAM test pins
@@ -327,16 +327,16 @@ TopMetal1 straps of its own net by TopVia2 where they cross. Where two TopMetal2
 are wider than 5 um and run side by side for more than 50 um, the kit asks for at
 least 5 um between them. The pair's grid uses 10 um straps at a 60 um pitch with 5 um
 between VDD and VSS, and the project's spacing check found no space under 5 um on it
-(r24).
+(r25).
 
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
 =============================================  ======  ===============
-Figure                                         Limit   Measured, r24
+Figure                                         Limit   Measured, r25
 =============================================  ======  ===============
 Static IR drop inside the block                2.0%    0.058%
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.295%
+Static IR drop of the pair's TopMetal2 grid    1.0%    0.294%
 Power of one block, workload, 156.25 MHz       none    72.5 mW
 =============================================  ======  ===============
 
@@ -354,10 +354,10 @@ every frame, and drew 99.0 mW in an extract frame and 87.7 mW in a find frame at
 =================================  ======================  ==========  ==========
 Window of the workload run         Time (us)               Power       Run
 =================================  ======================  ==========  ==========
-Find frame, middle half            59.9 to 172.2           103.7 mW    r24
-Extract frame, middle half         283.8 to 394.4          64.3 mW     r24
-Whole run                          0 to 682.0              72.4 mW     r24
-Whole run, sign-off                0 to 682.0              72.5 mW     r24
+Find frame, middle half            59.9 to 172.2           103.7 mW    r25
+Extract frame, middle half         283.8 to 394.4          64.3 mW     r25
+Whole run                          0 to 682.0              72.4 mW     r25
+Whole run, sign-off                0 to 682.0              72.5 mW     r25
 =================================  ======================  ==========  ==========
 
 The workload run is the testbench's ``+test=workload +seed=1``. After the ring has
@@ -384,7 +384,7 @@ written since power-up counts no toggles, and neither do the gates behind it, so
 window leaves out what the extractor and the patch buffer draw from their power-up
 values. From random start values, as sign-off simulates, the find window of release 1.1
 read 1.0% more (r19). Sign-off's whole-run figure differs from ``make frame-power``'s by
-0.2% (r24).
+0.2% (r25).
 
 Hand-off views
 --------------
@@ -418,7 +418,7 @@ the chip. Time the shift mode (``scan_en`` and ``test_mode`` high, both clocks a
 25 MHz) on the shift views, which add the clock-to-output arcs of the eight
 ``scan_out`` pins. A shift view is written for the slow and the fast corner only. Every
 boundary arc of the five views lies within 5% or 50 ps, whichever is larger, of the
-routed block's own timing in the view's mode (r13, and again in r24, where the worst
+routed block's own timing in the view's mode (r13, and again in r25, where the worst
 arc differs by 7 ps in both modes). The netlists, the parasitics and the constraints
 time the block on its own, for example in a flat run of the chip. Both netlists hold
 the same instances (fill cells left out) and differ only in their supply connections.
@@ -439,7 +439,7 @@ sign-off's within 1% or 0.01 fF, whichever is larger, at each corner, the 99th
 percentile of the nets over 1 fF and the sum over all nets within 0.5%. On the release
 1.1 layout the difference is 0.00% on the median net, at the 99th percentile and in sum
 at all three corners (the runs record "Pair setup, hand-off parasitics and frame power",
-r19), and the same holds for the 51,183 nets of the release 1.3 layout (r24). To repeat
+r19), and the same holds for the 51,182 nets of the release 1.3.1 layout (r25). To repeat
 the comparison after ``make signoff``, run ``make check-spef``.
 
 Note that the hand-off files of release 1.1 as first built (r15) came from the router's
@@ -472,26 +472,22 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r24
+Figure                            Limit             Measured, r25
 ================================  ================  ===========================
-Setup slack, func, slow, 6.4 ns   at least +0.20    +0.351 ns
-Setup slack, func, slow, 7.27 ns  at least +0.50    +1.221 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.353 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.223 ns
 Hold slack, func, fast            at least +0.05    +0.094 ns
 Setup slack, shift, slow          at least 0        +4.406 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
-Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF OPEN, 26 checks
-                                                    passed, 4 open
+Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
 ================================  ================  ===========================
 
 What is not signed off
 ----------------------
 
-The block's sign-off passes and every own check passes. The pair's sign-off is open
-on one run of its locked testbench, ``+test=find``, which fails at 6.4 ns because the
-testbench never sends an emulated halo that its model expects (run record "Release
-1.3"), and on the coverage, mutant and gate-level items that need every run to pass
-(r24).
+Both sign-off runs pass, also with the release bars, and every own check passes (run
+record "Release 1.3.1", r25).
 
 These are not covered:
 
