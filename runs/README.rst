@@ -250,3 +250,75 @@ of each run is in the file named in the first column.
      -
      - 0
      - 966,026
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_
+     - 8955458
+     - SIGNOFF PASS at both levels with the release bars at 6.4 ns; every own check passing
+     - +0.353
+     - 0
+     - +0.094
+     -
+     - 0
+     - 966,017
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, change stage with sign-off's Liberty
+     - eb7f2be (reverted in de38637)
+     - sign-off slack, clocks, power; pair rebuilt
+     - +0.354
+     - 0
+     - +0.092
+     - -
+     - 0
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, slew and load repair on global routes
+     - flow of ca17e5f with that repair, not committed
+     - global routing, stopped
+     - -
+     - -
+     - -0.088 (global routes)
+     - -
+     - -
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, route stage rounds on changed nets
+     - flow of ca17e5f with that change, not committed
+     - sign-off slack, clocks, power, electrical (fails); pair rebuilt
+     - +0.367
+     - 0
+     - +0.092
+     - -
+     - 0
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, both of the above
+     - flow of ca17e5f with both, not committed
+     - sign-off slack, clocks, power, electrical (fails); pair rebuilt
+     - +0.367
+     - 0
+     - +0.092
+     - -
+     - 0
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, change stage with the LEF's via resistance
+     - flow of ca17e5f with that setting, not committed
+     - sign-off slack; pair rebuilt
+     - +0.355
+     - 0
+     - +0.108
+     - -
+     - 0
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, tree A1, gate delay behind the gate
+     - flow of 30fd901 with that change, not committed
+     - sign-off slack, clocks, power
+     - +0.335
+     - 0
+     - +0.100
+     - -
+     - 0
+     - -
+   * - `Release 1.3.1 <r25_release_1_3_1.rst>`_, tree A5, gate delay behind the gate at its size
+     - flow of 30fd901 with that change, not committed
+     - sign-off slack, clocks, power; pair rebuilt
+     - +0.375
+     - 0
+     - +0.105
+     - -
+     - 0
+     - -
