@@ -12,65 +12,93 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.3 is the 156.25 MHz grade (6.4 ns), on the outline, pins, SRAMs and function of
-release 1.2, and the same layout is the 137.5 MHz part. One `make signoff` on a clean
-checkout passes every step. The block (`sfe`) is SIGNOFF PASS with 29 checks, and it
-meets its setup floor of +0.20 ns at 6.4 ns with +0.351 ns, and +1.221 ns at 7.27 ns. The
-two-instance abutment (`sfe_pair`) is SIGNOFF OPEN: one run of its locked testbench,
-`+test=find`, fails at 6.4 ns because of how the testbench plans a frame (run record
-"Release 1.3"), and the pair's coverage, mutants and gate-level runs, which need every
-run to pass, are open with it. Release 1.3 is therefore not signed off as a whole, and
-`signoff/pending` lists the open items.
+Release 1.3.1 is the 156.25 MHz grade (6.4 ns), on the outline, pins, SRAMs, function and
+constraints of release 1.3, and the same layout is the 137.5 MHz part. The grade is
+signed off as a whole. One `make signoff` on a clean checkout of commit 8955458 passes
+every step, the block (`sfe`) and the two-instance abutment (`sfe_pair`) are both
+SIGNOFF PASS, and both pass again with the release bars (`--release`). The block keeps
++0.353 ns of setup at 6.4 ns against its floor of +0.20 ns, and +1.223 ns at 7.27 ns.
+`signoff/pending` is empty. The open items are listed in run record "Release 1.3.1".
 
 ## Targets and results
 
 Figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean checkout
-of commit 57f81b6 with an empty build folder (runs/r24_release_1_3.rst), unless another
+of commit 8955458 with an empty build folder (runs/r25_release_1_3_1.rst), unless another
 run is named. The 7.27 ns figures time the same final layout with the compute period at
 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.351 ns | +1.221 ns | r24, 57f81b6 |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.094 ns | +0.094 ns | r24, 57f81b6 |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r24, 57f81b6 |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.406 ns | | r24, 57f81b6 |
-| Power on the workload, typical corner | <= 76.5 mW | 72.5 mW | | r24, 57f81b6 |
-| Cells inserted by the layout, fill and antenna diodes aside (own check) | <= 10,000 | 9,367 (664 hold, 0 setup rebuffering, 1,318 fanout, 2,857 slew and load, 2,254 ties, 1,967 clock trees, 296 port buffers, 11 other), 10 synthesized cells removed | | `make count-inserted` in r24, 57f81b6 |
-| Power in a find frame and in an extract frame of the workload (own measurement) | | 103.7 mW, 64.3 mW (72.4 mW over the whole run) | | `make frame-power` on the r24 layout, 57f81b6 |
-| Clock insertion delay | <= 2.7 ns | 1.658 to 2.072 ns at slow, maximum RC | | r24, 57f81b6 |
-| Clock skew | <= 0.6 ns | 0.310 ns (sign-off), 0.413 ns with the SRAM pins (own check) | | r24, 57f81b6 |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.117 ns | | r24, 57f81b6 |
-| Register clock pin slew, typical | <= 150 ps | 64.6 ps | | r24, 57f81b6 |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1084 ns at slow, 0.0695 ns at typical, 0.0463 ns at fast | | r24, 57f81b6 |
-| Static IR drop, block share | <= 2.0% | 0.058% | | r24, 57f81b6 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r24, 57f81b6 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r24, 57f81b6 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r24, 57f81b6 |
-| Size | about 32,000 logic cells, ceiling 64,000 | 39,627 | | r24, 57f81b6 |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r24, 57f81b6 |
-| Coverage | 90% lines and branches | 99.4%, 99.2% | | r24, 57f81b6 |
-| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r24, 57f81b6 |
-| Port registers next to their pins, final layout (own check) | within 30 um | 26.7 um farthest | | `make check-floorplan-final` in r24, 57f81b6 |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +7 ps worst in both modes, all arcs pass | | r24, 57f81b6 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r24, 57f81b6 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 8,940 flops, longest 1,179 | | r24, 57f81b6 |
-| Four-state reset (own check) | no unknown control output | pass | | r24, 57f81b6 |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r24, 57f81b6 |
-| Pair timing on the block views | slack >= 0 | +0.676 ns setup, +0.086 ns hold | | r24, 57f81b6 |
-| Halo hop, flat | slack >= 0 | +3.788 ns setup at slow | | r24, 57f81b6 |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.295% | | r24, 57f81b6 |
-| Pair size | ceiling 2,800 cells | 1,390 | | r24, 57f81b6 |
-| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | 13 of 14 items, run `+test=find` fails at 6.4 ns (open); coverage and mutants not measured by sign-off | | r24, 57f81b6 |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r24, 57f81b6 |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r24, 57f81b6 |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF OPEN, 26 checks passed, 4 open; with `--release`, SIGNOFF FAIL: 27 checks passed, bench, coverage, mutants and gatesim failed on the open run | | r24, 57f81b6 |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.353 ns | +1.223 ns | r25, 8955458 |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.094 ns | +0.094 ns | r25, 8955458 |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r25, 8955458 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.406 ns | | r25, 8955458 |
+| Power on the workload, typical corner | <= 76.5 mW | 72.5 mW | | r25, 8955458 |
+| Cells inserted by the layout, fill and antenna diodes aside (own check) | <= 10,000 | 9,366 (664 hold, 0 setup rebuffering, 1,318 fanout, 2,856 slew and load, 2,254 ties, 1,967 clock trees, 296 port buffers, 11 other), 10 synthesized cells removed | | `make count-inserted` in r25, 8955458 |
+| Power in a find frame and in an extract frame of the workload (own measurement) | | 103.7 mW, 64.3 mW (72.4 mW over the whole run) | | `make frame-power` on the r25 layout, 8955458 |
+| Clock insertion delay | <= 2.7 ns | 1.658 to 2.071 ns at slow, maximum RC | | r25, 8955458 |
+| Clock skew | <= 0.6 ns | 0.310 ns (sign-off), 0.413 ns with the SRAM pins (own check) | | r25, 8955458 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.117 ns | | r25, 8955458 |
+| Register clock pin slew, typical | <= 150 ps | 64.6 ps | | r25, 8955458 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1084 ns at slow, 0.0695 ns at typical, 0.0463 ns at fast | | r25, 8955458 |
+| Static IR drop, block share | <= 2.0% | 0.058% | | r25, 8955458 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r25, 8955458 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r25, 8955458 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r25, 8955458 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 39,627 | | r25, 8955458 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r25, 8955458 |
+| Coverage | 90% lines and branches | 99.4%, 99.2% | | r25, 8955458 |
+| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r25, 8955458 |
+| Port registers next to their pins, final layout (own check) | within 30 um | 26.7 um farthest | | `make check-floorplan-final` in r25, 8955458 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +7 ps worst in both modes, all arcs pass | | r25, 8955458 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r25, 8955458 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 8,940 flops, longest 1,179 | | r25, 8955458 |
+| Four-state reset (own check) | no unknown control output | pass | | r25, 8955458 |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r25, 8955458 |
+| Pair timing on the block views | slack >= 0 | +0.676 ns setup, +0.087 ns hold | | r25, 8955458 |
+| Halo hop, flat | slack >= 0 | +3.791 ns setup at slow | | r25, 8955458 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.294% | | r25, 8955458 |
+| Pair size | ceiling 2,800 cells | 1,390 | | r25, 8955458 |
+| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 98.7% lines, 97.7% branches; mutants 93.3% of all and 95% of control by the pair testbench alone, 30 of 30 and 19 of 20 with the test-pin testbench | | r25, 8955458 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r25, 8955458 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r25, 8955458 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r25, 8955458 |
+
+## Release 1.3.1
+
+Release 1.3.1 is the commit tagged `release-1.3.1`, which carries this README. Its
+figures come from the clean `make signoff` of commit 8955458 and are recorded in
+`runs/signoff.csv` and run record "Release 1.3.1" (r25). The commits after 8955458 add
+the record FIFO's proof, which `make signoff` does not run, and change documents and
+run records. Release 1.3 is commit 30fd901 (tag `release-1.3`) and release 1.2 is
+commit 6ea87c4 (tag `release-1.2`). Each stays buildable from its own commit with its
+README's `make signoff`, since the flow reads only the files of its commit; neither was
+rebuilt for this release. Changes since release 1.3, each with its record:
+
+- Pair testbench: a frame's plan is checked against the first cycle that its loop
+  drives, a first beat or emulated halo beat that passes its cycle unsent fails the run
+  at once, a frame cut by a reset drives nothing after the cut, and the first beat is
+  planned 12 cycles after the first driven cycle. Run `+test=find` passes at 6.4 ns, at
+  7.27 ns and from 6.0 to 7.5 ns (testbench guide, Pair testbench; r25).
+- Pair test-pin testbench: `tb/sfe_pair_test_tb.sv`, an extra testbench of the pair's
+  sign-off, catches three mutants that the pair testbench left alive; the fourth cannot
+  reach an output (testbench guide).
+- Record FIFO proof: `make formal` proves that the FIFO never writes at a count of 255
+  without a read, so block mutant 90 changes no output (`formal/README.rst`).
+- Change stage: its rounds route only the nets that they change and leave the overflow
+  to the detailed router, which ends the stage with no pin over the flow's 0.9 ns slew
+  limit instead of ten (design plan, Change stage).
+- Records only: the change stage's start, the late window gate subtree and the shift
+  setup are traced, and the attempts at the first two are recorded; none kept the
+  pair's timing or the inserted cells of release 1.3 (design plan, Clocks and Margins;
+  r25). `make clock-subtrees` gives each gate's arrival, and `make stage-slack` can
+  split listed endpoints' paths by estimate.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `release-1.3`, which carries this README. Its figures
-come from the clean `make signoff` of commit 57f81b6 and are recorded in
-`runs/signoff.csv`. The commits after 57f81b6 change documents and run records only.
+Release 1.3 is commit 30fd901, tagged `release-1.3`. Its figures come from the clean
+`make signoff` of commit 57f81b6 (run record "Release 1.3", r24). The commits after
+57f81b6 change documents and run records only.
 Release 1.2 is commit 6ea87c4 (tag `release-1.2`), release 1.1 commit e334f20 (tag
 `release-1.1`) and release 1.0 commit 0712838 (tag `release-1.0`). Release 1.2 stays
 buildable from its own commit with its README's `make signoff`, since its flow reads
@@ -157,7 +185,8 @@ which neither the layout nor the sign-off runs read. Changes since release 1.0:
 ## Using the repository
 
 The project needs the installed `signoff` command, the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout,
+`$PDK_ROOT`, OpenROAD, Yosys, Verilator and KLayout, SymbiYosys with z3 and yices for
+the record FIFO's proof, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, which lists their
 versions and which step each runs.
 
@@ -174,7 +203,8 @@ versions and which step each runs.
 | `make power-probes` | the mode change testbench with the enables of the find datapath watched through every extract frame, on `RTL_FILES`; it needs the RTL of the power change, whose peak finder has a clock gate |
 | `make count-inserted` | the cells that the layout inserted, by the repair that made them, and the synthesized cells that it removed, into `build/sfe/reports/inserted.txt`; fails above `INSERTED_MAX` (10,000) |
 | `make power-breakdown` | power of the last block sign-off run by class and by unit |
-| `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins |
+| `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
+| `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
 
