@@ -300,7 +300,7 @@ power-probes:
 	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
 # Prove the record FIFO's count bound and reach a count at a write; the control shows the proof failing without the
-# output's beat accounting, and takes a few minutes
+# output's beat accounting; it ended in five minutes in one run and ran past 56 minutes in another
 FORMAL_BUILD ?= build/formal
 FORMAL_RUN = cd formal && sby -f -j 1 --prefix $(abspath $(FORMAL_BUILD))/record_fifo_count record_fifo_count.sby
 

@@ -113,6 +113,8 @@ with the FIFO, result queue and result output as the block connects them and eve
 input free. A cover reaches a write at a count of 16 in 23 steps. ``make formal-control``,
 which lets a word leave the count whenever a free input says so, fails at step 432 with
 a list word written at a count of 255 (abc pdr, trace replayed in yices, 4 min 41 s).
+A rerun of the control on the merged tree had found no trace after 56 minutes and was
+stopped; the proof and the cover gave the same results there.
 Run ``list_faults`` of the block testbench reaches a count of 250 at a write.
 
 Change stage
@@ -334,6 +336,8 @@ Not run or open
   cycles.
 * The pair test-pin testbench repeats about 120 lines of the pair testbench's pins,
   instances and ring tasks, which the pair testbench, locked again at this content,
-  cannot share.
+  cannot share. The proof's environment (``formal/record_fifo_env.sv``) repeats the
+  block's wiring of the record FIFO, result queue and result output, which the proof
+  must mirror.
 * Still as in release 1.3: no typical shift view, scan capture not timed, no SRAM test
   access from the chip.
