@@ -331,7 +331,8 @@ Not run or open
 * Mutant survivors: block 25 (not visible at the ports), 105 (redundant with the gating)
   and 90 (unreachable by proof); pair 100 (not visible at the ports).
 * ``make formal-control`` replays its counterexample in yices, since z3 took 16 minutes
-  and more.
+  and more. Its rerun on the merged tree found no trace in 56 minutes and was stopped,
+  so its failure was seen only in the recorded run.
 * Equivalence is not a full proof: 191 of 28,691 compare points rest on 20,000 random
   cycles.
 * The pair test-pin testbench repeats about 120 lines of the pair testbench's pins,
