@@ -16,6 +16,7 @@
     "rtl/sfe_response_buffer.sv",
     "rtl/sfe_result_out.sv",
     "rtl/sfe_result_queue.sv",
+    "rtl/sfe_revision.sv",
     "rtl/sfe_ring_node.sv",
     "rtl/sfe_spot_capture.sv",
     "rtl/sfe_sram_1p_256x48.sv",

@@ -103,13 +103,22 @@ module sfe_ring_node (
   logic                         snap_frame_accepted;
   logic                         snap_configured;
 
+  // Revision bits of the ID, from tie cells that metal can rewire
+  logic [7:0] revision;
+
+  sfe_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Read value of an address
   logic [31:0] read_word;
 
   always_comb begin
     read_word = 32'd0;
     case (in_data)
-      REG_ID: read_word = ID_VALUE;
+      REG_ID: read_word = {ID_VALUE[31:8], revision};
       REG_CONTROL: read_word = {29'd0, programmed.has_east, programmed.has_west, programmed.mode};
       REG_STRIPE_WIDTH: read_word = {22'd0, programmed.width};
       REG_FRAME_HEIGHT: read_word = {20'd0, programmed.height};
