@@ -66,7 +66,7 @@ $(BUILD)/synth.v: $(call stage,$(STAMPS)/synth,$(BUILD)/synth.v $(BUILD)/synth_r
 
 # Floorplan, pins, scan flops and power grid
 $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def $(BUILD)/floorplan.odb,\
-	$(BUILD)/synth.v $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl $(addprefix flow/$(DESIGN)/,floorplan.tcl pins.tcl pdn.tcl),$(LAYOUT_SETTINGS))
+	$(BUILD)/synth.v $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/spares.tcl $(addprefix flow/$(DESIGN)/,floorplan.tcl pins.tcl pdn.tcl),$(LAYOUT_SETTINGS))
 	@echo "floorplan: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	@grep -h '^floorplan:\|^pins:\|^scan:' $(BUILD)/floorplan.log
@@ -74,7 +74,7 @@ $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def 
 
 # Global placement, scan chains, timing and a picture
 $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
-	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/lib/spares.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
 	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
@@ -85,7 +85,7 @@ $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/pla
 
 # Clock trees, timing repair against the built trees
 $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
-	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl hold.tcl),$(LAYOUT_SETTINGS))
+	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl spares.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl hold.tcl),$(LAYOUT_SETTINGS))
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log

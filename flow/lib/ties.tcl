@@ -1,10 +1,12 @@
 # Local tie cells for constant nets
 
 # Constant value of each buffer and inverter behind tie cells, found forward from the ties
+# The spare groups and the revision field keep their own ties, so that metal alone can rewire them.
 proc constant_drivers {} {
     set values {}
     set queue {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[kept_constant_cell [$inst getName]]} continue
         switch -glob [[$inst getMaster] getName] {
             sg13g2_tiehi { lappend queue $inst 1 }
             sg13g2_tielo { lappend queue $inst 0 }

@@ -15,6 +15,7 @@ free_scan_enable scan_en
 # Tie cells beside their loads
 # Placement left constant networks of buffers and inverters behind tie cells, some over 1 mm long. The
 # timer gives a constant net no slew, so no repair sees them, while sign-off found 3 ns on one.
+source flow/lib/spares.tcl
 source flow/lib/ties.tcl
 retie_constants 160.0
 detailed_placement

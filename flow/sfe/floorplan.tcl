@@ -133,6 +133,17 @@ source flow/sfe/pins.tcl
 # Swap before the grid, since the swap needs no placement and the grid must see the final cells.
 swap_scan_flops scan_en
 
+# Spare cell groups
+# A metal-only change needs a gate of each kind within 150 um in x plus y of every cell, and a flop within
+# 300 um. The plan samples every row each 10 um and measures from the middle of a group's gates, so it
+# keeps 5 um for the sampling, 12 um for half the gate row and a few um of margin off 150 um, and 25 um off
+# 300 um, as the flops stand on the row above. Groups keep clear of the port registers, within 35 um of
+# every signal pin, and of the read registers, 15 um off each macro's pin side.
+source flow/lib/spares.tcl
+set spare_plan [plan_spare_groups 130.0 275.0 2.0 15.0 [expr {$port_register_reach + 5.0}]]
+insert_spare_groups $spare_plan clk scan_en [compute_reset_net *u_reset_sync.stage2*]
+keep_revision_ties
+
 # Power grid
 source flow/sfe/pdn.tcl
 

@@ -61,6 +61,10 @@ foreach slot $port_slots {
     }
 }
 
+# Put the revision ties beside the read logic of the ID, for the legalizer to fix them there
+source flow/lib/spares.tcl
+set revision [place_revision_ties]
+
 # Repair slew, load and fan-out, which also builds the scan enable tree, then setup on failing paths alone,
 # and legalize around the port and read registers, which stay where they were fixed
 # Legalizing them with the rest moved one port register 17 um from its slot, 37.7 um from its pin.
@@ -74,6 +78,9 @@ foreach register $held {
 detailed_placement
 foreach register $held {
     $register setPlacementStatus PLACED
+}
+foreach tie $revision {
+    $tie setPlacementStatus LOCKED
 }
 
 # Join the supplies of the cells added since the floorplan
