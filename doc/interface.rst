@@ -557,7 +557,8 @@ Read-only registers:
 =======  =================  =========================================================
 Address  Name               Fields
 =======  =================  =========================================================
-0x00     ID                 0x5FE00001
+0x00     ID                 0x5FE00001: bits 31:8 the design (0x5FE000), bits 7:0 the
+                            revision (0x01)
 0x10     COMMIT_STATUS      bits 1:0 state of the last accepted commit (0 none,
                             1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
                             number, bit 16 the last commit or cancel was refused

@@ -108,7 +108,7 @@ proc spare_widths {} {
     return [list [expr {double($gates) / $dbu}] [expr {double($flops) / $dbu}]]
 }
 
-# Anchors where a group of two rows fits: every 10 um on every row that has a row above it, and at the east
+# Anchors where a group of two rows fits: every 10 um or so, in whole sites, on every row that has a row above it, and at the east
 # end of each, inside the edge margin and clear of the keep-outs
 proc spare_anchors {rows margin keepouts width} {
     set block [ord::get_db_block]
@@ -120,6 +120,7 @@ proc spare_anchors {rows margin keepouts width} {
     set top [expr {double([$core yMax]) / $dbu - $margin}]
     set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
     set site [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+    set step [expr {ceil(10.0 / $site) * $site}]
     set anchors {}
     foreach row $rows {
         lassign $row row_x0 row_x1 y
@@ -129,7 +130,7 @@ proc spare_anchors {rows margin keepouts width} {
         set end [expr {min($row_x1, $right) - 1.0 - $width}]
         set end [expr {$row_x0 + floor(($end - $row_x0) / $site) * $site}]
         set xs {}
-        for {set x $start} {$x < $end} {set x [expr {$x + 10.0 * $site / 0.48}]} {
+        for {set x $start} {$x < $end} {set x [expr {$x + $step}]} {
             lappend xs $x
         }
         lappend xs $end
@@ -251,13 +252,48 @@ proc spare_lattice_groups {anchors samples reach half offset_x offset_y} {
         lappend centers [list [expr {[lindex $best 0] + $half}] [lindex $best 1]]
         set uncovered [spare_uncovered $uncovered $centers $reach]
     }
-    puts "spares: lattice at ([format %.0f $offset_x], [format %.0f $offset_y]) um, $lattice points, [llength $groups] groups"
+    puts "spares: lattice at ([format %.0f $offset_x], [format %.0f $offset_y]) um, $lattice points, [llength $groups] groups before dropping those that others cover"
     return $groups
 }
 
+# Drop each group whose samples the others reach, those that reach the fewest first
+proc spare_prune {groups samples reach half} {
+    set reached [lmap group $groups { spare_reached [list [expr {[lindex $group 0] + $half}] [lindex $group 1]] $samples $reach }]
+    set counts [lrepeat [llength $samples] 0]
+    set order {}
+    set index 0
+    foreach samples_reached $reached {
+        foreach sample $samples_reached {
+            lset counts $sample [expr {[lindex $counts $sample] + 1}]
+        }
+        lappend order [list $index [llength $samples_reached]]
+        incr index
+    }
+    set kept [lrepeat [llength $groups] 1]
+    foreach entry [lsort -integer -index 1 $order] {
+        set index [lindex $entry 0]
+        set needed 0
+        foreach sample [lindex $reached $index] {
+            if {[lindex $counts $sample] < 2} {
+                set needed 1
+                break
+            }
+        }
+        if {!$needed} {
+            lset kept $index 0
+            foreach sample [lindex $reached $index] {
+                lset counts $sample [expr {[lindex $counts $sample] - 1}]
+            }
+        }
+    }
+    return [lmap group $groups keep $kept { if {$keep} { set group } else continue }]
+}
+
 # Plan the gate groups and pick those that also hold flops
-# The lattice is tried at 32 offsets over its period, and the one that needs the fewest groups is kept.
-# Flops go to the fewest groups that bring every sample within the flop reach, chosen greedily.
+# The lattice is tried at 32 offsets over its period, and the one that needs the fewest groups once those
+# that others cover are dropped is kept.
+# Flops go to the fewest groups that bring every sample within the flop reach, chosen greedily, less
+# those that the others cover.
 proc plan_spare_groups {gate_reach flop_reach margin clearance port_reach} {
     set rows [spare_rows]
     set keepouts [spare_keepouts $clearance $port_reach]
@@ -273,41 +309,14 @@ proc plan_spare_groups {gate_reach flop_reach margin clearance port_reach} {
         foreach offset_y {0.0 0.25 0.5 0.75} {
             set trial [spare_lattice_groups $anchors $samples $gate_reach $half \
                 [expr {$offset_x * $gate_reach}] [expr {$offset_y * $gate_reach}]]
+            set trial [spare_prune $trial $samples $gate_reach $half]
             if {![llength $groups] || [llength $trial] < [llength $groups]} {
                 set groups $trial
             }
         }
     }
     set centers [lmap group $groups { list [expr {[lindex $group 0] + $half}] [lindex $group 1] }]
-
-    # Drop each group whose samples the others reach, those that reach the fewest alone first
-    set reached [lmap center $centers { spare_reached $center $samples $gate_reach }]
-    set order {}
-    for {set index 0} {$index < [llength $centers]} {incr index} {
-        lappend order [list $index [llength [lindex $reached $index]]]
-    }
-    set kept [lmap center $centers { expr 1 }]
-    foreach entry [lsort -integer -index 1 $order] {
-        set index [lindex $entry 0]
-        lset kept $index 0
-        set others {}
-        for {set other 0} {$other < [llength $centers]} {incr other} {
-            if {[lindex $kept $other]} {
-                lappend others [lindex $centers $other]
-            }
-        }
-        set needed 0
-        foreach sample [lindex $reached $index] {
-            if {[lindex [spare_nearest [lindex $samples $sample] $others] 1] > $gate_reach} {
-                set needed 1
-                break
-            }
-        }
-        lset kept $index $needed
-    }
-    set groups [lmap group $groups keep $kept { if {$keep} { set group } else continue }]
-    set centers [lmap group $groups { list [expr {[lindex $group 0] + $half}] [lindex $group 1] }]
-    puts "spares: [llength $groups] groups once those that others cover are dropped"
+    puts "spares: [llength $groups] groups at the best offset"
 
     # Groups that hold flops, greedily
     set reach_sets [lmap center $centers { spare_reached $center $samples $flop_reach }]
@@ -341,6 +350,9 @@ proc plan_spare_groups {gate_reach flop_reach margin clearance port_reach} {
             dict unset left_over $index
         }
     }
+
+    set flop_anchors [spare_prune [lmap group $flop_groups { lindex $groups $group }] $samples $flop_reach $half]
+    set flop_groups [lmap anchor $flop_anchors { lsearch -exact $groups $anchor }]
 
     # Farthest sample from the nearest group and from the nearest flop group
     set gate_far 0.0
