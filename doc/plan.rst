@@ -450,6 +450,94 @@ tried and left Metal1 rails without a via to TopMetal1, so Metal5 is used over t
 SRAMs only. TopMetal2 is left to the chip's grid. Of the 3% IR-drop budget
 per rail, 2.0% is the block's and 1.0% the TopMetal2 grid's.
 
+Spare cells and revision field
+------------------------------
+
+Once the array's base masks are made, a functional change must be made in metal and
+vias alone. The block therefore carries spare cells over its rows and a revision field
+in the ID register that metal can rewire, so that a small change and its new revision
+number need new metal masks only.
+
+Revision field. ID bits 7:0 are the revision. The ring node reads them from
+``sfe_revision``, a wrapper of 16 tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo`` for
+every bit, kept through synthesis by their ``keep`` attribute. One tie of each bit drives
+the read logic and the other stands beside it with its output open, so that a bit is
+changed by moving its wire from one tie to the other. Before release 1.4 the ID was a
+constant that synthesis folded into the read logic, and a new revision would have needed
+new base masks. The placement stage sets each bit's pair beside the gate that reads the
+bit and fixes it once legalized.
+
+Where the set enters. The groups enter the netlist in the floorplan stage, after the
+macros, keep-outs, pins and the scan swap, and before the power grid. The number of
+groups and their places follow from the rows that the macros, halos and port register
+columns leave, which are known only there, and the flops then join the scan chains that
+placement stitches by location, with the same cell as every other register. Spare cells
+in the RTL would be simulated, covered and mutated like logic, and the spare flop that an
+ECO takes would keep a register name of the old RTL, so that the ECO's resynthesized RTL
+could not pair with it. Outside the RTL, with ``scan_en`` held at 0, the spare flops
+drive nothing that functional mode sees, and sign-off's equivalence and RTL checks
+compare only the design's logic.
+
+Content. A group holds the cell types that a small change needs, taken from the most
+used in the synthesized netlist (``make synth``, release 1.4 RTL):
+
+===============  ========================  ===============================================
+Role             Cell                      Reason
+===============  ========================  ===============================================
+inv              ``sg13g2_inv_1``          most used gate, 4,287 instances
+nand             ``sg13g2_nand2_1``        3,264 instances
+nor              ``sg13g2_nor2_1``         2,327 instances
+aoi              ``sg13g2_a21oi_1``        an AND-OR-invert, 1,837 instances
+xnor             ``sg13g2_xnor2_1``        the more used of XOR and XNOR, 2,247 instances
+mux              ``sg13g2_mux2_1``         a 2:1 select in one cell
+buf              ``sg13g2_buf_4``          drives a long or loaded net
+tie0, tie1       ``sg13g2_tielo``          hold every input low, 8 loads at most each
+flop0, flop1     ``sg13g2_sdfrbpq_1``      the chains' scan flop, asynchronous reset
+===============  ========================  ===============================================
+
+The seven gates have 14 inputs and the two flops two data pins, so two tie cells hold
+them within the Liberty fanout limit of 8. The outputs are left open. Gates, ties and
+tie nets are marked ``dont_touch``, so that no repair buffers or resizes them. The flops
+are not, because the tree builder stops at a kept sink. Each flop takes ``clk`` at the
+port's net, so that the tree gives it an ungated leaf, the compute reset after the
+synchronizer, and ``scan_en``, and placement stitches it into a chain of ``clk``. A flop
+that an ECO takes is then clocked, reset and on its chain, and the tree's sinks do not
+change. The clock stage's re-tie of constant networks passes over the spare cells and
+the revision wrapper, found by their names, so that they keep their own ties.
+
+Groups and grid. A gate of each type must be within 150 um, in x plus y, of every
+standard cell, and a flop within 300 um. The area within a reach r in x plus y is a
+square turned by 45 degrees of area 2r\ :sup:`2`, and such squares centred on a lattice
+of pitch r, with x + y on even multiples, tile the plane. The groups' gates span 24 um
+of one row. Measured from the middle of the gates, with the rows sampled every 10 um, the
+plan keeps 5 um for the sampling, 12 um for half the gate row and 3 um of margin, and
+reaches 130 um. About 1.69 mm2 of rows remain outside the macros and halos, which needs
+at least 1.69 / (2 x 0.130\ :sup:`2`) = 50 groups on open rows. The holes of the SRAM
+rows, the 38 um channel between them and the strip under the record FIFO raise that.
+The floorplan script puts the lattice at 32 offsets over its period, moves each point
+that falls on a macro or keep-out to the nearest free place, gives each row sample still
+out of reach a group where it reaches most of the others, and drops every group whose
+samples others reach. The offset with the fewest groups is kept. Flops go to groups
+chosen greedily within 275 um (300 um less 25 um for the flop row above the gates), and
+again those that others cover are dropped. Groups stay 35 um from every signal pin,
+clear of the port registers, and 15 um from each macro's pin side, clear of the read
+registers.
+
+==========================================  =================================
+Figure (floorplan stage, release 1.4)       Value
+==========================================  =================================
+Groups                                      104, 33 of them with flops
+Cells                                       104 x 9 + 33 x 2 = 1,002
+Farthest row sample from a group's gates    129.9 um (limit 130 um)
+Farthest row sample from a flop group       264.1 um (limit 275 um)
+==========================================  =================================
+
+The spare check (``make check-spares``) holds the final layout to the plan: every group
+in place and fixed, its inputs on its ties, its flops on ungated ``clk`` leaves, on the
+compute reset and on chains, the distance rule measured from every cell to each spare
+type, and the set's share of the layout's cells, at most 2%. Its figures are in the run
+record of release 1.4.
+
 Clocks
 ------
 
