@@ -160,6 +160,27 @@ check-floorplan-final:
 	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_final.txt | grep '^check:'
 	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan_final.txt
 
+# Spare set of a layout with a netlist (SPARES_STAGE, final or place) against the floorplan's plan, in make
+# signoff, and the same check on copies with a group moved, a group removed and a flop off its chain
+SPARES_STAGE ?= final
+SPARE_GATE_REACH ?= 150
+SPARE_FLOP_REACH ?= 300
+SPARE_SHARE_MAX ?= 2
+SPARE_RULES = --gate-reach $(SPARE_GATE_REACH) --flop-reach $(SPARE_FLOP_REACH) --max-share $(SPARE_SHARE_MAX)
+SPARE_LAYOUT = $(BUILD)/floorplan.def $(BUILD)/$(SPARES_STAGE).def $(BUILD)/$(SPARES_STAGE).v
+
+.PHONY: check-spares check-spares-faults
+check-spares: $(BUILD)/$(SPARES_STAGE).def
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/check_spares.py $(SPARE_LAYOUT) $(SPARE_RULES) 2>&1 | tee $(BUILD)/reports/check_spares_$(SPARES_STAGE).txt
+	@grep -q '^spares: PASS' $(BUILD)/reports/check_spares_$(SPARES_STAGE).txt
+
+check-spares-faults: $(BUILD)/$(SPARES_STAGE).def
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/check_spares_faults.py $(SPARE_LAYOUT) --out $(BUILD)/spare_faults $(SPARE_RULES) 2>&1 \
+		| tee $(BUILD)/reports/check_spares_faults.txt
+	@grep -q '^faults: PASS' $(BUILD)/reports/check_spares_faults.txt
+
 # Constraints and exceptions on the placed design
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
@@ -483,7 +504,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block check-floorplan-final scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
+SIGNOFF_STEPS := signoff-block check-floorplan-final check-spares scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
