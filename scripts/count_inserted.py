@@ -37,6 +37,23 @@ SET_ASIDE = [
 ]
 TIES = {"sg13g2_tiehi", "sg13g2_tielo"}
 
+# Spare set of the floorplan, which the bar on inserted cells leaves aside, by role
+SPARE = re.compile(r"^spare_\d+_(\w+)$")
+SPARE_ROLES = {
+    "tie0": ("ties", "sg13g2_tielo"),
+    "tie1": ("ties", "sg13g2_tielo"),
+    "inv": ("gates", "sg13g2_inv_1"),
+    "nand": ("gates", "sg13g2_nand2_1"),
+    "nor": ("gates", "sg13g2_nor2_1"),
+    "aoi": ("gates", "sg13g2_a21oi_1"),
+    "xnor": ("gates", "sg13g2_xnor2_1"),
+    "mux": ("gates", "sg13g2_mux2_1"),
+    "buf": ("gates", "sg13g2_buf_4"),
+    "flop0": ("flops", "sg13g2_sdfrbpq_1"),
+    "flop1": ("flops", "sg13g2_sdfrbpq_1"),
+}
+SPARE_KINDS = ["gates", "flops", "ties"]
+
 
 class NetlistError(Exception):
     pass
@@ -126,6 +143,18 @@ def instances(path):
     return cells
 
 
+def spare_kind(name, master):
+    match = SPARE.match(name)
+    if not match:
+        return None
+    if match.group(1) not in SPARE_ROLES:
+        raise NetlistError(f"{name} is named as a spare cell of no known role")
+    kind, wanted = SPARE_ROLES[match.group(1)]
+    if master != wanted:
+        raise NetlistError(f"{name} is named as a spare cell but is a {master}, not {wanted}")
+    return kind
+
+
 def classify(name, master, synthesized):
     for label, pattern, masters in SET_ASIDE:
         if pattern.match(name):
@@ -158,9 +187,14 @@ def main():
         print(f"count: reading {arguments.final}", flush=True)
         final = instances(arguments.final)
         counts = defaultdict(Counter)
+        spares = defaultdict(Counter)
         unclassified = []
         for name, master in final.items():
             if name in synthesized:
+                continue
+            kind = spare_kind(name, master)
+            if kind:
+                spares[kind][master] += 1
                 continue
             label = classify(name, master, synthesized)
             if label is None:
@@ -189,10 +223,16 @@ def main():
     print(f"{'resized':<20} {resized:>7}")
     for label, _, _ in SET_ASIDE:
         print(f"{label + ' (aside)':<20} {sum(counts[label].values()):>7}")
+    spare_total = sum(sum(spares[kind].values()) for kind in SPARE_KINDS)
+    print(f"{'spare set (aside)':<20} {spare_total:>7} ("
+          + ", ".join(f"{sum(spares[kind].values())} {kind}" for kind in SPARE_KINDS) + ")")
     if arguments.masters:
         for label in ORDER + [label for label, _, _ in SET_ASIDE]:
             for master, count in counts[label].most_common():
                 print(f"  {label}: {master} {count}")
+        for kind in SPARE_KINDS:
+            for master, count in spares[kind].most_common():
+                print(f"  spare {kind}: {master} {count}")
         for master, count in removed.most_common():
             print(f"  removed: {master} {count}")
     if arguments.max_inserted is not None and inserted > arguments.max_inserted:
