@@ -198,10 +198,12 @@ versions and which step each runs.
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
 | `make eco-pair`, `make final-pair`, `make gds-pair` | the pair's layout on the block's views, with its ECO stage |
 | `make check-floorplan`, `make check-floorplan-final`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
+| `make check-spares` | the final layout's spare set against the floorplan's plan: every spare cell where the plan put it and fixed, its inputs on its own group's tie cells, the spare flops' clock, compute reset and scan enable through buffers alone and each flop on a scan chain, every other cell within 150 um in x plus y of a spare gate of each kind and 300 um of a spare flop, the set at most 2% of the cells (fill, decap and antenna diodes aside), and the 16 revision tie cells fixed with the ID's value read; `SPARES_STAGE=place` checks the placed layout |
+| `make check-spares-faults` | the spare check on copies of the final layout with a group moved, a group removed and a spare flop taken off its chain, into `build/sfe/spare_faults/`; passes when the check fails on each |
 | `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
 | `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
 | `make power-probes` | the mode change testbench with the enables of the find datapath watched through every extract frame, on `RTL_FILES`; it needs the RTL of the power change, whose peak finder has a clock gate |
-| `make count-inserted` | the cells that the layout inserted, by the repair that made them, and the synthesized cells that it removed, into `build/sfe/reports/inserted.txt`; fails above `INSERTED_MAX` (10,000) |
+| `make count-inserted` | the cells that the layout inserted, by the repair that made them, and the synthesized cells that it removed, into `build/sfe/reports/inserted.txt`; fails above `INSERTED_MAX` (10,000). The spare set is counted on a line of its own, outside that bar |
 | `make power-breakdown` | power of the last block sign-off run by class and by unit |
 | `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
 | `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
