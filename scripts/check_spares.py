@@ -84,7 +84,7 @@ def read_lef(path, macros):
 
 
 def default_lefs():
-    if "PDK_ROOT" not in os.environ:
+    if not os.environ.get("PDK_ROOT"):
         raise CheckError("PDK_ROOT is not set, and no --lef was given")
     return [os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef")]
 
@@ -355,6 +355,10 @@ class Results:
         self.failures.append(text)
 
 
+def faults_text(faults):
+    return f"; {len(faults)} fault{'s' if len(faults) > 1 else ''}: {first(faults)}" if faults else ""
+
+
 def first(items, count=3):
     items = sorted(items)
     more = f" and {len(items) - count} more" if len(items) > count else ""
@@ -437,7 +441,7 @@ def check_ties(layout, groups, present, results):
                     if net and layout.loads[net]:
                         faults.append(f"{cell}/{pin} drives {len(layout.loads[net])} pins, not open")
     results.check(not faults, f"{tied} spare inputs on their own group's ties, gate outputs open"
-                  + (f"; {len(faults)} faults: {first(faults)}" if faults else ""))
+                  + faults_text(faults))
 
 
 # The compute reset: the net after the synchronizer's last stage that reaches reset pins through buffers
@@ -475,16 +479,19 @@ def check_flops(layout, groups, present, chains, results):
             net, buffers, problem = layout.source(layout.netlist.pins[flop].get(pin, ""))
             if problem is None and net != root:
                 driver = layout.drivers[net][0][0]
-                master = layout.netlist.masters.get(driver, "port")
-                kind = "a clock gate" if CLOCK_GATE.match(master) else master
-                problem = f"reaches {net}, driven by {driver} ({kind})"
+                if driver == "port":
+                    problem = f"reaches the port {net}"
+                else:
+                    master = layout.netlist.masters[driver]
+                    kind = "a clock gate" if CLOCK_GATE.match(master) else master
+                    problem = f"reaches {net}, driven by {driver} ({kind})"
             if problem:
                 faults.append(f"{flop}/{pin} {problem}")
             else:
                 depths.append(buffers)
         span = f"{min(depths)} to {max(depths)}" if depths else "no"
         results.check(not faults, f"{label} {root} reaches {len(depths)} of {len(flops)} spare flops' {pin} "
-                      f"through {span} buffers" + (f"; {len(faults)} faults: {first(faults)}" if faults else ""))
+                      f"through {span} buffers" + faults_text(faults))
 
     # Trace the chains
     owner = {}
@@ -603,16 +610,19 @@ def check_revision(layout, package, results):
             if used:
                 readers = [cell for cell, _pin in loads if not cell.startswith("spare_")
                            and layout.netlist.masters[cell] not in REVISION_MASTERS.values()]
-                if not readers or len(readers) != len(loads) or len(layout.drivers[net]) != 1:
-                    faults.append(f"{name} drives {len(readers)} read gates of {len(loads)} pins "
-                                  f"and its net {len(layout.drivers[net]) if net else 0} drivers")
+                if not loads:
+                    faults.append(f"{name} reads {'1' if side == 'high' else '0'} for bit {bit} but drives nothing")
+                elif len(readers) != len(loads):
+                    faults.append(f"{name} drives {len(loads) - len(readers)} pins outside the read logic")
+                elif len(layout.drivers[net]) != 1:
+                    faults.append(f"{name} shares its net with {len(layout.drivers[net]) - 1} other drivers")
             elif loads:
                 faults.append(f"{name} is not the revision's but drives {len(loads)} pins")
     extra = len(ties) - 16
     if extra > 0:
         faults.append(f"{extra} revision ties over 16")
     results.check(not faults, f"revision 0x{value:02X}: {len(ties)} ties FIXED, the value's tie of each bit read, "
-                  "the other open" + (f"; {len(faults)} faults: {first(faults)}" if faults else ""))
+                  "the other open" + faults_text(faults))
 
 
 def main():
