@@ -568,7 +568,7 @@ def check_reach(layout, groups, present, gate_reach, flop_reach, max_share, resu
             if distance > worst[0]:
                 worst = (distance, name, spare)
         results.check(not over, f"{role}: farthest cell {worst[1]} {worst[0]:.1f} um from {worst[2]}, "
-                      f"limit {reach:.0f} um" + (f", {over} cells beyond" if over else ""))
+                      f"limit {reach:.0f} um" + (f", {over} cell{'s' if over > 1 else ''} beyond" if over else ""))
 
     spares = len(present)
     share = 100.0 * spares / counted
