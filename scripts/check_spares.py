@@ -29,7 +29,8 @@ TIE_LOADS_MAX = 8
 ASIDE_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 ASIDE_MASTERS = re.compile(r"^sg13g2_(fill|decap)_\d+$|^sg13g2_antennanp$|tap", re.IGNORECASE)
 
-BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+CLOCK_BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 REVISION_TIE = re.compile(r"^u_ring_node\.u_revision\.g_bit\[(\d+)\]\.u_(high|low)$")
 REVISION_MASTERS = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
@@ -243,7 +244,8 @@ class Layout:
             if not net.endswith("}"):
                 raise CheckError(f"{cell} ({master}) pin {pin}: cannot read {net[:40]}")
             bits = [bit.strip().lstrip("\\") for bit in net[1:-1].split(",")]
-            width = sum(1 for name in self.macros[master]["pins"] if re.fullmatch(re.escape(pin) + r"\[\d+\]", name))
+            bit_pin = re.compile(re.escape(pin) + r"\[\d+\]")
+            width = sum(1 for name in self.macros[master]["pins"] if bit_pin.fullmatch(name))
             if width != len(bits):
                 raise CheckError(f"{cell} ({master}) pin {pin} has {len(bits)} bits, its view {width}")
             for index, bit in enumerate(bits):
@@ -259,18 +261,18 @@ class Layout:
         master = self.macros[self.netlist.masters[cell]]
         return sorted(pin for pin, view in master["pins"].items() if view["direction"] == "OUTPUT")
 
-    def is_buffer(self, cell):
-        return self.netlist.masters[cell] == "assign" or bool(BUFFER.match(self.netlist.masters[cell]))
+    def is_buffer(self, cell, pattern=BUFFER):
+        return self.netlist.masters[cell] == "assign" or bool(pattern.match(self.netlist.masters[cell]))
 
     # Follow a net back through buffers: the first net whose driver is no buffer, the buffers passed, or a fault
-    def source(self, net):
+    def source(self, net, pattern=BUFFER):
         buffers = 0
         for _ in range(256):
             drivers = self.drivers.get(net, [])
             if len(drivers) != 1:
                 return net, buffers, f"net {net} has {len(drivers)} drivers"
             cell, _pin = drivers[0]
-            if cell == "port" or not self.is_buffer(cell):
+            if cell == "port" or not self.is_buffer(cell, pattern):
                 return net, buffers, None
             net = self.netlist.pins[cell].get("A", "")
             buffers += 1
@@ -471,12 +473,14 @@ def check_flops(layout, groups, present, chains, results):
                    if role in FLOP_ROLES and cell in present)
     reset = compute_reset_net(layout)
     report(f"compute reset net {reset}")
-    wanted = {"CLK": ("clk", "clock"), "RESET_B": (reset, "compute reset"), "SCE": ("scan_en", "scan enable")}
-    for pin, (root, label) in wanted.items():
+    # The clock passes clock tree buffers alone, the others may pass delay cells of the hold repair too
+    wanted = {"CLK": ("clk", "clock", CLOCK_BUFFER), "RESET_B": (reset, "compute reset", BUFFER),
+              "SCE": ("scan_en", "scan enable", BUFFER)}
+    for pin, (root, label, pattern) in wanted.items():
         faults = []
         depths = []
         for flop in flops:
-            net, buffers, problem = layout.source(layout.netlist.pins[flop].get(pin, ""))
+            net, buffers, problem = layout.source(layout.netlist.pins[flop].get(pin, ""), pattern)
             if problem is None and net != root:
                 driver = layout.drivers[net][0][0]
                 if driver == "port":
