@@ -31,6 +31,17 @@ def plan_groups(path):
     return groups
 
 
+def def_units(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return int(words[3])
+            if words[:1] == ["COMPONENTS"]:
+                break
+    raise PlantError(f"no UNITS DISTANCE MICRONS in {path}")
+
+
 # Copy a DEF with the cells of a group moved in x, or left out
 def write_def(source, target, group, shift=None):
     prefix = f"spare_{group}_"
@@ -133,14 +144,16 @@ def main():
         with open(arguments.netlist) as handle:
             netlist = handle.read()
 
-        moved, removed, flop = flop_groups[0], next(group for group in numbers if group != flop_groups[0]), \
-            f"spare_{flop_groups[-1]}_flop0"
+        moved = flop_groups[0]
+        removed = next(group for group in numbers if group != moved)
+        flop = f"spare_{flop_groups[-1]}_flop0"
         faults = []
 
         # Move a group by 21 sites
         folder = os.path.join(arguments.out, "moved")
         os.makedirs(folder, exist_ok=True)
-        count = write_def(arguments.layout, os.path.join(folder, "layout.def"), moved, shift=10080)
+        shift = round(10.08 * def_units(arguments.layout))
+        count = write_def(arguments.layout, os.path.join(folder, "layout.def"), moved, shift=shift)
         faults.append((f"spare_{moved} moved 10.08 um east ({count} cells)", folder, arguments.netlist,
                        f"differ, spare_{moved}_"))
 
