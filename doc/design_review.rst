@@ -12,7 +12,9 @@ power change after release 1.1 added P-1 to P-4. The review of the 156.25 MHz gr
 (release 1.3) added two cases, listed here as 1.3 S-1 and 1.3 S-2 to keep them apart
 from the specification's, and the reading of the release 1.2 layout at 6.4 ns added
 G-1 to G-5. The reading of release 1.3 added H-1 to H-8, and the review of the pair
-testbench's new frame planning added T-1 to T-4. Each row gives the
+testbench's new frame planning added T-1 to T-4. The reading of the plan for spare cells
+and a metal-only ECO (releases 1.4 and 1.4.1) added E-1 to E-5, and the reasons for
+that work are E-6 to E-8. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -441,6 +443,76 @@ testbench's runs (``test=...``) and of the flow.
        cells, and the pair's setup and hold on the new views by no more than 10 ps. No
        stage margin was raised.
      - attempts tables of run record "Release 1.3.1"
+   * - E-1
+     - The clock stage's re-tie follows every tie cell through buffers and inverters,
+       re-ties each constant pin to new local ties and deletes the original drivers. Spare
+       groups and revision constants entered before it would lose their inverters,
+       buffers and ties, the revision bits would share ties with unrelated pins, and the
+       spare ties would count against the 10,000-cell bar.
+     - high
+     - The re-tie passes over the spare cells and the revision wrapper, found by name.
+       Spare gates, ties and tie nets and the revision ties are ``dont_touch``, and the
+       spare set is counted on a line of its own, outside the bar.
+     - ``make check-spares`` (every spare input on its own group's ties, 16 revision
+       ties), ``make count-inserted``, run record "Release 1.4"
+   * - E-2
+     - The pair package fixes ``ID_WORD = 32'h5FE0_0001``, and run ``list_faults`` and
+       the package's trailer check expect bit 29 at 0 in every extract trailer. With the
+       release 1.4.1 change the pair's bench fails on the patched block, and a ``lock``
+       check inside a patched copy fails too.
+     - high
+     - The ECO's patch changes the copies of every bench that sees the ID or an extract
+       trailer, the pair's included, and its configurations run from the project's root
+       and name the copy's files.
+     - release 1.4.1 (not yet built)
+   * - E-3
+     - About 1.69 mm2 of rows remain outside the SRAMs and halos. Covering them at
+       150 um in x plus y takes about 88 groups on a square grid, and at 11 cells a group
+       that is more than 2% of the logic cells.
+     - high
+     - The bound is taken of the final layout's cells. Gates stand in every group and
+       flops in some, and the groups are placed by a lattice and a covering search
+       (plan, Spare cells and revision field).
+     - ``make check-spares``: 104 groups, 33 with flops, 1,002 cells, 1.94% of 51,709;
+       farthest cell 141.7 um from a spare buffer and 260.3 um from a spare flop
+   * - E-4
+     - A flag for the 1.4.1 trailer bit set at the output handshake gives bit 29 at 0
+       when the trailer is popped while a passed result still waits with ``res_tready``
+       low, and a flag set at the push needs one per queued trailer.
+     - high
+     - One flip-flop, set on a popped status that is not measured, cleared on a popped
+       trailer, bit 29 formed from it when the trailer is popped.
+     - release 1.4.1 (not yet built)
+   * - E-5
+     - No cut extract frame in the block's runs follows a result that is not measured,
+       so a flag without its reset passes every run.
+     - medium
+     - A run that cuts an extract frame by a compute reset after such a result and
+       checks that the next trailer reads bit 29 at 0.
+     - release 1.4.1 (not yet built)
+   * - E-6
+     - The ID register's value was a constant folded into the ring node's read logic,
+       so a new revision number needed new base masks.
+     - high
+     - ID bits 7:0 come from ``sfe_revision``, a tie cell of each value for every bit,
+       kept through synthesis and layout and fixed beside the read logic (an RTL change
+       after the freeze, for this finding).
+     - ``make check-spares`` (16 ties fixed, the value's tie of each bit read), bench
+       runs ``ring`` and ``resets`` reading 0x5FE00001
+   * - E-7
+     - The base layers carried no spare cells, so any functional change after the base
+       masks needed new base masks.
+     - high
+     - 104 spare groups over the rows, fixed at the floorplan, kept from repairs, their
+       flops clocked, reset and on chains.
+     - ``make check-spares`` and its fault test (a group moved, a group removed, a flop
+       off its chain)
+   * - E-8
+     - The pair testbench's runs at 7.27 ns were started by hand.
+     - low
+     - ``make bench-7p27`` runs the block's and the pair's testbenches at 7.27 ns on the
+       RTL and both netlists.
+     - run record "Release 1.4"
 
 Resolution of R3-1 to R3-6:
 
