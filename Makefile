@@ -514,6 +514,19 @@ GRADE_PERIOD ?= 7.27
 slack-grade:
 	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/$(DESIGN).toml --only slack --out build/signoff/$(DESIGN)_$(subst .,p,$(GRADE_PERIOD))
 
+# Every bench run of the block and the pair at the same period, on the RTL and on the synthesized and final
+# netlists. A pair netlist runs with the block's netlist of the same stage in both stripes. A case names a
+# design and a level, and a netlist level its netlists (DESIGN:LEVEL:NETLIST,...). A run that takes longer than
+# GRADE_BENCH_TIMEOUT seconds fails.
+GRADE_TAG := $(subst .,p,$(GRADE_PERIOD))
+GRADE_BENCH_OUT ?= build/signoff/bench_$(GRADE_TAG)
+GRADE_BENCH_TIMEOUT ?= 600
+GRADE_BENCH_CASES ?= sfe:rtl sfe:synth:$(BUILD)/synth.v sfe:final:$(BUILD)/final.v sfe_pair:rtl \
+	sfe_pair:synth:$(PAIR_BUILD)/synth.v,$(BUILD)/synth.v sfe_pair:final:$(PAIR_BUILD)/final.v,$(BUILD)/final.v
+.PHONY: bench-$(GRADE_TAG)
+bench-$(GRADE_TAG):
+	$(BENCH_PERIOD) $(GRADE_PERIOD) $(GRADE_BENCH_OUT) $(THREADS) $(GRADE_BENCH_TIMEOUT) $(GRADE_BENCH_CASES)
+
 # Power of the last sign-off run by class and by unit
 POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
 
