@@ -515,14 +515,16 @@ slack-grade:
 	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/$(DESIGN).toml --only slack --out build/signoff/$(DESIGN)_$(subst .,p,$(GRADE_PERIOD))
 
 # Every bench run of the block and the pair at the same period, on the RTL and on the synthesized and final
-# netlists. A pair netlist runs with the block's netlist of the same stage in both stripes. A case names a
-# design and a level, and a netlist level its netlists (DESIGN:LEVEL:NETLIST,...). A run that takes longer than
-# GRADE_BENCH_TIMEOUT seconds fails.
+# netlists. A pair netlist runs with the block's RTL in both stripes, as sign-off's pair runs do, because the
+# pair's test-pin bench expects the RTL's scan pins. A case names a design and a level, and a netlist level its
+# netlists and sources (DESIGN:LEVEL:FILE,...). A run that takes longer than GRADE_BENCH_TIMEOUT seconds fails.
 GRADE_TAG := $(subst .,p,$(GRADE_PERIOD))
 GRADE_BENCH_OUT ?= build/signoff/bench_$(GRADE_TAG)
 GRADE_BENCH_TIMEOUT ?= 600
+comma := ,
+GRADE_STRIPE_RTL := $(subst $(eval) ,$(comma),$(strip $(RTL_FILES)))
 GRADE_BENCH_CASES ?= sfe:rtl sfe:synth:$(BUILD)/synth.v sfe:final:$(BUILD)/final.v sfe_pair:rtl \
-	sfe_pair:synth:$(PAIR_BUILD)/synth.v,$(BUILD)/synth.v sfe_pair:final:$(PAIR_BUILD)/final.v,$(BUILD)/final.v
+	sfe_pair:synth:$(PAIR_BUILD)/synth.v,$(GRADE_STRIPE_RTL) sfe_pair:final:$(PAIR_BUILD)/final.v,$(GRADE_STRIPE_RTL)
 .PHONY: bench-$(GRADE_TAG)
 bench-$(GRADE_TAG):
 	$(BENCH_PERIOD) $(GRADE_PERIOD) $(GRADE_BENCH_OUT) $(THREADS) $(GRADE_BENCH_TIMEOUT) $(GRADE_BENCH_CASES)
