@@ -504,7 +504,7 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block check-floorplan-final check-spares scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted
+SIGNOFF_STEPS := signoff-block check-floorplan-final check-spares scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted bench-7p27
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 
