@@ -29,7 +29,12 @@ NAME_CLASSES = [
 SYNTHESIZED = re.compile(r"^(_\d+_|u_[A-Za-z0-9_]+[.].*)$")
 
 
+SPARE = re.compile(r"^spare_\d+_[a-z]+\d?$")
+
+
 def classify(name, master):
+    if SPARE.match(name):
+        return "spare set"
     for label, pattern in MASTER_CLASSES:
         if pattern.match(master):
             return label
