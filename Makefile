@@ -190,6 +190,14 @@ equivalence: $(BUILD)/place.def
 	$(EQUIVALENCE_RUN) $(DESIGN) $(BUILD) $(THREADS) $(RTL_FILES)
 
 # Cells that the layout inserted and removed, by the step that made them
+# Picture of the spare groups and revision ties of the final layout, with each group's 150 um reach
+SPARE_PICTURE ?= $(BUILD)/reports/spares.png
+KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final.def
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final.def $(SPARE_PICTURE) $(addprefix --lef ,$(KIT_LEFS))
+
 .PHONY: count-inserted
 # Cells that the layout inserts, fill and antenna diodes aside, against release 1.2's target
 INSERTED_MAX ?= 10000
