@@ -85,7 +85,7 @@ $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/pla
 
 # Clock trees, timing repair against the built trees
 $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
-	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl spares.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl hold.tcl),$(LAYOUT_SETTINGS))
+	$(BUILD)/place.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/clock.tcl $(addprefix flow/lib/,ties.tcl spares.tcl ports.tcl scan_out.tcl clock_tree.tcl clock_gates.tcl hold.tcl),$(LAYOUT_SETTINGS))
 	@echo "cts: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|CTS-0901' $(BUILD)/cts.log

@@ -5,6 +5,15 @@ source flow/sfe/setup.tcl
 load_stage place {slow fast}
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
+# Hold the port registers at their pins through this stage's legalizing
+# The tree builder put a root buffer on one register's place, and the legalizer pushed the register to
+# 31.6 um from its pin, over the floorplan's 30 um.
+source flow/lib/ports.tcl
+set port_held [lmap {port register} [port_registers] { set register }]
+foreach register $port_held {
+    $register setPlacementStatus FIRM
+}
+
 # Scan outputs low in functional use
 # Each chain ends on a working flop, and the interface holds scan_out at 0 while scan_en is 0.
 source flow/lib/scan_out.tcl
@@ -113,4 +122,7 @@ global_connect
 estimate_parasitics -placement
 report_clock_latency -digits 3
 report_stage_timing cts
+foreach register $port_held {
+    $register setPlacementStatus PLACED
+}
 save_stage cts
