@@ -9,6 +9,7 @@ jobs=$3
 timeout=$4
 shift 4
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+. "$(dirname "$0")/kit_models.sh"
 start=$SECONDS
 summary=$out/summary.txt
 passed=0
@@ -91,13 +92,7 @@ for case in "$@"; do
         {
             printf '%s\n' "${sources[@]}"
             cat "$out/$design/$top/files.txt"
-            echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-            echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-            echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-            echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-            echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-            echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-            echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+            kit_models "$kit"
             sed 's/^/-I/' "$out/$design/$top/include.txt"
         } > "$group/sources.f"
         printf "%s +period_ns=$period\n" "${runs[@]}" > "$group/lanes.txt"

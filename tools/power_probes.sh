@@ -7,6 +7,7 @@ build=$1
 threads=$2
 shift 2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+. "$(dirname "$0")/kit_models.sh"
 start=$SECONDS
 
 # Run the compute clock at the design's period
@@ -23,13 +24,7 @@ mkdir -p "$build"
     echo model/sfe_model.sv
     echo tb/sfe_tb_pkg.sv
     echo tb/sfe_power_tb.sv
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    kit_models "$kit"
 } > "$build/power_probes.f"
 
 # Take the runs from the extra bench of the block sign-off
