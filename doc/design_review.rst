@@ -473,8 +473,9 @@ testbench's runs (``test=...``) and of the flow.
      - The bound is taken of the final layout's cells. Gates stand in every group and
        flops in some, and the groups are placed by a lattice and a covering search
        (plan, Spare cells and revision field).
-     - ``make check-spares``: 104 groups, 33 with flops, 1,002 cells, 1.94% of 51,709;
-       farthest cell 141.7 um from a spare buffer and 260.3 um from a spare flop
+     - ``make check-spares`` in run record "Release 1.4": 104 groups, 33 with flops,
+       1,002 cells, 1.94% of 51,521; farthest cell 142.0 um from a spare buffer and
+       260.3 um from a spare flop
    * - E-4
      - A flag for the 1.4.1 trailer bit set at the output handshake gives bit 29 at 0
        when the trailer is popped while a passed result still waits with ``res_tready``

@@ -10,7 +10,12 @@ document (murun-SFE interface), and the implementation in the design plan (murun
 design plan).
 
 Measured figures come from the sign-off of a clean checkout of commit 8955458 (run
-record "Release 1.3.1", r25) at 6.4 ns, unless another run is named.
+record "Release 1.3.1", r25) at 6.4 ns, unless another run is named. Release 1.4 keeps
+the outline, pins, modes and views of release 1.3.1 and adds the spare cells and the
+revision field. Its own figures, from commit a8a48ba, are in run record "Release 1.4"
+(r26): +0.325 ns setup and +0.101 ns hold at 6.4 ns, +1.195 ns setup at 7.27 ns,
+74.0 mW on the workload, and the pair at +0.612 ns setup and +0.124 ns hold on its
+views.
 
 Outline
 -------

@@ -535,8 +535,9 @@ Farthest row sample from a flop group       264.1 um (limit 275 um)
 The spare check (``make check-spares``) holds the final layout to the plan: every group
 in place and fixed, its inputs on its ties, its flops on ungated ``clk`` leaves, on the
 compute reset and on chains, the distance rule measured from every cell to each spare
-type, and the set's share of the layout's cells, at most 2%. Its figures are in the run
-record of release 1.4.
+type, and the set's share of the layout's cells, at most 2%. Its figures are in run
+record "Release 1.4". ``make spare-picture`` draws the groups of the final layout, those
+with flops in red, with each group's 150 um reach (``doc/sfe_spares.png``).
 
 Clocks
 ------

@@ -322,3 +322,21 @@ of each run is in the file named in the first column.
      - -
      - 0
      - -
+   * - `Release 1.4 <r26_release_1_4.rst>`_, first build with the spare set
+     - a33fb03
+     - SIGNOFF PASS at both levels; the floorplan check on the final layout failed (a port register 31.6 um from its pin)
+     - +0.313
+     - 0
+     - +0.101
+     -
+     - 0
+     - 979,880
+   * - `Release 1.4 <r26_release_1_4.rst>`_
+     - a8a48ba
+     - SIGNOFF PASS at both levels with the release bars at 6.4 ns; every own check passing
+     - +0.325
+     - 0
+     - +0.101
+     -
+     - 0
+     - 981,512

@@ -12,61 +12,91 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.3.1 is the 156.25 MHz grade (6.4 ns), on the outline, pins, SRAMs, function and
-constraints of release 1.3, and the same layout is the 137.5 MHz part. The grade is
-signed off as a whole. One `make signoff` on a clean checkout of commit 8955458 passes
-every step, the block (`sfe`) and the two-instance abutment (`sfe_pair`) are both
-SIGNOFF PASS, and both pass again with the release bars (`--release`). The block keeps
-+0.353 ns of setup at 6.4 ns against its floor of +0.20 ns, and +1.223 ns at 7.27 ns.
-`signoff/pending` is empty. The open items are listed in run record "Release 1.3.1".
+Release 1.4 is the 156.25 MHz grade (6.4 ns) of release 1.3.1 with a base for metal-only
+changes: 104 spare cell groups over the rows and the ID's revision bits on tie cells that
+metal can rewire. The same layout is the 137.5 MHz part. One `make signoff` on a clean
+checkout of commit a8a48ba passes every step, the block (`sfe`) and the two-instance
+abutment (`sfe_pair`) are both SIGNOFF PASS, and both pass again with the release bars
+(`--release`). The block keeps +0.325 ns of setup at 6.4 ns against its floor of
++0.20 ns, and +1.195 ns at 7.27 ns. `signoff/pending` is empty. The open items are
+listed in run record "Release 1.4".
 
 ## Targets and results
 
 Figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean checkout
-of commit 8955458 with an empty build folder (runs/r25_release_1_3_1.rst), unless another
+of commit a8a48ba with an empty build folder (runs/r26_release_1_4.rst), unless another
 run is named. The 7.27 ns figures time the same final layout with the compute period at
 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.353 ns | +1.223 ns | r25, 8955458 |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.094 ns | +0.094 ns | r25, 8955458 |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r25, 8955458 |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.406 ns | | r25, 8955458 |
-| Power on the workload, typical corner | <= 76.5 mW | 72.5 mW | | r25, 8955458 |
-| Cells inserted by the layout, fill and antenna diodes aside (own check) | <= 10,000 | 9,366 (664 hold, 0 setup rebuffering, 1,318 fanout, 2,856 slew and load, 2,254 ties, 1,967 clock trees, 296 port buffers, 11 other), 10 synthesized cells removed | | `make count-inserted` in r25, 8955458 |
-| Power in a find frame and in an extract frame of the workload (own measurement) | | 103.7 mW, 64.3 mW (72.4 mW over the whole run) | | `make frame-power` on the r25 layout, 8955458 |
-| Clock insertion delay | <= 2.7 ns | 1.658 to 2.071 ns at slow, maximum RC | | r25, 8955458 |
-| Clock skew | <= 0.6 ns | 0.310 ns (sign-off), 0.413 ns with the SRAM pins (own check) | | r25, 8955458 |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.117 ns | | r25, 8955458 |
-| Register clock pin slew, typical | <= 150 ps | 64.6 ps | | r25, 8955458 |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1084 ns at slow, 0.0695 ns at typical, 0.0463 ns at fast | | r25, 8955458 |
-| Static IR drop, block share | <= 2.0% | 0.058% | | r25, 8955458 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r25, 8955458 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r25, 8955458 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r25, 8955458 |
-| Size | about 32,000 logic cells, ceiling 64,000 | 39,627 | | r25, 8955458 |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r25, 8955458 |
-| Coverage | 90% lines and branches | 99.4%, 99.2% | | r25, 8955458 |
-| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r25, 8955458 |
-| Port registers next to their pins, final layout (own check) | within 30 um | 26.7 um farthest | | `make check-floorplan-final` in r25, 8955458 |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +7 ps worst in both modes, all arcs pass | | r25, 8955458 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r25, 8955458 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 8,940 flops, longest 1,179 | | r25, 8955458 |
-| Four-state reset (own check) | no unknown control output | pass | | r25, 8955458 |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r25, 8955458 |
-| Pair timing on the block views | slack >= 0 | +0.676 ns setup, +0.087 ns hold | | r25, 8955458 |
-| Halo hop, flat | slack >= 0 | +3.791 ns setup at slow | | r25, 8955458 |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.294% | | r25, 8955458 |
-| Pair size | ceiling 2,800 cells | 1,390 | | r25, 8955458 |
-| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 98.7% lines, 97.7% branches; mutants 93.3% of all and 95% of control by the pair testbench alone, 30 of 30 and 19 of 20 with the test-pin testbench | | r25, 8955458 |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r25, 8955458 |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r25, 8955458 |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r25, 8955458 |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r26, a8a48ba |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.101 ns | +0.101 ns | r26, a8a48ba |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r26, a8a48ba |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.426 ns | | r26, a8a48ba |
+| Power on the workload, typical corner | <= 76.5 mW | 74.0 mW | | r26, a8a48ba |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,215 (466 hold, 0 setup rebuffering, 1,367 fanout, 3,074 slew and load, 2,251 ties, 1,751 clock trees, 296 port buffers, 10 other), 10 synthesized cells removed | | `make count-inserted` in r26, a8a48ba |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.3 um from a spare flop; 1,002 of 51,521 cells, 1.94% | | `make check-spares` in r26, a8a48ba |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 96 of 96 | | `make bench-7p27` in r26, a8a48ba |
+| Power in a find frame and in an extract frame of the workload (own measurement) | | 104.8 mW, 66.0 mW (73.8 mW over the whole run) | | `make frame-power` on the r26 layout, a8a48ba |
+| Clock insertion delay | <= 2.7 ns | 1.741 to 2.060 ns at slow, maximum RC | | r26, a8a48ba |
+| Clock skew | <= 0.6 ns | 0.319 ns with the SRAM pins (own check) | | r26, a8a48ba |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.086 ns | | r26, a8a48ba |
+| Register clock pin slew, typical | <= 150 ps | 61.6 ps | | r26, a8a48ba |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1089 ns at slow, 0.0693 ns at typical, 0.0462 ns at fast | | r26, a8a48ba |
+| Static IR drop, block share | <= 2.0% | 0.069% | | r26, a8a48ba |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r26, a8a48ba |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r26, a8a48ba |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r26, a8a48ba |
+| Size | about 32,000 logic cells, ceiling 64,000 | 39,558 | | r26, a8a48ba |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r26, a8a48ba |
+| Coverage | 90% lines and branches | 99.4%, 99.2% | | r26, a8a48ba |
+| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r26, a8a48ba |
+| Port registers next to their pins, final layout (own check) | within 30 um | 24.3 um farthest | | `make check-floorplan-final` in r26, a8a48ba |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +4 ps worst functional, -12 ps shift, all arcs pass | | r26, a8a48ba |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r26, a8a48ba |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,006 flops (66 of them spare), longest 1,179 | | r26, a8a48ba |
+| Four-state reset (own check) | no unknown control output | pass | | r26, a8a48ba |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r26, a8a48ba |
+| Pair timing on the block views | slack >= 0 | +0.612 ns setup, +0.124 ns hold | | r26, a8a48ba |
+| Halo hop, flat | slack >= 0 | +4.069 ns setup at slow | | r26, a8a48ba |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.288% | | r26, a8a48ba |
+| Pair size | ceiling 2,800 cells | 1,390 | | r26, a8a48ba |
+| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 98.7% lines, 97.7% branches; mutants 93.3% of all and 95% of control by the pair testbench alone, 30 of 30 and 19 of 20 with the test-pin testbench | | r26, a8a48ba |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r26, a8a48ba |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r26, a8a48ba |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r26, a8a48ba |
+
+## Release 1.4
+
+Release 1.4 is the commit tagged `release-1.4`, which carries this README. Its figures
+come from the clean `make signoff` of commit a8a48ba and are recorded in
+`runs/signoff.csv` and run record "Release 1.4" (r26). The commits after a8a48ba change
+documents, pictures and run records, and share the kit's model list between three
+simulation scripts, which then passed `make reset-x`, `make power-probes` and the block's
+runs of `make bench-7p27` again. Release 1.3.1 is commit 46f96f8 (tag
+`release-1.3.1`), and each earlier release stays buildable from its own commit with its
+README's `make signoff`; none was rebuilt for this release. Changes since release 1.3.1,
+each with its record:
+
+- Spare set: 104 groups of seven gates and two tie cells, 33 of them with two scan
+  flops, enter at the floorplan, planned from the rows by a diamond lattice and a
+  covering search, and are fixed and kept from every repair (design plan, Spare cells
+  and revision field). Every cell is within 142.0 um in x plus y of a spare gate of each
+  type and 260.3 um of a spare flop, and the set is 1.94% of the cells.
+  `make check-spares` holds the final layout to the plan, `make spare-picture` draws it
+  (`doc/sfe_spares.png`), and `make count-inserted` counts the set on a line of its own
+  (1,002 cells), outside the 10,000-cell bar (9,215 inserted).
+- Revision field: ID bits 7:0 come from `rtl/sfe_revision.sv`, a tie cell of each value
+  for every bit, fixed beside the ring node's read logic, so that metal alone can change
+  the revision. The ID still reads 0x5FE00001 (interface, Registers).
+- Clock stage: the port registers are held at their pins while it legalizes (r26).
+- `make bench-7p27`: every testbench run of both levels at 7.27 ns on the RTL and both
+  netlists, a step of `make signoff` (testbench guide).
 
 ## Release 1.3.1
 
-Release 1.3.1 is the commit tagged `release-1.3.1`, which carries this README. Its
+Release 1.3.1 is the commit tagged `release-1.3.1`, which carried its README. Its
 figures come from the clean `make signoff` of commit 8955458 and are recorded in
 `runs/signoff.csv` and run record "Release 1.3.1" (r25). The commits after 8955458 add
 the record FIFO's proof, which `make signoff` does not run, and change documents and
@@ -200,6 +230,7 @@ versions and which step each runs.
 | `make check-floorplan`, `make check-floorplan-final`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
 | `make check-spares` | the final layout's spare set against the floorplan's plan: every spare cell where the plan put it and fixed, its inputs on its own group's tie cells, the spare flops' clock, compute reset and scan enable through buffers alone and each flop on a scan chain, every other cell within 150 um in x plus y of a spare gate of each kind and 300 um of a spare flop, the set at most 2% of the cells (fill, decap and antenna diodes aside), and the 16 revision tie cells fixed with the ID's value read; `SPARES_STAGE=place` checks the placed layout |
 | `make check-spares-faults` | the spare check on copies of the final layout with a group moved, a group removed and a spare flop taken off its chain, into `build/sfe/spare_faults/`; passes when the check fails on each |
+| `make spare-picture` | a picture of the final layout's spare groups (flop groups in red), the revision ties and each group's 150 um reach over the macros, into `build/sfe/reports/spares.png` |
 | `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
 | `make bench-7p27` | every run of the block's and the pair's benches and extra benches at the 137.5 MHz grade's period (`GRADE_PERIOD`, 7.27 ns), on the RTL and on the synthesized and final netlists of each level, the pair's netlists with the block's RTL in both stripes as in sign-off, into `build/signoff/bench_7p27/`; it fails on any failed run |
 | `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
