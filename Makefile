@@ -100,12 +100,25 @@ $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/rou
 	$(stamp_done)
 
 # Repair on extracted wires and fixes at sign-off's wire values, with the changed nets routed again
+# A build of a metal-only change names its base layout in ECO_START, and its change stage rewires spare cells
+# of that layout instead.
+ifndef ECO_START
 $(BUILD)/eco.def: $(call stage,$(STAMPS)/eco,$(BUILD)/eco.def $(BUILD)/eco.odb,\
 	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(ECO_REPAIR) flow/lib/scan_out.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR)
 	@echo "eco: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
 	@grep -h '^eco: $(DESIGN) ' $(BUILD)/eco.log
 	$(stamp_done)
+else
+$(BUILD)/eco.def: $(call stage,$(STAMPS)/eco,$(BUILD)/eco.def $(BUILD)/eco.odb,\
+	$(ECO_START) $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/$(ECO_SCRIPT) flow/lib/metal_eco.tcl flow/lib/eco.tcl flow/lib/scan_out.tcl,\
+	$(LAYOUT_SETTINGS) ECO_START ECO_SCRIPT)
+	@mkdir -p $(BUILD)/reports
+	@echo "eco: $(ECO_SCRIPT) on $(ECO_START) into $(BUILD)"
+	ECO_START=$(ECO_START) $(LAYOUT) flow/$(DESIGN)/$(ECO_SCRIPT) > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
+	@grep -h '^metal eco: ' $(BUILD)/eco.log
+	$(stamp_done)
+endif
 
 # Final database, netlists, constraints, parasitics and timing
 $(BUILD)/final.def: $(call stage,$(STAMPS)/final,$(addprefix $(BUILD)/final,.def .odb .v _power.v .sdc .spef),\
@@ -535,6 +548,38 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Metal-only change 1 on release 1.4's routed block
+# make applies eco/eco1.patch to a copy of the sources (eco1-source), synthesizes the copy's RTL for sign-off's
+# equivalence, and runs the change stage flow/sfe/eco1.tcl on the base layout, then the final database, stream
+# and views, the hand-off folder and its checks, and the pair on the change's views, each in build/eco1/.
+ECO1 := build/eco1
+ECO1_BUILD := $(ECO1)/sfe
+ECO1_PAIR_BUILD := $(ECO1)/sfe_pair
+ECO1_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/src/designs/$(1).json'))['files']))")
+ECO1_BLOCK = BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/final.odb ECO_SCRIPT=eco1.tcl HANDOFF=$(ECO1)/handoff \
+	CHECK_OUT=$(ECO1)/checks CHECK_PAIR_NETLIST=$(ECO1_PAIR_BUILD)/final.v CHECK_PAIR_SPEF=$(ECO1_PAIR_BUILD)/final.spef \
+	SIGNOFF_PARASITICS=build/signoff/sfe_eco1/parasitics PAIR_BUILD=$(ECO1_PAIR_BUILD)
+.PHONY: eco1-layout eco1-handoff signoff-eco1 signoff-pair-eco1 eco1-checks
+
+eco1-layout: eco1-source
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory synth final gds views $(ECO1_BLOCK) RTL_FILES="$(call ECO1_FILES,sfe)"
+
+signoff-eco1: eco1-layout
+	signoff run signoff/sfe_eco1.toml $(SIGNOFF_ARGS)
+
+eco1-handoff: eco1-layout
+	$(MAKE) --no-print-directory handoff check-views check-spef $(ECO1_BLOCK)
+
+signoff-pair-eco1: eco1-layout
+	$(MAKE) --no-print-directory final-pair gds-pair PAIR_BUILD=$(ECO1_PAIR_BUILD) STRIPE_VIEWS=$(ECO1_BUILD)/views \
+		PAIR_RTL_FILES="$(call ECO1_FILES,sfe_pair)"
+	signoff run signoff/sfe_pair_eco1.toml $(SIGNOFF_ARGS)
+
+eco1-checks: eco1-layout
+	$(MAKE) --no-print-directory check-floorplan-final scan-shift-final check-clocks check-flat-pair $(ECO1_BLOCK)
+
 
 # The same layout timed at the 137.5 MHz grade: sign-off's slack check with the compute period at 7.27 ns,
 # which the constraints take from CLOCK_PERIOD, with the crossing bound that follows it
