@@ -300,13 +300,17 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
 
 # Checks of every landing, the README's test command
-CI_STEPS := ci-bench ci-bench-pair reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
+CI_STEPS := ci-bench ci-bench-pair ci-bench-eco1 reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
 CI_OUT := build/ci
 
-.PHONY: ci ci-bench ci-bench-pair
+.PHONY: ci ci-bench ci-bench-pair ci-bench-eco1
 
 ci-bench:
 	signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe
+
+# The change's patched copy, from the project's root, so that the lock compares the project's own files
+ci-bench-eco1: eco1-source
+	signoff run signoff/sfe_eco1.toml --only lock,design,bench -j 8 --out $(CI_OUT)/sfe_eco1
 
 ci-bench-pair:
 	signoff run signoff/sfe_pair.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe_pair
@@ -540,14 +544,26 @@ signoff-pair:
 	$(MAKE) --no-print-directory final-pair gds-pair
 	signoff run signoff/sfe_pair.toml $(SIGNOFF_ARGS)
 
-signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# The base's steps and the change's steps run side by side once the base layout is built, the change's
+# output going to $(ECO1)/signoff.log until its summary
+ECO1_STEPS := signoff-eco1 eco1-handoff signoff-pair-eco1 eco1-checks eco1-slack-grade
+run_steps = passed=0; failed=0; \
+	for step in $(1); do \
 	  echo "signoff: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $(2) $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+signoff:
+	$(MAKE) --no-print-directory final gds views
+	@mkdir -p $(ECO1)
+	@( $(call run_steps,$(ECO1_STEPS),change) ) > $(ECO1)/signoff.log 2>&1 & change=$$!; \
+	( $(call run_steps,$(SIGNOFF_STEPS),base) ); base=$$?; \
+	wait $$change; status=$$?; \
+	cat $(ECO1)/signoff.log; \
+	echo "signoff: base $$(test $$base -eq 0 && echo passed || echo failed), change $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	test $$base -eq 0 -a $$status -eq 0
 
 # Metal-only change 1 on release 1.4's routed block
 # make applies eco/eco1.patch to a copy of the sources (eco1-source), synthesizes the copy's RTL for sign-off's
@@ -560,24 +576,32 @@ ECO1_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/
 ECO1_BLOCK = BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/final.odb ECO_SCRIPT=eco1.tcl HANDOFF=$(ECO1)/handoff \
 	CHECK_OUT=$(ECO1)/checks CHECK_PAIR_NETLIST=$(ECO1_PAIR_BUILD)/final.v CHECK_PAIR_SPEF=$(ECO1_PAIR_BUILD)/final.spef \
 	SIGNOFF_PARASITICS=build/signoff/sfe_eco1/parasitics PAIR_BUILD=$(ECO1_PAIR_BUILD)
-.PHONY: eco1-layout eco1-handoff signoff-eco1 signoff-pair-eco1 eco1-checks
+.PHONY: eco1-layout eco1-build eco1-handoff signoff-eco1 signoff-pair-eco1 eco1-checks eco1-slack-grade
 
-eco1-layout: eco1-source
+eco1-layout:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco1-build
+
+# The change's sources, synthesis, layout and views, on a base layout that is already built
+eco1-build: eco1-source
 	$(MAKE) --no-print-directory synth final gds views $(ECO1_BLOCK) RTL_FILES="$(call ECO1_FILES,sfe)"
 
-signoff-eco1: eco1-layout
+signoff-eco1: eco1-build
 	signoff run signoff/sfe_eco1.toml $(SIGNOFF_ARGS)
 
-eco1-handoff: eco1-layout
+eco1-handoff: eco1-build
 	$(MAKE) --no-print-directory handoff check-views check-spef $(ECO1_BLOCK)
 
-signoff-pair-eco1: eco1-layout
-	$(MAKE) --no-print-directory final-pair gds-pair PAIR_BUILD=$(ECO1_PAIR_BUILD) STRIPE_VIEWS=$(ECO1_BUILD)/views \
+# The change's layout at the 137.5 MHz grade's period
+eco1-slack-grade: eco1-build
+	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/sfe_eco1.toml --only slack --out build/signoff/sfe_eco1_$(subst .,p,$(GRADE_PERIOD))
+
+signoff-pair-eco1: eco1-build
+	$(MAKE) --no-print-directory final-pair gds-pair PAIR_BUILD=$(ECO1_PAIR_BUILD) STRIPE_VIEWS=$(ECO1_BUILD)/views STRIPE_GDS=$(ECO1_BUILD)/final.gds \
 		PAIR_RTL_FILES="$(call ECO1_FILES,sfe_pair)"
 	signoff run signoff/sfe_pair_eco1.toml $(SIGNOFF_ARGS)
 
-eco1-checks: eco1-layout
+eco1-checks: eco1-build
 	$(MAKE) --no-print-directory check-floorplan-final scan-shift-final check-clocks check-flat-pair $(ECO1_BLOCK)
 
 

@@ -71,7 +71,15 @@ if {[llength $bit29_loads] != 1} {
     error "metal eco: [llength $bit29_loads] loads on [$bit29_net getName], not one"
 }
 set bit29_load [lindex $bit29_loads 0]
-puts "metal eco: bit 29 of a status beat is [$bit29_net getName] from [$bit29_gate getName], read by [[$bit29_load getInst] getName]/[[$bit29_load getMTerm] getName]"
+set bit29_pin "[[$bit29_load getInst] getName]/[[$bit29_load getMTerm] getName]"
+puts "metal eco: bit 29 of a status beat is [$bit29_net getName] from [$bit29_gate getName], read by $bit29_pin"
+
+# Time the paths through bit 29 before the change
+set report $build/reports/eco1_paths_before.txt
+set out [open $report w]
+close $out
+report_checks -through [get_pins $bit29_pin] -path_delay max -digits 3 >> $report
+report_checks -through [get_pins $bit29_pin] -path_delay min -digits 3 >> $report
 
 # Take a spare flop for the flag, nearest to the head signals and the bit 29 reader
 set flag_near [list [net_driver $head_pop] [net_driver $head_trailer] [net_driver $head_measured] [$bit29_load getInst]]
@@ -107,9 +115,14 @@ note_net $bit29_net
 flip_revision_bit 0
 flip_revision_bit 1
 
-# Keep the taken cells and their nets from later steps
+# Keep the taken cells and every spare tie net from later steps
 foreach name $metal_eco_taken {
     [eco_inst $name] setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie*_net [$net getName]]} {
+        $net setDoNotTouch 1
+    }
 }
 
 # Route the changed nets
@@ -135,7 +148,7 @@ set record [open $build/reports/eco1_nets.txt w]
 puts $record [join $metal_eco_nets "\n"]
 close $record
 
-# Timing of the changed paths
+# Time the changed paths after the change
 set report $build/reports/eco1_paths.txt
 set out [open $report w]
 close $out
