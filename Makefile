@@ -211,6 +211,14 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 spare-picture: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final.def $(SPARE_PICTURE) $(addprefix --lef ,$(KIT_LEFS))
 
+# Free spare cells of a change's layout in a 3 x 3 grid of the core and by role, less those that the change
+# records name (one record for each change made so far)
+SPARES_LEFT_DEF ?= build/eco1/sfe/final.def
+SPARES_LEFT_RECORDS ?= build/eco1/sfe/reports/eco1_changes.tsv
+.PHONY: spares-left
+spares-left:
+	$(PYTHON_EXE) scripts/spares_left.py $(SPARES_LEFT_DEF) $(addprefix --record ,$(SPARES_LEFT_RECORDS))
+
 .PHONY: count-inserted
 # Cells that the layout inserts, fill and antenna diodes aside, against release 1.2's target
 INSERTED_MAX ?= 10000
