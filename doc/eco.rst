@@ -56,8 +56,7 @@ so that a bit is changed by moving its wire to the other tie. Release 1.4 reads 
 
 The picture shows the groups, flop groups and revision ties of the release 1.4 layout
 over the macros, with each group's 150 um reach (``make spare-picture``, run record
-"Release 1.4"). To draw another layout, give its build folder (``make spare-picture
-BUILD=build/eco1/sfe``).
+"Release 1.4").
 
 Writing the change
 ------------------
@@ -82,9 +81,9 @@ in the copy) name the copy's files from the project's root, such as
 run from the project's root on the patched copy, and sign-off's lock still sees the
 release's own files unchanged.
 
-Keep the change small enough for the spares near the logic that it touches. Use one
-register per flag, not one per queued entry, and form new outputs where the existing
-logic already forms them.
+Keep the change small enough for the spares near the logic that it touches. Prefer
+state that needs few registers (change 1 keeps one flag, not one for each queued
+trailer), and form new outputs where the existing logic already forms them.
 
 Mapping the change
 ------------------
@@ -107,9 +106,9 @@ The first equation takes an inverter (``!flag``), an AOI (``a21oi``, the inverse
 ``A1 & A2 | B1``) and a mux on the pop. The reader of bit 29 takes it inverted from an
 existing gate, which gives the inverse of status bit 5 on a status beat and 1 on a
 trailer, so the second equation takes a mux whose select is the trailer mark and which
-passes the inverted flag on a trailer. The flag itself is a spare flop, whose reset and scan are already in
-place. Prefer a form in which every new gate stands near the signals that it reads,
-because a spare can be up to 150 um away.
+passes the inverted flag on a trailer. The flag itself is a spare flop, whose reset and
+scan are already in place. Prefer a form in which every new gate stands near the signals
+that it reads, because a spare can be up to 150 um away.
 
 The change stage is a script of its own (``flow/sfe/eco1.tcl``), which ``ECO_SCRIPT``
 names and which reads the base layout that ``ECO_START`` names. It times the base as
@@ -153,8 +152,9 @@ load where one is expected, stops the stage with an error.
 that it connects, in x plus y, and records the distance. Take the flop first with
 ``nearest_spare``, and give it as a load of the gates that feed it, so that they gather
 near it. Every net that ``rewire`` and ``flip_revision_bit`` touch is noted for routing,
-and ``rewire`` clears ``dont_touch`` on the net that a pin leaves (a spare tie net). ``flip_revision_bit`` flips whichever tie is in use,
-so the same call sets a 0 or a 1. Change 1 calls it for bits 0 and 1 (0x01 to 0x02).
+and ``rewire`` clears ``dont_touch`` on the net that a pin leaves (a spare tie net).
+``flip_revision_bit`` flips whichever tie is in use, so the same call sets a 0 or a 1.
+Change 1 calls it for bits 0 and 1 (0x01 to 0x02).
 
 Taken cells and the new revision ties are set ``dont_touch`` again before routing. The
 stage stops if the cell count differs from the base's.
@@ -219,8 +219,8 @@ The timing, power and slack goals are the release's. Equivalence compares the fi
 netlist, register by register, with the copy's synthesized netlist, in functional mode
 with ``scan_en`` held at 0. Registers are matched by their next states as well as by
 name, so the taken flop need not carry the new register's name, and the spares left
-drive nothing that the comparison sees. The RTL check compares the final
-netlist with the copy's Verilog.
+drive nothing that the comparison sees. The RTL check compares the final netlist with
+the copy's Verilog.
 
 The pair is laid out afresh on the change's views, so its configuration has no frozen
 table. It reads the stripe's views, stream and sign-off report from ``build/eco1/sfe``
@@ -307,9 +307,8 @@ taken          1     0    0    1     0    2    0     1      5
 ===========  ===  ====  ===  ===  ====  ===  ===  ====  =====
 
 Change 1 took group 8's flop, inverter, AOI and mux and group 14's mux, all in the
-south-east, where the result queue and the result port stand. A group that straddles a
-region's edge counts its cells on both sides, which is why the south-east's columns
-differ by one.
+south-east. Before the change that region held 15 cells of each gate type and 10 flops,
+so its columns now differ by the cells taken.
 
 The script fails, and prints the reason, on a DEF or record that is missing or that it
 cannot parse, on a record whose cell is not in the DEF or has another master there, and
