@@ -267,11 +267,11 @@ build folder:
 
 For the next change, start from release 1.4.1's layout (``ECO_START`` on
 ``build/eco1/sfe/final.odb``, and the frozen start on its DEF), with a patch that applies
-after ``eco/eco1.patch``. ``nearest_spare`` passes over only the cells taken in its own
-run. The change 1 cells keep their spare names, so the next change's script must add
-every cell of change 1's record to ``metal_eco_taken`` before it takes a spare. The procs
-name new nets ``eco1_<cell>`` and ``eco1_revision_<bit>`` and write the router's markers
-to ``reports/eco1_drc.rpt`` whatever the change.
+after ``eco/eco1.patch``. ``nearest_spare`` takes only a spare whose data inputs are
+all still on the spare set's tie nets, so the cells of change 1 are passed over although
+they keep their spare names. Set ``metal_eco_name`` in the change's script (``eco1`` in
+change 1): the procs name new nets ``<name>_<cell>`` and ``<name>_revision_<bit>`` and
+write the router's markers to ``reports/<name>_drc.rpt``.
 
 Spare cells left
 ----------------

@@ -1,5 +1,7 @@
 # Metal-only changes on a routed block: nets found by query, spare cells taken and rewired
 
+# Name of the change, which prefixes its new nets and reports, set by the change's script
+set metal_eco_name eco
 set metal_eco_nets {}
 set metal_eco_taken {}
 set metal_eco_records {}
@@ -163,6 +165,17 @@ proc centroid {insts} {
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# A spare is free while every data input is on a tie net of the spare set, as the floorplan left it
+proc spare_free {inst} {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
+        if {[$term getNet] eq "NULL" || ![string match spare_*_tie*_net [[$term getNet] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Nearest spare of a role that no change has taken, in x plus y from a point
 proc nearest_spare {role point} {
     lassign $point x y
@@ -170,7 +183,7 @@ proc nearest_spare {role point} {
     set best_distance 1e30
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp "^spare_\[0-9\]+_${role}\$" [$inst getName]]} continue
-        if {[lsearch -exact $::metal_eco_taken [$inst getName]] >= 0} continue
+        if {[lsearch -exact $::metal_eco_taken [$inst getName]] >= 0 || ![spare_free $inst]} continue
         lassign [inst_center $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
@@ -226,7 +239,7 @@ proc take_spare {role function inputs loads} {
         if {[$term isOutputSignal]} {
             set output [$term getNet]
             if {$output eq "NULL"} {
-                set output [odb::dbNet_create $block "eco1_[$spare getName]"]
+                set output [odb::dbNet_create $block "${::metal_eco_name}_[$spare getName]"]
                 $term connect $output
             }
         }
@@ -257,7 +270,7 @@ proc flip_revision_bit {bit} {
     $to setDoNotTouch 0
     $from setDoNotTouch 0
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_revision_$bit"]
+        set net [odb::dbNet_create $block "${::metal_eco_name}_revision_$bit"]
         [$to findITerm $pin] connect $net
     }
     $net setDoNotTouch 0
@@ -289,5 +302,5 @@ proc route_changed_nets {} {
     }
     puts "metal eco: [llength $::metal_eco_nets] nets to route"
     global_route -end_incremental -congestion_iterations 0 -allow_congestion
-    detailed_route -output_drc $::build/reports/eco1_drc.rpt
+    detailed_route -output_drc $::build/reports/${::metal_eco_name}_drc.rpt
 }

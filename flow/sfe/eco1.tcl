@@ -12,6 +12,7 @@ free_scan_outputs scan_en
 free_scan_enable scan_en
 source flow/lib/eco.tcl
 source flow/lib/metal_eco.tcl
+set metal_eco_name eco1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
 set block [ord::get_db_block]
