@@ -714,3 +714,27 @@ frame-power: $(POWER_NETLIST) $(POWER_SPEF)
 	grep -h '^frame-power: .*: PASS' $(POWER_OUT)/*_power.log > $(POWER_OUT)/summary.txt; \
 	if [ $$failed -ne 0 ]; then echo "frame-power: FAIL in $$failed windows"; exit 1; fi; \
 	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"
+
+# Release 1.4.1 sources: a copy of the release 1.4 sources with the ECO's patch applied
+# The project's own files stay as released, and the copy's design descriptions name the copy's files from the
+# project's root. An offset or a fuzzed hunk stops the target as a rejected one does, because the patch must
+# fit the released files exactly.
+ECO1_SOURCE := build/eco1/src
+ECO1_PATCH := eco/eco1.patch
+
+.PHONY: eco1-source eco1-bench
+
+eco1-source:
+	@echo "eco1-source: release 1.4 sources and $(ECO1_PATCH) into $(ECO1_SOURCE)"
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)/doc
+	cp -R rtl model tb tests designs $(ECO1_SOURCE)/
+	cp doc/interface.rst $(ECO1_SOURCE)/doc/
+	patch -p1 -d $(ECO1_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(ECO1_PATCH) \
+		> build/eco1/patch.log 2>&1 || (cat build/eco1/patch.log; false)
+	@cat build/eco1/patch.log
+	@if grep -q '^Hunk' build/eco1/patch.log; then echo "eco1-source: $(ECO1_PATCH) does not fit exactly"; false; fi
+	python3 scripts/eco_designs.py $(ECO1_SOURCE) sfe sfe_pair
+
+eco1-bench: eco1-source
+	signoff run signoff/sfe_eco1.toml --only lock,design,bench --out build/signoff/sfe_eco1_ci
