@@ -1,4 +1,4 @@
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/doc/interface.rst b/doc/interface.rst
+diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst	2026-12-26 22:20:42.158377254 +0000
 +++ b/doc/interface.rst	2026-12-26 22:29:00.913296029 +0000
 @@ -314,13 +314,19 @@
@@ -33,7 +33,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/doc/interface.rst b/doc/interfa
  0x10     COMMIT_STATUS      bits 1:0 state of the last accepted commit (0 none,
                              1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
                              number, bit 16 the last commit or cancel was refused
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/model/sfe_model.sv b/model/sfe_model.sv
+diff -ruN a/model/sfe_model.sv b/model/sfe_model.sv
 --- a/model/sfe_model.sv	2026-12-26 22:20:42.152832014 +0000
 +++ b/model/sfe_model.sv	2026-12-26 22:24:51.884324977 +0000
 @@ -9,6 +9,7 @@
@@ -96,7 +96,55 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/model/sfe_model.sv b/model/sfe_
    // Register set
    class sfe_config;
      bit mode;
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/README.rst b/tb/README.rst
+diff -ruN a/rtl/sfe_pkg.sv b/rtl/sfe_pkg.sv
+--- a/rtl/sfe_pkg.sv	2026-12-26 22:20:42.151816884 +0000
++++ b/rtl/sfe_pkg.sv	2026-12-26 22:28:45.763650083 +0000
+@@ -40,7 +40,7 @@
+   localparam logic [7:0] REG_STATUS = 8'h12;
+   localparam logic [7:0] REG_COUNTER0 = 8'h20;
+   localparam int COUNTERS = 9;
+-  localparam logic [31:0] ID_VALUE = 32'h5FE0_0001;
++  localparam logic [31:0] ID_VALUE = 32'h5FE0_0002;
+ 
+   // counter indices
+   localparam int CNT_FRAMES_ACCEPTED = 0;
+diff -ruN a/rtl/sfe_result_queue.sv b/rtl/sfe_result_queue.sv
+--- a/rtl/sfe_result_queue.sv	2026-12-26 22:20:42.152162301 +0000
++++ b/rtl/sfe_result_queue.sv	2026-12-26 22:28:45.766920745 +0000
+@@ -48,6 +48,7 @@
+   logic                     head_trailer;
+   logic [7:0]               head_status;
+   logic [28:0]              head_fields;
++  logic                     unmeasured_sent;
+ 
+   assign push = result_push || trailer_push;
+   assign pop_trailer = head_pop && head_trailer;
+@@ -64,6 +65,16 @@
+     end
+   end
+ 
++  // Note a popped status other than measured until the frame's trailer is popped
++  // The trailer takes the flag as it is popped, since every result of its frame has been popped before it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      unmeasured_sent <= 1'b0;
++    end else if (head_pop) begin
++      unmeasured_sent <= !head_trailer && (unmeasured_sent || !head_measured);
++    end
++  end
++
+   // Count entries with and without the pop, which selects last
+   // The capture pushes a status exactly one cycle after it takes the spot, so a spot taken now is the only one
+   // whose status is still to come. The room is worked out for each outcome of the take and the pop.
+@@ -114,6 +125,6 @@
+   assign head_valid = count != 5'd0;
+   assign head_last = head_trailer;
+   assign head_measured = entry_measured[read_pointer];
+-  assign head_data = head_trailer ? {TYPE_TRAILER, 1'b0, head_fields} : {head_status, 24'd0};
++  assign head_data = head_trailer ? {TYPE_TRAILER, unmeasured_sent, head_fields} : {head_status, 24'd0};
+ 
+ endmodule
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-26 22:20:42.153018844 +0000
 +++ b/tb/README.rst	2026-12-26 22:31:10.216793897 +0000
 @@ -175,6 +175,14 @@
@@ -114,7 +162,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/README.rst b/tb/README.rst
     * - ``reset_ring``
       - a ring reset in mid-traffic and in each cycle of a commit packet and after it;
         commits refused for 32 cycles; a compute reset after a ring reset alone, which
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_tb.sv b/tb/sfe_pair_tb.sv
+diff -ruN a/tb/sfe_pair_tb.sv b/tb/sfe_pair_tb.sv
 --- a/tb/sfe_pair_tb.sv	2026-12-26 22:20:42.153127357 +0000
 +++ b/tb/sfe_pair_tb.sv	2026-12-26 22:30:56.982798649 +0000
 @@ -168,6 +168,8 @@
@@ -171,7 +219,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_tb.sv b/tb/sfe_pair
      $display("FIGURE cycles %0d", cycle);
      $display("sfe_pair_tb: %0d and %0d result beats, %0d errors", result_beats[0], result_beats[1], errors);
      if (errors > 0) begin
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_tb_pkg.sv b/tb/sfe_pair_tb_pkg.sv
+diff -ruN a/tb/sfe_pair_tb_pkg.sv b/tb/sfe_pair_tb_pkg.sv
 --- a/tb/sfe_pair_tb_pkg.sv	2026-12-26 22:20:42.153229438 +0000
 +++ b/tb/sfe_pair_tb_pkg.sv	2026-12-26 22:27:09.117471611 +0000
 @@ -47,7 +47,7 @@
@@ -204,7 +252,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_tb_pkg.sv b/tb/sfe_
        end
  
        // Count halo misses
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_test_tb.sv b/tb/sfe_pair_test_tb.sv
+diff -ruN a/tb/sfe_pair_test_tb.sv b/tb/sfe_pair_test_tb.sv
 --- a/tb/sfe_pair_test_tb.sv	2026-12-26 22:20:42.153297646 +0000
 +++ b/tb/sfe_pair_test_tb.sv	2026-12-26 22:27:09.119729718 +0000
 @@ -185,7 +185,7 @@
@@ -216,7 +264,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_pair_test_tb.sv b/tb/sfe
      end
      if (word[31:30] == 2'b10) return $sformatf("%h (status %h intensity %0d)", word, word[31:24], word[23:0]);
      return $sformatf("%h (record: x %0d y %0d qx %0d qy %0d)", word, spot_x(word), spot_y(word), spot_qx(word),
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_power_tb.sv b/tb/sfe_power_tb.sv
+diff -ruN a/tb/sfe_power_tb.sv b/tb/sfe_power_tb.sv
 --- a/tb/sfe_power_tb.sv	2026-12-26 22:20:42.153378377 +0000
 +++ b/tb/sfe_power_tb.sv	2026-12-26 22:30:56.981473348 +0000
 @@ -384,6 +384,7 @@
@@ -260,7 +308,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_power_tb.sv b/tb/sfe_pow
      $display("sfe_power_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
      if (bench.errors > 0) begin
        $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_stream_tb.sv b/tb/sfe_stream_tb.sv
+diff -ruN a/tb/sfe_stream_tb.sv b/tb/sfe_stream_tb.sv
 --- a/tb/sfe_stream_tb.sv	2026-12-26 22:20:42.153453648 +0000
 +++ b/tb/sfe_stream_tb.sv	2026-12-26 22:30:56.982017046 +0000
 @@ -154,6 +154,7 @@
@@ -287,7 +335,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_stream_tb.sv b/tb/sfe_st
      $display("sfe_stream_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
      if (bench.errors > 0) begin
        $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_tb.sv b/tb/sfe_tb.sv
+diff -ruN a/tb/sfe_tb.sv b/tb/sfe_tb.sv
 --- a/tb/sfe_tb.sv	2026-12-26 22:20:42.153516716 +0000
 +++ b/tb/sfe_tb.sv	2026-12-26 22:28:42.642866904 +0000
 @@ -409,13 +409,14 @@
@@ -306,7 +354,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_tb.sv b/tb/sfe_tb.sv
      $display("sfe_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
      if (bench.errors > 0) begin
        $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_tb_pkg.sv b/tb/sfe_tb_pkg.sv
+diff -ruN a/tb/sfe_tb_pkg.sv b/tb/sfe_tb_pkg.sv
 --- a/tb/sfe_tb_pkg.sv	2026-12-26 22:20:42.153598148 +0000
 +++ b/tb/sfe_tb_pkg.sv	2026-12-26 22:25:13.231840059 +0000
 @@ -35,7 +35,7 @@
@@ -402,7 +450,7 @@ diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_tb_pkg.sv b/tb/sfe_tb_pk
      function void check_results();
        while (1) begin
          frame_item f;
-diff -ruN -x sfe_pkg.sv -x sfe_result_queue.sv a/tb/sfe_tb_tests.svh b/tb/sfe_tb_tests.svh
+diff -ruN a/tb/sfe_tb_tests.svh b/tb/sfe_tb_tests.svh
 --- a/tb/sfe_tb_tests.svh	2026-12-26 22:20:42.153695591 +0000
 +++ b/tb/sfe_tb_tests.svh	2026-12-26 22:30:56.980779720 +0000
 @@ -218,6 +218,7 @@
