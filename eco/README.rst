@@ -38,5 +38,8 @@ Bench runs
 ----------
 
 The block's design description already holds twelve runs, the most that sign-off
-takes for one bench, so the run ``+test=reset_cut`` of ``sfe_tb`` is listed as an
-extra bench of the release 1.4.1 sign-off configuration.
+takes for one bench, so the run ``+test=reset_cut`` of ``sfe_tb`` must be listed as an
+extra bench of the release 1.4.1 sign-off configuration, with ``tb`` of the copy as
+its include folder. Note that sign-off's bench check runs the design description's
+runs alone. The extra benches (``sfe_power_tb``, ``sfe_stream_tb``,
+``sfe_pair_test_tb`` and ``reset_cut``) run in its coverage and mutants checks.
