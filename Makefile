@@ -317,8 +317,9 @@ ci-bench:
 	signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe
 
 # The change's patched copy, from the project's root, so that the lock compares the project's own files
+# Coverage runs the extra benches, among them the compute reset cut of the new trailer flag.
 ci-bench-eco1: eco1-source
-	signoff run signoff/sfe_eco1.toml --only lock,design,bench -j 8 --out $(CI_OUT)/sfe_eco1
+	signoff run signoff/sfe_eco1.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/sfe_eco1
 
 ci-bench-pair:
 	signoff run signoff/sfe_pair.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe_pair
@@ -799,7 +800,7 @@ frame-power: $(POWER_NETLIST) $(POWER_SPEF)
 ECO1_SOURCE := build/eco1/src
 ECO1_PATCH := eco/eco1.patch
 
-.PHONY: eco1-source eco1-bench
+.PHONY: eco1-source
 
 eco1-source:
 	@echo "eco1-source: release 1.4 sources and $(ECO1_PATCH) into $(ECO1_SOURCE)"
@@ -813,5 +814,3 @@ eco1-source:
 	@if grep -q '^Hunk' build/eco1/patch.log; then echo "eco1-source: $(ECO1_PATCH) does not fit exactly"; false; fi
 	python3 scripts/eco_designs.py $(ECO1_SOURCE) sfe sfe_pair
 
-eco1-bench: eco1-source
-	signoff run signoff/sfe_eco1.toml --only lock,design,bench --out build/signoff/sfe_eco1_ci

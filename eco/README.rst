@@ -16,8 +16,8 @@ fits with an offset or fuzz, because the patch must fit the released files exact
 It then rewrites the copy's ``designs/sfe.json`` and ``designs/sfe_pair.json`` so that
 their sources, benches, specification and model name the copy's files from the
 project's root (``build/eco1/src/rtl/sfe.sv``, for example). Flow settings and
-constraints keep their project paths. ``make eco1-bench`` runs the design and bench
-checks of sign-off on the copy.
+constraints keep their project paths. ``make ci-bench-eco1`` runs the design, bench and
+coverage checks of sign-off on the copy.
 
 Making the patch
 ----------------
