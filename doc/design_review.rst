@@ -464,7 +464,8 @@ testbench's runs (``test=...``) and of the flow.
      - The ECO's patch changes the copies of every bench that sees the ID or an extract
        trailer, the pair's included, and its configurations run from the project's root
        and name the copy's files.
-     - release 1.4.1 (not yet built)
+     - ``signoff/sfe_eco1.toml`` and ``signoff/sfe_pair_eco1.toml`` on the patched copy
+       (``make eco1-source``), with ``lock``; run record "Release 1.4.1"
    * - E-3
      - About 1.69 mm2 of rows remain outside the SRAMs and halos. Covering them at
        150 um in x plus y takes about 88 groups on a square grid, and at 11 cells a group
@@ -483,14 +484,17 @@ testbench's runs (``test=...``) and of the flow.
      - high
      - One flip-flop, set on a popped status that is not measured, cleared on a popped
        trailer, bit 29 formed from it when the trailer is popped.
-     - release 1.4.1 (not yet built)
+     - the patched model and benches: runs ``extract``, ``list_faults`` and ``reset_cut``
+       need bit 29 at 0 and at 1, stream run ``trailers_held`` holds a trailer with
+       ``res_tready`` low; equivalence of the change's layout with the patched RTL
    * - E-5
      - No cut extract frame in the block's runs follows a result that is not measured,
        so a flag without its reset passes every run.
      - medium
      - A run that cuts an extract frame by a compute reset after such a result and
        checks that the next trailer reads bit 29 at 0.
-     - release 1.4.1 (not yet built)
+     - run ``reset_cut`` of the patched block testbench, an extra bench of
+       ``signoff/sfe_eco1.toml``; the flag without its reset fails only there
    * - E-6
      - The ID register's value was a constant folded into the ring node's read logic,
        so a new revision number needed new base masks.

@@ -222,7 +222,7 @@ versions and which step each runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench at both levels, the reset simulation, the extract-frame enable checks, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
+| `make ci` | the test command: the bench at both levels, the bench and coverage of the release 1.4.1 copy, the reset simulation, the extract-frame enable checks, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
@@ -232,6 +232,11 @@ versions and which step each runs.
 | `make check-spares-faults` | the spare check on copies of the final layout with a group moved, a group removed and a spare flop taken off its chain, into `build/sfe/spare_faults/`; passes when the check fails on each |
 | `make spare-picture` | a picture of the final layout's spare groups (flop groups in red), the revision ties and each group's 150 um reach over the macros, into `build/sfe/reports/spares.png` |
 | `make spares-left` | the spare cells that no change has taken in a change's final layout (`SPARES_LEFT_DEF`, change 1's by default), by role and by region of a 3 x 3 grid of the core, less those that the change records (`SPARES_LEFT_RECORDS`) name; fails on a missing or unparsed file and on a record that names a cell missing from the layout |
+| `make eco1-source` | the release 1.4.1 sources: a copy of the project's RTL, model, testbenches, tests, design descriptions and interface in `build/eco1/src/` with `eco/eco1.patch` applied, failing on any hunk that does not fit exactly |
+| `make eco1-layout` | the base layout, then the metal-only change on it (`flow/sfe/eco1.tcl`), with its synthesis of the patched RTL, final database, stream and views, in `build/eco1/sfe/` |
+| `make signoff-eco1`, `make signoff-pair-eco1` | sign-off of the change (`signoff/sfe_eco1.toml`, frozen base) and of the pair laid out on the change's views (`signoff/sfe_pair_eco1.toml`) |
+| `make eco1-handoff`, `make eco1-checks`, `make eco1-slack-grade` | the hand-off folder of the change's layout in `build/eco1/handoff/` with its view and parasitic checks, the floorplan, scan shift, clock and flat pair checks on the change's layout, and its slack at 7.27 ns |
+| `make ci-bench-eco1` | CI's sign-off run of lock, design, bench and coverage on the patched copy, from the project's root |
 | `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
 | `make bench-7p27` | every run of the block's and the pair's benches and extra benches at the 137.5 MHz grade's period (`GRADE_PERIOD`, 7.27 ns), on the RTL and on the synthesized and final netlists of each level, the pair's netlists with the block's RTL in both stripes as in sign-off, into `build/signoff/bench_7p27/`; it fails on any failed run |
 | `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
@@ -241,7 +246,7 @@ versions and which step each runs.
 | `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
 | `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the hand-off folder and the own checks (`SIGNOFF_ARGS=--record` or `--release` passes an option to both sign-off runs) |
+| `make signoff` | every level from a clean checkout to GDS, the metal-only change included: the base block and pair and the change and its pair, each signed off, both hand-off folders and the own checks, the change's steps running beside the base's once the base layout is built (`SIGNOFF_ARGS=--record` or `--release` passes an option to every sign-off run) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
 files. A stage runs again only when the content of its inputs changes, so a build
