@@ -584,7 +584,7 @@ ECO1_PAIR_BUILD := $(ECO1)/sfe_pair
 ECO1_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/src/designs/$(1).json'))['files']))")
 ECO1_BLOCK = BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/final.odb ECO_SCRIPT=eco1.tcl HANDOFF=$(ECO1)/handoff \
 	CHECK_OUT=$(ECO1)/checks CHECK_PAIR_NETLIST=$(ECO1_PAIR_BUILD)/final.v CHECK_PAIR_SPEF=$(ECO1_PAIR_BUILD)/final.spef \
-	SIGNOFF_PARASITICS=build/signoff/sfe_eco1/parasitics PAIR_BUILD=$(ECO1_PAIR_BUILD)
+	SIGNOFF_PARASITICS=build/signoff/sfe_eco1/parasitics PAIR_BUILD=$(ECO1_PAIR_BUILD) CHAIN_REPORT=$(BUILD)/place.log
 .PHONY: eco1-layout eco1-build eco1-handoff signoff-eco1 signoff-pair-eco1 eco1-checks eco1-slack-grade
 
 eco1-layout:
