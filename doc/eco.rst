@@ -11,10 +11,9 @@ becomes 0x02. It takes a spare flop, an inverter, an AOI and two muxes, and move
 revision bits 0 and 1 to their other ties. This guide uses that change as the example
 for the next one.
 
-Figures of the spare set come from run record "Release 1.4" (r26). Figures of change 1
-come from the change's layout in the development build (``make eco1-layout``, in
-``build/eco1``), which has not been signed off. A run record of the change will replace
-them.
+Figures of the spare set come from run record "Release 1.4" (r26), and figures of change
+1 from run record "Release 1.4.1" (r27), the sign-off of commit dd92a52 from a clean
+checkout.
 
 Spare cells and revision field
 ------------------------------
@@ -92,7 +91,7 @@ Mapping the change
 netlist is what sign-off's equivalence compares the change with. Nothing of it is
 placed, because synthesis of the changed RTL gives a netlist that differs far beyond the
 change (41,409 cells and 8,941 registers against 41,314 and 8,940 of the base in the
-development build).
+release sign-off, r27).
 
 You find the logic difference in the RTL. Write the new logic as next-state and output
 equations of existing signals, and map them by hand onto the spare types. For change 1:
@@ -140,7 +139,7 @@ Proc                                       Use
 =========================================  ================================================
 
 Find every net by query, not by name. Synthesis names combinational nets by number
-(the pop of change 1 is ``_03787_`` in the development build), and those names change
+(the pop of change 1 is ``_03787_`` in release 1.4's netlist), and those names change
 with every synthesis of the base. Registers keep their RTL names, so start from a
 register and follow the structure. Change 1 takes the pop from the read pointer's toggle
 enable, the trailer mark and measured flag from the read multiplexers of their entry
@@ -167,7 +166,7 @@ as it stands. The global route is incremental: the stage starts it after timing 
 (``global_route -start_incremental``) and ends it after the changes, without congestion
 iterations. The detailed route then routes the open nets, and its markers go to
 ``reports/eco1_drc.rpt`` in the build folder. Change 1 routes 16 nets. In the
-development build the router's first pass left one Metal2 short, and its next pass left
+release sign-off (r27) the router's first pass left one violation, and its next pass left
 none. Signal routing may use Metal2 to TopMetal1, as in the release. The changed nets of
 change 1 lie on Metal1 to Metal5 in the final DEF, and the two nets that the revision
 bits left have no wire.
@@ -227,11 +226,11 @@ table. It reads the stripe's views, stream and sign-off report from ``build/eco1
 and ``build/signoff/sfe_eco1``, and runs the copy's pair bench. The hand-off views come
 from the change's final database, never from the base.
 
-The change stage's timing of change 1 in the development build, on its own extraction at
+The change stage's timing of change 1 (r27), on its own extraction at
 the slow and fast corners, with the changed paths from ``reports/eco1_paths.txt``:
 
 ==================================================  =========  ===========
-Figure (the change's layout, development build)     Base (ns)  Change (ns)
+Figure (the change's layout, r27)                   Base (ns)  Change (ns)
 ==================================================  =========  ===========
 Worst setup slack                                   0.260      0.260
 Worst hold slack                                    0.086      0.086
@@ -287,7 +286,7 @@ made so far:
    make spares-left SPARES_LEFT_DEF=build/eco1/sfe/final.def \
        SPARES_LEFT_RECORDS="build/eco1/sfe/reports/eco1_changes.tsv"
 
-The spares left after change 1, on the change's layout in the development build
+The spares left after change 1, on the change's layout of the release sign-off (r27)
 (1,886.88 x 1,258.74 um core from 558 rows):
 
 ===========  ===  ====  ===  ===  ====  ===  ===  ====  =====

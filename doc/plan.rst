@@ -456,7 +456,8 @@ Spare cells and revision field
 Once the array's base masks are made, a functional change must be made in metal and
 vias alone. The block therefore carries spare cells over its rows and a revision field
 in the ID register that metal can rewire, so that a small change and its new revision
-number need new metal masks only.
+number need new metal masks only. How a change is written, mapped, routed and signed
+off is in the ECO guide (murun-SFE metal-only ECO guide).
 
 Revision field. ID bits 7:0 are the revision. The ring node reads them from
 ``sfe_revision``, a wrapper of 16 tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo`` for

@@ -340,3 +340,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 981,512
+   * - `Release 1.4.1 <r27_release_1_4_1.rst>`_, the metal-only change on release 1.4
+     - dd92a52
+     - SIGNOFF PASS for the change and its pair with the release bars; the change's own checks failed on a missing placement log, then passed on the same build after c7371cf
+     - +0.325
+     - 0
+     - +0.101
+     -
+     - 0
+     - 981,512

@@ -12,6 +12,19 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
+Release 1.4.1 is a metal-only functional change on release 1.4: extract trailers flag a
+frame in which a result was sent with a status other than measured (bit 29), and the ID
+reads 0x5FE00002. It rewires five spare cells and two revision ties of release 1.4's
+routed layout and changes no cell. One `make signoff` on a clean checkout of commit dd92a52 rebuilt release 1.4's
+layout and the change on it. The base block and pair and the change (`sfe_eco1`) and its
+pair (`sfe_pair_eco1`) are all SIGNOFF PASS, and again with the release bars
+(`--release`). Every own check of the base passed. Of the change's own checks, the scan
+shift check failed on a missing placement log of the change's build. The fix (c7371cf)
+gives it the base's, and the change's checks then passed on the same build. A whole
+`make signoff` of c7371cf was not run. The change keeps +0.325 ns of setup at 6.4 ns and
++1.195 ns at 7.27 ns, and sign-off's frozen check finds 0 cells added, removed, moved or
+resized and 18 nets rerouted.
+
 Release 1.4 is the 156.25 MHz grade (6.4 ns) of release 1.3.1 with a base for metal-only
 changes: 104 spare cell groups over the rows and the ID's revision bits on tie cells that
 metal can rewire. The same layout is the 137.5 MHz part. One `make signoff` on a clean
@@ -19,13 +32,14 @@ checkout of commit a8a48ba passes every step, the block (`sfe`) and the two-inst
 abutment (`sfe_pair`) are both SIGNOFF PASS, and both pass again with the release bars
 (`--release`). The block keeps +0.325 ns of setup at 6.4 ns against its floor of
 +0.20 ns, and +1.195 ns at 7.27 ns. `signoff/pending` is empty. The open items are
-listed in run record "Release 1.4".
+listed in run records "Release 1.4" and "Release 1.4.1".
 
 ## Targets and results
 
-Figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean checkout
-of commit a8a48ba with an empty build folder (runs/r26_release_1_4.rst), unless another
-run is named. The 7.27 ns figures time the same final layout with the compute period at
+The first table gives release 1.4's base layout. Its figures are from one `make signoff
+SIGNOFF_ARGS=--record THREADS=8` on a clean checkout of commit a8a48ba with an empty build
+folder (runs/r26_release_1_4.rst), unless another run is named. The second table gives
+the change of release 1.4.1 (runs/r27_release_1_4_1.rst). The 7.27 ns figures time the same final layout with the compute period at
 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
@@ -67,9 +81,56 @@ run is named. The 7.27 ns figures time the same final layout with the compute pe
 | Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r26, a8a48ba |
 | Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r26, a8a48ba |
 
+| Release 1.4.1, the change's layout | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
+|---|---|---|---|---|
+| Compute clock, slow corner, maximum RC | setup +0.20 ns or more at 6.4 ns, +0.50 ns at 7.27 ns | +0.325 ns | +1.195 ns | r27, dd92a52 |
+| Hold, fast corner, minimum RC | +0.05 ns or more | +0.101 ns | +0.101 ns | r27, dd92a52 |
+| Power on the workload, typical corner | <= 76.5 mW | 74.0 mW | | r27, dd92a52 |
+| Cells added, removed, moved and resized against release 1.4 (sign-off's frozen check) | 0 | 0, 0, 0, 0 | | r27, dd92a52 |
+| Nets rerouted against release 1.4 | at most 50 | 18 | | r27, dd92a52 |
+| Base layers, clock tree, pins, pin order, outline, TopVia1, TopMetal1 against release 1.4 | unchanged | 0 changes | | r27, dd92a52 |
+| Spare cells taken, revision ties moved | | 5 (1 flop, 1 inverter, 1 AOI, 2 muxes), 2 | | r27, dd92a52 |
+| Equivalence with the resynthesized patched RTL | every register and output | 8,941 of 8,941 registers, 121 of 121 outputs | | r27, dd92a52 |
+| Coverage, mutants, block, own bench alone | 90%; 85% all, 70% control | 99.4%, 99.2%; 90%, 75% | | r27, dd92a52 |
+| Static IR drop, block share | <= 2.0% | 0.069% | | r27, dd92a52 |
+| DRC, LVS | clean | 0, pass | | r27, dd92a52 |
+| Hand-off views against the routed change, functional and shift (own check) | within 5% or 50 ps | +4 ps worst functional, -12 ps shift | | r27, dd92a52 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r27, dd92a52 |
+| Pair on the change's views, setup and hold | slack >= 0 | +0.773 ns, +0.125 ns | | r27, dd92a52 |
+| Halo hop, flat, on the change | slack >= 0 | +4.045 ns setup at slow | | `make eco1-checks` on the r27 build, c7371cf |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.290% | | r27, dd92a52 |
+| Sign-off, change and its pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 and 30 checks; with `--release`, SIGNOFF PASS, 31 and 31 checks | | r27, dd92a52 |
+
+## Release 1.4.1
+
+Release 1.4.1 is the commit tagged `release-1.4.1`, which carries this README. Its figures
+come from the clean `make signoff` of commit dd92a52, which built and signed off release
+1.4's layout and the change on it, and are recorded in `runs/signoff.csv` and run record
+"Release 1.4.1" (r27). The commits after dd92a52 give the change's checks the base's placement log
+(c7371cf, run again on the same build, r27) and change documents and run records. The
+interface of release 1.4.1 is the patched copy of the
+interface document (`make eco1-source` writes it to `build/eco1/src/doc/interface.rst`):
+trailer bit 29 in extract mode and the ID. Release 1.4 stays buildable as it was: its
+RTL, scripts, model and testbenches are unchanged in this commit, `make signoff` rebuilds
+its database before the change, and its own commit 18c06fc (tag `release-1.4`) builds it
+with its README's `make signoff`. Changes since release 1.4, each with its record:
+
+- `eco/eco1.patch` (its README says how it is made and applied): the result queue's flag
+  and the ID in the RTL, the model's flag, the block and pair testbenches' expectations
+  of bit 29 and of ID 0x5FE00002, checks that extract trailers show bit 29 at 0 and at
+  1, the block run `reset_cut` (an extract frame cut by a compute reset after an outside
+  and after a passed result), and the interface.
+- The change stage `flow/sfe/eco1.tcl` with `flow/lib/metal_eco.tcl`: nets found by
+  query, the nearest free spare of each type taken, the changed nets routed alone
+  (r27).
+- `signoff/sfe_eco1.toml` and `signoff/sfe_pair_eco1.toml`, the `eco1-*` make targets,
+  `make signoff` running the change's steps beside the base's, and CI's run of the
+  patched copy (`make ci-bench-eco1`).
+- `doc/eco.rst`, the metal-only ECO guide, and `make spares-left`.
+
 ## Release 1.4
 
-Release 1.4 is the commit tagged `release-1.4`, which carries this README. Its figures
+Release 1.4 is the commit tagged `release-1.4` (18c06fc), which carried its README. Its figures
 come from the clean `make signoff` of commit a8a48ba and are recorded in
 `runs/signoff.csv` and run record "Release 1.4" (r26). The commits after a8a48ba change
 documents, pictures and run records, and share the kit's model list between three
