@@ -213,8 +213,8 @@ spare-picture: $(BUILD)/final.def
 
 # Free spare cells of a change's layout in a 3 x 3 grid of the core and by role, less those that the change
 # records name (one record for each change made so far)
-SPARES_LEFT_DEF ?= build/eco1/sfe/final.def
-SPARES_LEFT_RECORDS ?= build/eco1/sfe/reports/eco1_changes.tsv
+SPARES_LEFT_DEF ?= $(BUILD)/final.def
+SPARES_LEFT_RECORDS ?=
 .PHONY: spares-left
 spares-left:
 	$(PYTHON_EXE) scripts/spares_left.py $(SPARES_LEFT_DEF) $(addprefix --record ,$(SPARES_LEFT_RECORDS))
@@ -308,18 +308,13 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
 
 # Checks of every landing, the README's test command
-CI_STEPS := ci-bench ci-bench-pair ci-bench-eco1 reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
+CI_STEPS := ci-bench ci-bench-pair reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
 CI_OUT := build/ci
 
-.PHONY: ci ci-bench ci-bench-pair ci-bench-eco1
+.PHONY: ci ci-bench ci-bench-pair
 
 ci-bench:
 	signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe
-
-# The change's patched copy, from the project's root, so that the lock compares the project's own files
-# Coverage runs the extra benches, among them the compute reset cut of the new trailer flag.
-ci-bench-eco1: eco1-source
-	signoff run signoff/sfe_eco1.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/sfe_eco1
 
 ci-bench-pair:
 	signoff run signoff/sfe_pair.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sfe_pair
@@ -553,65 +548,17 @@ signoff-pair:
 	$(MAKE) --no-print-directory final-pair gds-pair
 	signoff run signoff/sfe_pair.toml $(SIGNOFF_ARGS)
 
-# The base's steps and the change's steps run side by side once the base layout is built, the change's
-# output going to $(ECO1)/signoff.log until its summary
-ECO1_STEPS := signoff-eco1 eco1-handoff signoff-pair-eco1 eco1-checks eco1-slack-grade
 run_steps = passed=0; failed=0; \
 	for step in $(1); do \
 	  echo "signoff: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
 	done; \
-	echo "signoff: $(2) $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff:
 	$(MAKE) --no-print-directory final gds views
-	@mkdir -p $(ECO1)
-	@( $(call run_steps,$(ECO1_STEPS),change) ) > $(ECO1)/signoff.log 2>&1 & change=$$!; \
-	( $(call run_steps,$(SIGNOFF_STEPS),base) ); base=$$?; \
-	wait $$change; status=$$?; \
-	cat $(ECO1)/signoff.log; \
-	echo "signoff: base $$(test $$base -eq 0 && echo passed || echo failed), change $$(test $$status -eq 0 && echo passed || echo failed)"; \
-	test $$base -eq 0 -a $$status -eq 0
-
-# Metal-only change 1 on release 1.4's routed block
-# make applies eco/eco1.patch to a copy of the sources (eco1-source), synthesizes the copy's RTL for sign-off's
-# equivalence, and runs the change stage flow/sfe/eco1.tcl on the base layout, then the final database, stream
-# and views, the hand-off folder and its checks, and the pair on the change's views, each in build/eco1/.
-ECO1 := build/eco1
-ECO1_BUILD := $(ECO1)/sfe
-ECO1_PAIR_BUILD := $(ECO1)/sfe_pair
-ECO1_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/src/designs/$(1).json'))['files']))")
-ECO1_BLOCK = BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/final.odb ECO_SCRIPT=eco1.tcl HANDOFF=$(ECO1)/handoff \
-	CHECK_OUT=$(ECO1)/checks CHECK_PAIR_NETLIST=$(ECO1_PAIR_BUILD)/final.v CHECK_PAIR_SPEF=$(ECO1_PAIR_BUILD)/final.spef \
-	SIGNOFF_PARASITICS=build/signoff/sfe_eco1/parasitics PAIR_BUILD=$(ECO1_PAIR_BUILD) CHAIN_REPORT=$(BUILD)/place.log
-.PHONY: eco1-layout eco1-build eco1-handoff signoff-eco1 signoff-pair-eco1 eco1-checks eco1-slack-grade
-
-eco1-layout:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco1-build
-
-# The change's sources, synthesis, layout and views, on a base layout that is already built
-eco1-build: eco1-source
-	$(MAKE) --no-print-directory synth final gds views $(ECO1_BLOCK) RTL_FILES="$(call ECO1_FILES,sfe)"
-
-signoff-eco1: eco1-build
-	signoff run signoff/sfe_eco1.toml $(SIGNOFF_ARGS)
-
-eco1-handoff: eco1-build
-	$(MAKE) --no-print-directory handoff check-views check-spef $(ECO1_BLOCK)
-
-# The change's layout at the 137.5 MHz grade's period
-eco1-slack-grade: eco1-build
-	CLOCK_PERIOD=$(GRADE_PERIOD) signoff run signoff/sfe_eco1.toml --only slack --out build/signoff/sfe_eco1_$(subst .,p,$(GRADE_PERIOD))
-
-signoff-pair-eco1: eco1-build
-	$(MAKE) --no-print-directory final-pair gds-pair PAIR_BUILD=$(ECO1_PAIR_BUILD) STRIPE_VIEWS=$(ECO1_BUILD)/views STRIPE_GDS=$(ECO1_BUILD)/final.gds \
-		PAIR_RTL_FILES="$(call ECO1_FILES,sfe_pair)"
-	signoff run signoff/sfe_pair_eco1.toml $(SIGNOFF_ARGS)
-
-eco1-checks: eco1-build
-	$(MAKE) --no-print-directory check-floorplan-final scan-shift-final check-clocks check-flat-pair $(ECO1_BLOCK)
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
 
 # The same layout timed at the 137.5 MHz grade: sign-off's slack check with the compute period at 7.27 ns,
@@ -793,24 +740,4 @@ frame-power: $(POWER_NETLIST) $(POWER_SPEF)
 	if [ $$failed -ne 0 ]; then echo "frame-power: FAIL in $$failed windows"; exit 1; fi; \
 	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"
 
-# Release 1.4.1 sources: a copy of the release 1.4 sources with the ECO's patch applied
-# The project's own files stay as released, and the copy's design descriptions name the copy's files from the
-# project's root. An offset or a fuzzed hunk stops the target as a rejected one does, because the patch must
-# fit the released files exactly.
-ECO1_SOURCE := build/eco1/src
-ECO1_PATCH := eco/eco1.patch
-
-.PHONY: eco1-source
-
-eco1-source:
-	@echo "eco1-source: release 1.4 sources and $(ECO1_PATCH) into $(ECO1_SOURCE)"
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)/doc
-	cp -R rtl model tb tests designs $(ECO1_SOURCE)/
-	cp doc/interface.rst $(ECO1_SOURCE)/doc/
-	patch -p1 -d $(ECO1_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(ECO1_PATCH) \
-		> build/eco1/patch.log 2>&1 || (cat build/eco1/patch.log; false)
-	@cat build/eco1/patch.log
-	@if grep -q '^Hunk' build/eco1/patch.log; then echo "eco1-source: $(ECO1_PATCH) does not fit exactly"; false; fi
-	python3 scripts/eco_designs.py $(ECO1_SOURCE) sfe sfe_pair
 

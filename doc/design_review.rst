@@ -465,7 +465,9 @@ testbench's runs (``test=...``) and of the flow.
        trailer, the pair's included, and its configurations run from the project's root
        and name the copy's files.
      - ``signoff/sfe_eco1.toml`` and ``signoff/sfe_pair_eco1.toml`` on the patched copy
-       (``make eco1-source``), with ``lock``; run record "Release 1.4.1"
+       (``make eco1-source``), with ``lock``; run record "Release 1.4.1". From release 1.5
+       the patch is applied to the project's own files, and ``signoff/sfe.toml`` and
+       ``signoff/sfe_pair.toml`` run the same benches with ``lock``.
    * - E-3
      - About 1.69 mm2 of rows remain outside the SRAMs and halos. Covering them at
        150 um in x plus y takes about 88 groups on a square grid, and at 11 cells a group
@@ -494,7 +496,8 @@ testbench's runs (``test=...``) and of the flow.
      - A run that cuts an extract frame by a compute reset after such a result and
        checks that the next trailer reads bit 29 at 0.
      - run ``reset_cut`` of the patched block testbench, an extra bench of
-       ``signoff/sfe_eco1.toml``; the flag without its reset fails only there
+       ``signoff/sfe_eco1.toml`` in release 1.4.1 and of ``signoff/sfe.toml`` from
+       release 1.5; the flag without its reset fails only there
    * - E-6
      - The ID register's value was a constant folded into the ring node's read logic,
        so a new revision number needed new base masks.

@@ -15,6 +15,16 @@ Figures of the spare set come from run record "Release 1.4" (r26), and figures o
 1 from run record "Release 1.4.1" (r27), the sign-off of commit dd92a52 from a clean
 checkout.
 
+Change 1 is folded into the RTL from release 1.5 on: ``eco/eco1.patch`` is applied to the
+project's own files, and the change's stage script ``flow/sfe/eco1.tcl``, its
+configurations ``signoff/sfe_eco1.toml`` and ``signoff/sfe_pair_eco1.toml``, the
+``eco1-*`` make targets and CI's run of the patched copy are no longer on main. Release
+1.4.1 builds from its tag ``release-1.4.1``, with that commit's README and
+``make signoff``, and the file and target names of change 1 in this guide are those of
+that tag. The procedures of ``flow/lib/metal_eco.tcl``, the ``ECO_START`` build of
+the make file and ``make spares-left`` stay on main for changes on the release 1.5
+base, whose spare set and revision ties the same scripts plan again on the new layout.
+
 Spare cells and revision field
 ------------------------------
 
@@ -264,9 +274,9 @@ build folder:
 - ``make check-spares`` checks the base set against the floorplan's plan and is not a
   step of ``eco1-checks``. For the change's layout, use the spares left below.
 
-For the next change, start from release 1.4.1's layout (``ECO_START`` on
-``build/eco1/sfe/final.odb``, and the frozen start on its DEF), with a patch that applies
-after ``eco/eco1.patch``. ``nearest_spare`` takes only a spare whose data inputs are
+For the next change, start from the base layout of the release that it changes
+(``ECO_START`` on that release's ``final.odb``, and the frozen start on its DEF), with a
+patch against that release's sources. ``nearest_spare`` takes only a spare whose data inputs are
 all still on the spare set's tie nets, so the cells of change 1 are passed over although
 they keep their spare names. Set ``metal_eco_name`` in the change's script (``eco1`` in
 change 1): the procs name new nets ``<name>_<cell>`` and ``<name>_revision_<bit>`` and

@@ -17,7 +17,8 @@ revision field. Its own figures, from commit a8a48ba, are in run record "Release
 74.0 mW on the workload, and the pair at +0.612 ns setup and +0.124 ns hold on its
 views. Release 1.4.1 is a metal-only change on that layout (trailer bit 29 in extract
 mode, ID 0x5FE00002), and its hand-off folder is built from the change's layout
-(``make eco1-handoff``, ``build/eco1/handoff``), with the same pins, outline and views.
+(``make eco1-handoff`` at tag ``release-1.4.1``, ``build/eco1/handoff``), with the same
+pins, outline and views.
 Its figures, from commit dd92a52, are in run record "Release 1.4.1" (r27): +0.325 ns
 setup and +0.101 ns hold, and the pair laid out on its views at +0.773 ns and +0.125 ns.
 

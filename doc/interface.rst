@@ -314,12 +314,18 @@ Bits     Field
 =======  ================================================================
 20:0     records sent (find) or results sent (extract) for the frame
 28:21    frame number
-29       overflow (find mode), 0 in extract mode
+29       overflow (find mode), or not all measured (extract mode)
 31:30    11
 =======  ================================================================
 
 An empty frame still sends its trailer. The trailer of frame F is sent after the last
 record or result of F and before any beat of a later frame.
+
+In extract mode bit 29 is 1 when one or more results of the frame carry a status
+other than measured (0x81, 0x82 or 0x83), and 0 when every result is measured or the
+list is empty. You can therefore skip the statuses of a frame whose trailer shows 0.
+A compute reset that cuts a frame clears what the block has noted for it, so the
+next frame's bit 29 depends on that frame's own results alone.
 
 Spot list
 ---------
@@ -557,8 +563,8 @@ Read-only registers:
 =======  =================  =========================================================
 Address  Name               Fields
 =======  =================  =========================================================
-0x00     ID                 0x5FE00001: bits 31:8 the design (0x5FE000), bits 7:0 the
-                            revision (0x01)
+0x00     ID                 0x5FE00002: bits 31:8 the design (0x5FE000), bits 7:0 the
+                            revision (0x02)
 0x10     COMMIT_STATUS      bits 1:0 state of the last accepted commit (0 none,
                             1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
                             number, bit 16 the last commit or cancel was refused

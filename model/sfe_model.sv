@@ -9,6 +9,7 @@ package sfe_model_pkg;
   localparam bit [7:0] STATUS_OUTSIDE = 8'h83;
 
   localparam int REGISTER_COUNT = 256;
+  localparam bit [31:0] DESIGN_ID = 32'h5FE0_0002;
   localparam int INTENSITY_MAX = (1 << 24) - 1;
   localparam int RESPONSE_MIN = -32768;
   localparam int RESPONSE_MAX = 32767;
@@ -83,15 +84,47 @@ package sfe_model_pkg;
     return {2'b01, 22'd0, frame[7:0]};
   endfunction
 
-  // Format a trailer
-  function automatic bit [31:0] trailer_word(int count, int frame, bit overflow);
-    return {2'b11, overflow, frame[7:0], count[20:0]};
+  // Format a trailer, with bit 29 the overflow flag of a find frame or the status flag of an extract frame
+  function automatic bit [31:0] trailer_word(int count, int frame, bit flag);
+    return {2'b11, flag, frame[7:0], count[20:0]};
+  endfunction
+
+  // Status flag of an extract trailer for results sent in this order
+  function automatic bit status_flag(result_t results[$]);
+    foreach (results[i]) if (results[i].status != STATUS_MEASURED) return 1;
+    return 0;
   endfunction
 
   // Format an extract result
   function automatic bit [31:0] result_word(bit [7:0] status, int intensity);
     return {status, intensity[23:0]};
   endfunction
+
+  // Status flag of the result stream
+  // A result that is not measured sets it, and the next trailer reads and clears it. A compute reset clears it
+  // too, because a frame that the reset cuts has no trailer of its own.
+  class sfe_status_flag;
+    bit flag;
+
+    function new();
+      flag = 0;
+    endfunction
+
+    function void result(bit [7:0] status);
+      if (status != STATUS_MEASURED) flag = 1;
+    endfunction
+
+    function bit trailer();
+      bit value;
+      value = flag;
+      flag = 0;
+      return value;
+    endfunction
+
+    function void reset();
+      flag = 0;
+    endfunction
+  endclass
 
   // Register set
   class sfe_config;

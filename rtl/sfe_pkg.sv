@@ -40,7 +40,7 @@ package sfe_pkg;
   localparam logic [7:0] REG_STATUS = 8'h12;
   localparam logic [7:0] REG_COUNTER0 = 8'h20;
   localparam int COUNTERS = 9;
-  localparam logic [31:0] ID_VALUE = 32'h5FE0_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5FE0_0002;
 
   // counter indices
   localparam int CNT_FRAMES_ACCEPTED = 0;

@@ -48,6 +48,7 @@ module sfe_result_queue (
   logic                     head_trailer;
   logic [7:0]               head_status;
   logic [28:0]              head_fields;
+  logic                     unmeasured_sent;
 
   assign push = result_push || trailer_push;
   assign pop_trailer = head_pop && head_trailer;
@@ -61,6 +62,16 @@ module sfe_result_queue (
     end
     if (trailer_push) begin
       trailer_store[trailer_write_pointer] <= {trailer_frame, trailer_count};
+    end
+  end
+
+  // Note a popped status other than measured until the frame's trailer is popped
+  // The trailer takes the flag as it is popped, since every result of its frame has been popped before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unmeasured_sent <= 1'b0;
+    end else if (head_pop) begin
+      unmeasured_sent <= !head_trailer && (unmeasured_sent || !head_measured);
     end
   end
 
@@ -114,6 +125,6 @@ module sfe_result_queue (
   assign head_valid = count != 5'd0;
   assign head_last = head_trailer;
   assign head_measured = entry_measured[read_pointer];
-  assign head_data = head_trailer ? {TYPE_TRAILER, 1'b0, head_fields} : {head_status, 24'd0};
+  assign head_data = head_trailer ? {TYPE_TRAILER, unmeasured_sent, head_fields} : {head_status, 24'd0};
 
 endmodule

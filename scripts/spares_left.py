@@ -19,8 +19,7 @@ REGIONS = [["north-west", "north", "north-east"],
            ["west", "centre", "east"],
            ["south-west", "south", "south-east"]]
 
-DEFAULT_DEF = "build/eco1/sfe/final.def"
-DEFAULT_RECORD = "build/eco1/sfe/reports/eco1_changes.tsv"
+DEFAULT_DEF = "build/sfe/final.def"
 
 
 class SparesError(Exception):
@@ -228,9 +227,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default=DEFAULT_DEF)
     parser.add_argument("--record", action="append",
-                        help=f"a change record of the spare cells taken, as many as there are changes (default {DEFAULT_RECORD})")
+                        help="a change record of the spare cells taken, as many as there are changes (none by default)")
     args = parser.parse_args()
-    records = args.record or [DEFAULT_RECORD]
+    records = args.record or []
 
     try:
         report(f"reading {args.def_file}")

@@ -168,6 +168,8 @@ module sfe_pair_tb;
   int extra_skipped[STRIPES];
   bit [STRIPES-1:0] ready_random = '1;
   longint ready_held_until[STRIPES];
+  int flag_trailers[2] = '{0, 0};
+  bit flag_wanted[2] = '{0, 0};
 
   // Report a failure
   function automatic void fail(string message);
@@ -179,7 +181,7 @@ module sfe_pair_tb;
   // Name the fields of a result stream word
   function automatic string describe(bit [31:0] word, bit last);
     if (last || word[31:30] == 2'b11) begin
-      return $sformatf("%h (trailer: count %0d frame %0d overflow %0d)", word, word[20:0], word[28:21], word[29]);
+      return $sformatf("%h (trailer: count %0d frame %0d flag %0d)", word, word[20:0], word[28:21], word[29]);
     end
     if (word[31:30] == 2'b10) return $sformatf("%h (status %h intensity %0d)", word, word[31:24], word[23:0]);
     return $sformatf("%h (record: x %0d y %0d qx %0d qy %0d)", word, spot_x(word), spot_y(word), spot_qx(word),
@@ -237,6 +239,7 @@ module sfe_pair_tb;
                      describe(data, last), last));
     end
     frame.beats_checked[stripe]++;
+    if (beat.last && data === beat.data && frame.config_of[stripe].mode) flag_trailers[data[29]]++;
     if (beat.last) begin
       $display("[%0t] frame %0d (%s) stripe %0d: %0d beats checked, %0d mismatches in the frame so far", $realtime,
                frame.number, frame.name, stripe, frame.beats_checked[stripe], frame.mismatches);
@@ -1439,6 +1442,7 @@ module sfe_pair_tb;
     bit [31:0] registers[REGISTER_COUNT];
     pair_frame list_frames[8];
     $display("list_faults: stray beats, an earlier frame's list and a later header, on each stripe");
+    flag_wanted = '{1, 1};
     base_registers(registers);
     registers[ADDRESS_HEIGHT] = 32'd6;
     weight_registers(rng, registers);
@@ -1584,7 +1588,7 @@ module sfe_pair_tb;
       frame.push_expected(stripe, result_word(outside ? STATUS_OUTSIDE : STATUS_PASSED, 0), 1'b0,
                           $sformatf("late result %0d", i));
     end
-    frame.push_expected(stripe, trailer_word(spots.size(), frame.number, 1'b0), 1'b1, "trailer");
+    frame.push_expected(stripe, trailer_word(spots.size(), frame.number, spots.size() > 0), 1'b1, "trailer");
   endfunction
 
   // Spot beats that no header leads, the last with tlast
@@ -1992,6 +1996,10 @@ module sfe_pair_tb;
     end
     if (halo_lag_high > 0) begin
       $display("sfe_pair_tb: outer halo beats left %0d to %0d cycles after their stream beats", halo_lag_low, halo_lag_high);
+    end
+    $display("sfe_pair_tb: extract trailers with bit 29 at 0: %0d, at 1: %0d", flag_trailers[0], flag_trailers[1]);
+    foreach (flag_wanted[value]) begin
+      if (flag_wanted[value] && flag_trailers[value] == 0) fail($sformatf("no extract trailer with bit 29 at %0d", value));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("sfe_pair_tb: %0d and %0d result beats, %0d errors", result_beats[0], result_beats[1], errors);

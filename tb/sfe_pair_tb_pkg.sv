@@ -47,7 +47,7 @@ package sfe_pair_tb_pkg;
   localparam int ADDRESS_ACTIVE_FRAME = 8'h11;
   localparam int ADDRESS_STATUS = 8'h12;
   localparam int ADDRESS_COUNTER0 = 8'h20;
-  localparam bit [31:0] ID_WORD = 32'h5FE0_0001;
+  localparam bit [31:0] ID_WORD = DESIGN_ID;
 
   // counters in register order
   localparam int COUNTERS = 9;
@@ -317,7 +317,9 @@ package sfe_pair_tb_pkg;
       if (config_of[0].mode == 1'b0) sfe_model::find(image, config_of[0], peaks);
       for (int s = 0; s < STRIPES; s++) begin
         int count;
+        bit flag;
         count = 0;
+        flag = 0;
         if (config_of[s].mode == 1'b0) begin
           bit [31:0] words[$];
           sfe_model::records(peaks, s * STRIPE_COLUMNS, STRIPE_COLUMNS, words);
@@ -336,8 +338,9 @@ package sfe_pair_tb_pkg;
             else dropped[s]++;
           end
           count = results.size();
+          flag = status_flag(results);
         end
-        push_expected(s, trailer_word(count, number, 1'b0), 1'b1, "trailer");
+        push_expected(s, trailer_word(count, number, flag), 1'b1, "trailer");
       end
 
       // Count halo misses

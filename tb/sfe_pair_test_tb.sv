@@ -185,7 +185,7 @@ module sfe_pair_test_tb;
   // Name the fields of a result stream word
   function automatic string describe(bit [31:0] word, bit last);
     if (last || word[31:30] == 2'b11) begin
-      return $sformatf("%h (trailer: count %0d frame %0d overflow %0d)", word, word[20:0], word[28:21], word[29]);
+      return $sformatf("%h (trailer: count %0d frame %0d flag %0d)", word, word[20:0], word[28:21], word[29]);
     end
     if (word[31:30] == 2'b10) return $sformatf("%h (status %h intensity %0d)", word, word[31:24], word[23:0]);
     return $sformatf("%h (record: x %0d y %0d qx %0d qy %0d)", word, spot_x(word), spot_y(word), spot_qx(word),

@@ -384,6 +384,7 @@ module sfe_power_tb;
   task automatic test_find_after_extract();
     int widths[3];
     widths = '{16, 32, 64};
+    bench.flag_wanted = '{1, 1};
     foreach (widths[i]) begin
       sfe_config extract_set;
       sfe_config find_set;
@@ -484,6 +485,7 @@ module sfe_power_tb;
     bit [31:0] second_list[$];
     sfe_image hybrid;
     result_t results[$];
+    bit held_flag;
     int split;
 
     // Stream row 0 of a find frame in test mode
@@ -571,6 +573,7 @@ module sfe_power_tb;
 
     // Expect the results of the list before
     sfe_model::extract(b.image, extract_set, first_list, 0, results);
+    held_flag = status_flag(results);
     held.delete();
     foreach (results[i]) held.push_back(result_word(results[i].status, int'(results[i].intensity)));
     results.delete();
@@ -578,7 +581,7 @@ module sfe_power_tb;
     exact.delete();
     foreach (results[i]) exact.push_back(result_word(results[i].status, int'(results[i].intensity)));
     if (same_words(held, exact)) bench.fail("bench: the list tail in test mode would not change the results");
-    compare_captured(b, held, trailer_word(held.size(), b.number, 0), "list tail not stored in test mode");
+    compare_captured(b, held, trailer_word(held.size(), b.number, held_flag), "list tail not stored in test mode");
   endtask
 
   // Run
@@ -634,6 +637,7 @@ module sfe_power_tb;
 `ifdef POWER_PROBES
     $display("sfe_power_tb: %0d cycles of extract frames probed", probe_checks);
 `endif
+    bench.check_trailer_flags();
     $display("sfe_power_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
     if (bench.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);

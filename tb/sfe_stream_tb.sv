@@ -154,6 +154,7 @@ module sfe_stream_tb;
   // Two results wait in the output and skid registers and 15 statuses in the queue, and the trailer then takes
   // the 16th entry while the head status is a measured one.
   task automatic test_queue_full();
+    bench.flag_wanted = '{0, 1};
     for (int variant = 0; variant < 3; variant++) begin
       sfe_config cfg;
       frame_item e;
@@ -192,6 +193,7 @@ module sfe_stream_tb;
     sfe_settings::random_weights(cfg, bench.rng);
     configure(cfg);
     $display("trailers_held: five empty lists with ready low");
+    bench.flag_wanted = '{1, 0};
     foreach (frames[i]) begin
       frames[i] = bench.new_frame($sformatf("empty list %0d", i));
       bench.lists.push_list(frames[i].number, none);
@@ -258,6 +260,7 @@ module sfe_stream_tb;
     endcase
     drain();
     wait_ring(8);
+    bench.check_trailer_flags();
     $display("sfe_stream_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
     if (bench.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);

@@ -409,13 +409,14 @@ module sfe_tb;
     tests_go = 1;
     wait_clk(1);
     if (!(test_name inside {"find", "extract", "backpressure", "list_faults", "ring", "mode_change", "reset_compute",
-                            "reset_ring", "frame_end", "halo_misses", "workload", "reset_both"})) begin
+                            "reset_cut", "reset_ring", "frame_end", "halo_misses", "workload", "reset_both"})) begin
       bench.fail($sformatf("unknown test %s", test_name));
       tests_done = 1;
     end
     wait (tests_done);
     drain();
     wait_ring(8);
+    bench.check_trailer_flags();
     $display("sfe_tb: %0d result beats, %0d errors", bench.res_beat_count, bench.errors);
     if (bench.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test=%s seed=%0d", bench.errors, test_name, seed);

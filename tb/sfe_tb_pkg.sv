@@ -35,7 +35,7 @@ package sfe_tb_pkg;
   localparam int FIRST_TAKEN_EDGE = 3;
   localparam int FRAME_READY_CYCLES = 71;
   localparam real SNAPSHOT_DELAY_NS = 1280.0 + 80.0;
-  localparam bit [31:0] ID_VALUE = 32'h5FE0_0001;
+  localparam bit [31:0] ID_VALUE = DESIGN_ID;
   localparam int OP_NONE = 0;
   localparam int OP_READ = 1;
   localparam int OP_WRITE = 2;
@@ -621,6 +621,11 @@ package sfe_tb_pkg;
 
     longint last_trailer_cycle;
 
+    // Status flag of extract trailers
+    sfe_status_flag trailer_flag;
+    int flag_trailers[2];
+    bit flag_wanted[2];
+
     // Workload figures
     longint pixel_cycles;
     longint pixels_matched;
@@ -708,6 +713,9 @@ package sfe_tb_pkg;
       ring_last_valid = 0;
       ring_ids = 0;
       last_trailer_cycle = 0;
+      trailer_flag = new();
+      flag_trailers = '{0, 0};
+      flag_wanted = '{0, 0};
       pixel_cycles = 0;
       pixels_matched = 0;
     endfunction
@@ -777,6 +785,7 @@ package sfe_tb_pkg;
       east_expect.delete();
       res_beats.delete();
       res_prev_pending = 0;
+      trailer_flag.reset();
       foreach (counter_expect[i]) counter_expect[i] = 0;
       stale_since = accepted_since_reset;
       stale_last = last_accepted;
@@ -1089,6 +1098,8 @@ package sfe_tb_pkg;
       data = beat[31:0];
       if (f.unchecked) begin
         f.captured.push_back(beat);
+        if (last) void'(trailer_flag.trailer());
+        else if (f.extract()) trailer_flag.result(data[31:24]);
         if (last) finish_frame(f);
         else f.received++;
         return;
@@ -1097,8 +1108,10 @@ package sfe_tb_pkg;
       // Trailer
       if (last) begin
         bit overflow;
+        bit flag;
         bit [31:0] expected;
         overflow = 0;
+        flag = trailer_flag.trailer();
         if (!f.extract()) begin
           if (!f.allow_drop && f.received != f.records.size()) begin
             mismatch(f, $sformatf("trailer after %0d of %0d records", f.received, f.records.size()));
@@ -1109,8 +1122,9 @@ package sfe_tb_pkg;
         end else if (f.received != f.results.size()) begin
           mismatch(f, $sformatf("trailer after %0d of %0d results", f.received, f.results.size()));
         end
-        expected = trailer_word(f.received, f.number, overflow);
+        expected = trailer_word(f.received, f.number, f.extract() ? flag : overflow);
         if (data !== expected) mismatch(f, $sformatf("trailer expected %h, got %h", expected, data));
+        else if (f.extract()) flag_trailers[flag]++;
         finish_frame(f);
         return;
       end
@@ -1141,6 +1155,7 @@ package sfe_tb_pkg;
       end
 
       // Result of an extract frame
+      trailer_flag.result(data[31:24]);
       if (f.received >= f.results.size()) begin
         mismatch(f, $sformatf("extra result %h", data));
       end else begin
@@ -1170,6 +1185,14 @@ package sfe_tb_pkg;
         if (data[31:24] == STATUS_FULL) f.full_seen++;
       end
       f.received++;
+    endfunction
+
+    // Report the extract trailers by bit 29, and fail when a value that the run must show is missing
+    function void check_trailer_flags();
+      $display("extract trailers: %0d with bit 29 at 0, %0d at 1", flag_trailers[0], flag_trailers[1]);
+      foreach (flag_wanted[value]) begin
+        if (flag_wanted[value] && flag_trailers[value] == 0) fail($sformatf("no extract trailer with bit 29 at %0d", value));
+      end
     endfunction
 
     function void check_results();

@@ -218,6 +218,7 @@
   // extract
   task automatic test_extract();
     $display("extract: in-order lists, bursts of up to two at row ends");
+    bench.flag_wanted = '{1, 1};
     for (int i = 0; i < 16; i++) begin
       sfe_config cfg;
       frame_item f;
@@ -414,6 +415,7 @@
     cfg = bench.make_config(1, w, hgt);
     sfe_settings::random_weights(cfg, bench.rng);
     configure(cfg);
+    bench.flag_wanted = '{1, 1};
 
     $display("list_faults: bursts of eight and six spots");
     f = bench.new_frame("bursts beyond two");
@@ -1237,6 +1239,71 @@
     check_registers("reset_compute");
   endtask
 
+  // reset_cut
+  // An extract frame is cut by a compute reset once a result that is not measured has been sent, so the status
+  // flag holds a 1 that no trailer has read. The next extract frame measures every spot and must read bit 29 at 0.
+  task automatic test_reset_cut();
+    sfe_config cfg;
+    frame_item f;
+    frame_item g;
+    bit [31:0] spots[$];
+    longint deadline;
+    bit [7:0] status;
+    cfg = bench.make_config(1, 64, 10);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    bench.flag_wanted = '{1, 1};
+
+    for (int variant = 0; variant < 2; variant++) begin
+      status = variant == 0 ? STATUS_OUTSIDE : STATUS_PASSED;
+      $display("reset_cut: extract frame cut after a result of status %h has been sent", status);
+
+      // Send an outside spot first, or a passed one behind a measured spot, and a late spot that keeps the trailer back
+      spots.delete();
+      if (variant == 0) begin
+        spots.push_back(spot_word(bench.rng.range(64, 1000), 1, 0, 0));
+      end else begin
+        spots.push_back(spot_word(12, 2, 0, 0));
+        spots.push_back(spot_word(12, 1, 0, 0));
+      end
+      spots.push_back(spot_word(bench.rng.range(20, 40), 9, 0, 0));
+      f = bench.new_frame($sformatf("cut after status %h", status));
+      sfe_scene::noise(f.scene, bench.rng, 0, 200);
+      bench.lists.push_list(f.number, spots);
+      bench.send_frame(f);
+
+      // Cut the frame once the result has left the block
+      deadline = cycle + DRAIN_LIMIT;
+      while (f.not_measured == 0 && !f.finished && cycle < deadline) wait_clk(1);
+      if (f.not_measured == 0 || f.finished) begin
+        bench.fail($sformatf("%s: no result of status %h before the trailer", f.name(), status));
+      end
+      if (f.last_status != status) bench.fail($sformatf("%s: last result %h, expected %h", f.name(), f.last_status, status));
+      $display("[%0t] %s: compute reset after %0d results", $realtime, f.name(), f.received);
+      compute_reset(RESET_MIN_NS + 40.0);
+      bench.clear_plans();
+      bench.drop_unsent_list();
+      wait_clk(int'(LOAD_TIME_NS / period_ns) + 40);
+
+      // Measure every spot of the next frame
+      g = bench.new_frame($sformatf("after the cut after status %h", status));
+      bench.plan_conforming_list(g, 5, 40, 0);
+      bench.send_frame(g);
+      drain();
+      if (!g.finished) bench.fail($sformatf("%s has no trailer", g.name()));
+      else if (g.not_measured != 0) bench.fail($sformatf("bench: %s has %0d results not measured", g.name(), g.not_measured));
+      else if (g.matched) $display("[%0t] %s: trailer with bit 29 at 0 after the cut", $realtime, g.name());
+    end
+
+    // Read bit 29 at 1 from a frame that is not cut
+    $display("reset_cut: extract frame with an outside spot, not cut");
+    g = bench.new_frame("outside spot, not cut");
+    bench.plan_conforming_list(g, 5, 40, 1);
+    bench.send_frame(g);
+    drain();
+    check_registers("reset_cut");
+  endtask
+
   // reset_ring
   task automatic test_reset_ring();
     sfe_config cfg;
@@ -1863,7 +1930,7 @@
       as_own.push_back({1'b0, result_word(results[i].status, int'(results[i].intensity))});
       if (results[i].status == STATUS_MEASURED) measured++;
     end
-    as_own.push_back({1'b1, trailer_word(results.size(), f.number, 0)});
+    as_own.push_back({1'b1, trailer_word(results.size(), f.number, status_flag(results))});
 
     // Outputs with the defaults
     joined = new(1000, 2);
@@ -2056,6 +2123,14 @@
     wait (tests_go);
     if (test_name == "reset_compute") begin
       test_reset_compute();
+      tests_done = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "reset_cut") begin
+      test_reset_cut();
       tests_done = 1;
     end
   end

@@ -1,155 +1,0 @@
-# murun-SFE block sign-off configuration, metal-only change 1 on release 1.4
-
-include = "signoff/sfe.limits.toml"
-design = "build/eco1/src/designs/sfe.json"
-
-# Build folder, which -D build=FOLDER replaces
-[vars]
-build = "build/eco1/sfe"
-base = "build/sfe"
-
-[files]
-# the resynthesized patched RTL
-synth = "$build/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sfe.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sfe.sdc"]
-
-# Kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted at once, released through a two-stage synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
-
-# Handshakes between the ring and compute domains
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.offer", "u_ring_node.withdraw", "u_ring_node.load_grant", "u_ring_node.snapshot_request"]
-to = ["u_config.u_sync.stage1"]
-reason = "ring-domain requests of the commit, load and snapshot handshakes, into a two-flop synchronizer on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.compute_alive", "u_config.applied", "u_config.withdrawn", "u_config.load_request", "u_config.snapshot_ack"]
-to = ["u_ring_node.u_sync.stage1"]
-reason = "compute-domain answers of the handshakes, into a two-flop synchronizer on ring_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.committed", "u_ring_node.commit_frame", "u_ring_node.active_copy"]
-reason = "register sets held stable by the ring domain while the synchronized offer or load grant that qualifies them is high; none of them has an asynchronous reset, and the copy of the active set is restored after a ring reset only once the grant has been low for the whole reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.snapshot_counters", "u_config.snapshot_last_frame", "u_config.snapshot_frame_accepted", "u_config.snapshot_configured"]
-reason = "snapshot words held stable by the compute domain while the synchronized snapshot acknowledge that qualifies them is high"
-
-# Ignored bit of the spot list
-[[allow]]
-what = "unread_input"
-names = ["spot_tdata[29]"]
-reason = "bits 29:28 of a spot beat are ignored by the interface specification; the record FIFO keeps the beat's tlast in bit 29 of its word, so the pin bit is never read"
-
-# Mode changes, resets and test mode
-[[extra_bench]]
-top = "sfe_power_tb"
-files = ["build/eco1/src/model/sfe_model.sv", "build/eco1/src/tb/sfe_tb_pkg.sv", "build/eco1/src/tb/sfe_power_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=after_reset +seed=1", "+test=find_after_extract +seed=1",
-            "+test=mode_change_held +seed=1", "+test=test_mode_memories +seed=1"]
-
-# Result queue filled and trailers held with ready low
-[[extra_bench]]
-top = "sfe_stream_tb"
-files = ["build/eco1/src/model/sfe_model.sv", "build/eco1/src/tb/sfe_tb_pkg.sv", "build/eco1/src/tb/sfe_stream_tb.sv"]
-plusargs = ["+test=queue_full +seed=1", "+test=trailers_held +seed=1"]
-
-# Compute reset cut of an extract frame after a result that is not measured
-# The block's description holds the twelve runs that sign-off allows, so the run stands here.
-[[extra_bench]]
-top = "sfe_tb"
-files = ["build/eco1/src/model/sfe_model.sv", "build/eco1/src/tb/sfe_tb_pkg.sv", "build/eco1/src/tb/sfe_tb.sv"]
-inc = ["build/eco1/src/tb"]
-plusargs = ["+test=reset_cut +seed=1"]
-
-# 156.25 MHz grade of the compute clock
-[[timing.clock]]
-name = ["clk"]
-modes = ["func"]
-period_ns = 6.4
-uncertainty_ns = [0.05, 0.22]
-
-# Release 1.2 power on the workload run, 15% under release 1.1's 90.0 mW
-[[goal]]
-figure = "power_mw"
-max = 76.5
-
-# Slack floors of the grade
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.20
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.05
-
-# The base layout, which the change may alter in metal and vias alone
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-# Sign-off holds every layer listed here unchanged, so the layers that the change rewires, Metal1 to Metal5
-# and Via1 to Via4, are left out, and the top via and metal, which it does not touch, are listed.
-layers = ["TopVia1", "TopMetal1"]
-reason = "metal-only change 1: spare cells and revision ties rewired on the release 1.4 layout"
-
-# Targets of a metal-only change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 50

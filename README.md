@@ -12,6 +12,12 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
+Main is on its way to release 1.5. Release 1.4.1's change is now part of the RTL (its
+patch applied to the project's own files), and release 1.4.1's change stage, patch,
+configurations and make targets are retired from main: release 1.4.1 builds from its
+tag `release-1.4.1` with that commit's README, and release 1.4 from `release-1.4`. The
+release 1.4 and 1.4.1 figures below are from those tags' runs.
+
 Release 1.4.1 is a metal-only functional change on release 1.4: extract trailers flag a
 frame in which a result was sent with a status other than measured (bit 29), and the ID
 reads 0x5FE00002. It rewires five spare cells and two revision ties of release 1.4's
@@ -108,9 +114,10 @@ come from the clean `make signoff` of commit dd92a52, which built and signed off
 1.4's layout and the change on it, and are recorded in `runs/signoff.csv` and run record
 "Release 1.4.1" (r27). The commits after dd92a52 give the change's checks the base's placement log
 (c7371cf, run again on the same build, r27) and change documents and run records. The
-interface of release 1.4.1 is the patched copy of the
-interface document (`make eco1-source` writes it to `build/eco1/src/doc/interface.rst`):
-trailer bit 29 in extract mode and the ID. Release 1.4 stays buildable as it was: its
+interface of release 1.4.1 is the interface document of that tag's patched copy
+(its `make eco1-source` writes it to `build/eco1/src/doc/interface.rst`): trailer bit 29
+in extract mode and the ID. On main the patch is applied to the project's own files, and
+the names below are those of the tag. Release 1.4 stays buildable as it was: its
 RTL, scripts, model and testbenches are unchanged in this commit, `make signoff` rebuilds
 its database before the change, and its own commit 18c06fc (tag `release-1.4`) builds it
 with its README's `make signoff`. Changes since release 1.4, each with its record:
@@ -283,7 +290,7 @@ versions and which step each runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench at both levels, the bench and coverage of the release 1.4.1 copy, the reset simulation, the extract-frame enable checks, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
+| `make ci` | the test command: the bench at both levels, the reset simulation, the extract-frame enable checks, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
@@ -292,12 +299,7 @@ versions and which step each runs.
 | `make check-spares` | the final layout's spare set against the floorplan's plan: every spare cell where the plan put it and fixed, its inputs on its own group's tie cells, the spare flops' clock, compute reset and scan enable through buffers alone and each flop on a scan chain, every other cell within 150 um in x plus y of a spare gate of each kind and 300 um of a spare flop, the set at most 2% of the cells (fill, decap and antenna diodes aside), and the 16 revision tie cells fixed with the ID's value read; `SPARES_STAGE=place` checks the placed layout |
 | `make check-spares-faults` | the spare check on copies of the final layout with a group moved, a group removed and a spare flop taken off its chain, into `build/sfe/spare_faults/`; passes when the check fails on each |
 | `make spare-picture` | a picture of the final layout's spare groups (flop groups in red), the revision ties and each group's 150 um reach over the macros, into `build/sfe/reports/spares.png` |
-| `make spares-left` | the spare cells that no change has taken in a change's final layout (`SPARES_LEFT_DEF`, change 1's by default), by role and by region of a 3 x 3 grid of the core, less those that the change records (`SPARES_LEFT_RECORDS`) name; fails on a missing or unparsed file and on a record that names a cell missing from the layout |
-| `make eco1-source` | the release 1.4.1 sources: a copy of the project's RTL, model, testbenches, tests, design descriptions and interface in `build/eco1/src/` with `eco/eco1.patch` applied, failing on any hunk that does not fit exactly |
-| `make eco1-layout` | the base layout, then the metal-only change on it (`flow/sfe/eco1.tcl`), with its synthesis of the patched RTL, final database, stream and views, in `build/eco1/sfe/` |
-| `make signoff-eco1`, `make signoff-pair-eco1` | sign-off of the change (`signoff/sfe_eco1.toml`, frozen base) and of the pair laid out on the change's views (`signoff/sfe_pair_eco1.toml`) |
-| `make eco1-handoff`, `make eco1-checks`, `make eco1-slack-grade` | the hand-off folder of the change's layout in `build/eco1/handoff/` with its view and parasitic checks, the floorplan, scan shift, clock and flat pair checks on the change's layout, and its slack at 7.27 ns |
-| `make ci-bench-eco1` | CI's sign-off run of lock, design, bench and coverage on the patched copy, from the project's root |
+| `make spares-left` | the spare cells that no change has taken in a change's final layout (`SPARES_LEFT_DEF`, the build's final layout by default), by role and by region of a 3 x 3 grid of the core, less those that the change records (`SPARES_LEFT_RECORDS`) name; fails on a missing or unparsed file and on a record that names a cell missing from the layout |
 | `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
 | `make bench-7p27` | every run of the block's and the pair's benches and extra benches at the 137.5 MHz grade's period (`GRADE_PERIOD`, 7.27 ns), on the RTL and on the synthesized and final netlists of each level, the pair's netlists with the block's RTL in both stripes as in sign-off, into `build/signoff/bench_7p27/`; it fails on any failed run |
 | `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
