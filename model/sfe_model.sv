@@ -9,10 +9,18 @@ package sfe_model_pkg;
   localparam bit [7:0] STATUS_OUTSIDE = 8'h83;
 
   localparam int REGISTER_COUNT = 256;
-  localparam bit [31:0] DESIGN_ID = 32'h5FE0_0002;
+  localparam bit [31:0] DESIGN_ID = 32'h5FE0_0003;
   localparam int INTENSITY_MAX = (1 << 24) - 1;
   localparam int RESPONSE_MIN = -32768;
   localparam int RESPONSE_MAX = 32767;
+
+  // memory self-test registers
+  localparam int BIST_CONTROL_ADDRESS = 8'h30;
+  localparam int BIST_STATUS_ADDRESS = 8'h31;
+  localparam int BIST_FAIL_ADDRESS = 8'h32;
+  localparam bit [31:0] BIST_CONTROL_BITS = 32'h00FF_0F3E;
+  localparam int BIST_MEMORIES = 7;
+  localparam int BIST_OPERATIONS = 2 * 10 * 256;
 
   // one peak before it is formatted, with columns of the whole image
   typedef struct packed {
@@ -93,6 +101,34 @@ package sfe_model_pkg;
   function automatic bit status_flag(result_t results[$]);
     foreach (results[i]) if (results[i].status != STATUS_MEASURED) return 1;
     return 0;
+  endfunction
+
+  // Format BIST_STATUS
+  function automatic bit [31:0] bist_status(bit running, bit done, bit failed, bit [6:0] fail_memory, bit refused,
+                                            bit cut_rst, bit cut_ring, bit number);
+    bit [31:0] word;
+    word = '0;
+    word[0] = running;
+    word[1] = done;
+    word[2] = failed;
+    word[10:4] = fail_memory;
+    word[12] = refused;
+    word[13] = cut_rst;
+    word[14] = cut_ring;
+    word[15] = number;
+    return word;
+  endfunction
+
+  // Format BIST_FAIL
+  function automatic bit [31:0] bist_fail(bit valid, int memory, bit port, int step, int address);
+    bit [31:0] word;
+    word = '0;
+    word[7:0] = address[7:0];
+    word[11:8] = step[3:0];
+    word[12] = port;
+    word[15:13] = memory[2:0];
+    word[16] = valid;
+    return word;
   endfunction
 
   // Format an extract result
@@ -550,6 +586,63 @@ package sfe_model_pkg;
     // Restart at position upto, as a compute reset does: what the FIFO held is gone, what was not sent comes next
     function void restart(int upto);
       cursor = upto;
+    endfunction
+  endclass
+
+  // One self-test request and what a run of it must report
+  // March C- reads every address once in each of elements 1 to 5 of both backgrounds, memories 0 to 5 on port A
+  // and the record FIFO (memory 6) on port B, so an inverted compare names at most one read.
+  class sfe_bist_request;
+    bit diag;
+    int memory;
+    bit port;
+    int step;
+    int address;
+
+    function new(bit diag = 0, int memory = 0, bit port = 0, int step = 0, int address = 0);
+      this.diag = diag;
+      this.memory = memory;
+      this.port = port;
+      this.step = step;
+      this.address = address;
+    endfunction
+
+    // BIST_CONTROL word
+    function bit [31:0] control(bit start);
+      bit [31:0] word;
+      word = '0;
+      word[0] = start;
+      word[1] = diag;
+      word[4:2] = memory[2:0];
+      word[5] = port;
+      word[11:8] = step[3:0];
+      word[23:16] = address[7:0];
+      return word;
+    endfunction
+
+    // Whether the inverted compare meets a read of the test
+    function bit meets_read();
+      int element;
+      element = step & 7;
+      if (!diag || element < 1 || element > 5) return 0;
+      if (memory >= 0 && memory <= 5) return !port;
+      if (memory == 6) return port;
+      return 0;
+    endfunction
+
+    // Registers at the end of a run that was not cut
+    function bit [31:0] done_status(bit number);
+      return bist_status(0, 1, meets_read(), meets_read() ? 7'(1 << memory) : 7'd0, 0, 0, 0, number);
+    endfunction
+
+    function bit [31:0] done_fail();
+      return meets_read() ? bist_fail(1, memory, port, step, address) : 32'd0;
+    endfunction
+
+    function string describe();
+      if (!diag) return "good run";
+      return $sformatf("inverted compare of memory %0d port %s step %h address %h", memory, string'(port ? "B" : "A"),
+                       step[3:0], address[7:0]);
     endfunction
   endclass
 
