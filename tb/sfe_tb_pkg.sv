@@ -41,6 +41,8 @@ package sfe_tb_pkg;
   localparam int OP_WRITE = 2;
   localparam int OP_COMMIT = 3;
   localparam int OP_CANCEL = 4;
+  localparam int BIST_RUN_CYCLES = 5140;
+  localparam int BIST_RUN_MARGIN = 10;
 
   // Counters in register order
   localparam int COUNTER_ACCEPTED = 0;
@@ -81,6 +83,12 @@ package sfe_tb_pkg;
     longint at;
     longint start;
   } ring_transfer_t;
+
+  // BIST_STATUS by field
+  function automatic string bist_status_text(bit [31:0] word);
+    return $sformatf("%h (running %b done %b failed %b memories %b refused %b cut by rst_n %b cut by ring_rst_n %b run %b)",
+                     word, word[0], word[1], word[2], word[10:4], word[12], word[13], word[14], word[15]);
+  endfunction
 
   // Pack three pixels, westmost in the low bits
   function automatic bit [35:0] halo_word(int west, int middle, int east);
@@ -630,6 +638,14 @@ package sfe_tb_pkg;
     longint pixel_cycles;
     longint pixels_matched;
 
+    // Self-test as the ring domain holds it, and the low time of spot_tready during a run
+    bit [31:0] bist_control;
+    bit bist_number;
+    bit bist_number_known;
+    bit bist_watch;
+    longint bist_fall_cycle;
+    longint bist_rise_cycle;
+
     function new(string test_name, int seed, real period_ns);
       this.test_name = test_name;
       this.seed = seed;
@@ -718,6 +734,12 @@ package sfe_tb_pkg;
       flag_wanted = '{0, 0};
       pixel_cycles = 0;
       pixels_matched = 0;
+      bist_control = 0;
+      bist_number = 0;
+      bist_number_known = 0;
+      bist_watch = 0;
+      bist_fall_cycle = -1;
+      bist_rise_cycle = -1;
     endfunction
 
     // Report a mismatch
@@ -808,6 +830,7 @@ package sfe_tb_pkg;
       commit_refused = 0;
       active_frame_known = 0;
       ring_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      bist_control = 0;
       if (!rst_n) begin
         compute_cfg = new();
         planned_cfg = new();
@@ -1286,6 +1309,13 @@ package sfe_tb_pkg;
       tx[7] = {6'd0, flags};
     endfunction
 
+    // Note the first and the last cycle of a self-test run in which spot_tready is low
+    function void observe_bist();
+      if (!bist_watch || !rst_n) return;
+      if (spot_tready === 1'b0 && bist_fall_cycle < 0) bist_fall_cycle = cycle;
+      if (spot_tready === 1'b1 && bist_fall_cycle >= 0 && bist_rise_cycle < 0) bist_rise_cycle = cycle;
+    endfunction
+
     // Whether the block should accept a commit now; unsure near a frame start or a reset
     function bit commit_allowed(int frame, bit since, int last);
       int difference;
@@ -1299,6 +1329,11 @@ package sfe_tb_pkg;
     // Register value the bench expects; 0 for a field it does not know
     function bit expected_register(int address, output bit [31:0] value);
       value = 0;
+      if (address == BIST_CONTROL_ADDRESS) begin
+        value = bist_control;
+        return 1;
+      end
+      if (address == BIST_STATUS_ADDRESS || address == BIST_FAIL_ADDRESS) return 0;
       if (address == 8'h00) value = ID_VALUE;
       else if (address >= 8'h01 && address <= 8'h0E) value = programmed[address] & sfe_config::writable_bits(address);
       else if (address == 8'h10) value = {15'd0, commit_refused, 8'(commit_frame), 6'd0, 2'(commit_state)};
@@ -1577,6 +1612,7 @@ package sfe_tb_pkg;
       drive_spots();
       drive_stream();
       check_results();
+      observe_bist();
     endfunction
 
     // Ring clock edge: check the pass-through, then plan the coming edge

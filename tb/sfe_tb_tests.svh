@@ -860,6 +860,7 @@
                target, f.number);
       check_register(8'h11, value);
     end
+    ring_bist();
     check_registers("ring");
   endtask
 
@@ -1074,6 +1075,7 @@
     configure(b);
     g = bench.new_frame("shorter frame after a bright one");
     bench.send_frame(g);
+    mode_change_bist();
     check_registers("mode_change");
   endtask
 
@@ -1236,6 +1238,7 @@
     g = bench.new_frame("after a frame in reset");
     bench.plan_conforming_list(g, 5, 40, 0);
     bench.send_frame(g);
+    reset_compute_bist();
     check_registers("reset_compute");
   endtask
 
@@ -1466,6 +1469,7 @@
         check_registers($sformatf("frame 400 ns after releases %0.0f ns apart", delays[i]));
       end
     end
+    reset_ring_bist();
     check_registers("reset_ring");
   endtask
 
@@ -1516,6 +1520,7 @@
       bench.send_frame(early, f.last_cycle + ready - 1);
       drain();
     end
+    frame_end_bist();
     check_registers("frame_end");
   endtask
 
@@ -1985,6 +1990,7 @@
     release_reset(RESET_BOTH, 1, id, tx, read_edge);
     check_first_read(id, tx, read_edge);
     after_reset("power-up");
+    bist_check_idle("after the power-up resets");
     cfg = bench.make_config(1, 16, 4);
     sfe_settings::random_weights(cfg, bench.rng);
     checked_frame(cfg, "after the power-up resets");
@@ -2066,8 +2072,694 @@
       bench.send_frame(f);
       checked_frame(cfg, "extract after the resets");
     end
+    reset_both_bist();
     check_registers("reset_both");
   endtask
+
+  // Memory self-test
+
+  realtime bist_started_at;
+  bit bist_refused_in_run;
+
+  // Run number of BIST_STATUS at the end of a run cut by rst_n: the cut run's own
+  localparam bit BIST_CUT_KEEPS_NUMBER = 1;
+
+  // A ring refusal during a run stays in REFUSED after that run's end
+  localparam bit BIST_REFUSED_KEPT = 1;
+
+  // Longest time from a start to the read that sees RUNNING fall: the run, both crossings, a snapshot and two reads
+  function automatic realtime bist_limit_ns();
+    return real'(BIST_RUN_CYCLES + BIST_RUN_MARGIN) * period_ns + 80.0 * 40.0;
+  endfunction
+
+  // Write BIST_CONTROL
+  // A write without the start bit is always taken, and a taken start moves the held copy to the next run number.
+  task automatic bist_write(bit [31:0] value, output bit taken);
+    bit [31:0] data_out;
+    bit [1:0] flags;
+    ring_command(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, value, 2'b00, data_out, flags);
+    if (data_out !== value) bench.fail($sformatf("write of BIST_CONTROL: data changed from %h to %h", value, data_out));
+    if (flags[0] !== 1'b1) bench.fail($sformatf("write of BIST_CONTROL %h not acknowledged: flags %b", value, flags));
+    taken = flags == 2'b01;
+    if (!value[0] && !taken) bench.fail($sformatf("write of BIST_CONTROL %h without the start bit refused", value));
+    if (taken) begin
+      bench.bist_control = value & BIST_CONTROL_BITS;
+      if (value[0]) bench.bist_number = !bench.bist_number;
+    end
+  endtask
+
+  // Ask for a run; expect_taken 1 or 0 for the ring domain's answer, 2 where either is allowed
+  task automatic bist_start(sfe_bist_request request, int expect_taken, output bit taken);
+    bist_write(request.control(1), taken);
+    if (expect_taken != 2 && taken != expect_taken) begin
+      bench.fail($sformatf("start of a %s %s by the ring domain", request.describe(),
+                           string'(taken ? "taken" : "refused")));
+    end
+    $display("[%0t] start of a %s %s", $realtime, request.describe(), string'(taken ? "taken" : "refused by the ring domain"));
+  endtask
+
+  // Take the run number from the first run whose end is seen, since the held copy has no reset
+  function automatic void bist_check_number(bit [31:0] status, string where);
+    if (!bench.bist_number_known) begin
+      bench.bist_number = status[15];
+      bench.bist_number_known = 1;
+      $display("[%0t] run number %0d taken from BIST_STATUS %s", $realtime, status[15], where);
+    end else if (status[15] !== bench.bist_number) begin
+      bench.fail($sformatf("%s: BIST_STATUS %s belongs to run %0d, the last start was run %0d", where,
+                           bist_status_text(status), status[15], bench.bist_number));
+    end
+  endfunction
+
+  // Poll BIST_STATUS until RUNNING falls
+  // Every read before shows RUNNING, and the first without it must belong to the last start, so that no poll
+  // returns an earlier run's result.
+  task automatic bist_wait(string where, output bit [31:0] status, input realtime limit_ns = 0.0);
+    realtime deadline;
+    int reads;
+    deadline = $realtime + (limit_ns > 0.0 ? limit_ns : bist_limit_ns());
+    reads = 0;
+    do begin
+      reg_read(BIST_STATUS_ADDRESS, status);
+      reads++;
+    end while (status[0] === 1'b1 && $realtime < deadline);
+    if (status[0] !== 1'b0) begin
+      bench.fail($sformatf("%s: BIST_STATUS %s after %0.0f ns", where, bist_status_text(status), $realtime - bist_started_at));
+    end else begin
+      bist_check_number(status, where);
+    end
+    $display("[%0t] %s: RUNNING fell %0.0f ns after the start, after %0d reads", $realtime, where,
+             $realtime - bist_started_at, reads);
+  endtask
+
+  // BIST_CONTROL and BIST_FAIL as they must read now
+  task automatic bist_check_registers(string where, bit [31:0] fail_expected);
+    bit [31:0] value;
+    reg_read(BIST_FAIL_ADDRESS, value);
+    if (value !== fail_expected) bench.fail($sformatf("%s: BIST_FAIL %h, expected %h", where, value, fail_expected));
+    check_register(BIST_CONTROL_ADDRESS, value);
+  endtask
+
+  // All three self-test registers at 0, as after both resets
+  task automatic bist_check_idle(string where);
+    bit [31:0] value;
+    reg_read(BIST_STATUS_ADDRESS, value);
+    if (value !== 32'd0) bench.fail($sformatf("%s: BIST_STATUS %s, expected 0", where, bist_status_text(value)));
+    bist_check_registers(where, 32'd0);
+  endtask
+
+  // Start a run that the ring domain must take, and read RUNNING right after
+  task automatic bist_begin(sfe_bist_request request);
+    bit taken;
+    bit [31:0] status;
+    bench.bist_fall_cycle = -1;
+    bench.bist_rise_cycle = -1;
+    bench.bist_watch = bench.spot_tready === 1'b1;
+    bist_refused_in_run = 0;
+    bist_started_at = $realtime;
+    bist_start(request, 1, taken);
+    reg_read(BIST_STATUS_ADDRESS, status);
+    if (status[0] !== 1'b1) bench.fail($sformatf("BIST_STATUS %s right after a taken start", bist_status_text(status)));
+  endtask
+
+  // Wait for the end of a run and check both registers by field, and the run's length
+  // With the record FIFO facing the spot stream, spot_tready falls at the start's acceptance and rises once the
+  // pins are idle, which gives the length in cycles.
+  task automatic bist_finish(sfe_bist_request request, string where);
+    bit [31:0] status;
+    bit [31:0] expected;
+    realtime took;
+    bist_wait(where, status);
+    took = $realtime - bist_started_at;
+    if (took < real'(BIST_OPERATIONS) * period_ns) begin
+      bench.fail($sformatf("%s: RUNNING fell %0.0f ns after the start, less than %0d operations", where, took,
+                           BIST_OPERATIONS));
+    end
+    expected = request.done_status(bench.bist_number);
+    expected[12] = bist_refused_in_run && BIST_REFUSED_KEPT;
+    if (status !== expected) begin
+      bench.fail($sformatf("%s: BIST_STATUS %s, expected %s", where, bist_status_text(status), bist_status_text(expected)));
+    end
+    bist_check_registers(where, request.done_fail());
+    if (bench.bist_watch) begin
+      longint low;
+      bench.bist_watch = 0;
+      low = bench.bist_rise_cycle - bench.bist_fall_cycle;
+      if (bench.bist_fall_cycle < 0 || bench.bist_rise_cycle < 0) begin
+        bench.fail($sformatf("%s: spot_tready did not fall and rise again around the run", where));
+      end else if (low < BIST_RUN_CYCLES - BIST_RUN_MARGIN || low > BIST_RUN_CYCLES + BIST_RUN_MARGIN) begin
+        bench.fail($sformatf("%s: spot_tready low for %0d cycles, the run takes %0d", where, low, BIST_RUN_CYCLES));
+      end else begin
+        $display("[%0t] %s: spot_tready low for %0d cycles from cycle %0d", $realtime, where, low, bench.bist_fall_cycle);
+      end
+    end
+    $display("[%0t] %s: %s", $realtime, where, bist_status_text(status));
+  endtask
+
+  task automatic bist_run(sfe_bist_request request, string where);
+    bist_begin(request);
+    bist_finish(request, where);
+  endtask
+
+  // A start that the ring domain takes and the compute domain refuses: no run, REFUSED with the new run number
+  // The request would fail a run, so a run that was not refused shows as FAILED or as still running.
+  task automatic bist_refused_run(string where);
+    sfe_bist_request request;
+    bit taken;
+    bit [31:0] status;
+    bit [31:0] expected;
+    request = new(1, 3, 0, 2, 8'h5A);
+    bist_started_at = $realtime;
+    bist_start(request, 1, taken);
+    bist_wait(where, status, 120.0 * 40.0);
+    expected = bist_status(0, 0, 0, 7'd0, 1, 0, 0, bench.bist_number);
+    if (status !== expected) begin
+      bench.fail($sformatf("%s: BIST_STATUS %s, expected %s", where, bist_status_text(status), bist_status_text(expected)));
+    end
+    bist_check_registers(where, 32'd0);
+    $display("[%0t] %s: start refused by the compute domain", $realtime, where);
+  endtask
+
+  // A start during a run is refused by the ring domain and changes no field; a write without the start bit is
+  // taken, while the run keeps the fields of its own start
+  task automatic bist_touch_in_run(sfe_bist_request other);
+    bit taken;
+    bit [31:0] value;
+    bist_start(other, 0, taken);
+    bist_refused_in_run = 1;
+    check_register(BIST_CONTROL_ADDRESS, value);
+    reg_read(BIST_STATUS_ADDRESS, value);
+    if (value[0] !== 1'b1 || value[12] !== 1'b1) begin
+      bench.fail($sformatf("BIST_STATUS %s after a start refused in a run", bist_status_text(value)));
+    end
+    bist_write(other.control(0), taken);
+    check_register(BIST_CONTROL_ADDRESS, value);
+    $display("[%0t] in a run: a start refused, then %h written and read back", $realtime, value);
+  endtask
+
+  function automatic sfe_bist_request bist_request(bit diag, int memory, bit port, int step, int address);
+    sfe_bist_request request;
+    request = new(diag, memory, port, step, address);
+    return request;
+  endfunction
+
+  // A run whose one inverted compare is the last read of the test, so that a cut run never reaches it
+  function automatic sfe_bist_request bist_late_request();
+    return bist_request(1, 4, 0, 4'hD, 8'hFF);
+  endfunction
+
+  // Hold a reset of the given kind for its minimum length from now, and access the block in the first cycle after
+  // The compute domain takes a frame's first beat on the third clk edge after rst_n, and skips that frame, since it
+  // is not configured yet. BIST_STATUS is read from the third ring edge after the release.
+  task automatic bist_pulse(int kind, output int read_id);
+    bit [7:0] tx[8];
+    longint compute_base;
+    longint ring_base;
+    longint start;
+    bench.bist_watch = 0;
+    if (kind != RESET_RING) rst_n = 1'b0;
+    if (kind != RESET_COMPUTE) ring_rst_n = 1'b0;
+    bench.reset_start_time = $realtime;
+    #(RESET_MIN_NS);
+    if (kind != RESET_RING) rst_n = 1'b1;
+    if (kind != RESET_COMPUTE) ring_rst_n = 1'b1;
+    compute_base = cycle;
+    ring_base = ring_cycle;
+    if (kind != RESET_RING) begin
+      bench.compute_release_time = $realtime;
+      bench.clear_plans();
+      bench.send_raw_beats(compute_base + FIRST_TAKEN_EDGE, 1, 1);
+      bench.counter_expect[COUNTER_SKIPPED]++;
+    end
+    if (kind != RESET_COMPUTE) bench.ring_plan.delete();
+    start = ring_base + FIRST_TAKEN_EDGE;
+    if (start < open_ring_cycle()) start = open_ring_cycle();
+    if (start < bench.ring_free) start = bench.ring_free;
+    bench.ring_bytes(OP_READ, 0, 0, BIST_STATUS_ADDRESS, bench.rng.word(), 2'b00, tx);
+    read_id = bench.ring_request_from(tx, start);
+    $display("[%0t] %s released, BIST_STATUS read from ring edge %0d after the release", $realtime, reset_name(kind),
+             start - ring_base);
+  endtask
+
+  // The read planned by bist_pulse
+  task automatic bist_first_read(int read_id, output bit [31:0] value);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    bit [1:0] flags;
+    while (!bench.ring_done(read_id)) wait_ring(1);
+    bench.ring_result(read_id, rx, rx_valid);
+    if (rx_valid !== 8'hFF || rx[7] !== 8'h01 || rx[2] !== 8'(BIST_STATUS_ADDRESS)) begin
+      bench.fail($sformatf("read of BIST_STATUS in the first cycle after a reset: valid %b address %h flags %h", rx_valid,
+                           rx[2], rx[7]));
+    end
+    value = {rx[6], rx[5], rx[4], rx[3]};
+  endtask
+
+  // Check BIST_STATUS after a run cut by a reset, then run a good test
+  // taken is 1 or 0 for the start's answer, or 2 where a ring reset cut the answer off. A run cut by a ring reset
+  // before the compute domain saw the request leaves the compute domain's earlier status, given in earlier.
+  task automatic bist_after_cut(int kind, int taken, bit mid_run, bit [31:0] earlier, int read_id, string where);
+    sfe_bist_request good;
+    bit [31:0] first;
+    bit [31:0] settled;
+    bit [31:0] cut;
+    bit number;
+    bist_first_read(read_id, first);
+    wait_ring(SNAPSHOT_WAIT);
+    reg_read(BIST_STATUS_ADDRESS, settled);
+    number = bench.bist_number;
+    if (kind == RESET_COMPUTE) begin
+      if (taken == 1) cut = bist_status(0, 0, 0, 7'd0, 0, 1, 0, BIST_CUT_KEEPS_NUMBER ? number : 1'b0);
+      else cut = {earlier[31:13], 1'b1, earlier[11:1], 1'b0};
+      if (taken == 1 && !BIST_CUT_KEEPS_NUMBER) cut[15] = settled[15];
+      if (first !== cut || settled !== cut) begin
+        bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle and %s later, expected %s", where,
+                             bist_status_text(first), bist_status_text(settled), bist_status_text(cut)));
+      end
+    end else if (kind == RESET_RING) begin
+      cut = bist_status(0, 0, 0, 7'd0, 0, 0, 1, taken == 2 ? settled[15] : number);
+      if (settled !== cut && (mid_run || settled !== earlier)) begin
+        bench.fail($sformatf("%s: BIST_STATUS %s once the snapshots settled, expected %s%s", where,
+                             bist_status_text(settled), bist_status_text(cut),
+                             string'(mid_run ? "" : $sformatf(" or %s", bist_status_text(earlier)))));
+      end
+      if (first !== 32'd0 && first !== settled) begin
+        bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle after the ring reset, expected 0 or %s", where,
+                             bist_status_text(first), bist_status_text(settled)));
+      end
+      if (settled[14] && taken == 2) begin
+        bench.bist_number = settled[15];
+        bench.bist_number_known = 1;
+      end else if (taken == 2) begin
+        bench.bist_number_known = 0;
+      end
+    end else begin
+      if (first !== 32'd0 || settled !== 32'd0) begin
+        bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle and %s later, expected 0", where,
+                             bist_status_text(first), bist_status_text(settled)));
+      end
+      if (taken == 2) bench.bist_number_known = 0;
+    end
+    bist_check_registers(where, 32'd0);
+    $display("[%0t] %s: BIST_STATUS %s in the first cycle, %s later", $realtime, where, bist_status_text(first),
+             bist_status_text(settled));
+    good = new();
+    bist_run(good, $sformatf("good run after the %s", where));
+  endtask
+
+  // Cut a run in mid-run
+  task automatic bist_cut_in_run(int kind);
+    bit [31:0] earlier;
+    int read_id;
+    string where;
+    where = $sformatf("%s in mid-run", reset_name(kind));
+    reg_read(BIST_STATUS_ADDRESS, earlier);
+    bist_begin(bist_late_request());
+    wait_clk(bench.rng.range(1000, 4000));
+    wait_until_time(cycle_time(cycle + 2) + real'(bench.rng.range(0, 63)) / 10.0 + 0.013);
+    $display("[%0t] %s after %0.0f ns of the run", $realtime, where, $realtime - bist_started_at);
+    bist_pulse(kind, read_id);
+    bist_after_cut(kind, 1, 1, earlier, read_id, where);
+  endtask
+
+  // Cut a run ring_offset ring edges after the start's last byte and offset_ns later, while the start crosses
+  // to the compute domain and its acknowledge comes back
+  task automatic bist_cut_in_transfer(int kind, int ring_offset, real offset_ns);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    bit [31:0] earlier;
+    longint start;
+    int id;
+    int read_id;
+    int taken;
+    string where;
+    where = $sformatf("%s %0d ring edges and %0.1f ns after the start", reset_name(kind), ring_offset, offset_ns);
+    reg_read(BIST_STATUS_ADDRESS, earlier);
+    bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, bist_late_request().control(1), 2'b00, tx);
+    wait_ring(1);
+    start = open_ring_cycle();
+    if (start < bench.ring_free) start = bench.ring_free;
+    id = bench.ring_request_from(tx, start);
+    bist_started_at = $realtime;
+    wait_until_time(ring_cycle_time(start + 7 + ring_offset) + offset_ns + 0.013);
+    bist_pulse(kind, read_id);
+    while (!bench.ring_done(id)) wait_ring(1);
+    bench.ring_result(id, rx, rx_valid);
+    if (rx_valid === 8'hFF) begin
+      taken = rx[7] == 8'h01;
+      if (rx[7][0] !== 1'b1) bench.fail($sformatf("%s: start not acknowledged, flags %h", where, rx[7]));
+      if (kind == RESET_COMPUTE && !taken) bench.fail($sformatf("%s: start refused, flags %h", where, rx[7]));
+      if (taken) begin
+        bench.bist_number = !bench.bist_number;
+        if (kind == RESET_COMPUTE) bench.bist_control = bist_late_request().control(0);
+      end
+    end else begin
+      taken = 2;
+    end
+    bist_after_cut(kind, taken, 0, earlier, read_id, where);
+  endtask
+
+  // Every ring cycle of the transfer at four clk phases
+  task automatic bist_cut_sweep(int kind);
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 4; j++) bist_cut_in_transfer(kind, k, real'(j) * period_ns / 4.0);
+    end
+  endtask
+
+  // Self-test cases of the ring run
+  task automatic ring_bist();
+    sfe_bist_request good;
+    sfe_bist_request cases[$];
+    sfe_bist_request other;
+    sfe_config cfg;
+    frame_item f;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] values[$];
+    int unknown[];
+    bit taken;
+
+    drain();
+    $display("ring: self-test registers after power-up, and the unknown addresses around them");
+    bist_check_idle("after power-up");
+    unknown = '{8'h0F, 8'h13, 8'h1F, 8'h29, 8'h3C, 8'h3F, 8'h40, 8'h80, 8'hFF};
+    foreach (unknown[i]) begin
+      check_register(unknown[i], value);
+      reg_write(unknown[i], bench.rng.word());
+      check_register(unknown[i], value);
+    end
+    reg_write(BIST_STATUS_ADDRESS, 32'hFFFF_FFFF);
+    reg_write(BIST_FAIL_ADDRESS, 32'hFFFF_FFFF);
+    bist_check_idle("after writes to BIST_STATUS and BIST_FAIL");
+
+    $display("ring: BIST_CONTROL reads back its fields, and the start bit reads 0");
+    values = '{32'hFFFF_FFFE, 32'h0000_0000, 32'h00FF_0F3E, 32'hFF00_F0C0};
+    for (int i = 0; i < 4; i++) values.push_back(bench.rng.word() & ~32'd1);
+    foreach (values[i]) begin
+      bist_write(values[i], taken);
+      check_register(BIST_CONTROL_ADDRESS, value);
+    end
+
+    // An extract set makes the record FIFO face the spot stream, so that spot_tready shows each run's length
+    $display("ring: a good run after an extract frame");
+    cfg = bench.make_config(1, 32, 6);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    f = bench.new_frame("extract before the self-test runs");
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    drain();
+    good = new();
+    bist_run(good, "good run");
+
+    // Every bit of the memory, port, step and address fields, and every FAIL_MEMORY bit, is 0 in one failing run and
+    // 1 in another. The last three requests meet no read and must pass.
+    $display("ring: inverted compares on every memory, both ports, both backgrounds and several addresses");
+    cases.push_back(bist_request(1, 0, 0, 4'h1, 8'h00));
+    cases.push_back(bist_request(1, 1, 0, 4'h2, 8'hFF));
+    cases.push_back(bist_request(1, 2, 0, 4'h3, 8'h5A));
+    cases.push_back(bist_request(1, 3, 0, 4'h4, 8'hA5));
+    cases.push_back(bist_request(1, 4, 0, 4'h9, 8'h0F));
+    cases.push_back(bist_request(1, 5, 0, 4'hD, 8'hF0));
+    cases.push_back(bist_request(1, 6, 1, 4'hC, 8'h81));
+    cases.push_back(bist_request(1, 6, 1, 4'hA, 8'h3C));
+    cases.push_back(bist_request(1, 6, 0, 4'h5, 8'h42));
+    cases.push_back(bist_request(1, 7, 0, 4'h1, 8'h00));
+    cases.push_back(bist_request(1, 2, 0, 4'h8, 8'h10));
+    foreach (cases[i]) begin
+      bist_begin(cases[i]);
+      if (i == 2 || i == 6) begin
+        int memory;
+        bit port;
+        memory = 6 - cases[i].memory;
+        port = !cases[i].port;
+        other = bist_request(1, memory, port, 4'hB, 8'h77);
+        wait_ring(bench.rng.range(20, 400));
+        bist_touch_in_run(other);
+      end
+      bist_finish(cases[i], cases[i].describe());
+    end
+
+    $display("ring: a start in test mode is refused, and test mode raised in a run fails it");
+    test_mode = 1'b1;
+    wait_clk(4);
+    bist_refused_run("start in test mode");
+    test_mode = 1'b0;
+    bist_begin(good);
+    bench.bist_watch = 0;
+    wait_ring(bench.rng.range(100, 600));
+    test_mode = 1'b1;
+    wait_clk(bench.rng.range(20, 200));
+    test_mode = 1'b0;
+    bist_wait("test mode in a run", status);
+    if (status[2:0] !== 3'b110) bench.fail($sformatf("run with test mode raised: BIST_STATUS %s", bist_status_text(status)));
+    bist_run(good, "good run after test mode");
+
+    $display("ring: an extract frame after the runs");
+    f = bench.new_frame("extract after the self-test runs");
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    drain();
+  endtask
+
+  // Self-test cases of the mode_change run
+  task automatic mode_change_bist();
+    sfe_bist_request good;
+    sfe_config finder;
+    sfe_config extractor;
+    frame_item f;
+    frame_item g;
+    frame_item skipped;
+    int sent;
+    good = new();
+
+    // The commit names the frame that starts in the run, so it applies at the next one
+    drain();
+    $display("mode_change: a find frame, then a run with a commit to extract mode and a frame that starts in it");
+    finder = bench.make_config(0, 48, 6);
+    finder.threshold = 50;
+    configure(finder);
+    f = bench.new_frame("find before a self-test run");
+    sfe_scene::clusters(f.scene, bench.rng, 12, 150);
+    bench.send_frame(f);
+    drain();
+    bist_begin(good);
+    extractor = bench.make_config(1, 48, 6);
+    sfe_settings::random_weights(extractor, bench.rng);
+    configure(extractor);
+    skipped = bench.new_frame("first beat in a self-test run");
+    skipped.expect_skip = 1;
+    bench.send_frame(skipped);
+    g = bench.new_frame("first accepted frame after the run, named by the commit");
+    bench.plan_conforming_list(g, 5, 50, 1);
+    bist_finish(good, "run with a commit and a frame in it");
+    if (skipped.last_cycle >= cycle) bench.fail("bench: the frame in the run ended after the run");
+    bench.send_frame(g);
+    drain();
+
+    // The list of the frame after the run comes during the run; the FIFO faces the spot stream, yet spot_tready
+    // must stay low until the run ends
+    $display("mode_change: a spot list and a weight commit that come during a run, taken after it");
+    extractor = extractor.copy();
+    sfe_settings::random_weights(extractor, bench.rng);
+    bist_begin(good);
+    configure(extractor);
+    g = bench.new_frame("extract whose list came during a run");
+    bench.plan_conforming_list(g, 5, 60, 1);
+    sent = bench.spot_sent;
+    wait_clk(1000);
+    if (bench.spot_sent != sent) bench.fail($sformatf("%0d spot beats taken during a self-test run", bench.spot_sent - sent));
+    bist_finish(good, "run with a list offered");
+    bench.send_frame(g);
+    drain();
+
+    $display("mode_change: a start while a spot list comes in, or waits in the FIFO, is refused");
+    g = bench.new_frame("extract whose list met a start");
+    bench.spot_gap_percent = 90;
+    bench.plan_conforming_list(g, 5, 80, 1);
+    wait_clk(20);
+    bist_refused_run("start while a spot list comes in");
+    bench.spot_gap_percent = 0;
+    while (bench.spot_sent < bench.lists.beats.size()) wait_clk(8);
+    bist_refused_run("start while a spot list waits in the FIFO");
+    bench.send_frame(g);
+    drain();
+
+    $display("mode_change: a find frame after the runs");
+    configure(finder);
+    f = bench.new_frame("find after the self-test runs");
+    sfe_scene::clusters(f.scene, bench.rng, 12, 150);
+    bench.send_frame(f);
+    drain();
+  endtask
+
+  // Self-test cases of the frame_end run
+  // The datapath is busy from a frame's first beat until its trailer has been sent.
+  task automatic frame_end_bist();
+    sfe_bist_request good;
+    sfe_config cfg;
+    frame_item f;
+    longint deadline;
+    good = new();
+
+    drain();
+    $display("frame_end: starts during a frame, after its last beat and while its trailer waits are refused");
+    cfg = bench.make_config(0, 200, 8);
+    cfg.threshold = 50;
+    configure(cfg);
+    f = bench.new_frame("find frame met by starts");
+    sfe_scene::clusters(f.scene, bench.rng, 30, 150);
+    bench.send_frame(f);
+    wait_until_cycle(f.row_last_cycle[1]);
+    bist_refused_run("start during a frame's rows");
+    wait_until_cycle(f.last_cycle - 40);
+    bench.ready_forced_low = 1;
+    bist_refused_run("start after a frame's last beat");
+    if (bench.res_tvalid !== 1'b1) bench.fail("bench: no result waits while ready is low");
+    bist_refused_run("start while a result waits");
+    bench.ready_forced_low = 0;
+
+    // A host that starts a run once it has seen the trailer
+    deadline = cycle + DRAIN_LIMIT;
+    while (!f.finished && cycle < deadline) wait_clk(1);
+    bist_run(good, "good run right after a find frame's trailer");
+    f = bench.new_frame("find after a run");
+    sfe_scene::clusters(f.scene, bench.rng, 30, 150);
+    bench.send_frame(f);
+    drain();
+
+    $display("frame_end: a start right after an extract frame's trailer is taken");
+    cfg = bench.make_config(1, 64, 6);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    f = bench.new_frame("extract before a run");
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    deadline = cycle + DRAIN_LIMIT;
+    while (!f.finished && cycle < deadline) wait_clk(1);
+    bist_run(good, "good run right after an extract frame's trailer");
+    f = bench.new_frame("extract after a run");
+    bench.plan_conforming_list(f, 5, 50, 1);
+    bench.send_frame(f);
+    drain();
+  endtask
+
+  // Self-test cases of the reset_compute run
+  task automatic reset_compute_bist();
+    sfe_bist_request good;
+    sfe_bist_request request;
+    bit [31:0] value;
+    bit taken;
+    good = new();
+
+    drain();
+    $display("reset_compute: memory self-test cut by rst_n in mid-run and in each cycle of the start's transfer");
+    bist_run(good, "good run before the cuts");
+    bist_cut_in_run(RESET_COMPUTE);
+    bist_cut_sweep(RESET_COMPUTE);
+
+    $display("reset_compute: a start while rst_n is low is refused by the ring domain");
+    request = bist_late_request();
+    rst_n = 1'b0;
+    wait_ring(8);
+    bist_start(request, 0, taken);
+    check_register(BIST_CONTROL_ADDRESS, value);
+    reg_read(BIST_STATUS_ADDRESS, value);
+    if (value[0] !== 1'b0 || value[12] !== 1'b1 || value[14:13] !== 2'b00) begin
+      bench.fail($sformatf("BIST_STATUS %s after a start refused in a compute reset", bist_status_text(value)));
+    end
+    rst_n = 1'b1;
+    bench.compute_release_time = $realtime;
+    bench.clear_plans();
+    wait_clk(80);
+    bist_run(good, "good run after a start refused in a compute reset");
+  endtask
+
+  // Self-test cases of the reset_ring run
+  task automatic reset_ring_bist();
+    sfe_bist_request good;
+    sfe_config cfg;
+    frame_item f;
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    bit [31:0] status;
+    longint ring_base;
+    longint start;
+    int id;
+    good = new();
+
+    drain();
+    $display("reset_ring: memory self-test cut by ring_rst_n in mid-run, a frame 100 cycles after");
+    cfg = bench.make_config(0, 32, 6);
+    cfg.threshold = 50;
+    configure(cfg);
+    f = bench.new_frame("find before the self-test cuts");
+    sfe_scene::clusters(f.scene, bench.rng, 10, 150);
+    bench.send_frame(f);
+    drain();
+    bist_run(good, "good run before the cuts");
+    bist_begin(bist_late_request());
+    wait_clk(bench.rng.range(1000, 4000));
+    wait_until_time(cycle_time(cycle + 2) + real'(bench.rng.range(0, 63)) / 10.0 + 0.013);
+    ring_rst_n = 1'b0;
+    bench.bist_watch = 0;
+    #(RESET_MIN_NS);
+    ring_rst_n = 1'b1;
+    bench.ring_plan.delete();
+    bench.ring_free = ring_cycle + 4;
+    f = bench.new_frame("find 100 cycles after a run cut by ring_rst_n");
+    sfe_scene::clusters(f.scene, bench.rng, 10, 150);
+    bench.next_frame_earliest = 0;
+    bench.send_frame(f, cycle + 100);
+    drain();
+    wait_ring(SNAPSHOT_WAIT);
+    reg_read(BIST_STATUS_ADDRESS, status);
+    if (status !== bist_status(0, 0, 0, 7'd0, 0, 0, 1, bench.bist_number)) begin
+      bench.fail($sformatf("BIST_STATUS %s after a run cut by ring_rst_n", bist_status_text(status)));
+    end
+    bist_check_registers("after a run cut by ring_rst_n", 32'd0);
+
+    $display("reset_ring: a start whose first byte comes on the third ring edge after a ring reset in mid-run");
+    bist_begin(bist_late_request());
+    wait_clk(bench.rng.range(1000, 4000));
+    wait_until_time(cycle_time(cycle + 2) + real'(bench.rng.range(0, 63)) / 10.0 + 0.013);
+    ring_rst_n = 1'b0;
+    bench.bist_watch = 0;
+    #(RESET_MIN_NS);
+    ring_rst_n = 1'b1;
+    ring_base = ring_cycle;
+    bench.ring_plan.delete();
+    start = ring_base + FIRST_TAKEN_EDGE;
+    if (start < open_ring_cycle()) start = open_ring_cycle();
+    bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, good.control(1), 2'b00, tx);
+    id = bench.ring_request_from(tx, start);
+    bist_started_at = $realtime;
+    while (!bench.ring_done(id)) wait_ring(1);
+    bench.ring_result(id, rx, rx_valid);
+    if (rx_valid !== 8'hFF || rx[7] !== 8'h01) begin
+      bench.fail($sformatf("start from ring edge %0d after a ring reset: valid %b flags %h", start - ring_base, rx_valid, rx[7]));
+    end
+    bench.bist_number = !bench.bist_number;
+    bench.bist_control = good.control(0);
+    bist_refused_in_run = 0;
+    bist_finish(good, $sformatf("good run started from ring edge %0d after a ring reset", start - ring_base));
+
+    bist_cut_in_run(RESET_RING);
+    bist_cut_in_run(RESET_BOTH);
+    $display("reset_ring: ring_rst_n in each cycle of the start's transfer");
+    bist_cut_sweep(RESET_RING);
+  endtask
+
+  // Self-test cases of the reset_both run
+  task automatic reset_both_bist();
+    drain();
+    $display("reset_both: memory self-test cut by both resets in mid-run and in each cycle of the start's transfer");
+    bist_cut_in_run(RESET_BOTH);
+    bist_cut_sweep(RESET_BOTH);
+  endtask
+
 
   // Each run in its own process, started once the block is out of reset
 
