@@ -38,6 +38,12 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# Self-test port enables
+# The macros' Liberty has no check on A_BIST_EN or B_BIST_EN. Each comes from a register beside its macro that
+# changes only in a cycle in which the functional and self-test memory enables are both low, so one compute period
+# bounds the path.
+set_max_delay $func_period -from [get_clocks clk] -to [get_pins {*/A_BIST_EN */B_BIST_EN}]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -8,6 +8,7 @@
     "rtl/sfe_halo.sv",
     "rtl/sfe_line_buffer.sv",
     "rtl/sfe_log_filter.sv",
+    "rtl/sfe_mbist.sv",
     "rtl/sfe_patch_buffer.sv",
     "rtl/sfe_peak_finder.sv",
     "rtl/sfe_pix_in.sv",

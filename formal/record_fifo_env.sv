@@ -22,7 +22,10 @@ module record_fifo_env (
   input  logic             intensity_valid,
   input  logic [23:0]      intensity,
   input  logic             res_tready,
-  input  logic             free_beat_sent
+  input  logic             free_beat_sent,
+  input  logic             bist_hold,
+  input  sfe_pkg::bist_op_t bist_op,
+  input  logic             bist_invert
 );
 
   logic        spot_tready;
@@ -115,7 +118,13 @@ module record_fifo_env (
     .result_idle           (result_idle),
     .beat_sent             (beat_sent),
     .count_records_dropped (count_records_dropped),
-    .count_lists_discarded (count_lists_discarded)
+    .count_lists_discarded (count_lists_discarded),
+    .bist_hold             (bist_hold),
+    .fifo_busy             (),
+    .bist_clk              (clk),
+    .bist_op               (bist_op),
+    .bist_invert           (bist_invert),
+    .bist_fail             ()
   );
 
   sfe_result_queue u_result_queue (

@@ -9,7 +9,7 @@ package sfe_model_pkg;
   localparam bit [7:0] STATUS_OUTSIDE = 8'h83;
 
   localparam int REGISTER_COUNT = 256;
-  localparam bit [31:0] DESIGN_ID = 32'h5FE0_0002;
+  localparam bit [31:0] DESIGN_ID = 32'h5FE0_0003;
   localparam int INTENSITY_MAX = (1 << 24) - 1;
   localparam int RESPONSE_MIN = -32768;
   localparam int RESPONSE_MAX = 32767;

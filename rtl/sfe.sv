@@ -86,6 +86,24 @@ module sfe #(
   logic [7:0]                snapshot_last_frame;
   logic                      snapshot_frame_accepted;
   logic                      snapshot_configured;
+  bist_status_t              snapshot_bist_status;
+  bist_fail_t                snapshot_bist_fail;
+
+  // Memory self-test
+  bist_start_t           bist_start;
+  logic                  bist_request;
+  logic                  bist_acknowledge;
+  logic                  bist_hold;
+  logic                  bist_active;
+  logic                  bist_clk;
+  bist_op_t              bist_op;
+  logic [MEMORIES-1:0]   bist_invert;
+  logic [MEMORIES-1:0]   bist_fail;
+  bist_status_t          bist_status;
+  bist_fail_t            bist_fail_record;
+  logic                  input_busy;
+  logic                  fifo_busy;
+  logic                  datapath_busy;
 
   // Accepted frame and its beats
   logic        frame_start;
@@ -214,6 +232,7 @@ module sfe #(
     .configured            (configured),
     .frame_busy            (frame_busy),
     .mode_change_pending   (mode_change_pending),
+    .bist_active           (bist_active),
     .pix_tdata             (pix_tdata),
     .pix_tvalid            (pix_tvalid),
     .pix_tuser             (pix_tuser),
@@ -231,7 +250,8 @@ module sfe #(
     .beat_row_zero         (beat_row_zero),
     .count_frames_accepted (count_frames_accepted),
     .count_frames_skipped  (count_frames_skipped),
-    .count_row_errors      (count_row_errors)
+    .count_row_errors      (count_row_errors),
+    .input_busy            (input_busy)
   );
 
   // Halo links
@@ -287,7 +307,11 @@ module sfe #(
     .slot_rows_live  (slot_rows_live),
     .slot_word       (slot_word),
     .slot_row        (slot_row),
-    .slot_frame_last (slot_frame_last)
+    .slot_frame_last (slot_frame_last),
+    .bist_clk        (bist_clk),
+    .bist_op         (bist_op),
+    .bist_invert     (bist_invert[3:0]),
+    .bist_fail       (bist_fail[3:0])
   );
 
   // Raw window
@@ -359,7 +383,12 @@ module sfe #(
     .rows_frame_last     (rows_frame_last),
     .rows_parity         (rows_parity),
     .rows_read           (rows_read),
-    .rows_live           (rows_live)
+    .rows_live           (rows_live),
+    .bist_active         (bist_active),
+    .bist_clk            (bist_clk),
+    .bist_op             (bist_op),
+    .bist_invert         (bist_invert[5:4]),
+    .bist_fail           (bist_fail[5:4])
   );
 
   // Peaks and records
@@ -421,7 +450,13 @@ module sfe #(
     .result_idle           (result_idle),
     .beat_sent             (beat_sent),
     .count_records_dropped (count_records_dropped),
-    .count_lists_discarded (count_lists_discarded)
+    .count_lists_discarded (count_lists_discarded),
+    .bist_hold             (bist_hold),
+    .fifo_busy             (fifo_busy),
+    .bist_clk              (bist_clk),
+    .bist_op               (bist_op),
+    .bist_invert           (bist_invert[6]),
+    .bist_fail             (bist_fail[6])
   );
 
   // Spot capture
@@ -561,7 +596,12 @@ module sfe #(
     .snapshot_counters       (snapshot_counters),
     .snapshot_last_frame     (snapshot_last_frame),
     .snapshot_frame_accepted (snapshot_frame_accepted),
-    .snapshot_configured     (snapshot_configured)
+    .snapshot_configured     (snapshot_configured),
+    .bist_start              (bist_start),
+    .bist_request            (bist_request),
+    .bist_acknowledge        (bist_acknowledge),
+    .snapshot_bist_status    (snapshot_bist_status),
+    .snapshot_bist_fail      (snapshot_bist_fail)
   );
 
   // Active register set and counters
@@ -585,6 +625,8 @@ module sfe #(
     .snapshot_last_frame     (snapshot_last_frame),
     .snapshot_frame_accepted (snapshot_frame_accepted),
     .snapshot_configured     (snapshot_configured),
+    .snapshot_bist_status    (snapshot_bist_status),
+    .snapshot_bist_fail      (snapshot_bist_fail),
     .frame_start             (frame_start),
     .frame_number            (frame_number),
     .count_frames_accepted   (count_frames_accepted),
@@ -597,9 +639,35 @@ module sfe #(
     .count_spots_dropped     (count_spots_dropped),
     .count_lists_discarded   (count_lists_discarded),
     .direction_input         (direction_input),
+    .bist_status             (bist_status),
+    .bist_fail               (bist_fail_record),
     .front                   (front),
     .configured              (configured),
     .mode_change_pending     (mode_change_pending)
+  );
+
+  // Memory self-test
+  // A start is refused while any unit holds a frame, a list beat, a patch or a result.
+  assign datapath_busy = input_busy || frame_busy || fifo_busy || !queue_empty || head_patch_valid || !result_idle;
+
+  sfe_mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (compute_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .request       (bist_request),
+    .start         (bist_start),
+    .acknowledge   (bist_acknowledge),
+    .configured    (configured),
+    .datapath_busy (datapath_busy),
+    .bist_hold     (bist_hold),
+    .bist_active   (bist_active),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert),
+    .bist_fail     (bist_fail),
+    .status        (bist_status),
+    .fail_record   (bist_fail_record)
   );
 
 endmodule

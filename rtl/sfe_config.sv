@@ -20,6 +20,8 @@ module sfe_config (
   output logic [7:0]                          snapshot_last_frame,
   output logic                                snapshot_frame_accepted,
   output logic                                snapshot_configured,
+  output sfe_pkg::bist_status_t               snapshot_bist_status,
+  output sfe_pkg::bist_fail_t                 snapshot_bist_fail,
   input  logic                                frame_start,
   input  logic [7:0]                          frame_number,
   input  logic                                count_frames_accepted,
@@ -32,6 +34,8 @@ module sfe_config (
   input  logic                                count_spots_dropped,
   input  logic                                count_lists_discarded,
   input  logic                                direction_input,
+  input  sfe_pkg::bist_status_t               bist_status,
+  input  sfe_pkg::bist_fail_t                 bist_fail,
   output sfe_pkg::config_t                    front,
   output logic                                configured,
   output logic                                mode_change_pending
@@ -249,6 +253,8 @@ module sfe_config (
       snapshot_last_frame <= last_frame;
       snapshot_frame_accepted <= frame_accepted;
       snapshot_configured <= configured;
+      snapshot_bist_status <= bist_status;
+      snapshot_bist_fail <= bist_fail;
     end
   end
 

@@ -30,7 +30,13 @@ module sfe_line_buffer (
   output logic [4:0]       slot_rows_live,
   output logic [7:0]       slot_word,
   output logic [12:0]      slot_row,
-  output logic             slot_frame_last
+  output logic             slot_frame_last,
+
+  // self-test
+  input  logic             bist_clk,
+  input  sfe_pkg::bist_op_t bist_op,
+  input  logic [3:0]       bist_invert,
+  output logic [3:0]       bist_fail
 );
 
   import sfe_pkg::*;
@@ -297,43 +303,67 @@ module sfe_line_buffer (
   end
 
   sfe_sram_1p_256x48 u_raw0 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[0]),
-    .write      (write),
-    .address    (address),
-    .write_data (live_word),
-    .read_data  (read_data[0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[0]),
+    .write         (write),
+    .address       (address),
+    .write_data    (live_word),
+    .read_data     (read_data[0]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[0]),
+    .read_register (slot_raw[0]),
+    .bist_fail     (bist_fail[0])
   );
 
   sfe_sram_1p_256x48 u_raw1 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[1]),
-    .write      (write),
-    .address    (address),
-    .write_data (live_word),
-    .read_data  (read_data[1])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[1]),
+    .write         (write),
+    .address       (address),
+    .write_data    (live_word),
+    .read_data     (read_data[1]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[1]),
+    .read_register (slot_raw[1]),
+    .bist_fail     (bist_fail[1])
   );
 
   sfe_sram_1p_256x48 u_raw2 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[2]),
-    .write      (write),
-    .address    (address),
-    .write_data (live_word),
-    .read_data  (read_data[2])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[2]),
+    .write         (write),
+    .address       (address),
+    .write_data    (live_word),
+    .read_data     (read_data[2]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[2]),
+    .read_register (slot_raw[2]),
+    .bist_fail     (bist_fail[2])
   );
 
   sfe_sram_1p_256x48 u_raw3 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[3]),
-    .write      (write),
-    .address    (address),
-    .write_data (live_word),
-    .read_data  (read_data[3])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[3]),
+    .write         (write),
+    .address       (address),
+    .write_data    (live_word),
+    .read_data     (read_data[3]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[3]),
+    .read_register (slot_raw[3]),
+    .bist_fail     (bist_fail[3])
   );
 
   // Register the read data at the macro pins, every cycle

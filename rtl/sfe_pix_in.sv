@@ -7,6 +7,7 @@ module sfe_pix_in (
   input  logic             configured,
   input  logic             frame_busy,
   input  logic             mode_change_pending,
+  input  logic             bist_active,
 
   // pixel stream pins
   input  logic [31:0]      pix_tdata,
@@ -32,7 +33,9 @@ module sfe_pix_in (
   // counter increments
   output logic             count_frames_accepted,
   output logic             count_frames_skipped,
-  output logic             count_row_errors
+  output logic             count_row_errors,
+
+  output logic             input_busy
 );
 
   import sfe_pkg::*;
@@ -84,7 +87,8 @@ module sfe_pix_in (
 
   assign new_frame = pin_valid && pin_user;
   assign close = new_frame && in_frame;
-  assign accept = new_frame && !in_frame && !starting && !frame_busy && configured && !mode_change_pending;
+  assign accept = new_frame && !in_frame && !starting && !frame_busy && configured && !mode_change_pending &&
+                  !bist_active;
   assign frame_beat = pin_valid && !pin_user && in_frame;
   assign first_beat = beat == 9'd0;
   assign final_beat = beat == last_beat;
@@ -217,5 +221,8 @@ module sfe_pix_in (
       count_frames_skipped <= new_frame && !accept;
     end
   end
+
+  // Report a frame being taken, for the self-test's start
+  assign input_busy = accept || in_frame || starting;
 
 endmodule

@@ -39,8 +39,11 @@ package sfe_pkg;
   localparam logic [7:0] REG_ACTIVE_FRAME = 8'h11;
   localparam logic [7:0] REG_STATUS = 8'h12;
   localparam logic [7:0] REG_COUNTER0 = 8'h20;
+  localparam logic [7:0] REG_BIST_CONTROL = 8'h30;
+  localparam logic [7:0] REG_BIST_STATUS = 8'h31;
+  localparam logic [7:0] REG_BIST_FAIL = 8'h32;
   localparam int COUNTERS = 9;
-  localparam logic [31:0] ID_VALUE = 32'h5FE0_0002;
+  localparam logic [31:0] ID_VALUE = 32'h5FE0_0003;
 
   // counter indices
   localparam int CNT_FRAMES_ACCEPTED = 0;
@@ -80,5 +83,53 @@ package sfe_pkg;
     has_west: 1'b0,
     mode: 1'b0
   };
+
+  // memory self-test
+  localparam int MEMORIES = 7;
+  localparam logic [2:0] MEMORY_FIFO = 3'd6;
+
+  // fields of a start, as BIST_CONTROL holds them
+  typedef struct packed {
+    logic [7:0] address;
+    logic [3:0] step;
+    logic       port;
+    logic [2:0] memory;
+    logic       diag;
+  } bist_control_t;
+
+  typedef struct packed {
+    logic          run_number;
+    bist_control_t control;
+  } bist_start_t;
+
+  // outcome of a run in the compute domain
+  typedef struct packed {
+    logic                run_number;
+    logic                cut_ring;
+    logic                refused;
+    logic [MEMORIES-1:0] fail_memory;
+    logic                failed;
+    logic                done;
+  } bist_status_t;
+
+  // first miscompare, in the layout of BIST_FAIL
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] memory;
+    logic       port;
+    logic [3:0] step;
+    logic [7:0] address;
+  } bist_fail_t;
+
+  // one operation for the pin registers of every memory
+  typedef struct packed {
+    logic       enable;
+    logic       memory_enable;
+    logic       write;
+    logic       read;
+    logic [7:0] address;
+    logic       data_even;
+    logic       data_odd;
+  } bist_op_t;
 
 endpackage

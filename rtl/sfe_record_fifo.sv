@@ -50,7 +50,15 @@ module sfe_record_fifo (
 
   // counter increments
   output logic             count_records_dropped,
-  output logic             count_lists_discarded
+  output logic             count_lists_discarded,
+
+  // self-test
+  input  logic             bist_hold,
+  output logic             fifo_busy,
+  input  logic             bist_clk,
+  input  sfe_pkg::bist_op_t bist_op,
+  input  logic             bist_invert,
+  output logic             bist_fail
 );
 
   import sfe_pkg::*;
@@ -415,6 +423,7 @@ module sfe_record_fifo (
   assign direction_input = input_direction;
 
   // Raise spot_tready from the registered almost-full flag
+  // A self-test start holds it low, so that no list beat reaches the memory during the run.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,7 +431,7 @@ module sfe_record_fifo (
       spot_tready <= 1'b0;
     end else begin
       almost_full <= occupancy > 9'(ALMOST_FULL);
-      spot_tready <= input_direction && !closing && !close_start && !almost_full;
+      spot_tready <= input_direction && !closing && !close_start && !almost_full && !bist_hold;
     end
   end
 
@@ -507,13 +516,19 @@ module sfe_record_fifo (
 
   sfe_sram_2p_256x32 u_mem (
     .clk           (clk),
+    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .read_data     (memory_data)
+    .read_data     (memory_data),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert),
+    .read_register (read_register),
+    .bist_fail     (bist_fail)
   );
 
   always_ff @(posedge clk) begin
@@ -587,5 +602,9 @@ module sfe_record_fifo (
       count_lists_discarded <= discard_list || (flush && occupancy != 9'd0);
     end
   end
+
+  // Report any word, list or trailer still held, for the self-test's start
+  assign fifo_busy = occupancy != 9'd0 || write_enable || pin_beat || trailer_waiting || trailer_push || find_open ||
+                     list_valid != 2'b00 || list_state != LIST_SEEK;
 
 endmodule

@@ -21,18 +21,26 @@ module sfe_response_buffer (
   output logic             rows_frame_last,
   output logic             rows_parity,
   output logic [1:0][63:0] rows_read,
-  output logic [63:0]      rows_live
+  output logic [63:0]      rows_live,
+
+  // self-test
+  input  logic             bist_active,
+  input  logic             bist_clk,
+  input  sfe_pkg::bist_op_t bist_op,
+  input  logic [1:0]       bist_invert,
+  output logic [1:0]       bist_fail
 );
 
   import sfe_pkg::*;
 
   // Clock the data registers only while a response word is in them
+  // The self-test holds the gate open, because its compare reads the read registers behind it.
   logic buffer_clk;
   logic mark_valid;
 
   sfe_clock_gate u_gate (
     .clk         (clk),
-    .enable      (response_valid || mark_valid),
+    .enable      (response_valid || mark_valid || bist_active),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
@@ -98,23 +106,35 @@ module sfe_response_buffer (
   end
 
   sfe_sram_1p_256x64 u_resp0 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[0]),
-    .write      (write),
-    .address    (address),
-    .write_data (write_data),
-    .read_data  (read_data[0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[0]),
+    .write         (write),
+    .address       (address),
+    .write_data    (write_data),
+    .read_data     (read_data[0]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[0]),
+    .read_register (rows_read[0]),
+    .bist_fail     (bist_fail[0])
   );
 
   sfe_sram_1p_256x64 u_resp1 (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable[1]),
-    .write      (write),
-    .address    (address),
-    .write_data (write_data),
-    .read_data  (read_data[1])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .enable        (enable[1]),
+    .write         (write),
+    .address       (address),
+    .write_data    (write_data),
+    .read_data     (read_data[1]),
+    .bist_clk      (bist_clk),
+    .bist_op       (bist_op),
+    .bist_invert   (bist_invert[1]),
+    .read_register (rows_read[1]),
+    .bist_fail     (bist_fail[1])
   );
 
   // Register the read data at the macro pins

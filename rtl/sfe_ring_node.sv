@@ -24,7 +24,12 @@ module sfe_ring_node (
   input  logic [sfe_pkg::COUNTERS-1:0][15:0]  snapshot_counters,
   input  logic [7:0]                          snapshot_last_frame,
   input  logic                                snapshot_frame_accepted,
-  input  logic                                snapshot_configured
+  input  logic                                snapshot_configured,
+  output sfe_pkg::bist_start_t                bist_start,
+  output logic                                bist_request,
+  input  logic                                bist_acknowledge,
+  input  sfe_pkg::bist_status_t               snapshot_bist_status,
+  input  sfe_pkg::bist_fail_t                 snapshot_bist_fail
 );
 
   import sfe_pkg::*;
@@ -49,6 +54,17 @@ module sfe_ring_node (
     .rst_n    (ring_rst_n),
     .async_in ({compute_alive, snapshot_ack, load_request, withdrawn, applied}),
     .sync_out ({alive_sync, snapshot_ack_sync, load_request_sync, withdrawn_sync, applied_sync})
+  );
+
+  logic bist_acknowledge_sync;
+
+  sfe_sync #(
+    .WIDTH (1)
+  ) u_bist_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (bist_acknowledge),
+    .sync_out (bist_acknowledge_sync)
   );
 
   // Pin registers
@@ -102,6 +118,11 @@ module sfe_ring_node (
   logic [7:0]                   snap_last_frame;
   logic                         snap_frame_accepted;
   logic                         snap_configured;
+  bist_control_t                bist_control;
+  bist_status_t                 bist_status;
+  bist_fail_t                   bist_fail;
+  logic                         bist_refused;
+  logic                         bist_cut_rst;
 
   // Revision bits of the ID, from tie cells that metal can rewire
   logic [7:0] revision;
@@ -129,6 +150,12 @@ module sfe_ring_node (
       REG_COMMIT_STATUS: read_word = {15'd0, commit_refused, (commit_state == COMMIT_NONE) ? 8'd0 : commit_frame, 6'd0, commit_state};
       REG_ACTIVE_FRAME: read_word = {24'd0, active_frame};
       REG_STATUS: read_word = {22'd0, snap_configured, snap_frame_accepted, snap_last_frame};
+      REG_BIST_CONTROL: read_word = {8'd0, bist_control.address, 4'd0, bist_control.step, 2'd0, bist_control.port,
+                                     bist_control.memory, bist_control.diag, 1'b0};
+      REG_BIST_STATUS: read_word = {16'd0, bist_status.run_number, bist_status.cut_ring, bist_cut_rst, bist_refused,
+                                    1'b0, bist_status.fail_memory, 1'b0, bist_status.failed, bist_status.done,
+                                    bist_request};
+      REG_BIST_FAIL: read_word = {15'd0, bist_fail};
       default: read_word = 32'd0;
     endcase
     for (int n = 0; n < 25; n++) begin
@@ -194,6 +221,12 @@ module sfe_ring_node (
   logic       cancel_refuse;
   logic       acknowledge;
   logic       refuse;
+  logic       bist_address;
+  logic       bist_write;
+  logic       bist_blocked;
+  logic       bist_take;
+  logic       bist_refuse;
+  logic       bist_launch;
   logic [5:0] settle_count;
   logic       settle_done;
 
@@ -206,13 +239,21 @@ module sfe_ring_node (
   assign commit_allowed = settle_done & (commit_state != COMMIT_WAITING) & ~applied_sync & ~withdrawn_sync & (~snap_frame_accepted | frame_distance_ok);
 
   assign write_take = last_byte & addressed & (opcode == OP_WRITE) & programmed_address;
-  assign write_refuse = last_byte & addressed & (opcode == OP_WRITE) & ~programmed_address;
+  assign write_refuse = last_byte & addressed & (opcode == OP_WRITE) & ~programmed_address & ~bist_address;
   assign commit_take = last_byte & addressed & (opcode == OP_COMMIT) & commit_allowed;
   assign commit_refuse = last_byte & addressed & (opcode == OP_COMMIT) & ~commit_allowed;
   assign cancel_take = last_byte & addressed & (opcode == OP_CANCEL) & (commit_state == COMMIT_WAITING);
   assign cancel_refuse = last_byte & addressed & (opcode == OP_CANCEL) & (commit_state != COMMIT_WAITING);
-  assign refuse = write_refuse | commit_refuse | cancel_refuse;
-  assign acknowledge = (last_byte & answer_read) | write_take | commit_take | cancel_take | refuse;
+  assign refuse = write_refuse | commit_refuse | cancel_refuse | bist_refuse;
+  assign acknowledge = (last_byte & answer_read) | write_take | commit_take | cancel_take | bist_take | refuse;
+
+  // A start waits for the last run's handshake to return to idle and for the compute domain to be out of reset
+  assign bist_address = address == REG_BIST_CONTROL;
+  assign bist_write = last_byte & addressed & (opcode == OP_WRITE) & bist_address;
+  assign bist_blocked = bist_request | bist_acknowledge_sync | ~alive_sync;
+  assign bist_take = bist_write & ~(data[0] & bist_blocked);
+  assign bist_refuse = bist_write & data[0] & bist_blocked;
+  assign bist_launch = bist_take & data[0];
 
   // Refuse commits for 32 cycles after the ring reset
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -410,17 +451,121 @@ module sfe_ring_node (
     end
   end
 
+  logic         snapshot_take;
+  logic         snap_fresh;
+  bist_status_t snap_bist_status;
+  bist_fail_t   snap_bist_fail;
+
+  assign snapshot_take = snapshot_request && snapshot_ack_sync;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       snap_counters <= '0;
       snap_last_frame <= 8'd0;
       snap_frame_accepted <= 1'b0;
       snap_configured <= 1'b0;
-    end else if (snapshot_request && snapshot_ack_sync) begin
+      snap_bist_status <= '0;
+      snap_bist_fail <= '0;
+    end else if (snapshot_take) begin
       snap_counters <= snapshot_counters;
       snap_last_frame <= snapshot_last_frame;
       snap_frame_accepted <= snapshot_frame_accepted;
       snap_configured <= snapshot_configured;
+      snap_bist_status <= snapshot_bist_status;
+      snap_bist_fail <= snapshot_bist_fail;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      snap_fresh <= 1'b0;
+    end else begin
+      snap_fresh <= snapshot_take;
+    end
+  end
+
+  // Self-test fields
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bist_control <= '0;
+    end else if (bist_take) begin
+      bist_control <= '{
+        address: data[23:16],
+        step: data[11:8],
+        port: data[5],
+        memory: data[4:2],
+        diag: data[1]
+      };
+    end
+  end
+
+  // Copy of a taken start with the next run number
+  // The copy has no reset and changes only while the request is low, so that a ring reset during the transfer
+  // can neither mix nor default the fields that the compute domain takes.
+  always_ff @(posedge ring_clk) begin
+    if (bist_launch) begin
+      bist_start <= '{
+        run_number: !bist_start.run_number,
+        control: '{
+          address: data[23:16],
+          step: data[11:8],
+          port: data[5],
+          memory: data[4:2],
+          diag: data[1]
+        }
+      };
+    end
+  end
+
+  // Self-test request and status
+  // The request stays high until a snapshot returns the end of its run, or the compute domain's alive flag falls.
+  // Snapshots update the status only while a run is open or once after a ring reset, so that a compute reset
+  // neither clears a finished run's outcome nor hides a cut.
+  logic bist_fill;
+  logic bist_match;
+  logic bist_update;
+  logic bist_end;
+  logic bist_cut;
+
+  assign bist_match = snap_bist_status.run_number == bist_start.run_number;
+  assign bist_update = snap_fresh && (bist_fill || (bist_request && bist_match));
+  assign bist_end = bist_request && bist_match && (snap_bist_status.done || snap_bist_status.refused);
+  assign bist_cut = bist_request && !alive_sync;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bist_request <= 1'b0;
+      bist_refused <= 1'b0;
+      bist_cut_rst <= 1'b0;
+      bist_fill <= 1'b1;
+      bist_status <= '0;
+      bist_fail <= '0;
+    end else begin
+      if (snap_fresh) begin
+        bist_fill <= 1'b0;
+      end
+      if (bist_cut) begin
+        bist_request <= 1'b0;
+        bist_cut_rst <= 1'b1;
+        bist_status <= '{run_number: bist_start.run_number, default: '0};
+        bist_fail <= '0;
+      end else if (bist_launch) begin
+        bist_request <= 1'b1;
+        bist_refused <= 1'b0;
+        bist_cut_rst <= 1'b0;
+      end else if (bist_refuse) begin
+        bist_refused <= 1'b1;
+      end
+      if (bist_update && !bist_cut) begin
+        bist_status <= snap_bist_status;
+        bist_fail <= snap_bist_fail;
+        if (snap_bist_status.refused && !bist_launch) begin
+          bist_refused <= 1'b1;
+        end
+        if (bist_end) begin
+          bist_request <= 1'b0;
+        end
+      end
     end
   end
 

@@ -71,8 +71,27 @@ reason = "register sets held stable by the ring domain while the synchronized of
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.snapshot_counters", "u_config.snapshot_last_frame", "u_config.snapshot_frame_accepted", "u_config.snapshot_configured"]
-reason = "snapshot words held stable by the compute domain while the synchronized snapshot acknowledge that qualifies them is high"
+from = ["u_config.snapshot_counters", "u_config.snapshot_last_frame", "u_config.snapshot_frame_accepted", "u_config.snapshot_configured",
+        "u_config.snapshot_bist_status", "u_config.snapshot_bist_fail"]
+reason = "snapshot words, the self-test's outcome and first miscompare among them, held stable by the compute domain while the synchronized snapshot acknowledge that qualifies them is high"
+
+# Memory self-test start
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bist_request"]
+to = ["u_mbist.u_sync.stage1"]
+reason = "ring-domain self-test start request, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.acknowledge"]
+to = ["u_ring_node.u_bist_sync.stage1"]
+reason = "compute-domain answer to the self-test start, into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bist_start"]
+reason = "fields and run number of a taken self-test start, held with no reset by the ring domain and changed only while the request is low; the compute domain copies them in the cycle in which the synchronized request first reads high"
 
 # Ignored bit of the spot list
 [[allow]]
