@@ -2420,10 +2420,11 @@
     bist_after_cut(kind, taken, 0, earlier, read_id, where);
   endtask
 
-  // Every ring cycle of the transfer at four clk phases
+  // Every ring cycle of the transfer, at two clk phases an eighth of a period apart
+  // A ring period is 6.25 clk periods, so the eight ring cycles with these two offsets meet eight clk phases.
   task automatic bist_cut_sweep(int kind);
     for (int k = 0; k < 8; k++) begin
-      for (int j = 0; j < 4; j++) bist_cut_in_transfer(kind, k, real'(j) * period_ns / 4.0);
+      for (int j = 0; j < 2; j++) bist_cut_in_transfer(kind, k, real'(j) * period_ns / 8.0);
     end
   endtask
 
@@ -2532,6 +2533,7 @@
     frame_item g;
     frame_item skipped;
     int sent;
+    bit accepted;
     good = new();
 
     // The commit names the frame that starts in the run, so it applies at the next one
@@ -2560,10 +2562,13 @@
 
     // The list of the frame after the run comes during the run; the FIFO faces the spot stream, yet spot_tready
     // must stay low until the run ends
-    $display("mode_change: a spot list and a weight commit that come during a run, taken after it");
+    $display("mode_change: a spot list, a commit, a cancel and a weight commit that come during a run");
     extractor = extractor.copy();
     sfe_settings::random_weights(extractor, bench.rng);
     bist_begin(good);
+    configure(extractor);
+    reg_cancel(accepted);
+    if (!accepted) bench.fail("cancel during a self-test run refused");
     configure(extractor);
     g = bench.new_frame("extract whose list came during a run");
     bench.plan_conforming_list(g, 5, 60, 1);
@@ -2615,7 +2620,7 @@
     bist_refused_run("start during a frame's rows");
     wait_until_cycle(f.last_cycle - 40);
     bench.ready_forced_low = 1;
-    bist_refused_run("start after a frame's last beat");
+    bist_refused_run("start after a frame's last beat, ready low");
     if (bench.res_tvalid !== 1'b1) bench.fail("bench: no result waits while ready is low");
     bist_refused_run("start while a result waits");
     bench.ready_forced_low = 0;
@@ -2674,6 +2679,45 @@
     bench.clear_plans();
     wait_clk(80);
     bist_run(good, "good run after a start refused in a compute reset");
+
+    // The ring domain sees the compute domain alive again before the packet ends, and the compute domain may
+    // still be loading its set, so the start is refused by either domain or runs in full
+    $display("reset_compute: a start whose first byte comes on the third ring edge after rst_n");
+    begin
+      bit [7:0] tx[8];
+      bit [7:0] rx[8];
+      bit [7:0] rx_valid;
+      bit [31:0] status;
+      longint ring_base;
+      int id;
+      compute_reset(RESET_MIN_NS);
+      bench.clear_plans();
+      ring_base = ring_cycle;
+      bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, good.control(1), 2'b00, tx);
+      id = bench.ring_request_from(tx, ring_base + FIRST_TAKEN_EDGE);
+      bist_started_at = $realtime;
+      while (!bench.ring_done(id)) wait_ring(1);
+      bench.ring_result(id, rx, rx_valid);
+      if (rx_valid !== 8'hFF || rx[7][0] !== 1'b1) bench.fail($sformatf("start after rst_n: valid %b flags %h", rx_valid, rx[7]));
+      if (rx[7][1]) begin
+        reg_read(BIST_STATUS_ADDRESS, status);
+        if (status[0] !== 1'b0 || status[12] !== 1'b1) begin
+          bench.fail($sformatf("BIST_STATUS %s after a start refused by the ring domain", bist_status_text(status)));
+        end
+        $display("[%0t] start after rst_n refused by the ring domain: %s", $realtime, bist_status_text(status));
+      end else begin
+        bench.bist_number = !bench.bist_number;
+        bench.bist_control = good.control(0);
+        bist_wait("start after rst_n", status);
+        if (status !== good.done_status(bench.bist_number) &&
+            status !== bist_status(0, 0, 0, 7'd0, 1, 0, 0, bench.bist_number)) begin
+          bench.fail($sformatf("BIST_STATUS %s after a start right after rst_n", bist_status_text(status)));
+        end
+        $display("[%0t] start after rst_n taken: %s", $realtime, bist_status_text(status));
+      end
+      bist_check_registers("start after rst_n", 32'd0);
+    end
+    bist_run(good, "good run after a start right after rst_n");
   endtask
 
   // Self-test cases of the reset_ring run
