@@ -2081,12 +2081,6 @@
   realtime bist_started_at;
   bit bist_refused_in_run;
 
-  // Run number of BIST_STATUS at the end of a run cut by rst_n: the cut run's own
-  localparam bit BIST_CUT_KEEPS_NUMBER = 1;
-
-  // A ring refusal during a run stays in REFUSED after that run's end
-  localparam bit BIST_REFUSED_KEPT = 1;
-
   // Longest time from a start to the read that sees RUNNING fall: the run, both crossings, a snapshot and two reads
   function automatic realtime bist_limit_ns();
     return real'(BIST_RUN_CYCLES + BIST_RUN_MARGIN) * period_ns + 80.0 * 40.0;
@@ -2195,7 +2189,7 @@
                            BIST_OPERATIONS));
     end
     expected = request.done_status(bench.bist_number);
-    expected[12] = bist_refused_in_run && BIST_REFUSED_KEPT;
+    expected[12] = bist_refused_in_run;
     if (status !== expected) begin
       bench.fail($sformatf("%s: BIST_STATUS %s, expected %s", where, bist_status_text(status), bist_status_text(expected)));
     end
@@ -2302,10 +2296,8 @@
 
   // The read planned by bist_pulse
   task automatic bist_first_read(int read_id, output bit [31:0] value);
-    bit [7:0] tx[8];
     bit [7:0] rx[8];
     bit [7:0] rx_valid;
-    bit [1:0] flags;
     while (!bench.ring_done(read_id)) wait_ring(1);
     bench.ring_result(read_id, rx, rx_valid);
     if (rx_valid !== 8'hFF || rx[7] !== 8'h01 || rx[2] !== 8'(BIST_STATUS_ADDRESS)) begin
@@ -2316,8 +2308,8 @@
   endtask
 
   // Check BIST_STATUS after a run cut by a reset, then run a good test
-  // taken is 1 or 0 for the start's answer, or 2 where a ring reset cut the answer off. A run cut by a ring reset
-  // before the compute domain saw the request leaves the compute domain's earlier status, given in earlier.
+  // taken is 1 when the start was taken, or 2 where a ring reset cut the packet's answer off. A ring reset that
+  // comes before the compute domain has seen the request leaves the status of the run before, given in earlier.
   task automatic bist_after_cut(int kind, int taken, bit mid_run, bit [31:0] earlier, int read_id, string where);
     sfe_bist_request good;
     bit [31:0] first;
@@ -2329,9 +2321,7 @@
     reg_read(BIST_STATUS_ADDRESS, settled);
     number = bench.bist_number;
     if (kind == RESET_COMPUTE) begin
-      if (taken == 1) cut = bist_status(0, 0, 0, 7'd0, 0, 1, 0, BIST_CUT_KEEPS_NUMBER ? number : 1'b0);
-      else cut = {earlier[31:13], 1'b1, earlier[11:1], 1'b0};
-      if (taken == 1 && !BIST_CUT_KEEPS_NUMBER) cut[15] = settled[15];
+      cut = bist_status(0, 0, 0, 7'd0, 0, 1, 0, number);
       if (first !== cut || settled !== cut) begin
         bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle and %s later, expected %s", where,
                              bist_status_text(first), bist_status_text(settled), bist_status_text(cut)));
@@ -2406,16 +2396,14 @@
     bist_pulse(kind, read_id);
     while (!bench.ring_done(id)) wait_ring(1);
     bench.ring_result(id, rx, rx_valid);
+    taken = 2;
     if (rx_valid === 8'hFF) begin
-      taken = rx[7] == 8'h01;
-      if (rx[7][0] !== 1'b1) bench.fail($sformatf("%s: start not acknowledged, flags %h", where, rx[7]));
-      if (kind == RESET_COMPUTE && !taken) bench.fail($sformatf("%s: start refused, flags %h", where, rx[7]));
-      if (taken) begin
-        bench.bist_number = !bench.bist_number;
-        if (kind == RESET_COMPUTE) bench.bist_control = bist_late_request().control(0);
-      end
-    end else begin
-      taken = 2;
+      if (rx[7] !== 8'h01) bench.fail($sformatf("%s: start answered with flags %h", where, rx[7]));
+      taken = 1;
+      bench.bist_number = !bench.bist_number;
+      if (kind == RESET_COMPUTE) bench.bist_control = bist_late_request().control(0);
+    end else if (kind == RESET_COMPUTE) begin
+      bench.fail($sformatf("%s: start packet left with valid bytes %b", where, rx_valid));
     end
     bist_after_cut(kind, taken, 0, earlier, read_id, where);
   endtask
@@ -2648,6 +2636,52 @@
     bench.plan_conforming_list(f, 5, 50, 1);
     bench.send_frame(f);
     drain();
+
+    // The compute domain decides a start on the fourth or fifth clk edge after the ring edge that follows its last
+    // byte. A first beat accepted up to that edge makes it refuse the start; a later one is skipped, as the run has
+    // begun. Either way exactly one of the two goes ahead.
+    $display("frame_end: a frame's first beat on each clk edge around the decision on a start");
+    cfg = bench.make_config(0, 32, 4);
+    cfg.threshold = 50;
+    configure(cfg);
+    for (int offset = -2; offset <= 5; offset++) begin
+      bit [7:0] tx[8];
+      bit [7:0] rx[8];
+      bit [7:0] rx_valid;
+      bit [31:0] status;
+      longint start;
+      longint decide;
+      int id;
+      drain();
+      wait_ring(4);
+      bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, good.control(1), 2'b00, tx);
+      start = open_ring_cycle() + 2;
+      if (start < bench.ring_free) start = bench.ring_free;
+      id = bench.ring_request_from(tx, start);
+      decide = longint'($ceil(ring_cycle_time(start + 8) / period_ns + 0.5)) + 3;
+      f = bench.new_frame($sformatf("first beat %0d edges from a start's decision", offset));
+      f.maybe = 1;
+      sfe_scene::clusters(f.scene, bench.rng, 6, 150);
+      bench.next_frame_earliest = 0;
+      bench.send_frame(f, decide + offset);
+      bist_started_at = $realtime;
+      while (!bench.ring_done(id)) wait_ring(1);
+      bench.ring_result(id, rx, rx_valid);
+      if (rx_valid !== 8'hFF || rx[7] !== 8'h01) bench.fail($sformatf("start near a first beat: valid %b flags %h", rx_valid, rx[7]));
+      bench.bist_number = !bench.bist_number;
+      bench.bist_control = good.control(0);
+      bist_wait($sformatf("start with a first beat %0d edges from its decision", offset), status);
+      if (f.state == FRAME_ACCEPTED && status !== bist_status(0, 0, 0, 7'd0, 1, 0, 0, bench.bist_number)) begin
+        bench.fail($sformatf("%s accepted, and BIST_STATUS %s", f.name(), bist_status_text(status)));
+      end else if (f.state == FRAME_SKIPPED && status !== good.done_status(bench.bist_number)) begin
+        bench.fail($sformatf("%s skipped, and BIST_STATUS %s", f.name(), bist_status_text(status)));
+      end else if (f.state == FRAME_UNKNOWN) begin
+        bench.fail($sformatf("bench: %s neither accepted nor skipped", f.name()));
+      end
+      bist_check_registers("start near a first beat", 32'd0);
+      $display("[%0t] first beat %0d edges from the decision: frame %s, start %s", $realtime, offset,
+               string'(f.state == FRAME_ACCEPTED ? "accepted" : "skipped"), string'(status[1] ? "ran" : "refused"));
+    end
   endtask
 
   // Self-test cases of the reset_compute run
@@ -2659,6 +2693,19 @@
     good = new();
 
     drain();
+    $display("reset_compute: a failing run's outcome kept across a compute reset");
+    request = bist_request(1, 5, 0, 4'h3, 8'h3C);
+    bist_run(request, request.describe());
+    compute_reset(RESET_MIN_NS);
+    bench.clear_plans();
+    wait_ring(SNAPSHOT_WAIT);
+    reg_read(BIST_STATUS_ADDRESS, value);
+    if (value !== request.done_status(bench.bist_number)) begin
+      bench.fail($sformatf("BIST_STATUS %s after a compute reset with no run, expected %s", bist_status_text(value),
+                           bist_status_text(request.done_status(bench.bist_number))));
+    end
+    bist_check_registers("after a compute reset with no run", request.done_fail());
+
     $display("reset_compute: memory self-test cut by rst_n in mid-run and in each cycle of the start's transfer");
     bist_run(good, "good run before the cuts");
     bist_cut_in_run(RESET_COMPUTE);
@@ -2735,7 +2782,7 @@
     good = new();
 
     drain();
-    $display("reset_ring: memory self-test cut by ring_rst_n in mid-run, a frame 100 cycles after");
+    $display("reset_ring: memory self-test cut by ring_rst_n in mid-run, a frame from the third clk edge after");
     cfg = bench.make_config(0, 32, 6);
     cfg.threshold = 50;
     configure(cfg);
@@ -2753,10 +2800,10 @@
     ring_rst_n = 1'b1;
     bench.ring_plan.delete();
     bench.ring_free = ring_cycle + 4;
-    f = bench.new_frame("find 100 cycles after a run cut by ring_rst_n");
+    f = bench.new_frame("find from the third clk edge after a run cut by ring_rst_n");
     sfe_scene::clusters(f.scene, bench.rng, 10, 150);
     bench.next_frame_earliest = 0;
-    bench.send_frame(f, cycle + 100);
+    bench.send_frame(f, cycle + FIRST_TAKEN_EDGE);
     drain();
     wait_ring(SNAPSHOT_WAIT);
     reg_read(BIST_STATUS_ADDRESS, status);
