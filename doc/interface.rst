@@ -522,8 +522,8 @@ Opcode  Name     Action
 1       read     the data bytes are replaced by the register's value; an
                  unknown address reads 0; a broadcast read is passed on
                  unchanged, without the acknowledged bit
-2       write    the data is written to a programmed register; a write to any
-                 other address is refused
+2       write    the data is written to a programmed register or to
+                 ``BIST_CONTROL``; a write to any other address is refused
 3       commit   data bits 7:0 name a frame F; see Register sets
 4       cancel   withdraws a commit that has not been applied; refused when
                  none is waiting
@@ -563,8 +563,8 @@ Read-only registers:
 =======  =================  =========================================================
 Address  Name               Fields
 =======  =================  =========================================================
-0x00     ID                 0x5FE00002: bits 31:8 the design (0x5FE000), bits 7:0 the
-                            revision (0x02)
+0x00     ID                 0x5FE00003: bits 31:8 the design (0x5FE000), bits 7:0 the
+                            revision (0x03)
 0x10     COMMIT_STATUS      bits 1:0 state of the last accepted commit (0 none,
                             1 waiting, 2 applied, 3 cancelled), bits 15:8 its frame
                             number, bit 16 the last commit or cancel was refused
@@ -581,6 +581,17 @@ Address  Name               Fields
 0x26     SPOTS_MEASURED     bits 15:0
 0x27     SPOTS_DROPPED      bits 15:0, spots with any status but measured
 0x28     LISTS_DISCARDED    bits 15:0
+=======  =================  =========================================================
+
+Memory self-test registers (see Memory self-test for their fields):
+
+=======  =================  =========================================================
+Address  Name               Access
+=======  =================  =========================================================
+0x30     BIST_CONTROL       read and write, reset by ``ring_rst_n`` to 0; not part of
+                            the register set, so a commit does not copy it
+0x31     BIST_STATUS        read only, snapshot
+0x32     BIST_FAIL          read only, snapshot
 =======  =================  =========================================================
 
 Counters count in the compute domain, wrap at 2^16, and are cleared by ``rst_n``.
@@ -660,6 +671,279 @@ domain's release, with the defaults.
 
 After power-up both resets must be applied. The block then runs on the default set
 until the first commit is applied.
+
+Memory self-test
+----------------
+
+The block can test its seven SRAMs through the macros' own test ports. A run writes
+and reads every bit of every word of all seven memories with the March C- algorithm,
+first on a solid and then on a checkerboard data background, and records the first
+miscompare. You start a run and read its outcome over the ring. The clocks, resets
+and other ports stay in functional use, and no mode or pin is needed.
+
+Memories
+~~~~~~~~
+
+The numbers below are used in every field of the self-test registers. The port field
+is 0 for port A and 1 for port B.
+
+======  ===============================  ===============================  ================
+Number  Instance in ``sfe``              Macro                            Ports tested
+======  ===============================  ===============================  ================
+0 to 3  u_line_buffer.u_raw0 to u_raw3   RM_IHPSG13_1P_256x48_c2_bm_bist  A, read and write
+4, 5    u_response_buffer.u_resp0,       RM_IHPSG13_1P_256x64_c2_bm_bist  A, read and write
+        u_resp1
+6       u_record_fifo.u_mem              RM_IHPSG13_2P_256x32_c2_bm_bist  written through A,
+                                                                          read through B
+======  ===============================  ===============================  ================
+
+Every read of memories 0 to 5 is on port A, and every read of memory 6 on port B, as
+the record FIFO uses its ports. Bit masks are all ones.
+
+Sequence
+~~~~~~~~
+
+A run performs one operation a ``clk`` cycle at one address, on all seven memories
+at once. March C- is six elements, each a pass over all 256 addresses:
+
+=======  =============  ====================================
+Element  Address order  Operations at each address
+=======  =============  ====================================
+0        up             write 0
+1        up             read 0, then write 1
+2        up             read 1, then write 0
+3        down           read 0, then write 1
+4        down           read 1, then write 0
+5        up             read 0
+=======  =============  ====================================
+
+Up runs from address 0 to 255, down from 255 to 0. The six elements run first with
+background 0 and then with background 1. Data 0 is all zeros in background 0. In
+background 1, bit i of data 0 is (i mod 2) XOR bit 0 of the address, so that even
+words read 0xA...A and odd words 0x5...5. Data 1 is the complement of data 0. A read
+compares the whole word with the data expected. The *step* of an operation is four
+bits: bit 3 the background and bits 2:0 the element. Elements 1 to 5 read each
+address once, so a memory, a port, a step and an address name exactly one compare.
+
+A run is 2 x 10 x 256 = 5,120 operations. The compute domain accepts a start on the
+fourth ``clk`` edge after the ``ring_clk`` edge that takes the ``START`` write (the
+fifth when the first synchronizer stage resolves late). Counted from the edge that
+accepts it (edge 0):
+
+=============  ===================================================================
+Edge           Event
+=============  ===================================================================
+0              start accepted, spot list and frames held off
+1              every macro's test port enable rises (``A_BIST_EN``, ``B_BIST_EN``)
+2 to 5,121     the 5,120 operations reach the macros' test pins, one an edge
+5,123          every test port enable falls
+5,126          run ends: ``DONE`` and ``FAILED`` set, frames and spot list free
+=============  ===================================================================
+
+A run therefore takes exactly 5,126 ``clk`` cycles (32.8 us at 6.4 ns). ``BIST_STATUS``
+shows its end with the next snapshot, at most 36 ``ring_clk`` cycles after edge 5,126.
+
+Registers
+~~~~~~~~~
+
+``BIST_CONTROL`` (0x30) is in the ring domain, reads back what was written, and is
+reset to 0 by ``ring_rst_n``:
+
+======  ============  ===========================================================
+Bits    Field         Meaning
+======  ============  ===========================================================
+0       START         write 1 to ask for a run; reads 0
+1       DIAG          invert the expected data of one compare
+4:2     DIAG_MEMORY   memory of that compare, 0 to 6 (7 matches no memory)
+5       DIAG_PORT     port of that compare
+11:8    DIAG_STEP     step of that compare (bit 11 background, bits 10:8 element)
+23:16   DIAG_ADDRESS  address of that compare
+======  ============  ===========================================================
+
+Other bits read 0, and writing them has no effect.
+
+``BIST_STATUS`` (0x31) is read only:
+
+======  ===========  ============================================================
+Bits    Field        Meaning
+======  ===========  ============================================================
+0       RUNNING      a start has been taken and its run has not ended
+1       DONE         the run of ``RUN_NUMBER`` ran to its end
+2       FAILED       that run found one or more miscompares (valid with ``DONE``)
+10:4    FAIL_MEMORY  bit 4+n: memory n miscompared in that run
+12      REFUSED      the last ``START`` write was refused
+13      CUT_RST      the last run was cut by ``rst_n``
+14      CUT_RING     the last run was cut by ``ring_rst_n``
+15      RUN_NUMBER   the run that bits 1 to 14 belong to
+======  ===========  ============================================================
+
+Other bits read 0.
+
+``BIST_FAIL`` (0x32) is read only and holds the first miscompare of the run of
+``BIST_STATUS.RUN_NUMBER``:
+
+======  =========  ==============================================================
+Bits    Field      Meaning
+======  =========  ==============================================================
+7:0     ADDRESS    address of the first miscompare
+11:8    STEP       its step (bit 11 background, bits 10:8 element)
+12      PORT       its port
+15:13   MEMORY     its memory, the lowest number when several miscompare at once
+16      VALID      a miscompare was recorded
+======  =========  ==============================================================
+
+Other bits read 0. A write to ``BIST_STATUS`` or ``BIST_FAIL`` is refused.
+``BIST_STATUS`` and ``BIST_FAIL`` are refreshed with the other snapshots, at least
+every 32 ``ring_clk`` cycles while the compute domain is out of reset, and a read
+returns one whole snapshot of them.
+
+Starting a run
+~~~~~~~~~~~~~~
+
+A write to ``BIST_CONTROL`` without ``START`` is acknowledged and changes the fields.
+A write with ``START`` is refused by the ring domain, with the refused bit of the
+packet set, ``REFUSED`` set, the fields and ``RUNNING`` unchanged, when:
+
+* a run is in progress (``RUNNING`` is 1);
+* the compute domain is in reset;
+* the last run's handshake has not yet returned to idle, which takes up to four
+  ``ring_clk`` cycles after ``RUNNING`` falls.
+
+Otherwise the start is *taken*: the packet is acknowledged, the fields are written,
+``RUNNING`` rises, ``REFUSED`` and ``CUT_RST`` clear, and the run gets the next run
+number. The run number toggles with every start taken, and its value
+after power-up is not specified. The compute domain then refuses the start when it
+is not yet configured (see Resets), when ``test_mode`` is 1, or when the datapath is
+busy. It then runs nothing and reports ``REFUSED`` with the start's run number.
+
+The datapath is *busy* unless all of these hold when the start reaches the compute
+domain:
+
+* every accepted frame has sent its trailer on ``res`` and ``res_tvalid`` is low;
+* at least 3W/2 + 71 cycles have passed since the last beat of the last accepted
+  frame, which is when the block would take the next frame (see Pixel stream);
+* every spot list beat that the block has taken belongs to a frame whose trailer has
+  been sent, or has been discarded (one beat a cycle), and the last list taken has
+  ended with ``spot_tlast``;
+* no first beat of a frame is accepted in the cycle in which the start is decided.
+
+In find mode the third condition always holds. Put simply, a start is accepted when
+the last frame's trailer has been sent, the frame gap has passed, and no spot list has
+been started and not ended.
+
+You read the outcome by polling ``BIST_STATUS`` until ``RUNNING`` is 0. ``RUNNING``
+stays 1 until the snapshot returns the end of the run with the number of the last
+start taken, so a poll right after a start never returns the previous run's result.
+While ``RUNNING`` is 1, bits 1 to 15 can still show the previous run until the
+compute domain has taken the start. Once ``RUNNING`` is 0, ``RUN_NUMBER`` names the
+last run, ``DONE`` (with ``FAILED`` 0 for a good run), ``CUT_RST`` or ``CUT_RING``
+tells how it ended, ``REFUSED`` with ``DONE`` 0 tells that the compute domain refused
+it, and ``BIST_FAIL`` belongs to the same run. ``REFUSED`` with ``DONE`` 1 means that
+a later ``START`` write was refused.
+
+Diagnostic compare
+~~~~~~~~~~~~~~~~~~
+
+With ``DIAG`` set, the run inverts the expected data of exactly one compare: the read
+of memory ``DIAG_MEMORY`` on port ``DIAG_PORT`` in step ``DIAG_STEP`` at address
+``DIAG_ADDRESS``. On good memories that run ends with ``DONE`` and ``FAILED`` set,
+``FAIL_MEMORY`` holding that memory's bit alone and ``BIST_FAIL`` naming that compare.
+If no read matches the fields (memory 7, element 0, 6 or 7, port B of memories 0 to 5,
+or port A of memory 6), the run passes. You can therefore test the comparators and
+every field of the fail record without a faulty memory.
+
+Ports during a run
+~~~~~~~~~~~~~~~~~~
+
+A run lasts from the edge that accepts the start to the edge that sets ``DONE``.
+
+==============================  ====================================================
+Port                            During a run
+==============================  ====================================================
+pix_tdata, pix_tvalid,          the first beat of a frame is not accepted, so the
+pix_tuser, pix_tlast            whole frame is skipped and counted in
+                                ``FRAMES_SKIPPED``, as any other skipped frame
+spot_tready                     0, from the cycle after the start reaches the compute
+                                domain; a spot list waits and is taken after the run
+res_tdata, res_tvalid,          ``res_tvalid`` stays 0 (nothing is pending, since the
+res_tlast                       datapath was idle at the start)
+halo_w_out_*, halo_e_out_*      nothing is sent, as no frame is accepted; the halo
+                                inputs are ignored
+ring_*                          as usual; every register can be read and written, and
+                                a commit or cancel is handled as usual
+scan_out                        0, as usual
+==============================  ====================================================
+
+A committed set whose frame is skipped during a run applies at the first frame of its
+number or later that is accepted after the run. After a run, the memories' contents
+are not specified. No frame depends on them, so the next frame is processed as after
+any idle time and its records and results are exact.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - ``START`` while a frame or a spot list is in flight
+     - refused by the compute domain: ``REFUSED`` 1, ``RUNNING`` 0, ``DONE`` 0, with
+       the start's run number; the frame and the list are not affected, except that
+       ``spot_tready`` is low for two cycles
+   * - first beat of a frame in the cycle in which the compute domain decides
+     - the frame is accepted and the start refused
+   * - first beat of a frame during a run
+     - the frame is skipped whole and counted in ``FRAMES_SKIPPED``
+   * - first beat of a spot list during a run
+     - it waits with ``spot_tready`` low and is taken after the run
+   * - ``START`` during a run
+     - refused by the ring domain: refused bit in the packet, ``REFUSED`` 1,
+       ``RUNNING`` still 1, fields unchanged; the run goes on, and its outcome shows
+       with ``REFUSED`` still 1, since the last start was refused
+   * - write to ``BIST_CONTROL`` without ``START`` during a run
+     - the fields change; the run keeps the fields of its start
+   * - commit or cancel during a run
+     - handled by the ring domain as usual; a commit applies at the first frame of
+       its number or later that is accepted after the run
+   * - change of mode during a run
+     - as a commit; the new mode takes effect at the first frame accepted after the
+       run
+   * - ring read of ``BIST_STATUS`` or ``BIST_FAIL`` in the cycle in which it changes
+     - the old or the new snapshot, whole
+   * - ``rst_n`` alone in mid-run
+     - the run stops at once and the memory ports return to functional use; within
+       four ``ring_clk`` cycles ``BIST_STATUS`` reads ``RUNNING`` 0, ``CUT_RST`` 1,
+       ``DONE`` 0 with the run's number, and ``BIST_FAIL`` reads 0; the ring works
+       throughout
+   * - ``ring_rst_n`` alone in mid-run
+     - the request falls and the compute domain stops the run within ten ``clk``
+       cycles; the status reads 0 until the next snapshot and then ``CUT_RING`` 1,
+       ``RUNNING`` 0, ``DONE`` 0 with the run's number; ``FAIL_MEMORY`` and
+       ``BIST_FAIL`` show what the run found before the cut
+   * - both resets in mid-run
+     - everything stops; the status reads 0 after the releases
+   * - ``rst_n`` alone with no run in progress
+     - the status keeps the last run's outcome
+   * - ``test_mode`` high at a start
+     - refused by the compute domain
+   * - ``test_mode`` rising during a run
+     - the run goes on and ends with ``DONE`` and ``FAILED``; ``FAIL_MEMORY`` and
+       ``BIST_FAIL`` are not specified
+
+In the first cycle after a reset, access is as for the other registers (see Resets).
+Ring bytes count from the third ``ring_clk`` edge after ``ring_rst_n`` is released,
+and a ``START`` write that begins then is taken when the compute domain is out of
+reset, because the packet ends after the ring domain has seen the compute domain's
+alive flag again, and refused when it is in reset. After ``rst_n`` alone, pixel beats
+count from the third ``clk`` edge as before, and a start is refused until the compute
+domain is configured. Each reset's minimum length of four ``ring_clk`` periods
+(160 ns) covers the two-flop synchronizers of the self-test's request, its
+acknowledge and the alive flag in both domains.
+
+``test_mode`` holds every memory's functional and test enables low, so nothing is
+written to or read from a memory through either port while it is 1.
 
 Two-instance level
 ------------------
