@@ -115,6 +115,8 @@ sfe_ring_node          ring packets, programmed registers, committed set, copy o
                        active set, snapshots (ring domain)
 sfe_config             active register set and counters in the compute domain,
                        commit and load handshakes, snapshot answer
+sfe_mbist              memory self-test: March C- sequencer for all seven SRAMs,
+                       fail record, start handshake and outcome (compute domain)
 wrappers               sfe_sram_1p_256x48, sfe_sram_1p_256x64, sfe_sram_2p_256x32,
                        sfe_clock_gate, sfe_sync, sfe_reset_sync
 =====================  =============================================================
@@ -240,9 +242,9 @@ record FIFO  RM_IHPSG13_2P_256x32_c2_bm_bist  1      702.83 x 136.97       write
                                                                            read port B
 ===========  ===============================  =====  ====================  =============
 
-The macros take 0.566 mm2. Each wrapper ties ``A_DLY`` (and ``B_DLY``) to 1 and the
-BIST pins inactive, drives the byte mask to all ones, and holds the memory enable low
-in ``test_mode``. Because the schedule never reads and writes one single-port macro in
+The macros take 0.566 mm2. Each wrapper ties ``A_DLY`` (and ``B_DLY``) to 1, drives
+the byte mask to all ones, and holds the memory enable low in ``test_mode``. The BIST
+pins belong to the memory self-test (see Memory self-test). Because the schedule never reads and writes one single-port macro in
 the same cycle, and the FIFO never reads the word that it writes in the same cycle,
 no collision outcome of the macros is relied on.
 
@@ -302,11 +304,187 @@ their own domain, which ``test_mode`` bypasses. Their minimum length of four
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``sfe_clock_gate``, with the test
 enable on ``scan_en``. The gated groups are the window and filter (idle between rows
 and frames and through extract frames), the response buffer's data registers, the peak
-finder's data stages, the patch entries, the extractor and the active register set.
+finder's data stages, the patch entries, the extractor, the active register set and
+the memory self-test's registers.
 
 Scan is full scan, with eight chains: seven on ``clk`` and one on ``ring_clk``. Flops
 are swapped for scan flops after the floorplan and stitched by location after the
 first global placement. No chain ends on a synchronizer's first stage.
+
+Memory self-test
+----------------
+
+The self-test checks all seven SRAMs through the macros' own BIST ports, in the
+functional mode and at the functional clock, and is started and read over the ring
+(murun-SFE interface, Memory self-test). It runs March C- on all seven memories at
+once, in lockstep: one sequencer issues the same operation at the same address to
+every memory in every cycle. The ten operations an address (w0; r0 w1; r1 w0; r0 w1 and
+r1 w0 downwards; r0) find stuck-at, transition and address decoder faults and coupling
+between words. They run twice, on a solid background and then on a checkerboard, whose
+neighbouring bits hold opposite values, so that coupling between neighbouring bits of a
+word is also seen. The record FIFO is written through port A and read through port B,
+as the block uses it. A run is 5,120 operations and takes 5,126 cycles, 32.8 us at
+6.4 ns, whatever the number of memories.
+
+A diagnostic field inverts the expected data of one chosen memory, port, step and
+address, so that exactly that compare fails. It tests the comparators and every field of
+the fail record on good memories, in silicon and in the testbench's own runs, and a
+compare that never matches (memory 7, say) turns it into a good run.
+
+Structure
+~~~~~~~~~
+
+========================  ==========================================================
+Part                      Contents
+========================  ==========================================================
+``sfe_mbist``             request synchronizer, check and acknowledge; sequencer
+                          (background, element, address, read or write); operation
+                          registers; one inversion bit a memory; step and address
+                          trace; failing memories and the first miscompare; clock
+                          gate ``u_bist_gate``
+wrappers ``sfe_sram_*``   pin registers ``bist_enable``, ``bist_memory_enable``,
+                          ``bist_write``, ``bist_read``, ``bist_address``,
+                          ``bist_data_even``, ``bist_data_odd``; two expected-data
+                          stages; compare and fail flag ``bist_fail``
+``sfe_ring_node``         ``BIST_CONTROL``, the held copy of a start, the request,
+                          the status and first miscompare returned by snapshot,
+                          ``CUT_RST``
+``sfe_config``            snapshot words of the self-test's outcome
+========================  ==========================================================
+
+Every operation passes five register stages, each one clock edge apart:
+
+=====  ===========================================  ==============================
+Edge   Stage                                        Where
+=====  ===========================================  ==============================
+t      operation register                           ``sfe_mbist``
+t+1    pin registers                                beside each macro
+t+2    macro access (``A_DOUT`` or ``B_DOUT``)      macro
+t+3    functional read register                     against the macro's data pins
+t+4    compare into ``bist_fail``                   beside the read registers
+t+5    failing memories and first miscompare        ``sfe_mbist``
+=====  ===========================================  ==============================
+
+The compare reads the functional read registers (``slot_raw`` of the line buffer,
+``rows_read`` of the response buffer and ``read_register`` of the record FIFO), which
+already sit against each macro's data outputs, so the data outputs carry no new load.
+A word is either all one value or alternates bit by bit, so the pattern is two bits,
+even and odd, which fan out to the data pins, and the expected data travels beside the
+read as two bits a stage. The sequencer turns each memory's inversion bit on for the one
+diagnostic compare and carries each operation's step and address four stages behind
+it, so that the fail record takes the trace of the failing compare. Of several memories
+failing in one cycle, the lowest number is recorded.
+
+Clocking and timing
+~~~~~~~~~~~~~~~~~~~
+
+The self-test adds no mode and no multicycle or false path, and it is timed in ``func``
+at 6.4 ns. The macros' Liberty times ``A_DOUT`` (and ``B_DOUT``) only from ``A_CLK``
+(``B_CLK``), while the macro reads on ``A_BIST_CLK`` when ``A_BIST_EN`` is high. Each
+wrapper therefore ties ``A_BIST_CLK`` to the same net as ``A_CLK`` (``B_BIST_CLK`` to
+``B_CLK``). A self-test read is then timed by the functional read arcs and keeps the
+tree's SRAM clock advance. The two pins are 1.5 um apart, and the BIST clock's internal
+power is zero while the BIST enables are low.
+
+``A_BIST_EN`` (and ``B_BIST_EN``) comes from ``bist_enable``, a pin register beside
+the macro. It rises one edge before the first operation reaches the pins and falls two
+edges after the last, so it changes only in a cycle in which the functional and BIST
+memory enables are both low, and both are low in the cycle before as well. The
+functional enable is held low while ``bist_enable`` is high, and ``test_mode`` holds
+both BIST enables low. The Liberty has no check on ``A_BIST_EN``, so the constraints
+bound every path into ``A_BIST_EN`` and ``B_BIST_EN`` by a one-period
+``set_max_delay`` from ``clk``, with this reason written beside it. Every other BIST
+input of a macro comes from a pin register, and ``bist_fail`` reaches the controller
+through one register, so each of these paths has a whole period.
+
+The self-test's registers, in ``sfe_mbist`` and in the wrappers, are clocked through
+``u_bist_gate``. The gate opens on the edge that accepts a start and stays open until
+the last compare has reached the fail record, five edges after the last operation. The
+pin registers are idle (``bist_enable`` low) three edges before the gate closes. The
+response buffer's read registers sit behind that unit's own gate, which the self-test
+holds open for the same time. The raw rows' and the FIFO's read registers and every
+SRAM clock are on ``clk`` itself.
+
+Crossings
+~~~~~~~~~
+
+A start crosses from the ring domain as the register sets do. ``BIST_CONTROL`` is reset
+by ``ring_rst_n``, but a taken start copies its fields, with the run number toggled,
+into a held register (``bist_start``) that has no reset and changes only while the
+request is low. A ring reset during the transfer can therefore neither mix nor default
+the fields that the compute domain copies, which it does in the cycle in which the
+synchronized request first reads high. The request (reset by ``ring_rst_n``) and the
+acknowledge pass through ``sfe_sync`` synchronizers, and a new start waits until both
+are low again.
+
+The outcome returns through the existing snapshot handshake: ``sfe_config`` holds the
+self-test's status and first miscompare with the counters, and the ring node copies
+them under the synchronized snapshot acknowledge into its own snapshot registers. One
+cycle later the ring node updates ``BIST_STATUS`` and ``BIST_FAIL`` from those, but only
+while a run is open and the snapshot carries its run number, or once after a ring reset.
+The request stays high, and ``RUNNING`` reads 1, until a snapshot returns the run's end
+with its number, so a poll right after a start never reads the previous run's result.
+
+A reset clears the side that it resets, so each cut is recorded on the other side. A
+compute reset clears ``sfe_mbist`` and returns the pins to functional use at once. The
+ring domain sees the compute domain's alive flag fall while the request is high and
+records ``CUT_RST``. A ring reset drops the request, and the compute domain, seeing the
+synchronized request fall before the run has ended, stops issuing operations, drains
+the pipeline and records ``CUT_RING``, which the next snapshot after the ring reset
+returns. Both resets' minimum length of four ``ring_clk`` periods covers these
+synchronizers.
+
+The sign-off configuration lists the request and acknowledge synchronizers, the held
+start and the new snapshot words as crossings, each with its reason.
+
+Datapath
+~~~~~~~~
+
+The datapath and the self-test share the macros, so they never run at once. The compute
+domain refuses a start unless it is configured, ``test_mode`` is low and every unit is
+idle: no frame being taken or drained by the row engine, no word, list beat or trailer
+in the record FIFO and no list being taken, no patch, no result in the queue, and the
+result output empty. It decides one cycle after the request arrives. ``spot_tready``
+falls in the cycle of the request, so that a list beat taken just before shows in the
+FIFO's state by then, and a frame whose first beat is accepted in the deciding cycle
+wins over the start. While a run is in progress the pixel input refuses every new
+frame and ``spot_tready`` stays low, so no functional memory enable rises.
+
+Floorplan
+~~~~~~~~~
+
+The layout scripts place the self-test's registers of each macro along its pin edge,
+beside its read registers, and the controller between the macro rows. The pattern nets
+reach 32 to 64 data pins a macro and are buffered along the pin edge. Scan chains, the
+spare set and the clock trees are rebuilt from the new netlist.
+
+Power
+~~~~~
+
+In functional operation the self-test's gate is closed and its pin registers hold the
+BIST enables low, so the BIST clock pins draw nothing and the self-test adds leakage
+alone. In a run all seven macros make one access a cycle. The plan estimates about
+54 mW of macro power at the typical corner for this, until a run is measured. A run
+lies outside the workload, and its power is reported for the chip's power plan.
+
+Not tested
+~~~~~~~~~~
+
+Masked writes are not tested, because the bit masks are all ones at both the
+functional and the BIST port and no masked write ever happens. The record FIFO's port
+A is never read and its port B never written, in function or in the self-test, so
+those directions are not tested either. The self-test enters through the BIST port
+multiplexers, so the functional address, data and enable pins are covered by scan and
+by function instead.
+
+Size
+~~~~
+
+Synthesized side by side with ``make synth``, the RTL with the self-test gives 41,304
+logic cells, 9,371 registers, 10 clock gates and 1,346,101 um2 against 39,649, 8,941, 9
+and 1,313,843 um2 before it: 1,655 logic cells (430 registers) and 32,258 um2 more,
+inside the estimate of 1,500 to 3,000 cells. Against the outline kept from the RTL
+freeze, the starting utilization rises from 55.3% to 56.7%.
 
 Power
 -----
