@@ -398,12 +398,13 @@ input of a macro comes from a pin register, and ``bist_fail`` reaches the contro
 through one register, so each of these paths has a whole period.
 
 The self-test's registers, in ``sfe_mbist`` and in the wrappers, are clocked through
-``u_bist_gate``. The gate opens on the edge that accepts a start and stays open until
-the last compare has reached the fail record, five edges after the last operation. The
-pin registers are idle (``bist_enable`` low) three edges before the gate closes. The
-response buffer's read registers sit behind that unit's own gate, which the self-test
-holds open for the same time. The raw rows' and the FIFO's read registers and every
-SRAM clock are on ``clk`` itself.
+``u_bist_gate``. The gate opens on the edge that accepts a start and passes every edge
+up to the one that ends the run, which comes one edge after the last compare has
+reached the fail record (five edges after the last operation). The pin registers are
+idle (``bist_enable`` low) three edges before that last edge. The response buffer's
+read registers sit behind that unit's own gate, which the self-test holds open for the
+same time. The raw rows' and the FIFO's read registers and every SRAM clock are on
+``clk`` itself.
 
 Crossings
 ~~~~~~~~~
@@ -445,9 +446,9 @@ domain refuses a start unless it is configured, ``test_mode`` is low and every u
 idle: no frame being taken or drained by the row engine, no word, list beat or trailer
 in the record FIFO and no list being taken, no patch, no result in the queue, and the
 result output empty. It decides one cycle after the request arrives. ``spot_tready``
-falls in the cycle of the request, so that a list beat taken just before shows in the
-FIFO's state by then, and a frame whose first beat is accepted in the deciding cycle
-wins over the start. While a run is in progress the pixel input refuses every new
+falls on the edge after the request arrives, so that a list beat taken up to that edge
+shows in the FIFO's state in the deciding cycle, and a frame whose first beat is
+accepted in the deciding cycle wins over the start. While a run is in progress the pixel input refuses every new
 frame and ``spot_tready`` stays low, so no functional memory enable rises.
 
 Floorplan
@@ -462,8 +463,9 @@ Power
 ~~~~~
 
 In functional operation the self-test's gate is closed and its pin registers hold the
-BIST enables low, so the BIST clock pins draw nothing and the self-test adds leakage
-alone. In a run all seven macros make one access a cycle. The plan estimates about
+BIST enables low, so the BIST clock pins draw nothing. Only the request synchronizer
+and the handshake registers stay clocked, and the rest adds leakage alone, so the
+self-test's share of functional power is near zero. In a run all seven macros make one access a cycle. The plan estimates about
 54 mW of macro power at the typical corner for this, until a run is measured. A run
 lies outside the workload, and its power is reported for the chip's power plan.
 
