@@ -51,6 +51,7 @@ module sfe_mbist (
   logic          checking;
   logic          refuse;
   logic          accept;
+  logic          launch;
   logic          sequence_end;
   logic          cut;
   logic          cut_now;
@@ -73,6 +74,7 @@ module sfe_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking <= 1'b0;
+      launch <= 1'b0;
       acknowledge <= 1'b0;
       bist_active <= 1'b0;
       ran <= 1'b0;
@@ -86,6 +88,7 @@ module sfe_mbist (
       cut_ring <= 1'b0;
     end else begin
       checking <= new_request;
+      launch <= accept;
       if (new_request) begin
         control <= start.control;
         run_number <= start.run_number;
@@ -99,13 +102,15 @@ module sfe_mbist (
         acknowledge <= 1'b1;
         refused <= refuse;
         bist_active <= !refuse;
-        ran <= !refuse;
         cut <= 1'b0;
         test_seen <= 1'b0;
       end else if (bist_active) begin
         cut <= cut_now;
         test_seen <= test_seen || test_mode;
-        if (sequence_end) begin
+        if (launch) begin
+          ran <= 1'b1;
+        end
+        if (sequence_end && !launch) begin
           bist_active <= 1'b0;
           done <= !cut_now;
           failed <= !cut_now && (fail_memory != '0 || test_seen || test_mode);
@@ -132,9 +137,11 @@ module sfe_mbist (
   assign fail_record = ran ? first_fail : '0;
 
   // Clock the sequencer, the pin registers and the compares from the accepted start until the pins are idle
+  // The gate and the sequencer start a cycle after the decision, from registers, because the decision gathers the
+  // state of every unit.
   sfe_clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (accept || bist_active),
+    .enable      (bist_active),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
@@ -189,7 +196,7 @@ module sfe_mbist (
       sequence_end <= 1'b0;
       port_enable <= 1'b0;
       memory_enable <= 1'b0;
-    end else if (accept) begin
+    end else if (launch) begin
       issuing <= 1'b1;
       tail <= 5'd0;
       sequence_end <= 1'b0;
@@ -211,7 +218,7 @@ module sfe_mbist (
   end
 
   always_ff @(posedge bist_clk) begin
-    if (accept) begin
+    if (launch) begin
       background <= 1'b0;
       element <= 3'd0;
       count <= 8'd0;
@@ -278,7 +285,7 @@ module sfe_mbist (
     if (!rst_n) begin
       fail_memory <= '0;
       first_fail <= '0;
-    end else if (accept) begin
+    end else if (launch) begin
       fail_memory <= '0;
       first_fail <= '0;
     end else begin
