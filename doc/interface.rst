@@ -733,15 +733,16 @@ accepts it (edge 0):
 =============  ===================================================================
 Edge           Event
 =============  ===================================================================
-0              start accepted, spot list and frames held off
-1              every macro's test port enable rises (``A_BIST_EN``, ``B_BIST_EN``)
-2 to 5,121     the 5,120 operations reach the macros' test pins, one an edge
-5,123          every test port enable falls
-5,126          run ends: ``DONE`` and ``FAILED`` set, frames and spot list free
+0              start accepted, frames held off (the spot list already is)
+1              the self-test's clock starts
+2              every macro's test port enable rises (``A_BIST_EN``, ``B_BIST_EN``)
+3 to 5,122     the 5,120 operations reach the macros' test pins, one an edge
+5,124          every test port enable falls
+5,127          run ends: ``DONE`` and ``FAILED`` set, frames and spot list free
 =============  ===================================================================
 
-A run therefore takes exactly 5,126 ``clk`` cycles (32.8 us at 6.4 ns). ``BIST_STATUS``
-shows its end with the next snapshot, at most 36 ``ring_clk`` cycles after edge 5,126.
+A run therefore takes exactly 5,127 ``clk`` cycles (32.8 us at 6.4 ns). ``BIST_STATUS``
+shows its end with the next snapshot, at most 36 ``ring_clk`` cycles after edge 5,127.
 
 Registers
 ~~~~~~~~~

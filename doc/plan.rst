@@ -323,7 +323,7 @@ r1 w0 downwards; r0) find stuck-at, transition and address decoder faults and co
 between words. They run twice, on a solid background and then on a checkerboard, whose
 neighbouring bits hold opposite values, so that coupling between neighbouring bits of a
 word is also seen. The record FIFO is written through port A and read through port B,
-as the block uses it. A run is 5,120 operations and takes 5,126 cycles, 32.8 us at
+as the block uses it. A run is 5,120 operations and takes 5,127 cycles, 32.8 us at
 6.4 ns, whatever the number of memories.
 
 A diagnostic field inverts the expected data of one chosen memory, port, step and
@@ -398,9 +398,11 @@ input of a macro comes from a pin register, and ``bist_fail`` reaches the contro
 through one register, so each of these paths has a whole period.
 
 The self-test's registers, in ``sfe_mbist`` and in the wrappers, are clocked through
-``u_bist_gate``. The gate opens on the edge that accepts a start and passes every edge
-up to the one that ends the run, which comes one edge after the last compare has
-reached the fail record (five edges after the last operation). The pin registers are
+``u_bist_gate``. Its enable is the registered flag of an accepted start, not the
+decision itself, which gathers the state of every unit, so the gate passes every edge
+from the one after acceptance up to the one that ends the run. That comes one edge
+after the last compare has reached the fail record (five edges after the last
+operation). The pin registers are
 idle (``bist_enable`` low) three edges before that last edge. The response buffer's
 read registers sit behind that unit's own gate, which the self-test holds open for the
 same time. The raw rows' and the FIFO's read registers and every SRAM clock are on
@@ -482,9 +484,9 @@ by function instead.
 Size
 ~~~~
 
-Synthesized side by side with ``make synth``, the RTL with the self-test gives 41,304
-logic cells, 9,371 registers, 10 clock gates and 1,346,101 um2 against 39,649, 8,941, 9
-and 1,313,843 um2 before it: 1,655 logic cells (430 registers) and 32,258 um2 more,
+Synthesized side by side with ``make synth``, the RTL with the self-test gives 41,333
+logic cells, 9,372 registers, 10 clock gates and 1,345,685 um2 against 39,649, 8,941, 9
+and 1,313,843 um2 before it: 1,684 logic cells (431 registers) and 31,842 um2 more,
 inside the estimate of 1,500 to 3,000 cells. Against the outline kept from the RTL
 freeze, the starting utilization rises from 55.3% to 56.7%.
 
