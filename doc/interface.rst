@@ -917,7 +917,8 @@ Where requests meet
      - the run stops at once and the memory ports return to functional use; within
        four ``ring_clk`` cycles ``BIST_STATUS`` reads ``RUNNING`` 0, ``CUT_RST`` 1,
        ``DONE`` 0 with the run's number, and ``BIST_FAIL`` reads 0; the ring works
-       throughout
+       throughout. A compute reset after the run has ended but before
+       ``BIST_STATUS`` shows the end reads the same way
    * - ``ring_rst_n`` alone in mid-run
      - the request falls and the compute domain stops the run within ten ``clk``
        cycles; the status reads 0 until the next snapshot and then ``CUT_RING`` 1,
