@@ -60,8 +60,9 @@ module sfe_sram_1p_256x48 (
   assign bist_port_enable = bist_enable & ~test_mode;
   assign bist_port_memory_enable = bist_memory_enable & ~test_mode;
 
-  // The self-test clock pin shares the functional clock net, so that a self-test read is timed by the
-  // functional read arcs.
+  // Tie the self-test clock pin to the functional clock net, so that a self-test read is timed by the functional
+  // read arcs. The port enable has no timing check; the controller changes it only in a cycle in which both memory
+  // enables are low, and the constraints bound its path to one period.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),

@@ -62,8 +62,9 @@ module sfe_sram_2p_256x32 (
   assign bist_port_memory_enable = bist_memory_enable & {2{~test_mode}};
 
   // Write through port A, read through port B
-  // Each self-test clock pin shares its port's functional clock net, so that a self-test read is timed by the
-  // functional read arcs.
+  // Tie each self-test clock pin to its port's functional clock net, so that a self-test read is timed by the
+  // functional read arcs. The port enables have no timing check; the controller changes them only in a cycle in
+  // which every memory enable is low, and the constraints bound their paths to one period.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_port_enable),
