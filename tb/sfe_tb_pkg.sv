@@ -41,7 +41,7 @@ package sfe_tb_pkg;
   localparam int OP_WRITE = 2;
   localparam int OP_COMMIT = 3;
   localparam int OP_CANCEL = 4;
-  localparam int BIST_RUN_CYCLES = 5126;
+  localparam int BIST_RUN_CYCLES = 5127;
   localparam int BIST_RUN_MARGIN = 10;
 
   // Counters in register order
