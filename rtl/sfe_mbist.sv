@@ -126,6 +126,7 @@ module sfe_mbist (
 
   // Outcome of the run whose number was taken last
   assign status = '{
+    taken: acknowledge,
     run_number: run_number,
     cut_ring: cut_ring,
     refused: refused,

@@ -104,6 +104,7 @@ package sfe_pkg;
 
   // outcome of a run in the compute domain
   typedef struct packed {
+    logic                taken;
     logic                run_number;
     logic                cut_ring;
     logic                refused;

@@ -499,13 +499,26 @@ module sfe_ring_node (
     end
   end
 
+  // Count the runs started
+  // The count is reset with the ring domain, so that it is known from the first start on, and only the copy
+  // below crosses to the compute domain.
+  logic bist_number;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bist_number <= 1'b0;
+    end else if (bist_launch) begin
+      bist_number <= !bist_number;
+    end
+  end
+
   // Copy of a taken start with the next run number
   // The copy has no reset and changes only while the request is low, so that a ring reset during the transfer
   // can neither mix nor default the fields that the compute domain takes.
   always_ff @(posedge ring_clk) begin
     if (bist_launch) begin
       bist_start <= '{
-        run_number: !bist_start.run_number,
+        run_number: !bist_number,
         control: '{
           address: data[23:16],
           step: data[11:8],
@@ -527,7 +540,9 @@ module sfe_ring_node (
   logic bist_end;
   logic bist_cut;
 
-  assign bist_match = snap_bist_status.run_number == bist_start.run_number;
+  // A snapshot counts for the open run only once the compute domain has taken its request. Before that it
+  // can still hold an older run of the same number, when a ring reset cut a start that never crossed.
+  assign bist_match = snap_bist_status.taken && snap_bist_status.run_number == bist_start.run_number;
   assign bist_update = snap_fresh && (bist_fill || (bist_request && bist_match));
   assign bist_end = bist_request && bist_match && (snap_bist_status.done || snap_bist_status.refused);
   assign bist_cut = bist_request && !alive_sync;
