@@ -349,6 +349,48 @@ reset-x:
 power-probes:
 	tools/power_probes.sh $(POWER_BUILD) $(THREADS) $(RTL_FILES)
 
+# Planted memory faults under the self-test, outside sign-off
+# make bist-faults runs the RTL into build/bist_faults/rtl. A netlist named on the command line runs instead, with
+# the kit's cell models, into a folder named after it: make bist-faults NETLIST=build/sfe/synth.v writes
+# build/bist_faults/synth. BIST_NETLIST does the same where NETLIST is set for scan-shift. Every run plants one
+# fault in one macro's array, and the target fails on any failed run or on a bench that ends without its summary.
+BIST_FAULTS_BUILD ?= build/bist_faults
+BIST_FAULTS_TIMEOUT ?= 3600
+BIST_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+BIST_FAULTS_OUT = $(BIST_FAULTS_BUILD)/$(if $(BIST_NETLIST),$(basename $(notdir $(BIST_NETLIST))),rtl)
+
+# The same bench on a copy of the RTL whose wrappers compare nothing (make bist-faults-cut, into
+# build/bist_faults_cut), which passes only when the bench runs to its summary and fails there
+BIST_CUT_BUILD ?= build/bist_faults_cut
+BIST_WRAPPERS := rtl/sfe_sram_1p_256x48.sv rtl/sfe_sram_1p_256x64.sv rtl/sfe_sram_2p_256x32.sv
+BIST_CUT_RTL = $(addprefix $(BIST_CUT_BUILD)/rtl/,$(notdir $(RTL_FILES)))
+BIST_SUMMARY := ^bist-faults: [0-9]+ passed, [0-9]+ failed$$
+
+.PHONY: bist-faults bist-faults-cut
+
+bist-faults:
+	tools/bist_faults.sh $(BIST_FAULTS_OUT) $(THREADS) $(BIST_FAULTS_TIMEOUT) "$(BIST_NETLIST)" $(RTL_FILES)
+
+bist-faults-cut:
+	@rm -rf $(BIST_CUT_BUILD) && mkdir -p $(BIST_CUT_BUILD)/rtl
+	cp $(RTL_FILES) $(BIST_CUT_BUILD)/rtl/
+	@for wrapper in $(BIST_WRAPPERS); do \
+	  copy=$(BIST_CUT_BUILD)/rtl/$$(basename $$wrapper); \
+	  sed -i "s/read_register != {[^;]*}/1'b0/" $$copy; \
+	  if [ "$$(grep -c 'read_register != {' $$wrapper)" -ne 1 ] || grep -q 'read_register != {' $$copy; then \
+	    echo "bist-faults-cut: FAIL, $$wrapper has no single compare to cut"; exit 1; \
+	  fi; \
+	  echo "bist-faults-cut: $$copy: $$(grep -h 'bist_fail <= bist_check' $$copy | sed 's/^ *//')"; \
+	done
+	@if tools/bist_faults.sh $(BIST_CUT_BUILD) $(THREADS) $(BIST_FAULTS_TIMEOUT) "" $(BIST_CUT_RTL); then \
+	  echo "bist-faults-cut: FAIL, the bench passed with every compare cut"; exit 1; \
+	fi
+	@summary=$$(grep -E '$(BIST_SUMMARY)' $(BIST_CUT_BUILD)/bist_faults.log | tail -n 1); \
+	if ! echo "$$summary" | grep -qE ' [1-9][0-9]* failed$$'; then \
+	  echo "bist-faults-cut: FAIL, the bench did not run to a summary with failed runs"; exit 1; \
+	fi; \
+	echo "bist-faults-cut: PASS, the bench fails with every compare cut ($${summary#bist-faults: })"
+
 # Prove the record FIFO's count bound and reach a count at a write; the control shows the proof failing without the
 # output's beat accounting; it ended in five minutes in one run and ran past 56 minutes in another
 FORMAL_BUILD ?= build/formal
