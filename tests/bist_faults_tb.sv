@@ -59,6 +59,7 @@ module bist_faults_tb;
   localparam int Memories = 7;
   localparam int Addresses = 256;
   localparam int OperationsEach = 2 * 5 * Addresses;
+  localparam int EnabledEdges = 2 * 10 * Addresses + 2;
   localparam int RingLimit = 64;
   localparam int SettleRingCycles = 48;
   localparam int PollGap = 8;
@@ -509,6 +510,8 @@ module bist_faults_tb;
   endtask
 
   // Checks shared by every run: a whole, fresh run with every address written and read five times a background
+  // The test port enable rises on the edge after the start is accepted and falls on edge 5,123, two edges after the
+  // last of the 5,120 operations, so every macro samples it high on 5,122 edges.
   task automatic check_run(run_t run);
     if (run.status[1] !== 1'b1) fail($sformatf("DONE is 0, BIST_STATUS 0x%08h", run.status));
     if (run.status[12] !== 1'b0) fail("REFUSED is set");
@@ -521,9 +524,9 @@ module bist_faults_tb;
         fail($sformatf("memory %0d saw %0d writes, %0d reads and %0d others through its BIST pins, not %0d, %0d and 0",
                        memory, writes[memory], reads[memory], stray[memory], OperationsEach, OperationsEach));
       end
-      if (enabled_cycles[memory] != enabled_cycles[0]) begin
-        fail($sformatf("memory %0d had its BIST enable high for %0d cycles and memory 0 for %0d", memory,
-                       enabled_cycles[memory], enabled_cycles[0]));
+      if (enabled_cycles[memory] != EnabledEdges) begin
+        fail($sformatf("memory %0d had its BIST enable high on %0d clock edges, not %0d", memory,
+                       enabled_cycles[memory], EnabledEdges));
       end
     end
   endtask
@@ -587,8 +590,8 @@ module bist_faults_tb;
     end
     if (case_errors == 0) begin
       passed++;
-      $display("bist-faults: run 1/%0d PASS, no miscompare, BIST enable high for %0d cycles", total,
-               enabled_cycles[0]);
+      $display("bist-faults: run 1/%0d PASS, no miscompare, %0d writes and %0d reads a memory", total, writes[0],
+               reads[0]);
     end else begin
       failed++;
       $display("bist-faults: run 1/%0d FAIL", total);
