@@ -44,13 +44,11 @@ period=$(python3 -c 'import json; print(json.load(open("designs/sfe.json"))["clo
     kit_models "$kit"
 } > "$build/bist_faults.f"
 
-# Run every case in one simulation, in four states with registers and cell flops starting at 0
-# The held start copy of BIST_CONTROL has no reset, and its run number would stay unknown through every
-# toggle from an unknown start, so that no run could ever be seen to end.
+# Run every case in one four-state simulation
 echo "bist-faults: simulating $level into $build"
 timeout --kill-after=30 "$limit" \
     poppy sim -f "$build/bist_faults.f" -DFUNCTIONAL "${options[@]}" --timescale 1ns/1ps --top bist_faults_tb \
-    --x-initial 0 -initreg 0 --cache "$build/cache" --threads "$threads" --build-threads "$threads" \
+    --cache "$build/cache" --threads "$threads" --build-threads "$threads" \
     +period_ns="$period" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
