@@ -34,15 +34,17 @@ module sfe_sram_1p_256x64 (
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_memory_enable <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
     end else begin
       bist_enable <= bist_op.enable;
       bist_memory_enable <= bist_op.memory_enable;
+      bist_write <= bist_op.write;
+      bist_read <= bist_op.read;
     end
   end
 
   always_ff @(posedge bist_clk) begin
-    bist_write <= bist_op.write;
-    bist_read <= bist_op.read;
     bist_address <= bist_op.address;
     bist_data_even <= bist_op.data_even;
     bist_data_odd <= bist_op.data_odd;

@@ -70,6 +70,74 @@ module reset_x_tb;
                                 "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
   string ring_names [2] = '{"ring_out_valid", "ring_out_sop"};
 
+  // Self-test controls at the macro pins, on clk
+  logic [31:0] bist_outputs;
+  assign bist_outputs = {dut.u_line_buffer.u_raw0.u_macro.A_BIST_EN,
+                         dut.u_line_buffer.u_raw0.u_macro.A_BIST_MEN,
+                         dut.u_line_buffer.u_raw0.u_macro.A_BIST_WEN,
+                         dut.u_line_buffer.u_raw0.u_macro.A_BIST_REN,
+                         dut.u_line_buffer.u_raw1.u_macro.A_BIST_EN,
+                         dut.u_line_buffer.u_raw1.u_macro.A_BIST_MEN,
+                         dut.u_line_buffer.u_raw1.u_macro.A_BIST_WEN,
+                         dut.u_line_buffer.u_raw1.u_macro.A_BIST_REN,
+                         dut.u_line_buffer.u_raw2.u_macro.A_BIST_EN,
+                         dut.u_line_buffer.u_raw2.u_macro.A_BIST_MEN,
+                         dut.u_line_buffer.u_raw2.u_macro.A_BIST_WEN,
+                         dut.u_line_buffer.u_raw2.u_macro.A_BIST_REN,
+                         dut.u_line_buffer.u_raw3.u_macro.A_BIST_EN,
+                         dut.u_line_buffer.u_raw3.u_macro.A_BIST_MEN,
+                         dut.u_line_buffer.u_raw3.u_macro.A_BIST_WEN,
+                         dut.u_line_buffer.u_raw3.u_macro.A_BIST_REN,
+                         dut.u_response_buffer.u_resp0.u_macro.A_BIST_EN,
+                         dut.u_response_buffer.u_resp0.u_macro.A_BIST_MEN,
+                         dut.u_response_buffer.u_resp0.u_macro.A_BIST_WEN,
+                         dut.u_response_buffer.u_resp0.u_macro.A_BIST_REN,
+                         dut.u_response_buffer.u_resp1.u_macro.A_BIST_EN,
+                         dut.u_response_buffer.u_resp1.u_macro.A_BIST_MEN,
+                         dut.u_response_buffer.u_resp1.u_macro.A_BIST_WEN,
+                         dut.u_response_buffer.u_resp1.u_macro.A_BIST_REN,
+                         dut.u_record_fifo.u_mem.u_macro.A_BIST_EN,
+                         dut.u_record_fifo.u_mem.u_macro.A_BIST_MEN,
+                         dut.u_record_fifo.u_mem.u_macro.A_BIST_WEN,
+                         dut.u_record_fifo.u_mem.u_macro.A_BIST_REN,
+                         dut.u_record_fifo.u_mem.u_macro.B_BIST_EN,
+                         dut.u_record_fifo.u_mem.u_macro.B_BIST_MEN,
+                         dut.u_record_fifo.u_mem.u_macro.B_BIST_WEN,
+                         dut.u_record_fifo.u_mem.u_macro.B_BIST_REN};
+
+  string bist_names [32] = '{"u_line_buffer.u_raw0.u_macro.A_BIST_EN",
+                              "u_line_buffer.u_raw0.u_macro.A_BIST_MEN",
+                              "u_line_buffer.u_raw0.u_macro.A_BIST_WEN",
+                              "u_line_buffer.u_raw0.u_macro.A_BIST_REN",
+                              "u_line_buffer.u_raw1.u_macro.A_BIST_EN",
+                              "u_line_buffer.u_raw1.u_macro.A_BIST_MEN",
+                              "u_line_buffer.u_raw1.u_macro.A_BIST_WEN",
+                              "u_line_buffer.u_raw1.u_macro.A_BIST_REN",
+                              "u_line_buffer.u_raw2.u_macro.A_BIST_EN",
+                              "u_line_buffer.u_raw2.u_macro.A_BIST_MEN",
+                              "u_line_buffer.u_raw2.u_macro.A_BIST_WEN",
+                              "u_line_buffer.u_raw2.u_macro.A_BIST_REN",
+                              "u_line_buffer.u_raw3.u_macro.A_BIST_EN",
+                              "u_line_buffer.u_raw3.u_macro.A_BIST_MEN",
+                              "u_line_buffer.u_raw3.u_macro.A_BIST_WEN",
+                              "u_line_buffer.u_raw3.u_macro.A_BIST_REN",
+                              "u_response_buffer.u_resp0.u_macro.A_BIST_EN",
+                              "u_response_buffer.u_resp0.u_macro.A_BIST_MEN",
+                              "u_response_buffer.u_resp0.u_macro.A_BIST_WEN",
+                              "u_response_buffer.u_resp0.u_macro.A_BIST_REN",
+                              "u_response_buffer.u_resp1.u_macro.A_BIST_EN",
+                              "u_response_buffer.u_resp1.u_macro.A_BIST_MEN",
+                              "u_response_buffer.u_resp1.u_macro.A_BIST_WEN",
+                              "u_response_buffer.u_resp1.u_macro.A_BIST_REN",
+                              "u_record_fifo.u_mem.u_macro.A_BIST_EN",
+                              "u_record_fifo.u_mem.u_macro.A_BIST_MEN",
+                              "u_record_fifo.u_mem.u_macro.A_BIST_WEN",
+                              "u_record_fifo.u_mem.u_macro.A_BIST_REN",
+                              "u_record_fifo.u_mem.u_macro.B_BIST_EN",
+                              "u_record_fifo.u_mem.u_macro.B_BIST_MEN",
+                              "u_record_fifo.u_mem.u_macro.B_BIST_WEN",
+                              "u_record_fifo.u_mem.u_macro.B_BIST_REN"};
+
   bit in_reset = 1'b0;
   bit released = 1'b0;
   int reset_edges = 0;
@@ -103,6 +171,9 @@ module reset_x_tb;
       for (int bit_index = 0; bit_index < 15; bit_index++) begin
         judge(compute_names[bit_index], compute_outputs[14 - bit_index], "clk");
       end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        judge(bist_names[bit_index], bist_outputs[31 - bit_index], "clk");
+      end
       if (in_reset) begin
         reset_edges++;
       end else begin
@@ -127,6 +198,7 @@ module reset_x_tb;
   initial begin
     $display("reset-x: clocks at 6.4 ns and 40 ns, resets low from %0.0f ns for %0.0f ns", ResetStart / 1ns,
              ResetLength / 1ns);
+    $display("reset-x: watching 17 control outputs and 32 self-test controls at the macro pins");
 
     // Check that the block starts unknown, so that the run proves something
     #(ResetStart / 2);
