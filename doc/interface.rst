@@ -812,8 +812,8 @@ packet set, ``REFUSED`` set, the fields and ``RUNNING`` unchanged, when:
 
 Otherwise the start is *taken*: the packet is acknowledged, the fields are written,
 ``RUNNING`` rises, ``REFUSED`` and ``CUT_RST`` clear, and the run gets the next run
-number. The run number toggles with every start taken, and its value
-after power-up is not specified. The compute domain then refuses the start when it
+number. The run number toggles with every start taken, and the first
+start taken after ``ring_rst_n`` is run 1. The compute domain then refuses the start when it
 is not yet configured (see Resets), when ``test_mode`` is 1, or when the datapath is
 busy. It then runs nothing and reports ``REFUSED`` with the start's run number.
 
