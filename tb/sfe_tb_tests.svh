@@ -2845,10 +2845,44 @@
 
   // Self-test cases of the reset_both run
   task automatic reset_both_bist();
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] rx_valid;
+    bit [31:0] value;
+    longint ring_base;
+    int id;
     drain();
     $display("reset_both: memory self-test cut by both resets in mid-run and in each cycle of the start's transfer");
     bist_cut_in_run(RESET_BOTH);
     bist_cut_sweep(RESET_BOTH);
+
+    // The ring domain sees the compute domain's alive flag low, so the start is refused whole
+    $display("reset_both: a start from the third ring edge after ring_rst_n while rst_n is still low");
+    wait_ring(1);
+    #(real'(bench.rng.range(0, 39)) + 0.013);
+    assert_reset(RESET_BOTH);
+    #(RESET_MIN_NS);
+    ring_rst_n = 1'b1;
+    ring_base = ring_cycle;
+    bench.ring_plan.delete();
+    bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, bist_late_request().control(1), 2'b00, tx);
+    id = bench.ring_request_from(tx, ring_base + FIRST_TAKEN_EDGE);
+    while (!bench.ring_done(id)) wait_ring(1);
+    bench.ring_result(id, rx, rx_valid);
+    if (rx_valid !== 8'hFF || rx[7] !== 8'h03) begin
+      bench.fail($sformatf("start from ring edge %0d after ring_rst_n in a compute reset: valid %b flags %h",
+                           FIRST_TAKEN_EDGE, rx_valid, rx[7]));
+    end
+    reg_read(BIST_STATUS_ADDRESS, value);
+    if (value !== bist_status(0, 0, 0, 7'd0, 1, 0, 0, 1'b0)) begin
+      bench.fail($sformatf("BIST_STATUS %s after a start refused in a compute reset", bist_status_text(value)));
+    end
+    check_register(BIST_CONTROL_ADDRESS, value);
+    rst_n = 1'b1;
+    bench.compute_release_time = $realtime;
+    bench.clear_plans();
+    wait_ring(SNAPSHOT_WAIT);
+    bist_run(bist_request(0, 0, 0, 0, 0), "good run after a start refused in a compute reset");
   endtask
 
 
