@@ -2372,9 +2372,9 @@
     bist_after_cut(kind, 1, 1, earlier, read_id, where);
   endtask
 
-  // Cut a run ring_offset ring edges after the start's last byte and offset_ns later, while the start crosses
-  // to the compute domain and its acknowledge comes back
-  task automatic bist_cut_in_transfer(int kind, int ring_offset, real offset_ns);
+  // Cut a run after_ns after the ring edge that takes the start's last byte, while the start crosses to the
+  // compute domain and its acknowledge comes back
+  task automatic bist_cut_in_transfer(int kind, real after_ns);
     bit [7:0] tx[8];
     bit [7:0] rx[8];
     bit [7:0] rx_valid;
@@ -2384,7 +2384,7 @@
     int read_id;
     int taken;
     string where;
-    where = $sformatf("%s %0d ring edges and %0.1f ns after the start", reset_name(kind), ring_offset, offset_ns);
+    where = $sformatf("%s %0.1f ns after the start's last byte", reset_name(kind), after_ns);
     reg_read(BIST_STATUS_ADDRESS, earlier);
     bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, bist_late_request().control(1), 2'b00, tx);
     wait_ring(1);
@@ -2392,7 +2392,7 @@
     if (start < bench.ring_free) start = bench.ring_free;
     id = bench.ring_request_from(tx, start);
     bist_started_at = $realtime;
-    wait_until_time(ring_cycle_time(start + 7 + ring_offset) + offset_ns + 0.013);
+    wait_until_time(ring_cycle_time(start + 7) + 20.0 + after_ns + 0.013);
     bist_pulse(kind, read_id);
     while (!bench.ring_done(id)) wait_ring(1);
     bench.ring_result(id, rx, rx_valid);
@@ -2408,11 +2408,14 @@
     bist_after_cut(kind, taken, 0, earlier, read_id, where);
   endtask
 
-  // Every ring cycle of the transfer, at two clk phases an eighth of a period apart
-  // A ring period is 6.25 clk periods, so the eight ring cycles with these two offsets meet eight clk phases.
+  // Eight ring cycles from the start's last byte, three times in each: 2 ns after the ring edge, in the middle
+  // and near the end of the cycle. The ring edge that takes the write follows the last byte, and the compute
+  // domain sees the request some 10 ns later, so the first time of the second cycle cuts a start that was taken
+  // and has not crossed. The offsets fall 1.4 ns apart in the clk period, and each ring cycle moves the clk phase
+  // by a quarter period.
   task automatic bist_cut_sweep(int kind);
     for (int k = 0; k < 8; k++) begin
-      for (int j = 0; j < 2; j++) bist_cut_in_transfer(kind, k, real'(j) * period_ns / 8.0);
+      for (int j = 0; j < 3; j++) bist_cut_in_transfer(kind, 40.0 * real'(k) + 2.0 + 14.2 * real'(j));
     end
   endtask
 
@@ -2767,6 +2770,36 @@
     bist_run(good, "good run after a start right after rst_n");
   endtask
 
+  // Starts after a ring reset that came 2 ns after the ring edge that took an earlier start, before it crossed
+  // The compute domain then still holds the outcome of the run before, and the new start can carry that run's
+  // number. The new start comes in each of eight successive ring cycles after the release, which span a snapshot
+  // transfer, so that a snapshot of the older outcome meets it; RUNNING must hold until the new run has ended.
+  task automatic bist_stale_sweep();
+    sfe_bist_request good;
+    bit [7:0] tx[8];
+    longint start;
+    longint ring_base;
+    int id;
+    good = new();
+    for (int delay = 0; delay < 8; delay++) begin
+      bench.ring_bytes(OP_WRITE, 0, 0, BIST_CONTROL_ADDRESS, bist_late_request().control(1), 2'b00, tx);
+      wait_ring(1);
+      start = open_ring_cycle();
+      if (start < bench.ring_free) start = bench.ring_free;
+      id = bench.ring_request_from(tx, start);
+      wait_until_time(ring_cycle_time(start + 8) + 20.0 + 2.013);
+      ring_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      ring_rst_n = 1'b1;
+      ring_base = ring_cycle;
+      bench.ring_plan.delete();
+      bench.bist_number_known = 0;
+      while (!bench.ring_done(id)) wait_ring(1);
+      bench.ring_free = ring_base + FIRST_TAKEN_EDGE + delay;
+      bist_run(good, $sformatf("good run from %0d ring cycles after a ring reset that cut a start", delay + FIRST_TAKEN_EDGE));
+    end
+  endtask
+
   // Self-test cases of the reset_ring run
   task automatic reset_ring_bist();
     sfe_bist_request good;
@@ -2841,6 +2874,8 @@
     bist_cut_in_run(RESET_BOTH);
     $display("reset_ring: ring_rst_n in each cycle of the start's transfer");
     bist_cut_sweep(RESET_RING);
+    $display("reset_ring: starts over a snapshot period after a ring reset that cut a start before it crossed");
+    bist_stale_sweep();
   endtask
 
   // Self-test cases of the reset_both run
