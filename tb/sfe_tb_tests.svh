@@ -2308,18 +2308,18 @@
   endtask
 
   // Check BIST_STATUS after a run cut by a reset, then run a good test
-  // taken is 1 when the start was taken, or 2 where a ring reset cut the packet's answer off. A ring reset that
-  // comes before the compute domain has seen the request leaves the status of the run before, given in earlier.
-  task automatic bist_after_cut(int kind, int taken, bit mid_run, bit [31:0] earlier, int read_id, string where);
+  // taken is 1 when the start was taken, or 2 where a ring reset cut the packet's answer off, and number is the
+  // start's run number. A ring reset that comes before the compute domain has seen the request leaves the status
+  // of the run before, given in earlier.
+  task automatic bist_after_cut(int kind, int taken, bit mid_run, bit number, bit [31:0] earlier, int read_id,
+                                string where);
     sfe_bist_request good;
     bit [31:0] first;
     bit [31:0] settled;
     bit [31:0] cut;
-    bit number;
     bist_first_read(read_id, first);
     wait_ring(SNAPSHOT_WAIT);
     reg_read(BIST_STATUS_ADDRESS, settled);
-    number = bench.bist_number;
     if (kind == RESET_COMPUTE) begin
       cut = bist_status(0, 0, 0, 7'd0, 0, 1, 0, number);
       if (first !== cut || settled !== cut) begin
@@ -2360,16 +2360,18 @@
   // Cut a run in mid-run
   task automatic bist_cut_in_run(int kind);
     bit [31:0] earlier;
+    bit number;
     int read_id;
     string where;
     where = $sformatf("%s in mid-run", reset_name(kind));
     reg_read(BIST_STATUS_ADDRESS, earlier);
     bist_begin(bist_late_request());
+    number = bench.bist_number;
     wait_clk(bench.rng.range(1000, 4000));
     wait_until_time(cycle_time(cycle + 2) + real'(bench.rng.range(0, 63)) / 10.0 + 0.013);
     $display("[%0t] %s after %0.0f ns of the run", $realtime, where, $realtime - bist_started_at);
     bist_pulse(kind, read_id);
-    bist_after_cut(kind, 1, 1, earlier, read_id, where);
+    bist_after_cut(kind, 1, 1, number, earlier, read_id, where);
   endtask
 
   // Cut a run after_ns after the ring edge that takes the start's last byte, while the start crosses to the
@@ -2383,6 +2385,7 @@
     int id;
     int read_id;
     int taken;
+    bit number;
     string where;
     where = $sformatf("%s %0.1f ns after the start's last byte", reset_name(kind), after_ns);
     reg_read(BIST_STATUS_ADDRESS, earlier);
@@ -2392,6 +2395,8 @@
     if (start < bench.ring_free) start = bench.ring_free;
     id = bench.ring_request_from(tx, start);
     bist_started_at = $realtime;
+    number = !bench.bist_number;
+    bench.bist_number = number;
     wait_until_time(ring_cycle_time(start + 7) + 20.0 + after_ns + 0.013);
     bist_pulse(kind, read_id);
     while (!bench.ring_done(id)) wait_ring(1);
@@ -2400,12 +2405,11 @@
     if (rx_valid === 8'hFF) begin
       if (rx[7] !== 8'h01) bench.fail($sformatf("%s: start answered with flags %h", where, rx[7]));
       taken = 1;
-      bench.bist_number = !bench.bist_number;
       if (kind == RESET_COMPUTE) bench.bist_control = bist_late_request().control(0);
     end else if (kind == RESET_COMPUTE) begin
       bench.fail($sformatf("%s: start packet left with valid bytes %b", where, rx_valid));
     end
-    bist_after_cut(kind, taken, 0, earlier, read_id, where);
+    bist_after_cut(kind, taken, 0, number, earlier, read_id, where);
   endtask
 
   // Eight ring cycles from the start's last byte, three times in each: 2 ns after the ring edge, in the middle
