@@ -14,7 +14,8 @@ from the specification's, and the reading of the release 1.2 layout at 6.4 ns ad
 G-1 to G-5. The reading of release 1.3 added H-1 to H-8, and the review of the pair
 testbench's new frame planning added T-1 to T-4. The reading of the plan for spare cells
 and a metal-only ECO (releases 1.4 and 1.4.1) added E-1 to E-5, and the reasons for
-that work are E-6 to E-8. Each row gives the
+that work are E-6 to E-8. The review of the memory self-test plan (release 1.5) added
+M-1 to M-5. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -521,6 +522,77 @@ testbench's runs (``test=...``) and of the flow.
      - ``make bench-7p27`` runs the block's and the pair's testbenches at 7.27 ns on the
        RTL and both netlists.
      - run record "Release 1.4"
+   * - M-1
+     - The macros' Liberty times ``A_DOUT`` and ``B_DOUT`` only from ``A_CLK`` and
+       ``B_CLK``, while the model reads on ``A_BIST_CLK`` when ``A_BIST_EN`` is high. A
+       test clock on a gated subtree of its own loses the tree's SRAM clock advance (up
+       to 0.308 ns), so a subtree 0.26 ns late fails a test read at 6.4 ns in silicon
+       while sign-off passes, and ``A_BIST_EN`` has no check at all.
+     - high
+     - Each wrapper ties ``A_BIST_CLK`` to the ``A_CLK`` net (``B_BIST_CLK`` to
+       ``B_CLK``). The test gate clocks only the controller and the test registers.
+       ``A_BIST_EN`` comes from a register beside the macro that changes only while both
+       memory enables are low, and a one-period ``set_max_delay`` bounds its path.
+     - the clock stage joins each test clock pin to its port clock pin's leaf, and
+       ``make check-clocks`` counts them as SRAM clock pins; sign-off's ``sdc`` and
+       ``slack`` checks with the ``set_max_delay`` on the eight port enables; the wrappers'
+       enable rule in the planted-fault bench (every port enable high on 5,122 edges a
+       run, with no stray port use); run record "Release 1.5"
+   * - M-2
+     - The block's design description holds sign-off's twelve runs, a bench may not
+       reach inside the design, and extra benches count for neither coverage nor
+       mutants at a release. New runs and planted faults would fall outside the counted
+       runs, and an inverted compare that fails at the first read leaves every fail
+       field constant, so mutants of the fail capture survive.
+     - high
+     - The self-test cases join the runs ``ring``, ``reset_compute``, ``reset_ring``,
+       ``reset_both``, ``mode_change`` and ``frame_end`` with their checks kept. The
+       inverted compare names one memory, port, step and address, chosen differently in
+       each case. The planted faults are a make target outside sign-off.
+     - those runs in ``signoff/sfe.toml`` (bench, coverage and mutants); ``make
+       bist-faults`` (49 runs on the RTL and on each netlist) and ``make
+       bist-faults-cut``, which passes only when the bench fails on a cut compare
+   * - M-3
+     - Controller, pin register, macro, read register, fail flag and controller take
+       five cycles. A gate enabled by "running" closes two cycles after the last
+       operation, so the last reads never reach the compare, and the pin registers keep
+       ``A_BIST_EN`` at 1, so every functional access after the run goes to the stopped
+       test port and the next frame fails. The response read registers' gate has the
+       same fault.
+     - medium
+     - The test gate and the response buffer's read-register gate stay open from the
+       accepted start until every compare has drained, and the pin registers return to
+       idle before the test gate closes (interface, Memory self-test, Sequence).
+     - frames before and after a run, exact against the model, in ``mode_change`` and
+       ``frame_end``; the diagnostic compare at the last address of element 5 in
+       ``ring``; the planted-fault bench's count of port enable edges
+   * - M-4
+     - ``BIST_CONTROL`` reset by ``ring_rst_n`` hands the compute domain default or
+       mixed fields after a ring reset during the transfer; a poll soon after a start
+       reads the previous run's "done, passed" from a stale snapshot; a cut bit kept in
+       ``sfe_mbist`` cannot survive the compute reset that it reports.
+     - medium
+     - A taken start is copied into a held register with no reset that changes only
+       while the request is low. A run number travels with the start and returns in the
+       status, which reads ``RUNNING`` until a snapshot returns that number from a
+       compute domain that has taken the request. The ring domain records a cut by
+       ``rst_n`` from the alive flag, and the compute domain a cut by ``ring_rst_n``.
+     - ``reset_compute``, ``reset_ring`` and ``reset_both``: each reset at its minimum
+       length in mid-run and in each ``ring_clk`` cycle of the start's transfer, with
+       an access on the first edge after it; ``ring``: ``RUNNING`` read right after each
+       start; crossings in sign-off (held copy, snapshot fields, request and
+       acknowledge synchronizers)
+   * - M-5
+     - ``ci-bench-eco1`` and the change steps of ``make signoff`` apply
+       ``eco/eco1.patch`` to copies of the project's files. Once the files carry the
+       patch, ``patch`` finds every hunk applied and fails, so every landing fails CI,
+       and ``sfe_eco1``'s frozen start would be the new base.
+     - medium
+     - The change that applies the patch to the project's files also retires release
+       1.4.1's change stage from main (CI step, make steps, both configurations, the
+       stage script and the patch). Release 1.4.1 builds from its tag.
+     - CI on a clean clone of that change (``ci: 10 passed, 0 failed``); run record
+       "Release 1.5"
 
 Resolution of R3-1 to R3-6:
 

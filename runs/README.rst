@@ -349,3 +349,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 981,512
+   * - `Release 1.4.1, whole run of the tag <r28_release_1_4_1_whole_run.rst>`_
+     - 59f3e62
+     - every check passed but the lock, renewed after the tag, which fails all four configurations (and the pairs' levels); the change's own checks pass with c7371cf
+     - +0.325
+     - 0
+     - +0.101
+     -
+     - 0
+     - 981,512

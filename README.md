@@ -27,7 +27,11 @@ pair (`sfe_pair_eco1`) are all SIGNOFF PASS, and again with the release bars
 (`--release`). Every own check of the base passed. Of the change's own checks, the scan
 shift check failed on a missing placement log of the change's build. The fix (c7371cf)
 gives it the base's, and the change's checks then passed on the same build. A whole
-`make signoff` of c7371cf was not run. The change keeps +0.325 ns of setup at 6.4 ns and
+`make signoff` of c7371cf was not run then. A later whole run of the tag (run record
+"Release 1.4.1, whole run of the tag", r28) passed every step and check, the change's
+checks among them, except sign-off's lock check, which fails all four configurations
+because the lock now holds release 1.4.1's testbenches while the tag keeps release 1.4's
+files beside the patch. The change keeps +0.325 ns of setup at 6.4 ns and
 +1.195 ns at 7.27 ns, and sign-off's frozen check finds 0 cells added, removed, moved or
 resized and 18 nets rerouted.
 
