@@ -74,11 +74,11 @@ $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def 
 
 # Global placement, scan chains, timing and a picture
 $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
-	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/lib/spares.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/lib/bist_registers.tcl flow/lib/spares.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
 	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
-	@grep -h '^flow: .*WNS\|^scan: chain' $(BUILD)/place.log
+	@grep -h '^flow: .*WNS\|^scan: chain\|^bist' $(BUILD)/place.log
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(stamp_done)

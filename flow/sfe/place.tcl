@@ -23,6 +23,13 @@ source flow/lib/read_registers.tcl
 set read_registers [place_read_registers 4]
 puts "read registers: [llength $read_registers] fixed beside their macro pins"
 
+# Fix the BIST registers on the rows after the read registers'
+# Each macro's pin registers, compare stage and fail flag stand beside its pin edge, one stage from its pins
+# and read registers, so that no BIST path crosses the core. The controller is left to the placer.
+source flow/lib/bist_registers.tcl
+set bist_registers [place_bist_registers 4 4]
+puts "bist registers: [llength $bist_registers] fixed beside their macro pins"
+
 # First placement, for the flops' places
 # The placer weights nets by timing but leaves the netlist to the repairs after it. Its own buffering kept
 # 6,900 rebuffer cells in release 1.1, most on paths that ended with ample slack at sign-off.
@@ -48,9 +55,13 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_bu
 # Put each port buffer between its register and its pin
 puts "ports: [place_port_buffers $port_slots] port buffers beside their registers"
 
+# Buffer the BIST patterns along the pin edges, in groups of the Liberty's fanout limit
+set bist_buffers [buffer_bist_patterns 8 sg13g2_buf_4 8]
+puts "bist patterns: [llength $bist_buffers] buffers beside the pin edges"
+
 # Place again with the chains and port buffers, then free the port cells for repair and legalization
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $placement_density
-foreach register $read_registers {
+foreach register [concat $read_registers $bist_registers $bist_buffers] {
     $register setPlacementStatus PLACED
 }
 foreach slot $port_slots {
@@ -71,7 +82,7 @@ set revision [place_revision_ties]
 estimate_parasitics -placement
 repair_design
 repair_failing_setup 0.0
-set held [concat $read_registers [lmap slot $port_slots { lindex $slot 0 }]]
+set held [concat $read_registers $bist_registers $bist_buffers [lmap slot $port_slots { lindex $slot 0 }]]
 foreach register $held {
     $register setPlacementStatus FIRM
 }
@@ -92,5 +103,6 @@ puts "ports: farthest port register [format %.1f $reach] um from its pin ($reach
 
 estimate_parasitics -placement
 report_stage_timing place
+report_bist_paths place
 save_stage place
 write_verilog $build/place.v
