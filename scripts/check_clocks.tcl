@@ -128,11 +128,12 @@ proc rise_arrivals {pin clock} {
 }
 
 # SRAM clock pins
+# The timer counts a macro's BIST clock pins as no register clocks, so every macro input that a clock reaches is taken.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin is_register_clock]} {
+        if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]]} {
             lappend sram_pins $pin
         }
     }

@@ -60,8 +60,18 @@ proc subtree_of {pin} {
 }
 
 # Collect each compute clock sink, registers and SRAM pins alike
+# The timer counts a macro's BIST clock pins as no register clocks, so every macro input that the clock reaches is added.
 set clock [get_clocks clk]
 set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+set sink_names [lmap pin $sinks { get_full_name $pin }]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_full_name $pin] ni $sink_names && [get_name $clock] in [lmap other [get_property $pin clocks] { get_name $other }]} {
+            lappend sinks $pin
+        }
+    }
+}
 set missing 0
 array set count {}
 array set earliest {}

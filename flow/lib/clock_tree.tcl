@@ -160,3 +160,32 @@ proc check_clock_gates_kept {before} {
     }
     puts "flow: [dict size $before] clock sinks keep their gates"
 }
+
+# Take each macro's BIST clock pin off the clock net before the tree is built, as pairs of it and its port's clock pin
+# Each wrapper ties a port's BIST clock pin to the net of the port's clock pin. The tree builder takes the two
+# as separate sinks and gave the response macros' BIST clock pins leaf buffers of their own, while the timer
+# times a BIST read by the port's clock pin alone.
+proc detach_bist_clock_pins {} {
+    set pairs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            if {![regexp {^(\w+)_BIST_CLK$} [[$term getMTerm] getName] -> port]} continue
+            set clock [$inst findITerm ${port}_CLK]
+            if {$clock eq "NULL" || [$term getNet] eq "NULL" || [$term getNet] ne [$clock getNet]} {
+                error "flow: [$inst getName]/[[$term getMTerm] getName] is not on the net of ${port}_CLK"
+            }
+            $term disconnect
+            lappend pairs $term $clock
+        }
+    }
+    return $pairs
+}
+
+# Put each BIST clock pin back on its port's clock pin's net, now a leaf of the tree
+proc attach_bist_clock_pins {pairs} {
+    foreach {term clock} $pairs {
+        $term connect [$clock getNet]
+    }
+    return [expr {[llength $pairs] / 2}]
+}

@@ -62,9 +62,12 @@ set sink_gates [clock_gates_of_sinks]
 # Build both trees
 # The tree takes buffers only, so that every way from a clock to its registers has the same cells and edges.
 # With wider leaves the tree builder otherwise made a third of them from inverters.
+# The macros' BIST clock pins wait off the tree and then join their port's clock pin on its leaf.
+set bist_clock_pins [detach_bist_clock_pins]
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_span -max_skew 0.3 \
     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+puts "flow: [attach_bist_clock_pins $bist_clock_pins] SRAM BIST clock pins on their port's clock leaf"
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 check_clock_gates_kept $sink_gates
