@@ -93,10 +93,11 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/hold.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/hold.tcl \
+	flow/lib/read_registers.tcl flow/lib/bist_registers.tcl,$(LAYOUT_SETTINGS))
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
-	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
+	@grep -h '^flow: .*WNS\|^route:\|GRT-9010\|^bist:' $(BUILD)/route.log
 	$(stamp_done)
 
 # Repair on extracted wires and fixes at sign-off's wire values, with the changed nets routed again
@@ -122,10 +123,11 @@ endif
 
 # Final database, netlists, constraints, parasitics and timing
 $(BUILD)/final.def: $(call stage,$(STAMPS)/final,$(addprefix $(BUILD)/final,.def .odb .v _power.v .sdc .spef),\
-	$(BUILD)/eco.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/eco.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl \
+	flow/lib/read_registers.tcl flow/lib/bist_registers.tcl,$(LAYOUT_SETTINGS))
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
-	@grep -h '^flow: .*WNS' $(BUILD)/final.log
+	@grep -h '^flow: .*WNS\|^bist:' $(BUILD)/final.log
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture_final.log 2>&1
 	$(stamp_done)

@@ -21,6 +21,9 @@ free_scan_enable scan_en
 extract_for_timing
 write_spef $build/final.spef
 report_stage_timing final
+source flow/lib/read_registers.tcl
+source flow/lib/bist_registers.tcl
+report_bist_paths final
 report_clock_latency -digits 3 >> $build/reports/final.timing.txt
 report_clock_skew -digits 3 >> $build/reports/final.timing.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end -digits 3 >> $build/reports/final.timing.txt

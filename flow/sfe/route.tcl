@@ -60,6 +60,9 @@ foreach round {1 2 3} {
 }
 check_placement
 global_connect
+source flow/lib/read_registers.tcl
+source flow/lib/bist_registers.tcl
+report_bist_paths groute
 
 # Stop before detailed routing if setup is far from met
 if {[sta::worst_slack -max] < -0.3} {
