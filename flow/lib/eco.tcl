@@ -307,6 +307,56 @@ proc fix_clock_tree_slew {limit} {
     return $edits
 }
 
+# Drivers of routed nets that run far round a macro and break the data slew limit somewhere, with the routed length
+# The design repair places its buffers as if a wire ran straight over a macro. On nets routed round the
+# response row it put them at both ends and left the driver on the whole detour, up to 1.5 mm and 370 fF on a
+# flop. A net counts as detoured when its route is over 800 um and over twice its pins' half-perimeter plus
+# 400 um. Drivers that are buffers of this fix are left out, so that a net gets one.
+proc detoured_drivers {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"} continue
+        set length [expr {double([$wire getLength]) / $dbu}]
+        if {$length < 800} continue
+        set xs {}
+        set ys {}
+        set driver ""
+        foreach term [$net getITerms] {
+            set box [[$term getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "" || [string match eco_detour* [[$driver getInst] getName]] || [llength [$net getBTerms]]} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$length < 2 * $span + 400} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [sta::db_to_sta_net $net]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            lappend found $driver $length
+        }
+    }
+    return $found
+}
+
+# Give each detoured driver a large buffer beside it that takes the whole net
+proc fix_detoured_drivers {detours} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach {driver length} $detours {
+        set net [$driver getNet]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_detour -net_name eco_detour_net
+        puts "flow: eco buffered [$net getName] beside its driver, routed [format %.0f $length] um"
+    }
+}
+
 # One round of fixes at sign-off's wire values, routed; returns the number of kinds of fix made
 proc eco_round {limit {kinds {design setup hold clock}}} {
     set figures [eco_figures $limit]
@@ -324,6 +374,10 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     }
     if {[llength [clock_slew_violators [expr {$limit - $::eco_clock_slew_margin}]]]} {
         lappend wanted clock
+    }
+    set detours [expr {"detour" in $kinds ? [detoured_drivers $::eco_data_slew_limit] : {}}]
+    if {[llength $detours]} {
+        lappend wanted detour
     }
     set chosen {}
     foreach kind $wanted {
@@ -345,6 +399,9 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     remove_fillers
     set before [eco_snapshot]
     global_route -start_incremental
+    if {"detour" in $wanted} {
+        fix_detoured_drivers $detours
+    }
     if {"design" in $wanted} {
         repair_design
     }

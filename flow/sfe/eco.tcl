@@ -13,6 +13,7 @@ source flow/lib/eco.tcl
 set_max_transition 0.9 [current_design]
 set_max_transition 0.12 -clock_path [all_clocks]
 set clock_slew_limit 0.12
+set eco_data_slew_limit 0.9
 
 # Margins at sign-off's wire values
 # Sign-off's floors at 6.4 ns (setup +0.20 ns, hold +0.05 ns) plus the most that this extraction read above sign-off,
@@ -54,7 +55,7 @@ puts "flow: eco after the router's repair [figure_text [eco_figures $clock_slew_
 # Fix what the sign-off wire values still show, up to five rounds
 # A slew buffer can take hold at a neighbouring endpoint back under its margin, which only a later round sees.
 foreach round {1 2 3 4 5} {
-    if {![eco_round $clock_slew_limit]} break
+    if {![eco_round $clock_slew_limit {design setup hold clock detour}]} break
 }
 set after [eco_figures $clock_slew_limit]
 
