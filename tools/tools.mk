@@ -23,5 +23,8 @@ export LAYOUT_STEPS = tools/layout_steps.tcl
 # Workload simulation of a netlist with activity over the whole run or a window
 WORKLOAD_ACTIVITY = tools/workload_activity.sh
 
+# Simulation of a good self-test run on a netlist with activity over the whole run or a window
+BIST_ACTIVITY = tools/bist_activity.sh
+
 # Bench runs of both levels at a chosen period, on the RTL and on netlists
 BENCH_PERIOD = tools/bench_period.sh
