@@ -213,6 +213,14 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 spare-picture: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final.def $(SPARE_PICTURE) $(addprefix --lef ,$(KIT_LEFS))
 
+# Picture of the BIST registers, pattern buffers and controller registers of a stage's layout, with where each
+# macro's registers stand
+BIST_PICTURE_STAGE ?= final
+.PHONY: bist-picture
+bist-picture: $(BUILD)/$(BIST_PICTURE_STAGE).def
+	$(PYTHON_EXE) scripts/bist_picture.py $(BUILD)/$(BIST_PICTURE_STAGE).def $(BUILD)/reports/bist_$(BIST_PICTURE_STAGE).png \
+		$(addprefix --lef ,$(KIT_LEFS))
+
 # Free spare cells of a change's layout in a 3 x 3 grid of the core and by role, less those that the change
 # records name (one record for each change made so far)
 SPARES_LEFT_DEF ?= $(BUILD)/final.def
@@ -743,3 +751,42 @@ frame-power: $(POWER_NETLIST) $(POWER_SPEF)
 	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"
 
 
+
+# Power of the block in a good self-test run, outside the workload, at the typical and slow corners
+# The whole run prints the window in which every macro's BIST port is enabled, and the window is then simulated
+# again up to its end. Each corner's report splits the total into macros, clock and logic.
+BIST_POWER_OUT ?= build/power_bist
+BIST_POWER_SPEFS := typ=$(HANDOFF)/$(DESIGN)_typ_nominal.spef slow=$(HANDOFF)/$(DESIGN)_slow_max.spef
+
+.PHONY: bist-power
+
+bist-power: $(POWER_NETLIST) $(HANDOFF)/$(DESIGN)_typ_nominal.spef $(HANDOFF)/$(DESIGN)_slow_max.spef
+	@mkdir -p $(BIST_POWER_OUT)
+	@rm -f $(BIST_POWER_OUT)/*.saif $(BIST_POWER_OUT)/*.rpt $(BIST_POWER_OUT)/*_power.log $(BIST_POWER_OUT)/summary.txt
+	$(BIST_ACTIVITY) $(POWER_NETLIST) $(BIST_POWER_OUT) whole $(POWER_THREADS)
+	@window=$$(sed -n 's/^bist-power: run window \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(BIST_POWER_OUT)/whole.log); \
+	if [ -z "$$window" ]; then echo "bist-power: FAIL, no run window in $(BIST_POWER_OUT)/whole.log"; exit 1; fi; \
+	$(BIST_ACTIVITY) $(POWER_NETLIST) $(BIST_POWER_OUT) run $(POWER_THREADS) $$window || exit 1; \
+	first=$$(grep -m1 'every BIST port enabled' $(BIST_POWER_OUT)/whole.log); \
+	again=$$(grep -m1 'every BIST port enabled' $(BIST_POWER_OUT)/run.log); \
+	if [ -z "$$first" ] || [ "$$first" != "$$again" ]; then \
+	  echo "bist-power: FAIL, the window run's ports rose at '$$again', the whole run's at '$$first'"; exit 1; \
+	fi
+	@failed=0; \
+	for entry in $(BIST_POWER_SPEFS); do \
+	  corner=$${entry%%=*}; spef=$${entry#*=}; \
+	  log=$(BIST_POWER_OUT)/run_$${corner}_power.log; \
+	  POWER_LABEL=bist-power POWER_CORNER=$$corner POWER_WINDOW=run POWER_SAIF=$(BIST_POWER_OUT)/run.saif \
+	    POWER_REPORT=$(BIST_POWER_OUT)/run_$$corner.rpt POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$$spef \
+	    POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) sta -threads $(POWER_THREADS) -no_splash -exit scripts/frame_power.tcl \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^bist-power:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^bist-power: .*: PASS' $$log || ! grep -q '^bist-power: .* corner: macros' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	done; \
+	grep -h '^bist-power: run window\|^bist-power: run: ' $(BIST_POWER_OUT)/whole.log $(BIST_POWER_OUT)/run_*_power.log \
+	  > $(BIST_POWER_OUT)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "bist-power: FAIL at $$failed corners"; exit 1; fi; \
+	echo "bist-power: PASS, $(POWER_NETLIST) at typ and slow, summary $(BIST_POWER_OUT)/summary.txt"

@@ -7,9 +7,11 @@ source flow/sfe/setup.tcl
 set window $::env(POWER_WINDOW)
 set saif $::env(POWER_SAIF)
 set report_file $::env(POWER_REPORT)
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+set label [expr {[info exists ::env(POWER_LABEL)] ? $::env(POWER_LABEL) : "frame-power"}]
 
 proc note {text} {
-    puts "frame-power: $::window: $text"
+    puts "$::label: $::window: $text"
 }
 
 proc stop {text} {
@@ -52,8 +54,11 @@ if {[dict size $activity] == 0} {
 }
 note "[dict size $activity] nets over [format %.1f $length_ns] ns in $saif, $unknown of them unknown for a while"
 
-# Read the typical cells and SRAMs, the netlist and its parasitics
-lassign [dict get $corner_views typ] cell_view macro_view
+# Read the corner's cells and SRAMs, typical unless POWER_CORNER names another, the netlist and its parasitics
+if {![dict exists $corner_views $corner]} {
+    stop "no corner $corner"
+}
+lassign [dict get $corner_views $corner] cell_view macro_view
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib
@@ -102,13 +107,29 @@ if {$toggles <= 0.0} {
     stop "no net toggles in the window"
 }
 
-# Report the power of the window
+# Report the power of the window, and of each macro
 report_power -digits 4 > $report_file
+report_power -instances [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -digits 4 >> $report_file
 set totals [sta::design_power [sta::cmd_scene]]
 lassign $totals internal switching leakage total
 if {$total <= 0.0} {
     stop "no power reported"
 }
+
+# Split the total by group from the report, which must hold every group
+set stream [open $report_file]
+set text [read $stream]
+close $stream
+set groups [dict create]
+foreach group {Sequential Combinational Clock Macro Total} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+        stop "the report has no $group line"
+    }
+    dict set groups $group [expr {$value * 1e3}]
+}
+note [format "%s corner: macros %.2f mW, clock %.2f mW, logic %.2f mW (sequential %.2f, combinational %.2f)" $corner \
+    [dict get $groups Macro] [dict get $groups Clock] [expr {[dict get $groups Sequential] + [dict get $groups Combinational]}] \
+    [dict get $groups Sequential] [dict get $groups Combinational]]
 note [format "PASS  %.2f mW (internal %.2f, switching %.2f, leakage %.4f) over %.1f ns, report %s" \
     [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
     $length_ns $report_file]

@@ -309,6 +309,8 @@ versions and which step each runs.
 | `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
 | `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
+| `make bist-power` | the block's power on the final netlist over a good memory self-test run, from the first to the last cycle with every macro's BIST port enabled, at the typical and slow corners, split into macros, clock and logic, into `build/power_bist/`; fails when the run does not end done and passed or a report lacks a group |
+| `make bist-picture` | a picture of each macro's BIST registers (blue), the pattern buffers (green) and the controller's registers (red) over the macros of a stage's layout (`BIST_PICTURE_STAGE`, final by default), with where each macro's registers stand, into `build/sfe/reports/` |
 | `make signoff` | every level from a clean checkout to GDS, the metal-only change included: the base block and pair and the change and its pair, each signed off, both hand-off folders and the own checks, the change's steps running beside the base's once the base layout is built (`SIGNOFF_ARGS=--record` or `--release` passes an option to every sign-off run) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
