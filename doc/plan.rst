@@ -442,6 +442,29 @@ Ports without a port register          ``res_tready`` (steers the result registe
 The floorplan check (``make check-floorplan``) holds every halo, ring and stream port
 of the placed block to this rule.
 
+The self-test registers of each macro stand beside its pin edge, on the four rows after
+its read registers' rows, fixed before global placement and held at legalization as the
+read registers are (``place_bist_registers``). They are found from the netlist, not by
+name: a pin register is one whose output reaches one of the macro's ``A_BIST_*`` or
+``B_BIST_*`` pins through buffers at most, and it stands as near the centre of its pins
+as the rows allow. The wrapper's other ``bist_`` registers (the port enables behind the
+test mode gate, the compare stage and the fail flag) stand at the centre of the read
+registers, BIST registers and pins around them. Each macro has 22 such registers and the
+record FIFO 23, each within 90 um of its centre in x plus y. The controller is left to
+the placer, which puts it between the response row and the record FIFO, beside the ring
+node.
+
+A BIST net that reaches more macro pins than the fanout limit of eight, which are the
+pattern bits (``bist_data_even``, ``bist_data_odd``, 16 to 32 pins each), is buffered
+along the pin edge after the first placement (``buffer_bist_patterns``). The pins are
+split by x into the fewest groups of at most eight, and each group gets an
+``sg13g2_buf_4`` at its centre on the rows beside the edge, 44 buffers in all. An
+``sg13g2_buf_2`` broke the pins' 0.595 ns slew limit on the record FIFO's groups, which
+span 265 um. Left to the repair after placement, the same nets became chains of three
+or four ``sg13g2_buf_2`` along the edge, each driving five or six pins and the next, so the
+flow inserts the buffers itself, and the repairs keep them. Hold repair puts delay cells
+behind some of them, since the macros' data pins need up to 0.85 ns of hold.
+
 Routing uses Metal1 to TopMetal1. The power grid has Metal1 rails joined by via
 stacks to TopMetal1 straps (4 um wide at a 60 um pitch), which are the block's supply
 pins. Over each SRAM, Metal5 straps at a 20 um pitch cross the macro's Metal4 supply
@@ -584,6 +607,14 @@ final netlist.
 
 The SRAM clock pins are sinks of the compute tree like any register, so each macro is
 clocked at about the time of the read registers that take its data.
+
+Each wrapper ties a port's BIST clock pin to the net of the port's clock pin, so that a
+self-test read is timed by the functional read arcs. The tree builder takes the two pins as
+separate sinks, and on the first build it gave both response macros' BIST clock pins leaf
+buffers of their own. The flow therefore builds the tree with the BIST clock pins off the
+net and then joins each to its port clock pin's leaf, and the clock check and
+``make clock-subtrees`` count them with the SRAM clock pins, since the timer does not take
+them as register clocks.
 
 A leaf drives at most eight sinks, the Liberty fanout limit, and takes the sinks of one
 net only. Its span is planned from the placement. For every sink the flow counts the
@@ -753,6 +784,15 @@ above, measured on the final layout, do not show them. Timing the change stage w
 sign-off's Liberty opened it at -0.052 ns and kept the block's figures, but moved the
 latest clock arrival in the block's views 0.08 ns earlier, and the pair's setup fell from
 +0.676 to +0.451 ns, so the flow keeps the kit's Liberty.
+
+Nets that cross the response row west of the channel are routed round it, and the router
+took some of them up to 4.5 mm for pins 200 um apart. The design repair places its buffers
+as if such a wire ran straight over the macro, at both ends, and leaves the driver on the
+whole detour. On the first layout of the self-test netlist this left 49 slew violators
+and a flop driving 370 fF, which sign-off's electrical check failed. The change stage now
+gives each routed net over 800 um and over twice its pins' half-perimeter plus 400 um that
+breaks the 0.9 ns slew limit an ``sg13g2_buf_8`` beside its driver that takes the whole
+net (``fix_detoured_drivers``), 21 nets on that layout.
 
 Hold delays
 ~~~~~~~~~~~
