@@ -2,7 +2,9 @@ Memory self-test layout
 =======================
 
 The memory self-test RTL of commit dd3b5c5 was laid out to the final stage with
-``make final THREADS=4`` on the flow of commit bb04340, from an empty build folder. Sign-off
+``make final THREADS=4`` in a new build folder. The stages ran again as the flow changed
+below, and by their content stamps every stage is up to date with the flow of commit
+bb04340; the layout was not rebuilt from scratch at that commit. Sign-off
 ran its slack, electrical, clock, constraint and exception checks alone on that layout
 (``signoff run --only``), and ``make bist-power``, ``make frame-power`` and
 ``make count-inserted`` ran on it. The whole sign-off, the benches, the equivalence check
