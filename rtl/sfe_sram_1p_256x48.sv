@@ -34,15 +34,17 @@ module sfe_sram_1p_256x48 (
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_memory_enable <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
     end else begin
       bist_enable <= bist_op.enable;
       bist_memory_enable <= bist_op.memory_enable;
+      bist_write <= bist_op.write;
+      bist_read <= bist_op.read;
     end
   end
 
   always_ff @(posedge bist_clk) begin
-    bist_write <= bist_op.write;
-    bist_read <= bist_op.read;
     bist_address <= bist_op.address;
     bist_data_even <= bist_op.data_even;
     bist_data_odd <= bist_op.data_odd;
@@ -60,8 +62,9 @@ module sfe_sram_1p_256x48 (
   assign bist_port_enable = bist_enable & ~test_mode;
   assign bist_port_memory_enable = bist_memory_enable & ~test_mode;
 
-  // The self-test clock pin shares the functional clock net, so that a self-test read is timed by the
-  // functional read arcs.
+  // Tie the self-test clock pin to the functional clock net, so that a self-test read is timed by the functional
+  // read arcs. The port enable has no timing check; the controller changes it only in a cycle in which both memory
+  // enables are low, and the constraints bound its path to one period.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
