@@ -50,11 +50,9 @@ else
     window=(--activity-from 0)
     echo "bist-activity: $name: simulating $netlist, activity of the whole run"
 fi
-# Start every register at 0
-# The start's held copy has no reset, so from unknown values its run number stays unknown in a four-state run
-# and BIST_STATUS never shows the run's end.
+# Start the block from unknown values, as the workload's runs do
 poppy sim -f "$out/bist.f" -DNETLIST -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top bist_power_tb \
-    --x-initial 0 -initreg 0 --threads "$threads" --build-threads "$threads" +period_ns="$period" +control="$control" \
+    --threads "$threads" --build-threads "$threads" +period_ns="$period" +control="$control" \
     --activity "$out/$name.saif" --activity-scope bist_power_tb.dut "${window[@]}" \
     --status "$out/$name.status" --status-ended > "$out/$name.log" 2>&1
 status=$?
