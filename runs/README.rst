@@ -349,12 +349,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 981,512
-   * - `Memory self-test layout <r28_bist_layout.rst>`_, RTL dd3b5c5
-     - bb04340
-     - final stage; sign-off's slack, electrical, clock, constraint and exception checks alone
-     - +0.212
+   * - `Memory self-test layout <r28_bist_layout.rst>`_, second layout, RTL 116e80e
+     - f09b83b
+     - final stage; sign-off's slack, electrical and clock checks alone
+     - +0.313
      - 0
-     - +0.084
-     - 1,198 to 774 edges (adjusted capacity)
+     - +0.090
+     - 984 to 564 edges (adjusted capacity)
      - 0
-     - 1,030,621
+     - 1,025,644
