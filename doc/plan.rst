@@ -467,9 +467,14 @@ Power
 In functional operation the self-test's gate is closed and its pin registers hold the
 BIST enables low, so the BIST clock pins draw nothing. Only the request synchronizer
 and the handshake registers stay clocked, and the rest adds leakage alone, so the
-self-test's share of functional power is near zero. In a run all seven macros make one access a cycle. The plan estimates about
-54 mW of macro power at the typical corner for this, until a run is measured. A run
+self-test's share of functional power is near zero. In a run all seven macros make one access a cycle. A run
 lies outside the workload, and its power is reported for the chip's power plan.
+``make bist-power`` measures a good run on the final netlist: 82.1 mW at the typical
+corner, of which 44.6 mW in the macros, 11.5 mW in the clock tree and 26.0 mW in the
+other cells, and 66.9 mW at the slow corner (run record "Memory self-test layout"). The
+timer weighs each macro's read and write energies as if its enables were independent.
+With one read or one write a cycle, the Liberty's energies give about 49 mW in the macros,
+against the 54 mW that the plan had estimated.
 
 Not tested
 ~~~~~~~~~~
