@@ -74,11 +74,11 @@ $(BUILD)/floorplan.def: $(call stage,$(STAMPS)/floorplan,$(BUILD)/floorplan.def 
 
 # Global placement, scan chains, timing and a picture
 $(BUILD)/place.def: $(call stage,$(STAMPS)/place,$(BUILD)/place.def $(BUILD)/place.odb $(BUILD)/place.v,\
-	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/lib/spares.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
+	$(BUILD)/floorplan.odb $(SDC) $(BLOCK_SETUP) flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/read_registers.tcl flow/lib/bist_registers.tcl flow/lib/spares.tcl flow/$(DESIGN)/place.tcl flow/lib/picture.tcl,\
 	$(LAYOUT_SETTINGS))
 	@echo "place: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
-	@grep -h '^flow: .*WNS\|^scan: chain' $(BUILD)/place.log
+	@grep -h '^flow: .*WNS\|^scan: chain\|^bist' $(BUILD)/place.log
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(stamp_done)
@@ -93,10 +93,11 @@ $(BUILD)/cts.def: $(call stage,$(STAMPS)/cts,$(BUILD)/cts.def $(BUILD)/cts.odb,\
 
 # Global routing, repair, antennas, detailed routing and fill
 $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/route.odb,\
-	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/hold.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/cts.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/route.tcl flow/lib/scan_out.tcl flow/lib/clock_tree.tcl flow/lib/hold.tcl \
+	flow/lib/read_registers.tcl flow/lib/bist_registers.tcl,$(LAYOUT_SETTINGS))
 	@echo "route: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
-	@grep -h '^flow: .*WNS\|^route:\|GRT-9010' $(BUILD)/route.log
+	@grep -h '^flow: .*WNS\|^route:\|GRT-9010\|^bist:' $(BUILD)/route.log
 	$(stamp_done)
 
 # Repair on extracted wires and fixes at sign-off's wire values, with the changed nets routed again
@@ -122,10 +123,11 @@ endif
 
 # Final database, netlists, constraints, parasitics and timing
 $(BUILD)/final.def: $(call stage,$(STAMPS)/final,$(addprefix $(BUILD)/final,.def .odb .v _power.v .sdc .spef),\
-	$(BUILD)/eco.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS))
+	$(BUILD)/eco.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/finish.tcl flow/lib/scan_out.tcl flow/lib/picture.tcl \
+	flow/lib/read_registers.tcl flow/lib/bist_registers.tcl,$(LAYOUT_SETTINGS))
 	@echo "final: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; false)
-	@grep -h '^flow: .*WNS' $(BUILD)/final.log
+	@grep -h '^flow: .*WNS\|^bist:' $(BUILD)/final.log
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/picture_final.log 2>&1
 	$(stamp_done)
@@ -210,6 +212,14 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 .PHONY: spare-picture
 spare-picture: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final.def $(SPARE_PICTURE) $(addprefix --lef ,$(KIT_LEFS))
+
+# Picture of the BIST registers, pattern buffers and controller registers of a stage's layout, with where each
+# macro's registers stand
+BIST_PICTURE_STAGE ?= final
+.PHONY: bist-picture
+bist-picture: $(BUILD)/$(BIST_PICTURE_STAGE).def
+	$(PYTHON_EXE) scripts/bist_picture.py $(BUILD)/$(BIST_PICTURE_STAGE).def $(BUILD)/reports/bist_$(BIST_PICTURE_STAGE).png \
+		$(addprefix --lef ,$(KIT_LEFS))
 
 # Free spare cells of a change's layout in a 3 x 3 grid of the core and by role, less those that the change
 # records name (one record for each change made so far)
@@ -783,3 +793,42 @@ frame-power: $(POWER_NETLIST) $(POWER_SPEF)
 	echo "frame-power: PASS, $(POWER_NETLIST) with $(POWER_SPEF), summary $(POWER_OUT)/summary.txt"
 
 
+
+# Power of the block in a good self-test run, outside the workload, at the typical and slow corners
+# The whole run prints the window in which every macro's BIST port is enabled, and the window is then simulated
+# again up to its end. Each corner's report splits the total into macros, clock and logic.
+BIST_POWER_OUT ?= build/power_bist
+BIST_POWER_SPEFS := typ=$(HANDOFF)/$(DESIGN)_typ_nominal.spef slow=$(HANDOFF)/$(DESIGN)_slow_max.spef
+
+.PHONY: bist-power
+
+bist-power: $(POWER_NETLIST) $(HANDOFF)/$(DESIGN)_typ_nominal.spef $(HANDOFF)/$(DESIGN)_slow_max.spef
+	@mkdir -p $(BIST_POWER_OUT)
+	@rm -f $(BIST_POWER_OUT)/*.saif $(BIST_POWER_OUT)/*.rpt $(BIST_POWER_OUT)/*_power.log $(BIST_POWER_OUT)/summary.txt
+	$(BIST_ACTIVITY) $(POWER_NETLIST) $(BIST_POWER_OUT) whole $(POWER_THREADS)
+	@window=$$(sed -n 's/^bist-power: run window \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(BIST_POWER_OUT)/whole.log); \
+	if [ -z "$$window" ]; then echo "bist-power: FAIL, no run window in $(BIST_POWER_OUT)/whole.log"; exit 1; fi; \
+	$(BIST_ACTIVITY) $(POWER_NETLIST) $(BIST_POWER_OUT) run $(POWER_THREADS) $$window || exit 1; \
+	first=$$(grep -m1 'every BIST port enabled' $(BIST_POWER_OUT)/whole.log); \
+	again=$$(grep -m1 'every BIST port enabled' $(BIST_POWER_OUT)/run.log); \
+	if [ -z "$$first" ] || [ "$$first" != "$$again" ]; then \
+	  echo "bist-power: FAIL, the window run's ports rose at '$$again', the whole run's at '$$first'"; exit 1; \
+	fi
+	@failed=0; \
+	for entry in $(BIST_POWER_SPEFS); do \
+	  corner=$${entry%%=*}; spef=$${entry#*=}; \
+	  log=$(BIST_POWER_OUT)/run_$${corner}_power.log; \
+	  POWER_LABEL=bist-power POWER_CORNER=$$corner POWER_WINDOW=run POWER_SAIF=$(BIST_POWER_OUT)/run.saif \
+	    POWER_REPORT=$(BIST_POWER_OUT)/run_$$corner.rpt POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$$spef \
+	    POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) sta -threads $(POWER_THREADS) -no_splash -exit scripts/frame_power.tcl \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^bist-power:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^bist-power: .*: PASS' $$log || ! grep -q '^bist-power: .* corner: macros' $$log; then \
+	    failed=$$((failed + 1)); grep -h '^Error' $$log; \
+	  fi; \
+	done; \
+	grep -h '^bist-power: run window\|^bist-power: run: ' $(BIST_POWER_OUT)/whole.log $(BIST_POWER_OUT)/run_*_power.log \
+	  > $(BIST_POWER_OUT)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "bist-power: FAIL at $$failed corners"; exit 1; fi; \
+	echo "bist-power: PASS, $(POWER_NETLIST) at typ and slow, summary $(BIST_POWER_OUT)/summary.txt"

@@ -358,3 +358,12 @@ of each run is in the file named in the first column.
      -
      - 0
      - 981,512
+   * - `Memory self-test layout <r29_bist_layout.rst>`_, second layout, RTL 116e80e
+     - f09b83b
+     - final stage; sign-off's slack, electrical and clock checks alone
+     - +0.313
+     - 0
+     - +0.090
+     - 984 to 564 edges (adjusted capacity)
+     - 0
+     - 1,025,644
