@@ -165,14 +165,14 @@ $(BUILD)/views/$(DESIGN)_%.lib:
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/place.def
-	CHECK_DEF=$(BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt | grep '^check:'
+	CHECK_DEF=$(BUILD)/place.def CHECK_FLOORPLAN_LOG=$(BUILD)/floorplan.log $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt | grep '^check:'
 	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan.txt
 
 # The same targets held against the final layout, in make signoff
 .PHONY: check-floorplan-final
 check-floorplan-final:
 	$(MAKE) --no-print-directory final
-	CHECK_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_final.txt | grep '^check:'
+	CHECK_DEF=$(BUILD)/final.def CHECK_FLOORPLAN_LOG=$(BUILD)/floorplan.log $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_final.txt | grep '^check:'
 	@grep -q '^check: all checks passed' $(BUILD)/reports/check_floorplan_final.txt
 
 # Spare set of a layout with a netlist (SPARES_STAGE, final or place) against the floorplan's plan, in make

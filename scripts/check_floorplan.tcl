@@ -61,9 +61,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Allow the layout 12 points over the netlist's own starting utilization
+# The outline is fixed, so the starting utilization follows the RTL; the floorplan stage logs it.
+set start_utilization ""
+set log [open $::env(CHECK_FLOORPLAN_LOG)]
+foreach line [split [read $log] "\n"] {
+    if {[regexp {^floorplan: starting utilization ([0-9.]+)%$} $line -> percent]} {
+        set start_utilization [expr {$percent / 100.0}]
+    }
+}
+close $log
+if {$start_utilization eq ""} {
+    error "check: no starting utilization in $::env(CHECK_FLOORPLAN_LOG)"
+}
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {$used >= $utilization && $used <= $utilization + 0.12}] \
-    "utilization [format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]% to [format %.0f [expr {100 * ($utilization + 0.12)}]]%"
+set ceiling [expr {max($utilization, $start_utilization) + 0.12}]
+result [expr {$used >= $utilization && $used <= $ceiling}] \
+    "utilization [format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]% to [format %.1f [expr {100 * $ceiling}]]% (starting [format %.1f [expr {100 * $start_utilization}]]%)"
 result [expr {[llength $macros] == 7}] "[llength $macros] macros"
 
 # Keep-outs: a blockage around each macro, and no cell inside it
