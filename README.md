@@ -27,7 +27,11 @@ pair (`sfe_pair_eco1`) are all SIGNOFF PASS, and again with the release bars
 (`--release`). Every own check of the base passed. Of the change's own checks, the scan
 shift check failed on a missing placement log of the change's build. The fix (c7371cf)
 gives it the base's, and the change's checks then passed on the same build. A whole
-`make signoff` of c7371cf was not run. The change keeps +0.325 ns of setup at 6.4 ns and
+`make signoff` of c7371cf was not run then. A later whole run of the tag (run record
+"Release 1.4.1, whole run of the tag", r28) passed every step and check, the change's
+checks among them, except sign-off's lock check, which fails all four configurations
+because the lock now holds release 1.4.1's testbenches while the tag keeps release 1.4's
+files beside the patch. The change keeps +0.325 ns of setup at 6.4 ns and
 +1.195 ns at 7.27 ns, and sign-off's frozen check finds 0 cells added, removed, moved or
 resized and 18 nets rerouted.
 
@@ -309,6 +313,8 @@ versions and which step each runs.
 | `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
 | `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
+| `make bist-power` | the block's power on the final netlist over a good memory self-test run, from the first to the last cycle with every macro's BIST port enabled, at the typical and slow corners, split into macros, clock and logic, into `build/power_bist/`; fails when the run does not end done and passed or a report lacks a group |
+| `make bist-picture` | a picture of each macro's BIST registers (blue), the pattern buffers (green) and the controller's registers (red) over the macros of a stage's layout (`BIST_PICTURE_STAGE`, final by default), with where each macro's registers stand, into `build/sfe/reports/` |
 | `make signoff` | every level from a clean checkout to GDS, the metal-only change included: the base block and pair and the change and its pair, each signed off, both hand-off folders and the own checks, the change's steps running beside the base's once the base layout is built (`SIGNOFF_ARGS=--record` or `--release` passes an option to every sign-off run) |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
