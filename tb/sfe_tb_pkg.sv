@@ -831,6 +831,8 @@ package sfe_tb_pkg;
       active_frame_known = 0;
       ring_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
       bist_control = 0;
+      bist_number = 0;
+      bist_number_known = 1;
       if (!rst_n) begin
         compute_cfg = new();
         planned_cfg = new();

@@ -2112,7 +2112,7 @@
     $display("[%0t] start of a %s %s", $realtime, request.describe(), string'(taken ? "taken" : "refused by the ring domain"));
   endtask
 
-  // Take the run number from the first run whose end is seen, since the held copy has no reset
+  // Check the run number, which counts from 0 at each ring reset
   function automatic void bist_check_number(bit [31:0] status, string where);
     if (!bench.bist_number_known) begin
       bench.bist_number = status[15];
@@ -2337,18 +2337,11 @@
         bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle after the ring reset, expected 0 or %s", where,
                              bist_status_text(first), bist_status_text(settled)));
       end
-      if (settled[14] && taken == 2) begin
-        bench.bist_number = settled[15];
-        bench.bist_number_known = 1;
-      end else if (taken == 2) begin
-        bench.bist_number_known = 0;
-      end
     end else begin
       if (first !== 32'd0 || settled !== 32'd0) begin
         bench.fail($sformatf("%s: BIST_STATUS %s in the first cycle and %s later, expected 0", where,
                              bist_status_text(first), bist_status_text(settled)));
       end
-      if (taken == 2) bench.bist_number_known = 0;
     end
     bist_check_registers(where, 32'd0);
     $display("[%0t] %s: BIST_STATUS %s in the first cycle, %s later", $realtime, where, bist_status_text(first),
@@ -2797,7 +2790,6 @@
       ring_rst_n = 1'b1;
       ring_base = ring_cycle;
       bench.ring_plan.delete();
-      bench.bist_number_known = 0;
       while (!bench.ring_done(id)) wait_ring(1);
       bench.ring_free = ring_base + FIRST_TAKEN_EDGE + delay;
       bist_run(good, $sformatf("good run from %0d ring cycles after a ring reset that cut a start", delay + FIRST_TAKEN_EDGE));
