@@ -318,7 +318,7 @@ early-pair: $(PAIR_BUILD)/synth.v
 	signoff run signoff/sfe_pair.toml --early $(PAIR_BUILD)/synth.v -D stripe_views=$(STRIPE_VIEWS)
 
 # Checks of every landing, the README's test command
-CI_STEPS := ci-bench ci-bench-pair reset-x power-probes place check-floorplan scan-shift equivalence early early-pair
+CI_STEPS := ci-bench ci-bench-pair reset-x power-probes bist-faults bist-faults-cut place check-floorplan scan-shift equivalence early early-pair
 CI_OUT := build/ci
 
 .PHONY: ci ci-bench ci-bench-pair
@@ -376,7 +376,13 @@ BIST_WRAPPERS := rtl/sfe_sram_1p_256x48.sv rtl/sfe_sram_1p_256x64.sv rtl/sfe_sra
 BIST_CUT_RTL = $(addprefix $(BIST_CUT_BUILD)/rtl/,$(notdir $(RTL_FILES)))
 BIST_SUMMARY := ^bist-faults: [0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: bist-faults bist-faults-cut
+.PHONY: bist-faults bist-faults-cut bist-faults-netlists
+
+# The same bench on the synthesized and the final netlist, in make signoff
+bist-faults-netlists:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(BUILD)/synth.v
+	$(MAKE) --no-print-directory bist-faults BIST_NETLIST=$(BUILD)/final.v
 
 bist-faults:
 	tools/bist_faults.sh $(BIST_FAULTS_OUT) $(THREADS) $(BIST_FAULTS_TIMEOUT) "$(BIST_NETLIST)" $(RTL_FILES)
@@ -585,7 +591,8 @@ check-flat-pair:
 # Sign-off of every level from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-block check-floorplan-final check-spares scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted bench-7p27
+SIGNOFF_STEPS := signoff-block slack-grade check-floorplan-final check-spares scan-shift-final check-clocks check-views handoff check-spef signoff-pair check-tm2 check-flat-pair reset-x power-probes count-inserted bench-7p27 \
+	bist-faults bist-faults-netlists bist-faults-cut bist-power
 
 .PHONY: signoff signoff-block signoff-pair scan-shift-final
 

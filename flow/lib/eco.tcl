@@ -263,16 +263,33 @@ proc fix_clock_tree_slew {limit} {
             continue
         }
 
-        # Move a buffer of an earlier round next to its driver
+        # Move a buffer of an earlier round next to its driver, and size it for the worst slew at its input and
+        # its loads
+        # A driver that cannot be sized up, such as a clock gate, reads its own slew from the buffer's input, so
+        # the largest buffer is not always the best.
         set moved 0
         foreach load $far {
             set inst [$block findInst [get_full_name [$load instance]]]
             if {[string match eco_clkbuf* [$inst getName]]} {
                 $inst setLocation {*}[$driver_inst getLocation]
-                if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
-                    replace_cell [$load instance] sg13g2_buf_16
+                set buffer [$load instance]
+                set output [get_pins -of_objects $buffer -filter "direction == output"]
+                set buffer_loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+                set pins [lmap pin [concat $load $buffer_loads] {get_full_name $pin}]
+                set best {}
+                foreach size {16 8 4} {
+                    replace_cell $buffer sg13g2_buf_$size
+                    set worst 0.0
+                    foreach pin $pins {
+                        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+                    }
+                    if {![llength $best] || $worst < [lindex $best 0]} {
+                        set best [list $worst $size]
+                    }
                 }
-                puts "flow: eco moved [$inst getName] next to [$driver_inst getName]"
+                replace_cell $buffer sg13g2_buf_[lindex $best 1]
+                puts "flow: eco moved [$inst getName] next to [$driver_inst getName] as sg13g2_buf_[lindex $best 1],\
+                    [format %.4f [lindex $best 0]] ns at its input and loads"
                 incr moved
             }
         }
