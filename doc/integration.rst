@@ -297,16 +297,57 @@ synchronizers and holds the SRAMs' memory enables low. The shift mode is signed 
 the slow corner with +4.406 ns of setup slack (r25). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
 
-SRAM test pins
---------------
+Memory self-test
+----------------
 
-The block holds seven SRAM macros (four RM_IHPSG13_1P_256x48_c2_bm_bist, two
-RM_IHPSG13_1P_256x64_c2_bm_bist and one RM_IHPSG13_2P_256x32_c2_bm_bist). None of their
-BIST pins reaches a block port. Each SRAM wrapper ties the ``BIST_CLK``, ``BIST_EN``,
-``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` inputs and the BIST address, data and byte
-mask to 0, ties ``A_DLY`` (and ``B_DLY``) to 1 and drives the functional byte mask to
-all ones. The chip therefore has no memory test access to these SRAMs, and scan does
-not reach them, since ``test_mode`` holds them off.
+From release 1.5 the block tests its seven SRAM macros (four
+RM_IHPSG13_1P_256x48_c2_bm_bist, two RM_IHPSG13_1P_256x64_c2_bm_bist and one
+RM_IHPSG13_2P_256x32_c2_bm_bist) through their own BIST ports, started and read over the
+register ring. No BIST pin reaches a block port, and no pin or mode is needed: the test
+runs on ``clk`` in functional mode. The registers, the sequence and every outcome are
+specified in the interface (section Memory self-test).
+
+To run the test on the tester or in the field:
+
+1. Stop the pixel stream, and wait until every instance has sent its last frame's
+   trailer and taken the end of any spot list it has begun. A start that finds its
+   datapath busy is refused, and nothing else happens.
+2. Write ``BIST_CONTROL`` (0x30) with ``START`` (bit 0) set and ``DIAG`` clear, to one
+   instance by its hop count or to all four with the broadcast bit. Each instance takes
+   or refuses the start on its own. A broadcast packet returns the acknowledged bit if
+   any instance acted and the refused bit if any refused, so read each instance's
+   status to know which ran.
+3. Poll ``BIST_STATUS`` (0x31) of each instance, addressed by its hop count, until
+   ``RUNNING`` (bit 0) reads 0. A broadcast read is not answered.
+4. A good memory set reads ``DONE`` (bit 1) 1 and ``FAILED`` (bit 2) 0.
+   ``FAIL_MEMORY`` (bits 10:4) names each memory that failed, and ``BIST_FAIL`` (0x32)
+   the first failing memory, port, step and address. ``CUT_RST``, ``CUT_RING`` or
+   ``REFUSED`` with ``DONE`` 0 tells that the run did not complete.
+
+A run takes 5,127 ``clk`` cycles from the start's arrival in the compute domain: 32.8 us
+at 6.4 ns and 37.3 us at 7.27 ns. The start takes about five ``clk`` cycles to cross,
+and ``BIST_STATUS`` shows the end within 36 ``ring_clk`` cycles (1.44 us), so a poll
+every 10 us ends within about 50 us. All four instances can run at once.
+
+To check the comparators and the fail record without a faulty memory, run once more
+with ``DIAG`` set and a chosen memory, port, step and address in ``BIST_CONTROL``. That
+run must end with ``FAILED`` 1, that memory's bit alone in ``FAIL_MEMORY``, and
+``BIST_FAIL`` naming the compare chosen (for example memory 6, port B, step 0xC,
+address 0x5A reads 0x1DC5A).
+
+The memories' contents after a run are not specified. No frame depends on them, so
+frames can follow at once. A frame whose first beat comes during a run is skipped and
+counted in ``FRAMES_SKIPPED``, and ``spot_tready`` stays low during the run.
+
+During a run all seven macros are busy, one read or one write every cycle. The block
+then draws 82.1 mW at the typical corner and 66.9 mW at the slow corner, of which the
+macros take 44.6 and 36.7 mW (``make bist-power``, run record "Memory self-test
+layout"). The power tool weighs each macro's read and write enables as if they were
+independent, while every cycle of the run is exactly one read or one write; by the
+macros' typical read and write energies they draw about 49 mW, so the macro share above
+reads about 10% low. Four instances running together draw about four times as much,
+for 33 us. ``test_mode`` holds every SRAM enable low, BIST enables included, and
+``A_DLY`` (and ``B_DLY``) are tied to 1 as the macros' datasheet asks.
 
 Power grid
 ----------
