@@ -495,6 +495,13 @@ and 1,313,843 um2 before it: 1,684 logic cells (431 registers) and 31,842 um2 mo
 inside the estimate of 1,500 to 3,000 cells. Against the outline kept from the RTL
 freeze, the starting utilization rises from 55.3% to 56.7%.
 
+The layout adds its taps, scan, tree, spare set and repairs on top, about 10 points of
+utilization, and the release 1.5 layout ends at 67.0%. The floorplan check therefore
+allows 12 points over the starting utilization that the floorplan stage logs for the
+netlist in hand, where it allowed 12 points over the 54% that sized the outline. With
+the outline fixed since release 1.4, that bound follows the RTL, and a layout that
+grows more than the usual 10 points still fails.
+
 Power
 -----
 
