@@ -60,6 +60,7 @@ module bist_faults_tb;
   localparam int Addresses = 256;
   localparam int OperationsEach = 2 * 5 * Addresses;
   localparam int EnabledEdges = 2 * 10 * Addresses + 2;
+  localparam int LateEdge = EnabledEdges - Addresses + 32;
   localparam int RingLimit = 64;
   localparam int SettleRingCycles = 48;
   localparam int PollGap = 8;
@@ -88,7 +89,8 @@ module bist_faults_tb;
     WRITE_ALIAS,
     READ_ALIAS,
     COUPLING_SET,
-    COUPLING_FLIP
+    COUPLING_FLIP,
+    LATE_FLIP
   } fault_kind_t;
 
   // One planted fault: a cell (address, bit), and for an alias the second address, for a coupling the victim bit
@@ -178,6 +180,7 @@ module bist_faults_tb;
       FALL_BLOCKED: if (fell) word[fault.bit_index] = 1'b1;
       COUPLING_SET: if (rose) word[fault.other] = 1'b1;
       COUPLING_FLIP: if (rose) word[fault.other] = ~new_word[fault.other];
+      LATE_FLIP: if (enabled_cycles[fault.memory] == LateEdge) word[fault.bit_index] = ~new_word[fault.bit_index];
       default: ;
     endcase
     return word;
@@ -282,6 +285,10 @@ module bist_faults_tb;
       // Element 1's w1 makes the aggressor rise and flips the victim to 0, which element 2 reads
       COUPLING_FLIP: step = 2;
 
+      // A cell that flips after the checkerboard's element 5 has begun fails at that element's read of it, for
+      // address 0xFF the run's last read, whose compare must still reach the fail record before the run ends
+      LATE_FLIP: step = 8 + 5;
+
       default: step = -1;
     endcase
   endtask
@@ -348,6 +355,10 @@ module bist_faults_tb;
     add(READ_ALIAS, 6, 8'h90, 0, 8'hA0);
     add(COUPLING_SET, 6, 8'h15, 8, 9);
     add(COUPLING_SET, 6, 8'hEC, 30, 31);
+
+    add(LATE_FLIP, 0, 8'hFF, 47);
+    add(LATE_FLIP, 4, 8'hFF, 0);
+    add(LATE_FLIP, 6, 8'hFF, 31);
   endfunction
 
   function automatic string kind_name(fault_kind_t kind);
@@ -360,6 +371,7 @@ module bist_faults_tb;
       WRITE_ALIAS: return "address alias on write";
       READ_ALIAS: return "address alias on read";
       COUPLING_SET: return "coupling rise sets neighbour";
+      LATE_FLIP: return "flip late in the run";
       default: return "coupling rise flips neighbour";
     endcase
   endfunction
