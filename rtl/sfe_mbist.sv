@@ -140,9 +140,16 @@ module sfe_mbist (
   // Clock the sequencer, the pin registers and the compares from the accepted start until the pins are idle
   // The gate and the sequencer start a cycle after the decision, from registers, because the decision gathers the
   // state of every unit.
+  // The gate also opens while the compute reset is asserted, so that the registers behind it take their reset at a
+  // clock edge as well. A simulation that starts with the reset already low gives their asynchronous reset no edge,
+  // and a pin register left at 1 then holds a macro's functional port off.
+  logic bist_gate_enable;
+
+  assign bist_gate_enable = bist_active || !rst_n;
+
   sfe_clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (bist_active),
+    .enable      (bist_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
