@@ -535,9 +535,9 @@ testbench's runs (``test=...``) and of the flow.
        memory enables are low, and a one-period ``set_max_delay`` bounds its path.
      - the clock stage joins each test clock pin to its port clock pin's leaf, and
        ``make check-clocks`` counts them as SRAM clock pins; sign-off's ``sdc`` and
-       ``slack`` checks with the ``set_max_delay`` on the eight port enables; the wrappers'
-       enable rule in the planted-fault bench (every port enable high on 5,122 edges a
-       run, with no stray port use); run record "Release 1.5"
+       ``slack`` checks with the ``set_max_delay`` on the eight port enables; the
+       planted-fault bench (every port enable high on 5,122 edges a run, with no stray
+       port use); run record "Release 1.5"
    * - M-2
      - The block's design description holds sign-off's twelve runs, a bench may not
        reach inside the design, and extra benches count for neither coverage nor
@@ -550,7 +550,7 @@ testbench's runs (``test=...``) and of the flow.
        inverted compare names one memory, port, step and address, chosen differently in
        each case. The planted faults are a make target outside sign-off.
      - those runs in ``signoff/sfe.toml`` (bench, coverage and mutants); ``make
-       bist-faults`` (49 runs on the RTL and on each netlist) and ``make
+       bist-faults`` (52 runs on the RTL and on each netlist) and ``make
        bist-faults-cut``, which passes only when the bench fails on a cut compare
    * - M-3
      - Controller, pin register, macro, read register, fail flag and controller take
@@ -564,8 +564,10 @@ testbench's runs (``test=...``) and of the flow.
        accepted start until every compare has drained, and the pin registers return to
        idle before the test gate closes (interface, Memory self-test, Sequence).
      - frames before and after a run, exact against the model, in ``mode_change`` and
-       ``frame_end``; the diagnostic compare at the last address of element 5 in
-       ``ring``; the planted-fault bench's count of port enable edges
+       ``frame_end``; ``make bist-faults``: cells that flip after the checkerboard's
+       element 5 has begun, whose first failing read is the run's last (a copy whose end
+       flag comes three cycles early fails 6 of 52 runs), and the count of port enable
+       edges in every run
    * - M-4
      - ``BIST_CONTROL`` reset by ``ring_rst_n`` hands the compute domain default or
        mixed fields after a ring reset during the transfer; a poll soon after a start
