@@ -408,6 +408,12 @@ read registers sit behind that unit's own gate, which the self-test holds open f
 same time. The raw rows' and the FIFO's read registers and every SRAM clock are on
 ``clk`` itself.
 
+The gate is also open while the compute reset is asserted, so that the registers behind
+it, which have an asynchronous reset, also take their reset at a clock edge. A
+simulation that starts with the reset already low gives an asynchronous reset no edge.
+In the pair's gate-level runs from random starts a FIFO pin register then kept
+``bist_enable`` at 1 and held the macro's functional ports off.
+
 Crossings
 ~~~~~~~~~
 
