@@ -35,16 +35,24 @@ if not rtl:
     fail(f"{args.design} lists no RTL files")
 
 # Check every bench for a top, files and runs
-tops = []
+# An extra bench with the description bench's top and files adds its runs to that bench, as the compute reset
+# cut does; the same top with other files is refused.
+merged = {}
 for bench in benches:
     top = bench.get("top")
     if not top:
         fail(f"a bench of {args.config} or {args.design} has no top")
-    if top in tops:
-        fail(f"bench {top} is listed twice")
     if not bench.get("files") or not bench.get("plusargs"):
         fail(f"bench {top} lists no files or no runs")
-    tops.append(top)
+    if top in merged:
+        if merged[top]["files"] != bench["files"]:
+            fail(f"bench {top} is listed twice with other files")
+        merged[top]["plusargs"] = merged[top]["plusargs"] + [run for run in bench["plusargs"] if run not in merged[top]["plusargs"]]
+        merged[top]["inc"] = merged[top].get("inc", []) + [name for name in bench.get("inc", []) if name not in merged[top].get("inc", [])]
+    else:
+        merged[top] = dict(bench)
+benches = list(merged.values())
+tops = list(merged)
 missing = [name for name in rtl + [f for bench in benches for f in bench["files"]] if not os.path.isfile(name)]
 if missing:
     fail(f"missing {' '.join(sorted(set(missing)))}")

@@ -294,7 +294,7 @@ versions and which step each runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench at both levels, the reset simulation, the extract-frame enable checks, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
+| `make ci` | the test command: the bench at both levels, the reset simulation, the extract-frame enable checks, the planted-fault bench of the memory self-test on the RTL and its cut-compare control, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
@@ -315,7 +315,8 @@ versions and which step each runs.
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
 | `make bist-power` | the block's power on the final netlist over a good memory self-test run, from the first to the last cycle with every macro's BIST port enabled, at the typical and slow corners, split into macros, clock and logic, into `build/power_bist/`; fails when the run does not end done and passed or a report lacks a group |
 | `make bist-picture` | a picture of each macro's BIST registers (blue), the pattern buffers (green) and the controller's registers (red) over the macros of a stage's layout (`BIST_PICTURE_STAGE`, final by default), with where each macro's registers stand, into `build/sfe/reports/` |
-| `make signoff` | every level from a clean checkout to GDS, the metal-only change included: the base block and pair and the change and its pair, each signed off, both hand-off folders and the own checks, the change's steps running beside the base's once the base layout is built (`SIGNOFF_ARGS=--record` or `--release` passes an option to every sign-off run) |
+| `make bist-faults`, `make bist-faults-netlists`, `make bist-faults-cut` | the memory self-test with one planted fault a run in a macro model's array (stuck-at 0 and 1, blocked transitions, address aliases, couplings of neighbouring bits, late flips; 52 runs after a fault-free one), each checked for the failing memory, port, step and address, on the RTL (`BIST_NETLIST` names a netlist instead), on the synthesized and final netlists, and on a copy of the RTL whose compares are cut, which passes only when the bench fails there |
+| `make signoff` | every level from a clean checkout to GDS: the block and the pair, each signed off, the block at 7.27 ns, the hand-off folder and the own checks, in one run with a summary of its steps |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the committed
 files. A stage runs again only when the content of its inputs changes, so a build
