@@ -12,15 +12,14 @@ design plan).
 Measured figures come from the sign-off of a clean checkout of commit 8955458 (run
 record "Release 1.3.1", r25) at 6.4 ns, unless another run is named. Release 1.4 keeps
 the outline, pins, modes and views of release 1.3.1 and adds the spare cells and the
-revision field. Its own figures, from commit a8a48ba, are in run record "Release 1.4"
-(r26): +0.325 ns setup and +0.101 ns hold at 6.4 ns, +1.195 ns setup at 7.27 ns,
-74.0 mW on the workload, and the pair at +0.612 ns setup and +0.124 ns hold on its
-views. Release 1.4.1 is a metal-only change on that layout (trailer bit 29 in extract
-mode, ID 0x5FE00002), and its hand-off folder is built from the change's layout
-(``make eco1-handoff`` at tag ``release-1.4.1``, ``build/eco1/handoff``), with the same
-pins, outline and views.
-Its figures, from commit dd92a52, are in run record "Release 1.4.1" (r27): +0.325 ns
-setup and +0.101 ns hold, and the pair laid out on its views at +0.773 ns and +0.125 ns.
+revision field (run record "Release 1.4", r26), and release 1.4.1 is a metal-only change
+on that layout (trailer bit 29 in extract mode, ID 0x5FE00002, run record "Release
+1.4.1", r27), built from its tag ``release-1.4.1``. Release 1.5 is a new layout on the
+same outline, pins and modes. It carries release 1.4.1's function in the RTL, reads ID
+0x5FE00003 and adds the memory self-test below. Its figures, from commit 7a26227, are in
+run record "Release 1.5" (r30): +0.325 ns setup and +0.064 ns hold at 6.4 ns, +1.195 ns
+setup at 7.27 ns, 75.1 mW on the workload, and the pair at +0.793 ns setup and +0.018 ns
+hold (shift mode) on its views.
 
 Outline
 -------
@@ -340,9 +339,8 @@ frames can follow at once. A frame whose first beat comes during a run is skippe
 counted in ``FRAMES_SKIPPED``, and ``spot_tready`` stays low during the run.
 
 During a run all seven macros are busy, one read or one write every cycle. The block
-then draws 82.1 mW at the typical corner and 66.9 mW at the slow corner, of which the
-macros take 44.6 and 36.7 mW (``make bist-power``, run record "Memory self-test
-layout"). The power tool weighs each macro's read and write enables as if they were
+then draws 81.9 mW at the typical corner and 66.8 mW at the slow corner, of which the
+macros take 44.6 and 36.7 mW (``make bist-power``, run record "Release 1.5"). The power tool weighs each macro's read and write enables as if they were
 independent, while every cycle of the run is exactly one read or one write; by the
 macros' typical read and write energies they draw about 49 mW, so the macro share above
 reads about 10% low. Four instances running together draw about four times as much,

@@ -367,3 +367,12 @@ of each run is in the file named in the first column.
      - 984 to 564 edges (adjusted capacity)
      - 0
      - 1,025,644
+   * - `Release 1.5 <r30_release_1_5.rst>`_, the memory self-test on a new base
+     - 7a26227
+     - block SIGNOFF PASS with the release bars; pair SIGNOFF PASS, and with the release bars failing its mutants alone; ``make bench-7p27`` failed on its runs list, then passed on the same build after 168e94d
+     - +0.325
+     - 0
+     - +0.064
+     - 961 to 1,099 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,029,703

@@ -12,110 +12,105 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Main is on its way to release 1.5. Release 1.4.1's change is now part of the RTL (its
-patch applied to the project's own files), and release 1.4.1's change stage, patch,
-configurations and make targets are retired from main: release 1.4.1 builds from its
-tag `release-1.4.1` with that commit's README, and release 1.4 from `release-1.4`. The
-release 1.4 and 1.4.1 figures below are from those tags' runs.
-
-Release 1.4.1 is a metal-only functional change on release 1.4: extract trailers flag a
-frame in which a result was sent with a status other than measured (bit 29), and the ID
-reads 0x5FE00002. It rewires five spare cells and two revision ties of release 1.4's
-routed layout and changes no cell. One `make signoff` on a clean checkout of commit dd92a52 rebuilt release 1.4's
-layout and the change on it. The base block and pair and the change (`sfe_eco1`) and its
-pair (`sfe_pair_eco1`) are all SIGNOFF PASS, and again with the release bars
-(`--release`). Every own check of the base passed. Of the change's own checks, the scan
-shift check failed on a missing placement log of the change's build. The fix (c7371cf)
-gives it the base's, and the change's checks then passed on the same build. A whole
-`make signoff` of c7371cf was not run then. A later whole run of the tag (run record
-"Release 1.4.1, whole run of the tag", r28) passed every step and check, the change's
-checks among them, except sign-off's lock check, which fails all four configurations
-because the lock now holds release 1.4.1's testbenches while the tag keeps release 1.4's
-files beside the patch. The change keeps +0.325 ns of setup at 6.4 ns and
-+1.195 ns at 7.27 ns, and sign-off's frozen check finds 0 cells added, removed, moved or
-resized and 18 nets rerouted.
-
-Release 1.4 is the 156.25 MHz grade (6.4 ns) of release 1.3.1 with a base for metal-only
-changes: 104 spare cell groups over the rows and the ID's revision bits on tie cells that
-metal can rewire. The same layout is the 137.5 MHz part. One `make signoff` on a clean
-checkout of commit a8a48ba passes every step, the block (`sfe`) and the two-instance
-abutment (`sfe_pair`) are both SIGNOFF PASS, and both pass again with the release bars
-(`--release`). The block keeps +0.325 ns of setup at 6.4 ns against its floor of
-+0.20 ns, and +1.195 ns at 7.27 ns. `signoff/pending` is empty. The open items are
-listed in run records "Release 1.4" and "Release 1.4.1".
+Release 1.5 is a new base layout. It carries release 1.4.1's change in the RTL (extract
+trailer bit 29, ID now 0x5FE00003) and adds a memory built-in self-test of all seven
+SRAMs through the macros' BIST ports, started and read over the register ring (interface,
+Memory self-test), on the same outline, pins, modes, clocks and 6.4 ns grade. One `make
+signoff` on a clean checkout of commit 7a26227 built and signed off both levels: the block
+(`sfe`) and the pair (`sfe_pair`) are SIGNOFF PASS, and the block is SIGNOFF PASS again with
+the release bars (`--release`). With the release bars the pair fails its mutant check:
+the locked pair testbench never starts the self-test, so mutants of the self-test's
+logic inside the stripes survive (83.3% of all and 65% of control against 85% and 70%).
+A pending row cannot hold the item, since the runs without the release bars pass it and
+fail on a row with nothing under it, so it stands open in run record "Release 1.5" and
+here, and the pair is not signed off with the release bars. Of the run's 20 steps, `make bench-7p27` failed on its
+runs list, which refused the block bench named twice since the compute reset cut joined
+it as an extra bench. Commit 168e94d fixes the list, and the step passed on the same build
+(99 of 99 runs); a whole `make signoff` of 168e94d was not run. Run record "Release 1.5"
+(r30) lists these and the other open items.
 
 ## Targets and results
 
-The first table gives release 1.4's base layout. Its figures are from one `make signoff
-SIGNOFF_ARGS=--record THREADS=8` on a clean checkout of commit a8a48ba with an empty build
-folder (runs/r26_release_1_4.rst), unless another run is named. The second table gives
-the change of release 1.4.1 (runs/r27_release_1_4_1.rst). The 7.27 ns figures time the same final layout with the compute period at
-7.27 ns (`make slack-grade`).
+The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
+checkout of commit 7a26227 with an empty build folder (runs/r30_release_1_5.rst), unless
+another run is named. The 7.27 ns figures time the same final layout with the compute
+period at 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r26, a8a48ba |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.101 ns | +0.101 ns | r26, a8a48ba |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r26, a8a48ba |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.426 ns | | r26, a8a48ba |
-| Power on the workload, typical corner | <= 76.5 mW | 74.0 mW | | r26, a8a48ba |
-| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,215 (466 hold, 0 setup rebuffering, 1,367 fanout, 3,074 slew and load, 2,251 ties, 1,751 clock trees, 296 port buffers, 10 other), 10 synthesized cells removed | | `make count-inserted` in r26, a8a48ba |
-| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.3 um from a spare flop; 1,002 of 51,521 cells, 1.94% | | `make check-spares` in r26, a8a48ba |
-| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 96 of 96 | | `make bench-7p27` in r26, a8a48ba |
-| Power in a find frame and in an extract frame of the workload (own measurement) | | 104.8 mW, 66.0 mW (73.8 mW over the whole run) | | `make frame-power` on the r26 layout, a8a48ba |
-| Clock insertion delay | <= 2.7 ns | 1.741 to 2.060 ns at slow, maximum RC | | r26, a8a48ba |
-| Clock skew | <= 0.6 ns | 0.319 ns with the SRAM pins (own check) | | r26, a8a48ba |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.086 ns | | r26, a8a48ba |
-| Register clock pin slew, typical | <= 150 ps | 61.6 ps | | r26, a8a48ba |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1089 ns at slow, 0.0693 ns at typical, 0.0462 ns at fast | | r26, a8a48ba |
-| Static IR drop, block share | <= 2.0% | 0.069% | | r26, a8a48ba |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r26, a8a48ba |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r26, a8a48ba |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r26, a8a48ba |
-| Size | about 32,000 logic cells, ceiling 64,000 | 39,558 | | r26, a8a48ba |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r26, a8a48ba |
-| Coverage | 90% lines and branches | 99.4%, 99.2% | | r26, a8a48ba |
-| Mutants, block, own bench alone | 85% all, 70% control | 90%, 75% (96.7%, 90% with the extra testbenches) | | r26, a8a48ba |
-| Port registers next to their pins, final layout (own check) | within 30 um | 24.3 um farthest | | `make check-floorplan-final` in r26, a8a48ba |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +4 ps worst functional, -12 ps shift, all arcs pass | | r26, a8a48ba |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r26, a8a48ba |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 9,006 flops (66 of them spare), longest 1,179 | | r26, a8a48ba |
-| Four-state reset (own check) | no unknown control output | pass | | r26, a8a48ba |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r26, a8a48ba |
-| Pair timing on the block views | slack >= 0 | +0.612 ns setup, +0.124 ns hold | | r26, a8a48ba |
-| Halo hop, flat | slack >= 0 | +4.069 ns setup at slow | | r26, a8a48ba |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.288% | | r26, a8a48ba |
-| Pair size | ceiling 2,800 cells | 1,390 | | r26, a8a48ba |
-| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 98.7% lines, 97.7% branches; mutants 93.3% of all and 95% of control by the pair testbench alone, 30 of 30 and 19 of 20 with the test-pin testbench | | r26, a8a48ba |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r26, a8a48ba |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r26, a8a48ba |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r26, a8a48ba |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r30, 7a26227 |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.064 ns | +0.064 ns | r30, 7a26227 |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r30, 7a26227 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.260 ns | | r30, 7a26227 |
+| Power on the workload, typical corner | <= 76.5 mW | 75.1 mW | | r30, 7a26227 |
+| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 81.9 mW at typical, 66.8 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r30, 7a26227 |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,693 (984 hold, 1,459 fanout, 3,279 slew and load, 44 BIST pattern buffers, 1,825 ties, 1,795 clock trees, 296 port buffers, 11 other) | | `make count-inserted` in r30, 7a26227 |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 141.7 um from a spare buffer, 261.1 um from a spare flop; 1,002 of 53,803 cells, 1.86%; revision ties read 0x03 | | `make check-spares` in r30, 7a26227 |
+| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r30, 7a26227 |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 99 of 99 | | `make bench-7p27` on the r30 build, 168e94d |
+| Clock insertion delay | <= 2.7 ns | 1.557 to 2.070 ns at slow, maximum RC | | r30, 7a26227 |
+| Clock skew | <= 0.6 ns | 0.513 ns with the SRAM pins (own check) | | r30, 7a26227 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.236 ns | | r30, 7a26227 |
+| Register clock pin slew, typical | <= 150 ps | 62.2 ps | | r30, 7a26227 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1146 ns at slow, 0.0730 ns at typical, 0.0492 ns at fast | | r30, 7a26227 |
+| Static IR drop, block share | <= 2.0% | 0.054% | | r30, 7a26227 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r30, 7a26227 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r30, 7a26227 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r30, 7a26227 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 41,280 | | r30, 7a26227 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r30, 7a26227 |
+| Coverage | 90% lines and branches | 99.5%, 99.3% | | r30, 7a26227 |
+| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 75% | | r30, 7a26227 |
+| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.2% against 68.7% | | `make check-floorplan-final` in r30, 7a26227 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2.6 ps worst functional, -11.1 ps shift, all arcs pass | | r30, 7a26227 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r30, 7a26227 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,441 flops (66 of them spare), longest 1,280 | | r30, 7a26227 |
+| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r30, 7a26227 |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r30, 7a26227 |
+| Pair timing on the block views | slack >= 0 | +0.793 ns setup, +0.018 ns hold (shift mode) | | r30, 7a26227 |
+| Halo hop, flat | slack >= 0 | +3.997 ns setup at slow | | r30, 7a26227 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.304% | | r30, 7a26227 |
+| Pair size | ceiling 2,800 cells | 1,390 | | r30, 7a26227 |
+| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 92.2% lines, 91.3% branches; mutants 83.3% of all and 65% of control by the pair testbench alone (open) | | r30, 7a26227 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r30, 7a26227 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r30, 7a26227 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF FAIL on mutants alone (30 passed) | | r30, 7a26227 |
 
-| Release 1.4.1, the change's layout | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
-|---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | setup +0.20 ns or more at 6.4 ns, +0.50 ns at 7.27 ns | +0.325 ns | +1.195 ns | r27, dd92a52 |
-| Hold, fast corner, minimum RC | +0.05 ns or more | +0.101 ns | +0.101 ns | r27, dd92a52 |
-| Power on the workload, typical corner | <= 76.5 mW | 74.0 mW | | r27, dd92a52 |
-| Cells added, removed, moved and resized against release 1.4 (sign-off's frozen check) | 0 | 0, 0, 0, 0 | | r27, dd92a52 |
-| Nets rerouted against release 1.4 | at most 50 | 18 | | r27, dd92a52 |
-| Base layers, clock tree, pins, pin order, outline, TopVia1, TopMetal1 against release 1.4 | unchanged | 0 changes | | r27, dd92a52 |
-| Spare cells taken, revision ties moved | | 5 (1 flop, 1 inverter, 1 AOI, 2 muxes), 2 | | r27, dd92a52 |
-| Equivalence with the resynthesized patched RTL | every register and output | 8,941 of 8,941 registers, 121 of 121 outputs | | r27, dd92a52 |
-| Coverage, mutants, block, own bench alone | 90%; 85% all, 70% control | 99.4%, 99.2%; 90%, 75% | | r27, dd92a52 |
-| Static IR drop, block share | <= 2.0% | 0.069% | | r27, dd92a52 |
-| DRC, LVS | clean | 0, pass | | r27, dd92a52 |
-| Hand-off views against the routed change, functional and shift (own check) | within 5% or 50 ps | +4 ps worst functional, -12 ps shift | | r27, dd92a52 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r27, dd92a52 |
-| Pair on the change's views, setup and hold | slack >= 0 | +0.773 ns, +0.125 ns | | r27, dd92a52 |
-| Halo hop, flat, on the change | slack >= 0 | +4.045 ns setup at slow | | `make eco1-checks` on the r27 build, c7371cf |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.290% | | r27, dd92a52 |
-| Sign-off, change and its pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 and 30 checks; with `--release`, SIGNOFF PASS, 31 and 31 checks | | r27, dd92a52 |
+## Release 1.5
+
+Release 1.5 is the commit tagged `release-1.5`, which carries this README. Its figures
+come from the clean `make signoff` of commit 7a26227 and are recorded in `runs/signoff.csv`
+and run record "Release 1.5" (r30). The commits after 7a26227 change documents, run
+records and the runs list of `make bench-7p27`. Release 1.4.1 builds from its tag
+`release-1.4.1`, whose whole `make signoff` now fails only sign-off's lock check (run record
+"Release 1.4.1, whole run of the tag", r28), and release 1.4 from `release-1.4`. Changes
+since release 1.4.1, each with its record:
+
+- Fold: `eco/eco1.patch` is applied to the project's own files, and release 1.4.1's
+  change stage, configurations, make targets and CI step are retired from main; the
+  compute reset cut (`reset_cut`) is an extra bench of `signoff/sfe.toml` (ECO guide).
+- Memory self-test: `rtl/sfe_mbist.sv` runs March C- with a solid and a checkerboard
+  background on all seven memories at once, behind its own clock gate; the SRAM wrappers
+  hold the BIST pin registers, tie each BIST clock pin to its port's clock net and compare
+  the functional read registers; the ring node adds `BIST_CONTROL`, `BIST_STATUS` and
+  `BIST_FAIL` (0x30 to 0x32), with a held start, a run number and cut records across the
+  resets (interface, Memory self-test; design plan, Memory self-test; review rows M-1 to
+  M-5).
+- Tests: the self-test's cases in six runs of the block testbench, `make bist-faults`
+  with planted faults in the macro models, and the four-state reset check on the BIST
+  controls (testbench guide; r30).
+- Layout: the BIST registers fixed at each macro's pin edge, the pattern nets buffered
+  along it, the BIST clock pins on their port's leaf, buffers beside drivers of nets
+  detoured round the response row, the floorplan check's utilization bound taken from
+  the netlist's own start, the pair's port nets kept out of its repairs (r29, r30).
+- `make bist-power` and `make bist-picture`, and the integration guide's section on
+  running the self-test from the chip.
 
 ## Release 1.4.1
 
-Release 1.4.1 is the commit tagged `release-1.4.1`, which carries this README. Its figures
+Release 1.4.1 is the commit tagged `release-1.4.1`, whose README gives its figures. They
 come from the clean `make signoff` of commit dd92a52, which built and signed off release
-1.4's layout and the change on it, and are recorded in `runs/signoff.csv` and run record
+1.4's layout and the change on it, and are recorded in that commit's `runs/signoff.csv` and run record
 "Release 1.4.1" (r27). The commits after dd92a52 give the change's checks the base's placement log
 (c7371cf, run again on the same build, r27) and change documents and run records. The
 interface of release 1.4.1 is the interface document of that tag's patched copy
