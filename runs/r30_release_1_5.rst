@@ -24,7 +24,14 @@ bench's, and the script that lists the runs refused a top named twice. Commit 16
 merges such an extra bench into the block bench when their files are equal (and still
 refuses a top named twice with other files). ``make bench-7p27`` then ran again on the same
 build and passed (see Figures). The other 19 steps passed, and a whole ``make signoff``
-of 168e94d was not run.
+of 168e94d from an empty build folder was not run.
+
+A second ``make signoff SIGNOFF_ARGS=--record THREADS=8`` started at commit 0946ffe in the
+same build folder at 06:22 UTC, with every flow stage up to date by its content stamps. It
+repeated the block's sign-off (``SIGNOFF PASS sfe: 29 passed``), the 7.27 ns slack, and
+the floorplan, spare, scan shift, clock, view, hand-off and parasitics checks, all
+passing, and was stopped in the pair's sign-off at 07:23 UTC, at the end of the session's
+time for runs.
 
 ``signoff run --release`` on the same build, each into a folder of its own. The block's
 ran beside the last steps of ``make signoff`` (the pair's sign-off among them), so two
