@@ -592,7 +592,8 @@ testbench's runs (``test=...``) and of the flow.
      - medium
      - The change that applies the patch to the project's files also retires release
        1.4.1's change stage from main (CI step, make steps, both configurations, the
-       stage script and the patch). Release 1.4.1 builds from its tag.
+       stage script and the patch). Release 1.4.1 builds from commit 59f3e62
+       (tag ``release-1.4.1``).
      - CI on a clean clone of that change (``ci: 10 passed, 0 failed``); run record
        "Release 1.5"
 

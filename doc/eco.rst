@@ -19,9 +19,9 @@ Change 1 is folded into the RTL from release 1.5 on: ``eco/eco1.patch`` is appli
 project's own files, and the change's stage script ``flow/sfe/eco1.tcl``, its
 configurations ``signoff/sfe_eco1.toml`` and ``signoff/sfe_pair_eco1.toml``, the
 ``eco1-*`` make targets and CI's run of the patched copy are no longer on main. Release
-1.4.1 builds from its tag ``release-1.4.1``, with that commit's README and
+1.4.1 builds from commit 59f3e62 (tag ``release-1.4.1``), with that commit's README and
 ``make signoff``, and the file and target names of change 1 in this guide are those of
-that tag. The procedures of ``flow/lib/metal_eco.tcl``, the ``ECO_START`` build of
+that commit. The procedures of ``flow/lib/metal_eco.tcl``, the ``ECO_START`` build of
 the make file and ``make spares-left`` stay on main for changes on the release 1.5
 base, whose spare set and revision ties the same scripts plan again on the new layout.
 

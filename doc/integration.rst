@@ -14,7 +14,7 @@ record "Release 1.3.1", r25) at 6.4 ns, unless another run is named. Release 1.4
 the outline, pins, modes and views of release 1.3.1 and adds the spare cells and the
 revision field (run record "Release 1.4", r26), and release 1.4.1 is a metal-only change
 on that layout (trailer bit 29 in extract mode, ID 0x5FE00002, run record "Release
-1.4.1", r27), built from its tag ``release-1.4.1``. Release 1.5 is a new layout on the
+1.4.1", r27), built from commit 59f3e62 (tag ``release-1.4.1``). Release 1.5 is a new layout on the
 same outline, pins and modes. It carries release 1.4.1's function in the RTL, reads ID
 0x5FE00003 and adds the memory self-test below. Its figures, from commit 7a26227, are in
 run record "Release 1.5" (r30): +0.325 ns setup and +0.064 ns hold at 6.4 ns, +1.195 ns

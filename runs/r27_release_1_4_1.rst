@@ -41,7 +41,7 @@ c7371cf was not run.
 
 ``make eco1-slack-grade`` (sign-off's slack check of the change's layout at 7.27 ns) passed
 inside ``make signoff``: setup +1.195 ns, hold +0.101 ns. ``signoff/pending`` is empty.
-``duplicates --change --base release-1.4`` finds one same-shape run, the file opening of
+``duplicates --change --base release-1.4`` (18c06fc) finds one same-shape run, the file opening of
 ``scripts/spares_left.py`` and ``scripts/check_spares.py``, left as is.
 
 Logic difference

@@ -115,8 +115,8 @@ SRAM read (sign-off)                   +0.325   ``u_raw3`` ``A_DOUT`` to ``slot_
 Figures
 -------
 
-Release 1.4's figures below are those of the whole run of its tag ``release-1.4.1``
-(run record "Release 1.4.1, whole run of the tag", r28), which equal r26's.
+Release 1.4's figures below are those of the whole run of commit 59f3e62 (tag
+``release-1.4.1``, run record "Release 1.4.1, whole run of the tag", r28), which equal r26's.
 
 .. list-table::
    :header-rows: 1
