@@ -277,6 +277,18 @@ stage-slack: $(BUILD)/final.def
 	  $(foreach estimate,$(STAGE_ESTIMATES),$(estimate)=$(BUILD)/reports/stage_slack/$(estimate).tsv) \
 	  > $(BUILD)/reports/stage_slack/compare.txt; status=$$?; cat $(BUILD)/reports/stage_slack/compare.txt; exit $$status
 
+# Hold cells of a layout by the class of path that they pad, at the fast corner
+HOLD_DATABASE ?= $(BUILD)/final.odb
+HOLD_SPEF ?= $(BUILD)/final.spef
+HOLD_OUT ?= $(BUILD)/reports
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(HOLD_OUT)
+	@HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_TABLE=$(HOLD_OUT)/hold_cells.tsv \
+		$(LAYOUT) scripts/hold_cells.tcl > $(HOLD_OUT)/hold_cells.log 2>&1 \
+		|| { grep -h '^hold-cells:' $(HOLD_OUT)/hold_cells.log; tail -5 $(HOLD_OUT)/hold_cells.log; exit 1; }
+	@grep -h '^hold-cells:' $(HOLD_OUT)/hold_cells.log
+
 clean-flow:
 	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views $(STAMPS)
 
