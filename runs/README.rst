@@ -376,3 +376,12 @@ of each run is in the file named in the first column.
      - 961 to 1,099 edges (adjusted capacity, all with free tracks)
      - 0
      - 1,029,703
+   * - `Hold margins traced <r31_hold_trace.rst>`_, on the builds of r30 and r26
+     - 7a26227, a8a48ba
+     - no stage run; path reports, flat shift timing and hold cell classes of both builds
+     - +0.325
+     - 0
+     - +0.064
+     -
+     -
+     -

@@ -1,0 +1,309 @@
+Hold margins traced
+===================
+
+Two hold margins of release 1.5 were traced on its clean build, run r30 (commit 7a26227),
+and the same paths on release 1.4's clean build, run r26 (commit a8a48ba): the pair's
++0.018 ns in shift mode at ``s1_scan_out_clk[6]``, and the block's +0.064 ns with the 518
+hold cells added since r26. No flow stage and no sign-off run was repeated. The paths
+come from copies of sign-off's own timing scripts of each build, with path reports in
+place of sign-off's tables, from ``scripts/check_flat_pair.tcl`` run in shift mode, and
+from ``make hold-cells`` (``scripts/hold_cells.tcl``, new), each into this worktree's
+build folder. Every figure below is at the fast corner unless another is named.
+
+Pair hold in shift mode
+-----------------------
+
+The path starts inside the east stripe at ``u_halo.halo_e_out_data[0]``, which is both
+the east halo's output register and the last flop of chain 6, so the stripe's
+``scan_out[6]`` carries the same signal as ``halo_e_out_data[0]``. Inside the stripe
+the flop drives ``scan_out_6_buffer``, the scan enable's AND gate ``scan_out_6_gate``
+and the port buffer. At the pair the stripe pin drives the pair's own scan output
+register ``s1_scan_out_clk[6]$_DFF_PP0_`` (``sg13g2_dfrbpq_1``) over one net, and that
+register drives the port ``s1_scan_out[6]`` through ``output683``. The +0.018 ns is the
+register's own hold check, sign-off's shift-mode report on the stripe's shift view:
+
+::
+
+   0.2129 ^ u_stripe1/clk (sfe)
+   1.1415 v u_stripe1/scan_out[6] (sfe)                         arc 0.9286
+   1.1417 v s1_scan_out_clk[6]$_DFF_PP0_/D (sg13g2_dfrbpq_1)
+   1.1150 ^ s1_scan_out_clk[6]$_DFF_PP0_/CLK (sg13g2_dfrbpq_1)  from clkbuf_leaf_99_clk
+   1.1650   clock uncertainty
+   1.1451   clock reconvergence pessimism
+   1.1241   library hold time
+   0.0177   slack (MET)
+
+The required time is set by this register's library hold time, the 0.05 ns hold
+uncertainty and the clock's late arrival, and by no output delay. The pair's
+constraints give ``s*_scan_out[6:0]`` a minimum output delay of 0.0 ns from the pair's
+mean register arrival (reference pin ``u_s0_res_slice.skid_data[17]$_DFFE_PP_/CLK``),
+and that check times the next path, from the register to the port, at +0.356 ns
+(+0.325 ns in r26).
+
+.. list-table:: The same path on both builds, sign-off's scripts, shift mode, fast corner
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step (ns)
+     - r26
+     - r30
+     - Change
+   * - Clock at ``u_stripe1/clk``
+     - 0.2139
+     - 0.2129
+     - -0.001
+   * - Stripe's shift view, ``clk`` to ``scan_out[6]``
+     - 0.9911
+     - 0.9286
+     - -0.063
+   * - Data at the register's D
+     - 1.2051
+     - 1.1417
+     - -0.063
+   * - Clock at the register, late
+     - 1.0436
+     - 1.1150
+     - +0.071
+   * - Reconvergence credit, library hold time
+     - -0.0203, -0.0197
+     - -0.0199, -0.0211
+     - 
+   * - Slack
+     - +0.1514
+     - +0.0177
+     - -0.134
+   * - Slack flat, both levels' netlists, the router's extraction
+     - +0.147
+     - +0.069
+     - -0.078
+   * - Slack flat, both levels' netlists, sign-off's extraction
+     - +0.157
+     - +0.054
+     - -0.103
+
+Two changes add up. The stripe launches 63 ps earlier: in the block's own sign-off the
+flop's clock arrives at 0.715 ns against 0.737 ns and its output load is lighter, and the
+view's early arc fell by 69 ps (``make check-views``, 1.0635 to 0.9949 ns). The pair's
+register is clocked 71 ps later, through 18 tree cells of another branch (20 in r26). By the timer at the pair's tree stage its registers lie 741 ps apart
+(560 ps in r26), all inside ``-max_skew``. Sign-off's worst shift hold in r26, +0.124 ns,
+was the ring chain's register ``s0_scan_out_ring``, which now reads +0.165 ns.
+
+Defect: the pair's layout does not time these paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair's flow reads the stripe's functional views alone (``read_pair_views`` in
+``flow/sfe_pair/setup.tcl``), and a functional view has no arc at ``scan_out``. The 16
+paths from the stripes' ``scan_out[7:0]`` into the pair's scan output registers are
+therefore untimed in every layout stage, and the hold repair never pads them. On the
+r30 pair database with the flow's own views, ``report_checks -to
+s1_scan_out_clk[6]$_DFF_PP0_/D`` finds no path, while the register beside it,
+``s1_halo_e_out_data[0]``, taking the same flop's ``halo_e_out_data[0]``, got two hold
+cells (``hold1143``, ``hold2141``, 0.27 ns at the fast corner). Sign-off times the 16
+paths on the shift views, so the margin is whatever the pair's tree leaves, and in r30
+that is 18 ps.
+
+Proposed fix: give the pair's clock and change stages a third corner, the kit's fast
+Liberty with the stripe's ``sfe_shift_fast_1p32V_m40C.lib``, so that
+``repair_timing -hold`` sees the scan outputs at the margin it keeps for the rest
+(0.1 ns). The layout's constraints need no change, since hold does not depend on the
+period. Until then the 16 registers' hold is checked by sign-off alone.
+
+The chip's scan wiring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specifies the shift mode but gives no scan timing. The integration guide
+gives ``scan_out[6:0]`` the south edge's budgets, 2.9 ns and a
+0.0 ns minimum counted from the block's mean register arrival, and asks for the chip's
+registers that take the south streams to be clocked at about that arrival. Against such
+a register the block's own shift-mode sign-off reads +0.261 ns at ``scan_out[6]`` (r30,
++0.241 ns in r26, 0.05 ns uncertainty, no hold time, 20 fF), so the margin holds for
+the wiring that the guide describes. The pair does not clock its scan output registers
+at that arrival. In r30 the stripe's mean register arrival is about 0.92 ns (clock pin
+at 0.213 ns, the block's reference register 0.710 ns after its pin), and the pair's
+``s1_scan_out_clk[6]`` sees the clock at 1.01 ns early and 1.115 ns late, while in r26
+it was about 0.03 ns ahead of the stripe's mean. The guide gives no bound on how late
+such a register may be. From r30's figures a register whose clock arrives more than
+about 0.2 ns after the instance's mean register arrival at the fast corner fails hold at
+``scan_out[6]``. The guide's Scan section should state that bound.
+
+Defect: the block's views use the router's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/sfe/views.tcl`` writes every view, slow and fast, from ``build/sfe/final.spef``,
+the router's extraction. Its vias read 2 ohm and its capacitance is the nominal one,
+while sign-off extracts the block with the technology LEF's 20 ohm and scales the
+capacitance by 1.12 and 0.88 at the slow and fast corners (run record "Pair setup,
+hand-off parasitics and frame power", r19). The clock net ``clknet_leaf_2_clk`` reads
+231 ohm in the router's file and 978 ohm in sign-off's. The view check compares each
+view with the block timed on the same router file, so it cannot see the difference. On
+r30, flat at the fast corner, the stripe's clock reaches ``u_halo.halo_e_out_data[0]``
+0.629 ns after the stripe's first clock buffer with the router's extraction and 0.686 ns
+with sign-off's. Flat timing of the pair with sign-off's extraction of both levels,
+against sign-off's timing on the views:
+
+==================================================  ===========  ===========
+r30, sign-off's extraction                          Flat         Views
+==================================================  ===========  ===========
+Hold into ``u_stripe1/scan_in[7]``, shift, fast     +0.183       +0.224
+Hold at ``s1_scan_out_clk[6]``, shift, fast         +0.054       +0.018
+Halo hop setup, west to east, func, slow            +3.938       +3.995
+==================================================  ===========  ===========
+
+The views are optimistic by about 40 ps for hold into the stripes and 57 ps for setup
+across the halo hop, and pessimistic for hold out of them. No check fails, since the
+smallest margin concerned is +0.18 ns. Proposed fix: write each view from sign-off's own
+extraction at its corner, which the hand-off step already makes
+(``scripts/handoff_parasitics.tcl``), and have ``make check-views`` compare against it.
+
+Block hold and its hold cells
+-----------------------------
+
+The block's worst hold at r30, functional and shift mode alike, is a scan hop into a
+self-test register beside raw2's macro. The capture register sits behind the self-test's
+clock gate, whose subtree is the block's latest:
+
+::
+
+   0.7294 ^ u_window.newer[32]$_DFF_P_/CLK                  behind u_window.u_gate.u_cell_above
+   0.9024 v u_line_buffer.u_raw2.bist_write$_DFF_PP0_/SCD
+   0.9202 ^ u_line_buffer.u_raw2.bist_write$_DFF_PP0_/CLK   behind u_mbist.u_bist_gate.u_cell_above
+   0.8387   data required time (uncertainty 0.05, reconvergence -0.033, hold time -0.0985)
+   0.0637   slack (MET)
+
+The final layout's own timing, with the router's extraction, reads this path at
++0.103 ns, just above the change stage's 0.10 ns margin, so it got no cell. Sign-off's extraction delays the longer gated
+branch more, and the skew grows from 0.161 to 0.191 ns. The next four endpoints at
+sign-off are also scan data pins of raw1, raw2 and raw3's BIST registers (+0.072 to
++0.098 ns). In r26 the worst was +0.101 ns, a scan hop into ``u_log_filter.digits[121]``.
+
+``make hold-cells`` finds every cell that the two hold repairs insert: ``repair_timing
+-hold`` names its cells ``hold<n>`` and ``insert_hold_delays`` (``flow/lib/hold.tcl``)
+names them ``hold_delay<n>``. It times the database at the fast corner with the layout's
+constraints and the router's extraction, follows the hold paths through each cell's
+output, and classes the cell by the endpoint of least slack among those that it serves.
+A path into a flop's scan data or scan enable pin, or from ``scan_en``, is a scan path.
+The self-test's registers are ``u_mbist`` and the SRAM wrappers' ``bist_*`` pin
+registers. On r30:
+
+::
+
+   hold-cells: reading /var/cache/murun-sfe/release15/build/sfe/final.odb
+   hold-cells: 984 hold cells
+   hold-cells: 200 of 984 cells traced
+   ...
+   hold-cells: functional: SRAM BIST pins: 205 cells, capture clock after launch by -0.028 ns on average
+   hold-cells: functional: SRAM pins: 208 cells, capture clock after launch by 0.019 ns on average
+   hold-cells: functional: other: 30 cells, capture clock after launch by 0.141 ns on average
+   hold-cells: functional: ports: 130 cells
+   hold-cells: scan: other registers: 357 cells, capture clock after launch by 0.127 ns on average
+   hold-cells: scan: self-test registers: 54 cells, capture clock after launch by 0.156 ns on average
+   hold-cells: 984 cells, 20 of them serve endpoints of more than one class, table .../r30/hold_cells.tsv
+
+The stage in which each cell first appears comes from the stage DEFs of each build. In
+r26 the four stages added 13, 219, 155 and 79 cells. The r30 record carried r29's count of
+54 hold cells at the BIST pins, made on r29's first layout. On r30, 54 cells pad scan
+hops into the BIST registers and 205 pad the macros' BIST pins.
+
+.. list-table:: Hold cells by class, r26 (a8a48ba) and r30 (7a26227)
+   :header-rows: 1
+   :widths: 30 12 12 20 26
+
+   * - Class
+     - r26 cells (endpoints)
+     - r30 cells (endpoints)
+     - r30 cells by stage: place, tree, global route, change
+     - Cause
+   * - Scan into the self-test's registers
+     - 0
+     - 54 (50)
+     - 0, 2, 23, 29
+     - gated clock of the BIST registers the block's latest, chain neighbours on earlier subtrees
+   * - Other scan
+     - 122 (117)
+     - 357 (343)
+     - 0, 14, 229, 114
+     - chain hops between gated subtrees, whose arrivals now spread wider
+   * - Functional, SRAM BIST pins
+     - 0
+     - 205 (143)
+     - 11, 172, 21, 1
+     - the macros' hold time on the BIST port, from registers beside the pins
+   * - Functional, SRAM pins
+     - 233 (193)
+     - 208 (174)
+     - 25, 126, 36, 21
+     - the macros' hold time, as before
+   * - Functional, output ports
+     - 71 (59)
+     - 130 (104)
+     - 0, 17, 3, 110
+     - port registers clocked earlier than the budget's reference register
+   * - Functional, other
+     - 40 (33)
+     - 30 (30)
+     - 0, 14, 1, 15
+     - input ports into their port registers, and a few register paths
+   * - All
+     - 466
+     - 984
+     - 36, 345, 313, 290
+     - 
+
+The figures behind each cause:
+
+* Self-test scan. The BIST registers take their clock behind ``u_mbist.u_bist_gate``,
+  whose copy above the response row is the block's latest subtree at the slow corner
+  (mean 1.987 ns, against 1.710 ns for the free tree below the row,
+  ``scripts/clock_subtrees.tcl`` on the final database with the router's extraction).
+  The chains are stitched by location, so a BIST register's scan neighbour sits on
+  another subtree, on average 0.156 ns earlier at the fast corner.
+* Other scan. The chains run by location across the free tree and 18 gated subtrees (16
+  in r26). The subtrees'
+  mean arrivals at the slow corner spread over 0.279 ns (1.708 to 1.987 ns) against
+  0.090 ns in r26 (1.889 to 1.979 ns), and the tree's skew rose from 0.318 to 0.503 ns.
+  At the fast corner 281 of the 9,441 scan hops see the capture clock more than
+  0.14 ns after the launch, against 41 of 9,006 in r26: 104 hops into the log filter
+  (from the halo, window, line buffer and pixel input), 35 from the peak finder into the
+  response buffer and 45 into ``u_mbist``. Less the delay of their cells, 185 hops read
+  under 0.10 ns at the final layout, against 59 in r26.
+* SRAM pins, functional and BIST. The kit's Liberty asks for 0.341 ns of hold at
+  ``A_ADDR`` and ``A_BIST_ADDR`` at low slew at the fast corner, and the pin registers
+  stand beside the pins, so about 0.15 ns of clock-to-output is all the path has. The
+  BIST clock pins share their port's clock leaf, which arrives on average 0.028 ns
+  before the BIST registers' gated clock, and that eases the need a little. Each
+  macro's BIST port doubled the pins that need it.
+* Output ports. Each output's minimum budget counts from the register whose arrival lies
+  nearest the block's mean, and the port registers are clocked earlier than that: at
+  ``halo_w_out_data[5]`` 0.094 ns earlier in r26 and 0.125 ns in r30 (fast, router's
+  extraction). 110 of the 130 cells came in the change stage.
+
+Fixes for a later release
+-------------------------
+
+* Pair: time the stripes' scan outputs in the pair's repairs, as proposed above. The
+  cause of the fall, the pair's register clocked 71 ps later and the stripe's arc 63 ps
+  faster, then no longer reaches the margin.
+* Views: write them from sign-off's extraction at each corner, as proposed above.
+* Block: stitch each chain within a clock gate's subtree before moving to the next, so
+  that only one hop per subtree and chain crosses between subtrees. This serves both scan
+  classes, 411 cells in r30, and the margin at ``u_raw2.bist_write``. Balancing the
+  self-test gate's subtree against the free tree would serve them too but moves every
+  BIST register's clock.
+* The SRAM pins' cells follow from the macros' hold time and stay.
+
+Not checked
+-----------
+
+* The classes come from the layout's own timing, with the router's extraction and the
+  layout's constraints (``scan_en`` free), not from sign-off's. A cell is classed by the
+  worst of its endpoints. 20 cells in r30 (15 in r26) also serve endpoints of another
+  class, and were not split.
+* Flat timing in shift mode counts the port budgets from a register inside the stripes,
+  since the flat design's mean arrival includes theirs, so its removal check at
+  ``s0_scan_out_clk[6]/RESET_B`` (-0.010 ns with sign-off's extraction) is no figure of
+  the pair. Shift mode holds ``rst_n`` high in any case. The flat shift check is not part
+  of ``make check-flat-pair``, which runs the functional mode.
+* Why the pair's tree put ``clkbuf_leaf_99_clk`` on a later branch, and why the block's
+  subtrees below the response row came out about 0.18 ns earlier than in r26, was not
+  traced.
+* The proposed fixes were not tried.
