@@ -102,11 +102,24 @@ cells (``hold1143``, ``hold2141``, 0.27 ns at the fast corner). Sign-off times t
 paths on the shift views, so the margin is whatever the pair's tree leaves, and in r30
 that is 18 ps.
 
-Proposed fix: give the pair's clock and change stages a third corner, the kit's fast
-Liberty with the stripe's ``sfe_shift_fast_1p32V_m40C.lib``, so that
-``repair_timing -hold`` sees the scan outputs at the margin it keeps for the rest
-(0.1 ns). The layout's constraints need no change, since hold does not depend on the
-period. Until then the 16 registers' hold is checked by sign-off alone.
+With the stripe's shift views read in place of the functional ones, the layout's own
+timing of the same database (placement estimates, the layout's constraints) finds these
+paths and reads four of them far under the 0.1 ns that the pair's hold repair keeps:
+
+::
+
+   trace: -0.0293 s0_scan_out_clk[6]$_DFF_PP0_/D from u_stripe0/scan_out[6]
+   trace: -0.0068 s0_scan_out_clk[5]$_DFF_PP0_/D from u_stripe0/scan_out[5]
+   trace: -0.0018 s1_scan_out_clk[6]$_DFF_PP0_/D from u_stripe1/scan_out[6]
+   trace: 0.0207 s1_scan_out_clk[5]$_DFF_PP0_/D from u_stripe1/scan_out[5]
+
+A third corner with the shift view beside the two functional ones, tried in another
+such session, found no path to these registers, so the shift views must stand alone.
+Proposed fix: after the functional repairs in ``flow/sfe_pair/clock.tcl``, and again in
+the pair's change stage, load the stage with the stripe's shift views for the slow and
+fast corners and run ``repair_timing -hold`` once more with the same margin. The
+layout's constraints need no change, since a hold check does not depend on the period.
+Until then the 16 registers' hold is checked by sign-off alone.
 
 The chip's scan wiring
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +255,7 @@ hops into the BIST registers and 205 pad the macros' BIST pins.
      - 40 (33)
      - 30 (30)
      - 0, 14, 1, 15
-     - input ports into their port registers, and a few register paths
+     - input ports into their port registers, and in r30 the configuration's front registers into the extractor's weights, behind a gate 0.14 ns later
    * - All
      - 466
      - 984
