@@ -16,11 +16,15 @@ Pair hold in shift mode
 The path starts inside the east stripe at ``u_halo.halo_e_out_data[0]``, which is both
 the east halo's output register and the last flop of chain 6, so the stripe's
 ``scan_out[6]`` carries the same signal as ``halo_e_out_data[0]``. Inside the stripe
-the flop drives ``scan_out_6_buffer``, the scan enable's AND gate ``scan_out_6_gate``
-and the port buffer. At the pair the stripe pin drives the pair's own scan output
-register ``s1_scan_out_clk[6]$_DFF_PP0_`` (``sg13g2_dfrbpq_1``) over one net, and that
-register drives the port ``s1_scan_out[6]`` through ``output683``. The +0.018 ns is the
-register's own hold check, sign-off's shift-mode report on the stripe's shift view:
+the flop's net ``net32063`` feeds the halo port buffer, the flop's own enable gate and
+``scan_out_6_buffer`` (``sg13g2_buf_1``), whose net ``scan_out_6_net`` feeds the scan
+enable's gate ``scan_out_6_gate`` (``sg13g2_and2_1``). Its net ``scan_out_6_gated``
+feeds the port buffer ``output32189`` (``sg13g2_buf_1``). At the pair the stripe pin's
+net ``_0175_`` reaches an antenna diode and the pair's own scan output register
+``s1_scan_out_clk[6]$_DFF_PP0_`` (``sg13g2_dfrbpq_1``, reset by ``rst_n``), whose net
+``net683`` drives the port ``s1_scan_out[6]`` through the delay cell ``output683``
+(``sg13g2_dlygate4sd3_1``). The +0.018 ns is the register's own hold check, in
+sign-off's shift-mode report on the stripe's shift view:
 
 ::
 
@@ -33,7 +37,11 @@ register's own hold check, sign-off's shift-mode report on the stripe's shift vi
    1.1241   library hold time
    0.0177   slack (MET)
 
-The required time is set by this register's library hold time, the 0.05 ns hold
+The launch clock reaches the stripe's pin through five cells of the pair's tree, down to
+``clkbuf_leaf_1_clk``, and the flop through ten buffers of the stripe's own tree, which
+the view's arc holds. The capture clock passes 18 cells of the pair's tree, the first
+four shared with the launch. The required time is set by this register's library hold
+time, the 0.05 ns hold
 uncertainty and the clock's late arrival, and by no output delay. The pair's
 constraints give ``s*_scan_out[6:0]`` a minimum output delay of 0.0 ns from the pair's
 mean register arrival (reference pin ``u_s0_res_slice.skid_data[17]$_DFFE_PP_/CLK``),
