@@ -15,16 +15,16 @@ Pair hold in shift mode
 
 The path starts inside the east stripe at ``u_halo.halo_e_out_data[0]``, which is both
 the east halo's output register and the last flop of chain 6, so the stripe's
-``scan_out[6]`` carries the same signal as ``halo_e_out_data[0]``. Inside the stripe
-the flop's net ``net32063`` feeds the halo port buffer, the flop's own enable gate and
+``scan_out[6]`` carries the same signal as ``halo_e_out_data[0]``. Inside the stripe the
+flop's net ``net32063`` feeds the halo port buffer, the flop's own enable gate and
 ``scan_out_6_buffer`` (``sg13g2_buf_1``), whose net ``scan_out_6_net`` feeds the scan
-enable's gate ``scan_out_6_gate`` (``sg13g2_and2_1``). Its net ``scan_out_6_gated``
-feeds the port buffer ``output32189`` (``sg13g2_buf_1``). At the pair the stripe pin's
-net ``_0175_`` reaches an antenna diode and the pair's own scan output register
+enable's gate ``scan_out_6_gate`` (``sg13g2_and2_1``). Its net ``scan_out_6_gated`` feeds
+the port buffer ``output32189`` (``sg13g2_buf_1``). At the pair the stripe pin's net
+``_0175_`` reaches an antenna diode and the pair's own scan output register
 ``s1_scan_out_clk[6]$_DFF_PP0_`` (``sg13g2_dfrbpq_1``, reset by ``rst_n``), whose net
 ``net683`` drives the port ``s1_scan_out[6]`` through the delay cell ``output683``
-(``sg13g2_dlygate4sd3_1``). The +0.018 ns is the register's own hold check, in
-sign-off's shift-mode report on the stripe's shift view:
+(``sg13g2_dlygate4sd3_1``). The +0.018 ns is the register's own hold check, in sign-off's
+shift-mode report on the stripe's shift view:
 
 ::
 
@@ -41,12 +41,11 @@ The launch clock reaches the stripe's pin through five cells of the pair's tree,
 ``clkbuf_leaf_1_clk``, and the flop through ten buffers of the stripe's own tree, which
 the view's arc holds. The capture clock passes 18 cells of the pair's tree, the first
 four shared with the launch. The required time is set by this register's library hold
-time, the 0.05 ns hold
-uncertainty and the clock's late arrival, and by no output delay. The pair's
-constraints give ``s*_scan_out[6:0]`` a minimum output delay of 0.0 ns from the pair's
-mean register arrival (reference pin ``u_s0_res_slice.skid_data[17]$_DFFE_PP_/CLK``),
-and that check times the next path, from the register to the port, at +0.356 ns
-(+0.325 ns in r26).
+time, the 0.05 ns hold uncertainty and the clock's late arrival, and by no output delay.
+The pair's constraints give ``s*_scan_out[6:0]`` a minimum output delay of 0.0 ns from
+the pair's mean register arrival (reference pin
+``u_s0_res_slice.skid_data[17]$_DFFE_PP_/CLK``), and that check times the next path, from
+the register to the port, at +0.356 ns (+0.325 ns in r26).
 
 .. list-table:: The same path on both builds, sign-off's scripts, shift mode, fast corner
    :header-rows: 1
@@ -92,9 +91,10 @@ and that check times the next path, from the register to the port, at +0.356 ns
 Two changes add up. The stripe launches 63 ps earlier: in the block's own sign-off the
 flop's clock arrives at 0.715 ns against 0.737 ns and its output load is lighter, and the
 view's early arc fell by 69 ps (``make check-views``, 1.0635 to 0.9949 ns). The pair's
-register is clocked 71 ps later, through 18 tree cells of another branch (20 in r26). By the timer at the pair's tree stage its registers lie 741 ps apart
-(560 ps in r26), all inside ``-max_skew``. Sign-off's worst shift hold in r26, +0.124 ns,
-was the ring chain's register ``s0_scan_out_ring``, which now reads +0.165 ns.
+register is clocked 71 ps later, through 18 tree cells of another branch (20 in r26). By
+the timer at the pair's tree stage its registers lie 741 ps apart (560 ps in r26), all
+inside ``-max_skew``. Sign-off's worst shift hold in r26, +0.124 ns, was the ring chain's
+register ``s0_scan_out_ring``, which now reads +0.165 ns.
 
 Defect: the pair's layout does not time these paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,8 +102,8 @@ Defect: the pair's layout does not time these paths
 The pair's flow reads the stripe's functional views alone (``read_pair_views`` in
 ``flow/sfe_pair/setup.tcl``), and a functional view has no arc at ``scan_out``. The 16
 paths from the stripes' ``scan_out[7:0]`` into the pair's scan output registers are
-therefore untimed in every layout stage, and the hold repair never pads them. On the
-r30 pair database with the flow's own views, ``report_checks -to
+therefore untimed in every layout stage, and the hold repair never pads them. On the r30
+pair database with the flow's own views, ``report_checks -to
 s1_scan_out_clk[6]$_DFF_PP0_/D`` finds no path, while the register beside it,
 ``s1_halo_e_out_data[0]``, taking the same flop's ``halo_e_out_data[0]``, got two hold
 cells (``hold1143``, ``hold2141``, 0.27 ns at the fast corner). Sign-off times the 16
@@ -121,31 +121,31 @@ paths and reads four of them far under the 0.1 ns that the pair's hold repair ke
    trace: -0.0018 s1_scan_out_clk[6]$_DFF_PP0_/D from u_stripe1/scan_out[6]
    trace: 0.0207 s1_scan_out_clk[5]$_DFF_PP0_/D from u_stripe1/scan_out[5]
 
-A third corner with the shift view beside the two functional ones, tried in another
-such session, found no path to these registers, so the shift views must stand alone.
-Proposed fix: after the functional repairs in ``flow/sfe_pair/clock.tcl``, and again in
-the pair's change stage, load the stage with the stripe's shift views for the slow and
-fast corners and run ``repair_timing -hold`` once more with the same margin. The
-layout's constraints need no change, since a hold check does not depend on the period.
-Until then the 16 registers' hold is checked by sign-off alone.
+A third corner with the shift view beside the two functional ones, tried in another such
+session, found no path to these registers, so the shift views must stand alone. Proposed
+fix: after the functional repairs in ``flow/sfe_pair/clock.tcl``, and again in the pair's
+change stage, load the stage with the stripe's shift views for the slow and fast corners
+and run ``repair_timing -hold`` once more with the same margin. The layout's constraints
+need no change, since a hold check does not depend on the period. Until then the 16
+registers' hold is checked by sign-off alone.
 
 The chip's scan wiring
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The interface specifies the shift mode but gives no scan timing. The integration guide
-gives ``scan_out[6:0]`` the south edge's budgets, 2.9 ns and a
-0.0 ns minimum counted from the block's mean register arrival, and asks for the chip's
-registers that take the south streams to be clocked at about that arrival. Against such
-a register the block's own shift-mode sign-off reads +0.261 ns at ``scan_out[6]`` (r30,
-+0.241 ns in r26, 0.05 ns uncertainty, no hold time, 20 fF), so the margin holds for
-the wiring that the guide describes. The pair does not clock its scan output registers
-at that arrival. In r30 the stripe's mean register arrival is about 0.92 ns (clock pin
-at 0.213 ns, the block's reference register 0.710 ns after its pin), and the pair's
-``s1_scan_out_clk[6]`` sees the clock at 1.01 ns early and 1.115 ns late, while in r26
-it was about 0.03 ns ahead of the stripe's mean. The guide gives no bound on how late
-such a register may be. From r30's figures a register whose clock arrives more than
-about 0.2 ns after the instance's mean register arrival at the fast corner fails hold at
-``scan_out[6]``. The guide's Scan section should state that bound.
+gives ``scan_out[6:0]`` the south edge's budgets, 2.9 ns and a 0.0 ns minimum counted
+from the block's mean register arrival, and asks for the chip's registers that take the
+south streams to be clocked at about that arrival. Against such a register the block's
+own shift-mode sign-off reads +0.261 ns at ``scan_out[6]`` (r30, +0.241 ns in r26, 0.05
+ns uncertainty, no hold time, 20 fF), so the margin holds for the wiring that the guide
+describes. The pair does not clock its scan output registers at that arrival. In r30 the
+stripe's mean register arrival is about 0.92 ns (clock pin at 0.213 ns, the block's
+reference register 0.710 ns after its pin), and the pair's ``s1_scan_out_clk[6]`` sees
+the clock at 1.01 ns early and 1.115 ns late, while in r26 it was about 0.03 ns ahead of
+the stripe's mean. The guide gives no bound on how late such a register may be. From
+r30's figures a register whose clock arrives more than about 0.2 ns after the instance's
+mean register arrival at the fast corner fails hold at ``scan_out[6]``. The guide's Scan
+section should state that bound.
 
 Defect: the block's views use the router's extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,13 +154,13 @@ Defect: the block's views use the router's extraction
 the router's extraction. Its vias read 2 ohm and its capacitance is the nominal one,
 while sign-off extracts the block with the technology LEF's 20 ohm and scales the
 capacitance by 1.12 and 0.88 at the slow and fast corners (run record "Pair setup,
-hand-off parasitics and frame power", r19). The clock net ``clknet_leaf_2_clk`` reads
-231 ohm in the router's file and 978 ohm in sign-off's. The view check compares each
-view with the block timed on the same router file, so it cannot see the difference. On
-r30, flat at the fast corner, the stripe's clock reaches ``u_halo.halo_e_out_data[0]``
-0.629 ns after the stripe's first clock buffer with the router's extraction and 0.686 ns
-with sign-off's. Flat timing of the pair with sign-off's extraction of both levels,
-against sign-off's timing on the views:
+hand-off parasitics and frame power", r19). The clock net ``clknet_leaf_2_clk`` reads 231
+ohm in the router's file and 978 ohm in sign-off's. The view check compares each view
+with the block timed on the same router file, so it cannot see the difference. On r30,
+flat at the fast corner, the stripe's clock reaches ``u_halo.halo_e_out_data[0]`` 0.629
+ns after the stripe's first clock buffer with the router's extraction and 0.686 ns with
+sign-off's. Flat timing of the pair with sign-off's extraction of both levels, against
+sign-off's timing on the views:
 
 ==================================================  ===========  ===========
 r30, sign-off's extraction                          Flat         Views
@@ -191,11 +191,12 @@ clock gate, whose subtree is the block's latest:
    0.8387   data required time (uncertainty 0.05, reconvergence -0.033, hold time -0.0985)
    0.0637   slack (MET)
 
-The final layout's own timing, with the router's extraction, reads this path at
-+0.103 ns, just above the change stage's 0.10 ns margin, so it got no cell. Sign-off's extraction delays the longer gated
-branch more, and the skew grows from 0.161 to 0.191 ns. The next four endpoints at
-sign-off are also scan data pins of raw1, raw2 and raw3's BIST registers (+0.072 to
-+0.098 ns). In r26 the worst was +0.101 ns, a scan hop into ``u_log_filter.digits[121]``.
+The final layout's own timing, with the router's extraction, reads this path at +0.103
+ns, just above the change stage's 0.10 ns margin, so it got no cell. Sign-off's
+extraction delays the longer gated branch more, and the skew grows from 0.161 to 0.191
+ns. The next four endpoints at sign-off are also scan data pins of raw1, raw2 and raw3's
+BIST registers (+0.072 to +0.098 ns). In r26 the worst was +0.101 ns, a scan hop into
+``u_log_filter.digits[121]``.
 
 ``make hold-cells`` finds every cell that the two hold repairs insert: ``repair_timing
 -hold`` names its cells ``hold<n>`` and ``insert_hold_delays`` (``flow/lib/hold.tcl``)
@@ -221,8 +222,8 @@ registers. On r30:
    hold-cells: 984 cells, 20 of them serve endpoints of more than one class, table .../r30/hold_cells.tsv
 
 The stage in which each cell first appears comes from the stage DEFs of each build. In
-r26 the four stages added 13, 219, 155 and 79 cells. The r30 record carried r29's count of
-54 hold cells at the BIST pins, made on r29's first layout. On r30, 54 cells pad scan
+r26 the four stages added 13, 219, 155 and 79 cells. The r30 record carried r29's count
+of 54 hold cells at the BIST pins, made on r29's first layout. On r30, 54 cells pad scan
 hops into the BIST registers and 205 pad the macros' BIST pins.
 
 .. list-table:: Hold cells by class, r26 (a8a48ba) and r30 (7a26227)
@@ -275,24 +276,23 @@ The figures behind each cause:
 * Self-test scan. The BIST registers take their clock behind ``u_mbist.u_bist_gate``,
   whose copy above the response row is the block's latest subtree at the slow corner
   (mean 1.987 ns, against 1.710 ns for the free tree below the row,
-  ``scripts/clock_subtrees.tcl`` on the final database with the router's extraction).
-  The chains are stitched by location, so a BIST register's scan neighbour sits on
-  another subtree, on average 0.156 ns earlier at the fast corner.
+  ``scripts/clock_subtrees.tcl`` on the final database with the router's extraction). The
+  chains are stitched by location, so a BIST register's scan neighbour sits on another
+  subtree, on average 0.156 ns earlier at the fast corner.
 * Other scan. The chains run by location across the free tree and 18 gated subtrees (16
-  in r26). The subtrees'
-  mean arrivals at the slow corner spread over 0.279 ns (1.708 to 1.987 ns) against
-  0.090 ns in r26 (1.889 to 1.979 ns), and the tree's skew rose from 0.318 to 0.503 ns.
-  At the fast corner 281 of the 9,441 scan hops see the capture clock more than
-  0.14 ns after the launch, against 41 of 9,006 in r26: 104 hops into the log filter
-  (from the halo, window, line buffer and pixel input), 35 from the peak finder into the
-  response buffer and 45 into ``u_mbist``. Less the delay of their cells, 185 hops read
-  under 0.10 ns at the final layout, against 59 in r26.
+  in r26). The subtrees' mean arrivals at the slow corner spread over 0.279 ns (1.708 to
+  1.987 ns) against 0.090 ns in r26 (1.889 to 1.979 ns), and the tree's skew rose from
+  0.318 to 0.503 ns. At the fast corner 281 of the 9,441 scan hops see the capture clock
+  more than 0.14 ns after the launch, against 41 of 9,006 in r26: 104 hops into the log
+  filter (from the halo, window, line buffer and pixel input), 35 from the peak finder
+  into the response buffer and 45 into ``u_mbist``. Less the delay of their cells, 185
+  hops read under 0.10 ns at the final layout, against 59 in r26.
 * SRAM pins, functional and BIST. The kit's Liberty asks for 0.341 ns of hold at
   ``A_ADDR`` and ``A_BIST_ADDR`` at low slew at the fast corner, and the pin registers
   stand beside the pins, so about 0.15 ns of clock-to-output is all the path has. The
-  BIST clock pins share their port's clock leaf, which arrives on average 0.028 ns
-  before the BIST registers' gated clock, and that eases the need a little. Each
-  macro's BIST port doubled the pins that need it.
+  BIST clock pins share their port's clock leaf, which arrives on average 0.028 ns before
+  the BIST registers' gated clock, and that eases the need a little. Each macro's BIST
+  port doubled the pins that need it.
 * Output ports. Each output's minimum budget counts from the register whose arrival lies
   nearest the block's mean, and the port registers are clocked earlier than that: at
   ``halo_w_out_data[5]`` 0.094 ns earlier in r26 and 0.125 ns in r30 (fast, router's
@@ -327,4 +327,6 @@ Not checked
 * Why the pair's tree put ``clkbuf_leaf_99_clk`` on a later branch, and why the block's
   subtrees below the response row came out about 0.18 ns earlier than in r26, was not
   traced.
+* Why 110 of the output ports' 130 cells came in the change stage, against 5 in r26, was
+  not traced.
 * The proposed fixes were not tried.
