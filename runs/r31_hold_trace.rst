@@ -315,6 +315,10 @@ Fixes for a later release
 Not checked
 -----------
 
+* Cells that other steps inserted and that end as delay cells (``sg13g2_dlygate*``) are
+  not counted or classed: 189 in r26 and 214 in r30, namely the 144 input port buffers
+  in both, slew buffers (27 and 39), output port buffers (18 and 25) and 6 of r30's
+  pattern buffers.
 * The classes come from the layout's own timing, with the router's extraction and the
   layout's constraints (``scan_en`` free), not from sign-off's. A cell is classed by the
   worst of its endpoints. 20 cells in r30 (15 in r26) also serve endpoints of another
