@@ -301,6 +301,7 @@ PAIR_STAMPS := $(PAIR_BUILD)/stamps
 PAIR_SETUP := flow/sfe_pair/setup.tcl flow/lib/flow.tcl $(LAYOUT_STEPS)
 STRIPE_SLOW := $(STRIPE_VIEWS)/sfe.lef $(STRIPE_VIEWS)/sfe_slow_1p08V_125C.lib
 STRIPE_CORNERS := $(STRIPE_SLOW) $(STRIPE_VIEWS)/sfe_fast_1p32V_m40C.lib
+STRIPE_SHIFT := $(STRIPE_VIEWS)/sfe_shift_slow_1p08V_125C.lib $(STRIPE_VIEWS)/sfe_shift_fast_1p32V_m40C.lib
 
 .PHONY: synth-pair floorplan-pair early-pair
 
@@ -456,11 +457,16 @@ $(PAIR_BUILD)/place.def: $(call stage,$(PAIR_STAMPS)/place,$(PAIR_BUILD)/place.d
 	$(stamp_done)
 
 # Clock trees balanced against the stripes' insertion delay, and timing repair
+# A second session repairs hold into the scan output registers on the stripe's shift views, which carry the only
+# arcs to its scan outputs.
 $(PAIR_BUILD)/cts.def: $(call stage,$(PAIR_STAMPS)/cts,$(PAIR_BUILD)/cts.def $(PAIR_BUILD)/cts.odb,\
-	$(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/clock.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
+	$(PAIR_BUILD)/place.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/clock.tcl flow/sfe_pair/shift_hold.tcl $(STRIPE_CORNERS) $(STRIPE_SHIFT),\
+	$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "cts: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/clock.tcl > $(PAIR_BUILD)/cts.log 2>&1 || (tail -20 $(PAIR_BUILD)/cts.log; false)
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|CTS-0901' $(PAIR_BUILD)/cts.log
+	SHIFT_HOLD_STAGE=cts $(PAIR_LAYOUT) flow/sfe_pair/shift_hold.tcl > $(PAIR_BUILD)/cts_shift.log 2>&1 || (tail -20 $(PAIR_BUILD)/cts_shift.log; false)
+	@grep -h '^flow: cts shift' $(PAIR_BUILD)/cts_shift.log
 	$(stamp_done)
 
 # Antenna diodes at the stripes' edges, global and detailed routing, fill
@@ -471,12 +477,15 @@ $(PAIR_BUILD)/route.def: $(call stage,$(PAIR_STAMPS)/route,$(PAIR_BUILD)/route.d
 	@grep -h '^flow: .*WNS\|^flow: .*stripes\|^route:\|GRT-9010' $(PAIR_BUILD)/route.log
 	$(stamp_done)
 
-# Fixes at sign-off's wire values, with the changed nets routed again
+# Fixes at sign-off's wire values, with the changed nets routed again, then the shift hold repair again
 $(PAIR_BUILD)/eco.def: $(call stage,$(PAIR_STAMPS)/eco,$(PAIR_BUILD)/eco.def $(PAIR_BUILD)/eco.odb,\
-	$(PAIR_BUILD)/route.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/eco.tcl flow/lib/eco.tcl $(STRIPE_CORNERS),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
+	$(PAIR_BUILD)/route.odb $(PAIR_SDC) $(PAIR_SETUP) flow/sfe_pair/eco.tcl flow/lib/eco.tcl flow/sfe_pair/shift_hold.tcl \
+	$(STRIPE_CORNERS) $(STRIPE_SHIFT),$(LAYOUT_SETTINGS) PAIR_LAYOUT)
 	@echo "eco: sfe_pair into $(PAIR_BUILD)"
 	$(PAIR_LAYOUT) flow/sfe_pair/eco.tcl > $(PAIR_BUILD)/eco.log 2>&1 || (tail -20 $(PAIR_BUILD)/eco.log; false)
 	@grep -h '^eco: sfe_pair ' $(PAIR_BUILD)/eco.log
+	SHIFT_HOLD_STAGE=eco $(PAIR_LAYOUT) flow/sfe_pair/shift_hold.tcl > $(PAIR_BUILD)/eco_shift.log 2>&1 || (tail -20 $(PAIR_BUILD)/eco_shift.log; false)
+	@grep -h '^flow: eco shift' $(PAIR_BUILD)/eco_shift.log
 	$(stamp_done)
 
 # Final database, netlists, constraints, parasitics and timing
