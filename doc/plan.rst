@@ -930,6 +930,14 @@ switches it with that clock and sign-off holds it constant in each mode. At the 
 clock of release 1.2, its paths to the ring registers' scan enables were the layout's
 worst setup paths, and most setup repair after the tree went to them.
 
+The pair's stages time the stripes on the block's functional views, which have no arc to
+``scan_out``, so the 16 paths from the stripes' scan outputs into the pair's scan output
+registers are not seen there. The pair's clock tree stage and its change stage therefore
+end with a session of their own on the block's shift views, in shift mode, that repairs
+hold at these 16 registers with 0.10 ns in hand. That session cuts every other hold
+check, because at the shift mode's 40 ns the repair would otherwise pad functional paths
+that have no setup to spare at 6.4 ns.
+
 Margins
 ~~~~~~~
 
