@@ -312,6 +312,98 @@ Fixes for a later release
   BIST register's clock.
 * The SRAM pins' cells follow from the macros' hold time and stay.
 
+Fixes made
+----------
+
+Both proposed fixes were made and rebuilt in this worktree's build folder from a copy of
+the release 1.5 block build: first the pair alone with the release's views (fix 1), then
+the views and the pair again (fixes 1 and 2).
+
+The pair's clock tree stage and change stage now end with a session of their own
+(``flow/sfe_pair/shift_hold.tcl``) that loads the stage with the stripe's shift views
+alone, in shift mode, cuts the hold check of every endpoint but the 16 scan output
+registers and runs ``repair_timing -hold`` with 0.1 ns in hand. The session stops if it
+finds other than 16 such registers, a register without a path, or a timed endpoint
+outside them. The layout's own figures, worst over the 16 registers, slow and fast:
+
+.. list-table:: Shift hold at the 16 scan output registers, the layout's own timing (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - r30 databases
+     - Fix 1
+     - Fixes 1 and 2
+   * - Clock tree, before the shift repair
+     - +0.182, -0.031
+     - +0.182, -0.031
+     - +0.094, -0.048
+   * - Clock tree, after it
+     - 
+     - +0.436, +0.107 (6 cells)
+     - +0.321, +0.103 (8 cells)
+   * - Change stage, sign-off's wire values
+     - +0.193, +0.070
+     - +0.408, +0.159 (no cell)
+     - +0.281, +0.123 (no cell)
+
+The views are now written from the hand-off parasitics of their corner (maximum RC at
+slow, nominal at typical, minimum RC at fast), which ``make check-spef`` holds equal to
+sign-off's extraction (0.00% at every corner against release 1.5's sign-off folder).
+``make check-views`` and ``make check-flat-pair`` read the block with the same files.
+
+.. list-table:: Sign-off and own checks (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r30
+     - Fix 1
+     - Fixes 1 and 2
+   * - Pair, shift hold at the 16 registers, fast and slow
+     - +0.018, +0.174
+     - +0.138, +0.423
+     - +0.124, +0.310
+   * - Pair, functional setup at slow, hold at fast
+     - +0.793, +0.109
+     - +0.812, +0.112
+     - +0.467, +0.132
+   * - Pair, layout's own final setup and hold
+     - +0.767, +0.112
+     - +0.766, +0.113
+     - +0.326, +0.131
+   * - Pair, hold cells
+     - 1,293
+     - 1,244
+     - 1,221
+   * - View check, worst arc against the block
+     - -11 ps
+     - -11 ps
+     - +5 ps
+
+The sign-off figures come from ``signoff run --only
+slack,electrical,clocks,placement,routing`` into ``build/so_pair`` (fix 1) and
+``build/so_pair_fix2``, the r30 column from the release's own report. On the rebuilt pair
+of both fixes, with sign-off's extraction of both levels, the worst halo hop at slow
+reads +3.968 ns flat, +3.992 ns on the release's views and +3.967 ns on the new ones
+(``build/flat_so``). With the new views the stripes' clock arrives later at slow, the
+pair's mean register arrival rises from 2.356 to 2.524 ns, and the pair's worst setup
+moves to its west halo input registers (``stripe0_halo_w_in_data[33]``), whose budget
+counts from that mean.
+
+``make check-flat-pair`` with the router's extraction of the block failed on the new
+views at the fast corner, -0.016 ns at the pair's port register
+``stripe1_pix_tdata[15]``, because flat timing counts the port budgets from a register
+inside a stripe. With sign-off's extraction of the block it passes at +0.016 ns, and with
+sign-off's extraction of the pair as well it reads -0.003 ns, which the check does not
+run. On the views the same register reads +0.125 ns.
+
+A whole ``signoff run signoff/sfe_pair.toml`` on the rebuilt pair of both fixes, with
+the block's sign-off report of the same layout, passed 29 checks and failed ``record``
+alone, since setup (+0.467 against +0.793 ns) and wire length (121,670 against 124,780
+um) moved more than its 2% from the row of ``runs/signoff.csv``, which was left as it
+is (``build/so_pair_all``).
+
 Not checked
 -----------
 
@@ -333,4 +425,8 @@ Not checked
   traced.
 * Why 110 of the output ports' 130 cells came in the change stage, against 5 in r26, was
   not traced.
-* The proposed fixes were not tried.
+* The change stage's shift repair was tried on the r30 change stage database alone,
+  where it took 27 hold cells for three endpoints and left +0.322 ns. In both rebuilt
+  layouts it found nothing to repair.
+* The flat pair in shift mode, and the pair at the 7.27 ns grade, were not timed on the
+  rebuilt layouts.
