@@ -7,8 +7,8 @@ and the same paths on release 1.4's clean build, run r26 (commit a8a48ba): the p
 hold cells added since r26. No flow stage and no sign-off run was repeated. The paths
 come from copies of sign-off's own timing scripts of each build, with path reports in
 place of sign-off's tables, from ``scripts/check_flat_pair.tcl`` run in shift mode, and
-from ``make hold-cells`` (``scripts/hold_cells.tcl``, new), each into this worktree's
-build folder. Every figure below is at the fast corner unless another is named.
+from ``make hold-cells`` (``scripts/hold_cells.tcl``, new), each into a build folder of its own
+Every figure below is at the fast corner unless another is named.
 
 Pair hold in shift mode
 -----------------------
@@ -312,12 +312,13 @@ Fixes for a later release
   BIST register's clock.
 * The SRAM pins' cells follow from the macros' hold time and stay.
 
-Fixes made
-----------
+Fixes tried
+-----------
 
-Both proposed fixes were made and rebuilt in this worktree's build folder from a copy of
+Both proposed fixes were made and rebuilt in a build folder of their own from a copy of
 the release 1.5 block build: first the pair alone with the release's views (fix 1), then
-the views and the pair again (fixes 1 and 2).
+the views and the pair again (fixes 1 and 2). Fix 1 is in the flow from this release on.
+Fix 2 is not, for the reasons at the end of this section.
 
 The pair's clock tree stage and change stage now end with a session of their own
 (``flow/sfe_pair/shift_hold.tcl``) that loads the stage with the stripe's shift views
@@ -347,10 +348,10 @@ outside them. The layout's own figures, worst over the 16 registers, slow and fa
      - +0.408, +0.159 (no cell)
      - +0.281, +0.123 (no cell)
 
-The views are now written from the hand-off parasitics of their corner (maximum RC at
+In the trial of fix 2, the views were written from the hand-off parasitics of their corner (maximum RC at
 slow, nominal at typical, minimum RC at fast), which ``make check-spef`` holds equal to
 sign-off's extraction (0.00% at every corner against release 1.5's sign-off folder).
-``make check-views`` and ``make check-flat-pair`` read the block with the same files.
+The trial's ``make check-views`` and ``make check-flat-pair`` read the block with the same files.
 
 .. list-table:: Sign-off and own checks (ns)
    :header-rows: 1
@@ -403,6 +404,15 @@ the block's sign-off report of the same layout, passed 29 checks and failed ``re
 alone, since setup (+0.467 against +0.793 ns) and wire length (121,670 against 124,780
 um) moved more than its 2% from the row of ``runs/signoff.csv``, which was left as it
 is (``build/so_pair_all``).
+
+Fix 2 is held for a later release. It moves the pair's setup by -0.33 ns through a new
+balance of the pair's tree, and it leaves the flat check's hold at the port register
+``stripe1_pix_tdata[15]`` at +0.016 ns, or -0.003 ns with sign-off's extraction of the
+pair, against +0.125 ns on the views. The port budget's reference in the flat session
+has to be traced before the pair is built on such views. Until then the views are
+written from the router's extraction, as in release 1.5, and sign-off on the views reads
+hold into the stripes about 40 ps better, and the halo hop's setup at slow about 57 ps
+better, than flat timing of both levels with sign-off's extraction does.
 
 Not checked
 -----------
