@@ -7,7 +7,7 @@ and the same paths on release 1.4's clean build, run r26 (commit a8a48ba): the p
 hold cells added since r26. No flow stage and no sign-off run was repeated. The paths
 come from copies of sign-off's own timing scripts of each build, with path reports in
 place of sign-off's tables, from ``scripts/check_flat_pair.tcl`` run in shift mode, and
-from ``make hold-cells`` (``scripts/hold_cells.tcl``, new), each into a build folder of its own
+from ``make hold-cells`` (``scripts/hold_cells.tcl``, new), each into a build folder of its own.
 Every figure below is at the fast corner unless another is named.
 
 Pair hold in shift mode
