@@ -78,12 +78,13 @@ period at 7.27 ns (`make slack-grade`).
 
 ## Release 1.5
 
-Release 1.5 is the commit tagged `release-1.5`, which carries this README. Its figures
+Release 1.5 is commit 34cb7c0 (tag `release-1.5`), which carried its README. Its figures
 come from the clean `make signoff` of commit 7a26227 and are recorded in `runs/signoff.csv`
 and run record "Release 1.5" (r30). The commits after 7a26227 change documents, run
-records and the runs list of `make bench-7p27`. Release 1.4.1 builds from its tag
-`release-1.4.1`, whose whole `make signoff` now fails only sign-off's lock check (run record
-"Release 1.4.1, whole run of the tag", r28), and release 1.4 from `release-1.4`. Changes
+records and the runs list of `make bench-7p27`. Release 1.4.1 builds from commit 59f3e62
+(tag `release-1.4.1`), whose whole `make signoff` now fails only sign-off's lock check (run record
+"Release 1.4.1, whole run of the tag", r28), and release 1.4 from commit 18c06fc (tag
+`release-1.4`). Changes
 since release 1.4.1, each with its record:
 
 - Fold: `eco/eco1.patch` is applied to the project's own files, and release 1.4.1's
@@ -108,15 +109,15 @@ since release 1.4.1, each with its record:
 
 ## Release 1.4.1
 
-Release 1.4.1 is the commit tagged `release-1.4.1`, whose README gives its figures. They
+Release 1.4.1 is commit 59f3e62 (tag `release-1.4.1`), whose README gives its figures. They
 come from the clean `make signoff` of commit dd92a52, which built and signed off release
 1.4's layout and the change on it, and are recorded in that commit's `runs/signoff.csv` and run record
 "Release 1.4.1" (r27). The commits after dd92a52 give the change's checks the base's placement log
 (c7371cf, run again on the same build, r27) and change documents and run records. The
-interface of release 1.4.1 is the interface document of that tag's patched copy
+interface of release 1.4.1 is the interface document of that commit's patched copy
 (its `make eco1-source` writes it to `build/eco1/src/doc/interface.rst`): trailer bit 29
 in extract mode and the ID. On main the patch is applied to the project's own files, and
-the names below are those of the tag. Release 1.4 stays buildable as it was: its
+the names below are those of commit 59f3e62. Release 1.4 stays buildable as it was: its
 RTL, scripts, model and testbenches are unchanged in this commit, `make signoff` rebuilds
 its database before the change, and its own commit 18c06fc (tag `release-1.4`) builds it
 with its README's `make signoff`. Changes since release 1.4, each with its record:
@@ -136,7 +137,7 @@ with its README's `make signoff`. Changes since release 1.4, each with its recor
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged `release-1.4` (18c06fc), which carried its README. Its figures
+Release 1.4 is commit 18c06fc (tag `release-1.4`), which carried its README. Its figures
 come from the clean `make signoff` of commit a8a48ba and are recorded in
 `runs/signoff.csv` and run record "Release 1.4" (r26). The commits after a8a48ba change
 documents, pictures and run records, and share the kit's model list between three
@@ -163,7 +164,7 @@ each with its record:
 
 ## Release 1.3.1
 
-Release 1.3.1 is the commit tagged `release-1.3.1`, which carried its README. Its
+Release 1.3.1 is commit 46f96f8 (tag `release-1.3.1`), which carried its README. Its
 figures come from the clean `make signoff` of commit 8955458 and are recorded in
 `runs/signoff.csv` and run record "Release 1.3.1" (r25). The commits after 8955458 add
 the record FIFO's proof, which `make signoff` does not run, and change documents and
@@ -193,7 +194,7 @@ rebuilt for this release. Changes since release 1.3, each with its record:
 
 ## Release 1.3
 
-Release 1.3 is commit 30fd901, tagged `release-1.3`. Its figures come from the clean
+Release 1.3 is commit 30fd901 (tag `release-1.3`). Its figures come from the clean
 `make signoff` of commit 57f81b6 (run record "Release 1.3", r24). The commits after
 57f81b6 change documents and run records only.
 Release 1.2 is commit 6ea87c4 (tag `release-1.2`), release 1.1 commit e334f20 (tag
@@ -227,7 +228,7 @@ only the files of that commit. Changes since release 1.2, each with its record:
 
 ## Release 1.2
 
-Release 1.2 is commit 6ea87c4, tagged `release-1.2`, whose README gives its figures. Its figures
+Release 1.2 is commit 6ea87c4 (tag `release-1.2`), whose README gives its figures. Its figures
 come from the clean `make signoff` of commit 710f0a3 and are recorded in
 `runs/signoff.csv`. The commits after 710f0a3 change documents, run records and two
 checks that the layout does not read: the floorplan check now follows scan chains
@@ -257,7 +258,7 @@ the last step of `make signoff`. Changes since release 1.1, each with its record
 
 ## Release 1.1
 
-Release 1.1 is commit e334f20, tagged `release-1.1`, whose README gives its figures. Its figures
+Release 1.1 is commit e334f20 (tag `release-1.1`), whose README gives its figures. Its figures
 come from the clean `make signoff` of commit e05c851 and are recorded in
 `runs/signoff.csv`. The commits after e05c851 change documents and run records only,
 which neither the layout nor the sign-off runs read. Changes since release 1.0:
