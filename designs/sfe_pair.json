@@ -74,7 +74,9 @@
       "+test=halo_silent",
       "+test=backpressure",
       "+test=list_faults",
-      "+test=resets"
+      "+test=resets",
+      "+test=bist",
+      "+test=bist_resets"
     ]
   },
   "spec": "doc/interface.rst",

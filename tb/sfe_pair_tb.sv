@@ -1899,6 +1899,638 @@ module sfe_pair_tb;
     end
   endfunction
 
+  // Memory self-test
+
+  localparam realtime RESET_MIN_NS = 160.0;
+  localparam realtime RING_FIRST_EDGE_NS = 13.1;
+  localparam realtime RING_HALF_NS = 20.0;
+  localparam int BIST_POLL_GAP = 40;
+  localparam int BIST_SNAPSHOT_WAIT = 48;
+  localparam int SLICE_BEATS = 2;
+
+  // Self-test cases
+  // They stand in a class of their own, so that the simulator compiles each task once and not into every caller.
+  class pair_bist;
+    bit [31:0] bist_control[STRIPES];
+    bit bist_number[STRIPES];
+    bit bist_refused[STRIPES];
+    realtime bist_started_at[STRIPES];
+    bit [31:0] bist_status_kept[STRIPES];
+    bit [31:0] bist_fail_kept[STRIPES];
+
+    // Module tasks that the cases below use many times
+    task automatic read(int stripe, int address, output bit [31:0] value);
+      read_register(stripe, address, value);
+    endtask
+
+    task automatic expect_value(int stripe, int address, bit [31:0] value, string name);
+      expect_register(stripe, address, value, name);
+    endtask
+
+    task automatic send(pair_frame frame);
+      send_frame(frame);
+    endtask
+
+    task automatic settle();
+      drain();
+    endtask
+
+    task automatic commit_set(bit [31:0] registers[REGISTER_COUNT], bit [2:0] control0, bit [2:0] control1, int number,
+                              string name, string why);
+      program_set(registers, control0, control1, name);
+      commit(EVERY_STRIPE, number, FLAGS_ACKNOWLEDGED, why);
+      wait_ring(COMMIT_SETTLE);
+    endtask
+
+    function automatic bit addressed(int stripe, int s);
+      return stripe == EVERY_STRIPE || stripe == s;
+    endfunction
+
+    function automatic sfe_bist_request bist_request(bit diag, int memory, bit port, int step, int address);
+      sfe_bist_request request;
+      request = new(diag, memory, port, step, address);
+      return request;
+    endfunction
+
+    // A run whose one inverted compare is the test's last read, so that a cut run never reaches it
+    function automatic sfe_bist_request bist_late_request();
+      return bist_request(1, 4, 0, 4'hD, 8'hFF);
+    endfunction
+
+    // Longest time from a start to the poll that sees RUNNING fall: the run, both crossings, a snapshot and a poll
+    function automatic realtime bist_limit_ns();
+      return real'(BIST_RUN_CYCLES + 20) * period_ns + 120.0 * 2.0 * RING_HALF_NS;
+    endfunction
+
+    // Write BIST_CONTROL of one stripe or of both
+    // taken names the addressed stripes whose ring domain must take a start. A write without START is always
+    // taken, and a broadcast start comes back refused when either stripe refused it.
+    task automatic bist_write(int stripe, bit [31:0] value, bit [STRIPES-1:0] taken, string why);
+      bit [31:0] data_out;
+      bit [1:0] flags;
+      bit [1:0] flags_expected;
+      realtime sent;
+      string what;
+      what = $sformatf("write of %h to BIST_CONTROL at %s", value, target(stripe));
+      sent = $realtime;
+      ring_command(OPCODE_WRITE, stripe == EVERY_STRIPE, stripe == EVERY_STRIPE ? 0 : stripe, BIST_CONTROL_ADDRESS, value,
+                   FLAGS_NONE, data_out, flags, what);
+      flags_expected = FLAGS_ACKNOWLEDGED;
+      for (int s = 0; s < STRIPES; s++) begin
+        if (addressed(stripe, s) && value[0] && !taken[s]) flags_expected = FLAGS_REFUSED;
+      end
+      $display("[%0t] %s: flags %b (%s)", $realtime, what, flags, why);
+      if (flags !== flags_expected) fail($sformatf("ring %s: flags %b, expected %b: %s", what, flags, flags_expected, why));
+      if (data_out !== value) fail($sformatf("ring %s: data came back as %h", what, data_out));
+      for (int s = 0; s < STRIPES; s++) begin
+        if (!addressed(stripe, s)) continue;
+        if (value[0] && !taken[s]) begin
+          bist_refused[s] = 1'b1;
+          continue;
+        end
+        bist_control[s] = value & BIST_CONTROL_BITS;
+        if (value[0]) begin
+          bist_number[s] = !bist_number[s];
+          bist_refused[s] = 1'b0;
+          bist_started_at[s] = sent;
+        end
+      end
+    endtask
+
+    // Read the three self-test registers of a stripe and compare each whole
+    task automatic bist_expect(int stripe, bit [31:0] status, bit [31:0] fail_word, string where);
+      bit [31:0] value;
+      read(stripe, BIST_STATUS_ADDRESS, value);
+      if (value !== status) begin
+        fail($sformatf("%s: stripe %0d BIST_STATUS %s, expected %s", where, stripe, bist_status_text(value),
+                       bist_status_text(status)));
+      end
+      read(stripe, BIST_FAIL_ADDRESS, value);
+      if (value !== fail_word) begin
+        fail($sformatf("%s: stripe %0d BIST_FAIL %s, expected %s", where, stripe, bist_fail_text(value),
+                       bist_fail_text(fail_word)));
+      end
+      expect_value(stripe, BIST_CONTROL_ADDRESS, bist_control[stripe], $sformatf("%s: BIST_CONTROL", where));
+      bist_status_kept[stripe] = status;
+      bist_fail_kept[stripe] = fail_word;
+    endtask
+
+    // Check that a stripe's self-test registers still read as they were last seen
+    task automatic bist_expect_kept(int stripe, string where);
+      bist_expect(stripe, bist_status_kept[stripe], bist_fail_kept[stripe], where);
+    endtask
+
+    // Start a run in one stripe or both, and read RUNNING of each started stripe right after
+    task automatic bist_begin(int stripe, sfe_bist_request request, string why);
+      bit [31:0] value;
+      bist_write(stripe, request.control(1), '1, $sformatf("%s, %s", request.describe(), why));
+      for (int s = 0; s < STRIPES; s++) begin
+        if (!addressed(stripe, s)) continue;
+        read(s, BIST_STATUS_ADDRESS, value);
+        if (value[0] !== 1'b1) fail($sformatf("stripe %0d: BIST_STATUS %s right after a taken start", s, bist_status_text(value)));
+      end
+    endtask
+
+    // Poll BIST_STATUS of a stripe until RUNNING falls, and check the run number
+    task automatic bist_wait(int stripe, string where, output bit [31:0] status, input realtime limit_ns);
+      realtime deadline;
+      int reads;
+      deadline = bist_started_at[stripe] + limit_ns;
+      reads = 0;
+      forever begin
+        read(stripe, BIST_STATUS_ADDRESS, status);
+        reads++;
+        if (status[0] !== 1'b1 || $realtime > deadline) break;
+        wait_ring(BIST_POLL_GAP);
+      end
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("%s: stripe %0d BIST_STATUS %s %0.0f ns after the start", where, stripe, bist_status_text(status),
+                       $realtime - bist_started_at[stripe]));
+      end
+      $display("[%0t] %s: stripe %0d RUNNING fell within %0.0f ns of the start, after %0d reads", $realtime, where,
+               stripe, $realtime - bist_started_at[stripe], reads);
+    endtask
+
+    // Wait for the end of a stripe's run and check all three registers
+    task automatic bist_finish(int stripe, sfe_bist_request request, string where);
+      bit [31:0] status;
+      bit [31:0] expected;
+      bist_wait(stripe, where, status, bist_limit_ns());
+      if ($realtime - bist_started_at[stripe] < real'(BIST_OPERATIONS) * period_ns) begin
+        fail($sformatf("%s: stripe %0d RUNNING fell %0.0f ns after the start, before %0d operations", where, stripe,
+                       $realtime - bist_started_at[stripe], BIST_OPERATIONS));
+      end
+      expected = request.done_status(bist_number[stripe]);
+      expected[12] = bist_refused[stripe];
+      bist_expect(stripe, expected, request.done_fail(), where);
+      $display("[%0t] %s: stripe %0d BIST_STATUS %s, BIST_FAIL %s", $realtime, where, stripe, bist_status_text(expected),
+               bist_fail_text(request.done_fail()));
+    endtask
+
+    // A start that the ring domain takes and the compute domain refuses: no run, REFUSED with the start's number
+    // The request would fail a run, so a run that went ahead shows FAILED.
+    task automatic bist_refused_run(int stripe, string where);
+      sfe_bist_request request;
+      bit [31:0] status;
+      request = bist_request(1, 3, 0, 4'h2, 8'h5A);
+      bist_write(stripe, request.control(1), '1, where);
+      for (int s = 0; s < STRIPES; s++) begin
+        if (!addressed(stripe, s)) continue;
+        bist_wait(s, where, status, 120.0 * 2.0 * RING_HALF_NS);
+        bist_expect(s, bist_status(0, 0, 0, 7'd0, 1, 0, 0, bist_number[s]), 32'd0, where);
+        $display("[%0t] %s: stripe %0d refused the start in its compute domain", $realtime, where, s);
+      end
+    endtask
+
+    // Spot beats that a stripe has taken from its queue since the queue held a given number
+    function automatic int spot_beats_taken(int stripe, int held);
+      return held - list_beats[stripe].size();
+    endfunction
+
+    // Distance from a time to the nearest edge of either clock
+    function automatic real edge_distance(realtime at);
+      real half;
+      real clk_phase;
+      real ring_phase;
+      real nearest;
+      half = period_ns / 2.0;
+      clk_phase = at - half * $floor(at / half);
+      ring_phase = (at - RING_FIRST_EDGE_NS) - RING_HALF_NS * $floor((at - RING_FIRST_EDGE_NS) / RING_HALF_NS);
+      nearest = clk_phase < half - clk_phase ? clk_phase : half - clk_phase;
+      if (ring_phase < nearest) nearest = ring_phase;
+      if (RING_HALF_NS - ring_phase < nearest) nearest = RING_HALF_NS - ring_phase;
+      return nearest;
+    endfunction
+
+    // Wait for a time at which a reset can fall, and rise its minimum length later, away from every clock edge
+    task automatic wait_reset_slot();
+      realtime at;
+      at = $realtime + 0.5;
+      while (edge_distance(at) < 0.4 || edge_distance(at + RESET_MIN_NS) < 0.4) at += 0.25;
+      #(at - $realtime);
+    endtask
+
+    // Read a register with the packet's first byte on a given ring_clk edge, as counted by ring_cycle
+    task automatic read_from_edge(int stripe, int address, longint first_edge, output bit [31:0] value, input string what);
+      bit [7:0] transmit[8];
+      bit [7:0] receive[8];
+      longint start;
+      packet_bytes(OPCODE_READ, 1'b0, stripe, address, rng.word(), FLAGS_NONE, transmit);
+      if (handled_ring_cycle >= first_edge) fail($sformatf("bench: %s planned from ring edge %0d, now past", what, first_edge));
+      while (handled_ring_cycle < first_edge - 1) wait_ring(1);
+      start = handled_ring_cycle;
+      ring_stream(transmit, 8);
+      while (ring_seen_byte.size() < 8 && ring_cycle < start + RING_TIMEOUT) wait_ring(1);
+      wait_ring(2);
+      value = 32'd0;
+      if (ring_seen_byte.size() != 8) begin
+        fail($sformatf("%s: %0d bytes came back, expected 8", what, ring_seen_byte.size()));
+      end else begin
+        foreach (receive[k]) receive[k] = ring_seen_byte[k][7:0];
+        if (ring_seen_byte[0][8] !== 1'b1 || receive[0] !== transmit[0] || receive[1] !== 8'(stripe - 2) ||
+            receive[2] !== transmit[2] || receive[7] !== {6'd0, FLAGS_ACKNOWLEDGED}) begin
+          fail($sformatf("%s: bytes %h %h %h flags %h came back", what, receive[0], receive[1], receive[2], receive[7]));
+        end
+        if (ring_seen_cycle[0] != start + RING_LATENCY) begin
+          fail($sformatf("%s: first byte left %0d ring cycles after it entered, expected %0d", what,
+                         ring_seen_cycle[0] - start, RING_LATENCY));
+        end
+        value = {receive[6], receive[5], receive[4], receive[3]};
+      end
+      ring_seen_byte.delete();
+      ring_seen_cycle.delete();
+    endtask
+
+    // Wait until both stripes would take the next frame, as a start that must run needs
+    task automatic wait_frame_gap();
+      wait_until_cycle((last_beat[0] > last_beat[1] ? last_beat[0] : last_beat[1]) + FRAME_GAP);
+    endtask
+
+    // Hold rst_n, ring_rst_n or both low for the minimum length, then access the pair in the first cycle after
+    // After rst_n a frame's first beat comes on the third clk edge, which the stripes skip since they are not
+    // configured yet, and a read of the stripe's BIST_STATUS starts on the first ring_clk edge. After ring_rst_n
+    // the read starts on the third ring_clk edge, the first whose bytes count.
+    task automatic bist_reset_pulse(bit compute, bit ring, int stripe, output bit [31:0] first);
+      longint clk_base;
+      longint ring_base;
+      string name;
+      name = compute && ring ? "rst_n and ring_rst_n" : (compute ? "rst_n" : "ring_rst_n");
+      for (int s = 0; s < STRIPES; s++) begin
+        if (compute && (expected[s].size() > 0 || list_beats[s].size() > 0)) begin
+          fail($sformatf("bench: %s planned with stream beats of stripe %0d outstanding", name, s));
+        end
+      end
+      wait_reset_slot();
+      if (compute) begin
+        rst_n = 1'b0;
+        compute_counters_cleared();
+      end
+      if (ring) ring_rst_n = 1'b0;
+      $display("[%0t] %s low for %0.0f ns", $realtime, name, RESET_MIN_NS);
+      #(RESET_MIN_NS);
+      if (compute) rst_n = 1'b1;
+      if (ring) ring_rst_n = 1'b1;
+      clk_base = cycle;
+      ring_base = ring_cycle;
+      fork
+        if (compute) begin
+          while (handled_cycle < clk_base + 2) wait_cycles(1);
+          for (int s = 0; s < STRIPES; s++) begin
+            pix_tdata[s] = {4'd12, 12'd100, 4'd8, 12'd100};
+            pix_tvalid[s] = 1'b1;
+            pix_tuser[s] = 1'b1;
+            pix_tlast[s] = 1'b0;
+          end
+          wait_cycles(1);
+          idle_inputs();
+          for (int s = 0; s < STRIPES; s++) begin
+            extra_skipped[s] = 1;
+            last_beat[s] = cycle;
+          end
+        end
+        read_from_edge(stripe, BIST_STATUS_ADDRESS, ring_base + (ring ? 3 : 1), first,
+                       $sformatf("read of stripe %0d BIST_STATUS in the first cycle after %s", stripe, name));
+      join
+      $display("[%0t] %s released; stripe %0d BIST_STATUS %s in the first cycle after", $realtime, name, stripe,
+               bist_status_text(first));
+    endtask
+
+    // Forget the ring domain's state after ring_rst_n: programmed registers, BIST_CONTROL and the run count
+    function automatic void ring_state_cleared();
+      bit [31:0] defaults[REGISTER_COUNT];
+      base_registers(defaults);
+      for (int s = 0; s < STRIPES; s++) begin
+        for (int a = 0; a < REGISTER_COUNT; a++) programmed[s][a] = defaults[a];
+        bist_control[s] = 32'd0;
+        bist_number[s] = 1'b0;
+        bist_refused[s] = 1'b0;
+      end
+    endfunction
+
+    // Find frame with two clusters in each stripe, so that stripe 1 sends two records and a trailer
+    function automatic pair_frame sparse_frame(string name, int number, bit [31:0] registers[REGISTER_COUNT]);
+      pair_frame frame;
+      pair_scene scene;
+      frame = new_frame(name, number, config_from(registers, 3'b100), config_from(registers, 3'b010));
+      scene = new(frame.rows, 100, 12);
+      scene.add_blob(250.0, 2.0, 1500.0, 1.0);
+      scene.add_blob(700.0, 5.0, 1500.0, 1.0);
+      scene.add_blob(real'(STRIPE_COLUMNS) + 300.0, 2.0, 1500.0, 1.0);
+      scene.add_blob(real'(STRIPE_COLUMNS) + 650.0, 5.0, 1500.0, 1.0);
+      scene.render(frame.image, rng, 1'b0, 1'b0);
+      frame.predict();
+      return frame;
+    endfunction
+
+    // Run bist
+    // Both stripes test their memories by a broadcast start, then each alone and both with inverted compares in
+    // one stripe. Starts meet a frame, a held trailer, a spot list and a frame's first beat. Frames in find and
+    // extract mode come before and after the runs, with clusters on the columns that the stripes share.
+    task automatic test_bist();
+      bit [31:0] find_set[REGISTER_COUNT];
+      bit [31:0] extract_set[REGISTER_COUNT];
+      sfe_bist_request good;
+      sfe_bist_request request;
+      sfe_bist_request other;
+      sfe_bist_request west_cases[$];
+      sfe_bist_request east_cases[$];
+      pair_frame frame;
+      bit [31:0] value;
+      longint began;
+      int held[STRIPES];
+      $display("bist: memory self-test of both stripes and of each alone, inverted compares, starts that meet streams");
+      good = new();
+      base_registers(find_set);
+      find_set[ADDRESS_HEIGHT] = 32'd8;
+      find_set[ADDRESS_THRESHOLD] = 32'd300;
+      extract_set = find_set;
+      weight_registers(rng, extract_set);
+
+      // Self-test registers after power-up and their fields
+      for (int s = 0; s < STRIPES; s++) bist_expect(s, 32'd0, 32'd0, "after power-up");
+      bist_write(0, 32'hFFFF_FFFE, '1, "every bit but START");
+      bist_write(1, 32'h005A_0A16, '1, "fields of stripe 1 alone");
+      expect_value(0, BIST_CONTROL_ADDRESS, 32'h00FF_0F3E, "BIST_CONTROL with every field set");
+      expect_value(1, BIST_CONTROL_ADDRESS, 32'h005A_0A16, "BIST_CONTROL");
+      write_register(0, BIST_STATUS_ADDRESS, rng.word());
+      write_register(1, BIST_FAIL_ADDRESS, rng.word());
+      write_register(EVERY_STRIPE, BIST_STATUS_ADDRESS, rng.word());
+      bist_write(EVERY_STRIPE, 32'd0, '1, "clear both by broadcast");
+      for (int s = 0; s < STRIPES; s++) bist_expect(s, 32'd0, 32'd0, "after writes to the self-test registers");
+
+      // Find and extract frames before the runs
+      commit_set(find_set, 3'b110, 3'b110, 10, "find set, outer neighbours emulated", "first commit after reset");
+      frame = planned_frame("find before the runs", 10, find_set, 3'b110, 3'b110, 1'b1, 1'b1);
+      send(frame);
+      settle();
+      commit_set(extract_set, 3'b101, 3'b011, 12, "extract set", "extract from frame 12");
+      frame = planned_frame("extract before the runs", 12, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      send(frame);
+      settle();
+
+      // Good run in both stripes by broadcast
+      wait_frame_gap();
+      bist_begin(EVERY_STRIPE, good, "broadcast");
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run by broadcast");
+
+      // Inverted compares in each stripe alone, which must leave the neighbour's registers as they were
+      for (int s = STRIPES - 1; s >= 0; s--) begin
+        request = s == 1 ? bist_request(1, 2, 0, 4'h3, 8'h5A) : bist_request(1, 5, 0, 4'hD, 8'hF0);
+        bist_begin(s, request, $sformatf("stripe %0d alone", s));
+        bist_expect_kept(1 - s, $sformatf("stripe %0d while stripe %0d runs", 1 - s, s));
+        bist_finish(s, request, $sformatf("stripe %0d alone, %s", s, request.describe()));
+        bist_expect_kept(1 - s, $sformatf("stripe %0d after a run in stripe %0d", 1 - s, s));
+      end
+
+      // Inverted compare in stripe 0 while stripe 1 passes
+      // Stripe 0's compare is the integration guide's example, whose BIST_FAIL reads 0x1DC5A. Stripe 1 refuses a
+      // start in its run, and takes new fields without START, while the run keeps its own.
+      request = bist_request(1, 6, 1, 4'hC, 8'h5A);
+      if (request.done_fail() !== 32'h0001_DC5A) fail($sformatf("bench: guide's example gives BIST_FAIL %h", request.done_fail()));
+      bist_begin(0, request, "stripe 0, while stripe 1 passes");
+      bist_begin(1, good, "stripe 1, while stripe 0 fails");
+      other = bist_request(1, 1, 0, 4'h2, 8'h33);
+      wait_ring(rng.range(20, 200));
+      bist_write(1, other.control(1), '0, "START during a run");
+      read(1, BIST_STATUS_ADDRESS, value);
+      if (value[0] !== 1'b1 || value[12] !== 1'b1) begin
+        fail($sformatf("stripe 1: BIST_STATUS %s after a start refused in a run", bist_status_text(value)));
+      end
+      expect_value(1, BIST_CONTROL_ADDRESS, bist_control[1], "BIST_CONTROL after a start refused in a run");
+      bist_write(1, other.control(0), '1, "fields during a run");
+      expect_value(1, BIST_CONTROL_ADDRESS, other.control(0), "BIST_CONTROL written during a run");
+      bist_finish(0, request, $sformatf("stripe 0, %s", request.describe()));
+      bist_finish(1, good, "stripe 1, good run with a start refused in it");
+
+      // Inverted compares on further memories, ports and steps, in one stripe while the other passes
+      // A compare on port A of memory 6, on port B of memory 1 or on memory 7 meets no read and must pass.
+      west_cases.push_back(bist_request(1, 6, 0, 4'h5, 8'h42));
+      east_cases.push_back(bist_request(1, 6, 1, 4'hA, 8'h3C));
+      west_cases.push_back(bist_request(1, 0, 0, 4'h1, 8'h00));
+      east_cases.push_back(bist_request(1, 1, 1, 4'h2, 8'hFF));
+      west_cases.push_back(bist_request(1, 7, 0, 4'h1, 8'h00));
+      east_cases.push_back(bist_request(1, 3, 0, 4'h9, 8'hA5));
+      west_cases.push_back(bist_request(1, 4, 0, 4'h4, 8'hC3));
+      east_cases.push_back(bist_request(1, 0, 0, 4'h8, 8'h10));
+      foreach (west_cases[i]) begin
+        bist_begin(1, east_cases[i], "stripe 1");
+        bist_begin(0, west_cases[i], "stripe 0");
+        bist_finish(1, east_cases[i], $sformatf("stripe 1, %s", east_cases[i].describe()));
+        bist_finish(0, west_cases[i], $sformatf("stripe 0, %s", west_cases[i].describe()));
+      end
+
+      // A spot list that comes during a run of stripe 1 waits there, while stripe 0 takes its own
+      frame = planned_frame("extract, lists sent in a run of stripe 1", 14, extract_set, 3'b101, 3'b011, 1'b0, 1'b0, 1'b0);
+      began = cycle;
+      bist_begin(1, good, "stripe 1 alone, spot lists follow");
+      for (int s = 0; s < STRIPES; s++) begin
+        bit [31:0] spots[$];
+        frame.get_spots(s, spots);
+        queue_list(s, frame.number, spots);
+        held[s] = list_beats[s].size();
+      end
+      wait_until_cycle(began + BIST_RUN_CYCLES);
+      $display("[%0t] spot beats taken in stripe 1's run: %0d of %0d by stripe 0, %0d of %0d by stripe 1", $realtime,
+               spot_beats_taken(0, held[0]), held[0], spot_beats_taken(1, held[1]), held[1]);
+      if (spot_beats_taken(1, held[1]) > SLICE_BEATS) begin
+        fail($sformatf("stripe 1 took %0d spot beats in its run, more than the pair's slice holds", spot_beats_taken(1, held[1])));
+      end
+      if (spot_beats_taken(0, held[0]) <= SLICE_BEATS) begin
+        fail($sformatf("stripe 0 took %0d spot beats while stripe 1 ran, no more than the pair's slice holds",
+                       spot_beats_taken(0, held[0])));
+      end
+      bist_finish(1, good, "stripe 1, good run with spot lists waiting");
+      send(frame);
+      settle();
+
+      // A broadcast start while a frame streams is refused by both compute domains, and the frame is exact
+      frame = planned_frame("extract met by a broadcast start", 15, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      fork
+        send(frame);
+        begin
+          while (frame.first_cycle[0] < 0) wait_cycles(1);
+          wait_until_cycle(frame.first_cycle[0] + 2 * (ROW_BEATS + LINE_GAP));
+          bist_refused_run(EVERY_STRIPE, "broadcast start while frame 15 streams");
+          if (frame.last_cycle[1] >= 0) fail("bench: frame 15 ended before the start was refused");
+        end
+      join
+      settle();
+
+      // A frame whose first beat comes in a run is skipped whole in both stripes, with its outer halos ignored
+      // The commit names that frame, so its set applies at the next frame accepted after the run.
+      wait_frame_gap();
+      commit_set(find_set, 3'b100, 3'b010, 18, "find set from frame 18", "names the frame that comes in a run");
+      began = cycle;
+      bist_begin(EVERY_STRIPE, good, "broadcast, a frame follows");
+      frame = new_frame("first beat in a run", 18, config_from(find_set, 3'b100), config_from(find_set, 3'b010));
+      frame.skipped = 1;
+      frame.fixed_stagger = 1;
+      render(frame, boundary_scene(frame.rows, 10, 1'b1), 1'b1);
+
+      // send_frame places a skipped frame 30 cycles before the pair would take a frame after the last one; move the
+      // last beat so that this frame starts 20 cycles from now
+      last_beat[0] = next_fall_cycle() + HALO_LEAD_MAX + 20 - (3 * STRIPE_COLUMNS / 2 + 71 - 30);
+      send(frame);
+      if (frame.first_cycle[1] < 0 || frame.first_cycle[1] > began + BIST_RUN_CYCLES) begin
+        fail($sformatf("bench: stripe 1 started frame 18 at cycle %0d, after the run", frame.first_cycle[1]));
+      end
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run with a frame's first beat in it");
+      frame = planned_frame("find after the run, set of frame 18", 19, find_set, 3'b100, 3'b010, 1'b0, 1'b0);
+      send(frame);
+      settle();
+      for (int s = 0; s < STRIPES; s++) begin
+        expect_value(s, ADDRESS_COMMIT_STATUS, commit_status_word(COMMIT_APPLIED, 18, 1'b0), "COMMIT_STATUS");
+        expect_value(s, ADDRESS_ACTIVE_FRAME, 32'd18, "ACTIVE_FRAME");
+      end
+
+      // Stripe 1 refuses a start while its trailer waits behind res_tready, and idle stripe 0 takes its own
+      // Stripe 1 sends three beats, so with the pair's slice full its trailer is still in the stripe.
+      frame = sparse_frame("find, stripe 1's results held", 21, find_set);
+      if (frame.records[1] != 2) fail($sformatf("bench: frame 21 gives %0d records in stripe 1, 2 planned", frame.records[1]));
+      ready_held_until[1] = 64'h7FFF_FFFF_FFFF;
+      send(frame);
+      wait_frame_gap();
+      if (frame.beats_checked[0] != frame.expected0.size() || frame.beats_checked[1] != 0) begin
+        fail($sformatf("bench: frame 21 has sent %0d and %0d beats before the starts", frame.beats_checked[0],
+                       frame.beats_checked[1]));
+      end
+      bist_refused_run(1, "start in stripe 1 while its trailer waits");
+      bist_begin(0, good, "stripe 0 alone, while stripe 1 holds its trailer");
+      bist_finish(0, good, "stripe 0, good run beside held results");
+      ready_held_until[1] = 0;
+      settle();
+      wait_frame_gap();
+      bist_begin(1, good, "stripe 1 alone, once its trailer has gone");
+      bist_finish(1, good, "stripe 1, good run after its trailer");
+
+      // Extract frame after the runs
+      commit_set(extract_set, 3'b101, 3'b011, 24, "extract set from frame 24", "extract after the runs");
+      frame = planned_frame("extract after the runs", 24, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      send(frame);
+      settle();
+      check_registers("bist", 24);
+      for (int s = 0; s < STRIPES; s++) bist_expect_kept(s, "after the last frame");
+    endtask
+
+    // Run bist_resets
+    // Each reset is held for its minimum length in the middle of a run of both stripes, and the pair is accessed in
+    // the first cycle after it. Every cut is followed by a good run and by frames, exact against the model.
+    task automatic test_bist_resets();
+      bit [31:0] extract_set[REGISTER_COUNT];
+      bit [31:0] find_set[REGISTER_COUNT];
+      bit [31:0] cut[STRIPES];
+      bit [31:0] cut_fail[STRIPES];
+      sfe_bist_request good;
+      sfe_bist_request early;
+      sfe_bist_request late;
+      sfe_bist_request request;
+      pair_frame frame;
+      bit [31:0] first;
+      $display("bist_resets: runs cut by rst_n, by ring_rst_n and by both, each held low for %0.0f ns", RESET_MIN_NS);
+      good = new();
+      late = bist_late_request();
+      early = bist_request(1, 1, 0, 4'h1, 8'h2D);
+      base_registers(extract_set);
+      extract_set[ADDRESS_HEIGHT] = 32'd8;
+      weight_registers(rng, extract_set);
+      base_registers(find_set);
+      find_set[ADDRESS_HEIGHT] = 32'd8;
+      find_set[ADDRESS_THRESHOLD] = 32'd300;
+      commit_set(extract_set, 3'b101, 3'b011, 10, "extract set", "first commit after reset");
+      frame = planned_frame("extract before the cuts", 10, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      send(frame);
+      settle();
+
+      // The outcome of a finished run survives rst_n with no run in progress
+      request = bist_request(1, 4, 0, 4'h9, 8'h0F);
+      wait_frame_gap();
+      bist_begin(1, request, "stripe 1");
+      bist_begin(0, good, "stripe 0");
+      bist_finish(1, request, $sformatf("stripe 1, %s", request.describe()));
+      bist_finish(0, good, "stripe 0, good run");
+      bist_reset_pulse(1'b1, 1'b0, 1, first);
+      if (first !== bist_status_kept[1]) begin
+        fail($sformatf("stripe 1 BIST_STATUS %s in the first cycle after rst_n with no run, expected %s",
+                       bist_status_text(first), bist_status_text(bist_status_kept[1])));
+      end
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      for (int s = 0; s < STRIPES; s++) bist_expect_kept(s, "after rst_n with no run in progress");
+
+      // rst_n in mid-run stops both runs at once
+      bist_begin(EVERY_STRIPE, late, "broadcast, to be cut by rst_n");
+      wait_cycles(rng.range(1000, 4000));
+      bist_reset_pulse(1'b1, 1'b0, 1, first);
+      for (int s = 0; s < STRIPES; s++) cut[s] = bist_status(0, 0, 0, 7'd0, 0, 1, 0, bist_number[s]);
+      if (first !== cut[1]) begin
+        fail($sformatf("stripe 1 BIST_STATUS %s in the first cycle after rst_n cut its run, expected %s",
+                       bist_status_text(first), bist_status_text(cut[1])));
+      end
+      for (int s = 0; s < STRIPES; s++) bist_expect(s, cut[s], 32'd0, "run cut by rst_n");
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      for (int s = 0; s < STRIPES; s++) bist_expect_kept(s, "run cut by rst_n, once the snapshots have settled");
+      bist_begin(EVERY_STRIPE, good, "broadcast after a cut by rst_n");
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run after a cut by rst_n");
+      frame = planned_frame("extract after a cut by rst_n", 20, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      send(frame);
+      settle();
+
+      // ring_rst_n in mid-run: stripe 0 has found its inverted compare before the cut, stripe 1 never reaches its own
+      wait_frame_gap();
+      bist_begin(0, early, "stripe 0, to be cut by ring_rst_n");
+      bist_begin(1, late, "stripe 1, to be cut by ring_rst_n");
+      wait_cycles(rng.range(1500, 4000));
+      cut[0] = bist_status(0, 0, 0, 7'b000_0010, 0, 0, 1, bist_number[0]);
+      cut_fail[0] = early.done_fail();
+      cut[1] = bist_status(0, 0, 0, 7'd0, 0, 0, 1, bist_number[1]);
+      cut_fail[1] = 32'd0;
+      bist_reset_pulse(1'b0, 1'b1, 1, first);
+      ring_state_cleared();
+      if (first !== 32'd0 && first !== cut[1]) begin
+        fail($sformatf("stripe 1 BIST_STATUS %s in the first cycle after ring_rst_n cut its run, expected 0 or %s",
+                       bist_status_text(first), bist_status_text(cut[1])));
+      end
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      for (int s = 0; s < STRIPES; s++) bist_expect(s, cut[s], cut_fail[s], "run cut by ring_rst_n");
+
+      // The compute domain keeps its extract set across the ring reset
+      frame = planned_frame("extract after a cut by ring_rst_n", 21, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      frame.minimum_gaps = 1;
+      send(frame);
+      settle();
+      wait_frame_gap();
+      bist_begin(EVERY_STRIPE, good, "first start after ring_rst_n, run 1");
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run after a cut by ring_rst_n");
+      check_registers("after ring_rst_n", 0);
+
+      // Both resets in mid-run stop everything, and the status reads 0 after the releases
+      bist_begin(EVERY_STRIPE, late, "broadcast, to be cut by both resets");
+      wait_cycles(rng.range(1000, 4000));
+      bist_reset_pulse(1'b1, 1'b1, 0, first);
+      ring_state_cleared();
+      if (first !== 32'd0) begin
+        fail($sformatf("stripe 0 BIST_STATUS %s in the first cycle after both resets, expected 0", bist_status_text(first)));
+      end
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      for (int s = 0; s < STRIPES; s++) bist_expect(s, 32'd0, 32'd0, "run cut by both resets");
+
+      // The compute domain runs on the defaults now, so commit a find set
+      commit_set(find_set, 3'b100, 3'b010, 30, "find set after both resets", "first commit after both resets");
+      frame = planned_frame("find after both resets", 30, find_set, 3'b100, 3'b010, 1'b0, 1'b0);
+      send(frame);
+      settle();
+      wait_frame_gap();
+      bist_begin(EVERY_STRIPE, good, "broadcast after both resets");
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run after both resets");
+      frame = planned_frame("find after the last run", 31, find_set, 3'b100, 3'b010, 1'b0, 1'b0);
+      send(frame);
+      settle();
+      check_registers("bist_resets", 30);
+    endtask
+
+  endclass
+
+  pair_bist self_test = new();
+
   // Run
   initial begin
     test_name = "find";
@@ -1988,6 +2620,8 @@ module sfe_pair_tb;
       "backpressure": test_backpressure();
       "list_faults": test_list_faults();
       "resets": test_resets();
+      "bist": self_test.test_bist();
+      "bist_resets": self_test.test_bist_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ring(8);

@@ -61,6 +61,9 @@ package sfe_pair_tb_pkg;
   localparam int COUNT_SPOTS_DROPPED = 7;
   localparam int COUNT_LISTS_DISCARDED = 8;
 
+  // self-test run in clk cycles, from the edge that accepts the start to the edge that sets DONE
+  localparam int BIST_RUN_CYCLES = 5127;
+
   // commit states in COMMIT_STATUS
   localparam int COMMIT_NONE = 0;
   localparam int COMMIT_WAITING = 1;
@@ -486,6 +489,17 @@ package sfe_pair_tb_pkg;
 
   function automatic bit [31:0] status_word(int last_frame, bit accepted, bit configured);
     return {22'd0, configured, accepted, 8'(last_frame)};
+  endfunction
+
+  // Self-test registers by field
+  function automatic string bist_status_text(bit [31:0] word);
+    return $sformatf("%h (running %b done %b failed %b memories %b refused %b cut by rst_n %b cut by ring_rst_n %b run %b)",
+                     word, word[0], word[1], word[2], word[10:4], word[12], word[13], word[14], word[15]);
+  endfunction
+
+  function automatic string bist_fail_text(bit [31:0] word);
+    return $sformatf("%h (valid %b memory %0d port %s step %h address %h)", word, word[16], word[15:13],
+                     string'(word[12] ? "B" : "A"), word[11:8], word[7:0]);
   endfunction
 
 endpackage
