@@ -1983,16 +1983,15 @@ module sfe_pair_tb;
       if (flags !== flags_expected) fail($sformatf("ring %s: flags %b, expected %b: %s", what, flags, flags_expected, why));
       if (data_out !== value) fail($sformatf("ring %s: data came back as %h", what, data_out));
       for (int s = 0; s < STRIPES; s++) begin
-        if (!addressed(stripe, s)) continue;
-        if (value[0] && !taken[s]) begin
+        if (addressed(stripe, s) && value[0] && !taken[s]) begin
           bist_refused[s] = 1'b1;
-          continue;
-        end
-        bist_control[s] = value & BIST_CONTROL_BITS;
-        if (value[0]) begin
-          bist_number[s] = !bist_number[s];
-          bist_refused[s] = 1'b0;
-          bist_started_at[s] = sent;
+        end else if (addressed(stripe, s)) begin
+          bist_control[s] = value & BIST_CONTROL_BITS;
+          if (value[0]) begin
+            bist_number[s] = !bist_number[s];
+            bist_refused[s] = 1'b0;
+            bist_started_at[s] = sent;
+          end
         end
       end
     endtask
@@ -2025,9 +2024,10 @@ module sfe_pair_tb;
       bit [31:0] value;
       bist_write(stripe, request.control(1), '1, $sformatf("%s, %s", request.describe(), why));
       for (int s = 0; s < STRIPES; s++) begin
-        if (!addressed(stripe, s)) continue;
-        read(s, BIST_STATUS_ADDRESS, value);
-        if (value[0] !== 1'b1) fail($sformatf("stripe %0d: BIST_STATUS %s right after a taken start", s, bist_status_text(value)));
+        if (addressed(stripe, s)) begin
+          read(s, BIST_STATUS_ADDRESS, value);
+          if (value[0] !== 1'b1) fail($sformatf("stripe %0d: BIST_STATUS %s right after a taken start", s, bist_status_text(value)));
+        end
       end
     endtask
 
@@ -2037,12 +2037,11 @@ module sfe_pair_tb;
       int reads;
       deadline = bist_started_at[stripe] + limit_ns;
       reads = 0;
-      forever begin
+      do begin
         read(stripe, BIST_STATUS_ADDRESS, status);
         reads++;
-        if (status[0] !== 1'b1 || $realtime > deadline) break;
-        wait_ring(BIST_POLL_GAP);
-      end
+        if (status[0] === 1'b1 && $realtime <= deadline) wait_ring(BIST_POLL_GAP);
+      end while (status[0] === 1'b1 && $realtime <= deadline);
       if (status[0] !== 1'b0) begin
         fail($sformatf("%s: stripe %0d BIST_STATUS %s %0.0f ns after the start", where, stripe, bist_status_text(status),
                        $realtime - bist_started_at[stripe]));
@@ -2075,10 +2074,11 @@ module sfe_pair_tb;
       request = bist_request(1, 3, 0, 4'h2, 8'h5A);
       bist_write(stripe, request.control(1), '1, where);
       for (int s = 0; s < STRIPES; s++) begin
-        if (!addressed(stripe, s)) continue;
-        bist_wait(s, where, status, 120.0 * 2.0 * RING_HALF_NS);
-        bist_expect(s, bist_status(0, 0, 0, 7'd0, 1, 0, 0, bist_number[s]), 32'd0, where);
-        $display("[%0t] %s: stripe %0d refused the start in its compute domain", $realtime, where, s);
+        if (addressed(stripe, s)) begin
+          bist_wait(s, where, status, 120.0 * 2.0 * RING_HALF_NS);
+          bist_expect(s, bist_status(0, 0, 0, 7'd0, 1, 0, 0, bist_number[s]), 32'd0, where);
+          $display("[%0t] %s: stripe %0d refused the start in its compute domain", $realtime, where, s);
+        end
       end
     endtask
 
@@ -2525,6 +2525,53 @@ module sfe_pair_tb;
       send(frame);
       settle();
       check_registers("bist_resets", 30);
+      ring_release_in_compute_reset(find_set);
+    endtask
+
+    // Release ring_rst_n while rst_n stays low
+    // No snapshot can be taken, so STATUS and BIST_STATUS read 0 from the third ring edge on, although the compute
+    // domain still holds the snapshot of frame 31, and a start is refused by the ring domain.
+    task automatic ring_release_in_compute_reset(bit [31:0] find_set[REGISTER_COUNT]);
+      sfe_bist_request good;
+      pair_frame frame;
+      bit [31:0] value;
+      longint ring_base;
+      good = new();
+      $display("bist_resets: ring_rst_n released while rst_n stays low");
+      wait_frame_gap();
+      wait_reset_slot();
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      compute_counters_cleared();
+      #(RESET_MIN_NS);
+      ring_rst_n = 1'b1;
+      ring_base = ring_cycle;
+      ring_state_cleared();
+      read_from_edge(1, ADDRESS_STATUS, ring_base + 3, value, "read of stripe 1 STATUS from the third ring edge");
+      if (value !== 32'd0) fail($sformatf("stripe 1 STATUS %h from the third ring edge after ring_rst_n, rst_n low", value));
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      for (int s = 0; s < STRIPES; s++) begin
+        expect_value(s, ADDRESS_STATUS, 32'd0, "STATUS after ring_rst_n, rst_n low");
+        bist_expect(s, 32'd0, 32'd0, "after ring_rst_n, rst_n low");
+      end
+      bist_write(EVERY_STRIPE, good.control(1), '0, "start while rst_n is low");
+      for (int s = 0; s < STRIPES; s++) begin
+        bist_expect(s, bist_status(0, 0, 0, 7'd0, 1, 0, 0, 1'b0), 32'd0, "start refused while rst_n is low");
+      end
+      rst_n = 1'b1;
+      $display("[%0t] rst_n released", $realtime);
+      for (int s = 0; s < STRIPES; s++) last_beat[s] = cycle;
+
+      // The compute domain loads the defaults, so commit the find set again
+      wait_ring(BIST_SNAPSHOT_WAIT);
+      commit_set(find_set, 3'b100, 3'b010, 40, "find set after the resets", "first commit after the resets");
+      frame = planned_frame("find after ring_rst_n in a compute reset", 40, find_set, 3'b100, 3'b010, 1'b0, 1'b0);
+      send(frame);
+      settle();
+      wait_frame_gap();
+      bist_begin(EVERY_STRIPE, good, "broadcast after the resets");
+      for (int s = 0; s < STRIPES; s++) bist_finish(s, good, "good run after the resets");
+      check_registers("bist_resets", 40);
     endtask
 
   endclass
