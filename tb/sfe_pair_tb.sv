@@ -2222,6 +2222,26 @@ module sfe_pair_tb;
       return frame;
     endfunction
 
+    // Extract frame whose list in stripe 1 holds two spots, so that stripe 1 sends two results and a trailer
+    function automatic pair_frame held_extract_frame(string name, int number, bit [31:0] registers[REGISTER_COUNT]);
+      pair_frame frame;
+      bit [31:0] spots[$];
+      frame = planned_frame(name, number, registers, 3'b101, 3'b011, 1'b0, 1'b0, 1'b0);
+      frame.get_spots(0, spots);
+      queue_list(0, number, spots);
+      spots.delete();
+      spots.push_back(random_spot(rng, 300, 2));
+      spots.push_back(random_spot(rng, 650, 5));
+      frame.set_spots(1, spots);
+      queue_list(1, number, spots);
+      frame.expected0.delete();
+      frame.expected1.delete();
+      frame.measured = '{0, 0};
+      frame.dropped = '{0, 0};
+      frame.predict();
+      return frame;
+    endfunction
+
     // Run bist
     // Both stripes test their memories by a broadcast start, then each alone and both with inverted compares in
     // one stripe. Starts meet a frame, a held trailer, a spot list and a frame's first beat. Frames in find and
@@ -2383,7 +2403,7 @@ module sfe_pair_tb;
         expect_value(s, ADDRESS_ACTIVE_FRAME, 32'd18, "ACTIVE_FRAME");
       end
 
-      // Stripe 1 refuses a start while its trailer waits behind res_tready, and idle stripe 0 takes its own
+      // Stripe 1 refuses a start while its records wait behind res_tready in find mode
       // Stripe 1 sends three beats, so with the pair's slice full its trailer is still in the stripe.
       frame = sparse_frame("find, stripe 1's results held", 21, find_set);
       if (frame.records[1] != 2) fail($sformatf("bench: frame 21 gives %0d records in stripe 1, 2 planned", frame.records[1]));
@@ -2391,10 +2411,26 @@ module sfe_pair_tb;
       send(frame);
       wait_frame_gap();
       if (frame.beats_checked[0] != frame.expected0.size() || frame.beats_checked[1] != 0) begin
-        fail($sformatf("bench: frame 21 has sent %0d and %0d beats before the starts", frame.beats_checked[0],
+        fail($sformatf("bench: frame 21 has sent %0d and %0d beats before the start", frame.beats_checked[0],
                        frame.beats_checked[1]));
       end
-      bist_refused_run(1, "start in stripe 1 while its trailer waits");
+      bist_refused_run(1, "start in stripe 1 while its records wait in find mode");
+      ready_held_until[1] = 0;
+      settle();
+
+      // The same in extract mode, where the trailer waits in the stripe's result output alone
+      // Idle stripe 0 takes a start beside it, and stripe 1 takes one once its trailer has gone.
+      commit_set(extract_set, 3'b101, 3'b011, 23, "extract set from frame 23", "extract for a held trailer");
+      frame = held_extract_frame("extract, stripe 1's results held", 23, extract_set);
+      if (frame.expected1.size() != 3) fail($sformatf("bench: frame 23 gives %0d beats in stripe 1, 3 planned", frame.expected1.size()));
+      ready_held_until[1] = 64'h7FFF_FFFF_FFFF;
+      send(frame);
+      wait_frame_gap();
+      if (frame.beats_checked[0] != frame.expected0.size() || frame.beats_checked[1] != 0) begin
+        fail($sformatf("bench: frame 23 has sent %0d and %0d beats before the starts", frame.beats_checked[0],
+                       frame.beats_checked[1]));
+      end
+      bist_refused_run(1, "start in stripe 1 while its trailer waits in extract mode");
       bist_begin(0, good, "stripe 0 alone, while stripe 1 holds its trailer");
       bist_finish(0, good, "stripe 0, good run beside held results");
       ready_held_until[1] = 0;
@@ -2404,11 +2440,10 @@ module sfe_pair_tb;
       bist_finish(1, good, "stripe 1, good run after its trailer");
 
       // Extract frame after the runs
-      commit_set(extract_set, 3'b101, 3'b011, 24, "extract set from frame 24", "extract after the runs");
-      frame = planned_frame("extract after the runs", 24, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
+      frame = planned_frame("extract after the runs", 25, extract_set, 3'b101, 3'b011, 1'b0, 1'b0);
       send(frame);
       settle();
-      check_registers("bist", 24);
+      check_registers("bist", 23);
       for (int s = 0; s < STRIPES; s++) bist_expect_kept(s, "after the last frame");
     endtask
 
