@@ -15,7 +15,7 @@ G-1 to G-5. The reading of release 1.3 added H-1 to H-8, and the review of the p
 testbench's new frame planning added T-1 to T-4. The reading of the plan for spare cells
 and a metal-only ECO (releases 1.4 and 1.4.1) added E-1 to E-5, and the reasons for
 that work are E-6 to E-8. The review of the memory self-test plan (release 1.5) added
-M-1 to M-5. Each row gives the
+M-1 to M-5. The reading of release 1.5 added M-6 and M-7. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -596,6 +596,30 @@ testbench's runs (``test=...``) and of the flow.
        (tag ``release-1.4.1``).
      - CI on a clean clone of that change (``ci: 10 passed, 0 failed``); run record
        "Release 1.5"
+   * - M-6
+     - The pair testbench never starts the memory self-test, so mutants of the
+       self-test's logic inside the stripes survive it. By the pair testbench alone the
+       pair's mutants stay under the release bars (83.3% of all and 65% of control in
+       release 1.5).
+     - medium
+     - Two pair runs start the self-test through the ring of both stripes: by broadcast
+       and in one stripe alone, with the inverted compare in one stripe while the other
+       passes, starts refused while a frame streams or results are held, a frame and a
+       spot list during a run, both resets in mid-run at their minimum length with an
+       access in the first cycle after each, and frames before and after every run,
+       checked against the model.
+     - ``test=bist``, ``test=bist_resets``; the pair's sign-off with the release bars in
+       run record "Release 1.5.1"
+   * - M-7
+     - The pair's layout times the stripes on their functional views, which have no arc
+       to ``scan_out``, so its hold repair never sees the 16 paths from the stripes'
+       scan outputs into its scan output registers. Their hold in shift mode fell from
+       +0.151 to +0.018 ns at sign-off in release 1.5 with no stage seeing it.
+     - medium
+     - The pair's clock tree stage and change stage end with a session on the stripe's
+       shift views that repairs hold at these 16 registers alone (design plan, Repairs).
+     - Run record "Hold margins traced"; the pair's shift mode at sign-off in run record
+       "Release 1.5.1"
 
 Resolution of R3-1 to R3-6:
 
