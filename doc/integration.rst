@@ -285,16 +285,24 @@ The block has full scan with eight chains. Chains never mix the two clocks.
 =========  ===================================  ==========  ===============================
 Chain      Scan in, scan out                    Clock pin   Length (flops)
 =========  ===================================  ==========  ===============================
-0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,040 (0, 3, 4), 1,041 (1, 5),
-                                                            1,043 (2), 1,036 (6)
-7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    1,179
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``  clk         1,165 (0 to 4), 1,170 (5),
+                                                            1,166 (6)
+7          ``scan_in[7]``, ``scan_out[7]``      ring_clk    1,280
 =========  ===================================  ==========  ===============================
 
 To shift, drive ``scan_en`` and ``test_mode`` to 1, hold both resets high and give
 both clock pins the tester's 25 MHz (40 ns) clock. ``test_mode`` bypasses the reset
 synchronizers and holds the SRAMs' memory enables low. The shift mode is signed off at
-the slow corner with +4.406 ns of setup slack (r25). In functional use
+the slow corner with +4.260 ns of setup slack (r30). In functional use
 tie or drive ``scan_en`` and ``test_mode`` to 0, and ``scan_out`` is then 0.
+
+Clock the chip's registers that take ``scan_out`` at about the instance's mean register
+arrival, which the port budgets count from. The block's shift-mode sign-off gives
+``scan_out[6]`` +0.261 ns of hold against such a register at the fast corner (r30), so a
+capture register whose clock arrives more than about 0.2 ns after that mean fails hold
+unless its path is padded. The pair's layout repairs hold into its own scan output
+registers on the block's shift views for this reason (run record "Hold margins
+traced").
 
 Memory self-test
 ----------------
