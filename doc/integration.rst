@@ -529,12 +529,12 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r25
+Figure                            Limit             Measured, r32
 ================================  ================  ===========================
-Setup slack, func, slow, 6.4 ns   at least +0.20    +0.353 ns
-Setup slack, func, slow, 7.27 ns  at least +0.50    +1.223 ns
-Hold slack, func, fast            at least +0.05    +0.094 ns
-Setup slack, shift, slow          at least 0        +4.406 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.325 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.195 ns
+Hold slack, func, fast            at least +0.05    +0.064 ns
+Setup slack, shift, slow          at least 0        +4.260 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
 Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
@@ -544,10 +544,15 @@ What is not signed off
 ----------------------
 
 Both sign-off runs pass, also with the release bars, and every own check passes (run
-record "Release 1.3.1", r25).
+record "Release 1.5.1", r32).
 
 These are not covered:
 
 * Only the functional and shift modes are timed. Scan capture is not constrained.
 * There is no shift view at the typical corner.
-* The SRAMs have no test access from the chip (see SRAM test pins).
+* The SRAMs are tested from the chip only through the memory self-test, which does not
+  test masked writes or the record FIFO's unused port directions.
+* The views are written from the router's extraction. On them the pair's sign-off reads
+  hold into the stripes about 40 ps better, and the halo hop's setup at slow about
+  57 ps better, than flat timing of both levels with sign-off's extraction (run record
+  "Hold margins traced").

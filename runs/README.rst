@@ -385,3 +385,21 @@ of each run is in the file named in the first column.
      -
      -
      -
+   * - `Release 1.5.1 <r32_release_1_5_1.rst>`_, whole run before this release's changes
+     - b7be0e2
+     - every step of ``make signoff`` passed (20 of 20), figures equal to r30's at both levels
+     - +0.325
+     - 0
+     - +0.064
+     - 961 to 1,099 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,029,703
+   * - `Release 1.5.1 <r32_release_1_5_1.rst>`_, the pair bench's self-test runs and the pair's shift hold repair
+     - ccf6a0a
+     - every step of ``make signoff`` passed (20 of 20); both levels SIGNOFF PASS, also with the release bars
+     - +0.325
+     - 0
+     - +0.064
+     - 961 to 1,099 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,029,703

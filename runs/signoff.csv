@@ -18,15 +18,15 @@ sfe,wire_length_um,4.21605e+06
 sfe_pair,bench_cycles,110758
 sfe_pair,bench_cycles_per_spot,4.9996
 sfe_pair,bench_pixels_per_cycle,3.8417
-sfe_pair,cell_area_um2,59927.8
+sfe_pair,cell_area_um2,59543.2
 sfe_pair,core_area_um2,5.09549e+06
 sfe_pair,die_area_um2,5.20903e+06
 sfe_pair,excepted_endpoints,0
 sfe_pair,exceptions,4
-sfe_pair,hold_slack_ns,0.017652
+sfe_pair,hold_slack_ns,0.10838
 sfe_pair,period_ns,6.4
 sfe_pair,power_mw,157.094
-sfe_pair,setup_slack_ns,0.792989
+sfe_pair,setup_slack_ns,0.812011
 sfe_pair,synth_cells,1390
 sfe_pair,timed_endpoints,2272
-sfe_pair,wire_length_um,124783
+sfe_pair,wire_length_um,123895

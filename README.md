@@ -12,69 +12,104 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.5 is a new base layout. It carries release 1.4.1's change in the RTL (extract
-trailer bit 29, ID now 0x5FE00003) and adds a memory built-in self-test of all seven
-SRAMs through the macros' BIST ports, started and read over the register ring (interface,
-Memory self-test), on the same outline, pins, modes, clocks and 6.4 ns grade. One `make
-signoff` on a clean checkout of commit 7a26227 built and signed off both levels: the block
-(`sfe`) and the pair (`sfe_pair`) are SIGNOFF PASS, and the block is SIGNOFF PASS again with
-the release bars (`--release`). With the release bars the pair fails its mutant check:
-the locked pair testbench never starts the self-test, so mutants of the self-test's
-logic inside the stripes survive (83.3% of all and 65% of control against 85% and 70%).
-A pending row cannot hold the item, since the runs without the release bars pass it and
-fail on a row with nothing under it, so it stands open in run record "Release 1.5" and
-here, and the pair is not signed off with the release bars. Of the run's 20 steps, `make bench-7p27` failed on its
-runs list, which refused the block bench named twice since the compute reset cut joined
-it as an extra bench. Commit 168e94d fixes the list, and the step passed on the same build
-(99 of 99 runs); a whole `make signoff` of 168e94d was not run. Run record "Release 1.5"
-(r30) lists these and the other open items.
+Release 1.5.1 signs off both levels with the release bars. It adds no function, and
+the block's RTL, layout and figures are release 1.5's. The pair testbench now starts the
+memory self-test through the ring of both stripes (runs `bist` and `bist_resets`), the
+pair's layout repairs hold into its scan output registers on the stripe's shift views,
+and the table under Releases names every release by its commit. One `make signoff` on a
+clean checkout of commit ccf6a0a passed every step, and on that build the block (`sfe`)
+and the pair (`sfe_pair`) are SIGNOFF PASS, also with the release bars (`--release`).
+Run record "Release 1.5.1" (r32) gives the figures against release 1.5 and the open
+items, and run record "Hold margins traced" (r31) the traces of the two thinnest hold
+margins.
 
 ## Targets and results
 
 The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
-checkout of commit 7a26227 with an empty build folder (runs/r30_release_1_5.rst), unless
+checkout of commit ccf6a0a with an empty build folder (runs/r32_release_1_5_1.rst), unless
 another run is named. The 7.27 ns figures time the same final layout with the compute
 period at 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r30, 7a26227 |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.064 ns | +0.064 ns | r30, 7a26227 |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r30, 7a26227 |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.260 ns | | r30, 7a26227 |
-| Power on the workload, typical corner | <= 76.5 mW | 75.1 mW | | r30, 7a26227 |
-| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 81.9 mW at typical, 66.8 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r30, 7a26227 |
-| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,693 (984 hold, 1,459 fanout, 3,279 slew and load, 44 BIST pattern buffers, 1,825 ties, 1,795 clock trees, 296 port buffers, 11 other) | | `make count-inserted` in r30, 7a26227 |
-| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 141.7 um from a spare buffer, 261.1 um from a spare flop; 1,002 of 53,803 cells, 1.86%; revision ties read 0x03 | | `make check-spares` in r30, 7a26227 |
-| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r30, 7a26227 |
-| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 99 of 99 | | `make bench-7p27` on the r30 build, 168e94d |
-| Clock insertion delay | <= 2.7 ns | 1.557 to 2.070 ns at slow, maximum RC | | r30, 7a26227 |
-| Clock skew | <= 0.6 ns | 0.513 ns with the SRAM pins (own check) | | r30, 7a26227 |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.236 ns | | r30, 7a26227 |
-| Register clock pin slew, typical | <= 150 ps | 62.2 ps | | r30, 7a26227 |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1146 ns at slow, 0.0730 ns at typical, 0.0492 ns at fast | | r30, 7a26227 |
-| Static IR drop, block share | <= 2.0% | 0.054% | | r30, 7a26227 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r30, 7a26227 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r30, 7a26227 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r30, 7a26227 |
-| Size | about 32,000 logic cells, ceiling 64,000 | 41,280 | | r30, 7a26227 |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r30, 7a26227 |
-| Coverage | 90% lines and branches | 99.5%, 99.3% | | r30, 7a26227 |
-| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 75% | | r30, 7a26227 |
-| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.2% against 68.7% | | `make check-floorplan-final` in r30, 7a26227 |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2.6 ps worst functional, -11.1 ps shift, all arcs pass | | r30, 7a26227 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r30, 7a26227 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 9,441 flops (66 of them spare), longest 1,280 | | r30, 7a26227 |
-| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r30, 7a26227 |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r30, 7a26227 |
-| Pair timing on the block views | slack >= 0 | +0.793 ns setup, +0.018 ns hold (shift mode) | | r30, 7a26227 |
-| Halo hop, flat | slack >= 0 | +3.997 ns setup at slow | | r30, 7a26227 |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.304% | | r30, 7a26227 |
-| Pair size | ceiling 2,800 cells | 1,390 | | r30, 7a26227 |
-| Pair testbench, coverage and mutants | every locked run passes; 90%, 85% and 70% | every run passes on RTL and both netlists; 92.2% lines, 91.3% branches; mutants 83.3% of all and 65% of control by the pair testbench alone (open) | | r30, 7a26227 |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r30, 7a26227 |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r30, 7a26227 |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF FAIL on mutants alone (30 passed) | | r30, 7a26227 |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r32, ccf6a0a |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.064 ns | +0.064 ns | r32, ccf6a0a |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r32, ccf6a0a |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.260 ns | | r32, ccf6a0a |
+| Power on the workload, typical corner | <= 76.5 mW | 75.1 mW | | r32, ccf6a0a |
+| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 81.9 mW at typical, 66.8 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r32, ccf6a0a |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,693 (984 hold, 1,459 fanout, 3,279 slew and load, 44 BIST pattern buffers, 1,825 ties, 1,795 clock trees, 296 port buffers, 11 other) | | `make count-inserted` in r32, ccf6a0a |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 141.7 um from a spare buffer, 261.1 um from a spare flop; 1,002 of 53,803 cells, 1.86%; revision ties read 0x03 | | `make check-spares` in r32, ccf6a0a |
+| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r32, ccf6a0a |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r32, ccf6a0a |
+| Clock insertion delay | <= 2.7 ns | 1.557 to 2.070 ns at slow, maximum RC | | r32, ccf6a0a |
+| Clock skew | <= 0.6 ns | 0.513 ns with the SRAM pins (own check) | | r32, ccf6a0a |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.236 ns | | r32, ccf6a0a |
+| Register clock pin slew, typical | <= 150 ps | 62.2 ps | | r32, ccf6a0a |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1146 ns at slow, 0.0730 ns at typical, 0.0492 ns at fast | | r32, ccf6a0a |
+| Static IR drop, block share | <= 2.0% | 0.054% | | r32, ccf6a0a |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r32, ccf6a0a |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r32, ccf6a0a |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r32, ccf6a0a |
+| Size | about 32,000 logic cells, ceiling 64,000 | 41,280 | | r32, ccf6a0a |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r32, ccf6a0a |
+| Coverage | 90% lines and branches | 99.5%, 99.3% | | r32, ccf6a0a |
+| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 75% | | r32, ccf6a0a |
+| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.2% against 68.7% | | `make check-floorplan-final` in r32, ccf6a0a |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2.6 ps worst functional, -11.1 ps shift, all arcs pass | | r32, ccf6a0a |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r32, ccf6a0a |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,441 flops (66 of them spare), longest 1,280 | | r32, ccf6a0a |
+| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r32, ccf6a0a |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r32, ccf6a0a |
+| Pair timing on the block views | slack >= 0 | +0.812 ns setup, +0.108 ns hold (shift mode, at a scan output register) | | r32, ccf6a0a |
+| Halo hop, flat | slack >= 0 | +3.993 ns setup at slow | | r32, ccf6a0a |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.304% | | r32, ccf6a0a |
+| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r32, ccf6a0a |
+| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.9% lines, 98.0% branches, mutants 96.7% of all and 90% of control | | r32, ccf6a0a |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r32, ccf6a0a |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r32, ccf6a0a |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r32, ccf6a0a |
+
+## Releases
+
+A release is one commit on main. Its figures come from one `make signoff` on a clean
+checkout of an earlier commit with an empty build folder, and the commits between the
+two change documents and run records, or checks that the layout does not read, as each
+release's section says. Tags of the same names mark these commits in the repository
+where they were made, but a fresh clone holds no tags, so use the commits below.
+
+| Release | Commit | Figures from the clean run of | Run record |
+|---|---|---|---|
+| 1.0 | 0712838 | 707eeff | "Sign-off from a clean checkout" (r10) |
+| 1.1 | e334f20 | e05c851 | "Release 1.1" (r15) |
+| 1.2 | 6ea87c4 | 710f0a3 | "Release 1.2" (r22) |
+| 1.3 | 30fd901 | 57f81b6 | "Release 1.3" (r24) |
+| 1.3.1 | 46f96f8 | 8955458 | "Release 1.3.1" (r25) |
+| 1.4 | 18c06fc | a8a48ba | "Release 1.4" (r26) |
+| 1.4.1 | 59f3e62 | dd92a52 | "Release 1.4.1" (r27); the whole run of 59f3e62 in "Release 1.4.1, whole run of the tag" (r28) |
+| 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
+| 1.5.1 | the commit that carries this README (tag `release-1.5.1`) | ccf6a0a | "Release 1.5.1" (r32) |
+
+## Release 1.5.1
+
+Release 1.5.1 is the commit that carries this README, tagged `release-1.5.1`. Its
+figures come from the clean `make signoff` of commit ccf6a0a and are recorded in
+`runs/signoff.csv` and run record "Release 1.5.1" (r32). The commits after ccf6a0a change
+documents and run records. Changes since release 1.5, each with its record:
+
+- Pair testbench: runs `bist` and `bist_resets` start the memory self-test by broadcast
+  and in one stripe alone, run the inverted compare in one stripe while the other
+  passes, cut runs by both resets at their minimum length, and check frames and spot
+  lists before, during and after each run against the model (testbench guide; review
+  row M-6; r32).
+- Pair layout: its clock tree and change stages end with a session on the stripe's shift
+  views that repairs hold into the 16 scan output registers, which the functional views
+  never time (design plan, Repairs; review row M-7; r31). The pair's shift hold rose from
+  +0.018 to +0.108 ns.
+- `make hold-cells` sorts a layout's hold cells by the class of path that they pad, and
+  the integration guide bounds how late the chip may clock its scan capture registers
+  (Scan; r31).
+- Every release is named by its commit in this README, the guides and the run records.
 
 ## Release 1.5
 
@@ -307,6 +342,7 @@ versions and which step each runs.
 | `make count-inserted` | the cells that the layout inserted, by the repair that made them, and the synthesized cells that it removed, into `build/sfe/reports/inserted.txt`; fails above `INSERTED_MAX` (10,000). The spare set is counted on a line of its own, outside that bar |
 | `make power-breakdown` | power of the last block sign-off run by class and by unit |
 | `make stage-slack` | each stage's estimate of the final layout against a sign-off run's slacks (`SIGNOFF_TIMING`), endpoint by endpoint, the measurement behind the repair margins; `STAGE_ENDPOINTS` and `STAGE_PATHS` write the listed endpoints' paths pin by pin |
+| `make hold-cells` | the final layout's hold cells (`HOLD_DATABASE`) sorted by the class of path that each pads: scan into the self-test's registers, other scan, the SRAMs' BIST and functional pins, output ports and other functional paths, into `build/sfe/reports/hold_cells.tsv` |
 | `make formal`, `make formal-control` | the record FIFO's count proof and a write reached at a count of 16, and the control run that must fail without the output's accounting (`formal/README.rst`) |
 | `make frame-power` | the block's power on the final netlist in a find frame, an extract frame and over the whole workload run, into `build/power/` |
 | `make bist-power` | the block's power on the final netlist over a good memory self-test run, from the first to the last cycle with every macro's BIST port enabled, at the typical and slow corners, split into macros, clock and logic, into `build/power_bist/`; fails when the run does not end done and passed or a report lacks a group |
