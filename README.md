@@ -88,11 +88,11 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.4 | 18c06fc | a8a48ba | "Release 1.4" (r26) |
 | 1.4.1 | 59f3e62 | dd92a52 | "Release 1.4.1" (r27); the whole run of 59f3e62 in "Release 1.4.1, whole run of the tag" (r28) |
 | 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
-| 1.5.1 | the commit that carries this README (tag `release-1.5.1`) | ccf6a0a | "Release 1.5.1" (r32) |
+| 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
 
 ## Release 1.5.1
 
-Release 1.5.1 is the commit that carries this README, tagged `release-1.5.1`. Its
+Release 1.5.1 is commit 3c7698c (tag `release-1.5.1`), which carried its README. Its
 figures come from the clean `make signoff` of commit ccf6a0a and are recorded in
 `runs/signoff.csv` and run record "Release 1.5.1" (r32). The commits after ccf6a0a change
 documents and run records. Changes since release 1.5, each with its record:
