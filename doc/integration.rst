@@ -231,8 +231,8 @@ abutment, ``ring_out`` of instance k to ``ring_in`` of instance k+1. Each instan
 passes every byte on two ``ring_clk`` cycles later, and the host addresses instance n
 with a hop count of n. Each ring pin has an 18 ns budget, so a hop between two
 instances has 36 ns of the 39.2 ns that remain of the period after the 0.8 ns of setup
-uncertainty. For 32 ``ring_clk`` cycles (1.28 us) after ``ring_rst_n`` is released,
-every commit is refused.
+uncertainty. Every commit whose last byte comes on one of the first 33 ``ring_clk``
+edges after ``ring_rst_n`` is released is refused.
 
 Outer halo inputs
 -----------------
@@ -257,8 +257,8 @@ Resets
 Reset             Domain      Minimum    After release
 ================  ==========  =========  ================================================
 ``ring_rst_n``    ring_clk    160 ns     ring bytes are taken from the third rising edge
-                                         of ``ring_clk``; commits are refused for 32
-                                         cycles
+                                         of ``ring_clk``; a commit that ends on one
+                                         of the first 33 edges is refused
 ``rst_n``         clk         160 ns     pixel, halo and spot beats are taken from the
                                          third rising edge of ``clk``; the compute domain
                                          loads the active register set from the ring
@@ -317,8 +317,10 @@ specified in the interface (section Memory self-test).
 To run the test on the tester or in the field:
 
 1. Stop the pixel stream, and wait until every instance has sent its last frame's
-   trailer and taken the end of any spot list it has begun. A start that finds its
-   datapath busy is refused, and nothing else happens.
+   trailer and taken the end of any spot list it has begun. A list sent for a frame
+   whose trailer has already gone stays in the record FIFO until a later extract frame
+   or a change to find mode discards it, and blocks the start meanwhile. A start that
+   finds its datapath busy is refused, and nothing else happens.
 2. Write ``BIST_CONTROL`` (0x30) with ``START`` (bit 0) set and ``DIAG`` clear, to one
    instance by its hop count or to all four with the broadcast bit. Each instance takes
    or refuses the start on its own. A broadcast packet returns the acknowledged bit if
