@@ -57,8 +57,8 @@ Word           Columns                               Source for the live row
 =============  ====================================  =================================
 0              -4 (unused, 0), -3, -2, -1            west halo, at the row's first beat
 1 to W/4       4j-4 to 4j-1                          beats 2j-2 and 2j-1 of the stream
-W/4 + 1        W, W+1, W+2, W+3 (unused, 0)          east halo, on arrival or at the
-                                                     24-cycle deadline
+W/4 + 1        W, W+1, W+2, W+3 (unused, 0)          east halo, 24 cycles after the
+                                                     row's last beat
 =============  ====================================  =================================
 
 At full width that is 252 words. Each word takes a slot of two cycles. In the even
@@ -68,9 +68,10 @@ held the oldest of those rows, after that row's word j has been read. Raw row r 
 therefore kept in SRAM r mod 4, and the window sees rows r-4 to r in rotated order.
 
 Slots 1 to W/4 follow the stream as its beats complete each word. Slot 0 takes place
-at the row's first beat and slot W/4 + 1 when the east halo arrives, at the latest
-24 cycles after the row's last beat. A row thus needs 2(W/4 + 2) = 504 cycles of
-slots at full width, against a row period of at least 500 + 24 = 524 cycles.
+at the row's first beat. The east halo word is closed, and slot W/4 + 1 taken, 24
+cycles after the row's last beat, however early the halo arrives. A row thus needs
+2(W/4 + 2) = 504 cycles of slots at full width, against a row period of at least
+500 + 24 = 524 cycles.
 
 After a frame's last row the engine runs three rows of its own, with zero live words
 and no halo, at one slot every two cycles. They let the filter finish response rows
