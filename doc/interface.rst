@@ -12,13 +12,13 @@ Conventions
 
 All streams are AXI4-Stream, sampled on the rising edge of ``clk``. A transfer takes
 place in a cycle in which ``tvalid`` and ``tready`` are both high; a stream without
-``tready`` transfers whenever ``tvalid`` is high. ``W`` is the stripe width in
-columns and ``H`` the frame height in rows, both taken from the active register set.
-Columns of the stripe are numbered 0 to W-1 from west to east, rows 0 to H-1 from
-the first row of the frame. Column -1 is the west neighbour's last column and
-column W the east neighbour's first. A frame number is 8 bits, and comparisons of
-frame numbers are modulo 256: frame G is *later* than F when (G - F) mod 256 lies
-in 1 to 127, and *earlier* when (F - G) mod 256 lies in 1 to 127.
+``tready`` transfers whenever ``tvalid`` is high. ``W`` is the stripe width in columns
+and ``H`` the frame height in rows, both taken from the active register set.
+Columns of the stripe are numbered 0 to W-1 from west to east, rows 0 to H-1 from the
+first row of the frame. Column -1 is the west neighbour's last column and column W the
+east neighbour's first. A frame number is 8 bits, and comparisons of frame numbers are
+modulo 256: frame G is *later* than F when (G - F) mod 256 lies in 1 to 127, and
+*earlier* when (F - G) mod 256 lies in 1 to 127.
 
 Ports
 -----
@@ -110,27 +110,31 @@ first beat of the next:
 * the frame gap, at least 3W/2 + 100 cycles (1,600 at full width) between the last
   beat of a frame and the first beat of the next.
 
-After the last row the block runs three rows of its own, outside the frame, to
-finish the filter, peak finder and capture of the last rows, and then sends the
-frame's trailer. The frame gap pays for those rows. The block itself is ready for the
-next frame's first beat 3W/2 + 71 rising edges of ``clk`` after the edge that took the
-previous frame's last beat (3W/2 + 70 idle cycles) and processes a frame that starts
-from then on in full, but skips and counts a frame whose first beat comes earlier. The
-outputs are specified only for streams that keep both gaps. A line gap that is too
-short adds one to ``row_errors``.
+After the last row the block runs three rows of its own, outside the frame, to finish
+the filter, peak finder and capture of the last rows, and then sends the frame's
+trailer. The frame gap pays for those rows. The block itself is ready for the next
+frame's first beat 3W/2 + 71 rising edges of ``clk`` after the edge that took the
+previous frame's last beat (3W/2 + 70 idle cycles), and skips and counts a frame whose
+first beat comes earlier. A frame whose first beat comes from then on is processed in
+full and its outputs are exact, provided that it is accepted (below). The frame gap of
+3W/2 + 100 cycles leaves the distributor a margin. The outputs are specified only for
+streams that keep the line gap, and a line gap that is too short adds one to
+``row_errors``.
 
 A frame is *accepted* when its first beat arrives while the block is configured (see
-Resets), while no earlier frame is still being finished, and while the previous
-frame's mode change, if any, has been started. Otherwise the whole frame, up to the
-next ``pix_tuser``, is *skipped*. It adds one to ``frames_skipped``, sends no halo
-and produces no output beat. Beats outside a frame are ignored. A ``pix_tuser``
-beat that arrives before the current frame's H rows are complete closes that frame
-with the rows that were complete. Its height for filtering, peaks and capture is then
-that count, ``row_errors`` counts one, and the new frame is skipped. When the close
-comes at a row boundary the closed frame's outputs are exact. When it comes inside a
-row, the pixels of that partial row already taken still reach the responses of the
-two rows above it, so records and results of the frame's last two rows are not
-specified.
+Resets), while no earlier frame is still being finished, and while the record FIFO has
+turned for the previous frame's mode change, if any (see Mode change). Otherwise the
+whole frame, up to the next ``pix_tuser``, is *skipped*. A skipped frame adds one to
+``frames_skipped``, sends no halo and produces no output beat. Beats outside a frame
+are ignored.
+
+A ``pix_tuser`` beat that arrives before the current frame's H rows are complete
+closes that frame with the rows that were complete. Its height for filtering, peaks
+and capture is then that count, ``row_errors`` counts one, and the new frame is
+skipped. When the close comes at a row boundary the closed frame's outputs are exact.
+When it comes inside a row, the pixels of that partial row already taken still reach
+the responses of the two rows above it, so records of the frame's last three rows and
+results of its last two rows are not specified.
 
 Row timing between stripes
 --------------------------
@@ -162,13 +166,14 @@ halo_e_out        columns W-3, W-2, W-1 of row r     within 4 cycles after the l
                                                      beat of row r is taken
 ================  =================================  ===============================
 
-``valid`` is high for exactly one cycle a row. ``start`` is high on the beat of row
-0 only.
+``valid`` is high for exactly one cycle a row, and ``start`` on the beat of row 0
+only.
 
 On the receiving side, the west halo gives columns -3 to -1 and the east halo
 columns W to W+2. The west halo of row r is the last beat received on
 ``halo_w_in`` after the last beat of row r-1 was taken (for row 0, after the
-previous frame's last beat) and before the first beat of row r is taken. The east
+previous accepted frame's last beat or, for the first frame after a compute reset,
+after the release of ``rst_n``) and before the first beat of row r is taken. The east
 halo of row r is the first beat received on ``halo_e_in`` within 24 cycles after the
 last beat of row r was taken. A beat is used only if its ``start`` flag is 1 exactly
 for row 0. A halo that is missing or whose ``start`` flag does not match is replaced
@@ -400,9 +405,9 @@ A spot that is not measured is dropped from the list at once, its status waits i
 16-entry result queue, and it never blocks the spots behind it. When that queue is
 full, the capture takes no spot from the list until an entry is free.
 
-``res_tready`` may stay low for at most 5 x PATCH_ENTRIES cycles (10 cycles) at a time
-without a spot of a list of one spot per five cycles being reported as *patch
-buffer full*.
+``res_tready`` may stay low for at most 5 x ``PATCH_ENTRIES`` cycles at a time without
+a spot being reported as *patch buffer full*, for a list with at most
+``PATCH_ENTRIES`` spots in any 5 x ``PATCH_ENTRIES`` cycles of frame time.
 
 Mode change
 -----------
@@ -410,7 +415,9 @@ Mode change
 The mode is part of the register set and changes at a frame boundary. The producers
 switch at the new frame's first beat: in a find frame the peak finder writes records,
 in an extract frame the capture takes spots. The record FIFO changes its direction
-only when it is empty and the previous frame's trailer has been sent. Until then:
+only when it is empty and the previous frame's trailer has been sent. After a change
+to extract mode the FIFO turns at the extract frame's first beat at the earliest.
+Until it turns:
 
 * after a change to extract mode, ``spot_tready`` stays low, and spots of the new
   frame whose window goes by meanwhile are reported as *passed*;
@@ -420,11 +427,10 @@ only when it is empty and the previous frame's trailer has been sent. Until then
   does the FIFO turn. Records of the new frame that find the FIFO still in the input
   direction are dropped and counted in ``records_dropped``, and the trailer's
   overflow flag is set. List beats left in the FIFO when it turns are discarded and
-  counted in ``lists_discarded``.
+  counted in ``lists_discarded`` once, whatever their number.
 
-A list that is late by more than the find frame lasts therefore also makes the frame
-after the find frame wait, and that frame is skipped if it starts before the FIFO has
-turned (see Pixel stream).
+In either direction, the frame after the first frame of the new mode is skipped if it
+starts before the FIFO has turned.
 
 After a compute reset the FIFO faces the mode of the loaded set, so with an extract
 set it takes list beats before the first frame starts.
@@ -530,7 +536,10 @@ Opcode  Name     Action
 ======  =======  ==============================================================
 
 A packet whose bytes are not eight consecutive valid bytes starting with ``sop`` is
-passed on but not acted upon. A ring reset cuts a packet that is passing through.
+passed on but not acted upon. Its bytes are passed on unchanged, except that a valid
+byte without ``sop`` that directly follows a valid byte with ``sop`` is passed on less
+one, and that the data bytes of a read with hop count 0 and no broadcast bit are
+replaced by the register's value. A ring reset cuts a packet that is passing through.
 
 Registers
 ---------
@@ -555,8 +564,8 @@ Address  Name          Fields                                                  D
 
 The default coefficients are c0 = 16, c1 = 8, c2 = 0, c3 = -4, c4 = -3, c5 = -2, which
 sum to zero over the 25 taps. The default weights are 16, 64, 96, 64, 16 for every
-offset. Writes to fields outside those listed are ignored; values outside the ranges
-given are not specified.
+offset. Bits outside the listed fields read 0, and writes to them are ignored. Values
+outside the ranges given are not specified.
 
 Read-only registers:
 
@@ -612,18 +621,27 @@ frame has been accepted since the compute reset, F is at least two frames later 
 the last accepted frame ((F - last) mod 256 in 2 to 127). An accepted commit copies
 the programmed registers into a committed set, which does not change until the commit
 has been applied or cancelled. Otherwise the commit is refused and changes nothing.
-For 32 ``ring_clk`` cycles after ``ring_rst_n`` is released, every commit is refused.
-The ring domain learns of an accepted frame from the ``STATUS`` snapshot, up to 32
-``ring_clk`` cycles (1.28 us) after the frame's first beat. A commit within that time
-is judged against the frame before.
+Every commit whose last byte comes on one of the first 33 ``ring_clk`` edges after
+``ring_rst_n`` is released is refused. The ring domain learns of an accepted frame
+from the ``STATUS`` snapshot, up to 32 ``ring_clk`` cycles (1.28 us) after the frame's
+first beat. A commit within that time is judged against the frame before.
 
 The committed set takes effect at the first accepted frame numbered F or later, that
 is the first accepted frame G with (G - F) mod 256 in 0 to 127. When frame F is
 skipped, the set therefore applies at the next accepted frame. The pixel input,
-filter, peak finder and capture use it from that frame's first beat, and the
-extractor and result output from the first spot or record of that frame. Nothing of
-an earlier frame uses it. When F is skipped in some stripes only, those stripes
-change one or more frames later than the others.
+filter, peak finder and capture use it from that frame's first beat, and the extractor
+and result output from the first spot or record of that frame. Nothing of an earlier
+frame uses it. When F is skipped in some stripes only, those stripes change one or
+more frames later than the others.
+
+A commit must also reach the compute domain before F starts. It applies at F when the
+``clk`` edge that takes F's first beat comes at least one ``ring_clk`` period and
+three ``clk`` periods (59.2 ns at 6.4 ns) after the ``ring_clk`` edge on which the
+commit's last byte comes. A frame F whose first beat comes less than one ``ring_clk``
+period and one ``clk`` period (46.4 ns) after that edge runs on the old set. In
+between, either can happen, as the offer reaches the synchronizer at any phase of
+``clk`` and after a delay of up to one ``clk`` period. When F runs on the old set, the
+commit applies at the next accepted frame.
 
 A cancel withdraws a waiting commit. If the named frame starts while the cancel
 crosses to the compute domain, the commit is applied anyway. ``COMMIT_STATUS`` shows
@@ -659,10 +677,11 @@ ten ``ring_clk`` periods (400 ns) after the later of the releases of ``rst_n`` a
 skipped, and is then skipped whole and counted.
 
 ``ring_rst_n`` alone restores the programmed registers and the ring domain's copy of
-the active set to their defaults, ends a waiting commit's offer, cuts a packet that
-is passing through and sends nothing on ``ring_out`` while it is low. The compute
-domain, its active set and the datapath keep running. If the compute domain is
-then reset before another commit is applied, it loads the defaults.
+the active set to their defaults, clears ``COMMIT_STATUS`` and ``ACTIVE_FRAME`` to 0,
+ends a waiting commit's offer, cuts a packet that is passing through and sends nothing
+on ``ring_out`` while it is low. The compute domain, its active set and the datapath
+keep running. If the compute domain is then reset before another commit is applied, it
+loads the defaults.
 
 A ring reset that comes while the compute domain loads the set after a compute reset
 never gives it a mix of two sets. The compute domain either completes the load with
@@ -823,14 +842,13 @@ domain:
 * every accepted frame has sent its trailer on ``res`` and ``res_tvalid`` is low;
 * at least 3W/2 + 71 cycles have passed since the last beat of the last accepted
   frame, which is when the block would take the next frame (see Pixel stream);
-* every spot list beat that the block has taken belongs to a frame whose trailer has
-  been sent, or has been discarded (one beat a cycle), and the last list taken has
-  ended with ``spot_tlast``;
+* the record FIFO holds no list beat, and the last list taken has ended with
+  ``spot_tlast``;
 * no first beat of a frame is accepted in the cycle in which the start is decided.
 
 In find mode the third condition always holds. Put simply, a start is accepted when
-the last frame's trailer has been sent, the frame gap has passed, and no spot list has
-been started and not ended.
+the last frame's trailer has been sent, the frame gap has passed, and no spot list is
+in the FIFO or has been started and not ended.
 
 You read the outcome by polling ``BIST_STATUS`` until ``RUNNING`` is 0. ``RUNNING``
 stays 1 until the snapshot returns the end of the run with the number of the last
