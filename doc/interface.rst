@@ -13,7 +13,7 @@ Conventions
 All streams are AXI4-Stream, sampled on the rising edge of ``clk``. A transfer takes
 place in a cycle in which ``tvalid`` and ``tready`` are both high; a stream without
 ``tready`` transfers whenever ``tvalid`` is high. ``W`` is the stripe width in columns
-and ``H`` the frame height in rows, both taken from the active register set.
+and ``H`` the frame height in rows, both taken from the frame's own register set.
 Columns of the stripe are numbered 0 to W-1 from west to east, rows 0 to H-1 from the
 first row of the frame. Column -1 is the west neighbour's last column and column W the
 east neighbour's first. A frame number is 8 bits, and comparisons of frame numbers are
@@ -124,9 +124,15 @@ streams that keep the line gap, and a line gap that is too short adds one to
 A frame is *accepted* when its first beat arrives while the block is configured (see
 Resets), while no earlier frame is still being finished, and while the record FIFO has
 turned for the previous frame's mode change, if any (see Mode change). Otherwise the
-whole frame, up to the next ``pix_tuser``, is *skipped*. A skipped frame adds one to
-``frames_skipped``, sends no halo and produces no output beat. Beats outside a frame
-are ignored.
+whole frame, up to the next ``pix_tuser``, is *skipped*. A frame is also skipped when
+its first beat arrives while two extract frames are open, or while a find frame's
+trailer waits for room in the record FIFO, whatever the new frame's mode. An extract
+frame is open from its acceptance until its trailer enters the result queue, which
+takes it once the frame's list has ended, its capture has finished and the queue has a
+free entry and one of its two trailer places free. A find frame's trailer waits when
+the record FIFO (256 words) was full as the frame's records ended, until the result
+stream frees a word. A skipped frame adds one to ``frames_skipped``, sends no halo and
+produces no output beat. Beats outside a frame are ignored.
 
 A ``pix_tuser`` beat that arrives before the current frame's H rows are complete
 closes that frame with the rows that were complete. Its height for filtering, peaks
@@ -167,7 +173,8 @@ halo_e_out        columns W-3, W-2, W-1 of row r     within 4 cycles after the l
 ================  =================================  ===============================
 
 ``valid`` is high for exactly one cycle a row, and ``start`` on the beat of row 0
-only.
+only. A row cut by an early close (see Pixel stream) sends its west beat if its beat 1
+was taken, and no east beat.
 
 On the receiving side, the west halo gives columns -3 to -1 and the east halo
 columns W to W+2. The west halo of row r is the last beat received on
@@ -309,7 +316,9 @@ Status  Name                   Meaning
 0x83    outside the frame      x is W or more, or y is H or more
 ======  =====================  ========================================================
 
-When more than one applies, the first in this table from the bottom wins.
+When more than one applies, the first in this table from the bottom wins. Status 0x83
+compares the spot with the W and H of its own frame, also when the spot is decided
+after a later frame's capture.
 
 Trailer
 ~~~~~~~
@@ -323,8 +332,9 @@ Bits     Field
 31:30    11
 =======  ================================================================
 
-An empty frame still sends its trailer. The trailer of frame F is sent after the last
-record or result of F and before any beat of a later frame.
+Every accepted frame that no compute reset cuts, an empty one too, ends with its
+trailer, in frame order. The trailer of frame F is sent after the last record or
+result of F and before any beat of a later frame.
 
 In extract mode bit 29 is 1 when one or more results of the frame carry a status
 other than measured (0x81, 0x82 or 0x83), and 0 when every result is measured or the
@@ -392,8 +402,11 @@ Spots are captured in raster order of (y, x) as the image streams in. A spot of 
 can only be captured while row y+2 streams in. The capture can take at most two
 spots whose columns fall in one group of four (x div 4 equal) in one row. The patch
 buffer holds ``PATCH_ENTRIES`` windows (2 in this design) and the extractor needs
-three cycles a spot, so that a list of one spot per five cycles of frame time, in
-bursts of at most ``PATCH_ENTRIES`` spots, is measured in full.
+three cycles a spot. A spot's frame time is the cycle in which column x of row y+2 is
+taken. For rows H-2 and H-1 the block's own rows after the frame stand for rows H and
+H+1, timed as if row H followed the frame's last beat after 24 idle cycles and row H+1
+followed row H after 4. A list is measured in full when no span of T cycles of frame
+time holds more than ``PATCH_ENTRIES`` + T/5 spots.
 
 The capture decides one list entry a cycle, and a window stays for two cycles. A
 spot that is passed or outside the frame also takes its cycle, so the spot right
