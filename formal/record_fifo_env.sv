@@ -91,6 +91,7 @@ module record_fifo_env (
     .frame_number          (frame_number),
     .skip_live             (skip_live),
     .skip_number           (skip_number),
+    .frame_room            (),
     .spot_tdata            (spot_tdata),
     .spot_tvalid           (spot_tvalid),
     .spot_tlast            (spot_tlast),

@@ -113,6 +113,7 @@ module sfe #(
   logic        skip_live;
   logic [7:0]  skip_number;
   logic        frame_busy;
+  logic        frame_room;
   logic        beat_valid;
   logic [23:0] beat_pixels;
   logic        beat_row_start;
@@ -231,6 +232,7 @@ module sfe #(
     .front                 (front),
     .configured            (configured),
     .frame_busy            (frame_busy),
+    .frame_room            (frame_room),
     .mode_change_pending   (mode_change_pending),
     .bist_active           (bist_active),
     .pix_tdata             (pix_tdata),
@@ -423,6 +425,7 @@ module sfe #(
     .frame_number          (frame_number),
     .skip_live             (skip_live),
     .skip_number           (skip_number),
+    .frame_room            (frame_room),
     .spot_tdata            (spot_tdata),
     .spot_tvalid           (spot_tvalid),
     .spot_tlast            (spot_tlast),

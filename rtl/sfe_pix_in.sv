@@ -6,6 +6,7 @@ module sfe_pix_in (
   input  sfe_pkg::config_t front,
   input  logic             configured,
   input  logic             frame_busy,
+  input  logic             frame_room,
   input  logic             mode_change_pending,
   input  logic             bist_active,
 
@@ -87,8 +88,11 @@ module sfe_pix_in (
 
   assign new_frame = pin_valid && pin_user;
   assign close = new_frame && in_frame;
+  // Refuse a first beat also while the record FIFO has no room for the frame's list or trailer
+  // The FIFO takes an accepted extract frame's list entry three cycles after accept, and starting refuses every
+  // first beat until then, so frame_room already counts that frame when the next one can be accepted.
   assign accept = new_frame && !in_frame && !starting && !frame_busy && configured && !mode_change_pending &&
-                  !bist_active;
+                  !bist_active && frame_room;
   assign frame_beat = pin_valid && !pin_user && in_frame;
   assign first_beat = beat == 9'd0;
   assign final_beat = beat == last_beat;

@@ -11,6 +11,7 @@ module sfe_record_fifo (
   input  logic [7:0]       frame_number,
   input  logic             skip_live,
   input  logic [7:0]       skip_number,
+  output logic             frame_room,
 
   // spot list stream
   input  logic [31:0]      spot_tdata,
@@ -350,7 +351,7 @@ module sfe_record_fifo (
   end
 
   // Retire the oldest frame, mark a finished capture and add a started extract frame
-  // A third frame that starts while two lists are still open is not tracked.
+  // The pixel input accepts a frame only while entry 1 is free, so a started extract frame always finds room.
 
   always_comb begin
     list_valid_next = list_valid;
@@ -368,7 +369,7 @@ module sfe_record_fifo (
         list_done_next[1] = 1'b1;
       end
     end
-    if (start_delayed && front.mode && !list_valid_next[1]) begin
+    if (start_delayed && front.mode) begin
       if (list_valid_next[0]) begin
         list_valid_next[1] = 1'b1;
         list_frame_next[1] = start_frame;
@@ -436,7 +437,8 @@ module sfe_record_fifo (
   end
 
   // Keep the find trailer until the FIFO takes it
-  // A second find trailer that arrives while one still waits is lost.
+  // The pixel input accepts no frame while a trailer waits, and a find frame's find_done comes 11 cycles before the
+  // row engine is idle and can take the next frame, so no second trailer comes while one waits.
   assign fifo_room = occupancy < 9'(DEPTH);
   assign write_trailer = !input_direction && trailer_waiting && fifo_room;
   assign write_record = !input_direction && record_valid && fifo_room && !write_trailer;
@@ -445,7 +447,7 @@ module sfe_record_fifo (
   assign record_overflow_next = record_overflow || drop_record;
 
   always_ff @(posedge clk) begin
-    if (find_done && (!trailer_waiting || write_trailer)) begin
+    if (find_done) begin
       trailer_word <= {TYPE_TRAILER, record_overflow_next, find_frame, record_count_next};
     end
   end
@@ -457,7 +459,7 @@ module sfe_record_fifo (
       record_overflow <= 1'b0;
       count_records_dropped <= 1'b0;
     end else begin
-      if (find_done && (!trailer_waiting || write_trailer)) begin
+      if (find_done) begin
         trailer_waiting <= 1'b1;
       end else if (write_trailer) begin
         trailer_waiting <= 1'b0;
@@ -602,6 +604,11 @@ module sfe_record_fifo (
       count_lists_discarded <= discard_list || (flush && occupancy != 9'd0);
     end
   end
+
+  // Report room for another frame, for the pixel input's acceptance
+  // An extract frame needs a free list entry, and a find frame needs the trailer register free by its find_done. The
+  // mode of the next frame is not known before its start, so both must hold for any frame.
+  assign frame_room = !list_valid[1] && !trailer_waiting;
 
   // Report any word, list or trailer still held, for the self-test's start
   assign fifo_busy = occupancy != 9'd0 || write_enable || pin_beat || trailer_waiting || trailer_push || find_open ||
