@@ -112,6 +112,7 @@ module record_fifo_env (
     .trailer_push          (trailer_push),
     .trailer_frame         (trailer_frame),
     .trailer_count         (trailer_count),
+    .list_retire           (),
     .direction_input       (direction_input),
     .head_valid            (head_valid),
     .head_data             (head_data),

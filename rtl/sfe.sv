@@ -173,6 +173,7 @@ module sfe #(
   logic        spot_stale;
   logic        spot_pop;
   logic        capture_done;
+  logic        list_retire;
   logic        result_room;
   logic        result_push;
   logic [7:0]  result_status;
@@ -446,6 +447,7 @@ module sfe #(
     .trailer_push          (trailer_push),
     .trailer_frame         (trailer_frame),
     .trailer_count         (trailer_count),
+    .list_retire           (list_retire),
     .direction_input       (direction_input),
     .head_valid            (fifo_head_valid),
     .head_data             (fifo_head_data),
@@ -487,6 +489,7 @@ module sfe #(
     .patch_qy             (patch_qy),
     .patch_tag            (patch_tag),
     .capture_done         (capture_done),
+    .list_retire          (list_retire),
     .count_spots_measured (count_spots_measured),
     .count_spots_dropped  (count_spots_dropped)
   );

@@ -40,6 +40,7 @@ module sfe_record_fifo (
   output logic             trailer_push,
   output logic [7:0]       trailer_frame,
   output logic [20:0]      trailer_count,
+  output logic             list_retire,
 
   // result output
   output logic             direction_input,
@@ -312,6 +313,7 @@ module sfe_record_fifo (
   // cycle either. Every term is then a register bit.
 
   assign retire = list_valid[0] && list_ended && list_done[0] && !result_push && trailer_room;
+  assign list_retire = retire;
 
   always_ff @(posedge clk) begin
     if (retire) begin

@@ -35,6 +35,7 @@ module sfe_spot_capture (
   output logic                  patch_tag,
 
   output logic                  capture_done,
+  input  logic                  list_retire,
 
   // counter increments
   output logic                  count_spots_measured,
@@ -43,14 +44,12 @@ module sfe_spot_capture (
 
   import sfe_pkg::*;
 
-  // Take the mode of the frame from its register set; keep the size of the frame whose capture finished
-  logic        start_delayed;
-  logic        active;
-  logic        finishing;
-  logic        window_second;
-  logic        finish;
-  logic [9:0]  finished_width;
-  logic [11:0] finished_height;
+  // Take the mode of the frame from its register set
+  logic start_delayed;
+  logic active;
+  logic finishing;
+  logic window_second;
+  logic finish;
 
   assign finish = window_second && finishing && active;
 
@@ -60,8 +59,6 @@ module sfe_spot_capture (
       active <= 1'b0;
       patch_tag <= 1'b0;
       capture_done <= 1'b0;
-      finished_width <= 10'd0;
-      finished_height <= 12'd0;
     end else begin
       start_delayed <= frame_start;
       if (start_delayed && front.mode) begin
@@ -71,10 +68,51 @@ module sfe_spot_capture (
         active <= 1'b0;
       end
       capture_done <= finish;
-      if (finish) begin
-        finished_width <= front.width;
-        finished_height <= frame_height;
+    end
+  end
+
+  // Keep the size of each finished frame until the record FIFO retires its list
+  // The entries follow the finished lists in order, so entry 0 is the head list's own size whenever spot_stale is
+  // set. An entry leaves on the retire itself, in the cycle the list entries shift, and not on the trailer push a
+  // cycle later.
+  logic [1:0]       finished_valid;
+  logic [1:0][9:0]  finished_width;
+  logic [1:0][11:0] finished_height;
+  logic [1:0]       finished_valid_next;
+  logic [1:0][9:0]  finished_width_next;
+  logic [1:0][11:0] finished_height_next;
+
+  always_comb begin
+    finished_valid_next = finished_valid;
+    finished_width_next = finished_width;
+    finished_height_next = finished_height;
+    if (list_retire) begin
+      finished_valid_next = {1'b0, finished_valid[1]};
+      finished_width_next[0] = finished_width[1];
+      finished_height_next[0] = finished_height[1];
+    end
+    if (finish) begin
+      if (finished_valid_next[0]) begin
+        finished_valid_next[1] = 1'b1;
+        finished_width_next[1] = front.width;
+        finished_height_next[1] = frame_height;
+      end else begin
+        finished_valid_next[0] = 1'b1;
+        finished_width_next[0] = front.width;
+        finished_height_next[0] = frame_height;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_valid <= 2'b00;
+      finished_width <= '0;
+      finished_height <= '0;
+    end else begin
+      finished_valid <= finished_valid_next;
+      finished_width <= finished_width_next;
+      finished_height <= finished_height_next;
     end
   end
 
@@ -135,8 +173,8 @@ module sfe_spot_capture (
   assign spot_column = spot[9:0];
   assign spot_row = spot[21:10];
   assign spot_group = spot[9:2];
-  assign width_used = spot_stale ? finished_width : front.width;
-  assign height_used = spot_stale ? finished_height : frame_height;
+  assign width_used = spot_stale ? finished_width[0] : front.width;
+  assign height_used = spot_stale ? finished_height[0] : frame_height;
   assign outside = spot_column >= width_used || spot_row >= height_used;
   assign behind = spot_row < cursor_row || (spot_row == cursor_row && spot_group < cursor_group);
   assign here = window_open && spot_row == cursor_row && spot_group == cursor_group;
