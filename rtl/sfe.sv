@@ -113,6 +113,7 @@ module sfe #(
   logic        skip_live;
   logic [7:0]  skip_number;
   logic        frame_busy;
+  logic        frame_room;
   logic        beat_valid;
   logic [23:0] beat_pixels;
   logic        beat_row_start;
@@ -172,6 +173,7 @@ module sfe #(
   logic        spot_stale;
   logic        spot_pop;
   logic        capture_done;
+  logic        list_retire;
   logic        result_room;
   logic        result_push;
   logic [7:0]  result_status;
@@ -231,6 +233,7 @@ module sfe #(
     .front                 (front),
     .configured            (configured),
     .frame_busy            (frame_busy),
+    .frame_room            (frame_room),
     .mode_change_pending   (mode_change_pending),
     .bist_active           (bist_active),
     .pix_tdata             (pix_tdata),
@@ -423,6 +426,7 @@ module sfe #(
     .frame_number          (frame_number),
     .skip_live             (skip_live),
     .skip_number           (skip_number),
+    .frame_room            (frame_room),
     .spot_tdata            (spot_tdata),
     .spot_tvalid           (spot_tvalid),
     .spot_tlast            (spot_tlast),
@@ -443,6 +447,7 @@ module sfe #(
     .trailer_push          (trailer_push),
     .trailer_frame         (trailer_frame),
     .trailer_count         (trailer_count),
+    .list_retire           (list_retire),
     .direction_input       (direction_input),
     .head_valid            (fifo_head_valid),
     .head_data             (fifo_head_data),
@@ -484,6 +489,7 @@ module sfe #(
     .patch_qy             (patch_qy),
     .patch_tag            (patch_tag),
     .capture_done         (capture_done),
+    .list_retire          (list_retire),
     .count_spots_measured (count_spots_measured),
     .count_spots_dropped  (count_spots_dropped)
   );
