@@ -182,9 +182,13 @@ module sfe_halo (
   end
 
   // Form the outgoing beats: columns 0 to 2 at the second beat, the last three at the last beat
+  // A frame closed after a row's first beat leaves second_beat set, so a first beat never sends the west beat.
   logic        second_beat;
+  logic        west_send;
   logic [23:0] first_pixels;
   logic [11:0] previous_odd;
+
+  assign west_send = beat_valid && second_beat && !beat_row_start;
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_row_start) begin
@@ -193,7 +197,7 @@ module sfe_halo (
     if (beat_valid) begin
       previous_odd <= beat_pixels[23:12];
     end
-    if (beat_valid && second_beat) begin
+    if (west_send) begin
       halo_w_out_data <= {beat_pixels[11:0], first_pixels};
     end
     if (beat_valid && beat_row_end) begin
@@ -213,8 +217,8 @@ module sfe_halo (
       if (beat_valid) begin
         second_beat <= beat_row_start;
       end
-      halo_w_out_valid <= beat_valid && second_beat;
-      halo_w_out_start <= beat_valid && second_beat && beat_row_zero;
+      halo_w_out_valid <= west_send;
+      halo_w_out_start <= west_send && beat_row_zero;
       halo_e_out_valid <= beat_valid && beat_row_end;
       halo_e_out_start <= beat_valid && beat_row_end && beat_row_zero;
     end
