@@ -107,6 +107,8 @@ module sfe_extractor (
   // Load the weights from the front register set at the first patch of a new frame
   // Treat a frame as new when its tag differs from the loaded one or when two frames have started since the
   // load. The tag toggles once an extract frame, so a frame without patches would otherwise hide the change.
+  // The first patch starts in the load cycle and takes that cycle's weights from the front set. Only stage 0
+  // reads the loaded weights, so patches of the previous frame further on keep their own.
   assign weight_load = patch_valid && !working &&
                        (!weights_loaded || patch_tag != weight_tag || starts_since_load == 2'd2);
 
@@ -139,7 +141,7 @@ module sfe_extractor (
 
   // Sequence three steps a spot while the result buffer has room for it
   assign working = phase != 2'd0;
-  assign start = patch_valid && !working && !weight_load && outstanding < 3'(RESULTS);
+  assign start = patch_valid && !working && outstanding < 3'(RESULTS);
   assign patch_pop = phase == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,9 +190,10 @@ module sfe_extractor (
 
   // Select the rows of this step and the weights of the spot's offsets
   // The third step has one row, so the second row and its weight are zero. A start comes only in phase 0,
-  // so the phase alone picks the rows and start stays off the select.
-  assign weight_x = weight_set(weights, patch_qx);
-  assign weight_y = weight_set(weights, patch_qy);
+  // so the phase alone picks the rows and start stays off the select. The bypass of the load cycle follows the
+  // offset select, so that it switches two sets of five weights and weight_load stays off the offset's path.
+  assign weight_x = weight_load ? weight_set(front.weight, patch_qx) : weight_set(weights, patch_qx);
+  assign weight_y = weight_load ? weight_set(front.weight, patch_qy) : weight_set(weights, patch_qy);
 
   always_ff @(posedge pipeline_clk) begin
     s0_first <= phase == 2'd0;
