@@ -65,8 +65,10 @@ source flow/lib/bist_registers.tcl
 report_bist_paths groute
 
 # Stop before detailed routing if setup is far from met
-if {[sta::worst_slack -max] < -0.3} {
-    error "route: setup misses by more than 0.3 ns at global route"
+# The routed estimate reads the filter's adder paths up to 0.7 ns below sign-off, where their nets detour
+# round the SRAM row: -0.49 ns at the last round gave +0.23 ns at sign-off after the change stage.
+if {[sta::worst_slack -max] < -0.6} {
+    error "route: setup misses by more than 0.6 ns at global route"
 }
 
 # Diodes at nets over the antenna ratio, with 10% kept in hand
