@@ -8,6 +8,16 @@ out=$2
 jobs=$3
 timeout=$4
 shift 4
+
+# Optional: BENCH_DEFINES adds simulator options to every compile, and BENCH_ONLY ("TOP PLUSARGS") runs those
+# plusargs alone, on that bench alone
+read -r -a defines <<< "${BENCH_DEFINES:-}"
+only_top=""
+only_run=""
+if [ -n "${BENCH_ONLY:-}" ]; then
+    only_top=${BENCH_ONLY%% *}
+    only_run=${BENCH_ONLY#* }
+fi
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 . "$(dirname "$0")/kit_models.sh"
 start=$SECONDS
@@ -18,7 +28,7 @@ failed=0
 rm -rf "$out"
 mkdir -p "$out"
 {
-    echo "Bench runs at +period_ns=$period"
+    echo "Bench runs at +period_ns=$period${BENCH_DEFINES:+ with $BENCH_DEFINES}"
     echo
 } > "$summary"
 
@@ -78,9 +88,11 @@ for case in "$@"; do
     fi
 
     while read -r top; do
+        [ -n "$only_top" ] && [ "$top" != "$only_top" ] && continue
         group=$out/$design/$level/$top
         mkdir -p "$group"
         mapfile -t runs < "$out/$design/$top/runs.txt"
+        [ -n "$only_top" ] && runs=("$only_run")
         if [ -n "$missing" ]; then
             for run in "${runs[@]}"; do
                 verdict FAIL "$design $level $top $run" "no netlist$missing"
@@ -102,7 +114,7 @@ for case in "$@"; do
         echo "bench-period: $design $level $top: ${#runs[@]} runs"
         group_start=$SECONDS
         timeout --kill-after=30 $((timeout * (${#runs[@]} + 1))) \
-            poppy batch -f "$group/sources.f" -DFUNCTIONAL "${timing[@]}" --timescale 1ns/1ps --top "$top" \
+            poppy batch -f "$group/sources.f" -DFUNCTIONAL "${defines[@]}" "${timing[@]}" --timescale 1ns/1ps --top "$top" \
             --threads 1 --build-threads "$jobs" --plain --lanes "$group/lanes.txt" --out "$group/batch" \
             -j "$jobs" --timeout "$timeout" --compile-timeout "$timeout" > "$group/batch.log" 2>&1
         batch_status=$?
