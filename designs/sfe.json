@@ -75,7 +75,7 @@
       "+test=mode_change +seed=1",
       "+test=reset_compute +seed=1",
       "+test=reset_ring +seed=1",
-      "+test=frame_end +seed=1",
+      "+test=frame_end,frame_limits +seed=1",
       "+test=halo_misses +seed=1",
       "+test=workload +seed=1",
       "+test=reset_both +seed=1"

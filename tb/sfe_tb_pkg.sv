@@ -23,8 +23,14 @@ package sfe_tb_pkg;
   localparam int FRAME_ACCEPTED = 1;
   localparam int FRAME_SKIPPED = 2;
 
-  // Bench constants
+  // Patch buffer of the block under test, at its default unless the build defines SFE_PATCH_ENTRIES
+`ifdef SFE_PATCH_ENTRIES
+  localparam int PATCH_ENTRIES = `SFE_PATCH_ENTRIES;
+`else
   localparam int PATCH_ENTRIES = 2;
+`endif
+
+  // Bench constants
   localparam int RING_DELAY = 1;
   localparam int COMMIT_MARGIN = 64;
   localparam int SNAPSHOT_WAIT = 48;
@@ -1199,6 +1205,9 @@ package sfe_tb_pkg;
           else if ((f.allow_passed || f.allow_full || behind) && data == result_word(STATUS_PASSED, 0)) fine = 1;
         end
         if (!fine) begin
+          if (r.status == STATUS_MEASURED && (f.list_late || f.received >= f.late_from)) begin
+            exact = result_word(STATUS_PASSED, 0);
+          end
           mismatch(f, $sformatf("spot %h (x %0d y %0d qx %0d qy %0d): expected %h%s, got %h", r.spot, spot_x(r.spot),
                                 spot_y(r.spot), spot_qx(r.spot), spot_qy(r.spot), exact,
                                 string'(f.allow_full ? " or full or passed" : ""), data));

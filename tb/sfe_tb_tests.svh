@@ -2917,108 +2917,566 @@
   endtask
 
 
-  // Each run in its own process, started once the block is out of reset
+  // Read the frame counters through the ring once every frame has produced its outputs
+  task automatic read_frame_counters(output int accepted, output int skipped);
+    bit [31:0] value;
+    drain(30000);
+    wait_ring(SNAPSHOT_WAIT);
+    reg_read(8'h20, value);
+    accepted = int'(value[15:0]);
+    reg_read(8'h21, value);
+    skipped = int'(value[15:0]);
+  endtask
+
+  // Check that each frame sent since the counters read accepted_before and skipped_before was accepted or skipped
+  task automatic check_frames_sent(string where, int accepted_before, int skipped_before, int sent);
+    int accepted;
+    int skipped;
+    read_frame_counters(accepted, skipped);
+    accepted = (accepted - accepted_before) & 16'hFFFF;
+    skipped = (skipped - skipped_before) & 16'hFFFF;
+    $display("[%0t] %s: %0d frames sent, %0d accepted and %0d skipped", $realtime, where, sent, accepted, skipped);
+    if (accepted + skipped != sent) begin
+      bench.fail($sformatf("%s: FRAMES_ACCEPTED rose by %0d and FRAMES_SKIPPED by %0d for %0d frames sent", where,
+                           accepted, skipped, sent));
+    end
+  endtask
+
+  // Draw exactly count spots at random places of a frame, in raster order
+  function automatic void random_spots(int width, int height, int count, ref bit [31:0] spots[$]);
+    int places;
+    int wanted;
+    spots.delete();
+    places = width * height;
+    wanted = count;
+    for (int p = 0; p < width * height; p++) begin
+      if (bench.rng.range(0, places - 1) < wanted) begin
+        spots.push_back(sfe_lists::spot(bench.rng, p % width, p / width));
+        wanted--;
+      end
+      places--;
+    end
+  endfunction
+
+  // Take each column with probability 1/4 and at most two of a column group, in raster order
+  function automatic void quarter_spots(int width, int height, ref bit [31:0] spots[$]);
+    spots.delete();
+    for (int y = 0; y < height; y++) begin
+      for (int g = 0; g < width / 4; g++) begin
+        int taken;
+        taken = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (taken < 2 && bench.rng.chance(25)) begin
+            spots.push_back(sfe_lists::spot(bench.rng, 4 * g + k, y));
+            taken++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Describe a frame's outcome for the log
+  function automatic string outcome(frame_item f);
+    if (f.state == FRAME_SKIPPED) return "skipped";
+    if (f.state == FRAME_UNKNOWN) return "never decided";
+    if (f.finished) return $sformatf("accepted, trailer after %0d beats", f.received);
+    return "accepted, no trailer";
+  endfunction
+
+  // extract_backlog
+  task automatic test_extract_backlog();
+    sfe_config cfg;
+    frame_item frames[5];
+    frame_item f;
+    bit [31:0] spots[$];
+    int sizes[4];
+    int accepted;
+    int skipped;
+
+    // Case A: the lists of the last four frames come after the fifth frame's first beat, so that the second and
+    // third frames are still open when the fourth and fifth start. These two must be skipped whole or complete.
+    $display("extract_backlog: five frames of 28 x 4 at the minimum gaps, four lists after the fifth frame's start");
+    sizes = '{12, 7, 3, 9};
+    cfg = bench.make_config(1, 28, 4);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    read_frame_counters(accepted, skipped);
+    foreach (frames[i]) begin
+      frames[i] = bench.new_frame($sformatf("lists behind, %0d of 5", i + 1));
+      if (i == 0) bench.lists.push_list(frames[i].number, spots);
+      if (i >= 1 && i <= 3) frames[i].list_late = 1;
+      if (i >= 3) frames[i].maybe = 1;
+      if (i == 4) frames[i].allow_passed = 1;
+      bench.send_frame(frames[i]);
+    end
+    wait_until_cycle(frames[4].first_cycle + 3);
+    for (int i = 1; i < 5; i++) begin
+      random_spots(28, 4, sizes[i - 1], spots);
+      bench.lists.push_list(frames[i].number, spots);
+    end
+    drain(30000);
+    foreach (frames[i]) $display("extract_backlog: %s %s", frames[i].name(), outcome(frames[i]));
+    f = bench.new_frame("after lists behind");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.send_frame(f);
+    check_frames_sent("extract_backlog, lists behind", accepted, skipped, 6);
+
+    // Case B: ready low across five frames whose lists come as they start
+    $display("extract_backlog: five frames of 24 x 3 with ready low from before the first to after the last");
+    cfg = bench.make_config(1, 24, 3);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    read_frame_counters(accepted, skipped);
+    bench.ready_forced_low = 1;
+    foreach (frames[i]) begin
+      frames[i] = bench.new_frame($sformatf("ready held, %0d of 5", i + 1));
+      frames[i].allow_full = 1;
+      if (i >= 2) frames[i].maybe = 1;
+      bench.send_frame(frames[i]);
+    end
+    foreach (frames[i]) begin
+      wait_until_cycle(frames[i].first_cycle);
+      quarter_spots(24, 3, spots);
+      bench.lists.push_list(frames[i].number, spots);
+    end
+    wait_until_cycle(frames[4].last_cycle + 3 * 24 / 2 + 200);
+    bench.ready_forced_low = 0;
+    drain(30000);
+    foreach (frames[i]) $display("extract_backlog: %s %s", frames[i].name(), outcome(frames[i]));
+    f = bench.new_frame("after ready held");
+    bench.plan_conforming_list(f, 5, 40, 0);
+    bench.send_frame(f);
+    check_frames_sent("extract_backlog, ready held", accepted, skipped, 6);
+    check_registers("extract_backlog");
+  endtask
+
+  // Plan the outcome of find frames under a stall that began with the FIFO empty: each frame keeps records while
+  // the FIFO has room, its trailer waits when the records filled it, and every frame after that is skipped
+  function automatic int plan_stall(frame_item frames[$]);
+    int room;
+    int dropping;
+    room = 256;
+    dropping = 0;
+    foreach (frames[i]) begin
+      peak_t peaks[$];
+      bit [31:0] records[$];
+      int kept;
+      if (dropping > 0) begin
+        frames[i].expect_skip = 1;
+        dropping++;
+      end else begin
+        sfe_model::find(frames[i].image, frames[i].cfg, peaks);
+        sfe_model::records(peaks, 0, frames[i].cfg.width, records);
+        kept = records.size() < room ? records.size() : room;
+        room -= kept;
+        if (kept < records.size()) begin
+          frames[i].allow_drop = 1;
+          frames[i].prefix_min = kept;
+        end
+        if (room > 0) room--;
+        else dropping = 1;
+        $display("find_backlog: %s keeps %0d of %0d records, trailer %s", frames[i].name(), kept, records.size(),
+                 string'(dropping > 0 ? "waits" : "written"));
+      end
+    end
+    return dropping > 0 ? dropping - 1 : 0;
+  endfunction
+
+  // find_backlog
+  task automatic test_find_backlog();
+    sfe_config cfg;
+    frame_item frames[$];
+    frame_item f;
+    int widths[2];
+    int heights[2];
+    int counts[2];
+    int accepted;
+    int skipped;
+    widths = '{200, 64};
+    heights = '{30, 14};
+    counts = '{3, 6};
+
+    // Random pixels under a threshold of -32,768 give a record for about one pixel in ten
+    for (int k = 0; k < 2; k++) begin
+      $display("find_backlog: %0d find frames of %0d x %0d at the minimum gaps with ready low throughout", counts[k],
+               widths[k], heights[k]);
+      cfg = bench.make_config(0, widths[k], heights[k]);
+      cfg.coef = '{16, 8, 0, -4, -3, -2};
+      cfg.shift = 0;
+      cfg.threshold = -32768;
+      cfg.has_west = 0;
+      cfg.has_east = 0;
+      configure(cfg);
+      read_frame_counters(accepted, skipped);
+      bench.ready_forced_low = 1;
+      frames.delete();
+      for (int i = 0; i < counts[k]; i++) begin
+        f = bench.new_frame($sformatf("ready low, %0d of %0d", i + 1, counts[k]));
+        sfe_scene::noise(f.scene, bench.rng, 0, 4095);
+        bench.send_frame(f);
+        frames.push_back(f);
+      end
+      if (plan_stall(frames) == 0) bench.fail("bench: no frame of the stall waits behind a held trailer");
+      wait_until_cycle(frames[counts[k] - 1].last_cycle + 3 * widths[k] / 2 + 300);
+      bench.ready_forced_low = 0;
+      drain(30000);
+      foreach (frames[i]) $display("find_backlog: %s %s", frames[i].name(), outcome(frames[i]));
+      f = bench.new_frame("after ready low");
+      sfe_scene::noise(f.scene, bench.rng, 0, 4095);
+      bench.send_frame(f);
+      check_frames_sent("find_backlog", accepted, skipped, counts[k] + 1);
+    end
+    check_registers("find_backlog");
+  endtask
+
+  // halo_after_close
+  task automatic test_halo_after_close();
+    sfe_config closed;
+    sfe_config after;
+    frame_item f;
+    longint closer;
+    int accepted;
+    int skipped;
+
+    // No response can exceed a threshold of 32,767, so a frame closed inside a row still has exact outputs
+    closed = bench.make_config(0, 16, 6);
+    closed.threshold = 32767;
+    after = bench.make_config(0, 16, 6);
+    after.threshold = 100;
+    read_frame_counters(accepted, skipped);
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0) begin
+        $display("halo_after_close: a frame closed one beat into row 3, then a frame after the gap");
+        configure(closed);
+        f = bench.new_frame("closed one beat into row 3");
+        f.rows = 3;
+        f.scene.set(0, 3, 'h111);
+        f.scene.set(1, 3, 'h222);
+      end else begin
+        $display("halo_after_close: a frame of one first beat alone, then a frame after the gap");
+        f = bench.new_frame("one first beat alone");
+        f.rows = 0;
+      end
+      f.partial_beats = 1;
+      bench.send_frame(f);
+
+      // Send the west halo of the partial row too, since the block takes it at the row's first beat
+      bench.west_plan[f.last_cycle - bench.rng.range(3, 16)] = {f.rows == 0, 36'(bench.rng.next())};
+      closer = f.last_cycle + 30;
+      bench.send_raw_beats(closer, 1, 1);
+      bench.counter_expect[COUNTER_SKIPPED]++;
+      bench.next_frame_earliest = closer + 1 + 3 * 16 / 2 + 100;
+      if (variant == 0) configure(after);
+      f = bench.new_frame("after the close");
+      sfe_scene::clusters(f.scene, bench.rng, 4, 100);
+      f.scene.set(0, 0, 'h700);
+      f.scene.set(1, 0, 'h701);
+      f.scene.set(2, 0, 'h702);
+      bench.send_frame(f);
+    end
+    check_frames_sent("halo_after_close", accepted, skipped, 6);
+    check_registers("halo_after_close");
+  endtask
+
+  // Add a burst of PATCH_ENTRIES spots in row y, two in a beat of every other beat, and one more spot at the first
+  // beat five or more cycles after the burst's first whose column group is free. Both readings of a span of T
+  // cycles, t(last) - t(first) or one more, then allow the list.
+  function automatic void burst_and_one(int y, ref bit [31:0] spots[$]);
+    for (int i = 0; i < PATCH_ENTRIES; i++) spots.push_back(spot_word(4 * (i / 2) + i % 2, y, 0, 0));
+    spots.push_back(spot_word(PATCH_ENTRIES / 2 > 2 ? 4 * (PATCH_ENTRIES / 2) : 10, y, 0, 0));
+  endfunction
+
+  // patch_at_start
+  task automatic test_patch_at_start();
+    sfe_config cfg;
+    frame_item f;
+    bit [31:0] none[$];
+    bit [31:0] spots[$];
+    string variants[3];
+    variants = '{"east halo 1 to 24 cycles after each row", "east halo 24 cycles after each row", "east halo missing"};
+
+    // Each list is measured in full under the rule: no span of T cycles of frame time holds more than
+    // PATCH_ENTRIES + T/5 spots
+    $display("patch_at_start: %0d patch entries", PATCH_ENTRIES);
+    cfg = bench.make_config(1, 156, 13);
+    sfe_settings::random_weights(cfg, bench.rng);
+    configure(cfg);
+    for (int variant = 0; variant < 3; variant++) begin
+      $display("patch_at_start: spots (153, 1), (155, 1), (1, 2) and (3, 2) after an empty list, %s",
+               variants[variant]);
+      f = bench.new_frame("empty list");
+      bench.lists.push_list(f.number, none);
+      bench.send_frame(f);
+      f = bench.new_frame("two bursts of two where rows 3 and 4 meet");
+      spots.delete();
+      spots.push_back(spot_word(153, 1, 0, 0));
+      spots.push_back(spot_word(155, 1, 0, 0));
+      spots.push_back(spot_word(1, 2, 0, 0));
+      spots.push_back(spot_word(3, 2, 0, 0));
+      bench.lists.push_list(f.number, spots);
+      foreach (f.east_offset[r]) begin
+        if (variant == 0) f.east_offset[r] = bench.rng.range(1, 24);
+        else if (variant == 1) f.east_offset[r] = 24;
+        else f.east_action[r] = HALO_NONE;
+      end
+      bench.send_frame(f);
+    end
+
+    $display("patch_at_start: spots (153, 1) and (155, 1), then a burst of %0d and one more spot in row 2",
+             PATCH_ENTRIES);
+    f = bench.new_frame("burst where rows 3 and 4 meet");
+    spots.delete();
+    spots.push_back(spot_word(153, 1, 0, 0));
+    spots.push_back(spot_word(155, 1, 0, 0));
+    burst_and_one(2, spots);
+    bench.lists.push_list(f.number, spots);
+    foreach (f.east_offset[r]) f.east_offset[r] = bench.rng.range(1, 24);
+    bench.send_frame(f);
+
+    $display("patch_at_start: a burst of %0d and a spot five cycles later, at the frame's start and in row 6",
+             PATCH_ENTRIES);
+    f = bench.new_frame("burst at the start");
+    spots.delete();
+    burst_and_one(0, spots);
+    burst_and_one(6, spots);
+    bench.lists.push_list(f.number, spots);
+    bench.send_frame(f);
+    check_registers("patch_at_start");
+  endtask
+
+  // late_spots
+  task automatic test_late_spots();
+    sfe_config wide;
+    sfe_config narrow;
+    frame_item first;
+    frame_item later;
+    bit [31:0] spots[$];
+
+    // The list of the first frame comes after its capture and waits behind a full result queue until the next
+    // frame, two numbers on with a set of 60 x 4, has finished its capture. Every spot must read as passed.
+    $display("late_spots: a late list of a 100 x 8 frame held by ready low past a 60 x 4 frame's capture");
+    wide = bench.make_config(1, 100, 8);
+    sfe_settings::random_weights(wide, bench.rng);
+    configure(wide);
+    first = bench.new_frame("late list, width 100");
+    first.list_late = 1;
+    bench.send_frame(first);
+    narrow = bench.make_config(1, 60, 4);
+    sfe_settings::random_weights(narrow, bench.rng);
+    configure(narrow);
+    later = bench.new_frame("two frames on, width 60");
+    later.list_late = 1;
+    wait_until_cycle(first.last_cycle + 3 * 100 / 2 + 100);
+    bench.ready_forced_low = 1;
+    spots.delete();
+    for (int y = 0; y < 8; y++) begin
+      for (int x = 2; x <= 98; x += 8) spots.push_back(sfe_lists::spot(bench.rng, x, y));
+    end
+    bench.lists.push_list(first.number, spots);
+    bench.send_frame(later);
+    spots.delete();
+    for (int y = 0; y < 6; y++) begin
+      for (int x = 5; x < 100; x += 15) spots.push_back(sfe_lists::spot(bench.rng, x, y));
+    end
+    bench.lists.push_list(later.number, spots);
+    wait_until_cycle(later.last_cycle + 3 * 60 / 2 + 100);
+    bench.ready_forced_low = 0;
+    drain(30000);
+    configure(wide);
+    first = bench.new_frame("after the late list");
+    bench.plan_conforming_list(first, 5, 40, 1);
+    bench.send_frame(first);
+    check_registers("late_spots");
+  endtask
+
+
+  // Run the tests of +test one after the other, in one simulation when the names are separated by commas
+  // Each test keeps a process of its own, since Verilator had not compiled one process that called them all after
+  // 40 minutes.
+  // The processes wait on a number, because a wait on a string comparison did not compile in Verilator 5.046.
+  string test_names[18] = '{"find", "extract", "backpressure", "list_faults", "ring", "mode_change", "reset_compute",
+                             "reset_cut", "reset_ring", "frame_end", "halo_misses", "workload", "reset_both",
+                             "extract_backlog", "find_backlog", "halo_after_close", "patch_at_start", "late_spots"};
+  int running_test = -1;
 
   initial begin
+    string names[$];
+    int first;
+    int index;
     wait (tests_go);
-    if (test_name == "find") begin
+
+    // Split the list, and expand frame_limits into its five tests
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (test_name.substr(first, i - 1) == "frame_limits") begin
+          names.push_back("extract_backlog");
+          names.push_back("find_backlog");
+          names.push_back("halo_after_close");
+          names.push_back("patch_at_start");
+          names.push_back("late_spots");
+        end else begin
+          names.push_back(test_name.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+
+    // Hand each test to its process and wait for its end
+    foreach (names[k]) begin
+      index = -1;
+      foreach (test_names[t]) if (test_names[t] == names[k]) index = t;
+      if (index < 0) begin
+        bench.fail($sformatf("unknown test %s", names[k]));
+      end else begin
+        $display("[%0t] sfe_tb: test %s", $realtime, names[k]);
+        running_test = index;
+        wait (running_test < 0);
+      end
+    end
+    tests_done = 1;
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 0);
       test_find();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "extract") begin
+    forever begin
+      wait (running_test == 1);
       test_extract();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "backpressure") begin
+    forever begin
+      wait (running_test == 2);
       test_backpressure();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "list_faults") begin
+    forever begin
+      wait (running_test == 3);
       test_list_faults();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "ring") begin
+    forever begin
+      wait (running_test == 4);
       test_ring();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "mode_change") begin
+    forever begin
+      wait (running_test == 5);
       test_mode_change();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "reset_compute") begin
+    forever begin
+      wait (running_test == 6);
       test_reset_compute();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "reset_cut") begin
+    forever begin
+      wait (running_test == 7);
       test_reset_cut();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "reset_ring") begin
+    forever begin
+      wait (running_test == 8);
       test_reset_ring();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "frame_end") begin
+    forever begin
+      wait (running_test == 9);
       test_frame_end();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "halo_misses") begin
+    forever begin
+      wait (running_test == 10);
       test_halo_misses();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "workload") begin
+    forever begin
+      wait (running_test == 11);
       test_workload();
-      tests_done = 1;
+      running_test = -1;
     end
   end
 
   initial begin
-    wait (tests_go);
-    if (test_name == "reset_both") begin
+    forever begin
+      wait (running_test == 12);
       test_reset_both();
-      tests_done = 1;
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 13);
+      test_extract_backlog();
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 14);
+      test_find_backlog();
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 15);
+      test_halo_after_close();
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 16);
+      test_patch_at_start();
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 17);
+      test_late_spots();
+      running_test = -1;
     end
   end
