@@ -663,6 +663,14 @@ GRADE_BENCH_CASES ?= sfe:rtl sfe:synth:$(BUILD)/synth.v sfe:final:$(BUILD)/final
 bench-$(GRADE_TAG):
 	$(BENCH_PERIOD) $(GRADE_PERIOD) $(GRADE_BENCH_OUT) $(THREADS) $(GRADE_BENCH_TIMEOUT) $(GRADE_BENCH_CASES)
 
+# The patch buffer run of the block bench with six entries, on the RTL at the design's 6.4 ns. Sign-off builds the
+# block as it stands, with two.
+PATCH6_OUT ?= build/bench_patch6
+.PHONY: bench-patch6
+bench-patch6:
+	BENCH_DEFINES=-DSFE_PATCH_ENTRIES=6 BENCH_ONLY="sfe_tb +test=patch_at_start +seed=1" \
+	  $(BENCH_PERIOD) 6.4 $(PATCH6_OUT) $(THREADS) 600 sfe:rtl
+
 # Power of the last sign-off run by class and by unit
 POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
 
