@@ -2994,7 +2994,7 @@
     int skipped;
 
     // Case A: the lists of the last four frames come after the fifth frame's first beat, so that the second and
-    // third frames are still open when the fourth and fifth start. These two must be skipped whole or complete.
+    // third frames are still open when the fourth and fifth start, which must therefore be skipped
     $display("extract_backlog: five frames of 28 x 4 at the minimum gaps, four lists after the fifth frame's start");
     sizes = '{12, 7, 3, 9};
     cfg = bench.make_config(1, 28, 4);
@@ -3004,9 +3004,8 @@
     foreach (frames[i]) begin
       frames[i] = bench.new_frame($sformatf("lists behind, %0d of 5", i + 1));
       if (i == 0) bench.lists.push_list(frames[i].number, spots);
-      if (i >= 1 && i <= 3) frames[i].list_late = 1;
-      if (i >= 3) frames[i].maybe = 1;
-      if (i == 4) frames[i].allow_passed = 1;
+      if (i >= 1) frames[i].list_late = 1;
+      if (i >= 3) frames[i].expect_skip = 1;
       bench.send_frame(frames[i]);
     end
     wait_until_cycle(frames[4].first_cycle + 3);
