@@ -3289,13 +3289,97 @@
   endtask
 
 
+  // Give every weight a value of its own, so that two sets differ in each intensity
+  function automatic void fresh_weights(sfe_config cfg);
+    foreach (cfg.weight[n]) cfg.weight[n] = bench.rng.range(1, 255);
+  endfunction
+
+  // weights_held
+  task automatic test_weights_held();
+    sfe_config old_set;
+    sfe_config new_set;
+    frame_item filler;
+    frame_item waiting;
+    frame_item next;
+    frame_item after;
+    bit [31:0] spots[$];
+    bit [31:0] value;
+    int named;
+
+    // With res_tready low, eight spots fill the extractor's results and the result output and a ninth waits at the
+    // head of the patch buffer. The next frame's first patch then waits behind it, and its weights are copied
+    // only after res_tready rises.
+    old_set = bench.make_config(1, 32, 8);
+    fresh_weights(old_set);
+    new_set = old_set.copy();
+    new_set.height = 6;
+    fresh_weights(new_set);
+    bench.ready_kind = READY_ALWAYS;
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      $display("weights_held: nine spots, three spots, then a frame named by a commit of 32 x 6 with new weights, %s",
+               string'(stalled ? "res_tready low from the first frame until the named frame starts" : "res_tready high"));
+      drain();
+      configure(old_set);
+      if (stalled) bench.ready_forced_low = 1;
+      filler = bench.new_frame("nine spots");
+      spots.delete();
+      for (int y = 0; y < 5; y++) begin
+        spots.push_back(sfe_lists::spot(bench.rng, 6, y));
+        if (y < 4) spots.push_back(sfe_lists::spot(bench.rng, 22, y));
+      end
+      bench.lists.push_list(filler.number, spots);
+      filler.allow_full = stalled;
+      bench.send_frame(filler);
+      waiting = bench.new_frame("three spots");
+      spots.delete();
+      for (int y = 0; y < 6; y += 2) spots.push_back(sfe_lists::spot(bench.rng, 10, y));
+      bench.lists.push_list(waiting.number, spots);
+      waiting.allow_full = stalled;
+      bench.send_frame(waiting);
+      configure(new_set);
+      named = bench.pending_frame;
+
+      // Send the named frame, with spots in rows 6 and 7 when it keeps the set of 32 x 8
+      bench.commit_held = stalled;
+      next = bench.new_frame(stalled ? "named, old set" : "named, new set");
+      spots.delete();
+      for (int y = 1; y < next.cfg.height; y += 2) begin
+        spots.push_back(sfe_lists::spot(bench.rng, 6, y));
+        spots.push_back(sfe_lists::spot(bench.rng, 22, y));
+      end
+      bench.lists.push_list(next.number, spots);
+      bench.send_frame(next);
+      wait_until_cycle(next.first_cycle + 3);
+      bench.ready_forced_low = 0;
+
+      // Read the commit back while the named frame is the last one started
+      wait_ring(32);
+      check_register(8'h10, value);
+      $display("[%0t] weights_held: COMMIT_STATUS %h after frame %0d started", $realtime, value, next.number);
+      check_register(8'h11, value);
+
+      after = bench.new_frame("after the named frame");
+      spots.delete();
+      for (int y = 0; y < after.cfg.height; y += 2) spots.push_back(sfe_lists::spot(bench.rng, 14, y));
+      bench.lists.push_list(after.number, spots);
+      bench.send_frame(after);
+      drain();
+      if (!bench.same_config(after.cfg, new_set)) bench.fail("bench: the frame after the named frame is not on the new set");
+      if (stalled && waiting.measured == 0) bench.fail("bench: no spot of the frame with three spots was measured");
+      $display("weights_held: commit for frame %0d; %s %0d measured, %s %0d measured, %s %0d measured", named,
+               filler.name(), filler.measured, waiting.name(), waiting.measured, next.name(), next.measured);
+      check_registers("weights_held");
+    end
+  endtask
+
   // Run the tests of +test one after the other, in one simulation when the names are separated by commas
   // Each test keeps a process of its own, since Verilator had not compiled one process that called them all after
   // 40 minutes.
   // The processes wait on a number, because a wait on a string comparison did not compile in Verilator 5.046.
-  string test_names[18] = '{"find", "extract", "backpressure", "list_faults", "ring", "mode_change", "reset_compute",
+  string test_names[19] = '{"find", "extract", "backpressure", "list_faults", "ring", "mode_change", "reset_compute",
                              "reset_cut", "reset_ring", "frame_end", "halo_misses", "workload", "reset_both",
-                             "extract_backlog", "find_backlog", "halo_after_close", "patch_at_start", "late_spots"};
+                             "extract_backlog", "find_backlog", "halo_after_close", "patch_at_start", "late_spots",
+                             "weights_held"};
   int running_test = -1;
 
   initial begin
@@ -3304,7 +3388,7 @@
     int index;
     wait (tests_go);
 
-    // Split the list, and expand frame_limits into its five tests
+    // Split the list, and expand frame_limits into its six tests
     first = 0;
     for (int i = 0; i <= test_name.len(); i++) begin
       if (i == test_name.len() || test_name[i] == ",") begin
@@ -3314,6 +3398,7 @@
           names.push_back("halo_after_close");
           names.push_back("patch_at_start");
           names.push_back("late_spots");
+          names.push_back("weights_held");
         end else begin
           names.push_back(test_name.substr(first, i - 1));
         end
@@ -3476,6 +3561,14 @@
     forever begin
       wait (running_test == 17);
       test_late_spots();
+      running_test = -1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (running_test == 18);
+      test_weights_held();
       running_test = -1;
     end
   end
