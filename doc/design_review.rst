@@ -15,7 +15,8 @@ G-1 to G-5. The reading of release 1.3 added H-1 to H-8, and the review of the p
 testbench's new frame planning added T-1 to T-4. The reading of the plan for spare cells
 and a metal-only ECO (releases 1.4 and 1.4.1) added E-1 to E-5, and the reasons for
 that work are E-6 to E-8. The review of the memory self-test plan (release 1.5) added
-M-1 to M-5. The reading of release 1.5 added M-6 and M-7. Each row gives the
+M-1 to M-5. The reading of release 1.5 added M-6 and M-7, and the reading of release
+1.5.1 added D-1 to D-7. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none,
 and the testbench run or flow run that covers it. Run names are those of the
 testbench's runs (``test=...``) and of the flow.
@@ -620,6 +621,59 @@ testbench's runs (``test=...``) and of the flow.
        shift views that repairs hold at these 16 registers alone (design plan, Repairs).
      - Run record "Hold margins traced"; the pair's shift mode at sign-off in run record
        "Release 1.5.1"
+   * - D-1
+     - Extract frames whose lists lag, or whose results wait behind ``res_tready``: a
+       third frame that starts while two lists are open is not tracked by the record
+       FIFO, so its list is discarded as an earlier one and its trailer never comes.
+     - high
+     - A frame is skipped, and counted, when its first beat arrives while two extract
+       frames are open (interface, Pixel stream).
+     - ``test=frame_end`` (``extract_backlog``)
+   * - D-2
+     - A find frame ends while the record FIFO is full and the previous trailer still
+       waits for room: its trailer is dropped, and no later frame's trailer comes.
+     - high
+     - A frame is skipped, and counted, when its first beat arrives while a find
+       trailer waits for room (interface, Pixel stream).
+     - ``test=frame_end`` (``find_backlog``)
+   * - D-3
+     - A frame closed one beat into a row leaves the west halo's second-beat flag set,
+       so the next frame's first beat sends a west beat with the closed frame's pixels.
+     - medium
+     - The west beat is sent only at a row's second beat (interface, Halo links).
+     - ``test=frame_end`` (``halo_after_close``)
+   * - D-4
+     - The extractor spends a cycle loading the weights before a frame's first patch,
+       so two windows at a row end and two at the next row's start, at the shortest
+       line gap, find the two-entry patch buffer full.
+     - medium
+     - The first patch starts in the load cycle with the weights taken from the
+       active set (interface, Spot list, the burst rule).
+     - ``test=frame_end`` (``patch_at_start``); ``make bench-patch6`` with six entries
+   * - D-5
+     - A spot decided after its frame's capture is judged against the size of the last
+       frame whose capture finished, so a later frame's smaller width gives 0x83.
+     - medium
+     - The capture keeps the width and height of each finished frame until its list
+       retires (interface, Spot list, status 0x83).
+     - ``test=frame_end`` (``late_spots``)
+   * - D-6
+     - A patch that waits behind ``res_tready`` until a later frame with a new set has
+       started is measured with the new set's weights, since the extractor copies them
+       at a frame's first patch.
+     - medium
+     - The set is held back at a frame start while the patch buffer holds a patch, and
+       applies at the next accepted frame (interface, Register sets).
+     - ``test=frame_end`` (``weights_held``)
+   * - D-7
+     - The Liberty views and the checks of the views, the clock tree and the pair's
+       flat timing read the router's extraction (2 ohm vias, nominal capacitance), not
+       sign-off's, so the 5% or 50 ps agreement of the views is not measured.
+     - high
+     - Each view is written from sign-off's extraction of its corner, and the three
+       checks read that extraction at each corner and mode (design plan, Flow stages).
+     - ``make check-views``, ``check-clocks``, ``check-flat-pair`` in run record
+       "Release 1.6"
 
 Resolution of R3-1 to R3-6:
 
