@@ -644,10 +644,10 @@ is the first accepted frame G with (G - F) mod 256 in 0 to 127. When frame F is
 skipped, the set therefore applies at the next accepted frame. The pixel input,
 filter, peak finder and capture use it from that frame's first beat, and the extractor
 and result output from the first spot or record of that frame. Nothing of an earlier
-frame uses it. A frame that starts while the patch buffer still holds a patch of an
-earlier frame runs on the old set, because the extractor copies a frame's weights
-only when it starts the frame's first patch, and the commit then applies at the next
-accepted frame. When F is skipped in some stripes only, those stripes change one or
+frame uses it, with one exception. The extractor copies the weights from the active
+set when it starts a frame's first patch, so a frame whose first patch is still
+waiting behind ``res_tready`` when a later frame with a new set starts is measured
+with the new set's weights. When F is skipped in some stripes only, those stripes change one or
 more frames later than the others.
 
 A commit must also reach the compute domain before F starts. It applies at F when the

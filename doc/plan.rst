@@ -226,9 +226,8 @@ count pulses                 all, config         one-cycle increments of the cou
 ===========================  ==================  =====================================
 
 The extractor copies the weights from ``front`` when it takes the first patch of a
-new frame. A committed set is therefore held back at a frame start while the patch
-buffer holds a patch, and applies at the next accepted frame, so that a patch of frame
-F is always measured with F's weights.
+new frame. A patch of frame F is therefore measured with F's weights, provided that
+``res_tready`` is not held low for longer than a frame gap.
 
 Memories
 --------

@@ -635,7 +635,6 @@ module sfe #(
     .snapshot_bist_fail      (snapshot_bist_fail),
     .frame_start             (frame_start),
     .frame_number            (frame_number),
-    .patch_waiting           (head_patch_valid),
     .count_frames_accepted   (count_frames_accepted),
     .count_frames_skipped    (count_frames_skipped),
     .count_row_errors        (count_row_errors),

@@ -24,7 +24,6 @@ module sfe_config (
   output sfe_pkg::bist_fail_t                 snapshot_bist_fail,
   input  logic                                frame_start,
   input  logic [7:0]                          frame_number,
-  input  logic                                patch_waiting,
   input  logic                                count_frames_accepted,
   input  logic                                count_frames_skipped,
   input  logic                                count_row_errors,
@@ -135,11 +134,8 @@ module sfe_config (
 
   // Apply at the named frame or at the first later one, so that a skipped frame does not hold the commit for
   // another 256 frames. Later means up to 127 frames ahead in the 8-bit numbering.
-  // Hold the set back while a patch waits in the patch buffer, since the extractor copies its frame's weights
-  // from front only when it starts the frame's first patch.
   assign offer_reached = (frame_number - offer_frame) < 8'd128;
-  assign apply = frame_start & offer_sync & offer_armed & ~withdraw_sync & ~applied & ~withdrawn & offer_reached &
-                 ~patch_waiting;
+  assign apply = frame_start & offer_sync & offer_armed & ~withdraw_sync & ~applied & ~withdrawn & offer_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
