@@ -662,9 +662,12 @@ testbench's runs (``test=...``) and of the flow.
        started is measured with the new set's weights, since the extractor copies them
        at a frame's first patch.
      - medium
-     - The set is held back at a frame start while the patch buffer holds a patch, and
-       applies at the next accepted frame (interface, Register sets).
-     - ``test=frame_end`` (``weights_held``)
+     - Open. Holding the set back while a patch waits was tried and withdrawn: it
+       delays a mode change by a frame, which loses that frame's records, and lets
+       stripes with different backlogs change at different frames. The planned fix
+       keeps a copy of the weights for each frame whose patches may still wait. The
+       interface states the behaviour (Register sets).
+     - ``test=weights_held``, outside the sign-off runs, fails on this design
    * - D-7
      - The Liberty views and the checks of the views, the clock tree and the pair's
        flat timing read the router's extraction (2 ohm vias, nominal capacitance), not
