@@ -647,8 +647,8 @@ and result output from the first spot or record of that frame. Nothing of an ear
 frame uses it, with one exception. The extractor copies the weights from the active
 set when a frame's first patch reaches it, so a frame whose first patch is still
 waiting behind ``res_tready`` when a later frame with a new set starts is measured
-with the new set's weights. When F is skipped in some stripes only, those stripes change one or
-more frames later than the others.
+with the new set's weights. When F is skipped in some stripes only, those stripes
+change one or more frames later than the others.
 
 A commit must also reach the compute domain before F starts. It applies at F when the
 ``clk`` edge that takes F's first beat comes at least one ``ring_clk`` period and
