@@ -400,7 +400,6 @@ package sfe_tb_pkg;
 
     // Bench control
     bit hold;
-    bit keeps_set;
     int spots_at_start;
     int prefix_min;
 
@@ -458,7 +457,6 @@ package sfe_tb_pkg;
       east_misses = 0;
       row_errors = 0;
       hold = 0;
-      keeps_set = 0;
       spots_at_start = 0;
       prefix_min = 0;
       received = 0;
@@ -559,7 +557,6 @@ package sfe_tb_pkg;
     int pending_frame;
     sfe_config pending_cfg;
     bit pending_race;
-    bit commit_held;
     int commit_state;
     int commit_frame;
     bit commit_refused;
@@ -691,7 +688,6 @@ package sfe_tb_pkg;
       pending_cfg = new();
       pending_valid = 0;
       pending_race = 0;
-      commit_held = 0;
       commit_state = 0;
       commit_frame = 0;
       commit_refused = 0;
@@ -1011,7 +1007,7 @@ package sfe_tb_pkg;
       counter_expect[COUNTER_ROW_ERRORS] += f.row_errors;
       counter_expect[COUNTER_WEST_MISSES] += f.west_misses;
       counter_expect[COUNTER_EAST_MISSES] += f.east_misses;
-      if (pending_valid && commit_applies(f.number, pending_frame) && !f.keeps_set) begin
+      if (pending_valid && commit_applies(f.number, pending_frame)) begin
         if (pending_race) begin
             f.hold = 1;
         end else begin
@@ -1364,19 +1360,11 @@ package sfe_tb_pkg;
     endfunction
 
     // New frame with the set that will be active for it
-    // With commit_held, the first frame that the waiting commit reaches keeps the old set and the commit stays
-    // waiting, as for a frame that starts while an earlier frame's patch waits in the patch buffer.
     function frame_item new_frame(string label = "");
       frame_item f;
       sfe_config cfg;
-      bit reached;
-      reached = pending_valid && commit_applies(frame_counter, pending_frame);
-      cfg = (reached && !commit_held) ? pending_cfg : planned_cfg;
+      cfg = (pending_valid && commit_applies(frame_counter, pending_frame)) ? pending_cfg : planned_cfg;
       f = new(frame_ids, frame_counter, cfg);
-      if (reached && commit_held) begin
-        f.keeps_set = 1;
-        commit_held = 0;
-      end
       frame_ids++;
       frame_counter = (frame_counter + 1) & 255;
       f.label = label;

@@ -3307,8 +3307,8 @@
     int named;
 
     // With res_tready low, eight spots fill the extractor's results and the result output and a ninth waits at the
-    // head of the patch buffer. The next frame's first patch then waits behind it, and its weights are copied
-    // only after res_tready rises.
+    // head of the patch buffer. The next frame's first patch then waits behind it until three cycles after the named
+    // frame has started on the new set, and must still be measured with its own frame's weights.
     old_set = bench.make_config(1, 32, 8);
     fresh_weights(old_set);
     new_set = old_set.copy();
@@ -3321,6 +3321,8 @@
       drain();
       configure(old_set);
       if (stalled) bench.ready_forced_low = 1;
+
+      // Send two frames on the old set
       filler = bench.new_frame("nine spots");
       spots.delete();
       for (int y = 0; y < 5; y++) begin
@@ -3336,12 +3338,13 @@
       bench.lists.push_list(waiting.number, spots);
       waiting.allow_full = stalled;
       bench.send_frame(waiting);
+
+      // Commit the new set for the next frame and send that frame
       configure(new_set);
       named = bench.pending_frame;
-
-      // Send the named frame, with spots in rows 6 and 7 when it keeps the set of 32 x 8
-      bench.commit_held = stalled;
-      next = bench.new_frame(stalled ? "named, old set" : "named, new set");
+      next = bench.new_frame("named");
+      if (next.number != named || !bench.same_config(next.cfg, new_set))
+        bench.fail($sformatf("bench: frame %0d is not the named frame %0d on the new set", next.number, named));
       spots.delete();
       for (int y = 1; y < next.cfg.height; y += 2) begin
         spots.push_back(sfe_lists::spot(bench.rng, 6, y));
@@ -3352,19 +3355,19 @@
       wait_until_cycle(next.first_cycle + 3);
       bench.ready_forced_low = 0;
 
-      // Read the commit back while the named frame is the last one started
+      // Read the applied commit while the named frame is the last one started
       wait_ring(32);
       check_register(8'h10, value);
       $display("[%0t] weights_held: COMMIT_STATUS %h after frame %0d started", $realtime, value, next.number);
       check_register(8'h11, value);
 
+      // Send one more frame, which keeps the new set
       after = bench.new_frame("after the named frame");
       spots.delete();
       for (int y = 0; y < after.cfg.height; y += 2) spots.push_back(sfe_lists::spot(bench.rng, 14, y));
       bench.lists.push_list(after.number, spots);
       bench.send_frame(after);
       drain();
-      if (!bench.same_config(after.cfg, new_set)) bench.fail("bench: the frame after the named frame is not on the new set");
       if (stalled && waiting.measured == 0) bench.fail("bench: no spot of the frame with three spots was measured");
       $display("weights_held: commit for frame %0d; %s %0d measured, %s %0d measured, %s %0d measured", named,
                filler.name(), filler.measured, waiting.name(), waiting.measured, next.name(), next.measured);
@@ -3388,7 +3391,7 @@
     int index;
     wait (tests_go);
 
-    // Split the list, and expand frame_limits into its six tests
+    // Split the list, and expand frame_limits into its five tests
     first = 0;
     for (int i = 0; i <= test_name.len(); i++) begin
       if (i == test_name.len() || test_name[i] == ",") begin
@@ -3398,7 +3401,6 @@
           names.push_back("halo_after_close");
           names.push_back("patch_at_start");
           names.push_back("late_spots");
-          names.push_back("weights_held");
         end else begin
           names.push_back(test_name.substr(first, i - 1));
         end
