@@ -34,3 +34,9 @@ proc repair_failing_setup {margin} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Build the clock trees with each register clock pin's set latency taken as skew on purpose
+# The tree builder removes the latencies once the tree holds them, so the pins are timed as propagated.
+proc build_clock_trees_at_pin_latency {args} {
+    clock_tree_synthesis {*}$args -latency_as_skew
+}
