@@ -138,27 +138,60 @@ $(BUILD)/final.gds: $(call stage,$(STAMPS)/gds,$(BUILD)/final.gds,$(BUILD)/final
 	@grep -h '^gds: [0-9]' $(BUILD)/gds.log
 	$(stamp_done)
 
+# Sign-off's extraction of the final layout: nominal, and at each corner's wire values
+# Sign-off extracts with OpenROAD itself, not the router, from the DEF with the technology LEF's cut
+# resistances, and scales the capacitance to 1.12 of nominal at slow (maximum RC) and 0.88 at fast (minimum
+# RC). The views and the hand-off read these files. The final stage's router extraction (final.spef) serves
+# the flow's own reports.
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+PARASITICS := $(BUILD)/parasitics
+SPEF_CAPACITANCE_slow_max := 1.12
+SPEF_CAPACITANCE_fast_min := 0.88
+SPEF_slow := slow_max
+SPEF_typ := typ_nominal
+SPEF_fast := fast_min
+BLOCK_SPEFS := $(foreach corner,slow typ fast,$(PARASITICS)/$(DESIGN)_$(SPEF_$(corner)).spef)
+.PHONY: parasitics
+parasitics: $(BLOCK_SPEFS)
+
+$(PARASITICS)/$(DESIGN)_typ_nominal.spef: $(call stage,$(STAMPS)/parasitics,$(PARASITICS)/$(DESIGN)_typ_nominal.spef,\
+	$(BUILD)/final.def $(BLOCK_SETUP) scripts/extract_parasitics.tcl,EXTRACT PDK_ROOT FLOW_HOME)
+	@mkdir -p $(PARASITICS)
+	EXTRACT_THREADS=$(THREADS) EXTRACT_SETUP=flow/$(DESIGN)/setup.tcl EXTRACT_DEF=$(BUILD)/final.def EXTRACT_SPEF=$@ \
+		$(EXTRACT) scripts/extract_parasitics.tcl > $(PARASITICS)/extract.log 2>&1 || (tail -20 $(PARASITICS)/extract.log; false)
+	@grep -h '^parasitics:' $(PARASITICS)/extract.log
+	$(stamp_done)
+
+# Maximum and minimum RC from the nominal file: $(call corner_spefs,STAMPS,FOLDER,NAME)
+define corner_spefs
+$(foreach corner,slow_max fast_min,$(eval $2/$3_$(corner).spef: $(call stage,$1/parasitics_$(corner),$2/$3_$(corner).spef,\
+	$2/$3_typ_nominal.spef scripts/scale_spef.py,PYTHON_EXE capacitance=$(SPEF_CAPACITANCE_$(corner)))))
+$2/$3_%.spef:
+	$$(PYTHON_EXE) scripts/scale_spef.py $2/$3_typ_nominal.spef $$@ --capacitance $$(SPEF_CAPACITANCE_$$*)
+	$$(stamp_done)
+endef
+$(eval $(call corner_spefs,$(STAMPS),$(PARASITICS),$(DESIGN)))
+
 # Abstract and timing views, one corner and mode a session, from the SDC without clock port drivers
-# The functional views time the chip in functional mode and the shift views its shift mode.
-# The functional slow session writes the abstract as well.
+# The functional views time the chip in functional mode and the shift views its shift mode, each on sign-off's
+# extraction of its corner. The functional slow session writes the abstract as well.
 VIEW_NAMES := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_VIEW_CORNERS))
+view_corner = $(firstword $(subst _, ,$(patsubst shift_%,%,$1)))
+view_spef = $(PARASITICS)/$(DESIGN)_$(SPEF_$(view_corner)).spef
 define view_stage
 $(BUILD)/views/$(DESIGN)_$1.lib: $(call stage,$(STAMPS)/views_$1,\
 	$(BUILD)/views/$(DESIGN)_$1.lib $(if $(filter slow_1p08V_125C,$1),$(BUILD)/views/$(DESIGN).lef),\
-	$(BUILD)/final.odb $(BUILD)/final.spef $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/views.tcl,$(LAYOUT_SETTINGS) VIEW_CORNER VIEW_MODE SDC_CLOCK_DRIVERS=0)
+	$(BUILD)/final.odb $(call view_spef,$1) $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/views.tcl,$(LAYOUT_SETTINGS) VIEW_CORNER VIEW_MODE SDC_CLOCK_DRIVERS=0)
+$(BUILD)/views/$(DESIGN)_$1.lib: VIEW_CORNER = $(call view_corner,$1)
+$(BUILD)/views/$(DESIGN)_$1.lib: VIEW_SPEF = $(call view_spef,$1)
 endef
 $(foreach view,$(VIEW_NAMES),$(eval $(call view_stage,$(view))))
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib
-$(BUILD)/views/$(DESIGN)_slow_1p08V_125C.lib: VIEW_CORNER = slow
-$(BUILD)/views/$(DESIGN)_typ_1p20V_25C.lib: VIEW_CORNER = typ
-$(BUILD)/views/$(DESIGN)_fast_1p32V_m40C.lib: VIEW_CORNER = fast
-$(BUILD)/views/$(DESIGN)_shift_slow_1p08V_125C.lib: VIEW_CORNER = slow
-$(BUILD)/views/$(DESIGN)_shift_fast_1p32V_m40C.lib: VIEW_CORNER = fast
 $(BUILD)/views/$(DESIGN)_shift_%.lib: VIEW_MODE = shift
 VIEW_MODE = func
 $(BUILD)/views/$(DESIGN)_%.lib:
 	@mkdir -p $(BUILD)/views
-	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) VIEW_MODE=$(VIEW_MODE) $(LAYOUT) flow/$(DESIGN)/views.tcl \
+	SDC_CLOCK_DRIVERS=0 VIEW_CORNER=$(VIEW_CORNER) VIEW_MODE=$(VIEW_MODE) VIEW_SPEF=$(VIEW_SPEF) $(LAYOUT) flow/$(DESIGN)/views.tcl \
 		> $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log 2>&1 || (tail -20 $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log; false)
 	@grep -h '^views:' $(BUILD)/views/$(VIEW_MODE)_$(VIEW_CORNER).log
 	$(stamp_done)
@@ -248,13 +281,13 @@ unit-paths:
 	@grep -h '^paths:' $(BUILD)/reports/$(PATHS_STAGE).groups.log
 	@head -25 $(BUILD)/reports/$(PATHS_STAGE).groups.txt
 
-# Clock insertion delay by subtree at a saved stage: placement estimates at cts, and at final the clock
-# check's slow extraction (make check-clocks first)
+# Clock insertion delay by subtree at a saved stage: placement estimates at cts, and at final sign-off's
+# extraction at the slow corner (make parasitics first)
 SUBTREE_STAGE ?= cts
 .PHONY: clock-subtrees
 clock-subtrees:
 	SUBTREE_DATABASE=$(BUILD)/$(SUBTREE_STAGE).odb SUBTREE_REPORT=$(BUILD)/reports/$(SUBTREE_STAGE).subtrees.txt \
-		SUBTREE_SPEF=$(if $(filter final,$(SUBTREE_STAGE)),$(CHECK_OUT)/clocks/slow_func.spef) \
+		SUBTREE_SPEF=$(if $(filter final,$(SUBTREE_STAGE)),$(PARASITICS)/$(DESIGN)_$(SPEF_slow).spef) \
 		$(LAYOUT) scripts/clock_subtrees.tcl > $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log 2>&1 \
 		|| { tail -20 $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log; exit 1; }
 	@grep -h '^subtrees: clk' $(BUILD)/reports/$(SUBTREE_STAGE).subtrees.log
@@ -290,7 +323,7 @@ hold-cells:
 	@grep -h '^hold-cells:' $(HOLD_OUT)/hold_cells.log
 
 clean-flow:
-	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/reports $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)/*.def $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/parasitics $(BUILD)/reports $(BUILD)/views $(STAMPS)
 
 # Pair level
 PAIR_BUILD := build/sfe_pair
@@ -671,7 +704,7 @@ POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
 power-breakdown:
 	$(PYTHON_EXE) scripts/power_breakdown.py --units $(POWER_INSTANCES)
 
-# Hand-off folder for the chip, built from the final database
+# Hand-off folder for the chip, built from the final database, its views and sign-off's extraction of it
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -736,26 +769,11 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v &: \
 	$(stamp_done)
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: private THREADS = $(HANDOFF_THREADS)
 
-# Nominal parasitics of the final layout, by sign-off's extractor
-# The router's own extraction reads higher than sign-off's (the runs record "Pair setup, hand-off parasitics and frame power").
-HANDOFF_EXTRACT = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
-$(HANDOFF)/$(DESIGN)_typ_nominal.spef: $(call stage,$(STAMPS)/handoff_parasitics,$(HANDOFF)/$(DESIGN)_typ_nominal.spef,\
-	$(BUILD)/final.def $(BLOCK_SETUP) scripts/handoff_parasitics.tcl,HANDOFF_EXTRACT PDK_ROOT FLOW_HOME)
-	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(HANDOFF_EXTRACT) scripts/handoff_parasitics.tcl \
-		> $(HANDOFF_LOGS)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/parasitics.log; false)
-	@grep -h '^handoff:' $(HANDOFF_LOGS)/parasitics.log
-	$(stamp_done)
-
-# Parasitics at maximum and minimum RC
-$(HANDOFF)/$(DESIGN)_slow_max.spef: $(call stage,$(STAMPS)/handoff_slow_max,$(HANDOFF)/$(DESIGN)_slow_max.spef,\
-	$(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py,PYTHON_EXE capacitance=1.12)
-	$(PYTHON_EXE) scripts/handoff_spef.py $(HANDOFF)/$(DESIGN)_typ_nominal.spef $@ --capacitance 1.12
-	$(stamp_done)
-
-$(HANDOFF)/$(DESIGN)_fast_min.spef: $(call stage,$(STAMPS)/handoff_fast_min,$(HANDOFF)/$(DESIGN)_fast_min.spef,\
-	$(HANDOFF)/$(DESIGN)_typ_nominal.spef scripts/handoff_spef.py,PYTHON_EXE capacitance=0.88)
-	$(PYTHON_EXE) scripts/handoff_spef.py $(HANDOFF)/$(DESIGN)_typ_nominal.spef $@ --capacitance 0.88
+# Parasitics of each corner, from sign-off's extraction of the final layout
+$(foreach spef,$(HANDOFF_SPEFS),$(eval $(spef): $(call stage,$(STAMPS)/handoff_$(basename $(notdir $(spef))),$(spef),$(PARASITICS)/$(notdir $(spef)))))
+$(HANDOFF)/$(DESIGN)_%.spef:
+	@mkdir -p $(HANDOFF)
+	cp $(PARASITICS)/$(DESIGN)_$*.spef $@
 	$(stamp_done)
 
 # Stand-alone constraints of each mode, read again in a session of their own, which must give the same slacks

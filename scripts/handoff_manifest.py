@@ -46,7 +46,7 @@ views += [
 ]
 for corner, liberty, rc, scale in CORNERS:
     views.append((f"{design}_{corner}_{rc}.spef", "parasitics", f"{corner}, {rc} RC, capacitance x {scale:g}", "-",
-                  f"make handoff, {logs}/parasitics.log"))
+                  f"make parasitics, {build}/parasitics/extract.log"))
 for mode in ("func", "shift"):
     views.append((f"{design}_{mode}.sdc", "constraints", "slow, typ, fast", mode, f"make handoff, {logs}/sdc_{mode}.log"))
 

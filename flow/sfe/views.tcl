@@ -8,6 +8,7 @@ source flow/sfe/setup.tcl
 # would count a port driver that the level above replaces with its own.
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+set spef_file $::env(VIEW_SPEF)
 set view_name [lindex [dict get $corner_views $corner] 0]
 
 # Hold scan_en and test_mode as the sign-off mode does
@@ -15,12 +16,14 @@ set view_name [lindex [dict get $corner_views $corner] 0]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 load_stage final $corner
-read_spef $build/final.spef
+
+# Time the wires as sign-off extracts them at this corner
+read_spef $spef_file
 
 set library [expr {$mode eq "func" ? "sfe_$view_name" : "sfe_${mode}_$view_name"}]
 file mkdir $build/views
 write_timing_model -library_name $library -cell_name $design $build/views/$library.lib
-puts "views: $build/views/$library.lib ($mode mode)"
+puts "views: $build/views/$library.lib ($mode mode, [file tail $spef_file])"
 
 # Abstract once, from the functional slow session
 if {$corner eq "slow" && $mode eq "func"} {

@@ -19,9 +19,9 @@ with open(args.nominal) as stream:
 # 0.88 times the nominal capacitance, and sign-off times its slow and fast corners so.
 unit = re.compile(r"^\*C_UNIT 1 PF$", re.M)
 if len(unit.findall(text)) != 1:
-    sys.exit(f"handoff-spef: {args.nominal} has no single '*C_UNIT 1 PF' line")
+    sys.exit(f"scale-spef: {args.nominal} has no single '*C_UNIT 1 PF' line")
 text = unit.sub(f"*C_UNIT {args.capacitance:g} PF", text)
 
 with open(args.output, "w") as stream:
     stream.write(text)
-print(f"handoff-spef: wrote {args.output}, capacitance unit {args.capacitance:g} pF")
+print(f"scale-spef: wrote {args.output}, capacitance unit {args.capacitance:g} pF")
