@@ -141,8 +141,8 @@ $(BUILD)/final.gds: $(call stage,$(STAMPS)/gds,$(BUILD)/final.gds,$(BUILD)/final
 # Sign-off's extraction of the final layout: nominal, and at each corner's wire values
 # Sign-off extracts with OpenROAD itself, not the router, from the DEF with the technology LEF's cut
 # resistances, and scales the capacitance to 1.12 of nominal at slow (maximum RC) and 0.88 at fast (minimum
-# RC). The views and the hand-off read these files. The final stage's router extraction (final.spef) serves
-# the flow's own reports.
+# RC). The views, the own timing checks and the hand-off all read these files. The final stage's router
+# extraction (final.spef) serves the flow's own reports.
 EXTRACT = openroad -threads $(THREADS) -no_splash -exit
 PARASITICS := $(BUILD)/parasitics
 SPEF_CAPACITANCE_slow_max := 1.12
@@ -537,6 +537,23 @@ $(PAIR_BUILD)/final.gds: $(call stage,$(PAIR_STAMPS)/gds,$(PAIR_BUILD)/final.gds
 	@grep -h '^gds: [0-9]' $(PAIR_BUILD)/gds.log
 	$(stamp_done)
 
+# Sign-off's extraction of the pair's final layout, with the stripes as their abstract, for the flat check
+PAIR_PARASITICS := $(PAIR_BUILD)/parasitics
+PAIR_SPEFS := $(foreach corner,slow typ fast,$(PAIR_PARASITICS)/sfe_pair_$(SPEF_$(corner)).spef)
+.PHONY: parasitics-pair
+parasitics-pair: $(PAIR_SPEFS)
+
+$(PAIR_PARASITICS)/sfe_pair_typ_nominal.spef: $(call stage,$(PAIR_STAMPS)/parasitics,$(PAIR_PARASITICS)/sfe_pair_typ_nominal.spef,\
+	$(PAIR_BUILD)/final.def $(PAIR_SETUP) $(STRIPE_VIEWS)/sfe.lef scripts/extract_parasitics.tcl,EXTRACT PDK_ROOT FLOW_HOME)
+	@mkdir -p $(PAIR_PARASITICS)
+	EXTRACT_THREADS=$(THREADS) EXTRACT_SETUP=flow/sfe_pair/setup.tcl EXTRACT_DEF=$(PAIR_BUILD)/final.def EXTRACT_SPEF=$@ \
+		STRIPE_VIEWS=$(STRIPE_VIEWS) FLOW_BUILD=$(PAIR_BUILD) $(EXTRACT) scripts/extract_parasitics.tcl > $(PAIR_PARASITICS)/extract.log 2>&1 \
+		|| (tail -20 $(PAIR_PARASITICS)/extract.log; false)
+	@grep -h '^parasitics:' $(PAIR_PARASITICS)/extract.log
+	$(stamp_done)
+
+$(eval $(call corner_spefs,$(PAIR_STAMPS),$(PAIR_PARASITICS),sfe_pair))
+
 # TopMetal2 spacing of the pair's layout stream
 check-tm2: $(PAIR_BUILD)/final.gds
 	@mkdir -p $(PAIR_BUILD)/reports
@@ -545,14 +562,15 @@ check-tm2: $(PAIR_BUILD)/final.gds
 
 # Own layout checks of the routed block and the pair
 # CHECK_BUILD names the folder of the block's final outputs, as the final and views targets write them there.
+# Every timing check reads sign-off's extraction of its corner, from the parasitics stages of both levels.
 CHECK_THREADS ?= 2
 CHECK_BUILD ?= $(BUILD)
 CHECK_DEF ?= $(CHECK_BUILD)/final.def
 CHECK_NETLIST ?= $(CHECK_BUILD)/final.v
-CHECK_SPEF ?= $(CHECK_BUILD)/final.spef
+CHECK_PARASITICS ?= $(CHECK_BUILD)/parasitics
 CHECK_VIEWS ?= $(CHECK_BUILD)/views
 CHECK_PAIR_NETLIST ?= $(PAIR_BUILD)/final.v
-CHECK_PAIR_SPEF ?= $(PAIR_BUILD)/final.spef
+CHECK_PAIR_PARASITICS ?= $(PAIR_PARASITICS)
 CHECK_OUT ?= build/checks
 CHECK_CORNERS := $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner))))
 CHECK_MODES ?= func shift
@@ -561,8 +579,10 @@ CLOCK_LATENCY_LIMIT ?= 2.7
 CLOCK_SKEW_LIMIT ?= 0.6
 VIEW_TOLERANCE_NS ?= 0.05
 VIEW_TOLERANCE_PCT ?= 5
-CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
-	CHECK_SDC=$(SDC) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_PAIR_SPEF=$(CHECK_PAIR_SPEF) CHECK_PAIR_SDC=$(PAIR_SDC)
+check_spef = $(CHECK_PARASITICS)/$(DESIGN)_$(SPEF_$1).spef
+check_pair_spef = $(CHECK_PAIR_PARASITICS)/sfe_pair_$(SPEF_$1).spef
+CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) \
+	CHECK_SDC=$(SDC) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_PAIR_SDC=$(PAIR_SDC)
 CHECK_OPENROAD = $(CHECK_INPUTS) openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_STA = $(CHECK_INPUTS) sta -threads $(CHECK_THREADS) -no_splash -exit
 
@@ -572,10 +592,11 @@ CHECK_STA = $(CHECK_INPUTS) sta -threads $(CHECK_THREADS) -no_splash -exit
 check-clocks:
 	@mkdir -p $(CHECK_OUT)/clocks
 	@failed=0; \
-	for corner in $(CHECK_CORNERS); do \
+	for entry in $(foreach corner,$(CHECK_CORNERS),$(corner)=$(call check_spef,$(corner))); do \
+	  corner=$${entry%%=*}; spef=$${entry#*=}; \
 	  for mode in $(CHECK_MODES); do \
 	    log=$(CHECK_OUT)/clocks/$${corner}_$$mode.log; \
-	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$(CHECK_OUT)/clocks/$${corner}_$$mode.txt \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SPEF=$$spef CHECK_REPORT=$(CHECK_OUT)/clocks/$${corner}_$$mode.txt \
 	      CHECK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	      CHECK_LIMIT_SOURCES="$(SDC) $(sort $(FLOW_SCRIPTS) $(wildcard flow/$(DESIGN)/*.tcl))" \
 	      $(CHECK_OPENROAD) scripts/check_clocks.tcl > $$log 2>&1; \
@@ -597,11 +618,11 @@ view_file = $(CHECK_VIEWS)/$(DESIGN)_$(if $(filter %:shift,$(1)),shift_)$(filter
 check-views:
 	@mkdir -p $(CHECK_OUT)/views
 	@failed=0; \
-	for check in $(VIEW_CHECKS); do \
-	  corner=$${check%:*}; mode=$${check#*:}; \
+	for entry in $(foreach check,$(VIEW_CHECKS),$(check)=$(call check_spef,$(firstword $(subst :, ,$(check))))); do \
+	  check=$${entry%%=*}; spef=$${entry#*=}; corner=$${check%:*}; mode=$${check#*:}; \
 	  log=$(CHECK_OUT)/views/$${corner}_$$mode.log; \
 	  rm -f $(CHECK_OUT)/views/$${corner}_$$mode.tsv; \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TABLE=$(CHECK_OUT)/views/$${corner}_$$mode.tsv \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SPEF=$$spef CHECK_TABLE=$(CHECK_OUT)/views/$${corner}_$$mode.tsv \
 	    $(CHECK_OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^views:' $$log; \
@@ -619,9 +640,11 @@ check-views:
 check-flat-pair:
 	@mkdir -p $(CHECK_OUT)/flat_pair
 	@failed=0; \
-	for corner in $(FLAT_PAIR_CORNERS); do \
+	for entry in $(foreach corner,$(FLAT_PAIR_CORNERS),$(corner)=$(call check_spef,$(corner))=$(call check_pair_spef,$(corner))); do \
+	  corner=$${entry%%=*}; spefs=$${entry#*=}; spef=$${spefs%%=*}; pair_spef=$${spefs#*=}; \
 	  log=$(CHECK_OUT)/flat_pair/$${corner}_func.log; \
-	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_func.txt \
+	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_SPEF=$$spef CHECK_PAIR_SPEF=$$pair_spef \
+	    CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_func.txt \
 	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^flat-pair:' $$log; \
@@ -630,7 +653,7 @@ check-flat-pair:
 	  fi; \
 	  view=$$(echo $(VIEW_CORNERS) | tr ' ' '\n' | grep "^$${corner}_"); \
 	  log=$(CHECK_OUT)/flat_pair/$${corner}_views.log; \
-	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_views.txt \
+	  CHECK_CORNER=$$corner CHECK_MODE=func CHECK_PAIR_SPEF=$$pair_spef CHECK_REPORT=$(CHECK_OUT)/flat_pair/$${corner}_views.txt \
 	    CHECK_STRIPE_LIB=$(CHECK_VIEWS)/$(DESIGN)_$$view.lib \
 	    $(CHECK_STA) scripts/check_flat_pair.tcl > $$log 2>&1; \
 	  status=$$?; \
@@ -658,7 +681,7 @@ scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/final.v
 
 signoff-pair:
-	$(MAKE) --no-print-directory final-pair gds-pair
+	$(MAKE) --no-print-directory final-pair gds-pair parasitics-pair
 	signoff run signoff/sfe_pair.toml $(SIGNOFF_ARGS)
 
 run_steps = passed=0; failed=0; \

@@ -40,35 +40,19 @@ foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
     }
 }
 
-# Wire capacitance of each corner against the nominal extraction
-# Sign-off times its slow corner with maximum RC and its fast corner with minimum RC, 12% over and under the
-# nominal capacitance as the kit's other rule sets give them. The flow extracts nominal wires only, and a tree
-# that met its slew target on them read up to 0.02 ns over it with the slow corner's wires.
-set wire_capacitance {slow 1.12 typ 1.0 fast 0.88}
-if {![dict exists $wire_capacitance $corner]} {
-    puts "clocks: $label: FAIL  no wire capacitance for corner $corner"
-    exit 1
-}
-set capacitance [dict get $wire_capacitance $corner]
-
-# Scale the extraction by its capacitance unit
+# Take sign-off's extraction of the corner alone
+# Sign-off times its slow corner with maximum RC and its fast corner with minimum RC, 1.12 and 0.88 times
+# the nominal capacitance, and its vias at the technology LEF's resistance.
+source scripts/spef_corner.tcl
 set spef_file $::env(CHECK_SPEF)
-if {$capacitance != 1.0} {
-    set channel [open $spef_file]
-    set text [read $channel]
-    close $channel
-    if {[regsub -all -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance PF" text] != 1} {
-        puts "clocks: $label: FAIL  $spef_file has no single '*C_UNIT 1 PF' line"
-        exit 1
-    }
-    set spef_file [file rootname $report_file].spef
-    set channel [open $spef_file w]
-    puts -nonewline $channel $text
-    close $channel
+set fault [spef_corner_fault $spef_file $corner]
+if {$fault ne ""} {
+    puts "clocks: $label: FAIL  $fault"
+    exit 1
 }
 
 # Read the routed block, its parasitics and the mode's constraints
-note "reading $::env(CHECK_DEF) and $spef_file (wire capacitance $capacitance of nominal)"
+note "reading $::env(CHECK_DEF) and $spef_file"
 read_corner_libraries [list $corner]
 read_def $::env(CHECK_DEF)
 read_spef $spef_file
@@ -83,7 +67,7 @@ foreach clock [all_clocks] {
 set report [open $report_file w]
 puts $report "corner $corner mode $mode"
 puts $report "def $::env(CHECK_DEF)"
-puts $report "spef $spef_file, wire capacitance $capacitance of nominal"
+puts $report "spef $spef_file"
 
 # Core utilization, cells and macros without fill
 set block [ord::get_db_block]

@@ -34,6 +34,23 @@ if {$missing} {
     exit 1
 }
 
+# Take sign-off's extraction of the corner alone, for the pair and for the block
+source scripts/spef_corner.tcl
+set spef_names {CHECK_PAIR_SPEF}
+if {$stripe_lib eq ""} {
+    lappend spef_names CHECK_SPEF
+}
+foreach name $spef_names {
+    set fault [spef_corner_fault $::env($name) $corner]
+    if {$fault ne ""} {
+        note "FAIL  $fault ($name)"
+        incr missing
+    }
+}
+if {$missing} {
+    exit 1
+}
+
 # Read the cells and SRAMs of the corner, the netlists and their parasitics
 lassign [dict get $corner_views $corner] cell_view macro_view
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
@@ -54,6 +71,7 @@ if {[llength $stripes] != 2} {
     note "FAIL  [llength $stripes] instances of $design in the pair"
     exit 1
 }
+note "reading $::env(CHECK_PAIR_SPEF) into the pair"
 read_spef $::env(CHECK_PAIR_SPEF)
 if {$stripe_lib eq ""} {
     foreach stripe $stripes {
@@ -86,7 +104,11 @@ if {$stripe_lib eq ""} {
 # Time setup and hold over both stripes and the pair
 set report [open $report_file w]
 puts $report "corner $corner mode $mode"
-puts $report "block $::env(CHECK_NETLIST) $::env(CHECK_SPEF)"
+if {$stripe_lib eq ""} {
+    puts $report "block $::env(CHECK_NETLIST) $::env(CHECK_SPEF)"
+} else {
+    puts $report "block $stripe_lib"
+}
 puts $report "pair $::env(CHECK_PAIR_NETLIST) $::env(CHECK_PAIR_SPEF)"
 close $report
 set failures 0

@@ -24,6 +24,14 @@ foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
     }
 }
 
+# Take sign-off's extraction of the corner alone, as the views were written from it
+source scripts/spef_corner.tcl
+set fault [spef_corner_fault $::env(CHECK_SPEF) $corner]
+if {$fault ne ""} {
+    note "FAIL  $fault"
+    exit 1
+}
+
 # Read the routed block and its parasitics with the views' constraints
 # The views come from the mode's constraints with the clock ports undriven, so that no arc counts a driver
 # that the level above replaces with its own.
