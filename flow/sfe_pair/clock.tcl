@@ -10,10 +10,36 @@ report_boundary_timing place
 # Clock pin slew limit for the tree and every later repair
 set_max_transition 0.12 -clock_path [all_clocks]
 
+# Aim the pair's registers at the stripes' mean register arrival
+# The tree builder balances a register against the latest insertion delay that a stripe's Liberty gives its
+# clock pin (max_clock_tree_path), while the block's port budgets count from its mean register arrival. That
+# mean lies within 15 ps of the midpoint between the view's earliest and latest insertion delay, so each
+# register clock pin asks for half that spread less latency, which the builder turns into skew.
+proc insertion_spread {clock_pin} {
+    set lib $::stripe_views/${::stripe_master}_[lindex [dict get $::corner_views slow] 0].lib
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$clock_pin\")" $text]
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type;" $text $start]
+        if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> delay]} {
+            error "flow: no $type at $clock_pin in $lib"
+        }
+        lappend delays $delay
+    }
+    lassign $delays earliest latest
+    return [expr {($latest - $earliest) / 2}]
+}
+foreach clock {clk ring_clk} {
+    set spread [insertion_spread $clock]
+    set_clock_latency -[format %.3f $spread] [all_registers -clock $clock -clock_pins]
+    puts "flow: $clock registers aimed [format %.3f $spread] ns ahead of the stripes' latest insertion delay"
+}
+
 # Build both trees
-# The stripes' Liberty gives each clock pin its own tree's insertion delay, and the builder balances the
-# boundary registers against it, so that a register and the stripe that it talks to see one clock edge.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+build_clock_trees_at_pin_latency -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 

@@ -108,6 +108,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
 
 # Route globally, then repair on the routed estimates and route the changed nets again
+# Hold is repaired here only where it fails. The global routes read hold at the registers of the outer columns up
+# to 0.1 ns lower at the fast corner than the routed layout does, and a margin here put a delay cell of 0.24 ns
+# (0.64 ns at the slow corner) on halo inputs that met hold. The repair on extracted wires below keeps 0.1 ns.
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
@@ -115,7 +118,7 @@ foreach round {1 2} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.2
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin 0.0
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
