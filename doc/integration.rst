@@ -135,11 +135,12 @@ Register clock pin slew, typical             at most 150 ps       64.6 ps
 Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1084 ns, none over
 ===========================================  ===================  ========================
 
-The Liberty views were written from the routed block with its clock trees propagated
-and its clock pins undriven. Every arc therefore counts from the clock edge at the
-block's ``clk`` or ``ring_clk`` pin and already holds the block's own insertion delay.
-Give your timer the arrival of your clock at each instance's pin, and never add the
-block's insertion delay as a latency of your own.
+The Liberty views were written from the routed block with its clock trees propagated and
+its clock pins undriven, each on sign-off's extraction of its own corner. Every arc
+therefore counts from the clock edge at the block's ``clk`` or ``ring_clk`` pin and
+already holds the block's own insertion delay. Give your timer the arrival of your clock
+at each instance's pin, and never add the block's insertion delay as a latency of your
+own.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -175,11 +176,11 @@ the pin.
      - 0.0 ns
 
 Clock the chip's registers that drive or take the south streams at about the block's
-mean register arrival, so that they see the budget as it was signed off. The pair
-level does this by balancing its own tree against the insertion delay in the block's
-views, and its boundary registers see the clock at 2.472 ns at slow (r25). Registers
-clocked at the block's pin instead would be one insertion delay early and would fail
-hold at the fast corner.
+mean register arrival, so that they see the budget as it was signed off. In the views
+that arrival lies midway between the earliest and the latest insertion delay of the
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The pair level balances
+its own tree against that midpoint. Registers clocked at the block's pin instead would
+be one insertion delay early and would fail hold at the fast corner.
 
 Halo hop
 ~~~~~~~~
@@ -552,7 +553,3 @@ These are not covered:
 * There is no shift view at the typical corner.
 * The SRAMs are tested from the chip only through the memory self-test, which does not
   test masked writes or the record FIFO's unused port directions.
-* The views are written from the router's extraction. On them the pair's sign-off reads
-  hold into the stripes about 40 ps better, and the halo hop's setup at slow about
-  57 ps better, than flat timing of both levels with sign-off's extraction (run record
-  "Hold margins traced").

@@ -856,10 +856,11 @@ Port skew                              0.5 ns      0.117 ns
 Tree slew, any tree pin                0.12 ns     0.1084 ns, none over
 =====================================  ==========  =============================
 
-The clock check (``make check-clocks``) reads the flow's extraction with its wire
-capacitance scaled to each corner as sign-off extracts it: 1.12 times nominal at the
-slow corner (maximum RC), 0.88 at the fast corner (minimum RC). The figures above come
-from that check on the release 1.3 layout (run record "Release 1.3", r24), and the port
+The clock check (``make check-clocks``) reads sign-off's extraction of the final layout
+at each corner, which the parasitics stage writes (see Flow stages): maximum RC at the
+slow corner, minimum RC at the fast one. The figures above come from the clock check of
+the release 1.3 layout, which read the router's extraction with its capacitance scaled
+to each corner and its vias at 2 ohm (run record "Release 1.3", r24), and the port
 skew and the port register arrivals from sign-off's timing group on the same layout.
 Sign-off's own skew of ``clk``, without the SRAM pins, is 0.310 ns. The worst tree pin
 reads 0.1084 ns at the slow corner, 0.0695 ns at the typical corner and 0.0463 ns at the
@@ -937,6 +938,21 @@ end with a session of their own on the block's shift views, in shift mode, that 
 hold at these 16 registers with 0.10 ns in hand. That session cuts every other hold
 check, because at the shift mode's 40 ns the repair would otherwise pad functional paths
 that have no setup to spare at 6.4 ns.
+
+The pair's global-route rounds repair hold only where it fails, and the repair on
+extracted wires later in the route stage keeps 0.10 ns in hand. The global routes read
+hold at the registers of the pair's outer columns up to 0.1 ns lower at the fast corner
+than the routed layout does. With a margin there, west halo inputs got a second delay
+cell of 0.64 ns at the slow corner that their hold did not need.
+
+The pair's tree builder balances each register against the latest insertion delay that
+the stripe's Liberty gives its clock pin. The block's port budgets count from its mean
+register arrival, which lies within 15 ps of the midpoint between the view's earliest
+and latest insertion delay. The pair's clock tree stage therefore sets a latency of
+minus half that spread on each register clock pin, and the builder turns it into skew.
+Its registers then see the clock near the stripes' mean register arrival, so that flat
+timing of the pair, which counts the port budgets from the mean arrival of all
+registers, agrees with its timing on the views.
 
 Margins
 ~~~~~~~
@@ -1145,9 +1161,18 @@ Flow stages
 -----------
 
 The block is built in stages, each a make target that writes into ``build/sfe/``:
-synthesis, floorplan, placement, clock tree, routing, final database, layout stream
-and views. The pair's stages write into ``build/sfe_pair/``, and the hand-off files
-into ``build/handoff/``.
+synthesis, floorplan, placement, clock tree, routing, final database, layout stream,
+parasitics and views. The pair's stages write into ``build/sfe_pair/``, and the
+hand-off files into ``build/handoff/``.
+
+The parasitics stage (``make parasitics``, and ``make parasitics-pair`` for the pair)
+extracts the final layout as sign-off does: OpenROAD's extractor with the kit's rules,
+on the DEF with the technology LEF's via resistance (20 ohm from Via1 to Via4). It
+writes the nominal file and the same extraction with the capacitance scaled to 1.12 of
+nominal for the slow corner and 0.88 for the fast one. Each timing view is written from
+the file of its own corner, and the hand-off parasitics, the view check, the clock
+check and the flat timing of the pair read these files. The router's own extraction
+(``final.spef``, with its vias at 2 ohm) serves the flow's stage reports alone.
 
 A stage runs again when the content of its inputs changes, never because of file
 dates. Before each stage, make hashes every file that the stage reads (its scripts
