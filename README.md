@@ -328,6 +328,7 @@ versions and which step each runs.
 | `make ci` | the test command: the bench at both levels, the reset simulation, the extract-frame enable checks, the planted-fault bench of the memory self-test on the RTL and its cut-compare control, the flow through global placement, the floorplan check, the scan shift simulation, equivalence and the early sign-off runs |
 | `make synth`, `make floorplan`, `make place` | the block's flow stages into `build/sfe/` |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the block's clock tree, routing, ECO stage, final database and timing views (functional views at slow, typical and fast, shift views at slow and fast) |
+| `make parasitics`, `make parasitics-pair` | sign-off's extraction of each level's final layout (OpenROAD's extractor with the technology LEF's via resistance) at nominal wires and scaled to maximum and minimum RC, into `build/sfe/parasitics/` and `build/sfe_pair/parasitics/`; the views, the own timing checks and the hand-off read these files |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, functional Liberty views at three corners and shift views at two, netlists with and without supplies, parasitics at three corners, stand-alone SDC of each mode and a manifest, with its completeness check |
 | `make eco-pair`, `make final-pair`, `make gds-pair` | the pair's layout on the block's views, with its ECO stage |
 | `make check-floorplan`, `make check-floorplan-final`, `make scan-shift`, `make reset-x`, `make check-clocks`, `make check-views`, `make check-spef`, `make check-tm2`, `make check-flat-pair` | the project's own checks |
@@ -336,6 +337,7 @@ versions and which step each runs.
 | `make spare-picture` | a picture of the final layout's spare groups (flop groups in red), the revision ties and each group's 150 um reach over the macros, into `build/sfe/reports/spares.png` |
 | `make spares-left` | the spare cells that no change has taken in a change's final layout (`SPARES_LEFT_DEF`, the build's final layout by default), by role and by region of a 3 x 3 grid of the core, less those that the change records (`SPARES_LEFT_RECORDS`) name; fails on a missing or unparsed file and on a record that names a cell missing from the layout |
 | `make slack-grade` | sign-off's slack check of the final layout at the 137.5 MHz period (`GRADE_PERIOD`, 7.27 ns), into `build/signoff/sfe_7p27/` |
+| `make bench-patch6` | the block testbench's `patch_at_start` test with six patch entries, outside sign-off, which runs the design with two |
 | `make bench-7p27` | every run of the block's and the pair's benches and extra benches at the 137.5 MHz grade's period (`GRADE_PERIOD`, 7.27 ns), on the RTL and on the synthesized and final netlists of each level, the pair's netlists with the block's RTL in both stripes as in sign-off, into `build/signoff/bench_7p27/`; it fails on any failed run |
 | `make unit-paths`, `make clock-subtrees` | the worst setup slack of each register group at a saved stage (`PATHS_STAGE`), and the clock's insertion delay by subtree at the tree stage or on the final layout (`SUBTREE_STAGE`) |
 | `make power-probes` | the mode change testbench with the enables of the find datapath watched through every extract frame, on `RTL_FILES`; it needs the RTL of the power change, whose peak finder has a clock gate |
