@@ -19,7 +19,10 @@ same outline, pins and modes. It carries release 1.4.1's function in the RTL, re
 0x5FE00003 and adds the memory self-test below. Its figures, from commit 7a26227, are in
 run record "Release 1.5" (r30): +0.325 ns setup and +0.064 ns hold at 6.4 ns, +1.195 ns
 setup at 7.27 ns, 75.1 mW on the workload, and the pair at +0.793 ns setup and +0.018 ns
-hold (shift mode) on its views.
+hold (shift mode) on its views. Release 1.6 is a new layout of repaired RTL on the same
+outline, pins and modes, and the clock and sign-off tables below give its figures, from
+commit 645161c (run record "Release 1.6", r33). Its pair is not signed off (see What is
+not signed off).
 
 Outline
 -------
@@ -126,13 +129,13 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r25
+Figure                                       Limit                Measured, r33
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.658 to 2.071 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.310 ns
-Port registers against the mean arrival      300 ps               0.117 ns
-Register clock pin slew, typical             at most 150 ps       64.6 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1084 ns, none over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.583 to 2.149 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.417 ns
+Port registers against the mean arrival      300 ps               0.175 ns
+Register clock pin slew, typical             at most 150 ps       62.6 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1190 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated and
@@ -532,22 +535,33 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r32
+Figure                            Limit             Measured, r33
 ================================  ================  ===========================
-Setup slack, func, slow, 6.4 ns   at least +0.20    +0.325 ns
-Setup slack, func, slow, 7.27 ns  at least +0.50    +1.195 ns
-Hold slack, func, fast            at least +0.05    +0.064 ns
-Setup slack, shift, slow          at least 0        +4.260 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.234 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.104 ns
+Hold slack, func, fast            at least +0.05    +0.091 ns
+Setup slack, shift, slow          at least 0        +4.398 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
-Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
+Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF FAIL, setup -0.318 ns
 ================================  ================  ===========================
 
 What is not signed off
 ----------------------
 
-Both sign-off runs pass, also with the release bars, and every own check passes (run
-record "Release 1.5.1", r32).
+The block's sign-off passes, also with the release bars, and so does every own check
+of the block (run record "Release 1.6", r33). The pair is not signed off. Its setup at
+the slow corner fails on ``rst_n`` into the stripes (-0.318 ns at ``u_stripe1/rst_n``,
+-0.108 ns at ``u_stripe0/rst_n``), and the flat pair check fails on the same paths
+(-0.323 ns). The block's layout placed its compute reset synchronizer about 1 mm from
+the ``rst_n`` pin, so the block's view gives ``rst_n`` a setup arc of +1.24 ns at the slow
+corner. The chip's timing on the views shows the same arc, so route ``rst_n`` to each
+instance to meet it, or take a later layout that keeps the synchronizer at its pin.
+
+The extractor copies the weights of the active register set when a frame's first patch
+reaches it, so a patch that waits behind ``res_tready`` until a later frame with a new
+set starts is measured with the new set's weights (interface, Register sets). Avoid
+committing new weights while ``res_tready`` is held low.
 
 These are not covered:
 

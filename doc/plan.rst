@@ -842,39 +842,33 @@ buffers ahead of large ones to balance delay. A tree pin that still reads over t
 limit on the routed layout is mended by the ECO stage.
 
 The port budgets count from the mean clock arrival at the registers. At the slow corner
-the compute registers' mean arrival is 1.799 ns, and every port register of either clock
-arrives within 117 ps of its clock's mean (sign-off's port skew, r24).
+the compute registers' mean arrival is 1.779 ns, and every port register of either clock
+arrives within 134 ps of its clock's mean (sign-off's port skew, r33).
 
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.658 to 2.072 ns
-Insertion delay, ``ring_clk``          2.7 ns      1.020 to 1.059 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.413 ns
-Skew, ``ring_clk``                     0.6 ns      0.039 ns
-SRAM clock pin to its read registers   0.6 ns      0.308 ns at most
-Port skew                              0.5 ns      0.117 ns
-Tree slew, any tree pin                0.12 ns     0.1084 ns, none over
+Insertion delay, ``clk``               2.7 ns      1.583 to 2.149 ns
+Insertion delay, ``ring_clk``          2.7 ns      1.010 to 1.072 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.566 ns
+Skew, ``ring_clk``                     0.6 ns      0.062 ns
+SRAM clock pin to its read registers   0.6 ns      0.299 ns at most
+Port skew                              0.5 ns      0.134 ns
+Tree slew, any tree pin                0.12 ns     0.1190 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads sign-off's extraction of the final layout
 at each corner, which the parasitics stage writes (see Flow stages): maximum RC at the
 slow corner, minimum RC at the fast one. The figures above come from the clock check of
-the release 1.3 layout, which read the router's extraction with its capacitance scaled
-to each corner and its vias at 2 ohm (run record "Release 1.3", r24), and the port
-skew and the port register arrivals from sign-off's timing group on the same layout.
-Sign-off's own skew of ``clk``, without the SRAM pins, is 0.310 ns. The worst tree pin
-reads 0.1084 ns at the slow corner, 0.0695 ns at the typical corner and 0.0463 ns at the
-fast one. The SRAM of ``u_response_buffer.u_resp1`` is clocked earliest, 0.308 ns ahead
-of its read registers, which sit behind the response buffer's gate. The latest subtree
-is the window gate's copy above the row, about 0.15 ns after the filter gate's copy
-beside it. Its root buffer, which the gate cell drives, reads 0.1178 ns at its loads on
-the routed block, just over the change stage's trigger, so the change stage raises it and
-then adds a buffer behind the gate, after the trees were balanced. The gate cells come in
-one size, so the tree stage cannot raise such a root. Moving the gate's balancing buffer
-behind the gate removes the late subtree but cost about 1,500 more cells in the route
-stage's repair, and release 1.3.1 keeps the release 1.3 tree (run record
-"Release 1.3.1").
+the release 1.6 layout, and the port skew and the mean arrival from sign-off's clock
+check on the same layout (run record "Release 1.6", r33). Sign-off's own skew of
+``clk``, without the SRAM pins, is 0.417 ns. The worst tree pin reads 0.1190 ns at the
+slow corner, 0.0903 ns at the typical corner and 0.0736 ns at the fast one. The record
+FIFO's SRAM is clocked earliest, and its read port 0.257 ns ahead of its read registers.
+The tree slew has 1 ps in hand at the slow corner. The nets that read highest on
+sign-off's extraction are trunks whose routes turn between Metal4 and Metal5 at each
+bend, so that most of their resistance lies in the 20 ohm vias, which the layout stages
+time at the platform's 2 ohm (run record "Release 1.6").
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
 two nets of the filter's gated tree that crossed the raw and response rows through the
@@ -1157,6 +1151,13 @@ by side with ``make synth``, the changed RTL gives 38,551 logic cells, 8,460 reg
 9 clock gates and 1,285,050 um2 against 38,482, 8,458, 7 and 1,284,740 um2 before it,
 so 69 cells and 310 um2 more. The outline is kept, and the starting utilization stays
 at 54.1%.
+
+The repairs of the design review's cases D-1 to D-5 changed the RTL after the freeze,
+each for a test that failed. Synthesized with ``make synth``, the repaired RTL gives
+41,841 logic cells, 9,399 registers, 10 clock gates and 1,353,207 um2 of cells and
+macros, against 41,280, 9,375, 10 and 1,347,255 um2 for the RTL before them (commit
+1d09bff), so 561 cells and 5,952 um2 more. The outline is kept, and the starting
+utilization rises from 56.7% to 57.0%.
 
 Flow stages
 -----------

@@ -403,3 +403,21 @@ of each run is in the file named in the first column.
      - 961 to 1,099 edges (adjusted capacity, all with free tracks)
      - 0
      - 1,029,703
+   * - `Release 1.6 <r33_release_1_6.rst>`_, repaired RTL, views and own checks on sign-off's extraction
+     - 645161c
+     - ``make signoff``: 18 of 20 steps passed; block SIGNOFF PASS, also with the release bars; pair SIGNOFF FAIL (setup -0.318 ns on ``rst_n``) and the flat pair check failed
+     - +0.234
+     - 0
+     - +0.091
+     - 491 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,039,189
+   * - `Reset synchronizer at its pin, trial <r34_reset_synchronizer_trial.rst>`_, block and pair timing, clock check
+     - 645161c with ``runs/r34_reset_synchronizer.patch``
+     - block final layout and views, pair final layout; sign-off slack and electrical only
+     - +0.279
+     - 0
+     - +0.091
+     - 848 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,038,325

@@ -12,63 +12,68 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.5.1 signs off both levels with the release bars. It adds no function, and
-the block's RTL, layout and figures are release 1.5's. The pair testbench now starts the
-memory self-test through the ring of both stripes (runs `bist` and `bist_resets`), the
-pair's layout repairs hold into its scan output registers on the stripe's shift views,
-and the table under Releases names every release by its commit. One `make signoff` on a
-clean checkout of commit ccf6a0a passed every step, and on that build the block (`sfe`)
-and the pair (`sfe_pair`) are SIGNOFF PASS, also with the release bars (`--release`).
-Run record "Release 1.5.1" (r32) gives the figures against release 1.5 and the open
-items, and run record "Hold margins traced" (r31) the traces of the two thinnest hold
-margins.
+Release 1.6 is a new layout of repaired RTL and flow, and it is **not signed off**. It
+mends five faults of release 1.5.1: frame trailers lost when two extract frames wait or
+a find trailer waits for room (such a frame is now skipped and counted), a stale west
+halo beat after a close inside a row, a frame's first spots reported as patch buffer
+full, and late spots judged against a later frame's size. Every Liberty view is now
+written from sign-off's extraction of its corner, and the view, clock and flat pair
+checks read that extraction. One `make signoff` on a clean checkout of commit 645161c
+passed 18 of its 20 steps. The block (`sfe`) is SIGNOFF PASS, also with the release bars.
+The pair (`sfe_pair`) fails setup at the slow corner on `rst_n` into the stripes
+(-0.318 ns at `u_stripe1/rst_n`), and the flat pair check fails on the same paths: the
+block's layout placed its compute reset synchronizer 1 mm from the `rst_n` pin, so that
+its view's `rst_n` setup arc grew from -0.56 to +1.24 ns. Both misses stand in
+`signoff/pending`. A sixth fault, weights of a later register set on a patch that waits
+behind `res_tready`, stays open. Run record "Release 1.6" (r33) gives the causes, the
+tests, the figures and the open items.
 
 ## Targets and results
 
 The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
-checkout of commit ccf6a0a with an empty build folder (runs/r32_release_1_5_1.rst), unless
+checkout of commit 645161c with an empty build folder (runs/r33_release_1_6.rst), unless
 another run is named. The 7.27 ns figures time the same final layout with the compute
 period at 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.325 ns | +1.195 ns | r32, ccf6a0a |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.064 ns | +0.064 ns | r32, ccf6a0a |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r32, ccf6a0a |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.260 ns | | r32, ccf6a0a |
-| Power on the workload, typical corner | <= 76.5 mW | 75.1 mW | | r32, ccf6a0a |
-| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 81.9 mW at typical, 66.8 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r32, ccf6a0a |
-| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,693 (984 hold, 1,459 fanout, 3,279 slew and load, 44 BIST pattern buffers, 1,825 ties, 1,795 clock trees, 296 port buffers, 11 other) | | `make count-inserted` in r32, ccf6a0a |
-| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 141.7 um from a spare buffer, 261.1 um from a spare flop; 1,002 of 53,803 cells, 1.86%; revision ties read 0x03 | | `make check-spares` in r32, ccf6a0a |
-| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r32, ccf6a0a |
-| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r32, ccf6a0a |
-| Clock insertion delay | <= 2.7 ns | 1.557 to 2.070 ns at slow, maximum RC | | r32, ccf6a0a |
-| Clock skew | <= 0.6 ns | 0.513 ns with the SRAM pins (own check) | | r32, ccf6a0a |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.236 ns | | r32, ccf6a0a |
-| Register clock pin slew, typical | <= 150 ps | 62.2 ps | | r32, ccf6a0a |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1146 ns at slow, 0.0730 ns at typical, 0.0492 ns at fast | | r32, ccf6a0a |
-| Static IR drop, block share | <= 2.0% | 0.054% | | r32, ccf6a0a |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r32, ccf6a0a |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r32, ccf6a0a |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r32, ccf6a0a |
-| Size | about 32,000 logic cells, ceiling 64,000 | 41,280 | | r32, ccf6a0a |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r32, ccf6a0a |
-| Coverage | 90% lines and branches | 99.5%, 99.3% | | r32, ccf6a0a |
-| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 75% | | r32, ccf6a0a |
-| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.2% against 68.7% | | `make check-floorplan-final` in r32, ccf6a0a |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +2.6 ps worst functional, -11.1 ps shift, all arcs pass | | r32, ccf6a0a |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r32, ccf6a0a |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 9,441 flops (66 of them spare), longest 1,280 | | r32, ccf6a0a |
-| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r32, ccf6a0a |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r32, ccf6a0a |
-| Pair timing on the block views | slack >= 0 | +0.812 ns setup, +0.108 ns hold (shift mode, at a scan output register) | | r32, ccf6a0a |
-| Halo hop, flat | slack >= 0 | +3.993 ns setup at slow | | r32, ccf6a0a |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.304% | | r32, ccf6a0a |
-| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r32, ccf6a0a |
-| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.9% lines, 98.0% branches, mutants 96.7% of all and 90% of control | | r32, ccf6a0a |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r32, ccf6a0a |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r32, ccf6a0a |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r32, ccf6a0a |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.234 ns | +1.104 ns | r33, 645161c |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.091 ns | +0.091 ns | r33, 645161c |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r33, 645161c |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.398 ns | | r33, 645161c |
+| Power on the workload, typical corner | <= 76.5 mW | 75.4 mW | | r33, 645161c |
+| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 82.2 mW at typical, 67.0 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r33, 645161c |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,748 (846 hold, 1,441 fanout, 3,471 slew and load, 44 BIST pattern buffers, 1,828 ties, 1,812 clock trees, 296 port buffers, 10 other) | | `make count-inserted` in r33, 645161c |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.3 um from a spare flop; 1,002 of 54,453 cells, 1.84%; revision ties read 0x03 | | `make check-spares` in r33, 645161c |
+| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r33, 645161c |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r33, 645161c |
+| Clock insertion delay | <= 2.7 ns | 1.583 to 2.149 ns at slow, maximum RC (sign-off's extraction) | | r33, 645161c |
+| Clock skew | <= 0.6 ns | 0.566 ns with the SRAM pins (own check) | | r33, 645161c |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.175 ns | | r33, 645161c |
+| Register clock pin slew, typical | <= 150 ps | 62.6 ps | | r33, 645161c |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1190 ns at slow, 0.0903 ns at typical, 0.0736 ns at fast, on sign-off's extraction | | r33, 645161c |
+| Static IR drop, block share | <= 2.0% | 0.054% | | r33, 645161c |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r33, 645161c |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r33, 645161c |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r33, 645161c |
+| Size | about 32,000 logic cells, ceiling 64,000 | 41,841 | | r33, 645161c |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r33, 645161c |
+| Coverage | 90% lines and branches | 99.8%, 99.6% | | r33, 645161c |
+| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 80.0% | | r33, 645161c |
+| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.6% against 69.0% | | `make check-floorplan-final` in r33, 645161c |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +6 ps worst, all arcs pass, each view and the block on sign-off's extraction of its corner | | r33, 645161c |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r33, 645161c |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,465 flops (66 of them spare), longest 1,280 | | r33, 645161c |
+| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r33, 645161c |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r33, 645161c |
+| Pair timing on the block views | slack >= 0 | **-0.318 ns setup at slow (`rst_n` into `u_stripe1`), not signed off**; +0.110 ns hold | | r33, 645161c |
+| Halo hop, flat | slack >= 0 | +4.081 ns setup at slow; the flat check fails setup on `rst_n` (-0.323 ns), not signed off | | r33, 645161c |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.300% | | r33, 645161c |
+| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r33, 645161c |
+| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.7% lines, 97.9% branches, mutants 96.7% of all and 85% of control | | r33, 645161c |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r33, 645161c |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r33, 645161c |
+| Sign-off, pair | SIGNOFF PASS, release bars | **SIGNOFF FAIL** on slack (29 checks pass), not signed off | | r33, 645161c |
 
 ## Releases
 
@@ -89,6 +94,38 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.4.1 | 59f3e62 | dd92a52 | "Release 1.4.1" (r27); the whole run of 59f3e62 in "Release 1.4.1, whole run of the tag" (r28) |
 | 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
+| 1.6 | the commit that carries this README | 645161c | "Release 1.6" (r33); not signed off at the pair level |
+
+## Release 1.6
+
+Release 1.6 is the commit that carries this README. Its figures come from the clean
+`make signoff` of commit 645161c and are recorded in `runs/signoff.csv` and run record
+"Release 1.6" (r33). The commits after 645161c change documents, layout pictures, run
+records and `signoff/pending`. The release is not signed off: the pair's setup at the slow corner and
+the flat pair check fail on `rst_n` into the stripes, as `signoff/pending` and the
+targets table give. Changes since release 1.5.1, each with its record:
+
+- Frame acceptance: a frame is skipped, and counted, when its first beat arrives while
+  two extract frames are open or while a find frame's trailer waits for room in the
+  record FIFO, so that every accepted frame ends with its trailer (interface, Pixel
+  stream; review rows D-1 and D-2).
+- Halo: the west beat is sent only at a row's second beat, so a frame closed one beat
+  into a row leaves no stale beat for the next frame (review row D-3).
+- Extractor: a frame's first patch starts in the weight load cycle, so two windows at a
+  row's end and two at the next row's start fit the two patch entries at the shortest
+  line gap (interface, Spot list, the burst rule; review row D-4).
+- Capture: a spot decided after its frame's capture is judged against that frame's own
+  width and height (review row D-5).
+- Tests: the block testbench's run `frame_end` also runs `extract_backlog`,
+  `find_backlog`, `halo_after_close`, `patch_at_start` and `late_spots`, each failing on
+  release 1.5.1; `make bench-patch6` runs `patch_at_start` with six patch entries; the
+  test `weights_held` stands outside the runs and fails on the open fault D-6.
+- Views and own checks: a parasitics stage at each level writes sign-off's extraction,
+  which every view, the view, clock and flat pair checks, and the hand-off read (design
+  plan, Flow stages; review row D-7). The pair aims its registers at the stripes' mean
+  register arrival, and its global-route rounds repair only failing hold.
+- Routing stage: it stops before detailed routing only below -0.6 ns at global route.
+- Documents: fifteen statements of the interface and the plan made true and exact.
 
 ## Release 1.5.1
 
