@@ -94,11 +94,11 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.4.1 | 59f3e62 | dd92a52 | "Release 1.4.1" (r27); the whole run of 59f3e62 in "Release 1.4.1, whole run of the tag" (r28) |
 | 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
-| 1.6 | the commit that carries this README | 645161c | "Release 1.6" (r33); not signed off at the pair level |
+| 1.6 | 3c71988 | 645161c | "Release 1.6" (r33); not signed off at the pair level |
 
 ## Release 1.6
 
-Release 1.6 is the commit that carries this README. Its figures come from the clean
+Release 1.6 is commit 3c71988, which carried its README. Its figures come from the clean
 `make signoff` of commit 645161c and are recorded in `runs/signoff.csv` and run record
 "Release 1.6" (r33). The commits after 645161c change documents, layout pictures, run
 records and `signoff/pending`. The release is not signed off: the pair's setup at the slow corner and
