@@ -27,6 +27,14 @@ same build, into a folder of its own, beside the run's later steps):
 
    SIGNOFF PASS sfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The pair's ``--release`` run on the same build meets the release bars for coverage
+(98.7% of lines, 97.9% of branches) and mutants (96.7% of all, 85% of control) and fails
+only its slack:
+
+::
+
+   SIGNOFF FAIL sfe_pair (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, faults
+
 The pair is not signed off (see Pair below). The build took 2 h 14 min, of which the
 block's design rule check took 58 minutes. CI on a clean clone of 645161c with an empty
 HOME, at a lower priority beside this run: ``ci: 12 passed, 0 failed`` in about 43
@@ -202,7 +210,8 @@ caught (bars 85% and 70%). Survivors:
 
 By the pair testbench alone 96.7% and 85.0% are caught (bars 85% and 70%). Survivor 105,
 the pixel input's refusal while a find trailer waits, is caught by the block testbench's
-``find_backlog``; survivor 103 is release 1.5.1's.
+``find_backlog``. Survivors 18 and 110 act only with ``scan_en`` or ``test_mode`` at 1 and
+103 is release 1.5.1's, as r32 gives.
 
 These survivors have no new test in this release, and the reasoning above was not run
 as a proof.
