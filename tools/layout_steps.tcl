@@ -40,3 +40,10 @@ proc repair_missed_hold {margin} {
 proc build_clock_trees_at_pin_latency {args} {
     clock_tree_synthesis {*}$args -latency_as_skew
 }
+
+# Keep nets to a range of routing layers in routing and its repairs, also behind buffers that repairs add
+proc route_nets_on_layers {nets layers} {
+    if {[llength $nets]} {
+        set_net_routing -layers $layers $nets
+    }
+}
