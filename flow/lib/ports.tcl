@@ -87,6 +87,42 @@ proc port_registers {} {
     return $pairs
 }
 
+# Reset synchronizers of the block, as pairs of port and flops
+# A reset input is found by the flops whose reset pins it reaches through buffers alone. The bypass
+# multiplexer ends the walk, so the reset tree behind the synchronizer is not followed.
+proc reset_synchronizers {} {
+    set pairs {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set flops {}
+        set nets [list [$port getNet]]
+        for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach pin [$net getITerms] {
+                    set inst [$pin getInst]
+                    if {[[$pin getMTerm] getName] eq "RESET_B" && [$inst findITerm CLK] ne "NULL"} {
+                        lappend flops $inst
+                    } elseif {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {[llength $flops]} {
+            lappend pairs $port [lsort -unique $flops]
+        }
+    }
+    return $pairs
+}
+
 # Orientation of the row at a height
 proc row_orient {y} {
     foreach row [[ord::get_db_block] getRows] {
@@ -97,7 +133,8 @@ proc row_orient {y} {
     error "ports: no row at y $y"
 }
 
-# Place each port register on a row next to its pin, with room for its port buffer on the pin side
+# Place each port register and reset synchronizer flop on a row next to its pin, with room for the port
+# buffer on the pin side of the port's first
 # Side pins take the rows within one of their own height, filled from the core edge inwards. South
 # pins take the four lowest rows, filled from the west, each register as near its pin as the row allows.
 # Returns the registers' slots: register, port, edge and the buffer's place.
@@ -107,7 +144,8 @@ proc place_port_registers {buffer_room} {
     set core [$block getCoreArea]
     set site [expr {round(0.48 * $dbu)}]
     set row_height [expr {round(3.78 * $dbu)}]
-    set room [expr {int(round($buffer_room / 0.48)) * $site}]
+    set full_room [expr {int(round($buffer_room / 0.48)) * $site}]
+    set roomed {}
     set slots {}
 
     # Sort the ports by edge and along it
@@ -120,6 +158,16 @@ proc place_port_registers {buffer_room} {
         lassign [pin_center $port] x y
         dict lappend ports $edge [list [expr {$edge eq "south" ? $x : $y}] $port $register]
     }
+    foreach {port flops} [reset_synchronizers] {
+        set edge [pin_edge $port]
+        if {$edge ni {west east south}} {
+            error "ports: [$port getName] on the $edge edge"
+        }
+        lassign [pin_center $port] x y
+        foreach flop $flops {
+            dict lappend ports $edge [list [expr {$edge eq "south" ? $x : $y}] $port $flop]
+        }
+    }
 
     # West and east edges
     foreach edge {west east} {
@@ -127,6 +175,8 @@ proc place_port_registers {buffer_room} {
         foreach entry [lsort -integer -index 0 [dict get $ports $edge]] {
             lassign $entry pin_y port register
             set width [[$register getMaster] getWidth]
+            set room [expr {$port in $roomed ? 0 : $full_room}]
+            lappend roomed $port
             set row [expr {int(floor(double($pin_y - [$core yMin]) / $row_height))}]
             set best {}
             foreach candidate [list $row [expr {$row - 1}] [expr {$row + 1}]] {
@@ -151,7 +201,7 @@ proc place_port_registers {buffer_room} {
             $register setOrient [row_orient $y]
             $register setLocation $x $y
             $register setPlacementStatus FIRM
-            lappend slots [list $register $port $edge $buffer_x $y]
+            lappend slots [list $register $port $edge [expr {$room ? $buffer_x : ""}] $y]
         }
     }
 
@@ -160,6 +210,8 @@ proc place_port_registers {buffer_room} {
     foreach entry [lsort -integer -index 0 [dict get $ports south]] {
         lassign $entry pin_x port register
         set width [[$register getMaster] getWidth]
+        set room [expr {$port in $roomed ? 0 : $full_room}]
+        lappend roomed $port
         set best {}
         foreach row {0 1 2 3} {
             set left [expr {max($pin_x - ($room + $width) / 2, [dict get $free $row])}]
@@ -175,7 +227,7 @@ proc place_port_registers {buffer_room} {
         $register setOrient [row_orient $y]
         $register setLocation [expr {$left + $room}] $y
         $register setPlacementStatus FIRM
-        lappend slots [list $register $port south $left $y]
+        lappend slots [list $register $port south [expr {$room ? $left : ""}] $y]
     }
     return $slots
 }
@@ -186,7 +238,7 @@ proc place_port_buffers {slots} {
     foreach slot $slots {
         lassign $slot register port edge x y
         set buffer [port_buffer $port]
-        if {$buffer eq ""} {
+        if {$buffer eq "" || $x eq ""} {
             continue
         }
         $buffer setOrient [row_orient $y]

@@ -10,6 +10,9 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # 31.6 um from its pin, over the floorplan's 30 um.
 source flow/lib/ports.tcl
 set port_held [lmap {port register} [port_registers] { set register }]
+foreach {port flops} [reset_synchronizers] {
+    lappend port_held {*}$flops
+}
 foreach register $port_held {
     $register setPlacementStatus FIRM
 }

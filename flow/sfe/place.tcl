@@ -13,8 +13,10 @@ set_max_delay 40.0 -from [get_ports scan_en]
 # The halo, ring and stream registers that a port reaches through buffers alone sit on the rows at their
 # pins, so that the long wire of a boundary path runs inside the block, where it has a whole period.
 # Each slot keeps 2.88 um (six sites) for the port buffer, which buffer_ports adds after the first placement.
+# The reset synchronizers join them, because the reset input reaches both stages' reset pins. Left to the
+# placer, the compute synchronizer went up to 1 mm from rst_n, behind 16 slew buffers on its recovery path.
 set port_slots [place_port_registers 2.88]
-puts "ports: [llength $port_slots] port registers fixed at their pins"
+puts "ports: [llength $port_slots] port registers and synchronizer flops fixed at their pins"
 
 # Fix the SRAM read registers next to their macro pins
 # The read paths take most of the period inside the macros. Left to the placer, some registers landed across
