@@ -105,7 +105,7 @@ $(BUILD)/route.def: $(call stage,$(STAMPS)/route,$(BUILD)/route.def $(BUILD)/rou
 # of that layout instead.
 ifndef ECO_START
 $(BUILD)/eco.def: $(call stage,$(STAMPS)/eco,$(BUILD)/eco.def $(BUILD)/eco.odb,\
-	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl $(ECO_REPAIR) flow/lib/scan_out.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR)
+	$(BUILD)/route.odb $(SDC) $(BLOCK_SETUP) flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl flow/lib/clock_tree.tcl $(ECO_REPAIR) flow/lib/scan_out.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR)
 	@echo "eco: $(DESIGN) into $(BUILD)"
 	$(LAYOUT) flow/$(DESIGN)/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
 	@grep -h '^eco: $(DESIGN) ' $(BUILD)/eco.log

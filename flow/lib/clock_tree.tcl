@@ -189,3 +189,31 @@ proc attach_bist_clock_pins {pairs} {
     }
     return [expr {[llength $pairs] / 2}]
 }
+
+# Clock trunk nets, which drive tree cells and no register clock pin, whose pins' bounding box spans at least
+# min_span um in half perimeter
+proc long_clock_trunks {min_span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set trunks {}
+    foreach cell [get_cells clkbuf_*] {
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $net] != 1} continue
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {![llength $loads] || [llength [lmap load $loads { expr {[get_property $load is_register_clock] ? $load : [continue]} }]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [[$block findNet [get_full_name $net]] getITerms] {
+            set box [[$pin getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span >= $min_span} {
+            lappend trunks [get_full_name $net]
+        }
+    }
+    return $trunks
+}

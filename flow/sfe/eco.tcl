@@ -26,6 +26,10 @@ set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
 
+# Long clock trunks keep their layers when a round routes them again
+source flow/lib/clock_tree.tcl
+route_nets_on_layers [long_clock_trunks $long_trunk_span] $trunk_layers
+
 # Read the routed block as sign-off will
 eco_extract
 set before [eco_figures $clock_slew_limit]

@@ -23,6 +23,12 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # One cut on every layer: cuts of 0.65 on Metal2 and 0.5 on Metal3 left twice the overflow and longer detours.
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.2
 
+# Long clock trunks on the upper layers
+source flow/lib/clock_tree.tcl
+set long_trunks [long_clock_trunks $long_trunk_span]
+route_nets_on_layers $long_trunks $trunk_layers
+puts "flow: [llength $long_trunks] clock trunk nets of $long_trunk_span um or more on $trunk_layers"
+
 # Route globally
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
