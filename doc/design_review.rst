@@ -677,6 +677,35 @@ testbench's runs (``test=...``) and of the flow.
        checks read that extraction at each corner and mode (design plan, Flow stages).
      - ``make check-views``, ``check-clocks``, ``check-flat-pair`` in run record
        "Release 1.6"
+   * - D-8
+     - The placer put the compute reset synchronizer about 1 mm from the ``rst_n`` pin,
+       behind 16 slew buffers, so the block's view gave ``rst_n`` a setup arc of +1.24 ns
+       at slow and the pair failed setup on ``rst_n`` into the stripes by 0.318 ns.
+     - high
+     - The placement stage fixes every flop whose reset pin an input reaches through
+       buffers alone on the rows beside that pin, as it fixes the port registers, and
+       the clock stage holds them there (design plan, Floorplan). The layout then
+       inserts 11,360 cells against the 10,000 allowed (row D-10).
+     - The pair's sign-off and ``make check-flat-pair`` in run record "Release 1.6.1"
+   * - D-9
+     - Long clock trunks routed on Metal3 to Metal5 turned between Metal4 and Metal5 at
+       each bend, and their loads read up to 0.152 ns at slow on sign-off's extraction
+       against the 0.12 ns limit, where the layout's own extraction read 0.112 ns.
+     - high
+     - Trunks whose pins span 400 um or more route on Metal5 and TopMetal1 alone
+       (design plan, Clocks).
+     - ``make check-clocks`` in run record "Release 1.6.1"
+   * - D-10
+     - The release 1.6.1 layout inserts 11,360 cells, over the 10,000 allowed: its
+       routing stage's first setup repair on global routes added 1,688 buffers in one
+       round, and its clock trees took 1,861 buffers against 1,597 in release 1.6, on a
+       placement that the fixed synchronizers changed.
+     - medium
+     - Open. Moving the synchronizers to their pins after placement kept release 1.6's
+       placement and gave 9,618 inserted cells, but left the clock tree slew at 0.1249
+       ns at slow on two long trunks; the change stage's clock fixes did not mend them
+       (run record "Release 1.6.1").
+     - ``make count-inserted`` in run record "Release 1.6.1", which fails
 
 Resolution of R3-1 to R3-6:
 

@@ -631,6 +631,15 @@ with its port buffer between it and the pin. Side registers fill the rows within
 row height of their pin, from the core edge inwards, and south registers the four
 lowest rows. The long wire of a boundary path then runs inside the block, where it has
 a whole period, and the halo hop between abutted instances is a few tens of microns.
+The reset synchronizers stand there too: every flop whose reset pin an input reaches
+through buffers alone, both stages of ``u_reset_sync`` at ``rst_n`` and of
+``u_ring_reset_sync`` at ``ring_rst_n``, is fixed on the rows beside its pin before
+global placement and held there through the clock tree stage, and a port keeps room for
+its buffer beside its first flop only. Left to the placer, the compute synchronizer went
+up to 1 mm from ``rst_n``, and the pair failed setup on that input (run record "Release
+1.6"). Fixed this way they also changed the rest of the placement, and the release 1.6.1
+layout inserts 11,360 cells, over the 10,000 allowed (run record "Release
+1.6.1").
 
 =====================================  ============================================
 Rule                                   Value
@@ -834,7 +843,15 @@ sink before the tree is built, by the gate's enable, and stops if a sink is behi
 another gate or none afterwards.
 
 Trunk nets, which drive tree cells only, run at double width and spacing on Metal3 to
-Metal5. Because the tree is built on nominal wire values, every tree driver whose loads
+Metal5. Trunks whose pins span 400 um or more in half-perimeter, 59 of 427 on the
+current layout, route on Metal5 and TopMetal1 alone, in the routing stage and in the
+change stage's rounds. On Metal3 to Metal5 the router turned them between Metal4 and
+Metal5 at each bend, and sign-off's extraction read their loads up to 0.152 ns at the
+slow corner, where the layout's own extraction, with its vias at 2 ohm, read 0.112 ns
+(run record "Reset synchronizer at its pin, trial"). TopMetal1 has a fifth of Metal5's
+sheet resistance and turns to Metal5 through 4 ohm vias. All trunks on these layers
+left two pins over the limit and pushed global routing past its stop (run record
+"Release 1.6.1"). Because the tree is built on nominal wire values, every tree driver whose loads
 read over 0.09 ns at the slow corner after the tree is built, and over 0.10 ns on the
 global routes, is raised one size. Where its own input would then read over the limit,
 the small buffer ahead of it is raised as well, since the tree builder puts such
@@ -842,33 +859,31 @@ buffers ahead of large ones to balance delay. A tree pin that still reads over t
 limit on the routed layout is mended by the ECO stage.
 
 The port budgets count from the mean clock arrival at the registers. At the slow corner
-the compute registers' mean arrival is 1.779 ns, and every port register of either clock
-arrives within 134 ps of its clock's mean (sign-off's port skew, r33).
+the compute registers' mean arrival is 1.714 ns, and every port register of either clock
+arrives within 179 ps of its clock's mean (sign-off's port skew, r35).
 
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.583 to 2.149 ns
-Insertion delay, ``ring_clk``          2.7 ns      1.010 to 1.072 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.566 ns
-Skew, ``ring_clk``                     0.6 ns      0.062 ns
-SRAM clock pin to its read registers   0.6 ns      0.299 ns at most
-Port skew                              0.5 ns      0.134 ns
-Tree slew, any tree pin                0.12 ns     0.1190 ns, none over
+Insertion delay, ``clk``               2.7 ns      1.527 to 1.992 ns
+Insertion delay, ``ring_clk``          2.7 ns      0.973 to 1.058 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.466 ns
+Skew, ``ring_clk``                     0.6 ns      0.085 ns
+SRAM clock pin to its read registers   0.6 ns      0.432 ns at most
+Port skew                              0.5 ns      0.179 ns
+Tree slew, any tree pin                0.12 ns     0.1087 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads sign-off's extraction of the final layout
 at each corner, which the parasitics stage writes (see Flow stages): maximum RC at the
 slow corner, minimum RC at the fast one. The figures above come from the clock check of
-the release 1.6 layout, and the port skew and the mean arrival from sign-off's clock
-check on the same layout (run record "Release 1.6", r33). Sign-off's own skew of
-``clk``, without the SRAM pins, is 0.417 ns. The worst tree pin reads 0.1190 ns at the
-slow corner, 0.0903 ns at the typical corner and 0.0736 ns at the fast one. The record
-FIFO's SRAM is clocked earliest, and its read port 0.257 ns ahead of its read registers.
-The tree slew has 1 ps in hand at the slow corner. The nets that read highest on
-sign-off's extraction are trunks whose routes turn between Metal4 and Metal5 at each
-bend, so that most of their resistance lies in the 20 ohm vias, which the layout stages
-time at the platform's 2 ohm (run record "Release 1.6").
+the release 1.6.1 layout, and the port skew and the mean arrival from sign-off's clock
+check on the same layout (run record "Release 1.6.1", r35). Sign-off's own skew of
+``clk``, without the SRAM pins, is 0.344 ns. The worst tree pin reads 0.1087 ns at the
+slow corner, 0.0761 ns at the typical corner and 0.0593 ns at the fast one. The second
+response SRAM is clocked earliest, at 1.527 ns, and its read port 0.432 ns ahead of its
+latest read register. On the release 1.6 layout, with every trunk on Metal3 to Metal5,
+the worst tree pin read 0.1190 ns, 1 ps under the limit.
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
 two nets of the filter's gated tree that crossed the raw and response rows through the
@@ -1158,6 +1173,11 @@ each for a test that failed. Synthesized with ``make synth``, the repaired RTL g
 macros, against 41,280, 9,375, 10 and 1,347,255 um2 for the RTL before them (commit
 1d09bff), so 561 cells and 5,952 um2 more. The outline is kept, and the starting
 utilization rises from 56.7% to 57.0%.
+
+Release 1.6.1 changes no RTL. Its new layout follows from two flow changes, the reset
+synchronizers at their pins and the long clock trunks on Metal5 and TopMetal1, made
+for the pair's setup on ``rst_n`` and the clock tree slew on sign-off's extraction
+(run record "Release 1.6.1").
 
 Flow stages
 -----------
