@@ -703,8 +703,8 @@ testbench's runs (``test=...``) and of the flow.
      - medium
      - Open. Moving the synchronizers to their pins after placement kept release 1.6's
        placement and gave 9,618 inserted cells, but left the clock tree slew at 0.1249
-       ns at slow on two long trunks; the change stage's clock fixes did not mend them
-       (run record "Release 1.6.1").
+       ns at slow on two long trunks; neither the change stage's clock fixes nor long
+       trunks at three times the width mended them (run record "Release 1.6.1").
      - ``make count-inserted`` in run record "Release 1.6.1", which fails
 
 Resolution of R3-1 to R3-6:

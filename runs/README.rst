@@ -421,3 +421,12 @@ of each run is in the file named in the first column.
      - 848 edges (adjusted capacity, all with free tracks)
      - 0
      - 1,038,325
+   * - `Release 1.6.1 <r35_release_1_6_1.rst>`_, reset synchronizers at their pins, long clock trunks on Metal5 and TopMetal1
+     - f17ec93
+     - ``make signoff``: 19 of 20 steps passed; both levels SIGNOFF PASS, also with the release bars; ``make count-inserted`` failed (11,360 against 10,000)
+     - +0.249
+     - 0
+     - +0.101
+     - 328 edges (adjusted capacity, all with free tracks)
+     - 0
+     - 1,051,985
