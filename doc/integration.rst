@@ -20,9 +20,12 @@ same outline, pins and modes. It carries release 1.4.1's function in the RTL, re
 run record "Release 1.5" (r30): +0.325 ns setup and +0.064 ns hold at 6.4 ns, +1.195 ns
 setup at 7.27 ns, 75.1 mW on the workload, and the pair at +0.793 ns setup and +0.018 ns
 hold (shift mode) on its views. Release 1.6 is a new layout of repaired RTL on the same
-outline, pins and modes, and the clock and sign-off tables below give its figures, from
-commit 645161c (run record "Release 1.6", r33). Its pair is not signed off (see What is
-not signed off).
+outline, pins and modes (commit 645161c, run record "Release 1.6", r33), and its pair is
+not signed off. Release 1.6.1 is a new layout of the same RTL, with the reset
+synchronizers at their pins and the long clock trunks on Metal5 and TopMetal1, on the
+same outline, pins and modes. The clock and sign-off tables below give its figures, from
+commit f17ec93 (run record "Release 1.6.1", r35). Both levels are SIGNOFF PASS; the
+layout inserts more cells than its budget (see What is not signed off).
 
 Outline
 -------
@@ -129,13 +132,13 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r33
+Figure                                       Limit                Measured, r35
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.583 to 2.149 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.417 ns
-Port registers against the mean arrival      300 ps               0.175 ns
-Register clock pin slew, typical             at most 150 ps       62.6 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1190 ns, none over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.527 to 1.992 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.344 ns
+Port registers against the mean arrival      300 ps               0.179 ns
+Register clock pin slew, typical             at most 150 ps       59.8 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1087 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated and
@@ -535,28 +538,28 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r33
+Figure                            Limit             Measured, r35
 ================================  ================  ===========================
-Setup slack, func, slow, 6.4 ns   at least +0.20    +0.234 ns
-Setup slack, func, slow, 7.27 ns  at least +0.50    +1.104 ns
-Hold slack, func, fast            at least +0.05    +0.091 ns
-Setup slack, shift, slow          at least 0        +4.398 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.249 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.119 ns
+Hold slack, func, fast            at least +0.05    +0.101 ns
+Setup slack, shift, slow          at least 0        +4.072 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
-Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF FAIL, setup -0.318 ns
+Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
 ================================  ================  ===========================
 
 What is not signed off
 ----------------------
 
-The block's sign-off passes, also with the release bars, and so does every own check
-of the block (run record "Release 1.6", r33). The pair is not signed off. Its setup at
-the slow corner fails on ``rst_n`` into the stripes (-0.318 ns at ``u_stripe1/rst_n``,
--0.108 ns at ``u_stripe0/rst_n``), and the flat pair check fails on the same paths
-(-0.323 ns). The block's layout placed its compute reset synchronizer about 1 mm from
-the ``rst_n`` pin, so the block's view gives ``rst_n`` a setup arc of +1.24 ns at the slow
-corner. The chip's timing on the views shows the same arc, so route ``rst_n`` to each
-instance to meet it, or take a later layout that keeps the synchronizer at its pin.
+Both levels' sign-off passes, also with the release bars, and so does every own check
+but one (run record "Release 1.6.1", r35). The layout inserts 11,360 cells, fill, antenna
+diodes and the spare set aside, against a budget of 10,000 (``make count-inserted``
+fails). The cells are in the signed-off layout and in its power figure (76.17 mW on the
+workload, against 76.5 mW), so nothing of the hand-off differs from what sign-off
+judged; the miss is the budget's alone. With the synchronizers at their pins, the slow
+view's ``rst_n`` setup arc reads -0.798 ns at its first entry, against +1.24 ns in
+release 1.6.
 
 The extractor copies the weights of the active register set when a frame's first patch
 reaches it, so a patch that waits behind ``res_tready`` until a later frame with a new
