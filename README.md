@@ -12,68 +12,64 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.6 is a new layout of repaired RTL and flow, and it is **not signed off**. It
-mends five faults of release 1.5.1: frame trailers lost when two extract frames wait or
-a find trailer waits for room (such a frame is now skipped and counted), a stale west
-halo beat after a close inside a row, a frame's first spots reported as patch buffer
-full, and late spots judged against a later frame's size. Every Liberty view is now
-written from sign-off's extraction of its corner, and the view, clock and flat pair
-checks read that extraction. One `make signoff` on a clean checkout of commit 645161c
-passed 18 of its 20 steps. The block (`sfe`) is SIGNOFF PASS, also with the release bars.
-The pair (`sfe_pair`) fails setup at the slow corner on `rst_n` into the stripes
-(-0.318 ns at `u_stripe1/rst_n`), and the flat pair check fails on the same paths: the
-block's layout placed its compute reset synchronizer 1 mm from the `rst_n` pin, so that
-its view's `rst_n` setup arc grew from -0.56 to +1.24 ns. Both misses stand in
-`signoff/pending`. A sixth fault, weights of a later register set on a patch that waits
-behind `res_tready`, stays open. Run record "Release 1.6" (r33) gives the causes, the
-tests, the figures and the open items.
+Release 1.6.1 is a new layout of release 1.6's RTL, and both levels are SIGNOFF PASS,
+also with the release bars. Its flow keeps the reset synchronizers at their pins, which
+mends the pair's setup on `rst_n` into the stripes (-0.318 ns in release 1.6), and routes
+the long clock trunks on Metal5 and TopMetal1, which brings the clock tree slew at the
+slow corner on sign-off's extraction to 0.1087 ns (0.1190 ns in release 1.6). One
+`make signoff` on a clean checkout of commit f17ec93 passed 19 of its 20 steps. The step
+that fails is the project's own count of inserted cells: the layout inserts 11,360 cells
+against a budget of 10,000, so that budget is **not met**; `signoff/pending` lists it. A
+fault of the RTL, weights of a later register set on a patch that waits behind
+`res_tready`, stays open. Run record "Release 1.6.1" (r35) gives the causes, the trials
+and the figures.
 
 ## Targets and results
 
 The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
-checkout of commit 645161c with an empty build folder (runs/r33_release_1_6.rst), unless
+checkout of commit f17ec93 with an empty build folder (runs/r35_release_1_6_1.rst), unless
 another run is named. The 7.27 ns figures time the same final layout with the compute
 period at 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.234 ns | +1.104 ns | r33, 645161c |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.091 ns | +0.091 ns | r33, 645161c |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r33, 645161c |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.398 ns | | r33, 645161c |
-| Power on the workload, typical corner | <= 76.5 mW | 75.4 mW | | r33, 645161c |
-| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 82.2 mW at typical, 67.0 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r33, 645161c |
-| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,748 (846 hold, 1,441 fanout, 3,471 slew and load, 44 BIST pattern buffers, 1,828 ties, 1,812 clock trees, 296 port buffers, 10 other) | | `make count-inserted` in r33, 645161c |
-| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.3 um from a spare flop; 1,002 of 54,453 cells, 1.84%; revision ties read 0x03 | | `make check-spares` in r33, 645161c |
-| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r33, 645161c |
-| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r33, 645161c |
-| Clock insertion delay | <= 2.7 ns | 1.583 to 2.149 ns at slow, maximum RC (sign-off's extraction) | | r33, 645161c |
-| Clock skew | <= 0.6 ns | 0.566 ns with the SRAM pins (own check) | | r33, 645161c |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.175 ns | | r33, 645161c |
-| Register clock pin slew, typical | <= 150 ps | 62.6 ps | | r33, 645161c |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1190 ns at slow, 0.0903 ns at typical, 0.0736 ns at fast, on sign-off's extraction | | r33, 645161c |
-| Static IR drop, block share | <= 2.0% | 0.054% | | r33, 645161c |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r33, 645161c |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r33, 645161c |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r33, 645161c |
-| Size | about 32,000 logic cells, ceiling 64,000 | 41,841 | | r33, 645161c |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r33, 645161c |
-| Coverage | 90% lines and branches | 99.8%, 99.6% | | r33, 645161c |
-| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 80.0% | | r33, 645161c |
-| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 67.6% against 69.0% | | `make check-floorplan-final` in r33, 645161c |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +6 ps worst, all arcs pass, each view and the block on sign-off's extraction of its corner | | r33, 645161c |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r33, 645161c |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 9,465 flops (66 of them spare), longest 1,280 | | r33, 645161c |
-| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r33, 645161c |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r33, 645161c |
-| Pair timing on the block views | slack >= 0 | **-0.318 ns setup at slow (`rst_n` into `u_stripe1`), not signed off**; +0.110 ns hold | | r33, 645161c |
-| Halo hop, flat | slack >= 0 | +4.081 ns setup at slow; the flat check fails setup on `rst_n` (-0.323 ns), not signed off | | r33, 645161c |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.300% | | r33, 645161c |
-| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r33, 645161c |
-| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.7% lines, 97.9% branches, mutants 96.7% of all and 85% of control | | r33, 645161c |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r33, 645161c |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r33, 645161c |
-| Sign-off, pair | SIGNOFF PASS, release bars | **SIGNOFF FAIL** on slack (29 checks pass), not signed off | | r33, 645161c |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.249 ns | +1.119 ns | r35, f17ec93 |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.101 ns | +0.101 ns | r35, f17ec93 |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r35, f17ec93 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.072 ns | | r35, f17ec93 |
+| Power on the workload, typical corner | <= 76.5 mW | 76.2 mW | | r35, f17ec93 |
+| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 82.6 mW at typical, 67.4 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r35, f17ec93 |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | **11,360, not met** (766 hold, 2,512 fanout, 3,827 slew and load, 44 BIST pattern buffers, 1,822 ties, 2,083 clock trees, 296 port buffers, 10 other) | | `make count-inserted` in r35, f17ec93 |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.6 um from a spare flop; 1,002 of 56,065 cells, 1.79%; revision ties read 0x03 | | `make check-spares` in r35, f17ec93 |
+| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r35, f17ec93 |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r35, f17ec93 |
+| Clock insertion delay | <= 2.7 ns | 1.527 to 1.992 ns at slow, maximum RC (sign-off's extraction) | | r35, f17ec93 |
+| Clock skew | <= 0.6 ns | 0.466 ns with the SRAM pins (own check); 0.344 ns by sign-off | | r35, f17ec93 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.179 ns | | r35, f17ec93 |
+| Register clock pin slew, typical | <= 150 ps | 59.8 ps | | r35, f17ec93 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1087 ns at slow, 0.0761 ns at typical, 0.0593 ns at fast, on sign-off's extraction | | r35, f17ec93 |
+| Static IR drop, block share | <= 2.0% | 0.056% | | r35, f17ec93 |
+| DRC, LVS, router markers | clean | 0, pass, 0 | | r35, f17ec93 |
+| Throughput | 2.0 pixels a cycle | 2.0000 | | r35, f17ec93 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r35, f17ec93 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 41,841 | | r35, f17ec93 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r35, f17ec93 |
+| Coverage | 90% lines and branches | 99.8%, 99.6% | | r35, f17ec93 |
+| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 80.0% | | r35, f17ec93 |
+| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 68.1% against 69.0% | | `make check-floorplan-final` in r35, f17ec93 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +10 ps worst (`scan_out[2]` at slow in shift mode, tolerance 148 ps), all arcs pass, each view and the block on sign-off's extraction of its corner | | r35, f17ec93 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r35, f17ec93 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,465 flops (66 of them spare), longest 1,280 | | r35, f17ec93 |
+| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r35, f17ec93 |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r35, f17ec93 |
+| Pair timing on the block views | slack >= 0 | +0.763 ns setup at slow, +0.131 ns hold | | r35, f17ec93 |
+| Halo hop, flat | slack >= 0 | +4.123 ns setup at slow; the flat check passes at slow and fast, flat and on the views | | r35, f17ec93 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.310% | | r35, f17ec93 |
+| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r35, f17ec93 |
+| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.7% lines, 97.9% branches, mutants 96.7% of all and 85% of control (the pair's `--release` run) | | r35, f17ec93 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r35, f17ec93 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r35, f17ec93 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r35, f17ec93 |
 
 ## Releases
 
@@ -95,6 +91,32 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
 | 1.6 | 3c71988 | 645161c | "Release 1.6" (r33); not signed off at the pair level |
+| 1.6.1 | this commit | f17ec93 | "Release 1.6.1" (r35); the inserted-cell budget not met |
+
+## Release 1.6.1
+
+Release 1.6.1 is the commit that carries this README. Its figures come from the clean
+`make signoff` of commit f17ec93 and are recorded in `runs/signoff.csv` and run record
+"Release 1.6.1" (r35). The commits after f17ec93 change documents, layout pictures, run
+records, trial patches outside the build and CI, and `signoff/pending`. Both levels are
+SIGNOFF PASS, also with the release bars. The project's own count of inserted cells
+fails: 11,360 against the budget of 10,000 (`signoff/pending`, review row D-10). The RTL
+and the ID (0x5FE00003) are those of release 1.6. Changes since release 1.6, each with
+its record:
+
+- Reset synchronizers: every flop whose reset pin an input reaches through buffers
+  alone stands on the rows beside that pin, fixed before global placement as the port
+  registers are (design plan, Floorplan; review row D-8). The pair's setup at slow went
+  from -0.318 ns to +0.763 ns, and the flat pair check passes.
+- Clock trunks: trunks whose pins span 400 um or more route on Metal5 and TopMetal1
+  alone (design plan, Clocks; review row D-9). The worst tree pin reads 0.1087 ns at slow
+  on sign-off's extraction, against 0.1190 ns in release 1.6.
+- Trials that were not taken, with their patches in `runs/` (they apply to f17ec93 and
+  are outside the build and CI): the synchronizers moved to their pins after placement
+  (`runs/r35_synchronizers_after_placement.patch`: 9,618 inserted cells, but the clock
+  tree slew at 0.1249 ns at slow) and, on top of it, the change stage's clock fixes on
+  sign-off's extraction (`runs/r35_clock_rounds_on_signoff_extraction.patch`: setup
+  +0.120 ns and three tree pins over at the stage's end).
 
 ## Release 1.6
 
