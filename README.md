@@ -91,11 +91,11 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.5 | 34cb7c0 | 7a26227 | "Release 1.5" (r30) |
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
 | 1.6 | 3c71988 | 645161c | "Release 1.6" (r33); not signed off at the pair level |
-| 1.6.1 | this commit | f17ec93 | "Release 1.6.1" (r35); the inserted-cell budget not met |
+| 1.6.1 | ceb52a8 | f17ec93 | "Release 1.6.1" (r35); the inserted-cell budget not met |
 
 ## Release 1.6.1
 
-Release 1.6.1 is the commit that carries this README. Its figures come from the clean
+Release 1.6.1 is commit ceb52a8, which carried its README. Its figures come from the clean
 `make signoff` of commit f17ec93 and are recorded in `runs/signoff.csv` and run record
 "Release 1.6.1" (r35). The commits after f17ec93 change documents, layout pictures, run
 records, trial patches outside the build and CI, and `signoff/pending`. Both levels are
