@@ -14,7 +14,7 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 Release 1.6.1 is a new layout of release 1.6's RTL, and both levels are SIGNOFF PASS,
 also with the release bars. Its flow keeps the reset synchronizers at their pins, which
-mends the pair's setup on `rst_n` into the stripes (-0.318 ns in release 1.6), and routes
+mends the pair's setup on `rst_n` into the stripes (+0.763 ns, from -0.318 ns in release 1.6), and routes
 the long clock trunks on Metal5 and TopMetal1, which brings the clock tree slew at the
 slow corner on sign-off's extraction to 0.1087 ns (0.1190 ns in release 1.6). One
 `make signoff` on a clean checkout of commit f17ec93 passed 19 of its 20 steps. The step
