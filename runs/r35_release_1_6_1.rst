@@ -118,7 +118,7 @@ routes, which began at -4.780 ns, added 1,688 buffers in one round (1,025 of the
 class and 663 of slew and load) and ended at +0.282 ns; on the synchronizer trial's
 routes, from -5.703 ns at global routing, the same repair had only sized cells.
 
-Five trials followed the run, from its databases, each built with ``make final
+Six trials followed the run, from its databases, each built with ``make final
 parasitics check-clocks count-inserted THREADS=8``:
 
 * **Setup repair at global route by sizing alone**, on this flow: global routing ended
@@ -147,6 +147,12 @@ parasitics check-clocks count-inserted THREADS=8``:
   Metal3 to Metal5**: global routing ended at -0.141 ns and the layout inserted 9,697
   cells, but sign-off's extraction read 0.1243 ns at ``clkbuf_7_35__f_clk/A``, five
   pins over.
+
+* **The synchronizers after placement with the tree's wires held to 300 um between its
+  cells** (the tree builder's longest distance between buffers), tried after the
+  release: the tree builder made 1,727 buffers for ``clk`` against 1,600, and global
+  routing ended at -0.705 ns on its third round, past the route stage's stop, after
+  -0.092 ns on its second.
 
 No trial met both the budget and the clock tree slew, and a whole sign-off of another
 flow did not fit in the session, so the release is the run above with the budget not
