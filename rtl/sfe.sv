@@ -181,15 +181,13 @@ module sfe #(
   // Patches
   logic                  patch_write;
   logic [24:0][11:0]     patch_pixels;
-  logic [2:0]            patch_qx;
-  logic [2:0]            patch_qy;
-  logic                  patch_tag;
+  logic [4:0][7:0]       patch_weight_x;
+  logic [4:0][7:0]       patch_weight_y;
   logic                  patch_free;
   logic                  head_patch_valid;
   logic [24:0][11:0]     head_patch_pixels;
-  logic [2:0]            head_patch_qx;
-  logic [2:0]            head_patch_qy;
-  logic                  head_patch_tag;
+  logic [4:0][7:0]       head_patch_weight_x;
+  logic [4:0][7:0]       head_patch_weight_y;
   logic                  head_patch_pop;
 
   // Intensities
@@ -485,9 +483,8 @@ module sfe #(
     .patch_free           (patch_free),
     .patch_write          (patch_write),
     .patch_pixels         (patch_pixels),
-    .patch_qx             (patch_qx),
-    .patch_qy             (patch_qy),
-    .patch_tag            (patch_tag),
+    .patch_weight_x       (patch_weight_x),
+    .patch_weight_y       (patch_weight_y),
     .capture_done         (capture_done),
     .list_retire          (list_retire),
     .count_spots_measured (count_spots_measured),
@@ -498,21 +495,19 @@ module sfe #(
   sfe_patch_buffer #(
     .PATCH_ENTRIES (PATCH_ENTRIES)
   ) u_patch_buffer (
-    .clk          (clk),
-    .rst_n        (compute_rst_n),
-    .scan_en      (scan_en),
-    .patch_write  (patch_write),
-    .patch_pixels (patch_pixels),
-    .patch_qx     (patch_qx),
-    .patch_qy     (patch_qy),
-    .patch_tag    (patch_tag),
-    .patch_free   (patch_free),
-    .head_valid   (head_patch_valid),
-    .head_pixels  (head_patch_pixels),
-    .head_qx      (head_patch_qx),
-    .head_qy      (head_patch_qy),
-    .head_tag     (head_patch_tag),
-    .head_pop     (head_patch_pop)
+    .clk            (clk),
+    .rst_n          (compute_rst_n),
+    .scan_en        (scan_en),
+    .patch_write    (patch_write),
+    .patch_pixels   (patch_pixels),
+    .patch_weight_x (patch_weight_x),
+    .patch_weight_y (patch_weight_y),
+    .patch_free     (patch_free),
+    .head_valid     (head_patch_valid),
+    .head_pixels    (head_patch_pixels),
+    .head_weight_x  (head_patch_weight_x),
+    .head_weight_y  (head_patch_weight_y),
+    .head_pop       (head_patch_pop)
   );
 
   // Extractor
@@ -520,13 +515,10 @@ module sfe #(
     .clk             (clk),
     .rst_n           (compute_rst_n),
     .scan_en         (scan_en),
-    .front           (front),
-    .frame_start     (frame_start),
     .patch_valid     (head_patch_valid),
     .patch_pixels    (head_patch_pixels),
-    .patch_qx        (head_patch_qx),
-    .patch_qy        (head_patch_qy),
-    .patch_tag       (head_patch_tag),
+    .patch_weight_x  (head_patch_weight_x),
+    .patch_weight_y  (head_patch_weight_y),
     .patch_pop       (head_patch_pop),
     .intensity_valid (intensity_valid),
     .intensity       (intensity),

@@ -4,15 +4,12 @@ module sfe_extractor (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  sfe_pkg::config_t front,
-  input  logic             frame_start,
 
-  // oldest patch
+  // oldest patch with the weights of its offsets, from its own frame's register set
   input  logic             patch_valid,
   input  logic [24:0][11:0] patch_pixels,
-  input  logic [2:0]       patch_qx,
-  input  logic [2:0]       patch_qy,
-  input  logic             patch_tag,
+  input  logic [4:0][7:0]  patch_weight_x,
+  input  logic [4:0][7:0]  patch_weight_y,
   output logic             patch_pop,
 
   // intensities in patch order
@@ -25,31 +22,11 @@ module sfe_extractor (
 
   localparam int RESULTS = 6;
 
-  // Pick the five weights of an offset from -2 to 2
-  // Other offset codes take the set of offset 0.
-  function automatic logic [4:0][7:0] weight_set(input logic [24:0][7:0] all_weights, input logic [2:0] offset);
-    case (offset)
-      3'b110: weight_set = all_weights[4:0];
-      3'b111: weight_set = all_weights[9:5];
-      3'b001: weight_set = all_weights[19:15];
-      3'b010: weight_set = all_weights[24:20];
-      default: weight_set = all_weights[14:10];
-    endcase
-  endfunction
-
-  logic                 weights_clk;
   logic                 pipeline_clk;
-  logic [24:0][7:0]     weights;
-  logic                 weight_tag;
-  logic                 weights_loaded;
-  logic [1:0]           starts_since_load;
-  logic                 weight_load;
   logic                 start;
   logic [1:0]           phase;
   logic                 working;
   logic [2:0]           outstanding;
-  logic [4:0][7:0]      weight_x;
-  logic [4:0][7:0]      weight_y;
   logic                 pipeline_enable;
 
   // stage 0: two rows of pixels with their weights, the column weights once for each row
@@ -104,41 +81,6 @@ module sfe_extractor (
   logic [2:0]           result_count;
   logic [2:0]           result_kept;
 
-  // Load the weights from the front register set at the first patch of a new frame
-  // Treat a frame as new when its tag differs from the loaded one or when two frames have started since the
-  // load. The tag toggles once an extract frame, so a frame without patches would otherwise hide the change.
-  // The first patch starts in the load cycle and takes that cycle's weights from the front set. Only stage 0
-  // reads the loaded weights, so patches of the previous frame further on keep their own.
-  assign weight_load = patch_valid && !working &&
-                       (!weights_loaded || patch_tag != weight_tag || starts_since_load == 2'd2);
-
-  sfe_clock_gate u_weights_gate (
-    .clk         (clk),
-    .enable      (weight_load),
-    .test_enable (scan_en),
-    .gated_clk   (weights_clk)
-  );
-
-  always_ff @(posedge weights_clk) begin
-    weights <= front.weight;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_tag <= 1'b0;
-      weights_loaded <= 1'b0;
-      starts_since_load <= 2'd0;
-    end else begin
-      if (weight_load) begin
-        weight_tag <= patch_tag;
-        weights_loaded <= 1'b1;
-        starts_since_load <= {1'b0, frame_start};
-      end else if (frame_start && starts_since_load != 2'd2) begin
-        starts_since_load <= starts_since_load + 2'd1;
-      end
-    end
-  end
-
   // Sequence three steps a spot while the result buffer has room for it
   assign working = phase != 2'd0;
   assign start = patch_valid && !working && outstanding < 3'(RESULTS);
@@ -188,35 +130,31 @@ module sfe_extractor (
     end
   end
 
-  // Select the rows of this step and the weights of the spot's offsets
+  // Select the rows of this step and their weights
   // The third step has one row, so the second row and its weight are zero. A start comes only in phase 0,
-  // so the phase alone picks the rows and start stays off the select. The bypass of the load cycle follows the
-  // offset select, so that it switches two sets of five weights and weight_load stays off the offset's path.
-  assign weight_x = weight_load ? weight_set(front.weight, patch_qx) : weight_set(weights, patch_qx);
-  assign weight_y = weight_load ? weight_set(front.weight, patch_qy) : weight_set(weights, patch_qy);
-
+  // so the phase alone picks the rows and start stays off the select.
   always_ff @(posedge pipeline_clk) begin
     s0_first <= phase == 2'd0;
     s0_last <= phase == 2'd2;
-    s0_weight_xa <= weight_x;
-    s0_weight_xb <= weight_x;
+    s0_weight_xa <= patch_weight_x;
+    s0_weight_xb <= patch_weight_x;
     case (phase)
       2'd0: begin
         s0_pixels_a <= patch_pixels[4:0];
         s0_pixels_b <= patch_pixels[9:5];
-        s0_weight_a <= weight_y[0];
-        s0_weight_b <= weight_y[1];
+        s0_weight_a <= patch_weight_y[0];
+        s0_weight_b <= patch_weight_y[1];
       end
       2'd1: begin
         s0_pixels_a <= patch_pixels[14:10];
         s0_pixels_b <= patch_pixels[19:15];
-        s0_weight_a <= weight_y[2];
-        s0_weight_b <= weight_y[3];
+        s0_weight_a <= patch_weight_y[2];
+        s0_weight_b <= patch_weight_y[3];
       end
       default: begin
         s0_pixels_a <= patch_pixels[24:20];
         s0_pixels_b <= '0;
-        s0_weight_a <= weight_y[4];
+        s0_weight_a <= patch_weight_y[4];
         s0_weight_b <= 8'd0;
       end
     endcase

@@ -10,17 +10,15 @@ module sfe_patch_buffer #(
   // patches from the capture
   input  logic             patch_write,
   input  logic [24:0][11:0] patch_pixels,
-  input  logic [2:0]       patch_qx,
-  input  logic [2:0]       patch_qy,
-  input  logic             patch_tag,
+  input  logic [4:0][7:0]  patch_weight_x,
+  input  logic [4:0][7:0]  patch_weight_y,
   output logic             patch_free,
 
   // oldest patch for the extractor
   output logic             head_valid,
   output logic [24:0][11:0] head_pixels,
-  output logic [2:0]       head_qx,
-  output logic [2:0]       head_qy,
-  output logic             head_tag,
+  output logic [4:0][7:0]  head_weight_x,
+  output logic [4:0][7:0]  head_weight_y,
   input  logic             head_pop
 );
 
@@ -35,15 +33,14 @@ module sfe_patch_buffer #(
   logic [COUNT_BITS-1:0]   count_next;
   logic [POINTER_BITS-1:0] read_next;
 
-  // One-hot copies of the read pointer, one for each pixel row and one for the offsets and tag
+  // One-hot copies of the read pointer, one for each pixel row and one for the weights
   logic [5:0][PATCH_ENTRIES-1:0] read_select;
 
   logic [PATCH_ENTRIES-1:0]                  entry_clk;
   logic [PATCH_ENTRIES-1:0]                  entry_load;
   logic [PATCH_ENTRIES-1:0][24:0][11:0]      entry_pixels;
-  logic [PATCH_ENTRIES-1:0][2:0]             entry_qx;
-  logic [PATCH_ENTRIES-1:0][2:0]             entry_qy;
-  logic [PATCH_ENTRIES-1:0]                  entry_tag;
+  logic [PATCH_ENTRIES-1:0][4:0][7:0]       entry_weight_x;
+  logic [PATCH_ENTRIES-1:0][4:0][7:0]       entry_weight_y;
 
   // Clock each entry only when it is written
   for (genvar i = 0; i < PATCH_ENTRIES; i++) begin : g_entry
@@ -57,21 +54,18 @@ module sfe_patch_buffer #(
     );
 
     logic [24:0][11:0] pixels;
-    logic [2:0]        qx;
-    logic [2:0]        qy;
-    logic              tag;
+    logic [4:0][7:0]   weight_x;
+    logic [4:0][7:0]   weight_y;
 
     always_ff @(posedge entry_clk[i]) begin
       pixels <= patch_pixels;
-      qx <= patch_qx;
-      qy <= patch_qy;
-      tag <= patch_tag;
+      weight_x <= patch_weight_x;
+      weight_y <= patch_weight_y;
     end
 
     assign entry_pixels[i] = pixels;
-    assign entry_qx[i] = qx;
-    assign entry_qy[i] = qy;
-    assign entry_tag[i] = tag;
+    assign entry_weight_x[i] = weight_x;
+    assign entry_weight_y[i] = weight_y;
   end
 
   // Advance the pointers in FIFO order
@@ -121,18 +115,16 @@ module sfe_patch_buffer #(
 
   always_comb begin
     head_pixels = '0;
-    head_qx = '0;
-    head_qy = '0;
-    head_tag = 1'b0;
+    head_weight_x = '0;
+    head_weight_y = '0;
     for (int i = 0; i < PATCH_ENTRIES; i++) begin
       for (int row = 0; row < 5; row++) begin
         for (int column = 0; column < 5; column++) begin
           head_pixels[5*row+column] |= read_select[row][i] ? entry_pixels[i][5*row+column] : 12'd0;
         end
       end
-      head_qx |= read_select[5][i] ? entry_qx[i] : 3'd0;
-      head_qy |= read_select[5][i] ? entry_qy[i] : 3'd0;
-      head_tag |= read_select[5][i] && entry_tag[i];
+      head_weight_x |= read_select[5][i] ? entry_weight_x[i] : '0;
+      head_weight_y |= read_select[5][i] ? entry_weight_y[i] : '0;
     end
   end
 

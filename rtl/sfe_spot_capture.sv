@@ -30,9 +30,8 @@ module sfe_spot_capture (
   input  logic                  patch_free,
   output logic                  patch_write,
   output logic [24:0][11:0]     patch_pixels,
-  output logic [2:0]            patch_qx,
-  output logic [2:0]            patch_qy,
-  output logic                  patch_tag,
+  output logic [4:0][7:0]       patch_weight_x,
+  output logic [4:0][7:0]       patch_weight_y,
 
   output logic                  capture_done,
   input  logic                  list_retire,
@@ -43,6 +42,18 @@ module sfe_spot_capture (
 );
 
   import sfe_pkg::*;
+
+  // Pick the five weights of an offset from -2 to 2
+  // Other offset codes take the set of offset 0.
+  function automatic logic [4:0][7:0] weight_set(input logic [24:0][7:0] all_weights, input logic [2:0] offset);
+    case (offset)
+      3'b110: weight_set = all_weights[4:0];
+      3'b111: weight_set = all_weights[9:5];
+      3'b001: weight_set = all_weights[19:15];
+      3'b010: weight_set = all_weights[24:20];
+      default: weight_set = all_weights[14:10];
+    endcase
+  endfunction
 
   // Take the mode of the frame from its register set
   logic start_delayed;
@@ -57,13 +68,11 @@ module sfe_spot_capture (
     if (!rst_n) begin
       start_delayed <= 1'b0;
       active <= 1'b0;
-      patch_tag <= 1'b0;
       capture_done <= 1'b0;
     end else begin
       start_delayed <= frame_start;
       if (start_delayed && front.mode) begin
         active <= 1'b1;
-        patch_tag <= !patch_tag;
       end else if (finish) begin
         active <= 1'b0;
       end
@@ -200,8 +209,13 @@ module sfe_spot_capture (
   // second cycle of the same window.
   assign spot_pop = spot_valid && decided && result_room;
   assign patch_write = spot_pop && status == STATUS_MEASURED;
-  assign patch_qx = spot[24:22];
-  assign patch_qy = spot[27:25];
+
+  // Give the patch the weights of its offsets from its own frame's set
+  // A spot is measured only while its frame's capture is active, which ends before the next frame starts and
+  // front changes, so front holds the set of the patch's frame. The extractor reads these weights with the
+  // pixels, however long the patch waits.
+  assign patch_weight_x = weight_set(front.weight, spot[24:22]);
+  assign patch_weight_y = weight_set(front.weight, spot[27:25]);
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin

@@ -112,13 +112,14 @@ top = "sfe_stream_tb"
 files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_stream_tb.sv"]
 plusargs = ["+test=queue_full +seed=1", "+test=trailers_held +seed=1"]
 
-# Compute reset cut of an extract frame after a result that is not measured
-# The block's description holds the twelve runs that sign-off allows, so the run stands here.
+# Compute reset cut of an extract frame after a result that is not measured, and the weights of each frame's
+# own set on patches that wait behind res_tready while a later frame with a new set starts
+# The block's description holds the twelve runs that sign-off allows, so these runs stand here.
 [[extra_bench]]
 top = "sfe_tb"
 files = ["model/sfe_model.sv", "tb/sfe_tb_pkg.sv", "tb/sfe_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reset_cut +seed=1"]
+plusargs = ["+test=reset_cut +seed=1", "+test=weights_held +seed=1"]
 
 # 156.25 MHz grade of the compute clock
 [[timing.clock]]
