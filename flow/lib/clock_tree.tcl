@@ -217,3 +217,78 @@ proc long_clock_trunks {min_span} {
     }
     return $trunks
 }
+
+# Give each long tree net a second driver beside its first, and share the loads between them
+# A tree net whose pins span min_span um or more gets a copy of its driver on the same input, placed at the
+# driver, and the copy takes the loads on the far half of the net's longer side. Loads of one cell stay
+# together, so that an SRAM's clock and BIST clock pins keep one net. Both drivers sit at the same level of
+# the tree, so no path gains a cell. Returns the number of copies.
+proc split_long_clock_nets {min_span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set copies 0
+    foreach cell [get_cells clkbuf_*] {
+        set inst [$block findInst [get_full_name $cell]]
+        set input ""
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+            if {[$term isOutputSignal]} {
+                set output $term
+            } elseif {[$term isInputSignal]} {
+                set input $term
+            }
+        }
+        if {$input eq "" || $output eq ""} continue
+        set net [$output getNet]
+        set loads [dict create]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                dict lappend loads [$term getInst] $term
+            }
+        }
+        if {[dict size $loads] < 2} continue
+        set places {}
+        set xs {}
+        set ys {}
+        foreach load_inst [concat [list $inst] [dict keys $loads]] {
+            set box [$load_inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            lappend xs $x
+            lappend ys $y
+            if {$load_inst ne $inst} {
+                lappend places [list $load_inst $x $y]
+            }
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height < $min_span} continue
+
+        # The far half along the longer side, seen from the driver
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set origin [lindex [list {} [lindex $xs 0] [lindex $ys 0]] $axis]
+        set sorted [lsort -real -index end [lmap place $places {
+            list {*}$place [expr {abs([lindex $place $axis] - $origin)}]
+        }]]
+        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+        $copy_net setSigType [$net getSigType]
+        lassign [$inst getLocation] x y
+        $copy setOrient [$inst getOrient]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach place $far {
+            foreach term [dict get $loads [lindex $place 0]] {
+                $term disconnect
+                $term connect $copy_net
+            }
+        }
+        incr copies
+    }
+    return $copies
+}

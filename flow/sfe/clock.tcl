@@ -75,6 +75,14 @@ report_clock_latency -digits 3
 report_clock_skew -digits 3
 check_clock_gates_kept $sink_gates
 
+# Share the longest tree nets between two drivers
+# On sign-off's extraction, with the vias at the technology LEF's resistance, tree nets of 561 to 996 um with
+# two to seven loads read up to 0.1249 ns at slow behind 8x and 16x buffers, against the 0.12 ns clock limit,
+# where the layout's own extraction read 0.1149 ns (run record "Release 1.6.1"). A second driver beside the
+# first, on the same input, halves the load behind each and adds no cell to any path.
+puts "flow: [split_long_clock_nets $long_clock_net_span] tree nets of $long_clock_net_span um or more on two drivers"
+global_connect
+
 # Widen and space the trunk nets on Metal3 to Metal5
 # Trunk nets, which drive tree cells only, span hundreds of microns. Double width halves their resistance
 # and double spacing their coupling.

@@ -34,6 +34,9 @@ set routing_layers Metal1-TopMetal1
 set trunk_layers Metal5-TopMetal1
 set long_trunk_span 400.0
 
+# Span of tree pins from which a tree net gets a second driver (clock stage)
+set long_clock_net_span 500.0
+
 # Farthest a port register may sit from its pin, centre to centre along x and y
 set port_register_reach 30.0
 
