@@ -647,8 +647,8 @@ testbench's runs (``test=...``) and of the flow.
        so two windows at a row end and two at the next row's start, at the shortest
        line gap, find the two-entry patch buffer full.
      - medium
-     - The first patch starts in the load cycle with the weights taken from the
-       active set (interface, Spot list, the burst rule).
+     - Each patch carries its own weights from the capture, so the extractor has no
+       load cycle (interface, Spot list, the burst rule).
      - ``test=frame_end`` (``patch_at_start``); ``make bench-patch6`` with six entries
    * - D-5
      - A spot decided after its frame's capture is judged against the size of the last
@@ -662,12 +662,10 @@ testbench's runs (``test=...``) and of the flow.
        started is measured with the new set's weights, since the extractor copies them
        at a frame's first patch.
      - medium
-     - Open. Holding the set back while a patch waits was tried and withdrawn: it
-       delays a mode change by a frame, which loses that frame's records, and lets
-       stripes with different backlogs change at different frames. The planned fix
-       keeps a copy of the weights for each frame whose patches may still wait. The
-       interface states the behaviour (Register sets).
-     - ``test=weights_held``, outside the sign-off runs, fails on this design
+     - The capture gives each patch the ten weights of its offsets from its own
+       frame's set, and the patch buffer holds them with the pixels; the extractor's
+       weights register is gone (interface, Register sets).
+     - ``test=weights_held``, one of sign-off's runs
    * - D-7
      - The Liberty views and the checks of the views, the clock tree and the pair's
        flat timing read the router's extraction (2 ohm vias, nominal capacitance), not

@@ -561,11 +561,6 @@ judged; the miss is the budget's alone. With the synchronizers at their pins, th
 view's ``rst_n`` setup arc reads -0.798 ns at its first entry, against +1.24 ns in
 release 1.6.
 
-The extractor copies the weights of the active register set when a frame's first patch
-reaches it, so a patch that waits behind ``res_tready`` until a later frame with a new
-set starts is measured with the new set's weights (interface, Register sets). Avoid
-committing new weights while ``res_tready`` is held low.
-
 These are not covered:
 
 * Only the functional and shift modes are timed. Scan capture is not constrained.

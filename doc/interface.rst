@@ -644,11 +644,9 @@ is the first accepted frame G with (G - F) mod 256 in 0 to 127. When frame F is
 skipped, the set therefore applies at the next accepted frame. The pixel input,
 filter, peak finder and capture use it from that frame's first beat, and the extractor
 and result output from the first spot or record of that frame. Nothing of an earlier
-frame uses it, with one exception. The extractor copies the weights from the active
-set when a frame's first patch reaches it, and again when two frames have started
-since its last copy, so a patch that is still waiting behind ``res_tready`` when a
-later frame with a new set starts can be measured with the new set's weights. When F is skipped in some stripes only, those stripes
-change one or more frames later than the others.
+frame uses it, and every patch is measured with the weights of its own frame's set,
+however long it waits behind ``res_tready``. When F is skipped in some stripes only,
+those stripes change one or more frames later than the others.
 
 A commit must also reach the compute domain before F starts. It applies at F when the
 ``clk`` edge that takes F's first beat comes at least one ``ring_clk`` period and

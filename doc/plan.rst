@@ -106,8 +106,8 @@ sfe_record_fifo        256x32 two-port SRAM as a FIFO: records out in find mode,
                        list in with header matching in extract mode
 sfe_spot_capture       compares the head spot with the window position, copies its
                        5x5 window, decides each spot's status
-sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with offsets and frame tag,
-                       read through registered one-hot selects
+sfe_patch_buffer       PATCH_ENTRIES windows of 25 pixels with the ten weights of their
+                       offsets, read through registered one-hot selects
 sfe_extractor          separable weighted sum, two window rows a cycle, three cycles a
                        spot, 24-bit result rounded half up
 sfe_result_queue       16 entries of status or trailer, in list order
@@ -217,17 +217,18 @@ spot_last, spot_stale        fifo, capture       its last flag, and whether its
                                                  frame's capture has finished
 spot_pop                     capture, fifo       head spot taken (one a cycle)
 result_push, result_status   capture, queue      status of the spot just taken
-patch_write, patch           capture, patch      25 pixels, offsets and frame tag
-                             buffer
+patch_write, patch           capture, patch      25 pixels and the ten weights of the
+                             buffer              spot's offsets
 patch_free                   patch buffer,       an entry is free
                              capture
 result_room                  queue, capture      the result queue can take an entry
 count pulses                 all, config         one-cycle increments of the counters
 ===========================  ==================  =====================================
 
-The extractor copies the weights from ``front`` when it takes the first patch of a
-new frame. A patch of frame F is therefore measured with F's weights, provided that
-``res_tready`` is not held low for longer than a frame gap.
+The capture takes a measured spot's five column and five row weights from ``front``
+while its frame's capture is active, which ends before the next frame starts, and the
+patch buffer holds them with the pixels. A patch of frame F is therefore measured with
+F's weights however long it waits, and the extractor holds no weights of its own.
 
 Memories
 --------
