@@ -399,14 +399,15 @@ at least eight more beats; it is raised from the FIFO's registered almost-full
 flag.
 
 Spots are captured in raster order of (y, x) as the image streams in. A spot of row y
-can only be captured while row y+2 streams in. The capture can take at most two
-spots whose columns fall in one group of four (x div 4 equal) in one row. The patch
-buffer holds ``PATCH_ENTRIES`` windows (2 in this design) and the extractor needs
-three cycles a spot. A spot's frame time is the cycle in which column x of row y+2 is
-taken. For rows H-2 and H-1 the block's own rows after the frame stand for rows H and
-H+1, timed as if row H followed the frame's last beat after 24 idle cycles and row H+1
-followed row H after 4. A list is measured in full when no span of T cycles of frame
-time holds more than ``PATCH_ENTRIES`` + T/5 spots.
+can only be captured while row y+2 streams in. The capture can take at most two spots
+whose columns fall in one group of four (x div 4 equal) in one row. The patch buffer
+holds ``PATCH_ENTRIES`` windows (2 in this design) and the extractor needs three cycles
+a spot. A spot's frame time is x div 2 cycles after the cycle in which the first beat of
+row y+2 is taken; idle cycles inside the row do not count. For rows H-2 and H-1 the
+block's own rows after the frame stand for rows H and H+1, timed as if row H followed
+the frame's last beat after 24 idle cycles and row H+1 followed row H after 4. A list is
+measured in full when no span of T cycles of frame time holds more than
+``PATCH_ENTRIES`` + T/5 spots.
 
 The capture decides one list entry a cycle, and a window stays for two cycles. A
 spot that is passed or outside the frame also takes its cycle, so the spot right
@@ -648,14 +649,19 @@ frame uses it, and every patch is measured with the weights of its own frame's s
 however long it waits behind ``res_tready``. When F is skipped in some stripes only,
 those stripes change one or more frames later than the others.
 
-A commit must also reach the compute domain before F starts. It applies at F when the
-``clk`` edge that takes F's first beat comes at least one ``ring_clk`` period and
-three ``clk`` periods (59.2 ns at 6.4 ns) after the ``ring_clk`` edge on which the
-commit's last byte comes. A frame F whose first beat comes less than one ``ring_clk``
-period and one ``clk`` period (46.4 ns) after that edge runs on the old set. In
-between, either can happen, as the offer reaches the synchronizer at any phase of
-``clk`` and after a delay of up to one ``clk`` period. When F runs on the old set, the
-commit applies at the next accepted frame.
+A commit must also reach the compute domain before F starts. The bounds count edges at
+the pins. It applies at F when the ``clk`` edge that takes F's first beat comes at
+least one ``ring_clk`` period and three ``clk`` periods (59.2 ns at 6.4 ns) after the
+``ring_clk`` edge on which the commit's last byte comes. A frame F whose first beat
+comes less than one ``ring_clk`` period and one ``clk`` period less 0.9 ns (45.5 ns at
+6.4 ns) after that edge runs on the old set. In between, either can happen, as the
+offer reaches the synchronizer at any phase of ``clk`` and after a delay of up to one
+``clk`` period. The 0.9 ns covers the laid-out block's clock trees: the ``clk`` tree
+reaches its registers 0.30 to 0.88 ns later than the ``ring_clk`` tree reaches its own
+at the slow corner, 0.19 to 0.55 ns at typical and 0.13 to 0.38 ns at fast, which moves
+the synchronizer's sampling that much earlier against the pins' edges. Since the
+``clk`` tree is the later one at every corner, the 59.2 ns bound holds as it stands.
+When F runs on the old set, the commit applies at the next accepted frame.
 
 A cancel withdraws a waiting commit. If the named frame starts while the cancel
 crosses to the compute domain, the commit is applied anyway. ``COMMIT_STATUS`` shows
