@@ -430,3 +430,12 @@ of each run is in the file named in the first column.
      - 328 edges (adjusted capacity, all with free tracks)
      - 0
      - 1,051,985
+   * - `Release 1.7 run <r36_release_1_7_run.rst>`_, patch weights from the capture, second drivers on long clock tree nets
+     - 6ce2ef3
+     - ``make signoff``: 18 of 20 steps passed; block FAIL on the workload power goal (76.805 mW against 76.5), pair FAIL on its levels check alone; 9,775 cells inserted
+     - +0.241
+     - 0
+     - +0.094
+     - not read
+     - 0
+     - 1,043,783
