@@ -12,17 +12,19 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Release 1.6.1 is a new layout of release 1.6's RTL, and both levels are SIGNOFF PASS,
-also with the release bars. Its flow keeps the reset synchronizers at their pins, which
-mends the pair's setup on `rst_n` into the stripes (+0.763 ns, from -0.318 ns in release 1.6), and routes
-the long clock trunks on Metal5 and TopMetal1, which brings the clock tree slew at the
-slow corner on sign-off's extraction to 0.1087 ns (0.1190 ns in release 1.6). One
-`make signoff` on a clean checkout of commit f17ec93 passed 19 of its 20 steps. The step
-that fails is the project's own count of inserted cells: the layout inserts 11,360 cells
-against a budget of 10,000, so that budget is **not met**; `signoff/pending` lists it. A
-fault of the RTL, weights of a later register set on a patch that waits behind
-`res_tready`, stays open. Run record "Release 1.6.1" (r35) gives the causes, the trials
-and the figures.
+Commit 6ce2ef3 mends the RTL fault of release 1.6.1: each patch now carries the ten
+weights of its offsets from its own frame's register set, and the test `weights_held` is
+one of sign-off's runs and passes (review row D-6). Its flow gives each clock tree net
+of 500 um or more a second driver beside the first. One `make signoff
+SIGNOFF_ARGS=--record THREADS=7` on a clean checkout of 6ce2ef3 (run record "Release 1.7
+run", r36) inserted 9,775 cells (budget 10,000, met), passed check-clocks (tree slew
+0.1109 ns at slow), check-views, check-flat-pair, the 7.27 ns benches and 28 of the
+block's 29 sign-off checks, with setup +0.2406 ns and hold +0.0937 ns at 6.4 ns. The
+block's workload power read **76.805 mW against the 76.5 mW goal: not met, not signed
+off**; `signoff/pending` lists it (`sfe:goals:power_mw`), and the pair's sign-off failed
+only its levels check, which reads the block's verdict. This commit is therefore **not
+a release**; release 1.6.1 (below) stays the signed-off layout. The interface's burst
+rule and the old-set bound of a commit are restated (Spot list, Register sets).
 
 ## Targets and results
 
