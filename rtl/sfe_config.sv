@@ -188,14 +188,22 @@ module sfe_config (
   assign count_pulse[CNT_SPOTS_DROPPED] = count_spots_dropped;
   assign count_pulse[CNT_LISTS_DISCARDED] = count_lists_discarded;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counters <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (count_pulse[i]) begin
-          counters[i] <= counters[i] + 16'd1;
-        end
+  // Each counter is clocked only in the cycles in which it counts, since it holds in almost all others.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clk;
+
+    sfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_pulse[i]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counters[i] <= 16'd0;
+      end else begin
+        counters[i] <= counters[i] + 16'd1;
       end
     end
   end
@@ -246,16 +254,27 @@ module sfe_config (
   end
 
   // Hold the snapshot data through a compute reset, because the ring may still be
-  // copying it on an acknowledge that it has not yet seen fall.
-  always_ff @(posedge clk) begin
-    if (snapshot_request_sync && !snapshot_ack) begin
-      snapshot_counters <= counters;
-      snapshot_last_frame <= last_frame;
-      snapshot_frame_accepted <= frame_accepted;
-      snapshot_configured <= configured;
-      snapshot_bist_status <= bist_status;
-      snapshot_bist_fail <= bist_fail;
-    end
+  // copying it on an acknowledge that it has not yet seen fall. The snapshot registers are clocked only in the
+  // cycle that takes a snapshot.
+  logic snapshot_take;
+  logic snapshot_clk;
+
+  assign snapshot_take = snapshot_request_sync && !snapshot_ack;
+
+  sfe_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_take),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_counters <= counters;
+    snapshot_last_frame <= last_frame;
+    snapshot_frame_accepted <= frame_accepted;
+    snapshot_configured <= configured;
+    snapshot_bist_status <= bist_status;
+    snapshot_bist_fail <= bist_fail;
   end
 
 endmodule
