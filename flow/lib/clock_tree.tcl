@@ -219,7 +219,7 @@ proc long_clock_trunks {min_span} {
 }
 
 # Give each long tree net a second driver beside its first, and share the loads between them
-# A tree net whose pins span min_span um or more gets a copy of its driver on the same input, placed at the
+# A tree net (driven by a tree buffer or by a clock's buffer in the response row's gap) whose pins span min_span um or more gets a copy of its driver on the same input, placed at the
 # driver, and the copy takes the loads on the far half of the net's longer side. Loads of one cell stay
 # together, so that an SRAM's clock and BIST clock pins keep one net. Both drivers sit at the same level of
 # the tree, so no path gains a cell. Returns the number of copies.
@@ -227,7 +227,7 @@ proc split_long_clock_nets {min_span} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set copies 0
-    foreach cell [get_cells clkbuf_*] {
+    foreach cell [get_cells {clkbuf_* clkcross_*}] {
         set inst [$block findInst [get_full_name $cell]]
         set input ""
         set output ""
