@@ -123,6 +123,46 @@ proc reset_synchronizers {} {
     return $pairs
 }
 
+# Test-mode bypass multiplexers of a reset synchronizer: cells that take both the last stage's output and the
+# reset input, the latter through buffers alone
+proc reset_bypass_muxes {port flops} {
+    set reached [list [$port getNet]]
+    set nets $reached
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+        lappend reached {*}$next
+        set nets $next
+    }
+    set muxes {}
+    foreach flop $flops {
+        set q [$flop findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        foreach pin [[$q getNet] getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {$other ne $pin && [$other isInputSignal] && [$other getNet] in $reached} {
+                    lappend muxes $inst
+                    break
+                }
+            }
+        }
+    }
+    return [lsort -unique $muxes]
+}
+
 # Orientation of the row at a height
 proc row_orient {y} {
     foreach row [[ord::get_db_block] getRows] {
@@ -133,7 +173,7 @@ proc row_orient {y} {
     error "ports: no row at y $y"
 }
 
-# Place each port register and reset synchronizer flop on a row next to its pin, with room for the port
+# Place each port register, reset synchronizer flop and bypass multiplexer on a row next to its pin, with room for the port
 # buffer on the pin side of the port's first
 # Side pins take the rows within one of their own height, filled from the core edge inwards. South
 # pins take the four lowest rows, filled from the west, each register as near its pin as the row allows.
@@ -164,7 +204,7 @@ proc place_port_registers {buffer_room} {
             error "ports: [$port getName] on the $edge edge"
         }
         lassign [pin_center $port] x y
-        foreach flop $flops {
+        foreach flop [concat $flops [reset_bypass_muxes $port $flops]] {
             dict lappend ports $edge [list [expr {$edge eq "south" ? $x : $y}] $port $flop]
         }
     }

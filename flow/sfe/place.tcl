@@ -15,8 +15,11 @@ set_max_delay 40.0 -from [get_ports scan_en]
 # Each slot keeps 2.88 um (six sites) for the port buffer, which buffer_ports adds after the first placement.
 # The reset synchronizers join them, because the reset input reaches both stages' reset pins. Left to the
 # placer, the compute synchronizer went up to 1 mm from rst_n, behind 16 slew buffers on its recovery path.
+# Each synchronizer's test-mode bypass multiplexer joins its flops. Left to the placer, the compute one went
+# 1 mm into the core, and the wire to it from the synchronizer, buffered round a detour, took 1.8 ns of the
+# recovery paths to the far registers (+0.143 ns at sign-off against the +0.20 ns floor).
 set port_slots [place_port_registers 2.88]
-puts "ports: [llength $port_slots] port registers and synchronizer flops fixed at their pins"
+puts "ports: [llength $port_slots] port registers, synchronizer flops and bypass multiplexers fixed at their pins"
 
 # Fix the SRAM read registers next to their macro pins
 # The read paths take most of the period inside the macros. Left to the placer, some registers landed across
