@@ -70,6 +70,42 @@ source flow/lib/read_registers.tcl
 source flow/lib/bist_registers.tcl
 report_bist_paths groute
 
+# Drivers of data nets over the Liberty's own slew and load limits
+# A round's detour can leave a small gate on a long net: a nor2b_1 on 465 fF read 5.9 ns of slew at slow and
+# -1.135 ns on its path. Each such driver gets a large buffer beside it that takes the whole net; the rest stays
+# with the change stage. The design repair, run here against the same limits, also buffered 650 nets that
+# broke none, and took the layout over its inserted-cell budget.
+proc limit_violator_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin is_clock]} continue
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    return [dict keys $nets]
+}
+set_max_transition 2.5 [current_design]
+set dbu [[ord::get_db_block] getDefUnits]
+set limit_nets [limit_violator_nets]
+global_route -start_incremental
+foreach name $limit_nets {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name load_slew -net_name net
+}
+puts "flow: [llength $limit_nets] nets over the Liberty's limits buffered at their drivers"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set_max_transition 0.9 [current_design]
+report_stage_timing groute_limits
+
 # Stop before detailed routing if setup is far from met
 # The routed estimate reads the filter's adder paths up to 0.7 ns below sign-off, where their nets detour
 # round the SRAM row: -0.49 ns at the last round gave +0.23 ns at sign-off after the change stage.
