@@ -24,7 +24,7 @@ CLASSES = [
     ("hold", re.compile(r"^(hold|hold_delay)\d+$")),
     ("setup rebuffering", re.compile(r"^rebuffer\d+$")),
     ("fanout", re.compile(r"^fanout\d+$")),
-    ("slew and load", re.compile(r"^(load_slew|max_cap|max_length|wire|eco_detour)\d+$")),
+    ("slew and load", re.compile(r"^(load_slew|max_cap|max_length|wire|eco_detour|eco_macro_pin)\d+$")),
     ("BIST patterns", re.compile(r"^bist_pattern_\d+$")),
     ("ties", re.compile(r"^tie_(local|shared)_\d+$")),
     ("clock trees", re.compile(r"^(clkbuf_\S+|clkcross_\w+|clone_\d+_clkcross_\w+|eco_clkbuf\d*|\S+\.u_cell_(?:above|below))$")),

@@ -374,6 +374,69 @@ proc fix_detoured_drivers {detours} {
     }
 }
 
+# Macro data and control pins whose fast-corner slew here is over a limit, as pin names
+# At the SRAM pins sign-off's extraction, with the technology LEF's via resistance, read up to 2.1 times the fast
+# slew that this extraction reads (0.393 ns against the macros' 0.38 ns at fast, where this read 0.188 ns), on
+# nets that reach a pin edge from the far side of the macro. Pins that a buffer of this fix drives are left out,
+# so that a pin gets one.
+proc far_macro_inputs {limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL"} continue
+            set driven_by_fix 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match eco_macro_pin* [[$other getInst] getName]]} {
+                    set driven_by_fix 1
+                }
+            }
+            if {$driven_by_fix} continue
+            set name "[$inst getName]/[[$term getMTerm] getName]"
+            set pin [get_pins $name]
+            if {[get_property $pin is_clock]} continue
+            sta::redirect_string_begin
+            report_slews -corner fast -digits 4 $pin
+            set text [sta::redirect_string_end]
+            set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+            if {![llength $slews]} {
+                error "eco: no fast slew read at $name"
+            }
+            if {[tcl::mathfunc::max {*}$slews] > $limit} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+# Give each such pin a buffer of its own just outside the macro edge at the pin
+proc buffer_macro_inputs {pins master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach name $pins {
+        lassign [split $name /] inst_name term_name
+        set inst [$block findInst $inst_name]
+        set term [$inst findITerm $term_name]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            error "eco: no shape for $name"
+        }
+        set box [$inst getBBox]
+        set gap [expr {3.0 * $dbu}]
+        set edges [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - 2.0 * $dbu}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - 3.78 * $dbu}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+        insert_buffer -buffer_cell $master -load_pins [list [get_pins $name]] \
+            -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+            -buffer_name eco_macro_pin -net_name eco_macro_pin_net
+        puts "flow: eco buffered $name beside its pin"
+    }
+}
+
 # One round of fixes at sign-off's wire values, routed; returns the number of kinds of fix made
 proc eco_round {limit {kinds {design setup hold clock}}} {
     set figures [eco_figures $limit]
@@ -395,6 +458,10 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     set detours [expr {"detour" in $kinds ? [detoured_drivers $::eco_data_slew_limit] : {}}]
     if {[llength $detours]} {
         lappend wanted detour
+    }
+    set macro_pins [expr {"macro" in $kinds ? [far_macro_inputs $::eco_macro_pin_slew] : {}}]
+    if {[llength $macro_pins]} {
+        lappend wanted macro
     }
     set chosen {}
     foreach kind $wanted {
@@ -418,6 +485,9 @@ proc eco_round {limit {kinds {design setup hold clock}}} {
     global_route -start_incremental
     if {"detour" in $wanted} {
         fix_detoured_drivers $detours
+    }
+    if {"macro" in $wanted} {
+        buffer_macro_inputs $macro_pins sg13g2_buf_4
     }
     if {"design" in $wanted} {
         repair_design

@@ -14,6 +14,9 @@ set_max_transition 0.9 [current_design]
 set_max_transition 0.12 -clock_path [all_clocks]
 set clock_slew_limit 0.12
 set eco_data_slew_limit 0.9
+# The SRAMs' fast-corner limit of 0.38 ns over 2.5, the most that sign-off read above this extraction at the far
+# end of long wires
+set eco_macro_pin_slew 0.152
 
 # Margins at sign-off's wire values
 # Sign-off's floors at 6.4 ns (setup +0.20 ns, hold +0.05 ns) plus the most that this extraction read above sign-off,
@@ -59,7 +62,7 @@ puts "flow: eco after the router's repair [figure_text [eco_figures $clock_slew_
 # Fix what the sign-off wire values still show, up to five rounds
 # A slew buffer can take hold at a neighbouring endpoint back under its margin, which only a later round sees.
 foreach round {1 2 3 4 5} {
-    if {![eco_round $clock_slew_limit {design setup hold clock detour}]} break
+    if {![eco_round $clock_slew_limit {design setup hold clock detour macro}]} break
 }
 set after [eco_figures $clock_slew_limit]
 
