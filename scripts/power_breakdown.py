@@ -21,8 +21,9 @@ NAME_CLASSES = [
     ("setup repair", re.compile(r"^(rebuffer|remap|split|gate_clone|clone)\d*")),
     ("hold repair", re.compile(r"^(hold|hold_delay)\d+")),
     ("fanout repair", re.compile(r"^fanout\d+")),
-    ("slew and load repair", re.compile(r"^(load_slew|wire|max_cap|max_length)\d+")),
-    ("ties", re.compile(r"^tie_local_\d+")),
+    ("slew and load repair", re.compile(r"^(load_slew|wire|max_cap|max_length|eco_detour|eco_macro_pin)\d+")),
+    ("BIST patterns", re.compile(r"^bist_pattern_\d+")),
+    ("ties", re.compile(r"^tie_(local|shared)_\d+")),
     ("ports and scan", re.compile(r"^(input\d+|output\d+|test_mode_buffer\d*|scan_out_\d+_(gate|buffer))$")),
 ]
 
