@@ -188,7 +188,8 @@ module sfe_config (
   assign count_pulse[CNT_SPOTS_DROPPED] = count_spots_dropped;
   assign count_pulse[CNT_LISTS_DISCARDED] = count_lists_discarded;
 
-  // Each counter is clocked only in the cycles in which it counts, since it holds in almost all others.
+  // Each counter is clocked only in the cycles in which it counts, since it holds in almost all others. The
+  // count pulse still qualifies the increment, because scan_en opens every gate.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_clk;
 
@@ -202,7 +203,7 @@ module sfe_config (
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counters[i] <= 16'd0;
-      end else begin
+      end else if (count_pulse[i]) begin
         counters[i] <= counters[i] + 16'd1;
       end
     end
@@ -255,7 +256,7 @@ module sfe_config (
 
   // Hold the snapshot data through a compute reset, because the ring may still be
   // copying it on an acknowledge that it has not yet seen fall. The snapshot registers are clocked only in the
-  // cycle that takes a snapshot.
+  // cycle that takes a snapshot, which still qualifies the load, because scan_en opens the gate.
   logic snapshot_take;
   logic snapshot_clk;
 
@@ -269,12 +270,14 @@ module sfe_config (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_counters <= counters;
-    snapshot_last_frame <= last_frame;
-    snapshot_frame_accepted <= frame_accepted;
-    snapshot_configured <= configured;
-    snapshot_bist_status <= bist_status;
-    snapshot_bist_fail <= bist_fail;
+    if (snapshot_take) begin
+      snapshot_counters <= counters;
+      snapshot_last_frame <= last_frame;
+      snapshot_frame_accepted <= frame_accepted;
+      snapshot_configured <= configured;
+      snapshot_bist_status <= bist_status;
+      snapshot_bist_fail <= bist_fail;
+    end
   end
 
 endmodule
