@@ -70,11 +70,12 @@ source flow/lib/read_registers.tcl
 source flow/lib/bist_registers.tcl
 report_bist_paths groute
 
-# Drivers of data nets over the Liberty's own slew and load limits
+# Drivers of data nets over 1.2 ns of slew or over the Liberty's load limits
 # A round's detour can leave a small gate on a long net: a nor2b_1 on 465 fF read 5.9 ns of slew at slow and
-# -1.135 ns on its path. Each such driver gets a large buffer beside it that takes the whole net; the rest stays
-# with the change stage. The design repair, run here against the same limits, also buffered 650 nets that
-# broke none, and took the layout over its inserted-cell budget.
+# -1.135 ns on its path, and a buf_1 on 295 fF 1.86 ns and -0.879 ns. Each such driver gets a large buffer
+# beside it that takes the whole net; the rest stays with the change stage, which holds data slews to 0.9 ns.
+# The design repair, run here against the Liberty's 2.5 ns, also buffered 650 nets that broke no limit, and
+# took the layout over its inserted-cell budget.
 proc limit_violator_nets {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -88,7 +89,7 @@ proc limit_violator_nets {} {
     }
     return [dict keys $nets]
 }
-set_max_transition 2.5 [current_design]
+set_max_transition 1.2 [current_design]
 set dbu [[ord::get_db_block] getDefUnits]
 set limit_nets [limit_violator_nets]
 global_route -start_incremental
@@ -99,7 +100,7 @@ foreach name $limit_nets {
     insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name load_slew -net_name net
 }
-puts "flow: [llength $limit_nets] nets over the Liberty's limits buffered at their drivers"
+puts "flow: [llength $limit_nets] nets over 1.2 ns or the Liberty's load limits buffered at their drivers"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
