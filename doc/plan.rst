@@ -306,8 +306,8 @@ their own domain, which ``test_mode`` bypasses. Their minimum length of four
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``sfe_clock_gate``, with the test
 enable on ``scan_en``. The gated groups are the window and filter (idle between rows
 and frames and through extract frames), the response buffer's data registers, the peak
-finder's data stages, the patch entries, the extractor, the active register set and
-the memory self-test's registers.
+finder's data stages, the patch entries, the extractor, the active register set, each
+event counter, the snapshot registers and the memory self-test's registers.
 
 Scan is full scan, with eight chains: seven on ``clk`` and one on ``ring_clk``. Flops
 are swapped for scan flops after the floorplan and stitched by location after the
@@ -595,6 +595,20 @@ Laid out with the release 1.1 flow, the change takes the workload run from 90.0 
 62.5 mW at sign-off (run record "Find path stopped in extract frames"). An extract
 frame then draws 55.6 mW against 99.0 mW before, and a find frame about what it did.
 
+Release 1.7 gates the active register set's event counters and snapshot registers
+(``u_config``). Each of the nine 16-bit counters has a gate of its own, opened by its
+count pulse, and the 184 snapshot registers one gate, opened in the cycle that takes a
+snapshot. The count pulses are registered in their units, and the snapshot enable comes
+from the synchronized request and the acknowledge register. The pulse and the snapshot
+condition still qualify each load, because ``scan_en`` opens every gate, so each
+register takes the value that it took before the gates in every cycle, with
+``scan_en`` high too (the pair's test-pin run ``scan_weights`` checks the counters after
+it). On the
+free-running clock they drew 1.92 mW of the 76.805 mW that the workload read in the
+layout before it (sign-off's power by instance, run record "Release 1.7 run"), where
+the goal is 76.5 mW. The layout of the gated RTL reads @POWER@ mW (run record
+"Release 1.7").
+
 Floorplan
 ---------
 
@@ -778,9 +792,10 @@ Clocks
 ------
 
 Both clocks enter at the south edge, ``clk`` at x = 1,477 um and ``ring_clk`` at
-x = 1,490 um, each into a buffer of its own tree. The nine clock gates (window, filter,
-response buffer, peak finder, two patch entries, the extractor's pipeline and weights,
-and the active register set) each start a subtree of their own, which the tree builder
+x = 1,490 um, each into a buffer of its own tree. The 19 clock gates (window, filter,
+response buffer, peak finder, two patch entries, the extractor's pipeline, the active
+register set, nine event counters, the snapshot registers and the memory self-test)
+each start a subtree of their own, which the tree builder
 balances against the ungated branches. The ring tree serves the ring node and the
 programmed registers.
 
@@ -1179,6 +1194,14 @@ Release 1.6.1 changes no RTL. Its new layout follows from two flow changes, the 
 synchronizers at their pins and the long clock trunks on Metal5 and TopMetal1, made
 for the pair's setup on ``rst_n`` and the clock tree slew on sign-off's extraction
 (run record "Release 1.6.1").
+
+Release 1.7 changed the RTL after the freeze twice, each for a reason on record. Patch
+weights travel with their patch (review row D-6, for the test ``weights_held`` that
+failed): synthesized with ``make synth``, 44,019 logic cells, 9,340 registers, 9 clock
+gates and 1,351,097 um2, against 41,841, 9,399, 10 and 1,353,207 um2 for release 1.6.1's
+RTL. The counter and snapshot gates (see Power, for the workload power goal that the
+layout of the first change missed): 43,759 logic cells, 9,340 registers, 19 clock gates
+and 1,348,535 um2. The outline is kept, and the starting utilization stays at 57.0%.
 
 Flow stages
 -----------
