@@ -682,8 +682,8 @@ testbench's runs (``test=...``) and of the flow.
      - high
      - The placement stage fixes every flop whose reset pin an input reaches through
        buffers alone on the rows beside that pin, as it fixes the port registers, and
-       the clock stage holds them there (design plan, Floorplan). The layout then
-       inserts 11,360 cells against the 10,000 allowed (row D-10).
+       the clock stage holds them there (design plan, Floorplan). Release 1.6.1's layout
+       then inserted 11,360 cells against the 10,000 allowed (row D-10).
      - The pair's sign-off and ``make check-flat-pair`` in run record "Release 1.6.1"
    * - D-9
      - Long clock trunks routed on Metal3 to Metal5 turned between Metal4 and Metal5 at
@@ -699,11 +699,25 @@ testbench's runs (``test=...``) and of the flow.
        round, and its clock trees took 1,861 buffers against 1,597 in release 1.6, on a
        placement that the fixed synchronizers changed.
      - medium
-     - Open. Moving the synchronizers to their pins after placement kept release 1.6's
-       placement and gave 9,618 inserted cells, but left the clock tree slew at 0.1249
-       ns at slow on two long trunks; neither the change stage's clock fixes nor long
-       trunks at three times the width mended them (run record "Release 1.6.1").
-     - ``make count-inserted`` in run record "Release 1.6.1", which fails
+     - Tree nets whose pins span 500 um or more, the clocks' crossing buffers included,
+       get a second driver beside the first, which holds the tree slew at slow on
+       sign-off's extraction with the synchronizers fixed before placement (design
+       plan, Clocks). The route stage buffers only the drivers of data nets over 1.2 ns
+       before its setup guard, where a design repair buffered 650 nets that broke no
+       limit.
+     - ``make count-inserted`` in run record "Release 1.7, second run" (9,762 inserted)
+   * - D-11
+     - The layout of the D-6 repair (run record "Release 1.7 run") read 76.805 mW on the
+       workload against the 76.5 mW goal. The active register set's nine event counters
+       and 184 snapshot registers were clocked in every cycle and drew 1.92 mW while
+       they held.
+     - medium
+     - Each counter has a clock gate opened by its count pulse, and the snapshot
+       registers one opened by the cycle that takes a snapshot; the pulse and the
+       snapshot condition still qualify each load, since ``scan_en`` opens every gate
+       (design plan, Power).
+     - sign-off's power goal in run record "Release 1.7, second run"; the pair's test-pin run
+       ``scan_weights`` for the counters with ``scan_en`` high
 
 Resolution of R3-1 to R3-6:
 

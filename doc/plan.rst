@@ -606,8 +606,9 @@ register takes the value that it took before the gates in every cycle, with
 it). On the
 free-running clock they drew 1.92 mW of the 76.805 mW that the workload read in the
 layout before it (sign-off's power by instance, run record "Release 1.7 run"), where
-the goal is 76.5 mW. The layout of the gated RTL reads @POWER@ mW (run record
-"Release 1.7").
+the goal is 76.5 mW. The layout of the gated RTL reads 73.110 mW, of which registers
+take 32.92 mW against 35.12 mW and the clock tree 12.87 mW against 13.72 mW (run record
+"Release 1.7, second run", ``make power-breakdown``).
 
 Floorplan
 ---------
@@ -652,9 +653,13 @@ through buffers alone, both stages of ``u_reset_sync`` at ``rst_n`` and of
 global placement and held there through the clock tree stage, and a port keeps room for
 its buffer beside its first flop only. Left to the placer, the compute synchronizer went
 up to 1 mm from ``rst_n``, and the pair failed setup on that input (run record "Release
-1.6"). Fixed this way they also changed the rest of the placement, and the release 1.6.1
-layout inserts 11,360 cells, over the 10,000 allowed (run record "Release
-1.6.1").
+1.6"). Each synchronizer's test-mode bypass multiplexer, which takes the last stage and
+the reset input, is fixed beside its flops. Left to the placer, the compute one went
+1 mm into the core, and the buffered detour from the synchronizer to it left the
+recovery paths to the far registers at +0.143 ns at sign-off (run record "Release
+1.7"). With the synchronizers fixed, release 1.6.1's layout inserted 11,360 cells, over
+the 10,000 allowed; the layout of run record "Release 1.7, second run" inserts 9,762, with the clock stage's second drivers
+on long tree nets and the route stage's buffering limited to detoured drivers.
 
 =====================================  ============================================
 Rule                                   Value
@@ -859,7 +864,7 @@ sink before the tree is built, by the gate's enable, and stops if a sink is behi
 another gate or none afterwards.
 
 Trunk nets, which drive tree cells only, run at double width and spacing on Metal3 to
-Metal5. Trunks whose pins span 400 um or more in half-perimeter, 59 of 427 on the
+Metal5. Trunks whose pins span 400 um or more in half-perimeter, 47 of 408 on the
 current layout, route on Metal5 and TopMetal1 alone, in the routing stage and in the
 change stage's rounds. On Metal3 to Metal5 the router turned them between Metal4 and
 Metal5 at each bend, and sign-off's extraction read their loads up to 0.152 ns at the
@@ -873,6 +878,15 @@ global routes, is raised one size. Where its own input would then read over the 
 the small buffer ahead of it is raised as well, since the tree builder puts such
 buffers ahead of large ones to balance delay. A tree pin that still reads over the
 limit on the routed layout is mended by the ECO stage.
+
+A tree net whose pins span 500 um or more in half-perimeter, the nets of the clocks'
+crossing buffers included, gets a second driver of the same size beside the first, on
+the same input, which takes the loads on the far half of the net's longer side; an
+SRAM's clock and BIST clock pins stay on one net. No path gains a cell. On sign-off's
+extraction, tree nets of 561 to 996 um read up to 0.1249 ns at slow behind 8x and 16x
+buffers (run record "Release 1.6.1"), and the crossing buffer's net of 660 um read
+0.1284 ns at the extractor's gate before it was split too (run record "Release 1.7, second run").
+The current layout splits 30 nets.
 
 The port budgets count from the mean clock arrival at the registers. At the slow corner
 the compute registers' mean arrival is 1.714 ns, and every port register of either clock
@@ -928,7 +942,10 @@ Clock tree      placement estimate, trees built            tree drivers one size
                                                            0.09 ns in hand
 Global route    global routes                              tree drivers one size up over 0.10 ns;
                                                            three rounds of setup (0.50 ns) and hold
-                                                           (0.10 ns); antenna diodes with 10% in hand
+                                                           (0.10 ns); a buffer beside each driver of
+                                                           a data net over 1.2 ns or the Liberty's
+                                                           load limit; antenna diodes with 10% in
+                                                           hand
 ECO             the router's extraction with the kit's     the router's repair on extracted wires:
                 rules, at nominal values                   setup with 0.25 ns, hold with 0.08 ns,
                                                            slew and load with 20% in hand
@@ -936,7 +953,8 @@ ECO             the same extraction scaled to sign-off's   up to five rounds of 
                 wire values: capacitance 1.12 of nominal   fails: slew, load and fanout, setup under
                 at slow, 0.88 at fast                      0.25 ns, hold under 0.10 ns in the block
                                                            (none in the pair), clock tree slew from
-                                                           3 ps under its limit
+                                                           3 ps under its limit, a buffer beside
+                                                           each SRAM input pin over 0.152 ns at fast
 ==============  =========================================  ==========================================
 
 Setup repair works on the failing paths alone. Otherwise the router resizes and
@@ -945,6 +963,13 @@ that meet. Hold repair pads no endpoint that already meets its margin, since the
 below already allow for the estimates' errors. Slew and load are not repaired on the
 global routes. There the repair buffered 700 to 1,000 nets of seven to nine loads that
 broke no limit, and the change stage repairs slew and load at sign-off's wire values.
+Only a data net that a round's detour left on a small driver, over 1.2 ns of slew at
+slow (a buf_1 on 295 fF read 1.86 ns and -0.879 ns on its path), gets a large buffer
+beside its driver before the stage's setup guard. At the SRAM input pins sign-off's
+extraction read up to 2.1 times the change stage's fast slew (0.393 ns against the
+macros' 0.38 ns, where the stage read 0.188 ns), on nets that reach the pin edge from
+the far side of the macro, so a pin over 0.152 ns there, the limit over 2.5, gets a
+buffer of its own beside it.
 
 At the clock tree stage, after setup repair and before hold repair, cells on paths with
 setup slack above the margin are sized down for power, without adding or removing
@@ -1196,12 +1221,14 @@ for the pair's setup on ``rst_n`` and the clock tree slew on sign-off's extracti
 (run record "Release 1.6.1").
 
 Release 1.7 changed the RTL after the freeze twice, each for a reason on record. Patch
-weights travel with their patch (review row D-6, for the test ``weights_held`` that
-failed): synthesized with ``make synth``, 44,019 logic cells, 9,340 registers, 9 clock
-gates and 1,351,097 um2, against 41,841, 9,399, 10 and 1,353,207 um2 for release 1.6.1's
-RTL. The counter and snapshot gates (see Power, for the workload power goal that the
-layout of the first change missed): 43,759 logic cells, 9,340 registers, 19 clock gates
-and 1,348,535 um2. The outline is kept, and the starting utilization stays at 57.0%.
+weights travel with their patch, for the test ``weights_held`` that failed (review row
+D-6): sign-off counted 42,074 logic cells and 9,340 registers, and the floorplan stage
+read 1,351,325 um2 of cells and macros with 9 clock gates (run record "Release 1.7
+run"), against 41,841 logic cells, 9,399 registers and 10 gates before it. The counter
+and snapshot gates, for the workload power goal that the layout of the first change
+missed (see Power; review row D-11): 42,078 logic cells, 9,340 registers, 19 clock
+gates and 1,353,000 um2 (run record "Release 1.7, second run"). The outline is kept, and the
+starting utilization stays at 57.0%.
 
 Flow stages
 -----------
