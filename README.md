@@ -12,19 +12,23 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Commit 6ce2ef3 mends the RTL fault of release 1.6.1: each patch now carries the ten
-weights of its offsets from its own frame's register set, and the test `weights_held` is
-one of sign-off's runs and passes (review row D-6). Its flow gives each clock tree net
-of 500 um or more a second driver beside the first. One `make signoff
-SIGNOFF_ARGS=--record THREADS=7` on a clean checkout of 6ce2ef3 (run record "Release 1.7
-run", r36) inserted 9,775 cells (budget 10,000, met), passed check-clocks (tree slew
-0.1109 ns at slow), check-views, check-flat-pair, the 7.27 ns benches and 28 of the
-block's 29 sign-off checks, with setup +0.2406 ns and hold +0.0937 ns at 6.4 ns. The
-block's workload power read **76.805 mW against the 76.5 mW goal: not met, not signed
-off**; `signoff/pending` lists it (`sfe:goals:power_mw`), and the pair's sign-off failed
-only its levels check, which reads the block's verdict. This commit is therefore **not
-a release**; release 1.6.1 (below) stays the signed-off layout. The interface's burst
-rule and the old-set bound of a commit are restated (Spot list, Register sets).
+Commit f101ba1 adds to the weights repair of commit 6ce2ef3 (review row D-6) clock gates
+on the event counters and snapshot registers, which take the block's workload power from
+76.805 mW to 73.110 mW (review row D-11), and four flow changes. One `make signoff
+SIGNOFF_ARGS=--record THREADS=7` on a clean checkout of f101ba1 (run record "Release
+1.7, second run", r37) signed off the block, also with the release bars: setup
++0.254 ns at 6.4 ns and +1.124 ns at 7.27 ns, hold +0.094 ns, 73.110 mW against the
+76.5 mW goal, 9,762 inserted cells against the budget of 10,000 (`make count-inserted`
+passes), clock tree slew 0.1129 ns at slow, and the view, clock, floorplan, spare,
+parasitics, flat pair and TopMetal2 checks passing. **The pair is not signed off**: its
+gate-level simulation fails 18 of 24 items from the random start `seed3`, where stripe
+1's counters that count nothing read their random start values, because their gates
+give them no clock edge during a reset held from time zero (`signoff/pending`). The steps
+after `count-inserted` of that run were not finished when this README was written. CI on
+a clean clone of f101ba1 passed. This commit is therefore **not a release**; release
+1.6.1 (below) stays the signed-off layout, and the table below still gives its figures.
+The interface's burst rule and the old-set bound of a commit are restated (Spot list,
+Register sets).
 
 ## Targets and results
 
