@@ -718,6 +718,16 @@ testbench's runs (``test=...``) and of the flow.
        (design plan, Power).
      - sign-off's power goal in run record "Release 1.7, second run"; the pair's test-pin run
        ``scan_weights`` for the counters with ``scan_en`` high
+   * - D-12
+     - In the pair's gate-level simulation from a random start (``seed3``), stripe 1's
+       counters that count nothing read their random start values: their gates give
+       them no clock edge during a reset held from time zero, and the kit's flop model
+       clears a register at a reset pin event or a clock edge only (run record
+       "Release 1.7, second run").
+     - high
+     - Open. Planned: each counter's gate opens while the compute reset is asserted,
+       so that its clock runs during the reset as the free-running registers' does.
+     - The pair's ``gatesim`` check, which fails (``signoff/pending``)
 
 Resolution of R3-1 to R3-6:
 
