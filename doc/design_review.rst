@@ -726,7 +726,9 @@ testbench's runs (``test=...``) and of the flow.
        "Release 1.7, second run").
      - high
      - Open. Planned: each counter's gate opens while the compute reset is asserted,
-       so that its clock runs during the reset as the free-running registers' does.
+       so that its clock runs during the reset as the free-running registers' does; as
+       a trial patch on the same build it passed the pair's gate-level simulation, 24
+       of 24 items, and it is not yet laid out.
      - The pair's ``gatesim`` check, which fails (``signoff/pending``)
 
 Resolution of R3-1 to R3-6:

@@ -5,7 +5,7 @@ What was run
 ------------
 
 One ``make signoff SIGNOFF_ARGS=--record THREADS=7`` on a clean checkout of commit
-f101ba1 into an empty build folder (from 18:29 UTC), and the block's ``signoff run
+f101ba1 into an empty build folder (18:29 to 20:45 UTC), and the block's ``signoff run
 --release`` on the same build into a folder of its own (19:33 to 20:03 UTC, beside the
 run's later steps). The pair's ``--release`` run was not started, since the pair failed
 without the release bars. The layout picture is ``runs/r37_final.png``.
@@ -36,9 +36,11 @@ Result
    handoff, check-spef, check-tm2, check-flat-pair, reset-x, power-probes: PASS
    count: PASS 9762 inserted, limit 10000, 10 removed
 
-The steps after ``count-inserted`` (``bench-7p27``, the three ``bist-faults`` steps and
-``bist-power``) were still running when this record was written, and their results are
-not recorded here.
+The steps after it passed: ``bench-period: 108 passed, 0 failed`` at 7.27 ns; planted
+memory faults 52 of 52 on the RTL, the synthesized and the final netlist, and the bench
+fails with the compares cut (1 passed, 51 failed), as it must; ``bist-power`` 79.73 mW
+at typical and 65.06 mW at slow (macros 44.62 and 36.66 mW). The run ended
+``signoff: 19 passed, 1 failed`` at 20:45 UTC, the failed step being ``signoff-pair``.
 
 The pair's gate-level simulation failed 18 of its 24 items, every one from ``seed3``
 (seeds 1 and 2 and the all-ones start pass; ``test=ring`` and others pass from every
@@ -142,10 +144,14 @@ What is open
 ------------
 
 * The pair's gate-level simulation from ``seed3`` (above); ``signoff/pending`` lists
-  it. The planned repair opens the counters' gates while the compute reset is asserted
-  (enable: count pulse or reset), so that their clocks run during the reset as the
-  free-running registers' do; it needs a layout and a whole sign-off again.
+  it. A trial repair opens each counter's gate while the compute reset is asserted
+  (enable: count pulse or not ``rst_n``), so that its clock runs during the reset as
+  the free-running registers' does: ``runs/r37_counter_gates_open_in_reset.patch``,
+  which applies to commit 721be51 and is outside the build and CI. With it applied in a
+  clone whose build folder was this run's, ``signoff run signoff/sfe_pair.toml --only
+  gatesim`` passed all 24 items (20:31 to 20:45 UTC; its one failure was the pending
+  row, which then had nothing to cover). The pair's gate-level simulation runs the
+  stripes from their RTL, so this trial tests the change itself; it has not been laid
+  out, and the block's own runs, CI and a whole sign-off of it have not been made.
 * No release was made: the pair is not signed off. Release 1.6.1 stays the signed-off
   layout.
-* The results of ``bench-7p27``, ``bist-faults``, ``bist-faults-netlists``,
-  ``bist-faults-cut`` and ``bist-power`` of this run.

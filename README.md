@@ -23,9 +23,13 @@ passes), clock tree slew 0.1129 ns at slow, and the view, clock, floorplan, spar
 parasitics, flat pair and TopMetal2 checks passing. **The pair is not signed off**: its
 gate-level simulation fails 18 of 24 items from the random start `seed3`, where stripe
 1's counters that count nothing read their random start values, because their gates
-give them no clock edge during a reset held from time zero (`signoff/pending`). The steps
-after `count-inserted` of that run were not finished when this README was written. CI on
-a clean clone of f101ba1 passed. This commit is therefore **not a release**; release
+give them no clock edge during a reset held from time zero (`signoff/pending`). The run
+ended `signoff: 19 passed, 1 failed`, the failed step being the pair's sign-off; the 7.27
+ns benches (108 of 108) and the planted memory faults passed. A trial repair that opens
+the counters' gates during the compute reset (`runs/r37_counter_gates_open_in_reset.patch`,
+outside the build and CI, applies to commit 721be51) passed the pair's gate-level
+simulation, 24 of 24 items, and is not yet laid out. CI on a clean clone of f101ba1
+passed. This commit is therefore **not a release**; release
 1.6.1 (below) stays the signed-off layout, and the table below still gives its figures.
 The interface's burst rule and the old-set bound of a commit are restated (Spot list,
 Register sets).
