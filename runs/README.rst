@@ -441,7 +441,7 @@ of each run is in the file named in the first column.
      - 1,043,783
    * - `Release 1.7, second run <r37_release_1_7_second_run.rst>`_, counter and snapshot gates, bypass multiplexers at their pins, detoured drivers buffered at global route, SRAM input pins buffered in the change stage
      - f101ba1
-     - ``make signoff`` (later steps not recorded): block SIGNOFF PASS, also with the release bars (73.110 mW, 9,762 cells inserted); pair FAIL on gate-level simulation from ``seed3`` (stripe 1's counters never reset in the model)
+     - ``make signoff``: 19 of 20 steps passed; block SIGNOFF PASS, also with the release bars (73.110 mW, 9,762 cells inserted); pair FAIL on gate-level simulation from ``seed3`` (stripe 1's counters never reset in the model)
      - +0.254
      - 0
      - +0.094
