@@ -189,13 +189,14 @@ module sfe_config (
   assign count_pulse[CNT_LISTS_DISCARDED] = count_lists_discarded;
 
   // Each counter is clocked only in the cycles in which it counts, since it holds in almost all others. The
-  // count pulse still qualifies the increment, because scan_en opens every gate.
+  // count pulse still qualifies the increment, because scan_en opens every gate. The gate is open while the
+  // compute reset is asserted, so that the counter's clock runs during the reset as the other registers' does.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_clk;
 
     sfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_pulse[i]),
+      .enable      (count_pulse[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
