@@ -47,6 +47,23 @@ Mutants by the block's own bench                   93.3 % all, 85.0 % control
 Workload power                                     76.805 mW (goal 76.5): **not met**
 =================================================  ===================================
 
+The test ``weights_held`` before and after the repair
+------------------------------------------------------
+
+On release 1.6.1, whose extractor copied the weights from the active set at a frame's
+first patch and again after two frame starts, ``weights_held`` failed at 6.0, 6.4 and
+7.27 ns with seeds 1 to 4 in Verilator and in the simulator at 6.4 ns, always on the
+same two results; in Verilator at 6.4 ns with seed 1::
+
+  ERROR test=weights_held seed=1 at 34566.4 ns cycle 5401: frame 51 (#4 nine spots) beat 8: spot 02801006 (x 6 y 4 qx 2 qy 1): expected 800ae6c6 or full or passed, got 800be2bd
+  ERROR test=weights_held seed=1 at 34585.6 ns cycle 5404: frame 52 (#5 three spots) beat 0: spot 05c0000a (x 10 y 0 qx -1 qy 2): expected 800614a1 or full or passed, got 80098153
+  BENCH FAIL: 2 errors in test=weights_held seed=1
+
+On commit 7bb6e61 it passed in Verilator at 6.4 ns with seeds 1 to 3 at two patch
+entries and seeds 1 and 2 at six, and sign-off's bench check passed its twelve runs and
+the extra benches (``build/bench17``, ``build/cov17``: 41 s of RTL simulation, coverage
+99.8 % of lines and 99.6 % of branches by the block's own bench).
+
 Trial before the run
 --------------------
 
