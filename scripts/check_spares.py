@@ -446,12 +446,25 @@ def check_ties(layout, groups, present, results):
                   + faults_text(faults))
 
 
-# The compute reset: the net after the synchronizer's last stage that reaches reset pins through buffers
+# The compute reset: the net after the synchronizer's last stage that reaches reset pins through buffers,
+# where synthesis may have put pairs of inverters between the bypass multiplexer and that net
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+
+
 def compute_reset_net(layout):
     stages = [cell for cell in layout.netlist.masters if cell.startswith(RESET_STAGE)
               and "Q" in layout.netlist.pins[cell]]
     if len(stages) != 1:
         raise CheckError(f"{len(stages)} registers named {RESET_STAGE}*, not one")
+
+    def reaches_reset(net):
+        return any(load_pin == "RESET_B" for tree_net in layout.buffer_tree(net)
+                   for _load, load_pin in layout.loads[tree_net])
+
+    def inverted(net):
+        return [layout.netlist.pins[cell].get("Y", "") for cell, pin in layout.loads[net]
+                if pin == "A" and INVERTER.match(layout.netlist.masters[cell])]
+
     candidates = set()
     for net in layout.buffer_tree(layout.netlist.pins[stages[0]]["Q"]):
         for cell, _pin in layout.loads[net]:
@@ -459,9 +472,12 @@ def compute_reset_net(layout):
                 continue
             for pin in layout.outputs(cell):
                 output = layout.netlist.pins[cell].get(pin, "")
-                if output and any(load_pin == "RESET_B" for tree_net in layout.buffer_tree(output)
-                                  for _load, load_pin in layout.loads[tree_net]):
-                    candidates.add(output)
+                # The output itself, then the nets behind one and two pairs of inverters
+                level = [output] if output else []
+                for _pair in range(3):
+                    candidates.update(net for net in level if reaches_reset(net))
+                    level = [second for first in level for middle in inverted(first) if middle
+                             for second in inverted(middle) if second]
     if len(candidates) != 1:
         raise CheckError(f"{len(candidates)} nets after {stages[0]} reach reset pins, not one")
     return candidates.pop()

@@ -373,7 +373,8 @@ proc plan_spare_groups {gate_reach flop_reach margin clearance port_reach} {
     return [lsort -real -index 1 [lsort -real -index 0 $plan]]
 }
 
-# Net driven by the compute reset synchronizer: the one after its last stage that reaches reset pins
+# Net driven by the compute reset synchronizer: the one after its last stage that reaches reset pins, directly
+# or behind one or two pairs of inverters that synthesis put between the bypass multiplexer and the reset pins
 proc compute_reset_net {stage_pattern} {
     set block [ord::get_db_block]
     set stage ""
@@ -389,14 +390,35 @@ proc compute_reset_net {stage_pattern} {
         if {![$pin isInputSignal]} continue
         foreach term [[$pin getInst] getITerms] {
             if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-            foreach load [[$term getNet] getITerms] {
-                if {[[$load getMTerm] getName] eq "RESET_B"} {
-                    return [$term getNet]
+            set level [list [$term getNet]]
+            for {set pair 0} {$pair < 3} {incr pair} {
+                foreach net $level {
+                    foreach load [$net getITerms] {
+                        if {[[$load getMTerm] getName] eq "RESET_B"} {
+                            return $net
+                        }
+                    }
                 }
+                set level [compute_reset_inverted [compute_reset_inverted $level]]
             }
         }
     }
     error "spares: no reset net after [$stage getName]"
+}
+
+# Nets driven by inverters whose inputs are on the given nets
+proc compute_reset_inverted {nets} {
+    set outputs {}
+    foreach net $nets {
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || ![string match sg13g2_inv_* [[[$load getInst] getMaster] getName]]} continue
+            set output [[$load getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+            }
+        }
+    }
+    return $outputs
 }
 
 proc spare_place {inst x y orientation} {
