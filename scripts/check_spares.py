@@ -446,9 +446,11 @@ def check_ties(layout, groups, present, results):
                   + faults_text(faults))
 
 
-# The compute reset: the net after the synchronizer's last stage that reaches reset pins through buffers,
-# where synthesis may have put pairs of inverters between the bypass multiplexer and that net
+# The compute reset: the net after the synchronizer's last stage that reaches reset pins through buffers.
+# Synthesis may put up to two pairs of inverters between the bypass multiplexer and that net, with buffers
+# of the layout between them; the net is then the output of the last inverter of a pair.
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+RESET_INVERTERS = 4
 
 
 def compute_reset_net(layout):
@@ -461,8 +463,10 @@ def compute_reset_net(layout):
         return any(load_pin == "RESET_B" for tree_net in layout.buffer_tree(net)
                    for _load, load_pin in layout.loads[tree_net])
 
+    # Outputs of the inverters that the buffer tree of a net reaches
     def inverted(net):
-        return [layout.netlist.pins[cell].get("Y", "") for cell, pin in layout.loads[net]
+        return [layout.netlist.pins[cell].get("Y", "") for tree_net in layout.buffer_tree(net)
+                for cell, pin in layout.loads[tree_net]
                 if pin == "A" and INVERTER.match(layout.netlist.masters[cell])]
 
     candidates = set()
@@ -472,12 +476,11 @@ def compute_reset_net(layout):
                 continue
             for pin in layout.outputs(cell):
                 output = layout.netlist.pins[cell].get(pin, "")
-                # The output itself, then the nets behind one and two pairs of inverters
                 level = [output] if output else []
-                for _pair in range(3):
-                    candidates.update(net for net in level if reaches_reset(net))
-                    level = [second for first in level for middle in inverted(first) if middle
-                             for second in inverted(middle) if second]
+                for inverters in range(RESET_INVERTERS + 1):
+                    if inverters % 2 == 0:
+                        candidates.update(net for net in level if reaches_reset(net))
+                    level = [after for before in level for after in inverted(before) if after]
     if len(candidates) != 1:
         raise CheckError(f"{len(candidates)} nets after {stages[0]} reach reset pins, not one")
     return candidates.pop()
