@@ -653,11 +653,11 @@ A commit must also reach the compute domain before F starts. The bounds count ed
 the pins. It applies at F when the ``clk`` edge that takes F's first beat comes at
 least one ``ring_clk`` period and three ``clk`` periods (59.2 ns at 6.4 ns) after the
 ``ring_clk`` edge on which the commit's last byte comes. A frame F whose first beat
-comes less than one ``ring_clk`` period and one ``clk`` period less 1.1 ns (45.3 ns at
+comes less than one ``ring_clk`` period and one ``clk`` period less 1.2 ns (45.2 ns at
 6.4 ns) after that edge runs on the old set. In between, either can happen, as the
 offer reaches the synchronizer at any phase of ``clk`` and after a delay of up to one
-``clk`` period. The 1.1 ns covers the laid-out block's clock trees: the ``clk`` tree
-reaches its registers up to 1.02 ns later than the ``ring_clk`` tree reaches its own at
+``clk`` period. The 1.2 ns covers the laid-out block's clock trees: the ``clk`` tree
+reaches its registers up to 1.18 ns later than the ``ring_clk`` tree reaches its own at
 the slow corner, and less at typical and fast, which moves the synchronizer's sampling
 that much earlier against the pins' edges. Since the ``clk`` tree is the later one at
 every corner, by at least 0.12 ns, the 59.2 ns bound holds as it stands. When F runs on
