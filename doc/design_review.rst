@@ -725,11 +725,11 @@ testbench's runs (``test=...``) and of the flow.
        clears a register at a reset pin event or a clock edge only (run record
        "Release 1.7, second run").
      - high
-     - Open. Planned: each counter's gate opens while the compute reset is asserted,
-       so that its clock runs during the reset as the free-running registers' does; as
-       a trial patch on the same build it passed the pair's gate-level simulation, 24
-       of 24 items, and it is not yet laid out.
-     - The pair's ``gatesim`` check, which fails (``signoff/pending``)
+     - Closed. Each counter's gate opens also while the compute reset is asserted, so
+       that its clock runs during the reset as the free-running registers' does
+       (run record "Release 1.7").
+     - The pair's ``gatesim`` check, 24 of 24 items, ``seed3`` included (run record
+       "Release 1.7")
 
 Resolution of R3-1 to R3-6:
 

@@ -23,9 +23,13 @@ hold (shift mode) on its views. Release 1.6 is a new layout of repaired RTL on t
 outline, pins and modes (commit 645161c, run record "Release 1.6", r33), and its pair is
 not signed off. Release 1.6.1 is a new layout of the same RTL, with the reset
 synchronizers at their pins and the long clock trunks on Metal5 and TopMetal1, on the
-same outline, pins and modes. The clock and sign-off tables below give its figures, from
-commit f17ec93 (run record "Release 1.6.1", r35). Both levels are SIGNOFF PASS; the
-layout inserts more cells than its budget (see What is not signed off).
+same outline, pins and modes (commit f17ec93, run record "Release 1.6.1", r35); its
+layout inserts more cells than its budget. Release 1.7 is a new layout of repaired RTL
+on the same outline, pins and modes: each patch carries its own frame's weights, the
+event counters and snapshot registers stand behind clock gates, and the counters'
+gates open while the compute reset is asserted. The clock, power and sign-off tables
+below give its figures, from commit 5933969 (run record "Release 1.7", r38). Both
+levels are SIGNOFF PASS, also with the release bars.
 
 Outline
 -------
@@ -132,13 +136,13 @@ synchronizers inside the block. Each instance has its own clock tree behind each
 clock pin.
 
 ===========================================  ===================  ========================
-Figure                                       Limit                Measured, r35
+Figure                                       Limit                Measured, r38
 ===========================================  ===================  ========================
-Insertion delay, clk pin to registers        at most 2.7 ns       1.527 to 1.992 ns, slow
-Skew between the block's registers           at most 0.6 ns       0.344 ns
-Port registers against the mean arrival      300 ps               0.179 ns
-Register clock pin slew, typical             at most 150 ps       59.8 ps
-Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1087 ns, none over
+Insertion delay, clk pin to registers        at most 2.7 ns       1.723 to 2.122 ns, slow
+Skew between the block's registers           at most 0.6 ns       0.267 ns
+Port registers against the mean arrival      300 ps               0.133 ns
+Register clock pin slew, typical             at most 150 ps       58.5 ps
+Clock tree slew, slow, maximum RC            at most 0.12 ns      0.1027 ns, none over
 ===========================================  ===================  ========================
 
 The Liberty views were written from the routed block with its clock trees propagated and
@@ -356,8 +360,8 @@ frames can follow at once. A frame whose first beat comes during a run is skippe
 counted in ``FRAMES_SKIPPED``, and ``spot_tready`` stays low during the run.
 
 During a run all seven macros are busy, one read or one write every cycle. The block
-then draws 81.9 mW at the typical corner and 66.8 mW at the slow corner, of which the
-macros take 44.6 and 36.7 mW (``make bist-power``, run record "Release 1.5"). The power tool weighs each macro's read and write enables as if they were
+then draws 80.1 mW at the typical corner and 65.3 mW at the slow corner, of which the
+macros take 44.6 and 36.7 mW (``make bist-power``, run record "Release 1.7"). The power tool weighs each macro's read and write enables as if they were
 independent, while every cycle of the run is exactly one read or one write; by the
 macros' typical read and write energies they draw about 49 mW, so the macro share above
 reads about 10% low. Four instances running together draw about four times as much,
@@ -398,13 +402,13 @@ between VDD and VSS, and the project's spacing check found no space under 5 um o
 Of the 3% IR drop allowed on each rail, 2.0% is the block's, from its TopMetal1 pins
 down, and 1.0% is the chip grid's, from its supply to the block's pins.
 
-=============================================  ======  ===============
-Figure                                         Limit   Measured, r25
-=============================================  ======  ===============
-Static IR drop inside the block                2.0%    0.058%
-Static IR drop of the pair's TopMetal2 grid    1.0%    0.294%
-Power of one block, workload, 156.25 MHz       none    72.5 mW
-=============================================  ======  ===============
+=============================================  ===============  ===============
+Figure                                         Limit            Measured, r38
+=============================================  ===============  ===============
+Static IR drop inside the block                2.0%             0.057%
+Static IR drop of the pair's TopMetal2 grid    1.0%             0.308%
+Power of one block, workload, 156.25 MHz       76.5 mW (goal)   73.1 mW
+=============================================  ===============  ===============
 
 Power
 -----
@@ -538,12 +542,12 @@ Sign-off figures
 ----------------
 
 ================================  ================  ===========================
-Figure                            Limit             Measured, r35
+Figure                            Limit             Measured, r38
 ================================  ================  ===========================
-Setup slack, func, slow, 6.4 ns   at least +0.20    +0.249 ns
-Setup slack, func, slow, 7.27 ns  at least +0.50    +1.119 ns
-Hold slack, func, fast            at least +0.05    +0.101 ns
-Setup slack, shift, slow          at least 0        +4.072 ns
+Setup slack, func, slow, 6.4 ns   at least +0.20    +0.266 ns
+Setup slack, func, slow, 7.27 ns  at least +0.50    +1.136 ns
+Hold slack, func, fast            at least +0.05    +0.094 ns
+Setup slack, shift, slow          at least 0        +3.911 ns
 DRC, LVS, router markers          clean             0, pass, 0
 Sign-off verdict, block           SIGNOFF PASS      SIGNOFF PASS, 29 checks
 Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
@@ -552,14 +556,10 @@ Sign-off verdict, pair            SIGNOFF PASS      SIGNOFF PASS, 30 checks
 What is not signed off
 ----------------------
 
-Both levels' sign-off passes, also with the release bars, and so does every own check
-but one (run record "Release 1.6.1", r35). The layout inserts 11,360 cells, fill, antenna
-diodes and the spare set aside, against a budget of 10,000 (``make count-inserted``
-fails). The cells are in the signed-off layout and in its power figure (76.17 mW on the
-workload, against 76.5 mW), so nothing of the hand-off differs from what sign-off
-judged; the miss is the budget's alone. With the synchronizers at their pins, the slow
-view's ``rst_n`` setup arc reads -0.798 ns at its first entry, against +1.24 ns in
-release 1.6.
+Both levels' sign-off passes, also with the release bars, and so does every check of the
+project's own (run record "Release 1.7", r38), the count of inserted cells included
+(9,593 against a budget of 10,000). With the synchronizers at their pins, the slow
+view's ``rst_n`` setup arc reads -0.987 ns at its first entry.
 
 These are not covered:
 

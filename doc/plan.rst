@@ -597,8 +597,9 @@ frame then draws 55.6 mW against 99.0 mW before, and a find frame about what it 
 
 Release 1.7 gates the active register set's event counters and snapshot registers
 (``u_config``). Each of the nine 16-bit counters has a gate of its own, opened by its
-count pulse, and the 184 snapshot registers one gate, opened in the cycle that takes a
-snapshot. The count pulses are registered in their units, and the snapshot enable comes
+count pulse and while the compute reset is asserted, so that its clock runs during the
+reset as the free-running registers' does (review row D-12), and the 184 snapshot
+registers one gate, opened in the cycle that takes a snapshot. The count pulses are registered in their units, and the snapshot enable comes
 from the synchronized request and the acknowledge register. The pulse and the snapshot
 condition still qualify each load, because ``scan_en`` opens every gate, so each
 register takes the value that it took before the gates in every cycle, with
@@ -608,7 +609,9 @@ free-running clock they drew 1.92 mW of the 76.805 mW that the workload read in 
 layout before it (sign-off's power by instance, run record "Release 1.7 run"), where
 the goal is 76.5 mW. The layout of the gated RTL reads 73.110 mW, of which registers
 take 32.92 mW against 35.12 mW and the clock tree 12.87 mW against 13.72 mW (run record
-"Release 1.7, second run", ``make power-breakdown``).
+"Release 1.7, second run", ``make power-breakdown``). The release 1.7 layout, whose
+counter gates also open during the compute reset, reads 73.062 mW (run record "Release
+1.7").
 
 Floorplan
 ---------
@@ -886,33 +889,33 @@ SRAM's clock and BIST clock pins stay on one net. No path gains a cell. On sign-
 extraction, tree nets of 561 to 996 um read up to 0.1249 ns at slow behind 8x and 16x
 buffers (run record "Release 1.6.1"), and the crossing buffer's net of 660 um read
 0.1284 ns at the extractor's gate before it was split too (run record "Release 1.7, second run").
-The current layout splits 30 nets.
+The release 1.7 layout splits 25 nets (30 in run r37).
 
 The port budgets count from the mean clock arrival at the registers. At the slow corner
-the compute registers' mean arrival is 1.714 ns, and every port register of either clock
-arrives within 179 ps of its clock's mean (sign-off's port skew, r35).
+the compute registers' mean arrival is 1.860 ns, and every port register of either clock
+arrives within 133 ps of its clock's mean (sign-off's port skew, r38).
 
 =====================================  ==========  =============================
 Figure, slow corner, maximum RC        Limit       Routed block
 =====================================  ==========  =============================
-Insertion delay, ``clk``               2.7 ns      1.527 to 1.992 ns
-Insertion delay, ``ring_clk``          2.7 ns      0.973 to 1.058 ns
-Skew, ``clk`` with the SRAM pins       0.6 ns      0.466 ns
-Skew, ``ring_clk``                     0.6 ns      0.085 ns
-SRAM clock pin to its read registers   0.6 ns      0.432 ns at most
-Port skew                              0.5 ns      0.179 ns
-Tree slew, any tree pin                0.12 ns     0.1087 ns, none over
+Insertion delay, ``clk``               2.7 ns      1.723 to 2.122 ns
+Insertion delay, ``ring_clk``          2.7 ns      0.943 to 1.008 ns
+Skew, ``clk`` with the SRAM pins       0.6 ns      0.399 ns
+Skew, ``ring_clk``                     0.6 ns      0.065 ns
+SRAM clock pin to its read registers   0.6 ns      0.339 ns at most
+Port skew                              0.5 ns      0.133 ns
+Tree slew, any tree pin                0.12 ns     0.1027 ns, none over
 =====================================  ==========  =============================
 
 The clock check (``make check-clocks``) reads sign-off's extraction of the final layout
 at each corner, which the parasitics stage writes (see Flow stages): maximum RC at the
 slow corner, minimum RC at the fast one. The figures above come from the clock check of
-the release 1.6.1 layout, and the port skew and the mean arrival from sign-off's clock
-check on the same layout (run record "Release 1.6.1", r35). Sign-off's own skew of
-``clk``, without the SRAM pins, is 0.344 ns. The worst tree pin reads 0.1087 ns at the
-slow corner, 0.0761 ns at the typical corner and 0.0593 ns at the fast one. The second
-response SRAM is clocked earliest, at 1.527 ns, and its read port 0.432 ns ahead of its
-latest read register. On the release 1.6 layout, with every trunk on Metal3 to Metal5,
+the release 1.7 layout, and the port skew and the mean arrival from sign-off's clock
+check on the same layout (run record "Release 1.7", r38). Sign-off's own skew of
+``clk``, without the SRAM pins, is 0.267 ns. The worst tree pin reads 0.1027 ns at the
+slow corner, 0.0687 ns at the typical corner and 0.0513 ns at the fast one. The first
+response SRAM is clocked earliest, at 1.723 ns, and its read port 0.339 ns ahead of its
+latest read register. On the release 1.6.1 layout the worst tree pin read 0.1087 ns. On the release 1.6 layout, with every trunk on Metal3 to Metal5,
 the worst tree pin read 0.1190 ns, 1 ps under the limit.
 
 On the release 1.0 layout three tree pins read up to 0.1242 ns at the slow corner, on
@@ -1220,7 +1223,7 @@ synchronizers at their pins and the long clock trunks on Metal5 and TopMetal1, m
 for the pair's setup on ``rst_n`` and the clock tree slew on sign-off's extraction
 (run record "Release 1.6.1").
 
-Release 1.7 changed the RTL after the freeze twice, each for a reason on record. Patch
+Release 1.7 changed the RTL after the freeze three times, each for a reason on record. Patch
 weights travel with their patch, for the test ``weights_held`` that failed (review row
 D-6): sign-off counted 42,074 logic cells and 9,340 registers, and the floorplan stage
 read 1,351,325 um2 of cells and macros with 9 clock gates (run record "Release 1.7
@@ -1228,7 +1231,10 @@ run"), against 41,841 logic cells, 9,399 registers and 10 gates before it. The c
 and snapshot gates, for the workload power goal that the layout of the first change
 missed (see Power; review row D-11): 42,078 logic cells, 9,340 registers, 19 clock
 gates and 1,353,000 um2 (run record "Release 1.7, second run"). The outline is kept, and the
-starting utilization stays at 57.0%.
+starting utilization stays at 57.0%. The counters' gates then open also while the compute
+reset is asserted, for the pair's gate-level simulation that failed (review row D-12):
+42,134 logic cells, 9,340 registers, 19 clock gates and 1,351,916 um2, at a starting
+utilization of 56.9% (run record "Release 1.7").
 
 Flow stages
 -----------
