@@ -448,3 +448,12 @@ of each run is in the file named in the first column.
      - not read
      - 0
      - 1,035,899
+   * - `Release 1.7 <r38_release_1_7.rst>`_, counters' gates open during the compute reset, reset net found behind inverter pairs
+     - 5933969
+     - ``make signoff``: 20 of 20 steps passed; both levels SIGNOFF PASS, also with the release bars (73.062 mW, 9,593 cells inserted)
+     - +0.266
+     - 0
+     - +0.094
+     - not read
+     - 0
+     - 1,034,850
