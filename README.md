@@ -12,74 +12,63 @@ are abutted on the chip. The same layout is sold at 137.5 MHz.
 
 ## Status
 
-Commit f101ba1 adds to the weights repair of commit 6ce2ef3 (review row D-6) clock gates
-on the event counters and snapshot registers, which take the block's workload power from
-76.805 mW to 73.110 mW (review row D-11), and four flow changes. One `make signoff
-SIGNOFF_ARGS=--record THREADS=7` on a clean checkout of f101ba1 (run record "Release
-1.7, second run", r37) signed off the block, also with the release bars: setup
-+0.254 ns at 6.4 ns and +1.124 ns at 7.27 ns, hold +0.094 ns, 73.110 mW against the
-76.5 mW goal, 9,762 inserted cells against the budget of 10,000 (`make count-inserted`
-passes), clock tree slew 0.1129 ns at slow, and the view, clock, floorplan, spare,
-parasitics, flat pair and TopMetal2 checks passing. **The pair is not signed off**: its
-gate-level simulation fails 18 of 24 items from the random start `seed3`, where stripe
-1's counters that count nothing read their random start values, because their gates
-give them no clock edge during a reset held from time zero (`signoff/pending`). The run
-ended `signoff: 19 passed, 1 failed`, the failed step being the pair's sign-off; the 7.27
-ns benches (108 of 108) and the planted memory faults passed. A trial repair that opens
-the counters' gates during the compute reset (`runs/r37_counter_gates_open_in_reset.patch`,
-outside the build and CI, applies to commit 721be51) passed the pair's gate-level
-simulation, 24 of 24 items, and is not yet laid out. CI on a clean clone of f101ba1
-passed. This commit is therefore **not a release**; release
-1.6.1 (below) stays the signed-off layout, and the table below still gives its figures.
-The interface's burst rule and the old-set bound of a commit are restated (Spot list,
-Register sets).
+Release 1.7 (below) is the current release, a new layout on the same outline, pins and
+modes. It gives each patch the weights of its own frame's set (review row D-6), gates
+the event counters and snapshot registers, which takes the workload power to 73.1 mW
+against the 76.5 mW goal (D-11), and opens the counters' gates while the compute reset
+is asserted (D-12). One `make signoff SIGNOFF_ARGS=--record THREADS=7` on a clean
+checkout of commit 5933969 (run record "Release 1.7", r38) passed all 20 steps: both
+levels are SIGNOFF PASS, also with the release bars, and every check of the project's
+own passes, the inserted-cell count included (9,593 against the budget of 10,000). CI
+on a clean clone of 5933969 passed. The interface's old-set bound of a commit now takes
+1.2 ns for the clock trees (Register sets).
 
 ## Targets and results
 
-The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
-checkout of commit f17ec93 with an empty build folder (runs/r35_release_1_6_1.rst), unless
+The figures are from one `make signoff SIGNOFF_ARGS=--record THREADS=7` on a clean
+checkout of commit 5933969 with an empty build folder (runs/r38_release_1_7.rst), unless
 another run is named. The 7.27 ns figures time the same final layout with the compute
 period at 7.27 ns (`make slack-grade`).
 
 | Target | Specification | Measured at 6.4 ns | At 7.27 ns | Run, commit |
 |---|---|---|---|---|
-| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.249 ns | +1.119 ns | r35, f17ec93 |
-| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.101 ns | +0.101 ns | r35, f17ec93 |
-| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r35, f17ec93 |
-| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +4.072 ns | | r35, f17ec93 |
-| Power on the workload, typical corner | <= 76.5 mW | 76.2 mW | | r35, f17ec93 |
-| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 82.6 mW at typical, 67.4 mW at slow (macros 44.6 and 36.7 mW, about 10% low) | | `make bist-power` in r35, f17ec93 |
-| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | **11,360, not met** (766 hold, 2,512 fanout, 3,827 slew and load, 44 BIST pattern buffers, 1,822 ties, 2,083 clock trees, 296 port buffers, 10 other) | | `make count-inserted` in r35, f17ec93 |
-| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.6 um from a spare flop; 1,002 of 56,065 cells, 1.79%; revision ties read 0x03 | | `make check-spares` in r35, f17ec93 |
-| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut | | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r35, f17ec93 |
-| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 105 of 105 | | `make bench-7p27` in r35, f17ec93 |
-| Clock insertion delay | <= 2.7 ns | 1.527 to 1.992 ns at slow, maximum RC (sign-off's extraction) | | r35, f17ec93 |
-| Clock skew | <= 0.6 ns | 0.466 ns with the SRAM pins (own check); 0.344 ns by sign-off | | r35, f17ec93 |
-| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.179 ns | | r35, f17ec93 |
-| Register clock pin slew, typical | <= 150 ps | 59.8 ps | | r35, f17ec93 |
-| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1087 ns at slow, 0.0761 ns at typical, 0.0593 ns at fast, on sign-off's extraction | | r35, f17ec93 |
-| Static IR drop, block share | <= 2.0% | 0.056% | | r35, f17ec93 |
-| DRC, LVS, router markers | clean | 0, pass, 0 | | r35, f17ec93 |
-| Throughput | 2.0 pixels a cycle | 2.0000 | | r35, f17ec93 |
-| Extraction rate | at most 5.0 cycles a spot | 4.9996 | | r35, f17ec93 |
-| Size | about 32,000 logic cells, ceiling 64,000 | 41,841 | | r35, f17ec93 |
-| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 | | r35, f17ec93 |
-| Coverage | 90% lines and branches | 99.8%, 99.6% | | r35, f17ec93 |
-| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 80.0% | | r35, f17ec93 |
-| Port registers next to their pins, final layout (own check) | within 30 um | 21.9 um farthest; utilization 68.1% against 69.0% | | `make check-floorplan-final` in r35, f17ec93 |
-| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +10 ps worst (`scan_out[2]` at slow in shift mode, tolerance 148 ps), all arcs pass, each view and the block on sign-off's extraction of its corner | | r35, f17ec93 |
-| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner | | r35, f17ec93 |
-| Scan shift through every chain (own check) | 8 chains shift | pass, 9,465 flops (66 of them spare), longest 1,280 | | r35, f17ec93 |
-| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass | | r35, f17ec93 |
-| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs | | r35, f17ec93 |
-| Pair timing on the block views | slack >= 0 | +0.763 ns setup at slow, +0.131 ns hold | | r35, f17ec93 |
-| Halo hop, flat | slack >= 0 | +4.123 ns setup at slow; the flat check passes at slow and fast, flat and on the views | | r35, f17ec93 |
-| Pair IR drop, TopMetal2 share | <= 1.0% | 0.310% | | r35, f17ec93 |
-| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) | | r35, f17ec93 |
-| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.7% lines, 97.9% branches, mutants 96.7% of all and 85% of control (the pair's `--release` run) | | r35, f17ec93 |
-| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um | | r35, f17ec93 |
-| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks | | r35, f17ec93 |
-| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks | | r35, f17ec93 |
+| Compute clock, slow corner, maximum RC | 6.4 ns (156.25 MHz), setup slack kept at +0.20 ns or more; at 7.27 ns (137.5 MHz), +0.50 ns or more | +0.266 ns | +1.136 ns | r38, 5933969 |
+| Hold, fast corner, minimum RC | slack kept at +0.05 ns or more | +0.094 ns | +0.094 ns | r38, 5933969 |
+| Crossings between the clocks | bounded to one compute period | 6.4 ns on every bound | 7.27 ns | r38, 5933969 |
+| Shift mode, slow corner | 40 ns (25 MHz), setup slack >= 0 | +3.911 ns |  | r38, 5933969 |
+| Power on the workload, typical corner | <= 76.5 mW | 73.1 mW |  | r38, 5933969 |
+| Power in a memory self-test run (own measurement) | reported for the chip's power plan | 80.1 mW at typical, 65.3 mW at slow (macros 44.6 and 36.7 mW, about 10% low) |  | `make bist-power` in r38, 5933969 |
+| Cells inserted by the layout, fill, antenna diodes and the spare set aside (own check) | <= 10,000 | 9,593 (769 hold, 1,448 fanout, 3,324 slew and load, 44 BIST pattern buffers, 1,820 ties, 1,882 clock trees, 296 port buffers, 10 other) |  | `make count-inserted` in r38, 5933969 |
+| Spare set, final layout (own check) | every cell within 150 um in x plus y of a spare gate of each type and 300 um of a spare flop; at most 2% of the cells | 104 groups, 33 with flops; farthest cell 142.0 um from a spare buffer, 260.3 um from a spare flop; 1,002 of 54,684 cells, 1.83%; revision ties read 0x03 |  | `make check-spares` in r38, 5933969 |
+| Memory self-test with planted faults (own check) | each fault found at its memory, port, step and address | 52 of 52 on the RTL, the synthesized and the final netlist; the bench fails with the compares cut |  | `make bist-faults`, `bist-faults-netlists`, `bist-faults-cut` in r38, 5933969 |
+| Testbenches at 7.27 ns, RTL and both netlists of each level (own check) | every run passes | 108 of 108 |  | `make bench-7p27` in r38, 5933969 |
+| Clock insertion delay | <= 2.7 ns | 1.723 to 2.122 ns at slow, maximum RC (sign-off's extraction) |  | r38, 5933969 |
+| Clock skew | <= 0.6 ns | 0.399 ns with the SRAM pins (own check); 0.267 ns by sign-off |  | r38, 5933969 |
+| Port registers against the mean clock arrival | 2% of the period or 300 ps | 0.133 ns |  | r38, 5933969 |
+| Register clock pin slew, typical | <= 150 ps | 58.5 ps |  | r38, 5933969 |
+| Clock tree slew, every corner and mode (own check) | <= 0.12 ns | 0.1027 ns at slow, 0.0687 ns at typical, 0.0513 ns at fast, on sign-off's extraction |  | r38, 5933969 |
+| Static IR drop, block share | <= 2.0% | 0.057% |  | r38, 5933969 |
+| DRC, LVS, router markers | clean | 0, pass, 0 |  | r38, 5933969 |
+| Throughput | 2.0 pixels a cycle | 2.0000 |  | r38, 5933969 |
+| Extraction rate | at most 5.0 cycles a spot | 4.9996 |  | r38, 5933969 |
+| Size | about 32,000 logic cells, ceiling 64,000 | 42,134 |  | r38, 5933969 |
+| Outline | die 2,442,400 to 2,442,600 um2 | 1,906.08 x 1,281.42 um, 2,442,489 um2 |  | r38, 5933969 |
+| Coverage | 90% lines and branches | 99.8%, 99.6% |  | r38, 5933969 |
+| Mutants, block, own bench alone | 85% all, 70% control | 93.3%, 90.0%; the `--release` run's draw 93.3%, 80.0% |  | r38, 5933969 |
+| Port registers next to their pins, final layout (own check) | within 30 um | 24.7 um farthest; utilization 67.4% against at most 68.9% |  | `make check-floorplan-final` in r38, 5933969 |
+| Liberty views against the routed block, functional and shift (own check) | within 5% or 50 ps | +8 ps worst (`res_tready` at slow in functional mode, tolerance 50 ps), all arcs pass, each view and the block on sign-off's extraction of its corner |  | r38, 5933969 |
+| Hand-off parasitics against sign-off's extraction (own check) | each net within 1% or 0.01 fF | pass at every corner |  | r38, 5933969 |
+| Scan shift through every chain (own check) | 8 chains shift | pass, 9,406 flops (66 of them spare), longest 1,280 |  | r38, 5933969 |
+| Four-state reset (own check) | no unknown control output, the 32 self-test controls at the macro pins included | pass |  | r38, 5933969 |
+| Extract-frame enables of the find path (own check) | filter, peak finder and response SRAM enables low in every extract frame | pass, 5 runs |  | r38, 5933969 |
+| Pair timing on the block views | slack >= 0 | +0.757 ns setup at slow, +0.112 ns hold |  | r38, 5933969 |
+| Halo hop, flat | slack >= 0 | +4.033 ns setup at slow; the flat check passes at slow and fast, flat and on the views |  | r38, 5933969 |
+| Pair IR drop, TopMetal2 share | <= 1.0% | 0.308% |  | r38, 5933969 |
+| Pair size | ceiling 2,800 cells | 1,278 (buffers and ties aside, sign-off's count) |  | r38, 5933969 |
+| Pair testbench, coverage and mutants | every run passes; 90%, 85% and 70% | 12 of 12 runs pass on RTL and both netlists; by the pair testbench alone 98.7% lines, 97.6% branches, mutants 100% of all and 85% of control (the pair's `--release` run) |  | r38, 5933969 |
+| TopMetal2 spacing of wide lines (own check) | 5 um | no space under 5 um |  | r38, 5933969 |
+| Sign-off, block | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; with `--release`, SIGNOFF PASS, 30 checks |  | r38, 5933969 |
+| Sign-off, pair | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; with `--release`, SIGNOFF PASS, 31 checks |  | r38, 5933969 |
 
 ## Releases
 
@@ -102,6 +91,40 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
 | 1.6 | 3c71988 | 645161c | "Release 1.6" (r33); not signed off at the pair level |
 | 1.6.1 | ceb52a8 | f17ec93 | "Release 1.6.1" (r35); the inserted-cell budget not met |
+| 1.7 | the commit that first carries this row | 5933969 | "Release 1.7" (r38) |
+
+## Release 1.7
+
+Release 1.7 is the commit that first carries this section and its README. Its figures come from the
+clean `make signoff` of commit 5933969 and are recorded in `runs/signoff.csv` and run
+record "Release 1.7" (r38). The commits after 5933969 change documents, layout pictures,
+run records and the interface's old-set bound (Register sets, 1.2 ns for the clock
+trees). Both levels are SIGNOFF PASS, also with the release bars, and every step of
+`make signoff` passes. The ID stays 0x5FE00003. Changes since release 1.6.1, each with its
+record:
+
+- Patch weights: each patch takes the ten weights of its offsets from its own frame's
+  set when the capture writes it, and the extractor's weights register is gone, so a
+  patch that waits behind `res_tready` while a later frame with a new set starts is
+  measured with its own frame's weights (review row D-6; the test `weights_held` is one
+  of sign-off's runs; run record "Release 1.7 run", r36). The interface's exception for
+  this case is gone.
+- Clock gates on the nine event counters and the snapshot registers, with the count
+  pulse and the snapshot condition still qualifying each load (D-11). The counters'
+  gates also open while the compute reset is asserted, for the pair's gate-level
+  simulation from random start values (D-12). The workload reads 73.1 mW against
+  76.2 mW in release 1.6.1.
+- Flow: tree nets whose pins span 500 um or more, the crossing buffers' nets included,
+  get a second driver; each reset synchronizer's bypass multiplexer is fixed beside its
+  flops; the route stage buffers the drivers of data nets over 1.2 ns or the Liberty's
+  load limits before its setup guard; the change stage buffers SRAM input pins over
+  0.152 ns at fast; the floorplan and the spare check find the compute reset net behind
+  pairs of inverters (design plan, Clocks and Repairs; run records r36 to r38). The
+  layout inserts 9,593 cells against 10,000 (11,360 in release 1.6.1).
+- Runs r36 and r37 laid out the first two of these RTL changes and were not releases;
+  their records say why. The trial patch `runs/r37_counter_gates_open_in_reset.patch`
+  applies to commit 721be51 and is outside the build and CI; commit 04e887c carries its
+  change.
 
 ## Release 1.6.1
 
