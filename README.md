@@ -91,11 +91,11 @@ where they were made, but a fresh clone holds no tags, so use the commits below.
 | 1.5.1 | 3c7698c | ccf6a0a | "Release 1.5.1" (r32) |
 | 1.6 | 3c71988 | 645161c | "Release 1.6" (r33); not signed off at the pair level |
 | 1.6.1 | ceb52a8 | f17ec93 | "Release 1.6.1" (r35); the inserted-cell budget not met |
-| 1.7 | the commit that first carries this row | 5933969 | "Release 1.7" (r38) |
+| 1.7 | e8deec1 | 5933969 | "Release 1.7" (r38) |
 
 ## Release 1.7
 
-Release 1.7 is the commit that first carries this section and its README. Its figures come from the
+Release 1.7 is commit e8deec1, which carried its README. Its figures come from the
 clean `make signoff` of commit 5933969 and are recorded in `runs/signoff.csv` and run
 record "Release 1.7" (r38). The commits after 5933969 change documents, layout pictures,
 run records and the interface's old-set bound (Register sets, 1.2 ns for the clock
